@@ -1,0 +1,29 @@
+// ============================================================================
+// sync_bit.sv : two-flop level synchronizer
+// ============================================================================
+module sync_bit #(
+  parameter int   WIDTH = 1,
+  parameter logic RESET_VALUE = 1'b0
+) (
+  input  logic             clk,
+  input  logic             rst,
+  input  logic [WIDTH-1:0] d,
+  output logic [WIDTH-1:0] q
+);
+
+  (* async_reg = "true" *) logic [WIDTH-1:0] meta;
+  (* async_reg = "true" *) logic [WIDTH-1:0] stable;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      meta   <= {WIDTH{RESET_VALUE}};
+      stable <= {WIDTH{RESET_VALUE}};
+    end else begin
+      meta   <= d;
+      stable <= meta;
+    end
+  end
+
+  assign q = stable;
+
+endmodule

@@ -1,0 +1,183 @@
+// ============================================================================
+// bf_pkg.sv : shared constants, types and check codes
+// ============================================================================
+package bf_pkg;
+
+  // ---------------------------------------------------------------- sizes
+  localparam int ELEMENTS      = 64;
+  localparam int BEAMS         = 4;
+  localparam int UNITS         = 16;
+  localparam int LANES         = 32;
+  localparam int LANES_LEFT    = 18;
+  localparam int LANES_RIGHT   = 14;
+  localparam int SEGMENTS      = 12;
+  localparam int LINE_DEPTH    = 2048;
+  localparam int EVENTS        = 1024;
+  localparam int RECORD_WORDS  = 1024;
+  localparam int RECORD_SDRAM  = 4608;
+  localparam int AFE_COMMANDS  = 16;
+  localparam int T_INIT        = 80;
+  localparam int MIN_SEGMENT   = 32;
+
+  // ---------------------------------------------------------------- fixed point
+  localparam int D_INT         = 11;
+  localparam int D_FRAC        = 23;
+  localparam int D_WIDTH       = D_INT + D_FRAC;
+  localparam int S_WIDTH       = 24;
+  localparam int A_WIDTH       = 16;
+  localparam int FRAC_BITS     = 8;
+  localparam int SAMPLE_BITS   = 12;
+  localparam int TRIM_BITS     = 16;
+  localparam int GAIN_BITS     = 12;
+  localparam int SUM_BITS      = 22;
+
+  // ---------------------------------------------------------------- link frame
+  localparam int FRAME_BITS    = 90;
+  localparam logic [3:0] FRAME_SYNC = 4'b1010;
+  localparam logic [1:0] KIND_IDLE  = 2'b00;
+  localparam logic [1:0] KIND_FIRST = 2'b01;
+  localparam logic [1:0] KIND_BODY  = 2'b10;
+  localparam logic [1:0] KIND_LAST  = 2'b11;
+  localparam logic [7:0] CRC_POLY   = 8'h07;
+
+  // ---------------------------------------------------------------- ADC lanes
+  localparam logic [23:0] TRAINING_PATTERN = 24'hE2B5A1;
+  localparam logic [23:0] FCLK_PATTERN     = 24'hFFF000;
+
+  // ---------------------------------------------------------------- dp tag
+  typedef struct packed {
+    logic        valid;
+    logic [1:0]  beam;
+    logic        first;
+    logic        last;
+    logic [9:0]  event_number;
+    logic        invalid;
+    logic [15:0] slot;
+  } tag_t;
+
+  // ---------------------------------------------------------------- configuration
+  // Host-loaded, cleared by RESET_N only.
+  typedef struct packed {
+    logic                          enable;
+    logic [11:0]                   latency;
+    logic [2:0]                    shift;
+    logic [1:0]                    decision_edge;
+    logic [5:0]                    afe_pipe;
+    logic [10:0]                   event_count;
+    logic [SEGMENTS-1:1][10:0]     seg_start;
+    logic [ELEMENTS-1:0][GAIN_BITS-1:0] gain;
+    logic [AFE_COMMANDS-1:0][23:0] afe_cmd;
+    logic [4:0]                    afe_cmd_count;
+    logic                          afe_cmd_valid;
+    logic [1:0]                    adc_test;
+    logic                          link_test;
+    logic [15:0]                   wake_timeout_us;
+  } cfg_t;
+
+  // ---------------------------------------------------------------- status
+  typedef struct packed {
+    logic        trig_phase_error;
+    logic [15:0] ecc_corrected;
+    logic [15:0] ecc_uncorrectable;
+    logic [15:0] underruns;
+    logic [15:0] rejects;
+    logic [9:0]  last_bad_event;
+    logic [9:0]  event_number;
+    logic        line_active;
+    logic        armed;
+  } gen_stat_t;
+
+  typedef struct packed {
+    logic        aligned;
+    logic        training;
+    logic        align_failed;
+    logic [31:0] failed_lanes;
+    logic [15:0] wake_time_us;
+    logic [15:0] wakes;
+    logic [1:0]  phase_left;
+    logic [1:0]  phase_right;
+    logic        alarm_left;
+    logic        alarm_right;
+    logic        clock_left;
+    logic        clock_right;
+  } adc_stat_t;
+
+  typedef struct packed {
+    logic [15:0] saturations;
+  } dp_stat_t;
+
+  typedef struct packed {
+    logic        grid_valid;
+    logic [15:0] stale_slots;
+  } link_stat_t;
+
+  // ---------------------------------------------------------------- SECDED (72,64)
+  // Hamming positions of data bits 0..63, the integers 3..71 that are not powers of two
+  localparam logic [6:0] DATA_POSITION [64] = '{
+    7'd3, 7'd5, 7'd6, 7'd7, 7'd9, 7'd10, 7'd11, 7'd12,
+    7'd13, 7'd14, 7'd15, 7'd17, 7'd18, 7'd19, 7'd20, 7'd21,
+    7'd22, 7'd23, 7'd24, 7'd25, 7'd26, 7'd27, 7'd28, 7'd29,
+    7'd30, 7'd31, 7'd33, 7'd34, 7'd35, 7'd36, 7'd37, 7'd38,
+    7'd39, 7'd40, 7'd41, 7'd42, 7'd43, 7'd44, 7'd45, 7'd46,
+    7'd47, 7'd48, 7'd49, 7'd50, 7'd51, 7'd52, 7'd53, 7'd54,
+    7'd55, 7'd56, 7'd57, 7'd58, 7'd59, 7'd60, 7'd61, 7'd62,
+    7'd63, 7'd65, 7'd66, 7'd67, 7'd68, 7'd69, 7'd70, 7'd71
+  };
+
+  function automatic logic [6:0] ecc_check_bits(input logic [63:0] data);
+    logic [6:0] check;
+    logic [6:0] position;
+    check = '0;
+    for (int i = 0; i < 64; i++) begin
+      position = DATA_POSITION[i];
+      for (int j = 0; j < 7; j++)
+        if (position[j]) check[j] ^= data[i];
+    end
+    return check;
+  endfunction
+
+  function automatic logic [71:0] ecc_encode(input logic [63:0] data);
+    logic [70:0] body;
+    body = {ecc_check_bits(data), data};
+    return {^body, body};
+  endfunction
+
+  typedef struct packed {
+    logic [63:0] data;
+    logic        corrected;
+    logic        uncorrectable;
+  } ecc_result_t;
+
+  function automatic ecc_result_t ecc_decode(input logic [71:0] stored);
+    ecc_result_t result;
+    logic [6:0]  syndrome;
+    logic        parity;
+    syndrome = ecc_check_bits(stored[63:0]) ^ stored[70:64];
+    parity = ^stored;
+    result.data = stored[63:0];
+    result.corrected = 1'b0;
+    result.uncorrectable = 1'b0;
+    if (parity && syndrome <= 7'd71) begin
+      result.corrected = 1'b1;
+      for (int i = 0; i < 64; i++)
+        if (DATA_POSITION[i] == syndrome) result.data[i] = ~stored[i];
+    end else if (parity || syndrome != 0) begin
+      result.uncorrectable = 1'b1;
+    end
+    return result;
+  endfunction
+
+  // ---------------------------------------------------------------- CRC-8
+  function automatic logic [7:0] frame_crc(input logic [81:0] bits);
+    logic [7:0] crc;
+    logic       feedback;
+    crc = '0;
+    for (int i = 81; i >= 0; i--) begin
+      feedback = crc[7] ^ bits[i];
+      crc = {crc[6:0], 1'b0};
+      if (feedback) crc ^= CRC_POLY;
+    end
+    return crc;
+  endfunction
+
+endpackage
