@@ -69,10 +69,21 @@ package bf_pkg;
     logic [AFE_COMMANDS-1:0][23:0] afe_cmd;
     logic [4:0]                    afe_cmd_count;
     logic                          afe_cmd_valid;
+    logic [23:0]                   afe_pattern_on;
+    logic [23:0]                   afe_pattern_off;
     logic [1:0]                    adc_test;
     logic                          link_test;
     logic [15:0]                   wake_timeout_us;
   } cfg_t;
+
+  // ---------------------------------------------------------------- host commands
+  typedef enum int {
+    COMMAND_RESET_DP   = 0,
+    COMMAND_RESET_MEM  = 1,
+    COMMAND_RESET_LINK = 2,
+    COMMAND_RESET_ADC  = 3,
+    COMMAND_RETRAIN    = 4
+  } command_bit_e;
 
   // ---------------------------------------------------------------- status
   typedef struct packed {
