@@ -1,0 +1,269 @@
+// ============================================================================
+// bf_top.sv : beamformer module top level
+// ============================================================================
+module bf_top (
+  input  logic        refclk_sys,
+  input  logic        refclk_link,
+  input  logic        trig,
+  input  logic        reset_n,
+
+  input  logic [31:0] adc_d,
+  input  logic        bclk_l,
+  input  logic        fclk_l,
+  input  logic        bclk_r,
+  input  logic        fclk_r,
+
+  output logic [2:0]  link_d,
+  output logic        link_clk,
+
+  output logic        sd_clk,
+  output logic        sd_cke,
+  output logic        sd_cs_n,
+  output logic        sd_ras_n,
+  output logic        sd_cas_n,
+  output logic        sd_we_n,
+  output logic [1:0]  sd_ba,
+  output logic [12:0] sd_a,
+  output logic [1:0]  sd_dqm,
+  inout  wire  [15:0] sd_dq,
+
+  input  logic        host_sck,
+  input  logic        host_cs_n,
+  inout  wire  [3:0]  host_io,
+
+  output logic        afe_sclk,
+  output logic        afe_sdata,
+  output logic [3:0]  afe_cs_n,
+
+  output logic        status_aligned,
+  output logic        status_irq
+);
+
+  import bf_pkg::*;
+
+  // ---------------------------------------------------------------- clocks and resets
+  logic clk_dp, clk_mem, clk_mem_shift, clk_link, eclk_link;
+  logic rst_cfg, rst_dp, rst_mem, rst_link, rst_mem_in_dp, rst_dp_in_mem;
+  logic pll_sys_lost, pll_link_lost;
+  logic [4:0] command;
+
+  clock_reset clocks (
+    .refclk_sys    (refclk_sys),
+    .refclk_link   (refclk_link),
+    .reset_n       (reset_n),
+    .command       (command),
+    .clk_dp        (clk_dp),
+    .clk_mem       (clk_mem),
+    .clk_mem_shift (clk_mem_shift),
+    .clk_link      (clk_link),
+    .eclk_link     (eclk_link),
+    .rst_cfg       (rst_cfg),
+    .rst_dp        (rst_dp),
+    .rst_mem       (rst_mem),
+    .rst_link      (rst_link),
+    .rst_mem_in_dp (rst_mem_in_dp),
+    .rst_dp_in_mem (rst_dp_in_mem),
+    .pll_sys_lost  (pll_sys_lost),
+    .pll_link_lost (pll_link_lost)
+  );
+
+  // ---------------------------------------------------------------- shared nets
+  cfg_t       cfg;
+  gen_stat_t  gen_stat;
+  adc_stat_t  adc_stat;
+  dp_stat_t   dp_stat;
+  link_stat_t link_stat;
+
+  logic [1:0]  phase;
+  logic [15:0] slot;
+
+  logic                                  sample_valid;
+  logic [15:0]                           sample_index;
+  logic [ELEMENTS-1:0][SAMPLE_BITS-1:0]  sample_data;
+
+  logic [ELEMENTS-1:0][10:0]             tap_addr;
+  logic [ELEMENTS-1:0][FRAC_BITS-1:0]    tap_frac;
+  tag_t                                  tap_tag;
+
+  logic [15:0] beam_sum;
+  logic        beam_sat;
+  tag_t        beam_tag;
+
+  logic        evt_we;
+  logic [9:0]  evt_addr;
+  logic [35:0] evt_wdata;
+
+  logic        fetch_req_toggle;
+  logic        fetch_half;
+  logic [11:0] fetch_record;
+  logic        fetch_done_toggle;
+
+  logic        buf_wr_en;
+  logic [10:0] buf_wr_addr;
+  logic [71:0] buf_wr_data;
+
+  logic        table_valid;
+  logic [21:0] table_addr;
+  logic [63:0] table_data;
+  logic        table_ready;
+
+  // ---------------------------------------------------------------- ADC receive and wake
+  adc_top adc (
+    .adc_lane     (adc_d),
+    .bclk_l       (bclk_l),
+    .fclk_l       (fclk_l),
+    .bclk_r       (bclk_r),
+    .fclk_r       (fclk_r),
+    .clk_dp       (clk_dp),
+    .rst_dp       (rst_dp),
+    .rst_cfg      (rst_cfg),
+    .cfg          (cfg),
+    .command      (command),
+    .phase        (phase),
+    .slot         (slot),
+    .sample_valid (sample_valid),
+    .sample_index (sample_index),
+    .sample_data  (sample_data),
+    .adc_stat     (adc_stat),
+    .afe_sclk     (afe_sclk),
+    .afe_sdata    (afe_sdata),
+    .afe_cs_n     (afe_cs_n)
+  );
+
+  // ---------------------------------------------------------------- events, coefficients, generators
+  gen_top gen (
+    .clk_dp            (clk_dp),
+    .rst_dp            (rst_dp),
+    .rst_mem_sync      (rst_mem_in_dp),
+    .trig_in           (trig),
+    .cfg               (cfg),
+    .evt_we            (evt_we),
+    .evt_addr          (evt_addr),
+    .evt_wdata         (evt_wdata),
+    .phase             (phase),
+    .slot              (slot),
+    .tap_addr          (tap_addr),
+    .tap_frac          (tap_frac),
+    .tap_tag           (tap_tag),
+    .gen_stat          (gen_stat),
+    .fetch_req_toggle  (fetch_req_toggle),
+    .fetch_half        (fetch_half),
+    .fetch_record      (fetch_record),
+    .fetch_done_toggle (fetch_done_toggle),
+    .clk_mem           (clk_mem),
+    .buf_wr_en         (buf_wr_en),
+    .buf_wr_addr       (buf_wr_addr),
+    .buf_wr_data       (buf_wr_data)
+  );
+
+  // ---------------------------------------------------------------- delay lines, interpolators, tree
+  datapath_top datapath (
+    .clk_dp       (clk_dp),
+    .rst_dp       (rst_dp),
+    .cfg          (cfg),
+    .sample_valid (sample_valid),
+    .sample_index (sample_index),
+    .sample_data  (sample_data),
+    .tap_addr     (tap_addr),
+    .tap_frac     (tap_frac),
+    .tap_tag      (tap_tag),
+    .beam_sum     (beam_sum),
+    .beam_sat     (beam_sat),
+    .beam_tag     (beam_tag),
+    .dp_stat      (dp_stat)
+  );
+
+  // ---------------------------------------------------------------- output link
+  link_top link (
+    .clk_dp    (clk_dp),
+    .rst_dp    (rst_dp),
+    .phase     (phase),
+    .slot      (slot),
+    .cfg       (cfg),
+    .beam_sum  (beam_sum),
+    .beam_sat  (beam_sat),
+    .beam_tag  (beam_tag),
+    .clk_link  (clk_link),
+    .eclk_link (eclk_link),
+    .rst_link  (rst_link),
+    .link_d    (link_d),
+    .link_clk  (link_clk),
+    .link_stat (link_stat)
+  );
+
+  // ---------------------------------------------------------------- SDRAM and fetch
+  logic [15:0] sd_dq_o, sd_dq_i;
+  logic        sd_dq_oe;
+
+  mem_top mem (
+    .clk_mem           (clk_mem),
+    .clk_mem_shift     (clk_mem_shift),
+    .rst_mem           (rst_mem),
+    .rst_dp_sync       (rst_dp_in_mem),
+    .fetch_req_toggle  (fetch_req_toggle),
+    .fetch_half        (fetch_half),
+    .fetch_record      (fetch_record),
+    .fetch_done_toggle (fetch_done_toggle),
+    .buf_wr_en         (buf_wr_en),
+    .buf_wr_addr       (buf_wr_addr),
+    .buf_wr_data       (buf_wr_data),
+    .table_valid       (table_valid),
+    .table_addr        (table_addr),
+    .table_data        (table_data),
+    .table_ready       (table_ready),
+    .sd_clk            (sd_clk),
+    .sd_cke            (sd_cke),
+    .sd_cs_n           (sd_cs_n),
+    .sd_ras_n          (sd_ras_n),
+    .sd_cas_n          (sd_cas_n),
+    .sd_we_n           (sd_we_n),
+    .sd_ba             (sd_ba),
+    .sd_a              (sd_a),
+    .sd_dqm            (sd_dqm),
+    .sd_dq_o           (sd_dq_o),
+    .sd_dq_oe          (sd_dq_oe),
+    .sd_dq_i           (sd_dq_i)
+  );
+
+  assign sd_dq   = sd_dq_oe ? sd_dq_o : 16'hzzzz;
+  assign sd_dq_i = sd_dq;
+
+  // ---------------------------------------------------------------- host port and registers
+  logic [3:0] host_io_o, host_io_i;
+  logic       host_io_oe;
+
+  host_top host (
+    .host_sck      (host_sck),
+    .host_cs_n     (host_cs_n),
+    .host_io_o     (host_io_o),
+    .host_io_oe    (host_io_oe),
+    .host_io_i     (host_io_i),
+    .clk_dp        (clk_dp),
+    .rst_dp        (rst_dp),
+    .rst_cfg       (rst_cfg),
+    .clk_mem       (clk_mem),
+    .rst_mem       (rst_mem),
+    .cfg           (cfg),
+    .command       (command),
+    .gen_stat      (gen_stat),
+    .adc_stat      (adc_stat),
+    .dp_stat       (dp_stat),
+    .link_stat     (link_stat),
+    .pll_sys_lost  (pll_sys_lost),
+    .pll_link_lost (pll_link_lost),
+    .evt_we        (evt_we),
+    .evt_addr      (evt_addr),
+    .evt_wdata     (evt_wdata),
+    .table_valid   (table_valid),
+    .table_addr    (table_addr),
+    .table_data    (table_data),
+    .table_ready   (table_ready),
+    .status_irq    (status_irq)
+  );
+
+  assign host_io   = host_io_oe ? host_io_o : 4'hz;
+  assign host_io_i = host_io;
+
+  assign status_aligned = adc_stat.aligned;
+
+endmodule

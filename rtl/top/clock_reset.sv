@@ -1,0 +1,215 @@
+// ============================================================================
+// clock_reset.sv : PLLs, domain resets and lock-loss flags
+// ============================================================================
+module clock_reset (
+  input  logic       refclk_sys,
+  input  logic       refclk_link,
+  input  logic       reset_n,
+  input  logic [4:0] command,
+
+  output logic       clk_dp,
+  output logic       clk_mem,
+  output logic       clk_mem_shift,
+  output logic       clk_link,
+  output logic       eclk_link,
+
+  output logic       rst_cfg,
+  output logic       rst_dp,
+  output logic       rst_mem,
+  output logic       rst_link,
+  output logic       rst_mem_in_dp,
+  output logic       rst_dp_in_mem,
+  output logic       pll_sys_lost,
+  output logic       pll_link_lost
+);
+
+  import bf_pkg::*;
+
+  logic sys_locked;
+  logic link_locked;
+  logic eclk_link_raw;
+
+  // ---------------------------------------------------------------- PLL_SYS
+  // VCO 800 MHz: CLKOP 80 MHz feeds back, CLKOS 100 MHz, CLKOS2 100 MHz at 180 degrees.
+  (* FREQUENCY_PIN_CLKI = "20" *)
+  (* FREQUENCY_PIN_CLKOP = "80" *)
+  (* FREQUENCY_PIN_CLKOS = "100" *)
+  (* FREQUENCY_PIN_CLKOS2 = "100" *)
+  (* ICP_CURRENT = "12" *) (* LPF_RESISTOR = "8" *) (* MFG_ENABLE_FILTEROPAMP = "1" *) (* MFG_GMCREF_SEL = "2" *)
+  EHXPLLL #(
+    .PLLRST_ENA      ("DISABLED"),
+    .INTFB_WAKE      ("DISABLED"),
+    .STDBY_ENABLE    ("DISABLED"),
+    .DPHASE_SOURCE   ("DISABLED"),
+    .OUTDIVIDER_MUXA ("DIVA"),
+    .OUTDIVIDER_MUXB ("DIVB"),
+    .OUTDIVIDER_MUXC ("DIVC"),
+    .OUTDIVIDER_MUXD ("DIVD"),
+    .CLKI_DIV        (1),
+    .CLKOP_ENABLE    ("ENABLED"),
+    .CLKOP_DIV       (10),
+    .CLKOP_CPHASE    (9),
+    .CLKOP_FPHASE    (0),
+    .CLKOS_ENABLE    ("ENABLED"),
+    .CLKOS_DIV       (8),
+    .CLKOS_CPHASE    (7),
+    .CLKOS_FPHASE    (0),
+    .CLKOS2_ENABLE   ("ENABLED"),
+    .CLKOS2_DIV      (8),
+    .CLKOS2_CPHASE   (11),
+    .CLKOS2_FPHASE   (0),
+    .FEEDBK_PATH     ("CLKOP"),
+    .CLKFB_DIV       (4)
+  ) pll_sys (
+    .RST          (1'b0),
+    .STDBY        (1'b0),
+    .CLKI         (refclk_sys),
+    .CLKOP        (clk_dp),
+    .CLKOS        (clk_mem),
+    .CLKOS2       (clk_mem_shift),
+    .CLKOS3       (),
+    .CLKFB        (clk_dp),
+    .CLKINTFB     (),
+    .PHASESEL0    (1'b0),
+    .PHASESEL1    (1'b0),
+    .PHASEDIR     (1'b1),
+    .PHASESTEP    (1'b1),
+    .PHASELOADREG (1'b1),
+    .PLLWAKESYNC  (1'b0),
+    .ENCLKOP      (1'b0),
+    .ENCLKOS      (1'b0),
+    .ENCLKOS2     (1'b0),
+    .ENCLKOS3     (1'b0),
+    .LOCK         (sys_locked),
+    .INTLOCK      (),
+    .REFCLK       ()
+  );
+
+  // ---------------------------------------------------------------- PLL_LINK
+  // VCO 600 MHz: CLKOP 300 MHz is the link edge clock and its own feedback.
+  (* FREQUENCY_PIN_CLKI = "20" *)
+  (* FREQUENCY_PIN_CLKOP = "300" *)
+  (* ICP_CURRENT = "12" *) (* LPF_RESISTOR = "8" *) (* MFG_ENABLE_FILTEROPAMP = "1" *) (* MFG_GMCREF_SEL = "2" *)
+  EHXPLLL #(
+    .PLLRST_ENA      ("DISABLED"),
+    .INTFB_WAKE      ("DISABLED"),
+    .STDBY_ENABLE    ("DISABLED"),
+    .DPHASE_SOURCE   ("DISABLED"),
+    .OUTDIVIDER_MUXA ("DIVA"),
+    .OUTDIVIDER_MUXB ("DIVB"),
+    .OUTDIVIDER_MUXC ("DIVC"),
+    .OUTDIVIDER_MUXD ("DIVD"),
+    .CLKI_DIV        (1),
+    .CLKOP_ENABLE    ("ENABLED"),
+    .CLKOP_DIV       (2),
+    .CLKOP_CPHASE    (1),
+    .CLKOP_FPHASE    (0),
+    .FEEDBK_PATH     ("CLKOP"),
+    .CLKFB_DIV       (15)
+  ) pll_link (
+    .RST          (1'b0),
+    .STDBY        (1'b0),
+    .CLKI         (refclk_link),
+    .CLKOP        (eclk_link_raw),
+    .CLKOS        (),
+    .CLKOS2       (),
+    .CLKOS3       (),
+    .CLKFB        (eclk_link_raw),
+    .CLKINTFB     (),
+    .PHASESEL0    (1'b0),
+    .PHASESEL1    (1'b0),
+    .PHASEDIR     (1'b1),
+    .PHASESTEP    (1'b1),
+    .PHASELOADREG (1'b1),
+    .PLLWAKESYNC  (1'b0),
+    .ENCLKOP      (1'b0),
+    .ENCLKOS      (1'b0),
+    .ENCLKOS2     (1'b0),
+    .ENCLKOS3     (1'b0),
+    .LOCK         (link_locked),
+    .INTLOCK      (),
+    .REFCLK       ()
+  );
+
+  // ---------------------------------------------------------------- link edge clock and divider
+  logic link_sync_stop;
+  logic link_divider_reset;
+
+  ECLKSYNCB link_eclk_sync (
+    .ECLKI (eclk_link_raw),
+    .STOP  (link_sync_stop),
+    .ECLKO (eclk_link)
+  );
+
+  CLKDIVF #(
+    .DIV ("2.0")
+  ) link_divider (
+    .CLKI    (eclk_link),
+    .RST     (link_divider_reset),
+    .ALIGNWD (1'b0),
+    .CDIVX   (clk_link)
+  );
+
+  // Divider restart after lock follows the ECLK/SCLK sequence: stop the edge clock, release
+  // the divider, then restart the edge clock, so every ODDRX2F sees one common SCLK phase.
+  logic [3:0] link_start_count;
+
+  always_ff @(posedge refclk_link or negedge link_locked) begin
+    if (!link_locked) begin
+      link_start_count   <= '0;
+      link_divider_reset <= 1'b1;
+      link_sync_stop     <= 1'b0;
+    end else if (link_start_count != 4'd15) begin
+      link_start_count <= link_start_count + 4'd1;
+      link_sync_stop     <= (link_start_count >= 4'd4) && (link_start_count < 4'd12);
+      link_divider_reset <= (link_start_count < 4'd8);
+    end
+  end
+
+  // ---------------------------------------------------------------- command stretch
+  // Host reset commands are one dp cycle long; hold each for 16 cycles so the slower-to-start
+  // synchronizers of the target domain see it.
+  logic [3:0][3:0] command_hold;
+  logic [3:0]      command_reset;
+
+  always_ff @(posedge clk_dp) begin
+    for (int i = 0; i < 4; i++) begin
+      if (command[i])                command_hold[i] <= 4'd15;
+      else if (command_hold[i] != 0) command_hold[i] <= command_hold[i] - 4'd1;
+    end
+  end
+
+  always_comb
+    for (int i = 0; i < 4; i++) command_reset[i] = command[i] || (command_hold[i] != 0);
+
+  // ---------------------------------------------------------------- domain resets
+  logic sys_reset_any;
+  logic link_reset_any;
+
+  assign sys_reset_any  = !reset_n || !sys_locked;
+  assign link_reset_any = !reset_n || !link_locked;
+
+  reset_sync cfg_reset  (.clk(clk_dp),   .rst_in(!reset_n),                                          .rst_out(rst_cfg));
+  reset_sync dp_reset   (.clk(clk_dp),   .rst_in(sys_reset_any  || command_reset[COMMAND_RESET_DP]),   .rst_out(rst_dp));
+  reset_sync mem_reset  (.clk(clk_mem),  .rst_in(sys_reset_any  || command_reset[COMMAND_RESET_MEM]),  .rst_out(rst_mem));
+  reset_sync link_reset (.clk(clk_link), .rst_in(link_reset_any || command_reset[COMMAND_RESET_LINK]), .rst_out(rst_link));
+
+  reset_sync mem_in_dp  (.clk(clk_dp),   .rst_in(rst_mem), .rst_out(rst_mem_in_dp));
+  reset_sync dp_in_mem  (.clk(clk_mem),  .rst_in(rst_dp),  .rst_out(rst_dp_in_mem));
+
+  // ---------------------------------------------------------------- lock-loss flags
+  // Lock levels reach dp through synchronizers; the host register file keeps the sticky bits.
+  logic sys_locked_dp;
+  logic link_locked_dp;
+
+  sync_bit #(.WIDTH(2)) lock_sync (
+    .clk (clk_dp),
+    .rst (rst_cfg),
+    .d   ({sys_locked, link_locked}),
+    .q   ({sys_locked_dp, link_locked_dp})
+  );
+
+  assign pll_sys_lost  = !sys_locked_dp;
+  assign pll_link_lost = !link_locked_dp;
+
+endmodule
