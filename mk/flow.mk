@@ -6,7 +6,10 @@ ECP5_BB      := $(YOSYS_DATDIR)/ecp5/cells_bb.v
 DEVICE_FLAGS := --85k --package CABGA554 --speed 8
 LPF          := constr/bf_top.lpf
 
-RTL_UNITS    := $(sort $(wildcard rtl/adc/*.sv rtl/gen/*.sv rtl/dp/*.sv rtl/link/*.sv rtl/mem/*.sv rtl/host/*.sv))
+RTL_UNIT_DIRS := rtl/adc rtl/gen rtl/dp rtl/link rtl/mem rtl/host
+RTL_UNIT_PKGS := $(sort $(foreach dir,$(RTL_UNIT_DIRS),$(wildcard $(dir)/*_pkg.sv)))
+RTL_UNITS     := $(RTL_UNIT_PKGS) $(filter-out $(RTL_UNIT_PKGS),$(sort $(foreach dir,$(RTL_UNIT_DIRS),$(wildcard $(dir)/*.sv))))
+RTL_VLT       := $(sort $(foreach dir,$(RTL_UNIT_DIRS),$(wildcard $(dir)/*.vlt)))
 RTL_TOP      := rtl/top/clock_reset.sv rtl/top/bf_top.sv
 RTL_ALL      := $(RTL_PKG) $(RTL_COMMON) $(RTL_UNITS) $(RTL_TOP)
 
@@ -21,7 +24,7 @@ SEEDS        ?= 1 2 3 4
 LINT_TARGETS += lint-top-rtl
 lint-top-rtl:
 	verilator --lint-only -Wall -Wno-DECLFILENAME -Wno-MULTITOP --top-module bf_top \
-	  -Isim/ecp5 $(RTL_ALL) $(wildcard sim/ecp5/*.v)
+	  $(RTL_VLT) $(RTL_ALL) $(wildcard sim/ecp5/*.v)
 
 # ---------------------------------------------------------------- synthesis
 synth: $(SYNTH_DIR)/bf_top.json

@@ -123,24 +123,24 @@ package bf_pkg;
   } link_stat_t;
 
   // ---------------------------------------------------------------- SECDED (72,64)
-  // Hamming positions of data bits 0..63, the integers 3..71 that are not powers of two
-  localparam logic [6:0] DATA_POSITION [64] = '{
-    7'd3, 7'd5, 7'd6, 7'd7, 7'd9, 7'd10, 7'd11, 7'd12,
-    7'd13, 7'd14, 7'd15, 7'd17, 7'd18, 7'd19, 7'd20, 7'd21,
-    7'd22, 7'd23, 7'd24, 7'd25, 7'd26, 7'd27, 7'd28, 7'd29,
-    7'd30, 7'd31, 7'd33, 7'd34, 7'd35, 7'd36, 7'd37, 7'd38,
-    7'd39, 7'd40, 7'd41, 7'd42, 7'd43, 7'd44, 7'd45, 7'd46,
-    7'd47, 7'd48, 7'd49, 7'd50, 7'd51, 7'd52, 7'd53, 7'd54,
-    7'd55, 7'd56, 7'd57, 7'd58, 7'd59, 7'd60, 7'd61, 7'd62,
-    7'd63, 7'd65, 7'd66, 7'd67, 7'd68, 7'd69, 7'd70, 7'd71
-  };
+  // Hamming position of a data bit: the integers from 3 up that are not powers of two
+  function automatic logic [6:0] data_position(input int index);
+    int position;
+    position = index + 3;
+    if (position >= 4)  position++;
+    if (position >= 8)  position++;
+    if (position >= 16) position++;
+    if (position >= 32) position++;
+    if (position >= 64) position++;
+    return 7'(position);
+  endfunction
 
   function automatic logic [6:0] ecc_check_bits(input logic [63:0] data);
     logic [6:0] check;
     logic [6:0] position;
     check = '0;
     for (int i = 0; i < 64; i++) begin
-      position = DATA_POSITION[i];
+      position = data_position(i);
       for (int j = 0; j < 7; j++)
         if (position[j]) check[j] ^= data[i];
     end
@@ -163,18 +163,20 @@ package bf_pkg;
     ecc_result_t result;
     logic [6:0]  syndrome;
     logic        parity;
+    logic [63:0] data;
     syndrome = ecc_check_bits(stored[63:0]) ^ stored[70:64];
     parity = ^stored;
-    result.data = stored[63:0];
+    data = stored[63:0];
     result.corrected = 1'b0;
     result.uncorrectable = 1'b0;
     if (parity && syndrome <= 7'd71) begin
       result.corrected = 1'b1;
       for (int i = 0; i < 64; i++)
-        if (DATA_POSITION[i] == syndrome) result.data[i] = ~stored[i];
+        if (data_position(i) == syndrome) data[i] = ~stored[i];
     end else if (parity || syndrome != 0) begin
       result.uncorrectable = 1'b1;
     end
+    result.data = data;
     return result;
   endfunction
 
