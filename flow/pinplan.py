@@ -2,11 +2,7 @@
 # ============================================================================
 # pinplan.py : pin plan, LPF and pin table generator
 # ============================================================================
-"""Write constr/bf_top.lpf and doc/pins.rst from the pin plan below.
-
-    python3 flow/pinplan.py            write both files
-    python3 flow/pinplan.py --check    exit 1 if a committed file differs
-"""
+"""Write the LPF and the pin table from the pin plan."""
 
 import argparse
 import json
@@ -203,7 +199,7 @@ def table(header, body):
 
 def standard(attributes):
     io_type = attributes.split()[0].split("=")[1]
-    extra = [item for item in attributes.split()[1:]]
+    extra = attributes.split()[1:]
     return io_type, " ".join(extra) if extra else "-"
 
 
@@ -235,6 +231,28 @@ def render_rst(rows, pins):
     out.append("")
 
     out += [
+        "The receivers of a side share one edge clock, taken from the bit clock through the",
+        "edge clock bridge into both banks of the side. The table below gives the lanes in each",
+        "bank, and the mask has bit i set for side lane i in the bank without the bit clock",
+        "(bit 18 on the left and bit 14 on the right stand for the frame clock).",
+        "",
+    ]
+    body = []
+    for side, clock, first, count in (("left", "bclk_l", 0, 18), ("right", "bclk_r", 18, 14)):
+        ball_of = {port: ball for _, port, ball, _, _ in rows}
+        clock_bank = pins[ball_of[clock]]["bank"]
+        names = ["adc_d[%d]" % lane for lane in range(first, first + count)] + ["fclk_" + side[0]]
+        banks = sorted({pins[ball_of[name]]["bank"] for name in names})
+        mask = sum(1 << i for i, name in enumerate(names) if pins[ball_of[name]]["bank"] != clock_bank)
+        for bank in banks:
+            members = [i for i, name in enumerate(names) if pins[ball_of[name]]["bank"] == bank]
+            lanes = ", ".join("FCLK" if i == count else str(first + i) for i in members)
+            body.append([side, str(bank), "yes" if bank == clock_bank else "no", lanes,
+                         "-" if bank == clock_bank else "%d'h%X" % (count + 1, mask)])
+    out += table(["Side", "Bank", "Bit clock", "Lanes (ADC_D index)", "Mask"], body)
+    out.append("")
+
+    out += [
         "Bank voltages and use are summarized below.",
         "",
     ]
@@ -258,7 +276,7 @@ def render_rst(rows, pins):
 # ---------------------------------------------------------------- main
 def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
-    parser.add_argument("--check", action="store_true")
+    parser.add_argument("--check", action="store_true", help="fail if a committed file differs")
     parser.add_argument("--lpf", type=Path, default=LPF_PATH)
     parser.add_argument("--rst", type=Path, default=RST_PATH)
     args = parser.parse_args()

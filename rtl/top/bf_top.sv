@@ -43,7 +43,7 @@ module bf_top (
 
   // ---------------------------------------------------------------- clocks and resets
   logic clk_dp, clk_mem, clk_mem_shift, clk_link, eclk_link;
-  logic rst_cfg, rst_dp, rst_mem, rst_link, rst_mem_in_dp, rst_dp_in_mem;
+  logic rst_cfg, rst_dp, rst_mem, rst_link, rst_mem_in_dp, rst_dp_in_mem, rst_power;
   logic pll_sys_lost, pll_link_lost;
   logic [4:0] command;
 
@@ -63,6 +63,7 @@ module bf_top (
     .rst_link      (rst_link),
     .rst_mem_in_dp (rst_mem_in_dp),
     .rst_dp_in_mem (rst_dp_in_mem),
+    .rst_power     (rst_power),
     .pll_sys_lost  (pll_sys_lost),
     .pll_link_lost (pll_link_lost)
   );
@@ -103,9 +104,9 @@ module bf_top (
   logic [71:0] buf_wr_data;
 
   logic        table_valid;
-  logic [21:0] table_addr;
-  logic [63:0] table_data;
-  logic        table_ready;
+  logic [64:0] table_entry;
+  logic        table_pop;
+  logic        mem_ready;
 
   // ---------------------------------------------------------------- ADC receive and wake
   adc_top adc (
@@ -199,6 +200,7 @@ module bf_top (
     .clk_mem           (clk_mem),
     .clk_mem_shift     (clk_mem_shift),
     .rst_mem           (rst_mem),
+    .rst_power         (rst_power),
     .rst_dp_sync       (rst_dp_in_mem),
     .fetch_req_toggle  (fetch_req_toggle),
     .fetch_half        (fetch_half),
@@ -208,9 +210,9 @@ module bf_top (
     .buf_wr_addr       (buf_wr_addr),
     .buf_wr_data       (buf_wr_data),
     .table_valid       (table_valid),
-    .table_addr        (table_addr),
-    .table_data        (table_data),
-    .table_ready       (table_ready),
+    .table_entry       (table_entry),
+    .table_pop         (table_pop),
+    .mem_ready         (mem_ready),
     .sd_clk            (sd_clk),
     .sd_cke            (sd_cke),
     .sd_cs_n           (sd_cs_n),
@@ -254,10 +256,10 @@ module bf_top (
     .evt_we        (evt_we),
     .evt_addr      (evt_addr),
     .evt_wdata     (evt_wdata),
+    .mem_ready     (mem_ready),
     .table_valid   (table_valid),
-    .table_addr    (table_addr),
-    .table_data    (table_data),
-    .table_ready   (table_ready),
+    .table_entry   (table_entry),
+    .table_pop     (table_pop),
     .status_irq    (status_irq)
   );
 

@@ -19,6 +19,7 @@ module clock_reset (
   output logic       rst_link,
   output logic       rst_mem_in_dp,
   output logic       rst_dp_in_mem,
+  output logic       rst_power,
   output logic       pll_sys_lost,
   output logic       pll_link_lost
 );
@@ -194,6 +195,7 @@ module clock_reset (
   reset_sync mem_reset  (.clk(clk_mem),  .rst_in(sys_reset_any  || command_reset[COMMAND_RESET_MEM]),  .rst_out(rst_mem));
   reset_sync link_reset (.clk(clk_link), .rst_in(link_reset_any || command_reset[COMMAND_RESET_LINK]), .rst_out(rst_link));
 
+  reset_sync power_reset (.clk(clk_mem),  .rst_in(!reset_n),                                          .rst_out(rst_power));
   reset_sync mem_in_dp  (.clk(clk_dp),   .rst_in(rst_mem), .rst_out(rst_mem_in_dp));
   reset_sync dp_in_mem  (.clk(clk_mem),  .rst_in(rst_dp),  .rst_out(rst_dp_in_mem));
 

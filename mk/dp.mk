@@ -1,0 +1,79 @@
+# ============================================================================
+# dp.mk : datapath lint, unit test and out-of-context timing
+# ============================================================================
+DP_BUILD := $(BUILD)/dp
+DP_TB    := tb/unit/dp
+DP_VLT   := rtl/dp/datapath.vlt
+DP_RTL   := rtl/dp/dp_pkg.sv \
+            rtl/dp/delay_bank.sv \
+            rtl/dp/element_frontend.sv \
+            rtl/dp/interpolator.sv \
+            rtl/dp/dp_unit.sv \
+            rtl/dp/partial_sum_tree.sv \
+            rtl/dp/datapath_top.sv
+
+LINT_TARGETS += lint-dp
+UNIT_TESTS   += test-dp test-dp-model
+
+.PHONY: lint-dp test-dp test-dp-model synth-dp ooc-dp
+
+# ---------------------------------------------------------------- lint
+lint-dp:
+	verilator --lint-only -Wall --top-module datapath_top $(DP_VLT) $(RTL_PKG) $(DP_RTL)
+	verilator --lint-only -Wall --timing --timescale 1ns/1ps --top-module tb_datapath \
+	  $(DP_VLT) $(RTL_PKG) $(DP_RTL) $(DP_TB)/tb_datapath.sv
+
+# ---------------------------------------------------------------- unit test
+DP_TEST := $(DP_BUILD)/test
+DP_SIM  := $(DP_TEST)/obj/Vtb_datapath
+
+test-dp:
+	$(PYTHON) $(DP_TB)/dp_vectors.py --out $(DP_TEST) --seed 1
+	verilator --binary --timing --assert --timescale 1ns/1ps -Wall --top-module tb_datapath \
+	  -Mdir $(DP_TEST)/obj -o Vtb_datapath --build-jobs 4 \
+	  $(DP_VLT) $(RTL_PKG) $(DP_RTL) $(DP_TB)/tb_datapath.sv > $(DP_TEST)/verilator.log
+	set -o pipefail; $(DP_SIM) $$(cat $(DP_TEST)/good.args) | tee $(DP_TEST)/good.log
+	@# planted faults, each must be caught by its own check
+	! $(DP_SIM) $$(cat $(DP_TEST)/bad_sum.args) > $(DP_TEST)/bad_sum.log 2>&1
+	grep -q "MISMATCH tap cycle" $(DP_TEST)/bad_sum.log
+	! $(DP_SIM) $$(cat $(DP_TEST)/bad_count.args) > $(DP_TEST)/bad_count.log 2>&1
+	grep -q "MISMATCH saturation count" $(DP_TEST)/bad_count.log
+	! $(DP_SIM) $$(cat $(DP_TEST)/good.args) +collide=5000 > $(DP_TEST)/collide.log 2>&1
+	grep -q "reads a delay line word on its write edge" $(DP_TEST)/collide.log
+	! $(DP_SIM) $$(cat $(DP_TEST)/good.args) +restrobe=5000 > $(DP_TEST)/restrobe.log 2>&1
+	grep -q "sample_valid came again" $(DP_TEST)/restrobe.log
+	@# delay lines and multipliers of one unit must map to DP16KD and MULT18X18D
+	yosys -q -l $(DP_TEST)/dp_unit_synth.log -p "read_slang $(RTL_PKG) $(DP_RTL) --top dp_unit; \
+	  synth_ecp5 -nowidelut -top dp_unit; tee -q -o $(DP_TEST)/dp_unit_stat.json stat -json"
+	$(PYTHON) $(DP_TB)/dp_check.py cells $(DP_TEST)/dp_unit_stat.json DP16KD=8 MULT18X18D=5
+
+test-dp-model:
+	$(PYTHON) $(DP_TB)/dp_model_check.py
+
+# ---------------------------------------------------------------- synthesis and OOC timing
+DP_OOC  := $(DP_BUILD)/ooc
+DP_FREQ := 107
+DP_PNR  := nextpnr-ecp5 --85k --package CABGA554 --speed 8 --out-of-context \
+           --freq $(DP_FREQ) --placer static --seed 1
+
+synth-dp:
+	mkdir -p $(DP_OOC)
+	yosys -q -l $(DP_OOC)/datapath_top_synth.log -p "read_slang $(RTL_PKG) $(DP_RTL) --top datapath_top; \
+	  synth_ecp5 -nowidelut -top datapath_top; tee -q -o $(DP_OOC)/datapath_top_stat.json stat -json"
+	$(PYTHON) $(DP_TB)/dp_check.py cells $(DP_OOC)/datapath_top_stat.json DP16KD=128 MULT18X18D=80
+
+ooc-dp: synth-dp
+	yosys -q -l $(DP_OOC)/dp_unit_synth.log -p "read_slang $(RTL_PKG) $(DP_RTL) --top dp_unit; \
+	  synth_ecp5 -nowidelut -top dp_unit -json $(DP_OOC)/dp_unit.json; \
+	  tee -q -o $(DP_OOC)/dp_unit_stat.json stat -json"
+	$(DP_PNR) --json $(DP_OOC)/dp_unit.json --report $(DP_OOC)/dp_unit_report.json \
+	  -l $(DP_OOC)/dp_unit_pnr.log > /dev/null 2>&1
+	yosys -q -l $(DP_OOC)/partial_sum_tree_synth.log -p "read_slang $(RTL_PKG) $(DP_RTL) --top partial_sum_tree; \
+	  synth_ecp5 -nowidelut -top partial_sum_tree -json $(DP_OOC)/partial_sum_tree.json; \
+	  tee -q -o $(DP_OOC)/partial_sum_tree_stat.json stat -json"
+	$(DP_PNR) --json $(DP_OOC)/partial_sum_tree.json --report $(DP_OOC)/partial_sum_tree_report.json \
+	  -l $(DP_OOC)/partial_sum_tree_pnr.log > /dev/null 2>&1
+	$(PYTHON) $(DP_TB)/dp_check.py cells $(DP_OOC)/dp_unit_stat.json DP16KD=8 MULT18X18D=5
+	$(PYTHON) $(DP_TB)/dp_check.py cells $(DP_OOC)/partial_sum_tree_stat.json DP16KD=0 MULT18X18D=0
+	$(PYTHON) $(DP_TB)/dp_check.py fmax $(DP_OOC)/dp_unit_report.json $(DP_FREQ)
+	$(PYTHON) $(DP_TB)/dp_check.py fmax $(DP_OOC)/partial_sum_tree_report.json $(DP_FREQ)

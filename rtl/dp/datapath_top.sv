@@ -1,0 +1,86 @@
+// ============================================================================
+// datapath_top.sv : front ends, delay lines, interpolators and tree
+// ============================================================================
+module datapath_top
+  import bf_pkg::*;
+(
+  input  logic                                 clk_dp,
+  input  logic                                 rst_dp,
+  // Only the gain and shift fields of cfg are used, and the delay lines take
+  // the sample index mod 2048.
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  cfg_t                                 cfg,
+  input  logic                                 sample_valid,
+  input  logic [15:0]                          sample_index,
+  /* verilator lint_on UNUSEDSIGNAL */
+  input  logic [ELEMENTS-1:0][SAMPLE_BITS-1:0] sample_data,
+  input  logic [ELEMENTS-1:0][D_INT-1:0]       tap_addr,
+  input  logic [ELEMENTS-1:0][FRAC_BITS-1:0]   tap_frac,
+  input  tag_t                                 tap_tag,
+  output logic [TRIM_BITS-1:0]                 beam_sum,
+  output logic                                 beam_sat,
+  output tag_t                                 beam_tag,
+  output dp_stat_t                             dp_stat
+);
+
+  // ---------------------------------------------------------------- units
+  logic [UNITS-1:0][3:0][15:0] unit_value;
+  tag_t                        unit_tag [UNITS];
+
+  // Units are named by quadrant so that each quadrant can be placed as a region.
+  for (genvar q = 0; q < 4; q++) begin : quadrant
+    for (genvar r = 0; r < 4; r++) begin : unit
+      localparam int U = 4 * q + r;
+
+      logic [3:0][11:0] unit_sample;
+      logic [3:0][11:0] unit_gain;
+      logic [3:0][10:0] unit_addr;
+      logic [3:0][7:0]  unit_frac;
+
+      for (genvar c = 0; c < 4; c++) begin : element
+        localparam int E = dp_pkg::unit_element(U, c);
+        assign unit_sample[c] = sample_data[E];
+        assign unit_gain[c]   = cfg.gain[E];
+        assign unit_addr[c]   = tap_addr[E];
+        assign unit_frac[c]   = tap_frac[E];
+      end
+
+      dp_unit datapath_unit (
+        .clk          (clk_dp),
+        .rst          (rst_dp),
+        .sample_valid (sample_valid),
+        .sample_index (sample_index[10:0]),
+        .sample_data  (unit_sample),
+        .gain         (unit_gain),
+        .tap_addr     (unit_addr),
+        .tap_frac     (unit_frac),
+        .tap_tag      (tap_tag),
+        .value        (unit_value[U]),
+        .value_tag    (unit_tag[U])
+      );
+    end
+  end
+
+  // ---------------------------------------------------------------- tree
+  // The tag of unit 0 is used, the copies in the other units are removed in synthesis.
+  partial_sum_tree tree (
+    .clk        (clk_dp),
+    .rst        (rst_dp),
+    .shift      (cfg.shift),
+    .unit_value (unit_value),
+    .value_tag  (unit_tag[0]),
+    .beam_sum   (beam_sum),
+    .beam_sat   (beam_sat),
+    .beam_tag   (beam_tag)
+  );
+
+  // ---------------------------------------------------------------- saturation count
+  // Invalid lines are zeroed later in the framer, so their clipping is not counted.
+  always_ff @(posedge clk_dp) begin
+    if (rst_dp)
+      dp_stat.saturations <= '0;
+    else if (beam_sat && beam_tag.valid && !beam_tag.invalid && dp_stat.saturations != '1)
+      dp_stat.saturations <= dp_stat.saturations + 16'd1;
+  end
+
+endmodule

@@ -1,0 +1,353 @@
+// ============================================================================
+// host_regs.sv : register file and host request decode in dp
+// ============================================================================
+module host_regs (
+  input  logic                  clk_dp,
+  input  logic                  rst_dp,
+  input  logic                  rst_cfg,
+
+  // held requests from the sck domain
+  input  logic                  write_toggle,
+  input  logic [15:0]           write_address,
+  input  logic [31:0]           write_data,
+  input  logic                  read_toggle,
+  input  logic                  read_status,
+  input  logic [15:0]           read_address,
+  input  logic                  stream_toggle,
+  input  logic                  stream_first,
+  input  logic [63:0]           stream_data,
+  output logic [31:0]           read_value,
+
+  // table FIFO write side
+  input  logic                  fifo_rst,
+  input  logic [9:0]            fifo_free,
+  output logic                  fifo_write,
+  output logic [64:0]           fifo_entry,
+  input  logic                  mem_ready,
+
+  output bf_pkg::cfg_t          cfg,
+  output logic [4:0]            command,
+  output logic                  evt_we,
+  output logic [9:0]            evt_addr,
+  output logic [35:0]           evt_wdata,
+
+  input  bf_pkg::gen_stat_t     gen_stat,
+  input  bf_pkg::adc_stat_t     adc_stat,
+  input  bf_pkg::dp_stat_t      dp_stat,
+  input  bf_pkg::link_stat_t    link_stat,
+  input  logic                  pll_sys_lost,
+  input  logic                  pll_link_lost,
+  output logic                  status_irq
+);
+
+  import bf_pkg::*;
+
+  localparam logic [31:0] ID_VALUE      = 32'h4D574246;
+  localparam logic [31:0] VERSION_VALUE = 32'h00010000;
+
+  // ---------------------------------------------------------------- request arrival
+  // The toggles are taken as they are during rst_cfg, so no request is invented
+  // at release. rst_dp does not stop this logic: it only makes the port busy.
+  logic write_level, write_seen, write_arrive;
+  logic read_level,  read_seen,  read_arrive;
+  logic stream_level, stream_seen, stream_arrive;
+  logic busy;
+
+  sync_bit #(.WIDTH(3)) request_sync (
+    .clk (clk_dp),
+    .rst (1'b0),
+    .d   ({write_toggle, read_toggle, stream_toggle}),
+    .q   ({write_level, read_level, stream_level})
+  );
+
+  always_ff @(posedge clk_dp) begin
+    write_seen  <= write_level;
+    read_seen   <= read_level;
+    stream_seen <= stream_level;
+  end
+
+  assign write_arrive  = (write_level  != write_seen)  && !rst_cfg;
+  assign read_arrive   = (read_level   != read_seen)   && !rst_cfg;
+  assign stream_arrive = (stream_level != stream_seen) && !rst_cfg;
+  assign busy          = rst_dp || rst_cfg;
+
+  // ---------------------------------------------------------------- registers
+  logic        enable;
+  logic        afe_cmd_valid;
+  logic        link_test;
+  logic [1:0]  adc_test;
+  logic [11:0] latency;
+  logic [2:0]  shift;
+  logic [1:0]  decision_edge;
+  logic [5:0]  afe_pipe;
+  logic [10:0] event_count;
+  logic [15:0] wake_timeout;
+  logic [4:0]  afe_cmd_count;
+  logic [23:0] afe_pattern_on;
+  logic [23:0] afe_pattern_off;
+  logic [SEGMENTS-1:1][10:0]          seg_start;
+  logic [ELEMENTS-1:0][GAIN_BITS-1:0] gain;
+  logic [AFE_COMMANDS-1:0][23:0]      afe_cmd;
+  logic [9:0]  event_address;
+  logic [21:0] table_address;
+  logic [10:0] sticky;
+  logic [10:0] sticky_set;
+  logic        dropped;
+  logic        drop_now;
+  logic        status_clear;
+
+  always_ff @(posedge clk_dp) begin
+    evt_we  <= 1'b0;
+    command <= '0;
+    if (rst_cfg) begin
+      enable          <= 1'b0;
+      afe_cmd_valid   <= 1'b0;
+      link_test       <= 1'b0;
+      adc_test        <= '0;
+      latency         <= '0;
+      shift           <= '0;
+      decision_edge   <= '0;
+      afe_pipe        <= 6'd8;
+      event_count     <= 11'd1024;
+      wake_timeout    <= 16'd1000;
+      afe_cmd_count   <= '0;
+      afe_pattern_on  <= '0;
+      afe_pattern_off <= '0;
+      seg_start       <= '0;
+      gain            <= {ELEMENTS{12'd1024}};
+      afe_cmd         <= '0;
+      event_address   <= '0;
+      evt_addr        <= '0;
+      evt_wdata       <= '0;
+    end else if (write_arrive && !busy) begin
+      unique casez (write_address)
+        16'h0002: {adc_test, link_test, afe_cmd_valid, enable} <= {write_data[5:4], write_data[2:0]};
+        16'h0004: command         <= write_data[4:0];
+        16'h0005: latency         <= write_data[11:0];
+        16'h0006: shift           <= write_data[2:0];
+        16'h0007: decision_edge   <= write_data[1:0];
+        16'h0008: afe_pipe        <= write_data[5:0];
+        16'h0009: event_count     <= write_data[10:0];
+        16'h000A: wake_timeout    <= write_data[15:0];
+        16'h000B: afe_cmd_count   <= write_data[4:0];
+        16'h000C: afe_pattern_on  <= write_data[23:0];
+        16'h000D: afe_pattern_off <= write_data[23:0];
+        16'h0020: event_address   <= write_data[9:0];
+        16'h0021: begin
+          evt_we        <= 1'b1;
+          evt_addr      <= event_address;
+          evt_wdata     <= {13'd0, write_data[22:0]};
+          event_address <= event_address + 1'b1;
+        end
+        16'b0000_0000_0001_????: if (write_address[3:0] >= 4'd1 && write_address[3:0] <= 4'd11)
+                                   seg_start[write_address[3:0]] <= write_data[10:0];
+        16'b0000_0000_01??_????: gain[write_address[5:0]]    <= write_data[11:0];
+        16'b0000_0000_1000_????: afe_cmd[write_address[3:0]] <= write_data[23:0];
+        default: ;
+      endcase
+    end
+  end
+
+  always_comb begin
+    cfg                 = '0;
+    cfg.enable          = enable;
+    cfg.latency         = latency;
+    cfg.shift           = shift;
+    cfg.decision_edge   = decision_edge;
+    cfg.afe_pipe        = afe_pipe;
+    cfg.event_count     = event_count;
+    cfg.seg_start       = seg_start;
+    cfg.gain            = gain;
+    cfg.afe_cmd         = afe_cmd;
+    cfg.afe_cmd_count   = afe_cmd_count;
+    cfg.afe_cmd_valid   = afe_cmd_valid;
+    cfg.afe_pattern_on  = afe_pattern_on;
+    cfg.afe_pattern_off = afe_pattern_off;
+    cfg.adc_test        = adc_test;
+    cfg.link_test       = link_test;
+    cfg.wake_timeout_us = wake_timeout;
+  end
+
+  // ---------------------------------------------------------------- interrupt
+  always_ff @(posedge clk_dp) begin
+    if (rst_cfg) status_irq <= 1'b0;
+    else         status_irq <= |sticky;
+  end
+
+  // ---------------------------------------------------------------- sticky status
+  // Counters set their bit on a step up; a count cleared by a unit reset does not.
+  logic        trig_phase_q, align_failed_q, alarm_left_q, alarm_right_q;
+  logic [15:0] underruns_q, rejects_q, corrected_q, uncorrectable_q, saturations_q;
+
+  function automatic logic stepped(input logic [15:0] now, input logic [15:0] previous);
+    return now != previous && now != 16'd0;
+  endfunction
+
+  always_ff @(posedge clk_dp) begin
+    trig_phase_q    <= gen_stat.trig_phase_error;
+    align_failed_q  <= adc_stat.align_failed;
+    alarm_left_q    <= adc_stat.alarm_left;
+    alarm_right_q   <= adc_stat.alarm_right;
+    underruns_q     <= gen_stat.underruns;
+    rejects_q       <= gen_stat.rejects;
+    corrected_q     <= gen_stat.ecc_corrected;
+    uncorrectable_q <= gen_stat.ecc_uncorrectable;
+    saturations_q   <= dp_stat.saturations;
+  end
+
+  assign sticky_set = {
+    adc_stat.alarm_right  && !alarm_right_q,
+    adc_stat.alarm_left   && !alarm_left_q,
+    adc_stat.align_failed && !align_failed_q,
+    stepped(dp_stat.saturations, saturations_q),
+    stepped(gen_stat.ecc_uncorrectable, uncorrectable_q),
+    stepped(gen_stat.ecc_corrected, corrected_q),
+    stepped(gen_stat.rejects, rejects_q),
+    stepped(gen_stat.underruns, underruns_q),
+    gen_stat.trig_phase_error && !trig_phase_q,
+    pll_link_lost,
+    pll_sys_lost
+  };
+
+  always_ff @(posedge clk_dp) begin
+    if (rst_cfg)
+      sticky <= '0;
+    else if (write_arrive && !busy && write_address == 16'h0003)
+      sticky <= (sticky & ~write_data[10:0]) | sticky_set;
+    else
+      sticky <= sticky | sticky_set;
+  end
+
+  // ---------------------------------------------------------------- table stream
+  logic        frame_dropping;
+  logic        data_pending;
+  logic [63:0] data_held;
+  logic        fifo_rst_q;
+  logic        stream_ok;
+
+  assign stream_ok = !busy && !fifo_rst && (stream_first ? fifo_free >= 10'd2 : (!frame_dropping && fifo_free >= 10'd1));
+
+  always_ff @(posedge clk_dp) begin
+    fifo_write <= 1'b0;
+    fifo_rst_q <= fifo_rst;
+    if (rst_cfg) begin
+      table_address  <= '0;
+      frame_dropping <= 1'b0;
+      data_pending   <= 1'b0;
+    end else begin
+      if (write_arrive && !busy && write_address == 16'h0023)
+        table_address <= {write_data[21:1], 1'b0};
+
+      if (data_pending) begin
+        fifo_write    <= 1'b1;
+        fifo_entry    <= {1'b0, data_held};
+        data_pending  <= 1'b0;
+        table_address <= table_address + 1'b1;
+      end
+
+      if (stream_arrive) begin
+        if (stream_first) frame_dropping <= 1'b0;
+        if (!stream_ok) begin
+          frame_dropping <= 1'b1;
+        end else if (stream_first) begin
+          fifo_write   <= 1'b1;
+          fifo_entry   <= {1'b1, 42'd0, table_address};
+          data_held    <= stream_data;
+          data_pending <= 1'b1;
+        end else begin
+          fifo_write    <= 1'b1;
+          fifo_entry    <= {1'b0, stream_data};
+          table_address <= table_address + 1'b1;
+        end
+      end
+    end
+  end
+
+  // ---------------------------------------------------------------- dropped flag
+  // A flush of a FIFO that still holds words also counts as a drop.
+  assign drop_now = (write_arrive && busy)
+                 || (stream_arrive && !stream_ok)
+                 || (fifo_rst && !fifo_rst_q && fifo_free != 10'd512);
+
+  always_ff @(posedge clk_dp) begin
+    if (rst_cfg)           dropped <= 1'b0;
+    else if (drop_now)     dropped <= 1'b1;
+    else if (status_clear) dropped <= 1'b0;
+  end
+
+  // ---------------------------------------------------------------- reads
+  // read_value is held from here until the next read, so the sck side can load
+  // it at the end of the dummy cycles without a synchronizer.
+  logic        read_pending;
+  logic        read_kind;
+  logic [15:0] address;
+  logic [31:0] value;
+  logic [7:0]  status_byte;
+
+  assign status_byte = {4'd0, dropped, !fifo_rst && fifo_free >= 10'd17, mem_ready && !fifo_rst, !busy};
+
+  always_comb begin
+    value = '0;
+    unique casez (address)
+      16'h0000: value = ID_VALUE;
+      16'h0001: value = VERSION_VALUE;
+      16'h0002: value = {26'd0, adc_test, 1'b0, link_test, afe_cmd_valid, enable};
+      16'h0003: value = {10'd0, gen_stat.armed, gen_stat.line_active, adc_stat.clock_right,
+                         adc_stat.clock_left, adc_stat.training, adc_stat.aligned, 5'd0, sticky};
+      16'h0005: value = {20'd0, latency};
+      16'h0006: value = {29'd0, shift};
+      16'h0007: value = {30'd0, decision_edge};
+      16'h0008: value = {26'd0, afe_pipe};
+      16'h0009: value = {21'd0, event_count};
+      16'h000A: value = {16'd0, wake_timeout};
+      16'h000B: value = {27'd0, afe_cmd_count};
+      16'h000C: value = {8'd0, afe_pattern_on};
+      16'h000D: value = {8'd0, afe_pattern_off};
+      16'h0020: value = {22'd0, event_address};
+      16'h0023: value = {10'd0, table_address};
+      16'h0030: value = {16'd0, gen_stat.ecc_corrected};
+      16'h0031: value = {16'd0, gen_stat.ecc_uncorrectable};
+      16'h0032: value = {16'd0, gen_stat.underruns};
+      16'h0033: value = {16'd0, gen_stat.rejects};
+      16'h0034: value = {22'd0, gen_stat.last_bad_event};
+      16'h0035: value = {22'd0, gen_stat.event_number};
+      16'h0036: value = {16'd0, dp_stat.saturations};
+      16'h0037: value = {16'd0, adc_stat.wake_time_us};
+      16'h0038: value = {16'd0, adc_stat.wakes};
+      16'h0039: value = adc_stat.failed_lanes;
+      16'h003A: value = {28'd0, adc_stat.phase_right, adc_stat.phase_left};
+      16'h003B: value = {link_stat.stale_slots, 15'd0, link_stat.grid_valid};
+      16'b0000_0000_0001_????: if (address[3:0] >= 4'd1 && address[3:0] <= 4'd11)
+                                 value = {21'd0, seg_start[address[3:0]]};
+      16'b0000_0000_01??_????: value = {20'd0, gain[address[5:0]]};
+      16'b0000_0000_1000_????: value = {8'd0, afe_cmd[address[3:0]]};
+      default: value = '0;
+    endcase
+  end
+
+  // the flag is cleared in the cycle its value is captured, a new drop wins
+  assign status_clear = read_pending && read_kind;
+
+  always_ff @(posedge clk_dp) begin
+    if (rst_cfg) begin
+      read_pending <= 1'b0;
+      read_kind    <= 1'b0;
+      address      <= '0;
+      read_value   <= '0;
+    end else begin
+      read_pending <= read_arrive;
+      if (read_arrive) begin
+        read_kind <= read_status;
+        address   <= read_address;
+      end
+      if (read_pending) begin
+        if (read_kind) begin
+          read_value   <= {status_byte, 24'd0};
+        end else begin
+          read_value   <= busy ? 32'd0 : value;
+        end
+      end
+    end
+  end
+
+endmodule

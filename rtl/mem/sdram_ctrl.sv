@@ -1,0 +1,338 @@
+// ============================================================================
+// sdram_ctrl.sv : SDR SDRAM command sequencer with refresh
+// ============================================================================
+module sdram_ctrl #(
+  parameter int POWER_UP_CYCLES  = 10000,
+  parameter int REFRESH_INTERVAL = 780,
+  parameter int CATCH_UP         = 8,
+  parameter int RECOVER_CYCLES   = 8,
+  parameter int T_RCD            = 2,
+  parameter int T_RP             = 2,
+  parameter int T_RAS            = 5,
+  parameter int T_WR             = 2,
+  parameter int T_MRD            = 2,
+  parameter int T_RFC            = 7,
+  parameter int READ_LATENCY     = 4
+) (
+  input  logic         clk,
+  input  logic         rst,
+  input  logic         rst_power,
+
+  // page reads
+  input  logic         read_request,
+  input  logic [14:0]  read_page,
+  output logic         read_accept,
+  output logic         read_active,
+  output logic         read_valid,
+  output logic [15:0]  read_data,
+
+  // nine-word pair writes
+  input  logic         write_request,
+  input  logic [23:0]  write_address,
+  input  logic [143:0] write_data,
+  output logic         write_accept,
+
+  output logic         ready,
+
+  // pins
+  output logic         sd_cke,
+  output logic         sd_cs_n,
+  output logic         sd_ras_n,
+  output logic         sd_cas_n,
+  output logic         sd_we_n,
+  output logic [1:0]   sd_ba,
+  output logic [12:0]  sd_a,
+  output logic [1:0]   sd_dqm,
+  output logic [15:0]  sd_dq_o,
+  output logic         sd_dq_oe,
+  input  logic [15:0]  sd_dq_i
+);
+
+  // ---------------------------------------------------------------- commands
+  // {cs_n, ras_n, cas_n, we_n}
+  localparam logic [3:0] CMD_MODE      = 4'b0000;
+  localparam logic [3:0] CMD_REFRESH   = 4'b0001;
+  localparam logic [3:0] CMD_PRECHARGE = 4'b0010;
+  localparam logic [3:0] CMD_ACTIVE    = 4'b0011;
+  localparam logic [3:0] CMD_WRITE     = 4'b0100;
+  localparam logic [3:0] CMD_READ      = 4'b0101;
+  localparam logic [3:0] CMD_TERMINATE = 4'b0110;
+  localparam logic [3:0] CMD_NOP       = 4'b0111;
+
+  // Full page, sequential, CAS latency 3, single-location writes
+  localparam logic [12:0] MODE_WORD = 13'h0237;
+
+  localparam int PAGE_WORDS = 512;
+  localparam int PAIR_WORDS = 9;
+
+  typedef enum logic [3:0] {
+    POWER_WAIT,
+    INIT_PRECHARGE,
+    INIT_REFRESH,
+    INIT_MODE,
+    RECOVER_WAIT,
+    RECOVER_PRECHARGE,
+    IDLE,
+    READ_COLUMN,
+    READ_BURST,
+    READ_PRECHARGE,
+    WRITE_COLUMN,
+    WRITE_RECOVER,
+    WRITE_PRECHARGE
+  } state_e;
+
+  state_e      state;
+  logic [13:0] timer;
+  logic [2:0]  ras_timer;
+  logic        init_done;
+  logic [1:0]  init_refreshes;
+  logic [3:0]  refresh_pending;
+  logic [9:0]  refresh_timer;
+  logic        refresh_tick;
+  logic        refresh_issue;
+
+  logic [3:0]  command;
+  logic [1:0]  bank;
+  logic [12:0] address;
+  logic        drive;
+  logic [15:0] write_word;
+  logic        expect_data;
+
+  logic [23:0]  pair_address;
+  logic [143:0] pair_data;
+  logic [3:0]   pair_left;
+
+  // ---------------------------------------------------------------- power-up flag
+  // Only the power-on reset repeats the initialization, so a mem reset keeps the contents.
+  always_ff @(posedge clk) begin
+    if (rst_power)                                        init_done <= 1'b0;
+    else if (state == INIT_MODE && timer == 0 && !rst)    init_done <= 1'b1;
+  end
+
+  // ---------------------------------------------------------------- refresh debt
+  always_ff @(posedge clk) begin
+    if (rst || !init_done) begin
+      refresh_timer <= '0;
+      refresh_tick  <= 1'b0;
+    end else begin
+      refresh_tick  <= (refresh_timer == 10'(REFRESH_INTERVAL - 1));
+      refresh_timer <= (refresh_timer == 10'(REFRESH_INTERVAL - 1)) ? '0 : refresh_timer + 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst)
+      refresh_pending <= 4'(CATCH_UP);
+    else if (state == INIT_MODE)
+      refresh_pending <= '0;
+    else if (refresh_tick && !refresh_issue && refresh_pending != 4'hF)
+      refresh_pending <= refresh_pending + 1'b1;
+    else if (!refresh_tick && refresh_issue)
+      refresh_pending <= refresh_pending - 1'b1;
+  end
+
+  assign refresh_issue = (state == IDLE) && (timer == 0) && (refresh_pending != 0);
+
+  // ---------------------------------------------------------------- sequencer
+  always_ff @(posedge clk) begin
+    command      <= CMD_NOP;
+    drive        <= 1'b0;
+    expect_data  <= 1'b0;
+    read_accept  <= 1'b0;
+    write_accept <= 1'b0;
+    if (timer != 0)     timer     <= timer - 1'b1;
+    if (ras_timer != 0) ras_timer <= ras_timer - 1'b1;
+
+    if (rst) begin
+      if (init_done) begin
+        state <= RECOVER_WAIT;
+        timer <= 14'(RECOVER_CYCLES - 1);
+      end else begin
+        state <= POWER_WAIT;
+        timer <= 14'(POWER_UP_CYCLES - 1);
+      end
+      ras_timer      <= '0;
+      init_refreshes <= '0;
+      bank           <= '0;
+      address        <= '0;
+      pair_left      <= '0;
+    end else if (timer == 0) begin
+      unique case (state)
+
+        // power-up sequence
+        POWER_WAIT: begin
+          state <= INIT_PRECHARGE;
+        end
+
+        INIT_PRECHARGE: begin
+          command        <= CMD_PRECHARGE;
+          address        <= 13'h0400;
+          timer          <= 14'(T_RP - 1);
+          init_refreshes <= 2'd2;
+          state          <= INIT_REFRESH;
+        end
+
+        INIT_REFRESH: begin
+          command        <= CMD_REFRESH;
+          timer          <= 14'(T_RFC - 1);
+          init_refreshes <= init_refreshes - 1'b1;
+          if (init_refreshes == 1) state <= INIT_MODE;
+        end
+
+        INIT_MODE: begin
+          command <= CMD_MODE;
+          bank    <= '0;
+          address <= MODE_WORD;
+          timer   <= 14'(T_MRD - 1);
+          state   <= IDLE;
+        end
+
+        // after a mem reset: end any open burst, close every bank
+        RECOVER_WAIT: begin
+          command <= CMD_TERMINATE;
+          state   <= RECOVER_PRECHARGE;
+        end
+
+        RECOVER_PRECHARGE: begin
+          command <= CMD_PRECHARGE;
+          address <= 13'h0400;
+          timer   <= 14'(T_RP - 1);
+          state   <= IDLE;
+        end
+
+        // arbitration: refresh, then reads, then writes
+        // Writes wait for the whole fetch, not just one page, because a word pair can straddle a
+        // page boundary and a write between two page reads would tear it.
+        IDLE: begin
+          if (refresh_pending != 0) begin
+            command <= CMD_REFRESH;
+            timer   <= 14'(T_RFC - 1);
+          end else if (write_request && !read_request) begin
+            command      <= CMD_ACTIVE;
+            bank         <= write_address[10:9];
+            address      <= write_address[23:11];
+            pair_address <= write_address;
+            pair_data    <= write_data;
+            pair_left    <= 4'(PAIR_WORDS);
+            write_accept <= 1'b1;
+            ras_timer    <= 3'(T_RAS - 1);
+            timer        <= 14'(T_RCD - 1);
+            state        <= WRITE_COLUMN;
+          end else if (read_request) begin
+            command     <= CMD_ACTIVE;
+            bank        <= read_page[1:0];
+            address     <= read_page[14:2];
+            read_accept <= 1'b1;
+            ras_timer   <= 3'(T_RAS - 1);
+            timer       <= 14'(T_RCD - 1);
+            state       <= READ_COLUMN;
+          end
+        end
+
+        // full-page read of 512 words, cut by burst terminate
+        READ_COLUMN: begin
+          command     <= CMD_READ;
+          address     <= '0;
+          expect_data <= 1'b1;
+          timer       <= 14'(PAGE_WORDS - 1);
+          state       <= READ_BURST;
+        end
+
+        READ_BURST: begin
+          command <= CMD_TERMINATE;
+          state   <= READ_PRECHARGE;
+        end
+
+        READ_PRECHARGE: begin
+          if (ras_timer == 0) begin
+            command <= CMD_PRECHARGE;
+            address <= 13'h0000;
+            timer   <= 14'(T_RP - 1);
+            state   <= IDLE;
+          end
+        end
+
+        // one word per cycle until the pair or the page ends
+        WRITE_COLUMN: begin
+          command      <= CMD_WRITE;
+          address      <= {4'b0000, pair_address[8:0]};
+          drive        <= 1'b1;
+          write_word   <= pair_data[15:0];
+          pair_address <= pair_address + 1'b1;
+          pair_data    <= pair_data >> 16;
+          pair_left    <= pair_left - 1'b1;
+          if (pair_left == 1 || pair_address[8:0] == 9'h1FF) begin
+            timer <= 14'(T_WR - 1);
+            state <= WRITE_PRECHARGE;
+          end
+        end
+
+        WRITE_PRECHARGE: begin
+          if (ras_timer == 0) begin
+            command <= CMD_PRECHARGE;
+            address <= 13'h0000;
+            timer   <= 14'(T_RP - 1);
+            if (pair_left == 0) state <= IDLE;
+            else                state <= WRITE_RECOVER;
+          end
+        end
+
+        // pair crosses into the next page
+        WRITE_RECOVER: begin
+          command   <= CMD_ACTIVE;
+          bank      <= pair_address[10:9];
+          address   <= pair_address[23:11];
+          ras_timer <= 3'(T_RAS - 1);
+          timer     <= 14'(T_RCD - 1);
+          state     <= WRITE_COLUMN;
+        end
+
+        default: state <= IDLE;
+      endcase
+    end else if (state == READ_BURST) begin
+      expect_data <= 1'b1;
+    end
+  end
+
+  // ready once the catch-up refreshes are done
+  always_ff @(posedge clk) begin
+    if (rst)                                                       ready <= 1'b0;
+    else if (init_done && state == IDLE && refresh_pending == 0)   ready <= 1'b1;
+  end
+
+  // ---------------------------------------------------------------- pin registers
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      {sd_cs_n, sd_ras_n, sd_cas_n, sd_we_n} <= CMD_NOP;
+      sd_ba    <= '0;
+      sd_a     <= '0;
+      sd_dq_oe <= 1'b0;
+    end else begin
+      {sd_cs_n, sd_ras_n, sd_cas_n, sd_we_n} <= command;
+      sd_ba    <= bank;
+      sd_a     <= address;
+      sd_dq_oe <= drive;
+    end
+    sd_dq_o <= write_word;
+  end
+
+  assign sd_cke = 1'b1;
+  assign sd_dqm = init_done ? 2'b00 : 2'b11;
+
+  // ---------------------------------------------------------------- read capture
+  // The capture edge is READ_LATENCY cycles after the READ leaves its register
+  // (CAS latency 3 plus the forwarded-clock and board round trip).
+  logic [15:0]             capture;
+  logic [READ_LATENCY:0]   expect_pipe;
+
+  always_ff @(posedge clk) begin
+    capture <= sd_dq_i;
+    if (rst) expect_pipe <= '0;
+    else     expect_pipe <= {expect_pipe[READ_LATENCY-1:0], expect_data};
+  end
+
+  assign read_valid  = expect_pipe[READ_LATENCY];
+  assign read_data   = capture;
+  assign read_active = state == READ_COLUMN || state == READ_BURST || state == READ_PRECHARGE || expect_pipe != '0;
+
+endmodule

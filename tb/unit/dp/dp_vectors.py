@@ -1,0 +1,401 @@
+#!/usr/bin/env python3
+# ============================================================================
+# dp_vectors.py : datapath stimulus and expected beams
+# ============================================================================
+"""Per-cycle stimulus and expected beam sums for tb_datapath.
+
+The delay lines are modelled per element and word with the write and read
+edges of the RTL, so a tap returns whatever its words hold when the banks are
+read, including older data where a reset dropped a write.
+"""
+
+import argparse
+import itertools
+import pathlib
+import random
+import re
+
+ELEMENTS = 64
+LINE_DEPTH = 2048
+
+
+# ---------------------------------------------------------------- pipeline figures under test
+def package_constants():
+    text = (pathlib.Path(__file__).resolve().parents[3] / "rtl" / "dp" / "dp_pkg.sv").read_text()
+    found = dict(re.findall(r"localparam int (\w+)\s*=\s*(\d+);", text))
+    names = ["WRITE_EDGES", "READ_EDGES", "INTERP_EDGES", "TREE_EDGES"]
+    if any(name not in found for name in names):
+        raise SystemExit(f"dp_vectors: dp_pkg lacks one of {names}")
+    return [int(found[name]) for name in names]
+
+
+WRITE_EDGES, READ_EDGES, INTERP_EDGES, TREE_EDGES = package_constants()
+TAP_LATENCY = INTERP_EDGES + TREE_EDGES
+# edges from a tap to the load of the shift register of the scaling stage
+SHIFT_EDGE = TAP_LATENCY - 3
+
+
+# ---------------------------------------------------------------- stimulus word
+# fields LSB first
+FIELDS = [
+    ("sample_valid", 1),
+    ("sample_index", 16),
+    ("sample_data", 64 * 12),
+    ("tap_addr", 64 * 11),
+    ("tap_frac", 64 * 8),
+    ("tap_tag", 32),
+    ("shift", 3),
+    ("gain", 64 * 12),
+    ("reset", 1),
+]
+WORD_BITS = 2816
+TAG_OFFSET = 1 + 16 + 64 * 12 + 64 * 11 + 64 * 8
+
+COVERAGE = (["trim clipped high", "trim clipped low", "read across wrap",
+             "tile sum maximum", "tile sum minimum", "invalid line tag"]
+            + [f"minimum age column {c}" for c in range(4)]
+            + ["tap lost in reset", "tap in first cycle after reset", "write lost in reset",
+               "older word after lost write", "read avoided on write edge"]
+            + [f"shift {s} clipped" for s in range(6)]
+            + [f"shift {s} in range" for s in range(8)])
+
+
+# ---------------------------------------------------------------- arithmetic
+def saturate(value):
+    clipped = max(-32768, min(32767, value))
+    return clipped, clipped != value
+
+
+def trim(sample, gain):
+    return saturate((sample * gain + 32) >> 6)[0]
+
+
+def interpolate(x0, x1, frac):
+    return x0 + ((frac * (x1 - x0) + 128) >> 8)
+
+
+def scale(total, shift):
+    rounding = 1 << (shift - 1) if shift else 0
+    return saturate((total + rounding) >> shift)
+
+
+def column(element):
+    return element % 8 % 4
+
+
+def pack(values, width):
+    word = 0
+    for i, value in enumerate(values):
+        word |= (value & ((1 << width) - 1)) << (i * width)
+    return word
+
+
+# ---------------------------------------------------------------- generator
+class Bench:
+    def __init__(self, seed, first_index):
+        self.rng = random.Random(seed)
+        self.first_index = first_index
+        self.line = [[None] * LINE_DEPTH for _ in range(ELEMENTS)]
+        self.latest = [-1] * ELEMENTS
+        self.writes = {}
+        self.cycle = 0
+        self.samples = 0
+        self.gain = [1024] * ELEMENTS
+        self.shift = 0
+        self.words = []
+        self.expect = []
+        self.saturations = 0
+        self.valid_taps = 0
+        self.written_edge = [[None] * LINE_DEPTH for _ in range(ELEMENTS)]
+        self.coverage = {name: 0 for name in COVERAGE}
+        self.reset_edges = set()
+        self.taps = []
+        self.first_after_reset = []
+        self.stale = set()
+        self.edge_writes = set()
+
+    def address(self, sample):
+        return (self.first_index + sample) % LINE_DEPTH
+
+    def reset_between(self, first, last):
+        return any(edge in self.reset_edges for edge in range(first, last + 1))
+
+    def apply_writes(self, last_edge):
+        for edge in sorted(e for e in self.writes if e <= last_edge):
+            for element, sample, value, strobe in self.writes.pop(edge):
+                # a reset on any edge from the strobe to the write enable drops the write
+                if self.reset_between(strobe, edge - 1):
+                    self.coverage["write lost in reset"] += 1
+                    if self.line[element][self.address(sample)] is not None:
+                        self.stale.add((element, self.address(sample)))
+                    continue
+                self.stale.discard((element, self.address(sample)))
+                self.line[element][self.address(sample)] = value
+                self.written_edge[element][self.address(sample)] = edge
+                self.latest[element] = max(self.latest[element], sample)
+
+    def pick(self, element, mode, block):
+        latest = self.latest[element]
+        if latest < 1:
+            return None
+        low = max(0, latest - (LINE_DEPTH - 1))
+        if mode == "fresh":
+            first = latest - 1
+        elif mode == "old":
+            first = min(latest - 1, low + self.rng.randrange(4))
+        elif mode == "wrap":
+            first = latest - 1 - (self.address(latest - 1) + 1) % LINE_DEPTH
+            if first < low:
+                first = latest - 1
+        elif mode == "block" and block is not None:
+            first = self.rng.randrange(block[0], block[1] - 1)
+            if first + 1 > latest or first < low:
+                first = latest - 1
+        else:
+            first = self.rng.randrange(low, latest)
+
+        # Samples lost in a reset leave holes, and a word written on the read
+        # edge is undefined in the EBR, so move to the nearest usable pair.
+        for candidate in itertools.chain(range(first, low - 1, -1), range(first + 1, latest)):
+            if self.usable(element, candidate):
+                return self.address(candidate)
+        return None
+
+    def usable(self, element, first):
+        words = {self.address(first), self.address(first + 1)}
+        if None in (self.line[element][word] for word in words):
+            return False
+        if any((element, word) in self.edge_writes for word in words):
+            self.coverage["read avoided on write edge"] += 1
+            return False
+        return True
+
+    def step(self, sample_values=None, taps=None, block=None, reset=False):
+        """One dp cycle. sample_values strobes sample_valid, taps is a tap mode or None."""
+        rng = self.rng
+        if reset:
+            self.reset_edges.add(self.cycle)
+        fields = dict.fromkeys(name for name, _ in FIELDS)
+        fields["sample_valid"] = 0
+        fields["sample_index"] = rng.getrandbits(16)
+        fields["sample_data"] = rng.getrandbits(ELEMENTS * 12)
+
+        if sample_values is not None:
+            index = (self.first_index + self.samples) % 65536
+            fields["sample_valid"] = 1
+            fields["sample_index"] = index
+            fields["sample_data"] = pack(sample_values, 12)
+            for element in range(ELEMENTS):
+                edge = self.cycle + WRITE_EDGES + column(element)
+                value = trim(sample_values[element], self.gain[element])
+                if value == 32767 and sample_values[element] * self.gain[element] + 32 >= 32768 * 64:
+                    self.coverage["trim clipped high"] += 1
+                if value == -32768 and sample_values[element] * self.gain[element] + 32 < -32768 * 64:
+                    self.coverage["trim clipped low"] += 1
+                self.writes.setdefault(edge, []).append((element, self.samples, value, self.cycle))
+            self.samples += 1
+
+        # the banks are read on edge cycle + READ_EDGES and see every earlier write
+        self.apply_writes(self.cycle + READ_EDGES - 1)
+
+        self.edge_writes = {(element, self.address(sample))
+                            for element, sample, _, _ in self.writes.get(self.cycle + READ_EDGES, [])}
+        fields["tap_addr"] = rng.getrandbits(ELEMENTS * 11)
+        fields["tap_frac"] = rng.getrandbits(ELEMENTS * 8)
+        fractions = list(fields["tap_frac"].to_bytes(ELEMENTS, "little"))
+        tag = rng.getrandbits(32) & ~(1 << 31)
+        expect = 0
+        if taps is not None:
+            picked = [self.pick(e, taps(e) if callable(taps) else taps, block) for e in range(ELEMENTS)]
+            if None not in picked:
+                addresses = picked
+                fields["tap_addr"] = pack(addresses, 11)
+                tag |= 1 << 31
+                total = 0
+                for e in range(ELEMENTS):
+                    x0 = self.line[e][addresses[e]]
+                    x1 = self.line[e][(addresses[e] + 1) % LINE_DEPTH]
+                    total += interpolate(x0, x1, fractions[e])
+                    if {(e, addresses[e]), (e, (addresses[e] + 1) % LINE_DEPTH)} & self.stale:
+                        self.coverage["older word after lost write"] += 1
+                    if addresses[e] == LINE_DEPTH - 1:
+                        self.coverage["read across wrap"] += 1
+                    if self.written_edge[e][(addresses[e] + 1) % LINE_DEPTH] == self.cycle + READ_EDGES - 1:
+                        self.coverage[f"minimum age column {column(e)}"] += 1
+                beam, clipped = scale(total, self.shift)
+                invalid = (tag >> 16) & 1
+                if total == 64 * 32767:
+                    self.coverage["tile sum maximum"] += 1
+                if total == -64 * 32768:
+                    self.coverage["tile sum minimum"] += 1
+                if invalid:
+                    self.coverage["invalid line tag"] += 1
+                # shifts 6 and 7 cannot clip, because |total| <= 2^21
+                self.coverage[f"shift {self.shift} {'clipped' if clipped else 'in range'}"] += 1
+                expect = (1 << 17) | (int(clipped) << 16) | (beam & 0xFFFF)
+                self.taps.append(self.cycle)
+
+        fields["tap_tag"] = tag
+        fields["shift"] = self.shift
+        fields["gain"] = pack(self.gain, 12)
+        fields["reset"] = int(reset)
+
+        word, offset = 0, 0
+        for name, width in FIELDS:
+            word |= (fields[name] & ((1 << width) - 1)) << offset
+            offset += width
+        self.words.append(word)
+        self.expect.append(expect)
+        self.cycle += 1
+
+    def finish(self):
+        """Drops taps that meet a reset in the pipeline and counts saturations."""
+        last_reset = max(self.reset_edges, default=-1)
+        for cycle in self.taps:
+            if self.reset_between(cycle, cycle + TAP_LATENCY - 1):
+                self.expect[cycle] = 0
+                self.coverage["tap lost in reset"] += 1
+                continue
+            self.valid_taps += 1
+            if cycle in self.first_after_reset:
+                self.coverage["tap in first cycle after reset"] += 1
+            clipped = (self.expect[cycle] >> 16) & 1
+            invalid = (self.words[cycle] >> TAG_OFFSET + 16) & 1
+            if clipped and not invalid and cycle + TAP_LATENCY > last_reset:
+                self.saturations = min(self.saturations + 1, 0xFFFF)
+
+
+# ---------------------------------------------------------------- scenario
+def random_samples(rng):
+    corner = [-2048, -2047, -1, 0, 1, 2046, 2047]
+    return [rng.choice(corner) if rng.random() < 0.2 else rng.randrange(-2048, 2048)
+            for _ in range(ELEMENTS)]
+
+
+def random_mode(rng):
+    return rng.choices(["uniform", "fresh", "old", "wrap"], weights=[5, 2, 2, 1])[0]
+
+
+def run_slots(bench, slots, samples, taps, block=None, phase=0):
+    """Strobes one sample per slot at the given phase, one tap per cycle."""
+    for _ in range(slots):
+        for _ in range(4):
+            values = samples() if bench.cycle % 4 == phase else None
+            bench.step(values, taps() if callable(taps) else taps, block)
+
+
+def build(seed, first_index):
+    bench = Bench(seed, first_index)
+    rng = bench.rng
+    full_gains = [0, 1, 1023, 1024, 1025, 4095]
+
+    def mixed_taps():
+        choice = rng.random()
+        if choice < 0.1:
+            return None
+        if choice < 0.3:
+            return lambda e: random_mode(rng)
+        return random_mode(rng)
+
+    # reset tail with no taps
+    for _ in range(8):
+        bench.step()
+
+    # falling shifts, so that clipping is still counted after the last reset
+    bench.shift = 7
+    for position, shift in enumerate(range(7, -1, -1)):
+        # gain set over the full range, changed while no strobe is in flight
+        for _ in range(12):
+            bench.step(None, mixed_taps())
+        bench.gain = [rng.choice(full_gains) if rng.random() < 0.3 else rng.randrange(4096)
+                      for _ in range(ELEMENTS)]
+        phase = rng.randrange(4)
+        run_slots(bench, 120, lambda: random_samples(rng), mixed_taps, phase=phase)
+
+        # Reset in mid-traffic, then a strobe and a fresh tap in the first cycle
+        # after it. The second reset comes after the lines have wrapped, so the
+        # words of lost samples hold older data that the taps then read.
+        if position in (2, 6):
+            for _ in range(rng.randrange(1, 4)):
+                bench.step(None, mixed_taps())
+            lost = (bench.samples - 2, bench.samples + 4)
+            for _ in range(3):
+                bench.step(random_samples(rng), mixed_taps(), reset=True)
+            phase = bench.cycle % 4
+            bench.first_after_reset.append(bench.cycle)
+            bench.step(random_samples(rng), "fresh")
+            run_slots(bench, 8, lambda: random_samples(rng), "block", lost, phase)
+        run_slots(bench, 120, lambda: random_samples(rng), mixed_taps, phase=phase)
+
+        # gains above unity, so every element reaches both rails
+        for _ in range(12):
+            bench.step(None, mixed_taps())
+        bench.gain = [rng.randrange(1025, 4096) for _ in range(ELEMENTS)]
+        phase = rng.randrange(4)
+
+        top = bench.samples
+        run_slots(bench, 24, lambda: [2047] * ELEMENTS, mixed_taps, phase=phase)
+        bottom = bench.samples
+        run_slots(bench, 24, lambda: [-2048] * ELEMENTS, "block", (top, bottom), phase)
+        mixed = bench.samples
+        signs = [rng.choice([2047, -2048]) for _ in range(ELEMENTS)]
+        run_slots(bench, 24, lambda: signs, "block", (bottom, mixed), phase)
+        end = bench.samples
+        run_slots(bench, 24, lambda: random_samples(rng), "block", (mixed, end), phase)
+
+        # no valid tap may reach the scaling stage while the shift changes
+        for _ in range(SHIFT_EDGE + 6):
+            bench.step(random_samples(rng) if bench.cycle % 4 == phase else None)
+        bench.shift = max(shift - 1, 0)
+
+    # drain
+    for _ in range(TAP_LATENCY + 4):
+        bench.step()
+    bench.finish()
+    return bench
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--out", type=pathlib.Path, required=True)
+    parser.add_argument("--seed", type=int, default=1)
+    parser.add_argument("--first-index", type=int, default=65536 - 1500)
+    args = parser.parse_args()
+
+    bench = build(args.seed, args.first_index)
+    args.out.mkdir(parents=True, exist_ok=True)
+    digits = WORD_BITS // 4
+    with open(args.out / "stim.hex", "w") as handle:
+        for word in bench.words:
+            handle.write(f"{word:0{digits}x}\n")
+    with open(args.out / "expect.hex", "w") as handle:
+        for value in bench.expect:
+            handle.write(f"{value:05x}\n")
+
+    # planted faults for the negative runs
+    bad = list(bench.expect)
+    target = next(i for i in range(len(bad) // 2, len(bad)) if bad[i] >> 17)
+    bad[target] ^= 1 << 3
+    with open(args.out / "expect_bad.hex", "w") as handle:
+        for value in bad:
+            handle.write(f"{value:05x}\n")
+
+    common = f"+cycles={len(bench.words)} +stim={args.out / 'stim.hex'}"
+    with open(args.out / "good.args", "w") as handle:
+        handle.write(f"{common} +expect={args.out / 'expect.hex'} +saturations={bench.saturations}\n")
+    with open(args.out / "bad_sum.args", "w") as handle:
+        handle.write(f"{common} +expect={args.out / 'expect_bad.hex'} +saturations={bench.saturations}\n")
+    with open(args.out / "bad_count.args", "w") as handle:
+        handle.write(f"{common} +expect={args.out / 'expect.hex'} +saturations={bench.saturations + 1}\n")
+
+    print(f"dp_vectors: {len(bench.words)} cycles, {bench.samples} samples, "
+          f"{bench.valid_taps} valid taps, {bench.saturations} saturations")
+    for name in COVERAGE:
+        print(f"  {name:28s} {bench.coverage[name]:8d}")
+    empty = [name for name in COVERAGE if bench.coverage[name] == 0]
+    if empty:
+        raise SystemExit(f"dp_vectors: cases not reached: {', '.join(empty)}")
+
+
+if __name__ == "__main__":
+    main()
