@@ -183,8 +183,12 @@ module tb_host_top;
     .dq_out_valid  (model_valid)
   );
 
-  // back-to-back fetches keep the SDRAM busy while busy_fetches is set
+  // Fetches at the peak pulse rate keep the SDRAM busy while busy_fetches is set: the first two
+  // back to back, as at scan enable, then one every 204 us (4.9 kHz).
+  localparam int FETCH_PERIOD = 16327;
+
   bit         busy_fetches = 0;
+  int         fetch_wait = 0;
   logic [1:0] done_chain = '0;
   logic       done_seen = 1'b0;
   bit         fetch_open = 0;
@@ -198,14 +202,16 @@ module tb_host_top;
       fetch_open       <= 0;
     end else begin
       done_chain <= {done_chain[0], fetch_done_toggle};
+      if (fetch_wait > 0) fetch_wait--;
       if (fetch_open && done_chain[1] != done_seen) begin
         done_seen  <= done_chain[1];
         fetch_open <= 0;
         fetches_done++;
-      end else if (busy_fetches && !fetch_open) begin
+      end else if (busy_fetches && !fetch_open && fetch_wait == 0) begin
         fetch_req_toggle <= ~fetch_req_toggle;
         fetch_half       <= ~fetch_half;
         fetch_open       <= 1;
+        fetch_wait       <= (fetches_done == 0) ? 0 : FETCH_PERIOD;
       end
     end
   end
@@ -427,6 +433,7 @@ module tb_host_top;
     stream_table(41 * 1024 + 100, 301);
     stream_table(41 * 1024 + 401, 23, 0);
     repeat (3000) @(posedge clk_mem);
+    wait (!fetch_open);
     busy_fetches = 0;
     check_table(40 * 1024, 1024, "stream of record 40");
     check_table(41 * 1024 + 100, 324, "streams of record 41 in three accesses");
@@ -434,8 +441,10 @@ module tb_host_top;
     check(status[3] == 1'b0, "a stream word was dropped at full rate");
     expect_register(16'h0023, 32'(41 * 1024 + 424), "TABLE_ADDR after the streams");
     $display("%t FIFO peak %0d of 512 entries, %0d fetches alongside", $realtime, fifo_peak, fetches_done);
-    check(fifo_peak <= 18, $sformatf("FIFO peak %0d above the 18-entry bound", fifo_peak));
-    check(fetches_done >= 5, "SDRAM was not kept busy by fetches");
+    // Writes wait for whole fetches: two back-to-back fetches of 4,695 mem cycles each hold off
+    // 2 x 147 words at one word per 32 mem cycles, plus the address entry and the pair in flight.
+    check(fifo_peak <= 300, $sformatf("FIFO peak %0d above the 300-entry bound", fifo_peak));
+    check(fetches_done >= 3, "SDRAM was not kept busy by fetches");
 
     // ------------------------------------------------------------ reads and writes while dp is in reset
     @(posedge clk_dp);
