@@ -1,0 +1,165 @@
+# ============================================================================
+# module.py : event sequencing and line frames of one module
+# ============================================================================
+from dataclasses import dataclass, field
+
+import numpy as np
+
+from . import ecc, frame, record
+from .datapath import gain_trim, interpolate, scale, tree_sum
+from .fixed import LINE_DEPTH, SEGMENTS, T_INIT
+from .generator import check_seg_start, delays, tap, unwrap_tap
+
+# Sample counts used to decide buffer readiness. The fetch can never be faster than
+# one 16-bit word per mem cycle (4,608 cycles, 921.6 samples). The slow bound is the
+# event timing model's worst fetch with full-rate host writes (63.1 us) plus margin.
+# A trigger that falls between the two bounds has no single expected outcome and is
+# refused by the model.
+FETCH_FAST = 921
+FETCH_SLOW = 1400
+ARM_SAMPLES = 64
+
+# Samples between the AFE sampling edge of the newest sample that a tap may read and
+# the frame slot: AFE_PIPE (8), lane frame and crossing into dp (3), the generator lead
+# ahead of the link (16) and the tap read (1) make 28, rounded up to 32.
+PIPE_MARGIN = 32
+
+
+@dataclass
+class Config:
+    latency: int
+    shift: int
+    seg_start: list
+    gain: list
+    event_count: int
+    decision_edge: int = 0
+    afe_pipe: int = 8
+
+
+@dataclass
+class Outcome:
+    trigger: int
+    slot: int
+    event: int
+    state: str
+    length: int = 0
+    frames: list = field(default_factory=list)
+    invalid_from: int = None
+    corrected: int = 0
+    uncorrectable: int = 0
+    saturations: int = 0
+
+
+def latency_window(delay_integer, m):
+    """Smallest and largest LATENCY for integer delays (unwrapped, samples after trigger)."""
+    lowest = int(np.max(delay_integer + 1 - m)) + PIPE_MARGIN
+    highest = int(np.min(delay_integer - m)) + LINE_DEPTH - PIPE_MARGIN
+    return lowest, highest
+
+
+def read_record(memory, record_index):
+    """Decoded payload words of a record with per-word ECC results."""
+    stored = record.sdram_read(memory, record_index)
+    results = [ecc.decode(word) for word in stored]
+    return [r[0] for r in results], [r[1] for r in results], [r[2] for r in results]
+
+
+def run_line(config, samples, trimmed, slot, length, words, uncorrectable):
+    """Beam values, saturation flags and first invalid sample of one valid line."""
+    seg_start = [0] + list(config.seg_start) + [LINE_DEPTH] if len(config.seg_start) == SEGMENTS - 1 \
+        else list(config.seg_start)
+    seg_start = check_seg_start(seg_start)
+
+    invalid_from = None
+    if any(uncorrectable[w] for w in range(3 * 64)):
+        invalid_from = 0
+    else:
+        for k in range(SEGMENTS):
+            block = range(64 * (record.SEGMENT_BLOCK + k), 64 * (record.SEGMENT_BLOCK + k + 1))
+            if seg_start[k] < length and any(uncorrectable[w] for w in block):
+                invalid_from = seg_start[k]
+                break
+
+    d0, s0, second, _ = record.unpack(words)
+    raw = delays(d0, s0, second, seg_start, length)
+    integer, frac = tap(raw)
+    m = np.arange(length)
+    offset = unwrap_tap(integer, m)
+    lowest, highest = latency_window(offset, m)
+    if not lowest <= config.latency <= highest:
+        raise ValueError(f"LATENCY {config.latency} outside {lowest}..{highest} for this line")
+    index = slot + offset
+    if index.min() < 0 or index.max() + 1 >= len(samples):
+        raise ValueError("line reads samples outside the sample file")
+
+    elements = np.arange(64)[:, None, None]
+    x0 = trimmed[index, elements]
+    x1 = trimmed[index + 1, elements]
+    total = tree_sum(interpolate(x0, x1, frac), axis=0)
+    beams, saturated = scale(total, config.shift)
+    return beams, saturated, invalid_from
+
+
+def simulate(config, event_table, memory, samples, triggers, enable=None):
+    """Outcome of every trigger, in trigger order.
+
+    event_table holds 36-bit entries, memory maps SDRAM word addresses to 16-bit data,
+    samples is (edges, 64) of 12-bit values, triggers are REFCLK edge indices. enable is
+    the edge at which ENABLE rises, or None when events 0 and 1 are loaded long before.
+    """
+    samples = np.asarray(samples, dtype=np.int64)
+    trimmed = gain_trim(samples, np.asarray(config.gain, dtype=np.int64)[None, :])
+    outcomes = []
+
+    # buffer release and readiness of each event, as [early, late] sample bounds
+    ready = {}
+    release = {}
+    slow_line = config.latency + PIPE_MARGIN
+    previous = None
+    for j, slot in enumerate(triggers):
+        event = j % config.event_count
+        record_index, length = record.event_fields(event_table[event])
+        if j < 2 and enable is None:
+            ready[j] = (-np.inf, -np.inf)
+        elif j < 2:
+            # events 0 and 1 are fetched one after the other from ENABLE
+            ready[j] = (enable + (j + 1) * FETCH_FAST, enable + (j + 1) * FETCH_SLOW)
+        else:
+            early, late = release[j - 2]
+            ready[j] = (early + FETCH_FAST, late + FETCH_SLOW)
+
+        outcome = Outcome(trigger=j, slot=slot, event=event, state="valid", length=length)
+        if previous is not None and slot - previous[0] < previous[1] + T_INIT:
+            outcome.state = "rejected"
+            release[j] = (max(ready[j][0], slot), max(ready[j][1], slot))
+            outcomes.append(outcome)
+            continue
+
+        idle = previous[0] + previous[1] + slow_line if previous else -np.inf
+        armed = max(ready[j][1], idle) + ARM_SAMPLES
+        if slot < ready[j][0]:
+            outcome.state = "underrun"
+            release[j] = (max(ready[j][0], slot), max(ready[j][1], slot + length + slow_line))
+        elif slot >= armed:
+            release[j] = (slot, slot + length + slow_line)
+        else:
+            raise ValueError(f"trigger {j} at {slot} may or may not find event {event} armed")
+        previous = (slot, length)
+
+        if outcome.state == "valid":
+            words, corrected, uncorrectable = read_record(memory, record_index)
+            beams, saturated, invalid_from = run_line(config, samples, trimmed, slot, length, words,
+                                                      uncorrectable)
+            outcome.invalid_from = invalid_from
+            outcome.corrected = sum(corrected)
+            outcome.uncorrectable = sum(uncorrectable)
+        for m in range(length):
+            kind = frame.kind_of(m, length)
+            if outcome.state == "underrun" or (outcome.invalid_from is not None and m >= outcome.invalid_from):
+                outcome.frames.append(frame.build(kind, event, invalid=True))
+                continue
+            saturation = bool(np.any(saturated[:, m]))
+            outcome.saturations += saturation
+            outcome.frames.append(frame.build(kind, event, False, saturation, beams[:, m]))
+        outcomes.append(outcome)
+    return outcomes

@@ -1,0 +1,312 @@
+#!/usr/bin/env python3
+# ============================================================================
+# scangen.py : scan tables, SDRAM images and test cases
+# ============================================================================
+import argparse
+import os
+import sys
+
+import numpy as np
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+
+from bfmodel import frame, law, module, record, scan  # noqa: E402
+from bfmodel.fit import Fitter  # noqa: E402
+from bfmodel.fixed import LINE_DEPTH  # noqa: E402
+from bfmodel.generator import delays, tap, unwrap_tap  # noqa: E402
+
+DEFAULT_LATENCY = 128
+CASE_SEG_START = [0] + [32 * k for k in range(1, 12)] + [LINE_DEPTH]
+FIRST_TRIGGER = 300
+
+
+# ---------------------------------------------------------------- test cases
+
+CASES = {
+    "short": {
+        "records": [7, 0, 3071, 2],
+        "lengths": [64, 256, 128, 200],
+        "spacing": [1001, 1150, 1089, 1232],
+        "seed": 1,
+        "shift": 1,
+    },
+    "ecc": {
+        "records": [1, 4, 5, 6],
+        "lengths": [96, 160, 128, 64],
+        "spacing": [1013, 1100, 1077],
+        "seed": 2,
+        "shift": 2,
+        # (event, word, bits flipped in the stored 72-bit word)
+        "errors": [(0, 70, (5,)), (0, 130, (67,)), (1, 64 * 5 + 33, (12,)), (1, 64 * 6 + 17, (3, 40)),
+                   (3, 2 * 64 + 9, (0, 71))],
+    },
+    "enable": {
+        # ENABLE rises 400 samples before trigger 0, which then finds event 0 still in its fetch
+        "records": [20, 21, 22],
+        "lengths": [128, 64, 96],
+        "spacing": [2901, 1100, 1203],
+        "seed": 5,
+        "shift": 3,
+        "enable_lead": 400,
+    },
+    "full": {
+        # events of the full table at the sector corners and centre, one-sample line between two full ones
+        "table_events": [0, 1023, 528, 31],
+        "records": [12, 13, 14, 15],
+        "lengths": [2048, 1, 2048, 512],
+        "spacing": [2301, 2400, 2281],
+        "seed": 4,
+        "shift": 2,
+    },
+    "underrun": {
+        "records": [3, 9, 10, 11],
+        "lengths": [64, 128, 96, 160],
+        # t1 lands inside line 0 plus T_INIT, t2 finds event 2 still in its fetch
+        "spacing": [104, 293, 1961, 1147],
+        "seed": 3,
+        "shift": 3,
+    },
+}
+
+
+def case_seg_start(spec):
+    return scan.SEG_START if "table_events" in spec else CASE_SEG_START
+
+
+def case_events(spec, probe, sector):
+    """Coefficient arrays of the case's events.
+
+    Cases with table events take them unchanged from the full scan table. The others fit
+    the law over the line length and add a seeded offset to every second difference.
+    """
+    if "table_events" in spec:
+        fitter = scan.default_fitter(probe)
+        return [(event,) + scan.fit_event(fitter, scan.event_delays(probe, sector, event))
+                for event in spec["table_events"]]
+    rng = np.random.default_rng(100 + spec["seed"])
+    length = max(spec["lengths"])
+    fitter = Fitter(CASE_SEG_START, np.ones(length), length)
+    coefficients = []
+    for _ in spec["records"]:
+        event = int(rng.integers(0, sector.events))
+        d0, s0, second = scan.fit_event(fitter, scan.event_delays(probe, sector, event, length))
+        second = np.clip(second + rng.integers(-1500, 1501, size=second.shape), -32767, 32767)
+        coefficients.append((event, d0, s0, second))
+    return coefficients
+
+
+def echo_samples(rng, edges):
+    """Bursts at 4 MHz under a noise floor, 12-bit, one column per element."""
+    data = rng.normal(0.0, 24.0, size=(edges, 64))
+    offsets = np.arange(-12, 13)
+    for e in range(64):
+        for _ in range(edges // 40):
+            centre = rng.uniform(12, edges - 13)
+            amplitude = rng.choice([150.0, 400.0, 1200.0], p=[0.6, 0.3, 0.1])
+            t = np.floor(centre).astype(int) + offsets
+            envelope = np.exp(-0.5 * ((t - centre) / 3.0) ** 2)
+            data[t, e] += amplitude * envelope * np.cos(2 * np.pi * 0.2 * (t - centre) + rng.uniform(0, 6.3))
+    data = np.clip(np.rint(data), -2048, 2047).astype(np.int64)
+    data[edges // 3, :8] = 2047
+    data[edges // 3 + 1, :8] = -2048
+    return data
+
+
+def case_gains(rng):
+    gain = rng.integers(900, 1151, size=64)
+    gain[5] = 3000
+    gain[42] = 0
+    gain[63] = 4095
+    return gain
+
+
+def build_case(name, spec, out_dir, command):
+    probe = law.Probe()
+    sector = law.Sector()
+    rng = np.random.default_rng(spec["seed"])
+    events = case_events(spec, probe, sector)
+    seg_start = case_seg_start(spec)
+
+    # table and SDRAM image
+    table_lines, memory, stored_records = [], {}, {}
+    for j, (_, d0, s0, second) in enumerate(events):
+        words = record.pack(d0, s0, second)
+        stored = record.encode(words)
+        for event, word, bits in spec.get("errors", []):
+            if event == j:
+                for bit in bits:
+                    stored[word] ^= 1 << bit
+        r = spec["records"][j]
+        stored_records[r] = stored
+        for w in range(0, record.RECORD_WORDS):
+            table_lines.append(f"{record.table_address(r, w):06x} {words[w]:016x}")
+        for address, data in record.sdram_words(r, stored):
+            memory[address] = data
+    event_table = [record.event_entry(r, n) for r, n in zip(spec["records"], spec["lengths"])]
+
+    # triggers, with event 0 used a second time after the event counter wraps
+    triggers = [FIRST_TRIGGER]
+    for gap in spec["spacing"]:
+        triggers.append(triggers[-1] + gap)
+
+    # latency window over the lines that run
+    lowest, highest = -np.inf, np.inf
+    for j in range(len(triggers)):
+        _, d0, s0, second = events[j % len(events)]
+        length = spec["lengths"][j % len(events)]
+        raw = delays(d0, s0, second, seg_start, length)
+        m = np.arange(length)
+        low, high = module.latency_window(unwrap_tap(tap(raw)[0], m), m)
+        lowest, highest = max(lowest, low), min(highest, high)
+    latency = DEFAULT_LATENCY
+    if not lowest <= latency <= highest:
+        raise SystemExit(f"{name}: LATENCY {latency} outside {lowest}..{highest}")
+
+    edges = triggers[-1] + max(spec["lengths"]) + 160
+    samples = echo_samples(rng, edges)
+    gain = case_gains(rng)
+    config = module.Config(latency=latency, shift=spec["shift"], seg_start=seg_start[1:-1],
+                           gain=list(gain), event_count=len(events))
+    enable = triggers[0] - spec["enable_lead"] if "enable_lead" in spec else None
+    outcomes = module.simulate(config, event_table, memory, samples, triggers, enable)
+
+    # files
+    os.makedirs(out_dir, exist_ok=True)
+    with open(os.path.join(out_dir, "config.txt"), "w") as f:
+        f.write(f"latency {latency}\nshift {config.shift}\ndecision_edge {config.decision_edge}\n")
+        f.write(f"afe_pipe {config.afe_pipe}\nevent_count {config.event_count}\n")
+        f.write("seg_start " + " ".join(str(v) for v in config.seg_start) + "\n")
+        f.write("gain " + " ".join(str(int(v)) for v in gain) + "\n")
+        if "enable_lead" in spec:
+            f.write(f"enable_lead {spec['enable_lead']}\n")
+    with open(os.path.join(out_dir, "events.hex"), "w") as f:
+        f.writelines(f"{entry:09x}\n" for entry in event_table)
+    with open(os.path.join(out_dir, "table.hex"), "w") as f:
+        f.writelines(line + "\n" for line in table_lines)
+    with open(os.path.join(out_dir, "sdram.hex"), "w") as f:
+        f.writelines(f"{a:06x} {memory[a]:04x}\n" for a in sorted(memory))
+    with open(os.path.join(out_dir, "samples.hex"), "w") as f:
+        for row in samples:
+            f.write("".join(f"{int(v) & 0xFFF:03x}" for v in row[::-1]) + "\n")
+    with open(os.path.join(out_dir, "triggers.txt"), "w") as f:
+        f.writelines(f"{t}\n" for t in triggers)
+    with open(os.path.join(out_dir, "frames.hex"), "w") as f:
+        for outcome in outcomes:
+            for m, value in enumerate(outcome.frames):
+                f.write(f"{outcome.trigger} {m} {frame.to_hex(value)}\n")
+
+    write_case_readme(name, spec, out_dir, command, config, events, triggers, outcomes, lowest, highest, edges)
+    return outcomes, lowest, highest
+
+
+def write_case_readme(name, spec, out_dir, command, config, events, triggers, outcomes, lowest, highest, edges):
+    lines = [
+        f"# Test case {name}",
+        "",
+        f"Generated by `{command}` from the scan generator of the bit-exact model. Do not edit by hand.",
+        "",
+        f"The case runs {len(triggers)} triggers over {len(events)} events (EVENT_COUNT {config.event_count})"
+        + (", so the last trigger reuses event 0 after the event counter wraps. " if len(triggers) > len(events)
+           else ". ")
+        + (f"The records are events {', '.join(str(e[0]) for e in events)} of the full scan table for the "
+           f"default probe (corner tile), unchanged, with the table's SEG_START "
+           if "table_events" in spec else
+           "The delay coefficients come from the delay law of the default probe (corner tile) fitted over the "
+           "line length with SEG_START ")
+        + f"{', '.join(str(v) for v in config.seg_start)}"
+        + (". " if "table_events" in spec else
+           ", and every second difference carries a seeded offset of up to 1,500 LSB so that both signs occur. ")
+        + f"Samples cover REFCLK edges 0 to {edges - 1}.",
+        "",
+        f"LATENCY is {config.latency} and SHIFT is {config.shift}. The lines of this case need LATENCY in "
+        f"{lowest}..{highest} (the largest floor(d) + 1 - m plus a pipeline margin of "
+        f"{module.PIPE_MARGIN} samples, and the delay-line depth less that margin).",
+        "",
+        "The triggers and their expected outcome are listed below.",
+        "",
+        "| trigger | edge | event | record | length | outcome | invalid from | saturated frames |",
+        "|---|---|---|---|---|---|---|---|",
+    ]
+    for o in outcomes:
+        r, _ = record.event_fields(record.event_entry(spec["records"][o.event], spec["lengths"][o.event]))
+        invalid = "" if o.invalid_from is None else str(o.invalid_from)
+        if o.state == "underrun":
+            invalid = "0"
+        lines.append(f"| {o.trigger} | {o.slot} | {o.event} | {r} | {o.length} | {o.state} | {invalid} | "
+                     f"{o.saturations} |")
+    lines += [
+        "",
+        (f"ENABLE must rise {spec['enable_lead']} samples before the first trigger (config key enable_lead), "
+         "so that the first trigger finds event 0 still in its fetch. " if "enable_lead" in spec else
+         "Events 0 and 1 must be fetched before the first trigger, so ENABLE must rise at least 150 us "
+         "(3,000 REFCLK periods) before it. ")
+        + "A valid trigger comes at least "
+        + f"{module.FETCH_SLOW + module.ARM_SAMPLES} samples after the latest release of the buffer it "
+        + f"needs, and an underrun trigger less than {module.FETCH_FAST} samples after the earliest one, "
+        + "so the outcome does not depend on SDRAM timing.",
+    ]
+    if spec.get("errors"):
+        lines += ["", "The SDRAM image (sdram.hex) carries the bit errors below, so the case must be loaded "
+                  "through the SDRAM backdoor. table.hex holds the clean payload.", "",
+                  "| event | record | word | stored bits flipped | decode |", "|---|---|---|---|---|"]
+        for event, word, bits in spec["errors"]:
+            kind = "corrected" if len(bits) == 1 else "uncorrectable"
+            lines.append(f"| {event} | {spec['records'][event]} | {word} | {', '.join(map(str, bits))} | {kind} |")
+        corrected = sum(len(bits) == 1 for _, _, bits in spec["errors"])
+        lines += ["", f"Every erroneous word is broadcast once, so after the case ECC_CORRECTED must read "
+                  f"{corrected} and ECC_UNCORRECTABLE {len(spec['errors']) - corrected}."]
+    lines += ["", "In frames.hex the trigger index and m are decimal and the frame is 23 hex digits. Every other "
+              "number in the hex files is hexadecimal.", ""]
+    with open(os.path.join(out_dir, "README.md"), "w") as f:
+        f.write("\n".join(lines))
+
+
+# ---------------------------------------------------------------- full table
+
+def build_table(out_dir, probe, sector, first_record, events):
+    fitter = scan.default_fitter(probe)
+    os.makedirs(out_dir, exist_ok=True)
+    lowest, highest = -np.inf, np.inf
+    m = np.arange(LINE_DEPTH)
+    with open(os.path.join(out_dir, "sdram.hex"), "w") as sdram, \
+         open(os.path.join(out_dir, "events.hex"), "w") as table:
+        for event in range(events):
+            d0, s0, second = scan.fit_event(fitter, scan.event_delays(probe, sector, event))
+            raw = delays(d0, s0, second, scan.SEG_START)
+            low, high = module.latency_window(unwrap_tap(tap(raw)[0], m), m)
+            lowest, highest = max(lowest, low), min(highest, high)
+            stored = record.encode(record.pack(d0, s0, second))
+            for address, data in record.sdram_words(first_record + event, stored):
+                sdram.write(f"{address:06x} {data:04x}\n")
+            table.write(f"{record.event_entry(first_record + event, LINE_DEPTH):09x}\n")
+    with open(os.path.join(out_dir, "README.md"), "w") as f:
+        f.write(f"# Scan table\n\nGenerated by `python3 model/scangen.py --table {out_dir} --events {events} "
+                f"--tile {probe.tile_x} {probe.tile_y}`. LATENCY must lie in {lowest}..{highest}.\n")
+    return lowest, highest
+
+
+def main():
+    parser = argparse.ArgumentParser(description="scan tables, SDRAM images and test cases")
+    parser.add_argument("--cases", nargs="*", default=None, help="case names (default all)")
+    parser.add_argument("--case-dir", default="tests/cases")
+    parser.add_argument("--table", default=None, help="write a full scan table to this directory")
+    parser.add_argument("--events", type=int, default=1024)
+    parser.add_argument("--tile", type=int, nargs=2, default=(0, 0))
+    args = parser.parse_args()
+
+    if args.table:
+        probe = law.Probe(tile_x=args.tile[0], tile_y=args.tile[1])
+        lowest, highest = build_table(args.table, probe, law.Sector(), 0, args.events)
+        print(f"table: {args.events} events in {args.table}, LATENCY window {lowest}..{highest}")
+        return
+
+    names = args.cases if args.cases else list(CASES)
+    for name in names:
+        command = "python3 model/scangen.py --cases " + name
+        outcomes, lowest, highest = build_case(name, CASES[name], os.path.join(args.case_dir, name), command)
+        states = ", ".join(o.state for o in outcomes)
+        print(f"{name}: LATENCY window {lowest}..{highest}, triggers {states}")
+
+
+if __name__ == "__main__":
+    main()

@@ -1,0 +1,195 @@
+# ============================================================================
+# test_model_cases.py : committed test cases against a scalar recomputation
+# ============================================================================
+import filecmp
+import os
+import subprocess
+import sys
+
+import pytest
+
+ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
+sys.path.insert(0, os.path.join(ROOT, "model"))
+
+from bfmodel import ecc, frame, module  # noqa: E402
+from bfmodel.generator import Generator  # noqa: E402
+
+CASES = os.path.join(ROOT, "tests", "cases")
+NAMES = ["short", "ecc", "underrun", "enable", "full"]
+FILES = ["config.txt", "events.hex", "table.hex", "sdram.hex", "samples.hex", "triggers.txt", "frames.hex",
+         "README.md"]
+
+
+def load(name):
+    folder = os.path.join(CASES, name)
+    config = {}
+    for line in open(os.path.join(folder, "config.txt")):
+        key, *values = line.split()
+        config[key] = [int(v) for v in values]
+    events = [int(line, 16) for line in open(os.path.join(folder, "events.hex"))]
+    memory = {}
+    for line in open(os.path.join(folder, "sdram.hex")):
+        address, data = line.split()
+        memory[int(address, 16)] = int(data, 16)
+    samples = []
+    for line in open(os.path.join(folder, "samples.hex")):
+        line = line.strip()
+        row = [int(line[3 * i:3 * i + 3], 16) for i in range(64)][::-1]
+        samples.append([v - 4096 if v >= 2048 else v for v in row])
+    triggers = [int(line) for line in open(os.path.join(folder, "triggers.txt"))]
+    frames = {}
+    for line in open(os.path.join(folder, "frames.hex")):
+        j, m, value = line.split()
+        frames[(int(j), int(m))] = int(value, 16)
+    return config, events, memory, samples, triggers, frames
+
+
+def stored_word(memory, record, w):
+    base = 4608 * record + 9 * (w // 2)
+    pair = sum(memory.get(base + k, 0) << (16 * k) for k in range(9))
+    return (pair >> (72 * (w % 2))) & ((1 << 72) - 1)
+
+
+def scalar_line(config, memory, samples, slot, record, length, event):
+    """Frames of one valid line, stepping generators and a 2,048-word delay line per element."""
+    latency, shift = config["latency"][0], config["shift"][0]
+    seg_start = [0] + config["seg_start"] + [2048]
+    gains = config["gain"]
+    decoded = [ecc.decode(stored_word(memory, record, w)) for w in range(1024)]
+    data = [d[0] for d in decoded]
+
+    invalid_from = length
+    if any(decoded[w][2] for w in range(192)):
+        invalid_from = 0
+    else:
+        for k in range(12):
+            if seg_start[k] < length and any(decoded[w][2] for w in range(64 * (4 + k), 64 * (5 + k))):
+                invalid_from = seg_start[k]
+                break
+
+    generators = []
+    for e in range(64):
+        initial = data[e] | (data[64 + e] << 64) | (data[128 + e] << 128)
+        row = []
+        for b in range(4):
+            field = (initial >> (48 * b)) & ((1 << 48) - 1)
+            second = [(data[64 * (4 + k) + e] >> (16 * b)) & 0xFFFF for k in range(12)]
+            row.append(Generator(field & 0xFFFFFF, field >> 24, second, seg_start))
+        generators.append(row)
+
+    def trimmed(n, e):
+        value = (samples[n][e] * gains[e] + 32) >> 6
+        return max(-32768, min(32767, value))
+
+    # the delay line holds the newest 2,048 samples, newest = slot + m + LATENCY - 32
+    line = [[0] * 2048 for _ in range(64)]
+    written = -1
+    frames = []
+    for m in range(length):
+        newest = slot + m + latency - 32
+        while written < newest:
+            written += 1
+            for e in range(64):
+                line[e][written % 2048] = trimmed(written, e)
+        beams, saturated = [], False
+        for b in range(4):
+            total = 0
+            for e in range(64):
+                d = generators[e][b].step()
+                address = (slot + (d >> 23)) % 2048
+                frac = (d >> 15) & 0xFF
+                x0, x1 = line[e][address], line[e][(address + 1) % 2048]
+                total += x0 + ((frac * (x1 - x0) + 128) >> 8)
+            rounded = (total + ((1 << (shift - 1)) if shift else 0)) >> shift
+            clipped = max(-32768, min(32767, rounded))
+            saturated |= clipped != rounded
+            beams.append(clipped)
+        kind = 3 if m == length - 1 else (1 if m == 0 else 2)
+        if m >= invalid_from:
+            frames.append(frame.build(kind, event, True))
+        else:
+            frames.append(frame.build(kind, event, False, saturated, beams))
+    return frames
+
+
+@pytest.mark.parametrize("name", NAMES)
+def test_case_files_present(name):
+    for file in FILES:
+        assert os.path.getsize(os.path.join(CASES, name, file)) > 0, file
+
+
+def test_short_case_regenerates(tmp_path):
+    subprocess.run([sys.executable, os.path.join(ROOT, "model", "scangen.py"), "--cases", "short",
+                    "--case-dir", str(tmp_path)], check=True, capture_output=True)
+    match, mismatch, errors = filecmp.cmpfiles(os.path.join(CASES, "short"), tmp_path / "short", FILES,
+                                               shallow=False)
+    assert not mismatch and not errors
+
+    # the comparison notices a one-character change
+    triggers = tmp_path / "short" / "triggers.txt"
+    triggers.write_text(triggers.read_text().replace("300", "301", 1))
+    assert filecmp.cmpfiles(os.path.join(CASES, "short"), tmp_path / "short", FILES, shallow=False)[1]
+
+
+def test_latency_below_window_refused():
+    config, events, memory, samples, triggers, frames = load("short")
+    settings = module.Config(latency=60, shift=config["shift"][0], seg_start=config["seg_start"],
+                             gain=config["gain"], event_count=config["event_count"][0])
+    with pytest.raises(ValueError):
+        module.simulate(settings, events, memory, samples, triggers)
+    settings.latency = config["latency"][0]
+    outcomes = module.simulate(settings, events, memory, samples, triggers)
+    assert [f for o in outcomes for f in o.frames] == [frames[key] for key in sorted(frames)]
+
+
+@pytest.mark.parametrize("name", NAMES)
+def test_frames_match_scalar_model(name):
+    config, events, memory, samples, triggers, frames = load(name)
+    assert all(frame.check(value) for value in frames.values())
+    checked = 0
+    for j, slot in enumerate(triggers):
+        event = j % config["event_count"][0]
+        record, length = events[event] & 0xFFF, ((events[event] >> 12) & 0x7FF) + 1
+        if (j, 0) not in frames:
+            continue
+        first = frame.fields(frames[(j, 0)])
+        if first["invalid"] and all(frame.fields(frames[(j, m)])["invalid"] for m in range(length)):
+            expected = [frame.build(frame.kind_of(m, length), event, True) for m in range(length)]
+        else:
+            expected = scalar_line(config, memory, samples, slot, record, length, event)
+        got = [frames[(j, m)] for m in range(length)]
+        assert got == expected, f"trigger {j}"
+        checked += length
+    assert checked == len(frames)
+
+
+def test_scalar_model_catches_corrupt_frame():
+    config, events, memory, samples, triggers, frames = load("short")
+    record, length = events[0] & 0xFFF, ((events[0] >> 12) & 0x7FF) + 1
+    expected = scalar_line(config, memory, samples, triggers[0], record, length, 0)
+    got = [frames[(0, m)] for m in range(length)]
+    assert got == expected
+    got[10] ^= 1 << 30
+    assert got != expected
+    assert not frame.check(got[10])
+
+
+def test_underrun_case_sequencing():
+    # trigger 1 lands 104 samples after a 64-sample line, trigger 2 before event 2 can be fetched
+    config, events, memory, samples, triggers, frames = load("underrun")
+    assert triggers[1] - triggers[0] < 64 + 80
+    assert not any(j == 1 for j, _ in frames)
+    length = ((events[2] >> 12) & 0x7FF) + 1
+    assert triggers[2] - triggers[0] < 921
+    assert all(frame.fields(frames[(2, m)])["invalid"] for m in range(length))
+    assert frame.fields(frames[(3, 0)])["event"] == 3 and frame.fields(frames[(4, 0)])["event"] == 0
+
+
+def test_enable_case_sequencing():
+    # ENABLE 400 samples before trigger 0, less than the fastest possible fetch of event 0
+    config, events, memory, samples, triggers, frames = load("enable")
+    assert config["enable_lead"][0] < 921
+    length = ((events[0] >> 12) & 0x7FF) + 1
+    assert all(frame.fields(frames[(0, m)])["invalid"] for m in range(length))
+    assert not frame.fields(frames[(1, 0)])["invalid"]
+    assert frame.fields(frames[(3, 0)])["event"] == 0

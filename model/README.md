@@ -1,0 +1,76 @@
+# Bit-Exact Model and Scan Generator
+
+## 1. Design
+
+The Python package bfmodel reproduces the arithmetic of the datapath, the delay generators, the
+coefficient record and the link frame bit for bit. It also evaluates the exact delay law, fits generator
+coefficients to it and writes the scan tables and test cases that the testbenches read. It uses only
+numpy and the standard library. The modules are listed below.
+
+| Module | Contents |
+|---|---|
+| fixed.py | widths, two's complement and saturation helpers |
+| datapath.py | gain trim, linear interpolation, 64-input tree, scaling with rounding and saturation |
+| generator.py | second-order difference accumulator, stepped and vectorized, tap read |
+| ecc.py | SECDED (72,64) encoder and decoder, the same code as the shared package |
+| frame.py | 90-bit link frame, CRC-8 (0x07), lane split, test pattern frames |
+| record.py | record word layout, SDRAM packing and addresses, event table entries |
+| law.py | probe geometry, beam grid and exact delay |
+| fit.py | closed-loop least-squares fit of d0, s0 and the twelve second differences |
+| scan.py | table settings (minimum focal depth, SEG_START) and per-event fits |
+| module.py | trigger sequencing (valid, rejected, underrun) and the frames of each line |
+| accuracy.py | error tally of fitted generators against the exact law |
+| sdram_timing.py | SDRAM arbitration between fetch, refresh and host writes |
+
+## 2. Scan table settings
+
+The default scan table is built for a 32 x 32 matrix of half-wavelength elements at 4 MHz, the corner tile
+of it, and 1,024 events over +-35 degrees with four receive beams each. The numbers below are fixed by the
+model and are used by the testbenches.
+
+| Setting | Value | Note |
+|---|---|---|
+| minimum focal depth | 10 mm | output sample 260 |
+| SEG_START1..11 | 128, 200, 260, 316, 388, 483, 606, 765, 972, 1242, 1592 | shortest segment 56 samples |
+| LATENCY needed by the full table | 87 to 1,976 samples | corner tile, pipeline margin 32 samples |
+| default LATENCY | 128 samples | |
+| LATENCY for back-to-back 2,048-sample lines at 4.9 kHz | at most 1,937 samples | if arming must end before the trigger |
+| accuracy beyond 10 mm | 100 % within 1/8 sample, max 0.0155 sample | target 99.9 % |
+
+The minimum LATENCY of a table is the largest floor(d) + 1 - m over its elements, beams and samples plus
+a pipeline margin of 32 samples. The margin covers AFE_PIPE (8 samples), the lane frame and the crossing
+into dp (3), the lead of the generators ahead of the link (16) and the tap read (1), 28 samples in all.
+The maximum is the smallest floor(d) - m plus 2,048 less the same margin, so that every sample read is
+still held in the delay line.
+
+## 3. Commands
+
+The commands below are run from the repository root.
+
+| Command | Effect |
+|---|---|
+| `make model-test-python` | unit tests of the model, the committed cases and a reduced accuracy run (CI) |
+| `make accuracy` | full 1,024-event accuracy run of the corner tile, about one minute on four processes |
+| `make event-timing` | coefficient fetch timing at 4.9 kHz with full-rate host writes |
+| `make model-cases` | regenerates tests/cases from `python3 model/scangen.py` |
+| `make model-scan-table` | writes the full table (sdram.hex, events.hex) under build/model/table |
+
+## 4. Test cases
+
+The scan generator writes the cases under tests/cases, each with a README that gives the command, the
+triggers and their expected outcome. They are listed below.
+
+| Case | Contents | SHIFT |
+|---|---|---|
+| short | five triggers over four events of 64 to 256 samples, event counter wrap, record 3071, rare saturation | 1 |
+| ecc | three single-bit errors (corrected), a double-bit error in a segment-2 word and one in an initial word | 2 |
+| underrun | a rejected trigger inside a line, an underrun trigger, then valid lines | 3 |
+| enable | ENABLE 400 samples before the first trigger, which underruns, and three events | 3 |
+| full | events of the full table with its SEG_START, two 2,048-sample lines and a one-sample line | 2 |
+
+Each case uses LATENCY 128. The enable case adds the key enable_lead to config.txt, the number of samples
+by which ENABLE leads the first trigger. In the other cases ENABLE must rise at least 150 us before the
+first trigger. Valid triggers come at least 1,464 samples after the latest release of the
+buffer they need, and underrun triggers less than 921 samples after the earliest, so the expected outcome
+does not depend on SDRAM timing. Bit errors are only in sdram.hex, which must then be loaded through the
+SDRAM backdoor. Frames of an invalid line carry beam data 0 and a clear saturation bit.
