@@ -25,7 +25,7 @@ model-test: $(MODEL_TESTS)
 unit-test: $(UNIT_TESTS)
 top-test: $(TOP_TESTS)
 
-test: lint model-test unit-test top-test synth pack
+test: lint model-test unit-test top-test synth pack mutants
 
 clean:
 	rm -rf $(BUILD)/*

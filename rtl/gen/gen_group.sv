@@ -1,0 +1,93 @@
+// ============================================================================
+// gen_group.sv : delay generators of four elements by four beams
+// ============================================================================
+module gen_group
+  import bf_pkg::*;
+  import gen_pkg::*;
+#(
+  parameter int GROUP = 0
+) (
+  input  logic                         clk,
+  input  logic                         rst,
+  input  bus_t                         bus,
+  output logic [3:0][D_INT-1:0]        tap_addr,
+  output logic [3:0][FRAC_BITS-1:0]    tap_frac
+);
+
+  typedef struct packed {
+    logic [D_WIDTH-1:0] d;
+    logic [S_WIDTH-1:0] s;
+    logic [A_WIDTH-1:0] a;
+  } state_t;
+
+  // ---------------------------------------------------------------- group copy of the bus
+  bus_t       local_bus;
+  logic [3:0] hit;
+
+  always_ff @(posedge clk) begin
+    local_bus <= bus;
+    for (int c = 0; c < 4; c++)
+      hit[c] <= bus.load && bus.element == 6'(unit_element(GROUP, c));
+    if (rst) begin
+      local_bus.load <= 1'b0;
+      local_bus.hold <= 1'b0;
+      local_bus.step <= 1'b0;
+      local_bus.swap <= 1'b0;
+      hit            <= 4'd0;
+    end
+  end
+
+  // ---------------------------------------------------------------- element accumulators
+  // Each element keeps its four beams in a four-stage ring. The beam leaving
+  // stage 3 is stepped and written back into stage 0, so the loop holds one
+  // adder per four registers.
+  for (genvar c = 0; c < 4; c++) begin : element
+    state_t                        ring [4];
+    logic [BEAMS-1:0][A_WIDTH-1:0] shadow;
+    state_t                        last;
+    logic [A_WIDTH-1:0]            second;
+    state_t                        stepped;
+    state_t                        loaded;
+    logic [D_INT-1:0]              delay_int;
+    logic [FRAC_BITS-1:0]          delay_frac;
+
+    assign last                    = ring[3];
+    assign {delay_int, delay_frac} = last.d[D_WIDTH-1 : D_FRAC-FRAC_BITS];
+    assign second                  = local_bus.swap ? shadow[local_bus.ring_beam] : last.a;
+
+    assign stepped.d = last.d + D_WIDTH'(last.s);
+    assign stepped.s = last.s + S_WIDTH'($signed(second));
+    assign stepped.a = second;
+
+    // initial message {a0, s0, d0}, d0 in 11.13
+    assign loaded.d = {local_bus.data[23:0], 10'd0};
+    assign loaded.s = local_bus.data[47:24];
+    assign loaded.a = local_bus.data[63:48];
+
+    // The ring stands still in the hold cycles after a phase jump, so each
+    // beam stays on its slot phase.
+    always_ff @(posedge clk) begin
+      if (!local_bus.hold) begin
+        for (int k = 1; k < 4; k++) ring[k] <= ring[k-1];
+        if (hit[c] && !local_bus.segment) ring[0] <= loaded;
+        else if (local_bus.step)          ring[0] <= stepped;
+        else                              ring[0] <= last;
+      end
+      if (hit[c] && local_bus.segment) shadow <= local_bus.data;
+    end
+
+    always_ff @(posedge clk) begin
+      tap_addr[c] <= local_bus.line_base + delay_int;
+      tap_frac[c] <= delay_frac;
+    end
+
+`ifndef SYNTHESIS
+    always @(posedge clk) begin
+      if (hit[c] && !local_bus.segment && !local_bus.hold && local_bus.beam != local_bus.ring_beam)
+        $error("group %0d element %0d: beam %0d message at ring beam %0d",
+               GROUP, c, local_bus.beam, local_bus.ring_beam);
+    end
+`endif
+  end
+
+endmodule

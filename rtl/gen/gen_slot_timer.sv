@@ -1,0 +1,60 @@
+// ============================================================================
+// gen_slot_timer.sv : TRIG capture, slot phase and slot counter
+// ============================================================================
+module gen_slot_timer (
+  input  logic        clk,
+  input  logic        rst,
+  input  logic        trig_in,
+  output logic [1:0]  phase,
+  output logic [15:0] slot,
+  output logic        trigger,
+  output logic [1:0]  skew,
+  output logic        phase_error
+);
+
+  // ---------------------------------------------------------------- TRIG capture
+  logic trig_pin;
+  logic trig_last;
+  logic rise;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      trig_pin  <= 1'b0;
+      trig_last <= 1'b0;
+    end else begin
+      trig_pin  <= trig_in;
+      trig_last <= trig_pin;
+    end
+  end
+
+  assign rise = trig_pin & ~trig_last;
+
+  // ---------------------------------------------------------------- phase and slot
+  // The first trigger after reset sets the phase without an error, because
+  // the free-running phase has no relation to REFCLK until then.
+  logic locked;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      phase       <= 2'd0;
+      slot        <= '0;
+      trigger     <= 1'b0;
+      skew        <= 2'd0;
+      locked      <= 1'b0;
+      phase_error <= 1'b0;
+    end else begin
+      trigger <= rise;
+      skew    <= rise ? phase + 2'd1 : 2'd0;
+      if (rise) begin
+        phase  <= 2'd0;
+        slot   <= slot + 16'd1;
+        locked <= 1'b1;
+        if (locked && phase != 2'd3) phase_error <= 1'b1;
+      end else begin
+        phase <= phase + 2'd1;
+        if (phase == 2'd3) slot <= slot + 16'd1;
+      end
+    end
+  end
+
+endmodule

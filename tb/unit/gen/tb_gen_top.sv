@@ -1,0 +1,607 @@
+// ============================================================================
+// tb_gen_top.sv : generator unit testbench with delay law reference
+// ============================================================================
+
+module tb_gen_top;
+  import bf_pkg::*;
+
+  // ============================================================================
+  // Settings
+  // ============================================================================
+  localparam int LATENCY      = 24;
+  localparam int LONG_LATENCY = 600;
+  localparam int LEAD         = gen_pkg::GEN_LEAD;
+  localparam int EVENT_COUNT  = 16;
+  localparam int LINE_LENGTH  = 400;
+  localparam int REC_CORRECT  = 900;
+  localparam int REC_SEGMENT  = 901;
+  localparam int REC_INITIAL  = 902;
+
+  typedef enum int { VALID, UNDERRUN, REJECT, BAD_INITIAL, BAD_SEGMENT2, IGNORED } outcome_e;
+
+  // ============================================================================
+  // Clocks, resets and DUT
+  // ============================================================================
+  logic clk_dp;
+  logic clk_mem;
+
+  initial begin
+    clk_dp = 1'b0;
+    forever #6.25 clk_dp = ~clk_dp;
+  end
+
+  initial begin
+    clk_mem = 1'b0;
+    forever #5.0 clk_mem = ~clk_mem;
+  end
+
+  // rst_dp also enters the mem side through reset_sync, which asserts it
+  // asynchronously there, as the top level does
+  /* verilator lint_off SYNCASYNCNET */
+  logic rst_dp  = 1'b1;
+  /* verilator lint_on SYNCASYNCNET */
+  logic rst_mem = 1'b1;
+  logic rst_mem_sync;
+  logic rst_dp_sync;
+
+  reset_sync mem_to_dp (.clk(clk_dp),  .rst_in(rst_mem), .rst_out(rst_mem_sync));
+  reset_sync dp_to_mem (.clk(clk_mem), .rst_in(rst_dp),  .rst_out(rst_dp_sync));
+
+  cfg_t        cfg;
+  logic        trig_in = 1'b0;
+  logic        evt_we = 1'b0;
+  logic [9:0]  evt_addr = '0;
+  logic [35:0] evt_wdata = '0;
+  logic [1:0]  phase;
+  logic [15:0] slot;
+  logic [ELEMENTS-1:0][D_INT-1:0]     tap_addr;
+  logic [ELEMENTS-1:0][FRAC_BITS-1:0] tap_frac;
+  tag_t        tap_tag;
+  gen_stat_t   gen_stat;
+  logic        fetch_req_toggle;
+  logic        fetch_half;
+  logic [11:0] fetch_record;
+  logic        fetch_done_toggle;
+  logic        buf_wr_en;
+  logic [10:0] buf_wr_addr;
+  logic [71:0] buf_wr_data;
+
+  gen_top dut (.*);
+
+  int errors = 0;
+
+  task automatic fail(input string text);
+    errors++;
+    $display("%0t ERROR %s", $time, text);
+    if (errors > 20) $fatal(1, "too many errors");
+  endtask
+
+  // ============================================================================
+  // Coefficient records
+  // ============================================================================
+  function automatic logic [63:0] record_data(input int record, input int word);
+    logic [63:0] x;
+    x = 64'(record) * 64'h9E3779B97F4A7C15 + 64'(word) * 64'hC2B2AE3D27D4EB4F + 64'h165667B19E3779F9;
+    x = (x ^ (x >> 30)) * 64'hBF58476D1CE4E5B9;
+    x = (x ^ (x >> 27)) * 64'h94D049BB133111EB;
+    return x ^ (x >> 31);
+  endfunction
+
+  // error pattern stored in SDRAM, one or two flipped bits
+  function automatic logic [71:0] record_error(input int record, input int word);
+    case (record)
+      REC_CORRECT: case (word)
+                     0 * 64 + 5:  return 72'd1 << 17;
+                     4 * 64 + 10: return 72'd1 << 66;
+                     5 * 64 + 20: return 72'd1 << 71;
+                     default:     return '0;
+                   endcase
+      REC_SEGMENT: return (word == 6 * 64 + 7)  ? (72'd1 << 3) | (72'd1 << 40) : '0;
+      REC_INITIAL: return (word == 1 * 64 + 33) ? (72'd1 << 9) | (72'd1 << 68) : '0;
+      default:     return '0;
+    endcase
+  endfunction
+
+  function automatic int event_record(input int number);
+    case (number)
+      8:       return REC_CORRECT;
+      9:       return REC_SEGMENT;
+      10:      return REC_INITIAL;
+      default: return 16 + number;
+    endcase
+  endfunction
+
+  int event_length [EVENT_COUNT];
+
+  // ============================================================================
+  // Memory side of the fetch handshake
+  // ============================================================================
+  logic       mem_rst;
+  logic       req_sync;
+  logic       req_seen;
+  logic       mem_busy;
+  int         mem_word;
+  int         mem_wait;
+  int         mem_record;
+  logic       mem_half;
+  int         fetch_delay = 40;
+
+  assign mem_rst = rst_mem | rst_dp_sync;
+
+  sync_bit req_synchronizer (.clk(clk_mem), .rst(mem_rst), .d(fetch_req_toggle), .q(req_sync));
+
+  always_ff @(posedge clk_mem) begin
+    buf_wr_en <= 1'b0;
+    if (mem_rst) begin
+      req_seen          <= 1'b0;
+      fetch_done_toggle <= 1'b0;
+      mem_busy          <= 1'b0;
+    end else if (!mem_busy && req_sync != req_seen) begin
+      req_seen   <= req_sync;
+      mem_busy   <= 1'b1;
+      mem_word   <= 0;
+      mem_wait   <= fetch_delay;
+      mem_record <= int'(fetch_record);
+      mem_half   <= fetch_half;
+    end else if (mem_busy) begin
+      if (mem_wait != 0) begin
+        mem_wait <= mem_wait - 1;
+      end else begin
+        buf_wr_en   <= 1'b1;
+        buf_wr_addr <= {mem_half, 10'(mem_word)};
+        buf_wr_data <= ecc_encode(record_data(mem_record, mem_word))
+                     ^ record_error(mem_record, mem_word);
+        mem_word    <= mem_word + 1;
+        if (mem_word == 1023) begin
+          mem_busy          <= 1'b0;
+          fetch_done_toggle <= ~fetch_done_toggle;
+        end
+      end
+    end
+  end
+
+  // ============================================================================
+  // Reference delay law
+  // ============================================================================
+  function automatic int segment_of(input int sample);
+    int k;
+    k = 0;
+    for (int i = 1; i < SEGMENTS; i++)
+      if (sample >= int'(cfg.seg_start[i])) k = i;
+    return k;
+  endfunction
+
+  typedef struct packed {
+    outcome_e    outcome;
+    int          number;
+    int          record;
+    int          length;
+    logic [15:0] trigger_slot;
+  } line_t;
+
+  line_t       expected [$];
+  line_t       line;
+  logic        line_open;
+  int          line_sample [4];
+  logic [33:0] ref_d [ELEMENTS][4];
+  logic [23:0] ref_s [ELEMENTS][4];
+  int          lines_checked;
+  // a trigger off the phase inside a line delays the rest of it by a slot
+  int          lead_slack;
+  // taps already in flight at a phase jump leave on the moved phase
+  int          jump_cycles;
+  logic [1:0]  last_phase;
+  logic        break_reference;
+  // +dump=<file> writes the taps of the first valid line for the model check
+  string       dump_name;
+  int          dump_file;
+  int          dump_lines;
+  int          samples_checked;
+
+  function automatic logic sample_invalid(input outcome_e outcome, input int sample);
+    case (outcome)
+      UNDERRUN, BAD_INITIAL: return 1'b1;
+      BAD_SEGMENT2:          return sample >= int'(cfg.seg_start[2]);
+      default:               return 1'b0;
+    endcase
+  endfunction
+
+  task automatic start_reference(input int record, input int beam);
+    logic [191:0] initial_value;
+    for (int e = 0; e < ELEMENTS; e++) begin
+      initial_value = {record_data(record, 128 + e), record_data(record, 64 + e),
+                       record_data(record, e)};
+      ref_d[e][beam] = {initial_value[48*beam +: 24], 10'd0};
+      if (break_reference && e == 63 && beam == 3) ref_d[e][beam][15] ^= 1'b1;
+      ref_s[e][beam] = initial_value[48*beam + 24 +: 24];
+    end
+  endtask
+
+  task automatic step_reference(input int record, input int beam, input int sample);
+    logic [63:0] word;
+    logic [15:0] second;
+    int          block;
+    block = 4 + segment_of(sample);
+    for (int e = 0; e < ELEMENTS; e++) begin
+      word   = record_data(record, 64 * block + e);
+      second = word[16*beam +: 16];
+      ref_d[e][beam] = ref_d[e][beam] + 34'(ref_s[e][beam]);
+      ref_s[e][beam] = ref_s[e][beam] + {{8{second[15]}}, second};
+    end
+  endtask
+
+  // ---------------------------------------------------------------- tap checker
+  task automatic check_taps();
+    int          b;
+    int          m;
+    logic [15:0] t;
+    if (phase != last_phase + 2'd1) jump_cycles = gen_pkg::TAP_EDGES;
+    last_phase = phase;
+    if (!rst_dp && tap_tag.valid) begin
+      b = int'(tap_tag.beam);
+      if (tap_tag.beam != phase && jump_cycles == 0)
+        fail($sformatf("tap of beam %0d on phase %0d", b, phase));
+      if (tap_tag.first) begin
+        if (b == 0) begin
+          if (line_open) fail("line started before the previous one ended");
+          if (expected.size() == 0) begin
+            fail("line without an accepted trigger");
+          end else begin
+            line = expected.pop_front();
+            line_open = 1'b1;
+            lead_slack = 0;
+          end
+        end
+        line_sample[b] = 0;
+        if (line_open) start_reference(line.record, b);
+      end else begin
+        line_sample[b]++;
+      end
+      m = line_sample[b];
+      if (line_open) begin
+        t = line.trigger_slot;
+        if (tap_tag.event_number != 10'(line.number))
+          fail($sformatf("event %0d, expected %0d", tap_tag.event_number, line.number));
+        if (tap_tag.slot != 16'(t + 16'(m) + 16'(cfg.latency)))
+          fail($sformatf("tag slot %0d for sample %0d of trigger slot %0d", tap_tag.slot, m, t));
+        if (16'(slot - (tap_tag.slot - 16'(LEAD))) > 16'(lead_slack))
+          fail($sformatf("sample %0d beam %0d leaves in slot %0d, expected %0d",
+                         m, b, slot, tap_tag.slot - 16'(LEAD)));
+        if (tap_tag.last != (m == line.length - 1))
+          fail($sformatf("last flag %0d at sample %0d of %0d", tap_tag.last, m, line.length));
+        if (tap_tag.invalid != sample_invalid(line.outcome, m))
+          fail($sformatf("invalid flag %0d at sample %0d of event %0d", tap_tag.invalid, m,
+                         line.number));
+        if (dump_file != 0 && line.outcome == VALID && dump_lines == 0) begin
+          for (int e = 0; e < ELEMENTS; e++)
+            $fdisplay(dump_file, "%0d %0d %0d %0d %0d %0d %0d", line.record, t, m, e, b,
+                      tap_addr[e], tap_frac[e]);
+        end
+        if (!sample_invalid(line.outcome, m)) begin
+          for (int e = 0; e < ELEMENTS; e++) begin
+            if (tap_addr[e] != 11'(t + 16'(ref_d[e][b][33:23]))
+                || tap_frac[e] != ref_d[e][b][22:15]) begin
+              fail($sformatf("event %0d sample %0d element %0d beam %0d: tap %0d.%0d, expected %0d.%0d",
+                             line.number, m, e, b, tap_addr[e], tap_frac[e],
+                             11'(t + 16'(ref_d[e][b][33:23])), ref_d[e][b][22:15]));
+              break;
+            end
+          end
+          samples_checked++;
+        end
+        step_reference(line.record, b, m);
+        if (b == 3 && tap_tag.last) begin
+          line_open = 1'b0;
+          lines_checked++;
+          if (dump_file != 0 && line.outcome == VALID) dump_lines++;
+        end
+      end
+    end
+    if (jump_cycles != 0) jump_cycles--;
+  endtask
+
+  initial begin
+    line_open       = 1'b0;
+    lines_checked   = 0;
+    samples_checked = 0;
+    lead_slack      = 0;
+    jump_cycles     = 0;
+    last_phase      = 2'd0;
+    forever begin
+      @(negedge clk_dp);
+      check_taps();
+    end
+  end
+
+  // ============================================================================
+  // Stimulus helpers
+  // ============================================================================
+  int          expect_rejects = 0;
+  int          expect_underruns = 0;
+  int          expect_number = 0;
+  logic        have_accepted = 1'b0;
+  logic [15:0] accepted_slot;
+  int          accepted_length;
+
+  task automatic wait_slots(input int count);
+    repeat (4 * count) @(negedge clk_dp);
+  endtask
+
+  // TRIG is launched so that it lands on phase 0 unless off_grid is set
+  task automatic fire(input outcome_e outcome, input logic off_grid = 1'b0);
+    line_t       l;
+    logic [15:0] gap;
+    logic        rule_reject;
+    do @(negedge clk_dp); while (phase != (off_grid ? 2'd3 : 2'd2));
+    trig_in = 1'b1;
+    if (off_grid) lead_slack++;
+    @(negedge clk_dp);
+    @(negedge clk_dp);
+    if (phase != 2'd0) fail($sformatf("trigger detected on phase %0d", phase));
+    l.trigger_slot = slot;
+    l.number       = expect_number;
+    l.record       = event_record(expect_number);
+    l.length       = event_length[expect_number];
+    l.outcome      = outcome;
+    if (outcome == IGNORED) begin
+      $display("%0t trigger slot %0d while disabled", $time, slot);
+      repeat (6) @(negedge clk_dp);
+      trig_in = 1'b0;
+      return;
+    end
+    gap = slot - accepted_slot;
+    rule_reject = have_accepted && int'(gap) < accepted_length + T_INIT;
+    if (rule_reject != (outcome == REJECT))
+      fail($sformatf("scenario expects %s for event %0d but the gap is %0d",
+                     outcome.name(), expect_number, gap));
+    if (outcome == REJECT) begin
+      expect_rejects++;
+    end else begin
+      expected.push_back(l);
+      have_accepted   = 1'b1;
+      accepted_slot   = slot;
+      accepted_length = l.length;
+      if (outcome == UNDERRUN) expect_underruns++;
+    end
+    $display("%0t trigger slot %0d event %0d %s", $time, slot, expect_number, outcome.name());
+    expect_number = (expect_number + 1) % EVENT_COUNT;
+    repeat (6) @(negedge clk_dp);
+    trig_in = 1'b0;
+  endtask
+
+  task automatic write_event(input int number, input int length);
+    event_length[number] = length;
+    evt_we    = 1'b1;
+    evt_addr  = 10'(number);
+    evt_wdata = {13'd0, 11'(length - 1), 12'(event_record(number))};
+    @(negedge clk_dp);
+    evt_we    = 1'b0;
+  endtask
+
+  task automatic check_counts(input string where);
+    @(negedge clk_dp);
+    @(negedge clk_dp);
+    if (int'(gen_stat.rejects) != expect_rejects)
+      fail($sformatf("%s: %0d rejects, expected %0d", where, gen_stat.rejects, expect_rejects));
+    if (int'(gen_stat.underruns) != expect_underruns)
+      fail($sformatf("%s: %0d underruns, expected %0d", where, gen_stat.underruns,
+                     expect_underruns));
+    if (int'(gen_stat.event_number) != expect_number)
+      fail($sformatf("%s: next event %0d, expected %0d", where, gen_stat.event_number,
+                     expect_number));
+  endtask
+
+  task automatic wait_line_end();
+    int limit;
+    limit = 0;
+    while ((line_open || expected.size() != 0) && limit < 20000) begin
+      @(negedge clk_dp);
+      limit++;
+    end
+    if (limit >= 20000) fail("line did not end");
+  endtask
+
+  task automatic wait_armed();
+    int limit;
+    limit = 0;
+    while (!gen_stat.armed && limit < 40000) begin
+      @(negedge clk_dp);
+      limit++;
+    end
+    if (limit >= 40000) fail("event not armed");
+  endtask
+
+  task automatic reset_expectations();
+    expected.delete();
+    line_open        = 1'b0;
+    have_accepted    = 1'b0;
+    expect_rejects   = 0;
+    expect_underruns = 0;
+    expect_number    = 0;
+  endtask
+
+  // mem reset in the middle of a fetch, returning the request parity
+  task automatic reset_mem_mid_fetch(output logic parity);
+    int limit;
+    limit = 0;
+    while (!(mem_busy && mem_word > 300) && limit < 100000) begin
+      @(posedge clk_mem);
+      limit++;
+    end
+    if (limit >= 100000) fail("no fetch to interrupt");
+    parity = fetch_req_toggle;
+    @(negedge clk_mem);
+    rst_mem = 1'b1;
+    repeat (3) @(negedge clk_mem);
+    rst_mem = 1'b0;
+    $display("%0t mem reset in fetch, request parity %0d", $time, parity);
+  endtask
+
+  // ============================================================================
+  // Scenario
+  // ============================================================================
+  logic parity;
+  logic [1:0] parities_seen;
+
+  initial begin
+    // +break_reference spoils one reference value to show that the checker fails
+    break_reference = $test$plusargs("break_reference");
+    dump_file  = 0;
+    dump_lines = 0;
+    if ($value$plusargs("dump=%s", dump_name)) dump_file = $fopen(dump_name, "w");
+    cfg = '0;
+    cfg.latency     = 12'(LATENCY);
+    cfg.event_count = 11'(EVENT_COUNT);
+    for (int k = 1; k < SEGMENTS; k++) cfg.seg_start[k] = 11'(32 * k + 8);
+    if (dump_file != 0) begin
+      $fwrite(dump_file, "# seg_start");
+      for (int k = 1; k < SEGMENTS; k++) $fwrite(dump_file, " %0d", cfg.seg_start[k]);
+      $fwrite(dump_file, "\n");
+    end
+
+    repeat (10) @(negedge clk_dp);
+    rst_mem = 1'b0;
+    rst_dp  = 1'b0;
+    for (int j = 0; j < EVENT_COUNT; j++) write_event(j, j == 0 ? 100 : LINE_LENGTH);
+    cfg.enable = 1'b1;
+
+    // ---------------------------------------------------------------- start-up and rules
+    $display("-- trigger during the first fetch, rejects and underruns");
+    wait_slots(20);
+    fire(UNDERRUN);
+    wait_slots(700);
+    fire(VALID);
+    wait_slots(200);
+    fire(REJECT);
+    wait_slots(400);
+    fire(VALID);
+    wait_slots(LINE_LENGTH + T_INIT - 3);
+    fire(VALID);
+    wait_slots(LINE_LENGTH + T_INIT - 4);
+    fire(REJECT);
+    fire(UNDERRUN);
+    wait_slots(700);
+    fire(VALID);
+    wait_line_end();
+    check_counts("rules");
+
+    // ---------------------------------------------------------------- coefficient errors
+    $display("-- corrected and uncorrectable coefficient words");
+    wait_slots(300);
+    fire(VALID);
+    wait_slots(700);
+    fire(BAD_SEGMENT2);
+    wait_slots(700);
+    fire(BAD_INITIAL);
+    wait_line_end();
+    check_counts("coefficient errors");
+    if (gen_stat.ecc_corrected != 16'd3)
+      fail($sformatf("%0d corrected words, expected 3", gen_stat.ecc_corrected));
+    if (gen_stat.ecc_uncorrectable != 16'd2)
+      fail($sformatf("%0d uncorrectable words, expected 2", gen_stat.ecc_uncorrectable));
+    if (gen_stat.last_bad_event != 10'd10)
+      fail($sformatf("last bad event %0d, expected 10", gen_stat.last_bad_event));
+
+    // ---------------------------------------------------------------- mem resets
+    $display("-- mem reset in mid-fetch with both request parities");
+    parities_seen = 2'b00;
+    // the second reset meets the fetch that the first one made repeat
+    for (int i = 0; i < 2; i++) begin
+      wait_slots(200);
+      fire(VALID);
+      reset_mem_mid_fetch(parity);
+      parities_seen[parity] = 1'b1;
+      reset_mem_mid_fetch(parity);
+      parities_seen[parity] = 1'b1;
+      wait_line_end();
+    end
+    if (parities_seen != 2'b11) fail("mem reset did not meet both request parities");
+    wait_slots(600);
+    fire(VALID);
+    wait_slots(700);
+    fire(VALID);
+    wait_line_end();
+    check_counts("mem resets");
+
+    // ---------------------------------------------------------------- dp reset
+    $display("-- dp reset in mid-line, event write in the first cycle after it");
+    wait_slots(300);
+    fire(VALID);
+    wait_slots(int'(cfg.latency) + 100);
+    rst_dp = 1'b1;
+    repeat (4) @(negedge clk_dp);
+    rst_dp = 1'b0;
+    reset_expectations();
+    write_event(0, 120);
+    @(negedge clk_dp);
+    if (gen_stat != '0) fail("status not cleared by the dp reset");
+    wait_armed();
+    // the free-running phase after reset is not on REFCLK, so this trigger
+    // moves it and must leave the armed event intact
+    fire(VALID, 1'b1);
+    wait_line_end();
+    if (gen_stat.trig_phase_error) fail("phase error on the first trigger after reset");
+    wait_slots(700);
+    fire(VALID);
+    wait_slots(200);
+    fire(REJECT, 1'b1);
+    if (!gen_stat.trig_phase_error) fail("off-phase trigger did not raise the phase error");
+    wait_slots(700);
+    fire(VALID);
+    wait_line_end();
+    check_counts("dp reset");
+
+    // ---------------------------------------------------------------- long latency
+    $display("-- LATENCY %0d, two lines waiting for their start at once", LONG_LATENCY);
+    cfg.latency = 12'(LONG_LATENCY);
+    wait_slots(300);
+    fire(VALID);
+    wait_slots(LINE_LENGTH + 100);
+    fire(VALID);
+    wait_slots(LINE_LENGTH + 100);
+    fire(VALID);
+
+    // The second reject finds its event still being fetched and the third
+    // finds no buffer at all, so its event must be skipped by the fetches.
+    wait_slots(100);
+    fire(REJECT);
+    fire(REJECT);
+    fire(REJECT);
+    wait_slots(700);
+    fire(BAD_INITIAL);
+    wait_slots(700);
+    fire(VALID);
+    wait_line_end();
+    check_counts("long latency");
+
+    // ---------------------------------------------------------------- enable
+    $display("-- triggers ignored while disabled, events restart at enable");
+    cfg.enable = 1'b0;
+    expect_number = 0;
+    have_accepted = 1'b0;
+    wait_slots(10);
+    fire(IGNORED);
+    wait_slots(10);
+    check_counts("disabled");
+    cfg.enable = 1'b1;
+    wait_armed();
+    fire(VALID);
+    wait_line_end();
+    check_counts("enable");
+
+    wait_slots(50);
+    $display("%0d lines, %0d samples checked against the reference",
+             lines_checked, samples_checked);
+    if (lines_checked != 22) fail($sformatf("%0d lines checked, expected 22", lines_checked));
+    if (dump_file != 0) $fclose(dump_file);
+    if (errors != 0) $fatal(1, "FAIL tb_gen_top with %0d errors", errors);
+    $display("PASS tb_gen_top");
+    $finish;
+  end
+
+  initial begin
+    #20ms;
+    $fatal(1, "time-out");
+  end
+
+endmodule
