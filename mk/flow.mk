@@ -23,8 +23,8 @@ SEEDS        ?= 1 2 3 4
 # ---------------------------------------------------------------- lint of the whole design
 LINT_TARGETS += lint-top-rtl
 lint-top-rtl:
-	verilator --lint-only -Wall -Wno-DECLFILENAME -Wno-MULTITOP --top-module bf_top \
-	  $(RTL_VLT) $(RTL_ALL) $(wildcard sim/ecp5/*.v)
+	verilator --lint-only -Wall -Wno-DECLFILENAME -Wno-MULTITOP --timescale 1ns/1ps --top-module bf_top \
+	  flow/top_lint.vlt $(RTL_VLT) $(RTL_ALL) $(wildcard sim/ecp5/*.v)
 
 # ---------------------------------------------------------------- synthesis
 synth: $(SYNTH_DIR)/bf_top.json

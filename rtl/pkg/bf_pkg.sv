@@ -119,6 +119,8 @@ package bf_pkg;
 
   typedef struct packed {
     logic        grid_valid;
+    logic [2:0]  grid_phase;
+    logic        grid_alarm;
     logic [15:0] stale_slots;
   } link_stat_t;
 

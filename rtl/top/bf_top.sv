@@ -109,7 +109,12 @@ module bf_top (
   logic        mem_ready;
 
   // ---------------------------------------------------------------- ADC receive and wake
-  adc_top adc (
+  // One ECLKSYNCB per side behind the bridge: nextpnr feeds both banks of a side from it and
+  // cannot place a second ECLKSYNCB on the same bridge.
+  adc_top #(
+    .SECOND_BANK_LEFT  ('0),
+    .SECOND_BANK_RIGHT ('0)
+  ) adc (
     .adc_lane     (adc_d),
     .bclk_l       (bclk_l),
     .fclk_l       (fclk_l),
@@ -189,7 +194,9 @@ module bf_top (
     .rst_link  (rst_link),
     .link_d    (link_d),
     .link_clk  (link_clk),
-    .link_stat (link_stat)
+    .link_stat  (link_stat),
+    .grid_phase (),
+    .grid_alarm ()
   );
 
   // ---------------------------------------------------------------- SDRAM and fetch

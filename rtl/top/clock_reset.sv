@@ -68,9 +68,7 @@ module clock_reset (
     .CLKOP        (clk_dp),
     .CLKOS        (clk_mem),
     .CLKOS2       (clk_mem_shift),
-    .CLKOS3       (),
     .CLKFB        (clk_dp),
-    .CLKINTFB     (),
     .PHASESEL0    (1'b0),
     .PHASESEL1    (1'b0),
     .PHASEDIR     (1'b1),
@@ -81,9 +79,7 @@ module clock_reset (
     .ENCLKOS      (1'b0),
     .ENCLKOS2     (1'b0),
     .ENCLKOS3     (1'b0),
-    .LOCK         (sys_locked),
-    .INTLOCK      (),
-    .REFCLK       ()
+    .LOCK         (sys_locked)
   );
 
   // ---------------------------------------------------------------- PLL_LINK
@@ -112,11 +108,7 @@ module clock_reset (
     .STDBY        (1'b0),
     .CLKI         (refclk_link),
     .CLKOP        (eclk_link_raw),
-    .CLKOS        (),
-    .CLKOS2       (),
-    .CLKOS3       (),
     .CLKFB        (eclk_link_raw),
-    .CLKINTFB     (),
     .PHASESEL0    (1'b0),
     .PHASESEL1    (1'b0),
     .PHASEDIR     (1'b1),
@@ -127,9 +119,7 @@ module clock_reset (
     .ENCLKOS      (1'b0),
     .ENCLKOS2     (1'b0),
     .ENCLKOS3     (1'b0),
-    .LOCK         (link_locked),
-    .INTLOCK      (),
-    .REFCLK       ()
+    .LOCK         (link_locked)
   );
 
   // ---------------------------------------------------------------- link edge clock and divider
@@ -169,19 +159,19 @@ module clock_reset (
 
   // ---------------------------------------------------------------- command stretch
   // Host reset commands are one dp cycle long; hold each for 16 cycles so the slower-to-start
-  // synchronizers of the target domain see it.
-  logic [3:0][3:0] command_hold;
-  logic [3:0]      command_reset;
+  // synchronizers of the target domain see it. The adc reset command is served by adc_top.
+  logic [2:0][3:0] command_hold;
+  logic [2:0]      command_reset;
 
   always_ff @(posedge clk_dp) begin
-    for (int i = 0; i < 4; i++) begin
+    for (int i = 0; i < 3; i++) begin
       if (command[i])                command_hold[i] <= 4'd15;
       else if (command_hold[i] != 0) command_hold[i] <= command_hold[i] - 4'd1;
     end
   end
 
   always_comb
-    for (int i = 0; i < 4; i++) command_reset[i] = command[i] || (command_hold[i] != 0);
+    for (int i = 0; i < 3; i++) command_reset[i] = command[i] || (command_hold[i] != 0);
 
   // ---------------------------------------------------------------- domain resets
   logic sys_reset_any;
@@ -200,18 +190,48 @@ module clock_reset (
   reset_sync dp_in_mem  (.clk(clk_mem),  .rst_in(rst_dp),  .rst_out(rst_dp_in_mem));
 
   // ---------------------------------------------------------------- lock-loss flags
-  // Lock levels reach dp through synchronizers; the host register file keeps the sticky bits.
-  logic sys_locked_dp;
-  logic link_locked_dp;
+  // A lock drop sets its flag asynchronously, so a glitch shorter than a dp cycle, or one during
+  // which clk_dp stops, is still recorded. A flag counts only once its PLL has held lock for 8 dp
+  // cycles after RESET_N, so the first lock at power-up is not reported as a loss. The flag
+  // clears after dp has seen it; the host register file keeps the sticky bits.
+  logic            sys_lost_flag;
+  logic            link_lost_flag;
+  logic [1:0]      lost_seen;
+  logic [1:0]      locked_dp;
+  logic [1:0]      armed;
+  logic [1:0][2:0] lock_count;
 
-  sync_bit #(.WIDTH(2)) lock_sync (
+  always_ff @(posedge clk_dp or negedge sys_locked) begin
+    if (!sys_locked)                     sys_lost_flag <= 1'b1;
+    else if (lost_seen[0] || !armed[0])  sys_lost_flag <= 1'b0;
+  end
+
+  always_ff @(posedge clk_dp or negedge link_locked) begin
+    if (!link_locked)                    link_lost_flag <= 1'b1;
+    else if (lost_seen[1] || !armed[1])  link_lost_flag <= 1'b0;
+  end
+
+  sync_bit #(.WIDTH(4)) lock_sync (
     .clk (clk_dp),
     .rst (rst_cfg),
-    .d   ({sys_locked, link_locked}),
-    .q   ({sys_locked_dp, link_locked_dp})
+    .d   ({link_lost_flag, sys_lost_flag, link_locked, sys_locked}),
+    .q   ({lost_seen, locked_dp})
   );
 
-  assign pll_sys_lost  = !sys_locked_dp;
-  assign pll_link_lost = !link_locked_dp;
+  always_ff @(posedge clk_dp) begin
+    for (int i = 0; i < 2; i++) begin
+      if (rst_cfg) begin
+        armed[i]      <= 1'b0;
+        lock_count[i] <= '0;
+      end else if (!armed[i]) begin
+        if (!locked_dp[i])              lock_count[i] <= '0;
+        else if (lock_count[i] == 3'd7) armed[i]      <= 1'b1;
+        else                            lock_count[i] <= lock_count[i] + 3'd1;
+      end
+    end
+  end
+
+  assign pll_sys_lost  = lost_seen[0] && armed[0];
+  assign pll_link_lost = lost_seen[1] && armed[1];
 
 endmodule

@@ -1,0 +1,102 @@
+# ============================================================================
+# link.mk : output link lint, unit tests and out-of-context timing
+# ============================================================================
+LINK_BUILD    := $(BUILD)/link
+LINK_CORE_RTL := rtl/link/link_ring.sv rtl/link/link_framer.sv rtl/link/link_grid.sv \
+                 rtl/link/link_serializer.sv rtl/link/link_core.sv
+LINK_RTL      := $(LINK_CORE_RTL) rtl/link/link_top.sv
+LINK_TB       := tb/unit/link/link_rx.sv tb/unit/link/link_bench.sv tb/unit/link/link_tb.sv
+LINK_SOURCES  := $(RTL_PKG) rtl/common/sync_bit.sv $(LINK_RTL) sim/ecp5/ODDRX2F.v
+
+LINK_LINT := verilator --lint-only -Wall -Wno-DECLFILENAME -Wno-UNUSEDPARAM
+LINK_SIM  := verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEMOD \
+             -Wno-ZERODLY --top-module link_tb -CFLAGS -O0 --build-jobs 2 -o link_tb
+
+# edge-clock offset against REFCLK in ps, the first-bit offset it gives in ps,
+# and a trigger shift in slots that moves the phase change within the epoch.
+# Lines whose trigger moves the slot phase run at the shortest latency the
+# grid reload allows (40 slots).
+LINK_PHASES := 700:45700:0 0:45000:3 1500:46500:6 2500:47500:9 3300:44967:13
+
+LINT_TARGETS += lint-link
+UNIT_TESTS   += test-link
+
+.PHONY: lint-link test-link plant-link ooc-link
+
+# ---------------------------------------------------------------- lint
+lint-link:
+	$(LINK_LINT) -Wno-SYNCASYNCNET --top-module link_top $(LINK_SOURCES)
+	$(LINK_LINT) -DSYNTHESIS --top-module link_core $(RTL_PKG) rtl/common/sync_bit.sv \
+	  rtl/link/dp16kd_bb.sv $(LINK_CORE_RTL)
+
+# ---------------------------------------------------------------- unit tests
+# The ring is simulated both as block RAM cells, as synthesized, and in its
+# behavioural form.
+$(LINK_BUILD)/sim_cell/link_tb: $(LINK_SOURCES) $(LINK_TB) tb/unit/link/dp16kd_model.v
+	mkdir -p $(LINK_BUILD)
+	$(LINK_SIM) -DSYNTHESIS -Mdir $(LINK_BUILD)/sim_cell $(LINK_SOURCES) \
+	  tb/unit/link/dp16kd_model.v $(LINK_TB) > $(LINK_BUILD)/sim_cell.log 2>&1 \
+	  || { tail -30 $(LINK_BUILD)/sim_cell.log; exit 1; }
+
+$(LINK_BUILD)/sim_rtl/link_tb: $(LINK_SOURCES) $(LINK_TB)
+	mkdir -p $(LINK_BUILD)
+	$(LINK_SIM) -Mdir $(LINK_BUILD)/sim_rtl $(LINK_SOURCES) $(LINK_TB) \
+	  > $(LINK_BUILD)/sim_rtl.log 2>&1 || { tail -30 $(LINK_BUILD)/sim_rtl.log; exit 1; }
+
+# four-state run in Icarus: no unknown output once the resets are released
+$(LINK_BUILD)/xcheck/link_xcheck: $(LINK_SOURCES) tb/unit/link/link_xcheck_tb.sv
+	mkdir -p $(LINK_BUILD)/xcheck
+	iverilog -g2012 -s link_xcheck_tb -o $@ $(LINK_SOURCES) tb/unit/link/link_xcheck_tb.sv \
+	  2> $(LINK_BUILD)/xcheck/build.log || { cat $(LINK_BUILD)/xcheck/build.log; exit 1; }
+
+test-link: $(LINK_BUILD)/sim_cell/link_tb $(LINK_BUILD)/sim_rtl/link_tb $(LINK_BUILD)/xcheck/link_xcheck
+	@set -e; for phase in $(LINK_PHASES); do \
+	  set -- $$(echo $$phase | tr ':' ' '); \
+	  log=$(LINK_BUILD)/test_cell_$$1.log; \
+	  timeout 60 $(LINK_BUILD)/sim_cell/link_tb +eclk_offset=$$1 +pin_offset=$$2 +trig_shift=$$3 \
+	    +move_latency=40 +move_bound=1950000 > $$log 2>&1 && grep -q '^PASS' $$log \
+	    || { tail -20 $$log; echo "test-link: FAIL at edge-clock offset $$1 ps"; exit 1; }; \
+	  grep -E '^(frames|grid|pin|line|shortest)' $$log; \
+	done
+	@log=$(LINK_BUILD)/test_rtl.log; \
+	timeout 60 $(LINK_BUILD)/sim_rtl/link_tb +trig_shift=15 > $$log 2>&1 && grep -q '^PASS' $$log \
+	  || { tail -20 $$log; echo "test-link: FAIL with the behavioural ring"; exit 1; }
+	@log=$(LINK_BUILD)/test_xcheck.log; \
+	timeout 60 vvp -n $(LINK_BUILD)/xcheck/link_xcheck > $$log 2>&1 && grep -q '^PASS' $$log \
+	  || { tail -20 $$log; echo "test-link: FAIL in the four-state run"; exit 1; }; \
+	grep '^outputs' $$log
+	@echo "test-link: PASS"
+
+# ---------------------------------------------------------------- planted faults
+# Each copy of the RTL carries one fault that the testbench must reject.
+plant-link:
+	@set -e; grep -v '^#' tb/unit/link/link_plants.txt | while read -r name file edit; do \
+	  dir=$(LINK_BUILD)/plant/$$name; rm -rf $$dir; mkdir -p $$dir; \
+	  cp rtl/link/*.sv $$dir/; sed -i "$$edit" $$dir/$$file; \
+	  if cmp -s rtl/link/$$file $$dir/$$file; then echo "plant-link: $$name did not apply"; exit 1; fi; \
+	  $(LINK_SIM) -Mdir $$dir/obj $(RTL_PKG) rtl/common/sync_bit.sv \
+	    $(addprefix $$dir/,$(notdir $(LINK_RTL))) sim/ecp5/ODDRX2F.v $(LINK_TB) > $$dir/build.log 2>&1 \
+	    || { tail -20 $$dir/build.log; exit 1; }; \
+	  if timeout 60 $$dir/obj/link_tb > $$dir/run.log 2>&1 && grep -q '^PASS' $$dir/run.log; then \
+	    echo "plant-link: fault $$name was not caught"; exit 1; \
+	  fi; \
+	  echo "plant-link: fault $$name caught: $$(grep -m1 -E 'expected|never|off the|spacing|lost|stale' $$dir/run.log)"; \
+	done
+
+# ---------------------------------------------------------------- out-of-context timing
+# link_core alone, without the I/O cells, at the budgets of the link (200 MHz)
+# and dp (107 MHz) domains.
+ooc-link:
+	mkdir -p $(LINK_BUILD)/ooc
+	yosys -q -l $(LINK_BUILD)/ooc/synth.log -p "read_slang rtl/link/dp16kd_bb.sv \
+	  $(RTL_PKG) rtl/common/sync_bit.sv $(LINK_CORE_RTL) --top link_core; \
+	  synth_ecp5 -top link_core -json $(LINK_BUILD)/ooc/link_core.json; \
+	  tee -o $(LINK_BUILD)/ooc/utilisation.txt stat"
+	printf 'ctx.addClock("clk_link", 200)\nctx.addClock("clk_dp", 107)\n' > $(LINK_BUILD)/ooc/clocks.py
+	@set -e; for seed in 1 2; do \
+	  nextpnr-ecp5 --85k --package CABGA554 --speed 8 --out-of-context --seed $$seed \
+	    --json $(LINK_BUILD)/ooc/link_core.json --pre-pack $(LINK_BUILD)/ooc/clocks.py \
+	    --report $(LINK_BUILD)/ooc/report_$$seed.json > $(LINK_BUILD)/ooc/pnr_$$seed.log 2>&1 \
+	    || { grep -E 'ERROR|Max frequency' $(LINK_BUILD)/ooc/pnr_$$seed.log; exit 1; }; \
+	  echo "seed $$seed:"; grep -E 'Max frequency|Max delay' $(LINK_BUILD)/ooc/pnr_$$seed.log | tail -4; \
+	done

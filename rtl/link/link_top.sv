@@ -1,0 +1,53 @@
+// ============================================================================
+// link_top.sv : output link with ODDRX2F lane and clock cells
+// ============================================================================
+module link_top
+  import bf_pkg::*;
+#(
+  parameter int RING_DEPTH = 128,
+  parameter int DECISION   = 2
+) (
+  input  logic        clk_dp,
+  input  logic        rst_dp,
+  input  logic [1:0]  phase,
+  input  logic [15:0] slot,
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  cfg_t        cfg,
+  /* verilator lint_on UNUSEDSIGNAL */
+  input  logic [15:0] beam_sum,
+  input  logic        beam_sat,
+  input  tag_t        beam_tag,
+  input  logic        clk_link,
+  input  logic        eclk_link,
+  input  logic        rst_link,
+  output logic [2:0]  link_d,
+  output logic        link_clk,
+  output link_stat_t  link_stat,
+  output logic [2:0]  grid_phase,
+  output logic        grid_alarm
+);
+
+  logic [2:0][3:0] word;
+
+  link_core #(.RING_DEPTH(RING_DEPTH), .DECISION(DECISION)) core (
+    .clk_dp, .rst_dp, .phase, .slot, .cfg, .beam_sum, .beam_sat, .beam_tag,
+    .clk_link, .rst_link, .word, .link_stat, .grid_phase, .grid_alarm
+  );
+
+  // ---------------------------------------------------------------- output cells
+  for (genvar lane = 0; lane < 3; lane++) begin : lane_out
+    ODDRX2F lane_cell (
+      .SCLK(clk_link), .ECLK(eclk_link), .RST(rst_link),
+      .D0(word[lane][0]), .D1(word[lane][1]), .D2(word[lane][2]), .D3(word[lane][3]),
+      .Q(link_d[lane])
+    );
+  end
+
+  // forwarded clock, rising with every even bit
+  ODDRX2F clock_cell (
+    .SCLK(clk_link), .ECLK(eclk_link), .RST(rst_link),
+    .D0(1'b1), .D1(1'b0), .D2(1'b1), .D3(1'b0),
+    .Q(link_clk)
+  );
+
+endmodule

@@ -1,0 +1,373 @@
+// ============================================================================
+// link_bench.sv : one link_top with slot source, receiver and checker
+// ============================================================================
+`timescale 1ps / 1ps
+module link_bench
+  import bf_pkg::*;
+#(
+  parameter string NAME       = "A",
+  parameter int    LATENCY    = 64,
+  parameter int    RING_DEPTH = 128,
+  parameter int    FILL_AHEAD = RING_DEPTH - 4,
+  parameter int    DECISION   = 2
+) (
+  input  logic clk_dp,
+  input  logic clk_link,
+  input  logic eclk_link,
+  input  logic rst_dp,
+  input  logic rst_link,
+  input  logic link_test,
+  input  logic trig_detect
+);
+
+  localparam longint SLOT_PS = 50000;
+
+  // ---------------------------------------------------------------- checker settings
+  longint pin_offset    = -1;
+  longint dp_bound      = 0;
+  longint link_bound    = 0;
+  longint move_bound    = 0;
+  int     errors        = 0;
+  int     checked       = 0;
+  int     lines_checked = 0;
+
+  // ---------------------------------------------------------------- slot counter model
+  logic [1:0]  phase;
+  logic [15:0] slot;
+  int          run;
+  int          slot_at [longint];
+  longint      time_of [int];
+
+  // ---------------------------------------------------------------- line requests
+  int          next_length;
+  int          next_event;
+  logic        next_invalid;
+  int          next_lead;
+  int          next_latency;
+
+  typedef struct {
+    logic [15:0] slot;
+    int          lead;
+    logic [3:0][15:0] sums;
+    logic [3:0]  sats;
+    logic        first;
+    logic        last;
+    logic [9:0]  event_number;
+    logic        invalid;
+  } pending_t;
+
+  pending_t    pending [$];
+  logic [89:0] expect_line [int];
+  int          line_of [int];
+  longint      arrival [int];
+  int          line_index;
+  logic        received [int];
+
+  // ---------------------------------------------------------------- outages
+  longint      outage_begin [$];
+  longint      outage_end [$];
+  longint      test_change [$];
+  logic        test_level [$];
+
+  function automatic int key(input int run_id, input logic [15:0] s);
+    return run_id * 65536 + int'(s);
+  endfunction
+
+  function automatic logic in_outage(input longint t);
+    foreach (outage_begin[i])
+      if (t >= outage_begin[i] && t <= outage_end[i]) return 1'b1;
+    return 1'b0;
+  endfunction
+
+  function automatic logic test_at(input longint t);
+    logic level;
+    level = 1'b0;
+    foreach (test_change[i]) if (test_change[i] <= t) level = test_level[i];
+    return level;
+  endfunction
+
+  function automatic logic [89:0] make_frame(input logic [1:0] kind, input logic [9:0] event_number,
+                                             input logic invalid, input logic sat,
+                                             input logic [63:0] beams);
+    logic [81:0] body;
+    logic [7:0]  crc;
+    body = {4'b1010, kind, event_number, invalid, sat, beams};
+    crc  = frame_crc(body);
+    return {body, crc};
+  endfunction
+
+  // ---------------------------------------------------------------- stimulus
+  logic [15:0] beam_sum;
+  logic        beam_sat;
+  tag_t        beam_tag;
+  cfg_t        cfg;
+
+  always_comb begin
+    cfg           = '0;
+    cfg.link_test = link_test;
+  end
+
+  initial begin
+    run          = 0;
+    line_index   = 0;
+    next_length  = 1;
+    next_event   = 0;
+    next_invalid = 1'b0;
+    next_lead    = 20;
+    next_latency = LATENCY;
+  end
+
+  int dp_outage;
+  int link_outage;
+
+  always @(posedge rst_dp) begin
+    run = run + 1;
+    pending.delete();
+    dp_outage = outage_begin.size();
+    outage_begin.push_back($time);
+    outage_end.push_back(64'h7FFF_FFFF_FFFF_FFFF);
+  end
+
+  always @(negedge rst_dp) outage_end[dp_outage] = $time + dp_bound;
+
+  always @(posedge rst_link) begin
+    link_outage = outage_begin.size();
+    outage_begin.push_back($time);
+    outage_end.push_back(64'h7FFF_FFFF_FFFF_FFFF);
+  end
+
+  always @(negedge rst_link) outage_end[link_outage] = $time + link_bound;
+
+  always @(link_test) begin
+    test_change.push_back($time);
+    test_level.push_back(link_test);
+  end
+
+  always @(posedge clk_dp) begin
+    logic [1:0]  phase_next;
+    logic [15:0] slot_next;
+    pending_t    item;
+    if (rst_dp) begin
+      phase    <= 2'd0;
+      slot     <= 16'd0;
+      beam_tag <= '0;
+      beam_sum <= '0;
+      beam_sat <= 1'b0;
+    end else begin
+      // trigger detection moves the phase to 0 and opens the next slot
+      if (trig_detect) begin
+        if (phase != 2'd3) begin
+          outage_begin.push_back($time);
+          outage_end.push_back($time + move_bound);
+        end
+        phase_next = 2'd0;
+        slot_next  = slot + 16'd1;
+        for (int m = 0; m < next_length; m++) begin
+          item.slot         = slot_next + 16'(m + next_latency);
+          item.lead         = next_lead;
+          item.first        = m == 0;
+          item.last         = m == next_length - 1;
+          item.event_number = 10'(next_event);
+          item.invalid      = next_invalid;
+          for (int b = 0; b < 4; b++) begin
+            item.sums[b] = 16'($urandom);
+            item.sats[b] = ($urandom % 7) == 0;
+          end
+          pending.push_back(item);
+          line_of[key(run, item.slot)] = line_index * 65536 + m;
+        end
+        line_index = line_index + 1;
+      end else begin
+        phase_next = phase + 2'd1;
+        slot_next  = (phase == 2'd3) ? slot + 16'd1 : slot;
+      end
+      phase <= phase_next;
+      slot  <= slot_next;
+      if (phase_next == 2'd0) begin
+        slot_at[$time] = key(run, slot_next);
+        time_of[key(run, slot_next)] = $time;
+      end
+
+      // beam sums of a due request, beam b in phase b
+      beam_tag.valid <= 1'b0;
+      for (int i = pending.size() - 1; i >= 0; i--) begin
+        item = pending[i];
+        if (slot == item.slot - 16'(item.lead)) begin
+          beam_tag.valid        <= 1'b1;
+          beam_tag.beam         <= phase;
+          beam_tag.first        <= item.first;
+          beam_tag.last         <= item.last;
+          beam_tag.event_number <= item.event_number;
+          beam_tag.invalid      <= item.invalid;
+          beam_tag.slot         <= item.slot;
+          beam_sum              <= item.sums[phase];
+          beam_sat              <= item.sats[phase];
+          if (phase == 2'd3) begin
+            logic [1:0] kind;
+            kind = item.last ? KIND_LAST : (item.first ? KIND_FIRST : KIND_BODY);
+            expect_line[key(run, item.slot)] =
+              make_frame(kind, item.event_number, item.invalid,
+                         !item.invalid && (|item.sats),
+                         item.invalid ? 64'd0 : {item.sums[3], item.sums[2], item.sums[1], item.sums[0]});
+            pending.delete(i);
+          end
+        end else if (16'(slot - item.slot + 16'(item.lead)) < 16'h8000) begin
+          $display("%t %s: request for slot %0d missed its delivery", $time, NAME, item.slot);
+          errors = errors + 1;
+          pending.delete(i);
+        end
+      end
+    end
+  end
+
+  // ---------------------------------------------------------------- unit under test
+  logic [2:0] link_d;
+  logic       link_clk;
+  link_stat_t link_stat;
+  logic [2:0] grid_phase;
+  logic       grid_alarm;
+
+  link_top #(.RING_DEPTH(RING_DEPTH), .DECISION(DECISION)) dut (
+    .clk_dp, .rst_dp, .phase, .slot, .cfg, .beam_sum, .beam_sat, .beam_tag,
+    .clk_link, .eclk_link, .rst_link, .link_d, .link_clk, .link_stat,
+    .grid_phase, .grid_alarm
+  );
+
+  // ---------------------------------------------------------------- receiver and checks
+  logic rx_locked;
+
+  link_rx rx (.link_clk, .link_d, .locked(rx_locked));
+
+  longint last_checked;
+  longint link_rise;
+  int     first_at_half [2];
+
+  // half-word position of a frame start: 0 on a link clock rising edge
+  always @(posedge clk_link) link_rise = $time;
+
+  function automatic int half_position(input longint t);
+    real cycles;
+    cycles = real'(link_rise - t) / (20000.0 / 3.0);
+    return (cycles - $floor(cycles + 0.25) > 0.25) ? 1 : 0;
+  endfunction
+
+  initial begin
+    last_checked = -1;
+    link_rise    = 0;
+    first_at_half[0] = 0;
+    first_at_half[1] = 0;
+  end
+
+  // A frame starts on the first edge-clock period after its slot start plus a
+  // fixed delay. Slots that TRIG has aligned to REFCLK all see one phase, so
+  // line frames must land exactly on pin_offset; other slots within one
+  // edge-clock period of it.
+  always @(rx.frame_event) begin
+    longint      t_first;
+    longint      t_slot;
+    longint      nearest;
+    int          slot_key;
+    logic        found;
+    logic [89:0] expected;
+    logic [15:0] s;
+    t_first = rx.frame_time;
+    if (pin_offset < 0) begin
+      if (t_first > 15_200_000 && t_first < 15_300_000) begin
+        nearest = 0;
+        foreach (slot_at[t]) if (t <= t_first - 40_000 && t > nearest) nearest = t;
+        $display("%s: first bit %0d ps after the slot start", NAME, t_first - nearest);
+      end
+    end else if (!in_outage(t_first)) begin
+      found   = 1'b0;
+      nearest = ((t_first - pin_offset + 6250) / 12500) * 12500;
+      for (longint t = nearest - 12500; t <= nearest + 12500; t += 12500) begin
+        if (!found && slot_at.exists(t) && t_first - t - pin_offset < 3333
+            && t - t_first + pin_offset < 3333) begin
+          found    = 1'b1;
+          t_slot   = t;
+          slot_key = slot_at[t];
+        end
+      end
+      if (!found) begin
+        $display("%t %s: frame at %0d ps is off the slot grid", $time, NAME, t_first);
+        errors = errors + 1;
+      end else begin
+        s = 16'(slot_key % 65536);
+        if (test_at(t_slot - longint'(FILL_AHEAD) * SLOT_PS))
+          expected = make_frame(KIND_IDLE, 10'd0, 1'b0, 1'b0, {4{s}});
+        else if (expect_line.exists(slot_key))
+          expected = expect_line[slot_key];
+        else
+          expected = make_frame(KIND_IDLE, 10'd0, 1'b0, 1'b0, 64'd0);
+        if (rx.frame_bits !== expected) begin
+          $display("%t %s: slot %0d frame %h expected %h", $time, NAME, s, rx.frame_bits, expected);
+          errors = errors + 1;
+        end
+        if (expect_line.exists(slot_key)) begin
+          if (t_first - t_slot != pin_offset) begin
+            $display("%t %s: line frame of slot %0d starts %0d ps after its slot, not %0d",
+                     $time, NAME, s, t_first - t_slot, pin_offset);
+            errors = errors + 1;
+          end
+          received[slot_key] = 1'b1;
+          arrival[line_of[slot_key]] = t_first;
+          if (line_of[slot_key] % 65536 == 0) first_at_half[half_position(t_first)]++;
+        end
+        checked = checked + 1;
+      end
+      if (last_checked >= 0 && !in_outage(last_checked)
+          && (t_first - last_checked > SLOT_PS + 2 || t_first - last_checked < SLOT_PS - 2)) begin
+        $display("%t %s: frame spacing %0d ps", $time, NAME, t_first - last_checked);
+        errors = errors + 1;
+      end
+    end
+    last_checked = t_first;
+  end
+
+  // The ring is read as held data, so every read must come well after the
+  // last write to its entry.
+  longint ring_written [int];
+  longint ring_margin = 64'h7FFF_FFFF_FFFF_FFFF;
+
+  always @(posedge clk_dp) begin
+    if (dut.core.ring.wr_en) ring_written[int'(dut.core.ring.wr_addr)] = $time;
+  end
+
+  always @(posedge clk_link) begin
+    int address;
+    address = int'(dut.core.ring.rd_addr);
+    if (dut.core.serializer.read_valid_1 && !rst_link && dut.core.serializer.ring_ok
+        && ring_written.exists(address)) begin
+      if ($time - ring_written[address] < ring_margin) ring_margin = $time - ring_written[address];
+      if ($time - ring_written[address] < 20_000) begin
+        $display("%t %s: ring entry %0d read %0d ps after its write", $time, NAME, address,
+                 $time - ring_written[address]);
+        errors = errors + 1;
+      end
+    end
+  end
+
+  // lost lock outside an outage
+  always @(negedge rx_locked) begin
+    if (!in_outage($time)) begin
+      $display("%t %s: receiver lost frame lock", $time, NAME);
+      errors = errors + 1;
+    end
+  end
+
+  // every line frame whose slot occurred outside an outage must have arrived
+  task automatic check_lines(input longint limit);
+    foreach (expect_line[k]) begin
+      if (time_of.exists(k) && time_of[k] + pin_offset < limit
+          && !in_outage(time_of[k] + pin_offset) && !in_outage(time_of[k] + pin_offset + SLOT_PS)
+          && !test_at(time_of[k] - longint'(FILL_AHEAD) * SLOT_PS)
+          && !received.exists(k)) begin
+        $display("%s: line frame of slot %0d (run %0d) never arrived", NAME, k % 65536, k / 65536);
+        errors = errors + 1;
+      end else if (received.exists(k)) begin
+        lines_checked = lines_checked + 1;
+      end
+    end
+  endtask
+
+endmodule
