@@ -13,7 +13,7 @@ DP_RTL   := rtl/dp/dp_pkg.sv \
             rtl/dp/datapath_top.sv
 
 LINT_TARGETS += lint-dp
-UNIT_TESTS   += test-dp test-dp-model
+UNIT_TESTS   += test-dp test-dp-model test-probe-dp
 
 .PHONY: lint-dp test-dp test-dp-model synth-dp ooc-dp
 
@@ -38,10 +38,10 @@ test-dp:
 	grep -q "MISMATCH tap cycle" $(DP_TEST)/bad_sum.log
 	! $(DP_SIM) $$(cat $(DP_TEST)/bad_count.args) > $(DP_TEST)/bad_count.log 2>&1
 	grep -q "MISMATCH saturation count" $(DP_TEST)/bad_count.log
-	! $(DP_SIM) $$(cat $(DP_TEST)/good.args) +collide=5000 > $(DP_TEST)/collide.log 2>&1
+	! $(DP_SIM) $$(cat $(DP_TEST)/good.args) $$(cat $(DP_TEST)/collide.args) > $(DP_TEST)/collide.log 2>&1
 	grep -q "reads a delay line word on its write edge" $(DP_TEST)/collide.log
 	! $(DP_SIM) $$(cat $(DP_TEST)/good.args) +restrobe=5000 > $(DP_TEST)/restrobe.log 2>&1
-	grep -q "sample_valid came again" $(DP_TEST)/restrobe.log
+	grep -q "sample_valid came while a sample was already waiting" $(DP_TEST)/restrobe.log
 	@# delay lines and multipliers of one unit must map to DP16KD and MULT18X18D
 	yosys -q -l $(DP_TEST)/dp_unit_synth.log -p "read_slang $(RTL_PKG) $(DP_RTL) --top dp_unit; \
 	  synth_ecp5 -nowidelut -top dp_unit; tee -q -o $(DP_TEST)/dp_unit_stat.json stat -json"

@@ -75,12 +75,33 @@ module datapath_top
   );
 
   // ---------------------------------------------------------------- saturation count
-  // Invalid lines are zeroed later in the framer, so their clipping is not counted.
+  // One count per frame with a clipped beam. The beams of a frame leave the
+  // tree in consecutive cycles with one slot number. Invalid lines are zeroed
+  // later in the framer, so their clipping is not counted.
+  logic        frame_open;
+  logic [15:0] frame_slot;
+  logic        frame_counted;
+  logic        clipped;
+  logic        counted_before;
+
+  assign clipped        = beam_sat && beam_tag.valid && !beam_tag.invalid;
+  assign counted_before = frame_open && frame_counted && beam_tag.slot == frame_slot;
+
   always_ff @(posedge clk_dp) begin
-    if (rst_dp)
+    if (rst_dp) begin
+      frame_open          <= 1'b0;
+      frame_counted       <= 1'b0;
       dp_stat.saturations <= '0;
-    else if (beam_sat && beam_tag.valid && !beam_tag.invalid && dp_stat.saturations != '1)
-      dp_stat.saturations <= dp_stat.saturations + 16'd1;
+    end else begin
+      frame_open    <= beam_tag.valid;
+      frame_counted <= clipped || counted_before;
+      if (clipped && !counted_before && dp_stat.saturations != '1)
+        dp_stat.saturations <= dp_stat.saturations + 16'd1;
+    end
+  end
+
+  always_ff @(posedge clk_dp) begin
+    frame_slot <= beam_tag.slot;
   end
 
 endmodule

@@ -15,31 +15,58 @@ module element_frontend (
 );
 
   // ---------------------------------------------------------------- capture
+  // A strobe that comes while the four elements of the last sample are still
+  // being trimmed is parked in the waiting register. This happens after a
+  // trigger moves the slot phase, and the wait lasts until a later gap of more
+  // than one slot.
   logic [3:0][11:0] hold_data;
   logic [10:0]      hold_index;
   logic [3:0]       pending;
+  logic [3:0][11:0] wait_data;
+  logic [10:0]      wait_index;
+  logic             waiting;
+  logic             free;
+
+  // pending holds one bit per element still to be trimmed, lowest first, and
+  // the last of them is taken on an edge where free is set
+  assign free = (pending & (pending - 4'd1)) == '0;
 
   always_ff @(posedge clk) begin
-    if (sample_valid) begin
-      hold_data  <= sample_data;
-      hold_index <= sample_index;
+    if (rst) begin
+      pending <= '0;
+      waiting <= 1'b0;
+    end else if (free && waiting) begin
+      pending <= 4'b1111;
+      waiting <= sample_valid;
+    end else if (free && sample_valid) begin
+      pending <= 4'b1111;
+    end else begin
+      pending <= pending & (pending - 4'd1);
+      waiting <= waiting || sample_valid;
     end
   end
 
-  // one bit per element still to be trimmed, lowest first
   always_ff @(posedge clk) begin
-    if (rst)               pending <= '0;
-    else if (sample_valid) pending <= 4'b1111;
-    else                   pending <= pending & (pending - 4'd1);
+    if (free && waiting) begin
+      hold_data  <= wait_data;
+      hold_index <= wait_index;
+    end else if (free && sample_valid) begin
+      hold_data  <= sample_data;
+      hold_index <= sample_index;
+    end
+    if (sample_valid && !(free && !waiting)) begin
+      wait_data  <= sample_data;
+      wait_index <= sample_index;
+    end
   end
 
 `ifndef SYNTHESIS
-  // A strobe closer than four cycles to the last one overwrites hold_data
-  // before its elements are trimmed.
+  // A sample may wait only while the one before it is trimmed, so a strobe
+  // must not come before the waiting sample has started.
   always_ff @(posedge clk) begin
     if (!rst)
-      assert (!(sample_valid && (pending & 4'b0111) != '0))
-        else $error("sample_valid came again before four elements were trimmed");
+      assert (!(sample_valid && waiting && !free))
+        else $error("sample_valid came while a sample was already waiting");
   end
 `endif
 

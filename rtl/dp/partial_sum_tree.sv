@@ -12,7 +12,9 @@ module partial_sum_tree (
   output bf_pkg::tag_t           beam_tag
 );
 
-  localparam int STAGES = dp_pkg::TREE_EDGES;
+  localparam int STAGES      = dp_pkg::TREE_EDGES;
+  // tag of the sum that enters tile_sum on the edge that loads shift_reg
+  localparam int SHIFT_STAGE = STAGES - 4;
 
   // ---------------------------------------------------------------- tag
   bf_pkg::tag_t tag_pipe [STAGES];
@@ -71,10 +73,12 @@ module partial_sum_tree (
   end
 
   // ---------------------------------------------------------------- scaling
+  // The shift is taken with beam 0 of each frame, so the four beams of a
+  // frame are scaled alike when SHIFT is written inside a slot.
   logic [2:0] shift_reg;
 
   always_ff @(posedge clk) begin
-    shift_reg <= shift;
+    if (tag_pipe[SHIFT_STAGE].beam == 2'd0) shift_reg <= shift;
   end
 
   // Round with one extra bit, because the largest tile sum plus 64 reaches 2^21.

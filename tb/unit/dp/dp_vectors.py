@@ -23,16 +23,21 @@ LINE_DEPTH = 2048
 def package_constants():
     text = (pathlib.Path(__file__).resolve().parents[3] / "rtl" / "dp" / "dp_pkg.sv").read_text()
     found = dict(re.findall(r"localparam int (\w+)\s*=\s*(\d+);", text))
-    names = ["WRITE_EDGES", "READ_EDGES", "INTERP_EDGES", "TREE_EDGES"]
+    names = ["WRITE_EDGES", "WAIT_EDGES", "READ_EDGES", "INTERP_EDGES", "TREE_EDGES"]
     if any(name not in found for name in names):
         raise SystemExit(f"dp_vectors: dp_pkg lacks one of {names}")
     return [int(found[name]) for name in names]
 
 
-WRITE_EDGES, READ_EDGES, INTERP_EDGES, TREE_EDGES = package_constants()
+WRITE_EDGES, WAIT_EDGES, READ_EDGES, INTERP_EDGES, TREE_EDGES = package_constants()
 TAP_LATENCY = INTERP_EDGES + TREE_EDGES
-# edges from a tap to the load of the shift register of the scaling stage
+# edges from a tap to the load of the shift register of the scaling stage,
+# which takes the shift only when that tap carries beam 0
 SHIFT_EDGE = TAP_LATENCY - 3
+# worst-case write delay, column 3 of a sample that waited
+LAST_WRITE = WRITE_EDGES + WAIT_EDGES + 3
+# strobe spacings after a moved slot phase, the last two reach the longest wait
+GAP_PATTERNS = [[1], [2], [3], [1, 3], [2, 2], [3, 1]]
 
 
 # ---------------------------------------------------------------- stimulus word
@@ -49,13 +54,18 @@ FIELDS = [
     ("reset", 1),
 ]
 WORD_BITS = 2816
-TAG_OFFSET = 1 + 16 + 64 * 12 + 64 * 11 + 64 * 8
+TAG_VALID = 1 << 31
+TAG_BEAM = 29
+TAG_INVALID = 1 << 16
 
 COVERAGE = (["trim clipped high", "trim clipped low", "read across wrap",
              "tile sum maximum", "tile sum minimum", "invalid line tag"]
             + [f"minimum age column {c}" for c in range(4)]
             + ["tap lost in reset", "tap in first cycle after reset", "write lost in reset",
                "older word after lost write", "read avoided on write edge"]
+            + [f"strobe waited {w} cycles" for w in range(1, WAIT_EDGES + 1)]
+            + ["minimum age after a wait", "shift held from beam 0",
+               "frame with several clipped beams"]
             + [f"shift {s} clipped" for s in range(6)]
             + [f"shift {s} in range" for s in range(8)])
 
@@ -113,6 +123,13 @@ class Bench:
         self.first_after_reset = []
         self.stale = set()
         self.edge_writes = set()
+        self.service = None
+        self.last_strobe = None
+        self.strobes = []
+        self.waited = {}
+        self.totals = {}
+        self.shifts = []
+        self.tags = []
 
     def address(self, sample):
         return (self.first_index + sample) % LINE_DEPTH
@@ -132,6 +149,7 @@ class Bench:
                 self.stale.discard((element, self.address(sample)))
                 self.line[element][self.address(sample)] = value
                 self.written_edge[element][self.address(sample)] = edge
+                self.waited[(element, self.address(sample))] = edge - strobe - WRITE_EDGES - column(element)
                 self.latest[element] = max(self.latest[element], sample)
 
     def pick(self, element, mode, block):
@@ -170,11 +188,13 @@ class Bench:
             return False
         return True
 
-    def step(self, sample_values=None, taps=None, block=None, reset=False):
-        """One dp cycle. sample_values strobes sample_valid, taps is a tap mode or None."""
+    def step(self, sample_values=None, taps=None, block=None, reset=False, frame=None):
+        """One dp cycle. sample_values strobes sample_valid, taps is a tap mode or None,
+        frame is (beam, slot) for the tag."""
         rng = self.rng
         if reset:
             self.reset_edges.add(self.cycle)
+            self.service = None
         fields = dict.fromkeys(name for name, _ in FIELDS)
         fields["sample_valid"] = 0
         fields["sample_index"] = rng.getrandbits(16)
@@ -185,8 +205,22 @@ class Bench:
             fields["sample_valid"] = 1
             fields["sample_index"] = index
             fields["sample_data"] = pack(sample_values, 12)
+
+            # A strobe waits while the sample before it is trimmed, and may not
+            # come before the waiting sample has started.
+            start = self.cycle
+            if not reset:
+                if self.service is not None:
+                    if self.service > self.cycle:
+                        raise SystemExit(f"dp_vectors: strobe in cycle {self.cycle} overruns the waiting sample")
+                    start = max(self.cycle, self.service + 4)
+                self.service = start
+                if start > self.cycle:
+                    self.coverage[f"strobe waited {start - self.cycle} cycles"] += 1
+            self.strobes.append((self.cycle, start - self.cycle))
+            self.last_strobe = self.cycle
             for element in range(ELEMENTS):
-                edge = self.cycle + WRITE_EDGES + column(element)
+                edge = start + WRITE_EDGES + column(element)
                 value = trim(sample_values[element], self.gain[element])
                 if value == 32767 and sample_values[element] * self.gain[element] + 32 >= 32768 * 64:
                     self.coverage["trim clipped high"] += 1
@@ -203,14 +237,16 @@ class Bench:
         fields["tap_addr"] = rng.getrandbits(ELEMENTS * 11)
         fields["tap_frac"] = rng.getrandbits(ELEMENTS * 8)
         fractions = list(fields["tap_frac"].to_bytes(ELEMENTS, "little"))
-        tag = rng.getrandbits(32) & ~(1 << 31)
+        tag = rng.getrandbits(32) & ~TAG_VALID
+        if frame is not None:
+            tag = (tag & ~(3 << TAG_BEAM) & ~0xFFFF) | (frame[0] << TAG_BEAM) | frame[1]
         expect = 0
         if taps is not None:
             picked = [self.pick(e, taps(e) if callable(taps) else taps, block) for e in range(ELEMENTS)]
             if None not in picked:
                 addresses = picked
                 fields["tap_addr"] = pack(addresses, 11)
-                tag |= 1 << 31
+                tag |= TAG_VALID
                 total = 0
                 for e in range(ELEMENTS):
                     x0 = self.line[e][addresses[e]]
@@ -220,22 +256,25 @@ class Bench:
                         self.coverage["older word after lost write"] += 1
                     if addresses[e] == LINE_DEPTH - 1:
                         self.coverage["read across wrap"] += 1
-                    if self.written_edge[e][(addresses[e] + 1) % LINE_DEPTH] == self.cycle + READ_EDGES - 1:
+                    newest = (addresses[e] + 1) % LINE_DEPTH
+                    if self.written_edge[e][newest] == self.cycle + READ_EDGES - 1:
                         self.coverage[f"minimum age column {column(e)}"] += 1
-                beam, clipped = scale(total, self.shift)
-                invalid = (tag >> 16) & 1
+                        if self.waited.get((e, newest), 0) > 0:
+                            self.coverage["minimum age after a wait"] += 1
                 if total == 64 * 32767:
                     self.coverage["tile sum maximum"] += 1
                 if total == -64 * 32768:
                     self.coverage["tile sum minimum"] += 1
-                if invalid:
+                if tag & TAG_INVALID:
                     self.coverage["invalid line tag"] += 1
-                # shifts 6 and 7 cannot clip, because |total| <= 2^21
-                self.coverage[f"shift {self.shift} {'clipped' if clipped else 'in range'}"] += 1
-                expect = (1 << 17) | (int(clipped) << 16) | (beam & 0xFFFF)
+                # scaled in finish, once the shift of the frame is known
+                self.totals[self.cycle] = total
+                expect = 1 << 17
                 self.taps.append(self.cycle)
 
         fields["tap_tag"] = tag
+        self.tags.append(tag)
+        self.shifts.append(self.shift)
         fields["shift"] = self.shift
         fields["gain"] = pack(self.gain, 12)
         fields["reset"] = int(reset)
@@ -249,9 +288,24 @@ class Bench:
         self.cycle += 1
 
     def finish(self):
-        """Drops taps that meet a reset in the pipeline and counts saturations."""
-        last_reset = max(self.reset_edges, default=-1)
+        """Scales the taps, drops those that meet a reset in the pipeline and
+        counts saturated frames."""
+        beam_zero = []
+        for cycle, tag in enumerate(self.tags):
+            beam_zero.append(cycle if (tag >> TAG_BEAM) & 3 == 0 else beam_zero[-1] if beam_zero else None)
+
+        outputs = {}
         for cycle in self.taps:
+            if beam_zero[cycle] is None:
+                raise SystemExit(f"dp_vectors: tap in cycle {cycle} has no beam 0 before it")
+            shift = self.shifts[beam_zero[cycle] + SHIFT_EDGE]
+            if shift != self.shifts[cycle + SHIFT_EDGE]:
+                self.coverage["shift held from beam 0"] += 1
+            beam, clipped = scale(self.totals[cycle], shift)
+            # shifts 6 and 7 cannot clip, because |total| <= 2^21
+            self.coverage[f"shift {shift} {'clipped' if clipped else 'in range'}"] += 1
+            self.expect[cycle] = (1 << 17) | (int(clipped) << 16) | (beam & 0xFFFF)
+
             if self.reset_between(cycle, cycle + TAP_LATENCY - 1):
                 self.expect[cycle] = 0
                 self.coverage["tap lost in reset"] += 1
@@ -259,10 +313,34 @@ class Bench:
             self.valid_taps += 1
             if cycle in self.first_after_reset:
                 self.coverage["tap in first cycle after reset"] += 1
-            clipped = (self.expect[cycle] >> 16) & 1
-            invalid = (self.words[cycle] >> TAG_OFFSET + 16) & 1
-            if clipped and not invalid and cycle + TAP_LATENCY > last_reset:
+            tag = self.tags[cycle]
+            outputs[cycle + TAP_LATENCY] = (clipped and not tag & TAG_INVALID, tag & 0xFFFF)
+
+        # one count per frame, the beams of a frame leave in consecutive cycles with one slot
+        frame_open, frame_slot, frame_counted = False, 0, False
+        for cycle in range(len(self.words) + TAP_LATENCY):
+            if cycle in self.reset_edges:
+                self.saturations = 0
+                frame_open, frame_counted = False, False
+                continue
+            output = outputs.get(cycle)
+            clipped = output is not None and output[0]
+            before = output is not None and frame_open and frame_counted and output[1] == frame_slot
+            if clipped and not before:
                 self.saturations = min(self.saturations + 1, 0xFFFF)
+            if clipped and before:
+                self.coverage["frame with several clipped beams"] += 1
+            frame_open = output is not None
+            frame_slot = output[1] if output is not None else 0
+            frame_counted = clipped or before
+
+    def collide_start(self):
+        """A strobe in the second half that neither waited nor meets a reset."""
+        for cycle, wait in self.strobes:
+            if (cycle >= len(self.words) // 2 and wait == 0
+                    and not self.reset_between(cycle - 8, cycle + LAST_WRITE)):
+                return cycle
+        raise SystemExit("dp_vectors: no strobe left for the collision run")
 
 
 # ---------------------------------------------------------------- scenario
@@ -276,12 +354,26 @@ def random_mode(rng):
     return rng.choices(["uniform", "fresh", "old", "wrap"], weights=[5, 2, 2, 1])[0]
 
 
-def run_slots(bench, slots, samples, taps, block=None, phase=0):
-    """Strobes one sample per slot at the given phase, one tap per cycle."""
-    for _ in range(slots):
-        for _ in range(4):
-            values = samples() if bench.cycle % 4 == phase else None
-            bench.step(values, taps() if callable(taps) else taps, block)
+def run_slots(bench, slots, samples, taps, block=None, phase=0, framed=False, shifts=None):
+    """Strobes one sample per slot at the given phase, one tap per cycle.
+    framed tags the taps of each slot as beams 0 to 3 of one frame, and shifts
+    maps a step of the run to the shift written before it."""
+    for step in range(4 * slots):
+        if shifts and step in shifts:
+            bench.shift = shifts[step]
+        frame = (step % 4, bench.rng.getrandbits(16) if step % 4 == 0 else frame[1]) if framed else None
+        values = samples() if bench.cycle % 4 == phase else None
+        bench.step(values, taps() if callable(taps) else taps, block, frame=frame)
+
+
+def run_gaps(bench, gaps, samples, taps):
+    """Strobes each sample the given number of cycles after the one before and
+    returns the phase of the last strobe."""
+    for gap in gaps:
+        while bench.cycle < bench.last_strobe + gap:
+            bench.step(None, taps() if callable(taps) else taps)
+        bench.step(samples(), taps() if callable(taps) else taps)
+    return bench.last_strobe % 4
 
 
 def build(seed, first_index):
@@ -312,6 +404,11 @@ def build(seed, first_index):
         phase = rng.randrange(4)
         run_slots(bench, 120, lambda: random_samples(rng), mixed_taps, phase=phase)
 
+        # Slot phase moved by a trigger, so strobes come early and wait. The
+        # wait then stays, because the spacing returns to one slot.
+        gaps = [4, 4] + GAP_PATTERNS[position % len(GAP_PATTERNS)] + [4] * 6
+        phase = run_gaps(bench, gaps, lambda: random_samples(rng), lambda: rng.choice(["fresh", "fresh", None]))
+
         # Reset in mid-traffic, then a strobe and a fresh tap in the first cycle
         # after it. The second reset comes after the lines have wrapped, so the
         # words of lost samples hold older data that the taps then read.
@@ -333,17 +430,20 @@ def build(seed, first_index):
         bench.gain = [rng.randrange(1025, 4096) for _ in range(ELEMENTS)]
         phase = rng.randrange(4)
 
+        # Frames of four beams, some with SHIFT written between beams, which
+        # must leave the running frame on its old shift.
         top = bench.samples
-        run_slots(bench, 24, lambda: [2047] * ELEMENTS, mixed_taps, phase=phase)
+        run_slots(bench, 24, lambda: [2047] * ELEMENTS, mixed_taps, phase=phase, framed=True)
         bottom = bench.samples
-        run_slots(bench, 24, lambda: [-2048] * ELEMENTS, "block", (top, bottom), phase)
+        run_slots(bench, 24, lambda: [-2048] * ELEMENTS, "block", (top, bottom), phase, framed=True,
+                  shifts={4 * 8 + 1 + position % 3: 7 - shift, 4 * 12 + 2: shift})
         mixed = bench.samples
         signs = [rng.choice([2047, -2048]) for _ in range(ELEMENTS)]
-        run_slots(bench, 24, lambda: signs, "block", (bottom, mixed), phase)
+        run_slots(bench, 24, lambda: signs, "block", (bottom, mixed), phase, framed=True)
         end = bench.samples
         run_slots(bench, 24, lambda: random_samples(rng), "block", (mixed, end), phase)
 
-        # no valid tap may reach the scaling stage while the shift changes
+        # step the shift down with no valid tap in flight
         for _ in range(SHIFT_EDGE + 6):
             bench.step(random_samples(rng) if bench.cycle % 4 == phase else None)
         bench.shift = max(shift - 1, 0)
@@ -381,6 +481,8 @@ def main():
             handle.write(f"{value:05x}\n")
 
     common = f"+cycles={len(bench.words)} +stim={args.out / 'stim.hex'}"
+    with open(args.out / "collide.args", "w") as handle:
+        handle.write(f"+collide={bench.collide_start()}\n")
     with open(args.out / "good.args", "w") as handle:
         handle.write(f"{common} +expect={args.out / 'expect.hex'} +saturations={bench.saturations}\n")
     with open(args.out / "bad_sum.args", "w") as handle:
@@ -391,7 +493,7 @@ def main():
     print(f"dp_vectors: {len(bench.words)} cycles, {bench.samples} samples, "
           f"{bench.valid_taps} valid taps, {bench.saturations} saturations")
     for name in COVERAGE:
-        print(f"  {name:28s} {bench.coverage[name]:8d}")
+        print(f"  {name:34s} {bench.coverage[name]:8d}")
     empty = [name for name in COVERAGE if bench.coverage[name] == 0]
     if empty:
         raise SystemExit(f"dp_vectors: cases not reached: {', '.join(empty)}")

@@ -111,10 +111,12 @@ module tb_datapath;
       $fatal(1, "missing plusarg, need +stim +expect +cycles +saturations");
     if (cycles <= LATENCY || cycles > MAX_CYCLES)
       $fatal(1, "cycle count %0d out of range", cycles);
-    // +collide=N makes the first strobe after cycle N be read on its write edge
+    // +collide=N makes the first strobe after cycle N be read on its write edge,
+    // and N must be a strobe that did not wait (the vectors pick one)
     if (!$value$plusargs("collide=%d", collide_from)) collide_from = -1;
     collide_cycle = -1;
-    // +restrobe=N repeats the first strobe after cycle N one cycle later
+    // +restrobe=N repeats the first strobe after cycle N in each of the next
+    // two cycles, so the third strobe finds a sample still waiting
     if (!$value$plusargs("restrobe=%d", restrobe_from)) restrobe_from = -1;
     restrobe_cycle = -1;
     for (int i = 0; i < cycles; i++) expect_mem[i] = 'x;
@@ -142,7 +144,7 @@ module tb_datapath;
       end
       if (restrobe_from >= 0 && k >= restrobe_from && restrobe_cycle < 0 && sample_valid)
         restrobe_cycle = k + 1;
-      if (k == restrobe_cycle) sample_valid = 1'b1;
+      if (k == restrobe_cycle || k == restrobe_cycle + 1) sample_valid = 1'b1;
       if (k == collide_cycle) begin
         tap_addr[0]   = collide_addr;
         tap_tag.valid = 1'b1;
