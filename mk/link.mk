@@ -6,7 +6,7 @@ LINK_CORE_RTL := rtl/link/link_ring.sv rtl/link/link_framer.sv rtl/link/link_gri
                  rtl/link/link_serializer.sv rtl/link/link_core.sv
 LINK_RTL      := $(LINK_CORE_RTL) rtl/link/link_top.sv
 LINK_TB       := tb/unit/link/link_rx.sv tb/unit/link/link_bench.sv tb/unit/link/link_tb.sv
-LINK_SOURCES  := $(RTL_PKG) rtl/common/sync_bit.sv $(LINK_RTL) sim/ecp5/ODDRX2F.v
+LINK_SOURCES  := $(RTL_PKG) rtl/common/sync_bit.sv $(LINK_RTL) sim/ecp5/ODDRX2F.v sim/ecp5/DELAYF.v
 
 LINK_LINT := verilator --lint-only -Wall -Wno-DECLFILENAME -Wno-UNUSEDPARAM
 LINK_SIM  := verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEMOD \
@@ -25,7 +25,7 @@ UNIT_TESTS   += test-link
 
 # ---------------------------------------------------------------- lint
 lint-link:
-	$(LINK_LINT) -Wno-SYNCASYNCNET --top-module link_top $(LINK_SOURCES)
+	$(LINK_LINT) -Wno-SYNCASYNCNET -Wno-ZERODLY --top-module link_top $(LINK_SOURCES)
 	$(LINK_LINT) -DSYNTHESIS --top-module link_core $(RTL_PKG) rtl/common/sync_bit.sv \
 	  rtl/link/dp16kd_bb.sv $(LINK_CORE_RTL)
 
@@ -75,7 +75,7 @@ plant-link:
 	  cp rtl/link/*.sv $$dir/; sed -i "$$edit" $$dir/$$file; \
 	  if cmp -s rtl/link/$$file $$dir/$$file; then echo "plant-link: $$name did not apply"; exit 1; fi; \
 	  $(LINK_SIM) -Mdir $$dir/obj $(RTL_PKG) rtl/common/sync_bit.sv \
-	    $(addprefix $$dir/,$(notdir $(LINK_RTL))) sim/ecp5/ODDRX2F.v $(LINK_TB) > $$dir/build.log 2>&1 \
+	    $(addprefix $$dir/,$(notdir $(LINK_RTL))) sim/ecp5/ODDRX2F.v sim/ecp5/DELAYF.v $(LINK_TB) > $$dir/build.log 2>&1 \
 	    || { tail -20 $$dir/build.log; exit 1; }; \
 	  if timeout 60 $$dir/obj/link_tb > $$dir/run.log 2>&1 && grep -q '^PASS' $$dir/run.log; then \
 	    echo "plant-link: fault $$name was not caught"; exit 1; \

@@ -35,11 +35,21 @@ module link_top
   );
 
   // ---------------------------------------------------------------- output cells
+  // Each output passes a zero-tap DELAYF. nextpnr 0.11.1 promotes edge clocks in the reverse
+  // order in which it builds IOLOGIC cells, and it builds those with a DELAYF first; without
+  // the delay cells the link takes ECLK0 of bank 2, which the bridged right ADC bit clock must
+  // have, and packing aborts.
+  logic [3:0] serial;
+  logic [3:0] pad;
+
+  assign link_d   = pad[2:0];
+  assign link_clk = pad[3];
+
   for (genvar lane = 0; lane < 3; lane++) begin : lane_out
     ODDRX2F lane_cell (
       .SCLK(clk_link), .ECLK(eclk_link), .RST(rst_link),
       .D0(word[lane][0]), .D1(word[lane][1]), .D2(word[lane][2]), .D3(word[lane][3]),
-      .Q(link_d[lane])
+      .Q(serial[lane])
     );
   end
 
@@ -47,7 +57,16 @@ module link_top
   ODDRX2F clock_cell (
     .SCLK(clk_link), .ECLK(eclk_link), .RST(rst_link),
     .D0(1'b1), .D1(1'b0), .D2(1'b1), .D3(1'b0),
-    .Q(link_clk)
+    .Q(serial[3])
   );
+
+  /* verilator lint_off PINCONNECTEMPTY */
+  for (genvar pin = 0; pin < 4; pin++) begin : pin_delay
+    DELAYF #(.DEL_MODE("USER_DEFINED"), .DEL_VALUE(0)) pad_delay (
+      .A(serial[pin]), .LOADN(1'b1), .MOVE(1'b0), .DIRECTION(1'b0),
+      .Z(pad[pin]), .CFLAG()
+    );
+  end
+  /* verilator lint_on PINCONNECTEMPTY */
 
 endmodule
