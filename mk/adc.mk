@@ -1,0 +1,98 @@
+# ============================================================================
+# adc.mk : ADC receiver lint, unit tests and out-of-context timing
+# ============================================================================
+ADC_BUILD  := $(BUILD)/adc
+ADC_TB     := tb/unit/adc
+ADC_VLT    := rtl/adc/adc.vlt
+ADC_MODELS := sim/ecp5/IDDRX2F.v sim/ecp5/DELAYF.v sim/ecp5/ECLKSYNCB.v \
+              sim/ecp5/CLKDIVF.v sim/ecp5/ECLKBRIDGECS.v
+ADC_RTL    := rtl/adc/adc_lane.sv \
+              rtl/adc/adc_rx.sv \
+              rtl/adc/adc_side.sv \
+              rtl/adc/adc_capture.sv \
+              rtl/adc/adc_clock_monitor.sv \
+              rtl/adc/adc_spi.sv \
+              rtl/adc/adc_wake.sv \
+              rtl/adc/adc_dp.sv \
+              rtl/adc/adc_top.sv
+ADC_COMMON := rtl/common/sync_bit.sv rtl/common/reset_sync.sv
+ADC_TBSRC  := $(ADC_TB)/adc_afe_stub.sv $(ADC_TB)/tb_adc.sv
+
+LINT_TARGETS += lint-adc
+UNIT_TESTS   += test-adc
+
+.PHONY: lint-adc test-adc ooc-adc
+
+# ---------------------------------------------------------------- lint
+lint-adc:
+	verilator --lint-only -Wall --top-module adc_top $(ADC_VLT) $(RTL_PKG) $(ADC_COMMON) \
+	  $(ADC_MODELS) $(ADC_RTL)
+	verilator --lint-only -Wall --timing --timescale 1ns/1ps --top-module tb_adc \
+	  -Wno-BLKSEQ -Wno-INITIALDLY -Wno-ZERODLY -Wno-PROCASSINIT -Wno-UNUSEDSIGNAL \
+	  -Wno-SYNCASYNCNET \
+	  $(ADC_VLT) $(RTL_PKG) $(ADC_COMMON) $(ADC_MODELS) $(ADC_RTL) $(ADC_TBSRC)
+
+# ---------------------------------------------------------------- unit tests
+# Two builds: the full one, and a fast one for the phase sweep (coarser tap
+# scan, shorter waits). Every run must end with PASS, the planted faults with
+# FAILED. Runs go two at a time.
+ADC_SIM_FLAGS := --binary --timing --timescale 1ns/1ps -Wall -Wno-fatal --top-module tb_adc \
+                 --build-jobs 4 -o Vtb_adc
+ADC_FULL := $(ADC_BUILD)/full/Vtb_adc
+ADC_FAST := $(ADC_BUILD)/fast/Vtb_adc
+ADC_RUNS := full:wake full:late full:nocmd full:dead \
+            fast:sweep:0:4 fast:sweep:4:4 fast:sweep:8:4 fast:sweep:12:4
+ADC_PLANTS := full:wake:skew full:nocmd:pipe
+
+$(ADC_FULL): $(ADC_RTL) $(ADC_COMMON) $(ADC_MODELS) $(ADC_TBSRC) $(RTL_PKG) $(ADC_VLT)
+	mkdir -p $(ADC_BUILD)/full
+	verilator $(ADC_SIM_FLAGS) -Mdir $(ADC_BUILD)/full $(ADC_VLT) $(RTL_PKG) $(ADC_COMMON) \
+	  $(ADC_MODELS) $(ADC_RTL) $(ADC_TBSRC) > $(ADC_BUILD)/full/verilator.log 2>&1 \
+	  || (grep -A3 "%Error" $(ADC_BUILD)/full/verilator.log; false)
+
+$(ADC_FAST): $(ADC_RTL) $(ADC_COMMON) $(ADC_MODELS) $(ADC_TBSRC) $(RTL_PKG) $(ADC_VLT)
+	mkdir -p $(ADC_BUILD)/fast
+	verilator $(ADC_SIM_FLAGS) -GFAST=1 -Mdir $(ADC_BUILD)/fast $(ADC_VLT) $(RTL_PKG) $(ADC_COMMON) \
+	  $(ADC_MODELS) $(ADC_RTL) $(ADC_TBSRC) > $(ADC_BUILD)/fast/verilator.log 2>&1 \
+	  || (grep -A3 "%Error" $(ADC_BUILD)/fast/verilator.log; false)
+
+test-adc: $(ADC_FULL) $(ADC_FAST)
+	rm -rf $(ADC_BUILD)/runs
+	mkdir -p $(ADC_BUILD)/runs
+	printf '%s\n' $(ADC_RUNS) | xargs -P 2 -I{} $(SHELL) $(ADC_TB)/run_case.sh $(ADC_BUILD) {}
+	printf '%s\n' $(ADC_PLANTS) | xargs -P 2 -I{} $(SHELL) $(ADC_TB)/run_case.sh $(ADC_BUILD) {}
+	cat $(ADC_BUILD)/runs/*.summary
+
+# ---------------------------------------------------------------- out-of-context timing (not in CI)
+# The capture primitives need their pads, so each side's adc clock logic and
+# the dp side are placed alone without them. nextpnr stops on a missed
+# target, so its result is judged from the log afterwards.
+ADC_OOC     := $(ADC_BUILD)/ooc
+ADC_ECP5_BB := $(shell yosys-config --datdir 2>/dev/null)/ecp5/cells_bb.v
+ADC_PNR     := nextpnr-ecp5 --85k --package CABGA554 --speed 8 --out-of-context --seed 1
+
+ooc-adc:
+	mkdir -p $(ADC_OOC)
+	rm -f $(ADC_OOC)/*_pnr.log
+	yosys -q -l $(ADC_OOC)/rx_left_synth.log -p "read_slang $(RTL_PKG) $(ADC_COMMON) $(ADC_RTL) \
+	  -v $(ADC_ECP5_BB) --top adc_rx -G LANES=18; synth_ecp5 -nowidelut -top adc_rx \
+	  -json $(ADC_OOC)/rx_left.json; tee -q -o $(ADC_OOC)/rx_left_stat.txt stat"
+	-$(ADC_PNR) --freq 160 --json $(ADC_OOC)/rx_left.json --report $(ADC_OOC)/rx_left_report.json \
+	  -l $(ADC_OOC)/rx_left_pnr.log > /dev/null 2>&1
+	yosys -q -l $(ADC_OOC)/rx_right_synth.log -p "read_slang $(RTL_PKG) $(ADC_COMMON) $(ADC_RTL) \
+	  -v $(ADC_ECP5_BB) --top adc_rx -G LANES=14; synth_ecp5 -nowidelut -top adc_rx \
+	  -json $(ADC_OOC)/rx_right.json; tee -q -o $(ADC_OOC)/rx_right_stat.txt stat"
+	-$(ADC_PNR) --freq 160 --json $(ADC_OOC)/rx_right.json --report $(ADC_OOC)/rx_right_report.json \
+	  -l $(ADC_OOC)/rx_right_pnr.log > /dev/null 2>&1
+	yosys -q -l $(ADC_OOC)/dp_synth.log -p "read_slang $(RTL_PKG) $(ADC_COMMON) $(ADC_RTL) \
+	  -v $(ADC_ECP5_BB) --top adc_dp; synth_ecp5 -nowidelut -top adc_dp \
+	  -json $(ADC_OOC)/dp.json; tee -q -o $(ADC_OOC)/dp_stat.txt stat"
+	-$(ADC_PNR) --freq 107 --json $(ADC_OOC)/dp.json --report $(ADC_OOC)/dp_report.json \
+	  -l $(ADC_OOC)/dp_pnr.log > /dev/null 2>&1
+	yosys -q -l $(ADC_OOC)/top_synth.log -p "read_slang $(RTL_PKG) $(ADC_COMMON) $(ADC_RTL) \
+	  -v $(ADC_ECP5_BB) --top adc_top; synth_ecp5 -nowidelut -top adc_top; \
+	  tee -q -o $(ADC_OOC)/top_stat.txt stat"
+	$(PYTHON) $(ADC_TB)/adc_fmax.py $(ADC_OOC)/rx_left_pnr.log 160
+	$(PYTHON) $(ADC_TB)/adc_fmax.py $(ADC_OOC)/rx_right_pnr.log 160
+	$(PYTHON) $(ADC_TB)/adc_fmax.py $(ADC_OOC)/dp_pnr.log 107
+	grep -E "LUT4|CCU2C|TRELLIS_FF|DELAYF|IDDRX2F|ECLK|CLKDIVF" $(ADC_OOC)/top_stat.txt

@@ -1,0 +1,89 @@
+// ============================================================================
+// adc_capture.sv : side frames into dp, arrival phase and retiming
+// ============================================================================
+module adc_capture #(
+  parameter int LANES = 18
+) (
+  input  logic                   clk,
+  input  logic                   rst,
+  input  logic [1:0]             phase,
+  input  logic [1:0]             decision_edge,
+  input  logic                   side_aligned,
+
+  // held frames and their toggle, raw from the adc clock
+  input  logic [LANES-1:0][23:0] frames,
+  input  logic                   frame_toggle,
+
+  output logic [LANES-1:0][23:0] retimed,
+  output logic                   retimed_valid,
+  output logic [1:0]             arrival_phase,
+  output logic                   alarm
+);
+
+  // ---------------------------------------------------------------- arrival
+  // The frames change once per slot and are taken two to three dp cycles
+  // after their toggle, so their routed delay must stay below 10 ns.
+  logic toggle_sync;
+  logic toggle_seen;
+  logic arrive;
+
+  sync_bit toggle_synchronizer (.clk(clk), .rst(rst), .d(frame_toggle), .q(toggle_sync));
+
+  always_ff @(posedge clk) begin
+    if (rst) toggle_seen <= 1'b0;
+    else     toggle_seen <= toggle_sync;
+  end
+
+  assign arrive = toggle_sync ^ toggle_seen;
+
+  // ---------------------------------------------------------------- capture
+  logic [LANES-1:0][23:0] captured;
+  logic                   captured_fresh;
+  logic [1:0]             arrivals;
+  logic                   window_close;
+  logic                   alarm_tick;
+  logic                   alarm_seen;
+
+  assign window_close = phase == decision_edge;
+  assign alarm_tick   = phase == decision_edge || phase == decision_edge - 2'd1;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      captured       <= '0;
+      captured_fresh <= 1'b0;
+      arrivals       <= '0;
+      arrival_phase  <= '0;
+      alarm_seen     <= 1'b0;
+    end else begin
+      if (arrive) begin
+        captured      <= frames;
+        arrival_phase <= phase;
+      end
+
+      // A frame arriving on the closing tick already belongs to the next window.
+      if (window_close) begin
+        captured_fresh <= arrive;
+        arrivals       <= {1'b0, arrive};
+        alarm_seen     <= arrive && alarm_tick;
+      end else begin
+        if (arrive) captured_fresh <= 1'b1;
+        if (arrive && arrivals != 2'd3) arrivals <= arrivals + 2'd1;
+        if (arrive && alarm_tick)       alarm_seen <= 1'b1;
+      end
+    end
+  end
+
+  // ---------------------------------------------------------------- retime at the decision edge
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      retimed       <= '0;
+      retimed_valid <= 1'b0;
+      alarm         <= 1'b0;
+    end else if (window_close) begin
+      retimed       <= captured;
+      retimed_valid <= side_aligned && captured_fresh && arrivals == 2'd1;
+      alarm         <= side_aligned && (alarm_seen || arrivals != 2'd1);
+    end
+  end
+
+endmodule

@@ -1,0 +1,333 @@
+// ============================================================================
+// adc_wake.sv : AFE wake, clock sync and lane training control
+// ============================================================================
+module adc_wake #(
+  parameter int LOSS_CYCLES   = 16,
+  parameter int SETTLE_CYCLES = 160,
+  parameter int STEP_CYCLES   = 8,
+  parameter int DRAIN_CYCLES  = 64,
+  parameter int CYCLES_PER_US = 80
+) (
+  input  logic               clk,
+  input  logic               rst,
+  input  logic               rst_cfg,
+  input  bf_pkg::cfg_t       cfg,
+  input  logic [4:0]         command,
+
+  // side status, raw from the adc clocks
+  input  logic               heartbeat_left,
+  input  logic               heartbeat_right,
+  input  logic               aligned_left,
+  input  logic               aligned_right,
+  input  logic [17:0]        failed_left,
+  input  logic [13:0]        failed_right,
+
+  // side control, one set per side
+  output logic [1:0]         eclk_stop,
+  output logic [1:0]         divider_reset,
+  output logic [1:0]         fabric_reset,
+  output logic               train,
+
+  // status
+  output logic               clock_left,
+  output logic               clock_right,
+  output logic               side_aligned_left,
+  output logic               side_aligned_right,
+  output logic               aligned,
+  output logic               training,
+  output logic               align_failed,
+  output logic [31:0]        failed_lanes,
+  output logic [15:0]        wake_time_us,
+  output logic [15:0]        wakes,
+
+  output logic               afe_sclk,
+  output logic               afe_sdata,
+  output logic [3:0]         afe_cs_n
+);
+
+  import bf_pkg::*;
+
+  // ---------------------------------------------------------------- clock presence
+  logic settled_left;
+  logic settled_right;
+
+  adc_clock_monitor #(.LOSS_CYCLES(LOSS_CYCLES), .SETTLE_CYCLES(SETTLE_CYCLES)) monitor_left (
+    .clk(clk), .rst(rst), .heartbeat(heartbeat_left), .present(clock_left), .settled(settled_left)
+  );
+
+  adc_clock_monitor #(.LOSS_CYCLES(LOSS_CYCLES), .SETTLE_CYCLES(SETTLE_CYCLES)) monitor_right (
+    .clk(clk), .rst(rst), .heartbeat(heartbeat_right), .present(clock_right), .settled(settled_right)
+  );
+
+  // ---------------------------------------------------------------- side status
+  // The failed masks are quasi-static, each bit taken on its own, and only
+  // read once the sides have stopped changing them.
+  logic [17:0] failed_left_sync;
+  logic [13:0] failed_right_sync;
+
+  sync_bit aligned_left_synchronizer  (.clk(clk), .rst(rst), .d(aligned_left),  .q(side_aligned_left));
+  sync_bit aligned_right_synchronizer (.clk(clk), .rst(rst), .d(aligned_right), .q(side_aligned_right));
+
+  sync_bit #(.WIDTH(18), .RESET_VALUE(1'b1)) failed_left_synchronizer (
+    .clk(clk), .rst(rst), .d(failed_left), .q(failed_left_sync)
+  );
+  sync_bit #(.WIDTH(14), .RESET_VALUE(1'b1)) failed_right_synchronizer (
+    .clk(clk), .rst(rst), .d(failed_right), .q(failed_right_sync)
+  );
+
+  // ---------------------------------------------------------------- microsecond timer
+  logic [7:0]  prescale;
+  logic [15:0] elapsed_us;
+  logic        timing;
+  logic        timer_start;
+  logic        timed_out;
+
+  always_ff @(posedge clk) begin
+    if (rst || timer_start) begin
+      prescale   <= '0;
+      elapsed_us <= '0;
+    end else if (timing) begin
+      if (prescale == 8'(CYCLES_PER_US - 1)) begin
+        prescale <= '0;
+        if (elapsed_us != '1) elapsed_us <= elapsed_us + 16'd1;
+      end else begin
+        prescale <= prescale + 8'd1;
+      end
+    end
+  end
+
+  assign timed_out = timing && elapsed_us >= cfg.wake_timeout_us;
+
+  // ---------------------------------------------------------------- AFE SPI
+  logic        spi_start;
+  logic [23:0] spi_word;
+  logic        spi_busy;
+  logic        spi_cs_n;
+
+  adc_spi spi (
+    .clk(clk), .rst(rst), .start(spi_start), .word(spi_word), .busy(spi_busy),
+    .sclk(afe_sclk), .sdata(afe_sdata), .cs_n(spi_cs_n)
+  );
+
+  assign afe_cs_n = {4{spi_cs_n}};
+
+  // ---------------------------------------------------------------- wake sequence
+  typedef enum logic [3:0] {
+    OFF, WAIT_CLOCKS, SYNC_RESET, SYNC_STOP, SYNC_RELEASE, SYNC_START, RELOCK,
+    COMMANDS, SPI_WAIT, TRAIN, PATTERN_OFF, DRAIN, ALIGNED, FAILED
+  } state_e;
+
+  state_e      state;
+  state_e      after_spi;
+  logic [15:0] count;
+  logic [4:0]  word_index;
+  logic        restart;
+  logic        clock_lost;
+  logic        reported;
+  logic        lost_seen;
+
+  assign restart    = command[COMMAND_RETRAIN] || command[COMMAND_RESET_ADC];
+  assign clock_lost = !(clock_left && clock_right);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      state         <= OFF;
+      after_spi     <= OFF;
+      count         <= '0;
+      word_index    <= '0;
+      timing        <= 1'b0;
+      timer_start   <= 1'b0;
+      spi_start     <= 1'b0;
+      spi_word      <= '0;
+      eclk_stop     <= '0;
+      divider_reset <= '0;
+      fabric_reset  <= '1;
+      train         <= 1'b0;
+      aligned       <= 1'b0;
+      training      <= 1'b0;
+      align_failed  <= 1'b0;
+      failed_lanes  <= '0;
+      reported      <= 1'b0;
+      lost_seen     <= 1'b0;
+    end else begin
+      timer_start <= 1'b0;
+      spi_start   <= 1'b0;
+
+      case (state)
+        OFF: begin
+          if (cfg.afe_cmd_valid) state <= WAIT_CLOCKS;
+        end
+
+        // the budget counts from the first clock back
+        WAIT_CLOCKS: begin
+          if (!timing && (clock_left || clock_right)) begin
+            timing      <= 1'b1;
+            timer_start <= 1'b1;
+          end else if (timing && !clock_left && !clock_right) begin
+            timing <= 1'b0;
+          end
+          if (settled_left && settled_right) begin
+            state    <= SYNC_RESET;
+            count    <= '0;
+            training <= 1'b1;
+            aligned  <= 1'b0;
+          end else if (timed_out) begin
+            state <= PATTERN_OFF;
+          end
+        end
+
+        // divider and gearbox reset, edge clock stopped around the release
+        SYNC_RESET: begin
+          divider_reset <= '1;
+          fabric_reset  <= '1;
+          count <= count + 16'd1;
+          if (count == 16'(STEP_CYCLES)) begin
+            count <= '0;
+            state <= SYNC_STOP;
+          end
+        end
+
+        SYNC_STOP: begin
+          eclk_stop <= '1;
+          count <= count + 16'd1;
+          if (count == 16'(STEP_CYCLES)) begin
+            count <= '0;
+            state <= SYNC_RELEASE;
+          end
+        end
+
+        SYNC_RELEASE: begin
+          divider_reset <= '0;
+          count <= count + 16'd1;
+          if (count == 16'(STEP_CYCLES)) begin
+            count <= '0;
+            state <= SYNC_START;
+          end
+        end
+
+        SYNC_START: begin
+          eclk_stop <= '0;
+          count <= count + 16'd1;
+          if (count == 16'(STEP_CYCLES)) begin
+            count        <= '0;
+            fabric_reset <= '0;
+            state        <= RELOCK;
+          end
+        end
+
+        RELOCK: begin
+          count <= count + 16'd1;
+          if (count > 16'(2 * LOSS_CYCLES) && !clock_lost) begin
+            count      <= '0;
+            word_index <= '0;
+            state      <= COMMANDS;
+          end else if (timed_out) begin
+            state <= PATTERN_OFF;
+          end
+        end
+
+        // host command words, then the training pattern
+        COMMANDS: begin
+          spi_start <= 1'b1;
+          state     <= SPI_WAIT;
+          if (word_index < cfg.afe_cmd_count && word_index < 5'(AFE_COMMANDS)) begin
+            spi_word   <= cfg.afe_cmd[word_index[3:0]];
+            word_index <= word_index + 5'd1;
+            after_spi  <= COMMANDS;
+          end else begin
+            spi_word  <= cfg.afe_pattern_on;
+            after_spi <= TRAIN;
+          end
+        end
+
+        SPI_WAIT: begin
+          if (!spi_start && !spi_busy) state <= after_spi;
+        end
+
+        TRAIN: begin
+          train <= 1'b1;
+          if (side_aligned_left && side_aligned_right) state <= PATTERN_OFF;
+          else if (timed_out)                          state <= PATTERN_OFF;
+        end
+
+        // pattern off after success or time-out alike
+        PATTERN_OFF: begin
+          if (!spi_busy && !spi_start) begin
+            spi_start <= 1'b1;
+            spi_word  <= cfg.afe_pattern_off;
+            state     <= SPI_WAIT;
+            after_spi <= (side_aligned_left && side_aligned_right && !timed_out) ? DRAIN : FAILED;
+            count     <= '0;
+            train     <= 1'b0;
+          end
+        end
+
+        // Aligned is reported once the last pattern frames have left the
+        // receivers, so that every sample after it is live data.
+        DRAIN: begin
+          count <= count + 16'd1;
+          if (count == 16'(DRAIN_CYCLES)) state <= ALIGNED;
+        end
+
+        ALIGNED: begin
+          timing       <= 1'b0;
+          training     <= 1'b0;
+          aligned      <= 1'b1;
+          align_failed <= 1'b0;
+          failed_lanes <= '0;
+          if (clock_lost || restart) begin
+            state   <= WAIT_CLOCKS;
+            aligned <= 1'b0;
+          end
+        end
+
+        // wait for the next wake or a restart command
+        FAILED: begin
+          timing       <= 1'b0;
+          training     <= 1'b0;
+          aligned      <= 1'b0;
+          align_failed <= 1'b1;
+          if (!reported) begin
+            reported     <= 1'b1;
+            lost_seen    <= clock_lost;
+            failed_lanes <= {clock_right ? failed_right_sync : 14'h3FFF,
+                             clock_left  ? failed_left_sync  : 18'h3FFFF};
+          end else begin
+            if (clock_lost) lost_seen <= 1'b1;
+            if ((lost_seen && !clock_lost) || restart) state <= WAIT_CLOCKS;
+          end
+        end
+
+        default: state <= OFF;
+      endcase
+
+      if (state != FAILED) reported <= 1'b0;
+
+      // a clock lost during training ends it, and the next return starts over
+      if (clock_lost && (state inside {COMMANDS, TRAIN, DRAIN}
+                         || (state == SPI_WAIT && after_spi inside {COMMANDS, TRAIN}))) begin
+        state    <= WAIT_CLOCKS;
+        timing   <= 1'b0;
+        train    <= 1'b0;
+        training <= 1'b0;
+      end
+    end
+  end
+
+  // ---------------------------------------------------------------- wake statistics
+  // Kept across dp resets, cleared only with the host configuration.
+  logic aligned_seen;
+
+  always_ff @(posedge clk) begin
+    if (rst_cfg) begin
+      wake_time_us <= '0;
+      wakes        <= '0;
+      aligned_seen <= 1'b0;
+    end else begin
+      aligned_seen <= state == ALIGNED;
+      if (state == SYNC_RESET && count == 0) wakes <= wakes + 16'd1;
+      if (state == ALIGNED && !aligned_seen) wake_time_us <= elapsed_us;
+    end
+  end
+
+endmodule

@@ -1,0 +1,57 @@
+// ============================================================================
+// DELAYF.v : ECP5 dynamic input delay, simulation model
+// ============================================================================
+// Modelled: 128 taps of 25 ps as a transport delay, LOADN (low loads
+// DEL_VALUE), MOVE (one tap per falling edge, DIRECTION 0 adds delay,
+// 1 removes it, saturating at 0 and 127), CFLAG at either end of the range.
+// Not modelled: the fixed insertion delay, DEL_MODE presets other than
+// USER_DEFINED, tap spread over process, voltage and temperature.
+module DELAYF #(
+  parameter DEL_MODE  = "USER_DEFINED",
+  parameter DEL_VALUE = 0
+) (
+  input  A,
+  input  LOADN,
+  input  MOVE,
+  input  DIRECTION,
+  output Z,
+  output CFLAG
+);
+
+  // Delays are written in nanoseconds, the time unit of every testbench
+  // here, and need a precision of 1 ps.
+  localparam real    TAP_NS = 0.025;
+  localparam integer TAPS   = 128;
+
+  integer tap;
+  reg     z_out;
+
+  initial begin
+    tap   = DEL_VALUE;
+    z_out = 1'b0;
+  end
+
+  // load and step
+  always @(negedge LOADN or negedge MOVE)
+    if (LOADN !== 1'b1)                            tap <= DEL_VALUE;
+    else if (DIRECTION === 1'b0 && tap < TAPS - 1) tap <= tap + 1;
+    else if (DIRECTION === 1'b1 && tap > 0)        tap <= tap - 1;
+
+  // Transport delay, so edges closer than the delay all pass. Each edge gets
+  // its own process because an intra-assignment delay suspends the block in
+  // some simulators and drops the edges that follow.
+  always begin
+    @(A);
+    fork
+      begin
+        automatic reg   value = A;
+        automatic real  delay = tap * TAP_NS;
+        #(delay) z_out = value;
+      end
+    join_none
+  end
+
+  assign Z     = z_out;
+  assign CFLAG = (DIRECTION === 1'b1) ? (tap == 0) : (tap == TAPS - 1);
+
+endmodule

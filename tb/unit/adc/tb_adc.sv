@@ -1,0 +1,487 @@
+// ============================================================================
+// tb_adc.sv : ADC receiver, wake and sample indexing testbench
+// ============================================================================
+module tb_adc #(
+  parameter bit FAST = 1'b0
+);
+
+  timeunit 1ns;
+  timeprecision 1ps;
+
+  import bf_pkg::*;
+
+  // largest skew between the sides' clock returns that the budget holds
+  localparam real MAX_SIDE_SKEW_US = 100.0;
+
+  // ---------------------------------------------------------------- clocks and slots
+  // Phase 0 of slot s starts one dp cycle after REFCLK edge s, as with one
+  // register on TRIG.
+  logic        clk_dp = 1'b0;
+  logic [1:0]  phase  = 2'd3;
+  logic [15:0] slot   = 16'hFFFF;
+  longint      ticks  = -1;
+
+  always #6.25 clk_dp = ~clk_dp;
+
+  always @(posedge clk_dp) begin
+    ticks <= ticks + 1;
+    phase <= 2'(ticks + 1);
+    slot  <= 16'((ticks + 1) >>> 2);
+  end
+
+  // ---------------------------------------------------------------- resets and configuration
+  logic  rst_dp  = 1'b1;
+  logic  rst_cfg = 1'b1;
+  cfg_t  cfg;
+  logic [4:0] command = '0;
+
+  initial begin
+    cfg = '0;
+    cfg.afe_pipe        = 6'd8;
+    cfg.decision_edge   = 2'd0;
+    cfg.wake_timeout_us = 16'd1000;
+    cfg.afe_cmd_count   = 5'd3;
+    cfg.afe_cmd[0]      = 24'h010001;
+    cfg.afe_cmd[1]      = 24'h0300A5;
+    cfg.afe_cmd[2]      = 24'h045A00;
+    cfg.afe_pattern_on  = 24'h020001;
+    cfg.afe_pattern_off = 24'h020000;
+  end
+
+  // ---------------------------------------------------------------- AFEs and device under test
+  logic [3:0][7:0] afe_lane;
+  logic [3:0]      afe_bclk;
+  logic [3:0]      afe_fclk;
+  logic            afe_sclk;
+  logic            afe_sdata;
+  logic [3:0]      afe_cs_n;
+
+  for (genvar k = 0; k < 4; k++) begin : afe
+    adc_afe_stub #(.AFE(k)) stub (
+      .sclk(afe_sclk), .sdata(afe_sdata), .cs_n(afe_cs_n[k]),
+      .lane(afe_lane[k]), .bclk(afe_bclk[k]), .fclk(afe_fclk[k])
+    );
+  end
+
+  logic        sample_valid;
+  logic [15:0] sample_index;
+  logic [63:0][11:0] sample_data;
+  adc_stat_t   adc_stat;
+
+  // The fast build scans every fourth tap with half the observation time and
+  // shortens the clock settle and lane activity waits, to keep the many wakes
+  // of the phase sweep short.
+  adc_top #(
+    .TAP_STEP       (FAST ? 4 : 2),
+    .OBSERVE_CYCLES (FAST ? 12 : 24),
+    .SETTLE_CYCLES  (FAST ? 40 : 160),
+    .ACTIVE_FRAMES  (FAST ? 20 : 100)
+  ) dut (
+    .adc_lane     (afe_lane),
+    .bclk_l       (afe_bclk[0]),
+    .fclk_l       (afe_fclk[0]),
+    .bclk_r       (afe_bclk[3]),
+    .fclk_r       (afe_fclk[3]),
+    .clk_dp       (clk_dp),
+    .rst_dp       (rst_dp),
+    .rst_cfg      (rst_cfg),
+    .cfg          (cfg),
+    .command      (command),
+    .phase        (phase),
+    .slot         (slot),
+    .sample_valid (sample_valid),
+    .sample_index (sample_index),
+    .sample_data  (sample_data),
+    .adc_stat     (adc_stat),
+    .afe_sclk     (afe_sclk),
+    .afe_sdata    (afe_sdata),
+    .afe_cs_n     (afe_cs_n)
+  );
+
+  // ---------------------------------------------------------------- checking
+  int    errors = 0;
+  string plant  = "";
+  string test_name;
+
+  // a planted fault stops at the first failure
+  task automatic fail(input string text);
+    errors++;
+    $display("FAIL %0t ns: %s", $time, text);
+    if (plant != "") $fatal(1, "FAILED %s with a planted %s fault", test_name, plant);
+  endtask
+
+  // expected element of AFE k, channel c, from the element map
+  function automatic int element_of(input int k, input int c);
+    int q;
+    q = (k == 1) ? 2 : (k == 2) ? 1 : k;
+    return 8 * (4 * (q / 2) + c / 4) + 4 * (q % 2) + c % 4;
+  endfunction
+
+  // sample_valid must be high on phase 1 only, once per slot
+  always @(posedge clk_dp) if (!rst_dp && sample_valid && phase != 2'd1)
+    fail($sformatf("sample_valid on phase %0d", phase));
+
+  // Offset of the delivered index from the sampling edge, from the index
+  // bits that the stub puts in every value. 99 when the data is not
+  // consistent across the 64 elements.
+  function automatic int index_offset();
+    int offset;
+    int first;
+    first = -1;
+    for (int k = 0; k < 4; k++)
+      for (int c = 0; c < 16; c++) begin
+        logic [11:0] v;
+        v = sample_data[element_of(k, c)];
+        if (v[11:6] != {2'(k), 4'(c)}) begin
+          if (verbose) $display("  element %0d (AFE %0d channel %0d) holds %03h at index %0d",
+                                element_of(k, c), k, c, v, sample_index);
+          return 99;
+        end
+        offset = int'(6'(sample_index[5:0] - v[5:0]));
+        if (offset >= 32) offset -= 64;
+        if (first == -1) first = offset;
+        else if (offset != first) return 99;
+      end
+    return first;
+  endfunction
+
+  // ---------------------------------------------------------------- helpers
+
+  task automatic set_awake(input int k, input logic on);
+    case (k)
+      0: afe[0].stub.awake = on;
+      1: afe[1].stub.awake = on;
+      2: afe[2].stub.awake = on;
+      default: afe[3].stub.awake = on;
+    endcase
+  endtask
+
+  task automatic all_asleep();
+    for (int k = 0; k < 4; k++) set_awake(k, 1'b0);
+  endtask
+
+  task automatic set_skews(input int seed);
+    int r;
+    r = seed;
+    for (int j = 0; j < 8; j++) begin
+      // every lane gets its own skew, up to 15 ns either way
+      afe[0].stub.skew_ns[j] = ((j * 37 + r * 11) % 31 - 15) * 1.0;
+      afe[1].stub.skew_ns[j] = ((j * 53 + r * 7 + 5) % 31 - 15) * 1.0;
+      afe[2].stub.skew_ns[j] = ((j * 29 + r * 13 + 9) % 31 - 15) * 1.0;
+      afe[3].stub.skew_ns[j] = ((j * 41 + r * 3 + 17) % 31 - 15) * 1.0;
+    end
+    // planted fault: one lane far beyond the tolerated skew
+    if (plant == "skew") afe[1].stub.skew_ns[2] = 30.0;
+  endtask
+
+  task automatic set_extra(input real ns);
+    afe[0].stub.extra_ns = ns;
+    afe[1].stub.extra_ns = ns;
+    afe[2].stub.extra_ns = ns;
+    afe[3].stub.extra_ns = ns;
+  endtask
+
+  // wait for aligned or failed, up to a limit in microseconds
+  task automatic wait_result(input real limit_us, output bit done);
+    real deadline;
+    deadline = $realtime + limit_us * 1000.0;
+    done = 0;
+    while ($realtime < deadline && !done) begin
+      @(posedge clk_dp);
+      if (adc_stat.aligned || adc_stat.align_failed && !adc_stat.training) done = 1;
+    end
+  endtask
+
+  // data and index check over a number of slots once aligned
+  task automatic check_samples(input int slots, input string what, output int offset);
+    int seen;
+    int first;
+    first = 100;
+    seen = 0;
+    while (seen < slots) begin
+      @(posedge clk_dp);
+      if (sample_valid) begin
+        int now;
+        now = index_offset();
+        if (now == 99) begin
+          fail($sformatf("%s: sample %0d data not in element order", what, sample_index));
+          seen = slots;
+        end else if (first == 100) begin
+          first = now;
+        end else if (now != first) begin
+          fail($sformatf("%s: index offset moved from %0d to %0d", what, first, now));
+        end
+        seen++;
+      end
+    end
+    offset = first;
+  endtask
+
+  // SPI words since a mark, as AFE0 saw them
+  function automatic bit spi_sequence_ok(input int mark, input bit with_off);
+    int n;
+    int count;
+    count = int'(cfg.afe_cmd_count);
+    n = afe[0].stub.words.size() - mark;
+    if (n != count + 1 + int'(with_off)) return 0;
+    for (int i = 0; i < count; i++)
+      if (afe[0].stub.words[mark + i] != cfg.afe_cmd[i]) return 0;
+    if (afe[0].stub.words[mark + count] != cfg.afe_pattern_on) return 0;
+    if (with_off && afe[0].stub.words[mark + count + 1] != cfg.afe_pattern_off) return 0;
+    return 1;
+  endfunction
+
+  // pattern off only after both sides are aligned, or on the time-out
+  always @(posedge afe_cs_n[0]) begin
+    #1;
+    if (afe[0].stub.words.size() > 0 && afe[0].stub.words[$] == cfg.afe_pattern_off
+        && !(dut.dp.side_aligned_left && dut.dp.side_aligned_right) && !dut.dp.wake.timed_out)
+      fail("pattern off sent before both sides were aligned");
+  end
+
+  // state trace with +verbose
+  bit verbose = 0;
+
+  initial verbose = $test$plusargs("verbose");
+
+  always @(dut.dp.wake.state) if (verbose) $display("%0t wake %s", $time, dut.dp.wake.state.name());
+  always @(dut.left.receiver.state) if (verbose)
+    $display("%0t left %s failed %05h", $time, dut.left.receiver.state.name(), dut.left.receiver.failed);
+  always @(dut.right.receiver.state) if (verbose)
+    $display("%0t right %s failed %04h", $time, dut.right.receiver.state.name(), dut.right.receiver.failed);
+
+  for (genvar i = 0; i < 19; i++) begin : trace_left
+    always @(posedge dut.left.receiver.clk) if (verbose) begin
+      if (dut.left.receiver.state.name() == "DECIDE")
+        $display("  left lane %0d centre %0d start %0d length %0d repeated %0d absent %0d", i,
+                 dut.left.receiver.centre[i], dut.left.receiver.best_start[i],
+                 dut.left.receiver.best_length[i], dut.left.receiver.eye_repeated[i],
+                 dut.left.receiver.eye_absent[i]);
+      if (dut.left.receiver.state.name() == "REPORT")
+        $display("  left lane %0d found %0d rotation %0d delay %0d frame %06h bad %0d latch %0d", i,
+                 dut.left.receiver.rotation_found[i], dut.left.receiver.rotation[i],
+                 dut.left.receiver.delay[i], dut.left.receiver.lane_frame[i],
+                 dut.left.receiver.bad[i], dut.left.receiver.latch_phase);
+    end
+  end
+
+  // scan passes over both sides
+  int evaluations = 0;
+
+  always @(posedge dut.left.receiver.clk)  if (dut.left.receiver.state.name() == "DECIDE")  evaluations++;
+  always @(posedge dut.right.receiver.clk) if (dut.right.receiver.state.name() == "DECIDE") evaluations++;
+
+  // ---------------------------------------------------------------- one wake
+  real sleep_us = 20.0;
+
+  // Sleep, then wake the left AFEs at time 0 and the right ones after
+  // side_skew_us, AFE2 after late_us. Returns the wake time seen here.
+  task automatic wake(input real side_skew_us, input real late_us, input real limit_us,
+                      output bit done, output real wake_us);
+    real first_return;
+    all_asleep();
+    #(sleep_us * 1000.0);
+    first_return = $realtime;
+    fork
+      begin set_awake(0, 1'b1); set_awake(1, 1'b1); end
+      begin #(side_skew_us * 1000.0); set_awake(3, 1'b1); end
+      begin #(late_us * 1000.0); set_awake(2, 1'b1); end
+    join_none
+    // the result of the previous wake must clear first
+    wait (!adc_stat.aligned);
+    wait_result(limit_us, done);
+    wake_us = ($realtime - first_return) / 1000.0;
+  endtask
+
+  // ---------------------------------------------------------------- tests
+  bit    done;
+  real   wake_us;
+  int    offset;
+  int    mark;
+
+  task automatic power_up();
+    set_skews(1);
+    #(200.0);
+    rst_cfg = 1'b0;
+    rst_dp  = 1'b0;
+    #(2000.0);
+    cfg.afe_cmd_valid = 1'b1;
+    wait_result(400.0, done);
+    if (!done || !adc_stat.aligned) fail("no alignment at power-up");
+    else $display("power-up aligned in %0d us", adc_stat.wake_time_us);
+  endtask
+
+  task automatic expect_aligned(input string what, input real limit_us, input real side_skew_us);
+    if (!done || !adc_stat.aligned) begin
+      fail($sformatf("%s: not aligned (failed lanes %08h)", what, adc_stat.failed_lanes));
+      return;
+    end
+    if (adc_stat.failed_lanes != 0) fail($sformatf("%s: failed lanes %08h", what, adc_stat.failed_lanes));
+    if (adc_stat.wake_time_us > 16'(int'(limit_us)))
+      fail($sformatf("%s: wake time %0d us above %0.0f us", what, adc_stat.wake_time_us, limit_us));
+    $display("%s: side skew %0.1f us, aligned %0.1f us after the first clock, reported %0d us, phase L%0d R%0d",
+             what, side_skew_us, wake_us, adc_stat.wake_time_us, adc_stat.phase_left, adc_stat.phase_right);
+    if (!spi_sequence_ok(mark, 1)) fail($sformatf("%s: SPI sequence wrong", what));
+    check_samples(40, what, offset);
+    if (offset != 0) fail($sformatf("%s: index offset %0d, expected 0", what, offset));
+  endtask
+
+  initial begin
+    if (!$value$plusargs("test=%s", test_name)) test_name = "wake";
+    $display("test %s", test_name);
+    if (!$value$plusargs("plant=%s", plant)) plant = "";
+    // planted fault: AFE_PIPE set one below the AFEs' real latency
+    if (plant == "pipe") cfg.afe_pipe = 6'd7;
+
+    case (test_name)
+      // different skew on every lane, sides returning at different times
+      "wake": begin
+        power_up();
+        for (int i = 0; i < 3; i++) begin
+          real skew;
+          skew = (i == 0) ? 0.0 : (i == 1) ? 25.0 : MAX_SIDE_SKEW_US;
+          set_skews(i + 2);
+          mark = afe[0].stub.words.size();
+          wake(skew, 3.0, 400.0, done, wake_us);
+          expect_aligned($sformatf("wake %0d", i), 200.0, skew);
+        end
+        // test pattern replaces the data
+        cfg.adc_test = 2'd1;
+        repeat (12) @(posedge clk_dp);
+        repeat (8) begin
+          @(posedge clk_dp iff sample_valid);
+          for (int e = 0; e < 64; e++)
+            if (sample_data[e] != {6'(e), sample_index[5:0]}) fail("adc test pattern 1 wrong");
+        end
+        cfg.adc_test = 2'd0;
+      end
+
+      // AFE2 has no routed clock and wakes late
+      "late": begin
+        power_up();
+        mark = afe[0].stub.words.size();
+        wake(5.0, 40.0, 400.0, done, wake_us);
+        expect_aligned("late AFE2 40 us", 200.0, 5.0);
+        mark = afe[0].stub.words.size();
+        evaluations = 0;
+        wake(0.0, 90.0, 400.0, done, wake_us);
+        expect_aligned("late AFE2 90 us, after the activity limit", 400.0, 0.0);
+        if (evaluations <= 4) fail($sformatf("late AFE2: %0d scan passes, no rescan", evaluations));
+        else $display("late AFE2 90 us: %0d scan passes over both sides", evaluations);
+      end
+
+      // no training before the host validates the command words
+      "nocmd": begin
+        set_skews(3);
+        #(200.0);
+        rst_cfg = 1'b0;
+        rst_dp  = 1'b0;
+        #(60000.0);
+        if (afe[0].stub.words.size() != 0) fail("SPI words sent before afe_cmd_valid");
+        if (adc_stat.training || adc_stat.aligned) fail("training before afe_cmd_valid");
+        if (!adc_stat.clock_left || !adc_stat.clock_right) fail("clocks not seen");
+        mark = 0;
+        cfg.afe_cmd_valid = 1'b1;
+        wait_result(400.0, done);
+        wake_us = 0.0;
+        expect_aligned("after afe_cmd_valid", 200.0, 0.0);
+
+        // dp reset alone in mid-traffic: configuration survives, so the
+        // receivers train again without the host
+        mark = afe[0].stub.words.size();
+        @(posedge clk_dp) rst_dp <= 1'b1;
+        repeat (20) @(posedge clk_dp);
+        rst_dp <= 1'b0;
+        @(posedge clk_dp);
+        if (adc_stat.aligned) fail("aligned right after a dp reset");
+        wait_result(400.0, done);
+        expect_aligned("after a dp reset", 200.0, 0.0);
+
+        // adc reset command in mid-traffic
+        mark = afe[0].stub.words.size();
+        @(posedge clk_dp) command[COMMAND_RESET_ADC] <= 1'b1;
+        @(posedge clk_dp) command[COMMAND_RESET_ADC] <= 1'b0;
+        wait (!adc_stat.aligned);
+        wait_result(400.0, done);
+        expect_aligned("after an adc reset command", 200.0, 0.0);
+      end
+
+      // a dead lane ends on the time-out, then a retrain succeeds
+      "dead": begin
+        power_up();
+        cfg.wake_timeout_us = 16'd250;
+        afe[1].stub.dead[5] = 1'b1;
+        mark = afe[0].stub.words.size();
+        wake(0.0, 0.0, 400.0, done, wake_us);
+        if (!done || !adc_stat.align_failed || adc_stat.aligned)
+          fail("dead lane: no failure reported");
+        if (adc_stat.failed_lanes != 32'h1 << 13)
+          fail($sformatf("dead lane: failed lanes %08h, expected %08h", adc_stat.failed_lanes, 32'h1 << 13));
+        if (!spi_sequence_ok(mark, 1)) fail("dead lane: pattern not switched off");
+        if (wake_us < 245.0 || wake_us > 265.0) fail($sformatf("dead lane: ended after %0.1f us", wake_us));
+        $display("dead lane: failed after %0.1f us, lanes %08h", wake_us, adc_stat.failed_lanes);
+        afe[1].stub.dead[5] = 1'b0;
+        #(5000.0);
+        mark = afe[0].stub.words.size();
+        @(posedge clk_dp) command[COMMAND_RETRAIN] <= 1'b1;
+        @(posedge clk_dp) command[COMMAND_RETRAIN] <= 1'b0;
+        wait (!adc_stat.align_failed || adc_stat.training);
+        wait_result(400.0, done);
+        wake_us = 0.0;
+        expect_aligned("retrain after the lane returned", 250.0, 0.0);
+      end
+
+      // Arrival phase swept across the slot, two wakes per step. Away from
+      // the decision edge the index is the sampling edge, and one more once
+      // the added delay passes half a slot.
+      "sweep": begin
+        int first;
+        int steps;
+        if (!$value$plusargs("first=%d", first)) first = 0;
+        if (!$value$plusargs("steps=%d", steps)) steps = 16;
+        sleep_us = 5.0;
+        power_up();
+        for (int step = first; step < first + steps; step++) begin
+          real extra;
+          extra = step * 3.125;
+          set_extra(extra);
+          for (int w = 0; w < 2; w++) begin
+            bit alarm;
+            bit near_edge;
+            mark = afe[0].stub.words.size();
+            wake(0.0, 0.0, 400.0, done, wake_us);
+            if (!done || !adc_stat.aligned) begin
+              fail($sformatf("sweep step %0d: not aligned", step));
+              continue;
+            end
+            check_samples(24, "sweep", offset);
+            alarm     = adc_stat.alarm_left || adc_stat.alarm_right;
+            near_edge = adc_stat.phase_left  == cfg.decision_edge
+                     || adc_stat.phase_left  == cfg.decision_edge - 2'd1
+                     || adc_stat.phase_right == cfg.decision_edge
+                     || adc_stat.phase_right == cfg.decision_edge - 2'd1;
+            $display("sweep %5.2f ns wake %0d: phase L%0d R%0d alarm %0d index offset %0d",
+                     extra, w, adc_stat.phase_left, adc_stat.phase_right, alarm, offset);
+            if (alarm != near_edge) fail("alarm does not match the ticks next to the decision edge");
+            if (!alarm && offset != int'(extra >= 25.0))
+              fail($sformatf("sweep: index offset %0d away from the decision edge", offset));
+          end
+        end
+      end
+
+      default: fail($sformatf("unknown test %s", test_name));
+    endcase
+
+    if (errors != 0) $fatal(1, "FAILED %s with %0d errors", test_name, errors);
+    $display("PASS %s", test_name);
+    $finish;
+  end
+
+  // overall limit
+  initial begin
+    #(40_000_000.0);
+    fail("simulation time limit");
+    $fatal(1, "FAILED %s", test_name);
+  end
+
+endmodule
