@@ -139,8 +139,8 @@ module host_regs (
           evt_wdata     <= {13'd0, write_data[22:0]};
           event_address <= event_address + 1'b1;
         end
-        16'b0000_0000_0001_????: if (write_address[3:0] >= 4'd1 && write_address[3:0] <= 4'd11)
-                                   seg_start[write_address[3:0]] <= write_data[10:0];
+        16'b0000_0000_0001_????: if (write_address[3:0] <= 4'd10)
+                                   seg_start[write_address[3:0] + 4'd1] <= write_data[10:0];
         16'b0000_0000_01??_????: gain[write_address[5:0]]    <= write_data[11:0];
         16'b0000_0000_1000_????: afe_cmd[write_address[3:0]] <= write_data[23:0];
         default: ;
@@ -219,13 +219,21 @@ module host_regs (
   end
 
   // ---------------------------------------------------------------- table stream
+  // The SDRAM holds records 0 to 3071. A word above them is dropped, as is every later
+  // word of its access. A FIFO reset also drops the rest of the access, because the mem
+  // end has lost the words in flight and would place the next ones at the wrong address.
+  localparam logic [11:0] RECORDS = 12'd3072;
+
   logic        frame_dropping;
   logic        data_pending;
   logic [63:0] data_held;
   logic        fifo_rst_q;
+  logic        record_ok;
   logic        stream_ok;
 
-  assign stream_ok = !busy && !fifo_rst && (stream_first ? fifo_free >= 10'd2 : (!frame_dropping && fifo_free >= 10'd1));
+  assign record_ok = table_address[21:10] < RECORDS;
+  assign stream_ok = !busy && !fifo_rst && record_ok
+                  && (stream_first ? fifo_free >= 10'd2 : (!frame_dropping && fifo_free >= 10'd1));
 
   always_ff @(posedge clk_dp) begin
     fifo_write <= 1'b0;
@@ -244,6 +252,8 @@ module host_regs (
         data_pending  <= 1'b0;
         table_address <= table_address + 1'b1;
       end
+
+      if (fifo_rst) frame_dropping <= 1'b1;
 
       if (stream_arrive) begin
         if (stream_first) frame_dropping <= 1'b0;
@@ -316,9 +326,10 @@ module host_regs (
       16'h0038: value = {16'd0, adc_stat.wakes};
       16'h0039: value = adc_stat.failed_lanes;
       16'h003A: value = {28'd0, adc_stat.phase_right, adc_stat.phase_left};
-      16'h003B: value = {link_stat.stale_slots, 15'd0, link_stat.grid_valid};
-      16'b0000_0000_0001_????: if (address[3:0] >= 4'd1 && address[3:0] <= 4'd11)
-                                 value = {21'd0, seg_start[address[3:0]]};
+      16'h003B: value = {link_stat.stale_slots, 11'd0, link_stat.grid_alarm, link_stat.grid_phase,
+                         link_stat.grid_valid};
+      16'b0000_0000_0001_????: if (address[3:0] <= 4'd10)
+                                 value = {21'd0, seg_start[address[3:0] + 4'd1]};
       16'b0000_0000_01??_????: value = {20'd0, gain[address[5:0]]};
       16'b0000_0000_1000_????: value = {8'd0, afe_cmd[address[3:0]]};
       default: value = '0;

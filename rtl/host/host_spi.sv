@@ -42,10 +42,24 @@ module host_spi (
 
   assign next_edge = edges + 1'b1;
 
+  // ---------------------------------------------------------------- access gate
+  // An access is taken only if rst_cfg was low when CS_N fell and stays low to its end.
+  // The gate opens on the CS_N falling edge, so an access that began inside RESET_N is
+  // ignored whole and never decoded from a nibble in its middle.
+  logic open_access;
+  logic clear;
+
+  always_ff @(negedge cs_n or posedge rst_cfg) begin
+    if (rst_cfg) open_access <= 1'b0;
+    else         open_access <= 1'b1;
+  end
+
+  assign clear = cs_n || !open_access;
+
   // ---------------------------------------------------------------- input shift
   // Cleared while CS_N is high because SCK only runs inside an access.
-  always_ff @(posedge sck or posedge cs_n) begin
-    if (cs_n) begin
+  always_ff @(posedge sck or posedge clear) begin
+    if (clear) begin
       edges      <= '0;
       opcode     <= '0;
       shift      <= '0;
@@ -75,7 +89,7 @@ module host_spi (
       write_data    <= '0;
       read_address  <= '0;
       stream_data   <= '0;
-    end else if (!cs_n) begin
+    end else if (!clear) begin
       if (next_edge == 5'd2 && {shift[3:0], io_i} == OP_STATUS) begin
         read_status <= 1'b1;
         read_toggle <= ~read_toggle;
@@ -105,8 +119,8 @@ module host_spi (
   // read_value is loaded on the last dummy edge, long after dp has settled it.
   logic [31:0] out_shift;
 
-  always_ff @(posedge sck or posedge cs_n) begin
-    if (cs_n) begin
+  always_ff @(posedge sck or posedge clear) begin
+    if (clear) begin
       out_shift <= '0;
       io_oe     <= 1'b0;
     end else if ((opcode == OP_READ && next_edge == READ_LOAD) || (opcode == OP_STATUS && next_edge == STATUS_LOAD)) begin

@@ -67,8 +67,11 @@ module host_top (
   );
 
   // ---------------------------------------------------------------- FIFO resets
-  // Either reset empties both ends. The dp end is released last, after the mem
-  // end is seen out of reset, so no word is written into a FIFO about to flush.
+  // Either reset empties both ends. The dp end follows rst_dp directly, so a stream
+  // word in the first cycle after rst_dp is taken. The mem end is then still in reset
+  // for two or three mem cycles, which is harmless because its pointers already stand
+  // at zero and the first entry needs that long to cross. This holds for an rst_dp of
+  // at least three dp cycles, which reset_sync guarantees.
   logic dp_reset_at_mem;
   logic fifo_rst_mem;
   logic mem_reset_at_dp;
@@ -87,7 +90,7 @@ module host_top (
   sync_bit #(.WIDTH(2), .RESET_VALUE(1'b1)) mem_state_sync (
     .clk (clk_dp),
     .rst (1'b0),
-    .d   ({fifo_rst_mem, mem_ready}),
+    .d   ({rst_mem, mem_ready}),
     .q   ({mem_reset_at_dp, mem_ready_dp})
   );
 

@@ -48,7 +48,11 @@ module mem_top #(
 
   import bf_pkg::*;
 
-  localparam int PAGES = RECORD_SDRAM / 512;
+  localparam int PAGES   = RECORD_SDRAM / 512;
+  localparam int RECORDS = 3072;
+
+  // Every word of a refused record decodes as uncorrectable: data 0, check bits c0 and c1 set.
+  localparam logic [71:0] REFUSED_WORD = {8'h03, 64'd0};
 
   logic          rst;
   logic          read_request;
@@ -60,7 +64,7 @@ module mem_top #(
   logic          write_request;
   logic [23:0]   write_address;
   logic [143:0]  write_data;
-  logic          write_accept;
+  logic          write_done;
 
   assign rst = rst_mem | rst_power;
 
@@ -82,7 +86,7 @@ module mem_top #(
     .write_request (write_request),
     .write_address (write_address),
     .write_data    (write_data),
-    .write_accept  (write_accept),
+    .write_done    (write_done),
     .ready         (mem_ready),
     .sd_cke        (sd_cke),
     .sd_cs_n       (sd_cs_n),
@@ -110,6 +114,7 @@ module mem_top #(
   logic [2:0]  settle;
   logic        fetch_active;
   logic        fetch_start;
+  logic        rewrite;
 
   assign handshake_rst = rst | rst_dp_sync;
 
@@ -120,7 +125,8 @@ module mem_top #(
     .q   (request_level)
   );
 
-  assign fetch_start = !handshake_rst && (settle == 3'(REQUEST_SETTLE)) && !fetch_active && !read_active && mem_ready;
+  assign fetch_start = !handshake_rst && (settle == 3'(REQUEST_SETTLE)) && !fetch_active && !read_active && mem_ready
+                    && !rewrite;
 
   always_ff @(posedge clk_mem) begin
     if (handshake_rst || request_level == request_seen) settle <= '0;
@@ -132,8 +138,18 @@ module mem_top #(
     else if (fetch_start) request_seen <= request_level;
   end
 
+  // a pair cut by a mem reset is written again before any fetch can read it
+  always_ff @(posedge clk_mem) begin
+    if (rst_power)       rewrite <= 1'b0;
+    else if (rst_mem)    rewrite <= rewrite || write_request;
+    else if (write_done) rewrite <= 1'b0;
+  end
+
   // ---------------------------------------------------------------- page reads
+  // Only records 0 to 3071 fit the SDRAM. A higher record is read like any other, so the
+  // done toggle keeps its timing, but its words are replaced by REFUSED_WORD.
   logic        half;
+  logic        refused;
   logic [14:0] page;
   logic [3:0]  pages_left;
 
@@ -142,6 +158,7 @@ module mem_top #(
       pages_left <= '0;
     end else if (fetch_start) begin
       half       <= fetch_half;
+      refused    <= fetch_record >= 12'(RECORDS);
       page       <= {fetch_record, 3'b000} + 15'(fetch_record);
       pages_left <= 4'(PAGES);
     end else if (read_accept) begin
@@ -178,12 +195,12 @@ module mem_top #(
       if (slice == 4) begin
         buf_wr_en   <= 1'b1;
         buf_wr_addr <= {half, pair, 1'b0};
-        buf_wr_data <= {read_data[7:0], low_slices};
+        buf_wr_data <= refused ? REFUSED_WORD : {read_data[7:0], low_slices};
       end
       if (slice == 8) begin
         buf_wr_en   <= 1'b1;
         buf_wr_addr <= {half, pair, 1'b1};
-        buf_wr_data <= {read_data, high_slices};
+        buf_wr_data <= refused ? REFUSED_WORD : {read_data, high_slices};
         pair        <= pair + 1'b1;
         if (pair == 9'd511) begin
           fetch_active      <= 1'b0;
@@ -200,12 +217,16 @@ module mem_top #(
   logic [63:0]  high_word;
   logic [20:0]  pair_word;
   logic         pair_full;
+  logic         pair_skip;
   logic         encode_busy;
 
   assign table_pop = table_valid && !pair_full;
 
+  // The table path is cleared by the power-on reset alone. A pair taken from the FIFO
+  // survives a mem reset and is written whole after recovery, so a fetch never sees a
+  // pair with some columns new and some old.
   always_ff @(posedge clk_mem) begin
-    if (rst) begin
+    if (rst_power) begin
       table_next <= '0;
       low_valid  <= 1'b0;
       pair_full  <= 1'b0;
@@ -227,25 +248,27 @@ module mem_top #(
           end
         end
       end
-      if (write_accept) pair_full <= 1'b0;
+      if (write_done || pair_skip) pair_full <= 1'b0;
     end
   end
 
   // check bits and SDRAM address of the pair, A = 4608 record + 9 (word / 2)
+  // A pair above record 3071 is discarded, because its address would wrap into record 0.
   logic [11:0] pair_record;
   logic [8:0]  pair_index;
 
   assign pair_record = pair_word[20:9];
   assign pair_index  = pair_word[8:0];
+  assign pair_skip   = pair_full && !encode_busy && pair_record >= 12'(RECORDS);
 
   always_ff @(posedge clk_mem) begin
-    if (rst) begin
+    if (rst_power) begin
       write_request <= 1'b0;
       encode_busy   <= 1'b0;
-    end else if (write_accept) begin
+    end else if (write_done) begin
       write_request <= 1'b0;
       encode_busy   <= 1'b0;
-    end else if (pair_full && !encode_busy) begin
+    end else if (pair_full && !encode_busy && !pair_skip) begin
       write_data    <= {ecc_encode(high_word), ecc_encode(low_word)};
       write_address <= {pair_record, 12'd0} + {3'd0, pair_record, 9'd0} + {12'd0, pair_index, 3'd0} + {15'd0, pair_index};
       write_request <= 1'b1;

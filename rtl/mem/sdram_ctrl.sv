@@ -26,11 +26,11 @@ module sdram_ctrl #(
   output logic         read_valid,
   output logic [15:0]  read_data,
 
-  // nine-word pair writes
+  // nine-word pair writes, held until done
   input  logic         write_request,
   input  logic [23:0]  write_address,
   input  logic [143:0] write_data,
-  output logic         write_accept,
+  output logic         write_done,
 
   output logic         ready,
 
@@ -139,7 +139,7 @@ module sdram_ctrl #(
     drive        <= 1'b0;
     expect_data  <= 1'b0;
     read_accept  <= 1'b0;
-    write_accept <= 1'b0;
+    write_done   <= 1'b0;
     if (timer != 0)     timer     <= timer - 1'b1;
     if (ras_timer != 0) ras_timer <= ras_timer - 1'b1;
 
@@ -207,14 +207,13 @@ module sdram_ctrl #(
           if (refresh_pending != 0) begin
             command <= CMD_REFRESH;
             timer   <= 14'(T_RFC - 1);
-          end else if (write_request && !read_request) begin
+          end else if (write_request && !write_done && !read_request) begin
             command      <= CMD_ACTIVE;
             bank         <= write_address[10:9];
             address      <= write_address[23:11];
             pair_address <= write_address;
             pair_data    <= write_data;
             pair_left    <= 4'(PAIR_WORDS);
-            write_accept <= 1'b1;
             ras_timer    <= 3'(T_RAS - 1);
             timer        <= 14'(T_RCD - 1);
             state        <= WRITE_COLUMN;
@@ -267,13 +266,19 @@ module sdram_ctrl #(
           end
         end
 
+        // The pair is done only once its last column is written and the bank closed. A mem
+        // reset before that leaves the request standing, and the whole pair is written again.
         WRITE_PRECHARGE: begin
           if (ras_timer == 0) begin
             command <= CMD_PRECHARGE;
             address <= 13'h0000;
             timer   <= 14'(T_RP - 1);
-            if (pair_left == 0) state <= IDLE;
-            else                state <= WRITE_RECOVER;
+            if (pair_left == 0) begin
+              write_done <= 1'b1;
+              state      <= IDLE;
+            end else begin
+              state      <= WRITE_RECOVER;
+            end
           end
         end
 

@@ -337,7 +337,7 @@ module tb_host_top;
     write_and_read(16'h000B, 32'h0000_0011, 32'h0000_0011);
     write_and_read(16'h000C, 32'h0012_3456, 32'h0012_3456);
     write_and_read(16'h000D, 32'h0065_4321, 32'h0065_4321);
-    for (int k = 1; k <= 11; k++) write_and_read(16'h0010 + 16'(k), 32'(k * 150), 32'(k * 150));
+    for (int k = 1; k <= 11; k++) write_and_read(16'h000F + 16'(k), 32'(k * 150), 32'(k * 150));
     write_and_read(16'h0040, 32'h0000_0123, 32'h0000_0123);
     write_and_read(16'h007F, 32'h0000_0FED, 32'h0000_0FED);
     write_and_read(16'h0080, 32'h00AB_CDEF, 32'h00AB_CDEF);
@@ -348,7 +348,7 @@ module tb_host_top;
           && cfg.seg_start[1] == 150 && cfg.seg_start[11] == 1650
           && cfg.gain[0] == 12'h123 && cfg.gain[63] == 12'hFED
           && cfg.afe_cmd[0] == 24'hABCDEF && cfg.afe_cmd[15] == 24'h010203, "cfg follows the registers");
-    expect_register(16'h0010, 32'd0, "SEG_START0 does not exist");
+    expect_register(16'h001B, 32'd0, "no SEG_START12");
     expect_register(16'h0100, 32'd0, "unmapped address");
 
     // ------------------------------------------------------------ read-only registers
@@ -491,7 +491,9 @@ module tb_host_top;
     check(accepted_first > 0 && dropped_busy > 0,
           $sformatf("dp reset boundary not covered: %0d first-cycle, %0d dropped", accepted_first, dropped_busy));
 
-    // ------------------------------------------------------------ power-on reset released around a register write
+    // ------------------------------------------------------------ power-on reset released around the start of a register write
+    // An access that begins under RESET_N is not taken, even if the reset ends before its last
+    // edge. An access that begins in the first cycle after the release is served.
     lost_in_cfg = 0;
     accepted_first = 0;
     for (int step = 0; step < 30; step++) begin
@@ -502,9 +504,12 @@ module tb_host_top;
       #1;
       rst_cfg = 1'b1;
       rst_dp  = 1'b1;
-      release_at = 270.0 - 25.0 + 1.3 * step;
+      release_at = 1.3 * step;
       fork
-        host.write_register(16'h0005, value_in);
+        begin
+          #25.0;
+          host.write_register(16'h0005, value_in);
+        end
         begin
           #(release_at);
           rst_cfg = 1'b0;
@@ -513,15 +518,15 @@ module tb_host_top;
       join
       repeat (4) @(posedge clk_dp);
       host.read_register(16'h0005, value);
-      if (release_at < 270.0) begin
-        if (release_at > 269.0 - 12.5) accepted_first++;
-        check(value == value_in, $sformatf("write ending %0.1f ns after power-on reset lost", 270.0 - release_at));
+      if (release_at < 25.0) begin
+        if (release_at > 25.0 - 12.5) accepted_first++;
+        check(value == value_in, $sformatf("write starting %0.1f ns after power-on reset lost", 25.0 - release_at));
       end else begin
         lost_in_cfg++;
-        check(value == 0, "write ending inside power-on reset took effect");
+        check(value == 0, $sformatf("write starting %0.1f ns inside power-on reset took effect", release_at - 25.0));
       end
     end
-    $display("%t power-on reset sweep: %0d writes ending in the first cycle, %0d inside reset", $realtime, accepted_first, lost_in_cfg);
+    $display("%t power-on reset sweep: %0d writes starting in the first cycle, %0d inside reset", $realtime, accepted_first, lost_in_cfg);
     check(accepted_first > 0 && lost_in_cfg > 0, "power-on reset boundary not covered");
     write_and_read(16'h0005, 32'h0000_0ABC, 32'h0000_0ABC);
 

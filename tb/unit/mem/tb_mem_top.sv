@@ -367,6 +367,24 @@ module tb_mem_top;
     compare_buffer(3071, 1, "fetch of record 3071");
     check(buffer_writes == 2048, $sformatf("%0d buffer writes for two fetches", buffer_writes));
 
+    // records above 3071 do not fit: the fetch delivers uncorrectable words, a pair is discarded
+    for (int n = 0; n < 2; n++) begin
+      int refused_words;
+      clear_buffer(n);
+      fetch(n ? 12'd4095 : 12'd3072, n);
+      refused_words = 0;
+      for (int w = 0; w < 1024; w++) if (ecc_decode(buffer[{n[0], 10'(w)}]).uncorrectable) refused_words++;
+      check(refused_words == 1024, $sformatf("fetch of record %0d: %0d of 1024 words uncorrectable",
+                                             n ? 4095 : 3072, refused_words));
+    end
+    stream(112, 2);
+    wait (stream_queue.size() == 0);
+    repeat (200) @(posedge clk_mem);
+    stream(3641 * 1024, 2);
+    wait (stream_queue.size() == 0);
+    repeat (200) @(posedge clk_mem);
+    check_table(112, 2, "record 0 after a stream to record 3641");
+
     // table stream at full rate against back-to-back fetches, refresh rate over 1 ms
     refresh_mark = sdram.refreshes;
     time_mark    = $realtime;
@@ -433,6 +451,38 @@ module tb_mem_top;
     wait (stream_queue.size() == 0);
     repeat (100) @(posedge clk_mem);
     check_table(9 * 1024, 2, "pair rewritten after mem reset");
+
+    // mem reset after each column of a pair, with a fetch of the same record asked at once:
+    // the pair is written whole before the fetch reads it, so every fetched word is clean
+    stream(11 * 1024, 18);
+    wait (stream_queue.size() == 0);
+    repeat (200) @(posedge clk_mem);
+    for (int column = 0; column < 9; column++) begin
+      int unclean;
+      int word;
+      clear_buffer(column % 2);
+      fork
+        stream(11 * 1024 + 2 * column, 2);
+        begin
+          wait (dut.ctrl.state == dut.ctrl.WRITE_COLUMN && dut.ctrl.pair_left == 4'(9 - column));
+          pulse_mem_reset(3);
+          fetch(11, column % 2);
+        end
+      join
+      check_recovery();
+      check_table(11 * 1024, 18, $sformatf("record 11 after a pair cut after %0d columns", column));
+      unclean = 0;
+      for (int w = 0; w < 18; w++) begin
+        ecc_result_t fetched;
+        fetched = ecc_decode(buffer[{column[0], 10'(w)}]);
+        if (fetched.corrected || fetched.uncorrectable) unclean++;
+      end
+      word = 11 * 1024 + 2 * column;
+      check(unclean == 0 && buffer[{column[0], 10'(2 * column)}] === ecc_encode(table_words[word])
+            && buffer[{column[0], 10'(2 * column + 1)}] === ecc_encode(table_words[word + 1]),
+            $sformatf("fetch asked during the reset that cut column %0d: %0d words not clean, new pair %s", column,
+                      unclean, buffer[{column[0], 10'(2 * column)}] === ecc_encode(table_words[word]) ? "seen" : "not seen"));
+    end
 
     // dp reset in mid-fetch
     clear_buffer(1);
