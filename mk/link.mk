@@ -9,7 +9,7 @@ LINK_TB       := tb/unit/link/link_rx.sv tb/unit/link/link_bench.sv tb/unit/link
 LINK_SOURCES  := $(RTL_PKG) rtl/common/sync_bit.sv $(LINK_RTL) sim/ecp5/ODDRX2F.v sim/ecp5/DELAYF.v
 
 LINK_LINT := verilator --lint-only -Wall -Wno-DECLFILENAME -Wno-UNUSEDPARAM
-LINK_SIM  := verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEMOD \
+LINK_SIM := verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEMOD \
              -Wno-ZERODLY --top-module link_tb -CFLAGS -O0 --build-jobs 2 -o link_tb
 
 # edge-clock offset against REFCLK in ps, the first-bit offset it gives in ps,

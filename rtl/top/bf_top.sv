@@ -162,6 +162,28 @@ module bf_top (
     .buf_wr_data       (buf_wr_data)
   );
 
+  // ---------------------------------------------------------------- frames while the lanes train
+  // A tap reads samples up to LATENCY plus the largest delay excess (under 64) slots old, so
+  // frames stay invalid until the lanes have been aligned for that long.
+  logic [12:0] aligned_slots;
+  logic        data_trusted;
+  tag_t        tap_tag_checked;
+
+  always_ff @(posedge clk_dp) begin
+    if (rst_dp || !adc_stat.aligned)                aligned_slots <= '0;
+    else if (phase == 2'd3 && !aligned_slots[12])   aligned_slots <= aligned_slots + 13'd1;
+  end
+
+  always_ff @(posedge clk_dp) begin
+    if (rst_dp) data_trusted <= 1'b0;
+    else        data_trusted <= aligned_slots >= 13'(cfg.latency) + 13'd64;
+  end
+
+  always_comb begin
+    tap_tag_checked         = tap_tag;
+    tap_tag_checked.invalid = tap_tag.invalid || !data_trusted;
+  end
+
   // ---------------------------------------------------------------- delay lines, interpolators, tree
   datapath_top datapath (
     .clk_dp       (clk_dp),
@@ -172,7 +194,7 @@ module bf_top (
     .sample_data  (sample_data),
     .tap_addr     (tap_addr),
     .tap_frac     (tap_frac),
-    .tap_tag      (tap_tag),
+    .tap_tag      (tap_tag_checked),
     .beam_sum     (beam_sum),
     .beam_sat     (beam_sat),
     .beam_tag     (beam_tag),

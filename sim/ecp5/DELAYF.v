@@ -37,19 +37,9 @@ module DELAYF #(
     else if (DIRECTION === 1'b0 && tap < TAPS - 1) tap <= tap + 1;
     else if (DIRECTION === 1'b1 && tap > 0)        tap <= tap - 1;
 
-  // Transport delay, so edges closer than the delay all pass. Each edge gets
-  // its own process because an intra-assignment delay suspends the block in
-  // some simulators and drops the edges that follow.
-  always begin
-    @(A);
-    fork
-      begin
-        automatic reg   value = A;
-        automatic real  delay = tap * TAP_NS;
-        #(delay) z_out = value;
-      end
-    join_none
-  end
+  // Transport delay: a non-blocking assignment with an intra-assignment delay
+  // schedules every edge on its own, so edges closer than the delay all pass.
+  always @(A) z_out <= #(tap * TAP_NS) A;
 
   assign Z     = z_out;
   assign CFLAG = (DIRECTION === 1'b1) ? (tap == 0) : (tap == TAPS - 1);
