@@ -23,7 +23,8 @@ Findings
 ========
 
 Each finding is given with its failing case, its severity, the fix or the reason for none, and
-the test or run that covers it. A cover marked open has no test yet.
+the test or run that covers it. Tests are named by their make target, and tb_top scenarios run
+under test-top. A cover marked open has no test yet.
 
 .. list-table::
    :header-rows: 1
@@ -41,7 +42,7 @@ the test or run that covers it. A cover marked open has no test yet.
      - high
      - One 90-bit frame per slot, packed by a gearbox of 2-bit steps, so a frame starts on any
        slot.
-     - tb_top scenario trig_parity
+     - tb_top scenarios short (odd and even TRIG spacings) and two_modules
    * - 2
      - The 18/14 split puts two lanes of AFE2 on the left. With one wake sequence per side, the
        right side ends the pattern while the left still scans those lanes, and both drive the one
@@ -49,15 +50,16 @@ the test or run that covers it. A cover marked open has no test yet.
      - high
      - One wake controller in dp trains all 32 lanes, switches the pattern on once and off after
        both sides align. The 200 us count starts at the first return, and the allowed skew is
-       60 us.
-     - tb_adc test wake (side skew 0, 25 and 60 us)
+       100 us.
+     - test-adc, run wake (side skew 0, 25 and 100 us)
    * - 3
      - A two-flop reset release on the gated SCK eats the first two SCK edges of the next access,
        the whole opcode in 4-4-4 mode, so the first access after a reset is decoded wrongly.
      - high
      - Shift logic cleared asynchronously while CS_N is high, resets and busy kept in dp, and 8
        dummy cycles for the read round trip.
-     - tb_top scenario first_access, tb_host_top
+     - tb_top scenario first_access, test-memhost (writes in the first cycles after a dp
+       reset and after RESET_N), test-probe-xstate
    * - 4
      - An occupancy-driven dp to link FIFO reset at write pointer 11, read pointer 10 restarts
        reading at 0, sends 10 stale frames, and from then on every frame leaves 20 samples late
@@ -65,7 +67,7 @@ the test or run that covers it. A cover marked open has no test yet.
      - high
      - Slot-addressed ring, flushed by a reset of either side, read at a fixed slot offset on a
        grid measured from the dp slot counter.
-     - tb_top scenarios link_reset, dp_reset
+     - tb_top scenarios link_reset and dp_reset
    * - 5
      - A trigger 20 us after enable underruns while event 0 is fetched. If it does not use up
        event 0, every later line is formed with the previous event's coefficients. A trigger
@@ -74,15 +76,16 @@ the test or run that covers it. A cover marked open has no test yet.
      - Every trigger uses up one event number and carries it in the line marker. Fetch and
        release follow event numbers. A trigger before the end of the line plus the initial load
        is rejected and counted.
-     - tb_gen_top (underrun at the first trigger, rejects inside a line), and the tb_top
-       scenarios are open
+     - test-gen (underrun at the first trigger, rejects inside a line), tb_top scenarios
+       underrun and first_fetch
    * - 6
      - A PLL_LINK lock loss inside the power-on reset resets dp, mem and the registers, clears the
        AFE command words and the latency, stops SDRAM refresh and can leave a burst open.
      - medium
      - Each lock resets only its own domains and is latched in STATUS. Configuration is reset by
        RESET_N alone. After a mem reset the controller ends the burst and refreshes first.
-     - tb_top scenario link_lock, and PLL_SYS lock loss is open
+     - tb_top scenarios link_lock and first_access (lock losses, configuration kept),
+       test-probe-clock-reset (PLL_SYS and PLL_LINK lock loss)
    * - 7
      - With the alarm on the capture tick and its two neighbours, three of four phases alarm, and
        a module 2 ns from a tick boundary reads two phases on different wakes although its sample
@@ -90,7 +93,7 @@ the test or run that covers it. A cover marked open has no test yet.
      - medium
      - Decision edge between two ticks, alarm only on the two ticks next to it, leaving a 25 ns
        quiet window for the 4.17 ns wake shift and the spread between modules.
-     - tb_adc test sweep (two wakes per step of the arrival phase)
+     - test-adc, runs sweep (two wakes per step of the arrival phase)
    * - 8
      - The serializer takes its slot grid only at the end of its own reset. After the first TRIG
        or a dp reset the dp slot counter has moved, so frames are read from the wrong ring
@@ -98,7 +101,8 @@ the test or run that covers it. A cover marked open has no test yet.
      - high
      - The serializer measures slot phase and number every 16 slots and reloads them when two
        measurements agree, so it follows every dp reset and every TRIG phase change.
-     - tb_top scenarios trig_parity and dp_reset, link_tb
+     - tb_top scenarios short and dp_reset, test-link (five edge-clock offsets with a
+       phase move)
    * - 9
      - The tap scan starts when the AFEs with routed clocks are awake, while an AFE without them
        still holds its lanes low or is starting, so the scan finds a false eye centre on those
@@ -106,14 +110,14 @@ the test or run that covers it. A cover marked open has no test yet.
      - high
      - Wait for steady training activity on every lane, scan again any lane whose result does
        not repeat, and budget the wake spread in the realignment time.
-     - tb_adc test late (AFE2 wakes late)
+     - test-adc, run late (AFE2 40 and 90 us late)
    * - 10
      - A lane that cannot align keeps the training running for ever, and at power-up training
        starts before the host has loaded the command words, so the AFEs never get the pattern.
      - high
      - Power-up training waits until afe_cmd_valid is set. Training ends after WAKE_TIMEOUT with
        align_failed and FAILED_LANES, and starts again at the next clock return or on command.
-     - tb_adc tests nocmd and dead (time-out, then retrain)
+     - test-adc, runs nocmd and dead (time-out, then retrain)
    * - 11
      - A reset of mem alone loses a fetch request when the toggle parity of the two ends
        disagrees after the reset, and a reset of dp alone makes mem see a request that was never
@@ -121,41 +125,139 @@ the test or run that covers it. A cover marked open has no test yet.
      - high
      - Either reset reinitializes both ends of every dp-mem handshake, mem ignores the request
        toggle for 16 cycles after it, and dp requests every incomplete fetch again.
-     - tb_gen_top (mem resets in mid-fetch at both toggle parities, dp reset), tb_top
-       scenario dp_reset
+     - test-gen (mem resets in mid-fetch at both toggle parities, dp reset),
+       test-probe-fetch, tb_top scenario dp_reset
    * - 12
      - A line built from an uncorrectable coefficient word was sent with valid frames.
      - high
      - An uncorrectable initial word makes the line invalid from its start, a segment word from
        the start of its segment, and the frame status carries the flag.
-     - tb_gen_top (uncorrectable initial and segment-2 words), and the tb_top case is open
+     - test-gen (uncorrectable initial and segment-2 words), tb_top scenario ecc
    * - 13
      - During a fetch the SDRAM controller serves table writes between the nine page reads.
        Pair 56 of a record straddles the first page boundary, so a write of that pair between
        the reads of pages 0 and 1 gives word 113 with 56 old and 16 new bits. Three or more
        differing bits can alias to a single-error syndrome and be miscorrected without a flag.
      - medium
-     - No table write between the page reads of one fetch. The host FIFO of 512 words holds the
-       149 words that arrive during a whole fetch. Open in the RTL.
-     - open (tb_top scenario host_during_fetch rewrites with the same data, so it cannot show
-       a torn word)
+     - No table write while a fetch is in progress. The host FIFO of 512 entries holds the 300
+       entries that arrive during two back-to-back fetches (288 measured).
+     - test-memhost (no SDRAM write between the page reads of a fetch, seen to fail with the
+       old arbitration), tb_top scenario host_during_fetch
    * - 14
      - A trigger accepted while the receivers train forms a line from stale delay-line contents
        or from the training pattern, and the line is sent valid.
      - medium
-     - Frames formed while aligned is low carry the invalid flag. Open in the contract and the
-       RTL.
-     - open
+     - Frames carry the invalid flag until the lanes have been aligned for LATENCY + 64
+       slots, the age of the oldest sample a tap can read.
+     - open (no test yet shows the flag and its end)
    * - 15
      - Two ECLKSYNCB cells fed by one ECLKBRIDGECS are placed on one site by nextpnr 0.11.1 and
        the placement fails. If the link ODDRX2F cells are promoted before the right bit clock,
        they take edge clock 0 of bank 2 and nextpnr aborts.
      - high
-     - One ECLKSYNCB per side after its bridge, and the right bit clock promoted before the link.
-     - make pinplan-route on a stub, and the full design run is open
+     - One ECLKSYNCB per side after its bridge. Every link output passes a zero-tap DELAYF, so
+       nextpnr promotes the right bit clock first and the link takes ECLK1 of bank 2.
+     - pinplan-route on a stub, pack on the whole design, and the routed run is open
    * - 16
      - With LATENCY above 97 plus the length of a short line, the next trigger at the legal
        spacing arrives before the previous line has started and is rejected.
      - low
-     - None in the RTL. The limit is stated as the maximum latency.
-     - open
+     - Accepted lines wait in a queue of 64 entries and start LATENCY - 16 slots after their
+       triggers, so any 12-bit LATENCY is sequenced.
+     - test-gen (LATENCY 600 with two lines waiting at once)
+
+Reading of the Units
+====================
+
+After the units were built, their RTL was read independently of its design against this
+specification and the Interface Specification. Each fault found was shown by a directed test
+under tb/probe and fixed, or, where the RTL was right, the documents were fixed. They are
+listed below. The targets test-probe-xstate, test-probe-fetch and test-probe-dp run in CI.
+test-probe-host and test-probe-clock-reset run under make test-probe only, and test-probe-host
+still checks the read-data edge and TABLE_ADDR against the earlier text of the documents (open).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 8 30 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 17
+     - A mem reset after 4 of the 9 column writes of a pair leaves word 2i with new data and old
+       check bits. The next fetch decodes it as a corrected error and delivers a wrong word.
+     - high
+     - A pair cut by a mem reset keeps its request and is written again whole before any fetch.
+     - test-probe-host
+   * - 18
+     - A pair waiting behind a fetch, with the FIFO already empty, is lost by a mem reset and
+       the dropped flag stays clear.
+     - medium
+     - The pair taken from the FIFO and a held even word are cleared only by RESET_N, and the
+       pair is written after the SDRAM restart.
+     - test-probe-host
+   * - 19
+     - The first TRIG after a dp reset shortens one slot, so sample_valid comes 1 to 3 cycles
+       after the previous one, and the front end dropped the samples of 1 to 3 elements.
+     - high
+     - The front end holds the second sample and writes it after the first. MIN_AGE rises to 10
+       dp cycles and the minimum latency to 87 samples.
+     - test-probe-dp, test-dp (repeated strobe must be caught), tb_top scenario dp_reset
+   * - 20
+     - A PLL lock drop of 4 ns falls between two samples of the two-flop synchronizer, so the
+       domains are reset but no lock loss is reported.
+     - medium
+     - The lock loss sets its flag asynchronously and is then synchronized.
+     - test-probe-clock-reset
+   * - 21
+     - The first lock of a PLL after RESET_N is reported as a lock loss.
+     - low
+     - A flag counts only after its PLL has held lock for 8 dp cycles after RESET_N.
+     - test-probe-clock-reset, tb_top (no pll_sys_lost at the end of every scenario)
+   * - 22
+     - A read whose CS_N falls while RESET_N is low drives host_io for 8 SCK edges, against the
+       released state of the port table.
+     - medium
+     - A gate flop set by CS_N falling and cleared by rst_cfg ignores such an access whole.
+     - test-probe-host, test-probe-xstate
+   * - 23
+     - A stream word reaching dp 0 or 1 cycles after rst_dp is released is dropped, although an
+       access in the first cycle after a reset must be served.
+     - low
+     - The dp end of the stream FIFO is released with rst_dp itself.
+     - test-probe-host, test-memhost
+   * - 24
+     - Read data change just after the SCK rising edge, while the Interface Specification said
+       they are launched on the falling edge.
+     - low
+     - None in the RTL. A falling-edge launch fails the 50 MHz budget by 2.5 to 4.5 ns, so the
+       rising edge is the design, and both documents now say so with its budget.
+     - test-probe-host once it expects the rising edge (open)
+   * - 25
+     - TABLE_ADDR reads odd after a stream of an odd number of words, while the register map
+       said bit 0 reads 0.
+     - low
+     - None in the RTL. The Interface Specification now says that a write forces bit 0 to 0 and
+       that TABLE_ADDR advances per accepted word.
+     - test-probe-host once it expects the new rule (open)
+   * - 26
+     - A stream to record 3,641 lands at SDRAM address 512, inside record 0, because records
+       above 3,071 wrap, and no flag is set.
+     - low
+     - Stream words to records 3,072 and above are refused with the rest of the access and
+       flagged. A fetch of such a record delivers words that decode as uncorrectable.
+     - test-probe-host, test-memhost (fetch of a refused record)
+   * - 27
+     - SATURATIONS counted clipped beams, up to four per frame, while the register map counts
+       frames.
+     - low
+     - One count per valid frame with at least one clipped beam.
+     - test-probe-dp
+   * - 28
+     - A SHIFT write in the middle of a slot scales some beams of one frame with the old value
+       and the others with the new one.
+     - low
+     - SHIFT is loaded at beam 0, so it applies from the next frame.
+     - test-probe-dp

@@ -53,6 +53,6 @@ The framer, the dp to link ring and the serializer sit at the top of the right s
 bank 2 and PLL_LINK. The SDRAM controller sits next to bank 1 at the top right, and the host
 port, TRIG capture and AFE control SPI next to bank 0 at the top left.
 
-The upper-right quadrant also holds the 4 EBR of the link ring and the 2 EBR of the SDRAM
-controller, which leaves it 12 spare EBR sites. The region constraints are open until the first
+The upper-right quadrant also holds the 3 EBR of the link ring, which leaves it 15 spare EBR
+sites. The 2 EBR of the host table FIFO sit near bank 0 with the host port. The region constraints are open until the first
 full placement shows where the quadrants overflow.

@@ -55,8 +55,10 @@ status_irq       out   LVCMOS33  dp          any sticky STATUS bit set          
 ================ ===== ========= =========== ======================================= =============
 
 While PLL_LINK is unlocked, link_d and link_clk do not toggle. Otherwise the link sends idle
-frames whenever no line frame is due, including during a dp or link reset. The status_irq output
-is not yet driven by the RTL (open).
+frames whenever no line frame is due, including during a dp or link reset and for 128 slots
+after a dp reset. The status_irq output is registered on dp and is high while any sticky STATUS
+bit is set. It has no mask, and it falls in the dp cycle after the last sticky bit is cleared.
+host_io is driven only from the last dummy edge of a read to the rise of CS_N.
 
 Unit boundaries
 ---------------
@@ -82,9 +84,10 @@ Protocol
 --------
 
 The host port is a quad-SPI slave in SPI mode 0. Every phase uses IO[3:0] (4-4-4), MSB first,
-high nibble first. The module samples on the rising SCK edge and drives on the falling edge.
-CS_N high ends an access and clears the shift logic asynchronously, and the first rising SCK
-edge after CS_N falls carries bit 0 of the opcode. The accesses are:
+high nibble first. The module samples IO on the rising SCK edge. It launches read data just after
+a rising SCK edge, and the host takes each nibble on the next rising edge. CS_N high ends an
+access and clears the shift logic asynchronously, and the first rising SCK edge after CS_N falls
+carries bit 0 of the opcode. The accesses are:
 
 ======== ================ ===========================================================================
 Opcode   Access           Phases (SCK cycles)
@@ -96,10 +99,17 @@ Opcode   Access           Phases (SCK cycles)
                           word addresses from TABLE_ADDR
 ======== ================ ===========================================================================
 
-A write is taken when its 14th SCK rising edge has arrived, and CS_N may rise after it. A read
-is requested at the 6th rising edge and its data are loaded on the falling edge after the 14th.
-A stream word is taken at each 16th rising edge of its word, and a partial word at the end of an
-access is discarded. Other opcodes are ignored until CS_N rises.
+A write is taken when its 14th SCK rising edge has arrived, and CS_N may rise after it. A
+register read is requested at the 6th rising edge. Its data are loaded at the 14th, the last
+dummy edge, and the first nibble is driven just after it, so the host takes the data at rising
+edges 15 to 22. A status read is requested at the 2nd edge and loaded at the 10th, and the host
+takes the byte at edges 11 and 12. A stream word is taken at each 16th rising edge of its word,
+and a partial word at the end of an access is discarded. Other opcodes are ignored until CS_N
+rises. The budget of the read data is given in the Beamformer Module Specification.
+
+An access is taken only if RESET_N was released when its CS_N fell. An access whose CS_N falls
+while RESET_N holds the port is ignored whole, even after RESET_N rises within it, and host_io
+is not driven.
 
 Port status byte
 ----------------
@@ -117,17 +127,31 @@ Bit   Meaning
 ===== ==================================================================================
 
 While the logic behind the port is in reset, register reads return 0, writes and stream words
-are dropped and bit 3 is set. The status read itself is always answered.
+are dropped and bit 3 is set. The status read itself is always answered. Bit 3 is also set when
+a reset flushes the stream FIFO while it holds words. A drop that happens in the cycle the flag
+is read and cleared sets it again.
 
 Table stream
 ------------
 
 A stream access writes payload words to consecutive word addresses from TABLE_ADDR, which is a
-72-bit word address (record 1024 + word) and always even. TABLE_ADDR advances by one per word.
-Words are committed to SDRAM in pairs, each pair with its check bits, and a lone even word at the
-end of a stream is not committed. The host must read bit 2 of the status byte as 1 before each
-access of up to 16 words. A word that finds the FIFO full is dropped with the rest of its access,
-and bit 3 is set.
+72-bit word address (record 1024 + word). A write to TABLE_ADDR forces bit 0 to 0, so a stream
+always starts on an even word, and a new stream must be started by writing TABLE_ADDR.
+TABLE_ADDR then advances by one per accepted word, so it reads odd after an odd number of words.
+
+Words are committed to SDRAM in pairs of an even and the following odd word, each pair with its
+check bits. An even word is held in mem until its odd partner arrives. An access that starts
+without a TABLE_ADDR write continues at TABLE_ADDR, so its first word completes the held pair.
+A TABLE_ADDR write discards a held even word, which is then never committed. The host must read
+bit 2 of the status byte as 1 before each access of up to 16 words.
+
+A word is refused, and bit 3 is set, if the FIFO is full, if the logic behind the port is in
+reset, or if its record (TABLE_ADDR[21:10]) is 3,072 or above, where the SDRAM has no room.
+Every later word of the same access is refused too, and TABLE_ADDR stays at the first refused
+word. A reset of dp, mem or RESET_N flushes the FIFO and ends the stream access in progress in
+the same way. The words already in the FIFO are lost, so after bit 3 is seen the host writes
+TABLE_ADDR again and repeats the stream from an even word at or before the first word it cannot
+account for.
 
 Registers
 =========
@@ -136,8 +160,9 @@ Register map
 ------------
 
 Registers are 32 bits, and bits not listed read 0 and are ignored on write. Configuration
-registers are reset by RESET_N alone. Counters saturate at 0xFFFF and are reset with dp. The
-register map is:
+registers are reset by RESET_N alone. ECC_CORRECTED, ECC_UNCORRECTABLE, UNDERRUNS, REJECTS and
+SATURATIONS saturate at 0xFFFF and are reset with dp. WAKES and the stale slot count of
+LINK_STATUS wrap. The register map is:
 
 ============= ================= ========== =================================================== =========
 Address       Name              Access     Fields                                              Reset
@@ -162,7 +187,8 @@ Address       Name              Access     Fields                               
 0x0010-0x001A SEG_START1..11    RW         [10:0] first sample of segment k                    0
 0x0020        EVENT_ADDR        RW         [9:0], advances after each EVENT_DATA write         0
 0x0021        EVENT_DATA        WO         [22:0] event entry written at EVENT_ADDR            -
-0x0023        TABLE_ADDR        RW         [21:0] 72-bit word address, bit 0 reads 0           0
+0x0023        TABLE_ADDR        RW         [21:0] 72-bit word address, bit 0 written as 0,     0
+                                           advances per accepted stream word
 0x0030        ECC_CORRECTED     RO         [15:0] corrected words                              0
 0x0031        ECC_UNCORRECTABLE RO         [15:0] uncorrectable words                          0
 0x0032        UNDERRUNS         RO         [15:0] underrun lines                               0
@@ -170,18 +196,20 @@ Address       Name              Access     Fields                               
 0x0034        LAST_BAD_EVENT    RO         [9:0] event of the last underrun, reject or         0
                                            uncorrectable word
 0x0035        EVENT_NUMBER      RO         [9:0] event of the next trigger                     0
-0x0036        SATURATIONS       RO         [15:0] frames with a clipped beam in a valid line   0
+0x0036        SATURATIONS       RO         [15:0] valid frames with at least one clipped beam  0
 0x0037        WAKE_TIME         RO         [15:0] us from first clock return to aligned        0
 0x0038        WAKES             RO         [15:0] training runs started                        0
 0x0039        FAILED_LANES      RO         [31:0] lanes that failed the last training          0
 0x003A        CAPTURE_PHASE     RO         [1:0] left, [3:2] right, arrival tick               0
-0x003B        LINK_STATUS       RO         [0] grid valid, [31:16] stale slots                 0
+0x003B        LINK_STATUS       RO         [0] grid valid, [3:1] grid phase, [4] grid alarm,   0
+                                           [31:16] stale slots, see below
 0x0040-0x007F GAIN[e]           RW         [11:0] gain of element e, Q2.10                     1024
 0x0080-0x008F AFE_CMD[i]        RW         [23:0] AFE command word i                           0
 ============= ================= ========== =================================================== =========
 
 The reset value of SEG_START is not a legal segment plan, so the host must write SEG_START1 to
-11 before enable. WAKE_TIME and WAKES are kept across dp resets and cleared by RESET_N.
+11 (0x0010 to 0x001A) before enable. WAKE_TIME and WAKES are kept across dp resets and cleared by
+RESET_N.
 
 Status register
 ---------------
@@ -192,17 +220,17 @@ the same cycle as its clear stays set. The live bits follow their source.
 ===== ================= ====== =====================================================================
 Bit   Name              Kind   Set by
 ===== ================= ====== =====================================================================
-0     pll_sys_lost      sticky PLL_SYS lock low
-1     pll_link_lost     sticky PLL_LINK lock low
+0     pll_sys_lost      sticky PLL_SYS lock low, once it has held lock 8 dp cycles after RESET_N
+1     pll_link_lost     sticky PLL_LINK lock low, on the same rule
 2     trig_phase_error  sticky a trigger off the free-running phase 0
-3     underrun          sticky a line that found its event not armed
+3     underrun          sticky a line that found its event not armed at its start
 4     reject            sticky a rejected trigger
 5     ecc_corrected     sticky a corrected coefficient word
 6     ecc_uncorrectable sticky an uncorrectable coefficient word
-7     saturation        sticky a clipped beam in a valid line
+7     saturation        sticky a step of SATURATIONS
 8     align_failed      sticky a training that ended in time-out
-9     alarm_left        sticky a left frame on an alarm tick
-10    alarm_right       sticky a right frame on an alarm tick
+9     alarm_left        sticky a left frame on an alarm tick, or a window with no frame or two
+10    alarm_right       sticky the same on the right
 16    aligned           live   all 32 lanes aligned
 17    training          live   training in progress
 18    clock_left        live   left bit clock running
@@ -210,6 +238,28 @@ Bit   Name              Kind   Set by
 20    line_active       live   a line is being formed
 21    armed             live   the next event is armed
 ===== ================= ====== =====================================================================
+
+A lock loss sets its flag asynchronously, so a drop shorter than a dp cycle is recorded. The
+counter bits (3 to 7) are set when their counter steps up, not when a dp reset clears it.
+
+Link status
+-----------
+
+LINK_STATUS reports the slot grid of the serializer, as listed below.
+
+======== ============ ===================================================================
+Bits     Field        Meaning
+======== ============ ===================================================================
+0        grid valid   the serializer has a grid and reads the ring
+3:1      grid phase   measured phase of the dp slot edge, in eighths of a link cycle
+4        grid alarm   the phase lies next to a decision edge of the measurement, where
+                      two modules could take grids one half link cycle apart
+31:16    stale slots  slots sent idle because the ring entry did not carry their slot
+                      number, since the last link reset, wrapping
+======== ============ ===================================================================
+
+A stale slot means that the ring did not hold the frame of that slot when it was due, so the
+count stays at 0 in normal operation.
 
 Decision edge
 -------------
@@ -248,12 +298,18 @@ control a line are applied as listed below. Writes to registers not listed take 
    * - Register
      - Effect of a write while enable is set or a line runs
    * - CONTROL enable
-     - Rising edge requests the fetch of events 0 and 1. Falling edge lets the running line
-       finish, and later triggers are ignored.
+     - Rising edge requests the fetches of events 0 and 1. Falling edge stops the running line,
+       empties the queue of waiting lines, frees both buffers and sets the event number to 0.
+       The frames already formed (up to 16 slots) are sent, so the stopped line has no last
+       frame, and idle frames follow. Later triggers are ignored. The counters are kept.
    * - LATENCY
-     - Sampled at each accepted trigger, so it applies from the next line.
-   * - SHIFT, GAIN
-     - Applied to the next slot, so a line can carry frames with old and new values.
+     - Read at the trigger to time the line start and again at the line start to number its
+       frames. A write while a line waits or runs leaves that line's timing undefined, so
+       LATENCY is changed only with enable low.
+   * - SHIFT
+     - Loaded at beam 0, so it applies from the next frame and never splits one.
+   * - GAIN
+     - Applied to the next sample written, so a line can carry frames with old and new values.
    * - SEG_START
      - Read at each boundary, so it applies to boundaries not yet reached. Every value written
        must keep SEG_START increasing with at least 32 samples per segment, or the delays of the
@@ -261,13 +317,15 @@ control a line are applied as listed below. Writes to registers not listed take 
    * - EVENT_COUNT
      - Applied at the next step of the event number.
    * - EVENT_DATA
-     - The record index is read when the event's fetch starts and the length when its trigger is
-       accepted. A write between the two gives the old record with the new length.
+     - The record index is read when the event is given a free buffer half, and the length when
+       its trigger comes. A write between the two gives the old record with the new length.
    * - DECISION_EDGE, AFE_PIPE
      - Applied to the next frame, so the sample index of a running line can jump. They are
        changed only with enable low.
    * - AFE_CMD, AFE_PATTERN_ON, AFE_PATTERN_OFF
      - Used at the next wake.
+   * - TABLE_ADDR
+     - Sets the address of the next stream access and discards an even word held in mem.
    * - COMMAND
      - Acts at once. A reset command is stretched to 16 dp cycles.
 
@@ -283,42 +341,69 @@ order is free, the table says so.
 
    * - Case
      - Outcome
-   * - Table stream to the record of the event being fetched
-     - Each 72-bit word that the fetch delivers is either the old or the new value, because a
-       word pair is written in one SDRAM transaction and no pair write may fall between the page
-       reads of one fetch. Which words are old and which are new is free. The host must not
-       write a record that an event of the running scan can fetch, or the line may use a mix of
-       two records without any flag.
+   * - Table write to the record of the event being fetched
+     - The write waits for the end of the fetch. A pair whose write is already in progress when
+       the fetch is requested is finished first. The fetch therefore returns the record as it
+       was before any pair not yet written, and every 72-bit word is wholly old or wholly new.
+       Pairs written after the fetch are seen by the next fetch of that record. The host must
+       not write a record that an event of the running scan can fetch, because which pairs a
+       fetch sees then depends on the timing of the host.
+   * - Table write and refresh
+     - Refresh goes first. A due refresh waits at most one page read.
+   * - mem reset during a table pair write
+     - The pair is written again whole after the reset and before any fetch, so no fetch sees a
+       pair with some columns new and some old.
+   * - mem reset while a pair waits behind a fetch
+     - The pair is kept and written after the SDRAM restart. Words still in the FIFO are lost
+       and bit 3 of the status byte is set.
+   * - Reset of dp, mem or RESET_N during a stream access
+     - The FIFO is flushed, the rest of the access is refused and bit 3 is set. The host writes
+       TABLE_ADDR again before the next stream.
+   * - Stream to a record of 3,072 or above
+     - The word and the rest of the access are refused and bit 3 is set. Nothing is written, so
+       record 0 is not overwritten.
+   * - Fetch of a record of 3,072 or above
+     - The fetch completes with normal timing, every word decodes as uncorrectable, the line is
+       invalid, and ECC_UNCORRECTABLE and LAST_BAD_EVENT are updated.
    * - EVENT_DATA write to the event being fetched or armed
-     - The fetch keeps the record index read at its start. The new entry is used at the next
-       pass of the event number.
+     - The fetch keeps the record index read when its buffer half was given. The new entry is
+       used at the next pass of the event number.
    * - Trigger during the first fetch after enable
-     - The trigger uses up event 0 and its line underruns: it runs its full length with every
-       frame invalid and beam data 0, and UNDERRUNS and LAST_BAD_EVENT are updated. The buffer of
-       event 0 is released when its fetch completes. The next trigger uses event 1.
+     - The trigger uses up event 0. Its line underruns only if event 0 is not armed at the line
+       start, LATENCY - 16 slots later. An underrun line runs its full length with every frame
+       invalid and beam data 0, and UNDERRUNS and LAST_BAD_EVENT are updated. The buffer of event
+       0 is released when its fetch completes. The next trigger uses event 1.
    * - Trigger inside a line
      - A trigger less than the previous accepted line's length plus 80 samples after that
        line's trigger is rejected. The running line is not affected. The trigger uses up its
-       event number, REJECTS and LAST_BAD_EVENT are updated, and its buffer is released when
-       ready. A trigger exactly at the length plus 80 samples is accepted.
-   * - Trigger before the previous line has started
-     - Rejected as above. This happens only when LATENCY - 18 is not below the shortest
-       line's length plus 80 samples.
+       event number, REJECTS and LAST_BAD_EVENT are updated, and its buffer is released, when its
+       fetch completes if it is still being fetched. An event used up before its fetch begins is
+       never fetched. A trigger exactly at the length plus 80 samples is accepted.
+   * - Trigger while earlier lines wait to start
+     - Accepted if the spacing rule allows it. Up to 64 lines wait and start in trigger order,
+       each LATENCY - 16 slots after its trigger.
    * - Trigger off the free-running phase
-     - The slot phase moves to the trigger, trig_phase_error is set, and the link measures its
-       slot grid again. The line is formed on the new phase.
+     - The slot phase moves to the trigger and trig_phase_error is set, except for the first
+       trigger after a dp reset. The generator rings stop for the skipped cycles, so an armed
+       event and a running line survive, and an arm in flight is restarted. The link loads its
+       grid again within 39 slots, so the line of that trigger needs LATENCY of at least 40.
+   * - Trigger with enable low
+     - Ignored, and no event number is used. It can still move the slot phase.
+   * - Trigger while the receivers train or shortly after
+     - The line runs, and every frame whose taps leave the generators before the lanes have
+       been aligned for LATENCY + 64 slots carries the invalid flag with beam data 0.
    * - Register write while a line runs
      - As listed in `When Writes Take Effect`_.
-   * - Trigger while the receivers train
-     - The line must be sent with the invalid flag on every frame formed while STATUS aligned
-       is low, because the delay lines then hold stale or pattern data. Open in the RTL.
    * - STATUS write 1 in the cycle a sticky bit is set
      - The bit stays set.
    * - Counter read while it steps
      - The 32-bit value is taken in one dp cycle, so it is the old or the new count.
    * - Two host accesses
      - Accesses are handled in the order their CS_N windows end. A write is complete in dp
-       before a read issued after it is answered.
+       before a read issued in the next access is answered, so the read returns the new value.
+   * - Host access and a PLL lock loss
+     - A PLL_SYS loss resets dp and mem, and the access is answered as for those resets.
+       A PLL_LINK loss does not affect the host port.
 
 Host Access During Resets
 =========================
@@ -330,13 +415,16 @@ served normally.
 ============= ====================================== =============================================
 Reset         During the reset                       First access after the release
 ============= ====================================== =============================================
-RESET_N       No access is taken. SCK logic and      Served. Configuration has its reset values.
-              requests are held in reset.
-dp            Reads return 0, writes and stream      Served. Status bit 0 is 1.
-              words are dropped, status bit 0 is 0
-              and bit 3 is set.
+RESET_N       No access is taken. An access whose    Served if its CS_N falls after the release.
+              CS_N falls during RESET_N is ignored   Configuration has its reset values.
+              whole, and host_io is not driven.
+dp            Reads return 0, writes and stream      Served. Status bit 0 is 1. The FIFO end in
+              words are dropped, status bit 0 is 0   dp is released with rst_dp, so a stream word
+              and bit 3 is set. The FIFO is flushed  reaching dp in the first cycle after the
+              and the stream access ends.            release is taken.
 mem           Registers work. Stream words are       Stream words are taken once status bit 1
-              dropped, status bit 1 is 0.            is 1, which follows the SDRAM restart.
+              dropped, status bit 1 is 0. The FIFO   is 1, which follows the SDRAM restart.
+              is flushed and the stream access ends.
 link          Not affected.                          Not affected.
 adc           Not affected. STATUS aligned is low.   Not affected.
 ============= ====================================== =============================================

@@ -26,7 +26,8 @@ elements of each beam. The framer adds a header and a CRC and sends one 90-bit f
 slot. The datapath runs at 80 MHz and serves one beam per cycle, so four cycles make one slot.
 
 The units, their clocks and their block resources are listed below. The EBR and multiplier
-counts are design figures, checked against the synthesis report of the release.
+counts are those of the RTL. They are checked against the synthesis report of the whole design
+at the release, which is not yet recorded (open).
 
 ============================================== ===== ================== ===== =====
 Unit                                           Count Clock              EBR   MULT
@@ -37,14 +38,15 @@ Delay generator group, 4 elements x 4 beams    16    dp                 0     0
 Interpolator and tap read, four elements       16    dp                 0     4
 Partial-sum tree                               1     dp                 0     0
 Coefficient sequencer, double buffer, ECC      1     mem, dp            10    0
-SDR SDRAM controller and fetch                 1     mem                2     0
-Link framer, ring and serializer               1     dp, link           4     0
-Host port, registers, trigger, AFE control     1     sck, dp            2     0
-Total                                                                   146   80
+SDR SDRAM controller and fetch                 1     mem                0     0
+Link framer, ring and serializer               1     dp, link           3     0
+Host port, registers, table FIFO, trigger      1     sck, dp, mem       2     0
+Total                                                                   143   80
 ============================================== ===== ================== ===== =====
 
-The totals are 70% of the 208 EBR and 51% of the 156 multipliers. The logic estimate is about
-51,500 LUTs (62% of 83,640).
+The totals are 69% of the 208 EBR and 51% of the 156 multipliers. The plan placed two EBR in the
+SDRAM controller and four in the link. The table FIFO moved to the host port, and the ring fits
+three EBR. The logic estimate is about 51,500 LUTs (62% of 83,640).
 
 Rates
 -----
@@ -77,26 +79,32 @@ Domain       MHz       Source                                              Logic
 ============ ========= =================================================== ==========================
 dp           80        PLL_SYS CLKOP, VCO 800 MHz, edges aligned to REFCLK  datapath, registers, TRIG
 mem          100       PLL_SYS CLKOS                                       SDRAM, fetch, buffer write
-mem_shift    100       PLL_SYS CLKOS2, phase from the SDRAM budget         SDRAM clock output
+mem_shift    100       PLL_SYS CLKOS2, 180 degrees after mem               SD_CLK output cell only
 adc_l, adc_r 120       CLKDIVF /2 of the 240 MHz bit clock of the side     receiver word logic
 eclk_adc     240       bit clock pin, ECLKBRIDGECS, ECLKSYNCB              IDDRX2F only
 link         150       CLKDIVF /2 of eclk_link                             link serializer
-eclk_link    300       PLL_LINK CLKOP, VCO 600 MHz                         ODDRX2F only
+eclk_link    300       PLL_LINK CLKOP, VCO 600 MHz, ECLKSYNCB              ODDRX2F only
 sck          50        host quad-SPI SCK pin, runs only while CS_N is low   host shift logic
 ============ ========= =================================================== ==========================
 
 The 80 MHz and 300 MHz clocks cannot share one PLL, because their least common multiple of
-1,200 MHz is above the 800 MHz VCO limit. Each PLL therefore has its own REFCLK pin.
+1,200 MHz is above the 800 MHz VCO limit. Each PLL therefore has its own REFCLK pin. After
+PLL_LINK locks, the link edge clock is started with the ECLKSYNCB stop and CLKDIVF reset
+sequence, timed on refclk_link, so that the divider starts on a known edge.
 
 Sample slot and trigger
 -----------------------
 
 A sample slot is four dp cycles, and the slot phase 0 to 3 is the beam index. The 16-bit slot
 counter runs freely and steps when the phase wraps from 3 to 0. TRIG is launched by the system on
-a REFCLK rising edge and held high for at least one REFCLK period. It is registered in the I/O
-cell, and the dp cycle in which its rising edge is detected is phase 0 of the trigger slot t. A
-trigger detected on any other free-running phase moves the phase and sets the sticky
-trig_phase_error, except the first trigger after a dp reset, which sets the phase silently.
+a REFCLK rising edge and held high for at least one REFCLK period. It is registered in fabric by
+two flops on dp. The first flop samples TRIG on the dp edge 12.5 ns after the launching REFCLK
+edge, and phase 0 of the trigger slot t starts two dp cycles (25 ns) after that REFCLK edge.
+
+A trigger that falls on any other free-running phase moves the phase and sets the sticky
+trig_phase_error, except the first trigger after a dp reset, which sets the phase silently. The
+slot timer runs whether enable is set or not, so a trigger with enable low can still move the
+phase.
 
 The element sample taken by the AFEs at REFCLK edge i has sample index i, counted so that the
 REFCLK edge that launched TRIG has index t. Every 20 MS/s interface inside dp carries the slot
@@ -140,19 +148,32 @@ Edge clocks
 -----------
 
 A lane of either bank of a side is clocked from the bit clock of that side. The bit clock enters
-on its PCLK pin, passes one ECLKBRIDGECS and one ECLKSYNCB, and nextpnr promotes the resulting
-edge clock into both banks of the side. One CLKDIVF per side makes the word clock. The link uses
-the second edge clock of bank 2 and the second CLKDIVF of the right side.
+on its PCLK pin and passes one ECLKBRIDGECS and one ECLKSYNCB, and nextpnr promotes the resulting
+edge clock into both banks of the side. One CLKDIVF per side makes the word clock for the
+IDDRX2F cells of both banks (bf_top sets SECOND_BANK_LEFT and SECOND_BANK_RIGHT of adc_top to 0).
+Whether one divider can clock both banks on the device is shown only by the routed run of the
+whole design (open). The edge clocks are assigned as listed below.
+
+=================== ================ ===================================
+Edge clock          Banks            Cells
+=================== ================ ===================================
+ECLK1, left         7 and 6          bridged BCLK_L, 18 lanes and FCLK_L
+ECLK0, right        2 and 3          bridged BCLK_R, 14 lanes and FCLK_R
+ECLK1, bank 2       2                eclk_link, LINK_D[2:0] and LINK_CLK
+=================== ================ ===================================
 
 A stub with every port and these clock buffers on the committed pins was placed, routed with
-dedicated edge clock routing and packed (make target pinplan-route). Two nextpnr 0.11.1
-restrictions were found in doing so, and the RTL must respect both:
+dedicated edge clock routing and packed (make target pinplan-route). The nextpnr 0.11.1
+restrictions below were found, and the RTL respects them:
 
 * Two ECLKSYNCB cells fed from one ECLKBRIDGECS are placed on one site and fail, so each side
   uses exactly one ECLKSYNCB after its bridge.
-* The bridged edge clock of the right side must take edge clock 0 of banks 2 and 3. If the link
-  ODDRX2F cells are promoted first, they take edge clock 0 of bank 2 and nextpnr aborts
-  (std::out_of_range). Promotion follows the order of the cells in the netlist.
+* nextpnr gives a bridged clock ECLK0 on the right side and ECLK1 on the left, so the right bit
+  clock must have edge clock 0 of bank 2. nextpnr promotes edge clocks in the reverse of the
+  order in which it builds IOLOGIC cells, and it builds cells with a DELAYF first. Without a
+  DELAYF on the link, the link ODDRX2F cells took ECLK0 of bank 2 and packing aborted
+  (std::out_of_range). Every link output therefore passes a DELAYF fixed at zero taps, which
+  adds no delay step and puts the link on ECLK1.
 
 ADC Receiver
 ============
@@ -183,7 +204,8 @@ Sample format and frame boundary
 A sample is 12-bit two's complement. A lane frame is 24 bits, channel 2j first (A[11:0]) and then
 channel 2j + 1 (B[11:0]), each MSB first. The frame clock lane carries 12 ones and then 12 zeros
 per frame, and the first bit of A is the first bit after its rising edge. The bit clock is 240
-MHz DDR, so one bit lasts 2.083 ns.
+MHz DDR, so one bit lasts 2.083 ns. The AFE sends the sample taken at REFCLK edge i in the lane
+frame that starts AFE_PIPE REFCLK periods plus 5 ns (assumed) after edge i.
 
 Training pattern
 ----------------
@@ -198,26 +220,30 @@ Capture and word alignment
 A DELAYF per lane sets the sampling point and the IDDRX2F delivers four bits per word clock. One
 frame takes six word clocks. Each lane is scanned over its delay taps, set to the centre of its
 eye and rotated to the frame boundary of its side's frame clock, independently of the other
-lanes. A lane whose skew to the frame clock of its side stays within the lane skew tolerance of
-`Derived Limits`_ is placed in the correct frame.
+lanes. A lane whose skew to the frame clock of its side is within +/-9 bit periods (18.7 ns) is
+placed in the correct frame.
 
 Sample indexing
 ---------------
 
-Each side hands its aligned frames to dp as held data with a toggle. dp measures the arrival of
-each side's frames within the sample slot in 12.5 ns ticks, as the slot phase (0 to 3) on which
-the toggle is seen, and reports it in CAPTURE_PHASE. The register-set decision edge e
-(DECISION_EDGE) closes an arrival window on tick e, and a frame seen on tick e already belongs to
-the next window. A frame in the window that closes in slot s gets the sample index
-s - 4 - AFE_PIPE (the offset of 4 slots covers the crossing and retiming in the RTL).
+Each side hands its aligned frames to dp as held data with a toggle. In simulation a frame
+reaches dp about 132 ns after it starts on the pins. dp measures the arrival of each side's
+frames within the sample slot in 12.5 ns ticks, as the slot phase (0 to 3) on which the toggle
+is seen, and reports it in CAPTURE_PHASE.
 
-Ticks e - 1 and e, next to the decision edge, raise the side's alarm, because there the index
-could differ between modules. The other two ticks are quiet and span 25 ns. They must hold the
-spread of arrival between modules and the shift of one bit-clock period (4.17 ns) that a restart
-of the clock divider can cause at each wake, which leaves 20.8 ns for the spread between
-modules. With
-this rule the index of every sample is a function of REFCLK alone, so the latency does not depend
-on lane skew, reset or retraining.
+The register-set decision edge e (DECISION_EDGE) closes an arrival window on tick e, and a frame
+seen on tick e already belongs to the next window. A window must hold exactly one frame per side.
+The window that closes on tick e of slot s is written to the delay lines in slot s + 1, with
+sample_valid on phase 1, and gets the sample index s + 1 - 4 - AFE_PIPE (INDEX_OFFSET 4 in the
+RTL). With DECISION_EDGE 0 and the simulated arrival, the sample taken at REFCLK edge i gets
+index i and is written in slot i + AFE_PIPE + 4.
+
+Ticks e - 1 and e, next to the decision edge, raise the side's alarm, as does a window with no
+frame or with two, because there the index could differ between modules. The other two ticks
+are quiet and span 25 ns. They must hold the spread of arrival between modules and the shift of
+one bit-clock period (4.17 ns) that a restart of the clock divider can cause at each wake, which
+leaves 20.8 ns for the spread between modules. With this rule the index of every sample is a
+function of REFCLK alone, so the latency does not depend on lane skew, reset or retraining.
 
 Wake and training
 -----------------
@@ -238,8 +264,15 @@ dp, and one wake controller in dp trains all 32 lanes together. The sequence aft
 
 The same sequence runs after power-up, but only once the host has set afe_cmd_valid. A training
 that times out sends the pattern off, sets align_failed with the failed lanes, and starts again
-at the next clock return or on the retrain command. The realignment time budget is derived in
-`Derived Limits`_.
+at the next clock return or on the retrain command. During training sample_valid keeps its
+strobe and the samples are written as zero. The wake controller is in dp, so a dp reset alone
+forces a full retraining (57.6 us in simulation with three command words).
+
+Frames are marked invalid until the lanes have been aligned for LATENCY + 64 slots, because a
+tap reads samples up to that old, and the delay lines hold pattern or zero data until then. The
+count restarts at a dp reset and whenever aligned falls. The flag is attached to the taps of
+each sample, so a line that runs across the end of this time carries invalid frames first and
+valid frames after it. The realignment time budget is derived in `Realignment budget`_.
 
 Element Front End and Delay Lines
 =================================
@@ -253,6 +286,13 @@ Sample index n is written to bank n[0] (0 even, 1 odd) at word (n >> 1) mod 1024
 DP16KD configured 1024x18, written once per slot and read every cycle, so a delay line holds 2,048
 samples (102.4 us). The delay line is also the elastic buffer between capture and interpolation.
 Its depth bounds the latency as shown in `Derived Limits`_.
+
+The first TRIG after a dp reset can shorten one slot, so sample_valid may come 1 to 3 dp cycles
+after the previous one. The front end then holds the second sample and writes it after the
+first, so no element is lost. The last write of a sample ends at most 11 dp edges after its
+sample_valid, and a read of a delay-line word lags its write by at least MIN_AGE = 10 dp cycles,
+which is 3 samples when rounded up. The tap read takes TAP_LATENCY = 17 dp cycles from the tap
+address to the interpolated value.
 
 Delay Generators
 ================
@@ -280,7 +320,8 @@ hold the 256 generators. A beam's state is updated once per slot, which leaves f
 for the 34-bit and 24-bit additions and the state ring. The loop is pipelined over the four
 cycles without a multicycle path. Taps of output sample m leave the generators in slot
 t + m + LATENCY - GEN_LEAD, with GEN_LEAD = 16 slots, which is the time the datapath, the framer
-and the link ring have to bring the frame to the link.
+and the link ring have to bring the frame to the link. A line therefore starts in the
+generators LATENCY - 16 slots after its trigger.
 
 Coefficient broadcast
 ---------------------
@@ -291,12 +332,15 @@ groups. The read and decode take 4 dp cycles and the tree 2. A group takes the w
 its elements.
 
 The initial load reads blocks 0, 1, 2 and 4 of each element in turn, the initial state and the
-second differences of segment 0, which is 256 broadcast cycles or 64 slots. It is written
-directly into the accumulators between lines. Each generator holds one shadow second
+second differences of segment 0, which is 256 broadcast cycles. With its start and the pipeline
+it takes at most 269 dp cycles (67.3 slots). It is written directly into the accumulators while
+the generators are idle, and the event is then armed. Each generator holds one shadow second
 difference, so the 64 words of a segment boundary take 64 cycles (16 slots) and are broadcast
-during the segment before. All generators switch at the boundary. The minimum segment length is set at 32 samples, twice the
-broadcast time, and the minimum gap between lines at T_INIT = 80 samples, 16 samples above the
-initial load.
+during the segment before. All generators switch at the boundary.
+
+The minimum segment length is specified as 32 samples, twice the broadcast time. The shortest
+segment measured to work in the generator testbench is 19 samples. A segment whose words have
+not all been loaded by its boundary marks the line invalid from that boundary on.
 
 Interpolator and Partial-Sum Tree
 =================================
@@ -317,9 +361,10 @@ Tile sum                              64      22 bits
 ===================================== ======= ==========
 
 The tile sum is scaled by SHIFT (0 to 7) with rounding,
-r = (sum + (SHIFT ? 1 << (SHIFT - 1) : 0)) >>> SHIFT, and saturated to 16 bits. A clipped beam
-sets the frame's saturation bit and is counted. The interpolator takes 7 dp cycles and the tree
-with scaling 10 (RTL pipeline depths).
+r = (sum + (SHIFT ? 1 << (SHIFT - 1) : 0)) >>> SHIFT, and saturated to 16 bits. SHIFT is loaded
+at beam 0, so a write applies from the next frame and never splits one. A clipped beam sets the
+frame's saturation bit, and SATURATIONS counts each valid frame with at least one clipped beam
+once. The interpolator takes 7 dp cycles and the tree with scaling 10.
 
 Coefficients and SDRAM
 ======================
@@ -341,9 +386,11 @@ Block         Words      Content
               1023
 ============= ========== ==========================================================================
 
-A record is 73,728 bits. With these field widths the bit-exact model must land within 1/8
-sample of the exact delay law for 99.9% of element-beam samples beyond the minimum focal depth,
-over a full 1,024-event scan table. That run is open.
+A record is 73,728 bits. With these field widths the bit-exact model lands within 1/8 sample of
+the exact delay law for 100% of the 468,713,472 element-beam samples beyond the 10 mm minimum
+focal depth over the full 1,024-event table of the corner tile of a 32x32 probe, with a largest
+error of 0.0155 sample. The edge and centre tiles give the same result. The table uses SEG_START
+128, 200, 260, 316, 388, 483, 606, 765, 972, 1242 and 1592.
 
 ECC
 ---
@@ -356,56 +403,120 @@ and is corrected (syndrome 0 is the overall bit, a power of two is a check bit, 
 bit at that position). A nonzero syndrome with even parity, or odd parity with a syndrome above
 71, is uncorrectable. Corrected and uncorrectable words are counted.
 
-SDRAM layout and fetch
-----------------------
+SDRAM layout
+------------
 
 The SDRAM is 256 Mbit x16 at 100 MHz, with CAS latency 3, full-page reads and single-word
 writes. A 16-bit word address A (24 bits) splits into column A[8:0], bank A[10:9] and row
 A[23:11]. Record r (0 to 3,071) starts at A = 4608 r and fills 9 pages. Word pair i, the 144-bit
 value P = {word 2i+1, word 2i}, is stored at A = 4608 r + 9 i + k as P[16k+15:16k] for k = 0 to
-8. The SDRAM holds three 1,024-event tables.
+8. The SDRAM holds three 1,024-event tables, and a pair can straddle a page boundary.
 
-The host writes 64-bit payload words and the module adds the check bits. Table writes begin at an
-even word and are committed in pairs, so a table of 67.1 Mbit loads in 0.34 s at 200 Mb/s.
+Records 3,072 to 4,095 can be addressed but do not fit. Table words addressed to them are
+refused by the host port. A fetch of one completes with normal timing, and every word it
+delivers decodes as uncorrectable, so its line is invalid and its words are counted.
 
-A fetch moves one record, 4,608 words in 9 full-page bursts, into the idle half of the double
-buffer. A half is four EBR configured 1024x18 side by side, and the other two EBR of the sequencer
-hold the event table. One page takes about 520 cycles with activation, CAS latency and
-precharge, so a fetch alone takes 4,680 cycles (46.8 us), and refresh every 7.8 us adds about
-1%.
+SDRAM controller
+----------------
 
-The fetch window follows from the `Event and line rules`_. The fetch of event k+1 starts
-when the buffer of event k-1 is released at the end of line k-1, and must end 64 slots (the
-initial load) before trigger k+1. At the minimum trigger spacing of 2,128 samples this window is
-2 x 2,128 - 2,048 - 64 = 2,144 samples (107.2 us), 2.3 times the fetch. At 4.9 kHz it is 301 us.
+The controller serves, in order of priority, refresh, fetch page reads and table pair writes. A
+table pair write starts only while no fetch is in progress, and it waits for the whole fetch,
+not only for the page being read, because a write between two page reads of one fetch could tear
+a pair that straddles the page boundary. A pair write that is in progress when a fetch is
+requested finishes first. A pair is written as nine single-word writes with its check bits.
+
+The command timings of the controller, in mem cycles, are listed below. They are chosen for a
+-7 speed grade part, which is assumed until the part is chosen.
+
+=================================== ======= ============================================
+Parameter                           Cycles  Note
+=================================== ======= ============================================
+tRCD, tRP                           2       activate to read or write, precharge
+tRAS, tRC                           5, 7
+tWR, tMRD                           2, 2
+tRFC                                7       auto refresh
+Refresh interval                    780     8,192 rows in 64 ms with margin
+Full-page read                      517     activate, CAS latency, 512 words, precharge
+Longest wait of a due refresh       517     one page read
+Refreshes after a mem reset         8       issued before any request
+=================================== ======= ============================================
+
+A fetch takes 46.5 us on an otherwise idle SDRAM. With refresh and a pair write ahead of it, the
+slowest fetch is about 64 us (63.1 us in the event-timing model). Because a mem reset stops
+refresh only for its length and 8 refreshes are issued after it, the SDRAM contents are kept
+across a mem reset of 62.5 us or less.
+
+Table writes
+------------
+
+The host writes 64-bit payload words and the module adds the check bits. Words are committed in
+pairs of an even and the following odd word address, so a table of 67.1 Mbit loads in 0.34 s at
+200 Mb/s. The host port passes the words through a dual-clock FIFO of 512 entries of 65 bits
+(2 DP16KD) from dp to mem. An entry is a payload word or the start address of an access.
+
+Every 72-bit word that a fetch delivers is wholly old or wholly new. A pair taken from the FIFO,
+and an even word held for its partner, survive a mem reset (only RESET_N clears them). A pair
+whose write a mem reset cut is written again whole before any fetch starts.
+
+The FIFO must hold the words that arrive while the SDRAM is held by fetches. One fetch holds
+writes for 9 x 517 cycles plus refresh, about 4,695 mem cycles, during which 147 words arrive at
+one word per 32 mem cycles. At scan enable two fetches run back to back, which gives 294 words,
+plus the address entry and the pair in flight, so the bound is 300 entries. The host port
+testbench measured a peak of 288 entries with fetches paced at 4.9 kHz after the first two, and
+the event-timing model gives 150 words for one fetch.
+
+Fetch window
+------------
+
+The fetch of event k+1 starts when the buffer of event k-1 is released at the end of line k-1 in
+the generators, and the event must be armed before line k+1 starts. The arm takes at most 67.3
+slots and needs line k to have ended. For a trigger spacing P and line length n the fetch window
+is 2P - n - 67.3 samples. At the minimum spacing P = n + 80 it is n + 92.7 samples, which is 2,141
+samples (107 us) for n = 2,048 against the slowest fetch of 64 us. At 4.9 kHz (P = 4,081) it is
+at least 6,046 samples (302 us). A fetch of 64 us needs 1,280 samples, so lines shorter than
+about 1,190 samples can underrun at the minimum spacing.
 
 Event table
 -----------
 
 The event table in dp has 1,024 entries of 36 bits: [11:0] record index, [22:12] line length
 minus one, [35:23] zero. The trigger counter j runs 0, 1, up to EVENT_COUNT - 1 and wraps, and
-trigger j uses entry j. The record index is read when the fetch of the event starts and the line
-length when its trigger is accepted.
+trigger j uses entry j. The record index of an event is read when the event is given a free
+buffer half, and its line length when its trigger comes.
 
 Event and line rules
 --------------------
 
-Every trigger consumes exactly one event number, whether it is accepted, underruns or is
-rejected, and the number travels in the line marker of every frame of its line.
+Every trigger that comes while enable is set consumes exactly one event number, whether it is
+accepted, underruns or is rejected, and the number travels in the line marker of every frame of
+its line.
 
-* At the rising edge of enable the fetch of events 0 and 1 is requested. dp requests fetches in
-  event order, and the fetch of event k+1 starts when the buffer of event k-1 is released.
+* At the rising edge of enable the fetches of events 0 and 1 are requested. dp requests fetches
+  in event order, and the fetch of event k+1 starts when the buffer of event k-1 is released at
+  the end of line k-1 in the generators.
 * When the generators are idle and the buffer of the next event is ready, the sequencer loads
-  the initial state (64 slots), and the event is armed.
+  the initial state (at most 67.3 slots), and the event is armed.
 * Trigger j is rejected if it comes less than the length of the previous accepted line plus
-  T_INIT samples after the previous accepted trigger, or while the previous accepted line has not
-  yet started. It then forms no line, is counted, and its buffer is released when ready.
-* Otherwise, if event j is armed, the line is valid. If it is not, the line underruns and runs its
-  full length with every frame flagged invalid and its beam data 0.
+  T_INIT = 80 samples after the previous accepted trigger. It then forms no line and is counted.
+  A trigger exactly at that spacing is accepted. The sequencer itself needs the length plus 68
+  slots, which leaves 12 slots of margin.
+* An accepted line waits in a queue of 64 entries and starts in the generators LATENCY - 16 slots
+  after its trigger. The queue holds every line that a 12-bit LATENCY can keep waiting at the
+  minimum spacing, so any LATENCY is sequenced.
+* The line underruns if its event is not armed when the line starts. The decision is taken at
+  the line start, not at the trigger. An underrun line runs its full length with every frame
+  flagged invalid and its beam data 0.
+* The buffer of a line is released at the end of the line in the generators. The buffer of an
+  event that is used up without a line is released at once, or when its fetch completes if it is
+  still being fetched. An event used up before its fetch begins is never fetched.
 * Output sample m (0 to length - 1) of the line with trigger slot t leaves in link slot
   t + m + LATENCY.
-* An uncorrectable initial word makes the whole line invalid. An uncorrectable segment-k word
-  makes the line invalid from sample SEG_START[k] on, and the frames carry the flag.
+* An uncorrectable initial word makes the whole line invalid. An uncorrectable segment-k word,
+  or a segment not loaded by its boundary, makes the line invalid from SEG_START[k] on, and the
+  frames carry the flag.
+* With enable low, triggers are ignored and use up no event number. Clearing enable stops the
+  running line, empties the queue, frees both buffers and sets the event number to 0. The
+  counters are kept.
 
 Output Link
 ===========
@@ -421,7 +532,8 @@ Bits    Field        Content
 89:86   sync         1010
 85:84   kind         00 idle, 01 first sample of a line, 10 line body, 11 last sample
 83:74   event        event number of the line, 0 in idle frames
-73      invalid      underrun or uncorrectable coefficients, beam data then 0
+73      invalid      underrun, uncorrectable coefficients or lanes not yet aligned, beam data
+                     then 0
 72      saturation   any beam of this frame clipped
 71:56   beam 3       16-bit two's complement
 55:40   beam 2
@@ -442,19 +554,31 @@ Lane l (0 to 2) carries frame bits [89 - 30l : 60 - 30l], MSB first, so a frame 
 lane and 50 ns. The serializer feeds ODDRX2F cells with 4 bits per 150 MHz link cycle per lane
 (bit D0 first). A frame is 7.5 link words, so a gearbox of 2-bit steps packs 2 frames into 15
 words, and a frame may start on any slot. LINK_CLK is a 300 MHz clock from the same edge clock,
-edge-aligned with the data.
+edge-aligned with the data. Every link output passes a DELAYF fixed at zero taps, for the reason
+given in `Edge clocks`_.
 
 Ring and slot grid
 ------------------
 
-The framer builds frame s in dp and writes it into entry s mod 128 of a dual-clock ring, ahead
-of the slot in which it is due. The serializer reads the entry of slot s in link slot s, on a
-slot grid that it measures from a Gray-coded quarter-slot count of dp once every 16 slots. A
-new grid is loaded when two measurements in a row agree on it, so the grid follows a dp reset or
-a TRIG phase change within two measurements, and a reset of the link side starts from the next
-measurement. A reset of either side flushes the ring, so a link reset never changes the
-latency. A slot whose entry does not carry its slot number is sent as an idle frame and counted
-in LINK_STATUS.
+The framer builds frame s in dp and writes it into entry s mod 128 of a dual-clock ring of 128
+entries in 3 DP16KD. An entry holds the 90-bit frame and slot[15:7]. Every slot gets an idle or
+test frame ahead of time, which a line frame arriving later overwrites. The last beam of slot s
+must reach the framer between dp slot s - 120 and phase 0 of slot s - 2. The serializer reads
+entry s when slot s - 1 starts on its side, and an entry whose stored slot bits do not match is
+sent as an idle frame and counted as a stale slot. The first bit of the frame of slot s leaves
+the pins 45.0 ns (6.75 link cycles) after the dp edge that opens slot s, in simulation.
+
+The serializer takes its slot grid from dp. It measures the grid once every 16 slots from a Gray
+count of {slot[3:0], phase}, sampled on the link clock with the decision at half link cycle
+DECISION (a build parameter, default 2). A measurement that disagrees with the running grid is
+loaded only when the next one agrees with it. The grid is loaded again after any dp reset, link
+reset or TRIG phase move, and the slowest reload takes 39 slots. A line whose trigger moved the
+phase therefore needs LATENCY of at least 40. The grid phase, in eighths of a link cycle, and an
+alarm for a phase next to a decision edge are reported in LINK_STATUS.
+
+A reset of either side flushes the ring, and the grid is measured again, so a link reset never
+changes the latency. After a dp reset the link sends idle frames for 128 slots (6.4 us) while
+the ring refills.
 
 Latency
 =======
@@ -462,30 +586,41 @@ Latency
 The latency L is the register LATENCY, in samples. The frame that carries output sample m of the
 line with trigger slot t starts at the link output in link slot t + m + L. For a zero delay law
 (d = m) that frame holds the element samples of index t + m, so L is the latency from the AFE
-sampling edge to the frame. Because the sample index, the tap read and the frame release are all
-counted from TRIG on the REFCLK grid, L is the same on every module and across resets, link
-resets and retraining. The limits on L are derived in `Derived Limits`_.
+sampling edge to the frame. In absolute time, slot t + m + L opens 25 ns after REFCLK edge
+t + m + L, and the first bit of its frame leaves the pins 45.0 ns later (simulation, before pad
+and board delays).
+
+Because the sample index, the tap read and the frame release are all counted from TRIG on the
+REFCLK grid, L is the same on every module and across resets, link resets and retraining. The
+limits on L are derived in `Derived Limits`_.
 
 Host Port and Registers
 =======================
 
 The host port is a quad-SPI slave, SPI mode 0, with every phase on IO[3:0] (4-4-4), MSB first and
 high nibble first. SCK runs only while CS_N is low, so the shift logic is cleared asynchronously
-while CS_N is high and the first SCK rising edge is bit 0. The domain resets and the busy
-decision stay in dp. The opcodes, the register map and the answers during resets are given in the
-Interface Specification.
+while CS_N is high and the first SCK rising edge is bit 0. Input data are sampled on the SCK
+rising edge, and read data are launched just after an SCK rising edge and taken by the host on
+the next rising edge. The domain resets and the busy decision stay in dp.
 
-Table data reaches SDRAM through a dual-clock FIFO of 512 words of 65 bits. The read round trip
-and the FIFO depth are derived in `Derived Limits`_.
+An access is taken only if RESET_N was released when its CS_N fell. CS_N falling sets a gate flop
+that rst_cfg clears, so an access that began inside RESET_N is ignored whole and host_io is not
+driven. The opcodes, the register map and the answers during resets are given in the Interface
+Specification.
 
 Resets
 ======
 
-RESET_N is the power-on reset. Each PLL lock resets only the domains it clocks, and a loss of
-lock is latched in STATUS until it is cleared. Host-loaded configuration (rst_cfg) is reset by
-RESET_N alone. Each domain has its own synchronous reset with synchronized release, and the adc
-domains are also reset at each wake. Every port refuses transfers while the logic behind it is in
-reset and reports busy.
+RESET_N is the power-on reset. Each PLL lock resets only the domains it clocks. Host-loaded
+configuration (rst_cfg) is reset by RESET_N alone. Each domain has its own synchronous reset with
+synchronized release, and the adc domains are also reset at each wake. Every port refuses
+transfers while the logic behind it is in reset and reports busy. A reset from COMMAND is
+stretched to 16 dp cycles, and rst_dp lasts at least 3 dp cycles from any source.
+
+A loss of PLL lock sets its STATUS flag asynchronously, so a drop shorter than a dp cycle, or one
+that stops clk_dp, is still recorded. A flag counts only after its PLL has held lock for 8 dp
+cycles after RESET_N, so the first lock after power-up is not reported as a loss. The flag stays
+set until it is cleared by writing 1.
 
 A reset of one domain alone, from its COMMAND bit or its PLL, has the effect listed below.
 
@@ -501,104 +636,128 @@ A reset of one domain alone, from its COMMAND bit or its PLL, has the effect lis
        event number restarts at 0, and fetches of events 0 and 1 are requested again if enable
        is set. Both ends of the dp-mem handshake are reinitialized. The first TRIG after the
        release sets the slot phase. The wake controller is in dp, so the lanes are trained again
-       after the release.
+       after the release. The table FIFO is flushed and the stream access in progress ends.
      - Host port busy: reads return 0, writes and stream words are dropped and the dropped flag
-       is set. TRIG is ignored and uses up no event number. The link sends idle frames and its
-       ring is flushed. STATUS_ALIGNED is low, and an AFE SPI word in progress is cut short with
-       CS_N high.
+       is set. TRIG is ignored and uses up no event number. The link sends idle frames, its ring
+       is flushed and it stays idle for 128 slots after the release. STATUS_ALIGNED is low, and
+       an AFE SPI word in progress is cut short with CS_N high.
    * - mem (COMMAND[1], PLL_SYS)
-     - The SDRAM controller ends any open burst, precharges, restarts refresh first and then
-       serves requests. SDRAM contents survive. A fetch in progress is dropped and dp requests it
-       again. The table FIFO is flushed.
+     - The SDRAM controller ends any open burst, precharges, issues 8 refreshes and then serves
+       requests. SDRAM contents survive a reset of up to 62.5 us. A fetch in progress is dropped
+       and dp requests it again. The table FIFO is flushed and the stream access in progress
+       ends. A pair already taken from the FIFO and a held even word are kept, and a pair cut
+       during its write is written again whole before any fetch.
      - Register access works and mem ready is low. Stream words are dropped and the dropped flag
        is set. The SDRAM sees NOP commands with CKE high and DQ released. The coefficient buffer
        is not written.
    * - link (COMMAND[2], PLL_LINK)
      - The serializer and its side of the ring restart, and the ring is flushed. The grid is
-       measured again, so the latency does not change.
+       measured again, so the latency does not change. The stale slot count restarts at 0.
      - LINK_D carries idle frames, or stops with LINK_CLK while PLL_LINK is unlocked. Frames of
-       the slots inside the reset are lost. No other port is affected.
+       the slots inside the reset and the grid reload are lost. No other port is affected.
    * - adc (COMMAND[3], wake)
      - Word logic and training of both sides restart, and the wake sequence runs.
-     - The AFE SPI replays the command words. No samples are written until aligned, and
-       STATUS_ALIGNED is low.
+     - The AFE SPI replays the command words. Zero samples are written until aligned, frames are
+       invalid until LATENCY + 64 slots after it, and STATUS_ALIGNED is low.
    * - cfg (RESET_N)
-     - Configuration returns to its defaults and every domain is reset.
-     - As for dp, and the AFE SPI is idle with CS_N high.
+     - Configuration, WAKE_TIME, WAKES, the PLL flags and the table path of mem return to their
+       reset values, and every domain is reset. The SDRAM is initialized again.
+     - As for dp. An access whose CS_N fell during RESET_N is ignored and host_io is released.
+       The AFE SPI is idle with CS_N high.
 
 Clock Crossings
 ===============
 
-Every crossing is listed below with its method and the bound on its routed delay, which the
-release flow checks in the cross-domain paths of the nextpnr report. A bound limits skew
-between the bits of a held or Gray word and the time a held word is given to settle.
+Every crossing is listed below with its method and the bound on its routed delay. The bound
+limits the skew between the bits of a held or Gray word and the time a held word is given to
+settle. The release flow checks each bound in the cross-domain paths of the nextpnr report of
+the whole design. That run is not yet recorded, so every routed figure is open.
 
 ============== ========= =================================== ================================== ========
 From           To        Signals                             Method                             Bound
 ============== ========= =================================== ================================== ========
-adc_l, adc_r   dp        frames, training status, heartbeat  held data with toggle, 2-flop       20 ns
-                                                             synchronizer
+adc_l, adc_r   dp        frames, training status, heartbeat  held data with toggle, 2-flop      10 ns
+                                                             synchronizer, taken 2 to 3 dp
+                                                             cycles after the toggle
 dp             adc_l,    training control, resets            level synchronizer, reset_sync     8 ns
                adc_r
-mem            dp        coefficient words                   dual-clock EBR, half owned by       none
+mem            dp        coefficient words                   dual-clock EBR, half owned by      none
                                                              handshake
 mem            dp        fetch done, rst_mem                 toggle, reset_sync                 10 ns
-dp             mem       fetch request, half, record,        toggle with held data, reset_sync   15 ns
-                         rst_dp
-sck            dp        register write, read request,       held data with toggle               20 ns
+dp             mem       fetch request, half, record,        toggle with held data, taken 4     15 ns
+                         rst_dp                              mem cycles after it settles,
+                                                             reset_sync
+sck            dp        register write, read request,       held data with toggle              20 ns
                          stream word
 dp             mem       table stream                        dual-clock FIFO, Gray pointers     10 ns
-mem            dp        FIFO read pointer                   Gray pointer, 2-flop synchronizer  10 ns
-dp             sck       read data, status byte              held data, loaded 8.5 SCK periods   40 ns
-                                                             after the request
-dp             link      frames                              slot-addressed dual-clock ring     50 ns
+mem            dp        FIFO read pointer, mem ready        Gray pointer, 2-flop synchronizer  10 ns
+dp             sck       read data, status byte              held data, loaded at the last      40 ns
+                                                             dummy edge, 8 SCK after the
+                                                             request
+dp             link      frames                              slot-addressed dual-clock ring,    50 ns
+                                                             read 2 slots after the write
 dp             link      slot grid count and epoch           Gray count and held epoch          6 ns
+link           dp        grid valid, phase, alarm, stale     2-flop synchronizer, Gray or       20 ns
+                         slots                               quasi-static, taken after two
+                                                             equal samples
 refclk_link    link      divider start sequence              ECLKSYNCB STOP and CLKDIVF RST     none
                                                              from lock, timed on REFCLK
-PLL locks      dp        lock level                          2-flop synchronizer                12 ns
-trig pin       dp        TRIG                                I/O register, TRIG budget          none
-host_cs_n pin  sck       access end                          asynchronous clear of the shift    none
-                                                             logic while SCK is stopped
+PLL locks      dp        lock loss                           asynchronous set of the flag,      12 ns
+                                                             2-flop synchronizer
+trig pin       dp        TRIG                                two fabric flops, TRIG budget      none
+host_cs_n pin  sck       access end, access gate             asynchronous clear of the shift    open
+                                                             logic, gate flop set on CS_N
+                                                             falling
 dp             sck       rst_cfg                             asynchronous reset of the held     none
-                                                             requests
+                                                             requests and the access gate
 ============== ========= =================================== ================================== ========
 
 The crossing from mem_shift to mem is not used: SDRAM read data are captured in mem with the
 SDRAM budget of `Interface Timing Budgets`_. Synchronizer flops carry the async_reg attribute.
+The CS_N falling edge clocks the gate flop of the sck logic, and its path to the first SCK edge
+was 3.12 ns in a routed run of the host unit. It enters the CS_N setup budget of the host, and
+its figure in the whole design is open.
 
 Derived Limits
 ==============
 
 The limits below are the ones verification uses. Figures taken from RTL parameters are marked
-RTL, and those that still depend on work in progress are marked open.
+RTL, and figures measured in simulation are marked sim.
 
 =========================== ================ =====================================================
 Limit                       Value            Derivation
 =========================== ================ =====================================================
-Minimum latency             86 samples       GEN_LEAD 16 + AFE_PIPE 8 + index offset 4 (RTL) +
-                            (open)           write to read 2 (RTL, 6 dp cycles rounded up) + 1
-                                             for x1 + the largest d(m) - m, 55 samples for a
-                                             corner tile of the 32x32 probe of the model
-Maximum latency             97 + shortest    A trigger is rejected while the previous line has not
-                            line length,     started (RTL), and the read may lag the newest write
-                            at most 2,000    by at most 2,047 samples with m - d(m) up to 55
-Minimum segment length      32 samples       64 segment words take 16 slots, margin 2
-Minimum gap between lines   80 samples       initial load 64 slots, margin 16
-Minimum trigger spacing     length + 80      rule of `Event and line rules`_, 2,128 samples (106.4 us,
-                            samples          9.4 kHz) for 2,048-sample lines
-Host FIFO depth             512 words        149 words arrive while one fetch holds the SDRAM
-                            (RTL)            (47.4 us at 320 ns per word), margin 3.4
-SPI read dummy cycles       8 SCK            request to load is 8.5 SCK (170 ns), the dp round
-                                             trip is at most 5 dp cycles (62.5 ns) plus the
-                                             40 ns routed bound
-Realignment time            200 us           sequence of at most 125 us after the second clock
+Minimum latency             87 samples       GEN_LEAD 16 + AFE_PIPE 8 + INDEX_OFFSET 4 (RTL) +
+                                             write to read 3 (MIN_AGE 10 dp cycles, RTL) + 1
+                                             for x1 + the largest floor(d) - m, 55 samples for
+                                             the corner tile table of the model
+Maximum latency             1,976 samples    a tap must still find its sample in the 2,048
+                                             samples of the delay line, figure of the model for
+                                             the corner tile table, not yet checked against
+                                             the RTL write-to-read figures (open)
+LATENCY after a phase move  40 samples       grid reload of at most 39 slots (sim)
+Minimum segment length      32 samples       64 segment words take 16 slots, margin 2 (19
+                                             samples measured, sim)
+Minimum trigger spacing     length + 80      T_INIT 80, arm at most 67.3 slots (RTL), needed
+                            samples          length + 68 (sim), 2,128 samples (106.4 us,
+                                             9.4 kHz) for 2,048-sample lines
+Shortest line without       about 1,190      fetch window n + 92.7 samples at the minimum
+underrun at the minimum     samples          spacing against a 64 us fetch
+spacing
+Host FIFO depth             512 entries      bound 300 for two back-to-back fetches, 288
+                            (RTL)            measured (sim)
+SPI read dummy cycles       8 SCK            round trip 69 ns needs 4 at 50 MHz, about 90 ns
+                                             of margin
+Realignment time            200 us           worst sequence 93.6 us after the second clock
                                              returns, see below
-Side return skew            60 us            largest skew between the two sides' clock returns,
-                                             200 us - 125 us worst sequence - 15 us margin
-Lane skew tolerance         +/-10 bits       half a frame is 12 bits, 2 bits are kept for drift
-                            (20.8 ns)        after training
-Module capture spread       20.8 ns          spread of frame arrival between modules, quiet
-                                             window 25 ns - 4.17 ns divider shift
+Side return skew            100 us           200 us - 93.6 us, margin 6.4 us
+Lane skew tolerance         +/-9 bits        word alignment range against the side's FCLK
+                            (18.7 ns)        (RTL), 18 ns run in the top-level testbench
+Module capture spread       20.8 ns          quiet window 25 ns - 4.17 ns divider shift
+Invalid frames after        LATENCY + 64     oldest sample a tap can read
+alignment                   slots
+SDRAM contents across a     62.5 us          refresh debt of 8 made up after the reset
+mem reset
 =========================== ================ =====================================================
 
 Realignment budget
@@ -612,32 +771,37 @@ starts at the first return.
 Step                                     Basis               Nominal   Worst
 ======================================== =================== ========= =========
 Clock settle, both sides                 160 dp cycles (RTL) 2.0 us    2.0 us
-Divider synchronization and relock       69 dp cycles (RTL)  0.9 us    0.9 us
-16 command words and pattern on          17 x 24 bits at     22.1 us   22.1 us
-                                         20 MHz (RTL)
-Activity on every lane                   100 frames after    25.0 us   25.0 us
-                                         the last AFE wakes,
-                                         wake spread 20 us
-                                         (assumed)
-Tap scan, 64 positions x 34 word clocks  2 passes, 4 passes  36.3 us   72.5 us
-                                         on a repeat miss
-                                         (RTL)
-Word alignment and 8 verify frames       (RTL)               1.5 us    1.5 us
-Pattern off                              24 bits at 20 MHz   1.3 us    1.3 us
-Total after the second return                                89.1 us   125.3 us
+Divider synchronization and relock       (RTL)               1.0 us    1.0 us
+16 command words and pattern on          17 x 1.29 us (RTL)  21.9 us   21.9 us
+Activity on every lane                   after the last AFE  5.0 us    5.0 us
+                                         wakes (RTL)
+Tap scan, 19.4 us per pass               2 passes, 3 on a    38.8 us   58.2 us
+                                         repeat miss (RTL)
+Eye set and word alignment               (RTL)               3.5 us    3.5 us
+Pattern off and drain                    (RTL)               2.0 us    2.0 us
+Total after the second return                                74.2 us   93.6 us
 ======================================== =================== ========= =========
 
-With the largest allowed skew of 60 us the worst case ends at 185 us, inside the 200 us of the
-requirement, and the nominal case ends at 149 us, inside the 150 us design target. The ADC
-unit testbench (test wake) runs the two returns 60 us apart, and its result is recorded with the
-runs.
+With the largest allowed skew of 100 us the worst case ends at 193.6 us, inside the 200 us of
+the requirement. The 150 us design target holds up to a skew of about 56 us. The ADC unit
+testbench (test wake and test late) gave the wake times below, with three command words.
+
+========================================== ==============
+Case                                       Wake time
+========================================== ==============
+Both sides together                        57.6 us
+Side skew 25 us                            82.6 us
+Side skew 100 us                           157.6 us
+AFE2 40 us late                            89.5 us
+AFE2 90 us late                            132 us
+========================================== ==============
 
 Interface Timing Budgets
 ========================
 
 Each budget below gives the window and what consumes it. Figures marked (A) are assumed until a
-datasheet or routed report replaces them, and the routed figures are open until the release
-run.
+datasheet or routed report replaces them. No routed report of the whole design is recorded yet,
+so the pad and routing figures of every budget are open.
 
 ADC capture
 -----------
@@ -661,50 +825,51 @@ SDRAM
 -----
 
 Commands, address and write data leave from I/O registers on mem, and SD_CLK leaves through an
-ODDRX1F on mem_shift, so both have the same output path. With SD_CLK half a period after mem,
-the window at the SDRAM is:
+ODDRX1F on mem_shift (CLKOS2 at 180 degrees), so both have the same output path and SD_CLK rises
+half a period after the commands change. Read data are captured in mem on the 4th clk_mem edge
+after the READ leaves its register (READ_LATENCY 4, RTL), which covers CAS latency 3 and the
+round trip of clock and data. The slacks are listed below.
 
-========================================= =========== ===========
-Item                                      Setup (ns)  Hold (ns)
-========================================= =========== ===========
-Half period                               5.0         5.0
-Clock-to-out spread, data against clock   -1.0 (A)    -1.0 (A)
-Board skew                                -0.3 (A)    -0.3 (A)
-SDRAM tIS, tIH (-7 part)                  -1.5 (A)    -0.8 (A)
-Margin                                    2.2         2.9
-========================================= =========== ===========
+============================================== =========== =========== ===========
+Path                                           Setup (ns)  Hold (ns)   Window (ns)
+============================================== =========== =========== ===========
+Command, address and data at the SDRAM         2.4         3.1         -
+Read data at the capture register              0.6         1.6         3.0
+============================================== =========== =========== ===========
 
-Read data are captured on mem READ_LATENCY = 4 cycles after the READ leaves its register (RTL).
-The data leave the SDRAM tAC = 5.4 ns (A) after the SD_CLK edge and stay tOH = 2.7 ns (A) after
-the next one, and the round trip of clock and data adds 2 x (output delay + 0.5 ns board) (A).
-The CLKOS2 phase is chosen from these figures and the routed output delays, and the capture
-margin is open until the routed report gives them.
+These slacks rest on assumed figures: SDRAM tAC 5.4 ns and tOH 2.7 ns (A), the setup and hold
+of a -7 part (A), and the output pad, input pad and board delays (A). The read capture has the
+smaller margin, and the routed pad delays decide whether it holds (open).
 
 Host port
 ---------
 
-The module launches read data on the SCK falling edge, and the host samples on the next rising
-edge, a window of 10 ns.
+Read data are launched just after an SCK rising edge and taken by the host on the next rising
+edge, a window of one SCK period (20 ns). A launch on the falling edge would leave half a period
+for the SCK input path and the output path, and fails at 50 MHz by 2.5 to 4.5 ns.
 
-========================================= ==========
-Item                                      ns
-========================================= ==========
-Half SCK period at 50 MHz                 10.0
-SCK pad to IO pad, clock and output path  7.0 (A)
-Board, both ways                          1.0 (A)
-Host setup                                1.5 (A)
-Margin                                    0.5
-========================================= ==========
+========================================= =========== ===========
+Item                                      Min (ns)    Max (ns)
+========================================= =========== ===========
+Data at the host pin after the SCK edge   5.9         11.5
+at the host, with pads 3.0 to 5.5 (A)
+and board 0.2 to 0.5 each way (A)
+Host input setup                          -           2.0 (A)
+Host input hold                           1.0 (A)     -
+Setup slack, 20 - 11.5 - 2.0              -           6.5
+Hold slack, 5.9 - 1.0                     4.9         -
+========================================= =========== ===========
 
-Host input data are sampled on the SCK rising edge in I/O registers and the host launches on the
-falling edge, so input setup has 10 ns less the host clock-to-out. The 0.5 ns output margin is
-thin, and the routed pad-to-pad figure decides whether it holds (open).
+Host input data are sampled on the SCK rising edge, and the host launches them on the falling
+edge, so input setup and hold each have half a period less the host clock-to-out. CS_N must
+fall ahead of the first SCK rising edge by more than the CS_N to gate path of
+`Clock Crossings`_, and the required lead is open until the whole design is routed.
 
 TRIG
 ----
 
-TRIG is launched on REFCLK edge k, which coincides with dp edge 4k, and must be detected at dp
-edge 4k + 1 on every module.
+TRIG is launched on REFCLK edge k, which coincides with dp edge 4k, and must be taken by the
+first fabric flop at dp edge 4k + 1 on every module.
 
 ========================================= =========== ===========
 Item                                      Setup (ns)  Hold (ns)
@@ -712,14 +877,15 @@ Item                                      Setup (ns)  Hold (ns)
 Window to dp edge 4k + 1, from edge 4k    12.5        0
 System clock-to-out, max and min          -6.0 (A)    1.0 (A)
 REFCLK to TRIG board skew                 -1.0 (A)    -1.0 (A)
-Pad to I/O register against clock tree    -3.0 (A)    1.0 (A)
+Pad to fabric flop against clock tree     -3.0 (A)    1.0 (A)
 PLL phase error                           -0.5 (A)    -0.5 (A)
 Register setup and hold                   -0.5 (A)    -0.3 (A)
 Margin                                    1.5         0.2
 ========================================= =========== ===========
 
-A module that misses this window detects the trigger one dp cycle later than the others, which
-moves its slot grid by a quarter slot.
+A module that misses this window takes the trigger one dp cycle later than the others, which
+moves its slot grid by a quarter slot. The pad to fabric flop delay is routed, not fixed as an
+I/O register would be, so its figure from the whole design decides the margin (open).
 
 Link
 ----
@@ -737,20 +903,18 @@ Board and connector skew                  0.10 (A)
 Data window at the connector              1.22
 ========================================= ==========
 
-The receiver centres its sampling clock in this window.
+The receiver centres its sampling clock in this window. The zero-tap DELAYF is in every lane and
+in the clock, so it adds no skew between them.
 
 Open Items
 ==========
 
-The items below depend on work still in progress.
+The items below are not yet settled.
 
-* The minimum latency of 86 samples, from the top-level testbench with the largest delay of
-  the scan tables.
-* Findings 13 and 14 of the Design Review Table (no table write between the page reads of a
-  fetch, invalid frames while the receivers train) and the status_irq output, not yet in the
-  RTL.
-* The wake spread of the AFEs (20 us assumed), and the recorded result of the wake test.
-* Routed figures for the SDRAM, host port, TRIG and link budgets, the CLKOS2 phase, and the
-  cross-domain bounds of `Clock Crossings`_, from the release run.
-* EBR and multiplier counts from synthesis of the whole design.
-* The dp to link ring depth of 128 frames fits in 3 EBR at 512x36, one below the plan.
+* No place-and-route run of the whole design is recorded. The routed figures of the SDRAM,
+  host port, TRIG and link budgets, the CS_N lead, and the cross-domain bounds of
+  `Clock Crossings`_ are open, as is whether one CLKDIVF per side can clock both banks.
+* The EBR and multiplier counts of the whole design from synthesis are not recorded.
+* The SDRAM part is not chosen, so its timing figures remain assumed.
+* The capture arrival of about 132 ns and the first-bit offset of 45.0 ns are simulation
+  figures, without pad and board delays.
