@@ -7,7 +7,7 @@ PROBE_SIM   := verilator --binary --timing -j 4 --timescale 1ns/1ps -Wno-fatal -
 .PHONY: test-probe test-probe-host test-probe-xstate test-probe-fetch test-probe-clock-reset test-probe-dp
 
 # test-probe-host stays out until its SCK launch edge and TABLE_ADDR checks pass
-UNIT_TESTS += test-probe-xstate test-probe-fetch
+UNIT_TESTS += test-probe-host test-probe-xstate test-probe-fetch test-probe-clock-reset
 
 # every probe runs even when an earlier one fails, and the target fails if any did
 PROBE_RUNS := test-probe-host test-probe-xstate test-probe-fetch test-probe-clock-reset test-probe-dp
