@@ -66,3 +66,10 @@ pnr-seed-%:
 
 bitstream: pnr
 	ecppack --compress $(PNR_DIR)/seed$(SEED)/bf_top.config $(PNR_DIR)/seed$(SEED)/bf_top.bit
+
+# ---------------------------------------------------------------- every result from committed files
+.PHONY: ooc results
+
+ooc: ooc-gen ooc-dp ooc-link ooc-adc ooc-memhost
+
+results: accuracy event-timing ooc seeds

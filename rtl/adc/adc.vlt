@@ -26,3 +26,6 @@ lint_off -file "*sim/ecp5/IDDRX2F.v"
 lint_off -file "*sim/ecp5/CLKDIVF.v"
 lint_off -file "*sim/ecp5/ECLKSYNCB.v"
 lint_off -file "*sim/ecp5/ECLKBRIDGECS.v"
+
+// The bridge's second clock input stays open; a constant there cannot be routed.
+lint_off -rule PINMISSING -file "*/adc_side.sv" -match "*CLK1*"

@@ -33,7 +33,8 @@ module adc_side #(
   logic eclk_first;
   logic eclk_second;
 
-  ECLKBRIDGECS bridge (.CLK0(bclk), .CLK1(1'b0), .SEL(1'b0), .ECSOUT(bridge_out));
+  // CLK1 stays open: a constant on it cannot reach the bridge over edge-clock routing
+  ECLKBRIDGECS bridge (.CLK0(bclk), .SEL(1'b0), .ECSOUT(bridge_out));
 
   ECLKSYNCB sync_first (.ECLKI(bridge_out), .STOP(eclk_stop), .ECLKO(eclk_first));
 

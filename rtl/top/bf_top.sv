@@ -202,6 +202,17 @@ module bf_top (
   );
 
   // ---------------------------------------------------------------- output link
+  // The link puts the first bit of ring slot s on the pins 45 ns after the dp edge that opens
+  // slot s, which is itself 25 ns after REFCLK edge s. Each frame is therefore written one ring
+  // slot early, so that the frame of slot t + m + LATENCY starts 20 ns after that REFCLK edge,
+  // inside its own link slot.
+  tag_t link_tag;
+
+  always_comb begin
+    link_tag      = beam_tag;
+    link_tag.slot = beam_tag.slot - 16'd1;
+  end
+
   link_top link (
     .clk_dp    (clk_dp),
     .rst_dp    (rst_dp),
@@ -210,7 +221,7 @@ module bf_top (
     .cfg       (cfg),
     .beam_sum  (beam_sum),
     .beam_sat  (beam_sat),
-    .beam_tag  (beam_tag),
+    .beam_tag  (link_tag),
     .clk_link  (clk_link),
     .eclk_link (eclk_link),
     .rst_link  (rst_link),
