@@ -1,0 +1,1326 @@
+// ============================================================================
+// tb_top.sv : self-checking top-level testbench for bf_top
+// ============================================================================
+`timescale 1ns / 1ps
+
+module tb_top #(
+  parameter int MODULES     = 1,
+  parameter int MAX_SAMPLES = 1 << 15,
+  parameter int MAX_FRAMES  = 1 << 16,
+  parameter int MAX_TABLE   = 1 << 14,
+  parameter int MAX_TRIGS   = 1024,
+  parameter int SDRAM_BITS  = 24
+);
+
+  import bf_pkg::*;
+
+  localparam real REF_PERIOD = 50.0;
+  localparam real REF_FIRST  = 25.0;
+
+  // ------------------------------------------------------------------ registers
+  localparam logic [15:0] REG_ID             = 16'h0000;
+  localparam logic [15:0] REG_VERSION        = 16'h0001;
+  localparam logic [15:0] REG_CONTROL        = 16'h0002;
+  localparam logic [15:0] REG_STATUS         = 16'h0003;
+  localparam logic [15:0] REG_COMMAND        = 16'h0004;
+  localparam logic [15:0] REG_LATENCY        = 16'h0005;
+  localparam logic [15:0] REG_SHIFT          = 16'h0006;
+  localparam logic [15:0] REG_DECISION_EDGE  = 16'h0007;
+  localparam logic [15:0] REG_AFE_PIPE       = 16'h0008;
+  localparam logic [15:0] REG_EVENT_COUNT    = 16'h0009;
+  localparam logic [15:0] REG_WAKE_TIMEOUT   = 16'h000A;
+  localparam logic [15:0] REG_AFE_CMD_COUNT  = 16'h000B;
+  localparam logic [15:0] REG_AFE_PATTERN_ON = 16'h000C;
+  localparam logic [15:0] REG_AFE_PATTERN_OFF= 16'h000D;
+  localparam logic [15:0] REG_SEG_START1     = 16'h0010;
+  localparam logic [15:0] REG_EVENT_ADDR     = 16'h0020;
+  localparam logic [15:0] REG_EVENT_DATA     = 16'h0021;
+  localparam logic [15:0] REG_TABLE_ADDR     = 16'h0023;
+  localparam logic [15:0] REG_ECC_CORRECTED  = 16'h0030;
+  localparam logic [15:0] REG_ECC_UNCORR     = 16'h0031;
+  localparam logic [15:0] REG_UNDERRUNS      = 16'h0032;
+  localparam logic [15:0] REG_REJECTS        = 16'h0033;
+  localparam logic [15:0] REG_EVENT_NUMBER   = 16'h0035;
+  localparam logic [15:0] REG_WAKE_TIME      = 16'h0037;
+  localparam logic [15:0] REG_WAKES          = 16'h0038;
+  localparam logic [15:0] REG_FAILED_LANES   = 16'h0039;
+  localparam logic [15:0] REG_CAPTURE_PHASE  = 16'h003A;
+  localparam logic [15:0] REG_LINK_STATUS    = 16'h003B;
+  localparam logic [15:0] REG_GAIN           = 16'h0040;
+  localparam logic [15:0] REG_AFE_CMD        = 16'h0080;
+
+  localparam int STATUS_ALIGNED = 16;
+  localparam int STATUS_ARMED   = 21;
+
+  // AFE command words replayed by the module at every wake
+  localparam int          AFE_COMMAND_COUNT = 3;
+  function automatic logic [23:0] afe_command(input int index);
+    case (index)
+      0:       return 24'h000001;
+      1:       return 24'h0A0123;
+      default: return 24'h0B0456;
+    endcase
+  endfunction
+  localparam logic [23:0] PATTERN_ON  = 24'h020001;
+  localparam logic [23:0] PATTERN_OFF = 24'h020000;
+
+  // ------------------------------------------------------------------ results
+  int passed = 0;
+  int failed = 0;
+  int messages = 0;
+
+  task automatic check(input bit condition, input string text);
+    if (condition) begin
+      passed = passed + 1;
+    end else begin
+      failed = failed + 1;
+      $display("%0t FAIL %s", $time, text);
+    end
+  endtask
+
+  // frame checks print their first 100 failures only
+  task automatic check_frame(input bit condition, input string text);
+    if (condition) begin
+      passed = passed + 1;
+    end else begin
+      failed = failed + 1;
+      messages = messages + 1;
+      if (messages <= 100) $display("%0t FAIL %s", $time, text);
+      if (messages == 100) $display("further frame failures not printed");
+    end
+  endtask
+
+  task automatic note(input string text);
+    $display("%0t %s", $time, text);
+  endtask
+
+  // ------------------------------------------------------------------ options
+  string  case_dir;
+  string  scenario;
+  real    timeout_us;
+  real    tolerance_ns;
+  real    recovery_ns;
+  int     skew_ps;
+  int     preroll;
+  int     enable_lead;
+  int     stream_records;
+  int     stream_event;
+  int     enable_margin;
+  real    reset_stagger_ns;
+  real    wake_stagger_ns;
+
+  initial begin
+    if (!$value$plusargs("case=%s", case_dir))        case_dir = "tests/cases/short";
+    if (!$value$plusargs("scenario=%s", scenario))    scenario = "short";
+    if (!$value$plusargs("timeout_us=%f", timeout_us)) timeout_us = 4000.0;
+    if (!$value$plusargs("tolerance_ns=%f", tolerance_ns)) tolerance_ns = 2.0;
+    if (!$value$plusargs("recovery_ns=%f", recovery_ns)) recovery_ns = 20000.0;
+    if (!$value$plusargs("skew_ps=%d", skew_ps))      skew_ps = 0;
+    if (!$value$plusargs("preroll=%d", preroll))      preroll = 2100;
+    if (!$value$plusargs("enable_lead=%d", enable_lead)) enable_lead = -1;
+    if (!$value$plusargs("stream_records=%d", stream_records)) stream_records = 1;
+    if (!$value$plusargs("stream_event=%d", stream_event)) stream_event = 0;
+    if (!$value$plusargs("enable_margin=%d", enable_margin)) enable_margin = 3000;
+    if (!$value$plusargs("reset_stagger_ns=%f", reset_stagger_ns)) reset_stagger_ns = 3170.0;
+    if (!$value$plusargs("wake_stagger_ns=%f", wake_stagger_ns)) wake_stagger_ns = 23000.0;
+  end
+
+  // ------------------------------------------------------------------ case files
+  int          latency;
+  int          shift_value;
+  int          decision_edge;
+  int          afe_pipe;
+  int          event_count;
+  int          seg_start [1:11];
+  int          gain [64];
+
+  logic [35:0] event_entry [1024];
+  int          events_loaded;
+
+  int unsigned table_address [MAX_TABLE];
+  logic [63:0] table_data    [MAX_TABLE];
+  int          table_words;
+
+  logic [767:0] sample_line [MAX_SAMPLES];
+  int           sample_lines;
+
+  int          trigger_edge [MAX_TRIGS];
+  int          triggers;
+
+  int          expect_trigger [MAX_FRAMES];
+  int          expect_sample  [MAX_FRAMES];
+  logic [89:0] expect_frame   [MAX_FRAMES];
+  int          expect_frames;
+  int          frames_of_trigger [MAX_TRIGS];
+
+  bit          case_ok;
+
+  function automatic string path_of(input string name);
+    return {case_dir, "/", name};
+  endfunction
+
+  task automatic read_config();
+    int    file;
+    int    fields;
+    string key;
+    int    value;
+    bit    seen [8];
+    for (int i = 0; i < 8; i++) seen[i] = 1'b0;
+    file = $fopen(path_of("config.txt"), "r");
+    check(file != 0, {"open ", path_of("config.txt")});
+    if (file == 0) return;
+    while (!$feof(file)) begin
+      fields = $fscanf(file, "%s", key);
+      if (fields != 1) break;
+      if (key == "latency")            begin fields = $fscanf(file, "%d", latency);       seen[0] = 1; end
+      else if (key == "shift")         begin fields = $fscanf(file, "%d", shift_value);   seen[1] = 1; end
+      else if (key == "decision_edge") begin fields = $fscanf(file, "%d", decision_edge); seen[2] = 1; end
+      else if (key == "afe_pipe")      begin fields = $fscanf(file, "%d", afe_pipe);      seen[3] = 1; end
+      else if (key == "event_count")   begin fields = $fscanf(file, "%d", event_count);   seen[4] = 1; end
+      else if (key == "seg_start") begin
+        for (int k = 1; k <= 11; k++) begin
+          fields = $fscanf(file, "%d", value);
+          seg_start[k] = value;
+          if (fields != 1) break;
+        end
+        seen[5] = 1;
+      end else if (key == "gain") begin
+        for (int e = 0; e < 64; e++) begin
+          fields = $fscanf(file, "%d", value);
+          gain[e] = value;
+          if (fields != 1) break;
+        end
+        seen[6] = 1;
+      end else if (key == "enable_lead") begin
+        fields = $fscanf(file, "%d", value);
+        if (enable_lead < 0) enable_lead = value;
+      end else begin
+        fields = 0;
+      end
+      check(fields == 1, {"config.txt: cannot parse the line of ", key});
+      if (fields != 1) case_ok = 1'b0;
+    end
+    $fclose(file);
+    for (int i = 0; i < 7; i++) begin
+      check(seen[i], $sformatf("config.txt: field %0d missing", i));
+      if (!seen[i]) case_ok = 1'b0;
+    end
+  endtask
+
+  task automatic read_events();
+    int          file;
+    logic [35:0] entry;
+    file = $fopen(path_of("events.hex"), "r");
+    check(file != 0, {"open ", path_of("events.hex")});
+    events_loaded = 0;
+    if (file == 0) begin case_ok = 1'b0; return; end
+    while (!$feof(file) && events_loaded < 1024) begin
+      if ($fscanf(file, "%h\n", entry) != 1) break;
+      event_entry[events_loaded] = entry;
+      events_loaded = events_loaded + 1;
+    end
+    $fclose(file);
+    check(events_loaded > 0, "events.hex holds no entry");
+  endtask
+
+  task automatic read_table();
+    int          file;
+    int unsigned address;
+    logic [63:0] data;
+    file = $fopen(path_of("table.hex"), "r");
+    check(file != 0, {"open ", path_of("table.hex")});
+    table_words = 0;
+    if (file == 0) begin case_ok = 1'b0; return; end
+    while (!$feof(file) && table_words < MAX_TABLE) begin
+      if ($fscanf(file, "%h %h\n", address, data) != 2) break;
+      table_address[table_words] = address;
+      table_data[table_words] = data;
+      table_words = table_words + 1;
+    end
+    check($feof(file), "table.hex longer than MAX_TABLE or unparsed");
+    $fclose(file);
+  endtask
+
+  task automatic read_samples();
+    int           file;
+    logic [767:0] line;
+    file = $fopen(path_of("samples.hex"), "r");
+    check(file != 0, {"open ", path_of("samples.hex")});
+    sample_lines = 0;
+    if (file == 0) begin case_ok = 1'b0; return; end
+    while (!$feof(file) && sample_lines < MAX_SAMPLES) begin
+      if ($fscanf(file, "%h\n", line) != 1) break;
+      sample_line[sample_lines] = line;
+      sample_lines = sample_lines + 1;
+    end
+    check($feof(file), "samples.hex longer than MAX_SAMPLES or unparsed");
+    $fclose(file);
+  endtask
+
+  task automatic read_triggers();
+    int file;
+    int edge_index;
+    file = $fopen(path_of("triggers.txt"), "r");
+    check(file != 0, {"open ", path_of("triggers.txt")});
+    triggers = 0;
+    if (file == 0) begin case_ok = 1'b0; return; end
+    while (!$feof(file) && triggers < MAX_TRIGS) begin
+      if ($fscanf(file, "%d\n", edge_index) != 1) break;
+      trigger_edge[triggers] = edge_index;
+      triggers = triggers + 1;
+    end
+    check($feof(file), "triggers.txt longer than MAX_TRIGS or unparsed");
+    $fclose(file);
+    check(triggers > 0, "triggers.txt holds no trigger");
+    for (int j = 1; j < triggers; j++)
+      check(trigger_edge[j] > trigger_edge[j - 1], $sformatf("trigger %0d not after trigger %0d", j, j - 1));
+  endtask
+
+  task automatic read_frames();
+    int          file;
+    int          j;
+    int          m;
+    logic [89:0] frame;
+    file = $fopen(path_of("frames.hex"), "r");
+    check(file != 0, {"open ", path_of("frames.hex")});
+    expect_frames = 0;
+    for (int i = 0; i < MAX_TRIGS; i++) frames_of_trigger[i] = 0;
+    if (file == 0) begin case_ok = 1'b0; return; end
+    while (!$feof(file) && expect_frames < MAX_FRAMES) begin
+      if ($fscanf(file, "%d %d %h\n", j, m, frame) != 3) break;
+      expect_frame[expect_frames] = frame;
+      expect_trigger[expect_frames] = j;
+      expect_sample[expect_frames]  = m;
+      if (j >= 0 && j < MAX_TRIGS) frames_of_trigger[j] = frames_of_trigger[j] + 1;
+      expect_frames = expect_frames + 1;
+    end
+    check($feof(file), "frames.hex longer than MAX_FRAMES or unparsed");
+    $fclose(file);
+    for (int i = 0; i < expect_frames; i++) begin
+      check(expect_trigger[i] < triggers, $sformatf("frames.hex line %0d names trigger %0d", i + 1, expect_trigger[i]));
+      if (i > 0)
+        check(expect_slot(i) > expect_slot(i - 1), $sformatf("frames.hex line %0d out of slot order", i + 1));
+    end
+  endtask
+
+  // ------------------------------------------------------------------ time base
+  // REFCLK rising edge n is at REF_FIRST + n * REF_PERIOD; case edge index i is edge base + i.
+  logic   refclk = 1'b0;
+  longint refclk_edges = 0;
+  longint base = -1;
+
+  always #(REF_PERIOD / 2.0) refclk = ~refclk;
+  always @(posedge refclk) refclk_edges = refclk_edges + 1;
+
+  function automatic real edge_time(input longint edge_number);
+    return REF_FIRST + edge_number * REF_PERIOD;
+  endfunction
+
+  function automatic longint expect_slot(input int index);
+    return trigger_edge[expect_trigger[index]] + expect_sample[index] + latency;
+  endfunction
+
+  function automatic longint current_edge();
+    return longint'(($realtime - REF_FIRST) / REF_PERIOD);
+  endfunction
+
+  task automatic wait_edge(input longint edge_number);
+    if (edge_time(edge_number) > $realtime) #(edge_time(edge_number) - $realtime);
+  endtask
+
+  // ------------------------------------------------------------------ analog input
+  logic [63:0][11:0] element_value;
+
+  always @(negedge refclk) begin
+    longint index;
+    index = refclk_edges - base;
+    if (base >= 0 && index >= 0 && index < sample_lines) element_value = sample_line[index];
+    else element_value = '0;
+  end
+
+  function automatic int element_of(input int afe, input int channel);
+    int quadrant;
+    case (afe)
+      0:       quadrant = 0;
+      1:       quadrant = 2;
+      2:       quadrant = 1;
+      default: quadrant = 3;
+    endcase
+    return 8 * (4 * (quadrant / 2) + channel / 4) + 4 * (quadrant % 2) + channel % 4;
+  endfunction
+
+  // distinct skew for every lane of every module, spread over +-skew_ps
+  function automatic logic [15:0] lane_skew(input int module_index, input int afe, input int lane_index);
+    int order;
+    if (skew_ps == 0) return '0;
+    order = ((afe * 8 + lane_index) * 13 + module_index * 7) % 32;
+    return 16'(skew_ps * (2 * order - 31) / 31);
+  endfunction
+
+  // ------------------------------------------------------------------ trigger
+  logic trig = 1'b0;
+  // launched a system clock-to-out after the REFCLK edge
+  real  trig_delay_ns = 3.0;
+
+  task automatic send_triggers();
+    for (int j = 0; j < triggers; j++) begin
+      wait_edge(base + trigger_edge[j]);
+      #(trig_delay_ns);
+      trig = 1'b1;
+      #(REF_PERIOD);
+      trig = 1'b0;
+    end
+  endtask
+
+  // ------------------------------------------------------------------ modules
+  logic [MODULES-1:0] reset_n;
+  logic [MODULES-1:0] afe_standby;
+  bit   [MODULES-1:0] module_ready;
+  bit   [MODULES-1:0] module_done;
+  real                module_aligned_at [MODULES];
+  bit                 closing_request = 1'b0;
+  bit [MODULES-1:0]   module_closed = '0;
+  int                 expected_rejects;
+  int                 expected_underruns;
+  real                offset_of [MODULES];
+  longint             enable_edge [MODULES];
+  bit   [MODULES-1:0] offset_known;
+
+  initial begin
+    reset_n = '0;
+    afe_standby = '1;
+    module_ready = '0;
+    module_done = '0;
+    offset_known = '0;
+  end
+
+  for (genvar mi = 0; mi < MODULES; mi++) begin : unit
+    wire  [31:0] adc_d;
+    wire         bclk_l, fclk_l, bclk_r, fclk_r;
+    wire  [2:0]  link_d;
+    wire         link_clk;
+    wire         sd_clk, sd_cke, sd_cs_n, sd_ras_n, sd_cas_n, sd_we_n;
+    wire  [1:0]  sd_ba;
+    wire  [12:0] sd_a;
+    wire  [1:0]  sd_dqm;
+    wire  [15:0] sd_dq;
+    wire         host_sck, host_cs_n;
+    wire  [3:0]  host_io;
+    wire         afe_sclk, afe_sdata;
+    wire  [3:0]  afe_cs_n;
+    wire         status_aligned, status_irq;
+
+    bf_top dut (
+      .refclk_sys (refclk),
+      .refclk_link(refclk),
+      .trig       (trig),
+      .reset_n    (reset_n[mi]),
+      .adc_d      (adc_d),
+      .bclk_l     (bclk_l),
+      .fclk_l     (fclk_l),
+      .bclk_r     (bclk_r),
+      .fclk_r     (fclk_r),
+      .link_d     (link_d),
+      .link_clk   (link_clk),
+      .sd_clk     (sd_clk),
+      .sd_cke     (sd_cke),
+      .sd_cs_n    (sd_cs_n),
+      .sd_ras_n   (sd_ras_n),
+      .sd_cas_n   (sd_cas_n),
+      .sd_we_n    (sd_we_n),
+      .sd_ba      (sd_ba),
+      .sd_a       (sd_a),
+      .sd_dqm     (sd_dqm),
+      .sd_dq      (sd_dq),
+      .host_sck   (host_sck),
+      .host_cs_n  (host_cs_n),
+      .host_io    (host_io),
+      .afe_sclk   (afe_sclk),
+      .afe_sdata  (afe_sdata),
+      .afe_cs_n   (afe_cs_n),
+      .status_aligned(status_aligned),
+      .status_irq (status_irq)
+    );
+
+    // ---------------------------------------------------------------- AFEs
+    logic [3:0]        afe_bclk;
+    logic [3:0]        afe_fclk;
+    logic [3:0]        afe_pattern;
+    int                afe_words  [4];
+    int                afe_errors [4];
+    int                commands_found [4] = '{0, 0, 0, 0};
+    bit   [3:0]        pattern_seen = '0;
+
+    for (genvar k = 0; k < 4; k++) begin : afe
+      logic [15:0][11:0] analog;
+      logic [7:0][15:0]  skew;
+      for (genvar c = 0; c < 16; c++) begin : channel
+        assign analog[c] = element_value[element_of(k, c)];
+      end
+      for (genvar j = 0; j < 8; j++) begin : lane
+        assign skew[j] = lane_skew(mi, k, j);
+      end
+      afe_model #(.INDEX(k)) model (
+        .refclk       (refclk),
+        .standby      (afe_standby[mi]),
+        .analog       (analog),
+        .pipe_samples (afe_pipe),
+        .lane_skew_ps (skew),
+        .clock_skew_ps(16'd0),
+        .sclk         (afe_sclk),
+        .sdata        (afe_sdata),
+        .cs_n         (afe_cs_n[k]),
+        .lane         (adc_d[8 * k +: 8]),
+        .bclk         (afe_bclk[k]),
+        .fclk         (afe_fclk[k]),
+        .pattern_on   (afe_pattern[k]),
+        .spi_words    (afe_words[k]),
+        .spi_errors   (afe_errors[k])
+      );
+
+      always @(afe_words[k]) begin
+        logic [23:0] word;
+        if (afe_words[k] > 0 && afe_words[k] <= 64) begin
+          word = model.command_log[afe_words[k] - 1];
+          if (commands_found[k] < AFE_COMMAND_COUNT && word == afe_command(commands_found[k]))
+            commands_found[k] = commands_found[k] + 1;
+          if (word == PATTERN_ON) pattern_seen[k] = 1'b1;
+        end
+      end
+    end
+    assign bclk_l = afe_bclk[0];
+    assign fclk_l = afe_fclk[0];
+    assign bclk_r = afe_bclk[3];
+    assign fclk_r = afe_fclk[3];
+
+    // ---------------------------------------------------------------- SDRAM, host, link
+    int sdram_errors, sdram_refreshes, sdram_reads, sdram_writes;
+
+    sdram_model #(.INDEX(mi), .ADDR_BITS(SDRAM_BITS)) sdram (
+      .clk(sd_clk), .cke(sd_cke), .cs_n(sd_cs_n), .ras_n(sd_ras_n), .cas_n(sd_cas_n),
+      .we_n(sd_we_n), .ba(sd_ba), .a(sd_a), .dqm(sd_dqm), .dq(sd_dq),
+      .errors(sdram_errors), .refreshes(sdram_refreshes), .reads(sdram_reads), .writes(sdram_writes)
+    );
+
+    qspi_host host (.sck(host_sck), .cs_n(host_cs_n), .io(host_io));
+
+    logic [89:0] rx_frame;
+    logic        rx_crc_ok;
+    real         rx_time;
+    int          rx_count;
+    logic        rx_locked;
+    int          rx_bad;
+    int          rx_losses;
+    int          rx_clock_stops;
+
+    link_receiver #(.INDEX(mi)) receiver (
+      .link_clk(link_clk), .link_d(link_d),
+      .frame(rx_frame), .frame_crc_ok(rx_crc_ok), .frame_time(rx_time), .frame_count(rx_count),
+      .locked(rx_locked), .bad_frames(rx_bad), .lock_losses(rx_losses), .clock_stops(rx_clock_stops)
+    );
+
+    // ---------------------------------------------------------------- checker state
+    int  next_expect = 0;
+    int  matched = 0;
+    int  missed = 0;
+    int  masked = 0;
+    int  idle_frames = 0;
+    real last_frame_time = -1.0;
+    real frame_time_now = 0.0;
+    int  seen_losses = 0;
+    // Frames may be missing or bad inside these windows. Entry 0 is power-up and
+    // the last entry is the one open now, and misses are judged when the next
+    // frame arrives, so every window is kept.
+    real window_start [16];
+    real window_end   [16];
+    int  windows = 1;
+
+    initial begin
+      window_start[0] = 0.0;
+      window_end[0]   = 1.0e18;
+    end
+
+    task automatic add_window(input real start, input real stop);
+      if (windows < 16) windows = windows + 1;
+      window_start[windows - 1] = start;
+      window_end[windows - 1]   = stop;
+    endtask
+    real masked_after = 1.0e18;
+    int  line_mode [MAX_TRIGS];
+
+    // ---------------------------------------------------------------- register access
+    task automatic write(input logic [15:0] address, input logic [31:0] data);
+      unit[mi].host.write_register(address, data);
+    endtask
+
+    task automatic read(input logic [15:0] address, output logic [31:0] data);
+      unit[mi].host.read_register(address, data);
+    endtask
+
+    task automatic expect_register(input logic [15:0] address, input logic [31:0] mask,
+                                   input logic [31:0] value, input string name);
+      logic [31:0] data;
+      read(address, data);
+      check((data & mask) == (value & mask),
+            $sformatf("module %0d %s = %h, expected %h", mi, name, data & mask, value & mask));
+    endtask
+
+    task automatic wait_port_ready(input real limit_ns);
+      logic [7:0] status;
+      real        start;
+      start = $realtime;
+      do begin
+        unit[mi].host.read_status(status);
+      end while (status[1:0] != 2'b11 && $realtime - start < limit_ns);
+      check(status[1:0] == 2'b11, $sformatf("module %0d port ready (status %b)", mi, status));
+    endtask
+
+    task automatic wait_status_bit(input int index, input real limit_ns, input string name);
+      logic [31:0] data;
+      real         start;
+      start = $realtime;
+      do begin
+        #1000;
+        read(REG_STATUS, data);
+      end while (!data[index] && $realtime - start < limit_ns);
+      check(data[index], $sformatf("module %0d %s within %0.0f us", mi, name, limit_ns / 1000.0));
+    endtask
+
+    // ---------------------------------------------------------------- loading
+    task automatic load_registers();
+      // reset values, read in the first accesses after RESET_N
+      expect_register(REG_CONTROL, '1, 0, "CONTROL reset value");
+      expect_register(REG_LATENCY, '1, 0, "LATENCY reset value");
+      expect_register(REG_AFE_PIPE, '1, 8, "AFE_PIPE reset value");
+      expect_register(REG_EVENT_COUNT, '1, 1024, "EVENT_COUNT reset value");
+      expect_register(REG_GAIN, '1, 1024, "GAIN[0] reset value");
+
+      write(REG_LATENCY, latency);
+      write(REG_SHIFT, shift_value);
+      write(REG_DECISION_EDGE, decision_edge);
+      write(REG_AFE_PIPE, afe_pipe);
+      write(REG_EVENT_COUNT, event_count);
+      for (int k = 1; k <= 11; k++) write(REG_SEG_START1 + k - 1, seg_start[k]);
+      for (int e = 0; e < 64; e++) write(REG_GAIN + e, gain[e]);
+
+      expect_register(REG_ID, '1, 32'h4D574246, "ID");
+      expect_register(REG_VERSION, '1, 32'h00010000, "VERSION");
+      expect_register(REG_LATENCY, 32'hFFF, latency, "LATENCY");
+      expect_register(REG_SHIFT, 32'h7, shift_value, "SHIFT");
+      expect_register(REG_DECISION_EDGE, 32'h3, decision_edge, "DECISION_EDGE");
+      expect_register(REG_AFE_PIPE, 32'h3F, afe_pipe, "AFE_PIPE");
+      expect_register(REG_EVENT_COUNT, 32'h7FF, event_count, "EVENT_COUNT");
+      expect_register(REG_WAKE_TIMEOUT, 32'hFFFF, 1000, "WAKE_TIMEOUT reset value");
+      for (int k = 1; k <= 11; k++)
+        expect_register(REG_SEG_START1 + k - 1, 32'h7FF, seg_start[k], $sformatf("SEG_START%0d", k));
+      for (int e = 0; e < 64; e++)
+        expect_register(REG_GAIN + e, 32'hFFF, gain[e], $sformatf("GAIN[%0d]", e));
+    endtask
+
+    task automatic load_events();
+      write(REG_EVENT_ADDR, 0);
+      for (int i = 0; i < events_loaded; i++) write(REG_EVENT_DATA, event_entry[i][22:0]);
+      expect_register(REG_EVENT_ADDR, 32'h3FF, events_loaded % 1024, "EVENT_ADDR after the table");
+    endtask
+
+    // stream the table words of one record in runs of 16 consecutive words
+    task automatic stream_record(input int record);
+      int          first;
+      int          count;
+      int          i;
+      logic [7:0]  status;
+      real         start;
+      i = 0;
+      count = 0;
+      while (i < table_words) begin
+        if (table_address[i] / 1024 != record) begin
+          i = i + 1;
+          continue;
+        end
+        first = i;
+        while (i < table_words && i - first < 16 && table_address[i] / 1024 == record &&
+               table_address[i] == table_address[first] + (i - first)) begin
+          unit[mi].host.stream_buffer[i - first] = table_data[i];
+          i = i + 1;
+        end
+        check(table_address[first] % 2 == 0, $sformatf("table run at odd word %h", table_address[first]));
+        start = $realtime;
+        do unit[mi].host.read_status(status);
+        while (!(status[2] && status[1:0] == 2'b11) && $realtime - start < 100000.0);
+        check(status[2], $sformatf("module %0d stream FIFO never took 16 words", mi));
+        write(REG_TABLE_ADDR, table_address[first]);
+        unit[mi].host.stream(i - first);
+        count = count + i - first;
+      end
+      unit[mi].host.read_status(status);
+      check(!status[3], $sformatf("module %0d dropped a table write", mi));
+      check(count == 1024, $sformatf("module %0d streamed %0d words of record %0d", mi, count, record));
+    endtask
+
+    int streamed_record [4];
+
+    task automatic load_tables();
+      int words;
+      int record;
+      int streamed;
+      streamed = stream_records < 4 ? stream_records : 4;
+      for (int s = 0; s < 4; s++) streamed_record[s] = -1;
+      for (int s = 0; s < streamed && stream_event + s < events_loaded; s++)
+        streamed_record[s] = event_entry[stream_event + s][11:0];
+
+      // every record except those streamed comes in by backdoor
+      unit[mi].sdram.backdoor_load(path_of("sdram.hex"), 4608 * streamed_record[0],
+                          4608 * streamed_record[0] + 4608, words);
+      note($sformatf("module %0d: %0d SDRAM words preloaded by backdoor", mi, words));
+      for (int s = 0; s < streamed; s++) begin
+        if (streamed_record[s] < 0) continue;
+        record = streamed_record[s];
+        note($sformatf("module %0d: streaming record %0d through the host port", mi, record));
+        stream_record(record);
+      end
+    endtask
+
+    task automatic load_afe_commands();
+      write(REG_AFE_CMD_COUNT, AFE_COMMAND_COUNT);
+      for (int i = 0; i < AFE_COMMAND_COUNT; i++) write(REG_AFE_CMD + i, afe_command(i));
+      write(REG_AFE_PATTERN_ON, PATTERN_ON);
+      write(REG_AFE_PATTERN_OFF, PATTERN_OFF);
+      write(REG_CONTROL, 32'h2);
+    endtask
+
+    // every AFE got the command words in order and ended with the pattern off
+    task automatic check_afe_commands();
+      for (int k = 0; k < 4; k++) begin
+        check(commands_found[k] == AFE_COMMAND_COUNT,
+              $sformatf("module %0d AFE%0d received %0d of %0d command words", mi, k, commands_found[k],
+                        AFE_COMMAND_COUNT));
+        check(pattern_seen[k], $sformatf("module %0d AFE%0d never got the pattern on", mi, k));
+        check(!afe_pattern[k], $sformatf("module %0d AFE%0d left on the training pattern", mi, k));
+        check(afe_errors[k] == 0, $sformatf("module %0d AFE%0d SPI errors %0d", mi, k, afe_errors[k]));
+      end
+    endtask
+
+    task automatic wait_aligned(input string name);
+      logic [31:0] data;
+      real         start;
+      start = $realtime;
+      while (status_aligned !== 1'b1 && $realtime - start < 1000000.0) #100;
+      check(status_aligned === 1'b1, $sformatf("module %0d aligned %s", mi, name));
+      read(REG_STATUS, data);
+      check(data[STATUS_ALIGNED] && !data[8], $sformatf("module %0d STATUS %h after alignment", mi, data));
+      read(REG_WAKE_TIME, data);
+      check(data[15:0] < 200, $sformatf("module %0d WAKE_TIME %0d us", mi, data[15:0]));
+      note($sformatf("module %0d aligned (%s), WAKE_TIME %0d us", mi, name, data[15:0]));
+      read(REG_CAPTURE_PHASE, data);
+      note($sformatf("module %0d CAPTURE_PHASE left %0d right %0d", mi, data[1:0], data[3:2]));
+      expect_register(REG_FAILED_LANES, '1, 0, "FAILED_LANES");
+    endtask
+
+    // ---------------------------------------------------------------- setup flow
+    initial begin : setup
+      wait (case_ok);
+      #(1000.0 + mi * reset_stagger_ns);
+      reset_n[mi] = 1'b1;
+      #(2000.0 + mi * wake_stagger_ns);
+      afe_standby[mi] = 1'b0;
+
+      // the link output is not defined before the port is up
+      wait_port_ready(200000.0);
+      window_end[0] = $realtime + recovery_ns;
+      load_registers();
+      load_events();
+      load_afe_commands();
+      load_tables();
+      wait_aligned("after power-up");
+      check_afe_commands();
+      module_aligned_at[mi] = $realtime;
+
+      // second module sleeps and wakes once more on its own
+      if (mi > 0) begin
+        afe_standby[mi] = 1'b1;
+        #(20000.0 + mi * 3300.0);
+        afe_standby[mi] = 1'b0;
+        #2000;
+        wait_aligned("after a wake");
+        module_aligned_at[mi] = $realtime;
+      end
+
+      // power-up lock and training events are cleared before the run
+      write(REG_STATUS, 32'h7FF);
+      expect_register(REG_STATUS, 32'h7FF, 0, "STATUS sticky bits after clearing");
+
+      if (enable_lead < 0) begin
+        write(REG_CONTROL, 32'h3);
+        enable_edge[mi] = current_edge();
+        wait_status_bit(STATUS_ARMED, 500000.0, "armed");
+      end
+      module_ready[mi] = 1'b1;
+    end
+
+    // ---------------------------------------------------------------- frame checker
+    function automatic bit in_window(input real at);
+      for (int w = 0; w < windows; w++)
+        if (at >= window_start[w] && at <= window_end[w]) return 1'b1;
+      return 1'b0;
+    endfunction
+
+    // An underrun line keeps sync, kind and event, sets invalid and carries beam data 0.
+    function automatic logic [89:0] invalid_version(input logic [89:0] frame);
+      logic [81:0] body;
+      body = {frame[89:74], 1'b1, 1'b0, 64'd0};
+      return {body, frame_crc(body)};
+    endfunction
+
+    // After a trigger in the first fetch, line 0 must underrun and every later line
+    // is valid or underruns as a whole, depending on fetch timing.
+    function automatic logic [89:0] first_fetch_expect(input int index, input logic [89:0] frame);
+      int j;
+      j = expect_trigger[index];
+      if (j == 0) return invalid_version(expect_frame[index]);
+      if (line_mode[j] == 0) line_mode[j] = frame == invalid_version(expect_frame[index]) ? 2 : 1;
+      return line_mode[j] == 2 ? invalid_version(expect_frame[index]) : expect_frame[index];
+    endfunction
+
+    task automatic compare(input int index, input logic [89:0] frame);
+      logic [89:0] mask;
+      logic [89:0] expected;
+      mask = '1;
+      expected = scenario == "first_fetch" ? first_fetch_expect(index, frame) : expect_frame[index];
+      if (frame_time_now >= masked_after) begin
+        mask = {16'hFFFF, 74'h0};
+        masked = masked + 1;
+        if (frame[73]) check_frame(frame[72:8] == '0, $sformatf("module %0d invalid frame with data %h", mi, frame));
+      end
+      check_frame((frame & mask) == (expected & mask),
+            $sformatf("module %0d trigger %0d sample %0d: frame %h, expected %h", mi,
+                      expect_trigger[index], expect_sample[index], frame, expected));
+      matched = matched + 1;
+    endtask
+
+    always @(rx_count) begin : frame_check
+      logic [89:0] frame;
+      real         at;
+      longint      slot;
+      real         residual;
+      frame = rx_frame;
+      at = rx_time;
+      frame_time_now = at;
+
+      if (rx_losses != seen_losses) begin
+        seen_losses = rx_losses;
+        last_frame_time = -1.0;
+      end
+
+      if (rx_count == 0) begin
+        // initial value
+      end else if (!rx_crc_ok) begin
+        check_frame(in_window(at), $sformatf("module %0d bad frame %h", mi, frame));
+      end else begin
+        // one frame every slot
+        if (last_frame_time >= 0.0 && !in_window(at) && !in_window(last_frame_time))
+          check_frame(at - last_frame_time > REF_PERIOD - tolerance_ns && at - last_frame_time < REF_PERIOD + tolerance_ns,
+                $sformatf("module %0d frame spacing %0.3f ns", mi, at - last_frame_time));
+        last_frame_time = at;
+
+        if (frame[85:84] == KIND_IDLE) begin
+          idle_frames = idle_frames + 1;
+          if (frame[83:8] != '0 || idle_frames % 1000 == 1)
+            check_frame(frame[83:8] == '0, $sformatf("module %0d idle frame %h", mi, frame));
+        end else if (base < 0 || expect_frames == 0) begin
+          check_frame(1'b0, $sformatf("module %0d frame %h before the first trigger", mi, frame));
+        end else if (!offset_known[mi]) begin
+          slot = base + expect_slot(0);
+          offset_of[mi] = at - edge_time(slot);
+          offset_known[mi] = 1'b1;
+          note($sformatf("module %0d: first frame starts %0.3f ns into its link slot", mi, offset_of[mi]));
+          check_frame(offset_of[mi] >= 0.0 && offset_of[mi] < REF_PERIOD,
+                $sformatf("module %0d first frame starts %0.3f ns from its link slot", mi, offset_of[mi]));
+          compare(0, frame);
+          next_expect = 1;
+        end else begin
+          slot = longint'((at - offset_of[mi] - REF_FIRST) / REF_PERIOD);
+          residual = at - edge_time(slot) - offset_of[mi];
+          check_frame(residual > -tolerance_ns && residual < tolerance_ns,
+                $sformatf("module %0d frame %0.3f ns off the slot grid", mi, residual));
+          while (next_expect < expect_frames && base + expect_slot(next_expect) < slot) begin
+            // a frame already on the wire when the window opens may be cut too
+            check_frame(in_window(edge_time(base + expect_slot(next_expect)) + offset_of[mi] + REF_PERIOD),
+                  $sformatf("module %0d frame of trigger %0d sample %0d missing", mi,
+                            expect_trigger[next_expect], expect_sample[next_expect]));
+            missed = missed + 1;
+            next_expect = next_expect + 1;
+          end
+          if (next_expect >= expect_frames || base + expect_slot(next_expect) > slot) begin
+            check_frame(1'b0, $sformatf("module %0d unexpected frame in slot %0d after case edge 0: %h",
+                                  mi, slot - base, frame));
+          end else begin
+            compare(next_expect, frame);
+            next_expect = next_expect + 1;
+          end
+        end
+      end
+      if (next_expect >= expect_frames && expect_frames > 0) module_done[mi] = 1'b1;
+    end
+
+    // ---------------------------------------------------------------- scenario actions
+    function automatic longint line_end(input int j);
+      return base + trigger_edge[j] + latency + event_entry[j % event_count][22:12] + 1;
+    endfunction
+
+    function automatic longint line_middle(input int j);
+      return base + trigger_edge[j] + latency + (event_entry[j % event_count][22:12] + 1) / 2;
+    endfunction
+
+    task automatic open_window(input real hold_until);
+      add_window($realtime, hold_until > $realtime + recovery_ns ? hold_until : $realtime + recovery_ns);
+      note($sformatf("module %0d: frames may be missing until %0.3f us", mi, window_end[windows - 1] / 1000.0));
+    endtask
+
+    // A dp reset restarts the event number at 0, so the lines after it are
+    // expected with their new event, length and kind. Their beam data are not in
+    // the case, and a line formed while the lanes retrain may be flagged invalid.
+    int first_after_reset = 0;
+
+    task automatic expect_after_dp_reset();
+      int          keep;
+      int          event_index;
+      int          length;
+      longint      accepted_edge;
+      int          accepted_length;
+      logic [1:0]  kind;
+      keep = 0;
+      while (keep < triggers && edge_time(base + trigger_edge[keep]) < $realtime + 1000.0) keep = keep + 1;
+      first_after_reset = keep;
+      while (expect_frames > 0 && expect_trigger[expect_frames - 1] >= keep) expect_frames = expect_frames - 1;
+      accepted_edge = -100000;
+      accepted_length = 0;
+      for (int j = keep; j < triggers; j++) begin
+        event_index = (j - keep) % event_count;
+        length = event_entry[event_index][22:12] + 1;
+        if (trigger_edge[j] - accepted_edge < accepted_length + 80) continue;
+        accepted_edge = trigger_edge[j];
+        accepted_length = length;
+        for (int m = 0; m < length && expect_frames < MAX_FRAMES; m++) begin
+          kind = m == length - 1 ? KIND_LAST : m == 0 ? KIND_FIRST : KIND_BODY;
+          expect_trigger[expect_frames] = j;
+          expect_sample[expect_frames]  = m;
+          expect_frame[expect_frames]   = {FRAME_SYNC, kind, 10'(event_index), 74'd0};
+          expect_frames = expect_frames + 1;
+        end
+      end
+      note($sformatf("module %0d: triggers from %0d on are expected with event numbers from 0", mi, keep));
+    endtask
+
+    // The first trigger after a reset sets the slot phase and the link measures
+    // its grid again, so frames may be cut for two grid measurements (32 slots).
+    task automatic phase_window(input int j);
+      wait_edge(base + trigger_edge[j]);
+      add_window($realtime, $realtime + 32 * REF_PERIOD + 1000.0);
+    endtask
+
+    initial begin : first_phase
+      wait (base >= 0);
+      phase_window(0);
+    end
+
+    int rewritten;
+    bit actions_done = 1'b0;
+
+    initial begin : actions
+      rewritten = 0;
+      wait (base >= 0);
+      if (enable_lead >= 0) begin
+        wait_edge(base + trigger_edge[0] - enable_lead - 7);
+        write(REG_CONTROL, 32'h3);
+        note($sformatf("module %0d: ENABLE set %0d samples before the first trigger", mi, enable_lead));
+      end
+      if (scenario == "link_reset") begin
+        wait_edge(line_middle(0));
+        open_window(0.0);
+        write(REG_COMMAND, 32'(1) << COMMAND_RESET_LINK);
+        note($sformatf("module %0d: link reset in mid-line", mi));
+      end else if (scenario == "dp_reset") begin
+        wait_edge(line_middle(0));
+        open_window(edge_time(line_end(0)));
+        masked_after = $realtime;
+        write(REG_COMMAND, 32'(1) << COMMAND_RESET_DP);
+        note($sformatf("module %0d: dp reset in mid-line", mi));
+        expect_after_dp_reset();
+        if (first_after_reset < triggers) phase_window(first_after_reset);
+      end else if (scenario == "link_lock") begin
+        wait_edge(line_middle(0));
+        open_window(0.0);
+        drop_lock($sformatf("unit[%0d]*link", mi), 2000.0);
+      end else if (scenario == "host_during_fetch") begin
+        wait_edge(base + trigger_edge[0]);
+        for (int e = 0; e < events_loaded && e < 2; e++) begin
+          note($sformatf("module %0d: rewriting record %0d during the lines", mi, event_entry[e][11:0]));
+          stream_record(event_entry[e][11:0]);
+          rewritten = rewritten + 1;
+        end
+      end
+      actions_done = 1'b1;
+    end
+
+    // ---------------------------------------------------------------- first access after a reset
+    // Every write either lands or is flagged dropped, and the first clean pair
+    // of accesses after the domain is back must succeed.
+    task automatic first_access(input int domain, input string name);
+      logic [7:0]  status_before;
+      logic [7:0]  status_after;
+      logic [31:0] readback;
+      logic [31:0] value;
+      bit          landed;
+      int          attempts;
+      landed = 1'b0;
+      attempts = 0;
+      write(REG_COMMAND, 32'(1) << domain);
+      while (!landed && attempts < 200) begin
+        value = 2000 + attempts;
+        unit[mi].host.read_status(status_before);
+        write(REG_WAKE_TIMEOUT, value);
+        read(REG_WAKE_TIMEOUT, readback);
+        unit[mi].host.read_status(status_after);
+        landed = readback[15:0] == value[15:0] && !status_after[3];
+        if (!landed)
+          check(status_after[3] || readback == 0 || status_before[1:0] != 2'b11 || status_after[1:0] != 2'b11,
+                $sformatf("module %0d %s reset: write lost silently, read %h", mi, name, readback));
+        attempts = attempts + 1;
+      end
+      check(landed, $sformatf("module %0d register access after the %s reset", mi, name));
+      note($sformatf("module %0d: %s reset, access landed after %0d attempts", mi, name, attempts));
+      write(REG_WAKE_TIMEOUT, 1000);
+    endtask
+
+    // 16 table words into a spare record right after a mem reset
+    localparam int SPARE_RECORD = 3000;
+
+    function automatic logic [63:0] spare_word(input int w);
+      return {32'hC0DE0000 | w, 32'h12345678 ^ (w * 32'h01010101)};
+    endfunction
+
+    // Table writes wait behind fetches, which hold the SDRAM for up to two events
+    // after a mem reset, so the words are polled for up to 300 us.
+    task automatic wait_pairs(input int address, input int first_word, input int pairs, output int equal);
+      logic [143:0] pair;
+      real          start;
+      start = $realtime;
+      do begin
+        #1000;
+        equal = 0;
+        for (int i = 0; i < pairs; i++) begin
+          pair = {ecc_encode(spare_word(first_word + 2 * i + 1)), ecc_encode(spare_word(first_word + 2 * i))};
+          for (int k = 0; k < 9; k++)
+            if (unit[mi].sdram.peek(address + 9 * i + k) === pair[16 * k +: 16]) equal = equal + 1;
+        end
+      end while (equal != 9 * pairs && $realtime - start < 300000.0);
+    endtask
+
+    task automatic first_stream();
+      logic [7:0]   status;
+      int           equal;
+      do unit[mi].host.read_status(status);
+      while (status[1:0] != 2'b11 || !status[2]);
+      for (int w = 0; w < 16; w++) unit[mi].host.stream_buffer[w] = spare_word(w);
+      write(REG_TABLE_ADDR, SPARE_RECORD * 1024);
+      unit[mi].host.stream(16);
+      unit[mi].host.read_status(status);
+      check(!status[3], $sformatf("module %0d table stream after mem reset dropped", mi));
+      wait_pairs(4608 * SPARE_RECORD, 0, 8, equal);
+      check(equal == 72, $sformatf("module %0d %0d of 72 SDRAM words written after the first stream", mi, equal));
+    endtask
+
+    // ---------------------------------------------------------------- access at the end of a lock-loss reset
+    // PLL_SYS LOCK returns on a known REFCLK edge, so the last SCK edge of one
+    // access is swept across the release of rst_dp and rst_mem in 7.5 ns steps.
+    // Every write must either land whole or be flagged dropped.
+    localparam real LOCK_DROP_NS = 1000.0;
+    localparam real WRITE_TAIL_NS = 310.0;
+    localparam real STREAM_TAIL_NS = 40.0 + 33 * 20.0 + 10.0;
+
+    task automatic wait_ready_collect(input logic [1:0] ready, output bit dropped_seen);
+      logic [7:0] status;
+      real        start;
+      dropped_seen = 1'b0;
+      start = $realtime;
+      do begin
+        unit[mi].host.read_status(status);
+        dropped_seen = dropped_seen | status[3];
+      end while ((status[1:0] & ready) != ready && $realtime - start < 200000.0);
+      check((status[1:0] & ready) == ready, $sformatf("module %0d port back after a lock loss", mi));
+    endtask
+
+    task automatic lock_return_edge(output real lock_return);
+      longint edge_number;
+      edge_number = current_edge() + 2;
+      wait_edge(edge_number);
+      #1;
+      drop_lock($sformatf("unit[%0d]*sys", mi), LOCK_DROP_NS);
+      lock_return = edge_time(edge_number + 1) + LOCK_DROP_NS;
+    endtask
+
+    task automatic lock_sweep_registers(input int trials);
+      real         lock_return;
+      real         offset;
+      logic [31:0] previous;
+      logic [31:0] readback;
+      logic [31:0] value;
+      bit          dropped_seen;
+      int          landed;
+      landed = 0;
+      read(REG_WAKE_TIMEOUT, previous);
+      wait_ready_collect(2'b01, dropped_seen);
+      for (int k = 0; k < trials; k++) begin
+        offset = -150.0 + 7.5 * k;
+        value = 4000 + k;
+        lock_return_edge(lock_return);
+        #(lock_return + offset - WRITE_TAIL_NS - $realtime);
+        write(REG_WAKE_TIMEOUT, value);
+        wait_ready_collect(2'b01, dropped_seen);
+        read(REG_WAKE_TIMEOUT, readback);
+        if (readback[15:0] == value[15:0]) begin
+          landed = landed + 1;
+          check(!dropped_seen, $sformatf("module %0d write %0.1f ns from LOCK return landed but flagged dropped",
+                                          mi, offset));
+        end else begin
+          check(dropped_seen && readback == previous,
+                $sformatf("module %0d write %0.1f ns from LOCK return lost silently (read %h)", mi, offset, readback));
+        end
+        previous = readback;
+      end
+      note($sformatf("module %0d: %0d of %0d register writes around the dp reset release landed", mi, landed, trials));
+      check(landed > 0 && landed < trials, $sformatf("module %0d sweep did not straddle the reset release", mi));
+      write(REG_WAKE_TIMEOUT, 1000);
+    endtask
+
+    task automatic lock_sweep_stream(input int trials);
+      real          lock_return;
+      real          offset;
+      bit           dropped_seen;
+      logic [143:0] pair;
+      int           address;
+      int           equal;
+      int           untouched;
+      int           landed;
+      landed = 0;
+      for (int k = 0; k < trials; k++) begin
+        address = 4608 * SPARE_RECORD + 9 * k;
+        for (int i = 0; i < 9; i++) unit[mi].sdram.poke(address + i, 16'hDEAD);
+        wait_ready_collect(2'b11, dropped_seen);
+        write(REG_TABLE_ADDR, SPARE_RECORD * 1024 + 2 * k);
+        unit[mi].host.stream_buffer[0] = spare_word(2 * k);
+        unit[mi].host.stream_buffer[1] = spare_word(2 * k + 1);
+        offset = -150.0 + 7.5 * k;
+        lock_return_edge(lock_return);
+        #(lock_return + offset - STREAM_TAIL_NS - $realtime);
+        unit[mi].host.stream(2);
+        wait_ready_collect(2'b11, dropped_seen);
+        if (dropped_seen) #20000;
+        else wait_pairs(address, 2 * k, 1, equal);
+        equal = 0;
+        untouched = 0;
+        pair = {ecc_encode(spare_word(2 * k + 1)), ecc_encode(spare_word(2 * k))};
+        for (int i = 0; i < 9; i++) begin
+          if (unit[mi].sdram.peek(address + i) === pair[16 * i +: 16]) equal = equal + 1;
+          if (unit[mi].sdram.peek(address + i) === 16'hDEAD) untouched = untouched + 1;
+        end
+        if (equal == 9) landed = landed + 1;
+        check(equal == 9 && !dropped_seen || untouched == 9 && dropped_seen,
+              $sformatf("module %0d stream %0.1f ns from LOCK return: %0d words written, %0d untouched, dropped %b",
+                        mi, offset, equal, untouched, dropped_seen));
+      end
+      note($sformatf("module %0d: %0d of %0d table words around the mem reset release landed", mi, landed, trials));
+    endtask
+
+    // ---------------------------------------------------------------- closing checks
+    initial begin : closing
+      logic [31:0] data;
+      int          compared;
+      int          mismatches;
+      wait (closing_request && actions_done);
+
+      check(next_expect >= expect_frames,
+            $sformatf("module %0d: %0d of %0d expected frames never arrived", mi,
+                      expect_frames - next_expect, expect_frames));
+      note($sformatf("module %0d: %0d frames compared (%0d on sync and kind only), %0d missed in reset windows, %0d idle",
+                     mi, matched, masked, missed, idle_frames));
+      if (masked > 0)
+        note($sformatf("module %0d: %0d frames after the dp reset checked on sync, kind and event", mi, masked));
+
+      // LINK_CLK may stop only while PLL_LINK is unlocked
+      if (scenario != "link_lock")
+        check(rx_clock_stops == 0, $sformatf("module %0d LINK_CLK stopped %0d times while locked", mi,
+                                             rx_clock_stops));
+
+      read(REG_STATUS, data);
+      note($sformatf("module %0d: STATUS %h", mi, data));
+      check(!data[2], $sformatf("module %0d trig_phase_error set", mi));
+      check(!data[8], $sformatf("module %0d align_failed set", mi));
+      check(data[10:9] == 2'b00, $sformatf("module %0d capture alarm set (left %b, right %b)", mi, data[9], data[10]));
+      check(!data[0], $sformatf("module %0d pll_sys_lost set", mi));
+      check(data[1] == (scenario == "link_lock"), $sformatf("module %0d pll_link_lost %b", mi, data[1]));
+      if (data[1]) write(REG_STATUS, 32'h2);
+      if (scenario == "dp_reset") begin
+        expect_register(REG_EVENT_NUMBER, 32'h3FF, (triggers - first_after_reset) % event_count,
+                        "EVENT_NUMBER after the dp reset");
+      end else begin
+        expect_register(REG_REJECTS, 32'hFFFF, expected_rejects, "REJECTS");
+        expect_register(REG_EVENT_NUMBER, 32'h3FF, triggers % event_count, "EVENT_NUMBER");
+      end
+      if (scenario == "ecc") begin
+        read(REG_ECC_CORRECTED, data);
+        check(data[15:0] >= 2, $sformatf("module %0d ECC_CORRECTED %0d, the case holds 2", mi, data));
+        read(REG_ECC_UNCORR, data);
+        check(data[15:0] >= 2, $sformatf("module %0d ECC_UNCORRECTABLE %0d, the case holds 2", mi, data));
+      end else begin
+        expect_register(REG_ECC_CORRECTED, 32'hFFFF, 0, "ECC_CORRECTED");
+        expect_register(REG_ECC_UNCORR, 32'hFFFF, 0, "ECC_UNCORRECTABLE");
+      end
+      if (scenario == "first_fetch") begin
+        int underran;
+        underran = 1;
+        for (int j = 1; j < triggers; j++) if (line_mode[j] == 2) underran = underran + 1;
+        note($sformatf("module %0d: %0d lines underran after the trigger in the first fetch", mi, underran));
+        expect_register(REG_UNDERRUNS, 32'hFFFF, underran, "UNDERRUNS");
+      end else if (scenario != "ecc" && scenario != "dp_reset") begin
+        expect_register(REG_UNDERRUNS, 32'hFFFF, expected_underruns, "UNDERRUNS");
+      end
+      expect_register(REG_LINK_STATUS, 32'h1, 1, "LINK_STATUS grid valid");
+
+      for (int s = 0; s < 4 + rewritten; s++) begin
+        int record;
+        record = s < 4 ? streamed_record[s] : event_entry[s - 4][11:0];
+        if (record < 0) continue;
+        unit[mi].sdram.backdoor_compare(path_of("sdram.hex"), 4608 * record, 4608 * record + 4608,
+                                        compared, mismatches);
+        check(compared == 4608 && mismatches == 0,
+              $sformatf("module %0d record %0d in SDRAM: %0d words compared, %0d differ", mi,
+                        record, compared, mismatches));
+      end
+
+      if (scenario == "first_access") begin
+        add_window($realtime, 1.0e18);
+        lock_sweep_registers(40);
+        lock_sweep_stream(40);
+        expect_register(REG_LATENCY, 32'hFFF, latency, "LATENCY after lock losses");
+        expect_register(REG_GAIN + 5, 32'hFFF, gain[5], "GAIN[5] after lock losses");
+        expect_register(REG_AFE_CMD + 1, 32'hFFFFFF, afe_command(1), "AFE_CMD[1] after lock losses");
+        first_access(COMMAND_RESET_DP, "dp");
+        first_access(COMMAND_RESET_MEM, "mem");
+        first_stream();
+        first_access(COMMAND_RESET_LINK, "link");
+        first_access(COMMAND_RESET_ADC, "adc");
+        wait_aligned("after an adc reset");
+        window_end[windows - 1] = $realtime + recovery_ns;
+        #(recovery_ns + 5000.0);
+        check(rx_locked && $realtime - last_frame_time < 1000.0,
+              $sformatf("module %0d link frames after the resets", mi));
+      end
+
+      check(sdram_errors == 0, $sformatf("module %0d SDRAM model errors %0d", mi, sdram_errors));
+      check(sdram_refreshes > 0, $sformatf("module %0d no SDRAM refresh", mi));
+      for (int k = 0; k < 4; k++)
+        check(afe_errors[k] == 0, $sformatf("module %0d AFE%0d SPI errors %0d", mi, k, afe_errors[k]));
+      module_closed[mi] = 1'b1;
+    end
+  end
+
+  // ------------------------------------------------------------------ main flow
+
+  task automatic drop_lock(input string match, input real length_ns);
+    import ehxplll_hook::*;
+    drop(match, length_ns);
+  endtask
+
+  function automatic longint last_slot();
+    if (expect_frames == 0) return trigger_edge[triggers - 1] + latency;
+    return expect_slot(expect_frames - 1);
+  endfunction
+
+  task automatic check_case();
+    int length;
+    int invalid [MAX_TRIGS];
+    expected_rejects = 0;
+    expected_underruns = 0;
+    for (int j = 0; j < triggers; j++) invalid[j] = 0;
+    for (int i = 0; i < expect_frames; i++)
+      if (expect_frame[i][73]) invalid[expect_trigger[i]] = invalid[expect_trigger[i]] + 1;
+    for (int j = 0; j < triggers; j++) begin
+      if (frames_of_trigger[j] > 0 && invalid[j] == frames_of_trigger[j])
+        expected_underruns = expected_underruns + 1;
+      length = event_entry[j % event_count][22:12] + 1;
+      if (frames_of_trigger[j] == 0) expected_rejects = expected_rejects + 1;
+      else check(frames_of_trigger[j] == length,
+                 $sformatf("frames.hex: trigger %0d has %0d frames, line length %0d", j,
+                           frames_of_trigger[j], length));
+    end
+    if (scenario == "short") begin
+      int odd;
+      int even;
+      odd = 0;
+      even = 0;
+      for (int j = 1; j < triggers; j++)
+        if ((trigger_edge[j] - trigger_edge[j - 1]) % 2) odd = odd + 1;
+        else even = even + 1;
+      check(odd > 0 && even > 0, $sformatf("case has %0d odd and %0d even trigger spacings", odd, even));
+    end
+  endtask
+
+  initial begin : main
+    longint latest;
+    longint aligned_edge;
+    case_ok = 1'b1;
+    read_config();
+    read_events();
+    read_table();
+    read_samples();
+    read_triggers();
+    if (case_ok) read_frames();
+    if (case_ok) check_case();
+    note($sformatf("case %s: %0d events, %0d table words, %0d sample lines, %0d triggers, %0d frames",
+                   case_dir, events_loaded, table_words, sample_lines, triggers, expect_frames));
+    if (!case_ok) finish();
+
+    wait (&module_ready);
+
+    // case edge 0 comes once the delay lines hold only zero samples
+    latest = current_edge() + 8;
+    for (int i = 0; i < MODULES; i++) begin
+      aligned_edge = longint'((module_aligned_at[i] - REF_FIRST) / REF_PERIOD) + preroll;
+      if (aligned_edge > latest) latest = aligned_edge;
+    end
+    for (int i = 0; i < MODULES; i++)
+      if (enable_lead < 0 && enable_edge[i] + enable_margin - trigger_edge[0] > latest)
+        latest = enable_edge[i] + enable_margin - trigger_edge[0];
+    if (enable_lead >= 0 && latest + trigger_edge[0] - enable_lead - 8 < current_edge() + 8)
+      latest = current_edge() + 16 + enable_lead - trigger_edge[0];
+    base = latest;
+    note($sformatf("case edge 0 is REFCLK edge %0d, first trigger at %0.3f us", base,
+                   edge_time(base + trigger_edge[0]) / 1000.0));
+
+    send_triggers();
+    while (!(&module_done) && $realtime < edge_time(base + last_slot() + 200)) #1000;
+    #2000;
+    closing_request = 1'b1;
+    wait (&module_closed);
+    if (MODULES > 1)
+      check(offset_known[0] && offset_known[MODULES - 1] && offset_of[MODULES - 1] - offset_of[0] < tolerance_ns &&
+            offset_of[0] - offset_of[MODULES - 1] < tolerance_ns,
+            $sformatf("modules 0 and 1 frame offsets %0.3f and %0.3f ns", offset_of[0], offset_of[MODULES - 1]));
+    finish();
+  end
+
+  initial begin : watchdog
+    #1000;
+    while ($realtime < timeout_us * 1000.0) #10000;
+    check(1'b0, $sformatf("time-out at %0.1f us", timeout_us));
+    finish();
+  end
+
+  task automatic finish();
+    $display("%0d passed, %0d failed", passed, failed);
+    if (failed > 0) $fatal(1);
+    $finish;
+  endtask
+
+endmodule
