@@ -232,9 +232,11 @@ def render_rst(rows, pins):
 
     out += [
         "The receivers of a side share one edge clock, taken from the bit clock through the",
-        "edge clock bridge into both banks of the side. The table below gives the lanes in each",
-        "bank, and the mask has bit i set for side lane i in the bank without the bit clock",
-        "(bit 18 on the left and bit 14 on the right stand for the frame clock).",
+        "edge clock bridge into both banks of the side, and one CLKDIVF per side clocks both",
+        "banks. The table below gives the lanes in each bank. The mask has bit i set for side",
+        "lane i in the bank without the bit clock (bit 18 on the left and bit 14 on the right",
+        "stand for the frame clock). It is the SECOND_BANK value of adc_top for a build with a",
+        "second divider in that bank, and bf_top sets SECOND_BANK to 0.",
         "",
     ]
     body = []

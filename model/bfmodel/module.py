@@ -32,7 +32,7 @@ class Config:
     seg_start: list
     gain: list
     event_count: int
-    decision_edge: int = 0
+    decision_edge: int = 2
     afe_pipe: int = 8
 
 

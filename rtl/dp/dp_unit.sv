@@ -50,10 +50,11 @@ module dp_unit (
 `ifndef SYNTHESIS
   // ---------------------------------------------------------------- read on the write edge
   // A DP16KD word read on its own write edge returns undefined data, which the
-  // behavioural bank hides, so a valid tap that does this is flagged here.
+  // behavioural bank hides, so a valid tap that does this is flagged here. Taps of an invalid
+  // line (underrun, uncorrectable coefficients) run from stale state and their data is dropped.
   always_ff @(posedge clk) begin
     for (int c = 0; c < 4; c++) begin
-      assert (!(interp.tag_pipe[1].valid &&
+      assert (!(interp.tag_pipe[1].valid && !interp.tag_pipe[1].invalid &&
                 ((frontend.write_even[c] && frontend.write_word == even_word[c]) ||
                  (frontend.write_odd[c]  && frontend.write_word == odd_word[c]))))
         else $error("tap of column %0d reads a delay line word on its write edge", c);

@@ -53,9 +53,10 @@ module link_top
     );
   end
 
-  // forwarded clock, rising with every even bit
+  // forwarded clock, rising with every even bit; it keeps running through a link reset so the
+  // receiver keeps its clock while LINK_D is held low
   ODDRX2F clock_cell (
-    .SCLK(clk_link), .ECLK(eclk_link), .RST(rst_link),
+    .SCLK(clk_link), .ECLK(eclk_link), .RST(1'b0),
     .D0(1'b1), .D1(1'b0), .D2(1'b1), .D3(1'b0),
     .Q(serial[3])
   );

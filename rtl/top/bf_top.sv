@@ -72,6 +72,7 @@ module bf_top (
   cfg_t       cfg;
   gen_stat_t  gen_stat;
   adc_stat_t  adc_stat;
+  adc_stat_t  adc_stat_host;
   dp_stat_t   dp_stat;
   link_stat_t link_stat;
 
@@ -288,7 +289,7 @@ module bf_top (
     .cfg           (cfg),
     .command       (command),
     .gen_stat      (gen_stat),
-    .adc_stat      (adc_stat),
+    .adc_stat      (adc_stat_host),
     .dp_stat       (dp_stat),
     .link_stat     (link_stat),
     .pll_sys_lost  (pll_sys_lost),
@@ -307,5 +308,27 @@ module bf_top (
   assign host_io_i = host_io;
 
   assign status_aligned = adc_stat.aligned;
+
+  // ---------------------------------------------------------------- capture alarms before a TRIG
+  // After a dp reset the slot phase runs free until the first TRIG, so a capture phase measured
+  // against it means nothing; the alarms reach the host only once a TRIG has set the phase.
+  logic [1:0] trig_sample;
+  logic       phase_set;
+
+  always_ff @(posedge clk_dp) begin
+    if (rst_dp) begin
+      trig_sample <= '0;
+      phase_set   <= 1'b0;
+    end else begin
+      trig_sample <= {trig_sample[0], trig};
+      if (trig_sample == 2'b01) phase_set <= 1'b1;
+    end
+  end
+
+  always_comb begin
+    adc_stat_host             = adc_stat;
+    adc_stat_host.alarm_left  = adc_stat.alarm_left  && phase_set;
+    adc_stat_host.alarm_right = adc_stat.alarm_right && phase_set;
+  end
 
 endmodule
