@@ -871,8 +871,10 @@ module tb_top #(
       return base + trigger_edge[j] + latency + (event_entry[j % event_count][22:12] + 1) / 2;
     endfunction
 
+    // A window opens one frame early, because a reset can cut the frame already on the wire,
+    // whose start time is before the reset.
     task automatic open_window(input real hold_until);
-      add_window($realtime, hold_until > $realtime + recovery_ns ? hold_until : $realtime + recovery_ns);
+      add_window($realtime - REF_PERIOD, hold_until > $realtime + recovery_ns ? hold_until : $realtime + recovery_ns);
       note($sformatf("module %0d: frames may be missing until %0.3f us", mi, window_end[windows - 1] / 1000.0));
     endtask
 
