@@ -10,7 +10,7 @@ RTL_UNIT_DIRS := rtl/adc rtl/gen rtl/dp rtl/link rtl/mem rtl/host
 RTL_UNIT_PKGS := $(sort $(foreach dir,$(RTL_UNIT_DIRS),$(wildcard $(dir)/*_pkg.sv)))
 RTL_UNITS     := $(RTL_UNIT_PKGS) $(filter-out $(RTL_UNIT_PKGS),$(sort $(foreach dir,$(RTL_UNIT_DIRS),$(wildcard $(dir)/*.sv))))
 RTL_VLT       := $(sort $(foreach dir,$(RTL_UNIT_DIRS),$(wildcard $(dir)/*.vlt)))
-RTL_TOP      := rtl/top/clock_reset.sv rtl/top/bf_top.sv
+RTL_TOP      := rtl/top/stream_register.sv rtl/top/clock_reset.sv rtl/top/bf_top.sv
 RTL_ALL      := $(RTL_PKG) $(RTL_COMMON) $(RTL_UNITS) $(RTL_TOP)
 
 SYNTH_DIR    := $(BUILD)/synth

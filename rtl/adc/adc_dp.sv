@@ -137,12 +137,16 @@ module adc_dp #(
   logic [15:0] index_next;
   logic        take;
 
-  assign take       = phase == 2'd0;
+  assign take = phase == 2'd0;
+
   // A window that closes on phase 0 closes on the take cycle itself and is taken one slot later
   // than a window closing on phase 1, 2 or 3, so those edges take one slot less off the slot
   // number. The index then stays the same for every decision edge whose quiet ticks hold the
-  // arrival.
-  assign index_next = slot - 16'(INDEX_OFFSET) - 16'(cfg.afe_pipe) + 16'(cfg.decision_edge != 2'd0);
+  // arrival. It is registered from the slot number of the cycle before the take, which is always
+  // one less, so the adder stays off the path into the test patterns.
+  always_ff @(posedge clk_dp) begin
+    index_next <= slot + 16'd1 - 16'(INDEX_OFFSET) - 16'(cfg.afe_pipe) + 16'(cfg.decision_edge != 2'd0);
+  end
 
   always_ff @(posedge clk_dp) begin
     if (rst_dp) begin

@@ -107,6 +107,9 @@ module bf_top (
   logic        table_valid;
   logic [64:0] table_entry;
   logic        table_pop;
+  logic        fifo_valid;
+  logic [64:0] fifo_entry;
+  logic        fifo_pop;
   logic        mem_ready;
 
   // ---------------------------------------------------------------- ADC receive and wake
@@ -234,6 +237,19 @@ module bf_top (
   );
 
   // ---------------------------------------------------------------- SDRAM and fetch
+  // The stream FIFO's block RAM output crosses the die to the SDRAM controller, so a register
+  // stage sits between them (the routed run missed 100 MHz on that path by 0.07 ns).
+  stream_register #(.WIDTH(65)) table_stage (
+    .clk       (clk_mem),
+    .rst       (rst_mem),
+    .in_valid  (fifo_valid),
+    .in_data   (fifo_entry),
+    .in_pop    (fifo_pop),
+    .out_valid (table_valid),
+    .out_data  (table_entry),
+    .out_pop   (table_pop)
+  );
+
   logic [15:0] sd_dq_o, sd_dq_i;
   logic        sd_dq_oe;
 
@@ -298,9 +314,9 @@ module bf_top (
     .evt_addr      (evt_addr),
     .evt_wdata     (evt_wdata),
     .mem_ready     (mem_ready),
-    .table_valid   (table_valid),
-    .table_entry   (table_entry),
-    .table_pop     (table_pop),
+    .table_valid   (fifo_valid),
+    .table_entry   (fifo_entry),
+    .table_pop     (fifo_pop),
     .status_irq    (status_irq)
   );
 
