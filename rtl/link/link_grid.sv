@@ -100,10 +100,15 @@ module link_grid #(
   // ---------------------------------------------------------------- stage A
   // Each dp slot edge k and k + 4 are 7.5 link cycles apart, so their stamps
   // differ by 7 or 8 and the extra cycle says in which half of a link cycle
-  // edge k fell.
+  // edge k fell. The stamp differences are registered first, so elapsed is
+  // taken one cycle further ahead to stay measured from stage A.
   logic [3:0] half_bit;
   logic       spacing_ok;
   logic [3:0] elapsed;
+  logic       done_0;
+  logic [3:0] half_bit_0;
+  logic       spacing_ok_0;
+  logic [3:0] elapsed_0;
   logic [5:0] position_a;
   logic       valid_a;
   logic [3:0] halves_a;
@@ -119,15 +124,23 @@ module link_grid #(
       if ((stamp[m+1] - stamp[m]) != 4'd1 && (stamp[m+1] - stamp[m]) != 4'd2)
         spacing_ok = 1'b0;
     end
-    // half cycles from the slot 12 frame start to the word two cycles ahead
-    elapsed = tick + 4'd2 - stamp[DECISION+4];
+    // half cycles from the slot 12 frame start to the word two cycles past stage A
+    elapsed = tick + 4'd3 - stamp[DECISION+4];
+  end
+
+  always_ff @(posedge clk_link) begin
+    if (rst_link) done_0 <= 1'b0;
+    else          done_0 <= stamps_done;
+    half_bit_0   <= half_bit;
+    spacing_ok_0 <= spacing_ok;
+    elapsed_0    <= elapsed;
   end
 
   always_ff @(posedge clk_link) begin
     if (rst_link) valid_a <= 1'b0;
-    else          valid_a <= stamps_done && spacing_ok;
-    position_a <= 6'd15 + 6'(half_bit[DECISION]) + DECISION_CEIL + {1'b0, elapsed, 1'b0};
-    halves_a   <= half_bit;
+    else          valid_a <= done_0 && spacing_ok_0;
+    position_a <= 6'd15 + 6'(half_bit_0[DECISION]) + DECISION_CEIL + {1'b0, elapsed_0, 1'b0};
+    halves_a   <= half_bit_0;
   end
 
   // ---------------------------------------------------------------- stage B
