@@ -1,0 +1,103 @@
+# mweru-bf
+
+Receive beamformer module for 3D matrix ultrasound probes, on an LFE5U-85F speed grade 8 in
+CABGA554. Four AFEs digitize an 8x8 tile of elements. For every element and beam a second-order
+difference accumulator steps the focusing delay from coefficients fetched out of SDRAM for each
+transmit event; even and odd delay-line banks, linear interpolators and a partial-sum tree form
+four beams of partial sums at 20 MS/s, which leave on a three-lane 600 Mb/s LVDS link. The RTL is
+SystemVerilog, and a bit-exact Python model (model/) evaluates the exact delay law, fits the
+coefficients and writes the test cases.
+
+The design is described in doc/: the specification (specification.rst), the ports, registers and
+request outcomes (interface.rst), the pin and bank plan (pins.rst, generated with the LPF by
+flow/pinplan.py), the floorplan (floorplan.rst) and the design review table (design_review.rst).
+
+## Build and test
+
+The test command, which .ci/run calls, is
+
+```
+make test
+```
+
+It lints every unit and the whole design with Verilator, runs the model's tests, the unit
+testbenches and probes, the top-level testbench (eleven scenarios against the model's frames),
+synthesizes the whole design with synth_ecp5, packs it against constr/bf_top.lpf with nextpnr, and
+runs the planted-fault check (flow/mutants.py, table in flow/mutants.tsv). It needs yosys with
+read_slang, nextpnr-ecp5 with the Trellis database, Verilator 5, Icarus Verilog and Python 3 with
+numpy, pytest and docutils (.ci/run installs the Python packages). Make `build/` a link to a folder
+outside the checkout if the build should survive it.
+
+Runs outside CI:
+
+| Command | What it makes |
+|---|---|
+| `make pnr SEED=n` | full place and route of the whole design on one seed, with a summary and a placement picture in build/pnr/seedn |
+| `make seeds` | synthesis and seeds 1 to 4 side by side |
+| `make ooc` | out-of-context timing of every unit against its budget clock |
+| `make accuracy` | delay accuracy over the full 1,024-event table |
+| `make event-timing` | coefficient buffer timing at 4.9 kHz with fetch, refresh and host writes |
+| `make results` | all of the above from committed files |
+| `make bitstream SEED=n` | ecppack of a routed seed |
+| `make test-top-long` | full-length top-level run (its case is not written yet) |
+
+## Status
+
+Figures come from commit e55ea07 and the runs named; each run's record is in runs/.
+
+| Requirement | Status | Figure and source |
+|---|---|---|
+| Delay accuracy, 99.9% of samples beyond the minimum focal depth within 1/8 sample | met | 0 misses of 468,713,472, worst 0.0155 sample (runs/accuracy) |
+| Back-to-back 2,048-sample lines at 4.9 kHz never starve | met in the model | worst margin 140.8 us (runs/event_timing) |
+| RTL matches the model bit for bit on short scans | met | every top-level scenario passes, 712 frames of the short case bit for bit (make test-top) |
+| Two modules with different lane skews show equal latency | met in simulation | two_modules scenario, frames of both modules in the same link slot |
+| Latency identical across link, dp and lock-loss resets | met in simulation | link_reset, dp_reset, link_lock scenarios |
+| Realignment within 200 us after AFE standby | met in simulation | 57.6 us with both sides together, 157.6 us with a 100 us side skew (make test-adc) |
+| Units a third faster than their clocks out of context | met except the link | see runs/ooc |
+| Every clock met in the routed whole design | open | first routed run: all clocks met except clk_mem at 99.93 MHz (runs/pnr-first-route); rerun with the fix in runs/pnr-seeds |
+| Seed robustness (committed seed and one of three others) | open | runs/pnr-seeds |
+| I/O timing budgets | assumed figures only | doc/specification.rst; not checked against routed delays |
+| Full-length Verilator runs, 90% line coverage, netlist smoke test, Icarus four-state run of the whole design, bitstream | open | release items, not run |
+| Dynamic receive aperture (release 2) | not built | |
+
+## Known issues
+
+1. The routed whole design is recorded on one netlist that missed clk_mem by 0.07 ns; the rerun
+   with the register stage that fixes it is in runs/pnr-seeds, which states what it met.
+2. The link core misses its out-of-context budget of 200 MHz on seed 1 (197.7 MHz on the ring
+   read into the slot match; seed 2 reaches 214.9 MHz). In the whole design the link clock met
+   150 MHz with 177.2 MHz.
+3. The ADC receiver uses about 2.8 times its LUT estimate (about 8,860 LUTs), the host port
+   exceeds its estimate, and the delay generators hold about 25,900 flip-flops in their
+   accumulator rings; the whole design uses 70% of the flip-flops.
+4. One CLKDIVF per side clocks the IDDRX2F cells of both banks of the side; the routed run
+   accepted it, and no hardware has shown it.
+5. nextpnr 0.11.1 needs two workarounds: a zero-tap DELAYF on every link output, so that edge
+   clocks are promoted in an order that gives the bridged right ADC bit clock ECLK0 of banks 2 and
+   3, and an open CLK1 on each ECLKBRIDGECS.
+6. The SDRAM read capture relies on assumed pad and board delays (0.6 ns setup margin in the
+   budget); the SDRAM part is not chosen.
+7. After PLL_LINK locks, the link can send a few misaligned frames before idle frames; receivers
+   see them as CRC errors.
+8. The full-length case for test-top-long (tests/cases/long) is not written, so that target fails.
+9. Icarus cannot build the whole design yet (adc_wake.sv uses `inside`), so the four-state run
+   exists only for units (host, mem, link, gen).
+10. The minimum segment length measured in the RTL is 19 samples against the specified 32, and the
+    minimum trigger spacing is the previous line plus 68 slots against the specified 80; both
+    leave margin, and the specification keeps its figures.
+11. The event numbers restart at 0 after a dp reset, and a dp reset forces a full retrain of the
+    lanes (about 57 us of invalid frames plus LATENCY + 64 slots).
+
+## Layout
+
+| Path | Content |
+|---|---|
+| rtl/ | SystemVerilog by unit: adc, gen, dp, link, mem, host, top, shared package and cells |
+| sim/ecp5/ | simulation models of the ECP5 clock and I/O primitives |
+| tb/ | unit testbenches, probes, top-level testbench and its models |
+| model/ | bit-exact model, scan-table generator, accuracy and event-timing runs |
+| tests/ | model tests, pin-plan tests and the generated cases in tests/cases |
+| constr/ | the LPF, generated by flow/pinplan.py |
+| flow/ | pin plan, utilization and log checks, routed-run summary, planted faults |
+| runs/ | records of the runs that decided something |
+| mk/ | the make fragments of each area |
