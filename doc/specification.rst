@@ -565,8 +565,10 @@ entries in 3 DP16KD. An entry holds the 90-bit frame and slot[15:7]. Every slot 
 test frame ahead of time, which a line frame arriving later overwrites. The last beam of slot s
 must reach the framer between dp slot s - 120 and phase 0 of slot s - 2. The serializer reads
 entry s when slot s - 1 starts on its side, and an entry whose stored slot bits do not match is
-sent as an idle frame and counted as a stale slot. The first bit of the frame of slot s leaves
-the pins 45.0 ns (6.75 link cycles) after the dp edge that opens slot s, in simulation.
+sent as an idle frame and counted as a stale slot. The first bit of ring entry s leaves the pins
+45.0 ns (6.75 link cycles) after the dp edge that opens slot s, in simulation. The top level
+writes the frame of link slot s into ring entry s - 1, so that it starts inside its own link slot
+(see `Latency`_).
 
 The serializer takes its slot grid from dp. It measures the grid once every 16 slots from a Gray
 count of {slot[3:0], phase}, sampled on the link clock with the decision at half link cycle
@@ -586,9 +588,11 @@ Latency
 The latency L is the register LATENCY, in samples. The frame that carries output sample m of the
 line with trigger slot t starts at the link output in link slot t + m + L. For a zero delay law
 (d = m) that frame holds the element samples of index t + m, so L is the latency from the AFE
-sampling edge to the frame. In absolute time, slot t + m + L opens 25 ns after REFCLK edge
-t + m + L, and the first bit of its frame leaves the pins 45.0 ns later (simulation, before pad
-and board delays).
+sampling edge to the frame. A link slot is the 50 ns that follows its REFCLK edge. The dp slot
+t + m + L opens 25 ns after REFCLK edge t + m + L, and the frame is written into the ring entry
+one slot earlier, whose first bit leaves the pins 45.0 ns after dp slot t + m + L - 1 opens. The
+frame therefore starts 20 ns after REFCLK edge t + m + L in simulation, before pad and board
+delays, and the top-level testbench holds every frame of every scenario to that offset.
 
 Because the sample index, the tap read and the frame release are all counted from TRIG on the
 REFCLK grid, L is the same on every module and across resets, link resets and retraining. The
@@ -911,10 +915,18 @@ Open Items
 
 The items below are not yet settled.
 
-* No place-and-route run of the whole design is recorded. The routed figures of the SDRAM,
-  host port, TRIG and link budgets, the CS_N lead, and the cross-domain bounds of
-  `Clock Crossings`_ are open, as is whether one CLKDIVF per side can clock both banks.
-* The EBR and multiplier counts of the whole design from synthesis are not recorded.
+* The first routed run of the whole design (seed 1) met every clock except clk_mem, which
+  missed 100 MHz by 0.07 ns on the stream FIFO output; that path now has a register stage, and
+  the seeds routed after it are recorded with the run records. The routed cross-domain delays
+  of that run were at most 6.70 ns, inside one period of the faster clock of every pair.
+* The routed figures of the SDRAM, host port, TRIG and link budgets and the CS_N lead are not
+  computed by nextpnr and remain open, as is any hardware evidence that one CLKDIVF per side
+  clocks both banks (the routed run accepted it).
+* Synthesis of the whole design gives 143 DP16KD and 80 MULT18X18D; the design figures of the
+  unit table are the counts it must match.
 * The SDRAM part is not chosen, so its timing figures remain assumed.
 * The capture arrival of about 132 ns and the first-bit offset of 45.0 ns are simulation
   figures, without pad and board delays.
+* The frame of output sample m of a line with trigger slot t starts 20 ns after REFCLK edge
+  t + m + LATENCY in simulation (the link writes each frame one ring slot early to achieve
+  this); pad and board delays add to it.
