@@ -43,7 +43,7 @@ Runs outside CI:
 
 ## Status
 
-Figures come from the runs named, each recorded in runs/ with the commit it was made from..
+Figures come from the runs named, each recorded in runs/ with the commit it was made from.
 
 | Requirement | Status | Figure and source |
 |---|---|---|
