@@ -15,7 +15,7 @@ from bfmodel import ecc, frame, module  # noqa: E402
 from bfmodel.generator import Generator  # noqa: E402
 
 CASES = os.path.join(ROOT, "tests", "cases")
-NAMES = ["short", "ecc", "underrun", "enable", "full"]
+NAMES = ["short", "ecc", "underrun", "enable", "full", "long"]
 FILES = ["config.txt", "events.hex", "table.hex", "sdram.hex", "samples.hex", "triggers.txt", "frames.hex",
          "README.md"]
 
@@ -33,7 +33,7 @@ def load(name):
         memory[int(address, 16)] = int(data, 16)
     samples = []
     for line in open(os.path.join(folder, "samples.hex")):
-        line = line.strip()
+        line = line.strip().zfill(192)
         row = [int(line[3 * i:3 * i + 3], 16) for i in range(64)][::-1]
         samples.append([v - 4096 if v >= 2048 else v for v in row])
     triggers = [int(line) for line in open(os.path.join(folder, "triggers.txt"))]
@@ -193,3 +193,14 @@ def test_enable_case_sequencing():
     assert all(frame.fields(frames[(0, m)])["invalid"] for m in range(length))
     assert not frame.fields(frames[(1, 0)])["invalid"]
     assert frame.fields(frames[(3, 0)])["event"] == 0
+
+
+def test_long_case_sequencing():
+    # full-length lines back to back at 4.9 kHz, every frame valid
+    config, events, memory, samples, triggers, frames = load("long")
+    spacings = [b - a for a, b in zip(triggers, triggers[1:])]
+    assert len(triggers) >= 6 and sorted(set(spacings)) == [4081, 4082]
+    assert all(a != b for a, b in zip(spacings, spacings[1:]))
+    assert all(((entry >> 12) & 0x7FF) + 1 == 2048 for entry in events)
+    assert len(frames) == 2048 * len(triggers)
+    assert not any(frame.fields(value)["invalid"] for value in frames.values())

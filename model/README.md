@@ -67,10 +67,13 @@ triggers and their expected outcome. They are listed below.
 | underrun | a rejected trigger inside a line, an underrun trigger, then valid lines | 3 |
 | enable | ENABLE 400 samples before the first trigger, which underruns, and three events | 3 |
 | full | events of the full table with its SEG_START, two 2,048-sample lines and a one-sample line | 2 |
+| long | three events of the full table, six 2,048-sample lines back to back at 4.9 kHz, all valid | 2 |
 
 Each case uses LATENCY 128. The enable case adds the key enable_lead to config.txt, the number of samples
 by which ENABLE leads the first trigger. In the other cases ENABLE must rise at least 150 us before the
 first trigger. Valid triggers come at least 1,464 samples after the latest release of the
 buffer they need, and underrun triggers less than 921 samples after the earliest, so the expected outcome
 does not depend on SDRAM timing. Bit errors are only in sdram.hex, which must then be loaded through the
-SDRAM backdoor. Frames of an invalid line carry beam data 0 and a clear saturation bit.
+SDRAM backdoor. The long case carries echo data only on the edges that its lines read, and every
+other row of samples.hex is zero and written as a single 0. Frames of an invalid line carry beam data 0
+and a clear saturation bit.
