@@ -39,7 +39,7 @@ Runs outside CI:
 | `make event-timing` | coefficient buffer timing at 4.9 kHz with fetch, refresh and host writes |
 | `make results` | all of the above from committed files |
 | `make bitstream SEED=n` | ecppack of a routed seed |
-| `make test-top-long` | full-length top-level run (its case is not written yet) |
+| `make test-top-long` | six back-to-back 2,048-sample lines at 4.9 kHz through the top-level testbench |
 
 ## Status
 
@@ -48,7 +48,7 @@ Figures come from the runs named, each recorded in runs/ with the commit it was 
 | Requirement | Status | Figure and source |
 |---|---|---|
 | Delay accuracy, 99.9% of samples beyond the minimum focal depth within 1/8 sample | met | 0 misses of 468,713,472, worst 0.0155 sample (runs/accuracy) |
-| Back-to-back 2,048-sample lines at 4.9 kHz never starve | met in the model | worst margin 140.8 us (runs/event_timing) |
+| Back-to-back 2,048-sample lines at 4.9 kHz never starve | met | worst margin 140.8 us in the model (runs/event_timing); six lines in Verilator with no underrun, 12,288 frames bit for bit (runs/long-lines) |
 | RTL matches the model bit for bit on short scans | met | every top-level scenario passes, 712 frames of the short case bit for bit (make test-top) |
 | Two modules with different lane skews show equal latency | met in simulation | two_modules scenario, frames of both modules in the same link slot |
 | Latency identical across link, dp and lock-loss resets | met in simulation | link_reset, dp_reset, link_lock scenarios |
@@ -57,7 +57,7 @@ Figures come from the runs named, each recorded in runs/ with the commit it was 
 | Every clock met in the routed whole design | open | first routed run: all clocks met except clk_mem at 99.93 MHz (runs/pnr-first-route); rerun with the fix in runs/pnr-seeds |
 | Seed robustness (committed seed and one of three others) | open | runs/pnr-seeds |
 | I/O timing budgets | assumed figures only | doc/specification.rst; not checked against routed delays |
-| Full-length Verilator runs, 90% line coverage, netlist smoke test, Icarus four-state run of the whole design, bitstream | open | release items, not run |
+| 90% line coverage, netlist smoke test, Icarus four-state run of the whole design, bitstream | open | release items, not run |
 | Dynamic receive aperture (release 2) | not built | |
 
 ## Known issues
@@ -79,13 +79,12 @@ Figures come from the runs named, each recorded in runs/ with the commit it was 
    budget); the SDRAM part is not chosen.
 7. After PLL_LINK locks, the link can send a few misaligned frames before idle frames; receivers
    see them as CRC errors.
-8. The full-length case for test-top-long (tests/cases/long) is not written, so that target fails.
-9. Icarus cannot build the whole design yet (adc_wake.sv uses `inside`), so the four-state run
+8. Icarus cannot build the whole design yet (adc_wake.sv uses `inside`), so the four-state run
    exists only for units (host, mem, link, gen).
-10. The minimum segment length measured in the RTL is 19 samples against the specified 32, and the
+9. The minimum segment length measured in the RTL is 19 samples against the specified 32, and the
     minimum trigger spacing is the previous line plus 68 slots against the specified 80; both
     leave margin, and the specification keeps its figures.
-11. The event numbers restart at 0 after a dp reset, and a dp reset forces a full retrain of the
+10. The event numbers restart at 0 after a dp reset, and a dp reset forces a full retrain of the
     lanes (about 57 us of invalid frames plus LATENCY + 64 slots).
 
 ## Layout
