@@ -149,7 +149,7 @@ under test-top. A cover marked open has no test yet.
      - medium
      - Frames carry the invalid flag until the lanes have been aligned for LATENCY + 64
        slots, the age of the oldest sample a tap can read.
-     - open (no test yet shows the flag and its end)
+     - tb_top scenario train_window (trigger 48 slots after an adc reset realigns the lanes)
    * - 15
      - Two ECLKSYNCB cells fed by one ECLKBRIDGECS are placed on one site by nextpnr 0.11.1 and
        the placement fails. If the link ODDRX2F cells are promoted before the right bit clock,

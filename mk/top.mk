@@ -76,9 +76,10 @@ TOP_RUN_host_during_fetch := single +case=$(TOP_CASES)/short +scenario=host_duri
 TOP_RUN_lane_skew         := single +case=$(TOP_CASES)/short +scenario=lane_skew +skew_ps=18000
 TOP_RUN_first_access      := single +case=$(TOP_CASES)/short +scenario=first_access +timeout_us=12000
 TOP_RUN_two_modules       := dual   +case=$(TOP_CASES)/short +scenario=two_modules +skew_ps=12000
+TOP_RUN_train_window      := single +case=$(TOP_CASES)/short +scenario=train_window
 
 TOP_CI_RUNS := short link_reset dp_reset link_lock underrun first_fetch ecc host_during_fetch \
-               lane_skew first_access two_modules
+               lane_skew first_access two_modules train_window
 
 # Each run passes only with exit code 0 and a closing line with 0 failed.
 top-run-%:

@@ -385,7 +385,8 @@ module adc_rx #(
             if (count == 16'(OBSERVE_CYCLES - 1)) begin
               observe_sample <= 1'b1;
               count          <= '0;
-              state          <= (tap >= 7'(LAST_TAP)) ? EVALUATE : STEP;
+              if (tap >= 7'(LAST_TAP)) state <= EVALUATE;
+              else                     state <= STEP;
               select         <= '0;
             end
           end

@@ -119,6 +119,7 @@ module adc_wake #(
 
   state_e      state;
   state_e      after_spi;
+  logic [AFE_COMMANDS-1:0][23:0] afe_cmd;
   logic [15:0] count;
   logic [4:0]  word_index;
   logic        restart;
@@ -128,6 +129,9 @@ module adc_wake #(
 
   assign restart    = command[COMMAND_RETRAIN] || command[COMMAND_RESET_ADC];
   assign clock_lost = !(clock_left && clock_right);
+
+  // Icarus cannot index a member of a struct port with a variable
+  assign afe_cmd = cfg.afe_cmd;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -231,7 +235,7 @@ module adc_wake #(
           spi_start <= 1'b1;
           state     <= SPI_WAIT;
           if (word_index < cfg.afe_cmd_count && word_index < 5'(AFE_COMMANDS)) begin
-            spi_word   <= cfg.afe_cmd[word_index[3:0]];
+            spi_word   <= afe_cmd[word_index[3:0]];
             word_index <= word_index + 5'd1;
             after_spi  <= COMMANDS;
           end else begin
@@ -256,7 +260,8 @@ module adc_wake #(
             spi_start <= 1'b1;
             spi_word  <= cfg.afe_pattern_off;
             state     <= SPI_WAIT;
-            after_spi <= (side_aligned_left && side_aligned_right && !timed_out) ? DRAIN : FAILED;
+            if (side_aligned_left && side_aligned_right && !timed_out) after_spi <= DRAIN;
+            else                                                       after_spi <= FAILED;
             count     <= '0;
             train     <= 1'b0;
           end
@@ -304,8 +309,8 @@ module adc_wake #(
       if (state != FAILED) reported <= 1'b0;
 
       // a clock lost during training ends it, and the next return starts over
-      if (clock_lost && (state inside {COMMANDS, TRAIN, DRAIN}
-                         || (state == SPI_WAIT && after_spi inside {COMMANDS, TRAIN}))) begin
+      if (clock_lost && (state == COMMANDS || state == TRAIN || state == DRAIN
+                         || (state == SPI_WAIT && (after_spi == COMMANDS || after_spi == TRAIN)))) begin
         state    <= WAIT_CLOCKS;
         timing   <= 1'b0;
         train    <= 1'b0;

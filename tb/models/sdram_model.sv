@@ -49,7 +49,7 @@ module sdram_model #(
   // ------------------------------------------------------------------ storage
   logic [15:0] memory [DEPTH];
 
-  // contract word address: col = A[8:0], bank = A[10:9], row = A[23:11]
+  // word address: col = A[8:0], bank = A[10:9], row = A[23:11]
   function automatic int unsigned word_address(input logic [1:0] bank, input logic [12:0] row,
                                                input logic [8:0] column);
     logic [23:0] address;

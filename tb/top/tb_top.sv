@@ -108,6 +108,7 @@ module tb_top #(
   int     enable_margin;
   real    reset_stagger_ns;
   real    wake_stagger_ns;
+  int     train_lead;
 
   initial begin
     if (!$value$plusargs("case=%s", case_dir))        case_dir = "tests/cases/short";
@@ -123,6 +124,7 @@ module tb_top #(
     if (!$value$plusargs("enable_margin=%d", enable_margin)) enable_margin = 3000;
     if (!$value$plusargs("reset_stagger_ns=%f", reset_stagger_ns)) reset_stagger_ns = 3170.0;
     if (!$value$plusargs("wake_stagger_ns=%f", wake_stagger_ns)) wake_stagger_ns = 23000.0;
+    if (!$value$plusargs("train_lead=%d", train_lead)) train_lead = 48;
   end
 
   // ------------------------------------------------------------------ case files
@@ -548,6 +550,13 @@ module tb_top #(
     real masked_after = 1.0e18;
     int  line_mode [MAX_TRIGS];
 
+    // train_window results
+    longint train_aligned_edge = -1;
+    int     train_invalid = 0;
+    int     train_valid = 0;
+    bit     train_valid_seen = 1'b0;
+    longint train_first_valid = 0;
+
     // ---------------------------------------------------------------- register access
     task automatic write(input logic [15:0] address, input logic [31:0] data);
       unit[mi].host.write_register(address, data);
@@ -716,6 +725,22 @@ module tb_top #(
       expect_register(REG_FAILED_LANES, '1, 0, "FAILED_LANES");
     endtask
 
+    // ---------------------------------------------------------------- adc reset before the first trigger
+    // The edge is taken from the pin, without host reads in between, because the first
+    // trigger is placed a few slots after it.
+    task automatic retrain();
+      real start;
+      write(REG_COMMAND, 32'(1) << COMMAND_RESET_ADC);
+      start = $realtime;
+      while (status_aligned !== 1'b0 && $realtime - start < 10000.0) #1;
+      check(status_aligned === 1'b0, $sformatf("module %0d STATUS_ALIGNED low after the adc reset", mi));
+      while (status_aligned !== 1'b1 && $realtime - start < 1000000.0) #1;
+      check(status_aligned === 1'b1, $sformatf("module %0d aligned after the adc reset", mi));
+      module_aligned_at[mi] = $realtime;
+      train_aligned_edge = longint'($floor(($realtime - REF_FIRST) / REF_PERIOD));
+      note($sformatf("module %0d: aligned again at REFCLK edge %0d after the adc reset", mi, train_aligned_edge));
+    endtask
+
     // ---------------------------------------------------------------- setup flow
     initial begin : setup
       wait (case_ok);
@@ -754,7 +779,9 @@ module tb_top #(
         enable_edge[mi] = current_edge();
         wait_status_bit(STATUS_ARMED, 500000.0, "armed");
       end
+      if (scenario == "train_window") retrain();
       module_ready[mi] = 1'b1;
+      if (scenario == "train_window") wait_aligned("after the adc reset");
     end
 
     // ---------------------------------------------------------------- frame checker
@@ -781,11 +808,34 @@ module tb_top #(
       return line_mode[j] == 2 ? invalid_version(expect_frame[index]) : expect_frame[index];
     endfunction
 
+    // Taps leave the generators LATENCY - 16 slots before the link slot of their frame. Those
+    // that leave before the lanes have been aligned for LATENCY + 64 slots give invalid frames.
+    // The aligned edge is read from the pin, so the end of the flag may fall TRAIN_TOLERANCE
+    // slots either side, but it ends once and for good.
+    localparam int TRAIN_TOLERANCE = 2;
+
+    function automatic logic [89:0] train_window_expect(input int index, input logic [89:0] frame);
+      longint tap_slot;
+      longint trusted;
+      tap_slot = base + expect_slot(index) - 16;
+      trusted  = train_aligned_edge + latency + 64;
+      if (tap_slot < trusted - TRAIN_TOLERANCE ||
+          (tap_slot < trusted + TRAIN_TOLERANCE && frame[73] && !train_valid_seen)) begin
+        train_invalid = train_invalid + 1;
+        return invalid_version(expect_frame[index]);
+      end
+      if (!train_valid_seen) train_first_valid = tap_slot - trusted;
+      train_valid_seen = 1'b1;
+      train_valid = train_valid + 1;
+      return expect_frame[index];
+    endfunction
+
     task automatic compare(input int index, input logic [89:0] frame);
       logic [89:0] mask;
       logic [89:0] expected;
       mask = '1;
-      expected = scenario == "first_fetch" ? first_fetch_expect(index, frame) : expect_frame[index];
+      expected = scenario == "first_fetch"  ? first_fetch_expect(index, frame) :
+                 scenario == "train_window" ? train_window_expect(index, frame) : expect_frame[index];
       if (frame_time_now >= masked_after) begin
         mask = {16'hFFFF, 74'h0};
         masked = masked + 1;
@@ -860,6 +910,32 @@ module tb_top #(
         end
       end
       if (next_expect >= expect_frames && expect_frames > 0) module_done[mi] = 1'b1;
+    end
+
+    // ---------------------------------------------------------------- unknown control outputs
+    // Only a four-state simulator can fire this check. Sampling starts 2 us after RESET_N
+    // rises, once every control flop has seen its domain reset.
+    int control_samples = 0;
+    int control_unknown = 0;
+
+    initial begin : control_monitor
+      wait (reset_n[mi] === 1'b1);
+      #2000;
+      forever begin
+        @(posedge refclk);
+        #(REF_PERIOD / 4.0);
+        control_samples = control_samples + 1;
+        if ($isunknown(sd_clk) || $isunknown(sd_cke) || $isunknown(sd_cs_n) || $isunknown(sd_ras_n) ||
+            $isunknown(sd_cas_n) || $isunknown(sd_we_n) || $isunknown(sd_ba) || $isunknown(sd_dqm) ||
+            $isunknown(afe_sclk) || $isunknown(afe_cs_n) || $isunknown(link_clk) || $isunknown(link_d) ||
+            $isunknown(status_aligned) || $isunknown(status_irq)) begin
+          control_unknown = control_unknown + 1;
+          check_frame(1'b0, {$sformatf("module %0d unknown control output: sd %b%b%b%b%b%b ba %b dqm %b", mi,
+                                       sd_clk, sd_cke, sd_cs_n, sd_ras_n, sd_cas_n, sd_we_n, sd_ba, sd_dqm),
+                             $sformatf(" afe %b %b link %b %b status %b %b", afe_sclk, afe_cs_n, link_clk,
+                                       link_d, status_aligned, status_irq)});
+        end
+      end
     end
 
     // ---------------------------------------------------------------- scenario actions
@@ -1189,6 +1265,16 @@ module tb_top #(
       end
       expect_register(REG_LINK_STATUS, 32'h1, 1, "LINK_STATUS grid valid");
 
+      if (scenario == "train_window") begin
+        note($sformatf("module %0d: %0d frames expected invalid after the adc reset, %0d valid", mi,
+                       train_invalid, train_valid));
+        note($sformatf("module %0d: first valid taps left %0d slots after LATENCY + 64 aligned slots", mi,
+                       train_first_valid));
+        check(train_invalid > 0 && train_valid > 0,
+              $sformatf("module %0d the trigger after the adc reset gave %0d invalid and %0d valid frames", mi,
+                        train_invalid, train_valid));
+      end
+
       for (int s = 0; s < 4 + rewritten; s++) begin
         int record;
         record = s < 4 ? streamed_record[s] : event_entry[s - 4][11:0];
@@ -1219,6 +1305,8 @@ module tb_top #(
               $sformatf("module %0d link frames after the resets", mi));
       end
 
+      note($sformatf("module %0d: control outputs sampled %0d times after reset, %0d unknown", mi,
+                     control_samples, control_unknown));
       check(sdram_errors == 0, $sformatf("module %0d SDRAM model errors %0d", mi, sdram_errors));
       check(sdram_refreshes > 0, $sformatf("module %0d no SDRAM refresh", mi));
       for (int k = 0; k < 4; k++)
@@ -1285,17 +1373,30 @@ module tb_top #(
 
     wait (&module_ready);
 
-    // case edge 0 comes once the delay lines hold only zero samples
-    latest = current_edge() + 8;
-    for (int i = 0; i < MODULES; i++) begin
-      aligned_edge = longint'((module_aligned_at[i] - REF_FIRST) / REF_PERIOD) + preroll;
-      if (aligned_edge > latest) latest = aligned_edge;
+    if (scenario == "train_window") begin
+      // The first trigger comes train_lead slots after the lanes align again. Case samples
+      // before that point are sent as zero, so only frames that must be invalid can read them.
+      latest = 0;
+      for (int i = 0; i < MODULES; i++) begin
+        aligned_edge = longint'($floor((module_aligned_at[i] - REF_FIRST) / REF_PERIOD)) + train_lead -
+                       trigger_edge[0];
+        if (aligned_edge > latest) latest = aligned_edge;
+      end
+      check(latest + trigger_edge[0] > current_edge() + 1,
+            $sformatf("first trigger %0d slots after alignment is already past", train_lead));
+    end else begin
+      // case edge 0 comes once the delay lines hold only zero samples
+      latest = current_edge() + 8;
+      for (int i = 0; i < MODULES; i++) begin
+        aligned_edge = longint'((module_aligned_at[i] - REF_FIRST) / REF_PERIOD) + preroll;
+        if (aligned_edge > latest) latest = aligned_edge;
+      end
+      for (int i = 0; i < MODULES; i++)
+        if (enable_lead < 0 && enable_edge[i] + enable_margin - trigger_edge[0] > latest)
+          latest = enable_edge[i] + enable_margin - trigger_edge[0];
+      if (enable_lead >= 0 && latest + trigger_edge[0] - enable_lead - 8 < current_edge() + 8)
+        latest = current_edge() + 16 + enable_lead - trigger_edge[0];
     end
-    for (int i = 0; i < MODULES; i++)
-      if (enable_lead < 0 && enable_edge[i] + enable_margin - trigger_edge[0] > latest)
-        latest = enable_edge[i] + enable_margin - trigger_edge[0];
-    if (enable_lead >= 0 && latest + trigger_edge[0] - enable_lead - 8 < current_edge() + 8)
-      latest = current_edge() + 16 + enable_lead - trigger_edge[0];
     base = latest;
     note($sformatf("case edge 0 is REFCLK edge %0d, first trigger at %0.3f us", base,
                    edge_time(base + trigger_edge[0]) / 1000.0));
