@@ -21,7 +21,7 @@ make test
 ```
 
 It lints every unit and the whole design with Verilator, runs the model's tests, the unit
-testbenches and probes, the top-level testbench (eleven scenarios against the model's frames),
+testbenches and probes, the top-level testbench (twelve scenarios against the model's frames),
 synthesizes the whole design with synth_ecp5, packs it against constr/bf_top.lpf with nextpnr, and
 runs the planted-fault check (flow/mutants.py, table in flow/mutants.tsv). It needs yosys with
 read_slang, nextpnr-ecp5 with the Trellis database, Verilator 5, Icarus Verilog and Python 3 with
@@ -57,7 +57,7 @@ Figures come from the runs named, each recorded in runs/ with the commit it was 
 | Every clock met in the routed whole design | open | first routed run: all clocks met except clk_mem at 99.93 MHz (runs/pnr-first-route); rerun with the fix in runs/pnr-seeds |
 | Seed robustness (committed seed and one of three others) | open | runs/pnr-seeds |
 | I/O timing budgets | assumed figures only | doc/specification.rst; not checked against routed delays |
-| 90% line coverage, netlist smoke test, Icarus four-state run of the whole design, bitstream | open | release items, not run |
+| 90% line coverage, netlist smoke test, Icarus four-state run of the whole design, bitstream | open | release items; coverage and the netlist smoke test not run, the four-state run fails (known issue 8) |
 | Dynamic receive aperture (release 2) | not built | |
 
 ## Known issues
@@ -79,8 +79,12 @@ Figures come from the runs named, each recorded in runs/ with the commit it was 
    budget); the SDRAM part is not chosen.
 7. After PLL_LINK locks, the link can send a few misaligned frames before idle frames; receivers
    see them as CRC errors.
-8. Icarus cannot build the whole design yet (adc_wake.sv uses `inside`), so the four-state run
-   exists only for units (host, mem, link, gen).
+8. Icarus 13 cannot yet build the whole design: four tag-array constructs in rtl/dp stop its
+   elaborator. With temporary copies of those files the four-state run of the short scenario
+   reached its end with every control output known after reset, but every frame came out invalid
+   and the coefficient words decoded with ECC errors (700 corrected, 1,945 uncorrectable), a
+   fault between the SDRAM and the generators that Verilator does not show and that is not yet
+   found. Four-state runs exist and pass for the host, mem, link and gen units alone.
 9. The minimum segment length measured in the RTL is 19 samples against the specified 32, and the
     minimum trigger spacing is the previous line plus 68 slots against the specified 80; both
     leave margin, and the specification keeps its figures.
