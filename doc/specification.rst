@@ -916,9 +916,10 @@ Open Items
 The items below are not yet settled.
 
 * The first routed run of the whole design (seed 1) met every clock except clk_mem, which
-  missed 100 MHz by 0.07 ns on the stream FIFO output; that path now has a register stage, and
-  the seeds routed after it are recorded with the run records. The routed cross-domain delays
-  of that run were at most 6.70 ns, inside one period of the faster clock of every pair.
+  missed 100 MHz by 0.07 ns on the stream FIFO output; that path now has a register stage, but
+  four seeds of the design with it had not finished routing after 53 minutes, so no routed
+  figure of the present design exists. The routed cross-domain delays of the first run were at
+  most 6.70 ns, inside one period of the faster clock of every pair.
 * The routed figures of the SDRAM, host port, TRIG and link budgets and the CS_N lead are not
   computed by nextpnr and remain open, as is any hardware evidence that one CLKDIVF per side
   clocks both banks (the routed run accepted it).

@@ -54,16 +54,18 @@ Figures come from the runs named, each recorded in runs/ with the commit it was 
 | Latency identical across link, dp and lock-loss resets | met in simulation | link_reset, dp_reset, link_lock scenarios |
 | Realignment within 200 us after AFE standby | met in simulation | 57.6 us with both sides together, 157.6 us with a 100 us side skew (make test-adc) |
 | Units a third faster than their clocks out of context | met except the link | see runs/ooc |
-| Every clock met in the routed whole design | open | first routed run: all clocks met except clk_mem at 99.93 MHz (runs/pnr-first-route); rerun with the fix in runs/pnr-seeds |
-| Seed robustness (committed seed and one of three others) | open | runs/pnr-seeds |
+| Every clock met in the routed whole design | open | first routed run: all clocks met except clk_mem at 99.93 MHz, no hold violation (runs/pnr-first-route); the four seeds with the fix did not finish routing (runs/pnr-seeds) |
+| Seed robustness (committed seed and one of three others) | open | router1 converged on one of three attempts so far (runs/pnr-seeds) |
 | I/O timing budgets | assumed figures only | doc/specification.rst; not checked against routed delays |
 | 90% line coverage, netlist smoke test, Icarus four-state run of the whole design, bitstream | open | release items; coverage and the netlist smoke test not run, the four-state run fails (known issue 8) |
 | Dynamic receive aperture (release 2) | not built | |
 
 ## Known issues
 
-1. The routed whole design is recorded on one netlist that missed clk_mem by 0.07 ns; the rerun
-   with the register stage that fixes it is in runs/pnr-seeds, which states what it met.
+1. The only routed run of the whole design (seed 1 of the first netlist) missed clk_mem by
+   0.07 ns; the register stage that fixes that path is in, but its four seeds had not finished
+   routing after 53 minutes, with about 100,000 arcs still in conflict. Routing congestion is the
+   open problem: next are router2, quadrant regions and the generator rings in distributed RAM.
 2. The link core misses its out-of-context budget of 200 MHz on seed 1 (197.7 MHz on the ring
    read into the slot match; seed 2 reaches 214.9 MHz). In the whole design the link clock met
    150 MHz with 177.2 MHz.
