@@ -64,8 +64,9 @@ Figures come from the runs named, each recorded in runs/ with the commit it was 
 
 1. The only routed run of the whole design (seed 1 of the first netlist) missed clk_mem by
    0.07 ns; the register stage that fixes that path is in, but its four seeds had not finished
-   routing after 53 minutes, with about 100,000 arcs still in conflict. Routing congestion is the
-   open problem: next are router2, quadrant regions and the generator rings in distributed RAM.
+   routing (router1 still had about 50,000 arcs in conflict after 88 minutes, and router2 was
+   left with 8,480 overused wires after nine iterations). Routing congestion is the open problem:
+   next are quadrant regions and the generator rings in distributed RAM.
 2. The link core misses its out-of-context budget of 200 MHz on seed 1 (197.7 MHz on the ring
    read into the slot match; seed 2 reaches 214.9 MHz). In the whole design the link clock met
    150 MHz with 177.2 MHz.

@@ -36,17 +36,31 @@ Info:    IterCnt |  w/ripup   wo/ripup |  w/r  wo/r |      arcs| batch(sec) tota
 Info:     479000 |    97721     380054 |   48   952 |     99563|      21.99    3187.64|
 ```
 
-## 3. Cause and next step
+## 3. Router2 on the same placements
+
+Seeds 2 and 4 of router1 were then stopped, and seeds 1 and 2 were placed again (the static placer
+gives the same placement for the same seed) and routed with `--router router2`. Router2 cut the
+overused wires from 80,775 to 8,480 in nine iterations on seed 1, but its last iterations removed
+only about 6% each, and neither seed had finished when this record was written. Router1's seeds 1
+and 3 were still left with 53,275 and 48,186 arcs after 88 minutes.
+
+```
+Info:     iter=1 wires=1134523 overused=80775 overuse=96676 archfail=NA
+Info:     iter=5 wires=1205774 overused=14623 overuse=14866 archfail=NA
+Info:     iter=9 wires=1225846 overused=8480 overuse=8561 archfail=NA
+```
+
+## 4. Cause and next step
 
 The first routed run converged on seed 1 in 47 minutes, while its seed 2 stalled in the same way as
 all four seeds here, so router1 on this design depends on the placement. The design uses 70% of the
 flip-flops, most of them in the accumulator rings of the delay generators (about 25,900), and the
-datapath and generators fill the centre of the die. The next run should try, in this order:
-nextpnr's router2 (`--router router2`), quadrant regions for the generator groups and their
-datapath units as planned in the floorplan, and keeping the accumulator rings in distributed RAM,
-which the generator figures put at about 19,000 flip-flops fewer for about 4,900 LUTs.
+datapath and generators fill the centre of the die. Router2 alone does not clear it. The next run should
+lower the congestion itself: quadrant regions for the generator groups and their datapath units as
+planned in the floorplan, and keeping the accumulator rings in distributed RAM, which the generator
+figures put at about 19,000 flip-flops fewer for about 4,900 LUTs.
 
-## 4. Not checked
+## 5. Not checked
 
 No hold, cross-domain or I/O figure was produced. The placement pictures were not drawn, because
 they need the routed netlist.
