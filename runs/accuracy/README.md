@@ -15,6 +15,8 @@ worker processes.
 make accuracy            # python3 model/accuracy.py --events 1024
 ```
 
+The figures below were made with the model as it landed in commit da4e1dd.
+
 Its report for the corner tile reads:
 
 ```

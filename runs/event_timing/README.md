@@ -10,6 +10,8 @@ takes about 25 s.
 make event-timing        # python3 model/event_timing.py --events 1024
 ```
 
+The figures below were made with the model as it landed in commit da4e1dd.
+
 The model is event driven at 100 MHz cycle resolution (model/bfmodel/sdram_timing.py). Events 0 and 1
 are loaded before the first trigger. The fetch of event j is requested when the buffer of event j-2 is
 released at the end of line j-2, and it must end before event j is armed.
