@@ -26,8 +26,8 @@ elements of each beam. The framer adds a header and a CRC and sends one 90-bit f
 slot. The datapath runs at 80 MHz and serves one beam per cycle, so four cycles make one slot.
 
 The units, their clocks and their block resources are listed below. The EBR and multiplier
-counts are those of the RTL. They are checked against the synthesis report of the whole design
-at the release, which is not yet recorded (open).
+counts are those of the RTL. They are checked per unit against a synthesis of the whole design
+by make resources, which fails on a difference.
 
 ============================================== ===== ================== ===== =====
 Unit                                           Count Clock              EBR   MULT
@@ -47,6 +47,15 @@ Total                                                                   143   80
 The totals are 69% of the 208 EBR and 51% of the 156 multipliers. The plan placed two EBR in the
 SDRAM controller and four in the link. The table FIFO moved to the host port, and the ring fits
 three EBR. The logic estimate is about 51,500 LUTs (62% of 83,640).
+
+The synthesis figures of each unit are listed below per instance, beside the LUT estimate of the
+requirements. In this synthesis every unit keeps its hierarchy, so no logic is shared or removed
+across unit ports and the sum is somewhat above the flat synthesis. The LUT sites count two for
+each CCU2C carry cell and six for each TRELLIS_DPR16X4, which fills two slices with RAM and a third
+with its write port, as nextpnr counts them. The logic of the top level (TRIG sampling, frame trust
+and the link slot tag) is counted with the host port.
+
+.. include:: unit_resources.inc
 
 Rates
 -----
@@ -316,9 +325,14 @@ Fold and pipeline
 -----------------
 
 Each element has one accumulator pipeline that serves its four beams in turn, so 64 pipelines
-hold the 256 generators. A beam's state is updated once per slot, which leaves four dp cycles
-for the 34-bit and 24-bit additions and the state ring. The loop is pipelined over the four
-cycles without a multicycle path. Taps of output sample m leave the generators in slot
+hold the 256 generators. The 74-bit state of the four beams (d, s and a) is kept in a 4-word
+distributed RAM per element, 19 TRELLIS_DPR16X4 cells addressed by the ring beam. In every cycle
+the word of the ring beam is read, stepped by the 34-bit and 24-bit additions and written back,
+so each beam is stepped once per slot. The loop from the RAM read through the additions to the
+RAM write is one dp cycle and has no multicycle path. The 256 state words take 1,216 RAM cells,
+where registers would take 18,944 flip-flops. The shadow second differences stay in
+registers, because a segment word loads all four beams of an element in one cycle and a RAM
+has one write port. Taps of output sample m leave the generators in slot
 t + m + LATENCY - GEN_LEAD, with GEN_LEAD = 16 slots, which is the time the datapath, the framer
 and the link ring have to bring the frame to the link. A line therefore starts in the
 generators LATENCY - 16 slots after its trigger.

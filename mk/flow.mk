@@ -16,6 +16,7 @@ RTL_ALL      := $(RTL_PKG) $(RTL_COMMON) $(RTL_UNITS) $(RTL_TOP)
 SYNTH_DIR    := $(BUILD)/synth
 PNR_DIR      := $(BUILD)/pnr
 SEED         ?= 1
+ROUTER       ?= router1
 SEEDS        ?= 1 2 3 4
 
 .PHONY: synth pack pnr seeds bitstream lint-top-rtl
@@ -27,16 +28,26 @@ lint-top-rtl:
 	  flow/top_lint.vlt $(RTL_VLT) $(RTL_ALL) $(wildcard sim/ecp5/*.v)
 
 # ---------------------------------------------------------------- synthesis
+# A stage is redone when the content of its inputs changes, not their dates,
+# so a build folder kept across fresh checkouts stays valid.
 synth: $(SYNTH_DIR)/bf_top.json
 
-$(SYNTH_DIR)/bf_top.json: $(RTL_ALL) mk/flow.mk
-	mkdir -p $(SYNTH_DIR)
-	TMPDIR=/tmp yosys -l $(SYNTH_DIR)/yosys.log -q -p "\
-	  read_slang -v $(ECP5_BB) $(RTL_ALL) --top bf_top; \
-	  synth_ecp5 -top bf_top -nowidelut -json $@.tmp; \
-	  tee -o $(SYNTH_DIR)/stat.txt stat"
+SYNTH_SCRIPT := read_slang -v $(ECP5_BB) $(RTL_ALL) --top bf_top; \
+                synth_ecp5 -top bf_top -nowidelut -json $(SYNTH_DIR)/bf_top.json.tmp; \
+                tee -o $(SYNTH_DIR)/stat.txt stat
+
+$(SYNTH_DIR)/inputs.sha: FORCE
+	@mkdir -p $(SYNTH_DIR)
+	@{ sha256sum $(RTL_ALL); echo "$(SYNTH_SCRIPT)"; } > $@.$$$$; \
+	  cmp -s $@.$$$$ $@ && rm $@.$$$$ || mv $@.$$$$ $@
+
+$(SYNTH_DIR)/bf_top.json: $(SYNTH_DIR)/inputs.sha
+	TMPDIR=/tmp yosys -l $(SYNTH_DIR)/yosys.log -q -p "$(SYNTH_SCRIPT)"
 	mv $@.tmp $@
 	$(PYTHON) flow/check_utilization.py $(SYNTH_DIR)/stat.txt
+
+.PHONY: FORCE
+FORCE:
 
 # ---------------------------------------------------------------- packing
 pack: $(SYNTH_DIR)/bf_top.json $(LPF)
@@ -46,26 +57,48 @@ pack: $(SYNTH_DIR)/bf_top.json $(LPF)
 	$(PYTHON) flow/check_log.py pack $(PNR_DIR)/pack/nextpnr.log
 
 # ---------------------------------------------------------------- place and route
-pnr: $(SYNTH_DIR)/bf_top.json $(LPF)
-	mkdir -p $(PNR_DIR)/seed$(SEED)
-	nextpnr-ecp5 $(DEVICE_FLAGS) --json $< --lpf $(LPF) --seed $(SEED) --placer static \
-	  --report $(PNR_DIR)/seed$(SEED)/report.json --detailed-timing-report \
-	  --write $(PNR_DIR)/seed$(SEED)/routed.json --textcfg $(PNR_DIR)/seed$(SEED)/bf_top.config \
-	  --log $(PNR_DIR)/seed$(SEED)/nextpnr.log > /dev/null 2>&1; \
-	  echo $$? > $(PNR_DIR)/seed$(SEED)/exit_code
-	$(PYTHON) flow/pnr_summary.py $(PNR_DIR)/seed$(SEED) $(PNR_DIR)/seed$(SEED)/placement.png \
-	  | tee $(PNR_DIR)/seed$(SEED)/summary.txt
-	test "$$(cat $(PNR_DIR)/seed$(SEED)/exit_code)" = 0
+# The routed result is kept while the netlist, constraints, regions and
+# options stay the same. The summary and the region check always run.
+SEED_DIR     = $(PNR_DIR)/seed$(SEED)
+PNR_OPTIONS  = $(DEVICE_FLAGS) --lpf $(LPF) --seed $(SEED) --placer static --router $(ROUTER) \
+               --pre-place flow/regions.py
 
-seeds:
-	$(MAKE) synth
-	$(MAKE) -j4 $(addprefix pnr-seed-,$(SEEDS))
+pnr: $(SYNTH_DIR)/bf_top.json $(LPF)
+	mkdir -p $(SEED_DIR)
+	{ sha256sum $(SYNTH_DIR)/bf_top.json $(LPF) flow/regions.py; echo "$(PNR_OPTIONS)"; } > $(SEED_DIR)/inputs.new
+	if cmp -s $(SEED_DIR)/inputs.new $(SEED_DIR)/inputs.sha && test "$$(cat $(SEED_DIR)/exit_code 2>/dev/null)" = 0; then \
+	  echo "seed $(SEED): routed result is current"; \
+	else \
+	  rm -f $(SEED_DIR)/inputs.sha $(SEED_DIR)/exit_code; \
+	  start=$$(date +%s); \
+	  nextpnr-ecp5 $(PNR_OPTIONS) --json $(SYNTH_DIR)/bf_top.json \
+	    --report $(SEED_DIR)/report.json --detailed-timing-report \
+	    --write $(SEED_DIR)/routed.json --textcfg $(SEED_DIR)/bf_top.config \
+	    --log $(SEED_DIR)/nextpnr.log > $(SEED_DIR)/stdout.txt 2>&1; \
+	  echo $$? > $(SEED_DIR)/exit_code; \
+	  echo $$(( $$(date +%s) - start )) > $(SEED_DIR)/seconds; \
+	  mv $(SEED_DIR)/inputs.new $(SEED_DIR)/inputs.sha; \
+	fi
+	set -o pipefail; $(PYTHON) flow/pnr_summary.py $(SEED_DIR) $(SEED_DIR)/placement.png \
+	  | tee $(SEED_DIR)/summary.txt
+	test "$$(cat $(SEED_DIR)/exit_code)" = 0
+	set -o pipefail; $(PYTHON) flow/regions.py $(SEED_DIR)/routed.json | tee $(SEED_DIR)/regions.txt
+
+# Every seed runs to its end, and the target fails if any of them failed.
+seeds: synth
+	$(MAKE) -k -j4 $(addprefix pnr-seed-,$(SEEDS))
 
 pnr-seed-%:
 	$(MAKE) pnr SEED=$*
 
-bitstream: pnr
-	ecppack --compress $(PNR_DIR)/seed$(SEED)/bf_top.config $(PNR_DIR)/seed$(SEED)/bf_top.bit
+# The committed seed is packed from its routed configuration.
+bitstream: $(PNR_DIR)/seed$(SEED)/bf_top.bit
+
+$(PNR_DIR)/seed$(SEED)/bf_top.bit: $(PNR_DIR)/seed$(SEED)/bf_top.config
+	ecppack --compress $< $@
+
+$(PNR_DIR)/seed$(SEED)/bf_top.config:
+	$(MAKE) pnr SEED=$(SEED)
 
 # ---------------------------------------------------------------- every result from committed files
 .PHONY: ooc results

@@ -38,11 +38,14 @@ module gen_group
   end
 
   // ---------------------------------------------------------------- element accumulators
-  // Each element keeps its four beams in a four-stage ring. The beam leaving
-  // stage 3 is stepped and written back into stage 0, so the loop holds one
-  // adder per four registers.
+  // Each element keeps its four beams in a distributed RAM addressed by the
+  // ring beam. The beam read in one cycle is stepped and written back to the
+  // same word, so every beam comes round again four cycles later. The RAM
+  // replaces four registers per state bit with one LUT site pair, which eases
+  // the routing of the 256 generators.
   for (genvar c = 0; c < 4; c++) begin : element
-    state_t                        ring [4];
+    (* ram_style = "distributed" *)
+    state_t                        state [4];
     logic [BEAMS-1:0][A_WIDTH-1:0] shadow;
     state_t                        last;
     logic [A_WIDTH-1:0]            second;
@@ -51,7 +54,7 @@ module gen_group
     logic [D_INT-1:0]              delay_int;
     logic [FRAC_BITS-1:0]          delay_frac;
 
-    assign last                    = ring[3];
+    assign last                    = state[local_bus.ring_beam];
     assign {delay_int, delay_frac} = last.d[D_WIDTH-1 : D_FRAC-FRAC_BITS];
     assign second                  = local_bus.swap ? shadow[local_bus.ring_beam] : last.a;
 
@@ -64,14 +67,12 @@ module gen_group
     assign loaded.s = local_bus.data[47:24];
     assign loaded.a = local_bus.data[63:48];
 
-    // The ring stands still in the hold cycles after a phase jump, so each
-    // beam stays on its slot phase.
+    // Nothing is written in the hold cycles after a phase jump, so each beam
+    // stays on its slot phase.
     always_ff @(posedge clk) begin
       if (!local_bus.hold) begin
-        for (int k = 1; k < 4; k++) ring[k] <= ring[k-1];
-        if (hit[c] && !local_bus.segment) ring[0] <= loaded;
-        else if (local_bus.step)          ring[0] <= stepped;
-        else                              ring[0] <= last;
+        if (hit[c] && !local_bus.segment) state[local_bus.ring_beam] <= loaded;
+        else if (local_bus.step)          state[local_bus.ring_beam] <= stepped;
       end
       if (hit[c] && local_bus.segment) shadow <= local_bus.data;
     end

@@ -1,0 +1,127 @@
+# ============================================================================
+# regions.py : quadrant floorplan regions for nextpnr
+# ============================================================================
+"""Run by nextpnr-ecp5 --pre-place, it constrains the logic of every unit to
+its region. Run with python3 on a placed or routed JSON, it counts the cells
+of each region that lie outside it and fails on any."""
+
+import re
+import sys
+
+# ---------------------------------------------------------------- regions
+# Inclusive nextpnr tile coordinates. The die spans X 0 to 126 and Y 0 to 95,
+# Y = 0 at the top, with the I/O ring on the outer rows and columns. The
+# quadrants split at X = 63 and Y = 48. EBR rows lie at Y 22, 46, 70 and 82,
+# multiplier rows at Y 10, 34 and 58.
+REGIONS = {
+    "q0":     (1, 1, 62, 47),
+    "q1":     (63, 1, 125, 47),
+    "q2":     (1, 48, 62, 94),
+    "q3":     (63, 48, 125, 94),
+    "centre": (44, 30, 82, 64),
+    "link":   (86, 1, 125, 36),
+    "mem":    (74, 1, 125, 24),
+    "host":   (1, 1, 40, 30),
+    "left":   (1, 1, 28, 94),
+    "right":  (98, 1, 125, 94),
+}
+
+# ---------------------------------------------------------------- cell rules
+# The first matching prefix decides the region of a cell.
+RULES = []
+for q in range(4):
+    RULES += [
+        (f"datapath.tree.quadrant[{q}].", f"q{q}"),
+        (f"datapath.quadrant[{q}].", f"q{q}"),
+        (f"gen.quadrant[{q}].", f"q{q}"),
+    ]
+RULES += [
+    ("datapath.tree.", "centre"),
+    ("gen.sequencer.", "centre"),
+    ("link.core.", "link"),
+    ("mem.", "mem"),
+    ("host.", "host"),
+    ("adc.left.", "left"),
+    ("adc.dp.capture_left.", "left"),
+    ("adc.right.", "right"),
+    ("adc.dp.capture_right.", "right"),
+]
+
+# Only fabric cells are constrained. I/O, clock and PLL cells follow their
+# pins.
+FABRIC_TYPES = {"TRELLIS_COMB", "TRELLIS_FF", "TRELLIS_RAMW", "DP16KD", "MULT18X18D",
+                "ALU54B", "TRELLIS_SLICE"}
+
+
+def region_of(name):
+    for prefix, region in RULES:
+        if name.startswith(prefix):
+            return region
+    return None
+
+
+def inside(region, x, y):
+    x0, y0, x1, y1 = REGIONS[region]
+    return x0 <= x <= x1 and y0 <= y <= y1
+
+
+# ---------------------------------------------------------------- nextpnr pre-place
+def apply(ctx):
+    for region, (x0, y0, x1, y1) in REGIONS.items():
+        ctx.createRectangularRegion(region, x0, y0, x1, y1)
+
+    counts = {region: 0 for region in REGIONS}
+    matched = {prefix: 0 for prefix, _ in RULES}
+    for name, cell in ctx.cells:
+        if cell.type not in FABRIC_TYPES:
+            continue
+        for prefix, region in RULES:
+            if name.startswith(prefix):
+                ctx.constrainCellToRegion(name, region)
+                counts[region] += 1
+                matched[prefix] += 1
+                break
+
+    for region, count in counts.items():
+        print(f"region {region:7s} {REGIONS[region]} cells {count}")
+    unused = [prefix for prefix, count in matched.items() if count == 0]
+    if unused:
+        raise RuntimeError("region rules match no cell: " + ", ".join(unused))
+
+
+# ---------------------------------------------------------------- check of a placed design
+def check(json_path):
+    import json
+
+    with open(json_path) as handle:
+        design = json.load(handle)
+    cells = design["modules"]["bf_top"]["cells"]
+    placed = 0
+    outside = {}
+    for name, cell in cells.items():
+        region = region_of(name)
+        if region is None or cell["type"] not in FABRIC_TYPES:
+            continue
+        bel = cell.get("attributes", {}).get("NEXTPNR_BEL")
+        if bel is None:
+            raise SystemExit(f"cell {name} has no placement in {json_path}")
+        match = re.match(r"X(\d+)/Y(\d+)/", bel)
+        if not match:
+            raise SystemExit(f"unparsed placement {bel} of {name}")
+        placed += 1
+        if not inside(region, int(match.group(1)), int(match.group(2))):
+            outside.setdefault(region, []).append(name)
+    if placed == 0:
+        raise SystemExit(f"no region cell found in {json_path}")
+    print(f"{placed} region cells checked")
+    for region, names in sorted(outside.items()):
+        print(f"region {region}: {len(names)} cells outside, first {names[0]}")
+    return 1 if outside else 0
+
+
+if "ctx" in globals():
+    apply(ctx)  # noqa: F821 (nextpnr provides ctx)
+elif __name__ == "__main__":
+    if len(sys.argv) != 2:
+        raise SystemExit("usage: regions.py routed.json")
+    sys.exit(check(sys.argv[1]))
