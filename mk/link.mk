@@ -56,7 +56,7 @@ test-link: $(LINK_BUILD)/sim_cell/link_tb $(LINK_BUILD)/sim_rtl/link_tb $(LINK_B
 	  timeout 60 $(LINK_BUILD)/sim_cell/link_tb +eclk_offset=$$1 +pin_offset=$$2 +trig_shift=$$3 \
 	    +move_latency=40 +move_bound=1950000 > $$log 2>&1 && grep -q '^PASS' $$log \
 	    || { tail -20 $$log; echo "test-link: FAIL at edge-clock offset $$1 ps"; exit 1; }; \
-	  grep -E '^(frames|grid|pin|line|shortest)' $$log; \
+	  grep -E '^(frames|grid|pin|line|shortest|clean)' $$log; \
 	done
 	@log=$(LINK_BUILD)/test_rtl.log; \
 	timeout 60 $(LINK_BUILD)/sim_rtl/link_tb +trig_shift=15 > $$log 2>&1 && grep -q '^PASS' $$log \
@@ -85,7 +85,9 @@ plant-link:
 
 # ---------------------------------------------------------------- out-of-context timing
 # link_core alone, without the I/O cells, at the budgets of the link (200 MHz)
-# and dp (107 MHz) domains.
+# and dp (107 MHz) domains. Every seed is run, and any miss fails the target.
+LINK_OOC_SEEDS := 1 2 3
+
 ooc-link:
 	mkdir -p $(LINK_BUILD)/ooc
 	yosys -q -l $(LINK_BUILD)/ooc/synth.log -p "read_slang rtl/link/dp16kd_bb.sv \
@@ -93,10 +95,10 @@ ooc-link:
 	  synth_ecp5 -top link_core -json $(LINK_BUILD)/ooc/link_core.json; \
 	  tee -o $(LINK_BUILD)/ooc/utilisation.txt stat"
 	printf 'ctx.addClock("clk_link", 200)\nctx.addClock("clk_dp", 107)\n' > $(LINK_BUILD)/ooc/clocks.py
-	@set -e; for seed in 1 2; do \
+	@failed=0; for seed in $(LINK_OOC_SEEDS); do \
+	  log=$(LINK_BUILD)/ooc/pnr_$$seed.log; \
 	  nextpnr-ecp5 --85k --package CABGA554 --speed 8 --out-of-context --seed $$seed \
 	    --json $(LINK_BUILD)/ooc/link_core.json --pre-pack $(LINK_BUILD)/ooc/clocks.py \
-	    --report $(LINK_BUILD)/ooc/report_$$seed.json > $(LINK_BUILD)/ooc/pnr_$$seed.log 2>&1 \
-	    || { grep -E 'ERROR|Max frequency' $(LINK_BUILD)/ooc/pnr_$$seed.log; exit 1; }; \
-	  echo "seed $$seed:"; grep -E 'Max frequency|Max delay' $(LINK_BUILD)/ooc/pnr_$$seed.log | tail -4; \
-	done
+	    --report $(LINK_BUILD)/ooc/report_$$seed.json > $$log 2>&1 || failed=1; \
+	  echo "seed $$seed:"; grep -E 'Max frequency|Max delay' $$log | tail -4 | grep . || { echo "  no timing report"; failed=1; }; \
+	done; exit $$failed

@@ -157,11 +157,11 @@ module link_serializer
   logic [15:ADDR_BITS] read_slot_3;
   logic         read_valid_3;
   logic [89:0]  read_frame_4;
-  logic         read_match_4;
+  logic [15:ADDR_BITS] read_tag_4;
+  logic [15:ADDR_BITS] read_slot_4;
   logic         read_valid_4;
+  logic         read_match;
   logic         ring_ok;
-  logic [15:0]  stale_count;
-  logic [89:0]  frame_next;
 
   assign read_issue = switch_now || load;
   assign slot_after = slot_now + 16'd1;
@@ -186,19 +186,49 @@ module link_serializer
     read_slot_2  <= read_slot_1;
     read_slot_3  <= read_slot_2;
     read_frame_4 <= ring_rdata[89:0];
-    read_match_4 <= ring_rdata[89+16-ADDR_BITS:90] == read_slot_3;
+    read_tag_4   <= ring_rdata[89+16-ADDR_BITS:90];
+    read_slot_4  <= read_slot_3;
   end
+
+  // The stored slot bits are compared after a fabric register, and the result
+  // picks the frame in the gearbox instead of on the way into frame_ring. The
+  // block RAM outputs then drive flops only, and the read takes no extra cycle.
+  assign read_match = read_tag_4 == read_slot_4;
+
+  // ---------------------------------------------------------------- frame choice
+  // Frames stay all zero until the grid is first found after a link reset, so
+  // no receiver takes frame lock on a grid that the first load would cut.
+  logic        grid_found;
+  logic [89:0] frame_ring;
+  logic        send_ring;
+  logic        send_idle;
+  logic        stale_seen;
+  logic [15:0] stale_count;
 
   always_ff @(posedge clk_link) begin
     if (rst_link) begin
-      frame_next  <= IDLE_FRAME;
+      grid_found  <= 1'b0;
+      send_ring   <= 1'b0;
+      send_idle   <= 1'b0;
+      stale_seen  <= 1'b0;
       stale_count <= '0;
-    end else if (load) begin
-      frame_next  <= IDLE_FRAME;
-    end else if (read_valid_4) begin
-      frame_next <= (ring_ok && read_match_4) ? read_frame_4 : IDLE_FRAME;
-      if (ring_ok && !read_match_4) stale_count <= stale_count + 1'b1;
+    end else begin
+      grid_found <= grid_found || locked;
+      stale_seen <= 1'b0;
+      if (load) begin
+        send_ring <= 1'b0;
+        send_idle <= 1'b1;
+      end else if (read_valid_4) begin
+        send_ring  <= ring_ok && read_match;
+        send_idle  <= !(ring_ok && read_match) && (grid_found || locked);
+        stale_seen <= ring_ok && !read_match;
+      end
+      if (stale_seen) stale_count <= stale_count + 1'b1;
     end
+  end
+
+  always_ff @(posedge clk_link) begin
+    if (read_valid_4 && !load) frame_ring <= read_frame_4;
   end
 
   always_ff @(posedge clk_link) begin
@@ -219,7 +249,8 @@ module link_serializer
     logic [31:0] shift;
     logic [3:0]  lane_word;
 
-    assign lane_next  = frame_next[89-30*lane -: 30];
+    assign lane_next  = send_ring ? frame_ring[89-30*lane -: 30]
+                      : send_idle ? IDLE_FRAME[89-30*lane -: 30] : 30'd0;
     assign word[lane] = lane_word;
 
     always_ff @(posedge clk_link) begin

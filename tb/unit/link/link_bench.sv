@@ -324,6 +324,46 @@ module link_bench
     last_checked = t_first;
   end
 
+  // ---------------------------------------------------------------- quiet start
+  // From each link reset release to the first frame on the slot grid, the
+  // receiver may see neither a CRC error nor a frame off the grid.
+  logic quiet_pending = 1'b0;
+  int   quiet_errors;
+  int   quiet_starts = 0;
+
+  function automatic logic on_grid(input longint t_first);
+    longint nearest;
+    nearest = ((t_first - pin_offset + 6250) / 12500) * 12500;
+    for (longint t = nearest - 12500; t <= nearest + 12500; t += 12500)
+      if (slot_at.exists(t) && t_first - t - pin_offset < 3333 && t - t_first + pin_offset < 3333)
+        return 1'b1;
+    return 1'b0;
+  endfunction
+
+  always @(negedge rst_link) begin
+    quiet_pending = 1'b1;
+    quiet_errors  = rx.crc_errors;
+  end
+
+  always @(rx.frame_event) begin
+    if (quiet_pending) begin
+      if (rx.crc_errors != quiet_errors) begin
+        $display("%t %s: %0d CRC errors after the link reset, before the first frame on the grid",
+                 $time, NAME, rx.crc_errors - quiet_errors);
+        errors = errors + 1;
+        quiet_errors = rx.crc_errors;
+      end
+      if (on_grid(rx.frame_time)) begin
+        quiet_pending = 1'b0;
+        quiet_starts  = quiet_starts + 1;
+      end else begin
+        $display("%t %s: frame at %0d ps off the slot grid after the link reset", $time, NAME,
+                 rx.frame_time);
+        errors = errors + 1;
+      end
+    end
+  end
+
   // The ring is read as held data, so every read must come well after the
   // last write to its entry.
   longint ring_written [int];

@@ -235,6 +235,11 @@ module link_tb;
                bench_a.link_stat.stale_slots, bench_b.link_stat.stale_slots);
       total_errors++;
     end
+    if (bench_a.quiet_starts != 2 || bench_b.quiet_starts != 1) begin
+      $display("clean starts after a link reset A %0d B %0d, expected 2 and 1",
+               bench_a.quiet_starts, bench_b.quiet_starts);
+      total_errors++;
+    end
     if (!bench_a.link_stat.grid_valid || !bench_b.link_stat.grid_valid) begin
       $display("grid not valid at the end");
       total_errors++;
@@ -256,6 +261,7 @@ module link_tb;
              bench_b.ring_margin);
     $display("frames checked A %0d B %0d, line frames A %0d B %0d, compared %0d",
              bench_a.checked, bench_b.checked, bench_a.lines_checked, bench_b.lines_checked, compared);
+    $display("clean starts after a link reset A %0d B %0d", bench_a.quiet_starts, bench_b.quiet_starts);
     $display("grid phase A %0d alarm %0d, B %0d alarm %0d", bench_a.grid_phase, bench_a.grid_alarm,
              bench_b.grid_phase, bench_b.grid_alarm);
     $display("pin offset %0d ps, eclk offset %0d ps, trigger shift %0d", pin_offset, eclk_offset,

@@ -11,7 +11,8 @@ ODDRX2F and DELAYF cells, and the SDRAM controller without its ODDRX1F.
 
 ## 2. Result
 
-Every unit met its budget except the link core on seed 1.
+Every unit met its budget on seed 1. The link core rows come from a later run of `make ooc-link`
+on commit <commit>, after the change described in section 3.
 
 | Unit | Clock | Budget MHz | Achieved MHz | Verdict |
 |---|---|---|---|---|
@@ -22,15 +23,19 @@ Every unit met its budget except the link core on seed 1.
 | adc_rx, left side (18 lanes) | clk | 160 | 173.3 | pass |
 | adc_rx, right side (14 lanes) | clk | 160 | 162.3 | pass |
 | adc_dp (crossing, indexing, patterns) | clk_dp | 107 | 193.2 | pass |
-| link_core | clk_link | 200 | 197.71 | fail |
-| link_core | clk_dp | 107 | 241.31 | pass |
+| link_core | clk_link | 200 | 209.47 | pass |
+| link_core | clk_dp | 107 | 255.49 | pass |
 | mem_top | clk_mem | 133 | 178.95 | pass |
 | host_top | clk_dp | 107 | 133.82 | pass |
 | host_top | host_sck | 67 | 189.00 | pass |
 | host_top | clk_mem | 133 | 237.59 | pass |
 
-The link core's worst path runs from the ring's block RAM output register through the slot-match
-compare:
+## 3. Cause and fix
+
+The link core first missed 200 MHz at 198.9 MHz on a path from the grid stamps through the
+half-bit decision into the frame position. Commit e55ea07 registers the stamp differences first,
+which moved the worst path to the ring read. On that netlist seed 1 reached 197.71 MHz, 1.1% short,
+on a path from the block RAM output register through five LUT levels of the slot-match compare:
 
 ```
 Info: Critical path report for clock 'clk_link' (posedge -> posedge):
@@ -39,16 +44,36 @@ Info:      setup  0.00  5.06 Source serializer.read_match_4_TRELLIS_FF_Q.DI
 Info: 1.63 ns logic, 3.43 ns routing
 ```
 
-## 3. Cause and fix
+Commit <commit> registers the ring output in fabric before the compare. The stored slot bits are
+compared from flops, and the result picks the ring frame or an idle frame in the gearbox instead
+of on the way into the frame register. The frame reaches the gearbox in the same cycle as before,
+so the latency and the frame timing at the pins are unchanged. The link unit test, which checks
+the first-bit time of every line frame, gives the same frame counts as before at all five
+edge-clock offsets. The worst link path now lies in the grid measurement:
 
-The link core first missed 200 MHz at 198.9 MHz on a path from the grid stamps through the
-half-bit decision into the frame position. Commit e55ea07 registers the stamp differences first,
-which moved the worst path to the ring read above. A run of seed 2 on the same netlist, made while
-that change was tested, reached 214.92 MHz. The ring-read path is not yet split, so the target stays
-missed on seed 1 by 1.1%. In the whole device the link clock runs at 150 MHz, and the first routed
-run gave it 177.21 MHz.
+```
+Info: Critical path report for clock 'clk_link' (posedge -> posedge):
+Info:   clk-to-q  0.40  0.40 Source grid.stamp[4]_TRELLIS_FF_Q.Q
+Info:      setup  0.29  4.77 Source grid.spacing_ok_0_TRELLIS_FF_Q.LSR
+Info: 1.80 ns logic, 2.97 ns routing
+```
+
+The table below compares both netlists on seeds 1 to 3. The earlier netlist was re-run on seeds
+2 and 3 for it. `make ooc-link` now runs all three seeds and fails if any of them misses.
+
+| Seed | clk_link before MHz | clk_link after MHz | clk_dp before MHz | clk_dp after MHz |
+|---|---|---|---|---|
+| 1 | 197.71 | 209.47 | 241.31 | 255.49 |
+| 2 | 213.49 | 217.20 | 240.96 | 260.76 |
+| 3 | 208.64 | 228.78 | 237.59 | 238.15 |
+
+The link core uses 792 LUT4 and 1,106 flip-flops after the change, against 864 and 1,085 before,
+and still 3 DP16KD. A run of seed 2 recorded earlier on the e55ea07 netlist, made while that change
+was tested, gave 214.92 MHz, and the re-run above gave 213.49 MHz. In the whole device the link
+clock runs at 150 MHz, and the first routed run gave it 177.21 MHz.
 
 ## 4. Not checked
 
-Only seed 1 was run for each unit in this pass. The ADC sides are 1.4% (right) and 8% (left)
-above their budget, the thinnest margins among the units that pass.
+Only seed 1 was run for each unit in this pass, except the link core, which was run on seeds 1
+to 3. The link core has not been routed in the whole device since its change. The ADC sides are
+1.4% (right) and 8% (left) above their budget, the thinnest margins among the units that pass.
