@@ -12,7 +12,7 @@ ODDRX2F and DELAYF cells, and the SDRAM controller without its ODDRX1F.
 ## 2. Result
 
 Every unit met its budget on seed 1. The link core rows come from a later run of `make ooc-link`
-on commit <commit>, after the change described in section 3.
+on commit f358f17, after the change described in section 3.
 
 | Unit | Clock | Budget MHz | Achieved MHz | Verdict |
 |---|---|---|---|---|
@@ -44,7 +44,7 @@ Info:      setup  0.00  5.06 Source serializer.read_match_4_TRELLIS_FF_Q.DI
 Info: 1.63 ns logic, 3.43 ns routing
 ```
 
-Commit <commit> registers the ring output in fabric before the compare. The stored slot bits are
+Commit f358f17 registers the ring output in fabric before the compare. The stored slot bits are
 compared from flops, and the result picks the ring frame or an idle frame in the gearbox instead
 of on the way into the frame register. The frame reaches the gearbox in the same cycle as before,
 so the latency and the frame timing at the pins are unchanged. The link unit test, which checks
