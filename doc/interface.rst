@@ -54,11 +54,13 @@ status_aligned   out   LVCMOS33  dp          all 32 lanes aligned               
 status_irq       out   LVCMOS33  dp          any sticky STATUS bit set               low
 ================ ===== ========= =========== ======================================= =============
 
-While PLL_LINK is unlocked, link_d and link_clk do not toggle. Otherwise the link sends idle
-frames whenever no line frame is due, including during a dp or link reset and for 128 slots
-after a dp reset. The status_irq output is registered on dp and is high while any sticky STATUS
-bit is set. It has no mask, and it falls in the dp cycle after the last sticky bit is cleared.
-host_io is driven only from the last dummy edge of a read to the rise of CS_N.
+While PLL_LINK is unlocked, link_d and link_clk do not toggle. During a link reset or RESET_N
+link_d is held low and link_clk keeps running. After the release link_d carries zeros until the
+serializer has found the slot grid, and from then on an idle frame in every slot that has no
+line frame, which includes a dp reset and the 128 slots after it. The status_irq output is
+registered on dp and is high while any sticky STATUS bit is set. It has no mask, and it falls in
+the dp cycle after the last sticky bit is cleared. host_io is driven only from the last dummy edge
+of a read to the rise of CS_N.
 
 Unit boundaries
 ---------------
@@ -87,7 +89,7 @@ The host port is a quad-SPI slave in SPI mode 0. Every phase uses IO[3:0] (4-4-4
 high nibble first. The module samples IO on the rising SCK edge. It launches read data just after
 a rising SCK edge, and the host takes each nibble on the next rising edge. CS_N high ends an
 access and clears the shift logic asynchronously, and the first rising SCK edge after CS_N falls
-carries bit 0 of the opcode. The accesses are:
+carries the high nibble of the opcode. The accesses are listed below.
 
 ======== ================ ===========================================================================
 Opcode   Access           Phases (SCK cycles)
@@ -99,13 +101,20 @@ Opcode   Access           Phases (SCK cycles)
                           word addresses from TABLE_ADDR
 ======== ================ ===========================================================================
 
-A write is taken when its 14th SCK rising edge has arrived, and CS_N may rise after it. A
-register read is requested at the 6th rising edge. Its data are loaded at the 14th, the last
-dummy edge, and the first nibble is driven just after it, so the host takes the data at rising
-edges 15 to 22. A status read is requested at the 2nd edge and loaded at the 10th, and the host
-takes the byte at edges 11 and 12. A stream word is taken at each 16th rising edge of its word,
-and a partial word at the end of an access is discarded. Other opcodes are ignored until CS_N
-rises. The budget of the read data is given in the Beamformer Module Specification.
+A write is requested at its 14th SCK rising edge, and CS_N may rise after it. A register read
+is requested at the 6th rising edge. Its data are loaded at the 14th, the last dummy edge, and the
+first nibble is driven just after it, so the host takes the data at rising edges 15 to 22. A
+status read is requested at the 2nd edge and loaded at the 10th, and the host takes the byte at
+edges 11 and 12. A stream word is requested at the 16th rising edge of its word, and a partial
+word at the end of an access is discarded. The edge at which a request is made is its request
+edge, and dp takes the request within 4 dp cycles of it, plus the routed delay of the crossing.
+Other opcodes are ignored until CS_N rises. The budget of the read data is given in the
+Beamformer Module Specification.
+
+CS_N must fall at least 10 ns before the first SCK rising edge, so that the access gate is open.
+It must stay high for at least 40 ns between accesses, so that a request reaches dp only after
+the previous request of the same kind has been taken, even when CS_N cut that access short right
+after its request edge.
 
 An access is taken only if RESET_N was released when its CS_N fell. An access whose CS_N falls
 while RESET_N holds the port is ignored whole, even after RESET_N rises within it, and host_io
@@ -114,22 +123,28 @@ is not driven.
 Port status byte
 ----------------
 
-The status byte of opcode 0x05 is:
+The status byte of opcode 0x05 is listed below. Its bits are taken in one dp cycle, at most 4 dp
+cycles after the request edge.
 
-===== ==================================================================================
-Bit   Meaning
-===== ==================================================================================
-0     dp ready, the register file is out of reset
-1     mem ready, the SDRAM is initialized and mem is out of reset
-2     the stream FIFO can take 16 payload words and their address entry
-3     a write or stream word was dropped since the last status read, cleared by this read
-7:4   0
-===== ==================================================================================
+===== ====== ===========================================================================
+Bit   Access Meaning
+===== ====== ===========================================================================
+0     R      dp ready, neither rst_dp nor rst_cfg is asserted
+1     R      mem ready, the SDRAM is initialized and neither end of the stream FIFO is in
+             reset
+2     R      the stream FIFO can take 16 payload words and their address entry
+3     RC     a write or stream word was dropped, cleared when the host has taken a status
+             byte that showed it
+7:4   R      0
+===== ====== ===========================================================================
 
-While the logic behind the port is in reset, register reads return 0, writes and stream words
-are dropped and bit 3 is set. The status read itself is always answered. Bit 3 is also set when
-a reset flushes the stream FIFO while it holds words. A drop that happens in the cycle the flag
-is read and cleared sets it again.
+While dp is in reset, register reads return 0, writes and stream words are dropped and bit 3 is
+set. The status read itself is answered in every reset except RESET_N. Bit 3 is also set when a
+reset flushes the stream FIFO while it holds words.
+
+Bit 3 is cleared at edge 12 of a status read, once the host has both nibbles, and only if the
+byte showed it set. A read that CS_N ends before edge 12 leaves it set. A drop after dp has taken
+the byte also leaves it set, so that drop is reported by the next status read.
 
 Table stream
 ------------
@@ -142,16 +157,17 @@ TABLE_ADDR then advances by one per accepted word, so it reads odd after an odd 
 Words are committed to SDRAM in pairs of an even and the following odd word, each pair with its
 check bits. An even word is held in mem until its odd partner arrives. An access that starts
 without a TABLE_ADDR write continues at TABLE_ADDR, so its first word completes the held pair.
-A TABLE_ADDR write discards a held even word, which is then never committed. The host must read
-bit 2 of the status byte as 1 before each access of up to 16 words.
+A held even word is discarded, and never committed, when a stream access starts after a
+TABLE_ADDR write. The host must read bit 2 of the status byte as 1 before each access of up to 16
+words.
 
-A word is refused, and bit 3 is set, if the FIFO is full, if the logic behind the port is in
-reset, or if its record (TABLE_ADDR[21:10]) is 3,072 or above, where the SDRAM has no room.
-Every later word of the same access is refused too, and TABLE_ADDR stays at the first refused
-word. A reset of dp, mem or RESET_N flushes the FIFO and ends the stream access in progress in
+A word is refused, and bit 3 is set, if the FIFO is full, if dp or mem is in reset, or if its
+record (TABLE_ADDR[21:10]) is 3,072 or above, where the SDRAM has no room. Every later word of
+the same access is refused too, and TABLE_ADDR stays at the first refused word. A reset of dp, mem or RESET_N flushes the FIFO and ends the stream access in progress in
 the same way. The words already in the FIFO are lost, so after bit 3 is seen the host writes
 TABLE_ADDR again and repeats the stream from an even word at or before the first word it cannot
-account for.
+account for. The FIFO here includes its output word and the two-entry register stage in front of
+mem, because these are flushed with it and are counted as held until mem takes them.
 
 Registers
 =========
@@ -159,88 +175,145 @@ Registers
 Register map
 ------------
 
-Registers are 32 bits, and bits not listed read 0 and are ignored on write. Configuration
-registers are reset by RESET_N alone. ECC_CORRECTED, ECC_UNCORRECTABLE, UNDERRUNS, REJECTS and
-SATURATIONS saturate at 0xFFFF and are reset with dp. WAKES and the stale slot count of
-LINK_STATUS wrap. The register map is:
+Registers are 32 bits wide and are addressed by a 16-bit register number. The access codes are R
+(read only, writes are ignored), W (write only, reads return 0), RW and W1C (write 1 to clear).
+Bits outside the listed field read 0 and are ignored on write, and so are the addresses that are
+not listed. A register cleared by RESET_N holds its value through the resets of dp, mem, link and
+adc, and a register cleared by dp also returns to its reset value at RESET_N. The counters
+ECC_CORRECTED, ECC_UNCORRECTABLE, UNDERRUNS, REJECTS and SATURATIONS saturate at 0xFFFF. The
+register map is listed below.
 
-============= ================= ========== =================================================== =========
-Address       Name              Access     Fields                                              Reset
-============= ================= ========== =================================================== =========
-0x0000        ID                RO         0x4D574246                                          -
-0x0001        VERSION           RO         0x00010000                                          -
-0x0002        CONTROL           RW         [0] enable, [1] afe_cmd_valid, [2] link_test,       0
-                                           [5:4] adc_test
-0x0003        STATUS            RO, W1C    sticky [10:0] and live [21:16], see below           0
-0x0004        COMMAND           WO         [0] reset dp, [1] reset mem, [2] reset link,        -
-                                           [3] reset adc, [4] retrain, self-clearing
-0x0005        LATENCY           RW         [11:0] latency L in samples                         0
-0x0006        SHIFT             RW         [2:0] tile sum shift                                0
-0x0007        DECISION_EDGE     RW         [1:0] decision edge e                               0
-0x0008        AFE_PIPE          RW         [5:0] AFE conversion latency in samples             8
-0x0009        EVENT_COUNT       RW         [10:0] events in the scan, 0 acts as 1 and values   1024
-                                           above 1024 as 1024
-0x000A        WAKE_TIMEOUT      RW         [15:0] training time-out in us                      1000
-0x000B        AFE_CMD_COUNT     RW         [4:0] command words replayed, 0 to 16               0
-0x000C        AFE_PATTERN_ON    RW         [23:0] command word that starts the pattern         0
-0x000D        AFE_PATTERN_OFF   RW         [23:0] command word that ends it                    0
-0x0010-0x001A SEG_START1..11    RW         [10:0] first sample of segment k                    0
-0x0020        EVENT_ADDR        RW         [9:0], advances after each EVENT_DATA write         0
-0x0021        EVENT_DATA        WO         [22:0] event entry written at EVENT_ADDR            -
-0x0023        TABLE_ADDR        RW         [21:0] 72-bit word address, bit 0 written as 0,     0
-                                           advances per accepted stream word
-0x0030        ECC_CORRECTED     RO         [15:0] corrected words                              0
-0x0031        ECC_UNCORRECTABLE RO         [15:0] uncorrectable words                          0
-0x0032        UNDERRUNS         RO         [15:0] underrun lines                               0
-0x0033        REJECTS           RO         [15:0] rejected triggers                            0
-0x0034        LAST_BAD_EVENT    RO         [9:0] event of the last underrun, reject or         0
-                                           uncorrectable word
-0x0035        EVENT_NUMBER      RO         [9:0] event of the next trigger                     0
-0x0036        SATURATIONS       RO         [15:0] valid frames with at least one clipped beam  0
-0x0037        WAKE_TIME         RO         [15:0] us from first clock return to aligned        0
-0x0038        WAKES             RO         [15:0] training runs started                        0
-0x0039        FAILED_LANES      RO         [31:0] lanes that failed the last training          0
-0x003A        CAPTURE_PHASE     RO         [1:0] left, [3:2] right, arrival tick               0
-0x003B        LINK_STATUS       RO         [0] grid valid, [3:1] grid phase, [4] grid alarm,   0
-                                           [31:16] stale slots, see below
-0x0040-0x007F GAIN[e]           RW         [11:0] gain of element e, Q2.10                     1024
-0x0080-0x008F AFE_CMD[i]        RW         [23:0] AFE command word i                           0
-============= ================= ========== =================================================== =========
+============= ================= ===== ====== ========== ======= =============================================
+Address       Name              Bits  Access Reset      Cleared Function
+                                                        by
+============= ================= ===== ====== ========== ======= =============================================
+0x0000        ID                31:0  R      0x4D574246 -       module identifier
+0x0001        VERSION           31:0  R      0x00010000 -       version number
+0x0002        CONTROL           5:0   RW     0          RESET_N enable, AFE commands valid and test modes
+0x0003        STATUS            21:0  W1C, R 0          RESET_N sticky flags in [10:0] (W1C) and live state
+                                                                in [21:16] (R)
+0x0004        COMMAND           4:0   W      -          -       domain resets and retrain, one dp cycle each
+0x0005        LATENCY           11:0  RW     0          RESET_N latency L in samples
+0x0006        SHIFT             2:0   RW     0          RESET_N right shift of the tile sum, 0 to 7
+0x0007        DECISION_EDGE     1:0   RW     0          RESET_N decision edge e of the capture windows
+0x0008        AFE_PIPE          5:0   RW     8          RESET_N AFE conversion latency in samples
+0x0009        EVENT_COUNT       10:0  RW     1024       RESET_N events in the scan, 0 acts as 1 and values
+                                                                above 1024 as 1024
+0x000A        WAKE_TIMEOUT      15:0  RW     1000       RESET_N training time-out in us, counted from the
+                                                                first bit clock return
+0x000B        AFE_CMD_COUNT     4:0   RW     0          RESET_N AFE command words sent at each wake, values
+                                                                above 16 act as 16
+0x000C        AFE_PATTERN_ON    23:0  RW     0          RESET_N AFE command word that starts the training
+                                                                pattern
+0x000D        AFE_PATTERN_OFF   23:0  RW     0          RESET_N AFE command word that ends it
+0x0010-0x001A SEG_START1..11    10:0  RW     0          RESET_N first sample of segment k, at address
+                                                                0x000F + k
+0x0020        EVENT_ADDR        9:0   RW     0          RESET_N event table entry of the next EVENT_DATA
+                                                                write, stepping by one after each and
+                                                                wrapping at 1024
+0x0021        EVENT_DATA        22:0  W      -          -       event table entry written at EVENT_ADDR
+0x0023        TABLE_ADDR        21:0  RW     0          RESET_N 72-bit word address of the next stream word
+0x0030        ECC_CORRECTED     15:0  R      0          dp      corrected coefficient words
+0x0031        ECC_UNCORRECTABLE 15:0  R      0          dp      uncorrectable coefficient words
+0x0032        UNDERRUNS         15:0  R      0          dp      lines that underran
+0x0033        REJECTS           15:0  R      0          dp      rejected triggers
+0x0034        LAST_BAD_EVENT    9:0   R      0          dp      event of the last rejected trigger, or of
+                                                                the last line made invalid by an underrun,
+                                                                an uncorrectable word or a segment not
+                                                                loaded by its boundary
+0x0035        EVENT_NUMBER      9:0   R      0          dp      event of the next trigger, 0 while enable
+                                                                is low
+0x0036        SATURATIONS       15:0  R      0          dp      valid frames with at least one clipped beam
+0x0037        WAKE_TIME         15:0  R      0          RESET_N us from the first bit clock return to
+                                                                aligned in the last successful training,
+                                                                saturating at 0xFFFF
+0x0038        WAKES             15:0  R      0          RESET_N trainings started, wrapping
+0x0039        FAILED_LANES      31:0  R      0          dp      bit x set when module lane x failed the
+                                                                last training, cleared when one succeeds
+0x003A        CAPTURE_PHASE     3:0   R      0          dp      arrival tick of each side
+0x003B        LINK_STATUS       31:0  R      0          link    slot grid of the serializer and stale slots
+0x0040-0x007F GAIN[e]           11:0  RW     1024       RESET_N gain of element e at address 0x0040 + e,
+                                                                Q2.10
+0x0080-0x008F AFE_CMD[i]        23:0  RW     0          RESET_N AFE command word i at address 0x0080 + i
+============= ================= ===== ====== ========== ======= =============================================
 
 The reset value of SEG_START is not a legal segment plan, so the host must write SEG_START1 to
-11 (0x0010 to 0x001A) before enable. WAKE_TIME and WAKES are kept across dp resets and cleared by
-RESET_N.
+11 before enable. A write that arrives while dp is in reset is dropped and sets bit 3 of the
+status byte, even for a register that the dp reset does not clear. The copies of LINK_STATUS in
+dp are cleared by a dp reset and take the link values again within 4 dp cycles. The event table
+behind EVENT_DATA is not cleared by any reset.
+
+Register fields
+---------------
+
+The registers that hold more than one field are listed below. STATUS and LINK_STATUS are given
+in `Status register`_ and `Link status`_.
+
+============= ===== ============= ==========================================================================
+Register      Bits  Field         Meaning
+============= ===== ============= ==========================================================================
+CONTROL       0     enable        scan enable, see `When Writes Take Effect`_
+CONTROL       1     afe_cmd_valid lets the wake controller leave its idle state. It is read only while
+                                  the controller is idle after RESET_N or a dp reset, so clearing it
+                                  later has no effect.
+CONTROL       2     link_test     test frames on the link, see `Test patterns`_
+CONTROL       3     -             reads 0
+CONTROL       5:4   adc_test      ADC test pattern, see `Test patterns`_
+COMMAND       0     reset dp      asserts rst_dp, which ends 3 dp cycles after 16 dp cycles of command
+COMMAND       1     reset mem     asserts rst_mem, which ends 3 mem cycles after 16 dp cycles of command
+COMMAND       2     reset link    asserts rst_link, which ends 3 link cycles after 16 dp cycles of command
+COMMAND       3     reset adc     restarts the wake sequence and the training of both sides, as
+                                  retrain does
+COMMAND       4     retrain       restarts the wake sequence and the training of both sides, taken only
+                                  once a training has ended (aligned or failed)
+EVENT_DATA    11:0  record        coefficient record of the event, 0 to 4,095
+EVENT_DATA    22:12 length        line length minus one, in samples
+TABLE_ADDR    9:0   word          72-bit word within the record, bit 0 written as 0
+TABLE_ADDR    21:10 record        record, words of records 0 to 3,071 are accepted
+CAPTURE_PHASE 1:0   left          dp slot phase in which the last left frame arrived
+CAPTURE_PHASE 3:2   right         the same for the right side
+============= ===== ============= ==========================================================================
+
+A COMMAND bit written as 0 has no effect, and several bits may be set in one write. TABLE_ADDR
+steps by one for every stream word accepted, so it reads odd after an odd number of words.
 
 Status register
 ---------------
 
-The sticky bits of STATUS are set by their event and cleared by writing 1. A bit that is set in
-the same cycle as its clear stays set. The live bits follow their source.
+The sticky bits of STATUS are set by the rising edge of their condition and cleared by writing 1.
+The live bits follow their source. The bits are listed below.
 
 ===== ================= ====== =====================================================================
 Bit   Name              Kind   Set by
 ===== ================= ====== =====================================================================
-0     pll_sys_lost      sticky PLL_SYS lock low, once it has held lock 8 dp cycles after RESET_N
+0     pll_sys_lost      sticky PLL_SYS lock low, once it has held lock for 8 dp cycles after RESET_N
 1     pll_link_lost     sticky PLL_LINK lock low, on the same rule
-2     trig_phase_error  sticky a trigger off the free-running phase 0
-3     underrun          sticky a line that found its event not armed at its start
-4     reject            sticky a rejected trigger
-5     ecc_corrected     sticky a corrected coefficient word
-6     ecc_uncorrectable sticky an uncorrectable coefficient word
+2     trig_phase_error  sticky every trigger off the free-running phase 0, except the first
+                               trigger after a dp reset
+3     underrun          sticky a step of UNDERRUNS
+4     reject            sticky a step of REJECTS
+5     ecc_corrected     sticky a step of ECC_CORRECTED
+6     ecc_uncorrectable sticky a step of ECC_UNCORRECTABLE
 7     saturation        sticky a step of SATURATIONS
-8     align_failed      sticky a training that ended in time-out
-9     alarm_left        sticky a left frame on an alarm tick, or a window with no frame or two
+8     align_failed      sticky every wake that ends in time-out, in training or while waiting
+                               for the bit clocks
+9     alarm_left        sticky the left capture alarm (a frame on an alarm tick, or a window with
+                               no frame or two while the side is aligned), once a TRIG has come
+                               since the last dp reset
 10    alarm_right       sticky the same on the right
-16    aligned           live   all 32 lanes aligned
+16    aligned           live   all 32 lanes aligned, as status_aligned
 17    training          live   training in progress
-18    clock_left        live   left bit clock running
-19    clock_right       live   right bit clock running
-20    line_active       live   a line is being formed
+18    clock_left        live   left bit clock present
+19    clock_right       live   right bit clock present
+20    line_active       live   a line is running in the generators
 21    armed             live   the next event is armed
 ===== ================= ====== =====================================================================
 
-A lock loss sets its flag asynchronously, so a drop shorter than a dp cycle is recorded. The
-counter bits (3 to 7) are set when their counter steps up, not when a dp reset clears it.
+A bit that is set in the same dp cycle as a write of 1 to it stays set. A lock loss sets its flag
+asynchronously, so a drop shorter than a dp cycle is recorded, and the bit cannot be cleared
+while the lock stays low. A counter bit is set when its counter steps up, not when a dp reset
+clears it, so a counter held at 0xFFFF sets it no more. WAKE_TIME and WAKES are kept across dp
+resets.
 
 Link status
 -----------
@@ -254,8 +327,8 @@ Bits     Field        Meaning
 3:1      grid phase   measured phase of the dp slot edge, in eighths of a link cycle
 4        grid alarm   the phase lies next to a decision edge of the measurement, where
                       two modules could take grids one half link cycle apart
-31:16    stale slots  slots sent idle because the ring entry did not carry their slot
-                      number, since the last link reset, wrapping
+31:16    stale slots  slots sent idle while grid valid was 1 because the ring entry did
+                      not carry their slot number, since the last link reset, wrapping
 ======== ============ ===================================================================
 
 A stale slot means that the ring did not hold the frame of that slot when it was due, so the
@@ -288,8 +361,8 @@ adc_test Sample of element e with index n
 When Writes Take Effect
 =======================
 
-A write takes effect in dp within 5 dp cycles after its 14th SCK rising edge. The registers that
-control a line are applied as listed below. Writes to registers not listed take effect at once.
+A write takes effect in dp within 5 dp cycles after its request edge. The registers that control
+a line are applied as listed below. Writes to registers not listed take effect at once.
 
 .. list-table::
    :header-rows: 1
@@ -322,88 +395,179 @@ control a line are applied as listed below. Writes to registers not listed take 
    * - DECISION_EDGE, AFE_PIPE
      - Applied to the next frame, so the sample index of a running line can jump. They are
        changed only with enable low.
-   * - AFE_CMD, AFE_PATTERN_ON, AFE_PATTERN_OFF
-     - Used at the next wake.
+   * - AFE_CMD, AFE_CMD_COUNT, AFE_PATTERN_ON, AFE_PATTERN_OFF, WAKE_TIMEOUT
+     - Used by the next training.
    * - TABLE_ADDR
-     - Sets the address of the next stream access and discards an even word held in mem.
+     - Sets the address of the next stream access. An even word held in mem is discarded when
+       that access starts, because its address differs from the one the held word expects.
    * - COMMAND
-     - Acts at once. A reset command is stretched to 16 dp cycles.
+     - Acts at once. Each reset bit holds its domain reset for 16 dp cycles, and the domain
+       leaves reset 3 of its own cycles later.
 
 Requests That Meet
 ==================
 
-The outcome wherever two requests meet on one address or resource is listed below. Where the
-order is free, the table says so.
+The outcome wherever two requests meet on one address or resource is listed below, with the
+module that decides it. Where the order is free, the table says so.
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 70
+   :widths: 24 60 16
 
    * - Case
      - Outcome
-   * - Table write to the record of the event being fetched
-     - The write waits for the end of the fetch. A pair whose write is already in progress when
-       the fetch is requested is finished first. The fetch therefore returns the record as it
-       was before any pair not yet written, and every 72-bit word is wholly old or wholly new.
-       Pairs written after the fetch are seen by the next fetch of that record. The host must
-       not write a record that an event of the running scan can fetch, because which pairs a
-       fetch sees then depends on the timing of the host.
+     - Decided in
+   * - Two host accesses
+     - The port serves one access at a time, and dp takes the requests in the order of their
+       request edges. A write is complete in dp before a read made in a later access is answered,
+       so the read returns the new value.
+     - host_spi, host_regs
+   * - Two requests of one kind close together
+     - Requests of one kind share a toggle and its held data. With CS_N high for at least 40 ns
+       between accesses, the second request reaches dp after the first has been taken, even when
+       the first access was cut short by CS_N right after its request edge.
+     - host_regs
+   * - CS_N rises inside an access
+     - Before the request edge the access leaves nothing behind and sets no flag. After it the
+       request is served whole. A stream keeps the words completed before CS_N rose and discards
+       the partial one, and TABLE_ADDR does not step for it.
+     - host_spi
+   * - CS_N rises inside a status read, after edge 2
+     - The byte is taken in dp after edge 2, but bit 3 is cleared only at edge 12. A read cut
+       before edge 12 leaves bit 3 set, and the next status read shows it.
+     - host_spi, host_regs
+   * - Register read of a counter while it steps
+     - The 32-bit value is taken in one dp cycle and held until the last dummy edge, so the host
+       receives the old or the new count and never a mix of the two. The stale slot count of
+       LINK_STATUS crosses from link in Gray code and is taken after two equal samples, so it can
+       lag the link by a few dp cycles but is never torn.
+     - host_regs, host_spi, link_core
+   * - STATUS write of 1 in the cycle a sticky bit is set
+     - The set wins and the bit stays set.
+     - host_regs
+   * - Status read and a drop
+     - The byte carries the flag as it was when dp took it. A drop in that cycle or later, up
+       to edge 12, leaves bit 3 set for the next status read.
+     - host_regs
+   * - Several COMMAND bits, or a command in the access after a reset command
+     - The bits of one write act together, and each reset bit is held for its own 16 dp cycles.
+       A retrain or adc reset written with reset dp is absorbed by the dp reset, after which the
+       wake runs again if afe_cmd_valid is set. rst_dp ends about 19 dp cycles after the command
+       arrives, and a write in the next access arrives at least 14 SCK periods after the previous
+       one, so it is taken. A register read in the next access can still find dp in reset and
+       return 0, so after reset dp the host reads status bit 0 as 1 before reading registers.
+     - clock_reset, host_regs
+   * - Register write while a line runs
+     - As listed in `When Writes Take Effect`_.
+     - host_regs, gen_sequencer
+   * - EVENT_DATA write to an entry that the sequencer reads
+     - The event table returns the old entry in the cycle it is written, and each whole entry is
+       read at once, so the sequencer sees a whole old or a whole new entry. The record index is
+       taken when the event is given a free buffer half and the length when its trigger comes.
+       For a write in the 4 dp cycles before either moment the order is free. The host has no
+       read path to the table, and EVENT_DATA reads 0.
+     - gen_event_table, gen_sequencer
+   * - Table stream to the record that a fetch reads
+     - Pair writes wait for the whole fetch, not only for the page being read. A pair whose write
+       has started when the fetch begins is finished first. The fetch returns every pair written
+       before its first page read and none written after it, so every 72-bit word is wholly old
+       or wholly new. For a pair that reaches mem around the start of the fetch the order is
+       free, so the host must not write a record that an event of the running scan can fetch.
+     - sdram_ctrl, mem_top
+   * - Table stream and the coefficient double buffer
+     - The host never writes a buffer half. A half receives a record only from a fetch, and a
+       fetch writes only the half that the sequencer has given to it, which is never the half of
+       the armed, arming or running event. A table write to the record of an active event
+       therefore changes nothing until that record is fetched again. When enable falls during a
+       fetch, both halves are freed but no new fetch is requested before that fetch has ended,
+       so its late words never overwrite a new event.
+     - gen_sequencer, mem_top
+   * - Stream FIFO full during a fetch
+     - The fetch goes on at full rate, and the words wait in the FIFO because pair writes wait
+       for the fetch. A stream word that finds the FIFO full is refused with the rest of its
+       access and sets bit 3. A host that reads bit 2 of the status byte as 1 before each access
+       of up to 16 words never fills the FIFO.
+     - host_regs, sdram_ctrl
    * - Table write and refresh
-     - Refresh goes first. A due refresh waits at most one page read.
-   * - mem reset during a table pair write
-     - The pair is written again whole after the reset and before any fetch, so no fetch sees a
-       pair with some columns new and some old.
-   * - mem reset while a pair waits behind a fetch
-     - The pair is kept and written after the SDRAM restart. Words still in the FIFO are lost
-       and bit 3 of the status byte is set.
-   * - Reset of dp, mem or RESET_N during a stream access
-     - The FIFO is flushed, the rest of the access is refused and bit 3 is set. The host writes
-       TABLE_ADDR again before the next stream.
+     - Refresh goes first. A due refresh waits at most one page read or one pair write.
+     - sdram_ctrl
    * - Stream to a record of 3,072 or above
      - The word and the rest of the access are refused and bit 3 is set. Nothing is written, so
        record 0 is not overwritten.
+     - host_regs, mem_top
    * - Fetch of a record of 3,072 or above
      - The fetch completes with normal timing, every word decodes as uncorrectable, the line is
        invalid, and ECC_UNCORRECTABLE and LAST_BAD_EVENT are updated.
-   * - EVENT_DATA write to the event being fetched or armed
-     - The fetch keeps the record index read when its buffer half was given. The new entry is
-       used at the next pass of the event number.
+     - mem_top, gen_sequencer
+   * - mem reset during a table pair write
+     - The pair is written again whole after the reset and before any fetch, so no fetch sees a
+       pair with some columns new and some old.
+     - mem_top, sdram_ctrl
+   * - mem reset while a pair waits behind a fetch
+     - The pair and a held even word are kept and written after the SDRAM restart. Words still
+       in the FIFO are lost and set bit 3.
+     - mem_top, host_regs
+   * - mem reset while stream entries wait past the FIFO
+     - Up to three entries that the FIFO has handed on (its output word and the two-entry
+       register stage in front of mem) are still counted as held in dp until mem takes them.
+       The reset flushes them with the FIFO and sets bit 3. This can happen only while a pair
+       waits behind a fetch.
+     - host_regs, host_top, bf_top
+   * - Reset of dp, mem or RESET_N during a stream access
+     - The FIFO is flushed, the rest of the access is refused and bit 3 is set. The host writes
+       TABLE_ADDR again before the next stream.
+     - host_regs, host_top
    * - Trigger during the first fetch after enable
      - The trigger uses up event 0. Its line underruns only if event 0 is not armed at the line
        start, LATENCY - 16 slots later. An underrun line runs its full length with every frame
        invalid and beam data 0, and UNDERRUNS and LAST_BAD_EVENT are updated. The buffer of event
        0 is released when its fetch completes. The next trigger uses event 1.
+     - gen_sequencer
    * - Trigger inside a line
      - A trigger less than the previous accepted line's length plus 80 samples after that
        line's trigger is rejected. The running line is not affected. The trigger uses up its
        event number, REJECTS and LAST_BAD_EVENT are updated, and its buffer is released, when its
        fetch completes if it is still being fetched. An event used up before its fetch begins is
        never fetched. A trigger exactly at the length plus 80 samples is accepted.
+     - gen_sequencer
    * - Trigger while earlier lines wait to start
      - Accepted if the spacing rule allows it. Up to 64 lines wait and start in trigger order,
        each LATENCY - 16 slots after its trigger.
+     - gen_sequencer
    * - Trigger off the free-running phase
-     - The slot phase moves to the trigger and trig_phase_error is set, except for the first
-       trigger after a dp reset. The generator rings stop for the skipped cycles, so an armed
+     - The slot phase moves to the trigger and every such move sets trig_phase_error, except
+       the first trigger after a dp reset. The generator rings stop for the skipped cycles, so an armed
        event and a running line survive, and an arm in flight is restarted. The link loads its
        grid again within 39 slots, so the line of that trigger needs LATENCY of at least 40.
+     - gen_slot_timer, gen_sequencer, link_serializer
    * - Trigger with enable low
      - Ignored, and no event number is used. It can still move the slot phase.
+     - gen_sequencer
    * - Trigger while the receivers train or shortly after
      - The line runs, and every frame whose taps leave the generators before the lanes have
        been aligned for LATENCY + 64 slots carries the invalid flag with beam data 0.
-   * - Register write while a line runs
-     - As listed in `When Writes Take Effect`_.
-   * - STATUS write 1 in the cycle a sticky bit is set
-     - The bit stays set.
-   * - Counter read while it steps
-     - The 32-bit value is taken in one dp cycle, so it is the old or the new count.
-   * - Two host accesses
-     - Accesses are handled in the order their CS_N windows end. A write is complete in dp
-       before a read issued in the next access is answered, so the read returns the new value.
+     - bf_top
+   * - TRIG during a dp reset, from COMMAND or PLL_SYS
+     - A TRIG that rises and falls inside the reset is ignored and uses up no event number. A
+       TRIG that is still high at the first dp edge after the release is not taken either,
+       because its REFCLK edge was not seen. A trigger is taken only after TRIG has been low at
+       a dp edge after the release, and its next rising edge is the first trigger after the
+       reset, which sets the slot phase without trig_phase_error.
+     - gen_slot_timer, bf_top
+   * - TRIG during a mem, link or adc reset
+     - The trigger is taken as usual. Its line can underrun after a mem reset, loses the frames
+       of the slots inside a link reset and its grid reload, and is invalid while the lanes are
+       not trusted.
+     - gen_sequencer, link_serializer, bf_top
+   * - Retrain or adc reset command during a wake or training
+     - The command is taken only once a training has ended, with the lanes aligned or failed.
+       During a wake or a training, and before afe_cmd_valid has first been set, it is ignored
+       and not kept, and the training in progress runs to its end.
+     - adc_wake
    * - Host access and a PLL lock loss
      - A PLL_SYS loss resets dp and mem, and the access is answered as for those resets.
        A PLL_LINK loss does not affect the host port.
+     - clock_reset, host_regs
 
 Host Access During Resets
 =========================
@@ -419,12 +583,13 @@ RESET_N       No access is taken. An access whose    Served if its CS_N falls af
               CS_N falls during RESET_N is ignored   Configuration has its reset values.
               whole, and host_io is not driven.
 dp            Reads return 0, writes and stream      Served. Status bit 0 is 1. The FIFO end in
-              words are dropped, status bit 0 is 0   dp is released with rst_dp, so a stream word
-              and bit 3 is set. The FIFO is flushed  reaching dp in the first cycle after the
-              and the stream access ends.            release is taken.
-mem           Registers work. Stream words are       Stream words are taken once status bit 1
-              dropped, status bit 1 is 0. The FIFO   is 1, which follows the SDRAM restart.
-              is flushed and the stream access ends.
+              words are dropped, status bit 0 is 0   dp is released with rst_dp, so the first
+              and bit 3 is set. The FIFO is flushed  word of a stream access reaching dp in the
+              and the stream access ends.            first cycle after the release is taken.
+mem           Registers work. Stream words are       Stream words are taken from about 3 dp
+              dropped, status bits 1 and 2 are 0.    cycles after the release and are written
+              The FIFO is flushed and the stream     once the SDRAM has restarted. The host
+              access ends.                           waits for status bit 1 before it streams.
 link          Not affected.                          Not affected.
 adc           Not affected. STATUS aligned is low.   Not affected.
 ============= ====================================== =============================================

@@ -83,18 +83,21 @@ Clocks
 
 Every clock of the module is derived from REFCLK or from a clock pin, as listed below.
 
-============ ========= =================================================== ==========================
-Domain       MHz       Source                                              Logic
-============ ========= =================================================== ==========================
+============ ========= ==================================================== ===========================
+Domain       MHz       Source                                               Logic
+============ ========= ==================================================== ===========================
 dp           80        PLL_SYS CLKOP, VCO 800 MHz, edges aligned to REFCLK  datapath, registers, TRIG
-mem          100       PLL_SYS CLKOS                                       SDRAM, fetch, buffer write
-mem_shift    100       PLL_SYS CLKOS2, 180 degrees after mem               SD_CLK output cell only
-adc_l, adc_r 120       CLKDIVF /2 of the 240 MHz bit clock of the side     receiver word logic
-eclk_adc     240       bit clock pin, ECLKBRIDGECS, ECLKSYNCB              IDDRX2F only
-link         150       CLKDIVF /2 of eclk_link                             link serializer
-eclk_link    300       PLL_LINK CLKOP, VCO 600 MHz, ECLKSYNCB              ODDRX2F only
+mem          100       PLL_SYS CLKOS                                        SDRAM, fetch, buffer write,
+                                                                            table FIFO read
+mem_shift    100       PLL_SYS CLKOS2, 180 degrees after mem                SD_CLK output cell only
+adc_l, adc_r 120       CLKDIVF /2 of the 240 MHz bit clock of the side      receiver word logic
+eclk_adc     240       bit clock pin, ECLKBRIDGECS, ECLKSYNCB               IDDRX2F only
+link         150       CLKDIVF /2 of eclk_link                              link serializer
+eclk_link    300       PLL_LINK CLKOP, VCO 600 MHz, ECLKSYNCB               ODDRX2F only
+refclk_link  20        refclk_link pin                                      link divider start sequence
 sck          50        host quad-SPI SCK pin, runs only while CS_N is low   host shift logic
-============ ========= =================================================== ==========================
+host_cs_n    -         host quad-SPI CS_N pin, falling edge                 access gate flop
+============ ========= ==================================================== ===========================
 
 The 80 MHz and 300 MHz clocks cannot share one PLL, because their least common multiple of
 1,200 MHz is above the 800 MHz VCO limit. Each PLL therefore has its own REFCLK pin. After
@@ -228,9 +231,37 @@ Capture and word alignment
 
 A DELAYF per lane sets the sampling point and the IDDRX2F delivers four bits per word clock. One
 frame takes six word clocks. Each lane is scanned over its delay taps, set to the centre of its
-eye and rotated to the frame boundary of its side's frame clock, independently of the other
-lanes. A lane whose skew to the frame clock of its side is within +/-9 bit periods (18.7 ns) is
-placed in the correct frame.
+eye and rotated to the frame boundary of its side's frame clock. A lane whose skew to the frame
+clock of its side is within +/-9 bit periods (18.7 ns) is placed in the correct frame.
+
+Only the logic that acts on every word is built once per lane. The training logic is shared by
+the lanes of a side (19 on the left and 15 on the right, frame clock included), as listed below.
+
+=============== ============================================ =============================================
+Function        Per lane                                     Per side
+=============== ============================================ =============================================
+Sampling point  DELAYF, centre tap and its stop compare      tap sequencer
+Word path       bit slip, word delay in a 16-word            RAM write address, frame counter and latch
+                distributed RAM, framing registers
+Eye scan        activity, compare with the word one frame    run records in distributed RAM, eye centre
+                earlier
+Word alignment  compare with the expected word               frame clock rotation, expected word, sweep
+=============== ============================================ =============================================
+
+The lanes of a side are scanned over the taps together, with a word delay of four words, so that
+the delay RAM returns the word of one frame earlier for the repeat compare. When a tap has been
+observed, the result of every lane is taken at once. The side's record engine then updates the
+longest run of good taps of one lane per word clock from its distributed RAM, and after the last
+tap it passes each lane on to the eye centre. A tap lasts 36 word clocks, and the 19 lanes of the
+left side are done in 21. The RTL stops at elaboration if a side has more lanes than a tap has
+word clocks less two.
+
+Once the taps are set, the rotation of the frame clock is found by turning a snapshot of its last
+24 bits one bit per word clock. The data lanes are then compared at once with one rotation of the
+training pattern per frame, 24 frames in all, and a lane that matches for a whole frame takes the
+word delay of that rotation. The sweep ends early when every data lane has matched. Verification
+uses the same compare for eight frames, with the expected word set to the pattern at each frame
+latch, and checks the frame clock lane's frames against its own pattern.
 
 Sample indexing
 ---------------
@@ -275,7 +306,7 @@ The same sequence runs after power-up, but only once the host has set afe_cmd_va
 that times out sends the pattern off, sets align_failed with the failed lanes, and starts again
 at the next clock return or on the retrain command. During training sample_valid keeps its
 strobe and the samples are written as zero. The wake controller is in dp, so a dp reset alone
-forces a full retraining (57.6 us in simulation with three command words).
+forces a full retraining (58 us in simulation with three command words).
 
 Frames are marked invalid until the lanes have been aligned for LATENCY + 64 slots, because a
 tap reads samples up to that old, and the delay lines hold pattern or zero data until then. The
@@ -596,6 +627,14 @@ A reset of either side flushes the ring, and the grid is measured again, so a li
 changes the latency. After a dp reset the link sends idle frames for 128 slots (6.4 us) while
 the ring refills.
 
+After a link reset, and so after every PLL_LINK lock, the serializer sends zeros until it has
+found the grid, either by a load or by a measurement that agrees with its running grid. LINK_D
+stays low until the next frame boundary on the grid, where the first frame starts. That frame is
+an idle frame or the frame of its slot. A receiver that searches for the sync field therefore
+sees no frame between the lock and that first frame, and the first load cuts none. Zeros are
+sent only until the grid is first found after the link reset, so the reloads after a dp reset or
+a TRIG phase move happen while frames are sent and can cut the frame on the wire.
+
 Latency
 =======
 
@@ -635,6 +674,31 @@ synchronized release, and the adc domains are also reset at each wake. Every por
 transfers while the logic behind it is in reset and reports busy. A reset from COMMAND is
 stretched to 16 dp cycles, and rst_dp lasts at least 3 dp cycles from any source.
 
+The reset signals, their sources and their synchronizers are listed below. A reset_sync has three
+flops. It asserts its output as soon as a source is asserted and releases it on the third edge of
+its clock after the last source is released.
+
+============== ============ =========================================== ================================
+Reset          Clock        Sources                                     Synchronizer
+============== ============ =========================================== ================================
+rst_cfg        dp           RESET_N                                     reset_sync
+rst_dp         dp           RESET_N, PLL_SYS lock, COMMAND[0]           reset_sync
+rst_mem        mem          RESET_N, PLL_SYS lock, COMMAND[1]           reset_sync
+rst_power      mem          RESET_N                                     reset_sync
+rst_link       link         RESET_N, PLL_LINK lock, COMMAND[2]          reset_sync
+rst_mem_in_dp  dp           rst_mem, for the fetch handshake            reset_sync
+rst_dp_in_mem  mem          rst_dp, for the fetch handshake             reset_sync
+side reset     adc_l, adc_r wake controller, from rst_dp and at every   reset_sync in each side
+                            training start
+side divider   eclk_adc     wake controller, stop and divider reset     ECLKSYNCB STOP and CLKDIVF RST,
+                                                                        steps of 9 dp cycles
+link divider   refclk_link  PLL_LINK lock                               asynchronous clear, then the
+                                                                        start sequence of `Clocks`_
+sck logic      sck          rst_cfg, CS_N high                          asynchronous clear
+table FIFO     dp, mem      rst_dp, rst_cfg, rst_mem                    2-flop synchronizer of the reset
+                                                                        of the other end
+============== ============ =========================================== ================================
+
 A loss of PLL lock sets its STATUS flag asynchronously, so a drop shorter than a dp cycle, or one
 that stops clk_dp, is still recorded. A flag counts only after its PLL has held lock for 8 dp
 cycles after RESET_N, so the first lock after power-up is not reported as a loss. The flag stays
@@ -669,14 +733,19 @@ A reset of one domain alone, from its COMMAND bit or its PLL, has the effect lis
        is set. The SDRAM sees NOP commands with CKE high and DQ released. The coefficient buffer
        is not written.
    * - link (COMMAND[2], PLL_LINK)
-     - The serializer and its side of the ring restart, and the ring is flushed. The grid is
-       measured again, so the latency does not change. The stale slot count restarts at 0.
-     - LINK_D carries idle frames, or stops with LINK_CLK while PLL_LINK is unlocked. Frames of
-       the slots inside the reset and the grid reload are lost. No other port is affected.
-   * - adc (COMMAND[3], wake)
-     - Word logic and training of both sides restart, and the wake sequence runs.
-     - The AFE SPI replays the command words. Zero samples are written until aligned, frames are
-       invalid until LATENCY + 64 slots after it, and STATUS_ALIGNED is low.
+     - The serializer and its side of the ring restart. The ring keeps its entries, which dp goes
+       on writing. The grid is measured again, so the latency does not change. The stale slot
+       count restarts at 0.
+     - LINK_D is low while LINK_CLK runs, or stops with LINK_CLK while PLL_LINK is unlocked.
+       After the release LINK_D stays low until the grid is found, and the first frame starts
+       on the slot grid. Frames of the slots inside the reset and the grid reload are lost. No
+       other port is affected.
+   * - adc (COMMAND[3] or [4], wake)
+     - Word logic and training of both sides restart, and the wake sequence runs. A command is
+       taken only once a training has ended, with the lanes aligned or failed.
+     - The AFE SPI replays the command words. Samples are zero until each side has aligned, frames
+       are invalid until LATENCY + 64 slots after STATUS_ALIGNED rises, and STATUS_ALIGNED is
+       low.
    * - cfg (RESET_N)
      - Configuration, WAKE_TIME, WAKES, the PLL flags and the table path of mem return to their
        reset values, and every domain is reset. The SDRAM is initialized again.
@@ -691,50 +760,86 @@ limits the skew between the bits of a held or Gray word and the time a held word
 settle. The release flow checks each bound in the cross-domain paths of the nextpnr report of
 the whole design. That run is not yet recorded, so every routed figure is open.
 
-============== ========= =================================== ================================== ========
-From           To        Signals                             Method                             Bound
-============== ========= =================================== ================================== ========
-adc_l, adc_r   dp        frames, training status, heartbeat  held data with toggle, 2-flop      10 ns
-                                                             synchronizer, taken 2 to 3 dp
-                                                             cycles after the toggle
-dp             adc_l,    training control, resets            level synchronizer, reset_sync     8 ns
-               adc_r
-mem            dp        coefficient words                   dual-clock EBR, half owned by      none
-                                                             handshake
-mem            dp        fetch done, rst_mem                 toggle, reset_sync                 10 ns
-dp             mem       fetch request, half, record,        toggle with held data, taken 4     15 ns
-                         rst_dp                              mem cycles after it settles,
-                                                             reset_sync
-sck            dp        register write, read request,       held data with toggle              20 ns
-                         stream word
-dp             mem       table stream                        dual-clock FIFO, Gray pointers     10 ns
-mem            dp        FIFO read pointer, mem ready        Gray pointer, 2-flop synchronizer  10 ns
-dp             sck       read data, status byte              held data, loaded at the last      40 ns
-                                                             dummy edge, 8 SCK after the
-                                                             request
-dp             link      frames                              slot-addressed dual-clock ring,    50 ns
-                                                             read 2 slots after the write
-dp             link      slot grid count and epoch           Gray count and held epoch          6 ns
-link           dp        grid valid, phase, alarm, stale     2-flop synchronizer, Gray or       20 ns
-                         slots                               quasi-static, taken after two
-                                                             equal samples
-refclk_link    link      divider start sequence              ECLKSYNCB STOP and CLKDIVF RST     none
-                                                             from lock, timed on REFCLK
-PLL locks      dp        lock loss                           asynchronous set of the flag,      12 ns
-                                                             2-flop synchronizer
-trig pin       dp        TRIG                                two fabric flops, TRIG budget      none
-host_cs_n pin  sck       access end, access gate             asynchronous clear of the shift    open
-                                                             logic, gate flop set on CS_N
-                                                             falling
-dp             sck       rst_cfg                             asynchronous reset of the held     none
-                                                             requests and the access gate
-============== ========= =================================== ================================== ========
+============== ============= =================================== ================================== ========
+From           To            Signals                             Method                             Bound
+============== ============= =================================== ================================== ========
+adc_l, adc_r   dp            frames, training status, heartbeat  held data with toggle, 2-flop      10 ns
+                                                                 synchronizer, taken 2 to 3 dp
+                                                                 cycles after the toggle
+dp             adc_l,        training request, side reset,       2-flop synchronizer, reset_sync,   8 ns
+               adc_r         divider and gearbox reset           wake steps of 9 dp cycles
+dp             eclk_adc      edge clock stop                     ECLKSYNCB STOP, wake steps of 9    12.5 ns
+                                                                 dp cycles
+mem            dp            coefficient words                   dual-clock EBR, half owned by      none
+                                                                 handshake
+mem            dp            fetch done, rst_mem, mem ready      toggle, reset_sync, 2-flop         10 ns
+                                                                 synchronizer
+mem            dp            FIFO release pointer                Gray pointer, 2-flop synchronizer  10 ns
+dp             mem           fetch request, rst_dp, COMMAND[1],  toggle, reset_sync, 2-flop         10 ns
+                             FIFO reset                          synchronizer
+dp             mem           fetch half and record               held data, taken 6 mem cycles      15 ns
+                                                                 after the toggle is sampled
+dp             mem           table stream                        dual-clock FIFO, Gray write        10 ns
+                                                                 pointer
+sck            dp            register write, read request,       held data with toggle, taken 2 to  20 ns
+                             stream word, status byte taken      3 dp cycles after the toggle
+dp             sck           read data, status byte              held data, loaded at the last      40 ns
+                                                                 dummy edge, 8 SCK after the
+                                                                 request
+dp             sck,          rst_cfg                             asynchronous reset of the held     none
+               host_cs_n pin                                     requests and the access gate
+host_cs_n pin  sck           access end, access gate             asynchronous clear of the shift    8 ns
+                                                                 logic, gate flop set on CS_N
+                                                                 falling
+dp             link          frames                              slot-addressed dual-clock ring,    50 ns
+                                                                 read 2 slots after the write
+dp             link          slot grid count and epoch           Gray count and held epoch          6 ns
+dp             link          ring ready, COMMAND[2]              2-flop synchronizer, reset_sync    6.6 ns
+link           dp            grid valid                          2-flop synchronizer                12.5 ns
+link           dp            grid phase, alarm, stale slots      2-flop synchronizer, Gray or       20 ns
+                                                                 quasi-static, taken after two
+                                                                 equal samples
+refclk_link    link,         divider start sequence              ECLKSYNCB STOP and CLKDIVF RST,    50 ns
+               eclk_link                                         steps of 4 REFCLK periods
+PLL locks      dp            lock loss                           asynchronous set of the flag,      12 ns
+                                                                 2-flop synchronizer
+PLL locks      dp, mem,      lock and RESET_N into the domain    reset_sync                         none
+               link          resets
+PLL locks      refclk_link   PLL_LINK lock into the start        asynchronous clear, the first      none
+                             sequence                            step keeps the cleared values
+trig pin       dp            TRIG                                two fabric flops, TRIG budget      none
+============== ============= =================================== ================================== ========
 
-The crossing from mem_shift to mem is not used: SDRAM read data are captured in mem with the
-SDRAM budget of `Interface Timing Budgets`_. Synchronizer flops carry the async_reg attribute.
+The From and To columns hold the domains of `Clocks`_ or an unclocked source (trig pin,
+host_cs_n pin, PLL locks). RESET_N enters the same reset_sync cells as the PLL locks and is listed
+with them. The release flow reads this table, so its five columns and the domain names are kept
+as they are. A pair of domains with several rows is checked against the smallest of their bounds.
+
+The bounds follow from the synchronizers as listed below. Several rows carry a bound tighter
+than their rule, and none is looser.
+
+====================================== ==================================================================
+Synchronizer                           Bound
+====================================== ==================================================================
+level through a 2-flop synchronizer,   one destination period
+or reset_sync from a clocked source
+toggle with held data                  below the 2 destination periods from the first sample of the
+                                       toggle to the capture of the data, with at least 5 ns of margin
+Gray pointer or count                  one period of its step (one source period for a FIFO pointer),
+                                       with the slot grid count held to 6 ns
+held data read long after a change     half the time from the change to the read
+control sequence                       one period of the clock that steps the sequence
+access gate                            the CS_N lead of 10 ns less 2 ns (A) for the difference between
+                                       the CS_N and SCK input paths
+reset_sync or clear from a pin or a    none, because the release passes through flops of the
+lock                                   destination clock
+dual-clock EBR                         none, because the handshake keeps the two ports apart in time
+====================================== ==================================================================
+
+The crossing from mem_shift to mem is not used, because SDRAM read data are captured in mem with
+the SDRAM budget of `Interface Timing Budgets`_. Synchronizer flops carry the async_reg attribute.
 The CS_N falling edge clocks the gate flop of the sck logic, and its path to the first SCK edge
-was 3.12 ns in a routed run of the host unit. It enters the CS_N setup budget of the host, and
-its figure in the whole design is open.
+was 3.12 ns in a routed run of the host unit. Its figure in the whole design is open.
 
 Derived Limits
 ==============
@@ -766,9 +871,9 @@ Host FIFO depth             512 entries      bound 300 for two back-to-back fetc
                             (RTL)            measured (sim)
 SPI read dummy cycles       8 SCK            round trip 69 ns needs 4 at 50 MHz, about 90 ns
                                              of margin
-Realignment time            200 us           worst sequence 93.6 us after the second clock
+Realignment time            200 us           worst sequence 94.8 us after the second clock
                                              returns, see below
-Side return skew            100 us           200 us - 93.6 us, margin 6.4 us
+Side return skew            100 us           200 us - 94.8 us, margin 5.2 us
 Lane skew tolerance         +/-9 bits        word alignment range against the side's FCLK
                             (18.7 ns)        (RTL), 18 ns run in the top-level testbench
 Module capture spread       20.8 ns          quiet window 25 ns - 4.17 ns divider shift
@@ -795,24 +900,38 @@ Activity on every lane                   after the last AFE  5.0 us    5.0 us
                                          wakes (RTL)
 Tap scan, 19.4 us per pass               2 passes, 3 on a    38.8 us   58.2 us
                                          repeat miss (RTL)
-Eye set and word alignment               (RTL)               3.5 us    3.5 us
+Eye set and word alignment               562 word clocks     4.7 us    4.7 us
+                                         (RTL)
 Pattern off and drain                    (RTL)               2.0 us    2.0 us
-Total after the second return                                74.2 us   93.6 us
+Total after the second return                                75.4 us   94.8 us
 ======================================== =================== ========= =========
 
-With the largest allowed skew of 100 us the worst case ends at 193.6 us, inside the 200 us of
-the requirement. The 150 us design target holds up to a skew of about 56 us. The ADC unit
-testbench (test wake and test late) gave the wake times below, with three command words.
+The eye set and word alignment take 292 word clocks (8.33 ns each) to move the taps to their
+centres, up to 33 to find the frame clock rotation, up to 150 for the sweep of 24 rotations, up
+to 31 to refill the word path and up to 56 to verify eight frames and report. With the largest
+allowed skew of 100 us the worst case ends at 194.8 us, inside the 200 us of the requirement. The
+150 us design target holds up to a skew of about 55 us.
 
-========================================== ==============
-Case                                       Wake time
-========================================== ==============
-Both sides together                        57.6 us
-Side skew 25 us                            82.6 us
-Side skew 100 us                           157.6 us
-AFE2 40 us late                            89.5 us
-AFE2 90 us late                            132 us
-========================================== ==============
+The scan repeats for a fourth time (MAX_PASSES in the RTL) when a lane's centre misses twice in a
+row, which happens on a lane whose two longest runs of good taps are equally long and are chosen in
+turn. That pass adds 19.4 us, which the 100 us skew with 16 command words does not leave room for
+(open). The ADC unit testbench gave the wake times below, with three command words. The scan passes
+are counted on the left and the right side.
+
+========================================== ========== ============
+Case                                       Wake time  Scan passes
+========================================== ========== ============
+Power-up (test wake)                       76 us      3, 2
+Both sides together                        97 us      2, 4
+Side skew 25 us                            83 us      2, 2
+Side skew 100 us                           158 us     2, 2
+AFE2 40 us late                            90 us      2, 2
+AFE2 90 us late, after the activity limit  151 us     4, 3
+After afe_cmd_valid (test nocmd)           56 us      2, 2
+After a dp reset                           58 us      2, 2
+After an adc reset command                 56 us      2, 2
+Retrain after a dead lane returned         75 us      3, 2
+========================================== ========== ============
 
 Interface Timing Budgets
 ========================

@@ -1,13 +1,18 @@
 #!/usr/bin/env python3
 # ============================================================================
-# pnr_summary.py : routed-run figures and placement picture
+# pnr_summary.py : routed-run checks, figures and placement picture
 # ============================================================================
+import argparse
 import json
 import re
 import struct
 import sys
 import zlib
 from pathlib import Path
+
+from io_timing import Netlist, sources
+
+SPEC = Path(__file__).resolve().parent.parent / "doc" / "specification.rst"
 
 CELLS = ["TRELLIS_COMB", "TRELLIS_FF", "TRELLIS_RAMW", "DP16KD", "MULT18X18D", "TRELLIS_IO",
          "IOLOGIC", "SIOLOGIC", "EHXPLLL", "ECLKSYNCB", "CLKDIVF", "ECLKBRIDGECS", "DCCA"]
@@ -22,27 +27,426 @@ UNIT_COLOURS = {
     "clocks": (0, 0, 0),
 }
 
+ASYNC = "<async>"
 
-def fail(message):
+# Domain names of the crossing table and the routed clock nets that carry them. nextpnr puts
+# every unclocked start point (pins, PLL lock outputs) into one <async> domain, so the pin and
+# lock rows of the table all match it.
+CLOCK_NETS = {
+    "adc_l": ["adc.left.clk_adc"],
+    "adc_r": ["adc.right.clk_adc"],
+    "eclk_adc": ["adc.left.eclk_first", "adc.right.eclk_first"],
+    "dp": ["clk_dp"],
+    "mem": ["clk_mem"],
+    "mem_shift": ["clk_mem_shift"],
+    "link": ["clk_link"],
+    "eclk_link": ["eclk_link"],
+    "sck": ["host_sck$TRELLIS_IO_IN"],
+    "refclk_link": ["refclk_link$TRELLIS_IO_IN"],
+    "host_cs_n pin": ["host_cs_n$TRELLIS_IO_IN", ASYNC],
+    "host_cs_n": ["host_cs_n$TRELLIS_IO_IN"],
+    "trig pin": [ASYNC],
+    "PLL locks": [ASYNC],
+}
+
+# An unclocked end point on one of these ports stops or resets the clock on the output named
+# here, so the crossing is charged to that clock.
+CLOCK_CONTROL = {
+    ("CLKDIVF", "RST"): "CDIVX",
+    ("ECLKSYNCB", "STOP"): "ECLKO",
+}
+
+FMAX_LINE = re.compile(r"^(Info|Warning|ERROR): Max frequency for clock\s+'(.+)': ([\d.]+) MHz "
+                       r"\((PASS|FAIL) at ([\d.]+) MHz\)$")
+RELATED_FMAX_LINE = re.compile(r"^(Info|Warning|ERROR): Max frequency for\s+(.+?) -> (.+?): ([\d.]+|inf) MHz "
+                               r"\((PASS|FAIL) at ([\d.]+) MHz\)$")
+MAX_DELAY_LINE = re.compile(r"^Info: Max delay (.+?)\s+-> (.+?)\s*: ([\d.]+) ns$")
+CROSS_HEADER = re.compile(r"^Info: Critical path report for cross-domain path '(.+)' -> '(.+)':$")
+HOLD_HEADER = re.compile(r"^Info: (\d+) Hold/min time violations \(showing 10 worst paths\):$")
+HOLD_LINE = re.compile(r"^(ERROR|Warning): Hold/min time violation for (clock '.+'|path '.+' -> '.+'):$")
+UTILISATION_LINE = re.compile(r"^Info:\s+(\w+):\s+(\d+)/\s*(\d+)\s+\d+%$")
+TALLY_LINE = re.compile(r"^(\d+) warnings?, (\d+) errors?$")
+ROUTE_END = re.compile(r"^Info: Router[12] time [\d.]+s$")
+FINISHED = "Info: Program finished normally."
+
+
+class Checks:
+    def __init__(self):
+        self.failures = []
+
+    def fail(self, message):
+        self.failures.append(message)
+
+
+def stop(message):
     sys.exit(f"FAIL: {message}")
 
 
-def read_report(run):
+def clock_key(event):
+    if event == ASYNC:
+        return ASYNC
+    match = re.match(r"^(posedge|negedge) (.+)$", event)
+    if not match:
+        return None
+    return match.group(2).removeprefix("$glbnet$")
+
+
+def domain_of(key):
+    names = [name for name, nets in CLOCK_NETS.items() if key in nets]
+    return names[0] if key != ASYNC and names else key
+
+
+# ---------------------------------------------------------------- crossing table of the specification
+def read_crossing_table(spec):
+    lines = spec.read_text().splitlines()
+    title = next((i for i in range(len(lines) - 1)
+                  if lines[i].strip() == "Clock Crossings" and re.fullmatch(r"=+", lines[i + 1].strip())), None)
+    if title is None:
+        stop(f"no Clock Crossings section in {spec}")
+    borders = [i for i in range(title + 2, len(lines)) if re.fullmatch(r"=+( +=+)+", lines[i])]
+    if len(borders) < 3:
+        stop(f"no crossing table in {spec}")
+    columns = [(m.start(), m.end()) for m in re.finditer(r"=+", lines[borders[0]])]
+    header = [lines[borders[0] + 1][start:end + 1].strip() for start, end in columns]
+    if header[:2] != ["From", "To"] or header[-1] != "Bound":
+        stop(f"crossing table header not understood: {header}")
+
+    rows = []
+    for line in lines[borders[1] + 1:borders[2]]:
+        if not line.strip():
+            continue
+        cells = [line[start:(columns[k + 1][0] if k + 1 < len(columns) else len(line))].strip()
+                 for k, (start, _) in enumerate(columns)]
+        if cells[0]:
+            rows.append(cells)
+        elif rows:
+            rows[-1] = [f"{old} {new}".strip() for old, new in zip(rows[-1], cells)]
+        else:
+            stop(f"crossing table starts with a continuation line: {line!r}")
+
+    table = []
+    for cells in rows:
+        froms = [name.strip() for name in cells[0].split(",") if name.strip()]
+        tos = [name.strip() for name in cells[1].split(",") if name.strip()]
+        for name in froms + tos:
+            if name not in CLOCK_NETS:
+                stop(f"crossing table domain {name!r} has no clock net in CLOCK_NETS")
+        bound_text = cells[-1]
+        match = re.fullmatch(r"(\d+(?:\.\d+)?) ns", bound_text)
+        if match:
+            bound = float(match.group(1))
+        elif bound_text in ("none", "open"):
+            bound = bound_text
+        else:
+            stop(f"crossing table bound not understood: {bound_text!r} ({cells[0]} to {cells[1]})")
+        table.append({"from": froms, "to": tos, "signals": cells[2], "bound": bound,
+                      "launch": {domain_of(net) for name in froms for net in CLOCK_NETS[name]},
+                      "capture": {domain_of(net) for name in tos for net in CLOCK_NETS[name]}})
+    return table
+
+
+# ---------------------------------------------------------------- inputs of one run
+def read_log(run):
     try:
-        return json.loads((run / "report.json").read_text())
+        return (run / "nextpnr.log").read_text().splitlines()
+    except OSError as error:
+        stop(f"log: {error}")
+
+
+def read_results(run, checks):
+    try:
+        report = json.loads((run / "report.json").read_text())
+        design = json.loads((run / "routed.json").read_text())
+        module = next(iter(design["modules"].values()))
+    except (OSError, ValueError, KeyError, StopIteration) as error:
+        checks.fail(f"routed results: {error}")
+        return None, None
+    for key in ("fmax", "critical_paths", "utilization", "detailed_net_timings"):
+        if key not in report:
+            checks.fail(f"report.json has no {key} section")
+    return report, module
+
+
+def check_finished(run, lines, checks):
+    try:
+        code = int((run / "exit_code").read_text().strip())
     except (OSError, ValueError) as error:
-        fail(f"report: {error}")
+        checks.fail(f"no readable exit code of nextpnr: {error}")
+        code = None
+    if code not in (None, 0):
+        checks.fail(f"nextpnr exited with {code}")
+    if FINISHED not in lines:
+        checks.fail("nextpnr did not finish (no 'Program finished normally' line)")
+    ends = [i for i, line in enumerate(lines) if ROUTE_END.match(line)]
+    if not ends:
+        checks.fail("no end of routing in nextpnr.log")
+        return None
+    return ends[-1]
 
 
-def path_delay(path):
-    return sum(step.get("delay", 0.0) for step in path["path"])
+# ---------------------------------------------------------------- final timing section
+def check_fmax(section, report, checks):
+    logged = {}
+    for line in section:
+        if "Max frequency for" not in line:
+            continue
+        match = FMAX_LINE.match(line)
+        related = RELATED_FMAX_LINE.match(line)
+        if match:
+            logged[match.group(2)] = (float(match.group(3)), float(match.group(5)))
+            if match.group(1) == "Warning":
+                checks.fail(f"Fmax failure logged as a warning, so --timing-allow-fail was set: {line}")
+        elif related:
+            if related.group(5) == "FAIL" or related.group(1) != "Info":
+                checks.fail(f"related-clock path misses its constraint: {line}")
+        else:
+            checks.fail(f"Fmax line not understood: {line}")
+    if not logged:
+        checks.fail("no Fmax section after routing")
+    if "Info: Slack histogram:" not in section:
+        checks.fail("final timing section incomplete (no slack histogram after routing)")
+
+    fmax = report.get("fmax", {})
+    if set(fmax) != set(logged):
+        checks.fail(f"clocks of report.json {sorted(fmax)} differ from the log {sorted(logged)}")
+
+    print("\nclock                                     constraint   achieved   verdict")
+    for clock, figures in sorted(fmax.items()):
+        try:
+            achieved, constraint = float(figures["achieved"]), float(figures["constraint"])
+        except (KeyError, TypeError, ValueError):
+            checks.fail(f"report.json Fmax of {clock} not understood: {figures}")
+            continue
+        if clock in logged and (abs(logged[clock][0] - achieved) > 0.006 or abs(logged[clock][1] - constraint) > 0.006):
+            checks.fail(f"Fmax of {clock} differs between the log {logged[clock]} and report.json")
+        verdict = "PASS" if achieved > constraint else "FAIL"
+        if verdict == "FAIL":
+            checks.fail(f"{clock} reaches {achieved:.2f} MHz against {constraint:.2f} MHz")
+        print(f"{clock:<40} {constraint:>8.2f} {achieved:>10.2f}   {verdict}")
 
 
-def hold_violations(log):
-    match = re.search(r"(\d+) Hold/min time violations", log)
-    return int(match.group(1)) if match else 0
+# nextpnr 0.11 prints the hold list only when it holds a violation, so a clean run has no hold
+# line. The check reads that absence as zero only inside a complete final timing section and
+# after every ERROR line of the log has been accounted for.
+def check_hold(section, checks):
+    count = None
+    shown = 0
+    for line in section:
+        if "Hold/min" not in line:
+            continue
+        header = HOLD_HEADER.match(line)
+        if header:
+            if count is not None:
+                checks.fail("two hold lists in the final timing section")
+            count = int(header.group(1))
+        elif HOLD_LINE.match(line):
+            shown += 1
+            if line.startswith("Warning"):
+                checks.fail(f"hold violation logged as a warning, so --timing-allow-fail was set: {line}")
+        else:
+            checks.fail(f"hold line not understood: {line}")
+    if count is None and shown:
+        checks.fail(f"{shown} hold violation lines without the hold list header")
+    if count is not None and shown != min(count, 10):
+        checks.fail(f"hold list announces {count} violations but shows {shown}")
+    if count:
+        checks.fail(f"{count} hold violations after routing")
+    if count is None:
+        print("\nhold violations after routing: 0 (no hold list, which nextpnr prints only when it is not empty)")
+    else:
+        print(f"\nhold violations after routing: {count}")
 
 
+def check_errors(lines, checks):
+    errors = [line for line in lines if line.startswith("ERROR:")]
+    for line in errors:
+        if not (FMAX_LINE.match(line) or HOLD_LINE.match(line) or RELATED_FMAX_LINE.match(line)):
+            checks.fail(f"nextpnr error: {line}")
+    tallies = [TALLY_LINE.match(line) for line in lines if TALLY_LINE.match(line)]
+    if tallies and int(tallies[-1].group(2)) != len(errors):
+        checks.fail(f"nextpnr counts {tallies[-1].group(2)} errors but the log holds {len(errors)} ERROR lines")
+    if not tallies and errors:
+        checks.fail("ERROR lines without the closing tally of nextpnr")
+
+
+# ---------------------------------------------------------------- clock crossings
+def output_net_names(module, cell, port):
+    bits = set(module["cells"][cell]["connections"].get(port, []))
+    return [name for name, net in module["netnames"].items() if bits.intersection(net["bits"])]
+
+
+def capture_key(event, cell, port, module):
+    key = clock_key(event)
+    if key != ASYNC:
+        return domain_of(key)
+    cell_type = module["cells"].get(cell, {}).get("type")
+    if cell_type == "TRELLIS_IO":
+        return "pad"
+    output = CLOCK_CONTROL.get((cell_type, port))
+    if output:
+        for name in output_net_names(module, cell, output):
+            if any(name in nets for nets in CLOCK_NETS.values()):
+                return domain_of(name)
+    return f"<async {cell_type}.{port}>"
+
+
+def collect_crossings(section, report, module, checks):
+    logged = {}
+    headers = set()
+    for line in section:
+        header = CROSS_HEADER.match(line)
+        if header:
+            headers.add((header.group(1), header.group(2)))
+        if line.startswith("Info: Max delay"):
+            match = MAX_DELAY_LINE.match(line)
+            if not match:
+                checks.fail(f"cross-domain line not understood: {line}")
+                continue
+            logged[(match.group(1), match.group(2))] = float(match.group(3))
+    if headers != set(logged):
+        checks.fail(f"cross-domain section incomplete: {len(headers)} path reports, {len(logged)} Max delay lines")
+
+    crossings = {}
+    pads = {}
+
+    def entry(launch, capture):
+        return crossings.setdefault((launch, capture), {"reported": None, "arrival": None, "path": ""})
+
+    reported = set()
+    for path in report.get("critical_paths", []):
+        launch, capture = clock_key(path["from"]), clock_key(path["to"])
+        if launch is None or capture is None:
+            checks.fail(f"critical path clocks not understood: {path['from']} -> {path['to']}")
+            continue
+        if launch == capture and launch != ASYNC:
+            continue
+        launch = domain_of(launch)
+        reported.add((path["from"], path["to"]))
+        delay = sum(step["delay"] for step in path["path"])
+        if (path["from"], path["to"]) in logged and abs(logged[(path["from"], path["to"])] - delay) > 0.006:
+            checks.fail(f"delay of {path['from']} -> {path['to']} differs between the log and report.json")
+        start, end = path["path"][0]["from"], path["path"][-1]["to"]
+        capture = capture_key(path["to"], end["cell"], end["port"], module)
+        where = f"{start['cell']}.{start['port']} -> {end['cell']}.{end['port']}"
+        if capture == "pad":
+            pads[(launch, end["cell"])] = max(delay, pads.get((launch, end["cell"]), 0.0))
+            continue
+        item = entry(launch, capture)
+        item["reported"] = max(delay, item["reported"] or 0.0)
+        item["path"] = where
+    if reported != set(logged):
+        checks.fail("cross-domain pairs differ between the log and report.json")
+
+    # report.json labels every end point of a net with the launch clock of its first entry. An end
+    # point with several entries is reached from several launch clocks, so its largest arrival is
+    # charged to every clock whose registers or pins feed it, found by walking the netlist back.
+    entries = {}
+    for net in report.get("detailed_net_timings", []):
+        for endpoint in net["endpoints"]:
+            entries.setdefault((endpoint["cell"], endpoint["port"]), []).append((net["event"], endpoint))
+    netlist = None
+    shared = 0
+    for (cell, port), found in entries.items():
+        capture = capture_key(found[0][1]["event"], cell, port, module)
+        if capture is None:
+            checks.fail(f"net timing clock not understood: {found[0][1]['event']}")
+            continue
+        if len(found) == 1:
+            launches = {clock_key(found[0][0])}
+        else:
+            shared += 1
+            netlist = netlist or Netlist({"modules": {"top": module}})
+            launches = {ASYNC if kind != "clock" else name.removeprefix("$glbnet$")
+                        for kind, name in sources(netlist, cell, port)}
+        if None in launches:
+            checks.fail(f"net timing clock not understood: {found[0][0]}")
+            continue
+        arrival = max(float(endpoint["delay"][1]) for _, endpoint in found)
+        for launch in {domain_of(key) for key in launches}:
+            if launch == capture and launch != ASYNC:
+                continue
+            if capture == "pad":
+                pads[(launch, cell)] = max(arrival, pads.get((launch, cell), 0.0))
+                continue
+            item = entry(launch, capture)
+            item["arrival"] = max(arrival, item["arrival"] or 0.0)
+    print(f"\n{shared} of {len(entries)} timed end points are fed from several launch clocks and are "
+          "charged to each of them")
+    return crossings, pads
+
+
+def check_crossings(crossings, pads, table, checks):
+    print("\nclock crossing                      nextpnr ns   arrival ns    bound ns   verdict")
+    for (launch, capture), item in sorted(crossings.items()):
+        rows = [row for row in table if launch in row["launch"] and capture in row["capture"]]
+        numeric = [row["bound"] for row in rows if isinstance(row["bound"], float)]
+        figures = [value for value in (item["reported"], item["arrival"]) if value is not None]
+        worst = max(figures)
+        name = f"{launch} -> {capture}"
+        if not rows:
+            bound_text, verdict = "-", "FAIL"
+            checks.fail(f"crossing {name} ({item['path'] or 'from the net timings'}) has no row in the crossing table")
+        elif any(row["bound"] == "open" for row in rows):
+            bound_text, verdict = "open", "FAIL"
+            checks.fail(f"crossing {name} has an open bound in the crossing table")
+        elif numeric:
+            bound = min(numeric)
+            bound_text = f"{bound:.2f}"
+            verdict = "PASS" if worst <= bound else "FAIL"
+            if verdict == "FAIL":
+                checks.fail(f"crossing {name} takes {worst:.2f} ns against its bound of {bound:.2f} ns")
+        else:
+            bound_text, verdict = "none", "PASS"
+        reported = f"{item['reported']:.2f}" if item["reported"] is not None else "-"
+        arrival = f"{item['arrival']:.2f}" if item["arrival"] is not None else "-"
+        print(f"{name:<34} {reported:>11} {arrival:>12} {bound_text:>11}   {verdict}")
+
+    for row in table:
+        if not isinstance(row["bound"], float):
+            continue
+        for launch in sorted(row["launch"]):
+            for capture in sorted(row["capture"]):
+                if (launch, capture) not in crossings:
+                    checks.fail(f"bounded crossing {launch} -> {capture} ({row['signals']}) is not in the routed report")
+
+    print("\noutput pad paths                      fastest ns  slowest ns   (judged by io_timing.py)")
+    groups = {}
+    for (launch, cell), delay in pads.items():
+        port = re.sub(r"\[\d+\]", "", cell.split("$")[0])
+        groups.setdefault((launch, port), []).append(delay)
+    for (launch, port), delays in sorted(groups.items()):
+        print(f"{launch + ' -> ' + port:<34} {min(delays):>11.2f} {max(delays):>11.2f}")
+
+
+# ---------------------------------------------------------------- utilisation
+def check_utilisation(lines, report, checks):
+    logged = {}
+    starts = [i for i, line in enumerate(lines) if line == "Info: Device utilisation:"]
+    if not starts:
+        checks.fail("no device utilisation section in nextpnr.log")
+    else:
+        for line in lines[starts[-1] + 1:]:
+            if not line.strip():
+                break
+            match = UTILISATION_LINE.match(line.replace("\t", " "))
+            if not match:
+                checks.fail(f"utilisation line not understood: {line}")
+                continue
+            logged[match.group(1)] = (int(match.group(2)), int(match.group(3)))
+
+    print("\ncell                  used  available")
+    utilization = report.get("utilization", {})
+    for cell in CELLS:
+        figures = utilization.get(cell)
+        if not isinstance(figures, dict) or not all(isinstance(figures.get(k), int) for k in ("used", "available")):
+            checks.fail(f"report.json has no utilisation of {cell}")
+            continue
+        if logged and logged.get(cell) != (figures["used"], figures["available"]):
+            checks.fail(f"utilisation of {cell} differs between the log {logged.get(cell)} and report.json")
+        print(f"{cell:<16} {figures['used']:>9} {figures['available']:>10}")
+
+
+# ---------------------------------------------------------------- placement picture
 def unit_of(name):
     head = re.split(r"[.$\\]", name.lstrip("\\"), maxsplit=1)[0]
     return head if head in UNIT_COLOURS else None
@@ -60,9 +464,7 @@ def write_png(path, width, height, pixels):
                      + chunk(b"IEND", b""))
 
 
-def placement_picture(run, output):
-    design = json.loads((run / "routed.json").read_text())
-    module = next(iter(design["modules"].values()))
+def placement_picture(module, output, checks):
     tiles = {}
     for name, cell in module["cells"].items():
         bel = cell.get("attributes", {}).get("NEXTPNR_BEL", "")
@@ -73,7 +475,8 @@ def placement_picture(run, output):
             tiles.setdefault(key, {}).setdefault(unit, 0)
             tiles[key][unit] += 1
     if not tiles:
-        fail("no placed cells found in routed.json")
+        checks.fail("no placed cells of a known unit in routed.json")
+        return
     width = max(x for x, _ in tiles) + 1
     height = max(y for _, y in tiles) + 1
     scale = 3
@@ -84,42 +487,40 @@ def placement_picture(run, output):
             for dx in range(scale):
                 pixels[y * scale + dy][x * scale + dx] = colour
     write_png(output, width * scale, height * scale, pixels)
+    print(f"\nplacement picture: {output}")
 
 
 def main():
-    if len(sys.argv) < 2:
-        fail("usage: pnr_summary.py RUN_DIR [picture.png]")
-    run = Path(sys.argv[1])
-    report = read_report(run)
-    try:
-        log = (run / "nextpnr.log").read_text()
-    except OSError as error:
-        fail(f"log: {error}")
-    if "Max frequency for clock" not in log:
-        fail("no timing section in nextpnr.log")
+    parser = argparse.ArgumentParser(description="Check and summarize one routed nextpnr run.")
+    parser.add_argument("run", type=Path, help="folder with nextpnr.log, exit_code, report.json and routed.json")
+    parser.add_argument("picture", type=Path, nargs="?", help="placement picture to write (PNG)")
+    parser.add_argument("--spec", type=Path, default=SPEC, help="specification holding the crossing table")
+    args = parser.parse_args()
 
-    print(f"run {run}")
-    print("\nclock                                     constraint   achieved   verdict")
-    for clock, figures in sorted(report["fmax"].items()):
-        verdict = "PASS" if figures["achieved"] >= figures["constraint"] else "FAIL"
-        print(f"{clock:<40} {figures['constraint']:>8.2f} {figures['achieved']:>10.2f}   {verdict}")
+    checks = Checks()
+    table = read_crossing_table(args.spec)
+    lines = read_log(args.run)
+    print(f"run {args.run}")
 
-    print(f"\nhold violations reported by nextpnr: {hold_violations(log)}")
+    route_end = check_finished(args.run, lines, checks)
+    report, module = read_results(args.run, checks)
+    if report is not None:
+        section = lines[route_end + 1:] if route_end is not None else []
+        check_fmax(section, report, checks)
+        check_hold(section, checks)
+        check_errors(lines, checks)
+        crossings, pads = collect_crossings(section, report, module, checks)
+        check_crossings(crossings, pads, table, checks)
+        check_utilisation(lines, report, checks)
+        if args.picture:
+            placement_picture(module, args.picture, checks)
 
-    print("\ncross-domain paths                                               delay ns")
-    for path in report["critical_paths"]:
-        if path["from"].split(" ")[-1] != path["to"].split(" ")[-1]:
-            print(f"{path['from'][:32]:<32} -> {path['to'][:32]:<32} {path_delay(path):8.2f}")
-
-    print("\ncell                  used  available")
-    for cell in CELLS:
-        figures = report["utilization"].get(cell)
-        if figures:
-            print(f"{cell:<16} {figures['used']:>9} {figures['available']:>10}")
-
-    if len(sys.argv) > 2:
-        placement_picture(run, Path(sys.argv[2]))
-        print(f"\nplacement picture: {sys.argv[2]}")
+    if checks.failures:
+        print()
+        for message in checks.failures:
+            print(f"FAIL: {message}")
+        sys.exit(1)
+    print("\nPASS: every clock, hold, crossing and section checked")
 
 
 if __name__ == "__main__":

@@ -66,24 +66,91 @@ def inside(region, x, y):
 
 
 # ---------------------------------------------------------------- nextpnr pre-place
+# The packer renames every carry cell ($nextpnr_CCU2C_*), so a cell that no
+# rule names takes the region that most of its nets name. A carry chain must
+# stay in one region, so each chain takes the region of most of its cells.
+def net_votes(cell):
+    votes = {}
+    for _, port in cell.ports:
+        net = port.net
+        if net is None:
+            continue
+        region = region_of(net.name)
+        if region is not None:
+            votes[region] = votes.get(region, 0) + 1
+    return votes
+
+
+def majority(votes):
+    return max(sorted(votes), key=lambda region: votes[region]) if votes else None
+
+
 def apply(ctx):
     for region, (x0, y0, x1, y1) in REGIONS.items():
         ctx.createRectangularRegion(region, x0, y0, x1, y1)
 
+    cells = {}
+    for name, cell in ctx.cells:
+        if cell.type in FABRIC_TYPES:
+            cells[name] = cell
+    chosen = {}
+    by_vote = 0
+    for name, cell in cells.items():
+        region = region_of(name)
+        if region is None:
+            region = majority(net_votes(cell))
+            by_vote += region is not None
+        chosen[name] = region
+
+    # carry chains
+    parent = {name: name for name in cells}
+
+    def root(name):
+        while parent[name] != name:
+            parent[name] = parent[parent[name]]
+            name = parent[name]
+        return name
+
+    for name, cell in cells.items():
+        for port_name, port in cell.ports:
+            if port_name != "FCO" or port.net is None:
+                continue
+            for user in port.net.users:
+                if user.cell is not None and user.cell.name in cells:
+                    parent[root(user.cell.name)] = root(name)
+
+    chains = {}
+    for name in cells:
+        chains.setdefault(root(name), []).append(name)
+    moved = 0
+    for members in chains.values():
+        if len(members) < 2:
+            continue
+        votes = {}
+        for name in members:
+            if chosen[name] is not None:
+                votes[chosen[name]] = votes.get(chosen[name], 0) + 1
+        region = majority(votes)
+        for name in members:
+            moved += chosen[name] != region
+            chosen[name] = region
+
     counts = {region: 0 for region in REGIONS}
     matched = {prefix: 0 for prefix, _ in RULES}
-    for name, cell in ctx.cells:
-        if cell.type not in FABRIC_TYPES:
+    for name, region in chosen.items():
+        if region is None:
             continue
-        for prefix, region in RULES:
+        ctx.constrainCellToRegion(name, region)
+        counts[region] += 1
+        for prefix, rule_region in RULES:
             if name.startswith(prefix):
-                ctx.constrainCellToRegion(name, region)
-                counts[region] += 1
                 matched[prefix] += 1
                 break
 
     for region, count in counts.items():
         print(f"region {region:7s} {REGIONS[region]} cells {count}")
+    print(f"regions: {by_vote} cells placed by their nets, {moved} moved to the region of their chain, "
+          f"{sum(region is None for region in chosen.values())} free")
     unused = [prefix for prefix, count in matched.items() if count == 0]
     if unused:
         raise RuntimeError("region rules match no cell: " + ", ".join(unused))

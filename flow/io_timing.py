@@ -1,0 +1,335 @@
+#!/usr/bin/env python3
+# ============================================================================
+# io_timing.py : routed pad delays per external interface
+# ============================================================================
+import argparse
+import json
+import re
+import sys
+from pathlib import Path
+
+ASYNC = "<async>"
+
+INTERFACES = [
+    ("ADC capture", r"adc_d\[\d+\]|[bf]clk_[lr]"),
+    ("SDRAM", r"sd_[a-z_]+(\[\d+\])?"),
+    ("Host quad-SPI", r"host_sck|host_cs_n|host_io(\[\d+\])?"),
+    ("TRIG", r"trig"),
+    ("AFE control SPI", r"afe_sclk|afe_sdata|afe_cs_n(\[\d+\])?"),
+    ("Link", r"link_d(\[\d+\])?|link_clk"),
+    ("Reference clocks and reset, no budget", r"refclk_sys|refclk_link|reset_n"),
+    ("Status outputs, no budget", r"status_[a-z_]+"),
+]
+
+REGISTER_INPUTS = {
+    "TRELLIS_FF": {"DI", "M", "CE", "LSR"},
+    "DP16KD": None,
+    "MULT18X18D": None,
+    "ALU54B": None,
+    "TRELLIS_RAMW": None,
+}
+CLOCK_CELLS = {"DCCA", "DCSC", "ECLKBRIDGECS", "ECLKSYNCB", "CLKDIVF", "EHXPLLL", "TRELLIS_ECLKBUF",
+               "DLLDELD", "DDRDLL", "DQSBUFM"}
+IO_LOGIC = {"IOLOGIC", "SIOLOGIC"}
+COMB_OUTPUTS = {"F", "OFX", "FCO"}
+
+
+def stop(message):
+    sys.exit(f"FAIL: {message}")
+
+
+def load(path, what):
+    try:
+        return json.loads(Path(path).read_text())
+    except (OSError, ValueError) as error:
+        stop(f"{what}: {error}")
+
+
+# ---------------------------------------------------------------- netlist connectivity
+class Netlist:
+    def __init__(self, design):
+        try:
+            self.module = next(iter(design["modules"].values()))
+            self.cells = self.module["cells"]
+        except (KeyError, StopIteration, AttributeError):
+            stop("routed netlist has no module with cells")
+        self.names = None
+        self.sinks = {}
+        self.driver = {}
+        for name, cell in self.cells.items():
+            for port, bits in cell.get("connections", {}).items():
+                direction = cell.get("port_directions", {}).get(port)
+                for bit in bits:
+                    if isinstance(bit, str):
+                        continue
+                    if direction == "output":
+                        self.driver[bit] = (name, port)
+                    else:
+                        self.sinks.setdefault(bit, []).append((name, port))
+
+    def net_name(self, bit):
+        if self.names is None:
+            self.names = {}
+            for name, net in self.module.get("netnames", {}).items():
+                for each in net.get("bits", []):
+                    self.names.setdefault(each, name)
+        return self.names.get(bit, str(bit))
+
+    def type_of(self, name):
+        return self.cells[name]["type"]
+
+    def bits(self, name, port):
+        return [bit for bit in self.cells[name]["connections"].get(port, []) if not isinstance(bit, str)]
+
+    def is_comb(self, name):
+        cell = self.cells[name]
+        return cell["type"] == "TRELLIS_COMB" and cell["parameters"].get("MODE", "LOGIC") in ("LOGIC", "CCU2")
+
+    def is_constant(self, name):
+        return name in ("$PACKER_VCC", "$PACKER_GND")
+
+    def io_logic_mode(self, name):
+        parameters = self.cells[name]["parameters"]
+        modes = [parameters.get(key, "").strip() for key in ("MODE", "IDDRXN.MODE", "ODDRXN.MODE")]
+        modes = [mode for mode in modes if mode and mode != "NONE"]
+        if any(self.bits(name, port) for port in ("LOADN", "MOVE", "DIRECTION")):
+            modes.insert(0, "DELAYF")
+        return " ".join(modes)
+
+
+# Sinks of an input pad, walked forward through LUTs and carry cells to the first register,
+# I/O logic or clock buffer.
+def forward(netlist, pad):
+    reached = {"register": set(), "io_logic": set(), "clock": set(), "pad": set(), "unknown": set()}
+    pending = list(netlist.bits(pad, "O"))
+    seen = set()
+    while pending:
+        bit = pending.pop()
+        if bit in seen:
+            continue
+        seen.add(bit)
+        for cell, port in netlist.sinks.get(bit, []):
+            kind = netlist.type_of(cell)
+            if kind in REGISTER_INPUTS and port == "CLK":
+                reached["clock"].add((cell, port))
+            elif kind in REGISTER_INPUTS and (REGISTER_INPUTS[kind] is None or port in REGISTER_INPUTS[kind]):
+                reached["register"].add((cell, port))
+            elif kind == "TRELLIS_COMB" and netlist.cells[cell]["parameters"].get("MODE") == "DPRAM":
+                reached["register"].add((cell, port))
+            elif netlist.is_comb(cell):
+                for output in COMB_OUTPUTS:
+                    pending.extend(netlist.bits(cell, output))
+            elif kind in IO_LOGIC:
+                reached["io_logic"].add((cell, port))
+            elif kind in CLOCK_CELLS:
+                reached["clock"].add((cell, port))
+            elif kind == "TRELLIS_IO":
+                reached["pad"].add((cell, port))
+            else:
+                reached["unknown"].add((cell, port))
+    return reached
+
+
+# Start points behind one cell input, walked back through LUTs and carry cells: pads, and the
+# clock nets of registers and I/O logic.
+def sources(netlist, cell, port):
+    found = set()
+    pending = list(netlist.bits(cell, port))
+    seen = set()
+    while pending:
+        bit = pending.pop()
+        if bit in seen or bit not in netlist.driver:
+            continue
+        seen.add(bit)
+        driver, driver_port = netlist.driver[bit]
+        kind = netlist.type_of(driver)
+        if netlist.is_constant(driver):
+            continue
+        if kind == "TRELLIS_IO":
+            found.add(("pad", pad_port(driver)))
+        elif netlist.is_comb(driver):
+            for input_port, direction in netlist.cells[driver]["port_directions"].items():
+                if direction == "input":
+                    pending.extend(netlist.bits(driver, input_port))
+        else:
+            clocks = [netlist.net_name(bit) for clock in ("CLK", "CLKA", "CLKB", "WCK", "SCLK")
+                      for bit in netlist.bits(driver, clock)]
+            if clocks:
+                found.update(("clock", name) for name in clocks)
+            else:
+                found.add(("other", f"{kind}.{driver_port}"))
+    return found
+
+
+# ---------------------------------------------------------------- timing report
+def arrivals(report):
+    if "detailed_net_timings" not in report:
+        stop("report.json has no detailed_net_timings (run nextpnr with --detailed-timing-report)")
+    table = {}
+    for net in report["detailed_net_timings"]:
+        for endpoint in net.get("endpoints", []):
+            try:
+                low, high = float(endpoint["delay"][0]), float(endpoint["delay"][1])
+                key = (endpoint["cell"], endpoint["port"])
+                table.setdefault(key, []).append((net["event"], endpoint["event"], low, high))
+            except (KeyError, IndexError, TypeError, ValueError):
+                stop(f"net timing entry not understood: {net.get('net')}")
+    return table
+
+
+def clock_name(event):
+    return event.split(" ", 1)[-1].removeprefix("$glbnet$").removesuffix("$TRELLIS_IO_IN")
+
+
+# ---------------------------------------------------------------- per pin
+def pad_port(name):
+    if not name.endswith("$tr_io"):
+        stop(f"pad cell {name!r} is not named <port>$tr_io")
+    return name[:-len("$tr_io")]
+
+
+def input_paths(netlist, timing, pad, port, pins, failures):
+    reached = forward(netlist, pad)
+    if reached["unknown"]:
+        failures.append(f"{port}: input reaches cells of unknown kind {sorted(reached['unknown'])}")
+    for cell, _ in sorted(reached["io_logic"]):
+        pins.append({"port": port, "kind": "input", "untimed": f"into {netlist.type_of(cell)} "
+                     f"({netlist.io_logic_mode(cell)})"})
+    if not any(reached.values()):
+        pins.append({"port": port, "kind": "input", "untimed": "drives nothing"})
+    if reached["clock"]:
+        users = sorted({netlist.type_of(cell) + ("." + pin if pin == "CLK" else "") for cell, pin in reached["clock"]})
+        pins.append({"port": port, "kind": "clock", "untimed": f"clock into {', '.join(users)}"})
+    # report.json does not say which launch clock each entry of an end point belongs to, so where
+    # the pad shares a register input with other start points the pin gets the range of all its
+    # entries, which contains the pad's own figures.
+    figures = []
+    shared = False
+    for cell, cell_port in sorted(reached["register"]):
+        entries = timing.get((cell, cell_port), [])
+        if not entries:
+            failures.append(f"{port}: no routed figure for the register input {cell}.{cell_port}")
+            continue
+        shared |= len(entries) > 1 or sources(netlist, cell, cell_port) != {("pad", port)}
+        figures.extend(entries)
+    if figures:
+        pins.append({"port": port, "kind": "input", "fastest": min(entry[2] for entry in figures),
+                     "slowest": max(entry[3] for entry in figures),
+                     "clocks": sorted({clock_name(entry[1]) for entry in figures}), "shared": shared})
+
+
+def output_paths(netlist, timing, pad, port, pins, failures):
+    connections = netlist.cells[pad]["connections"]
+    for data_port, io_port, kind in (("I", "IOLDO", "output"), ("T", "IOLTO", "enable")):
+        if netlist.bits(pad, io_port):
+            driver = netlist.driver.get(netlist.bits(pad, io_port)[0], (None, None))[0]
+            mode = netlist.io_logic_mode(driver) if driver else "?"
+            pins.append({"port": port, "kind": kind, "untimed": f"from {netlist.type_of(driver)} ({mode})"})
+            continue
+        if not connections.get(data_port):
+            continue
+        drivers = [netlist.driver.get(bit, (None, None))[0] for bit in netlist.bits(pad, data_port)]
+        if all(driver is None or netlist.is_constant(driver) for driver in drivers):
+            pins.append({"port": port, "kind": kind, "untimed": "constant"})
+            continue
+        entries = [entry for entry in timing.get((pad, data_port), []) if entry[1] == ASYNC]
+        if not entries:
+            failures.append(f"{port}: no routed figure for the pad input {data_port}")
+            continue
+        launches = sources(netlist, pad, data_port)
+        pins.append({"port": port, "kind": kind, "fastest": min(entry[2] for entry in entries),
+                     "slowest": max(entry[3] for entry in entries),
+                     "clocks": sorted(clock_name(name) if source == "clock" else f"{source} {name}"
+                                      for source, name in launches),
+                     "shared": len(launches) > 1})
+
+
+# ---------------------------------------------------------------- report
+def natural(port):
+    return [int(part) if part.isdigit() else part for part in re.split(r"(\d+)", port)]
+
+
+def interface_of(port):
+    for name, pattern in INTERFACES:
+        if re.fullmatch(pattern, port):
+            return name
+    return "Not in an interface"
+
+
+def summarize(pins, show_pins):
+    print("interface                              kind     pins  fastest ns  slowest ns  clocks or reason")
+    order = [name for name, _ in INTERFACES] + ["Not in an interface"]
+    for interface in order:
+        members = [pin for pin in pins if pin["interface"] == interface]
+        if not members and interface == "Not in an interface":
+            continue
+        if not members:
+            print(f"{interface:<38} -           0           -           -  no pins in this design")
+            continue
+        for kind in ("input", "output", "enable", "clock"):
+            timed = [pin for pin in members if pin["kind"] == kind and "untimed" not in pin]
+            untimed = [pin for pin in members if pin["kind"] == kind and "untimed" in pin]
+            if timed:
+                clocks = sorted({clock for pin in timed for clock in pin["clocks"]})
+                note = ", ".join(clocks)
+                shared = [pin["port"] for pin in timed if pin["shared"]]
+                if shared:
+                    note += f" (range over several start points: {', '.join(sorted(shared, key=natural))})"
+                print(f"{interface:<38} {kind:<8} {len(timed):>4} {min(p['fastest'] for p in timed):>11.2f} "
+                      f"{max(p['slowest'] for p in timed):>11.2f}  {note}")
+            reasons = {}
+            for pin in untimed:
+                reasons.setdefault(pin["untimed"], []).append(pin["port"])
+            for reason, ports in sorted(reasons.items()):
+                print(f"{interface:<38} {kind:<8} {len(ports):>4} {'-':>11} {'-':>11}  "
+                      f"not timed by nextpnr, {reason}: {', '.join(sorted(ports, key=natural))}")
+        if show_pins:
+            for pin in sorted(members, key=lambda pin: (pin["kind"], natural(pin["port"]))):
+                if "untimed" in pin:
+                    print(f"    {pin['port']:<20} {pin['kind']:<8} not timed, {pin['untimed']}")
+                else:
+                    print(f"    {pin['port']:<20} {pin['kind']:<8} {pin['fastest']:6.2f} {pin['slowest']:6.2f}  "
+                          f"{', '.join(pin['clocks'])}")
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Routed pad-to-register and register-to-pad delays per interface.")
+    parser.add_argument("routed", help="routed netlist written by nextpnr --write")
+    parser.add_argument("report", help="report written by nextpnr --report --detailed-timing-report")
+    parser.add_argument("--pins", action="store_true", help="list every pin as well")
+    args = parser.parse_args()
+
+    netlist = Netlist(load(args.routed, "routed netlist"))
+    timing = arrivals(load(args.report, "report"))
+    pads = sorted(name for name in netlist.cells if netlist.type_of(name) == "TRELLIS_IO")
+    if not pads:
+        stop("no pads in the routed netlist")
+
+    pins = []
+    failures = []
+    for pad in pads:
+        port = pad_port(pad)
+        direction = netlist.cells[pad]["parameters"].get("DIR")
+        if direction not in ("INPUT", "OUTPUT", "BIDIR"):
+            failures.append(f"{port}: pad direction {direction!r} not understood")
+            continue
+        if direction in ("INPUT", "BIDIR"):
+            input_paths(netlist, timing, pad, port, pins, failures)
+        if direction in ("OUTPUT", "BIDIR"):
+            output_paths(netlist, timing, pad, port, pins, failures)
+    for pin in pins:
+        pin["interface"] = interface_of(pin["port"])
+
+    summarize(pins, args.pins)
+    print("\nInputs run from the fabric side of the pad to the first register, outputs from the last")
+    print("register to the pad, both from nextpnr's routed arrival times. Pad buffer delays are not")
+    print("part of nextpnr's model.")
+    if failures:
+        print()
+        for message in failures:
+            print(f"FAIL: {message}")
+        sys.exit(1)
+
+
+if __name__ == "__main__":
+    main()
