@@ -36,9 +36,10 @@ def main():
     missing = [cell for cell in REQUIRED if cell not in counts]
     if missing:
         sys.exit(f"FAIL: no count for {', '.join(missing)} in {sys.argv[1]}")
-    lut_sites = counts.get("LUT4", 0) + 2 * counts.get("CCU2C", 0) + 2 * counts.get("TRELLIS_DPR16X4", 0)
+    # A DPR16X4 takes the four LUTs of two RAM slices and the write slice.
+    lut_sites = counts.get("LUT4", 0) + 2 * counts.get("CCU2C", 0) + 6 * counts.get("TRELLIS_DPR16X4", 0)
     print(f"{'LUT sites':<12} {lut_sites:>7} / {DEVICE['LUT4']:<7} {100.0 * lut_sites / DEVICE['LUT4']:5.1f} %"
-          "  (LUT4 + 2 per CCU2C + 2 per DPR16X4)")
+          "  (LUT4 + 2 per CCU2C + 6 per DPR16X4)")
     failed = lut_sites > DEVICE["LUT4"]
     for cell, limit in DEVICE.items():
         used = counts.get(cell, 0)
