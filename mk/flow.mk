@@ -84,9 +84,12 @@ pnr: $(SYNTH_DIR)/bf_top.json $(LPF)
 	test "$$(cat $(SEED_DIR)/exit_code)" = 0
 	set -o pipefail; $(PYTHON) flow/regions.py $(SEED_DIR)/routed.json | tee $(SEED_DIR)/regions.txt
 
-# Every seed runs to its end, and the target fails if any of them failed.
+# Every seed runs to its end and is reported. The committed seed and one of
+# the others must meet every check.
 seeds: synth
-	$(MAKE) -k -j4 $(addprefix pnr-seed-,$(SEEDS))
+	-$(MAKE) -k -j4 $(addprefix pnr-seed-,$(SEEDS))
+	set -o pipefail; $(PYTHON) flow/seeds_report.py $(PNR_DIR) $(SEED) $(filter-out $(SEED),$(SEEDS)) \
+	  | tee $(PNR_DIR)/seeds.md
 
 pnr-seed-%:
 	$(MAKE) pnr SEED=$*

@@ -14,7 +14,7 @@ MODEL_TESTS += test-flow-scripts
 # The I/O test places and routes a small design on the committed pins, a few seconds.
 test-flow-scripts:
 	$(PYTHON) -m pytest -q -p no:cacheprovider tests/test_pnr_summary.py tests/test_io_timing.py \
-	  tests/test_unit_resources.py
+	  tests/test_unit_resources.py tests/test_seeds_report.py
 
 # ---------------------------------------------------------------- unit resources (not in CI)
 # The unit modules keep their hierarchy, so no logic is shared or removed across their ports.

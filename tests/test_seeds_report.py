@@ -1,0 +1,63 @@
+# ============================================================================
+# test_seeds_report.py : release verdict over the routed seeds
+# ============================================================================
+import subprocess
+import sys
+from pathlib import Path
+
+SCRIPT = Path(__file__).resolve().parent.parent / "flow" / "seeds_report.py"
+
+GOOD = """run seed
+clock                                     constraint   achieved   verdict
+clk_dp                                      80.00      84.10   PASS
+clk_mem                                    100.00     101.20   PASS
+
+hold violations after routing: 0 (no hold list, which nextpnr prints only when it is not empty)
+
+clock crossing                      nextpnr ns   arrival ns    bound ns   verdict
+dp -> mem                                 3.10         4.20       10.00   PASS
+
+cell                  used  available
+TRELLIS_COMB         52000      83640
+
+PASS: every clock, hold, crossing and section checked
+"""
+
+MISS = GOOD.replace("101.20   PASS", " 99.93   FAIL").replace(
+    "PASS: every clock, hold, crossing and section checked",
+    "FAIL: clk_mem reaches 99.93 MHz against 100.00 MHz")
+
+
+def run(tmp_path, summaries):
+    for seed, text in summaries.items():
+        folder = tmp_path / f"seed{seed}"
+        folder.mkdir()
+        if text is not None:
+            (folder / "summary.txt").write_text(text)
+    return subprocess.run([sys.executable, str(SCRIPT), str(tmp_path)] + [str(seed) for seed in summaries],
+                          capture_output=True, text=True)
+
+
+def test_committed_and_one_other_pass(tmp_path):
+    result = run(tmp_path, {1: GOOD, 2: MISS, 3: GOOD, 4: None})
+    assert result.returncode == 0, result.stdout + result.stderr
+    assert "| clk_mem | 100.00 | 101.20 | 99.93 (miss) | 101.20 | - |" in result.stdout
+
+
+def test_committed_seed_miss_fails(tmp_path):
+    result = run(tmp_path, {1: MISS, 2: GOOD, 3: GOOD, 4: GOOD})
+    assert result.returncode != 0
+    assert "committed seed 1" in result.stderr
+
+
+def test_no_other_seed_fails(tmp_path):
+    result = run(tmp_path, {1: GOOD, 2: MISS, 3: None, 4: MISS})
+    assert result.returncode != 0
+    assert "none of seeds" in result.stderr
+
+
+def test_summary_without_clock_table_fails(tmp_path):
+    broken = GOOD.replace("clk_dp                                      80.00      84.10   PASS\n", "clk_dp eighty\n")
+    result = run(tmp_path, {1: broken, 2: GOOD})
+    assert result.returncode != 0
+    assert "clock row not understood" in result.stdout
