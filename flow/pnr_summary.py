@@ -11,6 +11,7 @@ import zlib
 from pathlib import Path
 
 from io_timing import Netlist, sources
+from regions import REGIONS
 
 SPEC = Path(__file__).resolve().parent.parent / "doc" / "specification.rst"
 
@@ -464,16 +465,28 @@ def write_png(path, width, height, pixels):
                      + chunk(b"IEND", b""))
 
 
+def cell_colour(name):
+    unit = unit_of(name)
+    if unit is None:
+        return None
+    red, green, blue = UNIT_COLOURS[unit]
+    quadrant = re.search(r"quadrant\[(\d)\]", name)
+    if quadrant and unit in ("gen", "datapath"):
+        shade = 1.0 - 0.2 * int(quadrant.group(1))
+        return (int(red * shade), int(green * shade), int(blue * shade))
+    return (red, green, blue)
+
+
 def placement_picture(module, output, checks):
     tiles = {}
     for name, cell in module["cells"].items():
         bel = cell.get("attributes", {}).get("NEXTPNR_BEL", "")
         match = re.match(r"X(\d+)/Y(\d+)/", bel)
-        unit = unit_of(name)
-        if match and unit:
+        colour = cell_colour(name)
+        if match and colour:
             key = (int(match.group(1)), int(match.group(2)))
-            tiles.setdefault(key, {}).setdefault(unit, 0)
-            tiles[key][unit] += 1
+            tiles.setdefault(key, {}).setdefault(colour, 0)
+            tiles[key][colour] += 1
     if not tiles:
         checks.fail("no placed cells of a known unit in routed.json")
         return
@@ -481,11 +494,24 @@ def placement_picture(module, output, checks):
     height = max(y for _, y in tiles) + 1
     scale = 3
     pixels = [[(255, 255, 255)] * (width * scale) for _ in range(height * scale)]
-    for (x, y), units in tiles.items():
-        colour = UNIT_COLOURS[max(units, key=units.get)]
+    for (x, y), colours in tiles.items():
+        colour = max(colours, key=colours.get)
         for dy in range(scale):
             for dx in range(scale):
                 pixels[y * scale + dy][x * scale + dx] = colour
+
+    # quadrant and centre outlines
+    for region in ("q0", "q1", "q2", "q3", "centre"):
+        x0, y0, x1, y1 = REGIONS[region]
+        left, top = x0 * scale, y0 * scale
+        right = min((x1 + 1) * scale, width * scale) - 1
+        bottom = min((y1 + 1) * scale, height * scale) - 1
+        if left > right or top > bottom:
+            continue
+        for x in range(left, right + 1):
+            pixels[top][x] = pixels[bottom][x] = (0, 0, 0)
+        for y in range(top, bottom + 1):
+            pixels[y][left] = pixels[y][right] = (0, 0, 0)
     write_png(output, width * scale, height * scale, pixels)
     print(f"\nplacement picture: {output}")
 
