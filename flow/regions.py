@@ -66,7 +66,7 @@ def inside(region, x, y):
 
 
 # ---------------------------------------------------------------- nextpnr pre-place
-# The packer renames every carry cell ($nextpnr_CCU2C_*), so a cell that no
+# The packer renames some carry cells ($nextpnr_CCU2C_*), so a cell that no
 # rule names takes the region that most of its nets name. A carry chain must
 # stay in one region, so each chain takes the region of most of its cells.
 def net_votes(cell):
@@ -111,12 +111,18 @@ def apply(ctx):
             name = parent[name]
         return name
 
+    # The packer may put a flip-flop into the slice of the LUT or carry cell
+    # that drives its DI, and clusters a carry chain with such flip-flops, so
+    # a chain, its FCO links and those flip-flops share one region. Synthesis
+    # can merge equal logic of two units into one chain.
     for name, cell in cells.items():
         for port_name, port in cell.ports:
-            if port_name != "FCO" or port.net is None:
+            if port.net is None or port_name not in ("FCO", "F", "OFX"):
                 continue
             for user in port.net.users:
-                if user.cell is not None and user.cell.name in cells:
+                if user.cell is None or user.cell.name not in cells:
+                    continue
+                if port_name == "FCO" or (user.cell.type == "TRELLIS_FF" and user.port == "DI"):
                     parent[root(user.cell.name)] = root(name)
 
     chains = {}
