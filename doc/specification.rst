@@ -651,6 +651,11 @@ Because the sample index, the tap read and the frame release are all counted fro
 REFCLK grid, L is the same on every module and across resets, link resets and retraining. The
 limits on L are derived in `Derived Limits`_.
 
+REFCLK_LINK must carry the same 20 MHz reference as REFCLK_SYS, at any phase. A delay of
+REFCLK_LINK moves the frame start by that delay less a whole number of link bit periods, and in
+simulation the start stays within two bit periods (3.33 ns) of the 20 ns, so every frame keeps its
+link slot and L does not change.
+
 Host Port and Registers
 =======================
 
@@ -914,9 +919,9 @@ allowed skew of 100 us the worst case ends at 194.8 us, inside the 200 us of the
 
 The scan repeats for a fourth time (MAX_PASSES in the RTL) when a lane's centre misses twice in a
 row, which happens on a lane whose two longest runs of good taps are equally long and are chosen in
-turn. That pass adds 19.4 us, which the 100 us skew with 16 command words does not leave room for
-(open). The ADC unit testbench gave the wake times below, with three command words. The scan passes
-are counted on the left and the right side.
+turn. That pass takes the worst case to 114.2 us after the second return, so with 16 command words
+the 200 us then hold only for a skew of up to 85.8 us (open). The ADC unit testbench gave the wake
+times below, with three command words. The scan passes are counted on the left and the right side.
 
 ========================================== ========== ============
 Case                                       Wake time  Scan passes
@@ -1043,6 +1048,137 @@ Data window at the connector              1.22
 The receiver centres its sampling clock in this window. The zero-tap DELAYF is in every lane and
 in the clock, so it adds no skew between them.
 
+Top-Level Tests
+===============
+
+The top-level testbench drives the module through its ports, with bit-level models of the four
+AFEs, the SDRAM, the quad-SPI host and the link receiver. It compares every frame bit for bit with
+the frames that the bit-exact model gives for the test case, in the link slot that LATENCY gives,
+and holds every frame to the slot offset of `Latency`_. Each scenario is one run of make
+test-top, which CI runs. A run that fails for a known cause is kept as a known miss, which passes
+only while every failure it reports is that cause.
+
+Reset runs
+----------
+
+Each reset of `Resets`_ is asserted alone while lines run, and the port behind it is accessed as
+early as the host can after the reset ends. The runs and the outcomes they check are listed below.
+A host access that follows a COMMAND write reaches dp 10 dp cycles after a dp reset ends at the
+earliest, so the access in the first cycle after a release is made at the end of a PLL_SYS lock
+loss, whose length the testbench sets.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 12 30 44
+
+   * - Reset
+     - Run
+     - Access after the release
+     - Checked outcome
+   * - dp (COMMAND[0])
+     - dp_reset
+     - One stream word in the access that follows the COMMAND write
+     - The word is taken without a drop and its pair is written. Lines after the reset start at
+       event 0 in their own link slots.
+   * - mem (COMMAND[1])
+     - mem_reset
+     - Reset after 3 of the 9 page reads of a fetch. A status and a register read during the
+       reset, then 16 stream words as soon as status bit 1 returns.
+     - Status reads 01 and the register answers during the reset. The stream words are written,
+       the fetch is repeated, every frame is bit exact and the SDRAM records are unchanged.
+   * - link (COMMAND[2])
+     - link_reset
+     - The line frames that follow the reset, in the middle of a 256-sample line
+     - At most the slots of rst_link plus 39 plus 1 line frames are lost, the stale slot count
+       reads 0, and every later frame is bit exact in its slot.
+   * - adc (COMMAND[3])
+     - adc_reset
+     - A register write and read right after the command
+     - The access is served. STATUS_ALIGNED falls and returns, WAKES steps by 1, every AFE gets
+       the command words and the pattern on and off again, and CAPTURE_PHASE is unchanged. Frames
+       whose taps leave from the fall of aligned until it has been back for LATENCY + 64 slots are
+       invalid with beam data 0, and the others are bit exact. No capture alarm is set.
+   * - RESET_N
+     - reset_n
+     - A read whose CS_N falls in the first dp cycle after rst_cfg is released, a read begun
+       inside RESET_N, and a read whose CS_N falls one dp cycle after the pin rises
+     - The first and the last read return the reset value of AFE_PIPE. The read begun inside is
+       ignored and host_io is not driven. After the port is set up again, lines start at event 0
+       in their own link slots, and the SDRAM model reports no error.
+   * - PLL_SYS lock loss
+     - sys_lock
+     - A register write whose request reaches dp in the first cycle after rst_dp is released,
+       then 16 stream words once status bit 1 returns
+     - The write lands without a drop, pll_sys_lost is set, the stream words are written, and
+       lines restart at event 0 in their own link slots.
+   * - PLL_LINK lock loss
+     - link_lock
+     - The frames that follow the return of lock
+     - pll_link_lost is set, no bad frame and no frame off the slot grid comes before the first
+       good one, and every later frame is bit exact in its slot.
+   * - CS_N high inside an access
+     - cs_cut
+     - A whole access after CS_N has been high for half an SCK period
+     - A write cut before its 14th edge is not taken, a cut read releases host_io with CS_N, and
+       a stream cut inside a word keeps its whole words, so the next access completes the held
+       pair. No drop is flagged.
+
+The run first_access also sweeps the last SCK edge of a register write and of a stream access
+across the end of 40 PLL_SYS lock losses each, and every access must land whole or be flagged.
+
+Clock, stall and error runs
+---------------------------
+
+The runs below drift or offset the clocks and load the ports beyond normal traffic.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 40 42
+
+   * - Run
+     - Condition
+     - Checked outcome
+   * - drift_within
+     - The bit and frame clocks of AFE0 and AFE3 drift against REFCLK and against the data lanes
+       during the lines, the left side late and the right side early, up to the drift that the ADC
+       capture budget allows between training and the next wake
+     - No capture alarm, CAPTURE_PHASE as before the drift, every frame bit exact
+   * - drift_alarm
+     - The same drift continued at 100 ps per us toward the alarm tick next to the arrival
+     - No alarm while CAPTURE_PHASE shows a quiet tick, and the alarm once it shows tick e or
+       e - 1
+   * - host_during_fetch, host_irregular, host_slow
+     - Table records rewritten during the lines, at 50 MHz, at 50 MHz with random CS_N gaps of up
+       to 200 ns, SCK pauses and records split into accesses of one to five words, and at 27 MHz
+       with longer gaps
+     - No drop, stream words arrive during fetches and refreshes, no SDRAM write falls inside a
+       fetch, refreshes come at most 780 + 517 cycles apart, and records and frames are bit exact
+   * - link_phase, link_phase_late
+     - REFCLK_LINK 2.5 ns and 37.1 ns after REFCLK_SYS
+     - Frames bit exact, frame start within the rule of `Latency`_
+   * - fifo_full
+     - The FIFO reader held by the testbench, because fetches at the specified rates use at most
+       300 entries, while the host streams without reading status bit 2
+     - Bit 2 falls, a word is refused with bit 3 set, TABLE_ADDR stops at it, bit 3 clears on the
+       read that reports it, and every pair below TABLE_ADDR is written and none above it
+   * - early
+     - TRIG inside line 0, and TRIG one sample before line 0's length plus T_INIT
+     - Both rejected, REJECTS 2 and LAST_BAD_EVENT 2, and the next lines use events 3 and 0 and
+       are bit exact
+   * - lane_error
+     - One serial bit of one sample inverted on its data lane, and one bit of the AFE3 frame
+       clock in a later frame
+     - The frames are the model's frames for the corrupted sample, and no alarm, drop or retrain
+       follows
+   * - load
+     - Two records streamed at 50 MHz, with a status read before every 16 words, while lines run
+       at 4.9 kHz
+     - No drop, every word in SDRAM, and a sustained rate that loads 1,024 events in under a
+       second
+
+The load run reports the sustained rate and the load time of a 1,024-event table derived from it.
+The whole table is streamed by make test-top-load, outside CI.
+
 Open Items
 ==========
 
@@ -1064,3 +1200,16 @@ The items below are not yet settled.
 * The frame of output sample m of a line with trigger slot t starts 20 ns after REFCLK edge
   t + m + LATENCY in simulation (the link writes each frame one ring slot early to achieve
   this); pad and board delays add to it.
+* A fourth scan pass, which the ADC unit testbench needs on some wakes, is outside the
+  realignment budget and shortens the side return skew that fits 200 us to 85.8 us with 16 command
+  words. A choice between equally long eyes that does not alternate between passes would remove
+  it.
+* An adc reset sets alarm_left and alarm_right once the slot phase is set. The side's aligned flag
+  is cleared on the adc clock, which the wake controller has stopped, so dp sees it for about 24
+  dp cycles after the frames stop, and those windows hold no frame. A wake between bursts is
+  likely to do the same (not run).
+* An access whose CS_N falls one dp cycle after RESET_N rises is ignored, because rst_cfg is
+  released three dp cycles after the pin. The lead that CS_N needs after RESET_N is not stated.
+* RESET_N repeats the 100 us power-up wait of the SDRAM without refresh, more than the 8
+  refreshes that may be owed, so the table does not survive RESET_N. Whether the host must load it
+  again is not stated.

@@ -21,7 +21,7 @@ ADC_TBSRC  := $(ADC_TB)/adc_afe_stub.sv $(ADC_TB)/tb_adc.sv
 LINT_TARGETS += lint-adc
 UNIT_TESTS   += test-adc
 
-.PHONY: lint-adc test-adc ooc-adc
+.PHONY: lint-adc test-adc ooc-adc area-adc
 
 # ---------------------------------------------------------------- lint
 lint-adc:
@@ -95,4 +95,14 @@ ooc-adc:
 	$(PYTHON) $(ADC_TB)/adc_fmax.py $(ADC_OOC)/rx_left_pnr.log 160
 	$(PYTHON) $(ADC_TB)/adc_fmax.py $(ADC_OOC)/rx_right_pnr.log 160
 	$(PYTHON) $(ADC_TB)/adc_fmax.py $(ADC_OOC)/dp_pnr.log 107
-	grep -E "LUT4|CCU2C|TRELLIS_FF|DELAYF|IDDRX2F|ECLK|CLKDIVF" $(ADC_OOC)/top_stat.txt
+	grep -E "LUT4|CCU2C|TRELLIS_FF|DPR16X4|DELAYF|IDDRX2F|ECLK|CLKDIVF" $(ADC_OOC)/top_stat.txt
+
+# ---------------------------------------------------------------- cells per module (not in CI)
+# The hierarchy is kept, so the figures miss the optimization across module
+# boundaries that the flat synthesis of ooc-adc and of the whole design makes.
+area-adc:
+	mkdir -p $(ADC_OOC)
+	yosys -q -l $(ADC_OOC)/area_synth.log -p "read_slang $(RTL_PKG) $(ADC_COMMON) $(ADC_RTL) \
+	  -v $(ADC_ECP5_BB) --top adc_top --keep-hierarchy; synth_ecp5 -nowidelut -noflatten -top adc_top; \
+	  tee -q -o $(ADC_OOC)/area_stat.txt stat"
+	$(PYTHON) $(ADC_TB)/adc_area.py $(ADC_OOC)/area_stat.txt

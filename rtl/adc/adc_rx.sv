@@ -33,6 +33,24 @@ module adc_rx #(
   localparam int TAPS         = 128;
   localparam int LAST_TAP     = TAPS - TAP_STEP;
   localparam int LATCH_OFFSET = 2;
+  localparam int LANE_BITS    = $clog2(LANES + 1);
+  localparam int TAP_CYCLES   = 2 * TAP_STEP + SETTLE_CYCLES + OBSERVE_CYCLES;
+
+  // counter widths, from the longest wait of each state
+  function automatic int larger(input int a, input int b);
+    return a > b ? a : b;
+  endfunction
+
+  localparam int COUNT_MAX   = larger(larger(2 * TAPS, ACTIVE_FRAMES + 1),
+                                      larger(larger(4 * SETTLE_CYCLES + 1, TAP_CYCLES + LANES + 5),
+                                             larger(27, VERIFY_FRAMES + 1)));
+  localparam int COUNT_BITS  = $clog2(COUNT_MAX);
+  localparam int WAITED_BITS = $clog2(ACTIVE_LIMIT + 2);
+
+  // The record engine must reach the last lane before the next tap is sampled.
+  if (LANES + 2 > TAP_CYCLES) begin : tap_too_short
+    $error("adc_rx: the lanes do not fit the cycles of one tap");
+  end
 
   // ---------------------------------------------------------------- heartbeat
   // Runs through every reset so that the dp side sees the clock itself.
@@ -73,45 +91,38 @@ module adc_rx #(
   end
 
   // ---------------------------------------------------------------- lanes
+  logic [3:0]           write_address;
   logic [LANES:0]       lane_active;
-  logic [LANES:0][6:0]  best_start;
-  logic [LANES:0][6:0]  best_end;
-  logic [LANES:0][6:0]  best_length;
-  logic [LANES:0]       rotation_found;
-  logic [LANES:0][4:0]  rotation;
-  logic [LANES:0][4:0]  delay;
+  logic [LANES:0]       lane_steady;
+  logic [LANES:0]       lane_clean;
   logic [LANES:0][23:0] lane_frame;
+  logic [LANES:0][4:0]  delay;
+  logic [23:0]          expected;
+  logic                 check_first;
+  logic                 observe_start;
 
-  logic [LANES:0] scan_set;
-  logic [LANES:0] round_set;
-  logic           observe_start;
-  logic           observe_sample;
-  logic           scan_clear;
-  logic           snapshot;
-  logic [6:0]     tap;
+  // word delay RAM address, common to the lanes
+  always_ff @(posedge clk) begin
+    if (rst) write_address <= '0;
+    else     write_address <= write_address + 4'd1;
+  end
 
   for (genvar i = 0; i <= LANES; i++) begin : lane
-    adc_lane #(
-      .PATTERN (i == FCLK ? FCLK_PATTERN : TRAINING_PATTERN)
-    ) receiver (
-      .clk            (clk),
-      .rst            (rst),
-      .word_in        (words[i]),
-      .observe_start  (observe_start),
-      .observe_sample (observe_sample && scan_set[i]),
-      .tap            (tap),
-      .scan_clear     (scan_clear && scan_set[i]),
-      .best_start     (best_start[i]),
-      .best_end       (best_end[i]),
-      .best_length    (best_length[i]),
-      .active         (lane_active[i]),
-      .snapshot       (snapshot),
-      .rotation_found (rotation_found[i]),
-      .rotation       (rotation[i]),
-      .delay          (delay[i]),
-      .latch          (latch),
-      .frame_end      (frame_end),
-      .frame          (lane_frame[i])
+    adc_lane receiver (
+      .clk           (clk),
+      .rst           (rst),
+      .word_in       (words[i]),
+      .write_address (write_address),
+      .frame_end     (frame_end),
+      .observe_start (observe_start),
+      .active        (lane_active[i]),
+      .steady        (lane_steady[i]),
+      .expected      (expected[23:20]),
+      .check_first   (check_first),
+      .clean         (lane_clean[i]),
+      .delay         (delay[i]),
+      .latch         (latch),
+      .frame         (lane_frame[i])
     );
   end
 
@@ -119,75 +130,140 @@ module adc_rx #(
     assign frames[i] = lane_frame[i];
   end
 
-  // ---------------------------------------------------------------- eye centre, one lane per cycle
-  // Four stages: pick the lane, work out its centre, its distance to the
-  // last pass, and write back. A run cut by either end of the range is only part
-  // of an eye, so the centre is set half a bit away from the edge that was
-  // seen.
-  localparam int UI_TAPS     = 83;
-  localparam int HALF_UI     = 41;
-  localparam int MIN_EYE     = 24;
-  localparam int TOLERANCE   = 8;
-  localparam int SELECT_BITS = $clog2(LANES + 5);
+  // ---------------------------------------------------------------- scan records, one lane per cycle
+  // Every lane's result at a tap is taken at once, and the lanes' longest
+  // good runs are then brought up to date one lane per cycle from a small
+  // distributed RAM, before the next tap is sampled. Stage A reads, stage B
+  // writes back and, after the last tap, hands the lane to the eye centre.
+  typedef struct packed {
+    logic [6:0] run_length;
+    logic [6:0] best_start;
+    logic [6:0] best_end;
+    logic [6:0] best_length;
+  } record_t;
 
-  localparam int LANE_BITS   = $clog2(LANES + 1);
+  typedef struct packed {
+    logic [6:0] centre;
+    logic       found;
+  } eye_t;
 
-  logic [SELECT_BITS-1:0] select;
-  logic [LANE_BITS-1:0]   select_lane;
-  logic [LANE_BITS-1:0]   pick_index;
-  logic                   pick_valid_next;
-  logic                   pick_valid;
-  logic [SELECT_BITS-1:0] pick_lane;
-  logic [6:0]             pick_start;
-  logic [6:0]             pick_end;
-  logic [6:0]             pick_length;
-  logic [6:0]             pick_centre;
-  logic                   pick_found;
-  logic                   pick_evaluated;
-  logic [4:0]             pick_rotation;
+  record_t records [LANES+1];
+  eye_t    eyes    [LANES+1];
 
-  logic                   next_valid;
-  logic [LANE_BITS-1:0]   next_lane;
-  logic [6:0]             next_centre;
-  logic                   next_found;
-  logic [6:0]             last_centre;
-  logic                   last_found;
-  logic                   last_evaluated;
+  logic                 observe_sample;
+  logic [6:0]           tap;
+  logic [LANES:0]       scan_set;
+  logic [LANES:0]       round_set;
+  logic [LANES:0]       tap_good;
+  logic [6:0]           sample_tap;
+  logic                 sample_first;
+  logic                 sample_last;
+  logic                 engine_busy;
+  logic [LANE_BITS-1:0] engine_lane;
 
-  logic [7:0]             span_sum;
-  logic [6:0]             centre_next;
-  logic [6:0]             distance;
-  logic                   close;
-
-  logic [LANES:0][6:0]    centre;
-  logic [LANES:0]         found;
-  logic [LANES:0]         evaluated;
-  logic [LANES:0]         eye_repeated;
-  logic [LANES:0]         eye_absent;
-
-  assign select_lane = LANE_BITS'(select);
-  assign pick_index  = LANE_BITS'(pick_lane);
-
-  // pick
   always_ff @(posedge clk) begin
-    if (rst) pick_valid <= 1'b0;
-    else     pick_valid <= pick_valid_next;
+    if (observe_sample) begin
+      tap_good     <= lane_steady & lane_active;
+      sample_tap   <= tap;
+      sample_first <= tap == 7'd0;
+      sample_last  <= tap >= 7'(LAST_TAP);
+    end
   end
 
   always_ff @(posedge clk) begin
-    if (select <= SELECT_BITS'(LANES)) begin
-      pick_start     <= best_start[select_lane];
-      pick_end       <= best_end[select_lane];
-      pick_length    <= best_length[select_lane];
-      pick_centre    <= centre[select_lane];
-      pick_found     <= found[select_lane];
-      pick_evaluated <= evaluated[select_lane];
-      pick_rotation  <= rotation[select_lane];
+    if (rst) begin
+      engine_busy <= 1'b0;
+      engine_lane <= '0;
+    end else if (observe_sample) begin
+      engine_busy <= 1'b1;
+      engine_lane <= '0;
+    end else if (engine_busy) begin
+      engine_lane <= engine_lane + 1'b1;
+      if (engine_lane == LANE_BITS'(LANES)) engine_busy <= 1'b0;
     end
-    pick_lane <= select;
+  end
+
+  // stage A
+  logic [LANES:0]       evaluated;
+  logic                 read_valid;
+  logic [LANE_BITS-1:0] read_lane;
+  record_t              read_record;
+  eye_t                 read_eye;
+  logic                 read_good;
+  logic                 read_evaluated;
+
+  always_ff @(posedge clk) begin
+    if (rst) read_valid <= 1'b0;
+    else     read_valid <= engine_busy && scan_set[engine_lane];
+    read_lane      <= engine_lane;
+    read_record    <= records[engine_lane];
+    read_eye       <= eyes[engine_lane];
+    read_good      <= tap_good[engine_lane];
+    read_evaluated <= evaluated[engine_lane];
+  end
+
+  // stage B, the lane's own update as one lane would make it
+  logic [6:0] run_length;
+  logic [6:0] best_start;
+  logic [6:0] best_end;
+  logic [6:0] best_length;
+  logic       longer;
+  record_t    record_next;
+
+  assign {run_length, best_start, best_end, best_length} = sample_first ? '0 : read_record;
+
+  assign longer      = read_good && run_length >= best_length;
+  assign record_next = {read_good ? run_length + 7'd1 : 7'd0,
+                        longer ? sample_tap - 7'(TAP_STEP * run_length) : best_start,
+                        longer ? sample_tap : best_end,
+                        longer ? run_length + 7'd1 : best_length};
+
+  always_ff @(posedge clk) begin
+    if (read_valid) records[read_lane] <= record_next;
+  end
+
+  // ---------------------------------------------------------------- eye centre, one lane per cycle
+  // Three stages after the record: work out the centre, its distance to the
+  // last pass, and write back. A run cut by either end of the range is only
+  // part of an eye, so the centre is set half a bit away from the edge that
+  // was seen.
+  localparam int UI_TAPS   = 83;
+  localparam int HALF_UI   = 41;
+  localparam int MIN_EYE   = 24;
+  localparam int TOLERANCE = 8;
+
+  logic                 pick_valid;
+  logic [LANE_BITS-1:0] pick_lane;
+  logic [6:0]           pick_start;
+  logic [6:0]           pick_end;
+  logic [6:0]           pick_length;
+  logic [6:0]           pick_centre;
+  logic                 pick_found;
+  logic                 pick_evaluated;
+
+  always_ff @(posedge clk) begin
+    if (rst) pick_valid <= 1'b0;
+    else     pick_valid <= read_valid && sample_last;
+    pick_lane      <= read_lane;
+    pick_start     <= record_next.best_start;
+    pick_end       <= record_next.best_end;
+    pick_length    <= record_next.best_length;
+    pick_centre    <= read_eye.centre;
+    pick_found     <= read_eye.found && read_evaluated;
+    pick_evaluated <= read_evaluated;
   end
 
   // centre
+  logic                 next_valid;
+  logic [LANE_BITS-1:0] next_lane;
+  logic [6:0]           next_centre;
+  logic                 next_found;
+  logic [6:0]           last_centre;
+  logic                 last_found;
+  logic                 last_evaluated;
+  logic [7:0]           span_sum;
+  logic [6:0]           centre_next;
+
   always_comb begin
     span_sum = {1'b0, pick_start} + {1'b0, pick_end};
     if (pick_start == 0 && pick_end < 7'(LAST_TAP) && pick_end >= 7'(HALF_UI))
@@ -201,7 +277,7 @@ module adc_rx #(
   always_ff @(posedge clk) begin
     if (rst) next_valid <= 1'b0;
     else     next_valid <= pick_valid;
-    next_lane      <= pick_index;
+    next_lane      <= pick_lane;
     next_centre    <= centre_next;
     next_found     <= pick_length >= 7'(MIN_EYE / TAP_STEP);
     last_centre    <= pick_centre;
@@ -217,6 +293,8 @@ module adc_rx #(
   logic [6:0]           result_distance;
   logic                 result_last_found;
   logic                 result_last_evaluated;
+  logic [6:0]           distance;
+  logic                 close;
 
   assign distance = (next_centre > last_centre) ? next_centre - last_centre : last_centre - next_centre;
 
@@ -235,64 +313,102 @@ module adc_rx #(
   assign close = result_distance <= 7'(TOLERANCE)
               || (result_distance >= 7'(UI_TAPS - TOLERANCE) && result_distance <= 7'(UI_TAPS + TOLERANCE));
 
-  // ---------------------------------------------------------------- lane delay, one lane per cycle
+  always_ff @(posedge clk) begin
+    if (result_valid) eyes[result_lane] <= {result_centre, result_found};
+  end
+
+  // ---------------------------------------------------------------- frame clock rotation
+  // The frame clock window taken at the snapshot is turned one bit per cycle
+  // until it reads as the pattern. The turn count is where the frame starts.
+  logic [3:0]  fclk_word;
+  logic [19:0] fclk_history;
+  logic [23:0] fclk_window;
+  logic [4:0]  turns;
+  logic        searching;
+  logic        fclk_found;
+  logic [4:0]  fclk_rotation;
+  logic        snapshot;
+
+  assign fclk_word = {words[FCLK][0], words[FCLK][1], words[FCLK][2], words[FCLK][3]};
+
+  always_ff @(posedge clk) begin
+    if (rst) fclk_history <= '0;
+    else     fclk_history <= {fclk_history[15:0], fclk_word};
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      fclk_window   <= '0;
+      turns         <= '0;
+      searching     <= 1'b0;
+      fclk_found    <= 1'b0;
+      fclk_rotation <= '0;
+    end else if (snapshot) begin
+      fclk_window   <= {fclk_history, fclk_word};
+      turns         <= '0;
+      searching     <= 1'b1;
+      fclk_found    <= 1'b0;
+    end else if (searching) begin
+      if (fclk_window == FCLK_PATTERN) begin
+        fclk_found    <= 1'b1;
+        fclk_rotation <= turns;
+        searching     <= 1'b0;
+      end else if (turns == 5'd23) begin
+        searching <= 1'b0;
+      end else begin
+        fclk_window <= {fclk_window[22:0], fclk_window[23]};
+        turns       <= turns + 5'd1;
+      end
+    end
+  end
+
+  // ---------------------------------------------------------------- lane delay per rotation
   // The frame clock lane gets 12 to 15 bits of delay, whichever puts its frame
-  // start on a word boundary. Each data lane is delayed against it by the
-  // nearest offset, so a skew of up to eleven bits either way lands in the
-  // same frame.
+  // start on a word boundary. A data lane that matches the sweep's candidate
+  // rotation is delayed against it by the nearest offset, so a skew of up to
+  // eleven bits either way lands in the same frame.
   logic [4:0] fclk_delay;
   logic [5:0] fclk_span;
   logic [3:0] latch_words;
   logic [2:0] latch_next;
+  logic [4:0] candidate;
   logic [4:0] lead;
-  logic [4:0] delay_next;
+  logic [4:0] candidate_delay;
+  logic [4:0] sweep_delay;
 
-  logic [4:0] fclk_rotation;
-
-  // the frame clock's rotation is settled before the placement starts
-  always_ff @(posedge clk) begin
-    fclk_rotation <= rotation[FCLK];
-    fclk_delay    <= 5'd12 + {3'b0, 2'(-rotation[FCLK])};
-  end
+  always_ff @(posedge clk) fclk_delay <= 5'd12 + {3'b0, 2'(-fclk_rotation)};
 
   assign fclk_span   = {1'b0, fclk_rotation} + {1'b0, fclk_delay};
   assign latch_words = fclk_span[5:2] + 4'(LATCH_OFFSET);
   assign latch_next  = (latch_words >= 4'd6) ? 3'(latch_words - 4'd6) : latch_words[2:0];
 
   always_comb begin
-    lead = (fclk_rotation >= pick_rotation) ? fclk_rotation - pick_rotation
-                                            : fclk_rotation + 5'd24 - pick_rotation;
-    if (pick_lane == SELECT_BITS'(FCLK)) delay_next = fclk_delay;
-    else if (lead > 12)                  delay_next = fclk_delay + lead - 5'd24;
-    else                                 delay_next = fclk_delay + lead;
+    lead = (fclk_rotation >= candidate) ? fclk_rotation - candidate
+                                        : fclk_rotation + 5'd24 - candidate;
+    if (lead > 12) candidate_delay = fclk_delay + lead - 5'd24;
+    else           candidate_delay = fclk_delay + lead;
   end
 
-  logic                 place_valid;
-  logic [LANE_BITS-1:0] place_lane;
-  logic [4:0]           place_delay;
-
-  always_ff @(posedge clk) begin
-    place_valid <= pick_lane <= SELECT_BITS'(LANES);
-    place_lane  <= pick_index;
-    place_delay <= delay_next;
-  end
+  always_ff @(posedge clk) sweep_delay <= candidate_delay;
 
   // ---------------------------------------------------------------- training sequence
   typedef enum logic [4:0] {
     IDLE, ACTIVITY, SCAN_LOAD, SETTLE, OBSERVE, STEP, EVALUATE, DECIDE,
-    SET_LOAD, SET_STEP, SET_SETTLE, SNAP_WAIT, SEARCH, PLACE, FILL, VERIFY,
-    REPORT, DONE
+    SET_LOAD, SET_STEP, SET_SETTLE, SNAP_WAIT, SEARCH, SWEEP_WAIT, SWEEP, FILL,
+    VERIFY, CHECK, REPORT, DONE
   } state_e;
 
-  state_e          state;
-  logic [15:0]     count;
-  logic [15:0]     frames_waited;
-  logic [2:0]      pass;
-  logic            load_pulse;
-  logic            move_pulse;
-  logic            setting;
-  logic [LANES:0]  moving;
-  logic [LANES:0]  bad;
+  state_e                 state;
+  logic [COUNT_BITS-1:0]  count;
+  logic [WAITED_BITS-1:0] frames_waited;
+  logic [2:0]             pass;
+  logic                   load_pulse;
+  logic                   move_pulse;
+  logic                   setting;
+  logic [LANES:0]         moving;
+  logic [LANES:0]         bad;
+  logic [LANES:0][6:0]    centre;
+  logic [LANES:0]         settled;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -308,16 +424,13 @@ module adc_rx #(
       setting        <= 1'b0;
       observe_start  <= 1'b0;
       observe_sample <= 1'b0;
-      scan_clear     <= 1'b0;
       snapshot       <= 1'b0;
-      select         <= '0;
       centre         <= '0;
-      found          <= '0;
       evaluated      <= '0;
-      eye_repeated   <= '0;
-      eye_absent     <= '0;
+      settled        <= '0;
       moving         <= '0;
       delay          <= '0;
+      candidate      <= '0;
       latch_phase    <= '0;
       bad            <= '0;
       aligned        <= 1'b0;
@@ -327,7 +440,6 @@ module adc_rx #(
       move_pulse     <= 1'b0;
       observe_start  <= 1'b0;
       observe_sample <= 1'b0;
-      scan_clear     <= 1'b0;
       snapshot       <= 1'b0;
 
       if (!train_sync && state != DONE) begin
@@ -349,31 +461,31 @@ module adc_rx #(
           // steady activity on every lane, or give up waiting
           ACTIVITY: begin
             if (frame_end) begin
-              frames_waited <= frames_waited + 16'd1;
-              count <= (&lane_active) ? count + 16'd1 : '0;
-              if (count >= 16'(ACTIVE_FRAMES) || frames_waited >= 16'(ACTIVE_LIMIT)) begin
+              frames_waited <= frames_waited + 1'b1;
+              count <= (&lane_active) ? count + 1'b1 : '0;
+              if (count >= COUNT_BITS'(ACTIVE_FRAMES) || frames_waited >= WAITED_BITS'(ACTIVE_LIMIT)) begin
                 state <= SCAN_LOAD;
                 count <= '0;
               end
             end
           end
 
-          // eye scan, every lane of scan_set together
+          // eye scan, every lane of scan_set together, one frame of delay
           SCAN_LOAD: begin
             load_pulse <= 1'b1;
-            scan_clear <= 1'b1;
             tap        <= '0;
             setting    <= 1'b0;
-            count      <= count + 16'd1;
-            if (count == 16'd2) begin
+            delay      <= {(LANES + 1){5'd16}};
+            count      <= count + 1'b1;
+            if (count == COUNT_BITS'(2)) begin
               state <= SETTLE;
               count <= '0;
             end
           end
 
           SETTLE: begin
-            count <= count + 16'd1;
-            if (count == 16'(SETTLE_CYCLES - 1)) begin
+            count <= count + 1'b1;
+            if (count == COUNT_BITS'(SETTLE_CYCLES - 1)) begin
               state         <= OBSERVE;
               count         <= '0;
               observe_start <= 1'b1;
@@ -381,59 +493,55 @@ module adc_rx #(
           end
 
           OBSERVE: begin
-            count <= count + 16'd1;
-            if (count == 16'(OBSERVE_CYCLES - 1)) begin
+            count <= count + 1'b1;
+            if (count == COUNT_BITS'(OBSERVE_CYCLES - 1)) begin
               observe_sample <= 1'b1;
               count          <= '0;
               if (tap >= 7'(LAST_TAP)) state <= EVALUATE;
               else                     state <= STEP;
-              select         <= '0;
             end
           end
 
           STEP: begin
-            count      <= count + 16'd1;
+            count      <= count + 1'b1;
             move_pulse <= !count[0];
-            if (count == 16'(2 * TAP_STEP - 1)) begin
+            if (count == COUNT_BITS'(2 * TAP_STEP - 1)) begin
               tap   <= tap + 7'(TAP_STEP);
               count <= '0;
               state <= SETTLE;
             end
           end
 
-          // The last tap's sample lands in the lanes one cycle late, and
-          // the pipeline needs four more cycles to drain.
+          // The last lane leaves the record and eye stages five cycles after
+          // the engine reads it.
           EVALUATE: begin
-            if (observe_sample) begin
-              select <= '0;
-            end else begin
-              select <= select + 1'b1;
-              if (select == SELECT_BITS'(LANES + 4)) begin
-                select <= '0;
-                state  <= DECIDE;
-              end
+            if (!observe_sample) count <= count + 1'b1;
+            if (count == COUNT_BITS'(LANES + 4)) begin
+              count <= '0;
+              state <= DECIDE;
             end
           end
 
           DECIDE: begin
             count <= '0;
-            if ((scan_set & ~(eye_repeated | eye_absent)) == '0 || pass == 3'(MAX_PASSES - 1)) begin
+            if ((scan_set & ~settled) == '0 || pass == 3'(MAX_PASSES - 1)) begin
               scan_set <= '0;
               state    <= SET_LOAD;
             end else begin
-              scan_set <= scan_set & ~(eye_repeated | eye_absent);
+              scan_set <= scan_set & ~settled;
               pass     <= pass + 3'd1;
               state    <= SCAN_LOAD;
             end
           end
 
-          // move each lane of the round to its centre
+          // move each lane of the round to its centre, words undelayed
           SET_LOAD: begin
             load_pulse <= 1'b1;
             setting    <= 1'b1;
-            count      <= count + 16'd1;
+            delay      <= '0;
+            count      <= count + 1'b1;
             for (int i = 0; i <= LANES; i++) moving[i] <= round_set[i] && centre[i] != 0;
-            if (count == 16'd2) begin
+            if (count == COUNT_BITS'(2)) begin
               state <= SET_STEP;
               count <= '0;
             end
@@ -441,26 +549,26 @@ module adc_rx #(
 
           // A lane stops once it has had as many steps as its centre.
           SET_STEP: begin
-            count      <= count + 16'd1;
+            count      <= count + 1'b1;
             move_pulse <= !count[0];
             if (count[0])
               for (int i = 0; i <= LANES; i++)
                 if (7'(count >> 1) + 7'd1 == centre[i]) moving[i] <= 1'b0;
-            if (count == 16'(2 * TAPS - 1)) begin
+            if (count == COUNT_BITS'(2 * TAPS - 1)) begin
               count <= '0;
               state <= SET_SETTLE;
             end
           end
 
           SET_SETTLE: begin
-            count <= count + 16'd1;
-            if (count == 16'(4 * SETTLE_CYCLES)) begin
+            count <= count + 1'b1;
+            if (count == COUNT_BITS'(4 * SETTLE_CYCLES)) begin
               count <= '0;
               state <= SNAP_WAIT;
             end
           end
 
-          // word alignment against the frame clock
+          // frame clock rotation
           SNAP_WAIT: begin
             if (frame_end) begin
               snapshot <= 1'b1;
@@ -469,45 +577,66 @@ module adc_rx #(
           end
 
           SEARCH: begin
-            count <= count + 16'd1;
-            if (count == 16'd26) begin
-              count  <= '0;
-              select <= '0;
-              state  <= PLACE;
+            count <= count + 1'b1;
+            if (count == COUNT_BITS'(26)) begin
+              count <= '0;
+              state <= SWEEP_WAIT;
             end
           end
 
-          PLACE: begin
-            select <= select + 1'b1;
-            if (place_valid) delay[place_lane] <= place_delay;
-            if (select == SELECT_BITS'(LANES + 2)) begin
-              select      <= '0;
+          // One rotation of the pattern per frame, tried on every data lane
+          // that has not matched yet. The frames start on the fourth word,
+          // where the expected word register holds the rotation itself, and
+          // each frame's result is taken on the first word of the next.
+          SWEEP_WAIT: begin
+            bad         <= {!fclk_found, {LANES{1'b1}}};
+            candidate   <= '0;
+            delay[FCLK] <= fclk_delay;
+            if (frame_count == 3'd3) state <= SWEEP;
+          end
+
+          SWEEP: begin
+            if (frame_count == 3'd3) begin
+              for (int i = 0; i < LANES; i++)
+                if (bad[i] && lane_clean[i]) begin
+                  delay[i] <= sweep_delay;
+                  bad[i]   <= 1'b0;
+                end
+              candidate <= candidate + 5'd1;
+            end
+            if (frame_count == 3'd4 && (bad[LANES-1:0] == '0 || candidate == 5'd24)) begin
               latch_phase <= latch_next;
-              bad         <= ~rotation_found;
               state       <= FILL;
             end
           end
 
           // the first frame latched after the delay change is discarded too
           FILL: begin
-            if (frame_end) count <= count + 16'd1;
-            if (count == 16'd5) begin
+            if (frame_end) count <= count + 1'b1;
+            if (count == COUNT_BITS'(5)) begin
               count <= '0;
               state <= VERIFY;
             end
           end
 
+          // The data lanes' words are checked from the first latch on, for
+          // whole frames, so the last check falls one latch later.
           VERIFY: begin
             if (latch) begin
-              count <= count + 16'd1;
-              for (int i = 0; i < LANES; i++)
-                if (lane_frame[i] != TRAINING_PATTERN) bad[i] <= 1'b1;
+              count <= count + 1'b1;
               if (lane_frame[FCLK] != FCLK_PATTERN) bad[FCLK] <= 1'b1;
-              if (count == 16'(VERIFY_FRAMES - 1)) begin
+              if (count == COUNT_BITS'(VERIFY_FRAMES)) begin
                 count <= '0;
-                state <= REPORT;
+                state <= CHECK;
               end
             end
+          end
+
+          // the word checks, registered in the lanes, cover the last latch here
+          CHECK: begin
+            for (int i = 0; i < LANES; i++)
+              if (!lane_clean[i]) bad[i] <= 1'b1;
+            state <= REPORT;
           end
 
           // report, then retry what failed until the dp side stops training
@@ -532,19 +661,39 @@ module adc_rx #(
         endcase
       end
 
-      // eye results written back from the end of the pipeline
-      if (result_valid) begin
-        centre[result_lane]       <= result_centre;
-        found[result_lane]        <= result_found;
-        evaluated[result_lane]    <= 1'b1;
-        eye_repeated[result_lane] <= result_found && result_last_found && close;
-        eye_absent[result_lane]   <= !result_found && !result_last_found && result_last_evaluated;
-      end
+      // Eye results are written back from the end of the pipeline. A lane
+      // is settled when its centre repeats or it shows no eye twice.
+      for (int i = 0; i <= LANES; i++)
+        if (result_valid && result_lane == LANE_BITS'(i)) begin
+          centre[i]    <= result_centre;
+          evaluated[i] <= 1'b1;
+          settled[i]   <= result_found ? result_last_found && close
+                                       : !result_last_found && result_last_evaluated;
+        end
     end
   end
 
-  assign pick_valid_next = state == EVALUATE && !observe_sample && select <= SELECT_BITS'(LANES)
-                        && scan_set[select_lane];
+  // ---------------------------------------------------------------- expected words
+  // The register turns by one word per cycle. Outside the sweep it is set to
+  // the pattern on every third word of a frame, and in the sweep it turns
+  // one bit less there to try the next rotation. During fill and
+  // verification it is set at every latch instead, so it follows the frame.
+  always_ff @(posedge clk) begin
+    if (rst)
+      expected <= '0;
+    else if (state == FILL || state == VERIFY)
+      expected <= latch ? TRAINING_PATTERN : {expected[19:0], expected[23:20]};
+    else if (frame_count == 3'd2)
+      expected <= (state == SWEEP) ? {expected[20:0], expected[23:21]} : TRAINING_PATTERN;
+    else
+      expected <= {expected[19:0], expected[23:20]};
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst)                  check_first <= 1'b0;
+    else if (state == VERIFY) check_first <= latch && count == '0;
+    else                      check_first <= frame_count == 3'd2;
+  end
 
   // ---------------------------------------------------------------- delay controls
   always_ff @(posedge clk) begin

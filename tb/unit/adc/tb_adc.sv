@@ -253,15 +253,14 @@ module tb_adc #(
   for (genvar i = 0; i < 19; i++) begin : trace_left
     always @(posedge dut.left.receiver.clk) if (verbose) begin
       if (dut.left.receiver.state.name() == "DECIDE")
-        $display("  left lane %0d centre %0d start %0d length %0d repeated %0d absent %0d", i,
-                 dut.left.receiver.centre[i], dut.left.receiver.best_start[i],
-                 dut.left.receiver.best_length[i], dut.left.receiver.eye_repeated[i],
-                 dut.left.receiver.eye_absent[i]);
+        $display("  left lane %0d centre %0d start %0d length %0d settled %0d", i,
+                 dut.left.receiver.centre[i], dut.left.receiver.records[i].best_start,
+                 dut.left.receiver.records[i].best_length, dut.left.receiver.settled[i]);
       if (dut.left.receiver.state.name() == "REPORT")
-        $display("  left lane %0d found %0d rotation %0d delay %0d frame %06h bad %0d latch %0d", i,
-                 dut.left.receiver.rotation_found[i], dut.left.receiver.rotation[i],
+        $display("  left lane %0d delay %0d frame %06h bad %0d latch %0d frame clock rotation %0d", i,
                  dut.left.receiver.delay[i], dut.left.receiver.lane_frame[i],
-                 dut.left.receiver.bad[i], dut.left.receiver.latch_phase);
+                 dut.left.receiver.bad[i], dut.left.receiver.latch_phase,
+                 dut.left.receiver.fclk_rotation);
     end
   end
 
