@@ -52,12 +52,16 @@ module dp_unit (
   // A DP16KD word read on its own write edge returns undefined data, which the
   // behavioural bank hides, so a valid tap that does this is flagged here. Taps of an invalid
   // line (underrun, uncorrectable coefficients) run from stale state and their data is dropped.
+  // The check is off while rst is high, because a four-state simulator holds the tags unknown
+  // until the first reset edge, and a reset drops every tag anyway.
   always_ff @(posedge clk) begin
-    for (int c = 0; c < 4; c++) begin
-      assert (!(interp.tag_pipe[1].valid && !interp.tag_pipe[1].invalid &&
-                ((frontend.write_even[c] && frontend.write_word == even_word[c]) ||
-                 (frontend.write_odd[c]  && frontend.write_word == odd_word[c]))))
-        else $error("tap of column %0d reads a delay line word on its write edge", c);
+    if (!rst) begin
+      for (int c = 0; c < 4; c++) begin
+        assert (!(interp.tag_pipe[1].valid && !interp.tag_pipe[1].invalid &&
+                  ((frontend.write_even[c] && frontend.write_word == even_word[c]) ||
+                   (frontend.write_odd[c]  && frontend.write_word == odd_word[c]))))
+          else $error("tap of column %0d reads a delay line word on its write edge", c);
+      end
     end
   end
 `endif

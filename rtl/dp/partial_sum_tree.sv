@@ -17,13 +17,19 @@ module partial_sum_tree (
   localparam int SHIFT_STAGE = STAGES - 4;
 
   // ---------------------------------------------------------------- tag
-  bf_pkg::tag_t tag_pipe [STAGES];
+  // Only the valid bit is reset. The array is packed and the bit is cleared
+  // through a function, because Icarus can select a member neither of an
+  // unpacked array element nor of a packed one under a variable index.
+  function automatic bf_pkg::tag_t cleared(input bf_pkg::tag_t tag);
+    cleared       = tag;
+    cleared.valid = 1'b0;
+  endfunction
+
+  bf_pkg::tag_t [STAGES-1:0] tag_pipe;
 
   always_ff @(posedge clk) begin
-    tag_pipe[0] <= value_tag;
-    for (int s = 1; s < STAGES; s++) tag_pipe[s] <= tag_pipe[s-1];
-    if (rst)
-      for (int s = 0; s < STAGES; s++) tag_pipe[s].valid <= 1'b0;
+    tag_pipe[0] <= rst ? cleared(value_tag) : value_tag;
+    for (int s = 1; s < STAGES; s++) tag_pipe[s] <= rst ? cleared(tag_pipe[s-1]) : tag_pipe[s-1];
   end
 
   assign beam_tag = tag_pipe[STAGES-1];

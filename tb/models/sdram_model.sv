@@ -167,6 +167,15 @@ module sdram_model #(
   logic        dq_drive;
   assign dq = dq_drive ? dq_out : 16'bz;
 
+  // pin launches, one per pipe slot
+  logic [PIPE-1:0] launch;
+  logic            launch_hold  [PIPE];
+  logic            launch_drive [PIPE];
+  logic            launch_valid [PIPE];
+  logic [15:0]     launch_data  [PIPE];
+  real             launch_time  [PIPE];
+  logic            driving;
+
   real round_trip;
   initial if (!$value$plusargs("sdram_round_trip_ns=%f", round_trip)) round_trip = T_ROUND_TRIP;
 
@@ -183,9 +192,14 @@ module sdram_model #(
       write_time[b]     = -1.0e9;
     end
     for (int i = 0; i < PIPE; i++) begin
-      pipe_valid[i] = 1'b0;
-      pipe_edge[i]  = -1;
+      pipe_valid[i]   = 1'b0;
+      pipe_edge[i]    = -1;
+      launch_hold[i]  = 1'b0;
+      launch_drive[i] = 1'b0;
+      launch_valid[i] = 1'b0;
+      launch_time[i]  = -1.0e9;
     end
+    launch = '0;
     for (int i = 0; i < 4; i++) dqm_history[i] = '0;
     burst = BURST_NONE;
     mode_set = 1'b0;
@@ -201,6 +215,7 @@ module sdram_model #(
     refresh_debt_start = -1.0;
     refresh_debt_base = 0;
     dq_drive = 1'b0;
+    driving = 1'b0;
     dq_out = '0;
   end
 
@@ -404,25 +419,39 @@ module sdram_model #(
   // read DQM acts two cycles later
   task automatic drive_output();
     logic [PIPE_BITS-1:0] slot;
-    logic        valid;
-    logic        masked;
-    logic [15:0] data;
+    logic                 valid;
     slot = cycle % PIPE;
     valid = pipe_valid[slot] && pipe_edge[slot] == cycle;
-    masked = dqm_history[(cycle - 1) % 4] != 2'b00;
-    data = pipe_data[slot];
     if (valid) pipe_valid[slot] = 1'b0;
-    fork
-      begin
-        #(T_OH + round_trip);
-        if (dq_drive) dq_out = 16'hxxxx;
-      end
-      begin
-        #(T_AC + round_trip);
-        dq_drive = valid && !masked;
-        if (valid) dq_out = data;
-      end
-    join_none
+    launch_hold[slot]  = driving;
+    launch_drive[slot] = valid && dqm_history[(cycle - 1) % 4] == 2'b00;
+    launch_valid[slot] = valid;
+    launch_data[slot]  = pipe_data[slot];
+    driving = launch_drive[slot];
+    if ($realtime - launch_time[slot] < T_AC + round_trip)
+      error("pin delay longer than the output pipe");
+    launch_time[slot] = $realtime;
+    launch[slot] = ~launch[slot];
   endtask
+
+  // ------------------------------------------------------------------ output timing
+  // Each pipe slot has its own pair of processes and its own copy of the word,
+  // because the pin delay is longer than a clock period. Neither a fork from the
+  // task above nor a delayed non-blocking assignment keeps the word of its own
+  // edge in both simulators. Icarus hands forked threads the variables of the
+  // latest call, and Verilator evaluates a delayed right-hand side when the
+  // delay ends.
+  for (genvar k = 0; k < PIPE; k++) begin : output_slot
+    always @(launch[k]) begin
+      #(T_OH + round_trip);
+      if (launch_hold[k]) dq_out = 16'hxxxx;
+    end
+
+    always @(launch[k]) begin
+      #(T_AC + round_trip);
+      dq_drive = launch_drive[k];
+      if (launch_valid[k]) dq_out = launch_data[k];
+    end
+  end
 
 endmodule

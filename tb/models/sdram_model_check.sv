@@ -23,8 +23,10 @@ module sdram_model_check;
 
   assign dq = dq_enable ? dq_drive : 16'bz;
 
+  localparam real PERIOD = 10.0;
+
   initial clk = 1'b0;
-  always #5 clk = ~clk;
+  always #(PERIOD / 2.0) clk = ~clk;
 
   sdram_model #(.ADDR_BITS(20), .T_INIT(2000.0), .T_ROUND_TRIP(0.0)) model (
     .clk, .cke, .cs_n, .ras_n, .cas_n, .we_n, .ba, .a, .dqm, .dq,
@@ -79,6 +81,7 @@ module sdram_model_check;
   // ------------------------------------------------------------------ sequence
   initial begin : run
     logic [15:0] data [24];
+    logic [15:0] late [24];
     int          base_errors;
 
     // power-up, precharge all, two refreshes, mode: CAS 3, full page
@@ -116,7 +119,8 @@ module sdram_model_check;
     check(model.peek({13'd77, 2'd1, 9'd0}) == pattern(12), "page write wrapped to column 0");
     check(model.peek({13'd77, 2'd1, 9'd8}) === 16'h5555, "burst terminate stopped the write");
 
-    // full-page read of 20 words, data three cycles after the command
+    // full-page read of 20 words, each sampled 0.1 ns inside both ends of its
+    // data window, so a word shifted by one cycle or by the round trip fails
     command(READ, 2'd1, 13'd500);
     fork
       begin
@@ -125,14 +129,21 @@ module sdram_model_check;
       end
       begin
         repeat (2) @(posedge clk);
+        #(model.T_AC + model.round_trip + 0.1);
         for (int i = 0; i < 20; i++) begin
-          @(posedge clk);
           data[i] = dq;
+          #(PERIOD + model.T_OH - model.T_AC - 0.2);
+          late[i] = dq;
+          #(model.T_AC - model.T_OH + 0.2);
         end
       end
     join
-    for (int i = 0; i < 20; i++)
-      check(data[i] === pattern(i), $sformatf("read word %0d = %h, expected %h", i, data[i], pattern(i)));
+    for (int i = 0; i < 20; i++) begin
+      check(data[i] === pattern(i), $sformatf("read word %0d at the window start = %h, expected %h", i,
+                                              data[i], pattern(i)));
+      check(late[i] === pattern(i), $sformatf("read word %0d at the window end = %h, expected %h", i,
+                                              late[i], pattern(i)));
+    end
     idle(4);
     check(dq === 16'bz, "DQ released after the burst terminate");
     command(PRECHARGE, 2'd1);
@@ -162,7 +173,8 @@ module sdram_model_check;
     idle(10 * 1000);
     check(errors > base_errors, "100 us without AUTO REFRESH reported as a refresh-rate error");
 
-    $display("model counted %0d refreshes, %0d reads, %0d writes", refreshes, reads, writes);
+    $display("model counted %0d refreshes, %0d reads, %0d writes, round trip %0.1f ns", refreshes, reads,
+             writes, model.round_trip);
     $display("%0d passed, %0d failed", passed, failed);
     if (failed > 0) $fatal(1);
     $finish;
