@@ -147,6 +147,7 @@ def apply(ctx):
         if region is None:
             continue
         ctx.constrainCellToRegion(name, region)
+        cells[name].setAttr("REGION", region)
         counts[region] += 1
         for prefix, rule_region in RULES:
             if name.startswith(prefix):
@@ -163,17 +164,30 @@ def apply(ctx):
 
 
 # ---------------------------------------------------------------- check of a placed design
+# Rows without logic tiles: the I/O ring and the EBR and multiplier rows.
+NO_LOGIC_ROWS = {0, 10, 22, 34, 46, 58, 70, 82, 95}
+
+
+def logic_sites(region):
+    x0, y0, x1, y1 = REGIONS[region]
+    rows = sum(1 for y in range(y0, y1 + 1) if y not in NO_LOGIC_ROWS)
+    return 8 * rows * (x1 - x0 + 1)
+
+
 def check(json_path):
     import json
 
     with open(json_path) as handle:
         design = json.load(handle)
-    cells = design["modules"]["bf_top"]["cells"]
+    modules = list(design["modules"].values())
+    if len(modules) != 1:
+        raise SystemExit(f"{json_path} holds {len(modules)} modules, expected one routed top")
+    cells = modules[0]["cells"]
     placed = 0
     outside = {}
+    used = {region: 0 for region in REGIONS}
     for name, cell in cells.items():
-        region = region_of(name)
-        if region is None or cell["type"] not in FABRIC_TYPES:
+        if cell["type"] not in FABRIC_TYPES:
             continue
         bel = cell.get("attributes", {}).get("NEXTPNR_BEL")
         if bel is None:
@@ -181,12 +195,25 @@ def check(json_path):
         match = re.match(r"X(\d+)/Y(\d+)/", bel)
         if not match:
             raise SystemExit(f"unparsed placement {bel} of {name}")
+        x, y = int(match.group(1)), int(match.group(2))
+        if cell["type"] in ("TRELLIS_COMB", "TRELLIS_RAMW"):
+            for region in REGIONS:
+                used[region] += inside(region, x, y) * (2 if cell["type"] == "TRELLIS_RAMW" else 1)
+        region = cell.get("attributes", {}).get("REGION")
+        if region is None:
+            continue
+        if region not in REGIONS:
+            raise SystemExit(f"unknown region {region} of {name}")
         placed += 1
-        if not inside(region, int(match.group(1)), int(match.group(2))):
+        if not inside(region, x, y):
             outside.setdefault(region, []).append(name)
     if placed == 0:
-        raise SystemExit(f"no region cell found in {json_path}")
+        raise SystemExit(f"no cell with a region in {json_path}")
     print(f"{placed} region cells checked")
+    print("region   LUT sites used  of   fill")
+    for region in REGIONS:
+        sites = logic_sites(region)
+        print(f"{region:7s} {used[region]:10d} {sites:7d} {100.0 * used[region] / sites:5.1f} %")
     for region, names in sorted(outside.items()):
         print(f"region {region}: {len(names)} cells outside, first {names[0]}")
     return 1 if outside else 0
