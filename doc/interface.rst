@@ -536,9 +536,10 @@ module that decides it. Where the order is free, the table says so.
      - gen_sequencer
    * - Trigger off the free-running phase
      - The slot phase moves to the trigger and every such move sets trig_phase_error, except
-       the first trigger after a dp reset. The generator rings stop for the skipped cycles, so an armed
-       event and a running line survive, and an arm in flight is restarted. The link loads its
-       grid again within 39 slots, so the line of that trigger needs LATENCY of at least 40.
+       the first trigger after a dp reset. The generator rings stop for the skipped cycles, so
+       an armed event and a running line survive, and an arm in flight is restarted. The link
+       loads its grid again within 39 slots, so the line of that trigger needs LATENCY of at
+       least 40.
      - gen_slot_timer, gen_sequencer, link_serializer
    * - Trigger with enable low
      - Ignored, and no event number is used. It can still move the slot phase.

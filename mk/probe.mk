@@ -4,13 +4,15 @@
 PROBE_BUILD := $(BUILD)/probe
 PROBE_SIM   := verilator --binary --timing -j 4 --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style
 
-.PHONY: test-probe test-probe-host test-probe-xstate test-probe-fetch test-probe-clock-reset test-probe-dp
+.PHONY: test-probe test-probe-host test-probe-xstate test-probe-fetch test-probe-clock-reset test-probe-dp \
+        test-probe-status
 
 # test-probe-host stays out until its SCK launch edge and TABLE_ADDR checks pass
-UNIT_TESTS += test-probe-host test-probe-xstate test-probe-fetch test-probe-clock-reset
+UNIT_TESTS += test-probe-host test-probe-xstate test-probe-fetch test-probe-clock-reset test-probe-status
 
 # every probe runs even when an earlier one fails, and the target fails if any did
-PROBE_RUNS := test-probe-host test-probe-xstate test-probe-fetch test-probe-clock-reset test-probe-dp
+PROBE_RUNS := test-probe-host test-probe-xstate test-probe-fetch test-probe-clock-reset test-probe-dp \
+              test-probe-status
 
 test-probe:
 	@status=0; for run in $(PROBE_RUNS); do $(MAKE) --no-print-directory $$run || status=1; done; exit $$status
@@ -54,6 +56,16 @@ test-probe-clock-reset:
 	  > $(PROBE_BUILD)/clock_reset/build.log 2>&1 || { tail -20 $(PROBE_BUILD)/clock_reset/build.log; exit 1; }
 	set -o pipefail; $(PROBE_BUILD)/clock_reset/tb_probe_clock_reset | tee $(PROBE_BUILD)/clock_reset/run.log
 	grep -q '^tb_probe_clock_reset: [0-9]* passed, 0 failed$$' $(PROBE_BUILD)/clock_reset/run.log
+
+# ---------------------------------------------------------------- sticky status, dropped flag and TRIG at release
+test-probe-status:
+	@mkdir -p $(PROBE_BUILD)/status
+	$(PROBE_SIM) -Mdir $(PROBE_BUILD)/status --top-module tb_probe_status -o tb_probe_status \
+	  $(RTL_PKG) $(RTL_COMMON) rtl/host/*.sv rtl/gen/gen_slot_timer.sv rtl/adc/adc_clock_monitor.sv \
+	  rtl/adc/adc_spi.sv rtl/adc/adc_wake.sv rtl/top/stream_register.sv tb/probe/host/tb_probe_status.sv \
+	  > $(PROBE_BUILD)/status/build.log 2>&1 || { tail -20 $(PROBE_BUILD)/status/build.log; exit 1; }
+	set -o pipefail; $(PROBE_BUILD)/status/tb_probe_status | tee $(PROBE_BUILD)/status/run.log
+	grep -q '^tb_probe_status: [0-9]* passed, 0 failed$$' $(PROBE_BUILD)/status/run.log
 
 # ---------------------------------------------------------------- datapath
 test-probe-dp:

@@ -164,6 +164,7 @@ module adc_wake #(
 
         // the budget counts from the first clock back
         WAIT_CLOCKS: begin
+          align_failed <= 1'b0;
           if (!timing && (clock_left || clock_right)) begin
             timing      <= 1'b1;
             timer_start <= 1'b1;

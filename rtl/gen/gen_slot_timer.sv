@@ -13,14 +13,16 @@ module gen_slot_timer (
 );
 
   // ---------------------------------------------------------------- TRIG capture
+  // Both flops reset high, so a TRIG still high when rst ends is not an edge. It is
+  // taken only after it has been seen low, because its REFCLK edge was never seen.
   logic trig_pin;
   logic trig_last;
   logic rise;
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      trig_pin  <= 1'b0;
-      trig_last <= 1'b0;
+      trig_pin  <= 1'b1;
+      trig_last <= 1'b1;
     end else begin
       trig_pin  <= trig_in;
       trig_last <= trig_pin;
@@ -31,7 +33,8 @@ module gen_slot_timer (
 
   // ---------------------------------------------------------------- phase and slot
   // The first trigger after reset sets the phase without an error, because
-  // the free-running phase has no relation to REFCLK until then.
+  // the free-running phase has no relation to REFCLK until then. Every later
+  // move gives one phase_error pulse.
   logic locked;
 
   always_ff @(posedge clk) begin
@@ -43,13 +46,13 @@ module gen_slot_timer (
       locked      <= 1'b0;
       phase_error <= 1'b0;
     end else begin
-      trigger <= rise;
-      skew    <= rise ? phase + 2'd1 : 2'd0;
+      trigger     <= rise;
+      skew        <= rise ? phase + 2'd1 : 2'd0;
+      phase_error <= rise && locked && phase != 2'd3;
       if (rise) begin
         phase  <= 2'd0;
         slot   <= slot + 16'd1;
         locked <= 1'b1;
-        if (locked && phase != 2'd3) phase_error <= 1'b1;
       end else begin
         phase <= phase + 2'd1;
         if (phase == 2'd3) slot <= slot + 16'd1;

@@ -14,6 +14,7 @@ module dual_clock_fifo #(
   input  logic                  rd_clk,
   input  logic                  rd_rst,
   input  logic                  rd_pop,
+  input  logic                  rd_release,
   output logic                  rd_valid,
   output logic [WIDTH-1:0]      rd_data
 );
@@ -35,10 +36,12 @@ module dual_clock_fifo #(
 
   logic [DEPTH_LOG2:0] wr_ptr;
   logic [DEPTH_LOG2:0] wr_gray;
-  logic [DEPTH_LOG2:0] rd_gray_sync;
+  logic [DEPTH_LOG2:0] release_gray_sync;
   logic [DEPTH_LOG2:0] rd_ptr;
   logic [DEPTH_LOG2:0] rd_gray;
   logic [DEPTH_LOG2:0] wr_gray_sync;
+  logic [DEPTH_LOG2:0] release_ptr;
+  logic [DEPTH_LOG2:0] release_gray;
   logic                fetch;
 
   // ---------------------------------------------------------------- write side
@@ -56,16 +59,16 @@ module dual_clock_fifo #(
     end
   end
 
-  sync_bit #(.WIDTH(DEPTH_LOG2 + 1)) rd_gray_to_wr (
+  sync_bit #(.WIDTH(DEPTH_LOG2 + 1)) release_to_wr (
     .clk (wr_clk),
     .rst (wr_rst),
-    .d   (rd_gray),
-    .q   (rd_gray_sync)
+    .d   (release_gray),
+    .q   (release_gray_sync)
   );
 
   always_ff @(posedge wr_clk) begin
     if (wr_rst) wr_free <= (DEPTH_LOG2 + 1)'(DEPTH);
-    else        wr_free <= (DEPTH_LOG2 + 1)'(DEPTH) - (wr_ptr - from_gray(rd_gray_sync)) - (DEPTH_LOG2 + 1)'(wr_en);
+    else        wr_free <= (DEPTH_LOG2 + 1)'(DEPTH) - (wr_ptr - from_gray(release_gray_sync)) - (DEPTH_LOG2 + 1)'(wr_en);
   end
 
   // ---------------------------------------------------------------- read side
@@ -93,6 +96,20 @@ module dual_clock_fifo #(
         rd_gray <= to_gray(rd_ptr + 1'b1);
       end
       rd_valid <= fetch || (rd_valid && !rd_pop);
+    end
+  end
+
+  // ---------------------------------------------------------------- release
+  // The write side frees an entry only when rd_release reports that its word has left the
+  // stages behind rd_data, so wr_free still counts the words in those stages and a reset of
+  // the read end that loses them can be seen in the write domain.
+  always_ff @(posedge rd_clk) begin
+    if (rd_rst) begin
+      release_ptr  <= '0;
+      release_gray <= '0;
+    end else if (rd_release) begin
+      release_ptr  <= release_ptr + 1'b1;
+      release_gray <= to_gray(release_ptr + 1'b1);
     end
   end
 

@@ -16,6 +16,7 @@ module host_regs (
   input  logic                  stream_toggle,
   input  logic                  stream_first,
   input  logic [63:0]           stream_data,
+  input  logic                  status_taken_toggle,
   output logic [31:0]           read_value,
 
   // table FIFO write side
@@ -51,24 +52,27 @@ module host_regs (
   logic write_level, write_seen, write_arrive;
   logic read_level,  read_seen,  read_arrive;
   logic stream_level, stream_seen, stream_arrive;
+  logic taken_level, taken_seen, status_taken;
   logic busy;
 
-  sync_bit #(.WIDTH(3)) request_sync (
+  sync_bit #(.WIDTH(4)) request_sync (
     .clk (clk_dp),
     .rst (1'b0),
-    .d   ({write_toggle, read_toggle, stream_toggle}),
-    .q   ({write_level, read_level, stream_level})
+    .d   ({write_toggle, read_toggle, stream_toggle, status_taken_toggle}),
+    .q   ({write_level, read_level, stream_level, taken_level})
   );
 
   always_ff @(posedge clk_dp) begin
     write_seen  <= write_level;
     read_seen   <= read_level;
     stream_seen <= stream_level;
+    taken_seen  <= taken_level;
   end
 
   assign write_arrive  = (write_level  != write_seen)  && !rst_cfg;
   assign read_arrive   = (read_level   != read_seen)   && !rst_cfg;
   assign stream_arrive = (stream_level != stream_seen) && !rst_cfg;
+  assign status_taken  = (taken_level  != taken_seen)  && !rst_cfg;
   assign busy          = rst_dp || rst_cfg;
 
   // ---------------------------------------------------------------- registers
@@ -94,7 +98,8 @@ module host_regs (
   logic [10:0] sticky_set;
   logic        dropped;
   logic        drop_now;
-  logic        status_clear;
+  logic        drop_shown;
+  logic        status_capture;
 
   always_ff @(posedge clk_dp) begin
     evt_we  <= 1'b0;
@@ -279,10 +284,18 @@ module host_regs (
                  || (stream_arrive && !stream_ok)
                  || (fifo_rst && !fifo_rst_q && fifo_free != 10'd512);
 
+  // The flag is cleared only when the host has taken a status byte that showed it, and not
+  // if another drop came after that byte was captured. A read cut short by CS_N leaves it set.
   always_ff @(posedge clk_dp) begin
-    if (rst_cfg)           dropped <= 1'b0;
-    else if (drop_now)     dropped <= 1'b1;
-    else if (status_clear) dropped <= 1'b0;
+    if (rst_cfg || drop_now) drop_shown <= 1'b0;
+    else if (status_capture) drop_shown <= dropped;
+    else if (status_taken)   drop_shown <= 1'b0;
+  end
+
+  always_ff @(posedge clk_dp) begin
+    if (rst_cfg)                         dropped <= 1'b0;
+    else if (drop_now)                   dropped <= 1'b1;
+    else if (status_taken && drop_shown) dropped <= 1'b0;
   end
 
   // ---------------------------------------------------------------- reads
@@ -336,8 +349,7 @@ module host_regs (
     endcase
   end
 
-  // the flag is cleared in the cycle its value is captured, a new drop wins
-  assign status_clear = read_pending && read_kind;
+  assign status_capture = read_pending && read_kind;
 
   always_ff @(posedge clk_dp) begin
     if (rst_cfg) begin

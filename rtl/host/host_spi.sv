@@ -19,6 +19,7 @@ module host_spi (
   output logic        stream_toggle,
   output logic        stream_first,
   output logic [63:0] stream_data,
+  output logic        status_taken_toggle,
 
   // held answer from dp
   input  logic [31:0] read_value
@@ -29,9 +30,10 @@ module host_spi (
   localparam logic [7:0] OP_STATUS = 8'h05;
   localparam logic [7:0] OP_STREAM = 8'h32;
 
-  // last dummy edge of each read
-  localparam logic [4:0] READ_LOAD   = 5'd14;
-  localparam logic [4:0] STATUS_LOAD = 5'd10;
+  // last dummy edge of each read, and the edge that completes the status byte
+  localparam logic [4:0] READ_LOAD    = 5'd14;
+  localparam logic [4:0] STATUS_LOAD  = 5'd10;
+  localparam logic [4:0] STATUS_TAKEN = 5'd12;
 
   logic [4:0]  edges;
   logic [7:0]  opcode;
@@ -80,20 +82,23 @@ module host_spi (
   // These survive CS_N high: dp reads them after the toggle has crossed.
   always_ff @(posedge sck or posedge rst_cfg) begin
     if (rst_cfg) begin
-      write_toggle  <= 1'b0;
-      read_toggle   <= 1'b0;
-      stream_toggle <= 1'b0;
-      read_status   <= 1'b0;
-      stream_first  <= 1'b0;
-      write_address <= '0;
-      write_data    <= '0;
-      read_address  <= '0;
-      stream_data   <= '0;
+      write_toggle        <= 1'b0;
+      read_toggle         <= 1'b0;
+      stream_toggle       <= 1'b0;
+      status_taken_toggle <= 1'b0;
+      read_status         <= 1'b0;
+      stream_first        <= 1'b0;
+      write_address       <= '0;
+      write_data          <= '0;
+      read_address        <= '0;
+      stream_data         <= '0;
     end else if (!clear) begin
       if (next_edge == 5'd2 && {shift[3:0], io_i} == OP_STATUS) begin
         read_status <= 1'b1;
         read_toggle <= ~read_toggle;
       end
+      if (next_edge == STATUS_TAKEN && opcode == OP_STATUS)
+        status_taken_toggle <= ~status_taken_toggle;
       if (next_edge == 5'd6 && opcode == OP_READ) begin
         read_status  <= 1'b0;
         read_address <= {shift[11:0], io_i};

@@ -32,6 +32,8 @@ module host_top (
   output logic                  table_valid,
   output logic [64:0]           table_entry,
   input  logic                  table_pop,
+  input  logic                  table_release,
+  output logic                  table_flush,
   output logic                  status_irq
 );
 
@@ -44,26 +46,28 @@ module host_top (
   logic        stream_toggle;
   logic        stream_first;
   logic [63:0] stream_data;
+  logic        status_taken_toggle;
   logic [31:0] read_value;
 
   // ---------------------------------------------------------------- sck domain
   host_spi spi (
-    .sck           (host_sck),
-    .cs_n          (host_cs_n),
-    .rst_cfg       (rst_cfg),
-    .io_i          (host_io_i),
-    .io_o          (host_io_o),
-    .io_oe         (host_io_oe),
-    .write_toggle  (write_toggle),
-    .write_address (write_address),
-    .write_data    (write_data),
-    .read_toggle   (read_toggle),
-    .read_status   (read_status),
-    .read_address  (read_address),
-    .stream_toggle (stream_toggle),
-    .stream_first  (stream_first),
-    .stream_data   (stream_data),
-    .read_value    (read_value)
+    .sck                 (host_sck),
+    .cs_n                (host_cs_n),
+    .rst_cfg             (rst_cfg),
+    .io_i                (host_io_i),
+    .io_o                (host_io_o),
+    .io_oe               (host_io_oe),
+    .write_toggle        (write_toggle),
+    .write_address       (write_address),
+    .write_data          (write_data),
+    .read_toggle         (read_toggle),
+    .read_status         (read_status),
+    .read_address        (read_address),
+    .stream_toggle       (stream_toggle),
+    .stream_first        (stream_first),
+    .stream_data         (stream_data),
+    .status_taken_toggle (status_taken_toggle),
+    .read_value          (read_value)
   );
 
   // ---------------------------------------------------------------- FIFO resets
@@ -86,6 +90,7 @@ module host_top (
   );
 
   assign fifo_rst_mem = rst_mem | dp_reset_at_mem;
+  assign table_flush  = fifo_rst_mem;
 
   sync_bit #(.WIDTH(2), .RESET_VALUE(1'b1)) mem_state_sync (
     .clk (clk_dp),
@@ -102,50 +107,52 @@ module host_top (
   logic [9:0]  fifo_free;
 
   dual_clock_fifo #(.WIDTH(65), .DEPTH_LOG2(9)) table_fifo (
-    .wr_clk   (clk_dp),
-    .wr_rst   (fifo_rst_dp),
-    .wr_en    (fifo_write),
-    .wr_data  (fifo_entry),
-    .wr_free  (fifo_free),
-    .rd_clk   (clk_mem),
-    .rd_rst   (fifo_rst_mem),
-    .rd_pop   (table_pop),
-    .rd_valid (table_valid),
-    .rd_data  (table_entry)
+    .wr_clk     (clk_dp),
+    .wr_rst     (fifo_rst_dp),
+    .wr_en      (fifo_write),
+    .wr_data    (fifo_entry),
+    .wr_free    (fifo_free),
+    .rd_clk     (clk_mem),
+    .rd_rst     (fifo_rst_mem),
+    .rd_pop     (table_pop),
+    .rd_release (table_release),
+    .rd_valid   (table_valid),
+    .rd_data    (table_entry)
   );
 
   // ---------------------------------------------------------------- dp domain
   host_regs regs (
-    .clk_dp        (clk_dp),
-    .rst_dp        (rst_dp),
-    .rst_cfg       (rst_cfg),
-    .write_toggle  (write_toggle),
-    .write_address (write_address),
-    .write_data    (write_data),
-    .read_toggle   (read_toggle),
-    .read_status   (read_status),
-    .read_address  (read_address),
-    .stream_toggle (stream_toggle),
-    .stream_first  (stream_first),
-    .stream_data   (stream_data),
-    .read_value    (read_value),
-    .fifo_rst      (fifo_rst_dp),
-    .fifo_free     (fifo_free),
-    .fifo_write    (fifo_write),
-    .fifo_entry    (fifo_entry),
-    .mem_ready     (mem_ready_dp),
-    .cfg           (cfg),
-    .command       (command),
-    .evt_we        (evt_we),
-    .evt_addr      (evt_addr),
-    .evt_wdata     (evt_wdata),
-    .gen_stat      (gen_stat),
-    .adc_stat      (adc_stat),
-    .dp_stat       (dp_stat),
-    .link_stat     (link_stat),
-    .pll_sys_lost  (pll_sys_lost),
-    .pll_link_lost (pll_link_lost),
-    .status_irq    (status_irq)
+    .clk_dp              (clk_dp),
+    .rst_dp              (rst_dp),
+    .rst_cfg             (rst_cfg),
+    .write_toggle        (write_toggle),
+    .write_address       (write_address),
+    .write_data          (write_data),
+    .read_toggle         (read_toggle),
+    .read_status         (read_status),
+    .read_address        (read_address),
+    .stream_toggle       (stream_toggle),
+    .stream_first        (stream_first),
+    .stream_data         (stream_data),
+    .status_taken_toggle (status_taken_toggle),
+    .read_value          (read_value),
+    .fifo_rst            (fifo_rst_dp),
+    .fifo_free           (fifo_free),
+    .fifo_write          (fifo_write),
+    .fifo_entry          (fifo_entry),
+    .mem_ready           (mem_ready_dp),
+    .cfg                 (cfg),
+    .command             (command),
+    .evt_we              (evt_we),
+    .evt_addr            (evt_addr),
+    .evt_wdata           (evt_wdata),
+    .gen_stat            (gen_stat),
+    .adc_stat            (adc_stat),
+    .dp_stat             (dp_stat),
+    .link_stat           (link_stat),
+    .pll_sys_lost        (pll_sys_lost),
+    .pll_link_lost       (pll_link_lost),
+    .status_irq          (status_irq)
   );
 
 endmodule

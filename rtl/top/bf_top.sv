@@ -239,9 +239,13 @@ module bf_top (
   // ---------------------------------------------------------------- SDRAM and fetch
   // The stream FIFO's block RAM output crosses the die to the SDRAM controller, so a register
   // stage sits between them (the routed run missed 100 MHz on that path by 0.07 ns).
+  // The stage is flushed with the FIFO's read end, and dp counts its words as FIFO contents
+  // until mem takes them, so a flush that loses them sets the dropped flag.
+  logic table_flush;
+
   stream_register #(.WIDTH(65)) table_stage (
     .clk       (clk_mem),
-    .rst       (rst_mem),
+    .rst       (table_flush),
     .in_valid  (fifo_valid),
     .in_data   (fifo_entry),
     .in_pop    (fifo_pop),
@@ -317,6 +321,8 @@ module bf_top (
     .table_valid   (fifo_valid),
     .table_entry   (fifo_entry),
     .table_pop     (fifo_pop),
+    .table_release (table_pop),
+    .table_flush   (table_flush),
     .status_irq    (status_irq)
   );
 
@@ -328,12 +334,13 @@ module bf_top (
   // ---------------------------------------------------------------- capture alarms before a TRIG
   // After a dp reset the slot phase runs free until the first TRIG, so a capture phase measured
   // against it means nothing; the alarms reach the host only once a TRIG has set the phase.
+  // The samples reset high, as in gen_slot_timer, so a TRIG already high at the release is no edge.
   logic [1:0] trig_sample;
   logic       phase_set;
 
   always_ff @(posedge clk_dp) begin
     if (rst_dp) begin
-      trig_sample <= '0;
+      trig_sample <= '1;
       phase_set   <= 1'b0;
     end else begin
       trig_sample <= {trig_sample[0], trig};

@@ -96,6 +96,8 @@ module tb_probe_host;
     .table_valid   (table_valid),
     .table_entry   (table_entry),
     .table_pop     (table_pop),
+    .table_release (table_pop),
+    .table_flush   (),
     .status_irq    (status_irq)
   );
 

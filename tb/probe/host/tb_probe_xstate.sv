@@ -98,6 +98,8 @@ module tb_probe_xstate;
     .table_valid   (table_valid),
     .table_entry   (table_entry),
     .table_pop     (table_pop),
+    .table_release (table_pop),
+    .table_flush   (),
     .status_irq    (status_irq)
   );
 

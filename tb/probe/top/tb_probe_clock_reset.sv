@@ -102,6 +102,8 @@ module tb_probe_clock_reset;
     .table_valid   (table_valid),
     .table_entry   (table_entry),
     .table_pop     (1'b0),
+    .table_release (1'b0),
+    .table_flush   (),
     .status_irq    (status_irq)
   );
 

@@ -327,6 +327,18 @@ module tb_gen_top;
     repeat (4 * count) @(negedge clk_dp);
   endtask
 
+  // every phase move gives a one-cycle trig_phase_error pulse
+  int phase_error_cycles;
+  int phase_errors_before;
+
+  initial begin
+    phase_error_cycles = 0;
+    forever begin
+      @(negedge clk_dp);
+      if (gen_stat.trig_phase_error) phase_error_cycles++;
+    end
+  end
+
   // TRIG is launched so that it lands on phase 0 unless off_grid is set
   task automatic fire(input outcome_e outcome, input logic off_grid = 1'b0);
     line_t       l;
@@ -528,27 +540,39 @@ module tb_gen_top;
     wait_slots(300);
     fire(VALID);
     wait_slots(int'(cfg.latency) + 100);
-    rst_dp = 1'b1;
+    // TRIG high across the release is no trigger, so it uses up no event
+    rst_dp  = 1'b1;
+    trig_in = 1'b1;
     repeat (4) @(negedge clk_dp);
     rst_dp = 1'b0;
     reset_expectations();
     write_event(0, 120);
     @(negedge clk_dp);
     if (gen_stat != '0) fail("status not cleared by the dp reset");
+    repeat (6) @(negedge clk_dp);
+    trig_in = 1'b0;
+    phase_errors_before = phase_error_cycles;
     wait_armed();
+    if (gen_stat.event_number != 10'd0 || line_open || expected.size() != 0)
+      fail("TRIG high at the dp reset release was taken as a trigger");
     // the free-running phase after reset is not on REFCLK, so this trigger
     // moves it and must leave the armed event intact
     fire(VALID, 1'b1);
     wait_line_end();
-    if (gen_stat.trig_phase_error) fail("phase error on the first trigger after reset");
+    if (phase_error_cycles != phase_errors_before) fail("phase error on the first trigger after reset");
     wait_slots(700);
     fire(VALID);
     wait_slots(200);
     fire(REJECT, 1'b1);
-    if (!gen_stat.trig_phase_error) fail("off-phase trigger did not raise the phase error");
+    if (phase_error_cycles - phase_errors_before != 1)
+      fail($sformatf("off-phase trigger gave %0d phase error cycles, expected 1",
+                     phase_error_cycles - phase_errors_before));
     wait_slots(700);
-    fire(VALID);
+    fire(VALID, 1'b1);
     wait_line_end();
+    if (phase_error_cycles - phase_errors_before != 2)
+      fail($sformatf("two phase moves gave %0d phase error cycles, expected 2",
+                     phase_error_cycles - phase_errors_before));
     check_counts("dp reset");
 
     // ---------------------------------------------------------------- long latency

@@ -100,7 +100,9 @@ module tb_host_top;
     .mem_ready     (mem_ready),
     .table_valid   (table_valid),
     .table_entry   (table_entry),
-    .table_pop     (table_pop)
+    .table_pop     (table_pop),
+    .table_release (table_pop),
+    .table_flush   ()
   );
 
   // ---------------------------------------------------------------- memory side
