@@ -27,7 +27,10 @@ REGIONS = {
 }
 
 # ---------------------------------------------------------------- cell rules
-# The first matching prefix decides the region of a cell.
+# The first matching prefix decides the region of a cell. The register file
+# is left free: its 64 gains feed every datapath unit, and held in the host
+# region it crowded the region edge nearest the quadrants, which was where
+# router2 kept its last overused wires.
 RULES = []
 for q in range(4):
     RULES += [
@@ -40,6 +43,7 @@ RULES += [
     ("gen.sequencer.", "centre"),
     ("link.core.", "link"),
     ("mem.", "mem"),
+    ("host.regs.", None),
     ("host.", "host"),
     ("adc.left.", "left"),
     ("adc.dp.capture_left.", "left"),
@@ -53,11 +57,15 @@ FABRIC_TYPES = {"TRELLIS_COMB", "TRELLIS_FF", "TRELLIS_RAMW", "DP16KD", "MULT18X
                 "ALU54B", "TRELLIS_SLICE"}
 
 
-def region_of(name):
+def rule_of(name):
     for prefix, region in RULES:
         if name.startswith(prefix):
-            return region
-    return None
+            return prefix, region
+    return None, None
+
+
+def region_of(name):
+    return rule_of(name)[1]
 
 
 def inside(region, x, y):
@@ -94,10 +102,13 @@ def apply(ctx):
         if cell.type in FABRIC_TYPES:
             cells[name] = cell
     chosen = {}
+    matched = {prefix: 0 for prefix, _ in RULES}
     by_vote = 0
     for name, cell in cells.items():
-        region = region_of(name)
-        if region is None:
+        prefix, region = rule_of(name)
+        if prefix is not None:
+            matched[prefix] += 1
+        elif region is None:
             region = majority(net_votes(cell))
             by_vote += region is not None
         chosen[name] = region
@@ -142,17 +153,12 @@ def apply(ctx):
             chosen[name] = region
 
     counts = {region: 0 for region in REGIONS}
-    matched = {prefix: 0 for prefix, _ in RULES}
     for name, region in chosen.items():
         if region is None:
             continue
         ctx.constrainCellToRegion(name, region)
         cells[name].setAttr("REGION", region)
         counts[region] += 1
-        for prefix, rule_region in RULES:
-            if name.startswith(prefix):
-                matched[prefix] += 1
-                break
 
     for region, count in counts.items():
         print(f"region {region:7s} {REGIONS[region]} cells {count}")

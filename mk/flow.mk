@@ -16,7 +16,7 @@ RTL_ALL      := $(RTL_PKG) $(RTL_COMMON) $(RTL_UNITS) $(RTL_TOP)
 SYNTH_DIR    := $(BUILD)/synth
 PNR_DIR      := $(BUILD)/pnr
 SEED         ?= 1
-ROUTER       ?= router1
+ROUTER       ?= router2
 SEEDS        ?= 1 2 3 4
 
 .PHONY: synth pack pnr seeds bitstream lint-top-rtl
