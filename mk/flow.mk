@@ -32,7 +32,13 @@ lint-top-rtl:
 # so a build folder kept across fresh checkouts stays valid.
 synth: $(SYNTH_DIR)/bf_top.json
 
+# The broadcast copies of the generator bus and the per-unit tag pipelines
+# of the datapath are equal registers by design. They are kept, because
+# merged into one they would drive every quadrant from a single flip-flop.
+KEEP_COPIES  := c:\$$driver\$$*local_bus* c:\$$driver\$$gen.sequencer.bus* c:\$$driver\$$datapath.*tag*
+
 SYNTH_SCRIPT := read_slang -v $(ECP5_BB) $(RTL_ALL) --top bf_top; \
+                setattr -set keep 1 $(KEEP_COPIES); \
                 synth_ecp5 -top bf_top -nowidelut -json $(SYNTH_DIR)/bf_top.json.tmp; \
                 tee -o $(SYNTH_DIR)/stat.txt stat
 

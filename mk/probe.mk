@@ -5,14 +5,15 @@ PROBE_BUILD := $(BUILD)/probe
 PROBE_SIM   := verilator --binary --timing -j 4 --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style
 
 .PHONY: test-probe test-probe-host test-probe-xstate test-probe-fetch test-probe-clock-reset test-probe-dp \
-        test-probe-status
+        test-probe-status test-probe-stream-reset
 
 # test-probe-host stays out until its SCK launch edge and TABLE_ADDR checks pass
-UNIT_TESTS += test-probe-host test-probe-xstate test-probe-fetch test-probe-clock-reset test-probe-status
+UNIT_TESTS += test-probe-host test-probe-xstate test-probe-fetch test-probe-clock-reset test-probe-status \
+              test-probe-stream-reset
 
 # every probe runs even when an earlier one fails, and the target fails if any did
 PROBE_RUNS := test-probe-host test-probe-xstate test-probe-fetch test-probe-clock-reset test-probe-dp \
-              test-probe-status
+              test-probe-status test-probe-stream-reset
 
 test-probe:
 	@status=0; for run in $(PROBE_RUNS); do $(MAKE) --no-print-directory $$run || status=1; done; exit $$status
@@ -66,6 +67,15 @@ test-probe-status:
 	  > $(PROBE_BUILD)/status/build.log 2>&1 || { tail -20 $(PROBE_BUILD)/status/build.log; exit 1; }
 	set -o pipefail; $(PROBE_BUILD)/status/tb_probe_status | tee $(PROBE_BUILD)/status/run.log
 	grep -q '^tb_probe_status: [0-9]* passed, 0 failed$$' $(PROBE_BUILD)/status/run.log
+
+# ---------------------------------------------------------------- stream word written in a reset cycle
+test-probe-stream-reset:
+	@mkdir -p $(PROBE_BUILD)/stream_reset
+	$(PROBE_SIM) -Mdir $(PROBE_BUILD)/stream_reset --top-module tb_probe_stream_reset -o tb_probe_stream_reset \
+	  $(RTL_PKG) $(RTL_COMMON) rtl/host/*.sv rtl/top/stream_register.sv tb/probe/host/tb_probe_stream_reset.sv \
+	  > $(PROBE_BUILD)/stream_reset/build.log 2>&1 || { tail -20 $(PROBE_BUILD)/stream_reset/build.log; exit 1; }
+	set -o pipefail; $(PROBE_BUILD)/stream_reset/tb_probe_stream_reset | tee $(PROBE_BUILD)/stream_reset/run.log
+	grep -q '^tb_probe_stream_reset: [0-9]* passed, 0 failed$$' $(PROBE_BUILD)/stream_reset/run.log
 
 # ---------------------------------------------------------------- datapath
 test-probe-dp:

@@ -279,10 +279,12 @@ module host_regs (
   end
 
   // ---------------------------------------------------------------- dropped flag
-  // A flush of a FIFO that still holds words also counts as a drop.
+  // A flush of a FIFO that still holds words also counts as a drop, and so does a write in
+  // a reset cycle, which fifo_free does not count yet.
   assign drop_now = (write_arrive && busy)
                  || (stream_arrive && !stream_ok)
-                 || (fifo_rst && !fifo_rst_q && fifo_free != 10'd512);
+                 || (fifo_rst && !fifo_rst_q && fifo_free != 10'd512)
+                 || (fifo_rst && fifo_write);
 
   // The flag is cleared only when the host has taken a status byte that showed it, and not
   // if another drop came after that byte was captured. A read cut short by CS_N leaves it set.
