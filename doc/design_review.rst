@@ -261,3 +261,112 @@ still checks the read-data edge and TABLE_ADDR against the earlier text of the d
      - low
      - SHIFT is loaded at beam 0, so it applies from the next frame.
      - test-probe-dp
+
+Review of the Changes
+=====================
+
+Three later changes alter the architecture and were reviewed in the same way, against the
+requirements and the specification only: the generator state moved from register rings into
+distributed RAM, the ADC training engines shared per side, and the host table FIFO freeing a
+word only when mem takes it. The cases worked through without a fault were phase moves of skew 1
+to 3 inside a running line, at a segment boundary and while the next event was armed (5 lines,
+5,088 samples bit exact), the read-during-write behaviour of the RAM, a dp reset in mid-line,
+the unknown RAM contents before the first line, the realignment budget recomputed from the RTL
+constants (75.4 us nominal after the second clock return, matching simulation), the shared
+record engine fitting one tap (21 of 36 word clocks), and the FIFO full, mem reset, dp reset and
+CS_N cases of the table stream. Faults found while the register map was written are listed with
+them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 8 30 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 29
+     - A PLL_SYS lock loss resets dp in the cycle of the FIFO write of stream word 3. The word
+       is lost, but drop_now tests fifo_free, which does not count that write yet, so bit 3
+       stays clear while TABLE_ADDR has stepped by 4.
+     - high
+     - A FIFO write in a reset cycle counts as a drop.
+     - test-probe-stream-reset (3 of 5 cases failed before the fix)
+   * - 30
+     - Right bit clock 100 us after the left, 16 command words. A lane with two equally long
+       runs of good taps alternates between them, needs a fourth scan pass and aligns at
+       213.6 us.
+     - high
+     - A stable eye choice between equal runs (see Realignment budget of the specification).
+     - test-adc (tb_adc_eye)
+   * - 31
+     - Left clock at 0, right at 100 us, AFE2 (no routed clock) active 150 us after the left:
+       aligned at 200.6 us, because the activity step assumes every AFE is active when the
+       pattern starts.
+     - medium
+     - The allowed lag of AFE1 and AFE2 behind the later bit clock is to be stated and added
+       to the worst case.
+     - open
+   * - 32
+     - LATENCY 600, 400-sample lines, an accepted off-grid trigger 100 cycles into the arm of
+       the next event restarts the arm, and the queued line starts before the restarted arm
+       ends. It underruns although its spacing was legal.
+     - low
+     - None in the RTL. Occurs only with LATENCY above the line length plus 109 and a phase
+       error.
+     - open
+   * - 33
+     - All elements at +2047 with SHIFT 0 and a phase move of skew 1 to 3 inside a slot:
+       SATURATIONS steps by 2 for one frame, because the hold gap restarts the frame count.
+     - low
+     - None yet.
+     - open
+   * - 34
+     - A lane that fails the 8-frame verification is scanned again, which adds at least
+       24.1 us; at a 100 us side skew that ends at 199.5 us after two-pass rounds.
+     - low
+     - None. The 200 us budget assumes a clean first verification.
+     - open (computed only)
+   * - 35
+     - WAKE_TIME rounds down to whole microseconds and the ADC testbench judges the 200 us
+       limit on it, so a 200.6 us wake passes.
+     - low
+     - None yet.
+     - open
+   * - 36
+     - The interface document said stream entries wait past the FIFO only behind a fetch. They
+       also wait behind refreshes and pair writes.
+     - low
+     - Document corrected.
+     - none needed
+   * - 37
+     - After the host clears STATUS bit 2, later phase moves are not reported until a dp
+       reset, because phase_error stayed high.
+     - medium
+     - A one-cycle pulse per phase move.
+     - test-probe-status, test-gen
+   * - 38
+     - A second training time-out in a row does not set STATUS bit 8 again.
+     - medium
+     - align_failed clears while waiting for the clocks.
+     - test-probe-status
+   * - 39
+     - TRIG still high at the first dp edge after a dp reset is taken as an off-grid trigger
+       and, with enable set, uses up event 0.
+     - medium
+     - The TRIG samples reset high.
+     - test-probe-status, test-gen
+   * - 40
+     - A mem reset while two words wait in the register stage in front of mem loses up to
+       three entries without setting bit 3.
+     - high
+     - The FIFO frees a word only when mem takes it, and the stage is flushed with the FIFO's
+       read end.
+     - test-probe-status
+   * - 41
+     - A status read cut by CS_N after its request edge clears bit 3 before the host has seen
+       it.
+     - medium
+     - Bit 3 is cleared only when the whole status byte has been taken.
+     - test-probe-status

@@ -510,11 +510,12 @@ module that decides it. Where the order is free, the table says so.
    * - mem reset while stream entries wait past the FIFO
      - Up to three entries that the FIFO has handed on (its output word and the two-entry
        register stage in front of mem) are still counted as held in dp until mem takes them.
-       The reset flushes them with the FIFO and sets bit 3. This can happen only while a pair
-       waits behind a fetch.
+       The reset flushes them with the FIFO and sets bit 3. Entries wait there whenever mem is
+       not taking words, for example behind a fetch, a refresh or a pair write.
      - host_regs, host_top, bf_top
    * - Reset of dp, mem or RESET_N during a stream access
-     - The FIFO is flushed, the rest of the access is refused and bit 3 is set. The host writes
+     - The FIFO is flushed, the rest of the access is refused and bit 3 is set. A word whose
+       FIFO write falls in the reset cycle is lost and also sets bit 3. The host writes
        TABLE_ADDR again before the next stream.
      - host_regs, host_top
    * - Trigger during the first fetch after enable
