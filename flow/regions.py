@@ -101,10 +101,16 @@ def apply(ctx):
     for name, cell in ctx.cells:
         if cell.type in FABRIC_TYPES:
             cells[name] = cell
+    # A plain LUT takes its name from one of its nets, which can belong to another unit (the
+    # host read multiplexer holds LUTs named for link and ADC status), so it is placed freely
+    # unless its flip-flop or carry chain takes it along.
     chosen = {}
     matched = {prefix: 0 for prefix, _ in RULES}
     by_vote = 0
     for name, cell in cells.items():
+        if cell.type == "TRELLIS_COMB" and "$CCU2_COMB" not in name and "$DPRAM_COMB" not in name:
+            chosen[name] = None
+            continue
         prefix, region = rule_of(name)
         if prefix is not None:
             matched[prefix] += 1
