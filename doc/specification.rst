@@ -263,6 +263,48 @@ word delay of that rotation. The sweep ends early when every data lane has match
 uses the same compare for eight frames, with the expected word set to the pattern at each frame
 latch, and checks the frame clock lane's frames against its own pattern.
 
+Eye choice
+----------
+
+A tap is good when the lane is active and each word of the 24 observed word clocks equals the
+word one frame earlier. The scan steps two taps at a time (TAP_STEP) from tap 0 to tap 126, and
+each lane keeps its longest run of good steps and is set to the centre of that run. A run that
+starts at tap 0 or ends at tap 126 is cut by the range, and where it reaches far enough its
+centre is placed half a bit (41 taps) from the edge that was seen. A lane whose longest run is
+shorter than the smallest eye of `ADC capture`_ shows no eye.
+
+The run that holds the lane's centre of the previous pass counts RUN_MARGIN steps longer than it
+is, and of two runs that count the same, the one found first in tap order is kept. A lane is
+settled when its new centre lies within TOLERANCE of its centre in either of the two passes
+before, or within TOLERANCE of one bit period (83 taps) from it, because the word alignment takes
+up a whole bit. A lane that shows no eye in two passes in a row is settled as well and fails in
+verification. Lanes that are not settled are scanned again, up to four passes in a round
+(MAX_PASSES). The settings and their basis are listed below.
+
+=============== ================== ===============================================================
+Setting         Value              Basis
+=============== ================== ===============================================================
+RUN_MARGIN      2 steps (4 taps)   Jitter moves each run edge by up to one step between passes,
+                                   so two runs on either side of one transition change their
+                                   difference in length by up to two steps.
+TOLERANCE       8 taps (200 ps)    The drift between training and the next wake in `ADC
+                                   capture`_, which a set lane must carry in any case
+Passes compared 2                  A lane that still alternates between two runs settles on its
+                                   third pass, inside the realignment budget.
+=============== ================== ===============================================================
+
+Without the margin, a lane whose two longest runs differ by less than the jitter takes them in
+turn, and its centre never repeats. With it, the lane keeps the run of its first pass as long as
+the difference changes by no more than two steps. A fourth pass follows only when the third
+centre of a lane lies more than TOLERANCE from both centres before it, or when its eye is found
+in one pass and not in the next.
+
+RUN_MARGIN costs nothing in the eye of `ADC capture`_. There, two runs of about the same length
+can only be the two parts of one eye cut by the ends of the tap range, and their centres lie one
+bit apart, so both give the same sample after the bit slip. Where a disturbance inside the eye
+splits it, the kept run can be up to two steps shorter than the longest, and its centre up to two
+taps (50 ps) nearer an edge. Such a split is not part of the capture budget.
+
 Sample indexing
 ---------------
 
@@ -903,8 +945,9 @@ Divider synchronization and relock       (RTL)               1.0 us    1.0 us
 16 command words and pattern on          17 x 1.29 us (RTL)  21.9 us   21.9 us
 Activity on every lane                   after the last AFE  5.0 us    5.0 us
                                          wakes (RTL)
-Tap scan, 19.4 us per pass               2 passes, 3 on a    38.8 us   58.2 us
-                                         repeat miss (RTL)
+Tap scan, 19.4 us per pass               2 passes, 3 on an   38.8 us   58.2 us
+                                         alternating lane
+                                         (RTL)
 Eye set and word alignment               562 word clocks     4.7 us    4.7 us
                                          (RTL)
 Pattern off and drain                    (RTL)               2.0 us    2.0 us
@@ -917,26 +960,33 @@ to 31 to refill the word path and up to 56 to verify eight frames and report. Wi
 allowed skew of 100 us the worst case ends at 194.8 us, inside the 200 us of the requirement. The
 150 us design target holds up to a skew of about 55 us.
 
-The scan repeats for a fourth time (MAX_PASSES in the RTL) when a lane's centre misses twice in a
-row, which happens on a lane whose two longest runs of good taps are equally long and are chosen in
-turn. That pass takes the worst case to 114.2 us after the second return, so with 16 command words
-the 200 us then hold only for a skew of up to 85.8 us (open). The ADC unit testbench gave the wake
-times below, with three command words. The scan passes are counted on the left and the right side.
+A fourth pass, in the cases given in `Eye choice`_, would take the worst case to 114.2 us after
+the second return, so with 16 command words the 200 us would then hold only for a skew of up to
+85.8 us. No case of the ADC unit testbench needs it.
+
+The ADC unit testbench gave the wake times below, with three command words. The scan passes are
+counted on the left and the right side. The testbench fails a wake in which a round of either side
+takes more than three passes, except the wake with AFE2 90 us late, which is outside the budget.
 
 ========================================== ========== ============
 Case                                       Wake time  Scan passes
 ========================================== ========== ============
-Power-up (test wake)                       76 us      3, 2
-Both sides together                        97 us      2, 4
+Power-up (test wake)                       56 us      2, 2
+Both sides together                        58 us      2, 2
 Side skew 25 us                            83 us      2, 2
 Side skew 100 us                           158 us     2, 2
 AFE2 40 us late                            90 us      2, 2
-AFE2 90 us late, after the activity limit  151 us     4, 3
+AFE2 90 us late, after the activity limit  132 us     3, 3
 After afe_cmd_valid (test nocmd)           56 us      2, 2
 After a dp reset                           58 us      2, 2
 After an adc reset command                 56 us      2, 2
-Retrain after a dead lane returned         75 us      3, 2
+Retrain after a dead lane returned         56 us      2, 2
 ========================================== ========== ============
+
+In the phase sweep, whose build scans every fourth tap, 26 of the 32 wakes took two passes on each
+side and the other six three passes on one side. Each of those third passes was for a frame clock
+lane, which has only two edges in a frame, so that its bad taps were seen in one pass and missed
+in the other.
 
 Interface Timing Budgets
 ========================
@@ -961,7 +1011,8 @@ Drift between training and next wake      0.20 (A)
 Remaining eye margin                      1.13
 ========================================= ==========
 
-The receiver accepts an eye of at least 24 taps (about 0.6 ns at 25 ps per tap (A)).
+The receiver accepts an eye of at least 24 taps (about 0.6 ns at 25 ps per tap (A)). The repeat
+tolerance of `Eye choice`_ is the drift item of this budget, and its run margin takes no item.
 
 SDRAM
 -----
@@ -1063,9 +1114,9 @@ Reset runs
 
 Each reset of `Resets`_ is asserted alone while lines run, and the port behind it is accessed as
 early as the host can after the reset ends. The runs and the outcomes they check are listed below.
-A host access that follows a COMMAND write reaches dp 10 dp cycles after a dp reset ends at the
-earliest, so the access in the first cycle after a release is made at the end of a PLL_SYS lock
-loss, whose length the testbench sets.
+In simulation a host access that follows a COMMAND write reaches dp 10 dp cycles after a dp
+reset ends at the earliest, so the access in the first cycle after a release is made at the end of
+a PLL_SYS lock loss, whose length the testbench sets.
 
 .. list-table::
    :header-rows: 1
@@ -1168,7 +1219,7 @@ The runs below drift or offset the clocks and load the ports beyond normal traff
    * - lane_error
      - One serial bit of one sample inverted on its data lane, and one bit of the AFE3 frame
        clock in a later frame
-     - The frames are the model's frames for the corrupted sample, and no alarm, drop or retrain
+     - The frames are the model's frames for the corrupted sample, and no alarm or retrain
        follows
    * - load
      - Two records streamed at 50 MHz, with a status read before every 16 words, while lines run
@@ -1200,10 +1251,14 @@ The items below are not yet settled.
 * The frame of output sample m of a line with trigger slot t starts 20 ns after REFCLK edge
   t + m + LATENCY in simulation (the link writes each frame one ring slot early to achieve
   this); pad and board delays add to it.
-* A fourth scan pass, which the ADC unit testbench needs on some wakes, is outside the
-  realignment budget and shortens the side return skew that fits 200 us to 85.8 us with 16 command
-  words. A choice between equally long eyes that does not alternate between passes would remove
-  it.
+* A lane whose centre does not repeat within three scan passes takes a fourth pass, which is
+  outside the realignment budget and shortens the side return skew that fits 200 us to 85.8 us
+  with 16 command words. No testbench case shows it.
+* Under Verilator the DELAYF simulation model takes its input at the end of the delay instead of at
+  the edge, so a delay of about one bit period (taps 80 to 86) reads the next bit on some edges.
+  In the ADC unit testbench every lane shows bad taps there, which split some eyes in two (right
+  lane 9 in the wake test). The top-level testbench uses the same model, so in neither are the
+  scanned eyes those of the device.
 * An adc reset sets alarm_left and alarm_right once the slot phase is set. The side's aligned flag
   is cleared on the adc clock, which the wake controller has stopped, so dp sees it for about 24
   dp cycles after the frames stop, and those windows hold no frame. A wake between bursts is

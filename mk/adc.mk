@@ -17,6 +17,7 @@ ADC_RTL    := rtl/adc/adc_lane.sv \
               rtl/adc/adc_top.sv
 ADC_COMMON := rtl/common/sync_bit.sv rtl/common/reset_sync.sv
 ADC_TBSRC  := $(ADC_TB)/adc_afe_stub.sv $(ADC_TB)/tb_adc.sv
+ADC_EYESRC := rtl/adc/adc_lane.sv rtl/adc/adc_rx.sv $(ADC_TB)/tb_adc_eye.sv
 
 LINT_TARGETS += lint-adc
 UNIT_TESTS   += test-adc
@@ -31,32 +32,43 @@ lint-adc:
 	  -Wno-BLKSEQ -Wno-INITIALDLY -Wno-ZERODLY -Wno-PROCASSINIT -Wno-UNUSEDSIGNAL \
 	  -Wno-SYNCASYNCNET \
 	  $(ADC_VLT) $(RTL_PKG) $(ADC_COMMON) $(ADC_MODELS) $(ADC_RTL) $(ADC_TBSRC)
+	verilator --lint-only -Wall --timing --timescale 1ns/1ps --top-module tb_adc_eye \
+	  -Wno-BLKSEQ -Wno-INITIALDLY -Wno-PROCASSINIT -Wno-UNUSEDSIGNAL \
+	  $(ADC_VLT) $(RTL_PKG) $(ADC_COMMON) $(ADC_EYESRC)
 
 # ---------------------------------------------------------------- unit tests
-# Two builds: the full one, and a fast one for the phase sweep (coarser tap
-# scan, shorter waits). Every run must end with PASS, the planted faults with
-# FAILED. Runs go two at a time.
-ADC_SIM_FLAGS := --binary --timing --timescale 1ns/1ps -Wall -Wno-fatal --top-module tb_adc \
-                 --build-jobs 4 -o Vtb_adc
+# Three builds: the full one, a fast one for the phase sweep (coarser tap
+# scan, shorter waits), and one side's receiver alone on scripted tap maps.
+# Every run must end with PASS, the planted faults with FAILED. Runs go two
+# at a time.
+ADC_SIM_FLAGS := --binary --timing --timescale 1ns/1ps -Wall -Wno-fatal --build-jobs 4 -o Vtb_adc
 ADC_FULL := $(ADC_BUILD)/full/Vtb_adc
 ADC_FAST := $(ADC_BUILD)/fast/Vtb_adc
-ADC_RUNS := full:wake full:late full:nocmd full:dead \
+ADC_EYE  := $(ADC_BUILD)/eye/Vtb_adc
+ADC_RUNS := full:wake full:late full:nocmd full:dead eye:eyes \
             fast:sweep:0:4 fast:sweep:4:4 fast:sweep:8:4 fast:sweep:12:4
-ADC_PLANTS := full:wake:skew full:nocmd:pipe
+ADC_PLANTS := full:wake:skew full:nocmd:pipe eye:eyes:drift
 
 $(ADC_FULL): $(ADC_RTL) $(ADC_COMMON) $(ADC_MODELS) $(ADC_TBSRC) $(RTL_PKG) $(ADC_VLT)
 	mkdir -p $(ADC_BUILD)/full
-	verilator $(ADC_SIM_FLAGS) -Mdir $(ADC_BUILD)/full $(ADC_VLT) $(RTL_PKG) $(ADC_COMMON) \
-	  $(ADC_MODELS) $(ADC_RTL) $(ADC_TBSRC) > $(ADC_BUILD)/full/verilator.log 2>&1 \
+	verilator $(ADC_SIM_FLAGS) --top-module tb_adc -Mdir $(ADC_BUILD)/full $(ADC_VLT) $(RTL_PKG) \
+	  $(ADC_COMMON) $(ADC_MODELS) $(ADC_RTL) $(ADC_TBSRC) > $(ADC_BUILD)/full/verilator.log 2>&1 \
 	  || (grep -A3 "%Error" $(ADC_BUILD)/full/verilator.log; false)
 
 $(ADC_FAST): $(ADC_RTL) $(ADC_COMMON) $(ADC_MODELS) $(ADC_TBSRC) $(RTL_PKG) $(ADC_VLT)
 	mkdir -p $(ADC_BUILD)/fast
-	verilator $(ADC_SIM_FLAGS) -GFAST=1 -Mdir $(ADC_BUILD)/fast $(ADC_VLT) $(RTL_PKG) $(ADC_COMMON) \
-	  $(ADC_MODELS) $(ADC_RTL) $(ADC_TBSRC) > $(ADC_BUILD)/fast/verilator.log 2>&1 \
+	verilator $(ADC_SIM_FLAGS) --top-module tb_adc -GFAST=1 -Mdir $(ADC_BUILD)/fast $(ADC_VLT) \
+	  $(RTL_PKG) $(ADC_COMMON) $(ADC_MODELS) $(ADC_RTL) $(ADC_TBSRC) > $(ADC_BUILD)/fast/verilator.log 2>&1 \
 	  || (grep -A3 "%Error" $(ADC_BUILD)/fast/verilator.log; false)
 
-test-adc: $(ADC_FULL) $(ADC_FAST)
+# the eye testbench keeps the binary name, so that one runner serves all three
+$(ADC_EYE): $(ADC_EYESRC) $(ADC_COMMON) $(RTL_PKG) $(ADC_VLT)
+	mkdir -p $(ADC_BUILD)/eye
+	verilator $(ADC_SIM_FLAGS) --top-module tb_adc_eye -Mdir $(ADC_BUILD)/eye $(ADC_VLT) $(RTL_PKG) \
+	  $(ADC_COMMON) $(ADC_EYESRC) > $(ADC_BUILD)/eye/verilator.log 2>&1 \
+	  || (grep -A3 "%Error" $(ADC_BUILD)/eye/verilator.log; false)
+
+test-adc: $(ADC_FULL) $(ADC_FAST) $(ADC_EYE)
 	rm -rf $(ADC_BUILD)/runs
 	mkdir -p $(ADC_BUILD)/runs
 	printf '%s\n' $(ADC_RUNS) | xargs -P 2 -I{} $(SHELL) $(ADC_TB)/run_case.sh $(ADC_BUILD) {}

@@ -52,6 +52,11 @@ module adc_rx #(
     $error("adc_rx: the lanes do not fit the cycles of one tap");
   end
 
+  // The crossing tap of a centre is found by masking the low bits.
+  if ((TAP_STEP & (TAP_STEP - 1)) != 0) begin : step_not_power_of_two
+    $error("adc_rx: TAP_STEP must be a power of two");
+  end
+
   // ---------------------------------------------------------------- heartbeat
   // Runs through every reset so that the dp side sees the clock itself.
   logic [2:0] beat = '0;
@@ -137,18 +142,23 @@ module adc_rx #(
   // writes back and, after the last tap, hands the lane to the eye centre.
   typedef struct packed {
     logic [6:0] run_length;
+    logic       run_holds;
     logic [6:0] best_start;
     logic [6:0] best_end;
     logic [6:0] best_length;
+    logic       best_holds;
   } record_t;
 
   typedef struct packed {
     logic [6:0] centre;
     logic       found;
+    logic [6:0] earlier_centre;
+    logic       earlier_found;
   } eye_t;
 
-  record_t records [LANES+1];
-  eye_t    eyes    [LANES+1];
+  record_t    records       [LANES+1];
+  eye_t       eyes          [LANES+1];
+  logic [6:0] crossing_taps [LANES+1];
 
   logic                 observe_sample;
   logic [6:0]           tap;
@@ -183,7 +193,7 @@ module adc_rx #(
     end
   end
 
-  // stage A
+  // stage A, with the length difference for stage B
   logic [LANES:0]       evaluated;
   logic                 read_valid;
   logic [LANE_BITS-1:0] read_lane;
@@ -191,42 +201,67 @@ module adc_rx #(
   eye_t                 read_eye;
   logic                 read_good;
   logic                 read_evaluated;
+  logic                 read_crossing;
+  logic signed [7:0]    read_lead;
+  record_t              engine_record;
+  eye_t                 engine_eye;
+
+  assign engine_record = sample_first ? '0 : records[engine_lane];
+  assign engine_eye    = eyes[engine_lane];
 
   always_ff @(posedge clk) begin
     if (rst) read_valid <= 1'b0;
     else     read_valid <= engine_busy && scan_set[engine_lane];
     read_lane      <= engine_lane;
-    read_record    <= records[engine_lane];
-    read_eye       <= eyes[engine_lane];
+    read_record    <= engine_record;
+    read_eye       <= engine_eye;
     read_good      <= tap_good[engine_lane];
     read_evaluated <= evaluated[engine_lane];
+    read_crossing  <= engine_eye.found && evaluated[engine_lane] && sample_tap == crossing_taps[engine_lane];
+    read_lead      <= signed'({1'b0, engine_record.run_length}) - signed'({1'b0, engine_record.best_length});
   end
 
   // stage B, the lane's own update as one lane would make it
+  localparam int RUN_MARGIN = 2;
+
   logic [6:0] run_length;
+  logic       run_holds;
   logic [6:0] best_start;
   logic [6:0] best_end;
   logic [6:0] best_length;
+  logic       best_holds;
+  logic       holds_next;
   logic       longer;
   record_t    record_next;
 
-  assign {run_length, best_start, best_end, best_length} = sample_first ? '0 : read_record;
+  assign {run_length, run_holds, best_start, best_end, best_length, best_holds} = read_record;
 
-  assign longer      = read_good && run_length >= best_length;
+  // A run that holds the lane's last centre (the crossing tap is the first
+  // scan tap at or past it) counts RUN_MARGIN steps longer, and a tie keeps
+  // the run found first. Jitter moves each edge by about a step from pass to
+  // pass, so without the margin a lane with two runs of about the same
+  // length can change runs on every pass.
+  assign holds_next = read_good && (run_holds || read_crossing);
+  assign longer     = read_good && (holds_next == best_holds ? read_lead >= 0
+                                  : holds_next              ? read_lead >= -8'(RUN_MARGIN)
+                                                            : read_lead >= 8'(RUN_MARGIN));
+
   assign record_next = {read_good ? run_length + 7'd1 : 7'd0,
+                        holds_next,
                         longer ? sample_tap - 7'(TAP_STEP * run_length) : best_start,
                         longer ? sample_tap : best_end,
-                        longer ? run_length + 7'd1 : best_length};
+                        longer ? run_length + 7'd1 : best_length,
+                        longer ? holds_next : best_holds};
 
   always_ff @(posedge clk) begin
     if (read_valid) records[read_lane] <= record_next;
   end
 
   // ---------------------------------------------------------------- eye centre, one lane per cycle
-  // Three stages after the record: work out the centre, its distance to the
-  // last pass, and write back. A run cut by either end of the range is only
-  // part of an eye, so the centre is set half a bit away from the edge that
-  // was seen.
+  // Three stages after the record: work out the centre, its distances to the
+  // two passes before, and write back. A run cut by either end of the range
+  // is only part of an eye, so the centre is set half a bit away from the
+  // edge that was seen.
   localparam int UI_TAPS   = 83;
   localparam int HALF_UI   = 41;
   localparam int MIN_EYE   = 24;
@@ -239,18 +274,22 @@ module adc_rx #(
   logic [6:0]           pick_length;
   logic [6:0]           pick_centre;
   logic                 pick_found;
+  logic [6:0]           pick_earlier_centre;
+  logic                 pick_earlier_found;
   logic                 pick_evaluated;
 
   always_ff @(posedge clk) begin
     if (rst) pick_valid <= 1'b0;
     else     pick_valid <= read_valid && sample_last;
-    pick_lane      <= read_lane;
-    pick_start     <= record_next.best_start;
-    pick_end       <= record_next.best_end;
-    pick_length    <= record_next.best_length;
-    pick_centre    <= read_eye.centre;
-    pick_found     <= read_eye.found && read_evaluated;
-    pick_evaluated <= read_evaluated;
+    pick_lane           <= read_lane;
+    pick_start          <= record_next.best_start;
+    pick_end            <= record_next.best_end;
+    pick_length         <= record_next.best_length;
+    pick_centre         <= read_eye.centre;
+    pick_found          <= read_eye.found && read_evaluated;
+    pick_earlier_centre <= read_eye.earlier_centre;
+    pick_earlier_found  <= read_eye.earlier_found && read_evaluated;
+    pick_evaluated      <= read_evaluated;
   end
 
   // centre
@@ -261,6 +300,8 @@ module adc_rx #(
   logic [6:0]           last_centre;
   logic                 last_found;
   logic                 last_evaluated;
+  logic [6:0]           earlier_centre;
+  logic                 earlier_found;
   logic [7:0]           span_sum;
   logic [6:0]           centre_next;
 
@@ -283,38 +324,56 @@ module adc_rx #(
     last_centre    <= pick_centre;
     last_found     <= pick_found;
     last_evaluated <= pick_evaluated;
+    earlier_centre <= pick_earlier_centre;
+    earlier_found  <= pick_earlier_found;
   end
 
-  // distance to the last pass
+  // distances to the last two passes
+  function automatic logic [6:0] distance(input logic [6:0] a, input logic [6:0] b);
+    return (a > b) ? a - b : b - a;
+  endfunction
+
+  // Centres one bit apart are equally good, because the bit slip follows.
+  function automatic logic close(input logic [6:0] d);
+    return d <= 7'(TOLERANCE) || (d >= 7'(UI_TAPS - TOLERANCE) && d <= 7'(UI_TAPS + TOLERANCE));
+  endfunction
+
   logic                 result_valid;
   logic [LANE_BITS-1:0] result_lane;
   logic [6:0]           result_centre;
   logic                 result_found;
-  logic [6:0]           result_distance;
+  logic [6:0]           result_last_distance;
+  logic [6:0]           result_earlier_distance;
+  logic [6:0]           result_crossing_tap;
+  logic [6:0]           result_last_centre;
   logic                 result_last_found;
   logic                 result_last_evaluated;
-  logic [6:0]           distance;
-  logic                 close;
-
-  assign distance = (next_centre > last_centre) ? next_centre - last_centre : last_centre - next_centre;
+  logic                 result_earlier_found;
+  logic                 repeated;
 
   always_ff @(posedge clk) begin
     if (rst) result_valid <= 1'b0;
     else     result_valid <= next_valid;
-    result_lane           <= next_lane;
-    result_centre         <= next_centre;
-    result_found          <= next_found;
-    result_distance       <= distance;
-    result_last_found     <= last_found;
-    result_last_evaluated <= last_evaluated;
+    result_lane             <= next_lane;
+    result_centre           <= next_centre;
+    result_found            <= next_found;
+    result_last_distance    <= distance(next_centre, last_centre);
+    result_earlier_distance <= distance(next_centre, earlier_centre);
+    result_crossing_tap     <= (next_centre + 7'(TAP_STEP - 1)) & ~7'(TAP_STEP - 1);
+    result_last_centre      <= last_centre;
+    result_last_found       <= last_found;
+    result_last_evaluated   <= last_evaluated;
+    result_earlier_found    <= earlier_found;
   end
 
-  // Centres one bit apart are equally good, because the bit slip follows.
-  assign close = result_distance <= 7'(TOLERANCE)
-              || (result_distance >= 7'(UI_TAPS - TOLERANCE) && result_distance <= 7'(UI_TAPS + TOLERANCE));
+  assign repeated = (result_last_found && close(result_last_distance))
+                 || (result_earlier_found && close(result_earlier_distance));
 
   always_ff @(posedge clk) begin
-    if (result_valid) eyes[result_lane] <= {result_centre, result_found};
+    if (result_valid) begin
+      eyes[result_lane]          <= {result_centre, result_found, result_last_centre, result_last_found};
+      crossing_taps[result_lane] <= result_crossing_tap;
+    end
   end
 
   // ---------------------------------------------------------------- frame clock rotation
@@ -662,12 +721,14 @@ module adc_rx #(
       end
 
       // Eye results are written back from the end of the pipeline. A lane
-      // is settled when its centre repeats or it shows no eye twice.
+      // is settled when its centre repeats that of either pass before, or
+      // when it shows no eye twice in a row. Comparing with the pass before
+      // last ends an alternation between two eyes on the third pass.
       for (int i = 0; i <= LANES; i++)
         if (result_valid && result_lane == LANE_BITS'(i)) begin
           centre[i]    <= result_centre;
           evaluated[i] <= 1'b1;
-          settled[i]   <= result_found ? result_last_found && close
+          settled[i]   <= result_found ? repeated
                                        : !result_last_found && result_last_evaluated;
         end
     end

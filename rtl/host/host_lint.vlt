@@ -10,3 +10,5 @@ lint_off -rule SYNCASYNCNET -file "*rtl/host/host_spi.sv" -match "*spi.clear*"
 lint_off -rule SYNCASYNCNET -file "*rtl/host/host_top.sv" -match "*rst_cfg*"
 // registers are 32 bits wide, the widest field has 24
 lint_off -rule UNUSEDSIGNAL -file "*rtl/host/host_regs.sv" -match "*write_data*"
+// the status copies carry whole status words, of which the read map shows most fields
+lint_off -rule UNUSEDSIGNAL -file "*rtl/host/host_regs.sv" -match "*_read'*"

@@ -311,14 +311,28 @@ module host_regs (
 
   assign status_byte = {4'd0, dropped, !fifo_rst && fifo_free >= 10'd17, mem_ready && !fifo_rst, !busy};
 
+  // The read multiplexer takes the unit status from local copies, so that its select and
+  // data paths stay inside the register file instead of spanning the die.
+  bf_pkg::gen_stat_t  gen_read;
+  bf_pkg::adc_stat_t  adc_read;
+  bf_pkg::dp_stat_t   dp_read;
+  bf_pkg::link_stat_t link_read;
+
+  always_ff @(posedge clk_dp) begin
+    gen_read  <= gen_stat;
+    adc_read  <= adc_stat;
+    dp_read   <= dp_stat;
+    link_read <= link_stat;
+  end
+
   always_comb begin
     value = '0;
     unique casez (address)
       16'h0000: value = ID_VALUE;
       16'h0001: value = VERSION_VALUE;
       16'h0002: value = {26'd0, adc_test, 1'b0, link_test, afe_cmd_valid, enable};
-      16'h0003: value = {10'd0, gen_stat.armed, gen_stat.line_active, adc_stat.clock_right,
-                         adc_stat.clock_left, adc_stat.training, adc_stat.aligned, 5'd0, sticky};
+      16'h0003: value = {10'd0, gen_read.armed, gen_read.line_active, adc_read.clock_right,
+                         adc_read.clock_left, adc_read.training, adc_read.aligned, 5'd0, sticky};
       16'h0005: value = {20'd0, latency};
       16'h0006: value = {29'd0, shift};
       16'h0007: value = {30'd0, decision_edge};
@@ -330,19 +344,19 @@ module host_regs (
       16'h000D: value = {8'd0, afe_pattern_off};
       16'h0020: value = {22'd0, event_address};
       16'h0023: value = {10'd0, table_address};
-      16'h0030: value = {16'd0, gen_stat.ecc_corrected};
-      16'h0031: value = {16'd0, gen_stat.ecc_uncorrectable};
-      16'h0032: value = {16'd0, gen_stat.underruns};
-      16'h0033: value = {16'd0, gen_stat.rejects};
-      16'h0034: value = {22'd0, gen_stat.last_bad_event};
-      16'h0035: value = {22'd0, gen_stat.event_number};
-      16'h0036: value = {16'd0, dp_stat.saturations};
-      16'h0037: value = {16'd0, adc_stat.wake_time_us};
-      16'h0038: value = {16'd0, adc_stat.wakes};
-      16'h0039: value = adc_stat.failed_lanes;
-      16'h003A: value = {28'd0, adc_stat.phase_right, adc_stat.phase_left};
-      16'h003B: value = {link_stat.stale_slots, 11'd0, link_stat.grid_alarm, link_stat.grid_phase,
-                         link_stat.grid_valid};
+      16'h0030: value = {16'd0, gen_read.ecc_corrected};
+      16'h0031: value = {16'd0, gen_read.ecc_uncorrectable};
+      16'h0032: value = {16'd0, gen_read.underruns};
+      16'h0033: value = {16'd0, gen_read.rejects};
+      16'h0034: value = {22'd0, gen_read.last_bad_event};
+      16'h0035: value = {22'd0, gen_read.event_number};
+      16'h0036: value = {16'd0, dp_read.saturations};
+      16'h0037: value = {16'd0, adc_read.wake_time_us};
+      16'h0038: value = {16'd0, adc_read.wakes};
+      16'h0039: value = adc_read.failed_lanes;
+      16'h003A: value = {28'd0, adc_read.phase_right, adc_read.phase_left};
+      16'h003B: value = {link_read.stale_slots, 11'd0, link_read.grid_alarm, link_read.grid_phase,
+                         link_read.grid_valid};
       16'b0000_0000_0001_????: if (address[3:0] <= 4'd10)
                                  value = {21'd0, seg_start[address[3:0] + 4'd1]};
       16'b0000_0000_01??_????: value = {20'd0, gain[address[5:0]]};

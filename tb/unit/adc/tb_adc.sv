@@ -264,11 +264,36 @@ module tb_adc #(
     end
   end
 
-  // scan passes over both sides
-  int evaluations = 0;
+  // ---------------------------------------------------------------- scan passes
+  // Passes of each side since the counts were cleared, and the most passes
+  // that one round of either side took.
+  localparam int BUDGET_PASSES = 3;
 
-  always @(posedge dut.left.receiver.clk)  if (dut.left.receiver.state.name() == "DECIDE")  evaluations++;
-  always @(posedge dut.right.receiver.clk) if (dut.right.receiver.state.name() == "DECIDE") evaluations++;
+  int passes_left   = 0;
+  int passes_right  = 0;
+  int longest_round = 0;
+
+  always @(posedge dut.left.receiver.clk) if (dut.left.receiver.state.name() == "DECIDE") begin
+    passes_left++;
+    if (int'(dut.left.receiver.pass) + 1 > longest_round) longest_round = int'(dut.left.receiver.pass) + 1;
+  end
+
+  always @(posedge dut.right.receiver.clk) if (dut.right.receiver.state.name() == "DECIDE") begin
+    passes_right++;
+    if (int'(dut.right.receiver.pass) + 1 > longest_round) longest_round = int'(dut.right.receiver.pass) + 1;
+  end
+
+  task automatic clear_passes();
+    passes_left   = 0;
+    passes_right  = 0;
+    longest_round = 0;
+  endtask
+
+  task automatic check_passes(input string what);
+    if (longest_round > BUDGET_PASSES)
+      fail($sformatf("%s: a round took %0d scan passes, the realignment budget holds %0d",
+                     what, longest_round, BUDGET_PASSES));
+  endtask
 
   // ---------------------------------------------------------------- one wake
   real sleep_us = 20.0;
@@ -280,6 +305,7 @@ module tb_adc #(
     real first_return;
     all_asleep();
     #(sleep_us * 1000.0);
+    clear_passes();
     first_return = $realtime;
     fork
       begin set_awake(0, 1'b1); set_awake(1, 1'b1); end
@@ -304,13 +330,21 @@ module tb_adc #(
     rst_cfg = 1'b0;
     rst_dp  = 1'b0;
     #(2000.0);
+    clear_passes();
     cfg.afe_cmd_valid = 1'b1;
     wait_result(400.0, done);
-    if (!done || !adc_stat.aligned) fail("no alignment at power-up");
-    else $display("power-up aligned in %0d us", adc_stat.wake_time_us);
+    if (!done || !adc_stat.aligned) begin
+      fail("no alignment at power-up");
+      return;
+    end
+    $display("power-up aligned in %0d us, scan passes L%0d R%0d", adc_stat.wake_time_us,
+             passes_left, passes_right);
+    check_passes("power-up");
   endtask
 
-  task automatic expect_aligned(input string what, input real limit_us, input real side_skew_us);
+  // A wake outside the budget's conditions skips the pass limit.
+  task automatic expect_aligned(input string what, input real limit_us, input real side_skew_us,
+                                input bit in_budget = 1'b1);
     if (!done || !adc_stat.aligned) begin
       fail($sformatf("%s: not aligned (failed lanes %08h)", what, adc_stat.failed_lanes));
       return;
@@ -318,8 +352,10 @@ module tb_adc #(
     if (adc_stat.failed_lanes != 0) fail($sformatf("%s: failed lanes %08h", what, adc_stat.failed_lanes));
     if (adc_stat.wake_time_us > 16'(int'(limit_us)))
       fail($sformatf("%s: wake time %0d us above %0.0f us", what, adc_stat.wake_time_us, limit_us));
-    $display("%s: side skew %0.1f us, aligned %0.1f us after the first clock, reported %0d us, phase L%0d R%0d",
-             what, side_skew_us, wake_us, adc_stat.wake_time_us, adc_stat.phase_left, adc_stat.phase_right);
+    $display("%s: side skew %0.1f us, aligned %0.1f us after the first clock, reported %0d us, phase L%0d R%0d, scan passes L%0d R%0d",
+             what, side_skew_us, wake_us, adc_stat.wake_time_us, adc_stat.phase_left, adc_stat.phase_right,
+             passes_left, passes_right);
+    if (in_budget) check_passes(what);
     if (!spi_sequence_ok(mark, 1)) fail($sformatf("%s: SPI sequence wrong", what));
     check_samples(40, what, offset);
     if (offset != 0) fail($sformatf("%s: index offset %0d, expected 0", what, offset));
@@ -362,11 +398,10 @@ module tb_adc #(
         wake(5.0, 40.0, 400.0, done, wake_us);
         expect_aligned("late AFE2 40 us", 200.0, 5.0);
         mark = afe[0].stub.words.size();
-        evaluations = 0;
         wake(0.0, 90.0, 400.0, done, wake_us);
-        expect_aligned("late AFE2 90 us, after the activity limit", 400.0, 0.0);
-        if (evaluations <= 4) fail($sformatf("late AFE2: %0d scan passes, no rescan", evaluations));
-        else $display("late AFE2 90 us: %0d scan passes over both sides", evaluations);
+        expect_aligned("late AFE2 90 us, after the activity limit", 400.0, 0.0, 1'b0);
+        if (passes_left + passes_right <= 4)
+          fail($sformatf("late AFE2: %0d scan passes, no rescan", passes_left + passes_right));
       end
 
       // no training before the host validates the command words
@@ -380,6 +415,7 @@ module tb_adc #(
         if (adc_stat.training || adc_stat.aligned) fail("training before afe_cmd_valid");
         if (!adc_stat.clock_left || !adc_stat.clock_right) fail("clocks not seen");
         mark = 0;
+        clear_passes();
         cfg.afe_cmd_valid = 1'b1;
         wait_result(400.0, done);
         wake_us = 0.0;
@@ -388,6 +424,7 @@ module tb_adc #(
         // dp reset alone in mid-traffic: configuration survives, so the
         // receivers train again without the host
         mark = afe[0].stub.words.size();
+        clear_passes();
         @(posedge clk_dp) rst_dp <= 1'b1;
         repeat (20) @(posedge clk_dp);
         rst_dp <= 1'b0;
@@ -398,6 +435,7 @@ module tb_adc #(
 
         // adc reset command in mid-traffic
         mark = afe[0].stub.words.size();
+        clear_passes();
         @(posedge clk_dp) command[COMMAND_RESET_ADC] <= 1'b1;
         @(posedge clk_dp) command[COMMAND_RESET_ADC] <= 1'b0;
         wait (!adc_stat.aligned);
@@ -422,6 +460,7 @@ module tb_adc #(
         afe[1].stub.dead[5] = 1'b0;
         #(5000.0);
         mark = afe[0].stub.words.size();
+        clear_passes();
         @(posedge clk_dp) command[COMMAND_RETRAIN] <= 1'b1;
         @(posedge clk_dp) command[COMMAND_RETRAIN] <= 1'b0;
         wait (!adc_stat.align_failed || adc_stat.training);
@@ -459,8 +498,10 @@ module tb_adc #(
                      || adc_stat.phase_left  == cfg.decision_edge - 2'd1
                      || adc_stat.phase_right == cfg.decision_edge
                      || adc_stat.phase_right == cfg.decision_edge - 2'd1;
-            $display("sweep %5.2f ns wake %0d: phase L%0d R%0d alarm %0d index offset %0d",
-                     extra, w, adc_stat.phase_left, adc_stat.phase_right, alarm, offset);
+            $display("sweep %5.2f ns wake %0d: phase L%0d R%0d alarm %0d index offset %0d, scan passes L%0d R%0d",
+                     extra, w, adc_stat.phase_left, adc_stat.phase_right, alarm, offset,
+                     passes_left, passes_right);
+            check_passes("sweep");
             if (alarm != near_edge) fail("alarm does not match the ticks next to the decision edge");
             if (!alarm && offset != int'(extra >= 25.0))
               fail($sformatf("sweep: index offset %0d away from the decision edge", offset));
