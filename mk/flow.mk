@@ -32,10 +32,13 @@ lint-top-rtl:
 # so a build folder kept across fresh checkouts stays valid.
 synth: $(SYNTH_DIR)/bf_top.json
 
-# The broadcast copies of the generator bus and the per-unit tag pipelines
-# of the datapath are equal registers by design. They are kept, because
-# merged into one they would drive every quadrant from a single flip-flop.
-KEEP_COPIES  := c:\$$driver\$$*local_bus* c:\$$driver\$$gen.sequencer.bus* c:\$$driver\$$datapath.*tag*
+# The broadcast copies of the generator bus, the per-unit tag pipelines of
+# the datapath and the per-side divider controls of the ADC are equal
+# registers by design. They are kept, because merged into one they would
+# drive both halves of the die from a single flip-flop.
+KEEP_COPIES  := c:\$$driver\$$*local_bus* c:\$$driver\$$gen.sequencer.bus* c:\$$driver\$$datapath.*tag* \
+                c:\$$driver\$$adc.dp.wake.divider_reset* c:\$$driver\$$adc.dp.wake.eclk_stop* \
+                c:\$$driver\$$adc.dp.wake.fabric_reset*
 
 SYNTH_SCRIPT := read_slang -v $(ECP5_BB) $(RTL_ALL) --top bf_top; \
                 setattr -set keep 1 $(KEEP_COPIES); \
@@ -85,10 +88,10 @@ pnr: $(SYNTH_DIR)/bf_top.json $(LPF)
 	  echo $$(( $$(date +%s) - start )) > $(SEED_DIR)/seconds; \
 	  mv $(SEED_DIR)/inputs.new $(SEED_DIR)/inputs.sha; \
 	fi
+	set -o pipefail; $(PYTHON) flow/regions.py $(SEED_DIR)/routed.json | tee $(SEED_DIR)/regions.txt
 	set -o pipefail; $(PYTHON) flow/pnr_summary.py $(SEED_DIR) $(SEED_DIR)/placement.png \
 	  | tee $(SEED_DIR)/summary.txt
 	test "$$(cat $(SEED_DIR)/exit_code)" = 0
-	set -o pipefail; $(PYTHON) flow/regions.py $(SEED_DIR)/routed.json | tee $(SEED_DIR)/regions.txt
 
 # Every seed runs to its end and is reported. The committed seed and one of
 # the others must meet every check.
