@@ -54,5 +54,48 @@ bank 2 and PLL_LINK. The SDRAM controller sits next to bank 1 at the top right, 
 port, TRIG capture and AFE control SPI next to bank 0 at the top left.
 
 The upper-right quadrant also holds the 3 EBR of the link ring, which leaves it 15 spare EBR
-sites. The 2 EBR of the host table FIFO sit near bank 0 with the host port. The region constraints are open until the first
-full placement shows where the quadrants overflow.
+sites. The 2 EBR of the host table FIFO sit near bank 0 with the host port.
+
+Regions as Used
+===============
+
+The plan above is applied by flow/regions.py, which nextpnr runs before placement. It creates
+the rectangular regions below and constrains every flip-flop, carry chain, distributed RAM,
+block RAM and multiplier of a unit to its region. A plain LUT goes into the region of the
+flip-flop it drives, and is otherwise placed freely, because a LUT takes its name from one of
+its nets, which can belong to another unit. The regions of the sides, the link, mem and the host overlap the quadrants,
+so that their logic shares the quadrant area next to its pins. Coordinates are inclusive nextpnr
+tile coordinates.
+
+========= ================ ==========================================================
+Region    X, Y             Cells
+========= ================ ==========================================================
+q0        1-62, 1-47       generator groups, datapath units and tree stage of quadrant 0
+q1        63-125, 1-47     the same for quadrant 1
+q2        1-62, 48-94      the same for quadrant 2
+q3        63-125, 48-94    the same for quadrant 3
+centre    44-82, 30-64     coefficient sequencer and broadcast root, tile adder
+link      86-125, 1-36     link framer, ring and serializer
+mem       74-125, 1-24     SDRAM controller and fetch
+host      1-40, 1-30       host SPI, table FIFO and trigger logic
+left      1-28, 1-94       left ADC receiver and its capture logic in dp
+right     98-125, 1-94     right ADC receiver and its capture logic in dp
+========= ================ ==========================================================
+
+The rules that were not in the plan are listed below.
+
+* The host register file is left free. Its 64 gains feed every datapath unit, and held in the
+  host region it crowded the region edge nearest the quadrants, where router2 kept its last
+  overused wires.
+* The packer renames some carry cells, and synthesis can merge equal counters of two units into
+  one chain. A cell that no rule names takes the region most of its nets name, and every carry
+  chain, with the flip-flops that its sums drive, takes the region of most of its members.
+* The broadcast copies of the generator bus, the tag pipelines of the datapath units and the
+  per-side divider controls of the ADC are kept through synthesis, so each quadrant, group and
+  side has its own copy.
+
+The regions are applied with the HeAP placer. The static placer of nextpnr bounds cells only by
+the die in its global placement and applies regions in legalisation, and in its four-seed run
+306 constrained cells ended outside their regions. The region check of each routed seed
+(regions.txt beside its summary) counts the cells outside their regions and the LUT sites used
+in each region, and the fill and overflow of the release run are given below.

@@ -117,4 +117,7 @@ $(PNR_DIR)/seed$(SEED)/bf_top.config:
 
 ooc: ooc-gen ooc-dp ooc-link ooc-adc ooc-memhost
 
-results: accuracy event-timing ooc seeds
+# The seeds come first, because the bitstream and the I/O delays are taken
+# from the committed seed. The other release runs add themselves in their
+# own fragments.
+results: accuracy event-timing ooc seeds bitstream io-timing resources test-top-icarus test-top-long

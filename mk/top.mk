@@ -28,8 +28,8 @@ LINT_TARGETS += lint-top
 UNIT_TESTS   += test-top-models
 TOP_TESTS    += test-top
 
-.PHONY: lint-top test-top-models test-top test-top-long test-top-icarus top-build top-build-dual \
-        top-build-long
+.PHONY: lint-top test-top-models test-top test-top-long test-top-load test-top-icarus top-build \
+        top-build-dual top-build-long top-build-load
 
 # ---------------------------------------------------------------- lint
 lint-top:
@@ -42,11 +42,29 @@ lint-top:
 
 # ---------------------------------------------------------------- model self-test
 # Clean traffic must pass and every planted timing violation must be reported.
+# The read words are checked with no round trip and with the 7 ns of the
+# top-level testbench, in both simulators, because with 7 ns the pin delay is
+# longer than a clock period, which is where Icarus and Verilator gave
+# different words.
+MODEL_ROUND_TRIPS := 0 7
+
 test-top-models:
 	@mkdir -p $(TOP_BUILD)/models
 	$(TOP_VLT) --top-module sdram_model_check -Mdir $(TOP_BUILD)/models -o sdram_model_check \
 	  tb/models/sdram_model.sv tb/models/sdram_model_check.sv > $(TOP_BUILD)/models/build.log 2>&1
-	$(TOP_BUILD)/models/sdram_model_check +verilator+quiet
+	iverilog -g2012 -s sdram_model_check -o $(TOP_BUILD)/models/sdram_model_check.vvp \
+	  tb/models/sdram_model.sv tb/models/sdram_model_check.sv > $(TOP_BUILD)/models/icarus.log 2>&1
+	set -e; for trip in $(MODEL_ROUND_TRIPS); do \
+	  $(TOP_BUILD)/models/sdram_model_check +verilator+quiet +sdram_round_trip_ns=$$trip \
+	    > $(TOP_BUILD)/models/verilator_$$trip.log 2>&1 || { tail -5 $(TOP_BUILD)/models/verilator_$$trip.log; exit 1; }; \
+	  vvp -n $(TOP_BUILD)/models/sdram_model_check.vvp +sdram_round_trip_ns=$$trip \
+	    > $(TOP_BUILD)/models/icarus_$$trip.log 2>&1 || { tail -5 $(TOP_BUILD)/models/icarus_$$trip.log; exit 1; }; \
+	  for sim in verilator icarus; do \
+	    summary=$$(grep -E '^[0-9]+ passed, [0-9]+ failed$$' $(TOP_BUILD)/models/$${sim}_$$trip.log | tail -1); \
+	    echo "$$sim, round trip $$trip ns: $${summary:-no closing line}"; \
+	    echo "$$summary" | grep -q ' 0 failed$$'; \
+	  done; \
+	done
 
 # ---------------------------------------------------------------- build
 top-build:
@@ -78,10 +96,42 @@ TOP_RUN_first_access      := single +case=$(TOP_CASES)/short +scenario=first_acc
 TOP_RUN_two_modules       := dual   +case=$(TOP_CASES)/short +scenario=two_modules +skew_ps=12000
 TOP_RUN_train_window      := single +case=$(TOP_CASES)/short +scenario=train_window
 
-TOP_CI_RUNS := short link_reset dp_reset link_lock underrun first_fetch ecc host_during_fetch \
-               lane_skew first_access two_modules train_window
+# drifting and offset clocks
+TOP_RUN_drift_within      := single +case=$(TOP_CASES)/short +scenario=drift +drift_ps=200 +drift_rate=1
+TOP_RUN_drift_alarm       := single +case=$(TOP_CASES)/short +scenario=drift_alarm +drift_ps=25000 +drift_rate=100
+TOP_RUN_host_irregular    := single +case=$(TOP_CASES)/short +scenario=host_during_fetch +rewrite_records=1 \
+                             +split_stream=1 +cs_gap_ns=200 +sck_pause_ns=30
+TOP_RUN_host_slow         := single +case=$(TOP_CASES)/short +scenario=host_during_fetch +rewrite_records=1 \
+                             +split_stream=1 +cs_gap_ns=300 +sck_pause_ns=60 +sck_ns=37
+TOP_RUN_link_phase        := single +case=$(TOP_CASES)/short +scenario=short +link_phase_ns=2.5
+TOP_RUN_link_phase_late   := single +case=$(TOP_CASES)/short +scenario=short +link_phase_ns=37.1
 
-# Each run passes only with exit code 0 and a closing line with 0 failed.
+# every reset alone, in mid-traffic
+TOP_RUN_mem_reset         := single +case=$(TOP_CASES)/short +scenario=mem_reset
+TOP_RUN_adc_reset         := single +case=$(TOP_CASES)/short +scenario=adc_reset
+TOP_RUN_sys_lock          := single +case=$(TOP_CASES)/short +scenario=sys_lock
+TOP_RUN_reset_n           := single +case=$(TOP_CASES)/short +scenario=reset_n +tail_triggers=2
+TOP_RUN_cs_cut            := single +case=$(TOP_CASES)/short +scenario=cs_cut
+
+# stalls, errors and the table load rate
+TOP_RUN_fifo_full         := single +case=$(TOP_CASES)/short +scenario=fifo_full
+TOP_RUN_early             := single +case=$(TOP_CASES)/early +scenario=early
+TOP_RUN_lane_error        := single +case=$(TOP_CASES)/lane_error +scenario=lane_error
+TOP_RUN_load              := single +case=$(TOP_CASES)/load +scenario=load +load_records=2
+
+TOP_CI_RUNS := short link_reset dp_reset link_lock underrun first_fetch ecc host_during_fetch \
+               lane_skew first_access two_modules train_window drift_within drift_alarm \
+               host_irregular host_slow link_phase link_phase_late mem_reset adc_reset sys_lock \
+               reset_n cs_cut fifo_full early lane_error load
+
+# Known misses, each with the pattern that every one of its failures must match.
+# They are listed with their cause among the known issues of the README.
+TOP_MISS_adc_reset := capture alarm set \(left 1, right 1\)
+TOP_MISS_reset_n   := AFE_PIPE 0 in an access 12.5 ns after RESET_N rises|SDRAM model errors 1
+
+# Each run passes only with exit code 0 and a closing line with 0 failed. A known
+# miss passes only with a closing line and every FAIL line matching its pattern, and
+# fails once it passes, so that it is taken off the list.
 top-run-%:
 	@mkdir -p $(TOP_LOGS)
 	@set -- $(TOP_RUN_$*); test -n "$$1" || { echo "$*: no such run"; exit 1; }; \
@@ -89,7 +139,15 @@ top-run-%:
 	  start=$$(date +%s); $$bin +verilator+quiet "$$@" > $(TOP_LOGS)/$*.log 2>&1; rc=$$?; \
 	  summary=$$(grep -E '^[0-9]+ passed, [0-9]+ failed$$' $(TOP_LOGS)/$*.log | tail -1); \
 	  echo "$*: $${summary:-no closing line}, exit $$rc, $$(( $$(date +%s) - start )) s"; \
-	  test $$rc -eq 0 && echo "$$summary" | grep -q ' 0 failed$$'
+	  miss='$(TOP_MISS_$*)'; \
+	  if test -z "$$miss"; then \
+	    test $$rc -eq 0 && echo "$$summary" | grep -q ' 0 failed$$'; \
+	  elif test $$rc -eq 0 && echo "$$summary" | grep -q ' 0 failed$$'; then \
+	    echo "$*: known miss now passes, take it off the list"; exit 1; \
+	  else \
+	    test -n "$$summary" && ! grep ' FAIL ' $(TOP_LOGS)/$*.log | grep -qvE "$$miss" \
+	      && echo "$*: known miss, every failure matches '$$miss'"; \
+	  fi
 
 test-top: top-build top-build-dual
 	$(MAKE) --no-print-directory -k $(addprefix top-run-,$(TOP_CI_RUNS))
@@ -106,11 +164,35 @@ top-build-long:
 test-top-long: top-build-long
 	$(MAKE) --no-print-directory top-run-long
 
-# four-state run of the short scan in Icarus, outside CI
+# the full 1,024-event table load at 4.9 kHz, outside CI
+TOP_RUN_load_full := load +case=$(TOP_CASES)/load +scenario=load +load_records=1024 +timeout_us=600000
+
+top-build-load:
+	@mkdir -p $(TOP_BUILD)/load
+	$(TOP_VLT) --top-module tb_top -GMAX_TRIGS=4096 -GMAX_FRAMES=262144 -Mdir $(TOP_BUILD)/load \
+	  -o tb_top $(TOP_RTL) -sv $(TOP_SIMLIB) $(TOP_MODELS) $(TOP_TB) > $(TOP_BUILD)/load/build.log 2>&1 \
+	  || { grep -E "%Error" $(TOP_BUILD)/load/build.log | head -20; exit 1; }
+
+test-top-load: top-build-load
+	$(MAKE) --no-print-directory top-run-load_full
+
+# Four-state run of the short scan in Icarus, outside CI. It passes only with exit code 0,
+# a closing line with 0 failed, a control-output line with 0 unknown and no assertion error,
+# because Icarus reports a failed assertion without stopping.
+ICARUS_ARGS ?=
+
 test-top-icarus:
 	@mkdir -p $(TOP_BUILD)/icarus
 	iverilog -g2012 -s tb_top -o $(TOP_BUILD)/icarus/tb_top.vvp \
-	  $(TOP_RTL) $(TOP_SIMLIB) $(TOP_MODELS) $(TOP_TB)
-	vvp -n $(TOP_BUILD)/icarus/tb_top.vvp +case=$(TOP_CASES)/short +scenario=short \
-	  > $(TOP_BUILD)/icarus/short.log 2>&1; rc=$$?; tail -1 $(TOP_BUILD)/icarus/short.log; \
-	  test $$rc -eq 0 && grep -qE '^[0-9]+ passed, 0 failed$$' $(TOP_BUILD)/icarus/short.log
+	  $(TOP_RTL) $(TOP_SIMLIB) $(TOP_MODELS) $(TOP_TB) > $(TOP_BUILD)/icarus/build.log 2>&1 \
+	  || { grep -v sorry $(TOP_BUILD)/icarus/build.log | head -20; exit 1; }
+	@log=$(TOP_BUILD)/icarus/short.log; start=$$(date +%s); \
+	  vvp -n $(TOP_BUILD)/icarus/tb_top.vvp +case=$(TOP_CASES)/short +scenario=short $(ICARUS_ARGS) \
+	    > $$log 2>&1; rc=$$?; \
+	  summary=$$(grep -E '^[0-9]+ passed, [0-9]+ failed$$' $$log | tail -1); \
+	  control=$$(grep -E 'control outputs checked' $$log | tail -1); \
+	  errors=$$(grep -c '^ERROR' $$log); \
+	  echo "icarus short: $${summary:-no closing line}, exit $$rc, $$errors assertion errors, $$(( $$(date +%s) - start )) s"; \
+	  echo "$${control:-no control-output line}"; \
+	  test $$rc -eq 0 && echo "$$summary" | grep -q ' 0 failed$$' && echo "$$control" | grep -q ', 0 unknown$$' \
+	    && test $$errors -eq 0

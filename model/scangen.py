@@ -78,6 +78,39 @@ CASES = {
         "shift": 2,
         "read_rows_only": True,
     },
+    "early": {
+        "summary": "Trigger 1 comes inside line 0 and trigger 2 one sample before line 0's length plus T_INIT, so "
+                   "both are rejected and use up events 1 and 2. Triggers 3 and 4 form lines with events 3 and 0.",
+        "records": [24, 25, 26, 27],
+        "lengths": [256, 64, 128, 96],
+        "spacing": [100, 235, 1665, 1400],
+        "seed": 7,
+        "shift": 2,
+        "read_rows_only": True,
+    },
+    "lane_error": {
+        "summary": "One serial bit of one sample is inverted on its ADC lane during line 1 (config key "
+                   "lane_error: edge, element, bit), and one bit of the AFE3 frame clock in a later frame (key "
+                   "fclk_error: edge). The frames hold the model's result for the corrupted sample, and the frame "
+                   "clock error changes nothing, because the frame boundary is set at training.",
+        "records": [7, 0],
+        "lengths": [64, 256],
+        "spacing": [1001],
+        "seed": 9,
+        "shift": 1,
+        "sample_errors": [(1400, 21, 10)],
+        "fclk_error": 1500,
+    },
+    "load": {
+        "summary": "Short lines at the 4.9 kHz peak pulse rate, with trigger spacings alternating between 4,081 and "
+                   "4,082 REFCLK periods, keep one fetch running per line while the host streams table records.",
+        "records": [28, 29, 30],
+        "lengths": [64, 64, 64],
+        "spacing": [4081, 4082, 4081, 4082],
+        "seed": 8,
+        "shift": 2,
+        "read_rows_only": True,
+    },
 }
 
 
@@ -188,7 +221,15 @@ def build_case(name, spec, out_dir, command):
     config = module.Config(latency=latency, shift=spec["shift"], seg_start=seg_start[1:-1],
                            gain=list(gain), event_count=len(events))
     enable = triggers[0] - spec["enable_lead"] if "enable_lead" in spec else None
-    outcomes = module.simulate(config, event_table, memory, samples, triggers, enable)
+    received = samples.copy()
+    for edge, element, bit in spec.get("sample_errors", []):
+        received[edge, element] = ((int(received[edge, element]) ^ (1 << bit)) + 2048) % 4096 - 2048
+    outcomes = module.simulate(config, event_table, memory, received, triggers, enable)
+    if "sample_errors" in spec:
+        clean = module.simulate(config, event_table, memory, samples, triggers, enable)
+        spec = dict(spec, differing=sum(a != b for o, c in zip(outcomes, clean) for a, b in zip(o.frames, c.frames)))
+        if spec["differing"] == 0:
+            raise SystemExit(f"{name}: no line reads the corrupted sample")
 
     # files
     os.makedirs(out_dir, exist_ok=True)
@@ -199,6 +240,10 @@ def build_case(name, spec, out_dir, command):
         f.write("gain " + " ".join(str(int(v)) for v in gain) + "\n")
         if "enable_lead" in spec:
             f.write(f"enable_lead {spec['enable_lead']}\n")
+        for edge, element, bit in spec.get("sample_errors", []):
+            f.write(f"lane_error {edge} {element} {bit}\n")
+        if "fclk_error" in spec:
+            f.write(f"fclk_error {spec['fclk_error']}\n")
     with open(os.path.join(out_dir, "events.hex"), "w") as f:
         f.writelines(f"{entry:09x}\n" for entry in event_table)
     with open(os.path.join(out_dir, "table.hex"), "w") as f:
@@ -289,6 +334,11 @@ def write_case_readme(name, spec, out_dir, command, config, events, triggers, ou
         + f"needs, and an underrun trigger less than {module.FETCH_FAST} samples after the earliest one, "
         + "so the outcome does not depend on SDRAM timing.",
     ]
+    if spec.get("sample_errors"):
+        lines += ["", "samples.hex holds the samples as sent, and frames.hex the model's frames for the samples as "
+                  "received, of which " + f"{spec['differing']} differ from those of the clean samples.", "",
+                  "| edge | element | bit |", "|---|---|---|"]
+        lines += [f"| {edge} | {element} | {bit} |" for edge, element, bit in spec["sample_errors"]]
     if spec.get("errors"):
         lines += ["", "The SDRAM image (sdram.hex) carries the bit errors below, so the case must be loaded "
                   "through the SDRAM backdoor. table.hex holds the clean payload.", "",

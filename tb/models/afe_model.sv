@@ -13,6 +13,7 @@ module afe_model #(
   input  int                    pipe_samples,
   input  logic [7:0][15:0]      lane_skew_ps,
   input  logic [15:0]           clock_skew_ps,
+  input  int                    clock_drift_ps,
 
   input  logic                  sclk,
   input  logic                  sdata,
@@ -71,8 +72,24 @@ module afe_model #(
   endfunction
 
   function automatic real skew_ns(input int lane_index);
-    if (lane_index < 0) return $signed(clock_skew_ps) / 1000.0;
+    if (lane_index < 0) return ($signed(clock_skew_ps) + clock_drift_ps) / 1000.0;
     return $signed(lane_skew_ps[lane_index]) / 1000.0;
+  endfunction
+
+  // ------------------------------------------------------------------ bit errors
+  // One serial bit of one frame is inverted on the pins. Lane 8 is the frame clock.
+  longint error_frame = -1;
+  int     error_lane  = 0;
+  int     error_bit   = 0;
+
+  task automatic flip_bit(input longint frame, input int lane_index, input int bit_index);
+    error_frame = frame;
+    error_lane  = lane_index;
+    error_bit   = bit_index;
+  endtask
+
+  function automatic bit flipped(input longint frame, input int lane_index, input int bit_index);
+    return frame == error_frame && lane_index == error_lane && bit_index == error_bit;
   endfunction
 
   // wait for the first edge whose frame can still be sent in full
@@ -97,7 +114,7 @@ module afe_model #(
           bit_time = start + k * BIT_NS;
           if (bit_time > $realtime) #(bit_time - $realtime);
           if (k == 0) word = frame_word(frame, j);
-          lane[j] = standby ? 1'b0 : word[23 - k];
+          lane[j] = standby ? 1'b0 : word[23 - k] ^ flipped(frame, j, k);
         end
         frame = frame + 1;
       end
@@ -116,7 +133,7 @@ module afe_model #(
       for (int k = 0; k < 24; k++) begin
         bit_time = start + k * BIT_NS;
         if (bit_time > $realtime) #(bit_time - $realtime);
-        fclk = standby ? 1'b0 : FCLK_PATTERN[23 - k];
+        fclk = standby ? 1'b0 : FCLK_PATTERN[23 - k] ^ flipped(frame, 8, k);
         #(BIT_NS / 2.0);
         bclk = standby ? 1'b0 : (k % 2 == 0);
       end

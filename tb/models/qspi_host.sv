@@ -23,6 +23,34 @@ module qspi_host #(
   logic [63:0] stream_buffer [16];
   bit          owned;
 
+  // ------------------------------------------------------------------ timing controls
+  // The clock period and CS_N gap can change between accesses. With a gap or pause
+  // limit set, every access waits a random extra CS_N high time and SCK low phases
+  // stretch at random, drawn from a seeded sequence so that runs repeat.
+  real         sck_period_ns = SCK_PERIOD_NS;
+  real         cs_high_ns    = CS_HIGH_NS;
+  real         gap_max_ns    = 0.0;
+  real         pause_max_ns  = 0.0;
+  int          pause_percent = 10;
+  int unsigned seed          = 1;
+
+  // The rising edge of nibble hold_nibble of the next access is held until
+  // hold_until, which may be set while the host already waits for it.
+  int          hold_nibble   = -1;
+  real         hold_until    = -1.0;
+  int          nibbles       = 0;
+
+  // linear congruential draw, the same in every simulator
+  function automatic int unsigned next_random();
+    seed = seed * 32'd1103515245 + 32'd12345;
+    return seed >> 16;
+  endfunction
+
+  function automatic real draw(input real limit);
+    if (limit <= 0.0) return 0.0;
+    return limit * (next_random() % 1000) / 1000.0;
+  endfunction
+
   assign io = driving ? drive : 4'bz;
 
   initial begin
@@ -39,48 +67,64 @@ module qspi_host #(
   task automatic select();
     wait (!owned);
     owned = 1'b1;
-    #(CS_HIGH_NS);
+    #(cs_high_ns + draw(gap_max_ns));
+    nibbles = 0;
     cs_n = 1'b0;
   endtask
 
   task automatic deselect();
-    #(SCK_PERIOD_NS / 2.0);
+    #(sck_period_ns / 2.0);
     driving = 1'b0;
     cs_n = 1'b1;
     owned = 1'b0;
   endtask
 
+  task automatic low_phase();
+    if (pause_max_ns > 0.0 && next_random() % 100 < pause_percent) #(draw(pause_max_ns));
+    #(sck_period_ns / 2.0);
+  endtask
+
   task automatic send_nibble(input logic [3:0] value);
     driving = 1'b1;
     drive = value;
-    #(SCK_PERIOD_NS / 2.0);
+    if (nibbles == hold_nibble) begin
+      wait (hold_until >= 0.0);
+      if (hold_until > $realtime) #(hold_until - $realtime);
+      hold_nibble = -1;
+      hold_until  = -1.0;
+    end else begin
+      low_phase();
+    end
+    nibbles = nibbles + 1;
     sck = 1'b1;
-    #(SCK_PERIOD_NS / 2.0);
+    #(sck_period_ns / 2.0);
     sck = 1'b0;
   endtask
 
-  task automatic send(input logic [63:0] value, input int nibbles);
-    for (int i = nibbles - 1; i >= 0; i--) send_nibble(value[4 * i +: 4]);
+  task automatic send(input logic [63:0] value, input int count);
+    for (int i = count - 1; i >= 0; i--) send_nibble(value[4 * i +: 4]);
   endtask
 
   task automatic idle_clocks(input int count);
     driving = 1'b0;
     repeat (count) begin
-      #(SCK_PERIOD_NS / 2.0);
+      low_phase();
+      nibbles = nibbles + 1;
       sck = 1'b1;
-      #(SCK_PERIOD_NS / 2.0);
+      #(sck_period_ns / 2.0);
       sck = 1'b0;
     end
   endtask
 
-  task automatic receive(output logic [31:0] value, input int nibbles);
+  task automatic receive(output logic [31:0] value, input int count);
     driving = 1'b0;
     value = '0;
-    for (int i = 0; i < nibbles; i++) begin
-      #(SCK_PERIOD_NS / 2.0);
+    for (int i = 0; i < count; i++) begin
+      low_phase();
+      nibbles = nibbles + 1;
       sck = 1'b1;
       value = {value[27:0], io};
-      #(SCK_PERIOD_NS / 2.0);
+      #(sck_period_ns / 2.0);
       sck = 1'b0;
     end
   endtask
@@ -120,6 +164,34 @@ module qspi_host #(
     select();
     send(OP_STREAM, 2);
     for (int i = 0; i < count; i++) send(stream_buffer[i], 16);
+    deselect();
+  endtask
+
+  // ------------------------------------------------------------------ accesses cut by CS_N
+  // CS_N rises after the given number of nibbles of the access, opcode included.
+  task automatic write_cut(input logic [15:0] address, input logic [31:0] data, input int kept);
+    logic [55:0] access;
+    access = {OP_WRITE, address, data};
+    select();
+    for (int i = 13; i > 13 - kept && i >= 0; i--) send_nibble(access[4 * i +: 4]);
+    deselect();
+  endtask
+
+  task automatic read_cut(input logic [15:0] address, input int kept, output logic [31:0] data);
+    select();
+    send(OP_READ, 2);
+    send(address, 4);
+    idle_clocks(DUMMY_SCK);
+    receive(data, kept);
+    deselect();
+  endtask
+
+  // whole words from stream_buffer, then the first nibbles of the next one
+  task automatic stream_cut(input int count, input int tail);
+    select();
+    send(OP_STREAM, 2);
+    for (int i = 0; i < count; i++) send(stream_buffer[i], 16);
+    for (int i = 15; i > 15 - tail; i--) send_nibble(stream_buffer[count][4 * i +: 4]);
     deselect();
   endtask
 

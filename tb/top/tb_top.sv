@@ -3,6 +3,28 @@
 // ============================================================================
 `timescale 1ns / 1ps
 
+// ------------------------------------------------------------------ probes inside bf_top
+// The netlist build (BF_NETLIST) sees a flat bf_top with escaped names, and synthesis
+// keeps only some of them, so every probe below the top of bf_top goes through these
+// macros. The arrival strobes are rebuilt from their flops because their own nets are
+// absorbed into LUTs. An escaped name ends only at white space, so each one is followed
+// by a space before the next token.
+`ifdef BF_NETLIST
+`define DUT_LINK_LOCKED(u)   (unit[u].dut.\clocks.link_locked )
+`define DUT_DP_RESET_IN(u)   (unit[u].dut.\clocks.dp_reset.rst_in )
+`define DUT_HOST_IO_OE(u)    (unit[u].dut.host_io_oe)
+`define DUT_WRITE_ARRIVE(u)  (unit[u].dut.\host.regs.write_level  != unit[u].dut.\host.regs.write_seen  && !unit[u].dut.rst_cfg)
+`define DUT_READ_ARRIVE(u)   (unit[u].dut.\host.regs.read_level  != unit[u].dut.\host.regs.read_seen  && !unit[u].dut.rst_cfg)
+`define DUT_STREAM_ARRIVE(u) (unit[u].dut.\host.regs.stream_level  != unit[u].dut.\host.regs.stream_seen  && !unit[u].dut.rst_cfg)
+`else
+`define DUT_LINK_LOCKED(u)   (unit[u].dut.clocks.link_locked)
+`define DUT_DP_RESET_IN(u)   (unit[u].dut.clocks.dp_reset.rst_in)
+`define DUT_HOST_IO_OE(u)    (unit[u].dut.host.host_io_oe)
+`define DUT_WRITE_ARRIVE(u)  (unit[u].dut.host.regs.write_arrive)
+`define DUT_READ_ARRIVE(u)   (unit[u].dut.host.regs.read_arrive)
+`define DUT_STREAM_ARRIVE(u) (unit[u].dut.host.regs.stream_arrive)
+`endif
+
 module tb_top #(
   parameter int MODULES     = 1,
   parameter int MAX_SAMPLES = 1 << 15,
@@ -16,6 +38,7 @@ module tb_top #(
 
   localparam real REF_PERIOD = 50.0;
   localparam real REF_FIRST  = 25.0;
+  localparam real LINK_BIT_NS = 50.0 / 30.0;
 
   // ------------------------------------------------------------------ registers
   localparam logic [15:0] REG_ID             = 16'h0000;
@@ -40,6 +63,7 @@ module tb_top #(
   localparam logic [15:0] REG_ECC_UNCORR     = 16'h0031;
   localparam logic [15:0] REG_UNDERRUNS      = 16'h0032;
   localparam logic [15:0] REG_REJECTS        = 16'h0033;
+  localparam logic [15:0] REG_LAST_BAD_EVENT = 16'h0034;
   localparam logic [15:0] REG_EVENT_NUMBER   = 16'h0035;
   localparam logic [15:0] REG_WAKE_TIME      = 16'h0037;
   localparam logic [15:0] REG_WAKES          = 16'h0038;
@@ -109,6 +133,16 @@ module tb_top #(
   real    reset_stagger_ns;
   real    wake_stagger_ns;
   int     train_lead;
+  int     drift_ps;
+  real    drift_rate;
+  real    link_phase_ns;
+  real    sck_ns;
+  real    cs_gap_ns;
+  real    sck_pause_ns;
+  int     split_stream;
+  int     rewrite_records;
+  int     tail_triggers;
+  int     load_records;
 
   initial begin
     if (!$value$plusargs("case=%s", case_dir))        case_dir = "tests/cases/short";
@@ -125,6 +159,16 @@ module tb_top #(
     if (!$value$plusargs("reset_stagger_ns=%f", reset_stagger_ns)) reset_stagger_ns = 3170.0;
     if (!$value$plusargs("wake_stagger_ns=%f", wake_stagger_ns)) wake_stagger_ns = 23000.0;
     if (!$value$plusargs("train_lead=%d", train_lead)) train_lead = 48;
+    if (!$value$plusargs("drift_ps=%d", drift_ps)) drift_ps = 200;
+    if (!$value$plusargs("drift_rate=%f", drift_rate)) drift_rate = 1.0;
+    if (!$value$plusargs("link_phase_ns=%f", link_phase_ns)) link_phase_ns = 0.0;
+    if (!$value$plusargs("sck_ns=%f", sck_ns)) sck_ns = 20.0;
+    if (!$value$plusargs("cs_gap_ns=%f", cs_gap_ns)) cs_gap_ns = 0.0;
+    if (!$value$plusargs("sck_pause_ns=%f", sck_pause_ns)) sck_pause_ns = 0.0;
+    if (!$value$plusargs("split_stream=%d", split_stream)) split_stream = 0;
+    if (!$value$plusargs("rewrite_records=%d", rewrite_records)) rewrite_records = 2;
+    if (!$value$plusargs("tail_triggers=%d", tail_triggers)) tail_triggers = 0;
+    if (!$value$plusargs("load_records=%d", load_records)) load_records = 2;
   end
 
   // ------------------------------------------------------------------ case files
@@ -135,6 +179,10 @@ module tb_top #(
   int          event_count;
   int          seg_start [1:11];
   int          gain [64];
+  int          lane_error_edge = -1;
+  int          lane_error_element = 0;
+  int          lane_error_bit = 0;
+  int          fclk_error_edge = -1;
 
   logic [35:0] event_entry [1024];
   int          events_loaded;
@@ -193,6 +241,10 @@ module tb_top #(
           if (fields != 1) break;
         end
         seen[6] = 1;
+      end else if (key == "lane_error") begin
+        fields = $fscanf(file, "%d %d %d", lane_error_edge, lane_error_element, lane_error_bit) == 3;
+      end else if (key == "fclk_error") begin
+        fields = $fscanf(file, "%d", fclk_error_edge);
       end else if (key == "enable_lead") begin
         fields = $fscanf(file, "%d", value);
         if (enable_lead < 0) enable_lead = value;
@@ -314,6 +366,11 @@ module tb_top #(
   always #(REF_PERIOD / 2.0) refclk = ~refclk;
   always @(posedge refclk) refclk_edges = refclk_edges + 1;
 
+  // REFCLK_LINK is the same reference behind a fixed board delay
+  logic refclk_link = 1'b0;
+
+  always @(refclk) refclk_link <= #(link_phase_ns) refclk;
+
   function automatic real edge_time(input longint edge_number);
     return REF_FIRST + edge_number * REF_PERIOD;
   endfunction
@@ -322,8 +379,9 @@ module tb_top #(
     return trigger_edge[expect_trigger[index]] + expect_sample[index] + latency;
   endfunction
 
+  // Icarus rejects a return statement in a function that is called inside a fork.
   function automatic longint current_edge();
-    return longint'(($realtime - REF_FIRST) / REF_PERIOD);
+    current_edge = longint'(($realtime - REF_FIRST) / REF_PERIOD);
   endfunction
 
   task automatic wait_edge(input longint edge_number);
@@ -414,7 +472,7 @@ module tb_top #(
 
     bf_top dut (
       .refclk_sys (refclk),
-      .refclk_link(refclk),
+      .refclk_link(refclk_link),
       .trig       (trig),
       .reset_n    (reset_n[mi]),
       .adc_d      (adc_d),
@@ -452,6 +510,7 @@ module tb_top #(
     int                afe_errors [4];
     int                commands_found [4] = '{0, 0, 0, 0};
     bit   [3:0]        pattern_seen = '0;
+    int                clock_drift [4] = '{0, 0, 0, 0};
 
     for (genvar k = 0; k < 4; k++) begin : afe
       logic [15:0][11:0] analog;
@@ -469,6 +528,7 @@ module tb_top #(
         .pipe_samples (afe_pipe),
         .lane_skew_ps (skew),
         .clock_skew_ps(16'd0),
+        .clock_drift_ps(clock_drift[k]),
         .sclk         (afe_sclk),
         .sdata        (afe_sdata),
         .cs_n         (afe_cs_n[k]),
@@ -549,6 +609,16 @@ module tb_top #(
     endtask
     real masked_after = 1.0e18;
     int  line_mode [MAX_TRIGS];
+
+    // resets, drift and stall results
+    localparam int DRIFT_ALLOWED_PS = 200;
+    real    first_differ_at = -1.0;
+    longint adc_fall_edge = -1;
+    longint adc_rise_edge = -1;
+    int     adc_state = 0;
+    int     adc_invalid = 0;
+    bit     restarted = 1'b0;
+    int     first_cut = 0;
 
     // train_window results
     longint train_aligned_edge = -1;
@@ -658,7 +728,8 @@ module tb_top #(
         while (!(status[2] && status[1:0] == 2'b11) && $realtime - start < 100000.0);
         check(status[2], $sformatf("module %0d stream FIFO never took 16 words", mi));
         write(REG_TABLE_ADDR, table_address[first]);
-        unit[mi].host.stream(i - first);
+        if (split_stream > 0) stream_split(i - first);
+        else unit[mi].host.stream(i - first);
         count = count + i - first;
       end
       unit[mi].host.read_status(status);
@@ -835,10 +906,12 @@ module tb_top #(
       logic [89:0] expected;
       mask = '1;
       expected = scenario == "first_fetch"  ? first_fetch_expect(index, frame) :
-                 scenario == "train_window" ? train_window_expect(index, frame) : expect_frame[index];
+                 scenario == "train_window" ? train_window_expect(index, frame) :
+                 scenario == "adc_reset"    ? adc_reset_expect(index, frame) : expect_frame[index];
       if (frame_time_now >= masked_after) begin
         mask = {16'hFFFF, 74'h0};
         masked = masked + 1;
+        if (frame != expected && first_differ_at < 0.0) first_differ_at = frame_time_now;
         if (frame[73]) check_frame(frame[72:8] == '0, $sformatf("module %0d invalid frame with data %h", mi, frame));
       end
       check_frame((frame & mask) == (expected & mask),
@@ -913,28 +986,50 @@ module tb_top #(
     end
 
     // ---------------------------------------------------------------- unknown control outputs
-    // Only a four-state simulator can fire this check. Sampling starts 2 us after RESET_N
-    // rises, once every control flop has seen its domain reset.
-    int control_samples = 0;
-    int control_unknown = 0;
+    // Only a four-state simulator can fire this check. It starts CONTROL_SETTLE_NS after RESET_N
+    // rises, once every control flop has seen its domain reset, and then looks at the outputs
+    // 1 ps after each change. SD_DQ and HOST_IO count while the module drives them.
+    // +unknown_at_ns=<t> forces STATUS_IRQ unknown for 100 ns, to show that the check fails.
+    localparam real CONTROL_SETTLE_NS = 2000.0;
+
+    int  control_samples = 0;
+    int  control_unknown = 0;
+    bit  control_armed = 1'b0;
+    real unknown_at_ns;
+
+    wire [36:0] control_pins = {sd_clk, sd_cke, sd_cs_n, sd_ras_n, sd_cas_n, sd_we_n, sd_ba, sd_a, sd_dqm,
+                                afe_sclk, afe_sdata, afe_cs_n, link_clk, link_d, status_aligned, status_irq,
+                                dut.sd_dq_oe, dut.host_io_oe};
 
     initial begin : control_monitor
       wait (reset_n[mi] === 1'b1);
-      #2000;
-      forever begin
-        @(posedge refclk);
-        #(REF_PERIOD / 4.0);
+      #(CONTROL_SETTLE_NS);
+      control_armed = 1'b1;
+    end
+
+    always @(control_pins or sd_dq or host_io or control_armed) begin
+      if (control_armed) begin
+        #0.001;
         control_samples = control_samples + 1;
-        if ($isunknown(sd_clk) || $isunknown(sd_cke) || $isunknown(sd_cs_n) || $isunknown(sd_ras_n) ||
-            $isunknown(sd_cas_n) || $isunknown(sd_we_n) || $isunknown(sd_ba) || $isunknown(sd_dqm) ||
-            $isunknown(afe_sclk) || $isunknown(afe_cs_n) || $isunknown(link_clk) || $isunknown(link_d) ||
-            $isunknown(status_aligned) || $isunknown(status_irq)) begin
+        if ($isunknown(control_pins) || (dut.sd_dq_oe && $isunknown(sd_dq)) ||
+            (dut.host_io_oe && $isunknown(host_io))) begin
           control_unknown = control_unknown + 1;
-          check_frame(1'b0, {$sformatf("module %0d unknown control output: sd %b%b%b%b%b%b ba %b dqm %b", mi,
-                                       sd_clk, sd_cke, sd_cs_n, sd_ras_n, sd_cas_n, sd_we_n, sd_ba, sd_dqm),
-                             $sformatf(" afe %b %b link %b %b status %b %b", afe_sclk, afe_cs_n, link_clk,
-                                       link_d, status_aligned, status_irq)});
+          check_frame(1'b0, {$sformatf("module %0d unknown control output: sd %b%b%b%b%b%b ba %b a %b dqm %b dq %b",
+                                       mi, sd_clk, sd_cke, sd_cs_n, sd_ras_n, sd_cas_n, sd_we_n, sd_ba, sd_a,
+                                       sd_dqm, dut.sd_dq_oe ? sd_dq : 16'h0000),
+                             $sformatf(" afe %b %b %b link %b %b status %b %b host_io %b", afe_sclk, afe_sdata,
+                                       afe_cs_n, link_clk, link_d, status_aligned, status_irq,
+                                       dut.host_io_oe ? host_io : 4'h0)});
         end
+      end
+    end
+
+    initial begin : unknown_injection
+      if ($value$plusargs("unknown_at_ns=%f", unknown_at_ns)) begin
+        #(unknown_at_ns);
+        force status_irq = 1'bx;
+        #100;
+        release status_irq;
       end
     end
 
@@ -1001,6 +1096,44 @@ module tb_top #(
       phase_window(0);
     end
 
+    // From the return of PLL_LINK lock to the first good frame on the slot grid,
+    // the receiver must count no bad frame and take no frame off the grid.
+    task automatic link_relock();
+      real    lock_at;
+      int     bad_at_lock;
+      int     seen;
+      int     misplaced;
+      bit     aligned;
+      longint slot;
+      real    residual;
+      wait (`DUT_LINK_LOCKED(mi) === 1'b0);
+      wait (`DUT_LINK_LOCKED(mi) === 1'b1);
+      lock_at     = $realtime;
+      bad_at_lock = rx_bad;
+      seen        = rx_count;
+      misplaced   = 0;
+      aligned     = 1'b0;
+      while (!aligned && $realtime - lock_at < recovery_ns) begin
+        #1;
+        if (rx_count != seen) begin
+          seen     = rx_count;
+          slot     = longint'((rx_time - offset_of[mi] - REF_FIRST) / REF_PERIOD);
+          residual = rx_time - edge_time(slot) - offset_of[mi];
+          if (rx_crc_ok && offset_known[mi] && residual > -tolerance_ns && residual < tolerance_ns)
+            aligned = 1'b1;
+          else if (rx_crc_ok)
+            misplaced = misplaced + 1;
+        end
+      end
+      note($sformatf("module %0d: PLL_LINK locked at %0.3f us, first frame on the grid %0.3f us later, %0d bad and %0d off the grid before it",
+                     mi, lock_at / 1000.0, ($realtime - lock_at) / 1000.0, rx_bad - bad_at_lock, misplaced));
+      check(aligned, $sformatf("module %0d no frame on the slot grid within %0.1f us of PLL_LINK lock", mi,
+                               recovery_ns / 1000.0));
+      check(rx_bad == bad_at_lock && misplaced == 0,
+            $sformatf("module %0d link after PLL_LINK lock: %0d bad frames and %0d off the grid before the first good one",
+                      mi, rx_bad - bad_at_lock, misplaced));
+    endtask
+
     int rewritten;
     bit actions_done = 1'b0;
 
@@ -1013,29 +1146,50 @@ module tb_top #(
         note($sformatf("module %0d: ENABLE set %0d samples before the first trigger", mi, enable_lead));
       end
       if (scenario == "link_reset") begin
-        wait_edge(line_middle(0));
+        wait_edge(line_middle(1));
         open_window(0.0);
+        fork watch_link_reset(); join_none
         write(REG_COMMAND, 32'(1) << COMMAND_RESET_LINK);
         note($sformatf("module %0d: link reset in mid-line", mi));
       end else if (scenario == "dp_reset") begin
         wait_edge(line_middle(0));
         open_window(edge_time(line_end(0)));
         masked_after = $realtime;
+        write(REG_TABLE_ADDR, SPARE_RECORD * 1024 + 16);
         write(REG_COMMAND, 32'(1) << COMMAND_RESET_DP);
         note($sformatf("module %0d: dp reset in mid-line", mi));
         expect_after_dp_reset();
+        stream_after_dp_reset();
         if (first_after_reset < triggers) phase_window(first_after_reset);
       end else if (scenario == "link_lock") begin
         wait_edge(line_middle(0));
         open_window(0.0);
         drop_lock($sformatf("unit[%0d]*link", mi), 2000.0);
+        link_relock();
       end else if (scenario == "host_during_fetch") begin
+        host_timing();
         wait_edge(base + trigger_edge[0]);
-        for (int e = 0; e < events_loaded && e < 2; e++) begin
+        for (int e = 0; e < events_loaded && e < rewrite_records; e++) begin
           note($sformatf("module %0d: rewriting record %0d during the lines", mi, event_entry[e][11:0]));
           stream_record(event_entry[e][11:0]);
           rewritten = rewritten + 1;
         end
+      end else if (scenario == "drift" || scenario == "drift_alarm") begin
+        drift_clocks();
+      end else if (scenario == "mem_reset") begin
+        mem_reset_in_fetch();
+      end else if (scenario == "adc_reset") begin
+        adc_reset_in_line();
+      end else if (scenario == "sys_lock") begin
+        sys_lock_in_line();
+      end else if (scenario == "reset_n") begin
+        reset_n_in_line();
+      end else if (scenario == "cs_cut") begin
+        cs_cut_in_line();
+      end else if (scenario == "load") begin
+        table_load(load_records);
+      end else if (scenario == "lane_error") begin
+        inject_lane_errors();
       end
       actions_done = 1'b1;
     end
@@ -1210,6 +1364,889 @@ module tb_top #(
       note($sformatf("module %0d: %0d of %0d table words around the mem reset release landed", mi, landed, trials));
     endtask
 
+    // ---------------------------------------------------------------- request arrival after a release
+    // The register file's own view: each dp cycle is numbered from the release of
+    // rst_dp (-1 inside it), the cycle in which the last write and stream word
+    // reached the register file is kept, and read requests are counted.
+    int release_cycle = -1;
+    int write_cycle   = -2;
+    int stream_cycle  = -2;
+    int read_requests = 0;
+
+    always @(posedge unit[mi].dut.clk_dp) begin
+      if (unit[mi].dut.rst_dp || unit[mi].dut.rst_cfg) release_cycle = -1;
+      else if (release_cycle < 1000000) release_cycle = release_cycle + 1;
+      if (`DUT_WRITE_ARRIVE(mi))  write_cycle  = release_cycle;
+      if (`DUT_READ_ARRIVE(mi))   read_requests = read_requests + 1;
+      if (`DUT_STREAM_ARRIVE(mi)) stream_cycle = release_cycle;
+    end
+
+    // The given edge of the next access is held so that its request reaches the
+    // register file in the first dp cycle after rst_dp is released. The release comes
+    // on the third dp edge after the synchronizer input falls and a request crosses in
+    // two edges, so the edge goes half a cycle after the first dp edge past the fall.
+    task automatic aim_at_release(input int nibble);
+      unit[mi].host.hold_until  = -1.0;
+      unit[mi].host.hold_nibble = nibble;
+      fork
+        begin
+          @(negedge `DUT_DP_RESET_IN(mi));
+          @(posedge unit[mi].dut.clk_dp);
+          unit[mi].host.hold_until = $realtime + 6.25;
+        end
+      join_none
+    endtask
+
+    // ---------------------------------------------------------------- SDRAM command monitor
+    // A fetch is nine full-page READs. No WRITE may fall between its first READ and the
+    // end of its last burst, and a due refresh waits at most one page read.
+    localparam real REFRESH_GAP_NS = (780 + 517 + 2) * 10.0;
+
+    int  page_reads       = 0;
+    real fetch_burst_end  = -1.0;
+    bit  fetch_open       = 1'b0;
+    real refresh_at       = -1.0;
+    real longest_refresh_gap = 0.0;
+    int  writes_in_fetch  = 0;
+    int  refreshes_in_fetch = 0;
+    int  fetches_seen     = 0;
+    int  words_in_fetch   = 0;
+    int  words_in_refresh = 0;
+
+    always @(posedge sd_clk) begin : sdram_commands
+      logic [2:0] code;
+      code = {sd_ras_n, sd_cas_n, sd_we_n};
+      if (fetch_open && page_reads == 9 && $realtime >= fetch_burst_end) begin
+        fetch_open = 1'b0;
+        page_reads = 0;
+        fetches_seen = fetches_seen + 1;
+      end
+      if (sd_cs_n === 1'b0) begin
+        case (code)
+          3'b101: begin
+            fetch_open = 1'b1;
+            page_reads = page_reads + 1;
+            fetch_burst_end = $realtime + 512 * 10.0;
+          end
+          3'b100: if (fetch_open) writes_in_fetch = writes_in_fetch + 1;
+          3'b001: begin
+            if (refresh_at >= 0.0 && $realtime - refresh_at > longest_refresh_gap)
+              longest_refresh_gap = $realtime - refresh_at;
+            refresh_at = $realtime;
+            if (fetch_open) refreshes_in_fetch = refreshes_in_fetch + 1;
+          end
+          default: ;
+        endcase
+      end
+    end
+
+    // a mem reset or RESET_N cuts a fetch and owes refreshes, so the monitor starts again
+    task automatic restart_sdram_monitor();
+      fetch_open = 1'b0;
+      page_reads = 0;
+      refresh_at = -1.0;
+    endtask
+
+    // counted from the first trigger on
+    always @(posedge unit[mi].dut.clk_dp) begin
+      if (base >= 0 && $realtime >= edge_time(base + trigger_edge[0]) && `DUT_STREAM_ARRIVE(mi)) begin
+        if (fetch_open) words_in_fetch = words_in_fetch + 1;
+        if (refresh_at >= 0.0 && $realtime - refresh_at < 70.0) words_in_refresh = words_in_refresh + 1;
+      end
+    end
+
+    task automatic check_sdram_traffic(input string name);
+      note($sformatf("module %0d %s: %0d fetches, %0d stream words during a fetch, %0d during a refresh, %0d refreshes inside fetches, longest refresh gap %0.2f us",
+                     mi, name, fetches_seen, words_in_fetch, words_in_refresh, refreshes_in_fetch,
+                     longest_refresh_gap / 1000.0));
+      check(writes_in_fetch == 0, $sformatf("module %0d %0d SDRAM writes inside a fetch", mi, writes_in_fetch));
+      check(longest_refresh_gap <= REFRESH_GAP_NS,
+            $sformatf("module %0d refresh gap %0.2f us, longest allowed %0.2f us", mi,
+                      longest_refresh_gap / 1000.0, REFRESH_GAP_NS / 1000.0));
+    endtask
+
+    // ---------------------------------------------------------------- split table streams
+    // A run goes out as several accesses of one to five words. Each continues at
+    // TABLE_ADDR, so an access that starts on an odd word completes a held pair.
+    int split_accesses = 0;
+
+    task automatic stream_split(input int count);
+      logic [63:0] words [16];
+      logic [7:0]  status;
+      int          sent;
+      int          size;
+      real         start;
+      for (int w = 0; w < count; w++) words[w] = unit[mi].host.stream_buffer[w];
+      sent = 0;
+      while (sent < count) begin
+        size = 1 + int'(unit[mi].host.next_random() % 5);
+        if (size > count - sent) size = count - sent;
+        start = $realtime;
+        do unit[mi].host.read_status(status);
+        while (!status[2] && $realtime - start < 100000.0);
+        for (int w = 0; w < size; w++) unit[mi].host.stream_buffer[w] = words[sent + w];
+        unit[mi].host.stream(size);
+        sent = sent + size;
+        split_accesses = split_accesses + 1;
+      end
+    endtask
+
+    task automatic host_timing();
+      unit[mi].host.sck_period_ns = sck_ns;
+      unit[mi].host.gap_max_ns    = cs_gap_ns;
+      unit[mi].host.pause_max_ns  = sck_pause_ns;
+      unit[mi].host.seed          = 32'(7 + mi);
+      note($sformatf("module %0d: host SCK %0.1f ns, extra CS_N gap up to %0.0f ns, SCK pauses up to %0.0f ns, streams %s",
+                     mi, sck_ns, cs_gap_ns, sck_pause_ns, split_stream > 0 ? "split" : "whole"));
+    endtask
+
+    // ---------------------------------------------------------------- drifting AFE clocks
+    // The bit and frame clocks of AFE0 and AFE3 move against REFCLK and against every
+    // data lane at drift_rate ps per us from the first trigger, up to drift_ps. Within
+    // the allowance the left side goes late and the right side early. Beyond it both
+    // go toward the alarm tick next to their arrival.
+    logic [3:0] phase_before = '0;
+    logic [3:0] phase_seen = '0;
+    int         alarm_drift_ps = -1;
+    int         drift_reached_ps = 0;
+    real        drift_passed_at = -1.0;
+    bit         beyond_drift = 1'b0;
+
+    function automatic bit quiet_tick(input logic [1:0] tick);
+      return tick == 2'(decision_edge + 1) || tick == 2'(decision_edge + 2);
+    endfunction
+
+    // STATUS is read before CAPTURE_PHASE, so an alarm already set must show on the
+    // tick read after it. A tick next to the decision edge without an alarm is read
+    // once more, because the arrival may have moved between the two reads.
+    task automatic watch_alarm(input int drift);
+      logic [31:0] phase;
+      logic [31:0] status;
+      logic [1:0]  tick;
+      read(REG_STATUS, status);
+      read(REG_CAPTURE_PHASE, phase);
+      if (phase[3:0] != phase_seen) begin
+        note($sformatf("module %0d: arrival ticks left %0d right %0d at a drift of %0d ps", mi, phase[1:0],
+                       phase[3:2], drift));
+        phase_seen = phase[3:0];
+      end
+      for (int side = 0; side < 2; side++) begin
+        tick = phase[2 * side +: 2];
+        if (!quiet_tick(tick) && !status[9 + side]) read(REG_STATUS, status);
+        if (status[9 + side]) begin
+          if (alarm_drift_ps < 0) begin
+            alarm_drift_ps = drift;
+            note($sformatf("module %0d: %s capture alarm at a clock drift of %0d ps, arrival tick %0d",
+                           mi, side ? "right" : "left", drift, tick));
+          end
+          check(!quiet_tick(tick), $sformatf("module %0d %s alarm with the arrival on quiet tick %0d", mi,
+                                            side ? "right" : "left", tick));
+        end else begin
+          check(quiet_tick(tick), $sformatf("module %0d %s arrival on tick %0d with no alarm, drift %0d ps", mi,
+                                           side ? "right" : "left", tick, drift));
+        end
+      end
+    endtask
+
+    task automatic drift_clocks();
+      logic [31:0] data;
+      int          direction [2];
+      int          drift;
+      real         start;
+      beyond_drift = scenario == "drift_alarm";
+
+      // the first trigger sets the slot phase, and with it the arrival tick
+      wait_edge(base + trigger_edge[0]);
+      #1000;
+      read(REG_CAPTURE_PHASE, data);
+      phase_before = data[3:0];
+      phase_seen = data[3:0];
+      for (int side = 0; side < 2; side++)
+        if (!beyond_drift) direction[side] = side == 0 ? 1 : -1;
+        else direction[side] = 2'(data[2 * side +: 2] - 2'(decision_edge)) == 2'd1 ? -1 : 1;
+      note($sformatf("module %0d: arrival ticks left %0d right %0d, clock drift to %0d ps at %0.1f ps/us, left %s, right %s",
+                     mi, data[1:0], data[3:2], drift_ps, drift_rate, direction[0] > 0 ? "late" : "early",
+                     direction[1] > 0 ? "late" : "early"));
+      start = $realtime;
+      while (alarm_drift_ps < 0 && $realtime < edge_time(line_end(triggers - 1))) begin
+        #1000;
+        drift = int'(drift_rate * ($realtime - start) / 1000.0);
+        if (drift > drift_ps) drift = drift_ps;
+        clock_drift[0] = direction[0] * drift;
+        clock_drift[3] = direction[1] * drift;
+        drift_reached_ps = drift;
+        if (beyond_drift && drift > DRIFT_ALLOWED_PS && drift_passed_at < 0.0) begin
+          drift_passed_at = $realtime;
+          masked_after = $realtime;
+          note($sformatf("module %0d: drift past %0d ps, later frames checked on sync, kind and event", mi,
+                         DRIFT_ALLOWED_PS));
+        end
+        if (beyond_drift) watch_alarm(drift);
+      end
+      note($sformatf("module %0d: clock drift held at %0d ps", mi, drift_reached_ps));
+    endtask
+
+    task automatic drift_closing();
+      logic [31:0] data;
+      read(REG_CAPTURE_PHASE, data);
+      if (!beyond_drift) begin
+        check(drift_reached_ps == drift_ps,
+              $sformatf("module %0d drift reached %0d of %0d ps", mi, drift_reached_ps, drift_ps));
+        check(data[3:0] == phase_before,
+              $sformatf("module %0d CAPTURE_PHASE %h after the drift, %h before", mi, data[3:0], phase_before));
+      end else begin
+        check(alarm_drift_ps >= 0,
+              $sformatf("module %0d no capture alarm up to a drift of %0d ps", mi, drift_reached_ps));
+        if (first_differ_at >= 0.0)
+          note($sformatf("module %0d: first frame off the model %0.3f us after the allowance was passed, at about %0d ps",
+                         mi, (first_differ_at - drift_passed_at) / 1000.0,
+                         DRIFT_ALLOWED_PS + int'(drift_rate * (first_differ_at - drift_passed_at) / 1000.0)));
+        else
+          note($sformatf("module %0d: every frame matched the model", mi));
+      end
+      expect_register(REG_FAILED_LANES, '1, 0, "FAILED_LANES after the drift");
+    endtask
+
+    // ---------------------------------------------------------------- restarts
+    // After a reset that restarts dp, the lines are expected from the first trigger
+    // that counts events again, with event numbers from 0. Their beam data are not in
+    // the case, so these frames are checked on sync, kind and event.
+    task automatic expect_restart(input real reset_time, input real counted_from);
+      int          counted;
+      int          event_index;
+      int          length;
+      longint      accepted_edge;
+      int          accepted_length;
+      logic [1:0]  kind;
+      int          cut;
+      cut = 0;
+      while (cut < triggers && edge_time(base + trigger_edge[cut]) < reset_time) cut = cut + 1;
+      counted = cut;
+      while (counted < triggers && edge_time(base + trigger_edge[counted]) < counted_from) counted = counted + 1;
+      first_after_reset = counted;
+      first_cut = cut;
+      restarted = 1'b1;
+      while (expect_frames > 0 && expect_trigger[expect_frames - 1] >= cut) expect_frames = expect_frames - 1;
+      accepted_edge = -100000;
+      accepted_length = 0;
+      for (int j = counted; j < triggers; j++) begin
+        event_index = (j - counted) % event_count;
+        length = event_entry[event_index][22:12] + 1;
+        if (trigger_edge[j] - accepted_edge < accepted_length + 80) continue;
+        accepted_edge = trigger_edge[j];
+        accepted_length = length;
+        for (int m = 0; m < length && expect_frames < MAX_FRAMES; m++) begin
+          kind = m == length - 1 ? KIND_LAST : m == 0 ? KIND_FIRST : KIND_BODY;
+          expect_trigger[expect_frames] = j;
+          expect_sample[expect_frames]  = m;
+          expect_frame[expect_frames]   = {FRAME_SYNC, kind, 10'(event_index), 74'd0};
+          expect_frames = expect_frames + 1;
+        end
+      end
+      note($sformatf("module %0d: triggers %0d to %0d give no line, lines from trigger %0d on start at event 0", mi,
+                     cut, counted - 1, counted));
+    endtask
+
+    // ---------------------------------------------------------------- mem reset during a fetch
+    task automatic mem_reset_in_fetch();
+      logic [7:0]  status;
+      logic [31:0] data;
+      int          reads_before;
+      int          reads_at_reset;
+      real         start;
+
+      // the fetch of event 2 begins when line 0 leaves the generators
+      wait_edge(line_end(0) - 16);
+      reads_before = sdram_reads;
+      start = $realtime;
+      while (sdram_reads < reads_before + 3 * 512 && $realtime - start < 100000.0) #100;
+      reads_at_reset = sdram_reads;
+      check(fetch_open && page_reads >= 3 && page_reads < 9,
+            $sformatf("module %0d no fetch in progress for the mem reset (%0d page reads)", mi, page_reads));
+      write(REG_COMMAND, 32'(1) << COMMAND_RESET_MEM);
+      restart_sdram_monitor();
+      note($sformatf("module %0d: mem reset after %0d words of a fetch", mi, reads_at_reset - reads_before));
+
+      // registers answer while mem is in reset
+      unit[mi].host.read_status(status);
+      check(status[1:0] == 2'b01, $sformatf("module %0d status %b during the mem reset", mi, status));
+      read(REG_LATENCY, data);
+      check(data[11:0] == 12'(latency), $sformatf("module %0d LATENCY %0d during the mem reset", mi, data[11:0]));
+
+      // first stream once mem ready returns, into a spare record
+      first_stream();
+      check(sdram_reads >= reads_at_reset + 9 * 512,
+            $sformatf("module %0d %0d words read after the mem reset, the fetch needs %0d", mi,
+                      sdram_reads - reads_at_reset, 9 * 512));
+    endtask
+
+    // ---------------------------------------------------------------- adc reset during a burst
+    task automatic adc_reset_in_line();
+      int          words_before [4];
+      logic [31:0] wakes_before;
+      logic [31:0] data;
+      logic [31:0] phase_before;
+      logic [31:0] phase_after;
+      logic [7:0]  status;
+      real         start;
+
+      read(REG_WAKES, wakes_before);
+      wait_edge(line_middle(1) - 40);
+      read(REG_CAPTURE_PHASE, phase_before);
+      wait_edge(line_middle(1));
+      for (int k = 0; k < 4; k++) words_before[k] = afe_words[k];
+      fork
+        begin
+          wait (status_aligned === 1'b0);
+          adc_fall_edge = current_edge();
+          wait (status_aligned === 1'b1);
+          adc_rise_edge = longint'($floor(($realtime - REF_FIRST) / REF_PERIOD));
+        end
+      join_none
+      start = $realtime;
+      write(REG_COMMAND, 32'(1) << COMMAND_RESET_ADC);
+
+      // the host port is not affected
+      write(REG_WAKE_TIMEOUT, 1001);
+      read(REG_WAKE_TIMEOUT, data);
+      unit[mi].host.read_status(status);
+      check(data[15:0] == 1001 && !status[3] && status[1:0] == 2'b11,
+            $sformatf("module %0d access in the adc reset: read %0d, status %b", mi, data[15:0], status));
+
+      while (adc_fall_edge < 0 && $realtime - start < 10000.0) #100;
+      check(adc_fall_edge >= 0, $sformatf("module %0d STATUS_ALIGNED stayed high after the adc reset", mi));
+      while (adc_rise_edge < 0 && $realtime - start < 1000000.0) #100;
+      check(adc_rise_edge >= 0, $sformatf("module %0d not aligned after the adc reset", mi));
+      note($sformatf("module %0d: lanes down at REFCLK edge %0d, aligned again at %0d (%0.1f us)", mi,
+                     adc_fall_edge - base, adc_rise_edge - base, ($realtime - start) / 1000.0));
+      write(REG_WAKE_TIMEOUT, 1000);
+
+      expect_register(REG_WAKES, 32'hFFFF, wakes_before + 1, "WAKES after the adc reset");
+      read(REG_CAPTURE_PHASE, phase_after);
+      check(phase_after[3:0] == phase_before[3:0],
+            $sformatf("module %0d CAPTURE_PHASE %h after the adc reset, %h before", mi, phase_after[3:0],
+                      phase_before[3:0]));
+      #5000;
+      for (int k = 0; k < 4; k++)
+        check(afe_words[k] - words_before[k] == AFE_COMMAND_COUNT + 2,
+              $sformatf("module %0d AFE%0d got %0d SPI words at the adc reset, expected %0d", mi, k,
+                        afe_words[k] - words_before[k], AFE_COMMAND_COUNT + 2));
+    endtask
+
+    // Frames whose taps leave the generators from the fall of aligned until the lanes
+    // have been aligned again for LATENCY + 64 slots are invalid. Both ends are taken
+    // from the pin, so each may fall TRAIN_TOLERANCE slots either side, and the flag
+    // starts once and ends once.
+    function automatic logic [89:0] adc_reset_expect(input int index, input logic [89:0] frame);
+      longint tap_slot;
+      longint trusted;
+      tap_slot = base + expect_slot(index) - 16;
+      if (adc_fall_edge < 0 || tap_slot < adc_fall_edge - TRAIN_TOLERANCE ||
+          (adc_state == 0 && tap_slot < adc_fall_edge + TRAIN_TOLERANCE && !frame[73]))
+        return expect_frame[index];
+      trusted = adc_rise_edge + latency + 64;
+      if (adc_rise_edge < 0 || tap_slot < trusted - TRAIN_TOLERANCE ||
+          (adc_state == 1 && tap_slot < trusted + TRAIN_TOLERANCE && frame[73])) begin
+        adc_state = 1;
+        adc_invalid = adc_invalid + 1;
+        return invalid_version(expect_frame[index]);
+      end
+      adc_state = 2;
+      return expect_frame[index];
+    endfunction
+
+    // ---------------------------------------------------------------- PLL_SYS lock loss
+    task automatic sys_lock_in_line();
+      logic [31:0] data;
+      logic [7:0]  status;
+      wait_edge(line_middle(0));
+      open_window(edge_time(line_end(0)));
+      masked_after = $realtime;
+      expect_restart($realtime + 1000.0, $realtime + 1000.0);
+      if (first_cut < triggers) fork phase_window(first_cut); join_none
+      drop_lock($sformatf("unit[%0d]*sys", mi), LOCK_DROP_NS);
+      restart_sdram_monitor();
+      note($sformatf("module %0d: PLL_SYS lock dropped in mid-line", mi));
+
+      // a register write whose request reaches dp in the first cycle after the release
+      aim_at_release(13);
+      write(REG_WAKE_TIMEOUT, 1234);
+      #100;
+      note($sformatf("module %0d: write request in dp cycle %0d after the release", mi, write_cycle));
+      check(write_cycle == 0, $sformatf("module %0d aimed write reached dp in cycle %0d, not the first", mi,
+                                        write_cycle));
+      unit[mi].host.read_status(status);
+      read(REG_WAKE_TIMEOUT, data);
+      check(data[15:0] == 1234 && !status[3],
+            $sformatf("module %0d write in the first cycle after the lock loss: read %0d, status %b", mi,
+                      data[15:0], status));
+      write(REG_WAKE_TIMEOUT, 1000);
+      first_stream();
+    endtask
+
+    // ---------------------------------------------------------------- RESET_N in mid-traffic
+    // The first pulse is followed by an access whose CS_N falls in the first dp cycle
+    // after rst_cfg is released, and the second holds the start of an access that ends
+    // after it. After the third, CS_N falls one dp cycle after the pin rises. The port
+    // is then set up again and scanning resumes.
+    localparam real RESET_N_NS = 2000.0;
+
+    task automatic reset_n_in_line();
+      logic [31:0] data;
+      logic [7:0]  status;
+      real         release_at;
+      real         reset_at;
+      int          reads_seen;
+      bit          driven;
+      bit          span_done;
+
+      wait_edge(line_middle(0));
+      open_window(0.0);
+      masked_after = $realtime;
+      reset_at = $realtime + 1000.0;
+      expect_restart(reset_at, 1.0e18);
+      if (first_cut < triggers) fork phase_window(first_cut); join_none
+      reset_n[mi] = 1'b0;
+      #(RESET_N_NS);
+      reset_n[mi] = 1'b1;
+      restart_sdram_monitor();
+      note($sformatf("module %0d: RESET_N pulse of %0.1f us in mid-line", mi, RESET_N_NS / 1000.0));
+
+      // first dp cycle after the release
+      @(negedge unit[mi].dut.rst_cfg);
+      #1;
+      unit[mi].host.cs_high_ns = 0.0;
+      read(REG_AFE_PIPE, data);
+      unit[mi].host.cs_high_ns = 40.0;
+      check(data == 32'd8, $sformatf("module %0d AFE_PIPE %0d in the first access after RESET_N", mi, data));
+
+      // an access begun inside RESET_N is ignored whole and never drives host_io
+      reset_n[mi] = 1'b0;
+      release_at = $realtime + RESET_N_NS;
+      reads_seen = read_requests;
+      driven = 1'b0;
+      span_done = 1'b0;
+      #(RESET_N_NS - 200.0);
+      unit[mi].host.hold_nibble = 0;
+      unit[mi].host.hold_until  = release_at + 50.0;
+      fork
+        begin
+          wait ($realtime >= release_at);
+          reset_n[mi] = 1'b1;
+        end
+        begin
+          while (!span_done) begin
+            if (`DUT_HOST_IO_OE(mi)) driven = 1'b1;
+            #1;
+          end
+        end
+        begin
+          read(REG_AFE_PIPE, data);
+          span_done = 1'b1;
+        end
+      join
+      check(!driven && read_requests == reads_seen,
+            $sformatf("module %0d access begun inside RESET_N: host_io driven %b, request taken %b", mi, driven,
+                      read_requests != reads_seen));
+
+      // one dp cycle after the pin rises
+      #2000;
+      reset_n[mi] = 1'b0;
+      #(RESET_N_NS);
+      reset_n[mi] = 1'b1;
+      #12.5;
+      unit[mi].host.cs_high_ns = 0.0;
+      read(REG_AFE_PIPE, data);
+      unit[mi].host.cs_high_ns = 40.0;
+      check(data == 32'd8, $sformatf("module %0d AFE_PIPE %0d in an access 12.5 ns after RESET_N rises", mi, data));
+
+      // set up again as at power-up, without loading the table again
+      wait_port_ready(200000.0);
+      load_registers();
+      load_events();
+      load_afe_commands();
+      wait_aligned("after RESET_N");
+      write(REG_STATUS, 32'h7FF);
+      write(REG_CONTROL, 32'h3);
+      wait_status_bit(STATUS_ARMED, 500000.0, "armed after RESET_N");
+      expect_restart(reset_at, $realtime);
+    endtask
+
+    // ---------------------------------------------------------------- CS_N high inside an access
+    // Each cut access is followed at once by a whole one, CS_N high for half a period.
+    task automatic cs_cut_in_line();
+      logic [31:0] data;
+      logic [31:0] previous;
+      logic [7:0]  status;
+      int          equal;
+
+      wait_edge(line_middle(1));
+      unit[mi].host.read_status(status);
+
+      // a write cut before its last nibble is not taken
+      read(REG_WAKE_TIMEOUT, previous);
+      for (int kept = 1; kept < 14; kept = kept + 4) begin
+        unit[mi].host.write_cut(REG_WAKE_TIMEOUT, 32'd3000 + kept, kept);
+        unit[mi].host.cs_high_ns = 10.0;
+        read(REG_WAKE_TIMEOUT, data);
+        unit[mi].host.cs_high_ns = 40.0;
+        check(data == previous, $sformatf("module %0d write cut after %0d nibbles was taken (%0d)", mi, kept, data));
+      end
+      unit[mi].host.write_cut(REG_WAKE_TIMEOUT, 32'd3100, 14);
+      unit[mi].host.cs_high_ns = 10.0;
+      read(REG_WAKE_TIMEOUT, data);
+      unit[mi].host.cs_high_ns = 40.0;
+      check(data == 32'd3100, $sformatf("module %0d whole write after cut ones read %0d", mi, data));
+
+      // a read cut in its data phase releases host_io with CS_N
+      unit[mi].host.read_cut(REG_ID, 3, data);
+      #1;
+      check(!`DUT_HOST_IO_OE(mi), $sformatf("module %0d host_io still driven after CS_N rose in a read", mi));
+      check(data[11:0] == 12'h4D5, $sformatf("module %0d first nibbles of a cut read %h", mi, data[11:0]));
+      unit[mi].host.cs_high_ns = 10.0;
+      read(REG_ID, data);
+      unit[mi].host.cs_high_ns = 40.0;
+      check(data == 32'h4D574246, $sformatf("module %0d read after a cut read gave %h", mi, data));
+
+      // a stream cut inside its fourth word keeps three words, and the next access
+      // completes the held pair from TABLE_ADDR
+      for (int i = 0; i < 8; i++) unit[mi].sdram.poke(4608 * SPARE_RECORD + i, 16'hDEAD);
+      write(REG_TABLE_ADDR, SPARE_RECORD * 1024);
+      for (int w = 0; w < 4; w++) unit[mi].host.stream_buffer[w] = spare_word(w);
+      unit[mi].host.stream_cut(3, 9);
+      unit[mi].host.cs_high_ns = 10.0;
+      read(REG_TABLE_ADDR, data);
+      unit[mi].host.cs_high_ns = 40.0;
+      check(data[21:0] == SPARE_RECORD * 1024 + 3,
+            $sformatf("module %0d TABLE_ADDR %h after a stream cut in its fourth word", mi, data[21:0]));
+      unit[mi].host.stream_buffer[0] = spare_word(3);
+      unit[mi].host.cs_high_ns = 10.0;
+      unit[mi].host.stream(1);
+      unit[mi].host.cs_high_ns = 40.0;
+      unit[mi].host.read_status(status);
+      check(!status[3], $sformatf("module %0d cut accesses set the dropped flag", mi));
+      wait_pairs(4608 * SPARE_RECORD, 0, 2, equal);
+      check(equal == 18, $sformatf("module %0d %0d of 18 SDRAM words after the cut stream", mi, equal));
+      write(REG_WAKE_TIMEOUT, 1000);
+    endtask
+
+    // ---------------------------------------------------------------- link reset recovery
+    // Line frames may be lost only for the slots of rst_link and the grid reload that
+    // follows it, at most 39 slots, plus the frame cut on the wire.
+    real link_reset_rise = -1.0;
+    real link_reset_fall = -1.0;
+    int  missed_before_reset = 0;
+
+    task automatic watch_link_reset();
+      wait (unit[mi].dut.rst_link === 1'b1);
+      link_reset_rise = $realtime;
+      missed_before_reset = missed;
+      wait (unit[mi].dut.rst_link === 1'b0);
+      link_reset_fall = $realtime;
+    endtask
+
+    task automatic link_reset_closing();
+      logic [31:0] data;
+      int          allowed;
+      check(link_reset_fall > link_reset_rise && link_reset_rise >= 0.0,
+            $sformatf("module %0d rst_link was not seen", mi));
+      allowed = int'($ceil((link_reset_fall - link_reset_rise) / REF_PERIOD)) + 39 + 1;
+      note($sformatf("module %0d: rst_link held %0.1f ns, %0d line frames lost, at most %0d allowed", mi,
+                     link_reset_fall - link_reset_rise, missed - missed_before_reset, allowed));
+      check(missed - missed_before_reset <= allowed,
+            $sformatf("module %0d %0d line frames lost at the link reset, at most %0d allowed", mi,
+                      missed - missed_before_reset, allowed));
+      read(REG_LINK_STATUS, data);
+      check(data[31:16] == 0, $sformatf("module %0d %0d stale slots after the link reset", mi, data[31:16]));
+    endtask
+
+    // ---------------------------------------------------------------- first stream after a dp reset
+    // The access follows the COMMAND write at once. Its word and the next complete a
+    // pair in the spare record.
+    task automatic stream_after_dp_reset();
+      logic [7:0] status;
+      int         first_cycle;
+      for (int i = 0; i < 9; i++) unit[mi].sdram.poke(4608 * SPARE_RECORD + 9 * 8 + i, 16'hDEAD);
+      unit[mi].host.stream_buffer[0] = spare_word(16);
+      unit[mi].host.cs_high_ns = 10.0;
+      unit[mi].host.stream(1);
+      unit[mi].host.cs_high_ns = 40.0;
+      #100;
+      first_cycle = stream_cycle;
+      unit[mi].host.stream_buffer[0] = spare_word(17);
+      unit[mi].host.stream(1);
+      unit[mi].host.read_status(status);
+      note($sformatf("module %0d: first stream word after the dp reset reached dp in cycle %0d after the release",
+                     mi, first_cycle));
+      check(first_cycle >= 0 && !status[3],
+            $sformatf("module %0d stream word after the dp reset: cycle %0d, status %b", mi, first_cycle, status));
+    endtask
+
+    // fetches of events 0 and 1 follow the dp reset, so the pair lands later
+    task automatic dp_reset_closing();
+      int equal;
+      wait_pairs(4608 * SPARE_RECORD + 9 * 8, 16, 1, equal);
+      check(equal == 9, $sformatf("module %0d %0d of 9 SDRAM words of the pair after the dp reset", mi, equal));
+    endtask
+
+    // ---------------------------------------------------------------- table FIFO full
+    // Fetches at the specified rates leave at most 300 of the 512 entries in use, so
+    // the reader is held by forcing table_valid low at the controller, as an SDRAM
+    // that stays busy would. The host then streams without reading bit 2 until a
+    // word is refused.
+
+    task automatic fifo_full_run();
+      logic [7:0]  status;
+      logic [31:0] data;
+      int          accesses;
+      int          accepted;
+      bit          bit2_low;
+      int          equal;
+      int          untouched;
+      real         start;
+
+      for (int i = 0; i < 9 * 512; i++) unit[mi].sdram.poke(4608 * SPARE_RECORD + i, 16'hDEAD);
+      write(REG_TABLE_ADDR, SPARE_RECORD * 1024);
+`ifndef BF_NETLIST
+      force unit[mi].dut.table_valid = 1'b0;
+`else
+      check(1'b0, "fifo_full forces table_valid, which the netlist does not keep");
+`endif
+
+      accesses = 0;
+      bit2_low = 1'b0;
+      status = '0;
+      start = $realtime;
+      while (!status[3] && accesses < 64) begin
+        for (int w = 0; w < 16; w++) unit[mi].host.stream_buffer[w] = spare_word(16 * accesses + w);
+        unit[mi].host.stream(16);
+        accesses = accesses + 1;
+        unit[mi].host.read_status(status);
+        if (!status[2]) bit2_low = 1'b1;
+      end
+`ifndef BF_NETLIST
+      release unit[mi].dut.table_valid;
+`endif
+      read(REG_TABLE_ADDR, data);
+      accepted = int'(data[21:0]) - SPARE_RECORD * 1024;
+      note($sformatf("module %0d: FIFO full after %0d accesses in %0.1f us, %0d words taken", mi, accesses,
+                     ($realtime - start) / 1000.0, accepted));
+      check(status[3], $sformatf("module %0d no word refused in %0d accesses of 16", mi, accesses));
+      check(bit2_low, $sformatf("module %0d status bit 2 never fell before the FIFO filled", mi));
+      check(accepted > 0 && accepted < 16 * accesses,
+            $sformatf("module %0d TABLE_ADDR advanced by %0d words of %0d sent", mi, accepted, 16 * accesses));
+
+      // the flag clears on the read that reports it
+      unit[mi].host.read_status(status);
+      check(!status[3], $sformatf("module %0d dropped flag still set after it was read", mi));
+
+      // every pair below TABLE_ADDR lands, the word at TABLE_ADDR does not
+      wait_pairs(4608 * SPARE_RECORD, 0, accepted / 2, equal);
+      check(equal == 9 * (accepted / 2), $sformatf("module %0d %0d of %0d SDRAM words of the taken pairs", mi, equal,
+                                                    9 * (accepted / 2)));
+      untouched = 0;
+      for (int i = 0; i < 9; i++)
+        if (unit[mi].sdram.peek(4608 * SPARE_RECORD + 9 * ((accepted + 1) / 2) + i) === 16'hDEAD)
+          untouched = untouched + 1;
+      check(untouched == 9, $sformatf("module %0d pair after the refused word written (%0d of 9 untouched)", mi,
+                                      untouched));
+      read(REG_TABLE_ADDR, data);
+      check(int'(data[21:0]) - SPARE_RECORD * 1024 == accepted,
+            $sformatf("module %0d TABLE_ADDR moved after the refusal", mi));
+    endtask
+
+    // ---------------------------------------------------------------- table load rate
+    // Records from LOAD_FIRST on are streamed at the full host rate, 16 words per access
+    // after a status read, while the lines run at 4.9 kHz. Past the case triggers, the
+    // trigger pattern is repeated for as long as the load runs. Those lines read zero
+    // samples, so their frames carry zero beams.
+    localparam int LOAD_FIRST = 1024;
+    bit  load_running = 1'b0;
+    real load_rate = 0.0;
+
+    function automatic logic [63:0] load_word(input int record, input int w);
+      return {16'(record) ^ 16'hA5C3, 16'(w), 32'(record * 1024 + w + 1) * 32'h9E3779B9};
+    endfunction
+
+    task automatic keep_triggering();
+      longint      edge_next;
+      int          length;
+      int          event_index;
+      logic [1:0]  kind;
+      logic [81:0] body;
+      wait_edge(base + trigger_edge[triggers - 1] + 1);
+      while (load_running && triggers < MAX_TRIGS) begin
+        edge_next = trigger_edge[triggers - 1] + (triggers % 2 ? 4081 : 4082);
+        event_index = triggers % event_count;
+        length = event_entry[event_index][22:12] + 1;
+        for (int m = 0; m < length && expect_frames < MAX_FRAMES; m++) begin
+          kind = m == length - 1 ? KIND_LAST : m == 0 ? KIND_FIRST : KIND_BODY;
+          body = {FRAME_SYNC, kind, 10'(event_index), 66'd0};
+          expect_trigger[expect_frames] = triggers;
+          expect_sample[expect_frames]  = m;
+          expect_frame[expect_frames]   = {body, frame_crc(body)};
+          expect_frames = expect_frames + 1;
+        end
+        trigger_edge[triggers] = edge_next;
+        triggers = triggers + 1;
+        wait_edge(base + edge_next);
+        #(trig_delay_ns);
+        trig = 1'b1;
+        #(REF_PERIOD);
+        trig = 1'b0;
+      end
+    endtask
+
+    task automatic table_load(input int records);
+      logic [7:0]   status;
+      logic [143:0] pair;
+      real          start;
+      real          host_end;
+      real          limit;
+      int           words;
+      int           dropped;
+      int           wrong;
+      int           address;
+      real          load_time;
+
+      host_timing();
+      wait_edge(base + trigger_edge[0]);
+      load_running = 1'b1;
+      if (mi == 0) fork keep_triggering(); join_none
+      words = 0;
+      dropped = 0;
+      start = $realtime;
+      for (int r = LOAD_FIRST; r < LOAD_FIRST + records; r++) begin
+        for (int run = 0; run < 64; run++) begin
+          limit = $realtime;
+          do begin
+            unit[mi].host.read_status(status);
+            if (status[3]) dropped = dropped + 1;
+          end while (!status[2] && $realtime - limit < 100000.0);
+          if (run == 0) write(REG_TABLE_ADDR, r * 1024);
+          for (int w = 0; w < 16; w++) unit[mi].host.stream_buffer[w] = load_word(r, 16 * run + w);
+          unit[mi].host.stream(16);
+          words = words + 16;
+        end
+        if ((r - LOAD_FIRST) % 64 == 63)
+          note($sformatf("module %0d: %0d records loaded in %0.3f ms", mi, r - LOAD_FIRST + 1,
+                         ($realtime - start) / 1.0e6));
+      end
+      unit[mi].host.read_status(status);
+      if (status[3]) dropped = dropped + 1;
+      host_end = $realtime;
+      load_running = 1'b0;
+
+      // pairs still in the FIFO land within a fetch and its wait
+      #200000;
+      wrong = 0;
+      for (int r = LOAD_FIRST; r < LOAD_FIRST + records; r++)
+        for (int i = 0; i < 512; i++) begin
+          address = 4608 * r + 9 * i;
+          pair = {ecc_encode(load_word(r, 2 * i + 1)), ecc_encode(load_word(r, 2 * i))};
+          for (int k = 0; k < 9; k++)
+            if (unit[mi].sdram.peek(address + k) !== pair[16 * k +: 16]) wrong = wrong + 1;
+        end
+
+      load_rate = words / ((host_end - start) * 1.0e-9);
+      load_time = 1024.0 * 1024.0 / load_rate + 1024 * 0.32e-6;
+      note($sformatf("module %0d: %0d table words in %0.3f ms, %0.3f Mword/s (%0.1f Mb/s of payload), %0d dropped",
+                     mi, words, (host_end - start) / 1.0e6, load_rate / 1.0e6, load_rate * 64.0 / 1.0e6, dropped));
+      note($sformatf("module %0d: %0d fetches during the load, 1,024-event scan loads in %0.3f s", mi,
+                     fetches_seen, load_time));
+      check(dropped == 0, $sformatf("module %0d %0d status reads showed a dropped word", mi, dropped));
+      check(wrong == 0, $sformatf("module %0d %0d SDRAM words of the loaded records differ", mi, wrong));
+      check(fetches_seen >= 2, $sformatf("module %0d only %0d fetches ran during the load", mi, fetches_seen));
+      check(load_time < 1.0, $sformatf("module %0d 1,024-event load takes %0.3f s", mi, load_time));
+    endtask
+
+    // ---------------------------------------------------------------- lane bit errors
+    // One serial bit of one sample is inverted on its data lane, and one bit of the
+    // frame clock of AFE3 in another frame.
+    task automatic inject_lane_errors();
+      int afe_index;
+      int channel;
+      for (int k = 0; k < 4; k++)
+        for (int c = 0; c < 16; c++)
+          if (element_of(k, c) == lane_error_element) begin
+            afe_index = k;
+            channel = c;
+          end
+      case (afe_index)
+        0: unit[mi].afe[0].model.flip_bit(base + lane_error_edge, channel / 2, 12 * (channel % 2) + 11 - lane_error_bit);
+        1: unit[mi].afe[1].model.flip_bit(base + lane_error_edge, channel / 2, 12 * (channel % 2) + 11 - lane_error_bit);
+        2: unit[mi].afe[2].model.flip_bit(base + lane_error_edge, channel / 2, 12 * (channel % 2) + 11 - lane_error_bit);
+        default: unit[mi].afe[3].model.flip_bit(base + lane_error_edge, channel / 2, 12 * (channel % 2) + 11 - lane_error_bit);
+      endcase
+      note($sformatf("module %0d: bit %0d of element %0d inverted at case edge %0d on AFE%0d lane %0d", mi,
+                     lane_error_bit, lane_error_element, lane_error_edge, afe_index, channel / 2));
+      if (fclk_error_edge >= 0) begin
+        check(afe_index != 3, "lane and frame clock errors on one AFE");
+        unit[mi].afe[3].model.flip_bit(base + fclk_error_edge, 8, 12);
+        note($sformatf("module %0d: frame clock bit 12 of AFE3 inverted at case edge %0d", mi, fclk_error_edge));
+      end
+    endtask
+
+    // ---------------------------------------------------------------- scenario closing
+    task automatic scenario_closing();
+      logic [31:0] data;
+      int          compared;
+      int          mismatches;
+      if (scenario == "drift" || scenario == "drift_alarm") drift_closing();
+      if (scenario == "link_reset") link_reset_closing();
+      if (scenario == "dp_reset") dp_reset_closing();
+      if (scenario == "fifo_full") begin
+        fifo_full_run();
+        check_sdram_traffic("fifo_full");
+      end
+      if (scenario == "load") check_sdram_traffic("load");
+      if (scenario == "lane_error") begin
+        read(REG_STATUS, data);
+        check(data[STATUS_ALIGNED], $sformatf("module %0d lanes not aligned after the bit errors", mi));
+        expect_register(REG_WAKES, 32'hFFFF, 1, "WAKES after the bit errors");
+      end
+      if (scenario == "early") begin
+        read(REG_STATUS, data);
+        check(data[4], $sformatf("module %0d reject bit not set after early triggers", mi));
+        expect_register(REG_LAST_BAD_EVENT, 32'h3FF, 2, "LAST_BAD_EVENT after the early triggers");
+      end
+      if (scenario == "host_during_fetch") begin
+        check_sdram_traffic("host_during_fetch");
+        check(words_in_fetch > 0, $sformatf("module %0d no stream word arrived during a fetch", mi));
+        check(words_in_refresh > 0, $sformatf("module %0d no stream word arrived during a refresh", mi));
+        if (split_stream > 0) note($sformatf("module %0d: %0d split stream accesses", mi, split_accesses));
+      end
+      if (scenario == "mem_reset" || scenario == "sys_lock" || scenario == "reset_n") begin
+        check_sdram_traffic(scenario);
+        for (int e = 0; e < events_loaded; e++) begin
+          unit[mi].sdram.backdoor_compare(path_of("sdram.hex"), 4608 * event_entry[e][11:0],
+                                          4608 * event_entry[e][11:0] + 4608, compared, mismatches);
+          check(compared == 4608 && mismatches == 0,
+                $sformatf("module %0d record %0d after the %s: %0d words compared, %0d differ", mi,
+                          event_entry[e][11:0], scenario, compared, mismatches));
+        end
+      end
+      if (scenario == "adc_reset") begin
+        note($sformatf("module %0d: %0d frames expected invalid after the adc reset", mi, adc_invalid));
+        check(adc_invalid > 0 && adc_state == 2,
+              $sformatf("module %0d adc reset gave %0d invalid frames and %s valid ones after them", mi,
+                        adc_invalid, adc_state == 2 ? "" : "no"));
+      end
+      if (link_phase_ns != 0.0) begin
+        real moved;
+        real steps;
+        read(REG_LINK_STATUS, data);
+        note($sformatf("module %0d: REFCLK_LINK %0.3f ns after REFCLK, grid phase %0d, alarm %b, first frame %0.3f ns into its slot",
+                       mi, link_phase_ns, data[3:1], data[4], offset_of[mi]));
+        moved = 20.0 + link_phase_ns - offset_of[mi];
+        steps = moved / LINK_BIT_NS;
+        check(offset_of[mi] > 20.0 - 2.0 * LINK_BIT_NS && offset_of[mi] < 20.0 + 2.0 * LINK_BIT_NS &&
+              steps - $floor(steps + 0.5) < 0.03 && $floor(steps + 0.5) - steps < 0.03,
+              $sformatf("module %0d frame %0.3f ns into its slot with REFCLK_LINK %0.3f ns late", mi, offset_of[mi],
+                        link_phase_ns));
+      end
+    endtask
+
     // ---------------------------------------------------------------- closing checks
     initial begin : closing
       logic [31:0] data;
@@ -1234,11 +2271,12 @@ module tb_top #(
       note($sformatf("module %0d: STATUS %h", mi, data));
       check(!data[2], $sformatf("module %0d trig_phase_error set", mi));
       check(!data[8], $sformatf("module %0d align_failed set", mi));
-      check(data[10:9] == 2'b00, $sformatf("module %0d capture alarm set (left %b, right %b)", mi, data[9], data[10]));
-      check(!data[0], $sformatf("module %0d pll_sys_lost set", mi));
+      if (scenario != "drift_alarm")
+        check(data[10:9] == 2'b00, $sformatf("module %0d capture alarm set (left %b, right %b)", mi, data[9], data[10]));
+      check(data[0] == (scenario == "sys_lock"), $sformatf("module %0d pll_sys_lost %b", mi, data[0]));
       check(data[1] == (scenario == "link_lock"), $sformatf("module %0d pll_link_lost %b", mi, data[1]));
       if (data[1]) write(REG_STATUS, 32'h2);
-      if (scenario == "dp_reset") begin
+      if (scenario == "dp_reset" || restarted) begin
         expect_register(REG_EVENT_NUMBER, 32'h3FF, (triggers - first_after_reset) % event_count,
                         "EVENT_NUMBER after the dp reset");
       end else begin
@@ -1260,7 +2298,7 @@ module tb_top #(
         for (int j = 1; j < triggers; j++) if (line_mode[j] == 2) underran = underran + 1;
         note($sformatf("module %0d: %0d lines underran after the trigger in the first fetch", mi, underran));
         expect_register(REG_UNDERRUNS, 32'hFFFF, underran, "UNDERRUNS");
-      end else if (scenario != "ecc" && scenario != "dp_reset") begin
+      end else if (scenario != "ecc" && scenario != "dp_reset" && !restarted) begin
         expect_register(REG_UNDERRUNS, 32'hFFFF, expected_underruns, "UNDERRUNS");
       end
       expect_register(REG_LINK_STATUS, 32'h1, 1, "LINK_STATUS grid valid");
@@ -1305,8 +2343,10 @@ module tb_top #(
               $sformatf("module %0d link frames after the resets", mi));
       end
 
-      note($sformatf("module %0d: control outputs sampled %0d times after reset, %0d unknown", mi,
-                     control_samples, control_unknown));
+      scenario_closing();
+      note($sformatf("module %0d: control outputs checked at %0d changes after the settling time, %0d unknown",
+                     mi, control_samples, control_unknown));
+      check(control_samples > 0, $sformatf("module %0d control outputs never checked", mi));
       check(sdram_errors == 0, $sformatf("module %0d SDRAM model errors %0d", mi, sdram_errors));
       check(sdram_refreshes > 0, $sformatf("module %0d no SDRAM refresh", mi));
       for (int k = 0; k < 4; k++)
@@ -1367,6 +2407,11 @@ module tb_top #(
     read_triggers();
     if (case_ok) read_frames();
     if (case_ok) check_case();
+    // lines that resume after a full restart need triggers beyond the case
+    for (int k = 0; k < tail_triggers && triggers < MAX_TRIGS; k++) begin
+      trigger_edge[triggers] = trigger_edge[triggers - 1] + (k == 0 ? 8000 : 1500);
+      triggers = triggers + 1;
+    end
     note($sformatf("case %s: %0d events, %0d table words, %0d sample lines, %0d triggers, %0d frames",
                    case_dir, events_loaded, table_words, sample_lines, triggers, expect_frames));
     if (!case_ok) finish();

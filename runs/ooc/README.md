@@ -11,24 +11,29 @@ ODDRX2F and DELAYF cells, and the SDRAM controller without its ODDRX1F.
 
 ## 2. Result
 
-Every unit met its budget on seed 1. The link core rows come from a later run of `make ooc-link`
-on commit f358f17, after the change described in section 3.
+Every unit met its budget. The table gives the run of `make -k ooc` on commit 559c540 (generator
+state in distributed RAM, shared ADC training with the stable eye choice, registered link ring
+output), which took 7 min on two jobs; the link core ran seeds 1 to 3, the other units seed 1.
+The earlier figures are those of commit e55ea07.
 
-| Unit | Clock | Budget MHz | Achieved MHz | Verdict |
-|---|---|---|---|---|
-| gen_group (4 elements x 4 beams) | clk | 107 | 180.70 | pass |
-| gen_sequencer (buffer read, SECDED, broadcast) | clk_dp | 107 | 135.80 | pass |
-| dp_unit (front end and interpolator, 4 elements) | clk | 107 | 179.24 | pass |
-| partial_sum_tree | clk | 107 | 172.95 | pass |
-| adc_rx, left side (18 lanes) | clk | 160 | 173.3 | pass |
-| adc_rx, right side (14 lanes) | clk | 160 | 162.3 | pass |
-| adc_dp (crossing, indexing, patterns) | clk_dp | 107 | 193.2 | pass |
-| link_core | clk_link | 200 | 209.47 | pass |
-| link_core | clk_dp | 107 | 255.49 | pass |
-| mem_top | clk_mem | 133 | 178.95 | pass |
-| host_top | clk_dp | 107 | 133.82 | pass |
-| host_top | host_sck | 67 | 189.00 | pass |
-| host_top | clk_mem | 133 | 237.59 | pass |
+| Unit | Clock | Budget MHz | e55ea07 MHz | 559c540 MHz | Verdict |
+|---|---|---|---|---|---|
+| gen_group (4 elements x 4 beams) | clk | 107 | 180.70 | 158.7 | pass |
+| gen_sequencer (buffer read, SECDED, broadcast) | clk_dp | 107 | 135.80 | 153.3 | pass |
+| dp_unit (front end and interpolator, 4 elements) | clk | 107 | 179.24 | 180.41 | pass |
+| partial_sum_tree | clk | 107 | 172.95 | 166.42 | pass |
+| adc_rx, left side (18 lanes) | clk | 160 | 173.3 | 160.7 | pass |
+| adc_rx, right side (14 lanes) | clk | 160 | 162.3 | 169.2 | pass |
+| adc_dp (crossing, indexing, patterns) | clk_dp | 107 | 193.2 | 187.1 | pass |
+| link_core, seeds 1, 2, 3 | clk_link | 200 | 197.71 (seed 1) | 209.47, 217.20, 228.78 | pass |
+| mem_top | clk_mem | 133 | 178.95 | 178.95 | pass |
+| host_top | clk_dp | 107 | 133.82 | 134.63 | pass |
+| host_top | host_sck | 67 | 189.00 | 173.73 | pass |
+| host_top | clk_mem | 133 | 237.59 | 202.47 | pass |
+
+The generator group lost speed with its state in distributed RAM, because the loop now runs from
+the asynchronous RAM read through the 34-bit addition to the RAM write, and still leaves 48%
+above its budget. The left ADC side clears its budget by 0.4%, on the lane word path.
 
 ## 3. Cause and fix
 
