@@ -99,3 +99,27 @@ the die in its global placement and applies regions in legalisation, and in its 
 306 constrained cells ended outside their regions. The region check of each routed seed
 (regions.txt beside its summary) counts the cells outside their regions and the LUT sites used
 in each region, and the fill and overflow of the release run are given below.
+
+The release run (seed 1 of commit 559c540) used the LUT sites of each region as listed below.
+The counts include every cell placed inside the rectangle, so the overlapping regions share
+their cells.
+
+========= ================ ===========
+Region    LUT sites used   Fill
+========= ================ ===========
+q0        13,039 of 21,328 61.1%
+q1        15,172 of 21,672 70.0%
+q2        10,859 of 21,824 49.8%
+q3        11,417 of 22,176 51.5%
+centre    7,495 of 9,984   75.1%
+link      6,287 of 10,560  59.5%
+mem       6,229 of 9,152   68.1%
+host      6,647 of 8,960   74.2%
+left      12,586 of 19,488 64.6%
+right     9,027 of 19,488  46.3%
+========= ================ ===========
+
+The upper quadrants are the fuller ones, because the link, mem and host logic and most ADC logic
+lie in the upper half. 172 constrained cells ended outside their regions, 144 of them from the
+centre region, which the four quadrant regions overlap. The centre overflowed, and the next
+floorplan should take the centre out of the quadrant regions or make it larger.

@@ -992,8 +992,8 @@ Interface Timing Budgets
 ========================
 
 Each budget below gives the window and what consumes it. Figures marked (A) are assumed until a
-datasheet or routed report replaces them. No routed report of the whole design is recorded yet,
-so the pad and routing figures of every budget are open.
+datasheet or routed report replaces them. The routed figures come from seed 1 of commit 559c540
+(make io-timing), which missed clk_dp, and are given in `Routed I/O delays`_.
 
 ADC capture
 -----------
@@ -1229,6 +1229,40 @@ The runs below drift or offset the clocks and load the ports beyond normal traff
 
 The load run reports the sustained rate and the load time of a 1,024-event table derived from it.
 The whole table is streamed by make test-top-load, outside CI.
+
+Routed I/O delays
+-----------------
+
+The routed delays below run from the fabric side of the pad to the first register for inputs and
+from the last register to the pad for outputs, as nextpnr reports them for seed 1 of commit
+559c540. Pad buffer delays and the clock insertion delay at the register are not part of these
+figures, because nextpnr does not report them per I/O path. Each margin is the budget's margin
+with the routed figure in place of the item named, and stays assumed where that item is marked
+(A).
+
+========================= ========== ============= ===================================== ===========
+Interface                 Direction  Routed ns     Budget item replaced                  Margin ns
+========================= ========== ============= ===================================== ===========
+ADC capture, 34 lanes     input      no figure     none, DELAYF and IDDRX2F paths are    1.13 (A)
+                                                   not timed by nextpnr
+SDRAM commands, address,  output     1.21 to 2.46  launch from I/O registers (the        setup -0.06,
+write data                                         registers are fabric flip-flops)      hold 4.31
+SDRAM DQ enable           output     2.61 to 4.40  as above                              setup -2.00
+SD_CLK                    output     no figure     ODDRX1F path not timed                open
+SDRAM read data           input      0.84 to 1.41  capture in I/O registers (fabric      setup -0.81,
+                                                   flip-flops)                           hold 2.44
+Host quad-SPI data        output     2.27 to 2.59  none, added to the pad figures (A)    3.91 (A)
+Host quad-SPI inputs      input      1.43 to 6.82  CS_N lead of 10 ns                    3.18
+TRIG                      input      3.43          pad to fabric flop, 3.0 (A)           1.07
+AFE control SPI           output     2.77 to 5.26  no budget item, at 1.25 MHz SCLK      none
+Link, 4 outputs           output     no figure     ODDRX2F and DELAYF paths not timed    1.22 (A)
+========================= ========== ============= ===================================== ===========
+
+The SDRAM rows are negative, so the SDRAM budget is a listed miss: its outputs and read capture
+are fabric flip-flops, not the I/O registers the budget assumed, and the routed fabric delays
+take the setup slack of commands (2.4 ns) and read data (0.6 ns) below zero before the clock
+insertion delay, which nextpnr does not report, is counted. Placing those flip-flops in the I/O
+cells would remove the routed delay from both budgets.
 
 Open Items
 ==========

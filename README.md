@@ -20,90 +20,149 @@ The test command, which .ci/run calls, is
 make test
 ```
 
-It lints every unit and the whole design with Verilator, runs the model's tests, the unit
-testbenches and probes, the top-level testbench (twelve scenarios against the model's frames),
-synthesizes the whole design with synth_ecp5, packs it against constr/bf_top.lpf with nextpnr, and
-runs the planted-fault check (flow/mutants.py, table in flow/mutants.tsv). It needs yosys with
-read_slang, nextpnr-ecp5 with the Trellis database, Verilator 5, Icarus Verilog and Python 3 with
-numpy, pytest and docutils (.ci/run installs the Python packages). Make `build/` a link to a folder
-outside the checkout if the build should survive it.
+It lints every unit and the whole design with Verilator, runs the model's tests and the flow
+script tests, the unit testbenches and probes, the top-level testbench (27 runs against the
+model's frames, with drifting clocks, every reset alone, stalls and errors; two of them are known
+misses that pass only while they fail exactly as listed), synthesizes the whole design with
+synth_ecp5, packs it against constr/bf_top.lpf with nextpnr, and runs the planted-fault check
+(flow/mutants.py, table in flow/mutants.tsv). It needs yosys with read_slang, nextpnr-ecp5 with the
+Trellis database, Verilator 5, Icarus Verilog and Python 3 with numpy, pytest and docutils
+(.ci/run installs the Python packages). Make `build/` a link to a folder outside the checkout if
+the build should survive it; each stage is redone when the content of its inputs changes.
 
 Runs outside CI:
 
 | Command | What it makes |
 |---|---|
-| `make pnr SEED=n` | full place and route of the whole design on one seed, with a summary and a placement picture in build/pnr/seedn |
-| `make seeds` | synthesis and seeds 1 to 4 side by side |
+| `make pnr SEED=n` | place and route of the whole design on one seed (HeAP placer with the regions of flow/regions.py, router2), with region check, summary and placement picture in build/pnr/seedn |
+| `make seeds` | synthesis, seeds 1 to 4 side by side, and the seed table build/pnr/seeds.md, which fails unless seed 1 and one other meet every check |
+| `make bitstream` | ecppack of the routed configuration of the committed seed |
+| `make io-timing` | routed pad-to-register and register-to-pad delays per interface of the committed seed |
 | `make ooc` | out-of-context timing of every unit against its budget clock |
+| `make resources` | per-unit synthesis figures beside the estimates (doc/unit_resources.inc) |
 | `make accuracy` | delay accuracy over the full 1,024-event table |
 | `make event-timing` | coefficient buffer timing at 4.9 kHz with fetch, refresh and host writes |
-| `make results` | all of the above from committed files |
-| `make bitstream SEED=n` | ecppack of a routed seed |
 | `make test-top-long` | six back-to-back 2,048-sample lines at 4.9 kHz through the top-level testbench |
+| `make test-top-icarus` | four-state run of the short scenario in Icarus with every control output checked |
+| `make coverage` | line coverage of rtl/ over every top-level scenario |
+| `make netlist-smoke` | the short scenario on the synthesized netlist with ECP5 cell models |
+| `make test-top-load` | the whole 1,024-record table load at 50 MHz during fetches at 4.9 kHz (about 6 h) |
+| `make results` | all of the above except the table load, from committed files |
 
 ## Status
 
-Figures come from the runs named, each recorded in runs/ with the commit it was made from.
+Figures come from the runs named, each recorded in runs/ with the commit it was made from. The
+RTL of the routed figures is that of commit 559c540; later commits changed only testbenches, make
+targets, documents and run records.
 
 | Requirement | Status | Figure and source |
 |---|---|---|
 | Delay accuracy, 99.9% of samples beyond the minimum focal depth within 1/8 sample | met | 0 misses of 468,713,472, worst 0.0155 sample (runs/accuracy) |
 | Back-to-back 2,048-sample lines at 4.9 kHz never starve | met | worst margin 140.8 us in the model (runs/event_timing); six lines in Verilator with no underrun, 12,288 frames bit for bit (runs/long-lines) |
-| RTL matches the model bit for bit on short scans | met | every top-level scenario passes, 712 frames of the short case bit for bit (make test-top) |
-| Two modules with different lane skews show equal latency | met in simulation | two_modules scenario, frames of both modules in the same link slot |
-| Latency identical across link, dp and lock-loss resets | met in simulation | link_reset, dp_reset, link_lock scenarios |
-| Realignment within 200 us after AFE standby | met in simulation | 57.6 us with both sides together, 157.6 us with a 100 us side skew (make test-adc) |
-| Units a third faster than their clocks out of context | met except the link | see runs/ooc |
-| Every clock met in the routed whole design | open | first routed run: all clocks met except clk_mem at 99.93 MHz, no hold violation (runs/pnr-first-route); the four seeds with the fix did not finish routing (runs/pnr-seeds) |
-| Seed robustness (committed seed and one of three others) | open | router1 converged on one of three attempts so far (runs/pnr-seeds) |
-| I/O timing budgets | assumed figures only | doc/specification.rst; not checked against routed delays |
-| 90% line coverage, netlist smoke test, Icarus four-state run of the whole design, bitstream | open | release items; coverage and the netlist smoke test not run, the four-state run fails (known issue 8) |
+| RTL matches the model bit for bit on short scans | met | the frames of every top-level run match the model, 712 frames of the short case; the two known misses fail on other checks (make test-top) |
+| Two modules with different lane skews show equal latency | met in simulation | two_modules run, frames of both modules in the same link slot |
+| Latency identical across resets and retraining | met in simulation except adc and RESET_N | link_reset, dp_reset, link_lock, mem_reset, sys_lock and cs_cut runs pass; adc_reset and reset_n are known misses (known issues 12 to 14) |
+| Realignment within 200 us after AFE standby | met in simulation | 58 us with both sides together, 158 us with a 100 us side skew, at most three scan passes (make test-adc, runs/adc-eye-choice) |
+| 1,024-event scan loads in under a second | met in simulation | 0.361 s at 2.906 Mword/s with fetches at 4.9 kHz, 0 words dropped, 64 of 1,024 records run (runs/table-load) |
+| Drifting clocks, stalls and errors in the top-level testbench | met in simulation | drift_within, drift_alarm, host_irregular, host_slow, link_phase, fifo_full, early, lane_error runs |
+| Units a third faster than their clocks out of context | met | every unit on commit 559c540; link core 209.5, 217.2 and 228.8 MHz on seeds 1 to 3 against 200 (runs/ooc) |
+| Every clock met in the routed whole design, hold too | not met | committed seed 1 of commit 559c540: every clock met except clk_dp at 64.56 MHz against 80, no hold violation (runs/pnr-release) |
+| Committed seed and one of three others, all four reported | not met | seed 3 did not place, seeds 2 and 4 had not finished routing at landing (runs/pnr-release) |
+| Routed design fits the device | met | 47,791 of 83,640 TRELLIS_COMB, 1,348 RAM write slices, 40,484 of 83,640 flip-flops, 143 of 208 EBR, 80 of 156 multipliers on seed 1 (runs/pnr-release, doc/unit_resources.inc) |
+| Line coverage of the RTL, 90% | met on passing runs | 95.9% of 2,142 lines over 26 passing runs; make coverage itself has not completed, known issue 16 (runs/coverage) |
+| Netlist smoke test | met | short scenario on the synthesized netlist, 712 frames bit for bit (runs/netlist-smoke) |
+| Four-state run shows no unknown control output after reset | met | short scenario in Icarus, 19,508 checks passed, 621,038 control-output changes with 0 unknown (runs/icarus-four-state) |
+| Every port has its pin and I/O standard | met | constr/bf_top.lpf and doc/pins.rst from one plan (make test-pinplan) |
+| Every clock crossing listed, synchronized and bounded | not met | every crossing has a row and a bound; on seed 1 all are inside their bounds except dp to mem, 12.11 ns against 10.00 (runs/pnr-release) |
+| Interface timing budgets with assumed figures marked | not met | routed delays of seed 1 in the budgets; the SDRAM setup margins are negative (-0.06 ns commands, -0.81 ns read data), no figure for the ADC, link and SD_CLK paths (specification, Routed I/O delays) |
+| Bitstream packs | met | ecppack of seed 1 of commit 559c540 (make bitstream; the bitstream is not committed) |
 | Dynamic receive aperture (release 2) | not built | |
+
+Release 1.0 is not made: clk_dp misses 80 MHz on the committed seed (64.56 MHz, the dp reset
+fan-out), no second seed has been reported, the dp to mem crossing exceeds its bound and the
+SDRAM budget has negative margins. The figures of this table come from the commits named in
+their runs; the routed figures from commit 559c540.
 
 ## Known issues
 
-1. The only routed run of the whole design (seed 1 of the first netlist) missed clk_mem by
-   0.07 ns; the register stage that fixes that path is in, but its four seeds had not finished
-   routing (router1 still had about 50,000 arcs in conflict after 88 minutes, and router2 was
-   left with 8,480 overused wires after nine iterations). Routing congestion is the open problem:
-   next are quadrant regions and the generator rings in distributed RAM.
-2. The link core misses its out-of-context budget of 200 MHz on seed 1 (197.7 MHz on the ring
-   read into the slot match; seed 2 reaches 214.9 MHz). In the whole design the link clock met
-   150 MHz with 177.2 MHz.
-3. The ADC receiver uses about 2.8 times its LUT estimate (about 8,860 LUTs), the host port
-   exceeds its estimate, and the delay generators hold about 25,900 flip-flops in their
-   accumulator rings; the whole design uses 70% of the flip-flops.
-4. One CLKDIVF per side clocks the IDDRX2F cells of both banks of the side; the routed run
-   accepted it, and no hardware has shown it.
+1. clk_dp misses 80 MHz in the routed design. Three well-founded attempts each removed the cause
+   that the previous one showed: the generator state moved to distributed RAM and the quadrant
+   regions (congestion), the broadcast and tag copies kept through synthesis (47.58 MHz from a
+   merged broadcast register), the host read multiplexer fed from local status copies (59.93
+   MHz). The best figure is 64.56 MHz on the committed seed 1 of commit 559c540, all other clocks
+   met and no hold violation. The limit is the dp reset: synthesis merged the units' local reset
+   registers into one flip-flop, whose rst_dp net takes 14.81 ns across the die. Keeping a reset
+   register per unit and quadrant, as done for the broadcast copies, should close it; it was not
+   run. Seed 3 did not place, and seeds 2 and 4 had not finished routing at landing.
+2. The HeAP placer holds all but 172 constrained cells to their regions on seed 1; 144 of them
+   belong to the centre region, which the quadrant regions overlap and which filled to 75%. The
+   static placer left 306 outside. The dp to mem crossing takes 12.11 ns against its 10.00 ns
+   bound on seed 1; its path was not examined.
+3. The ADC receivers use 2,503 LUT sites per side against 1,600 estimated, after their training
+   engines were shared per side; the dp side of the unit retimes every lane frame in flip-flops.
+   The host port uses 2,279 against 1,800, because the 64 gains and 16 AFE command words are
+   registers read through one multiplexer (doc/unit_resources.inc).
+4. One CLKDIVF per side clocks the IDDRX2F cells of both banks of the side; the routed runs accept
+   it, and no hardware has shown it.
 5. nextpnr 0.11.1 needs two workarounds: a zero-tap DELAYF on every link output, so that edge
    clocks are promoted in an order that gives the bridged right ADC bit clock ECLK0 of banks 2 and
    3, and an open CLK1 on each ECLKBRIDGECS.
-6. The SDRAM read capture relies on assumed pad and board delays (0.6 ns setup margin in the
-   budget); the SDRAM part is not chosen.
-7. After PLL_LINK locks, the link can send a few misaligned frames before idle frames; receivers
-   see them as CRC errors.
-8. Icarus 13 cannot yet build the whole design: four tag-array constructs in rtl/dp stop its
-   elaborator. With temporary copies of those files the four-state run of the short scenario
-   reached its end with every control output known after reset, but every frame came out invalid
-   and the coefficient words decoded with ECC errors (700 corrected, 1,945 uncorrectable), a
-   fault between the SDRAM and the generators that Verilator does not show and that is not yet
-   found. Four-state runs exist and pass for the host, mem, link and gen units alone.
-9. The minimum segment length measured in the RTL is 19 samples against the specified 32, and the
-    minimum trigger spacing is the previous line plus 68 slots against the specified 80; both
+6. The SDRAM outputs and read capture are fabric flip-flops, not the I/O registers the budget
+   assumed, and the DQ enable passes through a LUT. With the routed fabric delays of seed 1 the
+   setup margins are -0.06 ns for commands and -0.81 ns for read data, before the clock insertion
+   delay that nextpnr does not report; the SDRAM part is not chosen, so its figures stay assumed.
+7. After a link reset the link stays low until the slot grid is found, which took 27.6 to 34.8
+   slots in the unit runs but has no proven bound; a grid reload after a dp reset or a TRIG phase
+   move can still cut the frame on the wire.
+8. The four-state run covers the short scenario of one module, judges the outputs of bf_top only
+   and starts 2 us after RESET_N; the netlist smoke test is zero-delay and two-state, and runs the
+   short scenario only.
+9. Verilator 5.046 evaluates the right-hand side of a delayed non-blocking assignment when the
+   delay ends, so the DELAYF model gives wrong samples at taps of about one bit period and the
+   delayed REFCLK_LINK of link_phase_late is 12.1 ns instead of 37.1 ns. In simulation the frames
+   stay exact up to 0.5 ns of clock-to-data drift and fail at 0.7 ns, so the trained sampling
+   point sits 0.35 to 0.55 ns off centre against the 0.05 ns of the capture budget.
+10. The minimum segment length measured in the RTL is 19 samples against the specified 32, and
+    the minimum trigger spacing is the previous line plus 68 slots against the specified 80; both
     leave margin, and the specification keeps its figures.
-10. The event numbers restart at 0 after a dp reset, and a dp reset forces a full retrain of the
-    lanes (about 57 us of invalid frames plus LATENCY + 64 slots).
+11. The event numbers restart at 0 after a dp reset, and a dp reset forces a full retrain of the
+    lanes (about 58 us of invalid frames plus LATENCY + 64 slots).
+12. An adc reset sets the capture alarms of both sides once TRIG has set the slot phase, because
+    the side's aligned flag is cleared on the adc clock that the wake controller has stopped
+    (adc_reset run, a known miss).
+13. An access whose CS_N falls one dp cycle after RESET_N rises is ignored, because rst_cfg is
+    released 25 to 37 ns after the pin; the required lead is not specified (reset_n run, a known
+    miss).
+14. RESET_N repeats the 100 us SDRAM power-up wait without refresh, so the table does not survive
+    it and the SDRAM model reports 8 refreshes owed (reset_n run, a known miss).
+15. The whole-table load run (make test-top-load, about 6 h) has not been run; the load time comes
+    from 64 of the 1,024 records. The longest refresh gap during that load was 12.93 us against
+    the 12.99 us limit.
+16. make coverage has not completed a passing run: adc_reset and reset_n fail as listed above,
+    and the load_full scenario alone runs for hours. Its 95.9% counts only the 26 runs that passed.
+17. A fourth ADC scan pass is still possible when a lane's third centre lies more than 8 taps from
+    both earlier ones or its eye is missing in one pass; it takes realignment to 114.2 us after
+    the second clock return, which fits a side skew of up to 85.8 us only. Review findings 31 to
+    35 (AFE lag behind the later bit clock, an underrun after a phase move during an arm, a double
+    SATURATIONS count around hold cycles, an unbudgeted verification retry and the rounding of
+    WAKE_TIME) are open.
+18. nextpnr 0.11.1 prints hold violations only when there are some, so the summary reads zero
+    from a complete final timing section and cannot tell a hold analysis that did not run.
+19. REFCLK_LINK is specified to carry the same reference as REFCLK_SYS; no frequency offset was
+    run.
+20. make results has not been run from a clean checkout; its figures come from the separate runs
+    named above.
 
 ## Layout
 
 | Path | Content |
 |---|---|
 | rtl/ | SystemVerilog by unit: adc, gen, dp, link, mem, host, top, shared package and cells |
-| sim/ecp5/ | simulation models of the ECP5 clock and I/O primitives |
+| sim/ecp5/, sim/netlist/ | simulation models of the ECP5 clock and I/O primitives, and of the block RAM, multiplier and ODDRX1F cells for the netlist run |
 | tb/ | unit testbenches, probes, top-level testbench and its models |
 | model/ | bit-exact model, scan-table generator, accuracy and event-timing runs |
 | tests/ | model tests, pin-plan tests and the generated cases in tests/cases |
 | constr/ | the LPF, generated by flow/pinplan.py |
-| flow/ | pin plan, utilization and log checks, routed-run summary, planted faults |
+| flow/ | pin plan, utilization and log checks, region script, routed-run summary, seed table, routed I/O delays, unit resources, coverage report, planted faults |
 | runs/ | records of the runs that decided something |
 | mk/ | the make fragments of each area |
