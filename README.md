@@ -67,7 +67,7 @@ targets, documents and run records.
 | Drifting clocks, stalls and errors in the top-level testbench | met in simulation | drift_within, drift_alarm, host_irregular, host_slow, link_phase, fifo_full, early, lane_error runs |
 | Units a third faster than their clocks out of context | met | every unit on commit 559c540; link core 209.5, 217.2 and 228.8 MHz on seeds 1 to 3 against 200 (runs/ooc) |
 | Every clock met in the routed whole design, hold too | not met | committed seed 1 of commit 559c540: every clock met except clk_dp at 64.56 MHz against 80, no hold violation (runs/pnr-release) |
-| Committed seed and one of three others, all four reported | not met | seed 3 did not place, seeds 2 and 4 had not finished routing at landing (runs/pnr-release) |
+| Committed seed and one of three others, all four reported | not met | seed 3 did not place, seeds 2 and 4 were left with 11,740 and 13,140 overused wires after 15 and 17 router2 iterations (runs/pnr-release) |
 | Routed design fits the device | met | 47,791 of 83,640 TRELLIS_COMB, 1,348 RAM write slices, 40,484 of 83,640 flip-flops, 143 of 208 EBR, 80 of 156 multipliers on seed 1 (runs/pnr-release, doc/unit_resources.inc) |
 | Line coverage of the RTL, 90% | met on passing runs | 95.9% of 2,142 lines over 26 passing runs; make coverage itself has not completed, known issue 16 (runs/coverage) |
 | Netlist smoke test | met | short scenario on the synthesized netlist, 712 frames bit for bit (runs/netlist-smoke) |

@@ -13,8 +13,8 @@ Seed 1 placed in about 30 minutes and routed in 539 s. Every clock met its const
 clk_dp, there was no hold violation, and the bitstream packed from its configuration (ecppack
 --compress, 1,464,991 bytes, not committed). Seed 3 stopped in placement ("Unable to find legal
 placement for cell 'adc.dp.capture_right.alarm_seen_TRELLIS_FF_Q' ... after 10001 attempts").
-Seeds 2 and 4 were still in router2 when this record was written (iteration 10 to 13, about
-11,000 overused wires) and are not reported.
+Seeds 2 and 4 were still in router2 when this record was written, at iterations 15 and 17 with
+11,740 and 13,140 overused wires and no downward trend, and are counted as failed.
 
 | Clock | Target MHz | Seed 1 MHz |
 |---|---|---|
