@@ -395,6 +395,10 @@ a line are applied as listed below. Writes to registers not listed take effect a
    * - DECISION_EDGE, AFE_PIPE
      - Applied to the next frame, so the sample index of a running line can jump. They are
        changed only with enable low.
+   * - CONTROL adc_test
+     - Taken by each side's sample logic one dp cycle after the write, and applied from the next
+       sample taken, so the first slot with the new pattern can be one slot later than without
+       that cycle.
    * - AFE_CMD, AFE_CMD_COUNT, AFE_PATTERN_ON, AFE_PATTERN_OFF, WAKE_TIMEOUT
      - Used by the next training.
    * - TABLE_ADDR

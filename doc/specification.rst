@@ -320,6 +320,12 @@ sample_valid on phase 1, and gets the sample index s + 1 - 4 - AFE_PIPE (INDEX_O
 RTL). With DECISION_EDGE 0 and the simulated arrival, the sample taken at REFCLK edge i gets
 index i and is written in slot i + AFE_PIPE + 4.
 
+Each side holds its own copy of the slot phase, registered from the value the slot timer takes
+at the next edge, so it equals the slot phase in every cycle. The window enables, the sample
+enables, the sample index and the test pattern choice of a side come from that side's copies, so
+none of their nets crosses the die. The test pattern choice of a side follows CONTROL adc_test one
+dp cycle later, which moves the first slot of a new pattern by at most one slot.
+
 Ticks e - 1 and e, next to the decision edge, raise the side's alarm, as does a window with no
 frame or with two, because there the index could differ between modules. The other two ticks
 are quiet and span 25 ns. They must hold the spread of arrival between modules and the shift of
@@ -724,6 +730,13 @@ stretched to 16 dp cycles, and rst_dp lasts at least 3 dp cycles from any source
 The reset signals, their sources and their synchronizers are listed below. A reset_sync has three
 flops. It asserts its output as soon as a source is asserted and releases it on the third edge of
 its clock after the last source is released.
+
+The rst_dp synchronizer (reset_sync_fanout) builds its last flop once for each unit: the ADC wake
+and sample logic, the left side and the right side dp logic, the generators, the datapath, the
+link core and the host port each take their own copy, and a further copy drives the logic of the
+top level and the dp to mem synchronizer. Every copy is set by the same sources and takes the same
+second flop, so all copies are equal in every cycle (checked at every dp edge and every change in
+test-probe-clock-reset), and no single flop drives the synchronous resets of the whole die.
 
 ============== ============ =========================================== ================================
 Reset          Clock        Sources                                     Synchronizer

@@ -9,21 +9,27 @@ import re
 import sys
 
 # ---------------------------------------------------------------- regions
-# Inclusive nextpnr tile coordinates. The die spans X 0 to 126 and Y 0 to 95,
-# Y = 0 at the top, with the I/O ring on the outer rows and columns. The
-# quadrants split at X = 63 and Y = 48. EBR rows lie at Y 22, 46, 70 and 82,
-# multiplier rows at Y 10, 34 and 58.
+# Inclusive nextpnr tile coordinates. Logic tiles span X 2 to 124 and Y 2 to
+# 93, Y = 0 at the top, with the I/O ring on the outer rows and columns. EBR
+# rows lie at Y 22, 46, 70 and 82, multiplier rows at Y 10, 34 and 58.
+#
+# The regions do not overlap: a tile belongs to the first region below whose
+# rectangle holds it, so a quadrant is its rectangle less the tiles of the
+# side, link, mem, host and centre regions inside it. The quadrants split at
+# X = 63 and Y = 58, below the middle, because the host, mem and link regions
+# take the top rows of the upper quadrants; the lower quadrants keep the only
+# lower multiplier row (Y 58) and the EBR rows Y 70 and 82.
 REGIONS = {
-    "q0":     (1, 1, 62, 47),
-    "q1":     (63, 1, 125, 47),
-    "q2":     (1, 48, 62, 94),
-    "q3":     (63, 48, 125, 94),
-    "centre": (44, 30, 82, 64),
-    "link":   (86, 1, 125, 36),
-    "mem":    (74, 1, 125, 24),
-    "host":   (1, 1, 40, 30),
-    "left":   (1, 1, 28, 94),
-    "right":  (98, 1, 125, 94),
+    "left":   (2, 2, 11, 93),
+    "right":  (115, 2, 124, 93),
+    "mem":    (73, 2, 114, 9),
+    "link":   (95, 11, 114, 21),
+    "host":   (44, 2, 72, 21),
+    "centre": (50, 38, 76, 57),
+    "q0":     (2, 2, 62, 57),
+    "q1":     (63, 2, 124, 57),
+    "q2":     (2, 58, 62, 93),
+    "q3":     (63, 58, 124, 93),
 }
 
 # ---------------------------------------------------------------- cell rules
@@ -68,9 +74,16 @@ def region_of(name):
     return rule_of(name)[1]
 
 
+def owner(x, y):
+    """The region that owns tile (x, y), or None outside every region."""
+    for region, (x0, y0, x1, y1) in REGIONS.items():
+        if x0 <= x <= x1 and y0 <= y <= y1:
+            return region
+    return None
+
+
 def inside(region, x, y):
-    x0, y0, x1, y1 = REGIONS[region]
-    return x0 <= x <= x1 and y0 <= y <= y1
+    return owner(x, y) == region
 
 
 # ---------------------------------------------------------------- nextpnr pre-place
@@ -94,8 +107,21 @@ def majority(votes):
 
 
 def apply(ctx):
-    for region, (x0, y0, x1, y1) in REGIONS.items():
-        ctx.createRectangularRegion(region, x0, y0, x1, y1)
+    # Each region starts empty and takes the fabric bels of the tiles it owns.
+    for region in REGIONS:
+        ctx.createRectangularRegion(region, 1, 1, 0, 0)
+    bels = {region: 0 for region in REGIONS}
+    for bel in ctx.getBels():
+        if ctx.getBelType(bel) not in FABRIC_TYPES:
+            continue
+        loc = ctx.getBelLocation(bel)
+        region = owner(loc.x, loc.y)
+        if region is not None:
+            ctx.addBelToRegion(region, bel)
+            bels[region] += 1
+    for region, count in bels.items():
+        if count == 0:
+            raise RuntimeError(f"region {region} owns no fabric bel")
 
     cells = {}
     for name, cell in ctx.cells:
@@ -181,9 +207,8 @@ NO_LOGIC_ROWS = {0, 10, 22, 34, 46, 58, 70, 82, 95}
 
 
 def logic_sites(region):
-    x0, y0, x1, y1 = REGIONS[region]
-    rows = sum(1 for y in range(y0, y1 + 1) if y not in NO_LOGIC_ROWS)
-    return 8 * rows * (x1 - x0 + 1)
+    return 8 * sum(1 for x in range(2, 125) for y in range(2, 94)
+                   if y not in NO_LOGIC_ROWS and owner(x, y) == region)
 
 
 def check(json_path):
@@ -209,8 +234,9 @@ def check(json_path):
             raise SystemExit(f"unparsed placement {bel} of {name}")
         x, y = int(match.group(1)), int(match.group(2))
         if cell["type"] in ("TRELLIS_COMB", "TRELLIS_RAMW"):
-            for region in REGIONS:
-                used[region] += inside(region, x, y) * (2 if cell["type"] == "TRELLIS_RAMW" else 1)
+            tile_owner = owner(x, y)
+            if tile_owner is not None:
+                used[tile_owner] += 2 if cell["type"] == "TRELLIS_RAMW" else 1
         region = cell.get("attributes", {}).get("REGION")
         if region is None:
             continue

@@ -10,6 +10,9 @@ lint_off -rule ZERODLY -file "sim/ecp5/*"
 // unused PLL outputs are left open
 lint_off -rule PINMISSING -file "rtl/top/clock_reset.sv"
 
+// the dp reset also sets the dp to mem reset synchronizer asynchronously
+lint_off -rule SYNCASYNCNET -file "rtl/common/reset_sync_fanout.sv"
+
 // CS_N clears the sck shift logic asynchronously and is sampled in dp
 lint_off -rule SYNCASYNCNET -file "rtl/top/bf_top.sv" -match "*host_cs_n*"
 

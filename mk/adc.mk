@@ -10,6 +10,7 @@ ADC_RTL    := rtl/adc/adc_lane.sv \
               rtl/adc/adc_rx.sv \
               rtl/adc/adc_side.sv \
               rtl/adc/adc_capture.sv \
+              rtl/adc/adc_sample_side.sv \
               rtl/adc/adc_clock_monitor.sv \
               rtl/adc/adc_spi.sv \
               rtl/adc/adc_wake.sv \

@@ -7,6 +7,7 @@
 lint_off -rule UNUSEDPARAM -file "*/bf_pkg.sv"
 lint_off -rule UNUSEDSIGNAL -file "*/adc_wake.sv" -match "*'cfg'*"
 lint_off -rule UNUSEDSIGNAL -file "*/adc_wake.sv" -match "*'command'*"
+lint_off -rule UNUSEDSIGNAL -file "*/adc_sample_side.sv" -match "*'cfg'*"
 
 // The heartbeat counter has a power-up value instead of a reset, so that it
 // keeps running while the side is held in reset.

@@ -6,7 +6,7 @@ module adc_capture #(
 ) (
   input  logic                   clk,
   input  logic                   rst,
-  input  logic [1:0]             phase,
+  input  logic [1:0]             phase_next,
   input  logic [1:0]             decision_edge,
   input  logic                   side_aligned,
 
@@ -19,6 +19,17 @@ module adc_capture #(
   output logic [1:0]             arrival_phase,
   output logic                   alarm
 );
+
+  // ---------------------------------------------------------------- slot phase
+  // This side's own copy of the slot phase, equal to it in every cycle, so
+  // that the window enables of the frame registers stay on this side of the
+  // die (flow.mk keeps every register named *_copy through synthesis).
+  logic [1:0] phase_copy;
+  logic [1:0] phase;
+
+  always_ff @(posedge clk) phase_copy <= phase_next;
+
+  assign phase = phase_copy;
 
   // ---------------------------------------------------------------- arrival
   // The frames change once per slot and are taken two to three dp cycles
@@ -37,6 +48,8 @@ module adc_capture #(
   assign arrive = toggle_sync ^ toggle_seen;
 
   // ---------------------------------------------------------------- capture
+  // The frame words carry no reset: they are used only with retimed_valid,
+  // which is set only at a window close after an arrival has loaded them.
   logic [LANES-1:0][23:0] captured;
   logic                   captured_fresh;
   logic [1:0]             arrivals;
@@ -48,17 +61,14 @@ module adc_capture #(
   assign alarm_tick   = phase == decision_edge || phase == decision_edge - 2'd1;
 
   always_ff @(posedge clk) begin
+    if (arrive) captured <= frames;
     if (rst) begin
-      captured       <= '0;
       captured_fresh <= 1'b0;
       arrivals       <= '0;
       arrival_phase  <= '0;
       alarm_seen     <= 1'b0;
     end else begin
-      if (arrive) begin
-        captured      <= frames;
-        arrival_phase <= phase;
-      end
+      if (arrive) arrival_phase <= phase;
 
       // A frame arriving on the closing tick already belongs to the next window.
       if (window_close) begin
@@ -75,12 +85,11 @@ module adc_capture #(
 
   // ---------------------------------------------------------------- retime at the decision edge
   always_ff @(posedge clk) begin
+    if (window_close) retimed <= captured;
     if (rst) begin
-      retimed       <= '0;
       retimed_valid <= 1'b0;
       alarm         <= 1'b0;
     end else if (window_close) begin
-      retimed       <= captured;
       retimed_valid <= side_aligned && captured_fresh && arrivals == 2'd1;
       alarm         <= side_aligned && (alarm_seen || arrivals != 2'd1);
     end

@@ -6,10 +6,13 @@ module adc_dp #(
 ) (
   input  logic                   clk_dp,
   input  logic                   rst_dp,
+  input  logic                   rst_dp_left,
+  input  logic                   rst_dp_right,
   input  logic                   rst_cfg,
   input  bf_pkg::cfg_t           cfg,
   input  logic [4:0]             command,
   input  logic [1:0]             phase,
+  input  logic [1:0]             phase_next,
   input  logic [15:0]            slot,
 
   // side status and frames, raw from the adc clocks
@@ -89,8 +92,8 @@ module adc_dp #(
 
   adc_capture #(.LANES(LANES_LEFT)) capture_left (
     .clk           (clk_dp),
-    .rst           (rst_dp),
-    .phase         (phase),
+    .rst           (rst_dp_left),
+    .phase_next    (phase_next),
     .decision_edge (cfg.decision_edge),
     .side_aligned  (side_aligned_left),
     .frames        (frames_left),
@@ -103,8 +106,8 @@ module adc_dp #(
 
   adc_capture #(.LANES(LANES_RIGHT)) capture_right (
     .clk           (clk_dp),
-    .rst           (rst_dp),
-    .phase         (phase),
+    .rst           (rst_dp_right),
+    .phase_next    (phase_next),
     .decision_edge (cfg.decision_edge),
     .side_aligned  (side_aligned_right),
     .frames        (frames_right),
@@ -115,25 +118,10 @@ module adc_dp #(
     .alarm         (adc_stat.alarm_right)
   );
 
-  // ---------------------------------------------------------------- element order
-  // Module lane x is lane x%8 of AFE x/8, which carries channels 2j and 2j+1
-  // of the quadrant that AFE digitizes.
-  function automatic int element_number(input int module_lane, input int second);
-    int converter, channel, quadrant;
-    converter = module_lane / 8;
-    channel   = 2 * (module_lane % 8) + second;
-    quadrant  = (converter == 1) ? 2 : (converter == 2) ? 1 : converter;
-    return 8 * (4 * (quadrant / 2) + channel / 4) + 4 * (quadrant % 2) + channel % 4;
-  endfunction
-
-  logic [31:0][23:0] lane_frames;
-  logic [31:0]       lane_valid;
-
-  assign lane_frames = {retimed_right, retimed_left};
-  assign lane_valid  = {{14{valid_right}}, {18{valid_left}}};
-
   // ---------------------------------------------------------------- sample output
   // Taken on slot phase 0, so sample_valid is high on phase 1 of every slot.
+  // The samples of each side are taken by that side's own registers
+  // (adc_sample_side), lanes 0 to 17 on the left and 18 to 31 on the right.
   logic [15:0] index_next;
   logic        take;
 
@@ -158,26 +146,37 @@ module adc_dp #(
     end
   end
 
-  for (genvar x = 0; x < 32; x++) begin : lane_out
-    for (genvar half = 0; half < 2; half++) begin : channel_out
-      localparam int E = element_number(x, half);
-      logic [11:0] test_value;
+  logic [LANES_LEFT-1:0][1:0][SAMPLE_BITS-1:0]  samples_left;
+  logic [LANES_RIGHT-1:0][1:0][SAMPLE_BITS-1:0] samples_right;
 
-      // test patterns
-      always_comb begin
-        case (cfg.adc_test)
-          2'd1:    test_value = {6'(E), index_next[5:0]};
-          2'd2:    test_value = index_next[11:0];
-          2'd3:    test_value = index_next[0] ? 12'h800 : 12'h7FF;
-          default: test_value = lane_frames[x][23 - 12 * half -: 12];
-        endcase
-      end
+  adc_sample_side #(.LANES(LANES_LEFT), .FIRST_LANE(0), .INDEX_OFFSET(INDEX_OFFSET)) out_left (
+    .clk          (clk_dp),
+    .rst          (rst_dp_left),
+    .cfg          (cfg),
+    .phase_next   (phase_next),
+    .slot         (slot),
+    .frames       (retimed_left),
+    .frames_valid (valid_left),
+    .samples      (samples_left)
+  );
 
-      // A missing frame is cleared through the register reset, which keeps
-      // the pattern choice to one LUT per bit.
-      always_ff @(posedge clk_dp) begin
-        if (rst_dp || (take && !lane_valid[x] && cfg.adc_test == 2'd0)) sample_data[E] <= '0;
-        else if (take)                                                   sample_data[E] <= test_value;
+  adc_sample_side #(.LANES(LANES_RIGHT), .FIRST_LANE(LANES_LEFT), .INDEX_OFFSET(INDEX_OFFSET)) out_right (
+    .clk          (clk_dp),
+    .rst          (rst_dp_right),
+    .cfg          (cfg),
+    .phase_next   (phase_next),
+    .slot         (slot),
+    .frames       (retimed_right),
+    .frames_valid (valid_right),
+    .samples      (samples_right)
+  );
+
+  for (genvar x = 0; x < LANES; x++) begin : lane_map
+    for (genvar half = 0; half < 2; half++) begin : channel_map
+      if (x < LANES_LEFT) begin : left
+        assign sample_data[adc_element(x, half)] = samples_left[x][half];
+      end else begin : right
+        assign sample_data[adc_element(x, half)] = samples_right[x - LANES_LEFT][half];
       end
     end
   end

@@ -19,10 +19,13 @@ module adc_top #(
 
   input  logic               clk_dp,
   input  logic               rst_dp,
+  input  logic               rst_dp_left,
+  input  logic               rst_dp_right,
   input  logic               rst_cfg,
   input  bf_pkg::cfg_t       cfg,
   input  logic [4:0]         command,
   input  logic [1:0]         phase,
+  input  logic [1:0]         phase_next,
   input  logic [15:0]        slot,
 
   output logic               sample_valid,
@@ -101,10 +104,13 @@ module adc_top #(
   adc_dp #(.SETTLE_CYCLES(SETTLE_CYCLES)) dp (
     .clk_dp          (clk_dp),
     .rst_dp          (rst_dp),
+    .rst_dp_left     (rst_dp_left),
+    .rst_dp_right    (rst_dp_right),
     .rst_cfg         (rst_cfg),
     .cfg             (cfg),
     .command         (command),
     .phase           (phase),
+    .phase_next      (phase_next),
     .slot            (slot),
     .heartbeat_left  (heartbeat_left),
     .heartbeat_right (heartbeat_right),

@@ -18,6 +18,7 @@ module gen_sequencer
   input  logic [35:0]       evt_wdata,
 
   output logic [1:0]        phase,
+  output logic [1:0]        phase_next,
   output logic [15:0]       slot,
   output bus_t              bus [4],
   output tag_t              tap_tag,
@@ -54,6 +55,7 @@ module gen_sequencer
     .rst         (rst_dp),
     .trig_in     (trig_in),
     .phase       (phase),
+    .phase_next  (phase_next),
     .slot        (slot),
     .trigger     (trigger),
     .skew        (skew),

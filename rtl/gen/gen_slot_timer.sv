@@ -6,6 +6,7 @@ module gen_slot_timer (
   input  logic        rst,
   input  logic        trig_in,
   output logic [1:0]  phase,
+  output logic [1:0]  phase_next,
   output logic [15:0] slot,
   output logic        trigger,
   output logic [1:0]  skew,
@@ -34,12 +35,19 @@ module gen_slot_timer (
   // ---------------------------------------------------------------- phase and slot
   // The first trigger after reset sets the phase without an error, because
   // the free-running phase has no relation to REFCLK until then. Every later
-  // move gives one phase_error pulse.
+  // move gives one phase_error pulse. phase_next is the value phase takes at
+  // the next edge, so that a unit far from here can hold its own copy of phase
+  // in a register of its own, equal to phase in every cycle.
   logic locked;
 
+  always_comb begin
+    if (rst || rise) phase_next = 2'd0;
+    else             phase_next = phase + 2'd1;
+  end
+
   always_ff @(posedge clk) begin
+    phase <= phase_next;
     if (rst) begin
-      phase       <= 2'd0;
       slot        <= '0;
       trigger     <= 1'b0;
       skew        <= 2'd0;
@@ -50,11 +58,9 @@ module gen_slot_timer (
       skew        <= rise ? phase + 2'd1 : 2'd0;
       phase_error <= rise && locked && phase != 2'd3;
       if (rise) begin
-        phase  <= 2'd0;
         slot   <= slot + 16'd1;
         locked <= 1'b1;
       end else begin
-        phase <= phase + 2'd1;
         if (phase == 2'd3) slot <= slot + 16'd1;
       end
     end

@@ -15,6 +15,7 @@ module gen_top
   input  logic [35:0]                         evt_wdata,
 
   output logic [1:0]                          phase,
+  output logic [1:0]                          phase_next,
   output logic [15:0]                         slot,
   output logic [ELEMENTS-1:0][D_INT-1:0]      tap_addr,
   output logic [ELEMENTS-1:0][FRAC_BITS-1:0]  tap_frac,
@@ -44,6 +45,7 @@ module gen_top
     .evt_addr          (evt_addr),
     .evt_wdata         (evt_wdata),
     .phase             (phase),
+    .phase_next        (phase_next),
     .slot              (slot),
     .bus               (bus),
     .tap_tag           (tap_tag),

@@ -19,6 +19,17 @@ package bf_pkg;
   localparam int T_INIT        = 80;
   localparam int MIN_SEGMENT   = 32;
 
+  // ---------------------------------------------------------------- dp reset copies
+  // One copy of the dp reset per unit, from the last stage of its synchronizer.
+  localparam int RST_DP_ADC    = 0;
+  localparam int RST_DP_LEFT   = 1;
+  localparam int RST_DP_RIGHT  = 2;
+  localparam int RST_DP_GEN    = 3;
+  localparam int RST_DP_DATA   = 4;
+  localparam int RST_DP_LINK   = 5;
+  localparam int RST_DP_HOST   = 6;
+  localparam int RST_DP_UNITS  = 7;
+
   // ---------------------------------------------------------------- fixed point
   localparam int D_INT         = 11;
   localparam int D_FRAC        = 23;
@@ -123,6 +134,17 @@ package bf_pkg;
     logic        grid_alarm;
     logic [15:0] stale_slots;
   } link_stat_t;
+
+  // ---------------------------------------------------------------- ADC lanes to elements
+  // Module lane x is lane x%8 of AFE x/8, which carries channels 2j and 2j+1
+  // of the quadrant that AFE digitizes.
+  function automatic int adc_element(input int module_lane, input int second);
+    int converter, channel, quadrant;
+    converter = module_lane / 8;
+    channel   = 2 * (module_lane % 8) + second;
+    quadrant  = (converter == 1) ? 2 : (converter == 2) ? 1 : converter;
+    return 8 * (4 * (quadrant / 2) + channel / 4) + 4 * (quadrant % 2) + channel % 4;
+  endfunction
 
   // ---------------------------------------------------------------- SECDED (72,64)
   // Hamming position of a data bit: the integers from 3 up that are not powers of two

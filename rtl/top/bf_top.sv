@@ -46,6 +46,7 @@ module bf_top (
   logic rst_cfg, rst_dp, rst_mem, rst_link, rst_mem_in_dp, rst_dp_in_mem, rst_power;
   logic pll_sys_lost, pll_link_lost;
   logic [4:0] command;
+  logic [RST_DP_UNITS-1:0] rst_dp_unit;
 
   clock_reset clocks (
     .refclk_sys    (refclk_sys),
@@ -59,6 +60,7 @@ module bf_top (
     .eclk_link     (eclk_link),
     .rst_cfg       (rst_cfg),
     .rst_dp        (rst_dp),
+    .rst_dp_unit   (rst_dp_unit),
     .rst_mem       (rst_mem),
     .rst_link      (rst_link),
     .rst_mem_in_dp (rst_mem_in_dp),
@@ -77,6 +79,7 @@ module bf_top (
   link_stat_t link_stat;
 
   logic [1:0]  phase;
+  logic [1:0]  phase_next;
   logic [15:0] slot;
 
   logic                                  sample_valid;
@@ -125,11 +128,14 @@ module bf_top (
     .bclk_r       (bclk_r),
     .fclk_r       (fclk_r),
     .clk_dp       (clk_dp),
-    .rst_dp       (rst_dp),
+    .rst_dp       (rst_dp_unit[RST_DP_ADC]),
+    .rst_dp_left  (rst_dp_unit[RST_DP_LEFT]),
+    .rst_dp_right (rst_dp_unit[RST_DP_RIGHT]),
     .rst_cfg      (rst_cfg),
     .cfg          (cfg),
     .command      (command),
     .phase        (phase),
+    .phase_next   (phase_next),
     .slot         (slot),
     .sample_valid (sample_valid),
     .sample_index (sample_index),
@@ -143,7 +149,7 @@ module bf_top (
   // ---------------------------------------------------------------- events, coefficients, generators
   gen_top gen (
     .clk_dp            (clk_dp),
-    .rst_dp            (rst_dp),
+    .rst_dp            (rst_dp_unit[RST_DP_GEN]),
     .rst_mem_sync      (rst_mem_in_dp),
     .trig_in           (trig),
     .cfg               (cfg),
@@ -151,6 +157,7 @@ module bf_top (
     .evt_addr          (evt_addr),
     .evt_wdata         (evt_wdata),
     .phase             (phase),
+    .phase_next        (phase_next),
     .slot              (slot),
     .tap_addr          (tap_addr),
     .tap_frac          (tap_frac),
@@ -191,7 +198,7 @@ module bf_top (
   // ---------------------------------------------------------------- delay lines, interpolators, tree
   datapath_top datapath (
     .clk_dp       (clk_dp),
-    .rst_dp       (rst_dp),
+    .rst_dp       (rst_dp_unit[RST_DP_DATA]),
     .cfg          (cfg),
     .sample_valid (sample_valid),
     .sample_index (sample_index),
@@ -219,7 +226,7 @@ module bf_top (
 
   link_top link (
     .clk_dp    (clk_dp),
-    .rst_dp    (rst_dp),
+    .rst_dp    (rst_dp_unit[RST_DP_LINK]),
     .phase     (phase),
     .slot      (slot),
     .cfg       (cfg),
@@ -302,7 +309,7 @@ module bf_top (
     .host_io_oe    (host_io_oe),
     .host_io_i     (host_io_i),
     .clk_dp        (clk_dp),
-    .rst_dp        (rst_dp),
+    .rst_dp        (rst_dp_unit[RST_DP_HOST]),
     .rst_cfg       (rst_cfg),
     .clk_mem       (clk_mem),
     .rst_mem       (rst_mem),

@@ -15,6 +15,7 @@ module clock_reset (
 
   output logic       rst_cfg,
   output logic       rst_dp,
+  output logic [bf_pkg::RST_DP_UNITS-1:0] rst_dp_unit,
   output logic       rst_mem,
   output logic       rst_link,
   output logic       rst_mem_in_dp,
@@ -181,7 +182,18 @@ module clock_reset (
   assign link_reset_any = !reset_n || !link_locked;
 
   reset_sync cfg_reset  (.clk(clk_dp),   .rst_in(!reset_n),                                          .rst_out(rst_cfg));
-  reset_sync dp_reset   (.clk(clk_dp),   .rst_in(sys_reset_any  || command_reset[COMMAND_RESET_DP]),   .rst_out(rst_dp));
+  // rst_dp drives the logic of bf_top and the dp to mem synchronizer; each unit
+  // has a copy of its own (RST_DP_* in bf_pkg), equal to rst_dp in every cycle.
+  logic [RST_DP_UNITS:0] rst_dp_copies;
+
+  reset_sync_fanout #(.COPIES(RST_DP_UNITS + 1)) dp_reset (
+    .clk     (clk_dp),
+    .rst_in  (sys_reset_any || command_reset[COMMAND_RESET_DP]),
+    .rst_out (rst_dp_copies)
+  );
+
+  assign rst_dp      = rst_dp_copies[RST_DP_UNITS];
+  assign rst_dp_unit = rst_dp_copies[RST_DP_UNITS-1:0];
   reset_sync mem_reset  (.clk(clk_mem),  .rst_in(sys_reset_any  || command_reset[COMMAND_RESET_MEM]),  .rst_out(rst_mem));
   reset_sync link_reset (.clk(clk_link), .rst_in(link_reset_any || command_reset[COMMAND_RESET_LINK]), .rst_out(rst_link));
 

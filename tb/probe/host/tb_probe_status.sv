@@ -45,6 +45,7 @@ module tb_probe_status;
     .rst         (rst_dp),
     .trig_in     (trig),
     .phase       (phase),
+    .phase_next  (),
     .slot        (slot),
     .trigger     (trigger),
     .skew        (skew),

@@ -31,6 +31,7 @@ module tb_probe_clock_reset;
   logic clk_dp, clk_mem, clk_mem_shift, clk_link, eclk_link;
   logic rst_cfg, rst_dp, rst_mem, rst_link, rst_mem_in_dp, rst_dp_in_mem, rst_power;
   logic pll_sys_lost, pll_link_lost;
+  logic [bf_pkg::RST_DP_UNITS-1:0] rst_dp_unit;
 
   clock_reset clocks (
     .refclk_sys    (refclk),
@@ -44,6 +45,7 @@ module tb_probe_clock_reset;
     .eclk_link     (eclk_link),
     .rst_cfg       (rst_cfg),
     .rst_dp        (rst_dp),
+    .rst_dp_unit   (rst_dp_unit),
     .rst_mem       (rst_mem),
     .rst_link      (rst_link),
     .rst_mem_in_dp (rst_mem_in_dp),
@@ -118,6 +120,19 @@ module tb_probe_clock_reset;
   always @(posedge rst_link) link_reset_rises++;
   always @(posedge rst_cfg) cfg_reset_rises++;
   always @(posedge clk_dp) if (rst_dp) dp_reset_cycles++;
+
+  // Every unit copy of the dp reset equals rst_dp, at each dp edge and at each change of either.
+  int dp_copy_mismatches = 0;
+  int dp_copy_samples = 0;
+  always @(posedge clk_dp or negedge clk_dp or rst_dp or rst_dp_unit) begin
+    #0.01;
+    dp_copy_samples++;
+    if (rst_dp_unit !== {bf_pkg::RST_DP_UNITS{rst_dp}}) begin
+      dp_copy_mismatches++;
+      if (dp_copy_mismatches <= 5)
+        $display("%t dp reset copies %b differ from rst_dp %b", $realtime, rst_dp_unit, rst_dp);
+    end
+  end
 
   // link start order: the divider leaves reset only while the edge clock is stopped
   int  divider_releases = 0;
@@ -246,6 +261,9 @@ module tb_probe_clock_reset;
           $sformatf("link divider released %0d times, %0d of them with the edge clock running",
                     divider_releases, divider_release_unstopped));
     check(link_release_without_clock == 0, "rst_link released only after clk_link runs");
+    check(dp_copy_mismatches == 0 && dp_copy_samples > 1000 && dp_reset_rises >= 2,
+          $sformatf("%0d unit copies of the dp reset equal rst_dp in %0d samples over %0d dp resets (%0d differ)",
+                    bf_pkg::RST_DP_UNITS, dp_copy_samples, dp_reset_rises, dp_copy_mismatches));
 
     $display("tb_probe_clock_reset: %0d passed, %0d failed", checks - failures, failures);
     if (failures != 0) $fatal(1, "tb_probe_clock_reset failed");

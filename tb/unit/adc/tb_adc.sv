@@ -23,6 +23,10 @@ module tb_adc #(
 
   always #6.25 clk_dp = ~clk_dp;
 
+  // the phase runs free here, so the value it takes at the next edge is always one on
+  logic [1:0]  phase_next;
+  assign phase_next = phase + 2'd1;
+
   always @(posedge clk_dp) begin
     ticks <= ticks + 1;
     phase <= 2'(ticks + 1);
@@ -84,10 +88,13 @@ module tb_adc #(
     .fclk_r       (afe_fclk[3]),
     .clk_dp       (clk_dp),
     .rst_dp       (rst_dp),
+    .rst_dp_left  (rst_dp),
+    .rst_dp_right (rst_dp),
     .rst_cfg      (rst_cfg),
     .cfg          (cfg),
     .command      (command),
     .phase        (phase),
+    .phase_next   (phase_next),
     .slot         (slot),
     .sample_valid (sample_valid),
     .sample_index (sample_index),

@@ -53,6 +53,7 @@ module tb_gen_top;
   logic [9:0]  evt_addr = '0;
   logic [35:0] evt_wdata = '0;
   logic [1:0]  phase;
+  logic [1:0]  phase_next;
   logic [15:0] slot;
   logic [ELEMENTS-1:0][D_INT-1:0]     tap_addr;
   logic [ELEMENTS-1:0][FRAC_BITS-1:0] tap_frac;
@@ -75,6 +76,20 @@ module tb_gen_top;
     $display("%0t ERROR %s", $time, text);
     if (errors > 20) $fatal(1, "too many errors");
   endtask
+
+  // phase_next is what the units far from the slot timer register as their own copy of phase,
+  // so it must equal phase one cycle later in every cycle, reset and TRIG moves included.
+  logic [1:0] phase_next_q;
+  int         phase_next_checks;
+
+  initial phase_next_checks = 0;
+
+  always @(posedge clk_dp) begin
+    if (phase_next_checks > 0 && phase !== phase_next_q)
+      fail($sformatf("phase %0d differs from phase_next %0d of the cycle before", phase, phase_next_q));
+    phase_next_q      <= phase_next;
+    phase_next_checks <= phase_next_checks + 1;
+  end
 
   // ============================================================================
   // Coefficient records

@@ -33,6 +33,9 @@ module tb_gen_xcheck;
   logic [9:0]  evt_addr;
   logic [35:0] evt_wdata;
   logic [1:0]  phase;
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [1:0]  phase_next;
+  /* verilator lint_on UNUSEDSIGNAL */
   logic [15:0] slot;
   // taps are data, checked by tb_gen_top
   /* verilator lint_off UNUSEDSIGNAL */
