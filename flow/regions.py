@@ -13,30 +13,26 @@ import sys
 # 93, Y = 0 at the top, with the I/O ring on the outer rows and columns. EBR
 # rows lie at Y 22, 46, 70 and 82, multiplier rows at Y 10, 34 and 58.
 #
-# The regions do not overlap: a tile belongs to the first region below whose
-# rectangle holds it, so a quadrant is its rectangle less the tiles of the
-# side, link, mem, host and centre regions inside it. The quadrants split at
-# X = 63 and Y = 58, below the middle, because the host, mem and link regions
-# take the top rows of the upper quadrants; the lower quadrants keep the only
-# lower multiplier row (Y 58) and the EBR rows Y 70 and 82.
+# The regions are rectangles that do not overlap. HeAP spreads the cells of a
+# region over the bounding box of its bels, so a region with a hole cut out
+# for another region sends cells into the hole, and strict legalisation then
+# did not end (over 20 minutes in its first iteration). The centre is a
+# column between the upper quadrants, over the lower split, because the
+# lower quadrants need every multiplier of row Y 58 (20 of them each).
+# The link, mem and host logic is placed freely next to its pins.
 REGIONS = {
     "left":   (2, 2, 11, 93),
     "right":  (115, 2, 124, 93),
-    "mem":    (73, 2, 114, 9),
-    "link":   (95, 11, 114, 21),
-    "host":   (44, 2, 72, 21),
-    "centre": (50, 38, 76, 57),
-    "q0":     (2, 2, 62, 57),
-    "q1":     (63, 2, 124, 57),
-    "q2":     (2, 58, 62, 93),
-    "q3":     (63, 58, 124, 93),
+    "centre": (55, 22, 71, 57),
+    "q0":     (12, 2, 54, 57),
+    "q1":     (72, 2, 114, 57),
+    "q2":     (12, 58, 62, 93),
+    "q3":     (63, 58, 114, 93),
 }
 
 # ---------------------------------------------------------------- cell rules
-# The first matching prefix decides the region of a cell. The register file
-# is left free: its 64 gains feed every datapath unit, and held in the host
-# region it crowded the region edge nearest the quadrants, which was where
-# router2 kept its last overused wires.
+# The first matching prefix decides the region of a cell, and a rule without
+# a region leaves its cells free.
 RULES = []
 for q in range(4):
     RULES += [
@@ -47,10 +43,9 @@ for q in range(4):
 RULES += [
     ("datapath.tree.", "centre"),
     ("gen.sequencer.", "centre"),
-    ("link.core.", "link"),
-    ("mem.", "mem"),
-    ("host.regs.", None),
-    ("host.", "host"),
+    ("link.core.", None),
+    ("mem.", None),
+    ("host.", None),
     ("adc.left.", "left"),
     ("adc.dp.capture_left.", "left"),
     ("adc.right.", "right"),
