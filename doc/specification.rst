@@ -1032,9 +1032,13 @@ SDRAM
 
 Commands, address and write data leave from I/O registers on mem, and SD_CLK leaves through an
 ODDRX1F on mem_shift (CLKOS2 at 180 degrees), so both have the same output path and SD_CLK rises
-half a period after the commands change. Read data are captured in mem on the 4th clk_mem edge
-after the READ leaves its register (READ_LATENCY 4, RTL), which covers CAS latency 3 and the
-round trip of clock and data. The slacks are listed below.
+half a period after the commands change. Each DQ pad has its own release register, which drives
+the tristate input of the pad directly. Read data are captured in the input register of the pad
+on the 4th clk_mem edge after the READ leaves its register (READ_LATENCY 4, RTL), which covers
+CAS latency 3 and the round trip of clock and data. nextpnr places each of these registers in the
+I/O cell of its pad (syn_useioff). CS_N is low in every command and leaves as a constant, CKE is
+tied high, and DQM comes from a LUT that changes once, at the end of the initialization, so none
+of the three has a register. The slacks are listed below.
 
 ============================================== =========== =========== ===========
 Path                                           Setup (ns)  Hold (ns)   Window (ns)
@@ -1045,7 +1049,27 @@ Read data at the capture register              0.6         1.6         3.0
 
 These slacks rest on assumed figures: SDRAM tAC 5.4 ns and tOH 2.7 ns (A), the setup and hold
 of a -7 part (A), and the output pad, input pad and board delays (A). The read capture has the
-smaller margin, and the routed pad delays decide whether it holds (open).
+smaller margin. Its window is derived below. The round-trip spread and the register setup and
+hold are the figures that the slacks above imply.
+
+============================================== ==========
+Item                                           ns
+============================================== ==========
+Period at 100 MHz                              10.0
+SDRAM tAC                                      -5.4 (A)
+SDRAM tOH                                      2.7 (A)
+Data valid at the SDRAM pins                   7.3
+Round-trip spread, pads and board both ways    -4.3 (A)
+Window at the capture register                 3.0
+Capture register setup and hold                -0.8 (A)
+Setup and hold slack together (0.6 + 1.6)      2.2
+============================================== ==========
+
+With the capture register in the I/O cell, the only routed delay between pad and register is
+the fixed wire of the cell, 0.05 ns on every DQ pad in nextpnr's model. It moves the window by
+0.05 ns and does not narrow it, so the setup slack becomes 0.55 ns and the hold slack 1.65 ns
+(`Routed I/O delays`_). The clock insertion delay to the I/O cells, which nextpnr does not
+report, and every figure marked (A) above remain assumed.
 
 Host port
 ---------
@@ -1248,22 +1272,22 @@ Routed I/O delays
 
 The routed delays below run from the fabric side of the pad to the first register for inputs and
 from the last register to the pad for outputs, as nextpnr reports them for seed 1 of commit
-559c540. Pad buffer delays and the clock insertion delay at the register are not part of these
-figures, because nextpnr does not report them per I/O path. Each margin is the budget's margin
-with the routed figure in place of the item named, and stays assumed where that item is marked
-(A).
+559c540, except the SDRAM rows, which are explained below the table. Pad buffer delays and the
+clock insertion delay at the register are not part of these figures, because nextpnr does not
+report them per I/O path. Each margin is the budget's margin with the routed figure in place of
+the item named, and stays assumed where that item is marked (A).
 
 ========================= ========== ============= ===================================== ===========
 Interface                 Direction  Routed ns     Budget item replaced                  Margin ns
 ========================= ========== ============= ===================================== ===========
 ADC capture, 34 lanes     input      no figure     none, DELAYF and IDDRX2F paths are    1.13 (A)
                                                    not timed by nextpnr
-SDRAM commands, address,  output     1.21 to 2.46  launch from I/O registers (the        setup -0.06,
-write data                                         registers are fabric flip-flops)      hold 4.31
-SDRAM DQ enable           output     2.61 to 4.40  as above                              setup -2.00
-SD_CLK                    output     no figure     ODDRX1F path not timed                open
-SDRAM read data           input      0.84 to 1.41  capture in I/O registers (fabric      setup -0.81,
-                                                   flip-flops)                           hold 2.44
+SDRAM commands, address,  output     0.10          launch from I/O registers, small      setup 2.30,
+write data                                         design                                hold 3.20
+SDRAM DQ enable           output     0.05          as above                              setup 2.35
+SD_CLK                    output     0.10          wire only, ODDRX1F not timed          open
+SDRAM read data           input      0.05          capture in I/O registers, small       setup 0.55,
+                                                   design                                hold 1.65
 Host quad-SPI data        output     2.27 to 2.59  none, added to the pad figures (A)    3.91 (A)
 Host quad-SPI inputs      input      1.43 to 6.82  CS_N lead of 10 ns                    3.18
 TRIG                      input      3.43          pad to fabric flop, 3.0 (A)           1.07
@@ -1271,11 +1295,18 @@ AFE control SPI           output     2.77 to 5.26  no budget item, at 1.25 MHz S
 Link, 4 outputs           output     no figure     ODDRX2F and DELAYF paths not timed    1.22 (A)
 ========================= ========== ============= ===================================== ===========
 
-The SDRAM rows are negative, so the SDRAM budget is a listed miss: its outputs and read capture
-are fabric flip-flops, not the I/O registers the budget assumed, and the routed fabric delays
-take the setup slack of commands (2.4 ns) and read data (0.6 ns) below zero before the clock
-insertion delay, which nextpnr does not report, is counted. Placing those flip-flops in the I/O
-cells would remove the routed delay from both budgets.
+The SDRAM rows come from a small design, not from the whole design's routed run. It places and
+routes mem alone on the committed SDRAM balls with REFCLK_SYS as clk_mem at 100 MHz (make
+test-sdram-route, seed 1), and every SDRAM pin register lands in its I/O cell. nextpnr's report
+leaves out the wire between an I/O cell and its pad, so the figures are the pip delays that
+nextpnr gives that wire in the routed net, which are the same on every pad of a kind: 0.10 ns
+from the output and SD_CLK registers, 0.05 ns from the release register to the tristate input,
+and 0.05 ns from the pad to the capture register. SD_CLK reaches its pad over the same 0.10 ns
+wire as the commands, so against SD_CLK the wire cancels. With the registers in the fabric, seed
+1 of commit 559c540 gave 1.21 to 2.46 ns for commands, 2.61 to 4.40 ns for the DQ enable and 0.84
+to 1.41 ns for read data, and setup margins of -0.06, -2.00 and -0.81 ns. DQM is not part of the
+budget and leaves its LUT over 3.09 to 3.23 ns of routing in the small design. The whole design
+has not been routed with the registers in the I/O cells.
 
 Open Items
 ==========

@@ -31,6 +31,8 @@ REGISTER_INPUTS = {
 CLOCK_CELLS = {"DCCA", "DCSC", "ECLKBRIDGECS", "ECLKSYNCB", "CLKDIVF", "EHXPLLL", "TRELLIS_ECLKBUF",
                "DLLDELD", "DDRDLL", "DQSBUFM"}
 IO_LOGIC = {"IOLOGIC", "SIOLOGIC"}
+IO_REGISTERS = {"input": ("FF.INREGMODE", "IREG"), "output": ("OUTREG.OUTREGMODE", "OREG"),
+                "enable": ("TSREG.OUTREGMODE", "TSREG")}
 COMB_OUTPUTS = {"F", "OFX", "FCO"}
 
 
@@ -54,6 +56,14 @@ class Netlist:
         except (KeyError, StopIteration, AttributeError):
             stop("routed netlist has no module with cells")
         self.names = None
+        self.ports = {}
+        for name, port in self.module.get("ports", {}).items():
+            bits = port.get("bits", [])
+            offset = port.get("offset", 0)
+            for index, bit in enumerate(bits):
+                if port.get("upto"):
+                    index = len(bits) - 1 - index
+                self.ports[bit] = f"{name}[{offset + index}]" if len(bits) > 1 or offset else name
         self.sinks = {}
         self.driver = {}
         for name, cell in self.cells.items():
@@ -88,13 +98,26 @@ class Netlist:
     def is_constant(self, name):
         return name in ("$PACKER_VCC", "$PACKER_GND")
 
-    def io_logic_mode(self, name):
+    def io_logic_mode(self, name, use):
         parameters = self.cells[name]["parameters"]
         modes = [parameters.get(key, "").strip() for key in ("MODE", "IDDRXN.MODE", "ODDRXN.MODE")]
         modes = [mode for mode in modes if mode and mode != "NONE"]
         if any(self.bits(name, port) for port in ("LOADN", "MOVE", "DIRECTION")):
             modes.insert(0, "DELAYF")
+        register, label = IO_REGISTERS[use]
+        if parameters.get(register, "").strip() == "FF":
+            modes.append(label)
         return " ".join(modes)
+
+    # A pad is named by the top-level port on its B pin. nextpnr names the pads it inserts
+    # <port>$tr_io, while an instantiated pad cell (BBPD) keeps its instance name.
+    def pad_port(self, name):
+        for bit in self.bits(name, "B"):
+            if bit in self.ports:
+                return self.ports[bit]
+        if name.endswith("$tr_io"):
+            return name[:-len("$tr_io")]
+        stop(f"pad cell {name!r} reaches no top-level port and is not named <port>$tr_io")
 
 
 # Sinks of an input pad, walked forward through LUTs and carry cells to the first register,
@@ -146,7 +169,7 @@ def sources(netlist, cell, port):
         if netlist.is_constant(driver):
             continue
         if kind == "TRELLIS_IO":
-            found.add(("pad", pad_port(driver)))
+            found.add(("pad", netlist.pad_port(driver)))
         elif netlist.is_comb(driver):
             for input_port, direction in netlist.cells[driver]["port_directions"].items():
                 if direction == "input":
@@ -182,19 +205,13 @@ def clock_name(event):
 
 
 # ---------------------------------------------------------------- per pin
-def pad_port(name):
-    if not name.endswith("$tr_io"):
-        stop(f"pad cell {name!r} is not named <port>$tr_io")
-    return name[:-len("$tr_io")]
-
-
 def input_paths(netlist, timing, pad, port, pins, failures):
     reached = forward(netlist, pad)
     if reached["unknown"]:
         failures.append(f"{port}: input reaches cells of unknown kind {sorted(reached['unknown'])}")
     for cell, _ in sorted(reached["io_logic"]):
         pins.append({"port": port, "kind": "input", "untimed": f"into {netlist.type_of(cell)} "
-                     f"({netlist.io_logic_mode(cell)})"})
+                     f"({netlist.io_logic_mode(cell, 'input')})"})
     if not any(reached.values()):
         pins.append({"port": port, "kind": "input", "untimed": "drives nothing"})
     if reached["clock"]:
@@ -223,7 +240,7 @@ def output_paths(netlist, timing, pad, port, pins, failures):
     for data_port, io_port, kind in (("I", "IOLDO", "output"), ("T", "IOLTO", "enable")):
         if netlist.bits(pad, io_port):
             driver = netlist.driver.get(netlist.bits(pad, io_port)[0], (None, None))[0]
-            mode = netlist.io_logic_mode(driver) if driver else "?"
+            mode = netlist.io_logic_mode(driver, kind) if driver else "?"
             pins.append({"port": port, "kind": kind, "untimed": f"from {netlist.type_of(driver)} ({mode})"})
             continue
         if not connections.get(data_port):
@@ -308,7 +325,7 @@ def main():
     pins = []
     failures = []
     for pad in pads:
-        port = pad_port(pad)
+        port = netlist.pad_port(pad)
         direction = netlist.cells[pad]["parameters"].get("DIR")
         if direction not in ("INPUT", "OUTPUT", "BIDIR"):
             failures.append(f"{port}: pad direction {direction!r} not understood")

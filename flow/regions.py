@@ -32,7 +32,11 @@ REGIONS = {
 
 # ---------------------------------------------------------------- cell rules
 # The first matching prefix decides the region of a cell, and a rule without
-# a region leaves its cells free.
+# a region leaves its cells free. The root registers of the coefficient
+# broadcast are free, so that they can sit between the sequencer and the
+# groups. The sample registers of each ADC side stay on that side, because
+# placed freely they drew their test pattern logic to the centre, two die
+# crossings away from the side's frames.
 RULES = []
 for q in range(4):
     RULES += [
@@ -42,14 +46,17 @@ for q in range(4):
     ]
 RULES += [
     ("datapath.tree.", "centre"),
+    ("gen.sequencer.bus", None),
     ("gen.sequencer.", "centre"),
     ("link.core.", None),
     ("mem.", None),
     ("host.", None),
     ("adc.left.", "left"),
     ("adc.dp.capture_left.", "left"),
+    ("adc.dp.out_left.", "left"),
     ("adc.right.", "right"),
     ("adc.dp.capture_right.", "right"),
+    ("adc.dp.out_right.", "right"),
 ]
 
 # Only fabric cells are constrained. I/O, clock and PLL cells follow their

@@ -74,7 +74,7 @@ pack: $(SYNTH_DIR)/bf_top.json $(LPF)
 # The routed result is kept while the netlist, constraints, regions and
 # options stay the same. The summary and the region check always run.
 SEED_DIR     = $(PNR_DIR)/seed$(SEED)
-PNR_OPTIONS  = $(DEVICE_FLAGS) --lpf $(LPF) --seed $(SEED) --placer heap --router $(ROUTER) \
+PNR_OPTIONS  = $(DEVICE_FLAGS) --lpf $(LPF) --seed $(SEED) --placer static --router $(ROUTER) \
                --pre-place flow/regions.py
 
 pnr: $(SYNTH_DIR)/bf_top.json $(LPF)

@@ -45,7 +45,7 @@ ooc-memhost: $(MEMHOST_RTL)
 	@mkdir -p $(MEMHOST_OOC)
 	yosys -q -l $(MEMHOST_OOC)/mem_yosys.log -p "read_verilog -lib +/ecp5/cells_bb.v; \
 	  read_slang $(RTL_PKG) $(RTL_COMMON) $(wildcard rtl/mem/*.sv) --top mem_top; \
-	  hierarchy -top mem_top; flatten; delete t:ODDRX1F; \
+	  hierarchy -top mem_top; flatten; delete t:ODDRX1F; setattr -unset syn_useioff; \
 	  synth_ecp5 -top mem_top -noiopad -json $(MEMHOST_OOC)/mem_top.json"
 	printf 'ctx.addClock("clk_mem", 133.0)\nctx.addClock("clk_mem_shift", 133.0)\n' > $(MEMHOST_OOC)/mem_clocks.py
 	$(MEMHOST_PNR) --json $(MEMHOST_OOC)/mem_top.json --pre-pack $(MEMHOST_OOC)/mem_clocks.py \

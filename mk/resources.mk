@@ -6,15 +6,20 @@ UNIT_MODULES := adc_top adc_side adc_dp gen_top gen_group gen_sequencer datapath
                 element_frontend interpolator partial_sum_tree link_top mem_top host_top \
                 clock_reset stream_register
 
-.PHONY: resources io-timing test-flow-scripts
+.PHONY: resources io-timing test-flow-scripts test-sdram-route
 
-MODEL_TESTS += test-flow-scripts
+MODEL_TESTS += test-flow-scripts test-sdram-route
 
 # ---------------------------------------------------------------- flow script tests
 # The I/O test places and routes a small design on the committed pins, a few seconds.
 test-flow-scripts:
 	$(PYTHON) -m pytest -q -p no:cacheprovider tests/test_pnr_summary.py tests/test_io_timing.py \
 	  tests/test_unit_resources.py tests/test_seeds_report.py
+
+# mem alone on the committed SDRAM balls, about 25 s: every SDRAM pin register must sit in its
+# I/O cell, and the clock must meet 100 MHz
+test-sdram-route:
+	$(PYTHON) -m pytest -q -p no:cacheprovider tests/test_sdram_route.py
 
 # ---------------------------------------------------------------- unit resources (not in CI)
 # The unit modules keep their hierarchy, so no logic is shared or removed across their ports.

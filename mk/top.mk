@@ -5,7 +5,7 @@ TOP_BUILD  := $(BUILD)/top
 TOP_LOGS   := $(TOP_BUILD)/runs
 TOP_MODELS := tb/models/afe_model.sv tb/models/sdram_model.sv tb/models/qspi_host.sv \
               tb/models/link_receiver.sv
-TOP_TB     := tb/top/tb_top.sv
+TOP_TB     := tb/top/copy_monitor.sv tb/top/tb_top.sv
 TOP_PLL    := sim/ecp5/EHXPLLL.v
 
 # packages first, then every other design file and the primitive models; the
@@ -39,6 +39,7 @@ lint-top:
 	$(TOP_LINT) --top-module link_receiver $(RTL_PKG) tb/models/link_receiver.sv
 	$(TOP_LINT) --top-module EHXPLLL -sv $(TOP_PLL)
 	$(TOP_LINT) --top-module sdram_model_check tb/models/sdram_model.sv tb/models/sdram_model_check.sv
+	$(TOP_LINT) --top-module copy_monitor $(RTL_PKG) tb/top/copy_monitor.sv
 
 # ---------------------------------------------------------------- model self-test
 # Clean traffic must pass and every planted timing violation must be reported.

@@ -131,3 +131,24 @@ def test_missing_report(routed, tmp_path):
     result = io_timing(routed / "routed.json", tmp_path / "absent.json")
     assert result.returncode != 0
     assert "FAIL: report" in result.stderr
+
+
+# ---------------------------------------------------------------- pads named by their port
+def renamed_pad(module, name):
+    module["cells"][name] = module["cells"].pop("trig$tr_io")
+
+
+def test_instantiated_pad(routed, tmp_path):
+    result = doctored(routed, tmp_path, change_routed=lambda module: renamed_pad(module, "trig_buffer.pad"))
+    assert result.returncode == 0, result.stdout + result.stderr
+    assert row(result.stdout, "TRIG", "input") == row(io_timing(routed / "routed.json", routed / "report.json").stdout,
+                                                     "TRIG", "input")
+
+
+def test_pad_without_port(routed, tmp_path):
+    def detach(module):
+        renamed_pad(module, "trig_buffer.pad")
+        module["cells"]["trig_buffer.pad"]["connections"]["B"] = []
+    result = doctored(routed, tmp_path, change_routed=detach)
+    assert result.returncode != 0
+    assert "pad cell 'trig_buffer.pad' reaches no top-level port" in result.stdout + result.stderr

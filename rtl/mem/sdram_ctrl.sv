@@ -44,6 +44,7 @@ module sdram_ctrl #(
   output logic [12:0]  sd_a,
   output logic [1:0]   sd_dqm,
   output logic [15:0]  sd_dq_o,
+  output logic [15:0]  sd_dq_released,
   output logic         sd_dq_oe,
   input  logic [15:0]  sd_dq_i
 );
@@ -306,20 +307,50 @@ module sdram_ctrl #(
   end
 
   // ---------------------------------------------------------------- pin registers
+  // Every register below is placed in the I/O cell of its pad (syn_useioff). nextpnr packs a
+  // register there only if it alone drives the pad, or is driven by it, with no LUT between. A
+  // cell has one clock enable and one reset for all its registers, so none of these registers
+  // has an enable, and the three of a DQ cell (data, release, capture) have no reset.
+  (* syn_useioff *) logic [3:0]  command_pin;
+  (* syn_useioff *) logic [1:0]  bank_pin;
+  (* syn_useioff *) logic [12:0] address_pin;
+  (* syn_useioff *) logic [15:0] data_pin;
+
   always_ff @(posedge clk) begin
     if (rst) begin
-      {sd_cs_n, sd_ras_n, sd_cas_n, sd_we_n} <= CMD_NOP;
-      sd_ba    <= '0;
-      sd_a     <= '0;
-      sd_dq_oe <= 1'b0;
+      command_pin <= CMD_NOP;
+      bank_pin    <= '0;
+      address_pin <= '0;
     end else begin
-      {sd_cs_n, sd_ras_n, sd_cas_n, sd_we_n} <= command;
-      sd_ba    <= bank;
-      sd_a     <= address;
-      sd_dq_oe <= drive;
+      command_pin <= command;
+      bank_pin    <= bank;
+      address_pin <= address;
     end
-    sd_dq_o <= write_word;
+    data_pin <= write_word;
   end
+
+  assign {sd_cs_n, sd_ras_n, sd_cas_n, sd_we_n} = command_pin;
+  assign sd_ba   = bank_pin;
+  assign sd_a    = address_pin;
+  assign sd_dq_o = data_pin;
+
+  // DQ tristate, one register per pad, 1 = released
+  // The 16 registers are equal and kept apart (keep), because one register with 16 loads cannot
+  // sit in an I/O cell. The reset goes into D instead, and the initial 1 keeps the pads
+  // released from configuration until the first mem clock edge.
+  for (genvar bit_index = 0; bit_index < 16; bit_index++) begin : dq_tristate
+    /* verilator lint_off PROCASSINIT */
+    (* syn_useioff *) logic released_pin = 1'b1;
+    /* verilator lint_on PROCASSINIT */
+
+    (* keep *)
+    always_ff @(posedge clk) released_pin <= rst || !drive;
+
+    assign sd_dq_released[bit_index] = released_pin;
+  end
+
+  // enable seen by the testbenches only, synthesis removes it
+  assign sd_dq_oe = !sd_dq_released[0];
 
   assign sd_cke = 1'b1;
   assign sd_dqm = init_done ? 2'b00 : 2'b11;
@@ -327,8 +358,8 @@ module sdram_ctrl #(
   // ---------------------------------------------------------------- read capture
   // The capture edge is READ_LATENCY cycles after the READ leaves its register
   // (CAS latency 3 plus the forwarded-clock and board round trip).
-  logic [15:0]             capture;
-  logic [READ_LATENCY:0]   expect_pipe;
+  (* syn_useioff *) logic [15:0] capture;
+  logic [READ_LATENCY:0]         expect_pipe;
 
   always_ff @(posedge clk) begin
     capture <= sd_dq_i;

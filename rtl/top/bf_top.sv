@@ -107,7 +107,8 @@ module bf_top (
   logic [10:0] buf_wr_addr;
   logic [71:0] buf_wr_data;
 
-  logic        table_valid;
+  // a net, so that the top-level testbench can force it in Icarus too
+  wire         table_valid;
   logic [64:0] table_entry;
   logic        table_pop;
   logic        fifo_valid;
@@ -261,8 +262,12 @@ module bf_top (
     .out_pop   (table_pop)
   );
 
-  logic [15:0] sd_dq_o, sd_dq_i;
+  logic [15:0] sd_dq_o, sd_dq_i, sd_dq_released;
+
+  // The testbench reads the enable, synthesis removes it.
+  /* verilator lint_off UNUSEDSIGNAL */
   logic        sd_dq_oe;
+  /* verilator lint_on UNUSEDSIGNAL */
 
   mem_top mem (
     .clk_mem           (clk_mem),
@@ -291,12 +296,30 @@ module bf_top (
     .sd_a              (sd_a),
     .sd_dqm            (sd_dqm),
     .sd_dq_o           (sd_dq_o),
+    .sd_dq_released    (sd_dq_released),
     .sd_dq_oe          (sd_dq_oe),
     .sd_dq_i           (sd_dq_i)
   );
 
-  assign sd_dq   = sd_dq_oe ? sd_dq_o : 16'hzzzz;
+  // SDRAM data pads
+  // Synthesis drives the T input of each pad straight from its release register, so that
+  // nextpnr can place the register in the I/O cell. A tristate assign would put an inverter LUT
+  // in front of T. BBPD keeps the pull-down that a pad without a pull mode gets by default.
+`ifdef VERILATOR
+  for (genvar bit_index = 0; bit_index < 16; bit_index++) begin : sd_dq_pad
+    assign sd_dq[bit_index] = sd_dq_released[bit_index] ? 1'bz : sd_dq_o[bit_index];
+  end
   assign sd_dq_i = sd_dq;
+`elsif __ICARUS__
+  for (genvar bit_index = 0; bit_index < 16; bit_index++) begin : sd_dq_pad
+    assign sd_dq[bit_index] = sd_dq_released[bit_index] ? 1'bz : sd_dq_o[bit_index];
+  end
+  assign sd_dq_i = sd_dq;
+`else
+  for (genvar bit_index = 0; bit_index < 16; bit_index++) begin : sd_dq_pad
+    BBPD pad (.I(sd_dq_o[bit_index]), .T(sd_dq_released[bit_index]), .O(sd_dq_i[bit_index]), .B(sd_dq[bit_index]));
+  end
+`endif
 
   // ---------------------------------------------------------------- host port and registers
   logic [3:0] host_io_o, host_io_i;

@@ -13,6 +13,7 @@
 `define DUT_LINK_LOCKED(u)   (unit[u].dut.\clocks.link_locked )
 `define DUT_DP_RESET_IN(u)   (unit[u].dut.\clocks.dp_reset.rst_in )
 `define DUT_HOST_IO_OE(u)    (unit[u].dut.host_io_oe)
+`define DUT_SD_DQ_OE(u)      (!unit[u].dut.sd_dq_released[0])
 `define DUT_WRITE_ARRIVE(u)  (unit[u].dut.\host.regs.write_level  != unit[u].dut.\host.regs.write_seen  && !unit[u].dut.rst_cfg)
 `define DUT_READ_ARRIVE(u)   (unit[u].dut.\host.regs.read_level  != unit[u].dut.\host.regs.read_seen  && !unit[u].dut.rst_cfg)
 `define DUT_STREAM_ARRIVE(u) (unit[u].dut.\host.regs.stream_level  != unit[u].dut.\host.regs.stream_seen  && !unit[u].dut.rst_cfg)
@@ -20,6 +21,7 @@
 `define DUT_LINK_LOCKED(u)   (unit[u].dut.clocks.link_locked)
 `define DUT_DP_RESET_IN(u)   (unit[u].dut.clocks.dp_reset.rst_in)
 `define DUT_HOST_IO_OE(u)    (unit[u].dut.host.host_io_oe)
+`define DUT_SD_DQ_OE(u)      (unit[u].dut.sd_dq_oe)
 `define DUT_WRITE_ARRIVE(u)  (unit[u].dut.host.regs.write_arrive)
 `define DUT_READ_ARRIVE(u)   (unit[u].dut.host.regs.read_arrive)
 `define DUT_STREAM_ARRIVE(u) (unit[u].dut.host.regs.stream_arrive)
@@ -999,7 +1001,7 @@ module tb_top #(
 
     wire [36:0] control_pins = {sd_clk, sd_cke, sd_cs_n, sd_ras_n, sd_cas_n, sd_we_n, sd_ba, sd_a, sd_dqm,
                                 afe_sclk, afe_sdata, afe_cs_n, link_clk, link_d, status_aligned, status_irq,
-                                dut.sd_dq_oe, dut.host_io_oe};
+                                `DUT_SD_DQ_OE(mi), dut.host_io_oe};
 
     initial begin : control_monitor
       wait (reset_n[mi] === 1'b1);
@@ -1011,12 +1013,12 @@ module tb_top #(
       if (control_armed) begin
         #0.001;
         control_samples = control_samples + 1;
-        if ($isunknown(control_pins) || (dut.sd_dq_oe && $isunknown(sd_dq)) ||
+        if ($isunknown(control_pins) || (`DUT_SD_DQ_OE(mi) && $isunknown(sd_dq)) ||
             (dut.host_io_oe && $isunknown(host_io))) begin
           control_unknown = control_unknown + 1;
           check_frame(1'b0, {$sformatf("module %0d unknown control output: sd %b%b%b%b%b%b ba %b a %b dqm %b dq %b",
                                        mi, sd_clk, sd_cke, sd_cs_n, sd_ras_n, sd_cas_n, sd_we_n, sd_ba, sd_a,
-                                       sd_dqm, dut.sd_dq_oe ? sd_dq : 16'h0000),
+                                       sd_dqm, `DUT_SD_DQ_OE(mi) ? sd_dq : 16'h0000),
                              $sformatf(" afe %b %b %b link %b %b status %b %b host_io %b", afe_sclk, afe_sdata,
                                        afe_cs_n, link_clk, link_d, status_aligned, status_irq,
                                        dut.host_io_oe ? host_io : 4'h0)});
@@ -1032,6 +1034,23 @@ module tb_top #(
         release status_irq;
       end
     end
+
+    // ---------------------------------------------------------------- equal-register copies
+    // Left out of the netlist build, whose flat escaped names these paths do not reach.
+`ifndef BF_NETLIST
+    copy_monitor #(.INDEX(mi)) copies (
+      .clk_dp      (dut.clk_dp),
+      .rst_dp      (dut.rst_dp),
+      .rst_dp_unit (dut.rst_dp_unit),
+      .phase       (dut.phase),
+      .phase_copy  ({dut.adc.dp.out_right.phase_copy, dut.adc.dp.out_left.phase_copy,
+                     dut.adc.dp.capture_right.phase_copy, dut.adc.dp.capture_left.phase_copy}),
+      .index_next  (dut.adc.dp.index_next),
+      .index_copy  ({dut.adc.dp.out_right.index_copy, dut.adc.dp.out_left.index_copy}),
+      .adc_test    (dut.cfg.adc_test),
+      .test_copy   ({dut.adc.dp.out_right.test_copy, dut.adc.dp.out_left.test_copy})
+    );
+`endif
 
     // ---------------------------------------------------------------- scenario actions
     function automatic longint line_end(input int j);
@@ -1137,6 +1156,9 @@ module tb_top #(
     int rewritten;
     bit actions_done = 1'b0;
 
+    // 16 table words into a spare record right after a mem reset
+    localparam int SPARE_RECORD = 3000;
+
     initial begin : actions
       rewritten = 0;
       wait (base >= 0);
@@ -1223,9 +1245,6 @@ module tb_top #(
       note($sformatf("module %0d: %s reset, access landed after %0d attempts", mi, name, attempts));
       write(REG_WAKE_TIMEOUT, 1000);
     endtask
-
-    // 16 table words into a spare record right after a mem reset
-    localparam int SPARE_RECORD = 3000;
 
     function automatic logic [63:0] spare_word(input int w);
       return {32'hC0DE0000 | w, 32'h12345678 ^ (w * 32'h01010101)};
@@ -2347,6 +2366,17 @@ module tb_top #(
       note($sformatf("module %0d: control outputs checked at %0d changes after the settling time, %0d unknown",
                      mi, control_samples, control_unknown));
       check(control_samples > 0, $sformatf("module %0d control outputs never checked", mi));
+`ifndef BF_NETLIST
+      // Turn a test pattern on and off once the lines are over, so that the test pattern
+      // copies are seen to follow CONTROL and not only to hold the same constant.
+      read(REG_CONTROL, data);
+      write(REG_CONTROL, data | 32'h10);
+      #1000;
+      write(REG_CONTROL, data);
+      #1000;
+      note($sformatf("module %0d: equal-register copies at %s", mi, copies.summary()));
+      check(copies.passing(), $sformatf("module %0d equal-register copies differ or were not seen to run", mi));
+`endif
       check(sdram_errors == 0, $sformatf("module %0d SDRAM model errors %0d", mi, sdram_errors));
       check(sdram_refreshes > 0, $sformatf("module %0d no SDRAM refresh", mi));
       for (int k = 0; k < 4; k++)
