@@ -324,7 +324,8 @@ Each side holds its own copy of the slot phase, registered from the value the sl
 at the next edge, so it equals the slot phase in every cycle. The window enables, the sample
 enables, the sample index and the test pattern choice of a side come from that side's copies, so
 none of their nets crosses the die. The test pattern choice of a side follows CONTROL adc_test one
-dp cycle later, which moves the first slot of a new pattern by at most one slot.
+dp cycle later, which moves the first slot of a new pattern by at most one slot, and the index
+offset follows DECISION_EDGE and AFE_PIPE one dp cycle later in the same way.
 
 Ticks e - 1 and e, next to the decision edge, raise the side's alarm, as does a window with no
 frame or with two, because there the index could differ between modules. The other two ticks
@@ -843,7 +844,9 @@ dp             mem           table stream                        dual-clock FIFO
                                                                  pointer
 sck            dp            register write, read request,       held data with toggle, taken 2 to  20 ns
                              stream word, status byte taken      3 dp cycles after the toggle
-dp             sck           read data, status byte              held data, loaded at the last      40 ns
+                                                                 (a write's address and data 3
+                                                                 to 4)
+dp             sck           read data, status byte              held data, loaded at the last      39 ns
                                                                  dummy edge, 8 SCK after the
                                                                  request
 dp             sck,          rst_cfg                             asynchronous reset of the held     none
@@ -929,8 +932,8 @@ underrun at the minimum     samples          spacing against a 64 us fetch
 spacing
 Host FIFO depth             512 entries      bound 300 for two back-to-back fetches, 288
                             (RTL)            measured (sim)
-SPI read dummy cycles       8 SCK            round trip 69 ns needs 4 at 50 MHz, about 90 ns
-                                             of margin
+SPI read dummy cycles       8 SCK            round trip of 6 dp cycles (RTL) and 6.7 ns routed
+                                             is 82 ns, needs 5 at 50 MHz, about 78 ns of margin
 Realignment time            200 us           worst sequence 94.8 us after the second clock
                                              returns, see below
 Side return skew            100 us           200 us - 94.8 us, margin 5.2 us

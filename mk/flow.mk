@@ -72,7 +72,8 @@ pack: $(SYNTH_DIR)/bf_top.json $(LPF)
 
 # ---------------------------------------------------------------- place and route
 # The routed result is kept while the netlist, constraints, regions and
-# options stay the same. The summary and the region check always run.
+# options stay the same. The region check and the summary always both run,
+# and the seed fails if nextpnr, the region check or the summary failed.
 SEED_DIR     = $(PNR_DIR)/seed$(SEED)
 PNR_OPTIONS  = $(DEVICE_FLAGS) --lpf $(LPF) --seed $(SEED) --placer static --router $(ROUTER) \
                --pre-place flow/regions.py
@@ -93,10 +94,12 @@ pnr: $(SYNTH_DIR)/bf_top.json $(LPF)
 	  echo $$(( $$(date +%s) - start )) > $(SEED_DIR)/seconds; \
 	  mv $(SEED_DIR)/inputs.new $(SEED_DIR)/inputs.sha; \
 	fi
-	set -o pipefail; $(PYTHON) flow/regions.py $(SEED_DIR)/routed.json | tee $(SEED_DIR)/regions.txt
+	set -o pipefail; $(PYTHON) flow/regions.py $(SEED_DIR)/routed.json | tee $(SEED_DIR)/regions.txt; \
+	  echo $$? > $(SEED_DIR)/regions_code
 	set -o pipefail; $(PYTHON) flow/pnr_summary.py $(SEED_DIR) $(SEED_DIR)/placement.png \
-	  | tee $(SEED_DIR)/summary.txt
-	test "$$(cat $(SEED_DIR)/exit_code)" = 0
+	  | tee $(SEED_DIR)/summary.txt; echo $$? > $(SEED_DIR)/summary_code
+	test "$$(cat $(SEED_DIR)/exit_code)" = 0 && test "$$(cat $(SEED_DIR)/regions_code)" = 0 \
+	  && test "$$(cat $(SEED_DIR)/summary_code)" = 0
 
 # Every seed runs to its end and is reported. The committed seed and one of
 # the others must meet every check.

@@ -75,7 +75,7 @@ NETLIST_RUN    := +case=$(TOP_CASES)/short +scenario=short
 
 $(NETLIST_DIR)/bf_top.v: $(SYNTH_DIR)/bf_top.json
 	mkdir -p $(NETLIST_DIR)
-	yosys -q -l $(NETLIST_DIR)/write.log -p "read_json $<; write_verilog -noattr $@"
+	yosys -q -l $(NETLIST_DIR)/write.log -p "read_json $<; chtype -map TRELLIS_IO BBPD; write_verilog -noattr $@"
 
 # BF_NETLIST selects the testbench's netlist form of names inside bf_top. The
 # netlist gives about 230 MB of C++, so it is spread over 30 files and compiled

@@ -131,9 +131,13 @@ module adc_dp #(
   // than a window closing on phase 1, 2 or 3, so those edges take one slot less off the slot
   // number. The index then stays the same for every decision edge whose quiet ticks hold the
   // arrival. It is registered from the slot number of the cycle before the take, which is always
-  // one less, so the adder stays off the path into the test patterns.
+  // one less, so the adder stays off the path into the test patterns. The configured part of
+  // the offset is registered first, so each side adds it to the slot number on its own side.
+  logic [15:0] offset_copy;
+
   always_ff @(posedge clk_dp) begin
-    index_next <= slot + 16'd1 - 16'(INDEX_OFFSET) - 16'(cfg.afe_pipe) + 16'(cfg.decision_edge != 2'd0);
+    offset_copy <= 16'd1 - 16'(INDEX_OFFSET) - 16'(cfg.afe_pipe) + 16'(cfg.decision_edge != 2'd0);
+    index_next  <= slot + offset_copy;
   end
 
   always_ff @(posedge clk_dp) begin

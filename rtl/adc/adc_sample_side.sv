@@ -6,7 +6,7 @@
 // that no dp net that enables or clears the samples crosses the die. Each copy
 // is a register that takes the same value as its original in every cycle
 // (phase from phase_next, the index from the same sum), or, for the test
-// pattern choice, one cycle after the register file. flow.mk keeps every
+// pattern choice and the index offset, one cycle after the register file. flow.mk keeps every
 // register named *_copy through synthesis.
 module adc_sample_side #(
   parameter int LANES        = 18,
@@ -28,14 +28,16 @@ module adc_sample_side #(
   import bf_pkg::*;
 
   logic [1:0]  phase_copy;
+  logic [15:0] offset_copy;
   logic [11:0] index_copy;
   logic [1:0]  test_copy;
   logic        take;
 
   always_ff @(posedge clk) begin
-    phase_copy <= phase_next;
-    index_copy <= 12'(slot + 16'd1 - 16'(INDEX_OFFSET) - 16'(cfg.afe_pipe) + 16'(cfg.decision_edge != 2'd0));
-    test_copy  <= cfg.adc_test;
+    phase_copy  <= phase_next;
+    offset_copy <= 16'd1 - 16'(INDEX_OFFSET) - 16'(cfg.afe_pipe) + 16'(cfg.decision_edge != 2'd0);
+    index_copy  <= 12'(slot + offset_copy);
+    test_copy   <= cfg.adc_test;
   end
 
   assign take = phase_copy == 2'd0;

@@ -75,6 +75,16 @@ module host_regs (
   assign status_taken  = (taken_level  != taken_seen)  && !rst_cfg;
   assign busy          = rst_dp || rst_cfg;
 
+  // A write is applied one dp cycle after it arrives, from the held address and data, so that the
+  // arrival and the reset state near the sck logic and the decode next to the registers are
+  // separate paths.
+  logic write_go;
+
+  always_ff @(posedge clk_dp) begin
+    if (rst_cfg) write_go <= 1'b0;
+    else         write_go <= write_arrive && !busy;
+  end
+
   // ---------------------------------------------------------------- registers
   logic        enable;
   logic        afe_cmd_valid;
@@ -124,7 +134,7 @@ module host_regs (
       event_address   <= '0;
       evt_addr        <= '0;
       evt_wdata       <= '0;
-    end else if (write_arrive && !busy) begin
+    end else if (write_go) begin
       unique casez (write_address)
         16'h0002: {adc_test, link_test, afe_cmd_valid, enable} <= {write_data[5:4], write_data[2:0]};
         16'h0004: command         <= write_data[4:0];
@@ -217,7 +227,7 @@ module host_regs (
   always_ff @(posedge clk_dp) begin
     if (rst_cfg)
       sticky <= '0;
-    else if (write_arrive && !busy && write_address == 16'h0003)
+    else if (write_go && write_address == 16'h0003)
       sticky <= (sticky & ~write_data[10:0]) | sticky_set;
     else
       sticky <= sticky | sticky_set;
@@ -248,7 +258,7 @@ module host_regs (
       frame_dropping <= 1'b0;
       data_pending   <= 1'b0;
     end else begin
-      if (write_arrive && !busy && write_address == 16'h0023)
+      if (write_go && write_address == 16'h0023)
         table_address <= {write_data[21:1], 1'b0};
 
       if (data_pending) begin
@@ -304,9 +314,9 @@ module host_regs (
   // read_value is held from here until the next read, so the sck side can load
   // it at the end of the dummy cycles without a synchronizer.
   logic        read_pending;
+  logic        value_pending;
   logic        read_kind;
   logic [15:0] address;
-  logic [31:0] value;
   logic [7:0]  status_byte;
 
   assign status_byte = {4'd0, dropped, !fifo_rst && fifo_free >= 10'd17, mem_ready && !fifo_rst, !busy};
@@ -325,67 +335,107 @@ module host_regs (
     link_read <= link_stat;
   end
 
+  // ---------------------------------------------------------------- read groups
+  // The multiplexer has two registered levels because the gains and AFE command words are
+  // spread over the die. All group registers load at the same edge, which keeps a read atomic.
+  localparam logic [2:0] GROUP_NONE    = 3'd0;
+  localparam logic [2:0] GROUP_WORD    = 3'd1;
+  localparam logic [2:0] GROUP_SEGMENT = 3'd2;
+  localparam logic [2:0] GROUP_GAIN    = 3'd3;
+  localparam logic [2:0] GROUP_AFE     = 3'd4;
+
+  logic [2:0]           read_group;
+  logic [31:0]          word_read;
+  logic [10:0]          segment_read;
+  logic [11:0]          gain_read;
+  logic [23:0]          afe_read;
+  logic [31:0]          word_value;
+  logic [31:0]          value;
+
   always_comb begin
-    value = '0;
-    unique casez (address)
-      16'h0000: value = ID_VALUE;
-      16'h0001: value = VERSION_VALUE;
-      16'h0002: value = {26'd0, adc_test, 1'b0, link_test, afe_cmd_valid, enable};
-      16'h0003: value = {10'd0, gen_read.armed, gen_read.line_active, adc_read.clock_right,
-                         adc_read.clock_left, adc_read.training, adc_read.aligned, 5'd0, sticky};
-      16'h0005: value = {20'd0, latency};
-      16'h0006: value = {29'd0, shift};
-      16'h0007: value = {30'd0, decision_edge};
-      16'h0008: value = {26'd0, afe_pipe};
-      16'h0009: value = {21'd0, event_count};
-      16'h000A: value = {16'd0, wake_timeout};
-      16'h000B: value = {27'd0, afe_cmd_count};
-      16'h000C: value = {8'd0, afe_pattern_on};
-      16'h000D: value = {8'd0, afe_pattern_off};
-      16'h0020: value = {22'd0, event_address};
-      16'h0023: value = {10'd0, table_address};
-      16'h0030: value = {16'd0, gen_read.ecc_corrected};
-      16'h0031: value = {16'd0, gen_read.ecc_uncorrectable};
-      16'h0032: value = {16'd0, gen_read.underruns};
-      16'h0033: value = {16'd0, gen_read.rejects};
-      16'h0034: value = {22'd0, gen_read.last_bad_event};
-      16'h0035: value = {22'd0, gen_read.event_number};
-      16'h0036: value = {16'd0, dp_read.saturations};
-      16'h0037: value = {16'd0, adc_read.wake_time_us};
-      16'h0038: value = {16'd0, adc_read.wakes};
-      16'h0039: value = adc_read.failed_lanes;
-      16'h003A: value = {28'd0, adc_read.phase_right, adc_read.phase_left};
-      16'h003B: value = {link_read.stale_slots, 11'd0, link_read.grid_alarm, link_read.grid_phase,
-                         link_read.grid_valid};
-      16'b0000_0000_0001_????: if (address[3:0] <= 4'd10)
-                                 value = {21'd0, seg_start[address[3:0] + 4'd1]};
-      16'b0000_0000_01??_????: value = {20'd0, gain[address[5:0]]};
-      16'b0000_0000_1000_????: value = {8'd0, afe_cmd[address[3:0]]};
-      default: value = '0;
+    word_value = '0;
+    unique case (address[5:0])
+      6'h00: word_value = ID_VALUE;
+      6'h01: word_value = VERSION_VALUE;
+      6'h02: word_value = {26'd0, adc_test, 1'b0, link_test, afe_cmd_valid, enable};
+      6'h03: word_value = {10'd0, gen_read.armed, gen_read.line_active, adc_read.clock_right,
+                           adc_read.clock_left, adc_read.training, adc_read.aligned, 5'd0, sticky};
+      6'h05: word_value = {20'd0, latency};
+      6'h06: word_value = {29'd0, shift};
+      6'h07: word_value = {30'd0, decision_edge};
+      6'h08: word_value = {26'd0, afe_pipe};
+      6'h09: word_value = {21'd0, event_count};
+      6'h0A: word_value = {16'd0, wake_timeout};
+      6'h0B: word_value = {27'd0, afe_cmd_count};
+      6'h0C: word_value = {8'd0, afe_pattern_on};
+      6'h0D: word_value = {8'd0, afe_pattern_off};
+      6'h20: word_value = {22'd0, event_address};
+      6'h23: word_value = {10'd0, table_address};
+      6'h30: word_value = {16'd0, gen_read.ecc_corrected};
+      6'h31: word_value = {16'd0, gen_read.ecc_uncorrectable};
+      6'h32: word_value = {16'd0, gen_read.underruns};
+      6'h33: word_value = {16'd0, gen_read.rejects};
+      6'h34: word_value = {22'd0, gen_read.last_bad_event};
+      6'h35: word_value = {22'd0, gen_read.event_number};
+      6'h36: word_value = {16'd0, dp_read.saturations};
+      6'h37: word_value = {16'd0, adc_read.wake_time_us};
+      6'h38: word_value = {16'd0, adc_read.wakes};
+      6'h39: word_value = adc_read.failed_lanes;
+      6'h3A: word_value = {28'd0, adc_read.phase_right, adc_read.phase_left};
+      6'h3B: word_value = {link_read.stale_slots, 11'd0, link_read.grid_alarm, link_read.grid_phase,
+                           link_read.grid_valid};
+      default: word_value = '0;
     endcase
   end
 
+  always_ff @(posedge clk_dp) begin
+    word_read    <= word_value;
+    segment_read <= (address[3:0] <= 4'd10) ? seg_start[address[3:0] + 4'd1] : 11'd0;
+    gain_read    <= gain[address[5:0]];
+    afe_read     <= afe_cmd[address[3:0]];
+
+    // a read while busy returns 0
+    if (busy)                           read_group <= GROUP_NONE;
+    else if (address[15:4] == 12'h001)  read_group <= GROUP_SEGMENT;
+    else if (address[15:6] == 10'h000)  read_group <= GROUP_WORD;
+    else if (address[15:6] == 10'h001)  read_group <= GROUP_GAIN;
+    else if (address[15:4] == 12'h008)  read_group <= GROUP_AFE;
+    else                                read_group <= GROUP_NONE;
+  end
+
+  always_comb begin
+    unique case (read_group)
+      GROUP_WORD:    value = word_read;
+      GROUP_SEGMENT: value = {21'd0, segment_read};
+      GROUP_GAIN:    value = {20'd0, gain_read};
+      GROUP_AFE:     value = {8'd0, afe_read};
+      default:       value = '0;
+    endcase
+  end
+
+  // ---------------------------------------------------------------- read answer
+  // A status byte loads with read_pending, a register value one dp cycle later.
   assign status_capture = read_pending && read_kind;
 
   always_ff @(posedge clk_dp) begin
     if (rst_cfg) begin
-      read_pending <= 1'b0;
-      read_kind    <= 1'b0;
-      address      <= '0;
-      read_value   <= '0;
+      read_pending  <= 1'b0;
+      value_pending <= 1'b0;
+      read_kind     <= 1'b0;
+      address       <= '0;
+      read_value    <= '0;
     end else begin
-      read_pending <= read_arrive;
+      read_pending  <= read_arrive;
+      value_pending <= read_pending && !read_kind;
       if (read_arrive) begin
         read_kind <= read_status;
         address   <= read_address;
       end
-      if (read_pending) begin
-        if (read_kind) begin
-          read_value   <= {status_byte, 24'd0};
-        end else begin
-          read_value   <= busy ? 32'd0 : value;
-        end
-      end
+
+      if (status_capture)
+        read_value <= {status_byte, 24'd0};
+      else if (value_pending)
+        read_value <= value;
     end
   end
 

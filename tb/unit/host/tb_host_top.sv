@@ -241,17 +241,33 @@ module tb_host_top;
   end
 
   // read_value must be settled by dp before the sck side loads it
+  // The SPI read dummy cycles of the Beamformer Module Specification (Derived Limits) allow a
+  // round trip of 6 dp cycles and 6.7 ns of routing. The simulation has neither the routing nor
+  // a late synchronizer cycle, so dp must load read_value within 5 dp cycles of the request edge.
+  // The value must then be held for twice the 39 ns dp to sck bound of Clock Crossings.
+  localparam real READ_TRIP_NS = 62.5;
+  localparam real READ_HOLD_NS = 78.0;
+
   realtime request_time = 0;
   realtime value_time = 0;
+  realtime longest_trip = 0;
   int      loads = 0;
   int      early_loads = 0;
+  int      late_values = 0;
 
-  always @(dut.read_toggle) request_time = $realtime;
-  always @(posedge clk_dp) if (dut.regs.read_pending) value_time = $realtime;
+  // Request edges are decoded as host_spi decodes them, because a process waiting on
+  // dut.read_toggle missed most of its changes in Verilator.
+  always @(posedge host_sck)
+    if (!dut.spi.clear && ((dut.spi.opcode == 8'h0B && dut.spi.next_edge == 5'd6)
+                           || (dut.spi.next_edge == 5'd2 && {dut.spi.shift[3:0], host_io_i} == 8'h05)))
+      request_time = $realtime;
+  always @(posedge clk_dp) if (dut.regs.status_capture || dut.regs.value_pending) value_time = $realtime;
   always @(posedge host_sck)
     if ((dut.spi.opcode == 8'h0B && dut.spi.next_edge == 5'd14) || (dut.spi.opcode == 8'h05 && dut.spi.next_edge == 5'd10)) begin
       loads++;
-      if (!(value_time > request_time && $realtime - value_time >= 10.0)) early_loads++;
+      if (!(value_time > request_time && $realtime - value_time >= READ_HOLD_NS)) early_loads++;
+      if (value_time - request_time > READ_TRIP_NS + 0.001) late_values++;
+      if (value_time - request_time > longest_trip) longest_trip = value_time - request_time;
     end
 
   logic [9:0]  event_addresses [$];
@@ -578,8 +594,11 @@ module tb_host_top;
 
     repeat (100) @(posedge clk_dp);
     check(contention == 0, "host and port drove IO together");
-    $display("%t %0d read loads checked against dp settling", $realtime, loads);
+    $display("%t %0d read loads checked against dp settling, longest dp round trip %0.1f ns", $realtime, loads,
+             longest_trip);
     check(loads > 100 && early_loads == 0, $sformatf("%0d of %0d reads loaded before dp settled", early_loads, loads));
+    check(late_values == 0, $sformatf("%0d of %0d reads settled more than %0.1f ns after the request edge",
+                                      late_values, loads, READ_TRIP_NS));
     check(sdram.errors == 0, $sformatf("%0d SDRAM timing errors", sdram.errors));
     $display("tb_host_top: %0d passed, %0d failed", checks - failures, failures);
     if (failures != 0) $fatal(1, "tb_host_top failed");

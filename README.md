@@ -34,8 +34,8 @@ Runs outside CI:
 
 | Command | What it makes |
 |---|---|
-| `make pnr SEED=n` | place and route of the whole design on one seed (HeAP placer with the regions of flow/regions.py, router2), with region check, summary and placement picture in build/pnr/seedn |
-| `make seeds` | synthesis, seeds 1 to 4 side by side, and the seed table build/pnr/seeds.md, which fails unless seed 1 and one other meet every check |
+| `make pnr SEED=n` | place and route of the whole design on one seed (static placer with the regions of flow/regions.py, router2), with region check, summary and placement picture in build/pnr/seedn |
+| `make seeds` | synthesis, seeds 1 to 4 side by side, and the seed table build/pnr/seeds.md, which fails unless seed 1 and one other meet every timing check |
 | `make bitstream` | ecppack of the routed configuration of the committed seed |
 | `make io-timing` | routed pad-to-register and register-to-pad delays per interface of the committed seed |
 | `make ooc` | out-of-context timing of every unit against its budget clock |
@@ -52,8 +52,7 @@ Runs outside CI:
 ## Status
 
 Figures come from the runs named, each recorded in runs/ with the commit it was made from. The
-RTL of the routed figures is that of commit 559c540; later commits changed only testbenches, make
-targets, documents and run records.
+routed figures come from commit 086f488 (runs/pnr-static-regions).
 
 | Requirement | Status | Figure and source |
 |---|---|---|
@@ -65,39 +64,47 @@ targets, documents and run records.
 | Realignment within 200 us after AFE standby | met in simulation | 58 us with both sides together, 158 us with a 100 us side skew, at most three scan passes (make test-adc, runs/adc-eye-choice) |
 | 1,024-event scan loads in under a second | met in simulation | 0.361 s at 2.906 Mword/s with fetches at 4.9 kHz, 0 words dropped, 64 of 1,024 records run (runs/table-load) |
 | Drifting clocks, stalls and errors in the top-level testbench | met in simulation | drift_within, drift_alarm, host_irregular, host_slow, link_phase, fifo_full, early, lane_error runs |
-| Units a third faster than their clocks out of context | met | every unit on commit 559c540; link core 209.5, 217.2 and 228.8 MHz on seeds 1 to 3 against 200 (runs/ooc) |
-| Every clock met in the routed whole design, hold too | not met | committed seed 1 of commit 559c540: every clock met except clk_dp at 64.56 MHz against 80, no hold violation (runs/pnr-release) |
-| Committed seed and one of three others, all four reported | not met | seed 3 did not place, seeds 2 and 4 were left with 11,740 and 13,140 overused wires after 15 and 17 router2 iterations (runs/pnr-release) |
-| Routed design fits the device | met | 47,791 of 83,640 TRELLIS_COMB, 1,348 RAM write slices, 40,484 of 83,640 flip-flops, 143 of 208 EBR, 80 of 156 multipliers on seed 1 (runs/pnr-release, doc/unit_resources.inc) |
+| Units a third faster than their clocks out of context | met | every unit on commit 559c540; adc and gen again on 407eb19 (adc_dp 173.85, left side 160.67, right side 169.23, gen_group 158.7, gen_sequencer 135.4 MHz); link core 209.5, 217.2 and 228.8 MHz on seeds 1 to 3 against 200 (runs/ooc) |
+| Every clock met in the routed whole design, hold too | not met | committed seed 1 of commit 086f488: clk_dp 76.63 MHz against 80 and the left ADC word clock 100.93 MHz against 120, every other clock met, no hold violation (runs/pnr-static-regions) |
+| Committed seed and one of three others, all four reported | not met | seeds 1, 2 and 4 routed and miss clk_dp (76.63, 75.04, 71.41 MHz) and the left ADC clock; seed 3 had not finished routing (runs/pnr-static-regions) |
+| Routed design fits the device | met | 47,806 of 83,640 TRELLIS_COMB, 1,348 RAM write slices, 40,477 of 83,640 flip-flops, 143 of 208 EBR, 80 of 156 multipliers on seed 1 of 086f488 (runs/pnr-static-regions, doc/unit_resources.inc) |
 | Line coverage of the RTL, 90% | met on passing runs | 95.9% of 2,142 lines over 26 passing runs; make coverage itself has not completed, known issue 16 (runs/coverage) |
 | Netlist smoke test | met | short scenario on the synthesized netlist, 712 frames bit for bit (runs/netlist-smoke) |
-| Four-state run shows no unknown control output after reset | met | short scenario in Icarus, 19,508 checks passed, 621,038 control-output changes with 0 unknown (runs/icarus-four-state) |
+| Four-state run shows no unknown control output after reset | met | short scenario in Icarus on commit 086f488, 19,569 checks passed, 621,038 control-output changes with 0 unknown (make test-top-icarus, 12 min; runs/icarus-four-state for the first run) |
 | Every port has its pin and I/O standard | met | constr/bf_top.lpf and doc/pins.rst from one plan (make test-pinplan) |
-| Every clock crossing listed, synchronized and bounded | not met | every crossing has a row and a bound; on seed 1 all are inside their bounds except dp to mem, 12.11 ns against 10.00 (runs/pnr-release) |
-| Interface timing budgets with assumed figures marked | not met | routed delays of seed 1 in the budgets; the SDRAM setup margins are negative (-0.06 ns commands, -0.81 ns read data), no figure for the ADC, link and SD_CLK paths (specification, Routed I/O delays) |
-| Bitstream packs | met | ecppack of seed 1 of commit 559c540 (make bitstream; the bitstream is not committed) |
+| Every clock crossing listed, synchronized and bounded | met on routed seeds | every crossing has a row and a bound; every crossing of seeds 1, 2 and 4 of 086f488 is inside its bound, dp to mem 3.80 ns against 10.00 (runs/pnr-static-regions) |
+| Interface timing budgets with assumed figures marked | met except assumed items | SDRAM pin registers in the I/O cells, setup margins 2.30 ns commands, 2.35 ns DQ enable, 0.55 ns read data in a routed design of mem alone (runs/sdram-io-registers); other rows from seed 1 of 559c540; no figure for the ADC, link and SD_CLK paths (specification, Routed I/O delays) |
+| Equal-register copies equal their originals | met in simulation | every unit dp reset copy and every slot phase, sample index and test pattern copy compared at every dp edge of every RTL scenario, 0 differences; four planted differences each failed the short scenario (tb/top/copy_monitor.sv) |
+| Bitstream packs | met | ecppack of seed 1 of commit 559c540 (make bitstream; the bitstream is not committed); not repeated on 086f488, whose seeds miss timing |
 | Dynamic receive aperture (release 2) | not built | |
 
-Release 1.0 is not made: clk_dp misses 80 MHz on the committed seed (64.56 MHz, the dp reset
-fan-out), no second seed has been reported, the dp to mem crossing exceeds its bound and the
-SDRAM budget has negative margins. The figures of this table come from the commits named in
-their runs; the routed figures from commit 559c540.
+Release 1.0 is not made: on the committed seed clk_dp reaches 76.63 MHz against 80 (the host
+register file's read and write paths) and the left ADC word clock 100.93 MHz against 120 (the
+lane delay enables along the left edge), and no seed meets every clock. The figures of this table
+come from the commits named in their runs; the routed figures from commit 086f488.
 
 ## Known issues
 
-1. clk_dp misses 80 MHz in the routed design. Three well-founded attempts each removed the cause
-   that the previous one showed: the generator state moved to distributed RAM and the quadrant
-   regions (congestion), the broadcast and tag copies kept through synthesis (47.58 MHz from a
-   merged broadcast register), the host read multiplexer fed from local status copies (59.93
-   MHz). The best figure is 64.56 MHz on the committed seed 1 of commit 559c540, all other clocks
-   met and no hold violation. The limit is the dp reset: synthesis merged the units' local reset
-   registers into one flip-flop, whose rst_dp net takes 14.81 ns across the die. Keeping a reset
-   register per unit and quadrant, as done for the broadcast copies, should close it; it was not
-   run. Seed 3 did not place, and seeds 2 and 4 had not finished routing at landing.
-2. The HeAP placer holds all but 172 constrained cells to their regions on seed 1; 144 of them
-   belong to the centre region, which the quadrant regions overlap and which filled to 75%. The
-   static placer left 306 outside. The dp to mem crossing takes 12.11 ns against its 10.00 ns
-   bound on seed 1; its path was not examined.
+1. clk_dp misses 80 MHz in the routed design. Each attempt removed the cause that the one before
+   showed: the generator state in distributed RAM and the quadrant regions (congestion), the
+   broadcast and tag copies kept through synthesis (47.58 MHz), the host read multiplexer fed
+   from local status copies (59.93 MHz), a dp reset flop per unit and per-side ADC sample logic
+   (64.56 MHz, the merged dp reset). The best figure is 76.63 MHz on the committed seed 1 of commit
+   086f488 (75.04 and 71.41 MHz on seeds 2 and 4), with no hold violation and every crossing in
+   its bound. The limit is the host register file, placed freely over the middle of the die: its
+   read multiplexer (13.05 ns from the address register) and its write strobe into the gain
+   clock enables (13.33 ns on seed 2). Splitting the read multiplexer into two registered levels
+   and registering the write strobe are the fixes; see the status table for whether they were run.
+2. The left ADC word clock misses 120 MHz on every routed seed of 086f488 (100.93, 111.09 and
+   110.47 MHz), on the training state machine's clock enables of the 18 lane delay registers, which
+   are spread along the whole left edge (six LUT levels, 8.25 ns of routing). The right side (14
+   lanes) meets it, and seed 3's placement estimate of the left side did too. Registering each
+   lane's enable next to the lane, one word clock ahead, would close it; it was not done.
+   The region check fails on every routed seed of 086f488: the static placer left 33 to 49
+   constrained cells outside their regions, nearly all sequencer and tree registers beside the
+   centre column (77 to 80% full). HeAP on the same rectangles held regions as loosely (23
+   outside) and router2 diverged on all four of its seeds (runs/pnr-disjoint-regions), and
+   regions cut out of the quadrants stalled HeAP's legalisation.
 3. The ADC receivers use 2,503 LUT sites per side against 1,600 estimated, after their training
    engines were shared per side; the dp side of the unit retimes every lane frame in flip-flops.
    The host port uses 2,279 against 1,800, because the 64 gains and 16 AFE command words are
@@ -107,10 +114,11 @@ their runs; the routed figures from commit 559c540.
 5. nextpnr 0.11.1 needs two workarounds: a zero-tap DELAYF on every link output, so that edge
    clocks are promoted in an order that gives the bridged right ADC bit clock ECLK0 of banks 2 and
    3, and an open CLK1 on each ECLKBRIDGECS.
-6. The SDRAM outputs and read capture are fabric flip-flops, not the I/O registers the budget
-   assumed, and the DQ enable passes through a LUT. With the routed fabric delays of seed 1 the
-   setup margins are -0.06 ns for commands and -0.81 ns for read data, before the clock insertion
-   delay that nextpnr does not report; the SDRAM part is not chosen, so its figures stay assumed.
+6. The SDRAM pin registers are in the I/O cells and the SDRAM budget holds in a routed design of
+   mem alone, with 0.55 ns of setup margin left on read data. nextpnr reports neither the clock
+   insertion delay nor the I/O register timing, and the SDRAM part is not chosen, so those figures
+   stay assumed; the whole design's I/O delay table has not been taken again from a routed run
+   with the registers in the I/O cells.
 7. After a link reset the link stays low until the slot grid is found, which took 27.6 to 34.8
    slots in the unit runs but has no proven bound; a grid reload after a dp reset or a TRIG phase
    move can still cut the frame on the wire.

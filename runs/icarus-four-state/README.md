@@ -139,3 +139,17 @@ on a 2 ns bit stream gave 9 of 55 samples wrong in Verilator and none in Icarus,
 either with 4 ns bits, so in Verilator a tap delay longer than a lane bit time (2.08 ns, 83 taps)
 is not a transport delay. Icarus 13 also rejects a return statement in a function called inside a
 fork, so the testbench's current_edge function assigns its name instead.
+
+## 5. Repeat on commit 086f488
+
+`make test-top-icarus` on commit 086f488 (SDRAM pin registers in the I/O cells, per-unit dp reset
+copies, per-side ADC sample logic, copy monitor in the testbench) took 12 min:
+
+```
+icarus short: 19569 passed, 0 failed, exit 0, 0 assertion errors, 732 s
+945258000 module 0: control outputs checked at 621038 changes after the settling time, 0 unknown
+```
+
+Two testbench lines had stopped the Icarus build after the first run: a force of bf_top's
+table_valid, which Icarus accepts only on a net, and SPARE_RECORD used before its declaration.
+table_valid is now a net and the declaration comes first.
