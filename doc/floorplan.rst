@@ -60,66 +60,69 @@ Regions as Used
 ===============
 
 The plan above is applied by flow/regions.py, which nextpnr runs before placement. It creates
-the rectangular regions below and constrains every flip-flop, carry chain, distributed RAM,
-block RAM and multiplier of a unit to its region. A plain LUT goes into the region of the
-flip-flop it drives, and is otherwise placed freely, because a LUT takes its name from one of
-its nets, which can belong to another unit. The regions of the sides, the link, mem and the host overlap the quadrants,
-so that their logic shares the quadrant area next to its pins. Coordinates are inclusive nextpnr
-tile coordinates.
+the regions below and constrains every flip-flop, carry chain, distributed RAM, block RAM and
+multiplier of a unit to its region. A plain LUT goes into the region of the flip-flop it drives,
+and is otherwise placed freely, because a LUT takes its name from one of its nets, which can
+belong to another unit. Coordinates are inclusive nextpnr tile coordinates, and the counts are
+those of the chip database.
 
-========= ================ ==========================================================
-Region    X, Y             Cells
-========= ================ ==========================================================
-q0        1-62, 1-47       generator groups, datapath units and tree stage of quadrant 0
-q1        63-125, 1-47     the same for quadrant 1
-q2        1-62, 48-94      the same for quadrant 2
-q3        63-125, 48-94    the same for quadrant 3
-centre    44-82, 30-64     coefficient sequencer and broadcast root, tile adder
-link      86-125, 1-36     link framer, ring and serializer
-mem       74-125, 1-24     SDRAM controller and fetch
-host      1-40, 1-30       host SPI, table FIFO and trigger logic
-left      1-28, 1-94       left ADC receiver and its capture logic in dp
-right     98-125, 1-94     right ADC receiver and its capture logic in dp
-========= ================ ==========================================================
+The regions are rectangles that do not overlap. nextpnr spreads the cells of a region over the
+bounding box of the region's bels, so a region with a hole cut out for another region sends cells
+into the hole, and regions that overlap fill each other's area. The quadrants therefore split at
+Y = 58 instead of 48, and the centre is a column between the upper quadrants that reaches down to
+the lower split. The lower quadrants keep the only lower multiplier row (Y 58).
+
+========= ============== =========== ===== ====== ==========================================================
+Region    X, Y           LUT sites   EBR   MULT18 Cells
+========= ============== =========== ===== ====== ==========================================================
+q0        12-53, 2-57    17,472      38    38     generator groups, datapath units and tree stage of quadrant 0
+q1        73-114, 2-57   17,472      38    38     the same for quadrant 1
+q2        12-62, 58-93   13,464      46    23     the same for quadrant 2
+q3        63-114, 58-93  13,728      44    22     the same for quadrant 3
+centre    54-72, 22-57   5,016       14    7      coefficient sequencer and tile adder
+left      2-11, 2-93     6,800       16    12     left ADC receiver, its capture and sample logic in dp
+right     115-124, 2-93  6,800       12    9      right ADC receiver, its capture and sample logic in dp
+========= ============== =========== ===== ====== ==========================================================
 
 The rules that were not in the plan are listed below.
 
-* The host register file is left free. Its 64 gains feed every datapath unit, and held in the
-  host region it crowded the region edge nearest the quadrants, where router2 kept its last
-  overused wires.
+* The link core, the SDRAM controller and the host port are placed freely. Their I/O cells are
+  fixed at their pins, which draws their logic to the top edge: the host port and the TRIG
+  capture to the pins at X 49 to 65, the SDRAM controller to X 69 to 121, the link core to the top
+  of the right edge.
+* The host register file is left free. Its 64 gains feed every datapath unit.
+* The root registers of the coefficient broadcast are free, so that they can sit between the
+  sequencer and the groups they feed.
 * The packer renames some carry cells, and synthesis can merge equal counters of two units into
   one chain. A cell that no rule names takes the region most of its nets name, and every carry
   chain, with the flip-flops that its sums drive, takes the region of most of its members.
-* The broadcast copies of the generator bus, the tag pipelines of the datapath units and the
-  per-side divider controls of the ADC are kept through synthesis, so each quadrant, group and
-  side has its own copy.
+* The broadcast copies of the generator bus, the tag pipelines of the datapath units, the
+  per-side divider controls of the ADC, the unit copies of the dp reset and the per-side copies of
+  the slot phase, sample index and test pattern choice are kept through synthesis, so each
+  quadrant, group, unit and side has its own copy.
 
-The regions are applied with the HeAP placer. The static placer of nextpnr bounds cells only by
-the die in its global placement and applies regions in legalisation, and in its four-seed run
-306 constrained cells ended outside their regions. The region check of each routed seed
-(regions.txt beside its summary) counts the cells outside their regions and the LUT sites used
-in each region, and the fill and overflow of the release run are given below.
+The regions are applied with the static placer. HeAP on the same rectangles gave 36% more wire
+and router2 did not converge on any of four seeds, and with regions cut out of the quadrants HeAP
+did not finish its first legalisation. Neither placer holds every cell to its region: the region
+check of each routed seed (regions.txt beside its summary) counts the cells outside their regions
+and the LUT sites used in each region.
 
-The release run (seed 1 of commit 559c540) used the LUT sites of each region as listed below.
-The counts include every cell placed inside the rectangle, so the overlapping regions share
-their cells.
+The committed seed of commit d405557 used the LUT sites of each region as listed below. The left
+and right regions are sparse because the side's lanes must sit along the whole edge next to their
+pins.
 
 ========= ================ ===========
 Region    LUT sites used   Fill
 ========= ================ ===========
-q0        13,039 of 21,328 61.1%
-q1        15,172 of 21,672 70.0%
-q2        10,859 of 21,824 49.8%
-q3        11,417 of 22,176 51.5%
-centre    7,495 of 9,984   75.1%
-link      6,287 of 10,560  59.5%
-mem       6,229 of 9,152   68.1%
-host      6,647 of 8,960   74.2%
-left      12,586 of 19,488 64.6%
-right     9,027 of 19,488  46.3%
+q0        10,394 of 17,472 59.5%
+q1        11,844 of 17,472 67.8%
+q2        9,125 of 13,464  67.8%
+q3        9,366 of 13,728  68.2%
+centre    3,589 of 5,016   71.6%
+left      2,645 of 6,800   38.9%
+right     2,192 of 6,800   32.2%
 ========= ================ ===========
 
-The upper quadrants are the fuller ones, because the link, mem and host logic and most ADC logic
-lie in the upper half. 172 constrained cells ended outside their regions, 144 of them from the
-centre region, which the four quadrant regions overlap. The centre overflowed, and the next
-floorplan should take the centre out of the quadrant regions or make it larger.
+The counts include the free cells placed inside each rectangle. Four tag pipeline registers of
+the tile adder were placed outside the centre column, next to the quadrants they come from, and
+every other constrained cell stayed in its region.

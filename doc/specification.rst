@@ -1275,7 +1275,7 @@ Routed I/O delays
 
 The routed delays below run from the fabric side of the pad to the first register for inputs and
 from the last register to the pad for outputs, as nextpnr reports them for seed 1 of commit
-559c540, except the SDRAM rows, which are explained below the table. Pad buffer delays and the
+d405557 (make io-timing), except the SDRAM rows, which are explained below the table. Pad buffer delays and the
 clock insertion delay at the register are not part of these figures, because nextpnr does not
 report them per I/O path. Each margin is the budget's margin with the routed figure in place of
 the item named, and stays assumed where that item is marked (A).
@@ -1291,10 +1291,10 @@ SDRAM DQ enable           output     0.05          as above                     
 SD_CLK                    output     0.10          wire only, ODDRX1F not timed          open
 SDRAM read data           input      0.05          capture in I/O registers, small       setup 0.55,
                                                    design                                hold 1.65
-Host quad-SPI data        output     2.27 to 2.59  none, added to the pad figures (A)    3.91 (A)
-Host quad-SPI inputs      input      1.43 to 6.82  CS_N lead of 10 ns                    3.18
-TRIG                      input      3.43          pad to fabric flop, 3.0 (A)           1.07
-AFE control SPI           output     2.77 to 5.26  no budget item, at 1.25 MHz SCLK      none
+Host quad-SPI data        output     2.85 to 3.32  none, added to the pad figures (A)    3.18 (A)
+Host quad-SPI inputs      input      1.46 to 6.81  CS_N lead of 10 ns                    3.19
+TRIG                      input      3.53 to 3.87  pad to fabric flop, 3.0 (A)           0.63
+AFE control SPI           output     4.88 to 5.82  no budget item, at 1.25 MHz SCLK      none
 Link, 4 outputs           output     no figure     ODDRX2F and DELAYF paths not timed    1.22 (A)
 ========================= ========== ============= ===================================== ===========
 
@@ -1308,22 +1308,22 @@ and 0.05 ns from the pad to the capture register. SD_CLK reaches its pad over th
 wire as the commands, so against SD_CLK the wire cancels. With the registers in the fabric, seed
 1 of commit 559c540 gave 1.21 to 2.46 ns for commands, 2.61 to 4.40 ns for the DQ enable and 0.84
 to 1.41 ns for read data, and setup margins of -0.06, -2.00 and -0.81 ns. DQM is not part of the
-budget and leaves its LUT over 3.09 to 3.23 ns of routing in the small design. The whole design
-has not been routed with the registers in the I/O cells.
+budget and leaves its LUT over 3.09 to 3.23 ns of routing in the small design. In the whole
+design (seed 1 of commit d405557) every SDRAM pin register is in its I/O cell as well, and
+nextpnr reports those paths as untimed, so the small design's wire figures stand for it.
 
 Open Items
 ==========
 
 The items below are not yet settled.
 
-* The first routed run of the whole design (seed 1) met every clock except clk_mem, which
-  missed 100 MHz by 0.07 ns on the stream FIFO output; that path now has a register stage, but
-  four seeds of the design with it had not finished routing after 53 minutes, so no routed
-  figure of the present design exists. The routed cross-domain delays of the first run were at
-  most 6.70 ns, inside one period of the faster clock of every pair.
-* The routed figures of the SDRAM, host port, TRIG and link budgets and the CS_N lead are not
-  computed by nextpnr and remain open, as is any hardware evidence that one CLKDIVF per side
-  clocks both banks (the routed run accepted it).
+* The routed whole design misses clk_dp and the left ADC word clock on every seed routed so far,
+  with every other clock, every crossing bound and every hold check met on the committed seed.
+  The figures and their causes are kept with the routed runs, not here.
+* The routed I/O delays of the whole design were last taken before the SDRAM pin registers moved
+  into the I/O cells. nextpnr reports no delay for the ADC capture, link and SD_CLK paths, and
+  none for the clock insertion at the I/O registers, and there is no hardware evidence that one
+  CLKDIVF per side clocks both banks (the routed runs accept it).
 * Synthesis of the whole design gives 143 DP16KD and 80 MULT18X18D; the design figures of the
   unit table are the counts it must match.
 * The SDRAM part is not chosen, so its timing figures remain assumed.

@@ -33,8 +33,8 @@ REGIONS = {
 # ---------------------------------------------------------------- cell rules
 # The first matching prefix decides the region of a cell, and a rule without
 # a region leaves its cells free. The root registers of the coefficient
-# broadcast are free, so that they can sit between the sequencer and the
-# groups. The sample registers of each ADC side stay on that side, because
+# broadcast and the tag pipeline of the tile adder are free, so that they can
+# sit between the centre and the units they feed. The sample registers of each ADC side stay on that side, because
 # placed freely they drew their test pattern logic to the centre, two die
 # crossings away from the side's frames.
 RULES = []
@@ -45,6 +45,7 @@ for q in range(4):
         (f"gen.quadrant[{q}].", f"q{q}"),
     ]
 RULES += [
+    ("datapath.tree.tag_pipe", None),
     ("datapath.tree.", "centre"),
     ("gen.sequencer.bus", None),
     ("gen.sequencer.", "centre"),

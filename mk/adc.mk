@@ -42,7 +42,7 @@ lint-adc:
 # scan, shorter waits), and one side's receiver alone on scripted tap maps.
 # Every run must end with PASS, the planted faults with FAILED. Runs go two
 # at a time.
-ADC_SIM_FLAGS := --binary --timing --timescale 1ns/1ps -Wall -Wno-fatal --build-jobs 4 -o Vtb_adc
+ADC_SIM_FLAGS := --binary --timing --assert --timescale 1ns/1ps -Wall -Wno-fatal --build-jobs 4 -o Vtb_adc
 ADC_FULL := $(ADC_BUILD)/full/Vtb_adc
 ADC_FAST := $(ADC_BUILD)/fast/Vtb_adc
 ADC_EYE  := $(ADC_BUILD)/eye/Vtb_adc

@@ -70,12 +70,12 @@ NETLIST_DIR    := $(BUILD)/netlist
 NETLIST_CELLS  := $(YOSYS_DATDIR)/ecp5/common_sim.vh $(YOSYS_DATDIR)/ecp5/ccu2c_sim.vh $(YOSYS_DATDIR)/simcells.v
 NETLIST_MODELS := sim/ecp5/EHXPLLL.v sim/ecp5/IDDRX2F.v sim/ecp5/DELAYF.v sim/ecp5/ECLKSYNCB.v \
                   sim/ecp5/CLKDIVF.v sim/ecp5/ECLKBRIDGECS.v sim/ecp5/ODDRX2F.v \
-                  sim/netlist/DP16KD.v sim/netlist/MULT18X18D.v sim/netlist/ODDRX1F.v sim/netlist/BBPD.v
+                  sim/netlist/DP16KD.v sim/netlist/MULT18X18D.v sim/netlist/ODDRX1F.v sim/netlist/TRELLIS_IO_BIDIR.v
 NETLIST_RUN    := +case=$(TOP_CASES)/short +scenario=short
 
 $(NETLIST_DIR)/bf_top.v: $(SYNTH_DIR)/bf_top.json
 	mkdir -p $(NETLIST_DIR)
-	yosys -q -l $(NETLIST_DIR)/write.log -p "read_json $<; chtype -map TRELLIS_IO BBPD; write_verilog -noattr $@"
+	yosys -q -l $(NETLIST_DIR)/write.log -p "read_json $<; chtype -map TRELLIS_IO TRELLIS_IO_BIDIR; write_verilog -noattr $@"
 
 # BF_NETLIST selects the testbench's netlist form of names inside bf_top. The
 # netlist gives about 230 MB of C++, so it is spread over 30 files and compiled

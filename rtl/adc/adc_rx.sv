@@ -112,13 +112,34 @@ module adc_rx #(
     else     write_address <= write_address + 4'd1;
   end
 
+  // Each lane counts its own copy of the word address and the frame position, equal to the
+  // side's counters in every cycle, because the lanes lie along the whole edge of the die.
   for (genvar i = 0; i <= LANES; i++) begin : lane
+    logic [3:0] write_address_copy;
+    logic [2:0] frame_count_copy;
+
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        write_address_copy <= '0;
+        frame_count_copy   <= '0;
+      end else begin
+        write_address_copy <= write_address_copy + 4'd1;
+        frame_count_copy   <= (frame_count_copy == 3'd5) ? 3'd0 : frame_count_copy + 3'd1;
+      end
+    end
+
+`ifndef SYNTHESIS
+    always_ff @(posedge clk)
+      assert (write_address_copy == write_address && frame_count_copy == frame_count)
+        else $error("lane %0d counters differ from the side's", i);
+`endif
+
     adc_lane receiver (
       .clk           (clk),
       .rst           (rst),
       .word_in       (words[i]),
-      .write_address (write_address),
-      .frame_end     (frame_end),
+      .write_address (write_address_copy),
+      .frame_end     (frame_count_copy == 3'd5),
       .observe_start (observe_start),
       .active        (lane_active[i]),
       .steady        (lane_steady[i]),

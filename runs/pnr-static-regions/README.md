@@ -14,8 +14,8 @@ iterations.
 Every crossing met its bound on the three routed seeds, there was no hold violation, and the dp to
 mem crossing fell from 12.11 ns to 3.80 ns. clk_dp improved from 64.56 MHz (seed 1 of 559c540) to
 76.63 MHz, still 4% short, and the left ADC word clock missed 120 MHz on all three seeds. Seed 3
-was still in router2 with about 85 overused wires after 268 iterations when this record was
-written, and is counted as failed.
+went down to about 85 overused wires after 268 router2 iterations and back up to 518 by
+iteration 481, where it was stopped; it counts as failed.
 
 | Clock | Target MHz | Seed 1 | Seed 2 | Seed 4 |
 |---|---|---|---|---|
