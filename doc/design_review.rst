@@ -157,7 +157,8 @@ under test-top. A cover marked open has no test yet.
      - high
      - One ECLKSYNCB per side after its bridge. Every link output passes a zero-tap DELAYF, so
        nextpnr promotes the right bit clock first and the link takes ECLK1 of bank 2.
-     - pinplan-route on a stub, pack on the whole design, and the routed run is open
+     - pinplan-route on a stub, pack on the whole design, and the four routed seeds of commit
+       d405557 (runs/pnr-host-pipeline), which placed both sides' ECLKSYNCB cells and the link
    * - 16
      - With LATENCY above 97 plus the length of a short line, the next trigger at the legal
        spacing arrives before the previous line has started and is rejected.

@@ -107,22 +107,22 @@ did not finish its first legalisation. Neither placer holds every cell to its re
 check of each routed seed (regions.txt beside its summary) counts the cells outside their regions
 and the LUT sites used in each region.
 
-The committed seed of commit d405557 used the LUT sites of each region as listed below. The left
+The committed seed of commit e5b30ab used the LUT sites of each region as listed below. The left
 and right regions are sparse because the side's lanes must sit along the whole edge next to their
 pins.
 
 ========= ================ ===========
 Region    LUT sites used   Fill
 ========= ================ ===========
-q0        10,394 of 17,472 59.5%
-q1        11,844 of 17,472 67.8%
-q2        9,125 of 13,464  67.8%
-q3        9,366 of 13,728  68.2%
-centre    3,589 of 5,016   71.6%
-left      2,645 of 6,800   38.9%
-right     2,192 of 6,800   32.2%
+q0        10,228 of 17,472 58.5%
+q1        11,565 of 17,472 66.2%
+q2        9,311 of 13,464  69.2%
+q3        9,459 of 13,728  68.9%
+centre    3,671 of 5,016   73.2%
+left      2,846 of 6,800   41.9%
+right     2,302 of 6,800   33.9%
 ========= ================ ===========
 
-The counts include the free cells placed inside each rectangle. Four tag pipeline registers of
-the tile adder were placed outside the centre column, next to the quadrants they come from, and
-every other constrained cell stayed in its region.
+The counts include the free cells placed inside each rectangle. Two subgroup sum registers of the
+tile adder and two tag pipeline registers of a quadrant 0 interpolator were placed just across the
+edge between quadrant 0 and the centre, and every other constrained cell stayed in its region.

@@ -96,3 +96,19 @@ port returns the old word in the model, where the hardware returns undefined dat
 assertion that catches such a read (dp_unit.sv, under `ifndef SYNTHESIS`) is not in the
 netlist. This run is the only simulation of the block RAM form of link_ring and the ODDRX1F
 form of sdram_clock_out, which the RTL builds replace under VERILATOR.
+
+## Repeat on commit d405557
+
+`make netlist-smoke` on commit d405557 (SDRAM pin registers in the I/O cells behind BBPD pads,
+per-unit dp reset copies, per-side ADC sample logic, host read multiplexer in two levels) built
+in 14 min and passed:
+
+```
+941828000 module 0: 712 frames compared (0 on sync and kind only), 0 missed in reset windows, 17964 idle
+netlist short: 19505 passed, 0 failed, exit 0, 102 s
+```
+
+Synthesis turns the BBPD pads into bidirectional TRELLIS_IO cells, and Verilator rejects the
+tristate of the library's TRELLIS_IO model, so the netlist build renames those cells to
+TRELLIS_IO_BIDIR (sim/netlist/TRELLIS_IO_BIDIR.v). The ECP5 library's own BBPD is a wrapper of
+TRELLIS_IO, so a model under that name could not be used.
