@@ -486,6 +486,22 @@ module adc_rx #(
   logic                   move_pulse;
   logic                   setting;
   logic [LANES:0]         moving;
+
+  // Each lane's copy of the step number, registered from the count of the cycle before. It is
+  // compared only on the odd counts of SET_STEP, where the count has risen by one since then,
+  // so it equals the step of the present count, and the shared count stays off the long path
+  // to the lanes along the edge.
+  logic [LANES:0][6:0]    step_copy;
+
+  always_ff @(posedge clk)
+    for (int i = 0; i <= LANES; i++) step_copy[i] <= 7'(count >> 1) + 7'd1;
+
+`ifndef SYNTHESIS
+  always_ff @(posedge clk)
+    if (!rst && state == SET_STEP && count[0])
+      for (int i = 0; i <= LANES; i++)
+        assert (step_copy[i] == 7'(count >> 1) + 7'd1) else $error("lane %0d step copy is stale", i);
+`endif
   logic [LANES:0]         bad;
   logic [LANES:0][6:0]    centre;
   logic [LANES:0]         settled;
@@ -633,7 +649,7 @@ module adc_rx #(
             move_pulse <= !count[0];
             if (count[0])
               for (int i = 0; i <= LANES; i++)
-                if (7'(count >> 1) + 7'd1 == centre[i]) moving[i] <= 1'b0;
+                if (step_copy[i] == centre[i]) moving[i] <= 1'b0;
             if (count == COUNT_BITS'(2 * TAPS - 1)) begin
               count <= '0;
               state <= SET_SETTLE;

@@ -6,6 +6,7 @@ module datapath_top
 (
   input  logic                                 clk_dp,
   input  logic                                 rst_dp,
+  input  logic [3:0]                           rst_dp_quadrant,
   // Only the gain and shift fields of cfg are used, and the delay lines take
   // the sample index mod 2048.
   /* verilator lint_off UNUSEDSIGNAL */
@@ -47,7 +48,7 @@ module datapath_top
 
       dp_unit datapath_unit (
         .clk          (clk_dp),
-        .rst          (rst_dp),
+        .rst          (rst_dp_quadrant[q]),
         .sample_valid (sample_valid),
         .sample_index (sample_index[10:0]),
         .sample_data  (unit_sample),

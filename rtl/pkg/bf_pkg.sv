@@ -20,7 +20,8 @@ package bf_pkg;
   localparam int MIN_SEGMENT   = 32;
 
   // ---------------------------------------------------------------- dp reset copies
-  // One copy of the dp reset per unit, from the last stage of its synchronizer.
+  // One copy of the dp reset per unit, from the last stage of its synchronizer,
+  // and one per datapath quadrant (RST_DP_QUAD to RST_DP_QUAD + 3).
   localparam int RST_DP_ADC    = 0;
   localparam int RST_DP_LEFT   = 1;
   localparam int RST_DP_RIGHT  = 2;
@@ -28,7 +29,8 @@ package bf_pkg;
   localparam int RST_DP_DATA   = 4;
   localparam int RST_DP_LINK   = 5;
   localparam int RST_DP_HOST   = 6;
-  localparam int RST_DP_UNITS  = 7;
+  localparam int RST_DP_QUAD   = 7;
+  localparam int RST_DP_UNITS  = 11;
 
   // ---------------------------------------------------------------- fixed point
   localparam int D_INT         = 11;

@@ -198,8 +198,9 @@ module bf_top (
 
   // ---------------------------------------------------------------- delay lines, interpolators, tree
   datapath_top datapath (
-    .clk_dp       (clk_dp),
-    .rst_dp       (rst_dp_unit[RST_DP_DATA]),
+    .clk_dp          (clk_dp),
+    .rst_dp          (rst_dp_unit[RST_DP_DATA]),
+    .rst_dp_quadrant (rst_dp_unit[RST_DP_QUAD +: 4]),
     .cfg          (cfg),
     .sample_valid (sample_valid),
     .sample_index (sample_index),

@@ -41,6 +41,7 @@ module tb_probe_datapath;
   datapath_top dut (
     .clk_dp       (clk),
     .rst_dp       (rst),
+    .rst_dp_quadrant ({4{rst}}),
     .cfg          (cfg),
     .sample_valid (sample_valid),
     .sample_index (sample_index),
