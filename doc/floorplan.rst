@@ -107,22 +107,24 @@ did not finish its first legalisation. Neither placer holds every cell to its re
 check of each routed seed (regions.txt beside its summary) counts the cells outside their regions
 and the LUT sites used in each region.
 
-The committed seed of commit e5b30ab used the LUT sites of each region as listed below. The left
+The committed seed of commit 3c3536e used the LUT sites of each region as listed below. The left
 and right regions are sparse because the side's lanes must sit along the whole edge next to their
 pins.
 
 ========= ================ ===========
 Region    LUT sites used   Fill
 ========= ================ ===========
-q0        10,228 of 17,472 58.5%
-q1        11,565 of 17,472 66.2%
-q2        9,311 of 13,464  69.2%
-q3        9,459 of 13,728  68.9%
-centre    3,671 of 5,016   73.2%
-left      2,846 of 6,800   41.9%
-right     2,302 of 6,800   33.9%
+q0        10,336 of 17,472 59.2%
+q1        11,603 of 17,472 66.4%
+q2        9,174 of 13,464  68.1%
+q3        9,429 of 13,728  68.7%
+centre    3,734 of 5,016   74.4%
+left      2,898 of 6,800   42.6%
+right     2,344 of 6,800   34.5%
 ========= ================ ===========
 
-The counts include the free cells placed inside each rectangle. Two subgroup sum registers of the
-tile adder and two tag pipeline registers of a quadrant 0 interpolator were placed just across the
-edge between quadrant 0 and the centre, and every other constrained cell stayed in its region.
+The counts include the free cells placed inside each rectangle. 17 constrained cells were placed
+outside their regions, 11 of them sequencer and tree cells of the centre (one of them a block
+RAM of the coefficient buffer), 3 tag pipeline registers of a quadrant 0 interpolator and 3 wake
+control registers of the left side, each within two tiles of its region's edge. Every other
+constrained cell stayed in its region.

@@ -1008,7 +1008,7 @@ Interface Timing Budgets
 ========================
 
 Each budget below gives the window and what consumes it. Figures marked (A) are assumed until a
-datasheet or routed report replaces them. The routed figures come from seed 1 of commit e5b30ab
+datasheet or routed report replaces them. The routed figures come from seed 1 of commit 3c3536e
 (make io-timing), which met every clock, and are given in `Routed I/O delays`_.
 
 ADC capture
@@ -1275,7 +1275,7 @@ Routed I/O delays
 
 The routed delays below run from the fabric side of the pad to the first register for inputs and
 from the last register to the pad for outputs, as nextpnr reports them for seed 1 of commit
-e5b30ab (make io-timing), except the SDRAM rows, which are explained below the table. Pad buffer
+3c3536e (make io-timing), except the SDRAM rows, which are explained below the table. Pad buffer
 delays and the clock insertion delay at the register are not part of these figures, because
 nextpnr does not report them per I/O path. Each margin is the budget's margin with the routed figure in place of
 the item named, and stays assumed where that item is marked (A).
@@ -1291,10 +1291,10 @@ SDRAM DQ enable           output     0.05          as above                     
 SD_CLK                    output     0.10          wire only, ODDRX1F not timed          open
 SDRAM read data           input      0.05          capture in I/O registers, small       setup 0.55,
                                                    design                                hold 1.65
-Host quad-SPI data        output     3.16 to 3.65  none, added to the pad figures (A)    2.85 (A)
-Host quad-SPI inputs      input      1.83 to 7.76  CS_N lead of 10 ns                    2.24
-TRIG                      input      2.39 to 2.68  pad to fabric flop, 3.0 (A)           1.82
-AFE control SPI           output     4.39 to 6.24  no budget item, at 1.25 MHz SCLK      none
+Host quad-SPI data        output     2.90 to 3.13  none, added to the pad figures (A)    3.37 (A)
+Host quad-SPI inputs      input      2.17 to 7.18  CS_N lead of 10 ns                    2.82
+TRIG                      input      3.17 to 3.24  pad to fabric flop, 3.0 (A)           1.26
+AFE control SPI           output     4.59 to 5.91  no budget item, at 1.25 MHz SCLK      none
 Link, 4 outputs           output     no figure     ODDRX2F and DELAYF paths not timed    1.22 (A)
 ========================= ========== ============= ===================================== ===========
 
@@ -1309,7 +1309,7 @@ wire as the commands, so against SD_CLK the wire cancels. With the registers in 
 1 of commit 559c540 gave 1.21 to 2.46 ns for commands, 2.61 to 4.40 ns for the DQ enable and 0.84
 to 1.41 ns for read data, and setup margins of -0.06, -2.00 and -0.81 ns. DQM is not part of the
 budget and leaves its LUT over 3.09 to 3.23 ns of routing in the small design. In the whole
-design (seed 1 of commit e5b30ab) every SDRAM pin register is in its I/O cell as well, and
+design (seed 1 of commit 3c3536e) every SDRAM pin register is in its I/O cell as well, and
 nextpnr reports those paths as untimed, so the small design's wire figures stand for it.
 
 Open Items
@@ -1317,9 +1317,9 @@ Open Items
 
 The items below are not yet settled.
 
-* The committed seed of the routed whole design meets every clock, crossing bound and hold check,
-  but no other seed meets the left ADC word clock. The figures and their causes are kept with the
-  routed runs, not here.
+* The committed seed and two of the three other seeds of the routed whole design meet every
+  clock, crossing bound and hold check; one seed misses the left ADC word clock and clk_link. The
+  figures and their causes are kept with the routed runs, not here.
 * The routed I/O delays of the whole design were last taken before the SDRAM pin registers moved
   into the I/O cells. nextpnr reports no delay for the ADC capture, link and SD_CLK paths, and
   none for the clock insertion at the I/O registers, and there is no hardware evidence that one

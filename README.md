@@ -52,7 +52,7 @@ Runs outside CI:
 ## Status
 
 Figures come from the runs named, each recorded in runs/ with the commit it was made from. The
-routed figures come from commit e5b30ab (runs/pnr-lane-counters).
+routed figures come from commit 3c3536e (runs/pnr-closure).
 
 | Requirement | Status | Figure and source |
 |---|---|---|
@@ -64,40 +64,40 @@ routed figures come from commit e5b30ab (runs/pnr-lane-counters).
 | Realignment within 200 us after AFE standby | met in simulation | 58 us with both sides together, 158 us with a 100 us side skew, at most three scan passes (make test-adc, runs/adc-eye-choice) |
 | 1,024-event scan loads in under a second | met in simulation | 0.361 s at 2.906 Mword/s with fetches at 4.9 kHz, 0 words dropped, 64 of 1,024 records run (runs/table-load) |
 | Drifting clocks, stalls and errors in the top-level testbench | met in simulation | drift_within, drift_alarm, host_irregular, host_slow, link_phase, fifo_full, early, lane_error runs |
-| Units a third faster than their clocks out of context | met | every unit on commit 559c540; adc and gen again on 407eb19 (adc_dp 173.85, left side 160.67, right side 169.23, gen_group 158.7, gen_sequencer 135.4 MHz); link core 209.5, 217.2 and 228.8 MHz on seeds 1 to 3 against 200 (runs/ooc) |
-| Every clock met in the routed whole design, hold too | met on the committed seed | seed 1 of commit e5b30ab meets every clock (clk_dp 80.99 MHz against 80, left ADC word clock 124.30 against 120), no hold violation (runs/pnr-lane-counters) |
-| Committed seed and one of three others, all four reported | not met | all four seeds routed and reported; clk_dp met on all four (80.99, 93.78, 85.47, 85.17 MHz); seeds 2, 3 and 4 miss the left ADC word clock (107.76, 103.80, 102.39 MHz) and seed 4 clk_link (runs/pnr-lane-counters) |
-| Routed design fits the device | met | 48,164 of 83,640 TRELLIS_COMB, 1,348 RAM write slices, 40,827 of 83,640 flip-flops, 143 of 208 EBR, 80 of 156 multipliers on seed 1 of e5b30ab (runs/pnr-lane-counters, doc/unit_resources.inc) |
+| Units a third faster than their clocks out of context | met | every unit on commit 559c540 (runs/ooc); gen again on 407eb19 (gen_group 158.7, gen_sequencer 135.4 MHz), adc and dp on 3c3536e (adc_dp 179.63, left side 181.59, right side 168.58, dp_unit 180.41, partial_sum_tree 166.42 MHz); host_top 164.07 MHz with the two-level read multiplexer, before the write strobe was registered (not run again); link core 209.5, 217.2 and 228.8 MHz on seeds 1 to 3 against 200 |
+| Every clock met in the routed whole design, hold too | met | seed 1 of commit 3c3536e meets every clock (clk_dp 85.81 MHz against 80, left ADC word clock 122.97 against 120), no hold violation (runs/pnr-closure) |
+| Committed seed and one of three others, all four reported | met | make seeds on 3c3536e: seeds 1, 2 and 4 meet every clock with no hold violation; seed 3 misses the left ADC word clock (113.91 MHz) and clk_link (146.54 MHz) (runs/pnr-closure) |
+| Routed design fits the device | met | 48,208 of 83,640 TRELLIS_COMB, 1,348 RAM write slices, 41,069 of 83,640 flip-flops, 143 of 208 EBR, 80 of 156 multipliers on seed 1 of 3c3536e (runs/pnr-closure, doc/unit_resources.inc) |
 | Line coverage of the RTL, 90% | met on passing runs | 95.9% of 2,142 lines over 26 passing runs; make coverage itself has not completed, known issue 16 (runs/coverage) |
 | Netlist smoke test | met | short scenario on the synthesized netlist of commit d405557, 712 frames bit for bit, 19,505 checks passed (runs/netlist-smoke) |
 | Four-state run shows no unknown control output after reset | met | short scenario in Icarus on commit 086f488, 19,569 checks passed, 621,038 control-output changes with 0 unknown (make test-top-icarus, 12 min; runs/icarus-four-state) |
 | Every port has its pin and I/O standard | met | constr/bf_top.lpf and doc/pins.rst from one plan (make test-pinplan) |
-| Every clock crossing listed, synchronized and bounded | met on routed seeds | every crossing has a row and a bound; every crossing of all four seeds of e5b30ab is inside its bound, dp to mem 3.84 ns against 10.00 on seed 1 (runs/pnr-lane-counters) |
-| Interface timing budgets with assumed figures marked | met except assumed items | routed I/O delays of seed 1 of e5b30ab in the budgets, every margin positive; SDRAM pin registers in the I/O cells of the whole design, setup margins 2.30 ns commands, 2.35 ns DQ enable, 0.55 ns read data from a routed design of mem alone (runs/sdram-io-registers); no figure for the ADC, link and SD_CLK paths (specification, Routed I/O delays) |
+| Every clock crossing listed, synchronized and bounded | met on routed seeds | every crossing has a row and a bound; every crossing of all four seeds of 3c3536e is inside its bound, dp to mem 3.90 ns against 10.00 on seed 1 (runs/pnr-closure) |
+| Interface timing budgets with assumed figures marked | met except assumed items | routed I/O delays of seed 1 of 3c3536e in the budgets, every margin positive; SDRAM pin registers in the I/O cells of the whole design, setup margins 2.30 ns commands, 2.35 ns DQ enable, 0.55 ns read data from a routed design of mem alone (runs/sdram-io-registers); no figure for the ADC, link and SD_CLK paths (specification, Routed I/O delays) |
 | Equal-register copies equal their originals | met in simulation | every unit dp reset copy and every slot phase, sample index and test pattern copy compared at every dp edge of every RTL scenario, 0 differences; four planted differences each failed the short scenario (tb/top/copy_monitor.sv) |
-| Bitstream packs | met | ecppack of seed 1 of commit e5b30ab, 1,447,915 bytes (make bitstream; the bitstream is not committed) |
+| Bitstream packs | met | ecppack of seed 1 of commit 3c3536e, 1,448,814 bytes (make bitstream; the bitstream is not committed) |
+| Placer holds every constrained cell in its region | not met | 17 of 63,440 constrained cells outside their regions on seed 1 of 3c3536e, 9 to 14 on the others (runs/pnr-closure) |
 | Dynamic receive aperture (release 2) | not built | |
 
-Release 1.0 is not made: the committed seed meets every clock, but none of the other three does
-(the left ADC word clock on all three, on the scan controller's step comparison that the side
-shares with lanes along the whole left edge), so the release rule is not met. The figures of this
-table come from the commits named in their runs; the routed figures from commit e5b30ab.
+Release 1.0 is not made. The routed design now meets every clock on the committed seed and two
+of the other three seeds, but the region check fails on every seed, the review findings listed
+below are open, make results has not been run from a clean checkout, and the dynamic receive
+aperture of release 2 is not built. The figures of this table come from the commits named in
+their runs; the routed figures from commit 3c3536e.
 
 ## Known issues
 
-1. The committed seed 1 of commit e5b30ab meets every clock, but seeds 2, 3 and 4 miss the left ADC
-   word clock (107.76, 103.80 and 102.39 MHz against 120) and seed 4 also clk_link (135.76 MHz
-   against 150), so no second seed meets every check. The left side shares its scan controller
-   with 18 lanes along the whole left edge; on seeds 2 and 3 the shared scan count reaches each
-   lane's move-enable comparator through an adder and a 4 ns route. Registering the step number
-   once per cycle and giving each lane its own copy would remove that route; it was not done.
-   clk_dp on the committed seed has 1.2% of margin (80.99 MHz), limited by the datapath's dp reset
-   copy, one flop with 254 loads in all four quadrants (10.48 ns of routing); a copy per quadrant
-   was not done. The earlier attempts at clk_dp, from 47.58 MHz to 91.46 MHz, are in
-   runs/pnr-regions, runs/pnr-release, runs/pnr-static-regions and runs/pnr-host-pipeline.
-2. The region check fails on every routed seed: the static placer left 4 to 20 registers outside
-   their regions on commit e5b30ab, subgroup sum and tag pipeline registers at the edge between a
-   quadrant and the centre. HeAP on the same
+1. Seed 3 of commit 3c3536e misses the left ADC word clock (113.91 MHz against 120) and clk_link
+   (146.54 MHz against 150), while seeds 1, 2 and 4 meet every clock. The left side shares its
+   scan controller with 18 lanes along the whole left edge, and its margin on the committed seed
+   is 2.5% (122.97 MHz); clk_dp keeps 7% (85.81 MHz), limited by the first read level of the host
+   register file, whose gains are spread over the middle of the die. The attempts that led here,
+   from 47.58 MHz on clk_dp, are in runs/pnr-regions, runs/pnr-release, runs/pnr-static-regions,
+   runs/pnr-host-pipeline, runs/pnr-lane-counters and runs/pnr-closure.
+2. The region check fails on every routed seed: the static placer left 9 to 17 registers outside
+   their regions on commit 3c3536e, sequencer, subgroup sum and tag pipeline registers at the edge
+   between a quadrant and the centre, a coefficient buffer EBR, and three wake control registers
+   beside the left region. HeAP on the same
    rectangles held regions no better (23 cells outside) and router2 diverged on all four of its
    seeds, and regions cut out of the quadrants stalled HeAP's legalisation
    (runs/pnr-disjoint-regions).
