@@ -64,7 +64,7 @@ routed figures come from commit 3c3536e (runs/pnr-closure).
 | Realignment within 200 us after AFE standby | met in simulation | 58 us with both sides together, 158 us with a 100 us side skew, at most three scan passes (make test-adc, runs/adc-eye-choice) |
 | 1,024-event scan loads in under a second | met in simulation | 0.361 s at 2.906 Mword/s with fetches at 4.9 kHz, 0 words dropped, 64 of 1,024 records run (runs/table-load) |
 | Drifting clocks, stalls and errors in the top-level testbench | met in simulation | drift_within, drift_alarm, host_irregular, host_slow, link_phase, fifo_full, early, lane_error runs |
-| Units a third faster than their clocks out of context | met | every unit on commit 559c540 (runs/ooc); gen again on 407eb19 (gen_group 158.7, gen_sequencer 135.4 MHz), adc and dp on 3c3536e (adc_dp 179.63, left side 181.59, right side 168.58, dp_unit 180.41, partial_sum_tree 166.42 MHz); host_top 164.07 MHz with the two-level read multiplexer, before the write strobe was registered (not run again); link core 209.5, 217.2 and 228.8 MHz on seeds 1 to 3 against 200 |
+| Units a third faster than their clocks out of context | met | every unit on commit 559c540; gen again on 407eb19 (gen_group 158.7, gen_sequencer 135.4 MHz), adc and dp on 3c3536e (adc_dp 179.63, left side 181.59, right side 168.58, dp_unit 180.41, partial_sum_tree 166.42 MHz); host_top 169.46 MHz on clk_dp and mem_top 175.07 MHz on 3c3536e; link core 209.5, 217.2 and 228.8 MHz on seeds 1 to 3 against 200 (runs/ooc) |
 | Every clock met in the routed whole design, hold too | met | seed 1 of commit 3c3536e meets every clock (clk_dp 85.81 MHz against 80, left ADC word clock 122.97 against 120), no hold violation (runs/pnr-closure) |
 | Committed seed and one of three others, all four reported | met | make seeds on 3c3536e: seeds 1, 2 and 4 meet every clock with no hold violation; seed 3 misses the left ADC word clock (113.91 MHz) and clk_link (146.54 MHz) (runs/pnr-closure) |
 | Routed design fits the device | met | 48,208 of 83,640 TRELLIS_COMB, 1,348 RAM write slices, 41,069 of 83,640 flip-flops, 143 of 208 EBR, 80 of 156 multipliers on seed 1 of 3c3536e (runs/pnr-closure, doc/unit_resources.inc) |

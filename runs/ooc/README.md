@@ -82,3 +82,28 @@ clock runs at 150 MHz, and the first routed run gave it 177.21 MHz.
 Only seed 1 was run for each unit in this pass, except the link core, which was run on seeds 1
 to 3. The link core has not been routed in the whole device since its change. The ADC sides are
 1.4% (right) and 8% (left) above their budget, the thinnest margins among the units that pass.
+
+## 5. Units changed later
+
+The units whose RTL changed after commit 559c540 were run again with the same targets and
+budgets, seed 1, each on the commit named:
+
+| Unit | Clock | Budget MHz | Commit | MHz | Verdict |
+|---|---|---|---|---|---|
+| gen_group | clk | 107 | 407eb19 (`make ooc-gen`) | 158.65 | pass |
+| gen_sequencer (slot timer with phase_next) | clk_dp | 107 | 407eb19 | 135.37 | pass |
+| adc_dp (per-side sample logic) | clk_dp | 107 | 407eb19 (`make ooc-adc`) | 173.85 | pass |
+| adc_dp (per-side index offset) | clk_dp | 107 | 3c3536e (`make ooc-adc ooc-dp`, 3 min 40 s) | 179.63 | pass |
+| adc_rx, left side (per-lane counters and step copies) | clk | 160 | 3c3536e | 181.59 | pass |
+| adc_rx, right side | clk | 160 | 3c3536e | 168.58 | pass |
+| dp_unit | clk | 107 | 3c3536e | 180.41 | pass |
+| partial_sum_tree | clk | 107 | 3c3536e | 166.42 | pass |
+| mem_top (pin registers without syn_useioff) | clk_mem | 133 | 3c3536e (`make ooc-memhost`, 49 s) | 175.07 | pass |
+| host_top (two-level read multiplexer, registered write strobe) | clk_dp | 107 | 3c3536e | 169.46 | pass |
+| host_top | host_sck | 67 | 3c3536e | 192.46 | pass |
+| host_top | clk_mem | 133 | 3c3536e | 230.57 | pass |
+
+The per-lane copies of the word address, frame counter and step number raised the left side
+from 160.67 MHz (407eb19) to 181.59 MHz, and the two registered levels of the host read
+multiplexer raised host_top on clk_dp from 134.63 MHz (559c540) to 169.46 MHz. Out of context
+mem_top has no pads, so the target drops the syn_useioff attribute of its pin registers.
