@@ -1187,21 +1187,21 @@ AFE1 and AFE2 lag beyond the above       25 us - 24.9 us          0         0.1 
 Activity on every lane                   101 frames (RTL)         5.1 us    5.1 us
 Tap scan, 10.8 and 10.9 us per pass      2 passes, 4 passes       21.7 us   43.4 us
                                          (RTL)
-Eye set, word alignment, verification    562 word clocks (RTL)    4.7 us    4.7 us
+Eye set, word alignment, verification    563 word clocks (RTL)    4.7 us    4.7 us
 Rescan of the failed lanes               one pass (RTL)           0         10.8 us
-Second eye set, alignment, verification  562 word clocks (RTL)    0         4.7 us
+Second eye set, alignment, verification  563 word clocks (RTL)    0         4.7 us
 Pattern off and drain                    1.29 us + 65 dp cycles   2.1 us    2.1 us
                                          (RTL)
 Total after the second return                                     58.5 us   95.8 us
 ======================================== ======================== ========= =========
 
-A scan pass takes 1,299 word clocks (8.33 ns each): 32 taps of 8 word clocks to settle and 24 to
-observe, 31 moves of 8 word clocks, and 27 to load the taps, evaluate the last lane and decide. A
-shifted pass of `Eye choice`_ takes four word clocks more (1,303). The word domains are reset at
+A scan pass takes 1,300 word clocks (8.33 ns each): 32 taps of 8 word clocks to settle and 24 to
+observe, 31 moves of 8 word clocks, and 28 to load the taps, evaluate the last lane and decide. A
+shifted pass of `Eye choice`_ takes four word clocks more (1,304). The word domains are reset at
 every wake, so its passes start unshifted, and the four passes of the worst column hold two shifted
 ones while the rescan after them is unshifted. The eye set and word alignment take 292 word clocks
 to move the taps to their centres, up to 33 to find the frame clock rotation, up to 150 for the
-sweep of 24 rotations, up to 31 to refill the word path and up to 56 to verify eight frames and
+sweep of 24 rotations, up to 31 to refill the word path and up to 57 to verify eight frames and
 report.
 
 With the largest allowed skew of 100 us the worst case ends at 195.8 us, inside the 200 us of the
@@ -1250,22 +1250,22 @@ Case                                             Wake time  WAKE_TIME Scan passe
 ================================================ ========== ========= ============
 Power-up (test wake)                             39.6 us    40 us     2, 2
 Both sides together                              41.4 us    42 us     2, 2
-Side skew 25 us                                  66.1 us    67 us     2, 2
-Side skew 100 us                                 141.4 us   142 us    2, 2
-AFE2 40 us late, side skew 5 us                  73.3 us    74 us     2, 2
-AFE2 90 us late, after the activity limit        112.0 us   113 us    3, 3
-After afe_cmd_valid (test nocmd)                 39.2 us    40 us     2, 2
-After a dp reset                                 41.3 us    42 us     2, 2
-After an adc reset command                       39.2 us    40 us     2, 2
-Retrain after a dead lane returned               39.3 us    40 us     2, 2
-Worst case (test worst)                          195.2 us   196 us    5, 2
+Side skew 25 us                                  66.7 us    67 us     2, 2
+Side skew 100 us                                 141.6 us   142 us    2, 2
+AFE2 40 us late, side skew 5 us                  73.4 us    74 us     2, 2
+AFE2 90 us late, after the activity limit        112.1 us   113 us    3, 3
+After afe_cmd_valid (test nocmd)                 39.5 us    40 us     2, 2
+After a dp reset                                 41.6 us    42 us     2, 2
+After an adc reset command                       39.5 us    40 us     2, 2
+Retrain after a dead lane returned               39.4 us    40 us     2, 2
+Worst case (test worst)                          195.3 us   196 us    5, 2
 ================================================ ========== ========= ============
 
 The worst case has a side skew of 100 us, AFE1 and AFE2 active 25 us after the later clock and
 16 command words. Left lane 11 is moved by 0.7 ns after each of its first three passes, so that
 its centre never repeats, and left lane 2 is held low through the first verification. The left
 side then takes four passes, fails verification on lane 2 and rescans it in one pass. With the
-two AFEs 10 us later than allowed (planted fault lag) the same wake takes 205.2 us and fails.
+two AFEs 10 us later than allowed (planted fault lag) the same wake takes 205.3 us and fails.
 The wake with AFE2 90 us late is outside the budget. Each side failed verification once, because
 the lanes of AFE2 woke after the scan, and rescanned them in one pass.
 

@@ -623,6 +623,27 @@ module adc_rx #(
   always_ff @(posedge clk)
     sweep_take <= !rst && state == SWEEP && frame_count == 3'd2;
 
+  // Lane commands. The sequence decides each change of the per-lane sets, delays and
+  // verdicts a cycle ahead into one flop, and the lanes apply it in the next cycle. This
+  // keeps the state decode off the enables of the lanes, which lie along the whole edge.
+  logic                   begin_scan;
+  logic                   narrow_scan;
+  logic                   end_scan;
+  logic                   retry_scan;
+  logic                   load_scan_delay;
+  logic                   load_set;
+  logic                   step_check;
+  logic                   prepare_sweep;
+  logic                   check_lanes;
+  logic                   verify_latch;
+  logic                   fclk_miss;
+
+  // verdicts registered for the sequence
+  logic                   bad_none;
+  logic                   scan_done;
+  logic                   sweep_clean;
+  logic                   last_candidate;
+
   logic [LANES:0]         settled;
   logic [LANES:0]         eye_found;
 
@@ -634,6 +655,15 @@ module adc_rx #(
 `endif
 
   always_ff @(posedge clk) begin
+    begin_scan      <= 1'b0;
+    narrow_scan     <= 1'b0;
+    end_scan        <= 1'b0;
+    retry_scan      <= 1'b0;
+    load_scan_delay <= 1'b0;
+    load_set        <= 1'b0;
+    prepare_sweep   <= 1'b0;
+    check_lanes     <= 1'b0;
+
     if (rst) begin
       state          <= IDLE;
       count          <= '0;
@@ -642,8 +672,6 @@ module adc_rx #(
       rescan         <= 1'b0;
       shifted        <= 1'b0;
       tap            <= '0;
-      scan_set       <= '0;
-      round_set      <= '0;
       load_pulse     <= 1'b0;
       move_pulse     <= 1'b0;
       setting        <= 1'b0;
@@ -654,11 +682,9 @@ module adc_rx #(
       evaluated      <= '0;
       settled        <= '0;
       eye_found      <= '0;
-      moving         <= '0;
-      delay          <= '0;
       candidate      <= '0;
+      last_candidate <= 1'b0;
       latch_phase    <= '0;
-      bad            <= '0;
       aligned        <= 1'b0;
       failed         <= '1;
     end else begin
@@ -677,8 +703,7 @@ module adc_rx #(
               state         <= ACTIVITY;
               count         <= '0;
               frames_waited <= '0;
-              scan_set      <= '1;
-              round_set     <= '1;
+              begin_scan    <= 1'b1;
               pass          <= '0;
               rescan        <= 1'b0;
               aligned       <= 1'b0;
@@ -701,11 +726,11 @@ module adc_rx #(
           // shifted pass enters STEP halfway, so it moves HALF_STEP taps, and
           // its tap wraps from -HALF_STEP to the first tap.
           SCAN_LOAD: begin
-            load_pulse <= 1'b1;
-            tap        <= shifted ? 7'(-HALF_STEP) : 7'd0;
-            setting    <= 1'b0;
-            delay      <= {(LANES + 1){5'd16}};
-            count      <= count + 1'b1;
+            load_pulse      <= 1'b1;
+            load_scan_delay <= 1'b1;
+            tap             <= shifted ? 7'(-HALF_STEP) : 7'd0;
+            setting         <= 1'b0;
+            count           <= count + 1'b1;
             if (count == COUNT_BITS'(2)) begin
               if (shifted) begin
                 state <= STEP;
@@ -747,10 +772,10 @@ module adc_rx #(
           end
 
           // The last lane leaves the record and eye stages six cycles after
-          // the engine reads it.
+          // the engine reads it, and its verdict is registered a cycle later.
           EVALUATE: begin
             if (!observe_sample) count <= count + 1'b1;
-            if (count == COUNT_BITS'(LANES + 5)) begin
+            if (count == COUNT_BITS'(LANES + 6)) begin
               count <= '0;
               state <= DECIDE;
             end
@@ -761,23 +786,22 @@ module adc_rx #(
           DECIDE: begin
             count   <= '0;
             shifted <= !shifted;
-            if ((scan_set & ~settled) == '0 || pass == 3'(MAX_PASSES - 1) || rescan) begin
-              scan_set <= '0;
+            if (scan_done || pass == 3'(MAX_PASSES - 1) || rescan) begin
+              end_scan <= 1'b1;
               state    <= SET_LOAD;
             end else begin
-              scan_set <= scan_set & ~settled;
-              pass     <= pass + 3'd1;
-              state    <= SCAN_LOAD;
+              narrow_scan <= 1'b1;
+              pass        <= pass + 3'd1;
+              state       <= SCAN_LOAD;
             end
           end
 
           // move each lane of the round to its centre, words undelayed
           SET_LOAD: begin
             load_pulse <= 1'b1;
+            load_set   <= 1'b1;
             setting    <= 1'b1;
-            delay      <= '0;
             count      <= count + 1'b1;
-            for (int i = 0; i <= LANES; i++) moving[i] <= round_set[i] && centre[i] != 0;
             if (count == COUNT_BITS'(2)) begin
               state <= SET_STEP;
               count <= '0;
@@ -788,9 +812,6 @@ module adc_rx #(
           SET_STEP: begin
             count      <= count + 1'b1;
             move_pulse <= !count[0];
-            if (count[0])
-              for (int i = 0; i <= LANES; i++)
-                if (step_copy[i] == centre[i]) moving[i] <= 1'b0;
             if (count == COUNT_BITS'(2 * TAPS - 1)) begin
               count <= '0;
               state <= SET_SETTLE;
@@ -826,15 +847,18 @@ module adc_rx #(
           // where the expected word register holds the rotation itself, and
           // each frame's result is taken on the first word of the next.
           SWEEP_WAIT: begin
-            bad         <= {!fclk_found, {LANES{1'b1}}};
-            candidate   <= '0;
-            delay[FCLK] <= fclk_delay;
+            prepare_sweep  <= 1'b1;
+            candidate      <= '0;
+            last_candidate <= 1'b0;
             if (frame_count == 3'd3) state <= SWEEP;
           end
 
           SWEEP: begin
-            if (frame_count == 3'd3) candidate <= candidate + 5'd1;
-            if (frame_count == 3'd4 && (bad[LANES-1:0] == '0 || candidate == 5'd24)) begin
+            if (frame_count == 3'd3) begin
+              candidate      <= candidate + 5'd1;
+              last_candidate <= candidate == 5'd23;
+            end
+            if (frame_count == 3'd4 && (sweep_clean || last_candidate)) begin
               latch_phase <= latch_next;
               state       <= FILL;
             end
@@ -854,37 +878,38 @@ module adc_rx #(
           VERIFY: begin
             if (latch) begin
               count <= count + 1'b1;
-              if (lane_frame[FCLK] != FCLK_PATTERN) bad[FCLK] <= 1'b1;
               if (count == COUNT_BITS'(VERIFY_FRAMES)) begin
-                count <= '0;
-                state <= CHECK;
+                count       <= '0;
+                check_lanes <= 1'b1;
+                state       <= CHECK;
               end
             end
           end
 
-          // The word checks, registered in the lanes, cover the last latch here.
-          // A lane set without an eye fails even where its tap happens to read
-          // the pattern, because it woke after its scan and was never centred.
+          // The word checks, registered in the lanes, cover the last latch
+          // when the lanes take their verdicts in the first cycle here. A lane
+          // set without an eye fails even where its tap happens to read the
+          // pattern, because it woke after its scan and was never centred.
+          // The verdicts are summed in the second cycle.
           CHECK: begin
-            for (int i = 0; i < LANES; i++)
-              if (!lane_clean[i]) bad[i] <= 1'b1;
-            for (int i = 0; i <= LANES; i++)
-              if (!eye_found[i]) bad[i] <= 1'b1;
-            state <= REPORT;
+            count <= count + 1'b1;
+            if (count == COUNT_BITS'(1)) begin
+              count <= '0;
+              state <= REPORT;
+            end
           end
 
           // report, then retry what failed until the dp side stops training
           REPORT: begin
             failed  <= bad[LANES-1:0] | {LANES{bad[FCLK]}};
-            aligned <= bad == '0;
-            if (bad == '0) begin
+            aligned <= bad_none;
+            if (bad_none) begin
               state <= DONE;
             end else begin
-              scan_set  <= bad[FCLK] ? '1 : bad;
-              round_set <= bad[FCLK] ? '1 : bad;
-              pass      <= '0;
-              rescan    <= 1'b1;
-              state     <= SCAN_LOAD;
+              retry_scan <= 1'b1;
+              pass       <= '0;
+              rescan     <= 1'b1;
+              state      <= SCAN_LOAD;
             end
           end
 
@@ -895,18 +920,6 @@ module adc_rx #(
           default: state <= IDLE;
         endcase
       end
-
-      // A lane that matches the sweep's candidate takes its delay on the
-      // first word of the next frame. The strobe is decided a word earlier,
-      // so that the state decode stays off the enables of the lanes along
-      // the edge. It can fire in the word in which training is withdrawn,
-      // which is harmless because the next scan sets every delay again.
-      if (sweep_take)
-        for (int i = 0; i < LANES; i++)
-          if (bad[i] && lane_clean[i]) begin
-            delay[i] <= sweep_delay;
-            bad[i]   <= 1'b0;
-          end
 
       // Eye results are written back from the end of the pipeline. A lane
       // is settled when its centre repeats that of either pass before, or
@@ -922,6 +935,76 @@ module adc_rx #(
         end
     end
   end
+
+  // ---------------------------------------------------------------- lane commands applied
+  // A lane that matches the sweep's candidate takes its delay on the first
+  // word of the next frame. The sweep strobe and every command can land in
+  // the word in which training is withdrawn, which is harmless because the
+  // next scan sets every lane again.
+  always_ff @(posedge clk) begin
+    step_check   <= !rst && state == SET_STEP && !count[0];
+    verify_latch <= !rst && state == VERIFY && latch;
+    fclk_miss    <= lane_frame[FCLK] != FCLK_PATTERN;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      scan_set  <= '0;
+      round_set <= '0;
+      moving    <= '0;
+      delay     <= '0;
+      bad       <= '0;
+    end else begin
+      for (int i = 0; i <= LANES; i++) begin
+        if (begin_scan)       scan_set[i] <= 1'b1;
+        else if (end_scan)    scan_set[i] <= 1'b0;
+        else if (narrow_scan) scan_set[i] <= scan_set[i] && !settled[i];
+        else if (retry_scan)  scan_set[i] <= bad[i] || bad[FCLK];
+
+        if (begin_scan)      round_set[i] <= 1'b1;
+        else if (retry_scan) round_set[i] <= bad[i] || bad[FCLK];
+
+        if (load_set)                             moving[i] <= round_set[i] && centre[i] != 0;
+        else if (step_check && step_copy[i] == centre[i]) moving[i] <= 1'b0;
+
+        if (load_scan_delay)                         delay[i] <= 5'd16;
+        else if (load_set)                           delay[i] <= '0;
+        else if (prepare_sweep && i == FCLK)         delay[i] <= fclk_delay;
+        else if (sweep_take && i != FCLK && bad[i] && lane_clean[i]) delay[i] <= sweep_delay;
+
+        if (prepare_sweep)                                        bad[i] <= i != FCLK || !fclk_found;
+        else if (sweep_take && i != FCLK && lane_clean[i])        bad[i] <= 1'b0;
+        else if ((check_lanes && (!eye_found[i] || (i != FCLK && !lane_clean[i])))
+              || (verify_latch && fclk_miss && i == FCLK))        bad[i] <= 1'b1;
+      end
+    end
+  end
+
+  // The sums below are one cycle old when the sequence reads them, so the
+  // states that read them wait a cycle after the last change.
+  always_ff @(posedge clk) begin
+    bad_none    <= bad == '0;
+    scan_done   <= (scan_set & ~settled) == '0;
+    sweep_clean <= state != SWEEP_WAIT && !prepare_sweep
+                && (bad[LANES-1:0] & ~(sweep_take ? lane_clean[LANES-1:0] : '0)) == '0;
+  end
+
+`ifndef SYNTHESIS
+  always_ff @(posedge clk)
+    if (!rst) begin
+      if (state == REPORT)
+        assert (bad_none == (bad == '0)) else $error("verdict sum is stale at REPORT");
+      if (state == DECIDE)
+        assert (scan_done == ((scan_set & ~settled) == '0)) else $error("settled sum is stale at DECIDE");
+      if (state == SWEEP && frame_count == 3'd4)
+        assert (sweep_clean == (!prepare_sweep && bad[LANES-1:0] == '0) && last_candidate == (candidate == 5'd24))
+          else $error("sweep verdict is stale");
+      if (state == SET_STEP)
+        assert (step_check == count[0]) else $error("step check is off its count");
+      if (check_lanes)
+        assert (state == CHECK && count == '0) else $error("lane check is off the first CHECK cycle");
+    end
+`endif
 
   // ---------------------------------------------------------------- expected words
   // The register turns by one word per cycle. Outside the sweep it is set to

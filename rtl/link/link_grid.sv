@@ -132,29 +132,27 @@ module link_grid #(
   // Each dp slot edge k and k + 4 are 7.5 link cycles apart, so their stamps
   // differ by 7 or 8 and the extra cycle says in which half of a link cycle
   // edge k fell. The stamp differences are registered first, so elapsed is
-  // taken one cycle further ahead to stay measured from stage A.
-  logic [3:0] half_bit;
-  logic       spacing_ok;
-  logic [3:0] elapsed;
-  logic       done_0;
-  logic [3:0] half_bit_0;
-  logic       spacing_ok_0;
+  // taken one cycle further ahead to stay measured from stage A. Each
+  // spacing is judged alone before the register and the verdicts are joined
+  // after it.
+  logic [3:0]  half_bit;
+  logic [10:0] spacing_ok;
+  logic [3:0]  elapsed;
+  logic        done_0;
+  logic [3:0]  half_bit_0;
+  logic [10:0] spacing_ok_0;
   logic [3:0] elapsed_0;
   logic [5:0] position_a;
   logic       valid_a;
   logic [3:0] halves_a;
 
   always_comb begin
-    spacing_ok = 1'b1;
     for (int k = 0; k < 4; k++) begin
-      half_bit[k] = (stamp[k+4] - stamp[k]) == 4'd8;
-      if ((stamp[k+4] - stamp[k]) != 4'd7 && (stamp[k+4] - stamp[k]) != 4'd8)
-        spacing_ok = 1'b0;
+      half_bit[k]   = (stamp[k+4] - stamp[k]) == 4'd8;
+      spacing_ok[k] = (stamp[k+4] - stamp[k]) == 4'd7 || (stamp[k+4] - stamp[k]) == 4'd8;
     end
-    for (int m = 0; m < 7; m++) begin
-      if ((stamp[m+1] - stamp[m]) != 4'd1 && (stamp[m+1] - stamp[m]) != 4'd2)
-        spacing_ok = 1'b0;
-    end
+    for (int m = 0; m < 7; m++)
+      spacing_ok[m+4] = (stamp[m+1] - stamp[m]) == 4'd1 || (stamp[m+1] - stamp[m]) == 4'd2;
     // half cycles from the slot 12 frame start to the word two cycles past stage A
     elapsed = tick + 4'd3 - stamp[DECISION+4];
   end
@@ -169,7 +167,7 @@ module link_grid #(
 
   always_ff @(posedge clk_link) begin
     if (rst_link) valid_a <= 1'b0;
-    else          valid_a <= done_0 && spacing_ok_0 && !grid_break;
+    else          valid_a <= done_0 && &spacing_ok_0 && !grid_break;
     position_a <= 6'd15 + 6'(half_bit_0[DECISION]) + DECISION_CEIL + {1'b0, elapsed_0, 1'b0};
     halves_a   <= half_bit_0;
   end

@@ -157,21 +157,32 @@ module mem_top #(
   logic [14:0] page;
   logic [3:0]  pages_left;
 
+  // The request is registered beside the count, so that the controller's arbitration starts
+  // from a flop. In the cycle of read_accept it still shows the page just taken, which the
+  // controller ignores, because it has left IDLE in that cycle.
   always_ff @(posedge clk_mem) begin
     if (handshake_rst) begin
-      pages_left <= '0;
+      pages_left   <= '0;
+      read_request <= 1'b0;
     end else if (fetch_start) begin
-      half       <= fetch_half;
-      refused    <= fetch_record >= 12'(RECORDS);
-      page       <= {fetch_record, 3'b000} + 15'(fetch_record);
-      pages_left <= 4'(PAGES);
+      half         <= fetch_half;
+      refused      <= fetch_record >= 12'(RECORDS);
+      page         <= {fetch_record, 3'b000} + 15'(fetch_record);
+      pages_left   <= 4'(PAGES);
+      read_request <= 1'b1;
     end else if (read_accept) begin
-      page       <= page + 1'b1;
-      pages_left <= pages_left - 1'b1;
+      page         <= page + 1'b1;
+      pages_left   <= pages_left - 1'b1;
+      read_request <= pages_left != 4'd1;
     end
   end
 
-  assign read_request = (pages_left != 0) && !read_accept;
+`ifndef SYNTHESIS
+  always_ff @(posedge clk_mem)
+    if (!handshake_rst && !$isunknown(pages_left))
+      assert (read_request == (pages_left != 0)) else $error("read request differs from the page count");
+`endif
+
   assign read_page    = page;
 
   // ---------------------------------------------------------------- regroup 9 x 16 into 2 x 72

@@ -102,6 +102,10 @@ module sdram_ctrl #(
   logic [1:0]  init_refreshes;
   logic [3:0]  refresh_owed;
   logic [12:0] refresh_age;
+  logic [12:0] refresh_age_next;
+  logic        age_due;
+  logic        age_late;
+  logic        age_lost;
   logic        request_waiting;
   logic        refresh_now;
   logic        refresh_issue;
@@ -124,7 +128,7 @@ module sdram_ctrl #(
   // unless it ends more than CATCH_UP refresh intervals after the last refresh that left no
   // refresh owed. The rows may then have decayed, so the SDRAM is started again as at power-up
   // and the loss is reported.
-  assign contents_lost = rst && init_done && refresh_age > 13'(LOSS_LIMIT);
+  assign contents_lost = rst && init_done && age_lost;
 
   always_ff @(posedge clk) begin
     if (rst_power || contents_lost)                       init_done <= 1'b0;
@@ -146,8 +150,8 @@ module sdram_ctrl #(
   // of back-to-back resets adds up and reaches LOSS_LIMIT.
   assign request_waiting = read_request || (write_request && !write_done);
   assign refresh_now     = refresh_owed != 0
-                        || refresh_age >= 13'(REFRESH_INTERVAL)
-                        || (request_waiting && refresh_age > 13'(START_LIMIT));
+                        || age_due
+                        || (request_waiting && age_late);
   assign refresh_issue   = !rst && timer == 0 && (state == INIT_REFRESH || (state == IDLE && refresh_now));
   assign age_restart     = refresh_issue && (state == INIT_REFRESH || refresh_owed <= 4'd1);
 
@@ -155,16 +159,53 @@ module sdram_ctrl #(
   // mem reset in that cycle turns it into a NOP at the pin, and the age must then run on.
   always_ff @(posedge clk) refresh_counted <= age_restart;
 
-  always_ff @(posedge clk) begin
-    if (rst_power)                     refresh_age <= 13'd1;
-    else if (refresh_counted && !rst)  refresh_age <= 13'd2;
-    else if (refresh_age != '1)        refresh_age <= refresh_age + 1'b1;
+  always_comb begin
+    if (rst_power)                     refresh_age_next = 13'd1;
+    else if (refresh_counted && !rst)  refresh_age_next = 13'd2;
+    else if (refresh_age != '1)        refresh_age_next = refresh_age + 1'b1;
+    else                               refresh_age_next = refresh_age;
   end
+
+  // The age limits are compared on the next age, so that the request and command logic
+  // across the mem region starts from flops.
+  always_ff @(posedge clk) begin
+    refresh_age <= refresh_age_next;
+    age_due     <= refresh_age_next >= 13'(REFRESH_INTERVAL);
+    age_late    <= refresh_age_next > 13'(START_LIMIT);
+    age_lost    <= refresh_age_next > 13'(LOSS_LIMIT);
+  end
+
+`ifndef SYNTHESIS
+  logic age_known;
+
+  initial age_known = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (rst_power) age_known <= 1'b1;
+    if (age_known)
+      assert (age_due == (refresh_age >= 13'(REFRESH_INTERVAL)) && age_late == (refresh_age > 13'(START_LIMIT))
+              && age_lost == (refresh_age > 13'(LOSS_LIMIT)))
+        else $error("refresh age limits differ from the age");
+  end
+`endif
 
   always_ff @(posedge clk) begin
     if (rst)                                       refresh_owed <= 4'(CATCH_UP);
     else if (state == INIT_MODE)                   refresh_owed <= '0;
     else if (refresh_issue && refresh_owed != 0)   refresh_owed <= refresh_owed - 1'b1;
+  end
+
+  // ---------------------------------------------------------------- write pair
+  // The pair is taken in every IDLE cycle, so that the wide register needs no share of the
+  // arbitration. Only the value of the cycle in which the write starts is used.
+  always_ff @(posedge clk) begin
+    if (state == IDLE) begin
+      pair_address <= write_address;
+      pair_data    <= write_data;
+    end else if (state == WRITE_COLUMN && timer == 0 && !rst) begin
+      pair_address <= pair_address + 1'b1;
+      pair_data    <= pair_data >> 16;
+    end
   end
 
   // ---------------------------------------------------------------- sequencer
@@ -245,8 +286,6 @@ module sdram_ctrl #(
             command      <= CMD_ACTIVE;
             bank         <= write_address[10:9];
             address      <= write_address[23:11];
-            pair_address <= write_address;
-            pair_data    <= write_data;
             pair_left    <= 4'(PAIR_WORDS);
             ras_timer    <= 3'(T_RAS - 1);
             timer        <= 14'(T_RCD - 1);
@@ -291,8 +330,6 @@ module sdram_ctrl #(
           address      <= {4'b0000, pair_address[8:0]};
           drive        <= 1'b1;
           write_word   <= pair_data[15:0];
-          pair_address <= pair_address + 1'b1;
-          pair_data    <= pair_data >> 16;
           pair_left    <= pair_left - 1'b1;
           if (pair_left == 1 || pair_address[8:0] == 9'h1FF) begin
             timer <= 14'(T_WR - 1);
