@@ -317,7 +317,7 @@ them.
        pattern starts.
      - medium
      - AFE1 and AFE2 must be active within 25 us of the later bit clock. The lag is in the worst
-       sequence of the Realignment budget, 195.8 us at a 100 us skew with scan passes of 10.8
+       sequence of the Realignment budget, 195.9 us at a 100 us skew with scan passes of 10.8
        and 10.9 us.
      - test-adc (test worst, 195.2 us, and 205.2 us with a planted 10 us of further lag)
    * - 32

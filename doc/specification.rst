@@ -1146,9 +1146,9 @@ Host FIFO depth             512 entries      bound 300 for two back-to-back fetc
                             (RTL)            measured (sim)
 SPI read dummy cycles       8 SCK            round trip of 6 dp cycles (RTL) and 6.7 ns routed
                                              is 82 ns, needs 5 at 50 MHz, about 78 ns of margin
-Realignment time            200 us           worst sequence 95.8 us after the second clock
+Realignment time            200 us           worst sequence 95.9 us after the second clock
                                              returns, see below
-Side return skew            100 us           200 us - 95.8 us, margin 4.2 us
+Side return skew            100 us           200 us - 95.9 us, margin 4.1 us
 AFE lag behind the later    25 us            hidden behind the command words up to 24.9 us
 bit clock (AFE1, AFE2)                       (RTL), 0.1 us in the worst sequence
 Lane skew tolerance         +/-9 bits        word alignment range against the side's FCLK
@@ -1192,23 +1192,23 @@ Rescan of the failed lanes               one pass (RTL)           0         10.8
 Second eye set, alignment, verification  563 word clocks (RTL)    0         4.7 us
 Pattern off and drain                    1.29 us + 65 dp cycles   2.1 us    2.1 us
                                          (RTL)
-Total after the second return                                     58.5 us   95.8 us
+Total after the second return                                     58.5 us   95.9 us
 ======================================== ======================== ========= =========
 
-A scan pass takes 1,300 word clocks (8.33 ns each): 32 taps of 8 word clocks to settle and 24 to
-observe, 31 moves of 8 word clocks, and 28 to load the taps, evaluate the last lane and decide. A
-shifted pass of `Eye choice`_ takes four word clocks more (1,304). The word domains are reset at
+A scan pass takes 1,301 word clocks (8.33 ns each): 32 taps of 8 word clocks to settle and 24 to
+observe, 31 moves of 8 word clocks, and 29 to load the taps, evaluate the last lane and decide. A
+shifted pass of `Eye choice`_ takes four word clocks more (1,305). The word domains are reset at
 every wake, so its passes start unshifted, and the four passes of the worst column hold two shifted
 ones while the rescan after them is unshifted. The eye set and word alignment take 292 word clocks
 to move the taps to their centres, up to 33 to find the frame clock rotation, up to 150 for the
 sweep of 24 rotations, up to 31 to refill the word path and up to 57 to verify eight frames and
 report.
 
-With the largest allowed skew of 100 us the worst case ends at 195.8 us, inside the 200 us of the
+With the largest allowed skew of 100 us the worst case ends at 195.9 us, inside the 200 us of the
 requirement. AFE1 and AFE2 must be active within 25 us of the later bit clock. Up to 24.9 us of
 that lag passes while the later return is detected and the command words are sent, and each
 further microsecond adds one to the wake. With every other item at its worst, a lag above
-29.2 us or a second failed verification takes the wake past 200 us. The 150 us design target
+29.1 us or a second failed verification takes the wake past 200 us. The 150 us design target
 holds up to a skew of about 54 us in the worst case.
 
 The delay from a bit clock return at the pins to the clock monitor in dp, and on to the count

@@ -24,6 +24,17 @@ module adc_lane (
   output logic [23:0] frame
 );
 
+  // ---------------------------------------------------------------- delay copy
+  // The receiver's delay is taken into a flop beside the lane, so that its
+  // route from the training engine ends at a flop. A change takes effect one
+  // word later, inside the settle or fill time that follows every change.
+  logic [4:0] delay_held;
+
+  always_ff @(posedge clk) begin
+    if (rst) delay_held <= '0;
+    else     delay_held <= delay;
+  end
+
   // ---------------------------------------------------------------- bit slip
   logic [3:0] word_prev;
   logic [7:0] pair;
@@ -37,7 +48,7 @@ module adc_lane (
       slipped   <= '0;
     end else begin
       word_prev <= word_in;
-      slipped   <= pair[4 - delay[1:0] +: 4];
+      slipped   <= pair[4 - delay_held[1:0] +: 4];
     end
   end
 
@@ -52,7 +63,7 @@ module adc_lane (
 
   always_ff @(posedge clk) line[write_address] <= slipped;
 
-  assign read_address     = write_address + {1'b1, ~delay[4:2]};
+  assign read_address     = write_address + {1'b1, ~delay_held[4:2]};
   assign delayed          = line[read_address];
   assign delayed_in_order = {delayed[0], delayed[1], delayed[2], delayed[3]};
 

@@ -503,6 +503,24 @@ module adc_rx #(
   assign repeated = (result_last_found && close(result_last_distance))
                  || (result_earlier_found && close(result_earlier_distance));
 
+  // Write stage. A lane is settled when its centre repeats that of either
+  // pass before, or when it shows no eye twice in a row. Comparing with the
+  // pass before last ends an alternation between two eyes on the third pass.
+  // The lane select is registered one-hot, so that the lanes' enables start
+  // from flops.
+  logic [LANES:0] write_select;
+  logic [6:0]     write_setting;
+  logic           write_found;
+  logic           write_settled;
+
+  always_ff @(posedge clk) begin
+    for (int i = 0; i <= LANES; i++)
+      write_select[i] <= !rst && result_valid && result_lane == LANE_BITS'(i);
+    write_setting <= result_setting;
+    write_found   <= result_found;
+    write_settled <= result_found ? repeated : !result_last_found && result_last_evaluated;
+  end
+
   always_ff @(posedge clk) begin
     if (result_valid) begin
       eyes[result_lane]          <= {result_centre, result_found, result_last_centre, result_last_found};
@@ -639,6 +657,7 @@ module adc_rx #(
   logic                   fclk_miss;
 
   // verdicts registered for the sequence
+  logic                   all_active;
   logic                   bad_none;
   logic                   scan_done;
   logic                   sweep_clean;
@@ -650,7 +669,7 @@ module adc_rx #(
 `ifndef SYNTHESIS
   always_ff @(posedge clk)
     if (!rst && state == DECIDE)
-      assert (!(pick_valid || sum_valid || next_valid || result_valid))
+      assert (!(pick_valid || sum_valid || next_valid || result_valid || write_select != '0))
         else $error("a lane's eye result is still in the pipeline at DECIDE");
 `endif
 
@@ -714,7 +733,7 @@ module adc_rx #(
           ACTIVITY: begin
             if (frame_end) begin
               frames_waited <= frames_waited + 1'b1;
-              count <= (&lane_active) ? count + 1'b1 : '0;
+              count <= all_active ? count + 1'b1 : '0;
               if (count >= COUNT_BITS'(ACTIVE_FRAMES) || frames_waited >= WAITED_BITS'(ACTIVE_LIMIT)) begin
                 state <= SCAN_LOAD;
                 count <= '0;
@@ -771,11 +790,12 @@ module adc_rx #(
             end
           end
 
-          // The last lane leaves the record and eye stages six cycles after
-          // the engine reads it, and its verdict is registered a cycle later.
+          // The last lane leaves the record, eye and write stages seven
+          // cycles after the engine reads it, and its verdict is registered
+          // a cycle later.
           EVALUATE: begin
             if (!observe_sample) count <= count + 1'b1;
-            if (count == COUNT_BITS'(LANES + 6)) begin
+            if (count == COUNT_BITS'(LANES + 7)) begin
               count <= '0;
               state <= DECIDE;
             end
@@ -921,17 +941,13 @@ module adc_rx #(
         endcase
       end
 
-      // Eye results are written back from the end of the pipeline. A lane
-      // is settled when its centre repeats that of either pass before, or
-      // when it shows no eye twice in a row. Comparing with the pass before
-      // last ends an alternation between two eyes on the third pass.
+      // eye results written back from the write stage
       for (int i = 0; i <= LANES; i++)
-        if (result_valid && result_lane == LANE_BITS'(i)) begin
-          centre[i]    <= result_setting;
-          eye_found[i] <= result_found;
+        if (write_select[i]) begin
+          centre[i]    <= write_setting;
+          eye_found[i] <= write_found;
           evaluated[i] <= 1'b1;
-          settled[i]   <= result_found ? repeated
-                                       : !result_last_found && result_last_evaluated;
+          settled[i]   <= write_settled;
         end
     end
   end
@@ -982,7 +998,10 @@ module adc_rx #(
 
   // The sums below are one cycle old when the sequence reads them, so the
   // states that read them wait a cycle after the last change.
+  // The lanes change their activity flags only at the end of a frame, so the
+  // sum taken a word before it is the one of the frame end.
   always_ff @(posedge clk) begin
+    all_active  <= &lane_active;
     bad_none    <= bad == '0;
     scan_done   <= (scan_set & ~settled) == '0;
     sweep_clean <= state != SWEEP_WAIT && !prepare_sweep
@@ -992,6 +1011,8 @@ module adc_rx #(
 `ifndef SYNTHESIS
   always_ff @(posedge clk)
     if (!rst) begin
+      if (frame_end)
+        assert (all_active == &lane_active) else $error("activity sum is stale at the frame end");
       if (state == REPORT)
         assert (bad_none == (bad == '0)) else $error("verdict sum is stale at REPORT");
       if (state == DECIDE)

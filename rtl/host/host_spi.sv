@@ -59,17 +59,20 @@ module host_spi (
   assign clear = cs_n || !open_access;
 
   // ---------------------------------------------------------------- input shift
-  // Cleared while CS_N is high because SCK only runs inside an access.
+  // Cleared while CS_N is high because SCK only runs inside an access. The
+  // shift register has no clear, which keeps the clear's fan-out inside the
+  // time from CS_N to the first SCK edge. Every bit of it that is used was
+  // shifted in during the same access.
+  always_ff @(posedge sck) shift <= {shift[55:0], io_i};
+
   always_ff @(posedge sck or posedge clear) begin
     if (clear) begin
       edges      <= '0;
       opcode     <= '0;
-      shift      <= '0;
       nibble     <= '0;
       first_word <= 1'b1;
     end else begin
       if (edges != 5'd31) edges <= next_edge;
-      shift <= {shift[55:0], io_i};
       if (next_edge == 5'd2) opcode <= {shift[3:0], io_i};
       if (opcode == OP_STREAM && edges >= 5'd2) begin
         nibble <= nibble + 1'b1;
