@@ -508,3 +508,67 @@ them.
        a resolution of two taps (see Eye choice of the specification). At +/-0.20 ns of data
        jitter the trained point still misses by up to 0.007 ns.
      - test-capture (failed at 0.055 ns without jitter before the fix), capture-sweep
+
+Review of the Dynamic Receive Aperture
+======================================
+
+The dynamic receive aperture of release 2 was reviewed in the same way, against the
+requirements, the plan and the release 1.0 specification. The broadcast cycles, T_INIT, the
+minimum trigger spacing, the fetch window and the unit sizes were recomputed from the per-unit
+synthesis table. Elements turning on mid-line, at sample 0, never, at a segment boundary, during
+a phase move and its hold cycles, a dp reset and back-to-back lines were worked through without a
+fault, on condition that the enable bit travels in the tap pipeline.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 8 30 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 54
+     - The generator group may grow by a tenth (41.7 of 417 flip-flops, 124.1 LUT sites). Sixteen
+       12-bit turn-on samples in flip-flops are 192 FF and 96 LUT4 of read multiplexers. In
+       distributed RAM with a 12-bit magnitude compare the group needs 124 to 132 sites, and 148
+       to 156 with 16-bit fields.
+     - high
+     - Turn-on samples in distributed RAM beside the accumulator state, the line sample count on
+       the bus, a narrow compare and a kept enable bit per element and beam. The group size is
+       derived in the specification and the group is synthesized alone before the other release
+       2 RTL.
+     - open: make resources (release 2 per-unit table against release 1.0, generator group and
+       tree each under a tenth in LUT sites and flip-flops)
+   * - 55
+     - With the bit clear and T_INIT 96, lines every 2,128 samples, legal in release 1.0, have
+       every second trigger rejected. A double-bit error in a block 3 word, or a release 1.0
+       table that never wrote block 3, invalidates a line that release 1.0 sends valid. If
+       T_INIT followed the bit, setting it between events left the next load 4 slots short and
+       all 2,048 frames of that line invalid.
+     - medium
+     - Block 3 read at every load and T_INIT 96 in both modes. With the bit clear, turn-on 0 is
+       sent and block 3 ECC errors are counted without invalidating the line. Compatibility is
+       stated for spacings of at least length + 96.
+     - open: tb_top scenarios aperture_block3_clear, aperture_block3_set,
+       aperture_enable_switch and aperture_back_to_back, every release 1.0 scenario with the bit
+       clear, early and the minimum-spacing cases moved to T_INIT 96
+   * - 56
+     - A group writes an initial message into the state word of the beam in service. With five
+       words per element, the message of beam b of element e arrives while beam (b + e) mod 4 is
+       in service, so 48 of 64 elements load swapped beam states.
+     - medium
+     - The generators are idle during the load, so the sequencer drives the bus beam index with
+       the beam of each message.
+     - make aperture-check (stored turn-on sample of every element, beam and event of the table
+       against the law); open: tb_top scenarios aperture_midline (distinct states per beam, bit
+       for bit against the model), aperture_segment and aperture_edges, and an assertion in the
+       group that every load lands on its beam
+   * - 57
+     - The first tree registers hold pair sums, so clearing one removes two elements. A
+       64 x 16-bit input register costs 1,024 FF against a tree limit of 189, and gating the
+       adder inputs about 1,024 LUT4.
+     - low
+     - The enable bit clears the interpolator output register through its synchronous reset and
+       travels beside the fraction (24 FF per interpolator unit). The tree is unchanged.
+     - open: tb_top scenarios aperture_pair, aperture_phase_move and aperture_dp_reset

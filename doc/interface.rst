@@ -259,8 +259,8 @@ Address       Name              Bits  Access Reset      Cleared Function
 ============= ================= ===== ====== ========== ======= =============================================
 0x0000        ID                31:0  R      0x4D574246 -       module identifier
 0x0001        VERSION           31:0  R      0x00010000 -       version number
-0x0002        CONTROL           5:0   RW     0          RESET_N enable, AFE commands valid, table loaded
-                                                                and test modes
+0x0002        CONTROL           6:0   RW     0          RESET_N enable, AFE commands valid, table loaded,
+                                                                test modes and aperture enable
 0x0003        STATUS            22:0  W1C, R 0          RESET_N sticky flags in [10:0] (W1C) and live state
                                                                 in [22:16] (R)
 0x0004        COMMAND           4:0   W      -          -       domain resets and retrain, one dp cycle each
@@ -336,34 +336,36 @@ Register fields
 The registers that hold more than one field are listed below. STATUS and LINK_STATUS are given
 in `Status register`_ and `Link status`_.
 
-============= ===== ============= ==========================================================================
-Register      Bits  Field         Meaning
-============= ===== ============= ==========================================================================
-CONTROL       0     enable        scan enable, see `When Writes Take Effect`_
-CONTROL       1     afe_cmd_valid lets the wake controller leave its idle state. It is read only while
-                                  the controller is idle after RESET_N or a dp reset, so clearing it
-                                  later has no effect.
-CONTROL       2     link_test     test frames on the link, see `Test patterns`_
-CONTROL       3     table_loaded  the scan table is in SDRAM, written 1 by the host after loading it.
-                                  Cleared by RESET_N and when mem reports the table lost, and not
-                                  set while STATUS table_lost is 1, see `Stored table`_
-CONTROL       5:4   adc_test      ADC test pattern, see `Test patterns`_
-COMMAND       0     reset dp      asserts rst_dp, which ends 3 dp cycles after 16 dp cycles of command
-COMMAND       1     reset mem     asserts rst_mem, which ends 3 mem cycles after 16 dp cycles of command
-COMMAND       2     reset link    asserts rst_link once the frame on link_d has finished, at most 19 link
-                                  cycles after the command reaches link. rst_link ends at most 1 dp
-                                  cycle and 6 link cycles after 16 dp cycles of command
-COMMAND       3     reset adc     restarts the wake sequence and the training of both sides, as
-                                  retrain does
-COMMAND       4     retrain       restarts the wake sequence and the training of both sides, taken only
-                                  once a training has ended (aligned or failed)
-EVENT_DATA    11:0  record        coefficient record of the event, 0 to 4,095
-EVENT_DATA    22:12 length        line length minus one, in samples
-TABLE_ADDR    9:0   word          72-bit word within the record, bit 0 written as 0
-TABLE_ADDR    21:10 record        record, words of records 0 to 3,071 are accepted
-CAPTURE_PHASE 1:0   left          dp slot phase in which the last left frame arrived
-CAPTURE_PHASE 3:2   right         the same for the right side
-============= ===== ============= ==========================================================================
+============= ===== =============== ========================================================================
+Register      Bits  Field           Meaning
+============= ===== =============== ========================================================================
+CONTROL       0     enable          scan enable, see `When Writes Take Effect`_
+CONTROL       1     afe_cmd_valid   lets the wake controller leave its idle state. It is read only while
+                                    the controller is idle after RESET_N or a dp reset, so clearing it
+                                    later has no effect.
+CONTROL       2     link_test       test frames on the link, see `Test patterns`_
+CONTROL       3     table_loaded    the scan table is in SDRAM, written 1 by the host after loading it.
+                                    Cleared by RESET_N and when mem reports the table lost, and not
+                                    set while STATUS table_lost is 1, see `Stored table`_
+CONTROL       5:4   adc_test        ADC test pattern, see `Test patterns`_
+CONTROL       6     aperture_enable dynamic receive aperture for the events whose initial load
+                                    starts while it is set, see `When Writes Take Effect`_
+COMMAND       0     reset dp        asserts rst_dp, which ends 3 dp cycles after 16 dp cycles of command
+COMMAND       1     reset mem       asserts rst_mem, which ends 3 mem cycles after 16 dp cycles of command
+COMMAND       2     reset link      asserts rst_link once the frame on link_d has finished, at most 19 link
+                                    cycles after the command reaches link. rst_link ends at most 1 dp
+                                    cycle and 6 link cycles after 16 dp cycles of command
+COMMAND       3     reset adc       restarts the wake sequence and the training of both sides, as
+                                    retrain does
+COMMAND       4     retrain         restarts the wake sequence and the training of both sides, taken only
+                                    once a training has ended (aligned or failed)
+EVENT_DATA    11:0  record          coefficient record of the event, 0 to 4,095
+EVENT_DATA    22:12 length          line length minus one, in samples
+TABLE_ADDR    9:0   word            72-bit word within the record, bit 0 written as 0
+TABLE_ADDR    21:10 record          record, words of records 0 to 3,071 are accepted
+CAPTURE_PHASE 1:0   left            dp slot phase in which the last left frame arrived
+CAPTURE_PHASE 3:2   right           the same for the right side
+============= ===== =============== ========================================================================
 
 A COMMAND bit written as 0 has no effect, and several bits may be set in one write. TABLE_ADDR
 steps by one for every stream word accepted, so it reads odd after an odd number of words.
@@ -491,6 +493,12 @@ a line are applied as listed below. Writes to registers not listed take effect a
    * - DECISION_EDGE, AFE_PIPE
      - Applied to the next frame, so the sample index of a running line can jump. They are
        changed only with enable low.
+   * - CONTROL aperture_enable
+     - Taken once per event, in the dp cycle in which the initial load of the event starts, and
+       kept by its line to the end. A write during a load or a line applies from the next event
+       whose load starts after it. With the bit clear every element contributes from sample 0,
+       and an uncorrectable turn-on word is counted but does not make the line invalid
+       (Beamformer Module Specification, Dynamic Receive Aperture).
    * - CONTROL adc_test
      - Taken by each side's sample logic one dp cycle after the write, and applied from the next
        sample taken, so the first slot with the new pattern can be one slot later than without
@@ -652,13 +660,13 @@ module that decides it. Where the order is free, the table says so.
        uses event 1.
      - gen_sequencer
    * - Trigger inside a line
-     - A trigger less than the previous accepted line's length plus 80 samples after that
-       line's trigger is rejected. The running line is not affected, unless the trigger moves
-       the slot phase and the element front end drops a sample (see Trigger off the
-       free-running phase). The trigger uses up its event number, REJECTS and LAST_BAD_EVENT
-       are updated, and its buffer is released, when its fetch completes if it is still being
-       fetched. An event used up before its fetch begins is
-       never fetched. A trigger exactly at the length plus 80 samples is accepted.
+     - A trigger less than the previous accepted line's length plus 96 samples after that
+       line's trigger is rejected, whatever CONTROL aperture_enable holds. The running line is
+       not affected, unless the trigger moves the slot phase and the element front end drops a
+       sample (see Trigger off the free-running phase). The trigger uses up its event number,
+       REJECTS and LAST_BAD_EVENT are updated, and its buffer is released, when its fetch
+       completes if it is still being fetched. An event used up before its fetch begins is
+       never fetched. A trigger exactly at the length plus 96 samples is accepted.
      - gen_sequencer
    * - Trigger while earlier lines wait to start
      - Accepted if the spacing rule allows it. Up to 64 lines wait and start in trigger order,
@@ -681,6 +689,17 @@ module that decides it. Where the order is free, the table says so.
        frame of a line triggered before the drop whose taps leave the generators after it
        carries the invalid flag with beam data 0.
      - gen_slot_timer, gen_sequencer, link_serializer, drop_guard
+   * - CONTROL aperture_enable written around the start of an initial load
+     - The load takes the value that the register holds in its first dp cycle. A write that
+       takes effect in that cycle or later applies from the next event, so the order is free
+       only for a write whose request edge falls in the 5 dp cycles before the load starts.
+       A line never changes mode.
+     - host_regs, gen_sequencer
+   * - Uncorrectable turn-on word (block 3)
+     - Counted in ECC_UNCORRECTABLE in both modes. With aperture_enable taken as 1 the whole
+       line is invalid and LAST_BAD_EVENT holds its event. With it taken as 0 the line is valid
+       and its frames are those of turn-on 0.
+     - gen_sequencer
    * - Trigger with enable low
      - Ignored, and no event number is used. It can still move the slot phase, with the
        outcome of a trigger off the free-running phase.

@@ -22,8 +22,14 @@ element's delay line, which is split into an even and an odd bank. For every ele
 second-order difference accumulator steps the delay once per sample, from coefficients fetched
 out of SDRAM for each transmit event and broadcast to all 256 generators. The delay addresses
 both banks, a linear interpolator weights the two samples, and a registered tree sums the 64
-elements of each beam. The framer adds a header and a CRC and sends one 90-bit frame per sample
-slot. The datapath runs at 80 MHz and serves one beam per cycle, so four cycles make one slot.
+elements of each beam. Each element joins the sum of each beam at its own turn-on sample, so the
+receive F-number stays constant with depth (`Dynamic Receive Aperture`_). The framer adds a header
+and a CRC and sends one 90-bit frame per sample slot. The datapath runs at 80 MHz and serves one
+beam per cycle, so four cycles make one slot.
+
+This specification describes release 2, which adds the dynamic receive aperture to release 1.0.
+The pins, clocks, link format, host protocol and coefficient record format are those of release
+1.0, and the changes are listed in `Changes from release 1.0`_.
 
 The units, their clocks and their block resources are listed below. The EBR and multiplier
 counts are those of the RTL. They are checked per unit against a synthesis of the whole design
@@ -472,10 +478,11 @@ corrects it and sends it through a registered fan-out tree of two levels to the 
 groups. The read and decode take 4 dp cycles and the tree 2. A group takes the words addressed to
 its elements.
 
-The initial load reads blocks 0, 1, 2 and 4 of each element in turn, the initial state and the
-second differences of segment 0, which is 256 broadcast cycles. With its start and the pipeline
-it takes at most 269 dp cycles (67.3 slots). It is written directly into the accumulators while
-the generators are idle, and the event is then armed. In the cycle of each initial message the
+The initial load reads blocks 0, 1, 2, 3 and 4 of each element in turn, the initial state, the
+turn-on samples and the second differences of segment 0, which is 320 broadcast cycles. Its start
+and the pipeline add 13 dp cycles, so the load takes at most 333 dp cycles (83.3 slots). It is
+written directly into the accumulators while the generators are idle, and the event is then
+armed. In the cycle of each initial message the
 sequencer drives the ring beam of the bus with the beam of the message, so every message lands
 in the state word of its own beam. Each generator holds one shadow second difference, so the 64
 words of a segment boundary take 64 cycles (16 slots) and are broadcast during the segment
@@ -554,8 +561,8 @@ Block         Words      Content
 ============= ========== ==========================================================================
 0 to 2        0 to 191   Initial words. I = {block 2, block 1, block 0} is 192 bits, and beam b
                          holds I[48b+47:48b] = {s0[23:0], d0[23:0]}.
-3             192 to 255 Turn-on word, beam b turn-on sample in [16b+15:16b]. Stored, not
-                         broadcast in release 1.
+3             192 to 255 Turn-on word, beam b turn-on sample T in [16b+15:16b], unsigned. Read
+                         at every initial load, see `Dynamic Receive Aperture`_.
 4 + k         256 to     Second differences of segment k (0 to 11), beam b a in [16b+15:16b].
               1023
 ============= ========== ==========================================================================
@@ -667,12 +674,13 @@ Fetch window
 ------------
 
 The fetch of event k+1 starts when the buffer of event k-1 is released at the end of line k-1 in
-the generators, and the event must be armed before line k+1 starts. The arm takes at most 67.3
+the generators, and the event must be armed before line k+1 starts. The arm takes at most 83.3
 slots and needs line k to have ended. For a trigger spacing P and line length n the fetch window
-is 2P - n - 67.3 samples. At the minimum spacing P = n + 80 it is n + 92.7 samples, which is 2,141
-samples (107 us) for n = 2,048 against the slowest fetch of 64 us. At 4.9 kHz (P = 4,081) it is
-at least 6,046 samples (302 us). A fetch of 64 us needs 1,280 samples, so lines shorter than
-about 1,190 samples can underrun at the minimum spacing.
+is 2P - n - 83.3 samples. At the minimum spacing P = n + 96 it is n + 108.7 samples, which is
+2,156 samples (107.8 us) for n = 2,048 against the slowest fetch of 64 us. At 4.9 kHz
+(P = 4,081) it is at least 6,030 samples (301.5 us). A fetch of 64 us needs 1,280 samples, so
+lines shorter than 1,172 samples can underrun at the minimum spacing. The arm figure is rounded
+up and the window down. make event-timing derives these figures.
 
 Event table
 -----------
@@ -699,15 +707,16 @@ its line.
   trigger (RTL), so the line of trigger k+2 underruns unless that trigger comes at least one slot
   later. The largest LATENCY that this allows is given in `Derived Limits`_.
 * When the generators are idle and the buffer of the next event is ready, the sequencer loads
-  the initial state (at most 67.3 slots), and the event is armed.
+  the initial state and the turn-on samples (at most 83.3 slots), and the event is armed.
 * Trigger j is rejected if it comes less than the length of the previous accepted line plus
-  T_INIT = 80 samples after the previous accepted trigger. It then forms no line and is counted.
-  A trigger exactly at that spacing is accepted. At that spacing the event of the second line is
-  armed 51 dp cycles (12.75 slots) before the line starts. A phase move during the arm takes
-  4 - s dp cycles of this margin and a move during the line before takes 4 (see `Phase moves and
-  hold cycles`_), so a line at the minimum spacing starts armed after up to 12 phase moves. The
-  51, 48 to 50 and 47 cycles of no move, one move in the arm and one move in the line before
-  were measured in the generator testbench.
+  T_INIT = 96 samples after the previous accepted trigger, whatever aperture_enable holds. It
+  then forms no line and is counted. A trigger exactly at that spacing is accepted. At that
+  spacing the event of the second line is armed 51 dp cycles (12.75 slots) before the line
+  starts, because T_INIT grew from release 1.0 by the 16 slots that the load grew. A phase move
+  during the arm takes 4 - s dp cycles of this margin and a move during the line before takes 4
+  (see `Phase moves and hold cycles`_), so a line at the minimum spacing starts armed after up
+  to 12 phase moves. The 51, 48 to 50 and 47 cycles of no move, one move in the arm and one move
+  in the line before were measured in the generator testbench of release 1.0.
 * An accepted line waits in a queue of 64 entries and starts in the generators LATENCY - 16 slots
   after its trigger. The queue holds every line that a 12-bit LATENCY can keep waiting at the
   minimum spacing, so any LATENCY is sequenced, although only two of the waiting and running
@@ -720,12 +729,126 @@ its line.
   still being fetched. An event used up before its fetch begins is never fetched.
 * Output sample m (0 to length - 1) of the line with trigger slot t leaves in link slot
   t + m + LATENCY.
-* An uncorrectable initial word makes the whole line invalid. An uncorrectable segment-k word,
-  or a segment not loaded by its boundary, makes the line invalid from SEG_START[k] on, and the
-  frames carry the flag.
+* An uncorrectable initial word (blocks 0 to 2) makes the whole line invalid, and so does an
+  uncorrectable turn-on word (block 3) when the line runs with aperture_enable set. An
+  uncorrectable segment-k word, or a segment not loaded by its boundary, makes the line invalid
+  from SEG_START[k] on, and the frames carry the flag.
 * With enable low, triggers are ignored and use up no event number. Clearing enable stops the
   running line, empties the queue, frees both buffers and sets the event number to 0. The
   counters are kept.
+
+Dynamic Receive Aperture
+========================
+
+Each element joins the sum of each beam at its own turn-on sample, so the active aperture grows
+with depth and the receive F-number stays constant. The turn-on samples are computed by the scan
+generator, stored in block 3 of every record and applied by the generators of a line whose event
+was loaded with CONTROL aperture_enable set.
+
+Turn-on law
+-----------
+
+Output sample n of a line focuses on the beam axis at the focal range r(n) = n c / (2 f_s) from
+the array centre, the range that the delay law of the model's table uses. Element e takes part in
+beam b from the first sample at which its distance from the beam axis is at most r(n) / (2F), so
+the active aperture at range r has a diameter of r / F. F is one F-number for the whole table.
+The distance is taken from the element to its nearest point on the axis. With lengths in units
+of c / f_s, so that r(n) = n / 2::
+
+   rho(e, b) = sqrt(|p_e|^2 - (p_e . u_b)^2)
+   T(e, b)   = min(2048, max(0, ceil(4 F rho(e, b))))
+
+where p_e is the position of the element with the array centre at the origin and u_b the unit
+direction of the beam. The clip at 0 only matters for an element on the axis, and 2,048 means
+never within the line. The scan generator writes T of beam b into bits [16b+15:16b] of the
+element's block 3 word, for every element, beam and event.
+
+The probe geometry of the model's table and the turn-on samples it gives are listed below.
+
+=============================== ===================================================================
+Parameter                       Value
+=============================== ===================================================================
+Array                           32 x 32 elements at a pitch of 0.1925 mm (half a wavelength at
+                                4 MHz and 1,540 m/s), 2.5 units of c / f_s
+Tile                            corner tile (0, 0), element e = 8 row + column, at
+                                x = (column - 15.5) pitch and y = (row - 15.5) pitch
+Sector                          +/-35 degrees, 32 x 32 events with a 2 x 2 group of beams each,
+                                u = (cos el sin az, sin el, cos el cos az)
+Sample rate f_s                 20 MHz, so one unit of c / f_s is 77.0 um
+F-number                        2.0 for the whole table
+Distance from the axis          20.29 to 54.80 units (1.562 to 4.220 mm) over the corner tile
+Turn-on samples                 163 to 439 over the corner tile, none clipped
+=============================== ===================================================================
+
+An element and beam contribute to output sample m of their line from m = T on. Before that its
+interpolated value is replaced by 0 ahead of the tree, and from T on it is the value of
+`Interpolator and Partial-Sum Tree`_ unchanged. The tree, the scaling and the saturation flag
+work on the sum as before. Every field value of 2,048 or more turns its element off for the whole
+line, as does a value at or above the line length. A field of 0 gives the element from sample 0,
+so a table whose turn-on words are all zero gives the same frames in either mode.
+
+Aperture enable
+---------------
+
+CONTROL aperture_enable selects the mode (Interface Specification, Registers). The sequencer
+takes the bit in the dp cycle in which the initial load of an event starts, and the line of that
+event keeps it from its arm to its last sample, so a write never changes a line that is running,
+waiting or being armed. With the bit set, the generators receive the T of block 3. With it clear
+they receive 0 for every element and beam, whatever block 3 holds.
+
+Block 3 is read, decoded and counted at every initial load in both modes, so the load time,
+T_INIT and the ECC counters do not depend on the bit. A corrected block 3 word is used with its
+correction. With the bit set, an uncorrectable block 3 word makes the whole line invalid and
+updates LAST_BAD_EVENT, as an uncorrectable initial word does. With the bit clear it is counted
+in ECC_UNCORRECTABLE and sets STATUS ecc_uncorrectable, but the line stays valid and
+LAST_BAD_EVENT does not change.
+
+A dp reset clears the enable bits of the generators with the rest of their state. CONTROL is
+cleared by RESET_N only, so the first line after a dp reset runs in the mode that the register
+holds when its load starts.
+
+Compatibility
+-------------
+
+With aperture_enable clear, the frames of release 2 are bit for bit those of release 1.0 for the
+same table, registers, samples and triggers, provided that every trigger comes at least the
+previous accepted line's length plus 96 samples after that line's trigger. Two differences
+remain. A trigger between length + 80 and length + 95 samples is accepted by release 1.0 and
+rejected by release 2. A line whose fetch ends less than 83.3 slots but at least 67.3 slots
+before its line start is armed in time by release 1.0 and underruns in release 2, which at the
+minimum spacing can only happen to lines shorter than 1,172 samples (`Fetch window`_). The
+ECC counters also count block 3 words, which release 1.0 never reads.
+
+Changes from release 1.0
+------------------------
+
+The items that differ from release 1.0 are listed below. Pins, clocks, the link format, the host
+protocol and the record format are unchanged.
+
+================================= =============================== ===============================
+Item                              Release 1.0                     Release 2
+================================= =============================== ===============================
+Block 3 (turn-on word)            stored, never read              read and counted at every load
+Initial load                      blocks 0, 1, 2 and 4, 256       blocks 0 to 4, 320 broadcast
+                                  broadcast cycles, at most 269   cycles, at most 333 dp cycles
+                                  dp cycles (67.3 slots)          (83.3 slots)
+T_INIT                            80 samples                      96 samples in both modes
+Minimum trigger spacing           length + 80, 2,128 samples      length + 96, 2,144 samples
+                                  (9.40 kHz) for 2,048-sample     (9.33 kHz) for 2,048-sample
+                                  lines                           lines
+Fetch window, minimum spacing     n + 92.7 samples                n + 108.7 samples
+Shortest line, minimum spacing    1,188 samples without underrun  1,172 samples without underrun
+Largest LATENCY, minimum spacing  n + 177 with every line armed,  n + 209 with every line armed,
+                                  and 1,976 for lines of 1,799    and 1,976 for lines of 1,767
+                                  samples or more                 samples or more
+CONTROL bit 6                     ignored                         aperture_enable
+Uncorrectable block 3 word        not read                        line invalid with
+                                                                  aperture_enable set, counted
+                                                                  only with it clear
+Generators and interpolators      every element in every sample   turn-on sample and enable bit
+                                                                  per element and beam, output
+                                                                  cleared before turn-on
+================================= =============================== ===============================
 
 Output Link
 ===========
@@ -1130,17 +1253,19 @@ Grid search                 21 slots         first frame on the new grid after a
                                              from the TRIG edge
 Minimum segment length      32 samples       64 segment words take 16 slots, margin 2 (19
                                              samples measured, sim)
-Minimum trigger spacing     length + 80      T_INIT 80, arm at most 67.3 slots (RTL), needed
-                            samples          length + 68 (sim), 2,128 samples (106.4 us,
-                                             9.4 kHz) for 2,048-sample lines, margin 51 dp
-                                             cycles less at most 4 per phase move (sim)
+Minimum trigger spacing     length + 96      T_INIT 96, arm at most 83.3 slots (derived from
+                            samples          the 67.3 slots of the release 1.0 RTL), 2,144
+                                             samples (107.2 us, 9.33 kHz) for 2,048-sample
+                                             lines, margin 51 dp cycles less at most 4 per
+                                             phase move (release 1.0 sim, where length + 68
+                                             was needed)
 Largest LATENCY with        2P - n + 17      trigger k+2 at least a slot after line k releases
 every line armed            samples          its buffer, LATENCY + n - 18 slots after trigger
                                              k (RTL), for two spacings P and length n. This
-                                             is n + 177 at the minimum spacing, and lines of
-                                             1,799 samples or more allow the maximum latency.
-Shortest line without       about 1,190      fetch window n + 92.7 samples at the minimum
-underrun at the minimum     samples          spacing against a 64 us fetch
+                                             is n + 209 at the minimum spacing, and lines of
+                                             1,767 samples or more allow the maximum latency.
+Shortest line without       1,172 samples    fetch window n + 108.7 samples at the minimum
+underrun at the minimum                      spacing against a 64 us fetch (1,280 samples)
 spacing
 Host FIFO depth             512 entries      bound 300 for two back-to-back fetches, 288
                             (RTL)            measured (sim)
@@ -1632,6 +1757,53 @@ are invalid, so their frames are checked on sync, kind and event only, and an in
 carry zero data. Their beam data and valid flag are not checked. make coverage runs load_full with
 16 records.
 
+Aperture runs
+-------------
+
+The runs below check the dynamic receive aperture against the model. Every run of the two
+tables above runs with aperture_enable clear and keeps its release 1.0 frames.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 40 42
+
+   * - Run
+     - Condition
+     - Checked outcome
+   * - aperture_midline
+     - aperture_enable set, events of the corner tile table with distinct states per beam, whose
+       elements turn on within the line
+     - Frames bit exact, and every initial message lands in the state word of its own beam
+   * - aperture_segment
+     - Turn-on samples on a segment boundary and one sample either side of it
+     - Frames bit exact
+   * - aperture_edges
+     - Turn-on fields of 0, 1, the line length less one, the line length, 2,048 and 65,535
+     - Frames bit exact, the element of field 0 in every sample and the last three in none
+   * - aperture_pair
+     - One element of a pair of the first tree level on and the other off for a whole line
+     - Frames bit exact
+   * - aperture_phase_move
+     - A TRIG phase move during a line whose elements turn on around the hold cycles
+     - Frames bit exact, every element turned on at its own sample
+   * - aperture_dp_reset
+     - A dp reset in the middle of a line with some elements on, then lines with the bit set
+     - Lines after the reset start at event 0 and are bit exact, with no enable bit kept
+   * - aperture_block3_clear
+     - A double-bit error in a block 3 word, aperture_enable clear
+     - The line is valid with the release 1.0 frames, ECC_UNCORRECTABLE steps by 1 and
+       LAST_BAD_EVENT is unchanged
+   * - aperture_block3_set
+     - The same error with aperture_enable set
+     - Every frame of the line invalid with beam data 0, ECC_UNCORRECTABLE steps by 1 and
+       LAST_BAD_EVENT holds the event
+   * - aperture_enable_switch
+     - aperture_enable set between two events at the minimum spacing, and cleared during a line
+     - Both lines armed and valid, each in the mode that its load started with
+   * - aperture_back_to_back
+     - Lines at length + 96 with the bit set, and a trigger at length + 95
+     - Every line at length + 96 armed and bit exact, the trigger at length + 95 rejected
+
 Four-state run
 --------------
 
@@ -1705,6 +1877,10 @@ Open Items
 ==========
 
 The items below are not yet settled.
+
+* The release 2 RTL is not built. The load of 333 dp cycles, the 51-cycle arm margin at T_INIT 96
+  and the group size are derived, not measured, and the aperture runs of `Top-Level Tests`_ do
+  not yet exist. The turn-on samples of the model's table are checked by make aperture-check.
 
 * The committed seed and two of the three other seeds of the routed whole design meet every
   clock, crossing bound and hold check; one seed misses the left ADC word clock and clk_link. The
