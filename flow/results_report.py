@@ -70,6 +70,13 @@ STAGES = {
         r"frames compared",
         r"^netlist short: \d+ passed, 0 failed, exit 0, \d+ s$",
     ],
+    "aperture-check": [
+        r"^events +1024, \d+ element-beam turn-on samples",
+        r"^turn-on +\d+ to \d+",
+        r"^misses +\d+$",
+        r"^band +\d+\.\. *\d+ +[\d,]+ of +[\d,]+ +[\d.]+ %",
+        r"^PASS$",
+    ],
 }
 
 # Lines that are echoed commands or tool chatter rather than figures.

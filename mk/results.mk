@@ -3,7 +3,7 @@
 # ============================================================================
 RESULTS_DIR    := $(BUILD)/results
 RESULTS_STAGES := test accuracy event-timing ooc seeds bitstream io-timing resources \
-                  test-top-icarus test-top-long coverage netlist-smoke
+                  test-top-icarus test-top-long coverage netlist-smoke aperture-check
 
 .PHONY: results results-stages
 

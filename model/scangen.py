@@ -5,6 +5,7 @@
 import argparse
 import os
 import sys
+from multiprocessing import Pool
 
 import numpy as np
 
@@ -18,6 +19,10 @@ from bfmodel.generator import delays, tap, unwrap_tap  # noqa: E402
 DEFAULT_LATENCY = 128
 CASE_SEG_START = [0] + [32 * k for k in range(1, 12)] + [LINE_DEPTH]
 FIRST_TRIGGER = 300
+
+# The committed cases were made with the trigger rules of release 1.0 (T_INIT 80 and a
+# 67.3-slot load), and phase_move and arm_phase_move place triggers at that minimum spacing.
+CASE_RULES = module.RELEASE_1
 
 
 # ---------------------------------------------------------------- test cases
@@ -275,7 +280,7 @@ def build_case(name, spec, out_dir, command):
         samples[~read] = 0
     gain = case_gains(rng)
     config = module.Config(latency=latency, shift=spec["shift"], seg_start=seg_start[1:-1],
-                           gain=list(gain), event_count=len(events))
+                           gain=list(gain), event_count=len(events), **CASE_RULES)
     enable = triggers[0] - spec["enable_lead"] if "enable_lead" in spec else None
     received = samples.copy()
     for edge, element, bit in spec.get("sample_errors", []):
@@ -388,7 +393,7 @@ def write_case_readme(name, spec, out_dir, command, config, events, triggers, ou
          "Events 0 and 1 must be fetched before the first trigger, so ENABLE must rise at least 150 us "
          "(3,000 REFCLK periods) before it. ")
         + "A valid trigger comes at least "
-        + f"{module.FETCH_SLOW + module.ARM_SAMPLES} samples after the latest release of the buffer it "
+        + f"{module.FETCH_SLOW + config.arm_samples} samples after the latest release of the buffer it "
         + f"needs, and an underrun trigger less than {module.FETCH_FAST} samples after the earliest one, "
         + "so the outcome does not depend on SDRAM timing.",
     ]
@@ -397,7 +402,7 @@ def write_case_readme(name, spec, out_dir, command, config, events, triggers, ou
         lines[-1] += (f" Trigger{'s' if len(late_armed) > 1 else ''} {', '.join(late_armed)} come"
                       f"{'' if len(late_armed) > 1 else 's'} before that, and the event is armed by the line "
                       f"start instead, LATENCY - {module.GEN_LEAD} slots after the trigger and at least "
-                      f"{module.ARM_SLOTS} slots after the previous line has left the generators.")
+                      f"{config.arm_slots} slots after the previous line has left the generators.")
     if spec.get("trig_skew"):
         lines += ["", "TRIG of the triggers below leaves its REFCLK edge shifted by whole dp cycles (config key "
                   "trig_skew: trigger, cycles, negative for early). triggers.txt gives the REFCLK edge.", "",
@@ -426,25 +431,36 @@ def write_case_readme(name, spec, out_dir, command, config, events, triggers, ou
 
 # ---------------------------------------------------------------- full table
 
-def build_table(out_dir, probe, sector, first_record, events):
+def table_event(job):
+    """SDRAM lines, event entry and LATENCY window of one event of the full table."""
+    probe, sector, first_record, event, f_number = job
     fitter = scan.default_fitter(probe)
+    m = np.arange(LINE_DEPTH)
+    d0, s0, second = scan.fit_event(fitter, scan.event_delays(probe, sector, event))
+    raw = delays(d0, s0, second, scan.SEG_START)
+    window = module.latency_window(unwrap_tap(tap(raw)[0], m), m)
+    turn_on = scan.event_turn_on(probe, sector, event, f_number)
+    stored = record.encode(record.pack(d0, s0, second, turn_on))
+    words = record.sdram_words(first_record + event, stored)
+    lines = "".join(f"{address:06x} {data:04x}\n" for address, data in words)
+    return lines, record.event_entry(first_record + event, LINE_DEPTH), window
+
+
+def build_table(out_dir, probe, sector, first_record, events, f_number=scan.F_NUMBER, workers=1):
     os.makedirs(out_dir, exist_ok=True)
     lowest, highest = -np.inf, np.inf
-    m = np.arange(LINE_DEPTH)
+    jobs = [(probe, sector, first_record, event, f_number) for event in range(events)]
     with open(os.path.join(out_dir, "sdram.hex"), "w") as sdram, \
-         open(os.path.join(out_dir, "events.hex"), "w") as table:
-        for event in range(events):
-            d0, s0, second = scan.fit_event(fitter, scan.event_delays(probe, sector, event))
-            raw = delays(d0, s0, second, scan.SEG_START)
-            low, high = module.latency_window(unwrap_tap(tap(raw)[0], m), m)
+         open(os.path.join(out_dir, "events.hex"), "w") as table, \
+         Pool(workers) as pool:
+        for lines, entry, (low, high) in pool.imap(table_event, jobs, chunksize=4):
             lowest, highest = max(lowest, low), min(highest, high)
-            stored = record.encode(record.pack(d0, s0, second))
-            for address, data in record.sdram_words(first_record + event, stored):
-                sdram.write(f"{address:06x} {data:04x}\n")
-            table.write(f"{record.event_entry(first_record + event, LINE_DEPTH):09x}\n")
+            sdram.write(lines)
+            table.write(f"{entry:09x}\n")
     with open(os.path.join(out_dir, "README.md"), "w") as f:
         f.write(f"# Scan table\n\nGenerated by `python3 model/scangen.py --table {out_dir} --events {events} "
-                f"--tile {probe.tile_x} {probe.tile_y}`. LATENCY must lie in {lowest}..{highest}.\n")
+                f"--tile {probe.tile_x} {probe.tile_y} --f-number {f_number}`. LATENCY must lie in "
+                f"{lowest}..{highest}. Block 3 holds the turn-on samples for F-number {f_number}.\n")
     return lowest, highest
 
 
@@ -455,11 +471,14 @@ def main():
     parser.add_argument("--table", default=None, help="write a full scan table to this directory")
     parser.add_argument("--events", type=int, default=1024)
     parser.add_argument("--tile", type=int, nargs=2, default=(0, 0))
+    parser.add_argument("--f-number", type=float, default=scan.F_NUMBER, help="receive F-number of the table")
+    parser.add_argument("--workers", type=int, default=1, help="processes for the full table")
     args = parser.parse_args()
 
     if args.table:
         probe = law.Probe(tile_x=args.tile[0], tile_y=args.tile[1])
-        lowest, highest = build_table(args.table, probe, law.Sector(), 0, args.events)
+        lowest, highest = build_table(args.table, probe, law.Sector(), 0, args.events, args.f_number,
+                                      args.workers)
         print(f"table: {args.events} events in {args.table}, LATENCY window {lowest}..{highest}")
         return
 

@@ -224,8 +224,9 @@ def test_arm_phase_move_case_sequencing():
     assert latency == 600 and latency > length + 109
     assert triggers[1] - triggers[0] == length + 80
     arm_start = triggers[0] + latency - module.GEN_LEAD + length
-    assert arm_start < triggers[2] < arm_start + module.ARM_SLOTS
-    assert triggers[1] + latency - module.GEN_LEAD >= arm_start + module.ARM_SLOTS
+    arm_slots = module.RELEASE_1["arm_slots"]
+    assert arm_start < triggers[2] < arm_start + arm_slots
+    assert triggers[1] + latency - module.GEN_LEAD >= arm_start + arm_slots
     assert trigger_skews("arm_phase_move") == {2: -1}
     assert not any(frame.fields(frames[(1, m)])["invalid"] for m in range(length))
     assert all(frame.fields(frames[(2, m)])["invalid"] for m in range(length))

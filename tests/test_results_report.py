@@ -36,6 +36,9 @@ LOGS = {
     "coverage": "short: 19505 passed, 0 failed, exit 0, 80 s\n"
                 "PASS line coverage 95.9% of 2142 RTL lines, target 90%\n",
     "netlist-smoke": "712 frames compared\nnetlist short: 19505 passed, 0 failed, exit 0, 102 s\n",
+    "aperture-check": "events       1024, 262144 element-beam turn-on samples checked against 536870912 law samples\n"
+                      "turn-on      163 to 439, 0 clipped to 0 or 2048\nmisses       0\n"
+                      "band          256.. 383     16,194,388 of  33,554,432   48.26 %     2.0000\nPASS\n",
 }
 
 

@@ -6,6 +6,7 @@ from dataclasses import dataclass
 import numpy as np
 
 TILE = 8
+LINE_NEVER = 2048
 
 
 @dataclass(frozen=True)
@@ -72,6 +73,11 @@ class Sector:
         return np.radians(np.array(beams))
 
 
+def focal_range(samples):
+    """Receive focal range r(m) = m c / (2 fs) of output sample m, in units of c / fs."""
+    return np.asarray(samples, dtype=float) / 2
+
+
 def exact_delay(probe, beam_directions, samples):
     """Exact delay in samples, shape (64, beams, len(samples)).
 
@@ -80,8 +86,28 @@ def exact_delay(probe, beam_directions, samples):
     """
     positions = probe.element_positions() * probe.metre_in_samples
     u = np.asarray(beam_directions, dtype=float)
-    m = np.asarray(samples, dtype=float)
-    radius = m / 2
+    radius = focal_range(samples)
     points = radius[None, :, None] * u[:, None, :]
     offset = points[None, :, :, :] - positions[:, None, None, :]
     return radius + np.sqrt(np.sum(offset * offset, axis=-1))
+
+
+def axis_distance(probe, beam_directions):
+    """Distance (64, beams) of each element from each beam axis, in units of c / fs."""
+    positions = probe.element_positions() * probe.metre_in_samples
+    u = np.asarray(beam_directions, dtype=float)
+    along = positions @ u.T
+    square = np.sum(positions * positions, axis=-1)[:, None] - along * along
+    return np.sqrt(np.maximum(square, 0.0))
+
+
+def turn_on(probe, beam_directions, f_number, never=LINE_NEVER):
+    """First output sample (64, beams) with the element within r(m) / (2F) of the axis.
+
+    r(m) = m / 2, so the condition is m >= 4 F rho. The result is clipped to 0 and to
+    never, the value that no line sample reaches.
+    """
+    if not f_number > 0:
+        raise ValueError(f"F-number {f_number} must be positive")
+    first = np.ceil(4.0 * f_number * axis_distance(probe, beam_directions))
+    return np.clip(first, 0, never).astype(np.int64)

@@ -17,12 +17,17 @@ from .generator import check_seg_start, delays, tap, unwrap_tap
 # refused by the model.
 FETCH_FAST = 921
 FETCH_SLOW = 1400
-ARM_SAMPLES = 64
+ARM_SAMPLES = 84
 
 # A line starts in the generators GEN_LEAD slots before its first frame, and the
-# underrun decision is taken there. The initial load takes at most 67.3 slots.
+# underrun decision is taken there. The initial load with block 3 takes at most
+# 333 dp cycles (83.25 slots).
 GEN_LEAD = 16
-ARM_SLOTS = 68
+ARM_SLOTS = 84
+
+# Trigger rules of release 1.0 (load of 269 dp cycles, T_INIT 80), which the committed
+# release 1.0 cases were made with
+RELEASE_1 = {"t_init": 80, "arm_slots": 68, "arm_samples": 64}
 
 # Samples between the AFE sampling edge of the newest sample that a tap may read and
 # the frame slot: AFE_PIPE (8), lane frame and crossing into dp (3), the generator lead
@@ -39,6 +44,16 @@ class Config:
     event_count: int
     decision_edge: int = 2
     afe_pipe: int = 8
+    aperture: object = False
+    t_init: int = T_INIT
+    arm_slots: int = ARM_SLOTS
+    arm_samples: int = ARM_SAMPLES
+
+    def aperture_of(self, trigger):
+        """APERTURE_ENABLE taken by the load of this trigger's event (bool or per-trigger list)."""
+        if isinstance(self.aperture, (list, tuple)):
+            return bool(self.aperture[trigger]) if trigger < len(self.aperture) else False
+        return bool(self.aperture)
 
 
 @dataclass
@@ -54,6 +69,7 @@ class Outcome:
     uncorrectable: int = 0
     saturations: int = 0
     armed_at_start: bool = False
+    aperture: bool = False
 
 
 def latency_window(delay_integer, m):
@@ -70,14 +86,20 @@ def read_record(memory, record_index):
     return [r[0] for r in results], [r[1] for r in results], [r[2] for r in results]
 
 
-def run_line(config, samples, trimmed, slot, length, words, uncorrectable):
-    """Beam values, saturation flags and first invalid sample of one valid line."""
+def run_line(config, samples, trimmed, slot, length, words, uncorrectable, aperture=False):
+    """Beam values, saturation flags and first invalid sample of one valid line.
+
+    With aperture set, an element-beam adds 0 before its turn-on sample from block 3, and an
+    uncorrectable block 3 word invalidates the line as an initial word does. With it clear,
+    block 3 is ignored and every element-beam turns on at sample 0.
+    """
     seg_start = [0] + list(config.seg_start) + [LINE_DEPTH] if len(config.seg_start) == SEGMENTS - 1 \
         else list(config.seg_start)
     seg_start = check_seg_start(seg_start)
 
     invalid_from = None
-    if any(uncorrectable[w] for w in range(3 * 64)):
+    load_blocks = record.TURN_ON_BLOCK + 1 if aperture else record.INITIAL_BLOCKS
+    if any(uncorrectable[w] for w in range(64 * load_blocks)):
         invalid_from = 0
     else:
         for k in range(SEGMENTS):
@@ -86,7 +108,7 @@ def run_line(config, samples, trimmed, slot, length, words, uncorrectable):
                 invalid_from = seg_start[k]
                 break
 
-    d0, s0, second, _ = record.unpack(words)
+    d0, s0, second, turn_on = record.unpack(words)
     raw = delays(d0, s0, second, seg_start, length)
     integer, frac = tap(raw)
     m = np.arange(length)
@@ -101,7 +123,10 @@ def run_line(config, samples, trimmed, slot, length, words, uncorrectable):
     elements = np.arange(64)[:, None, None]
     x0 = trimmed[index, elements]
     x1 = trimmed[index + 1, elements]
-    total = tree_sum(interpolate(x0, x1, frac), axis=0)
+    values = interpolate(x0, x1, frac)
+    if aperture:
+        values = np.where(m[None, None, :] >= turn_on[:, :, None], values, 0)
+    total = tree_sum(values, axis=0)
     beams, saturated = scale(total, config.shift)
     return beams, saturated, invalid_from
 
@@ -135,8 +160,9 @@ def simulate(config, event_table, memory, samples, triggers, enable=None):
             early, late = release[j - 2]
             ready[j] = (early + FETCH_FAST, late + FETCH_SLOW)
 
-        outcome = Outcome(trigger=j, slot=slot, event=event, state="valid", length=length)
-        if previous is not None and slot - previous[0] < previous[1] + T_INIT:
+        outcome = Outcome(trigger=j, slot=slot, event=event, state="valid", length=length,
+                          aperture=config.aperture_of(j))
+        if previous is not None and slot - previous[0] < previous[1] + config.t_init:
             outcome.state = "rejected"
             release[j] = (max(ready[j][0], slot), max(ready[j][1], slot))
             outcomes.append(outcome)
@@ -145,13 +171,13 @@ def simulate(config, event_table, memory, samples, triggers, enable=None):
         # The arm needs the previous line to have left the generators. Arming before
         # the trigger is enough. Otherwise the arm must end by the line start.
         idle = previous[0] + previous[1] + slow_line if previous else -np.inf
-        armed = max(ready[j][1], idle) + ARM_SAMPLES
+        armed = max(ready[j][1], idle) + config.arm_samples
         start = slot + lead
         free = previous[0] + lead + previous[1] if previous else -np.inf
         if start < ready[j][0]:
             outcome.state = "underrun"
             release[j] = (max(ready[j][0], slot), max(ready[j][1], slot + length + slow_line))
-        elif slot >= armed or start >= max(ready[j][1], free) + ARM_SLOTS:
+        elif slot >= armed or start >= max(ready[j][1], free) + config.arm_slots:
             outcome.armed_at_start = slot < armed
             release[j] = (start + length, slot + length + slow_line)
         else:
@@ -161,7 +187,7 @@ def simulate(config, event_table, memory, samples, triggers, enable=None):
         if outcome.state == "valid":
             words, corrected, uncorrectable = read_record(memory, record_index)
             beams, saturated, invalid_from = run_line(config, samples, trimmed, slot, length, words,
-                                                      uncorrectable)
+                                                      uncorrectable, outcome.aperture)
             outcome.invalid_from = invalid_from
             outcome.corrected = sum(corrected)
             outcome.uncorrectable = sum(uncorrectable)

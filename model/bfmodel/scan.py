@@ -10,6 +10,7 @@ from .fixed import BEAMS, ELEMENTS, LINE_DEPTH, SEGMENTS
 MIN_FOCAL_DEPTH = 0.010
 SEG_START = [0, 128, 200, 260, 316, 388, 483, 606, 765, 972, 1242, 1592, 2048]
 PRE_FOCUS_WEIGHT = 1e-6
+F_NUMBER = 2.0
 
 
 def first_accurate_sample(probe, depth=MIN_FOCAL_DEPTH):
@@ -26,6 +27,11 @@ def event_delays(probe, sector, event, length=LINE_DEPTH):
     """Exact delays (64, 4, length) of one event."""
     u = law.direction(*sector.beam_angles(event).T)
     return law.exact_delay(probe, u, np.arange(length))
+
+
+def event_turn_on(probe, sector, event, f_number=F_NUMBER):
+    """Turn-on samples (64, 4) of one event for a table-wide F-number."""
+    return law.turn_on(probe, law.direction(*sector.beam_angles(event).T), f_number)
 
 
 def fit_event(fitter, exact):
