@@ -1761,7 +1761,8 @@ Aperture runs
 -------------
 
 The runs below check the dynamic receive aperture against the model. Every run of the two
-tables above runs with aperture_enable clear and keeps its release 1.0 frames.
+tables above runs with aperture_enable clear and, with its triggers placed by T_INIT 96, keeps
+its release 1.0 frames.
 
 .. list-table::
    :header-rows: 1
@@ -1881,6 +1882,10 @@ The items below are not yet settled.
 * The release 2 RTL is not built. The load of 333 dp cycles, the 51-cycle arm margin at T_INIT 96
   and the group size are derived, not measured, and the aperture runs of `Top-Level Tests`_ do
   not yet exist. The turn-on samples of the model's table are checked by make aperture-check.
+* The committed test cases follow the release 1.0 trigger rules. The runs phase_move,
+  phase_move_back and arm_phase_move place a trigger at the release 1.0 minimum spacing, which
+  release 2 rejects, and early places one at length + 79. They move to T_INIT 96 with the
+  release 2 RTL.
 
 * The committed seed and two of the three other seeds of the routed whole design meet every
   clock, crossing bound and hold check; one seed misses the left ADC word clock and clk_link. The

@@ -15,10 +15,10 @@ numpy and the standard library. The modules are listed below.
 | ecc.py | SECDED (72,64) encoder and decoder, the same code as the shared package |
 | frame.py | 90-bit link frame, CRC-8 (0x07), lane split, test pattern frames |
 | record.py | record word layout, SDRAM packing and addresses, event table entries |
-| law.py | probe geometry, beam grid and exact delay |
+| law.py | probe geometry, beam grid, exact delay and the turn-on law of the dynamic aperture |
 | fit.py | closed-loop least-squares fit of d0, s0 and the twelve second differences |
 | scan.py | table settings (minimum focal depth, SEG_START) and per-event fits |
-| module.py | trigger sequencing (valid, rejected, underrun) and the frames of each line |
+| module.py | trigger sequencing (valid, rejected, underrun) and the frames of each line, with or without the aperture |
 | accuracy.py | error tally of fitted generators against the exact law |
 | sdram_timing.py | SDRAM arbitration between fetch, refresh and host writes |
 
@@ -34,14 +34,27 @@ model and are used by the testbenches.
 | SEG_START1..11 | 128, 200, 260, 316, 388, 483, 606, 765, 972, 1242, 1592 | shortest segment 56 samples |
 | LATENCY needed by the full table | 87 to 1,976 samples | corner tile, pipeline margin 32 samples |
 | default LATENCY | 128 samples | |
-| LATENCY for back-to-back 2,048-sample lines at 4.9 kHz | at most 1,937 samples | if arming must end before the trigger |
+| LATENCY for back-to-back 2,048-sample lines at 4.9 kHz | at most 1,917 samples | if arming (84 samples) must end before the trigger |
 | accuracy beyond 10 mm | 100 % within 1/8 sample, max 0.0155 sample | target 99.9 % |
+| receive F-number | 2.0 | turn-on samples 163 to 439 over the corner tile |
 
 The minimum LATENCY of a table is the largest floor(d) + 1 - m over its elements, beams and samples plus
 a pipeline margin of 32 samples. The margin covers AFE_PIPE (8 samples), the lane frame and the crossing
 into dp (3), the lead of the generators ahead of the link (16) and the tap read (1), 28 samples in all.
 The maximum is the smallest floor(d) - m plus 2,048 less the same margin, so that every sample read is
 still held in the delay line.
+
+The full table carries in block 3 the turn-on sample of every element, beam and event, the first output
+sample m at which the element lies within r(m) / (2F) of the beam axis, with r(m) = m / 2 in units of
+c / fs. Values are clipped to 0 and to 2,048, which no line sample reaches. `module.Config.aperture` is
+the APERTURE_ENABLE that each line's load takes, one flag for the scan or a list per trigger. With it set,
+an element-beam adds 0 before its turn-on sample and an uncorrectable block 3 word makes the line invalid.
+With it clear, block 3 is ignored and the frames are those of release 1.0.
+
+The model rejects a trigger less than the previous line's length plus T_INIT = 96 samples after it and
+counts 84 slots for a load, as release 2 does. The committed cases were made with the release 1.0 rules
+(`module.RELEASE_1`, T_INIT 80 and 68 slots), and the scan generator keeps those rules for them, so
+`make model-cases` reproduces them unchanged.
 
 ## 3. Commands
 
@@ -54,6 +67,8 @@ The commands below are run from the repository root.
 | `make event-timing` | coefficient fetch timing at 4.9 kHz with full-rate host writes |
 | `make model-cases` | regenerates tests/cases from `python3 model/scangen.py` |
 | `make model-scan-table` | writes the full table (sdram.hex, events.hex) under build/model/table |
+| `make aperture-check` | full table of the corner tile, every stored turn-on sample against the law, about 70 s |
+| `make aperture-check-quick`, `make aperture-check-plant` | the same on 64 events, and a planted miss that must fail (CI) |
 
 ## 4. Test cases
 
