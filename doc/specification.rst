@@ -482,9 +482,8 @@ The initial load reads blocks 0, 1, 2, 3 and 4 of each element in turn, the init
 turn-on samples and the second differences of segment 0, which is 320 broadcast cycles. Its start
 and the pipeline add 13 dp cycles, so the load takes at most 333 dp cycles (83.3 slots). It is
 written directly into the accumulators while the generators are idle, and the event is then
-armed. In the cycle of each initial message the
-sequencer drives the ring beam of the bus with the beam of the message, so every message lands
-in the state word of its own beam. Each generator holds one shadow second difference, so the 64
+armed. In the cycle of each initial message the sequencer drives the ring beam of the bus with
+the beam of the message, so every message lands in the state word of its own beam. Each generator holds one shadow second difference, so the 64
 words of a segment boundary take 64 cycles (16 slots) and are broadcast during the segment
 before. All generators switch at the boundary.
 
@@ -772,8 +771,10 @@ Array                           32 x 32 elements at a pitch of 0.1925 mm (half a
                                 4 MHz and 1,540 m/s), 2.5 units of c / f_s
 Tile                            corner tile (0, 0), element e = 8 row + column, at
                                 x = (column - 15.5) pitch and y = (row - 15.5) pitch
-Sector                          +/-35 degrees, 32 x 32 events with a 2 x 2 group of beams each,
-                                u = (cos el sin az, sin el, cos el cos az)
+Sector                          64 angles evenly spaced over +/-35 degrees in azimuth and in
+                                elevation. Event 32 y + x has beam b at azimuth angle 2 x + (b mod
+                                2) and elevation angle 2 y + (b div 2), and
+                                u = (cos el sin az, sin el, cos el cos az).
 Sample rate f_s                 20 MHz, so one unit of c / f_s is 77.0 um
 F-number                        2.0 for the whole table
 Distance from the axis          20.29 to 54.80 units (1.562 to 4.220 mm) over the corner tile
@@ -822,8 +823,7 @@ ECC counters also count block 3 words, which release 1.0 never reads.
 Changes from release 1.0
 ------------------------
 
-The items that differ from release 1.0 are listed below. Pins, clocks, the link format, the host
-protocol and the record format are unchanged.
+The items that differ from release 1.0 are listed below.
 
 ================================= =============================== ===============================
 Item                              Release 1.0                     Release 2
