@@ -472,14 +472,47 @@ corrects it and sends it through a registered fan-out tree of two levels to the 
 groups. The read and decode take 4 dp cycles and the tree 2. A group takes the words addressed to
 its elements.
 
-The initial load reads blocks 0, 1, 2 and 4 of each element in turn, the initial state and the
-second differences of segment 0, which is 256 broadcast cycles. With its start and the pipeline
-it takes at most 269 dp cycles (67.3 slots). It is written directly into the accumulators while
-the generators are idle, and the event is then armed. In the cycle of each initial message the
-sequencer drives the ring beam of the bus with the beam of the message, so every message lands
-in the state word of its own beam. Each generator holds one shadow second difference, so the 64
-words of a segment boundary take 64 cycles (16 slots) and are broadcast during the segment
-before. All generators switch at the boundary.
+The initial load reads blocks 0, 1, 2, 4 and 3 of each element in turn, which is 320 broadcast
+cycles. Block 4 goes out as a segment message into the shadow registers. When block 3 is
+decoded, the four initial messages of the element are formed from blocks 0 to 2 and the
+turn-on samples of block 3, and they leave in the next four cycles. The next element's reads of
+blocks 0 to 2 carry no message, so one message leaves in every cycle. With its start and the
+pipeline the load takes at most 333 dp cycles (83.3 slots). It is written directly into the
+accumulators while the generators are idle, and the event is then armed. In the cycle of each
+initial message the sequencer drives the ring beam of the bus with the beam of the message, so
+every message lands in the state word of its own beam whatever the number of words per element.
+
+The second differences of segment 0 are swapped in from the shadow registers at sample 0, as at
+every later boundary, so the initial message has no room for them and carries the turn-on
+sample instead. Each generator holds one shadow second difference, so the 64 words of a segment
+boundary take 64 cycles (16 slots) and are broadcast during the segment before. All generators
+switch at the boundary.
+
+The bus fields are listed below. The root register, the four quadrant copies and the copy in
+every group hold all of them.
+
+============ ===== =============================================================================
+Field        Bits  Content
+============ ===== =============================================================================
+load         1     a message for one element
+segment      1     the message is a segment word, written to the shadow registers
+element      6     element of the message
+beam         2     beam of an initial message
+data         64    segment word: beam b second difference in [16b+15:16b]. Initial message:
+                   d0 in [23:0], s0 in [47:24], turn-on sample in [59:48], [63:60] zero
+hold         1     hold cycle of a phase move, nothing is written
+step         1     the ring beam is stepped
+swap         1     the ring beam takes its shadow second difference
+ring_beam    2     beam served in this cycle, the message beam during a load
+line_base    11    trigger slot of the running line, mod 2048
+sample       11    line sample count m of the ring beam
+============ ===== =============================================================================
+
+The turn-on field is 12 bits. Bits 10:0 are bits 10:0 of the stored 16-bit turn-on sample, and
+bit 11 is set when any of its bits 15:11 is set, so every stored value of 2,048 or more stays a
+turn-on that no sample of a line reaches. With APERTURE_ENABLE clear at the arm, the field is
+sent as 0. In release 1.0 bits [63:48] of the initial message held the second difference of
+segment 0, and the sample field did not exist.
 
 The minimum segment length is specified as 32 samples, twice the broadcast time. The shortest
 segment measured to work in the generator testbench is 19 samples. A segment whose words have
@@ -509,6 +542,57 @@ Line starts are counted in slots. A phase move during an arm therefore brings th
 waiting line 4 - s dp cycles closer to the end of the arm, and a move during the line before it
 delays the end of that line by one slot. The margin left for these moves at the minimum trigger
 spacing is given in `Event and line rules`_.
+
+Generator group size
+--------------------
+
+A group must grow by less than a tenth of its release 1.0 figures in LUT sites and in
+flip-flops. The release 1.0 group has 505 LUT4, 140 CCU2C, 76 TRELLIS_DPR16X4 and 417 flip-flops,
+which is 1,241 LUT sites, so at most 124 sites and 41 flip-flops can be added.
+
+Element e takes part in beam b at output sample m when m is at least its turn-on sample T. The
+line sample count steps by exactly one per sample from 0, so m >= T holds exactly when m equals T
+now or did at an earlier sample of the line. Each element and beam therefore keeps one enable
+bit, which is cleared by the initial message and set at the sample whose count equals T. The
+tap of sample m is enabled when the kept bit or the equality is set, and the same value is
+written back as the new kept bit. An equality of 12 bits takes 6 LUT4 of two bit pairs each and
+one or two LUT4 to join their results with the kept bit. A 12-bit magnitude compare would need a
+6-cell carry chain (12 sites) in each of the four elements, and 16-bit fields would widen both
+the compare and the storage.
+
+The turn-on samples are kept in a 4-word distributed RAM per element beside the state RAM,
+written by the initial messages and read at the ring beam in every cycle. Twelve bits take
+three 4-bit cells per element. The kept bit is bit 74 of the state word, which the 19 cells of
+the state RAM already hold (76 bits, 74 used), so it is stepped and written back with d, s and a
+and costs no cell. Flip-flops for the 16 turn-on samples would take 192, and their read
+multiplexers about 96 LUT4.
+
+The compare reads the turn-on RAM in the same cycle as the state RAM and runs beside the delay
+step, not after it. Its result goes into the state word and into the enable register of the tap,
+so it adds no pipeline stage and its path, a RAM read and two LUT levels, is shorter than the
+34-bit carry chain of the step. The line sample count comes from the sequencer on the bus, where
+each group copy adds 11 flip-flops. A counter in the group would take the same flip-flops plus
+its adder.
+
+The items and the bound are listed below, per group.
+
+================================================= ================ ========== ===========
+Item                                              Cells            LUT sites  Flip-flops
+================================================= ================ ========== ===========
+Turn-on RAM, 4 words x 12 bits per element        12 DPR16X4       72         0
+Equality compare and kept bit, per element        4 x 8 LUT4       32         0
+Turn-on write enable                              up to 4 LUT4     4          0
+Kept enable bit, bit 74 of the state word         none             0          0
+Line sample count, group copy of the bus          11 FF            0          11
+Enable output register, one per element           4 FF             0          4
+Total                                                              108        15
+Bound (a tenth of release 1.0)                                     124        41
+================================================= ================ ========== ===========
+
+The sequencer drives the sample field from its root register and four quadrant copies, which
+adds 55 flip-flops there. The enable travels with the tap address and fraction to the
+interpolator of its element and clears that element's output register through its synchronous
+reset, so the tree does not change.
 
 Interpolator and Partial-Sum Tree
 =================================
