@@ -581,13 +581,19 @@ Item                                              Cells            LUT sites  Fl
 ================================================= ================ ========== ===========
 Turn-on RAM, 4 words x 12 bits per element        12 DPR16X4       72         0
 Equality compare and kept bit, per element        4 x 8 LUT4       32         0
-Turn-on write enable                              up to 4 LUT4     4          0
+Turn-on write enable, per element                 4 LUT4           4          0
+Kept bit cleared by the initial message           4 LUT4           4          0
 Kept enable bit, bit 74 of the state word         none             0          0
 Line sample count, group copy of the bus          11 FF            0          11
 Enable output register, one per element           4 FF             0          4
-Total                                                              108        15
+Total                                                              112        15
 Bound (a tenth of release 1.0)                                     124        41
 ================================================= ================ ========== ===========
+
+Synthesized alone (make ooc-gen), the group has 545 LUT4, 140 CCU2C, 88 TRELLIS_DPR16X4 and 432
+flip-flops. That is 1,353 LUT sites, 112 sites and 15 flip-flops above release 1.0, as derived.
+The six pair results of each compare are kept as nets of their own. Without that, synthesis
+spread each compare over about 12 LUT4, and the group came to 127 sites above release 1.0.
 
 The sequencer drives the sample field from its root register and four quadrant copies, which
 adds 55 flip-flops there. The enable travels with the tap address and fraction to the

@@ -43,6 +43,8 @@ test-dp:
 	grep -q "reads a delay line word on its write edge" $(DP_TEST)/collide.log
 	! $(DP_SIM) $$(cat $(DP_TEST)/kept.args) > $(DP_TEST)/kept.log 2>&1
 	grep -q "MISMATCH tap cycle" $(DP_TEST)/kept.log
+	! $(DP_SIM) $$(cat $(DP_TEST)/all_on.args) > $(DP_TEST)/all_on.log 2>&1
+	grep -q "MISMATCH tap cycle" $(DP_TEST)/all_on.log
 	@# delay lines and multipliers of one unit must map to DP16KD and MULT18X18D
 	yosys -q -l $(DP_TEST)/dp_unit_synth.log -p "read_slang $(RTL_PKG) $(DP_RTL) --top dp_unit; \
 	  synth_ecp5 -nowidelut -top dp_unit; tee -q -o $(DP_TEST)/dp_unit_stat.json stat -json"

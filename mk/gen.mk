@@ -44,6 +44,11 @@ test-gen:
 	@# a spoiled reference value must be reported as a mismatch
 	! $(GEN_SIM) +break_reference > $(GEN_TEST)/bad_reference.log 2>&1
 	grep -q "ERROR event .* element 63 beam 3" $(GEN_TEST)/bad_reference.log
+	@# one expected turn-on sample moved must be reported, and so must a message on the wrong beam
+	! $(GEN_SIM) +break_turn_on > $(GEN_TEST)/bad_turn_on.log 2>&1
+	grep -q "ERROR event .* element 63 beam 3: enable" $(GEN_TEST)/bad_turn_on.log
+	! $(GEN_SIM) +break_beam > $(GEN_TEST)/bad_beam.log 2>&1
+	grep -q "message written at ring beam" $(GEN_TEST)/bad_beam.log
 
 # ---------------------------------------------------------------- synthesis
 # Resource figures of the whole unit. Not in CI.

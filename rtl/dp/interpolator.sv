@@ -6,6 +6,7 @@ module interpolator (
   input  logic             rst,
   input  logic [3:0][10:0] tap_addr,
   input  logic [3:0][7:0]  tap_frac,
+  input  logic [3:0]       tap_enable,
   input  bf_pkg::tag_t     tap_tag,
   output logic [3:0][9:0]  even_word,
   output logic [3:0][9:0]  odd_word,
@@ -41,30 +42,36 @@ module interpolator (
     // tap input
     logic [10:0] addr;
     logic [7:0]  frac_tap;
+    logic        enable_tap;
 
     always_ff @(posedge clk) begin
-      addr     <= tap_addr[c];
-      frac_tap <= tap_frac[c];
+      addr       <= tap_addr[c];
+      frac_tap   <= tap_frac[c];
+      enable_tap <= tap_enable[c];
     end
 
     // bank words, x1 sits in the even bank one word up when addr is odd
     logic       swap_word;
     logic [7:0] frac_word;
+    logic       enable_word;
 
     always_ff @(posedge clk) begin
       even_word[c] <= addr[10:1] + 10'(addr[0]);
       odd_word[c]  <= addr[10:1];
       swap_word    <= addr[0];
       frac_word    <= frac_tap;
+      enable_word  <= enable_tap;
     end
 
     // bank read
     logic       swap_read;
     logic [7:0] frac_read;
+    logic       enable_read;
 
     always_ff @(posedge clk) begin
-      swap_read <= swap_word;
-      frac_read <= frac_word;
+      swap_read   <= swap_word;
+      frac_read   <= frac_word;
+      enable_read <= enable_word;
     end
 
     // output register of the bank
@@ -72,12 +79,14 @@ module interpolator (
     logic [15:0] odd_sample;
     logic        swap_sample;
     logic [7:0]  frac_sample;
+    logic        enable_sample;
 
     always_ff @(posedge clk) begin
-      even_sample <= even_data[c];
-      odd_sample  <= odd_data[c];
-      swap_sample <= swap_read;
-      frac_sample <= frac_read;
+      even_sample   <= even_data[c];
+      odd_sample    <= odd_data[c];
+      swap_sample   <= swap_read;
+      frac_sample   <= frac_read;
+      enable_sample <= enable_read;
     end
 
     // difference
@@ -86,31 +95,38 @@ module interpolator (
     logic signed [15:0] base;
     logic signed [16:0] difference;
     logic signed [8:0]  weight;
+    logic               enable_difference;
 
     assign x0 = swap_sample ? odd_sample  : even_sample;
     assign x1 = swap_sample ? even_sample : odd_sample;
 
     always_ff @(posedge clk) begin
-      base       <= x0;
-      difference <= 17'(x1) - 17'(x0);
-      weight     <= {1'b0, frac_sample};
+      base              <= x0;
+      difference        <= 17'(x1) - 17'(x0);
+      weight            <= {1'b0, frac_sample};
+      enable_difference <= enable_sample;
     end
 
     // product
     logic signed [15:0] base_product;
     logic signed [25:0] product;
+    logic               enable_product;
 
     always_ff @(posedge clk) begin
-      base_product <= base;
-      product      <= difference * weight;
+      base_product   <= base;
+      product        <= difference * weight;
+      enable_product <= enable_difference;
     end
 
     // rounded sum, always between x0 and x1
     logic signed [17:0] step;
     assign step = 18'((product + 26'sd128) >>> 8);
 
+    // An element outside the aperture is cleared through the synchronous
+    // reset of the output register, which costs no LUT in front of the tree.
     always_ff @(posedge clk) begin
-      value[c] <= 16'(18'(base_product) + step);
+      if (!enable_product) value[c] <= '0;
+      else                 value[c] <= 16'(18'(base_product) + step);
     end
   end
 

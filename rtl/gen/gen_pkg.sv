@@ -27,6 +27,7 @@ package gen_pkg;
   localparam int ARM_START_PHASE = (ARM_PHASE - 2) & 3;
 
   // ---------------------------------------------------------------- record and handshake
+  localparam int TURN_ON_BLOCK   = 3;
   localparam int SEGMENT_BLOCK   = 4;
   localparam int HANDSHAKE_GUARD = 15;
 
@@ -42,7 +43,13 @@ package gen_pkg;
     logic        swap;
     logic [1:0]  ring_beam;
     logic [10:0] line_base;
+    logic [10:0] sample;
   } bus_t;
+
+  // ---------------------------------------------------------------- initial message
+  // {turn-on, s0, d0}; turn-on bit 11 stands for any stored value of 2,048 or more
+  localparam int TURN_ON_BITS    = 12;
+  localparam int TURN_ON_LSB     = 48;
 
   // ---------------------------------------------------------------- element map
   function automatic int unit_element(input int unit, input int column);

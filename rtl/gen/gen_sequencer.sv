@@ -9,7 +9,7 @@ module gen_sequencer
   input  logic              rst_dp,
   input  logic              rst_mem_sync,
   input  logic              trig_in,
-  // only enable, latency, event_count and seg_start are used
+  // only enable, aperture_enable, latency, event_count and seg_start are used
   /* verilator lint_off UNUSEDSIGNAL */
   input  cfg_t              cfg,
   /* verilator lint_on UNUSEDSIGNAL */
@@ -168,6 +168,7 @@ module gen_sequencer
   logic              arming;
   logic              arm_half;
   logic              arm_bad;
+  logic              arm_aperture;
   logic              armed;
   logic              armed_half;
   logic              armed_bad;
@@ -184,6 +185,7 @@ module gen_sequencer
   logic              decode_corrected;
   logic              decode_uncorrectable;
   logic              decode_segment;
+  logic              decode_turn_on;
   logic              arm_final;
   logic              segment_final;
   logic              read_idle;
@@ -263,15 +265,15 @@ module gen_sequencer
 
   // Boundary of the next segment, and the one after it ready for the swap.
   // Boundaries at least MIN_SEGMENT apart leave the second register time to
-  // follow next_segment.
+  // follow next_segment. Segment 0 is swapped in at sample 0, like any other.
   logic [10:0] boundary_after;
 
   always_ff @(posedge clk_dp) begin
     boundary_after <= 11'h7FF;
-    for (int k = 1; k < SEGMENTS - 1; k++)
+    for (int k = 0; k < SEGMENTS - 1; k++)
       if (next_segment == 4'(k)) boundary_after <= seg_start[k + 1];
     if (start_now)
-      segment_boundary <= seg_start[1];
+      segment_boundary <= 11'd0;
     else if (running && window_last && swap_now)
       segment_boundary <= boundary_after;
     flush_pipe <= flush;
@@ -457,8 +459,8 @@ module gen_sequencer
       n_running_slot      = next_line.trigger_slot + 16'(cfg.latency);
       n_running_base      = next_line.trigger_slot[10:0];
       n_sample            = 11'd0;
-      n_next_segment      = 4'd1;
-      n_segment_loaded    = 1'b0;
+      n_next_segment      = 4'd0;
+      n_segment_loaded    = start_valid;
       n_segment_bad       = 1'b0;
       n_running_invalid   = !start_valid || armed_bad;
       if (!start_valid) begin
@@ -470,7 +472,6 @@ module gen_sequencer
         consume_half = next_line.half;
       end else begin
         if (armed_bad && counting) n_last_bad_event = next_line.number;
-        if (seg_start[1] <= next_line.length_m1) n_segment_request = 1'b1;
       end
       n_armed = 1'b0;
     end
@@ -522,10 +523,12 @@ module gen_sequencer
     if (decode_valid) begin
       if (decode_corrected && counting)
         n_count_corrected = saturating_increment(count_corrected);
+      // Block 3 is read at every load, and its errors spoil the line only
+      // when the turn-on samples are used.
       if (decode_uncorrectable) begin
         if (counting) n_count_uncorrectable = saturating_increment(count_uncorrectable);
-        if (decode_segment) n_segment_bad = 1'b1;
-        else                n_arm_bad     = 1'b1;
+        if (decode_segment)                       n_segment_bad = 1'b1;
+        else if (!decode_turn_on || arm_aperture) n_arm_bad     = 1'b1;
       end
     end
     if (segment_final) n_segment_loaded = 1'b1;
@@ -631,6 +634,7 @@ module gen_sequencer
       arming              <= 1'b0;
       arm_half            <= 1'b0;
       arm_bad             <= 1'b0;
+      arm_aperture        <= 1'b0;
       armed               <= 1'b0;
       armed_half          <= 1'b0;
       armed_bad           <= 1'b0;
@@ -671,6 +675,7 @@ module gen_sequencer
       arming              <= n_arming;
       arm_half            <= n_arm_half;
       arm_bad             <= n_arm_bad;
+      if (arm_start) arm_aperture <= cfg.aperture_enable;
       armed               <= n_armed;
       armed_half          <= n_armed_half;
       armed_bad           <= n_armed_bad;
@@ -689,10 +694,10 @@ module gen_sequencer
   // ============================================================================
   // Coefficient read and decode
   // ============================================================================
-  // side band of a read: segment word, word of element, element, last read
+  // side band of a read: segment boundary word, block of a load word, element, last read
   typedef struct packed {
     logic       segment;
-    logic [1:0] word;
+    logic [2:0] block;
     logic [5:0] element;
     logic       last;
   } read_side_t;
@@ -701,6 +706,7 @@ module gen_sequencer
   logic [10:0] read_addr;
   read_side_t  read_side;
   logic [7:0]  read_count;
+  logic [2:0]  read_block;
   logic        arm_reading;
   logic        segment_reading;
   logic        read_half;
@@ -728,6 +734,7 @@ module gen_sequencer
         arm_reading <= 1'b1;
         read_half   <= n_arm_half;
         read_count  <= 8'd0;
+        read_block  <= 3'd0;
       end else if (segment_request && running) begin
         segment_reading <= 1'b1;
         read_half       <= running_half;
@@ -736,22 +743,29 @@ module gen_sequencer
       end
 
       if (arm_reading) begin
-        // words of blocks 0, 1, 2 and 4 of one element in turn
+        // Blocks 0, 1, 2, 4 and 3 of one element in turn. The four messages
+        // formed at block 3 leave during the next element's blocks 0 to 2.
         read_valid             <= 1'b1;
-        read_addr              <= {read_half, read_count[1:0] == 2'd3 ? 4'(SEGMENT_BLOCK)
-                                                                      : {2'd0, read_count[1:0]},
-                                   read_count[7:2]};
+        read_addr              <= {read_half, 4'(read_block), read_count[5:0]};
         read_side.segment      <= 1'b0;
-        read_side.word         <= read_count[1:0];
-        read_side.element      <= read_count[7:2];
-        read_side.last         <= read_count == 8'hFF;
-        read_count             <= read_count + 8'd1;
-        if (read_count == 8'hFF) arm_reading <= 1'b0;
+        read_side.block        <= read_block;
+        read_side.element      <= read_count[5:0];
+        read_side.last         <= read_count[5:0] == 6'h3F && read_block == 3'(TURN_ON_BLOCK);
+        case (read_block)
+          3'd2:                 read_block <= 3'(SEGMENT_BLOCK);
+          3'(SEGMENT_BLOCK):    read_block <= 3'(TURN_ON_BLOCK);
+          3'(TURN_ON_BLOCK): begin
+            read_block <= 3'd0;
+            read_count <= read_count + 8'd1;
+            if (read_count[5:0] == 6'h3F) arm_reading <= 1'b0;
+          end
+          default:              read_block <= read_block + 3'd1;
+        endcase
       end else if (segment_reading) begin
         read_valid             <= 1'b1;
         read_addr              <= {read_half, 4'(SEGMENT_BLOCK) + read_segment, read_count[5:0]};
         read_side.segment      <= 1'b1;
-        read_side.word         <= 2'd0;
+        read_side.block        <= 3'(SEGMENT_BLOCK);
         read_side.element      <= read_count[5:0];
         read_side.last         <= read_count[5:0] == 6'h3F;
         read_count             <= read_count + 8'd1;
@@ -800,6 +814,7 @@ module gen_sequencer
   assign decode_corrected     = decode_result.corrected;
   assign decode_uncorrectable = decode_result.uncorrectable;
   assign decode_segment       = decode_side.segment;
+  assign decode_turn_on       = !decode_side.segment && decode_side.block == 3'(TURN_ON_BLOCK);
 
   // ============================================================================
   // Message assembly and root broadcast
@@ -814,21 +829,28 @@ module gen_sequencer
   bus_t             root;
   bus_t             root_next;
 
-  // beam b message: {a0, s0, d0} from block 4 and the 48-bit initial field
+  // beam b message: {turn-on, s0, d0} from block 3 and the 48-bit initial field
   assign initial_value = {initial_word[2], initial_word[1], initial_word[0]};
 
-  logic [63:0]      decoded_data;
-  assign decoded_data = decode_result.data;
+  logic [63:0]                   decoded_data;
+  logic [3:0][TURN_ON_BITS-1:0]  turn_on;
+  logic                          segment_message;
+
+  assign decoded_data    = decode_result.data;
+  assign segment_message = decode_valid && (decode_side.segment
+                                            || decode_side.block == 3'(SEGMENT_BLOCK));
 
   always_comb begin
-    for (int b = 0; b < 4; b++)
-      message[b] = {decoded_data[16*b +: 16], initial_value[48*b +: 48]};
+    for (int b = 0; b < 4; b++) begin
+      turn_on[b] = arm_aperture ? {|decoded_data[16*b+11 +: 5], decoded_data[16*b +: 11]} : '0;
+      message[b] = {(64 - TURN_ON_LSB - TURN_ON_BITS)'(0), turn_on[b], initial_value[48*b +: 48]};
+    end
   end
 
   always_ff @(posedge clk_dp) begin
     if (rst_dp || flush_pipe) begin
       held_count <= 2'd0;
-    end else if (decode_valid && !decode_side.segment && decode_side.word == 2'd3) begin
+    end else if (decode_valid && decode_turn_on) begin
       held_message <= message[3:1];
       held_count   <= 2'd3;
       held_element <= decode_side.element;
@@ -837,8 +859,8 @@ module gen_sequencer
       held_message <= {64'd0, held_message[2:1]};
       held_count   <= held_count - 2'd1;
     end
-    if (decode_valid && !decode_side.segment && decode_side.word != 2'd3)
-      initial_word[decode_side.word] <= decode_result.data;
+    if (decode_valid && !decode_side.segment && decode_side.block < 3'd3)
+      initial_word[decode_side.block[1:0]] <= decode_result.data;
   end
 
   assign arm_final     = held_count == 2'd1 && held_last;
@@ -849,12 +871,12 @@ module gen_sequencer
 
   always_comb begin
     root_next           = '0;
-    if (decode_valid && decode_side.segment) begin
+    if (segment_message) begin
       root_next.load    = 1'b1;
       root_next.segment = 1'b1;
       root_next.element = decode_side.element;
       root_next.data    = decode_result.data;
-    end else if (decode_valid && decode_side.word == 2'd3) begin
+    end else if (decode_valid && decode_turn_on) begin
       root_next.load    = 1'b1;
       root_next.element = decode_side.element;
       root_next.beam    = 2'd0;
@@ -871,6 +893,7 @@ module gen_sequencer
     root_next.swap      = swap_now && !hold_now;
     root_next.ring_beam = window_beam;
     root_next.line_base = running_base;
+    root_next.sample    = sample;
 
     // An initial message is written to the word of its own beam, also in the
     // hold cycles of a phase jump. No line runs during an arm, so no beam is
@@ -885,6 +908,8 @@ module gen_sequencer
   always @(posedge clk_dp) begin
     if (!rst_dp && root_next.load && !root_next.segment && running)
       $error("initial message for element %0d while a line runs", root_next.element);
+    if (!rst_dp && !flush_pipe && segment_message && held_count != 2'd0)
+      $error("segment word of element %0d meets a held initial message", decode_side.element);
   end
 `endif
 

@@ -97,6 +97,7 @@ module host_regs (
   logic        afe_cmd_valid;
   logic        link_test;
   logic [1:0]  adc_test;
+  logic        aperture_enable;
   logic [11:0] latency;
   logic [2:0]  shift;
   logic [1:0]  decision_edge;
@@ -127,6 +128,7 @@ module host_regs (
       afe_cmd_valid   <= 1'b0;
       link_test       <= 1'b0;
       adc_test        <= '0;
+      aperture_enable <= 1'b0;
       latency         <= '0;
       shift           <= '0;
       decision_edge   <= '0;
@@ -145,7 +147,8 @@ module host_regs (
     end else if (write_go) begin
       unique casez (write_address)
         16'h0002: begin
-          {adc_test, link_test, afe_cmd_valid, enable} <= {write_data[5:4], write_data[2:0]};
+          {aperture_enable, adc_test, link_test, afe_cmd_valid, enable}
+            <= {write_data[6:4], write_data[2:0]};
           table_loaded <= write_data[3] && !sticky[STATUS_TABLE_LOST];
         end
         16'h0004: command         <= write_data[4:0];
@@ -224,6 +227,7 @@ module host_regs (
     cfg.adc_test        = adc_test;
     cfg.link_test       = link_test;
     cfg.wake_timeout_us = wake_timeout;
+    cfg.aperture_enable = aperture_enable;
   end
 
   // ---------------------------------------------------------------- interrupt
@@ -401,7 +405,8 @@ module host_regs (
     unique case (address[5:0])
       6'h00: word_value = ID_VALUE;
       6'h01: word_value = VERSION_VALUE;
-      6'h02: word_value = {26'd0, adc_test, table_loaded, link_test, afe_cmd_valid, enable};
+      6'h02: word_value = {25'd0, aperture_enable, adc_test, table_loaded, link_test, afe_cmd_valid,
+                           enable};
       6'h03: word_value = {9'd0, table_trusted, gen_read.armed, gen_read.line_active, adc_read.clock_right,
                            adc_read.clock_left, adc_read.training, adc_read.aligned, 4'd0, sticky};
       6'h05: word_value = {20'd0, latency};

@@ -16,7 +16,7 @@ package bf_pkg;
   localparam int RECORD_WORDS  = 1024;
   localparam int RECORD_SDRAM  = 4608;
   localparam int AFE_COMMANDS  = 16;
-  localparam int T_INIT        = 80;
+  localparam int T_INIT        = 96;
   localparam int MIN_SEGMENT   = 32;
 
   // ---------------------------------------------------------------- dp reset copies
@@ -87,6 +87,7 @@ package bf_pkg;
     logic [1:0]                    adc_test;
     logic                          link_test;
     logic [15:0]                   wake_timeout_us;
+    logic                          aperture_enable;
   } cfg_t;
 
   // ---------------------------------------------------------------- host commands

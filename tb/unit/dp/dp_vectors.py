@@ -57,8 +57,9 @@ FIELDS = [
     ("shift", 3),
     ("gain", 64 * 12),
     ("reset", 1),
+    ("tap_enable", 64),
 ]
-WORD_BITS = 2816
+WORD_BITS = 2872
 TAG_VALID = 1 << 31
 TAG_BEAM = 29
 TAG_FIRST = 1 << 28
@@ -74,6 +75,7 @@ COVERAGE = (["trim clipped high", "trim clipped low", "read across wrap",
                "first tap of a later line"]
             + ["minimum age after a wait", "shift held from beam 0",
                "frame with several clipped beams"]
+            + ["element outside the aperture", "unit partly outside the aperture"]
             + [f"shift {s} clipped" for s in range(6)]
             + [f"shift {s} in range" for s in range(8)])
 
@@ -99,6 +101,12 @@ def scale(total, shift):
 
 def column(element):
     return element % 8 % 4
+
+
+def unit_element(unit, column):
+    quadrant = unit // 4
+    row = 4 * (quadrant // 2) + unit % 4
+    return 8 * row + 4 * (quadrant % 2) + column
 
 
 def pack(values, width):
@@ -134,6 +142,11 @@ class Bench:
         self.guard_stale = False
         self.guard_index = 0
         self.kept_totals = {}
+        # share of elements outside the aperture, drawn from a stream of its own so that the
+        # other stimulus does not change with it
+        self.aperture = 0.0
+        self.enable_rng = random.Random(seed + 1000)
+        self.all_on_totals = {}
         self.edge_writes = set()
         self.service = None
         self.last_strobe = None
@@ -261,6 +274,8 @@ class Bench:
         fields["tap_addr"] = rng.getrandbits(ELEMENTS * 11)
         fields["tap_frac"] = rng.getrandbits(ELEMENTS * 8)
         fractions = list(fields["tap_frac"].to_bytes(ELEMENTS, "little"))
+        enables = [int(self.enable_rng.random() >= self.aperture) for _ in range(ELEMENTS)]
+        fields["tap_enable"] = pack(enables, 1)
         tag = rng.getrandbits(32) & ~TAG_VALID
         if frame is not None:
             tag = (tag & ~(3 << TAG_BEAM) & ~0xFFFF) | (frame[0] << TAG_BEAM) | frame[1]
@@ -273,12 +288,16 @@ class Bench:
                 tag |= TAG_VALID
                 total = 0
                 kept = 0
+                all_on = 0
                 for e in range(ELEMENTS):
                     pair = [addresses[e], (addresses[e] + 1) % LINE_DEPTH]
                     x0, x1 = (self.line[e][word] for word in pair)
-                    total += interpolate(x0, x1, fractions[e])
+                    all_on += interpolate(x0, x1, fractions[e])
+                    total += interpolate(x0, x1, fractions[e]) * enables[e]
                     k0, k1 = (self.dropped.get((e, word), self.line[e][word]) for word in pair)
-                    kept += interpolate(k0, k1, fractions[e])
+                    kept += interpolate(k0, k1, fractions[e]) * enables[e]
+                    if not enables[e]:
+                        self.coverage["element outside the aperture"] += 1
                     if any((e, word) in self.dropped for word in pair):
                         self.coverage["older word after dropped strobe"] += 1
                     if {(e, addresses[e]), (e, (addresses[e] + 1) % LINE_DEPTH)} & self.stale:
@@ -290,6 +309,9 @@ class Bench:
                         self.coverage[f"minimum age column {column(e)}"] += 1
                         if self.waited.get((e, newest), 0) > 0:
                             self.coverage["minimum age after a wait"] += 1
+                for unit in range(ELEMENTS // 4):
+                    if 0 < sum(enables[unit_element(unit, c)] for c in range(4)) < 4:
+                        self.coverage["unit partly outside the aperture"] += 1
                 if total == 64 * 32767:
                     self.coverage["tile sum maximum"] += 1
                 if total == -64 * 32768:
@@ -300,6 +322,8 @@ class Bench:
                 self.totals[self.cycle] = total
                 if kept != total:
                     self.kept_totals[self.cycle] = kept
+                if all_on != total:
+                    self.all_on_totals[self.cycle] = all_on
                 expect = 1 << 17
                 self.taps.append(self.cycle)
 
@@ -345,6 +369,7 @@ class Bench:
 
         outputs = {}
         self.kept_expect = list(self.expect)
+        self.all_on_expect = list(self.expect)
         for cycle in self.taps:
             if beam_zero[cycle] is None:
                 raise SystemExit(f"dp_vectors: tap in cycle {cycle} has no beam 0 before it")
@@ -359,10 +384,13 @@ class Bench:
             self.expect[cycle] = invalid | (1 << 17) | (int(clipped) << 16) | (beam & 0xFFFF)
             kept_beam, kept_clipped = scale(self.kept_totals.get(cycle, self.totals[cycle]), shift)
             self.kept_expect[cycle] = invalid | (1 << 17) | (int(kept_clipped) << 16) | (kept_beam & 0xFFFF)
+            on_beam, on_clipped = scale(self.all_on_totals.get(cycle, self.totals[cycle]), shift)
+            self.all_on_expect[cycle] = invalid | (1 << 17) | (int(on_clipped) << 16) | (on_beam & 0xFFFF)
 
             if self.reset_between(cycle, cycle + TAP_LATENCY - 1):
                 self.expect[cycle] = 0
                 self.kept_expect[cycle] = 0
+                self.all_on_expect[cycle] = 0
                 self.coverage["tap lost in reset"] += 1
                 continue
             self.valid_taps += 1
@@ -480,7 +508,10 @@ def build(seed, first_index):
             bench.first_after_reset.append(bench.cycle)
             bench.step(random_samples(rng), "fresh")
             run_slots(bench, 8, lambda: random_samples(rng), "block", lost, phase)
+        # a quarter of the elements outside the aperture, drawn again in every cycle
+        bench.aperture = 0.25
         run_slots(bench, 120, lambda: random_samples(rng), mixed_taps, phase=phase)
+        bench.aperture = 0.0
 
         # gains above unity, so every element reaches both rails
         for _ in range(12):
@@ -541,6 +572,10 @@ def main():
     with open(args.out / "expect_kept.hex", "w") as handle:
         for value in bench.kept_expect:
             handle.write(f"{value:05x}\n")
+    # as if every element were inside the aperture
+    with open(args.out / "expect_all_on.hex", "w") as handle:
+        for value in bench.all_on_expect:
+            handle.write(f"{value:05x}\n")
 
     common = f"+cycles={len(bench.words)} +stim={args.out / 'stim.hex'}"
     with open(args.out / "collide.args", "w") as handle:
@@ -551,6 +586,8 @@ def main():
         handle.write(f"{common} +expect={args.out / 'expect_bad.hex'} +saturations={bench.saturations}\n")
     with open(args.out / "kept.args", "w") as handle:
         handle.write(f"{common} +expect={args.out / 'expect_kept.hex'} +saturations={bench.saturations}\n")
+    with open(args.out / "all_on.args", "w") as handle:
+        handle.write(f"{common} +expect={args.out / 'expect_all_on.hex'} +saturations={bench.saturations}\n")
     with open(args.out / "bad_count.args", "w") as handle:
         handle.write(f"{common} +expect={args.out / 'expect.hex'} +saturations={bench.saturations + 1}\n")
 

@@ -5,7 +5,7 @@ module tb_datapath;
   import bf_pkg::*;
 
   localparam int MAX_CYCLES = 16384;
-  localparam int WORD_BITS  = 2816;
+  localparam int WORD_BITS  = 2872;
   localparam int LATENCY    = dp_pkg::TAP_LATENCY;
 
   // ---------------------------------------------------------------- vectors
@@ -21,6 +21,7 @@ module tb_datapath;
   logic [ELEMENTS-1:0][SAMPLE_BITS-1:0]  sample_data;
   logic [ELEMENTS-1:0][D_INT-1:0]        tap_addr;
   logic [ELEMENTS-1:0][FRAC_BITS-1:0]    tap_frac;
+  logic [ELEMENTS-1:0]                   tap_enable;
   tag_t                                  tap_tag;
   logic [TRIM_BITS-1:0]                  beam_sum;
   logic                                  beam_sat;
@@ -37,6 +38,7 @@ module tb_datapath;
     .sample_data  (sample_data),
     .tap_addr     (tap_addr),
     .tap_frac     (tap_frac),
+    .tap_enable   (tap_enable),
     .tap_tag      (tap_tag),
     .beam_sum     (beam_sum),
     .beam_sat     (beam_sat),
@@ -62,6 +64,7 @@ module tb_datapath;
     cfg.shift    = word[2035:2033];
     cfg.gain     = word[2803:2036];
     rst          = word[2804];
+    tap_enable   = word[2868:2805];
   endtask
   /* verilator lint_on UNUSEDSIGNAL */
 

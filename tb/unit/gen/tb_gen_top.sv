@@ -8,14 +8,16 @@ module tb_gen_top;
   // ============================================================================
   // Settings
   // ============================================================================
-  localparam int LATENCY      = 24;
-  localparam int LONG_LATENCY = 600;
-  localparam int LEAD         = gen_pkg::GEN_LEAD;
-  localparam int EVENT_COUNT  = 16;
-  localparam int LINE_LENGTH  = 400;
-  localparam int REC_CORRECT  = 900;
-  localparam int REC_SEGMENT  = 901;
-  localparam int REC_INITIAL  = 902;
+  localparam int LATENCY        = 24;
+  localparam int LONG_LATENCY   = 600;
+  localparam int HALVES_LATENCY = 640;
+  localparam int LEAD           = gen_pkg::GEN_LEAD;
+  localparam int EVENT_COUNT    = 16;
+  localparam int LINE_LENGTH    = 400;
+  localparam int REC_CORRECT    = 900;
+  localparam int REC_SEGMENT    = 901;
+  localparam int REC_INITIAL    = 902;
+  localparam int REC_TURN_ON    = 903;
 
   typedef enum int { VALID, UNDERRUN, REJECT, BAD_INITIAL, BAD_SEGMENT2, IGNORED } outcome_e;
 
@@ -57,6 +59,7 @@ module tb_gen_top;
   logic [15:0] slot;
   logic [ELEMENTS-1:0][D_INT-1:0]     tap_addr;
   logic [ELEMENTS-1:0][FRAC_BITS-1:0] tap_frac;
+  logic [ELEMENTS-1:0]                tap_enable;
   tag_t        tap_tag;
   gen_stat_t   gen_stat;
   logic        table_trusted = 1'b1;
@@ -69,6 +72,32 @@ module tb_gen_top;
   logic [71:0] buf_wr_data;
 
   gen_top dut (.*);
+
+  // +break_beam gives a copy of group 0 initial messages on the wrong ring beam, which its
+  // assertion must report
+  logic                      break_beam;
+  gen_pkg::bus_t             spare_bus;
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [3:0][D_INT-1:0]     spare_addr;
+  logic [3:0][FRAC_BITS-1:0] spare_frac;
+  logic [3:0]                spare_enable;
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  initial break_beam = $test$plusargs("break_beam");
+
+  always_comb begin
+    spare_bus = dut.bus[0];
+    if (break_beam && spare_bus.load && !spare_bus.segment) spare_bus.ring_beam = spare_bus.beam + 2'd1;
+  end
+
+  gen_group #(.GROUP(0)) spare (
+    .clk        (clk_dp),
+    .rst        (rst_dp),
+    .bus        (spare_bus),
+    .tap_addr   (spare_addr),
+    .tap_frac   (spare_frac),
+    .tap_enable (spare_enable)
+  );
 
   int errors = 0;
 
@@ -103,6 +132,28 @@ module tb_gen_top;
     return x ^ (x >> 31);
   endfunction
 
+  // Turn-on words of block 3: samples inside and beyond the line, 0, and values of
+  // 2,048 and more with bit 11 or only higher bits set, which never turn on.
+  function automatic logic [63:0] turn_on_word(input int record, input int element);
+    logic [63:0] x;
+    logic [63:0] word;
+    x = record_data(record, 192 + element);
+    for (int b = 0; b < 4; b++) begin
+      case (x[16*b+13 +: 3])
+        3'd0:    word[16*b +: 16] = 16'd0;
+        3'd1:    word[16*b +: 16] = {5'b00001, x[16*b +: 11]};
+        3'd2:    word[16*b +: 16] = {1'b1, 4'd0, x[16*b +: 11]};
+        3'd3:    word[16*b +: 16] = 16'(x[16*b +: 9]) + 16'd200;
+        default: word[16*b +: 16] = 16'(x[16*b +: 9]);
+      endcase
+    end
+    return word;
+  endfunction
+
+  function automatic logic [63:0] stored_data(input int record, input int word);
+    return (word >= 192 && word < 256) ? turn_on_word(record, word - 192) : record_data(record, word);
+  endfunction
+
   // error pattern stored in SDRAM, one or two flipped bits
   function automatic logic [71:0] record_error(input int record, input int word);
     case (record)
@@ -114,11 +165,16 @@ module tb_gen_top;
                    endcase
       REC_SEGMENT: return (word == 6 * 64 + 7)  ? (72'd1 << 3) | (72'd1 << 40) : '0;
       REC_INITIAL: return (word == 1 * 64 + 33) ? (72'd1 << 9) | (72'd1 << 68) : '0;
+      REC_TURN_ON: return (word == 3 * 64 + 20) ? (72'd1 << 30) | (72'd1 << 52) : '0;
       default:     return '0;
     endcase
   endfunction
 
+  // events whose record has an uncorrectable turn-on word, none outside the aperture runs
+  logic [EVENT_COUNT-1:0] turn_on_errors = '0;
+
   function automatic int event_record(input int number);
+    if (turn_on_errors[number]) return REC_TURN_ON;
     case (number)
       8:       return REC_CORRECT;
       9:       return REC_SEGMENT;
@@ -165,7 +221,7 @@ module tb_gen_top;
       end else begin
         buf_wr_en   <= 1'b1;
         buf_wr_addr <= {mem_half, 10'(mem_word)};
-        buf_wr_data <= ecc_encode(record_data(mem_record, mem_word))
+        buf_wr_data <= ecc_encode(stored_data(mem_record, mem_word))
                      ^ record_error(mem_record, mem_word);
         mem_word    <= mem_word + 1;
         if (mem_word == 1023) begin
@@ -208,11 +264,19 @@ module tb_gen_top;
   int          jump_cycles;
   logic [1:0]  last_phase;
   logic        break_reference;
+  // +break_turn_on moves one expected turn-on sample by one
+  logic        break_turn_on;
   // +dump=<file> writes the taps of the first valid line for the model check
   string       dump_name;
   int          dump_file;
   int          dump_lines;
   int          samples_checked;
+  // APERTURE_ENABLE as taken at the last arm, and of the line being checked
+  logic        arm_mode;
+  logic        line_aperture;
+  int          aperture_lines;
+  int          enables_off;
+  int          enables_on;
 
   function automatic logic sample_invalid(input outcome_e outcome, input int sample);
     case (outcome)
@@ -269,6 +333,10 @@ module tb_gen_top;
           end
         end
         line_sample[b] = 0;
+        if (b == 0) begin
+          line_aperture = arm_mode;
+          if (line_open && line_aperture && line.outcome == VALID) aperture_lines++;
+        end
         if (line_open) start_reference(line.record, b);
       end else begin
         line_sample[b]++;
@@ -303,6 +371,20 @@ module tb_gen_top;
               break;
             end
           end
+          for (int e = 0; e < ELEMENTS; e++) begin
+            logic [15:0] turn_on;
+            logic        enable;
+            turn_on = turn_on_word(line.record, e)[16*b +: 16];
+            if (break_turn_on && e == 63 && b == 3) turn_on++;
+            enable  = !line_aperture || m >= int'(turn_on);
+            if (tap_enable[e] !== enable) begin
+              fail($sformatf("event %0d sample %0d element %0d beam %0d: enable %0d, expected %0d (turn-on %0d)",
+                             line.number, m, e, b, tap_enable[e], enable, turn_on));
+              break;
+            end
+            if (enable) enables_on++;
+            else          enables_off++;
+          end
           samples_checked++;
         end
         step_reference(line.record, b, m);
@@ -316,10 +398,18 @@ module tb_gen_top;
     if (jump_cycles != 0) jump_cycles--;
   endtask
 
+  always @(posedge clk_dp)
+    if (dut.sequencer.arm_start) arm_mode <= cfg.aperture_enable;
+
   initial begin
     line_open       = 1'b0;
     lines_checked   = 0;
     samples_checked = 0;
+    arm_mode        = 1'b0;
+    line_aperture   = 1'b0;
+    aperture_lines  = 0;
+    enables_off     = 0;
+    enables_on      = 0;
     lead_slack      = 0;
     jump_cycles     = 0;
     last_phase      = 2'd0;
@@ -531,10 +621,13 @@ module tb_gen_top;
   // ============================================================================
   logic parity;
   logic [1:0] parities_seen;
+  int   first_aperture;
+  int   uncorrectable_before;
 
   initial begin
     // +break_reference spoils one reference value to show that the checker fails
     break_reference = $test$plusargs("break_reference");
+    break_turn_on   = $test$plusargs("break_turn_on");
     dump_file  = 0;
     dump_lines = 0;
     if ($value$plusargs("dump=%s", dump_name)) dump_file = $fopen(dump_name, "w");
@@ -707,9 +800,10 @@ module tb_gen_top;
     cfg.latency = 12'(LONG_LATENCY);
 
     // ---------------------------------------------------------------- two buffer halves
-    // At the minimum spacing the third trigger comes 22 slots before the first line ends in
+    // At the minimum spacing the third trigger comes 30 slots before the first line ends in
     // the generators, while both halves are taken, so its event is never fetched.
-    $display("-- third trigger before the first line ends, LATENCY %0d", LONG_LATENCY);
+    $display("-- third trigger before the first line ends, LATENCY %0d", HALVES_LATENCY);
+    cfg.latency = 12'(HALVES_LATENCY);
     wait_slots(300);
     fire(record_outcome());
     wait_slots(LINE_LENGTH + T_INIT - 3);
@@ -718,6 +812,59 @@ module tb_gen_top;
     fire(UNDERRUN);
     wait_line_end();
     check_counts("two buffer halves");
+
+    // ---------------------------------------------------------------- dynamic aperture
+    // The bit is taken at the arm. The event armed before it is set runs with every element
+    // on, and the line after it at the minimum spacing is armed with the bit set.
+    $display("-- dynamic aperture, bit set between two lines at the minimum spacing, LATENCY %0d",
+             LATENCY);
+    cfg.latency = 12'(LATENCY);
+    wait_line_end();
+    wait_armed();
+    first_aperture = expect_number;
+    for (int k = 2; k < 4; k++) begin
+      turn_on_errors[(first_aperture + k) % EVENT_COUNT] = 1'b1;
+      write_event((first_aperture + k) % EVENT_COUNT, LINE_LENGTH);
+    end
+    cfg.aperture_enable = 1'b1;
+    fire(VALID);
+    wait_slots(LINE_LENGTH + T_INIT - 3);
+    fire(VALID);
+    wait_line_end();
+    if (aperture_lines != 1) fail($sformatf("%0d lines with the aperture, expected 1", aperture_lines));
+
+    // block 3 errors spoil the line only with the bit set, and are counted in both modes
+    $display("-- uncorrectable turn-on word with the bit set and clear");
+    uncorrectable_before = int'(gen_stat.ecc_uncorrectable);
+    wait_slots(300);
+    fire(BAD_INITIAL);
+    cfg.aperture_enable = 1'b0;
+    wait_slots(700);
+    fire(VALID);
+    wait_line_end();
+    check_counts("turn-on errors");
+    if (int'(gen_stat.ecc_uncorrectable) != uncorrectable_before + 2)
+      fail($sformatf("%0d uncorrectable words, expected %0d", gen_stat.ecc_uncorrectable,
+                     uncorrectable_before + 2));
+    if (int'(gen_stat.last_bad_event) != (first_aperture + 2) % EVENT_COUNT)
+      fail($sformatf("last bad event %0d, expected %0d", gen_stat.last_bad_event,
+                     (first_aperture + 2) % EVENT_COUNT));
+    turn_on_errors = '0;
+
+    // lines with the aperture, one of them cut by the hold cycles of a phase move
+    $display("-- aperture lines across a phase move");
+    cfg.aperture_enable = 1'b1;
+    for (int k = 0; k < 3; k++) begin
+      wait_slots(700);
+      fire(VALID);
+    end
+    wait_slots(LATENCY + 150);
+    fire(REJECT, 2);
+    wait_line_end();
+    check_counts("aperture lines");
+    cfg.aperture_enable = 1'b0;
+    if (aperture_lines != 3) fail($sformatf("%0d lines with the aperture, expected 3", aperture_lines));
+    $display("%0d element samples enabled, %0d outside the aperture", enables_on, enables_off);
 
     // ---------------------------------------------------------------- enable
     $display("-- triggers ignored while disabled, events restart at enable");
@@ -737,7 +884,7 @@ module tb_gen_top;
     wait_slots(50);
     $display("%0d lines, %0d samples checked against the reference",
              lines_checked, samples_checked);
-    if (lines_checked != 36) fail($sformatf("%0d lines checked, expected 36", lines_checked));
+    if (lines_checked != 43) fail($sformatf("%0d lines checked, expected 43", lines_checked));
     if (dump_file != 0) $fclose(dump_file);
     if (errors != 0) $fatal(1, "FAIL tb_gen_top with %0d errors", errors);
     $display("PASS tb_gen_top");

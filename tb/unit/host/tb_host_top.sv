@@ -355,8 +355,9 @@ module tb_host_top;
     expect_register(16'h0003, 32'h0000_0000, "STATUS table_lost cleared");
 
     // ------------------------------------------------------------ read-write registers
-    write_and_read(16'h0002, 32'hFFFF_FFFF, 32'h0000_003F);
-    check(cfg.enable && cfg.afe_cmd_valid && cfg.link_test && cfg.adc_test == 2'b11, "CONTROL fields in cfg");
+    write_and_read(16'h0002, 32'hFFFF_FFFF, 32'h0000_007F);
+    check(cfg.enable && cfg.afe_cmd_valid && cfg.link_test && cfg.adc_test == 2'b11 && cfg.aperture_enable,
+          "CONTROL fields in cfg");
     write_and_read(16'h0002, 32'h0000_0001, 32'h0000_0001);
     write_and_read(16'h0005, 32'h0000_0ABC, 32'h0000_0ABC);
     write_and_read(16'h0006, 32'h0000_0005, 32'h0000_0005);
