@@ -552,9 +552,9 @@ which is 1,241 LUT sites, so at most 124 sites and 41 flip-flops can be added.
 
 Element e takes part in beam b at output sample m when m is at least its turn-on sample T. The
 line sample count steps by exactly one per sample from 0, so m >= T holds exactly when m equals T
-now or did at an earlier sample of the line. Each element and beam therefore keeps one enable
-bit, which is cleared by the initial message and set at the sample whose count equals T. The
-tap of sample m is enabled when the kept bit or the equality is set, and the same value is
+now or did at an earlier sample of the line. Each element and beam therefore keeps one off bit,
+which the initial message sets and which is cleared at the sample whose count equals T. The tap
+of sample m is off while the kept bit is set and the equality is not, and the same value is
 written back as the new kept bit. An equality of 12 bits takes 6 LUT4 of two bit pairs each and
 one or two LUT4 to join their results with the kept bit. A 12-bit magnitude compare would need a
 6-cell carry chain (12 sites) in each of the four elements, and 16-bit fields would widen both
@@ -568,7 +568,7 @@ and costs no cell. Flip-flops for the 16 turn-on samples would take 192, and the
 multiplexers about 96 LUT4.
 
 The compare reads the turn-on RAM in the same cycle as the state RAM and runs beside the delay
-step, not after it. Its result goes into the state word and into the enable register of the tap,
+step, not after it. Its result goes into the state word and into the off register of the tap,
 so it adds no pipeline stage and its path, a RAM read and two LUT levels, is shorter than the
 34-bit carry chain of the step. The line sample count comes from the sequencer on the bus, where
 each group copy adds 11 flip-flops. A counter in the group would take the same flip-flops plus
@@ -582,10 +582,10 @@ Item                                              Cells            LUT sites  Fl
 Turn-on RAM, 4 words x 12 bits per element        12 DPR16X4       72         0
 Equality compare and kept bit, per element        4 x 8 LUT4       32         0
 Turn-on write enable, per element                 4 LUT4           4          0
-Kept bit cleared by the initial message           4 LUT4           4          0
-Kept enable bit, bit 74 of the state word         none             0          0
+Kept bit set by the initial message               4 LUT4           4          0
+Kept off bit, bit 74 of the state word            none             0          0
 Line sample count, group copy of the bus          11 FF            0          11
-Enable output register, one per element           4 FF             0          4
+Off output register, one per element              4 FF             0          4
 Total                                                              112        15
 Bound (a tenth of release 1.0)                                     124        41
 ================================================= ================ ========== ===========
@@ -596,9 +596,11 @@ The six pair results of each compare are kept as nets of their own. Without that
 spread each compare over about 12 LUT4, and the group came to 127 sites above release 1.0.
 
 The sequencer drives the sample field from its root register and four quadrant copies, which
-adds 55 flip-flops there. The enable travels with the tap address and fraction to the
-interpolator of its element and clears that element's output register through its synchronous
-reset, so the tree does not change.
+adds 55 flip-flops there. The off bit travels with the tap address and fraction to the
+interpolator of its element, six flip-flops per element, and clears that element's output
+register through its synchronous reset, so the tree does not change. It travels as off rather
+than as enable because the reset of the ECP5 flip-flop is active high. With an enable, synthesis
+put an inverter LUT4 in front of each output register.
 
 Interpolator and Partial-Sum Tree
 =================================

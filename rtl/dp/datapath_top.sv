@@ -16,7 +16,7 @@ module datapath_top
   input  logic [ELEMENTS-1:0][SAMPLE_BITS-1:0] sample_data,
   input  logic [ELEMENTS-1:0][D_INT-1:0]       tap_addr,
   input  logic [ELEMENTS-1:0][FRAC_BITS-1:0]   tap_frac,
-  input  logic [ELEMENTS-1:0]                  tap_enable,
+  input  logic [ELEMENTS-1:0]                  tap_off,
   input  tag_t                                 tap_tag,
   output logic [TRIM_BITS-1:0]                 beam_sum,
   output logic                                 beam_sat,
@@ -54,7 +54,7 @@ module datapath_top
       logic [3:0][11:0] unit_gain;
       logic [3:0][10:0] unit_addr;
       logic [3:0][7:0]  unit_frac;
-      logic [3:0]       unit_enable;
+      logic [3:0]       unit_off;
 
       for (genvar c = 0; c < 4; c++) begin : element
         localparam int E = dp_pkg::unit_element(U, c);
@@ -62,7 +62,7 @@ module datapath_top
         assign unit_gain[c]   = cfg.gain[E];
         assign unit_addr[c]   = tap_addr[E];
         assign unit_frac[c]   = tap_frac[E];
-        assign unit_enable[c] = tap_enable[E];
+        assign unit_off[c]    = tap_off[E];
       end
 
       dp_unit datapath_unit (
@@ -74,7 +74,7 @@ module datapath_top
         .gain         (unit_gain),
         .tap_addr     (unit_addr),
         .tap_frac     (unit_frac),
-        .tap_enable   (unit_enable),
+        .tap_off      (unit_off),
         .tap_tag      (guarded_tag),
         .value        (unit_value[U]),
         .value_tag    (unit_tag[U]),

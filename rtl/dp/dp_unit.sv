@@ -10,7 +10,7 @@ module dp_unit (
   input  logic [3:0][11:0] gain,
   input  logic [3:0][10:0] tap_addr,
   input  logic [3:0][7:0]  tap_frac,
-  input  logic [3:0]       tap_enable,
+  input  logic [3:0]       tap_off,
   input  bf_pkg::tag_t     tap_tag,
   output logic [3:0][15:0] value,
   output bf_pkg::tag_t     value_tag,
@@ -37,18 +37,18 @@ module dp_unit (
   );
 
   interpolator interp (
-    .clk        (clk),
-    .rst        (rst),
-    .tap_addr   (tap_addr),
-    .tap_frac   (tap_frac),
-    .tap_enable (tap_enable),
-    .tap_tag    (tap_tag),
-    .even_word  (even_word),
-    .odd_word   (odd_word),
-    .even_data  (even_data),
-    .odd_data   (odd_data),
-    .value      (value),
-    .value_tag  (value_tag)
+    .clk       (clk),
+    .rst       (rst),
+    .tap_addr  (tap_addr),
+    .tap_frac  (tap_frac),
+    .tap_off   (tap_off),
+    .tap_tag   (tap_tag),
+    .even_word (even_word),
+    .odd_word  (odd_word),
+    .even_data (even_data),
+    .odd_data  (odd_data),
+    .value     (value),
+    .value_tag (value_tag)
   );
 
 `ifndef SYNTHESIS

@@ -12,11 +12,11 @@ module gen_group
   input  bus_t                         bus,
   output logic [3:0][D_INT-1:0]        tap_addr,
   output logic [3:0][FRAC_BITS-1:0]    tap_frac,
-  output logic [3:0]                   tap_enable
+  output logic [3:0]                   tap_off
 );
 
   typedef struct packed {
-    logic               kept;
+    logic               off;
     logic [D_WIDTH-1:0] d;
     logic [S_WIDTH-1:0] s;
     logic [A_WIDTH-1:0] a;
@@ -53,7 +53,7 @@ module gen_group
     logic [BEAMS-1:0][A_WIDTH-1:0] shadow;
     state_t                        last;
     logic [A_WIDTH-1:0]            second;
-    logic                          enabled;
+    logic                          off;
     state_t                        stepped;
     state_t                        loaded;
     logic                          initial_write;
@@ -65,9 +65,10 @@ module gen_group
     assign second                  = local_bus.swap ? shadow[local_bus.ring_beam] : last.a;
 
     // The count steps by one per sample from 0, so an equality and the kept
-    // bit give m >= turn-on without a magnitude compare. The pair results are
-    // kept, because without them synthesis spread the compare over about 12
-    // LUT4 and the group missed its size bound.
+    // off bit give m < turn-on without a magnitude compare. The pair results
+    // are kept, because without them synthesis spread the compare over about
+    // 12 LUT4 and the group missed its size bound. The bit is kept as off,
+    // because the interpolator takes it as an active-high synchronous reset.
     logic [TURN_ON_BITS-1:0] turn_on_read;
     logic [TURN_ON_BITS-1:0] count;
     (* keep *)
@@ -78,15 +79,15 @@ module gen_group
     for (genvar k = 0; k < 6; k++) begin : pair
       assign pair_equal[k] = turn_on_read[2*k +: 2] == count[2*k +: 2];
     end
-    assign enabled = last.kept || &pair_equal;
+    assign off = last.off && !(&pair_equal);
 
-    assign stepped.kept = enabled;
+    assign stepped.off  = off;
     assign stepped.d    = last.d + D_WIDTH'(last.s);
     assign stepped.s    = last.s + S_WIDTH'($signed(second));
     assign stepped.a    = second;
 
     // initial message {turn-on, s0, d0}, d0 in 11.13; a is swapped in at sample 0
-    assign loaded.kept = 1'b0;
+    assign loaded.off  = 1'b1;
     assign loaded.d    = {local_bus.data[23:0], 10'd0};
     assign loaded.s    = local_bus.data[47:24];
     assign loaded.a    = '0;
@@ -109,9 +110,9 @@ module gen_group
     end
 
     always_ff @(posedge clk) begin
-      tap_addr[c]   <= local_bus.line_base + delay_int;
-      tap_frac[c]   <= delay_frac;
-      tap_enable[c] <= enabled;
+      tap_addr[c] <= local_bus.line_base + delay_int;
+      tap_frac[c] <= delay_frac;
+      tap_off[c]  <= off;
     end
 
 `ifndef SYNTHESIS

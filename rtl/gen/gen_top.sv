@@ -20,7 +20,7 @@ module gen_top
   output logic [15:0]                         slot,
   output logic [ELEMENTS-1:0][D_INT-1:0]      tap_addr,
   output logic [ELEMENTS-1:0][FRAC_BITS-1:0]  tap_frac,
-  output logic [ELEMENTS-1:0]                 tap_enable,
+  output logic [ELEMENTS-1:0]                 tap_off,
   output tag_t                                tap_tag,
   output gen_stat_t                           gen_stat,
 
@@ -70,21 +70,21 @@ module gen_top
 
       logic [3:0][D_INT-1:0]     group_addr;
       logic [3:0][FRAC_BITS-1:0] group_frac;
-      logic [3:0]                group_enable;
+      logic [3:0]                group_off;
 
       gen_group #(.GROUP(U)) generators (
-        .clk        (clk_dp),
-        .rst        (rst_dp),
-        .bus        (bus[q]),
-        .tap_addr   (group_addr),
-        .tap_frac   (group_frac),
-        .tap_enable (group_enable)
+        .clk      (clk_dp),
+        .rst      (rst_dp),
+        .bus      (bus[q]),
+        .tap_addr (group_addr),
+        .tap_frac (group_frac),
+        .tap_off  (group_off)
       );
 
       for (genvar c = 0; c < 4; c++) begin : element
-        assign tap_addr[unit_element(U, c)]   = group_addr[c];
-        assign tap_frac[unit_element(U, c)]   = group_frac[c];
-        assign tap_enable[unit_element(U, c)] = group_enable[c];
+        assign tap_addr[unit_element(U, c)] = group_addr[c];
+        assign tap_frac[unit_element(U, c)] = group_frac[c];
+        assign tap_off[unit_element(U, c)]  = group_off[c];
       end
     end
   end

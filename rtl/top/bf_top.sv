@@ -91,7 +91,7 @@ module bf_top (
 
   logic [ELEMENTS-1:0][10:0]             tap_addr;
   logic [ELEMENTS-1:0][FRAC_BITS-1:0]    tap_frac;
-  logic [ELEMENTS-1:0]                   tap_enable;
+  logic [ELEMENTS-1:0]                   tap_off;
   tag_t                                  tap_tag;
 
   logic [15:0] beam_sum;
@@ -169,7 +169,7 @@ module bf_top (
     .slot              (slot),
     .tap_addr          (tap_addr),
     .tap_frac          (tap_frac),
-    .tap_enable        (tap_enable),
+    .tap_off           (tap_off),
     .tap_tag           (tap_tag),
     .gen_stat          (gen_stat),
     .fetch_req_toggle  (fetch_req_toggle),
@@ -215,7 +215,7 @@ module bf_top (
     .sample_data  (sample_data),
     .tap_addr     (tap_addr),
     .tap_frac     (tap_frac),
-    .tap_enable   (tap_enable),
+    .tap_off      (tap_off),
     .tap_tag      (tap_tag_checked),
     .beam_sum     (beam_sum),
     .beam_sat     (beam_sat),

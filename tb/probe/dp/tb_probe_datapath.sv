@@ -48,7 +48,7 @@ module tb_probe_datapath;
     .sample_data  (sample_data),
     .tap_addr     (tap_addr),
     .tap_frac     (tap_frac),
-    .tap_enable   ('1),
+    .tap_off      ('0),
     .tap_tag      (tap_tag),
     .beam_sum     (beam_sum),
     .beam_sat     (beam_sat),

@@ -57,7 +57,7 @@ FIELDS = [
     ("shift", 3),
     ("gain", 64 * 12),
     ("reset", 1),
-    ("tap_enable", 64),
+    ("tap_off", 64),
 ]
 WORD_BITS = 2872
 TAG_VALID = 1 << 31
@@ -275,7 +275,7 @@ class Bench:
         fields["tap_frac"] = rng.getrandbits(ELEMENTS * 8)
         fractions = list(fields["tap_frac"].to_bytes(ELEMENTS, "little"))
         enables = [int(self.enable_rng.random() >= self.aperture) for _ in range(ELEMENTS)]
-        fields["tap_enable"] = pack(enables, 1)
+        fields["tap_off"] = pack([1 - enable for enable in enables], 1)
         tag = rng.getrandbits(32) & ~TAG_VALID
         if frame is not None:
             tag = (tag & ~(3 << TAG_BEAM) & ~0xFFFF) | (frame[0] << TAG_BEAM) | frame[1]

@@ -21,7 +21,7 @@ module tb_datapath;
   logic [ELEMENTS-1:0][SAMPLE_BITS-1:0]  sample_data;
   logic [ELEMENTS-1:0][D_INT-1:0]        tap_addr;
   logic [ELEMENTS-1:0][FRAC_BITS-1:0]    tap_frac;
-  logic [ELEMENTS-1:0]                   tap_enable;
+  logic [ELEMENTS-1:0]                   tap_off;
   tag_t                                  tap_tag;
   logic [TRIM_BITS-1:0]                  beam_sum;
   logic                                  beam_sat;
@@ -38,7 +38,7 @@ module tb_datapath;
     .sample_data  (sample_data),
     .tap_addr     (tap_addr),
     .tap_frac     (tap_frac),
-    .tap_enable   (tap_enable),
+    .tap_off      (tap_off),
     .tap_tag      (tap_tag),
     .beam_sum     (beam_sum),
     .beam_sat     (beam_sat),
@@ -64,7 +64,7 @@ module tb_datapath;
     cfg.shift    = word[2035:2033];
     cfg.gain     = word[2803:2036];
     rst          = word[2804];
-    tap_enable   = word[2868:2805];
+    tap_off      = word[2868:2805];
   endtask
   /* verilator lint_on UNUSEDSIGNAL */
 

@@ -59,7 +59,7 @@ module tb_gen_top;
   logic [15:0] slot;
   logic [ELEMENTS-1:0][D_INT-1:0]     tap_addr;
   logic [ELEMENTS-1:0][FRAC_BITS-1:0] tap_frac;
-  logic [ELEMENTS-1:0]                tap_enable;
+  logic [ELEMENTS-1:0]                tap_off;
   tag_t        tap_tag;
   gen_stat_t   gen_stat;
   logic        table_trusted = 1'b1;
@@ -80,7 +80,7 @@ module tb_gen_top;
   /* verilator lint_off UNUSEDSIGNAL */
   logic [3:0][D_INT-1:0]     spare_addr;
   logic [3:0][FRAC_BITS-1:0] spare_frac;
-  logic [3:0]                spare_enable;
+  logic [3:0]                spare_off;
   /* verilator lint_on UNUSEDSIGNAL */
 
   initial break_beam = $test$plusargs("break_beam");
@@ -91,12 +91,12 @@ module tb_gen_top;
   end
 
   gen_group #(.GROUP(0)) spare (
-    .clk        (clk_dp),
-    .rst        (rst_dp),
-    .bus        (spare_bus),
-    .tap_addr   (spare_addr),
-    .tap_frac   (spare_frac),
-    .tap_enable (spare_enable)
+    .clk      (clk_dp),
+    .rst      (rst_dp),
+    .bus      (spare_bus),
+    .tap_addr (spare_addr),
+    .tap_frac (spare_frac),
+    .tap_off  (spare_off)
   );
 
   int errors = 0;
@@ -377,9 +377,9 @@ module tb_gen_top;
             turn_on = turn_on_word(line.record, e)[16*b +: 16];
             if (break_turn_on && e == 63 && b == 3) turn_on++;
             enable  = !line_aperture || m >= int'(turn_on);
-            if (tap_enable[e] !== enable) begin
+            if (tap_off[e] !== !enable) begin
               fail($sformatf("event %0d sample %0d element %0d beam %0d: enable %0d, expected %0d (turn-on %0d)",
-                             line.number, m, e, b, tap_enable[e], enable, turn_on));
+                             line.number, m, e, b, !tap_off[e], enable, turn_on));
               break;
             end
             if (enable) enables_on++;

@@ -41,7 +41,7 @@ module tb_gen_xcheck;
   /* verilator lint_off UNUSEDSIGNAL */
   logic [ELEMENTS-1:0][D_INT-1:0]     tap_addr;
   logic [ELEMENTS-1:0][FRAC_BITS-1:0] tap_frac;
-  logic [ELEMENTS-1:0]                tap_enable;
+  logic [ELEMENTS-1:0]                tap_off;
   /* verilator lint_on UNUSEDSIGNAL */
   tag_t        tap_tag;
   gen_stat_t   gen_stat;
