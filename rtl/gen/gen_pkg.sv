@@ -21,8 +21,8 @@ package gen_pkg;
   // Decisions for beam b are taken on slot phase (b + BEAM_PHASE) mod 4, so
   // the tap output of beam b falls on slot phase b.
   localparam int BEAM_PHASE      = (-TAP_EDGES) & 3;
-  // An element's messages are formed when its fourth word is decoded, so its
-  // first read is on ARM_PHASE. The arm starts two cycles before that read.
+  // The arm starts on ARM_START_PHASE, two cycles before its first read on
+  // ARM_PHASE, so every load ends on the same phase.
   localparam int ARM_PHASE       = (BEAM_PHASE - READ_EDGES - 3) & 3;
   localparam int ARM_START_PHASE = (ARM_PHASE - 2) & 3;
 
