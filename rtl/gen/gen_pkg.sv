@@ -21,12 +21,13 @@ package gen_pkg;
   // Decisions for beam b are taken on slot phase (b + BEAM_PHASE) mod 4, so
   // the tap output of beam b falls on slot phase b.
   localparam int BEAM_PHASE      = (-TAP_EDGES) & 3;
-  // An element's messages are formed when its fourth word is decoded, so its
-  // first read is on ARM_PHASE. The arm starts two cycles before that read.
+  // The arm starts on ARM_START_PHASE, two cycles before its first read on
+  // ARM_PHASE, so every load ends on the same phase.
   localparam int ARM_PHASE       = (BEAM_PHASE - READ_EDGES - 3) & 3;
   localparam int ARM_START_PHASE = (ARM_PHASE - 2) & 3;
 
   // ---------------------------------------------------------------- record and handshake
+  localparam int TURN_ON_BLOCK   = 3;
   localparam int SEGMENT_BLOCK   = 4;
   localparam int HANDSHAKE_GUARD = 15;
 
@@ -42,7 +43,13 @@ package gen_pkg;
     logic        swap;
     logic [1:0]  ring_beam;
     logic [10:0] line_base;
+    logic [10:0] sample;
   } bus_t;
+
+  // ---------------------------------------------------------------- initial message
+  // {turn-on, s0, d0}; turn-on bit 11 stands for any stored value of 2,048 or more
+  localparam int TURN_ON_BITS    = 12;
+  localparam int TURN_ON_LSB     = 48;
 
   // ---------------------------------------------------------------- element map
   function automatic int unit_element(input int unit, input int column);
