@@ -64,6 +64,15 @@ CAUSES = {
 
 COLUMNS = ["LUT4", "CCU2C", "TRELLIS_DPR16X4", "TRELLIS_FF", "DP16KD", "MULT18X18D"]
 
+# Growth allowed over the release 1.0 figures of each unit, in LUT sites and in flip-flops. The
+# dynamic aperture lives in the generator group and the interpolator path, and the tree is
+# allowed the same tenth; every other unit may move by a few percent.
+GROWTH = {
+    "Delay generator group, 4 elements x 4 beams": 0.10,
+    "Partial-sum tree": 0.10,
+}
+GROWTH_OTHER = 0.05
+
 
 def stop(message):
     sys.exit(f"FAIL: {message}")
@@ -190,7 +199,50 @@ def table(header, body):
     return lines + [rule]
 
 
-def document(rows, flat, generator_args):
+def per_unit(rows):
+    result = {}
+    for row in rows:
+        result[row["unit"]] = {"sites": round(lut_sites(row["total"]) / row["count"]),
+                               "ff": round(row["total"]["TRELLIS_FF"] / row["count"])}
+    return result
+
+
+def read_reference(path):
+    try:
+        reference = json.loads(Path(path).read_text())
+        units = reference["units"]
+        label = reference["release"]
+    except (OSError, ValueError, KeyError) as error:
+        stop(f"reference figures: {error}")
+    for unit, *_ in UNITS:
+        if unit not in units or not {"sites", "ff"} <= set(units[unit]):
+            stop(f"reference figures hold no sites and ff for {unit!r}")
+    return label, units
+
+
+def growth(rows, label, reference):
+    """Table lines of each unit against the reference, and the units over their allowance."""
+    present = per_unit(rows)
+    body = []
+    misses = []
+    for unit, *_ in UNITS:
+        limit = GROWTH.get(unit, GROWTH_OTHER)
+        cells = [unit]
+        for key in ("sites", "ff"):
+            before = reference[unit][key]
+            after = present[unit][key]
+            change = (after - before) / before if before else 0.0
+            cells += [number(before), number(after), f"{100 * change:+.1f}%"]
+            if change >= limit if unit in GROWTH else change > limit:
+                misses.append(f"{unit}: {key} {before} to {after} ({100 * change:+.1f}%), "
+                              f"allowed {'under' if unit in GROWTH else 'at most'} {100 * limit:.0f}%")
+        cells.append(f"{'under' if unit in GROWTH else 'at most'} {100 * limit:.0f}%")
+        body.append(cells)
+    header = ["Unit", f"Sites {label}", "Sites", "Change", f"FF {label}", "FF", "Change", "Allowed"]
+    return table(header, body), misses
+
+
+def document(rows, flat, generator_args, comparison=None):
     each_header = ["Unit", "Count", "Estimate", "Sites", "LUT4", "CCU2C", "DPR16X4", "FF", "EBR", "MULT"]
     body = []
     causes = []
@@ -228,6 +280,11 @@ def document(rows, flat, generator_args):
         lines += ["", "The units that differ from their estimate by more than 20% are explained below.", ""]
         for cause in causes:
             lines += textwrap.wrap(cause, width=99, initial_indent="* ", subsequent_indent="  ")
+    if comparison:
+        label, body = comparison
+        lines += ["", f"Each unit is compared below with release {label}, per instance, in LUT sites and "
+                  "flip-flops.", ""]
+        lines += body
     return "\n".join(lines) + "\n"
 
 
@@ -237,14 +294,33 @@ def main():
     parser.add_argument("flat", help="yosys stat of the flat synthesis of the whole design")
     parser.add_argument("output", type=Path, help="table to write (reStructuredText include)")
     parser.add_argument("--spec", type=Path, default=SPEC, help="specification holding the unit table")
+    parser.add_argument("--reference", type=Path, help="per-unit figures of the release to compare with")
+    parser.add_argument("--save-reference", metavar="RELEASE",
+                        help="write the per-unit figures to OUTPUT as the reference of this release instead")
     args = parser.parse_args()
 
     spec_units = read_unit_table(args.spec)
     rows = gather(read_hierarchy(args.hierarchy), spec_units)
     check_blocks(rows, spec_units)
-    text = document(rows, read_flat(args.flat), "make resources")
+    if args.save_reference:
+        reference = {"generated_by": "flow/unit_resources.py --save-reference from make resources",
+                     "release": args.save_reference, "units": per_unit(rows)}
+        args.output.write_text(json.dumps(reference, indent=2) + "\n")
+        return
+
+    comparison = None
+    misses = []
+    if args.reference:
+        label, reference = read_reference(args.reference)
+        body, misses = growth(rows, label, reference)
+        comparison = (label, body)
+    text = document(rows, read_flat(args.flat), "make resources", comparison)
     args.output.write_text(text)
     print(text)
+    for miss in misses:
+        print(f"MISS growth {miss}")
+    if misses:
+        stop(f"{len(misses)} unit figures grew beyond their allowance over release {label}")
 
 
 if __name__ == "__main__":

@@ -27,7 +27,8 @@ test-sdram-route:
 # The unit modules keep their hierarchy, so no logic is shared or removed across their ports.
 # Their sum is compared with the flat synthesis of make synth.
 resources: $(RESOURCE_DIR)/stat.json $(SYNTH_DIR)/bf_top.json
-	$(PYTHON) flow/unit_resources.py $(RESOURCE_DIR)/stat.json $(SYNTH_DIR)/stat.txt doc/unit_resources.inc
+	$(PYTHON) flow/unit_resources.py $(RESOURCE_DIR)/stat.json $(SYNTH_DIR)/stat.txt doc/unit_resources.inc \
+	  --reference flow/release1_units.json
 
 $(RESOURCE_DIR)/stat.json: $(RTL_ALL) mk/resources.mk
 	mkdir -p $(RESOURCE_DIR)

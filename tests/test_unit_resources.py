@@ -163,3 +163,55 @@ def test_unreadable_statistics(tmp_path):
     folder = write_case(tmp_path)
     (folder / "stat.json").write_text("{")
     failed(generate(folder), "hierarchy statistics")
+
+
+# ---------------------------------------------------------------- growth over a release
+def save_reference(folder):
+    result = subprocess.run([sys.executable, str(SCRIPT), str(folder / "stat.json"), str(folder / "stat.txt"),
+                             str(folder / "reference.json"), "--spec", str(folder / "spec.rst"),
+                             "--save-reference", "1.0"], capture_output=True, text=True)
+    assert result.returncode == 0, result.stderr
+    return folder / "reference.json"
+
+
+def compare(folder, reference):
+    return subprocess.run([sys.executable, str(SCRIPT), str(folder / "stat.json"), str(folder / "stat.txt"),
+                           str(folder / "table.inc"), "--spec", str(folder / "spec.rst"),
+                           "--reference", str(reference)], capture_output=True, text=True)
+
+
+def grown_groups(flops):
+    stat = hierarchy()
+    for q in range(4):
+        for u in range(4):
+            stat["modules"][f"\\gen_group$bf_top.gen.quadrant[{q}].group[{u}].generators"] = cells(846, 140, flops=flops)
+    return stat
+
+
+def test_growth_within(tmp_path):
+    reference = save_reference(write_case(tmp_path / "before"))
+    result = compare(write_case(tmp_path / "after", stat=grown_groups(1760)), reference)
+    assert result.returncode == 0, result.stdout + result.stderr
+    text = (tmp_path / "after" / "table.inc").read_text()
+    assert "Each unit is compared below with release 1.0" in text
+    assert "1,126     1,126 +0.0%  1,601  1,760 +9.9%  under 10%" in text
+
+
+def test_growth_over_tenth(tmp_path):
+    reference = save_reference(write_case(tmp_path / "before"))
+    failed(compare(write_case(tmp_path / "after", stat=grown_groups(1762)), reference),
+           "MISS growth Delay generator group, 4 elements x 4 beams: ff 1601 to 1762 (+10.1%)")
+
+
+def test_growth_other_unit(tmp_path):
+    reference = save_reference(write_case(tmp_path / "before"))
+    stat = hierarchy()
+    stat["modules"]["\\link_top$bf_top.link"] = cells(858, 85, flops=1200, ebr=3)
+    failed(compare(write_case(tmp_path / "after", stat=stat), reference),
+           "MISS growth Link framer, ring and serializer: ff")
+
+
+def test_reference_without_unit(tmp_path):
+    folder = write_case(tmp_path)
+    (folder / "reference.json").write_text(json.dumps({"release": "1.0", "units": {}}))
+    failed(compare(folder, folder / "reference.json"), "reference figures hold no sites and ff")
