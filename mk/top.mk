@@ -137,12 +137,6 @@ TOP_CI_RUNS := short link_reset dp_reset link_lock underrun first_fetch ecc host
 # Known misses, each with the pattern that every one of its failures must match.
 # They are listed with their cause among the known issues of the README.
 
-# The cases place one trigger at the minimum spacing of release 1.0 (length + 80), which
-# T_INIT 96 rejects, until the scan generator places them by the release 2 rule.
-TOP_MISS_phase_move      := frame of trigger 2 sample [0-9]+ missing|REJECTS = 00000001, expected 00000000|SATURATIONS = 00000000, expected 00000001
-TOP_MISS_phase_move_back := $(TOP_MISS_phase_move)
-TOP_MISS_arm_phase_move  := frame of trigger 1 sample [0-9]+ missing|REJECTS = 00000001, expected 00000000|UNDERRUNS = 00000000, expected 00000001
-
 # Each run passes only with exit code 0 and a closing line with 0 failed. A known
 # miss passes only with a closing line and every FAIL line matching its pattern, and
 # fails once it passes, so that it is taken off the list.

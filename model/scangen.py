@@ -20,9 +20,6 @@ DEFAULT_LATENCY = 128
 CASE_SEG_START = [0] + [32 * k for k in range(1, 12)] + [LINE_DEPTH]
 FIRST_TRIGGER = 300
 
-# The committed cases were made with the trigger rules of release 1.0 (T_INIT 80 and a
-# 67.3-slot load), and phase_move and arm_phase_move place triggers at that minimum spacing.
-CASE_RULES = module.RELEASE_1
 
 
 # ---------------------------------------------------------------- test cases
@@ -88,7 +85,7 @@ CASES = {
                    "both are rejected and use up events 1 and 2. Triggers 3 and 4 form lines with events 3 and 0.",
         "records": [24, 25, 26, 27],
         "lengths": [256, 64, 128, 96],
-        "spacing": [100, 235, 1665, 1400],
+        "spacing": [100, 251, 1665, 1400],
         "seed": 7,
         "shift": 2,
         "read_rows_only": True,
@@ -114,7 +111,7 @@ CASES = {
                    "DECISION_EDGE 2, so the capture alarm is set.",
         "records": [33, 34, 35, 36],
         "lengths": [128, 256, 200, 96],
-        "spacing": [1400, 337, 1500],
+        "spacing": [1400, 353, 1500],
         "seed": 10,
         "shift": 1,
         "trig_skew": [(2, -1), (3, -1)],
@@ -126,7 +123,7 @@ CASES = {
                    "DECISION_EDGE 2, and back.",
         "records": [33, 34, 35, 36],
         "lengths": [128, 256, 200, 96],
-        "spacing": [1400, 337, 1500],
+        "spacing": [1400, 353, 1500],
         "seed": 10,
         "shift": 1,
         "trig_skew": [(2, -1)],
@@ -139,7 +136,7 @@ CASES = {
                    "DECISION_EDGE 2, so the capture alarm is set.",
         "records": [37, 38, 39],
         "lengths": [400, 400, 400],
-        "spacing": [480, 529],
+        "spacing": [496, 513],
         "seed": 11,
         "shift": 2,
         "latency": 600,
@@ -280,7 +277,7 @@ def build_case(name, spec, out_dir, command):
         samples[~read] = 0
     gain = case_gains(rng)
     config = module.Config(latency=latency, shift=spec["shift"], seg_start=seg_start[1:-1],
-                           gain=list(gain), event_count=len(events), **CASE_RULES)
+                           gain=list(gain), event_count=len(events))
     enable = triggers[0] - spec["enable_lead"] if "enable_lead" in spec else None
     received = samples.copy()
     for edge, element, bit in spec.get("sample_errors", []):

@@ -20,7 +20,7 @@ SHORT_RECORDS = [7, 0, 3071, 2]
 def short_case():
     config, events, memory, samples, triggers, frames = load("short")
     settings = module.Config(latency=config["latency"][0], shift=config["shift"][0], seg_start=config["seg_start"],
-                             gain=config["gain"], event_count=config["event_count"][0], **module.RELEASE_1)
+                             gain=config["gain"], event_count=config["event_count"][0])
     return settings, events, memory, samples, triggers, [frames[key] for key in sorted(frames)]
 
 

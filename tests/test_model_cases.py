@@ -12,11 +12,12 @@ ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 sys.path.insert(0, os.path.join(ROOT, "model"))
 
 from bfmodel import ecc, frame, module  # noqa: E402
+from bfmodel.fixed import T_INIT  # noqa: E402
 from bfmodel.generator import Generator  # noqa: E402
 
 CASES = os.path.join(ROOT, "tests", "cases")
-NAMES = ["short", "ecc", "underrun", "enable", "full", "long", "phase_move", "phase_move_back", "arm_phase_move",
-         "saturation_hold"]
+NAMES = ["short", "ecc", "underrun", "enable", "full", "long", "early", "phase_move", "phase_move_back",
+         "arm_phase_move", "saturation_hold"]
 FILES = ["config.txt", "events.hex", "table.hex", "sdram.hex", "samples.hex", "triggers.txt", "frames.hex",
          "README.md"]
 
@@ -178,7 +179,7 @@ def test_scalar_model_catches_corrupt_frame():
 def test_underrun_case_sequencing():
     # trigger 1 lands 104 samples after a 64-sample line, trigger 2 before event 2 can be fetched
     config, events, memory, samples, triggers, frames = load("underrun")
-    assert triggers[1] - triggers[0] < 64 + 80
+    assert triggers[1] - triggers[0] < 64 + T_INIT
     assert not any(j == 1 for j, _ in frames)
     length = ((events[2] >> 12) & 0x7FF) + 1
     assert triggers[2] - triggers[0] < 921
@@ -222,11 +223,10 @@ def test_arm_phase_move_case_sequencing():
     config, events, memory, samples, triggers, frames = load("arm_phase_move")
     latency, length = config["latency"][0], 400
     assert latency == 600 and latency > length + 109
-    assert triggers[1] - triggers[0] == length + 80
+    assert triggers[1] - triggers[0] == length + T_INIT
     arm_start = triggers[0] + latency - module.GEN_LEAD + length
-    arm_slots = module.RELEASE_1["arm_slots"]
-    assert arm_start < triggers[2] < arm_start + arm_slots
-    assert triggers[1] + latency - module.GEN_LEAD >= arm_start + arm_slots
+    assert triggers[2] == arm_start + 25 and 25 < module.ARM_SLOTS
+    assert triggers[1] + latency - module.GEN_LEAD >= arm_start + module.ARM_SLOTS
     assert trigger_skews("arm_phase_move") == {2: -1}
     assert not any(frame.fields(frames[(1, m)])["invalid"] for m in range(length))
     assert all(frame.fields(frames[(2, m)])["invalid"] for m in range(length))
@@ -249,5 +249,16 @@ def test_phase_move_case_sequencing(name):
     latency = config["latency"][0]
     assert trigger_skews(name) == ({2: -1, 3: -1} if name == "phase_move" else {2: -1})
     assert triggers[1] + latency < triggers[2] < triggers[1] + latency + 256
+    assert triggers[2] - triggers[1] == 256 + T_INIT + 1
     assert triggers[3] > triggers[2] + latency + 200
     assert len(frames) == 128 + 256 + 200 + 96
+
+
+def test_early_case_sequencing():
+    # trigger 1 inside line 0, trigger 2 one sample before line 0's length plus T_INIT
+    config, events, memory, samples, triggers, frames = load("early")
+    length = ((events[0] >> 12) & 0x7FF) + 1
+    assert triggers[1] - triggers[0] < length
+    assert triggers[2] - triggers[0] == length + T_INIT - 1
+    assert not any(j in (1, 2) for j, _ in frames)
+    assert [frame.fields(frames[(j, 0)])["event"] for j in (3, 4)] == [3, 0]

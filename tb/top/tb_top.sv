@@ -43,6 +43,9 @@ module tb_top #(
   localparam real LINK_BIT_NS = 50.0 / 30.0;
   localparam real DP_PERIOD   = 12.5;
 
+  // a trigger closer than the last accepted line's length plus T_INIT is rejected
+  localparam int  T_INIT      = 96;
+
   // Frames start this long after a REFCLK edge in simulation while the slot phase
   // follows a trigger on its REFCLK edge.
   localparam real LINK_OFFSET_NS = 20.0;
@@ -1251,7 +1254,7 @@ module tb_top #(
       for (int j = keep; j < triggers; j++) begin
         event_index = (j - keep) % event_count;
         length = event_entry[event_index][22:12] + 1;
-        if (trigger_edge[j] - accepted_edge < accepted_length + 80) continue;
+        if (trigger_edge[j] - accepted_edge < accepted_length + T_INIT) continue;
         accepted_edge = trigger_edge[j];
         accepted_length = length;
         for (int m = 0; m < length && expect_frames < MAX_FRAMES; m++) begin
@@ -1815,7 +1818,7 @@ module tb_top #(
       for (int j = counted; j < triggers; j++) begin
         event_index = (j - counted) % event_count;
         length = event_entry[event_index][22:12] + 1;
-        if (trigger_edge[j] - accepted_edge < accepted_length + 80) continue;
+        if (trigger_edge[j] - accepted_edge < accepted_length + T_INIT) continue;
         accepted_edge = trigger_edge[j];
         accepted_length = length;
         for (int m = 0; m < length && expect_frames < MAX_FRAMES; m++) begin

@@ -13,10 +13,10 @@ The triggers and their expected outcome are listed below.
 | trigger | edge | event | record | length | outcome | invalid from | saturated frames |
 |---|---|---|---|---|---|---|---|
 | 0 | 300 | 0 | 37 | 400 | valid |  | 0 |
-| 1 | 780 | 1 | 38 | 400 | valid |  | 0 |
+| 1 | 796 | 1 | 38 | 400 | valid |  | 0 |
 | 2 | 1309 | 2 | 39 | 400 | underrun | 0 | 0 |
 
-Events 0 and 1 must be fetched before the first trigger, so ENABLE must rise at least 150 us (3,000 REFCLK periods) before it. A valid trigger comes at least 1464 samples after the latest release of the buffer it needs, and an underrun trigger less than 921 samples after the earliest one, so the outcome does not depend on SDRAM timing. Trigger 1 comes before that, and the event is armed by the line start instead, LATENCY - 16 slots after the trigger and at least 68 slots after the previous line has left the generators.
+Events 0 and 1 must be fetched before the first trigger, so ENABLE must rise at least 150 us (3,000 REFCLK periods) before it. A valid trigger comes at least 1484 samples after the latest release of the buffer it needs, and an underrun trigger less than 921 samples after the earliest one, so the outcome does not depend on SDRAM timing. Trigger 1 comes before that, and the event is armed by the line start instead, LATENCY - 16 slots after the trigger and at least 84 slots after the previous line has left the generators.
 
 TRIG of the triggers below leaves its REFCLK edge shifted by whole dp cycles (config key trig_skew: trigger, cycles, negative for early). triggers.txt gives the REFCLK edge.
 

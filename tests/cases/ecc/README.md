@@ -15,7 +15,7 @@ The triggers and their expected outcome are listed below.
 | 2 | 2413 | 2 | 5 | 128 | valid |  | 0 |
 | 3 | 3490 | 3 | 6 | 64 | valid | 0 | 0 |
 
-Events 0 and 1 must be fetched before the first trigger, so ENABLE must rise at least 150 us (3,000 REFCLK periods) before it. A valid trigger comes at least 1464 samples after the latest release of the buffer it needs, and an underrun trigger less than 921 samples after the earliest one, so the outcome does not depend on SDRAM timing.
+Events 0 and 1 must be fetched before the first trigger, so ENABLE must rise at least 150 us (3,000 REFCLK periods) before it. A valid trigger comes at least 1484 samples after the latest release of the buffer it needs, and an underrun trigger less than 921 samples after the earliest one, so the outcome does not depend on SDRAM timing.
 
 The SDRAM image (sdram.hex) carries the bit errors below, so the case must be loaded through the SDRAM backdoor. table.hex holds the clean payload.
 

@@ -15,6 +15,6 @@ The triggers and their expected outcome are listed below.
 | 2 | 4301 | 2 | 22 | 96 | valid |  | 0 |
 | 3 | 5504 | 0 | 20 | 128 | valid |  | 0 |
 
-ENABLE must rise 400 samples before the first trigger (config key enable_lead), so that the first trigger finds event 0 still in its fetch. A valid trigger comes at least 1464 samples after the latest release of the buffer it needs, and an underrun trigger less than 921 samples after the earliest one, so the outcome does not depend on SDRAM timing.
+ENABLE must rise 400 samples before the first trigger (config key enable_lead), so that the first trigger finds event 0 still in its fetch. A valid trigger comes at least 1484 samples after the latest release of the buffer it needs, and an underrun trigger less than 921 samples after the earliest one, so the outcome does not depend on SDRAM timing.
 
 In frames.hex the trigger index and m are decimal and the frame is 23 hex digits. Every other number in the hex files is hexadecimal.

@@ -15,7 +15,7 @@ The triggers and their expected outcome are listed below.
 | 0 | 300 | 0 | 7 | 64 | valid |  | 0 |
 | 1 | 1301 | 1 | 0 | 256 | valid |  | 0 |
 
-Events 0 and 1 must be fetched before the first trigger, so ENABLE must rise at least 150 us (3,000 REFCLK periods) before it. A valid trigger comes at least 1464 samples after the latest release of the buffer it needs, and an underrun trigger less than 921 samples after the earliest one, so the outcome does not depend on SDRAM timing.
+Events 0 and 1 must be fetched before the first trigger, so ENABLE must rise at least 150 us (3,000 REFCLK periods) before it. A valid trigger comes at least 1484 samples after the latest release of the buffer it needs, and an underrun trigger less than 921 samples after the earliest one, so the outcome does not depend on SDRAM timing.
 
 samples.hex holds the samples as sent, and frames.hex the model's frames for the samples as received, of which 4 differ from those of the clean samples.
 

@@ -28,6 +28,6 @@ The triggers and their expected outcome are listed below.
 | 3 | 12544 | 0 | 28 | 64 | valid |  | 0 |
 | 4 | 16626 | 1 | 29 | 64 | valid |  | 0 |
 
-Events 0 and 1 must be fetched before the first trigger, so ENABLE must rise at least 150 us (3,000 REFCLK periods) before it. A valid trigger comes at least 1464 samples after the latest release of the buffer it needs, and an underrun trigger less than 921 samples after the earliest one, so the outcome does not depend on SDRAM timing.
+Events 0 and 1 must be fetched before the first trigger, so ENABLE must rise at least 150 us (3,000 REFCLK periods) before it. A valid trigger comes at least 1484 samples after the latest release of the buffer it needs, and an underrun trigger less than 921 samples after the earliest one, so the outcome does not depend on SDRAM timing.
 
 In frames.hex the trigger index and m are decimal and the frame is 23 hex digits. Every other number in the hex files is hexadecimal.

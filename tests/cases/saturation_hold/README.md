@@ -24,7 +24,7 @@ The triggers and their expected outcome are listed below.
 | 1 | 500 | 1 | 41 | 64 | rejected |  | 0 |
 | 2 | 2200 | 2 | 42 | 64 | valid |  | 64 |
 
-Events 0 and 1 must be fetched before the first trigger, so ENABLE must rise at least 150 us (3,000 REFCLK periods) before it. A valid trigger comes at least 1464 samples after the latest release of the buffer it needs, and an underrun trigger less than 921 samples after the earliest one, so the outcome does not depend on SDRAM timing.
+Events 0 and 1 must be fetched before the first trigger, so ENABLE must rise at least 150 us (3,000 REFCLK periods) before it. A valid trigger comes at least 1484 samples after the latest release of the buffer it needs, and an underrun trigger less than 921 samples after the earliest one, so the outcome does not depend on SDRAM timing.
 
 TRIG of the triggers below leaves its REFCLK edge shifted by whole dp cycles (config key trig_skew: trigger, cycles, negative for early). triggers.txt gives the REFCLK edge.
 
