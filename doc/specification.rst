@@ -896,7 +896,9 @@ updates LAST_BAD_EVENT, as an uncorrectable initial word does. With the bit clea
 in ECC_UNCORRECTABLE and sets STATUS ecc_uncorrectable, but the line stays valid and
 LAST_BAD_EVENT does not change.
 
-A dp reset clears the enable bits of the generators with the rest of their state. CONTROL is
+A dp reset does not clear the generators' state memory, which holds the enable bits; no line
+runs between the reset and the next initial load, and that load writes the off bit of every
+element and beam before the line's first sample, so no enable outlives a dp reset. CONTROL is
 cleared by RESET_N only, so the first line after a dp reset runs in the mode that the register
 holds when its load starts.
 
