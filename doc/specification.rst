@@ -1707,8 +1707,8 @@ Open Items
 The items below are not yet settled.
 
 * The committed seed and two of the three other seeds of the routed whole design meet every
-  clock, crossing bound and hold check; one seed misses the left ADC word clock and clk_link. The
-  figures and their causes are kept with the routed runs, not here.
+  clock, crossing bound and hold check; one seed misses the crossing from CS_N to the host SCK
+  domain. The figures and their causes are kept with the routed runs, not here.
 * nextpnr reports no delay for the ADC capture, link and SD_CLK paths, and none for the clock
   insertion at the I/O registers, and there is no hardware evidence that one CLKDIVF per side
   clocks both banks (the routed runs accept it).

@@ -53,12 +53,14 @@ Runs outside CI:
 
 ## Status
 
-The release candidate is commit d4a4a02. `make results` ran on a clean checkout of it with an
-empty build folder (runs/release-1.0), and the figures below come from that run unless the table
-names another. Release 1.0 is not made, because the committed seed misses the left ADC word clock
-(known issue 1). Two release runs are not stages of make results and ran on their own, each on a
-clean checkout of commit df3c8cb: the capture sweep and the whole-table load. Commit df3c8cb
-differs from d4a4a02 only in the two timing fixes of runs/release-1.0.
+Release 1.0 is commit 87fcb6d. `make results` ran on a clean checkout of it with an empty build
+folder and an empty HOME (runs/release-1.0), and the figures below come from that run unless the
+table names another. Its test stage stopped at a missing pytest on the freshly replaced machine;
+with pytest installed, the test and ooc stages ran again in the same checkout and passed, and the
+figure report then passed every stage. Two release runs are not stages of make results and ran
+on their own, each on a clean checkout of commit df3c8cb: the capture sweep and the whole-table
+load. The ADC training engine changed after df3c8cb, so the capture figures are not those of the
+release commit (known issue 2).
 
 ### Release 1.0
 
@@ -66,26 +68,26 @@ differs from d4a4a02 only in the two timing fixes of runs/release-1.0.
 |---|---|---|
 | Delay accuracy, 99.9% of samples beyond the minimum focal depth within 1/8 sample | met | 0 misses of 468,713,472, worst 0.0155 sample (make accuracy) |
 | Back-to-back 2,048-sample lines at 4.9 kHz never starve | met | worst margin 140.7 us in the model (make event-timing); six lines through the top-level testbench with no underrun, 83,835 checks passed (make test-top-long) |
-| RTL matches the model bit for bit | met | all 31 top-level runs pass with every frame compared (make test) |
+| RTL matches the model bit for bit | met | all 31 top-level runs pass with every frame compared (make test on 87fcb6d) |
 | Two modules with different lane skews show equal latency | met in simulation | two_modules, frames of both modules in the same link slot |
 | Latency identical across resets and retraining | met in simulation | link_reset, dp_reset, link_lock, mem_reset, adc_reset, sys_lock, reset_n, table_lost_during_load and cs_cut pass |
-| Realignment within 200 us after AFE standby | met in simulation | worst sequence 195.8 us derived from the RTL constants (100 us side skew, AFE1 and AFE2 25 us late, four scan passes, one failed verification and its rescan), 194.6 us in the ADC testbench, whose planted 10 us of extra lag fails at 204.6 us; 41.5 us with both sides together, 141.6 us at a 100 us skew; WAKE_TIME never reads below the time at the pins (make test, test-adc) |
+| Realignment within 200 us after AFE standby | met in simulation | worst sequence 195.9 us derived from the RTL constants (100 us side skew, AFE1 and AFE2 25 us late, four scan passes, one failed verification and its rescan), 195.3 us in the ADC testbench, whose planted 10 us of extra lag fails at 205.3 us; 41.5 us with both sides together, 141.6 us at a 100 us skew; WAKE_TIME never reads below the time at the pins (make test, test-adc) |
 | Trained sampling point within 0.05 ns of the eye centre | not met at +/-0.20 ns jitter | 0.031 ns without jitter, 0.043 ns at +/-0.06 ns, 0.060 ns at +/-0.20 ns (7 of 7,200 data lane trainings over); frame clock lane up to 0.102 ns (make capture-sweep on df3c8cb; known issue 2) |
 | 1,024-event scan loads in under a second | met in simulation | 1,048,576 table words in 0.361 s at 2.906 Mword/s, 0 dropped, 1,769 fetches during 1,768 lines, longest refresh gap 7.80 us, 7,578,879 checks passed with the AFEs in standby after the case lines (make test-top-load on a clean checkout of commit df3c8cb, 5,140 s; runs/table-load) |
 | Link frames never cut, slot grid found within a bound | met in simulation except RESET_N and a stopped link clock | every frame on the wire judged whole and on the grid in all 31 runs; first frame at most 1,073.3 ns after a phase move's TRIG edge, 1,042.5 ns after a link release, derived from the RTL and swept in test-link (known issue 8) |
 | Drifting clocks, stalls, errors and phase moves in the top-level testbench | met in simulation | drift_within, drift_alarm, host_irregular, host_slow, link_phase, link_phase_late, fifo_full, early, lane_error, phase_move, phase_move_back, arm_phase_move and saturation_hold pass |
-| Units a third faster than their clocks out of context | met | gen_group 158.7, gen_sequencer 145.5, dp_unit 180.47, partial_sum_tree 166.42, adc_dp 181.0, host_top 157.90 MHz against 107; adc_rx 173.9 (left) and 175.7 (right) against 160; mem_top 155.96 against 133; link_core 210.35, 211.10 and 209.29 MHz on three seeds against 200 (make ooc) |
-| Every clock met in the routed whole design, hold too, on the committed seed and one of three others, all four reported | not met | seed 2 meets every clock with no hold violation (left ADC word clock 122.74, clk_dp 91.93, clk_link 166.94, clk_mem 124.77 MHz); the committed seed 1 misses the left ADC word clock (106.93 MHz against 120), as do seeds 3 and 4 (107.09, 109.40), and seed 4 misses clk_mem (94.53); no hold violation on any seed (runs/release-1.0; known issue 1) |
+| Units a third faster than their clocks out of context | met | gen_group 158.7, gen_sequencer 145.5, dp_unit 180.47, partial_sum_tree 166.42, adc_dp 181.0 MHz against 107; adc_rx 172.1 (left) and 170.7 (right) against 160; mem_top 177.49 against 133; host_top 178.28 against 67 on host_sck; link_core 238.10, 231.11 and 247.83 MHz on three seeds against 200 (make ooc) |
+| Every clock met in the routed whole design, hold too, on the committed seed and one of three others, all four reported | met | seeds 1, 2 and 4 meet every check; seed 1: left ADC word clock 132.29, right 130.55 (120.02), clk_dp 91.96 (80), clk_link 163.96 (150), clk_mem 126.06 MHz (100); lowest over the four seeds 125.98, 122.90, 84.73, 163.96 and 110.73 MHz; no hold violation on any seed; seed 3 misses one crossing (runs/release-1.0; known issue 1) |
 | Placer holds every constrained cell in its region | met | 0 cells outside their regions on all four seeds, after the pre-route repair of flow/regions.py (runs/pnr-region-hold) |
-| Routed design fits the device | met | 49,030 of 83,640 TRELLIS_COMB, 1,360 RAM write slices, 41,349 of 83,640 flip-flops, 143 of 208 EBR, 80 of 156 multipliers (make seeds; doc/unit_resources.inc) |
-| Every clock crossing listed, synchronized and bounded | met on routed seeds | every crossing of all four seeds inside its bound, dp to right ADC 2.82 to 4.43 ns against 8.00, dp to mem 3.69 to 3.92 ns against 10.00 (runs/release-1.0) |
-| Interface timing budgets with assumed figures marked | met except assumed items | routed I/O delays of seed 1 (host quad-SPI input 1.96 to 6.09 ns, output 2.85 to 3.42 ns, TRIG 2.45 to 3.29 ns) taken by hand after the seeds stage failed; the budget table of the specification still holds seed 1 of commit 3c3536e; SDRAM pin registers in the I/O cells, setup margins 2.30 ns commands, 2.35 ns DQ enable, 0.55 ns read data from a routed design of mem alone (make test-sdram-route); no figure for the ADC, link and SD_CLK paths |
-| Line coverage of the RTL, 90% | met | 96.8% of 2,304 RTL lines over all 34 scenarios (make coverage, every scenario passed) |
+| Routed design fits the device | met | 48,791 of 83,640 TRELLIS_COMB, 1,360 RAM write slices, 41,615 of 83,640 flip-flops, 143 of 208 EBR, 80 of 156 multipliers (make seeds; doc/unit_resources.inc) |
+| Every clock crossing listed, synchronized and bounded | met on seeds 1, 2 and 4 | every crossing inside its bound on seeds 1, 2 and 4 (host_cs_n pin to sck 6.98, 7.37, 7.25 ns against 8.00; sck to dp 8.71 to 9.05 against 20.00); seed 3 misses host_cs_n pin to sck at 8.46 ns (runs/release-1.0) |
+| Interface timing budgets with assumed figures marked | met except assumed items | routed I/O delays of seed 1 (host quad-SPI input 1.54 to 6.98 ns, output 3.11 to 3.31 ns, TRIG 2.97 to 3.08 ns, AFE SPI 5.65 to 6.59 ns; make io-timing); the budget table of the specification still holds seed 1 of commit 3c3536e; SDRAM pin registers in the I/O cells, setup margins 2.30 ns commands, 2.35 ns DQ enable, 0.55 ns read data from a routed design of mem alone (make test-sdram-route); no figure for the ADC, link and SD_CLK paths |
+| Line coverage of the RTL, 90% | met | 96.9% of 2,355 RTL lines over all 34 scenarios (make coverage, every scenario passed) |
 | Netlist smoke test | met | short scenario on the synthesized netlist, 712 frames bit for bit, 19,551 checks passed (make netlist-smoke) |
-| Four-state run shows no unknown control output after reset | met | short scenario, 19,616 checks passed, control outputs judged from 12.5 ns after RESET_N at 623,755 changes with 0 unknown, 0 assertion errors (make test-top-icarus) |
+| Four-state run shows no unknown control output after reset | met | short scenario, 19,616 checks passed, control outputs judged from 12.5 ns after RESET_N at 623,804 changes with 0 unknown, 0 assertion errors (make test-top-icarus) |
 | Every port has its pin and I/O standard | met | constr/bf_top.lpf and doc/pins.rst from one plan (make test-pinplan) |
 | Equal-register copies equal their originals | met in simulation | every unit dp reset copy and every slot phase, sample index and test pattern copy compared at every dp edge of every top-level run; lane counter and step copies asserted in the ADC receiver |
-| Bitstream packs | met on a seed that misses timing | ecppack of seed 1, 1,461,847 bytes, run by hand after the seeds stage failed (the bitstream is not committed) |
+| Bitstream packs | met | ecppack of seed 1, 1,458,127 bytes (make bitstream; the bitstream is not committed) |
 | Dynamic receive aperture (release 2) | not built | |
 
 The review table of doc/design_review.rst names the test or run of every row; rows 42 to 53 come
@@ -93,17 +95,16 @@ from the review of the changes of this release.
 
 ## Known issues
 
-1. The committed seed 1 misses the left ADC word clock on the release commit d4a4a02 (106.93 MHz
-   against 120), as do seeds 3 and 4 (107.09 and 109.40 MHz), and seed 4 misses clk_mem (94.53
-   MHz); only seed 2 meets every check, so the seeds rule of the release is not met and release
-   1.0 is not made. The side's single training engine decides for 19 lanes along the 90-tile-high
-   left region, and each seed puts another of its enables on the critical path, with about 8 ns
-   of its 9.1 to 9.4 ns in routing. Three attempts are recorded: the per-lane step and counter
-   copies (runs/pnr-lane-counters), the regions (runs/pnr-region-hold) and the early sweep strobe
-   (runs/release-1.0). Registered per-lane copies of the engine's decisions, or a compact box
-   for the engine, follow from the reports and were not made.
+1. Seed 3 of the release commit misses the crossing host_cs_n pin -> sck (8.46 ns against 8.00):
+   CS_N reaches the enable of host.spi.stream_data through the asynchronously set first_word flop
+   and one LUT. Seeds 1, 2 and 4 meet every check, so the seeds rule holds, but this path was
+   not shortened. On the runs before, each seed found another enable of the left side's training
+   engine (runs/pnr-training-commands); the registered commands, the eye result write stage and
+   the lane delay copies of the release commit cleared them on these four seeds, and a detour of
+   that kind can come back on another placement.
 2. The trained sampling point misses the 0.05 ns allowance of the ADC capture budget at the
-   budget's +/-0.20 ns of data jitter: make capture-sweep on commit df3c8cb gave up to 0.060 ns
+   budget's +/-0.20 ns of data jitter: make capture-sweep on commit df3c8cb, which was not run again
+   on the release commit after the training engine changes, gave up to 0.060 ns
    on a data lane (7 of 7,200 trainings over 0.05 ns) and up to 0.102 ns on the frame clock lane
    (39 of 400), while without jitter and at +/-0.06 ns every data lane is within 0.031 and
    0.043 ns. Jitter moves the ends of a run that a pass of 24 observed word clocks sees, and the
@@ -167,8 +168,11 @@ from the review of the changes of this release.
     come from its own run, not from make results (see the release table).
 17. The later changes of this release had two rounds of design review (rows 42 to 53 of the
     review table); the changes made in answer to the second round (the drop guard, the mem reset
-    loss limit, the shifted scan grid) and the last two timing fixes (one divider control flop
-    per side, the early sweep strobe) have not had a review of their own.
+    loss limit, the shifted scan grid) and the timing fixes of the release (one divider control flop
+    per side, the early sweep strobe, the training engine commands, the registered verdict sums,
+    the eye result write stage, the lane delay copies, the host shift register without clear,
+    the registered SDRAM read request and refresh age limits, the split link spacing checks)
+    have not had a review of their own; they ran through make test and make results.
 
 ## Layout
 
