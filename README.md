@@ -88,10 +88,27 @@ release commit (known issue 2).
 | Every port has its pin and I/O standard | met | constr/bf_top.lpf and doc/pins.rst from one plan (make test-pinplan) |
 | Equal-register copies equal their originals | met in simulation | every unit dp reset copy and every slot phase, sample index and test pattern copy compared at every dp edge of every top-level run; lane counter and step copies asserted in the ADC receiver |
 | Bitstream packs | met | ecppack of seed 1, 1,458,127 bytes (make bitstream; the bitstream is not committed) |
-| Dynamic receive aperture (release 2) | not built | |
 
 The review table of doc/design_review.rst names the test or run of every row; rows 42 to 53 come
 from the review of the changes of this release.
+
+### Release 2
+
+Release 2 adds the dynamic receive aperture (specification, Dynamic Receive Aperture). Its
+specification, model, scan-table block 3, generator group, sequencer and interpolator changes
+are in the RTL, and VERSION reads 0x00020000; release 2 is not made. The figures below come from
+the runs named in each row, on the working line that followed release 1.0.
+
+| Requirement | Status | Figure and run |
+|---|---|---|
+| Every stored turn-on sample against the exact law over the 1,024-event table | met | 0 misses of 262,144 element-beam samples, turn-on 163 to 439, enabled share against depth printed (make aperture-check; runs/aperture-table) |
+| Generator group and partial-sum tree grow by under a tenth, other units by at most 5% | met | group 1,353 LUT sites (+9.0%) and 432 flip-flops (+3.6%), tree unchanged, interpolator +2.5% in flip-flops, against the clean release run of 87fcb6d (make resources; doc/unit_resources.inc) |
+| Group and tree at or above 107 MHz out of context | met on the RTL before the release 1.0 merge | gen_group 153.6, gen_sequencer 154.5, dp_unit 175.96, partial_sum_tree 166.42 MHz (make ooc on the release 2 RTL before it was merged with release 1.0); not run again on the merged line |
+| Every release 1.0 scenario passes with the bit clear, early and minimum-spacing cases at T_INIT 96 | met in simulation | all 32 top-level runs of make test pass with the bit clear, early, phase_move, phase_move_back and arm_phase_move on the release 2 trigger rules, and every initial message asserted to land on its own beam in every run (make test on the working tree of commit 8736f20, whose RTL, tests and cases are those of this commit) |
+| Top-level scenarios with the aperture on, bit for bit against the model | open | not written (known issue 18) |
+| Planted fault in the new logic in flow/mutants.tsv | open | not added (known issue 18) |
+| Routed closure on the same pins and clocks, I/O timing, bitstream | open | the LPF is that of release 1.0; make seeds on the release 2 line was started and is not recorded |
+| Full-length runs and make results from a clean checkout | open | not run |
 
 ## Known issues
 
@@ -173,6 +190,15 @@ from the review of the changes of this release.
     the eye result write stage, the lane delay copies, the host shift register without clear,
     the registered SDRAM read request and refresh age limits, the split link spacing checks)
     have not had a review of their own; they ran through make test and make results.
+18. Release 2 is not made. The ten top-level scenarios with the aperture on (elements turning on
+    mid-line and at a segment boundary, turn-on at sample 0 and never, a tree pair half on, a
+    phase move with hold cycles, a dp reset mid-line, a block 3 double-bit error with the bit
+    clear and set, the bit set between two events at the minimum spacing, back-to-back lines at
+    the minimum spacing) are not written, so the aperture RTL has been checked at the top level
+    only with the bit clear, and in the unit testbenches and the model. No planted fault in the
+    new logic is in flow/mutants.tsv. The release 2 line has no recorded routed closure, I/O
+    timing, bitstream, full-length run or clean-checkout make results. Review rows 54 to 57
+    remain open where their tests are not written.
 
 ## Layout
 
