@@ -341,7 +341,7 @@ module tb_host_top;
 
     // ------------------------------------------------------------ identity and defaults
     expect_register(16'h0000, 32'h4D574246, "ID");
-    expect_register(16'h0001, 32'h00010000, "VERSION");
+    expect_register(16'h0001, 32'h00020000, "VERSION");
     expect_register(16'h0008, 32'd8, "AFE_PIPE default");
     expect_register(16'h0009, 32'd1024, "EVENT_COUNT default");
     expect_register(16'h000A, 32'd1000, "WAKE_TIMEOUT default");
@@ -355,8 +355,9 @@ module tb_host_top;
     expect_register(16'h0003, 32'h0000_0000, "STATUS table_lost cleared");
 
     // ------------------------------------------------------------ read-write registers
-    write_and_read(16'h0002, 32'hFFFF_FFFF, 32'h0000_003F);
-    check(cfg.enable && cfg.afe_cmd_valid && cfg.link_test && cfg.adc_test == 2'b11, "CONTROL fields in cfg");
+    write_and_read(16'h0002, 32'hFFFF_FFFF, 32'h0000_007F);
+    check(cfg.enable && cfg.afe_cmd_valid && cfg.link_test && cfg.adc_test == 2'b11 && cfg.aperture_enable,
+          "CONTROL fields in cfg");
     write_and_read(16'h0002, 32'h0000_0001, 32'h0000_0001);
     write_and_read(16'h0005, 32'h0000_0ABC, 32'h0000_0ABC);
     write_and_read(16'h0006, 32'h0000_0005, 32'h0000_0005);
