@@ -538,8 +538,8 @@ fault, on condition that the enable bit travels in the tap pipeline.
        the bus, a narrow compare and a kept enable bit per element and beam. The group size is
        derived in the specification and the group is synthesized alone before the other release
        2 RTL.
-     - open: make resources (release 2 per-unit table against release 1.0, generator group and
-       tree each under a tenth in LUT sites and flip-flops)
+     - make resources (release 2 per-unit table against the clean release 1.0 run of 87fcb6d:
+       group +9.0% LUT sites and +3.6% flip-flops, tree unchanged)
    * - 55
      - With the bit clear and T_INIT 96, lines every 2,128 samples, legal in release 1.0, have
        every second trigger rejected. A double-bit error in a block 3 word, or a release 1.0
@@ -562,8 +562,9 @@ fault, on condition that the enable bit travels in the tap pipeline.
        the beam of each message.
      - make aperture-check (stored turn-on sample of every element, beam and event of the table
        against the law); open: tb_top scenarios aperture_midline (distinct states per beam, bit
-       for bit against the model), aperture_segment and aperture_edges, and an assertion in the
-       group that every load lands on its beam
+       for bit against the model), aperture_segment and aperture_edges; the assertion in the
+       group that every initial message lands on its own beam holds in every top-level run of
+       make test, all with the bit clear
    * - 57
      - The first tree registers hold pair sums, so clearing one removes two elements. A
        64 x 16-bit input register costs 1,024 FF against a tree limit of 189, and gating the
