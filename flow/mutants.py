@@ -45,7 +45,7 @@ def write_table(rows):
         writer.writerows(rows)
 
 
-def candidate_lines(path, operator):
+def candidate_lines(path, operator, match=None):
     pattern, fragment, _ = OPERATORS[operator]
     if not re.search(pattern, str(path)):
         return []
@@ -57,6 +57,8 @@ def candidate_lines(path, operator):
         if anchor.startswith("//") or (anchor.startswith("#") and not str(path).endswith(".lpf")):
             continue
         if re.search(r"\bassert\b|\$display|\$error|\$fatal|\$warning", anchor):
+            continue
+        if match and not re.search(match, anchor):
             continue
         if re.search(fragment, line):
             found.append((anchor, seen[anchor]))
@@ -70,11 +72,12 @@ def draw(args):
     for _ in range(args.count):
         names = [args.operator] if args.operator else sorted(OPERATORS)
         usable = [name for name in names
-                  if any(candidate_lines(Path(path), name) for path in args.files)]
+                  if any(candidate_lines(Path(path), name, args.match) for path in args.files)]
         if not usable:
             sys.exit(f"FAIL: no line in {args.files} takes operator {names}")
         operator = generator.choice(usable)
-        pool = [(path, line) for path in args.files for line in candidate_lines(Path(path), operator)]
+        pool = [(path, line) for path in args.files
+                for line in candidate_lines(Path(path), operator, args.match)]
         path, (anchor, occurrence) = generator.choice(pool)
         match = re.search(OPERATORS[operator][1], anchor)
         rows.append({
@@ -149,6 +152,7 @@ def main():
     drawing.add_argument("--count", type=int, default=1)
     drawing.add_argument("--operator", choices=sorted(OPERATORS))
     drawing.add_argument("--check", required=True)
+    drawing.add_argument("--match", help="draw only from lines that match this regular expression")
     drawing.add_argument("files", nargs="+")
     running = commands.add_parser("run")
     running.add_argument("--work", default="build/mutants")

@@ -106,7 +106,7 @@ the runs named in each row, on the working line that followed release 1.0.
 | Group and tree at or above 107 MHz out of context | met on the RTL before the release 1.0 merge | gen_group 153.6, gen_sequencer 154.5, dp_unit 175.96, partial_sum_tree 166.42 MHz (make ooc on the release 2 RTL before it was merged with release 1.0); not run again on the merged line |
 | Every release 1.0 scenario passes with the bit clear, early and minimum-spacing cases at T_INIT 96 | met in simulation | all 32 top-level runs of make test pass with the bit clear, early, phase_move, phase_move_back and arm_phase_move on the release 2 trigger rules, and every initial message asserted to land on its own beam in every run (make test on the working tree of commit 8736f20, whose RTL, tests and cases are those of this commit) |
 | Top-level scenarios with the aperture on, bit for bit against the model | open | not written (known issue 18) |
-| Planted fault in the new logic in flow/mutants.tsv | open | not added (known issue 18) |
+| Planted fault in the new logic in flow/mutants.tsv | met | M005, and-to-or on the turn-on compare of gen_group (drawn with --match over the aperture lines of the group and sequencer), killed by make test-gen in 31 s (make mutants on the tree of this row's commit) |
 | Routed closure on the same pins and clocks, I/O timing, bitstream | met on a working tree, not on a release commit | all four seeds meet every clock, hold and crossing bound, lowest clk_dp 80.15 MHz on seed 3, left ADC word clock 127.08 to 139.82 MHz; LPF unchanged from 87fcb6d; bitstream 1,488,620 bytes; io-timing of seed 1 (make seeds, bitstream and io-timing on the tree of bbe795e, whose RTL is that of ca064ff; runs/release-2-seeds) |
 | Full-length runs and make results from a clean checkout | open | not run |
 
@@ -195,8 +195,7 @@ the runs named in each row, on the working line that followed release 1.0.
     phase move with hold cycles, a dp reset mid-line, a block 3 double-bit error with the bit
     clear and set, the bit set between two events at the minimum spacing, back-to-back lines at
     the minimum spacing) are not written, so the aperture RTL has been checked at the top level
-    only with the bit clear, and in the unit testbenches and the model. No planted fault in the
-    new logic is in flow/mutants.tsv. Its routed seeds, I/O delays and bitstream come from a
+    only with the bit clear, and in the unit testbenches and the model. Its routed seeds, I/O delays and bitstream come from a
     working tree (runs/release-2-seeds); no full-length run or clean-checkout make results was
     made on it. Review rows 54 to 57
     remain open where their tests are not written.
