@@ -256,3 +256,25 @@ model passing its input through at tap 0) in 1,024 s on a shared machine. It end
 The figures at +/-0.20 ns are a little worse than the 0.057 and 0.091 ns of the run on 9e3663f,
 which came before the grid check and the DELAYF tap-0 change; the other rows are unchanged. The
 specification's ADC capture section now holds these figures.
+
+## Capture sweep on a clean checkout of 51cf8d8
+
+make capture-sweep ran on a clean checkout of commit 51cf8d8 with an empty HOME, in 340 s on four
+processes. The ADC receiver RTL, the primitive models and the capture testbench of that commit are
+those of the release 1.0 commit 87fcb6d (`git diff 87fcb6d 51cf8d8 -- rtl/adc rtl/common sim
+tb/unit/capture` is empty), so these figures stand for both releases. It ends `capture-sweep: 150
+of 150 runs, 21600 data lanes, worst 0.058 ns, frame clock lane worst 0.082 ns` and fails, as it
+must while a data lane is over 0.05 ns. The per-jitter figures below were read from the 150 run
+logs.
+
+| Jitter | Data lanes | Worst (ns) | Mean (ns) | Data lanes over 0.05 ns | Frame clock lane worst (ns) |
+|---|---|---|---|---|---|
+| none | 7,200 | 0.031 | 0.009 | 0 | 0.082 (1 of 400 over) |
+| +/-0.06 ns | 7,200 | 0.043 | 0.008 | 0 | 0.053 (2 of 400 over) |
+| +/-0.20 ns | 7,200 | 0.058 | 0.012 | 5 | 0.078 (32 of 400 over) |
+
+Against df3c8cb the data lanes at +/-0.20 ns moved from 0.060 ns (7 over) to 0.058 ns (5 over),
+and the frame clock lane from 0.102 to 0.078 ns at that jitter, while at +/-0.06 ns it went from
+0.048 to 0.053 ns. The training engine changes between the two commits (commands, sums and eye
+results taken from flops) move decisions by whole word clocks, and with jitter the ends that a
+pass sees change with them. The miss of the 0.05 ns allowance stays, by 8 ps on the data lanes.
