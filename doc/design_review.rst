@@ -317,8 +317,8 @@ them.
        pattern starts.
      - medium
      - AFE1 and AFE2 must be active within 25 us of the later bit clock. The lag is in the worst
-       sequence of the Realignment budget, 195.9 us at a 100 us skew with scan passes of 10.8
-       and 10.9 us.
+       sequence of the Realignment budget, 196.0 us at a 100 us skew with scan passes of 10.9
+       us (row 59).
      - test-adc (test worst, 195.2 us, and 205.2 us with a planted 10 us of further lag)
    * - 32
      - LATENCY 600, 400-sample lines, an accepted off-grid trigger 100 cycles into the arm of
@@ -573,3 +573,59 @@ fault, on condition that the enable bit travels in the tap pipeline.
      - The enable bit clears the interpolator output register through its synchronous reset and
        travels beside the fraction (24 FF per interpolator unit). The tree is unchanged.
      - open: tb_top scenarios aperture_pair, aperture_phase_move and aperture_dp_reset
+
+Review of the Late Release 1.0 Changes
+======================================
+
+The changes made after the second review round of release 1.0 were reviewed against the
+requirements and the specification: the front-end strobe drop and its guard, the mem reset loss
+limit with the catch-up time, the shifted grid of alternate scan passes, the per-side divider
+control flops and the early sweep strobe, the training commands and sums taken from flops, the
+registered SDRAM read request and refresh age flags, the split link spacing checks, the eye
+result write stage, the per-lane delay copies and the host shift register without clear. Each
+change was traced through resets in any order, clock stops, phase moves and counter wrap, and
+each registered decision against every reader. The mem loss limit (6,180 cycles), the refresh
+bounds (780 and 263 cycles), the copies and the registered decisions were found consistent. Two
+questions stay open: no DELAYF figure bounds the release of LOADN against MOVE on the same word
+clock edge, which the set path has always done, and the 563 word clocks of eye set, alignment
+and verification were added up from the state lengths and not measured alone.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 8 30 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 58
+     - drop_guard compares the trigger slot with the dropped index in 16 bits. A trigger 32,768
+       or more slots (1.64 ms) after a drop reads as earlier, so every line triggered in the
+       following 32,768 slots is sent invalid, for example after a phase move that drops a
+       strobe while the host holds enable low for a table load.
+     - medium
+     - The guard also ends 32,768 dp cycles (8,192 slots) after the last drop. A line triggered
+       at or before the drop ends within LATENCY + 2,048 slots, and inside that time the 16-bit
+       compare cannot wrap. The dp vector model follows the same rule.
+     - test-dp-guard (lines 32,768, 40,000 and 65,535 slots after the drop and the first cycle
+       after the limit failed before the fix), test-dp, test-dp-moves
+   * - 59
+     - The realignment budget gave 1,301 and 1,305 word clocks per scan pass, while loading,
+       evaluating the last lane and deciding take 31 word clocks, not 29, so a pass is 1,303
+       and a shifted pass 1,307. The worst sequence is 96.0 us after the second return, not
+       95.9 us, and the AFE lag limit 29.0 us.
+     - low
+     - The budget, the skew margin (4.0 us) and the lag limit are recomputed. The RTL is
+       unchanged, and the ADC testbench worst case (195.3 us) already ran the real pass length.
+     - test-adc-pass (two passes on each grid against 1,303 and 1,307, failed against 1,301),
+       test-adc (test worst)
+   * - 60
+     - A lane that settles in pass 2 keeps a crossing tap on the shifted grid. If another lane
+       needs pass 3 and the first lane then fails verification, its rescan runs on the unshifted
+       grid, the crossing tap is never sampled, and the run holding the previous centre gets no
+       margin. The choice is between two runs one bit apart, and the verification judges it.
+     - low
+     - None in this release. The exception is stated in Eye choice of the specification.
+     - open: no testbench drives this lane sequence; found by reading the RTL
+

@@ -302,7 +302,10 @@ two centres come from the two grids, so the mean has a resolution of two taps wh
 alone has four. A lane that shows no eye in two passes in a row is settled as well and fails in
 verification, as does a lane whose last pass showed no eye. Lanes that are not settled are scanned
 again, up to four passes in a round (MAX_PASSES). The lanes that fail verification are scanned
-again in a round of one pass and set to the centre of that pass. The settings and their basis are
+again in a round of one pass and set to the centre of that pass. The crossing tap that marks the
+previous centre is kept on the grid of the pass after the lane's last evaluation, so a rescan on
+the other grid, which follows when an odd number of passes ran after the lane settled, gives no
+run the margin. The settings and their basis are
 listed below.
 
 =============== ================== ===============================================================
@@ -430,8 +433,11 @@ loses a sample. The dropped sample has an index before the trigger slot, which t
 trigger never reads, and its words keep the samples 2,048 indices older. A line triggered
 before the drop can still read them, so every front end reports the drop and drop_guard marks
 every tap that leaves the generators after it invalid, up to the first tap of a line whose
-trigger slot lies after the dropped index. The frames of those taps carry the invalid flag with
-beam data 0. A line triggered at or after the move loses no frame. The last write of a sample ends at most 11 dp edges after its
+trigger slot lies after the dropped index, and for at most 32,768 dp cycles (8,192 slots) after
+the last drop. A line triggered at or before the drop has left the generators by then, because
+it ends within LATENCY + 2,048 slots (at most 6,143), and the limit keeps the 16-bit compare of
+trigger slot and dropped index from wrapping when the next trigger comes 32,768 slots or more
+after the drop. The frames of those taps carry the invalid flag with beam data 0. A line triggered at or after the move loses no frame. The last write of a sample ends at most 11 dp edges after its
 sample_valid, and a read of a delay-line word lags its write by at least MIN_AGE = 10 dp cycles,
 which is 3 samples when rounded up. The tap read takes TAP_LATENCY = 17 dp cycles from the tap
 address to the interpolated value.
@@ -1365,9 +1371,9 @@ Host FIFO depth             512 entries      bound 300 for two back-to-back fetc
                             (RTL)            measured (sim)
 SPI read dummy cycles       8 SCK            round trip of 6 dp cycles (RTL) and 6.7 ns routed
                                              is 82 ns, needs 5 at 50 MHz, about 78 ns of margin
-Realignment time            200 us           worst sequence 95.9 us after the second clock
+Realignment time            200 us           worst sequence 96.0 us after the second clock
                                              returns, see below
-Side return skew            100 us           200 us - 95.9 us, margin 4.1 us
+Side return skew            100 us           200 us - 96.0 us, margin 4.0 us
 AFE lag behind the later    25 us            hidden behind the command words up to 24.9 us
 bit clock (AFE1, AFE2)                       (RTL), 0.1 us in the worst sequence
 Lane skew tolerance         +/-9 bits        word alignment range against the side's FCLK
@@ -1404,30 +1410,30 @@ Divider synchronization and relock       4 x 9 + 34 dp cycles     0.9 us    0.9 
 16 command words and pattern on          17 x 1.29 us (RTL)       21.9 us   21.9 us
 AFE1 and AFE2 lag beyond the above       25 us - 24.9 us          0         0.1 us
 Activity on every lane                   101 frames (RTL)         5.1 us    5.1 us
-Tap scan, 10.8 and 10.9 us per pass      2 passes, 4 passes       21.7 us   43.4 us
+Tap scan, 10.9 us per pass               2 passes, 4 passes       21.8 us   43.5 us
                                          (RTL)
 Eye set, word alignment, verification    563 word clocks (RTL)    4.7 us    4.7 us
-Rescan of the failed lanes               one pass (RTL)           0         10.8 us
+Rescan of the failed lanes               one pass (RTL)           0         10.9 us
 Second eye set, alignment, verification  563 word clocks (RTL)    0         4.7 us
 Pattern off and drain                    1.29 us + 65 dp cycles   2.1 us    2.1 us
                                          (RTL)
-Total after the second return                                     58.5 us   95.9 us
+Total after the second return                                     58.5 us   96.0 us
 ======================================== ======================== ========= =========
 
-A scan pass takes 1,301 word clocks (8.33 ns each): 32 taps of 8 word clocks to settle and 24 to
-observe, 31 moves of 8 word clocks, and 29 to load the taps, evaluate the last lane and decide. A
-shifted pass of `Eye choice`_ takes four word clocks more (1,305). The word domains are reset at
+A scan pass takes 1,303 word clocks (8.33 ns each): 32 taps of 8 word clocks to settle and 24 to
+observe, 31 moves of 8 word clocks, and 31 to load the taps (3), evaluate the last lane (27) and
+decide (1). A shifted pass of `Eye choice`_ takes four word clocks more (1,307). The word domains are reset at
 every wake, so its passes start unshifted, and the four passes of the worst column hold two shifted
 ones while the rescan after them is unshifted. The eye set and word alignment take 292 word clocks
 to move the taps to their centres, up to 33 to find the frame clock rotation, up to 150 for the
 sweep of 24 rotations, up to 31 to refill the word path and up to 57 to verify eight frames and
 report.
 
-With the largest allowed skew of 100 us the worst case ends at 195.9 us, inside the 200 us of the
+With the largest allowed skew of 100 us the worst case ends at 196.0 us, inside the 200 us of the
 requirement. AFE1 and AFE2 must be active within 25 us of the later bit clock. Up to 24.9 us of
 that lag passes while the later return is detected and the command words are sent, and each
 further microsecond adds one to the wake. With every other item at its worst, a lag above
-29.1 us or a second failed verification takes the wake past 200 us. The 150 us design target
+29.0 us or a second failed verification takes the wake past 200 us. The 150 us design target
 holds up to a skew of about 54 us in the worst case.
 
 The delay from a bit clock return at the pins to the clock monitor in dp, and on to the count
@@ -1512,7 +1518,7 @@ Item                                      ns
 Bit period at 480 Mb/s                    2.083
 AFE output jitter and duty-cycle error    0.40 (A)
 IDDRX2F setup and hold window             0.30 (A)
-Trained point from the eye centre         0.060
+Trained point from the eye centre         0.058
 Drift between training and next wake      0.20 (A)
 Remaining eye margin                      1.07
 ========================================= ==========
@@ -1527,7 +1533,8 @@ bit in 29 ps steps. A lane's error is its tap delay against the nearest delay th
 centre of its bit on a bit clock edge. The IDDRX2F model returns a random bit when D changes
 within 0.15 ns of the edge, the 0.30 ns window above, and the data edges carry uniform jitter.
 make capture-sweep trains each jitter with 50 seeds (outside CI, about 6 minutes), with the
-results of commit df3c8cb listed below. make test-capture (CI) runs seed 1 with no jitter and with 0.06 ns, seed 43
+results of a clean checkout of commit 51cf8d8 listed below, whose receiver RTL and capture
+testbench are those of release 1.0. make test-capture (CI) runs seed 1 with no jitter and with 0.06 ns, seed 43
 with 0.20 ns as a known miss, and a lane that is 0.1 ns later than the checker is told, which
 must fail. Every run also checks at each observed tap that the DELAYF of every scanned lane holds
 the receiver's tap on the grid of its pass.
@@ -1538,17 +1545,18 @@ Data jitter     Data lanes   Worst (ns)  Mean (ns)   Over 0.05 ns Frame clock la
 =============== ============ =========== =========== ============ =================
 none            7,200        0.031       0.009       0            0.082 (1 of 400
                                                                   over 0.05)
-+/-0.06 ns      7,200        0.043       0.008       0            0.048
-+/-0.20 ns      7,200        0.060       0.012       7            0.102 (39 of 400
++/-0.06 ns      7,200        0.043       0.008       0            0.053 (2 of 400
+                                                                  over 0.05)
++/-0.20 ns      7,200        0.058       0.012       5            0.078 (32 of 400
                                                                   over 0.05)
 =============== ============ =========== =========== ============ =================
 
 Each end of a run is known to one scan step of four taps, so the centre of one pass can lie up to
 two taps (0.05 ns) from the eye centre before jitter is counted. The two grids of `Eye choice`_
 place the ends of the second pass half a step from those of the first, and their mean is within one
-tap. At +/-0.20 ns, jitter moves the ends that each pass sees, the two grids cancel less, and seven
-of the 7,200 data lane trainings ended more than 0.05 ns, up to 0.060 ns, from their centres, so
-the allowance is missed by 10 ps. The frame clock lane changes twice a frame, against fourteen times on a data lane,
+tap. At +/-0.20 ns, jitter moves the ends that each pass sees, the two grids cancel less, and five
+of the 7,200 data lane trainings ended more than 0.05 ns, up to 0.058 ns, from their centres, so
+the allowance is missed by 8 ps. The frame clock lane changes twice a frame, against fourteen times on a data lane,
 so jitter hides more of the ends of its gaps and its point scatters further. Without jitter, its
 worst point came from a pass whose run ended on the last tap, and whose centre was therefore taken
 from a gap of one bad tap. That lane is read only during training, where eight frames of it are
@@ -2004,6 +2012,6 @@ The items below are not yet settled.
 * The centre of a run cut by the tap range is placed 42 taps from the middle of its gap, half a
   bit at the assumed 25 ps tap. A tap of another size moves those centres by the difference
   between 42 taps and half a bit, and no tap calibration is made.
-* At +/-0.20 ns of data jitter a data lane was trained up to 0.060 ns and the frame clock lane
-  up to 0.102 ns from the eye centre, against the 0.05 ns allowance of `ADC capture`_. Without
+* At +/-0.20 ns of data jitter a data lane was trained up to 0.058 ns and the frame clock lane
+  up to 0.078 ns from the eye centre, against the 0.05 ns allowance of `ADC capture`_. Without
   jitter the frame clock lane was trained up to 0.082 ns from its centre.

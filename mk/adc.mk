@@ -21,9 +21,9 @@ ADC_TBSRC  := $(ADC_TB)/adc_afe_stub.sv $(ADC_TB)/tb_adc.sv
 ADC_EYESRC := rtl/adc/adc_lane.sv rtl/adc/adc_rx.sv $(ADC_TB)/tb_adc_eye.sv
 
 LINT_TARGETS += lint-adc
-UNIT_TESTS   += test-adc
+UNIT_TESTS   += test-adc test-adc-pass
 
-.PHONY: lint-adc test-adc ooc-adc area-adc
+.PHONY: lint-adc test-adc test-adc-pass ooc-adc area-adc
 
 # ---------------------------------------------------------------- lint
 lint-adc:
@@ -36,6 +36,22 @@ lint-adc:
 	verilator --lint-only -Wall --timing --timescale 1ns/1ps --top-module tb_adc_eye \
 	  -Wno-BLKSEQ -Wno-INITIALDLY -Wno-PROCASSINIT -Wno-UNUSEDSIGNAL \
 	  $(ADC_VLT) $(RTL_PKG) $(ADC_COMMON) $(ADC_EYESRC)
+
+# ---------------------------------------------------------------- scan pass length
+# Two passes on each grid against the figures of the realignment budget, and one
+# planted wrong figure that must fail.
+ADC_PASS := $(ADC_BUILD)/pass
+
+test-adc-pass:
+	@mkdir -p $(ADC_PASS)
+	verilator --binary --timing --assert --timescale 1ns/1ps -Wall -Wno-BLKSEQ -Wno-PINCONNECTEMPTY \
+	  --top-module tb_scan_pass -Mdir $(ADC_PASS)/obj -o tb_scan_pass $(ADC_VLT) $(RTL_PKG) $(ADC_COMMON) \
+	  rtl/adc/adc_lane.sv rtl/adc/adc_rx.sv $(ADC_TB)/tb_scan_pass.sv > $(ADC_PASS)/build.log 2>&1 \
+	  || { grep %Error $(ADC_PASS)/build.log; exit 1; }
+	set -o pipefail; $(ADC_PASS)/obj/tb_scan_pass | tee $(ADC_PASS)/run.log
+	grep -q '^tb_scan_pass: 2 unshifted and 2 shifted passes, 0 failed$$' $(ADC_PASS)/run.log
+	$(ADC_PASS)/obj/tb_scan_pass +plant_expect > $(ADC_PASS)/plant.log
+	grep -q '^tb_scan_pass: 2 unshifted and 2 shifted passes, 2 failed$$' $(ADC_PASS)/plant.log
 
 # ---------------------------------------------------------------- unit tests
 # Three builds: the full one, a fast one for the phase sweep (coarser tap

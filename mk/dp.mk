@@ -14,9 +14,9 @@ DP_RTL   := rtl/dp/dp_pkg.sv \
             rtl/dp/datapath_top.sv
 
 LINT_TARGETS += lint-dp
-UNIT_TESTS   += test-dp test-dp-model test-dp-moves test-probe-dp
+UNIT_TESTS   += test-dp test-dp-model test-dp-moves test-dp-guard test-probe-dp
 
-.PHONY: lint-dp test-dp test-dp-model test-dp-moves synth-dp ooc-dp
+.PHONY: lint-dp test-dp test-dp-model test-dp-moves test-dp-guard synth-dp ooc-dp
 
 # ---------------------------------------------------------------- lint
 lint-dp:
@@ -64,6 +64,20 @@ test-dp-moves:
 	  rtl/dp/drop_guard.sv $(DP_TB)/tb_frontend_moves.sv > $(DP_MOVES)/build.log 2>&1 || { grep %Error $(DP_MOVES)/build.log; exit 1; }
 	set -o pipefail; $(DP_MOVES)/obj/tb_frontend_moves | tee $(DP_MOVES)/run.log
 	grep -q '^tb_frontend_moves: 12 runs, 0 failed$$' $(DP_MOVES)/run.log
+
+# The guard over gaps of up to 65,535 slots after a drop, and one planted wrong
+# expectation that must fail.
+DP_GUARD := $(DP_BUILD)/guard
+
+test-dp-guard:
+	@mkdir -p $(DP_GUARD)
+	verilator --binary --timing --assert --timescale 1ns/1ps -Wall --top-module tb_drop_guard \
+	  -Mdir $(DP_GUARD)/obj -o tb_drop_guard $(DP_VLT) $(RTL_PKG) rtl/dp/drop_guard.sv \
+	  $(DP_TB)/tb_drop_guard.sv > $(DP_GUARD)/build.log 2>&1 || { grep %Error $(DP_GUARD)/build.log; exit 1; }
+	set -o pipefail; $(DP_GUARD)/obj/tb_drop_guard | tee $(DP_GUARD)/run.log
+	grep -q '^tb_drop_guard: 14 passed, 0 failed$$' $(DP_GUARD)/run.log
+	$(DP_GUARD)/obj/tb_drop_guard +plant_expect > $(DP_GUARD)/plant.log
+	grep -q '^tb_drop_guard: 13 passed, 1 failed$$' $(DP_GUARD)/plant.log
 
 # ---------------------------------------------------------------- synthesis and OOC timing
 DP_OOC  := $(DP_BUILD)/ooc

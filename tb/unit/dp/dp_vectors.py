@@ -17,6 +17,8 @@ import re
 
 ELEMENTS = 64
 LINE_DEPTH = 2048
+# drop_guard ends 32,768 dp cycles (8,192 slots) after the last drop
+GUARD_AGE_LIMIT = (1 << 15) - 1
 
 
 # ---------------------------------------------------------------- pipeline figures under test
@@ -141,6 +143,7 @@ class Bench:
         self.dropped = {}
         self.guard_stale = False
         self.guard_index = 0
+        self.guard_age = 0
         self.kept_totals = {}
         # share of elements outside the aperture, drawn from a stream of its own so that the
         # other stimulus does not change with it
@@ -333,19 +336,25 @@ class Bench:
         # tap of a line whose trigger slot lies after the dropped index
         line_after = (tag & TAG_VALID and tag & TAG_FIRST
                       and 0 < ((tag & 0xFFFF) - self.guard_index) % 65536 < 32768)
+        stale_before = self.guard_stale
         if self.guard_stale and line_after:
             self.coverage["first tap of a later line"] += 1
         if self.guard_stale and not line_after:
             if tag & TAG_VALID and not tag & TAG_INVALID:
                 self.coverage["tap invalid after dropped strobe"] += 1
             tag |= TAG_INVALID
+        expired = self.guard_age == GUARD_AGE_LIMIT
         if reset:
             self.guard_stale = False
         elif dropped_index is not None:
             self.guard_stale = True
             self.guard_index = dropped_index
-        elif line_after:
+        elif line_after or expired:
             self.guard_stale = False
+        if reset or dropped_index is not None:
+            self.guard_age = 0
+        elif stale_before:
+            self.guard_age = (self.guard_age + 1) % (GUARD_AGE_LIMIT + 1)
         self.tags.append(tag)
         self.shifts.append(self.shift)
         fields["shift"] = self.shift

@@ -58,9 +58,10 @@ folder and an empty HOME (runs/release-1.0), and the figures below come from tha
 table names another. Its test stage stopped at a missing pytest on the freshly replaced machine;
 with pytest installed, the test and ooc stages ran again in the same checkout and passed, and the
 figure report then passed every stage. Two release runs are not stages of make results and ran
-on their own, each on a clean checkout of commit df3c8cb: the capture sweep and the whole-table
-load. The ADC training engine changed after df3c8cb, so the capture figures are not those of the
-release commit (known issue 2).
+on their own: the capture sweep, on a clean checkout of commit 51cf8d8, whose ADC receiver RTL and
+capture testbench are those of the release commit, and the whole-table load, on a clean checkout
+of commit df3c8cb. The design changed after df3c8cb, so the load figures are not those of the
+release commit (known issue 16).
 
 ### Release 1.0
 
@@ -71,8 +72,8 @@ release commit (known issue 2).
 | RTL matches the model bit for bit | met | all 31 top-level runs pass with every frame compared (make test on 87fcb6d) |
 | Two modules with different lane skews show equal latency | met in simulation | two_modules, frames of both modules in the same link slot |
 | Latency identical across resets and retraining | met in simulation | link_reset, dp_reset, link_lock, mem_reset, adc_reset, sys_lock, reset_n, table_lost_during_load and cs_cut pass |
-| Realignment within 200 us after AFE standby | met in simulation | worst sequence 195.9 us derived from the RTL constants (100 us side skew, AFE1 and AFE2 25 us late, four scan passes, one failed verification and its rescan), 195.3 us in the ADC testbench, whose planted 10 us of extra lag fails at 205.3 us; 41.5 us with both sides together, 141.6 us at a 100 us skew; WAKE_TIME never reads below the time at the pins (make test, test-adc) |
-| Trained sampling point within 0.05 ns of the eye centre | not met at +/-0.20 ns jitter | 0.031 ns without jitter, 0.043 ns at +/-0.06 ns, 0.060 ns at +/-0.20 ns (7 of 7,200 data lane trainings over); frame clock lane up to 0.102 ns (make capture-sweep on df3c8cb; known issue 2) |
+| Realignment within 200 us after AFE standby | met in simulation | worst sequence 196.0 us derived from the RTL constants (100 us side skew, AFE1 and AFE2 25 us late, four scan passes, one failed verification and its rescan), 195.3 us in the ADC testbench, whose planted 10 us of extra lag fails at 205.3 us; 41.5 us with both sides together, 141.6 us at a 100 us skew; WAKE_TIME never reads below the time at the pins (make test, test-adc) |
+| Trained sampling point within 0.05 ns of the eye centre | not met at +/-0.20 ns jitter | 0.031 ns without jitter, 0.043 ns at +/-0.06 ns, 0.058 ns at +/-0.20 ns (5 of 7,200 data lane trainings over); frame clock lane up to 0.082 ns (make capture-sweep on a clean checkout of 51cf8d8, whose receiver is that of 87fcb6d; runs/capture-centre; known issue 2) |
 | 1,024-event scan loads in under a second | met in simulation | 1,048,576 table words in 0.361 s at 2.906 Mword/s, 0 dropped, 1,769 fetches during 1,768 lines, longest refresh gap 7.80 us, 7,578,879 checks passed with the AFEs in standby after the case lines (make test-top-load on a clean checkout of commit df3c8cb, 5,140 s; runs/table-load) |
 | Link frames never cut, slot grid found within a bound | met in simulation except RESET_N and a stopped link clock | every frame on the wire judged whole and on the grid in all 31 runs; first frame at most 1,073.3 ns after a phase move's TRIG edge, 1,042.5 ns after a link release, derived from the RTL and swept in test-link (known issue 8) |
 | Drifting clocks, stalls, errors and phase moves in the top-level testbench | met in simulation | drift_within, drift_alarm, host_irregular, host_slow, link_phase, link_phase_late, fifo_full, early, lane_error, phase_move, phase_move_back, arm_phase_move and saturation_hold pass |
@@ -120,10 +121,9 @@ the runs named in each row, on the working line that followed release 1.0.
    the lane delay copies of the release commit cleared them on these four seeds, and a detour of
    that kind can come back on another placement.
 2. The trained sampling point misses the 0.05 ns allowance of the ADC capture budget at the
-   budget's +/-0.20 ns of data jitter: make capture-sweep on commit df3c8cb, which was not run again
-   on the release commit after the training engine changes, gave up to 0.060 ns
-   on a data lane (7 of 7,200 trainings over 0.05 ns) and up to 0.102 ns on the frame clock lane
-   (39 of 400), while without jitter and at +/-0.06 ns every data lane is within 0.031 and
+   budget's +/-0.20 ns of data jitter: make capture-sweep on a clean checkout of commit 51cf8d8,
+   whose ADC receiver RTL is that of both releases, gave up to 0.058 ns on a data lane (5 of
+   7,200 trainings over 0.05 ns) and up to 0.078 ns on the frame clock lane (32 of 400), while without jitter and at +/-0.06 ns every data lane is within 0.031 and
    0.043 ns. Jitter moves the ends of a run that a pass of 24 observed word clocks sees, and the
    frame clock lane has only two edges per frame. The remaining eye margin stays positive
    (specification, ADC capture). The capture-sweep target fails as it should, and the seed-43
@@ -131,7 +131,7 @@ the runs named in each row, on the working line that followed release 1.0.
 3. The cut-run centre uses 42 taps as half a bit, which rests on the assumed 25 ps DELAYF tap;
    no tap calibration is made, and the DELAYF tap size could not be read from the vendor's
    documentation here. The allowed lag of AFE1 and AFE2 behind the later bit clock (25 us, limit
-   29.2 us) is a requirement on the AFEs and the board that no datasheet confirms.
+   29.0 us) is a requirement on the AFEs and the board that no datasheet confirms.
 4. The ADC receivers use 3,046 LUT sites per side against 1,600 estimated, because their
    training engines hold per-lane records, eyes and crossings; the host port uses 2,216
    against 1,800, because the 64 gains and 16 AFE command words are registers read through one
@@ -183,13 +183,18 @@ the runs named in each row, on the working line that followed release 1.0.
 16. The whole-table load (make test-top-load) puts the AFEs in standby once the case lines are
     over, so the lines during the load are checked on sync, kind and event only; its figures
     come from its own run, not from make results (see the release table).
-17. The later changes of this release had two rounds of design review (rows 42 to 53 of the
-    review table); the changes made in answer to the second round (the drop guard, the mem reset
-    loss limit, the shifted scan grid) and the timing fixes of the release (one divider control flop
-    per side, the early sweep strobe, the training engine commands, the registered verdict sums,
-    the eye result write stage, the lane delay copies, the host shift register without clear,
-    the registered SDRAM read request and refresh age limits, the split link spacing checks)
-    have not had a review of their own; they ran through make test and make results.
+17. The late changes of release 1.0 (the drop guard, the mem reset loss limit, the shifted scan
+    grid, the per-side divider control flops, the early sweep strobe, the training engine
+    commands and sums, the eye result write stage, the lane delay copies, the host shift
+    register without clear, the registered SDRAM read request and refresh age flags, the split
+    link spacing checks) had a review of their own (rows 58 to 60 of the review table). It
+    found a 16-bit wrap in the drop guard, fixed with an 8,192-slot limit and test-dp-guard, and
+    a scan pass two word clocks longer than the realignment budget said, now 196.0 us in the
+    worst sequence with test-adc-pass. Row 60 is not fixed: after a rescan on the other scan
+    grid the previous centre gets no run margin (stated in Eye choice of the specification),
+    and no testbench drives that lane sequence. The review left open whether the DELAYF allows
+    LOADN to be released on the edge that raises MOVE, and the 563 word clocks of eye set,
+    alignment and verification were not measured alone.
 18. Release 2 is not made. The ten top-level scenarios with the aperture on (elements turning on
     mid-line and at a segment boundary, turn-on at sample 0 and never, a tree pair half on, a
     phase move with hold cycles, a dp reset mid-line, a block 3 double-bit error with the bit
