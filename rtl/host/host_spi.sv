@@ -82,7 +82,9 @@ module host_spi (
   end
 
   // ---------------------------------------------------------------- held requests
-  // These survive CS_N high: dp reads them after the toggle has crossed.
+  // These survive CS_N high: dp reads them after the toggle has crossed. They are
+  // not gated by clear, which would put CS_N on the enable of every held bit. While
+  // clear is high, edges and opcode are held at 0, so no condition below can be true.
   always_ff @(posedge sck or posedge rst_cfg) begin
     if (rst_cfg) begin
       write_toggle        <= 1'b0;
@@ -95,7 +97,7 @@ module host_spi (
       write_data          <= '0;
       read_address        <= '0;
       stream_data         <= '0;
-    end else if (!clear) begin
+    end else begin
       if (next_edge == 5'd2 && {shift[3:0], io_i} == OP_STATUS) begin
         read_status <= 1'b1;
         read_toggle <= ~read_toggle;
