@@ -113,13 +113,13 @@ the runs named in each row, on the working line that followed release 1.0.
 
 ## Known issues
 
-1. Seed 3 of the release commit misses the crossing host_cs_n pin -> sck (8.46 ns against 8.00):
-   CS_N reaches the enable of host.spi.stream_data through the asynchronously set first_word flop
-   and one LUT. Seeds 1, 2 and 4 meet every check, so the seeds rule holds, but this path was
-   not shortened. On the runs before, each seed found another enable of the left side's training
-   engine (runs/pnr-training-commands); the registered commands, the eye result write stage and
-   the lane delay copies of the release commit cleared them on these four seeds, and a detour of
-   that kind can come back on another placement.
+1. Seed 3 of release 1.0 misses the crossing host_cs_n pin -> sck (8.46 ns against 8.00),
+   because CS_N gated the enable of every held request bit of the host port. Seeds 1, 2 and 4
+   meet every check, so the seeds rule holds for release 1.0. After release 1.0 the gate was
+   dropped, as edges and opcode held at 0 make it redundant, and seed 3 then met the crossing
+   at 5.35 ns (runs/host-cs-enable). Detours of the left side's training engine enables were
+   cleared on four seeds of release 1.0 (runs/pnr-training-commands), and one of that kind can
+   come back on another placement.
 2. The trained sampling point misses the 0.05 ns allowance of the ADC capture budget at the
    budget's +/-0.20 ns of data jitter: make capture-sweep on a clean checkout of commit 51cf8d8,
    whose ADC receiver RTL is that of both releases, gave up to 0.058 ns on a data lane (5 of
