@@ -13,7 +13,8 @@ sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
 from bfmodel import frame, law, module, record, scan  # noqa: E402
 from bfmodel.fit import Fitter  # noqa: E402
-from bfmodel.fixed import LINE_DEPTH  # noqa: E402
+from bfmodel.datapath import gain_trim  # noqa: E402
+from bfmodel.fixed import LINE_DEPTH, T_INIT  # noqa: E402
 from bfmodel.generator import delays, tap, unwrap_tap  # noqa: E402
 
 DEFAULT_LATENCY = 128
@@ -167,6 +168,112 @@ CASES = {
         "shift": 2,
         "read_rows_only": True,
     },
+    "aperture_lines": {
+        "summary": "The dynamic receive aperture is on from ENABLE. Every turn-on sample comes from the turn-on law "
+                   "at F-number 1.0, which puts most of them inside these short lines, and the overrides listed "
+                   "below place single elements and beams at sample 0, at a segment boundary and one sample either "
+                   "side of it, at the last sample, at the line length and at 2,048 and above. Elements 12 and 13 "
+                   "of beam 3, a pair of the first tree level, are on and off over samples 20 to 199 of event 0, "
+                   "and elements 14 and 15 of beam 2 over the whole line. Triggers 1 and 3 come exactly at the "
+                   "minimum spacing, and trigger 4 one sample before it, which is rejected.",
+        "records": [44, 45, 46, 47],
+        "lengths": [256, 192, 256, 128],
+        "spacing": [352, 1700, 352, 223],
+        "seed": 21,
+        "shift": 1,
+        "aperture": True,
+        "turn_on_f_number": 1.0,
+        # (event, element, beam, turn-on sample, condition)
+        "turn_on": [
+            (0, 0, 0, 0, "sample 0"), (0, 0, 1, 0, "sample 0"), (0, 0, 2, 0, "sample 0"), (0, 0, 3, 0, "sample 0"),
+            (0, 1, 0, 1, "sample 1"),
+            (0, 8, 1, 96, "segment boundary"), (0, 9, 1, 95, "before a boundary"),
+            (0, 10, 1, 97, "after a boundary"), (0, 11, 2, 224, "segment boundary"),
+            (0, 2, 0, 255, "last sample"), (0, 3, 0, 256, "line length"), (0, 4, 0, 2048, "2,048"),
+            (0, 6, 0, 0xFFFF, "0xFFFF"), (0, 7, 0, 0x1005, "0x1005"),
+            (0, 12, 3, 20, "pair, on first"), (0, 13, 3, 200, "pair, on last"),
+            (0, 14, 2, 0, "pair, on"), (0, 15, 2, 0xFFFF, "pair, never"),
+            (1, 16, 0, 64, "segment boundary"), (1, 17, 1, 0, "sample 0"), (1, 18, 2, 192, "line length"),
+            (1, 19, 3, 0x0800, "2,048"),
+            (2, 20, 0, 128, "segment boundary"), (2, 21, 1, 1, "sample 1"), (2, 22, 2, 0x8000, "0x8000"),
+            (2, 24, 3, 100, "pair, on first"), (2, 25, 3, 101, "pair, on last"),
+            (3, 26, 0, 32, "segment boundary"), (3, 27, 1, 127, "last sample"), (3, 28, 2, 0, "sample 0"),
+        ],
+        "claims": ["midline", "zero", "segment", "never", "pair", "back_to_back"],
+    },
+    "aperture_phase_move": {
+        "summary": "The aperture is on. From trigger 1 on, TRIG reaches the module one dp cycle early. Trigger 1 comes "
+                   "while line 0 is at sample 120 in the generators and is rejected, but it moves the slot phase, and "
+                   "the rings hold for the skipped cycles. Twelve elements of line 0 turn on within three samples of "
+                   "the hold, on every beam. Their frames on the link around the move fall in the grid search, so "
+                   "each of them is judged by the frames from link slot t + 24 of the move on, which differ when "
+                   "the element stays off. Triggers 2 and 3 form lines on the moved phase, the second at the minimum "
+                   "spacing. The arrival tick moves from 0 to 1, next to DECISION_EDGE 2, so the capture alarm is set.",
+        "records": [48, 49, 50, 51],
+        "lengths": [256, 64, 256, 192],
+        "spacing": [232, 1800, 352],
+        "seed": 22,
+        "shift": 1,
+        "trig_skew": [(1, -1), (2, -1), (3, -1)],
+        "aperture": True,
+        "turn_on_f_number": 1.0,
+        # (element, beam, samples after the one in progress at the phase move)
+        "hold_turn_on": [(30, 0, -3), (31, 1, -2), (32, 2, -1), (33, 3, -1), (34, 0, 0), (35, 1, 0), (36, 2, 0),
+                         (37, 3, 0), (38, 0, 1), (39, 1, 1), (40, 2, 2), (41, 3, 3)],
+        "claims": ["midline", "hold", "back_to_back"],
+    },
+    "aperture_dp_reset": {
+        "summary": "The aperture is on. A dp reset comes while line 0 is at sample 128 in the generators, where some "
+                   "of its elements are on and others still off. The lines of triggers 1 and 2 after the reset start "
+                   "at event 0 and run with the aperture, which CONTROL keeps through the reset, and their frames are "
+                   "bit exact, so no element keeps the enable of the cut line. Trigger 2 comes at the minimum spacing.",
+        "records": [52, 53],
+        "lengths": [256, 256],
+        "spacing": [3400, 352],
+        "seed": 23,
+        "shift": 1,
+        "aperture": True,
+        "turn_on_f_number": 1.0,
+        # (trigger, line sample in the generators)
+        "dp_reset": (0, 128),
+        "claims": ["midline", "dp_reset", "back_to_back"],
+    },
+    "aperture_block3": {
+        "summary": "Block 3 words with bit errors. Line 0 runs with the aperture and a corrected error in the turn-on "
+                   "sample of element 20, beam 1, which must be used with its correction. Line 1 runs with the "
+                   "aperture and an uncorrectable block 3 word, so the whole line is invalid and LAST_BAD_EVENT reads "
+                   "1. APERTURE_ENABLE is cleared during line 1, so line 2 runs without the aperture. Its event holds "
+                   "an uncorrectable block 3 word too, which is counted and sets STATUS ecc_uncorrectable, while "
+                   "the line stays valid and LAST_BAD_EVENT keeps 1. The counters, LAST_BAD_EVENT and the ECC bits "
+                   "of STATUS are read during every line (config key ecc_check), and the ECC bits are cleared after "
+                   "each read.",
+        "records": [54, 55, 56, 57, 58],
+        "lengths": [256, 256, 256, 256, 128],
+        "spacing": [1300, 1300, 1300],
+        "seed": 24,
+        "shift": 1,
+        "aperture": True,
+        "aperture_writes": [(1, False)],
+        "turn_on_f_number": 1.0,
+        "errors": [(0, 3 * 64 + 20, (16 + 3,)), (1, 3 * 64 + 9, (3, 30)), (2, 3 * 64 + 33, (5, 50))],
+        "ecc_checks": True,
+        "claims": ["midline", "block3"],
+    },
+    "aperture_enable_switch": {
+        "summary": "APERTURE_ENABLE is written during lines 0, 1 and 2 in the generators, after the initial load of "
+                   "their own event and before that of the next (config key aperture_write). Line 0 runs without the "
+                   "aperture, line 1 at the minimum spacing with it, line 2 without it again, and line 3 at the "
+                   "minimum spacing with it. Every line's frames differ from those of the other mode.",
+        "records": [60, 61, 62, 63],
+        "lengths": [128, 128, 128, 128],
+        "spacing": [224, 1600, 224],
+        "seed": 25,
+        "shift": 1,
+        "aperture": False,
+        "aperture_writes": [(0, True), (1, False), (2, True)],
+        "turn_on_f_number": 0.6,
+        "claims": ["midline", "switch"],
+    },
 }
 
 
@@ -227,11 +334,19 @@ def build_case(name, spec, out_dir, command):
     rng = np.random.default_rng(spec["seed"])
     events = case_events(spec, probe, sector)
     seg_start = case_seg_start(spec)
+    latency = spec.get("latency", DEFAULT_LATENCY)
+
+    # triggers, with event 0 used a second time after the event counter wraps
+    triggers = [FIRST_TRIGGER]
+    for gap in spec["spacing"]:
+        triggers.append(triggers[-1] + gap)
+    trigger_events = case_trigger_events(spec, triggers, latency, len(events))
+    turn_on = case_turn_on(spec, probe, sector, events, triggers, latency) if "aperture" in spec else None
 
     # table and SDRAM image
     table_lines, memory, stored_records = [], {}, {}
     for j, (_, d0, s0, second) in enumerate(events):
-        words = record.pack(d0, s0, second)
+        words = record.pack(d0, s0, second, None if turn_on is None else turn_on[j])
         stored = record.encode(words)
         for event, word, bits in spec.get("errors", []):
             if event == j:
@@ -245,24 +360,18 @@ def build_case(name, spec, out_dir, command):
             memory[address] = data
     event_table = [record.event_entry(r, n) for r, n in zip(spec["records"], spec["lengths"])]
 
-    # triggers, with event 0 used a second time after the event counter wraps
-    triggers = [FIRST_TRIGGER]
-    for gap in spec["spacing"]:
-        triggers.append(triggers[-1] + gap)
-
     # latency window and rows read over the lines that run
     lowest, highest = -np.inf, np.inf
     read_spans = []
     for j in range(len(triggers)):
-        _, d0, s0, second = events[j % len(events)]
-        length = spec["lengths"][j % len(events)]
+        _, d0, s0, second = events[trigger_events[j]]
+        length = spec["lengths"][trigger_events[j]]
         raw = delays(d0, s0, second, seg_start, length)
         m = np.arange(length)
         offset = unwrap_tap(tap(raw)[0], m)
         low, high = module.latency_window(offset, m)
         lowest, highest = max(lowest, low), min(highest, high)
         read_spans.append((triggers[j] + int(offset.min()), triggers[j] + int(offset.max()) + 1))
-    latency = spec.get("latency", DEFAULT_LATENCY)
     if not lowest <= latency <= highest:
         raise SystemExit(f"{name}: LATENCY {latency} outside {lowest}..{highest}")
 
@@ -282,7 +391,11 @@ def build_case(name, spec, out_dir, command):
     received = samples.copy()
     for edge, element, bit in spec.get("sample_errors", []):
         received[edge, element] = ((int(received[edge, element]) ^ (1 << bit)) + 2048) % 4096 - 2048
-    outcomes = module.simulate(config, event_table, memory, received, triggers, enable)
+    if "aperture" in spec:
+        outcomes, actions = aperture_outcomes(name, spec, config, event_table, memory, received, triggers,
+                                              trigger_events, turn_on)
+    else:
+        outcomes = module.simulate(config, event_table, memory, received, triggers, enable)
     if "sample_errors" in spec:
         clean = module.simulate(config, event_table, memory, samples, triggers, enable)
         spec = dict(spec, differing=sum(a != b for o, c in zip(outcomes, clean) for a, b in zip(o.frames, c.frames)))
@@ -304,6 +417,10 @@ def build_case(name, spec, out_dir, command):
             f.write(f"fclk_error {spec['fclk_error']}\n")
         for trigger, cycles in spec.get("trig_skew", []):
             f.write(f"trig_skew {trigger} {cycles}\n")
+        if "aperture" in spec:
+            f.write(f"aperture {int(spec['aperture'])}\n")
+            f.write(f"underruns {sum(o.state == 'underrun' for o in outcomes)}\n")
+            f.writelines(" ".join(str(v) for v in action) + "\n" for action in actions)
     with open(os.path.join(out_dir, "events.hex"), "w") as f:
         f.writelines(f"{entry:09x}\n" for entry in event_table)
     with open(os.path.join(out_dir, "table.hex"), "w") as f:
@@ -326,12 +443,294 @@ def build_case(name, spec, out_dir, command):
 
     spans = read_spans if spec.get("read_rows_only") else None
     write_case_readme(name, spec, out_dir, command, config, events, triggers, outcomes, lowest, highest, edges,
-                      spans)
+                      spans, actions if "aperture" in spec else None, turn_on)
     return outcomes, lowest, highest
 
 
+# ---------------------------------------------------------------- aperture cases
+
+# A host register access reaches dp within 40 samples of its start in the testbench.
+ACCESS_SAMPLES = 40
+# The first trigger after a dp reset waits for the retraining and the fetches of events 0 and 1.
+RESET_QUIET = 3000
+# The link loses the frames up to slot t + 23 of a phase move (grid search and relock).
+MOVE_LOST_SLOTS = 23
+
+
+def case_trigger_events(spec, triggers, latency, count):
+    """Event of every trigger. Triggers after a dp reset count their events from 0 again."""
+    if "dp_reset" not in spec:
+        return [j % count for j in range(len(triggers))]
+    first = reset_cut(spec, triggers, latency)[1]
+    return [j % count if j < first else (j - first) % count for j in range(len(triggers))]
+
+
+def line_start(triggers, latency, j):
+    return triggers[j] + latency - module.GEN_LEAD
+
+
+def reset_cut(spec, triggers, latency):
+    """Case edge of the dp reset and the first trigger after it."""
+    j, m = spec["dp_reset"]
+    edge = line_start(triggers, latency, j) + m
+    return edge, next((k for k, t in enumerate(triggers) if t > edge), len(triggers))
+
+
+def hold_sample(spec, triggers, latency):
+    """Running line and its generator sample at the first phase move."""
+    moving = spec["trig_skew"][0][0]
+    running = moving - 1
+    return running, triggers[moving] - line_start(triggers, latency, running), moving
+
+
+def case_turn_on(spec, probe, sector, events, triggers, latency):
+    """Turn-on samples (64 x 4) of every event: the law, then the case's own values."""
+    turn_on = [scan.event_turn_on(probe, sector, law_event, spec["turn_on_f_number"]).astype(np.int64)
+               for law_event, _, _, _ in events]
+    for event, element, beam, value, _ in spec.get("turn_on", []):
+        turn_on[event][element, beam] = value
+    if "hold_turn_on" in spec:
+        running, sample, _ = hold_sample(spec, triggers, latency)
+        for element, beam, offset in spec["hold_turn_on"]:
+            turn_on[running % len(events)][element, beam] = sample + offset
+    return turn_on
+
+
+def aperture_modes(spec, triggers, latency, lengths):
+    """APERTURE_ENABLE taken by the load of every trigger's event, and the timed writes.
+
+    A write is placed a quarter into line j in the generators, after the load of line j's event
+    and before the load of the next event, which starts once line j has left the generators.
+    """
+    writes = []
+    for j, value in spec.get("aperture_writes", []):
+        start = line_start(triggers, latency, j)
+        edge = start + lengths[j] // 4
+        if edge < start + 8 or edge + ACCESS_SAMPLES > start + lengths[j] - 2:
+            raise SystemExit(f"aperture write of line {j} does not fit between the two loads")
+        writes.append((j, edge, int(value)))
+    modes = []
+    for k in range(len(triggers)):
+        mode = int(spec["aperture"])
+        for j, _, value in writes:
+            if j < k:
+                mode = value
+        modes.append(bool(mode))
+    return modes, [("aperture_write", edge, value) for _, edge, value in writes]
+
+
+def line_values(config, samples, trimmed, slot, length, words, aperture, turn_on=None):
+    """Beam values (4 x length) of one line, with the turn-on samples replaced if given."""
+    if turn_on is not None:
+        d0, s0, second, _ = record.unpack(words)
+        words = record.pack(d0, s0, second, turn_on)
+    return module.run_line(config, samples, trimmed, slot, length, words, [False] * record.RECORD_WORDS,
+                           aperture)[0]
+
+
+def aperture_outcomes(name, spec, config, event_table, memory, samples, triggers, trigger_events, turn_on):
+    """Model outcomes of an aperture case, its timed actions, and the checks that it holds its conditions."""
+    lengths = [spec["lengths"][e] for e in trigger_events]
+    modes, actions = aperture_modes(spec, triggers, config.latency, lengths)
+
+    # lines before and after a dp reset are two scans
+    if "dp_reset" in spec:
+        edge, first = reset_cut(spec, triggers, config.latency)
+        if first >= len(triggers) or triggers[first] < edge + RESET_QUIET:
+            raise SystemExit(f"{name}: no trigger {RESET_QUIET} samples after the dp reset")
+        actions.append(("dp_reset", edge))
+    else:
+        first = len(triggers)
+    outcomes = []
+    for part in (range(0, first), range(first, len(triggers))):
+        if not part:
+            continue
+        config.aperture = [modes[j] for j in part]
+        for o in module.simulate(config, event_table, memory, samples, [triggers[j] for j in part]):
+            o.trigger += part[0]
+            outcomes.append(o)
+    config.aperture = modes
+
+    def fail(text):
+        raise SystemExit(f"{name}: {text}")
+
+    trimmed = gain_trim(np.asarray(samples, dtype=np.int64), np.asarray(config.gain, dtype=np.int64)[None, :])
+    decoded = {}
+    for o in outcomes:
+        if o.state == "valid":
+            decoded[o.event] = module.read_record(memory, spec["records"][o.event])[0]
+
+    def values(o, aperture, replaced=None):
+        return line_values(config, samples, trimmed, o.slot, o.length, decoded[o.event], aperture, replaced)
+
+    def changes(o, element, beam, alternative, from_sample=0):
+        replaced = turn_on[o.event].copy()
+        replaced[element, beam] = alternative
+        return np.any(values(o, True)[:, from_sample:] != values(o, True, replaced)[:, from_sample:])
+
+    runs = [o for o in outcomes if o.state == "valid" and o.invalid_from is None]
+    covered = set()
+
+    # every line shows its mode
+    for o in runs:
+        if np.array_equal(values(o, True), values(o, False)):
+            fail(f"trigger {o.trigger} gives the same frames with and without the aperture")
+        if o.aperture:
+            t = turn_on[o.event]
+            if np.any((t > 0) & (t < o.length)):
+                covered.add("midline")
+
+    # each listed turn-on sample is exactly where the frames change
+    for event, element, beam, value, _ in spec.get("turn_on", []):
+        users = [o for o in runs if o.event == event and o.aperture]
+        if not users:
+            fail(f"no aperture line uses event {event}")
+        o = users[0]
+        if value == 0:
+            alternatives = [1]
+            covered.add("zero")
+        elif value < o.length:
+            alternatives = [value - 1, value + 1]
+            if value in config.seg_start:
+                covered.add("segment")
+        else:
+            alternatives = [0, o.length - 1] + [v for v in (value & 0x7FF, value & 0xFFF) if v < o.length]
+            covered.add("never")
+        for alternative in alternatives:
+            if not changes(o, element, beam, alternative):
+                fail(f"event {event} element {element} beam {beam}: turn-on {alternative} gives the frames of "
+                     f"{value}")
+    fields = {v for _, _, _, v, _ in spec.get("turn_on", [])}
+    if "never" in covered and not ({0xFFFF} <= fields and any(2048 <= v < 0xFFFF for v in fields)
+                                   and any(v in spec["lengths"] for v in fields)):
+        covered.discard("never")
+
+    # pairs of the first tree level with one element on and the other off
+    for event, element, beam, value, _ in spec.get("turn_on", []):
+        if element % 2:
+            continue
+        partner = turn_on[event][element + 1, beam]
+        length = spec["lengths"][event]
+        if min(partner, length) - min(value, length) >= 16 or min(value, length) - min(partner, length) >= 16:
+            covered.add("pair")
+
+    # turn-on samples around the hold cycles of a phase move
+    if "hold_turn_on" in spec:
+        running, sample, moving = hold_sample(spec, triggers, config.latency)
+        o = next(o for o in runs if o.trigger == running)
+        if not 0 < sample < o.length or o.aperture is False:
+            fail("the phase move does not fall inside an aperture line")
+        visible = triggers[moving] + MOVE_LOST_SLOTS + 1 - triggers[running] - config.latency
+        for element, beam, offset in spec["hold_turn_on"]:
+            if not changes(o, element, beam, 0xFFFF, visible):
+                fail(f"element {element} beam {beam} off after the phase move gives the same frames")
+        covered.add("hold")
+
+    # a dp reset with elements on and off, and aperture lines after it
+    if "dp_reset" in spec:
+        j, m = spec["dp_reset"]
+        t = turn_on[trigger_events[j]]
+        after = [o for o in runs if o.trigger >= first and o.aperture]
+        if modes[j] and np.any(t < m) and np.any((t > m) & (t < lengths[j])) and after:
+            covered.add("dp_reset")
+
+    # lines at the minimum spacing with the aperture, and mode changes between them
+    for a, b in zip(outcomes, outcomes[1:]):
+        if a.state == "valid" and b.state == "valid" and b.slot - a.slot == a.length + T_INIT:
+            if a.aperture and b.aperture:
+                covered.add("back_to_back")
+            if a.aperture != b.aperture:
+                covered.add("switch")
+
+    # ECC counters, LAST_BAD_EVENT and the ECC bits of STATUS during every line
+    if spec.get("ecc_checks"):
+        errors = spec.get("errors", [])
+        if any(word >= 64 * record.SEGMENT_BLOCK for _, word, _ in errors):
+            fail("the ECC checks count the initial load only")
+        corrected = uncorrectable = 0
+        last_bad = 0
+        for o in outcomes:
+            if o.state == "rejected":
+                last_bad = o.event
+                continue
+            for event, word, bits in errors:
+                if event == o.event:
+                    corrected += len(bits) == 1
+                    uncorrectable += len(bits) == 2
+            if o.state == "underrun" or o.invalid_from is not None:
+                last_bad = o.event
+            start = line_start(triggers, config.latency, o.trigger)
+            if start + 8 + ACCESS_SAMPLES * 5 > start + o.length - 2:
+                fail(f"line {o.trigger} too short for the ECC check")
+            actions.append(("ecc_check", start + 8, corrected, uncorrectable, last_bad))
+        clear_bad = [o for o in outcomes if not o.aperture and o.state == "valid" and o.invalid_from is None
+                     and any(e == o.event and w >= 64 * record.TURN_ON_BLOCK and len(b) == 2 for e, w, b in errors)]
+        set_bad = [o for o in outcomes if o.aperture and o.invalid_from == 0
+                   and any(e == o.event and w >= 64 * record.TURN_ON_BLOCK and len(b) == 2 for e, w, b in errors)]
+        fixed = []
+        for event, word, bits in errors:
+            o = next((o for o in runs if o.event == event and o.aperture), None)
+            if o is None or len(bits) != 1 or word < 64 * record.TURN_ON_BLOCK:
+                continue
+            element, bit = word - 64 * record.TURN_ON_BLOCK, bits[0]
+            if bit < 64 and changes(o, element, bit // 16, turn_on[event][element, bit // 16] ^ (1 << bit % 16)):
+                fixed.append(o)
+        if clear_bad and set_bad and fixed and set_bad[0].trigger < clear_bad[0].trigger:
+            covered.add("block3")
+
+    missing = [claim for claim in spec["claims"] if claim not in covered]
+    if missing:
+        fail("does not hold " + ", ".join(missing))
+    actions.sort(key=lambda action: action[1])
+    return outcomes, actions
+
+
+def aperture_readme(spec, config, triggers, outcomes, actions, turn_on):
+    lines = ["", "CONTROL aperture_enable is written with ENABLE as "
+             f"{int(spec['aperture'])} (config key aperture). The mode that each line's load takes is listed below.",
+             "", "| trigger | event | aperture | element-beams turning on inside the line |", "|---|---|---|---|"]
+    for o in outcomes:
+        if o.state == "rejected":
+            lines.append(f"| {o.trigger} | {o.event} | rejected | |")
+            continue
+        t = turn_on[o.event]
+        inside = int(np.sum((t > 0) & (t < o.length)))
+        lines.append(f"| {o.trigger} | {o.event} | {int(o.aperture)} | {inside} of 256 |")
+    first_use = {}
+    for o in reversed(outcomes):
+        if o.state == "valid" and o.aperture:
+            first_use[o.event] = o.trigger
+    lines += ["", f"Block 3 holds the turn-on law at F-number {spec['turn_on_f_number']} for the law event of "
+              "each record, except for the values below."]
+    rows = [(event, element, beam, value, condition) for event, element, beam, value, condition
+            in spec.get("turn_on", [])]
+    if "hold_turn_on" in spec:
+        running, sample, moving = hold_sample(spec, triggers, config.latency)
+        lines[-1] += (f" Trigger {moving} moves the phase while line {running} is at sample {sample} in the "
+                      "generators.")
+        rows += [(running % len(spec["records"]), element, beam, sample + offset,
+                  f"hold {offset:+d}") for element, beam, offset in spec["hold_turn_on"]]
+    lines += ["", "| trigger | event | element | beam | turn-on | condition |", "|---|---|---|---|---|---|"]
+    lines += [f"| {first_use.get(event, '')} | {event} | {element} | {beam} | {value} | {condition} |"
+              for event, element, beam, value, condition in rows]
+    timed = [a for a in actions if a[0] != "ecc_check"]
+    if timed:
+        lines += ["", "The testbench acts at the case edges below (config keys aperture_write and dp_reset).", "",
+                  "| edge | action |", "|---|---|"]
+        lines += [f"| {a[1]} | " + (f"CONTROL aperture_enable {a[2]} |" if a[0] == "aperture_write" else
+                                    "dp reset |") for a in timed]
+    checks = [a for a in actions if a[0] == "ecc_check"]
+    if checks:
+        lines += ["", "ECC_CORRECTED, ECC_UNCORRECTABLE and LAST_BAD_EVENT must read the values below at these "
+                  "case edges, and STATUS ecc_corrected and ecc_uncorrectable must be set exactly when the counter "
+                  "stepped since the read before.", "",
+                  "| edge | ECC_CORRECTED | ECC_UNCORRECTABLE | LAST_BAD_EVENT |", "|---|---|---|---|"]
+        lines += [f"| {edge} | {c} | {u} | {bad} |" for _, edge, c, u, bad in checks]
+    return lines
+
+
 def write_case_readme(name, spec, out_dir, command, config, events, triggers, outcomes, lowest, highest, edges,
-                      spans=None):
+                      spans=None, actions=None, turn_on=None):
     lines = [
         f"# Test case {name}",
         "",
@@ -377,7 +776,7 @@ def write_case_readme(name, spec, out_dir, command, config, events, triggers, ou
         "|---|---|---|---|---|---|---|---|",
     ]
     for o in outcomes:
-        r, _ = record.event_fields(record.event_entry(spec["records"][o.event], spec["lengths"][o.event]))
+        r = spec["records"][o.event]
         invalid = "" if o.invalid_from is None else str(o.invalid_from)
         if o.state == "underrun":
             invalid = "0"
@@ -405,6 +804,8 @@ def write_case_readme(name, spec, out_dir, command, config, events, triggers, ou
                   "trig_skew: trigger, cycles, negative for early). triggers.txt gives the REFCLK edge.", "",
                   "| trigger | dp cycles |", "|---|---|"]
         lines += [f"| {trigger} | {cycles} |" for trigger, cycles in spec["trig_skew"]]
+    if actions is not None:
+        lines += aperture_readme(spec, config, triggers, outcomes, actions, turn_on)
     if spec.get("sample_errors"):
         lines += ["", "samples.hex holds the samples as sent, and frames.hex the model's frames for the samples as "
                   "received, of which " + f"{spec['differing']} differ from those of the clean samples.", "",
@@ -418,8 +819,9 @@ def write_case_readme(name, spec, out_dir, command, config, events, triggers, ou
             kind = "corrected" if len(bits) == 1 else "uncorrectable"
             lines.append(f"| {event} | {spec['records'][event]} | {word} | {', '.join(map(str, bits))} | {kind} |")
         corrected = sum(len(bits) == 1 for _, _, bits in spec["errors"])
-        lines += ["", f"Every erroneous word is broadcast once, so after the case ECC_CORRECTED must read "
-                  f"{corrected} and ECC_UNCORRECTABLE {len(spec['errors']) - corrected}."]
+        if not spec.get("ecc_checks"):
+            lines += ["", f"Every erroneous word is broadcast once, so after the case ECC_CORRECTED must read "
+                      f"{corrected} and ECC_UNCORRECTABLE {len(spec['errors']) - corrected}."]
     lines += ["", "In frames.hex the trigger index and m are decimal and the frame is 23 hex digits. Every other "
               "number in the hex files is hexadecimal.", ""]
     with open(os.path.join(out_dir, "README.md"), "w") as f:

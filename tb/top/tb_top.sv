@@ -214,6 +214,23 @@ module tb_top #(
   int          fclk_error_edge = -1;
   int          trigger_skew [MAX_TRIGS];
 
+  // aperture mode and timed actions of the case
+  localparam int MAX_ACTIONS     = 64;
+  localparam int ACTION_APERTURE = 0;
+  localparam int ACTION_ECC      = 1;
+  localparam int ACTION_DP_RESET = 2;
+
+  int          aperture_initial = 0;
+  int          actions_given = 0;
+  int          action_kind  [MAX_ACTIONS];
+  int          action_edge  [MAX_ACTIONS];
+  int          action_value [MAX_ACTIONS][3];
+  int          underruns_given = -1;
+  int          ecc_final [3] = '{0, 0, 0};
+  bit          ecc_checks_given = 1'b0;
+  int          dp_reset_edge = -1;
+  int          first_counted = 0;
+
   logic [35:0] event_entry [1024];
   int          events_loaded;
 
@@ -246,6 +263,7 @@ module tb_top #(
     int    value;
     bit    seen [8];
     int    skewed;
+    int    edge_value;
     for (int i = 0; i < 8; i++) seen[i] = 1'b0;
     for (int j = 0; j < MAX_TRIGS; j++) trigger_skew[j] = 0;
     file = $fopen(path_of("config.txt"), "r");
@@ -286,6 +304,20 @@ module tb_top #(
       end else if (key == "enable_lead") begin
         fields = $fscanf(file, "%d", value);
         if (enable_lead < 0) enable_lead = value;
+      end else if (key == "aperture") begin
+        fields = $fscanf(file, "%d", aperture_initial);
+      end else if (key == "underruns") begin
+        fields = $fscanf(file, "%d", underruns_given);
+      end else if (key == "aperture_write") begin
+        fields = $fscanf(file, "%d %d", edge_value, value) == 2;
+        if (fields) add_action(ACTION_APERTURE, edge_value, value, 0, 0);
+      end else if (key == "ecc_check") begin
+        fields = $fscanf(file, "%d %d %d %d", edge_value, ecc_final[0], ecc_final[1], ecc_final[2]) == 4;
+        if (fields) add_action(ACTION_ECC, edge_value, ecc_final[0], ecc_final[1], ecc_final[2]);
+        ecc_checks_given = 1'b1;
+      end else if (key == "dp_reset") begin
+        fields = $fscanf(file, "%d", dp_reset_edge);
+        if (fields == 1) add_action(ACTION_DP_RESET, dp_reset_edge, 0, 0, 0);
       end else begin
         fields = 0;
       end
@@ -297,7 +329,28 @@ module tb_top #(
       check(seen[i], $sformatf("config.txt: field %0d missing", i));
       if (!seen[i]) case_ok = 1'b0;
     end
+    for (int a = 1; a < actions_given; a++)
+      check(action_edge[a] >= action_edge[a - 1], $sformatf("config.txt: timed action %0d before the one above it", a));
   endtask
+
+  task automatic add_action(input int kind, input int edge_value, input int first, input int second, input int third);
+    check(actions_given < MAX_ACTIONS, "config.txt: more than MAX_ACTIONS timed actions");
+    if (actions_given >= MAX_ACTIONS) begin
+      case_ok = 1'b0;
+      return;
+    end
+    action_kind[actions_given]     = kind;
+    action_edge[actions_given]     = edge_value;
+    action_value[actions_given][0] = first;
+    action_value[actions_given][1] = second;
+    action_value[actions_given][2] = third;
+    actions_given = actions_given + 1;
+  endtask
+
+  // Triggers after a dp reset count their events from 0 again.
+  function automatic int event_of(input int j);
+    return j < first_counted ? j % event_count : (j - first_counted) % event_count;
+  endfunction
 
   task automatic read_events();
     int          file;
@@ -708,6 +761,7 @@ module tb_top #(
       window_end[windows - 1]   = stop;
     endtask
     real masked_after = 1.0e18;
+    real masked_until = 1.0e18;
     int  line_mode [MAX_TRIGS];
 
     // A phase move shifts every later frame within its link slot. Frames may be on
@@ -783,6 +837,13 @@ module tb_top #(
       end while (!data[index] && $realtime - start < limit_ns);
       check(data[index], $sformatf("module %0d %s within %0.0f us", mi, name, limit_ns / 1000.0));
     endtask
+
+    // CONTROL of a running scan, with the aperture bit of the case
+    int aperture_now = 0;
+
+    function automatic logic [31:0] scan_control();
+      return CONTROL_SCAN | (32'(aperture_now != 0) << 6);
+    endfunction
 
     // ---------------------------------------------------------------- loading
     task automatic load_registers();
@@ -968,11 +1029,12 @@ module tb_top #(
       end
 
       // power-up lock and training events are cleared before the run
+      aperture_now = aperture_initial;
       write(REG_STATUS, 32'h7FF);
       expect_register(REG_STATUS, 32'h7FF, 0, "STATUS sticky bits after clearing");
 
       if (enable_lead < 0) begin
-        write(REG_CONTROL, CONTROL_SCAN);
+        write(REG_CONTROL, scan_control());
         enable_edge[mi] = current_edge();
         wait_status_bit(STATUS_ARMED, 500000.0, "armed");
       end
@@ -1051,7 +1113,7 @@ module tb_top #(
       expected = scenario == "first_fetch"  ? first_fetch_expect(index, frame) :
                  scenario == "train_window" ? train_window_expect(index, frame) :
                  scenario == "adc_reset"    ? adc_reset_expect(index, frame) : expect_frame[index];
-      if (frame_time_now >= masked_after) begin
+      if (frame_time_now >= masked_after && frame_time_now < masked_until) begin
         mask = {16'hFFFF, 74'h0};
         masked = masked + 1;
         if (frame != expected && first_differ_at < 0.0) first_differ_at = frame_time_now;
@@ -1219,11 +1281,11 @@ module tb_top #(
 
     // ---------------------------------------------------------------- scenario actions
     function automatic longint line_end(input int j);
-      return base + trigger_edge[j] + latency + event_entry[j % event_count][22:12] + 1;
+      return base + trigger_edge[j] + latency + event_entry[event_of(j)][22:12] + 1;
     endfunction
 
     function automatic longint line_middle(input int j);
-      return base + trigger_edge[j] + latency + (event_entry[j % event_count][22:12] + 1) / 2;
+      return base + trigger_edge[j] + latency + (event_entry[event_of(j)][22:12] + 1) / 2;
     endfunction
 
     // A window opens one frame early, because a reset can cut the frame already on the wire,
@@ -1329,7 +1391,7 @@ module tb_top #(
       wait (base >= 0);
       if (enable_lead >= 0) begin
         wait_edge(base + trigger_edge[0] - enable_lead - 7);
-        write(REG_CONTROL, CONTROL_SCAN);
+        write(REG_CONTROL, scan_control());
         note($sformatf("module %0d: ENABLE set %0d samples before the first trigger", mi, enable_lead));
       end
       if (scenario == "link_reset") begin
@@ -1380,8 +1442,71 @@ module tb_top #(
       end else if (scenario == "lane_error") begin
         inject_lane_errors();
       end
+      timed_actions();
       actions_done = 1'b1;
     end
+
+    // ---------------------------------------------------------------- timed actions of the case
+    int ecc_before [2] = '{0, 0};
+
+    task automatic ecc_check_at(input int a);
+      logic [31:0] corrected;
+      logic [31:0] uncorrectable;
+      logic [31:0] last_bad;
+      logic [31:0] status;
+      read(REG_ECC_CORRECTED, corrected);
+      read(REG_ECC_UNCORR, uncorrectable);
+      read(REG_LAST_BAD_EVENT, last_bad);
+      read(REG_STATUS, status);
+      note($sformatf("module %0d: ECC_CORRECTED %0d, ECC_UNCORRECTABLE %0d, LAST_BAD_EVENT %0d, STATUS ecc bits %b%b",
+                     mi, corrected[15:0], uncorrectable[15:0], last_bad[9:0], status[6], status[5]));
+      check(corrected[15:0] == action_value[a][0],
+            $sformatf("module %0d ECC_CORRECTED %0d at case edge %0d, expected %0d", mi, corrected[15:0],
+                      action_edge[a], action_value[a][0]));
+      check(uncorrectable[15:0] == action_value[a][1],
+            $sformatf("module %0d ECC_UNCORRECTABLE %0d at case edge %0d, expected %0d", mi, uncorrectable[15:0],
+                      action_edge[a], action_value[a][1]));
+      check(last_bad[9:0] == action_value[a][2],
+            $sformatf("module %0d LAST_BAD_EVENT %0d at case edge %0d, expected %0d", mi, last_bad[9:0],
+                      action_edge[a], action_value[a][2]));
+      check(status[5] == (action_value[a][0] != ecc_before[0]) && status[6] == (action_value[a][1] != ecc_before[1]),
+            $sformatf("module %0d STATUS ecc_uncorrectable %b and ecc_corrected %b at case edge %0d", mi, status[6],
+                      status[5], action_edge[a]));
+      write(REG_STATUS, 32'h60);
+      ecc_before[0] = action_value[a][0];
+      ecc_before[1] = action_value[a][1];
+    endtask
+
+    // A dp reset inside a line of the case. The frames of the cut line are allowed to be
+    // missing to its end and are checked on sync, kind and event only until the first
+    // trigger after the reset, whose lines are in the case.
+    task automatic case_dp_reset();
+      open_window(edge_time(line_end(first_counted - 1)));
+      masked_after = $realtime;
+      masked_until = first_counted < triggers ? edge_time(base + trigger_edge[first_counted]) : 1.0e18;
+      first_after_reset = first_counted;
+      write(REG_COMMAND, 32'(1) << COMMAND_RESET_DP);
+      note($sformatf("module %0d: dp reset in line %0d", mi, first_counted - 1));
+      if (first_counted < triggers) fork phase_window(first_counted); join_none
+    endtask
+
+    task automatic timed_actions();
+      for (int a = 0; a < actions_given; a++) begin
+        wait_edge(base + action_edge[a]);
+        check($realtime < edge_time(base + action_edge[a]) + REF_PERIOD,
+              $sformatf("module %0d timed action %0d at case edge %0d is late", mi, a, action_edge[a]));
+        case (action_kind[a])
+          ACTION_APERTURE: begin
+            aperture_now = action_value[a][0];
+            write(REG_CONTROL, scan_control());
+            note($sformatf("module %0d: CONTROL aperture_enable %0d at case edge %0d", mi, aperture_now,
+                           action_edge[a]));
+          end
+          ACTION_ECC:      ecc_check_at(a);
+          default:         case_dp_reset();
+        endcase
+      end
+    endtask
 
     // ---------------------------------------------------------------- first access after a reset
     // Every write either lands or is flagged dropped, and the first clean pair
@@ -2731,7 +2856,7 @@ module tb_top #(
                         "EVENT_NUMBER after the dp reset");
       end else begin
         expect_register(REG_REJECTS, 32'hFFFF, expected_rejects, "REJECTS");
-        expect_register(REG_EVENT_NUMBER, 32'h3FF, triggers % event_count, "EVENT_NUMBER");
+        expect_register(REG_EVENT_NUMBER, 32'h3FF, (triggers - first_counted) % event_count, "EVENT_NUMBER");
       end
       if (scenario == "ecc") begin
         read(REG_ECC_CORRECTED, data);
@@ -2739,8 +2864,9 @@ module tb_top #(
         read(REG_ECC_UNCORR, data);
         check(data[15:0] >= 2, $sformatf("module %0d ECC_UNCORRECTABLE %0d, the case holds 2", mi, data));
       end else begin
-        expect_register(REG_ECC_CORRECTED, 32'hFFFF, 0, "ECC_CORRECTED");
-        expect_register(REG_ECC_UNCORR, 32'hFFFF, 0, "ECC_UNCORRECTABLE");
+        expect_register(REG_ECC_CORRECTED, 32'hFFFF, ecc_final[0], "ECC_CORRECTED");
+        expect_register(REG_ECC_UNCORR, 32'hFFFF, ecc_final[1], "ECC_UNCORRECTABLE");
+        if (ecc_checks_given) expect_register(REG_LAST_BAD_EVENT, 32'h3FF, ecc_final[2], "LAST_BAD_EVENT");
       end
       if (scenario == "first_fetch") begin
         int underran;
@@ -2751,7 +2877,8 @@ module tb_top #(
       end else if (scenario != "ecc" && scenario != "dp_reset" && !restarted) begin
         expect_register(REG_UNDERRUNS, 32'hFFFF, expected_underruns, "UNDERRUNS");
         // masked frames have no known beam data, so their clipping is not known either
-        if (masked == 0) expect_register(REG_SATURATIONS, 32'hFFFF, expected_saturations, "SATURATIONS");
+        if (masked == 0 || dp_reset_edge >= 0)
+          expect_register(REG_SATURATIONS, 32'hFFFF, expected_saturations, "SATURATIONS");
       end
       expect_register(REG_LINK_STATUS, 32'h1, 1, "LINK_STATUS grid valid");
 
@@ -2852,19 +2979,30 @@ module tb_top #(
     phase_moves = 0;
     for (int j = 1; j < triggers; j++) if (trigger_skew[j] != trigger_skew[j - 1]) phase_moves = phase_moves + 1;
     for (int j = 0; j < triggers; j++) invalid[j] = 0;
+
+    // counters restart at a dp reset of the case
+    first_counted = 0;
+    if (dp_reset_edge >= 0) begin
+      while (first_counted < triggers && trigger_edge[first_counted] <= dp_reset_edge) first_counted++;
+      check(first_counted > 0 && first_counted < triggers,
+            $sformatf("dp reset at case edge %0d is not between two triggers", dp_reset_edge));
+    end
+
     for (int i = 0; i < expect_frames; i++) begin
       if (expect_frame[i][73]) invalid[expect_trigger[i]] = invalid[expect_trigger[i]] + 1;
-      else if (expect_frame[i][72]) expected_saturations = expected_saturations + 1;
+      else if (expect_frame[i][72] && expect_trigger[i] >= first_counted)
+        expected_saturations = expected_saturations + 1;
     end
     for (int j = 0; j < triggers; j++) begin
-      if (frames_of_trigger[j] > 0 && invalid[j] == frames_of_trigger[j])
+      if (frames_of_trigger[j] > 0 && invalid[j] == frames_of_trigger[j] && j >= first_counted)
         expected_underruns = expected_underruns + 1;
-      length = event_entry[j % event_count][22:12] + 1;
-      if (frames_of_trigger[j] == 0) expected_rejects = expected_rejects + 1;
+      length = event_entry[event_of(j)][22:12] + 1;
+      if (frames_of_trigger[j] == 0 && j >= first_counted) expected_rejects = expected_rejects + 1;
       else check(frames_of_trigger[j] == length,
                  $sformatf("frames.hex: trigger %0d has %0d frames, line length %0d", j,
                            frames_of_trigger[j], length));
     end
+    if (underruns_given >= 0) expected_underruns = underruns_given;
     if (scenario == "short") begin
       int odd;
       int even;
