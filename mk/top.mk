@@ -130,12 +130,17 @@ TOP_RUN_saturation_hold   := single +case=$(TOP_CASES)/saturation_hold +scenario
 
 # dynamic receive aperture
 TOP_RUN_aperture_lines         := single +case=$(TOP_CASES)/aperture_lines +scenario=aperture
+TOP_RUN_aperture_phase_move    := single +case=$(TOP_CASES)/aperture_phase_move +scenario=aperture
+TOP_RUN_aperture_dp_reset      := single +case=$(TOP_CASES)/aperture_dp_reset +scenario=aperture
+TOP_RUN_aperture_block3        := single +case=$(TOP_CASES)/aperture_block3 +scenario=aperture +stream_event=3
+TOP_RUN_aperture_enable_switch := single +case=$(TOP_CASES)/aperture_enable_switch +scenario=aperture
 
 TOP_CI_RUNS := short link_reset dp_reset link_lock underrun first_fetch ecc host_during_fetch \
                lane_skew first_access two_modules train_window drift_within drift_alarm \
                host_irregular host_slow link_phase link_phase_late mem_reset adc_reset sys_lock \
                reset_n table_lost_during_load cs_cut fifo_full early lane_error load phase_move \
-               phase_move_back arm_phase_move saturation_hold aperture_lines
+               phase_move_back arm_phase_move saturation_hold aperture_lines aperture_phase_move \
+               aperture_dp_reset aperture_block3
 
 # Known misses, each with the pattern that every one of its failures must match.
 # They are listed with their cause among the known issues of the README.
