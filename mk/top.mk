@@ -140,7 +140,7 @@ TOP_CI_RUNS := short link_reset dp_reset link_lock underrun first_fetch ecc host
                host_irregular host_slow link_phase link_phase_late mem_reset adc_reset sys_lock \
                reset_n table_lost_during_load cs_cut fifo_full early lane_error load phase_move \
                phase_move_back arm_phase_move saturation_hold aperture_lines aperture_phase_move \
-               aperture_dp_reset aperture_block3
+               aperture_dp_reset aperture_block3 aperture_enable_switch
 
 # Known misses, each with the pattern that every one of its failures must match.
 # They are listed with their cause among the known issues of the README.

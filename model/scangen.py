@@ -178,7 +178,7 @@ CASES = {
                    "minimum spacing, and trigger 4 one sample before it, which is rejected.",
         "records": [44, 45, 46, 47],
         "lengths": [256, 192, 256, 128],
-        "spacing": [352, 1700, 352, 223],
+        "spacing": [352, 2600, 352, 223],
         "seed": 21,
         "shift": 1,
         "aperture": True,
@@ -211,7 +211,7 @@ CASES = {
                    "spacing. The arrival tick moves from 0 to 1, next to DECISION_EDGE 2, so the capture alarm is set.",
         "records": [48, 49, 50, 51],
         "lengths": [256, 64, 256, 192],
-        "spacing": [232, 1800, 352],
+        "spacing": [232, 2700, 352],
         "seed": 22,
         "shift": 1,
         "trig_skew": [(1, -1), (2, -1), (3, -1)],
@@ -266,7 +266,7 @@ CASES = {
                    "minimum spacing with it. Every line's frames differ from those of the other mode.",
         "records": [60, 61, 62, 63],
         "lengths": [128, 128, 128, 128],
-        "spacing": [224, 1600, 224],
+        "spacing": [224, 2700, 224],
         "seed": 25,
         "shift": 1,
         "aperture": False,
@@ -546,7 +546,8 @@ def aperture_outcomes(name, spec, config, event_table, memory, samples, triggers
         if not part:
             continue
         config.aperture = [modes[j] for j in part]
-        for o in module.simulate(config, event_table, memory, samples, [triggers[j] for j in part]):
+        for o in module.simulate(config, event_table, memory, samples, [triggers[j] for j in part],
+                                 serial_fetch=True):
             o.trigger += part[0]
             outcomes.append(o)
     config.aperture = modes
