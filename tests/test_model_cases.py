@@ -52,8 +52,11 @@ def stored_word(memory, record, w):
     return (pair >> (72 * (w % 2))) & ((1 << 72) - 1)
 
 
-def scalar_line(config, memory, samples, slot, record, length, event):
-    """Frames of one valid line, stepping generators and a 2,048-word delay line per element."""
+def scalar_line(config, memory, samples, slot, record, length, event, aperture=False):
+    """Frames of one valid line, stepping generators and a 2,048-word delay line per element.
+
+    With aperture set, an element-beam adds nothing before the turn-on sample in block 3.
+    """
     latency, shift = config["latency"][0], config["shift"][0]
     seg_start = [0] + config["seg_start"] + [2048]
     gains = config["gain"]
@@ -61,7 +64,7 @@ def scalar_line(config, memory, samples, slot, record, length, event):
     data = [d[0] for d in decoded]
 
     invalid_from = length
-    if any(decoded[w][2] for w in range(192)):
+    if any(decoded[w][2] for w in range(256 if aperture else 192)):
         invalid_from = 0
     else:
         for k in range(12):
@@ -78,6 +81,7 @@ def scalar_line(config, memory, samples, slot, record, length, event):
             second = [(data[64 * (4 + k) + e] >> (16 * b)) & 0xFFFF for k in range(12)]
             row.append(Generator(field & 0xFFFFFF, field >> 24, second, seg_start))
         generators.append(row)
+    turn_on = [[(data[192 + e] >> (16 * b)) & 0xFFFF if aperture else 0 for b in range(4)] for e in range(64)]
 
     def trimmed(n, e):
         value = (samples[n][e] * gains[e] + 32) >> 6
@@ -101,7 +105,8 @@ def scalar_line(config, memory, samples, slot, record, length, event):
                 address = (slot + (d >> 23)) % 2048
                 frac = (d >> 15) & 0xFF
                 x0, x1 = line[e][address], line[e][(address + 1) % 2048]
-                total += x0 + ((frac * (x1 - x0) + 128) >> 8)
+                if m >= turn_on[e][b]:
+                    total += x0 + ((frac * (x1 - x0) + 128) >> 8)
             rounded = (total + ((1 << (shift - 1)) if shift else 0)) >> shift
             clipped = max(-32768, min(32767, rounded))
             saturated |= clipped != rounded
