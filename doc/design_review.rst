@@ -550,9 +550,9 @@ fault, on condition that the enable bit travels in the tap pipeline.
      - Block 3 read at every load and T_INIT 96 in both modes. With the bit clear, turn-on 0 is
        sent and block 3 ECC errors are counted without invalidating the line. Compatibility is
        stated for spacings of at least length + 96.
-     - open: tb_top scenarios aperture_block3_clear, aperture_block3_set,
-       aperture_enable_switch and aperture_back_to_back, every release 1.0 scenario with the bit
-       clear, early and the minimum-spacing cases moved to T_INIT 96
+     - tb_top scenarios aperture_block3, aperture_enable_switch and aperture_lines (lines at
+       length + 96 with the bit set, a trigger at length + 95), every release 1.0 scenario with
+       the bit clear, early and the minimum-spacing cases moved to T_INIT 96
    * - 56
      - A group writes an initial message into the state word of the beam in service. With five
        words per element, the message of beam b of element e arrives while beam (b + e) mod 4 is
@@ -561,10 +561,10 @@ fault, on condition that the enable bit travels in the tap pipeline.
      - The generators are idle during the load, so the sequencer drives the bus beam index with
        the beam of each message.
      - make aperture-check (stored turn-on sample of every element, beam and event of the table
-       against the law); open: tb_top scenarios aperture_midline (distinct states per beam, bit
-       for bit against the model), aperture_segment and aperture_edges; the assertion in the
-       group that every initial message lands on its own beam holds in every top-level run of
-       make test, all with the bit clear
+       against the law); tb_top scenario aperture_lines (distinct states per beam, bit for bit
+       against the model, turn-on on a SEG_START and at the edges of the line); the assertion in
+       the group that every initial message lands on its own beam holds in every top-level run
+       of make test
    * - 57
      - The first tree registers hold pair sums, so clearing one removes two elements. A
        64 x 16-bit input register costs 1,024 FF against a tree limit of 189, and gating the
@@ -572,4 +572,5 @@ fault, on condition that the enable bit travels in the tap pipeline.
      - low
      - The enable bit clears the interpolator output register through its synchronous reset and
        travels beside the fraction (24 FF per interpolator unit). The tree is unchanged.
-     - open: tb_top scenarios aperture_pair, aperture_phase_move and aperture_dp_reset
+     - tb_top scenarios aperture_lines (elements 12 and 13 of beam 3 on and off over 180
+       samples), aperture_phase_move and aperture_dp_reset

@@ -1856,7 +1856,11 @@ Aperture runs
 
 The runs below check the dynamic receive aperture against the model. Every run of the two
 tables above runs with aperture_enable clear and, with its triggers placed by T_INIT 96, keeps
-its release 1.0 frames.
+its release 1.0 frames. Block 3 of the aperture cases holds the turn-on law at a low F-number,
+so that most elements turn on inside lines of 128 to 256 samples, and the scan generator
+overrides single element-beams. It refuses a case in which a listed turn-on sample, moved by one
+sample either way, leaves the frames unchanged, or in which a line gives the same frames in both
+modes. Each case's README names the trigger, element and beam of every condition.
 
 .. list-table::
    :header-rows: 1
@@ -1865,39 +1869,34 @@ its release 1.0 frames.
    * - Run
      - Condition
      - Checked outcome
-   * - aperture_midline
-     - aperture_enable set, events of the corner tile table with distinct states per beam, whose
-       elements turn on within the line
-     - Frames bit exact, and every initial message lands in the state word of its own beam
-   * - aperture_segment
-     - Turn-on samples on a segment boundary and one sample either side of it
-     - Frames bit exact
-   * - aperture_edges
-     - Turn-on fields of 0, 1, the line length less one, the line length, 2,048 and 65,535
-     - Frames bit exact, the element of field 0 in every sample and the last three in none
-   * - aperture_pair
-     - One element of a pair of the first tree level on and the other off for a whole line
-     - Frames bit exact
+   * - aperture_lines
+     - Turn-on fields of 0, 1, a SEG_START and one sample either side of it, the line length less
+       one, the line length, 2,048, 0x1005, 0x8000 and 0xFFFF. Elements 12 and 13 of beam 3 on
+       and off over 180 samples, elements 14 and 15 of beam 2 over the whole line. Two pairs of
+       lines at length + 96 with the bit set, and a trigger at length + 95.
+     - Frames bit exact, and every initial message lands in the state word of its own beam. The
+       trigger at length + 95 is rejected.
    * - aperture_phase_move
-     - A TRIG phase move during a line whose elements turn on around the hold cycles
-     - Frames bit exact, every element turned on at its own sample
+     - An early TRIG, rejected in line 0, moves the phase while twelve element-beams turn on
+       within three samples of the hold cycles. Two lines follow on the moved phase.
+     - Frames bit exact from link slot t + 24 of the move on, which differ when any of these
+       elements stays off
    * - aperture_dp_reset
-     - A dp reset in the middle of a line with some elements on, then lines with the bit set
+     - A dp reset at sample 128 of an aperture line, with some elements on and others off, then
+       two lines with the bit still set
      - Lines after the reset start at event 0 and are bit exact, with no enable bit kept
-   * - aperture_block3_clear
-     - A double-bit error in a block 3 word, aperture_enable clear
-     - The line is valid with the release 1.0 frames, ECC_UNCORRECTABLE steps by 1 and
-       LAST_BAD_EVENT is unchanged
-   * - aperture_block3_set
-     - The same error with aperture_enable set
-     - Every frame of the line invalid with beam data 0, ECC_UNCORRECTABLE steps by 1 and
-       LAST_BAD_EVENT holds the event
+   * - aperture_block3
+     - A single-bit error in a turn-on field and a double-bit error in a block 3 word, both with
+       the bit set, then a double-bit error with the bit clear
+     - The corrected field is used. The line with the set bit is invalid with beam data 0 and
+       LAST_BAD_EVENT holds its event. The line with the clear bit is valid, steps
+       ECC_UNCORRECTABLE and sets STATUS ecc_uncorrectable, and LAST_BAD_EVENT is unchanged.
+       The counters are read during every line.
    * - aperture_enable_switch
-     - aperture_enable set between two events at the minimum spacing, and cleared during a line
-     - Both lines armed and valid, each in the mode that its load started with
-   * - aperture_back_to_back
-     - Lines at length + 96 with the bit set, and a trigger at length + 95
-     - Every line at length + 96 armed and bit exact, the trigger at length + 95 rejected
+     - aperture_enable written inside lines 0, 1 and 2 in the generators, between the loads of
+       their own and the next event, with lines 1 and 3 at length + 96
+     - The lines run without, with, without and with the aperture, each armed, valid and bit
+       exact
 
 Four-state run
 --------------
@@ -1974,8 +1973,8 @@ Open Items
 The items below are not yet settled.
 
 * The release 2 RTL is not built. The load of 333 dp cycles, the 51-cycle arm margin at T_INIT 96
-  and the group size are derived, not measured, and the aperture runs of `Top-Level Tests`_ do
-  not yet exist. The turn-on samples of the model's table are checked by make aperture-check.
+  and the group size are derived, not measured. The turn-on samples of the model's table are
+  checked by make aperture-check.
 * The committed test cases follow the release 1.0 trigger rules. The runs phase_move,
   phase_move_back and arm_phase_move place a trigger at the release 1.0 minimum spacing, which
   release 2 rejects, and early places one at length + 79. They move to T_INIT 96 with the
