@@ -61,6 +61,7 @@ STAGES = {
     ],
     "test-top-long": [
         r"^long: \d+ passed, 0 failed, exit 0, \d+ s$",
+        r"^long_aperture: \d+ passed, 0 failed, exit 0, \d+ s$",
     ],
     "coverage": [
         r"^[a-z_]+: \d+ passed, \d+ failed, exit \d+, \d+ s$",

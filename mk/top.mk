@@ -170,6 +170,7 @@ test-top: top-build top-build-dual
 
 # full-length lines at the 4.9 kHz pulse rate, outside CI
 TOP_RUN_long := long +case=$(TOP_CASES)/long +scenario=long +timeout_us=100000
+TOP_RUN_long_aperture := long +case=$(TOP_CASES)/long_aperture +scenario=long +timeout_us=100000
 
 top-build-long:
 	@mkdir -p $(TOP_BUILD)/long
@@ -178,7 +179,7 @@ top-build-long:
 	  || { grep -E "%Error" $(TOP_BUILD)/long/build.log | head -20; exit 1; }
 
 test-top-long: top-build-long
-	$(MAKE) --no-print-directory top-run-long
+	$(MAKE) --no-print-directory -k top-run-long top-run-long_aperture
 
 # The full 1,024-event table load at 4.9 kHz, outside CI. The AFEs sleep during the load, and
 # the simulator is compiled at -O2, which took 1.3 times less CPU than the default -Os. Coverage

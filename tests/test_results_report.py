@@ -32,7 +32,7 @@ LOGS = {
     "resources": "Units, hierarchy kept        45,538 26,100\nWhole design, flattened      45,462 25,860\n",
     "test-top-icarus": "icarus short: 19569 passed, 0 failed, exit 0, 0 assertion errors, 700 s\n"
                        "621038 control outputs checked, 0 unknown\n",
-    "test-top-long": "long: 83726 passed, 0 failed, exit 0, 68 s\n",
+    "test-top-long": "long: 83726 passed, 0 failed, exit 0, 68 s\nlong_aperture: 83726 passed, 0 failed, exit 0, 70 s\n",
     "coverage": "short: 19505 passed, 0 failed, exit 0, 80 s\n"
                 "PASS line coverage 95.9% of 2142 RTL lines, target 90%\n",
     "netlist-smoke": "712 frames compared\nnetlist short: 19505 passed, 0 failed, exit 0, 102 s\n",

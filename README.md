@@ -43,7 +43,7 @@ Runs outside CI:
 | `make resources` | per-unit synthesis figures beside the estimates (doc/unit_resources.inc) |
 | `make accuracy` | delay accuracy over the full 1,024-event table |
 | `make event-timing` | coefficient buffer timing at 4.9 kHz with fetch, refresh and host writes |
-| `make test-top-long` | six back-to-back 2,048-sample lines at 4.9 kHz through the top-level testbench |
+| `make test-top-long` | six back-to-back 2,048-sample lines at 4.9 kHz through the top-level testbench, once with the aperture off and once on |
 | `make test-top-icarus` | four-state run of the short scenario in Icarus, every control output checked from one dp cycle after RESET_N |
 | `make coverage` | line coverage of rtl/ over every top-level scenario |
 | `make netlist-smoke` | the short scenario on the synthesized netlist with ECP5 cell models |
