@@ -81,21 +81,6 @@ CASES = {
         "shift": 2,
         "read_rows_only": True,
     },
-    "long_aperture": {
-        "summary": "The lines of the long case with the dynamic receive aperture on. The turn-on samples are those of "
-                   "the scan table, the turn-on law at F-number 2.0, so every element joins each beam between "
-                   "samples 163 and 439. Every line must find its event armed, so every frame is valid.",
-        "table_events": [64, 999, 515],
-        "records": [16, 17, 18],
-        "lengths": [2048, 2048, 2048],
-        "spacing": [4081, 4082, 4081, 4082, 4081],
-        "seed": 6,
-        "shift": 2,
-        "read_rows_only": True,
-        "aperture": True,
-        "turn_on_f_number": scan.F_NUMBER,
-        "claims": ["midline"],
-    },
     "early": {
         "summary": "Trigger 1 comes inside line 0 and trigger 2 one sample before line 0's length plus T_INIT, so "
                    "both are rejected and use up events 1 and 2. Triggers 3 and 4 form lines with events 3 and 0.",
@@ -290,6 +275,17 @@ CASES = {
         "claims": ["midline", "switch"],
     },
 }
+
+
+CASES["long_aperture"] = dict(
+    CASES["long"],
+    summary="The lines of the long case with the dynamic receive aperture on. The turn-on samples are those of "
+            "the scan table, the turn-on law at F-number 2.0, so every element joins each beam between "
+            "samples 163 and 439. Every line must find its event armed, so every frame is valid.",
+    aperture=True,
+    turn_on_f_number=scan.F_NUMBER,
+    claims=["midline"],
+)
 
 
 def case_seg_start(spec):
