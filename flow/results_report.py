@@ -12,7 +12,7 @@ from pathlib import Path
 # output is reported as a failure rather than as a missing figure.
 STAGES = {
     "test": [
-        r"^[a-z_]+: \d+ passed, \d+ failed, exit \d+, \d+ s$",
+        r"^[a-z_0-9]+: \d+ passed, \d+ failed, exit \d+, \d+ s$",
         r"^\d+ passed",
     ],
     "accuracy": [
@@ -64,7 +64,7 @@ STAGES = {
         r"^long_aperture: \d+ passed, 0 failed, exit 0, \d+ s$",
     ],
     "coverage": [
-        r"^[a-z_]+: \d+ passed, \d+ failed, exit \d+, \d+ s$",
+        r"^[a-z_0-9]+: \d+ passed, \d+ failed, exit \d+, \d+ s$",
         r"^PASS line coverage [\d.]+% of \d+ RTL lines",
     ],
     "netlist-smoke": [

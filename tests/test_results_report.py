@@ -10,7 +10,8 @@ sys.path.insert(0, str(SCRIPT.parent))
 import results_report  # noqa: E402
 
 LOGS = {
-    "test": "short: 19505 passed, 0 failed, exit 0, 80 s\n11 passed in 1.37s\n",
+    "test": "short: 19505 passed, 0 failed, exit 0, 80 s\naperture_block3: 20541 passed, 0 failed, exit 0, 36 s\n"
+            "11 passed in 1.37s\n",
     "accuracy": "samples      468713472\nmisses       0 beyond 0.125 sample\n"
                 "within       100.00000 % (target 99.9 %)\nmax error    0.01550 samples\n"
                 "LATENCY      87 .. 1976\nPASS\n",
@@ -61,6 +62,7 @@ def test_pass(tmp_path):
     assert result.returncode == 0, result.stdout
     assert "PASS every release run" in result.stdout
     assert "bf_top.bit: 1,000 bytes" in result.stdout
+    assert "aperture_block3: 20541 passed" in result.stdout
 
 
 def test_stage_failed(tmp_path):
