@@ -159,3 +159,21 @@ differs from the release candidate d4a4a02 only in two timing fixes of the ADC s
 361697775000 module 0 load: 1771 fetches, 241721 stream words during a fetch, 5289 during a refresh, 14168 refreshes inside fetches, longest refresh gap 7.80 us
 load_full: 7578879 passed, 0 failed, exit 0, 5140 s
 ```
+
+## Whole-table load on the release 2 RTL
+
+make test-top-load ran on a clean checkout of commit a6ef061 with an empty build folder and an
+empty HOME. Its RTL is that of the release 2 commit 1bfceed (`git diff a6ef061 1bfceed -- rtl
+sim constr` is empty); the testbench of 1bfceed adds the aperture runs, which the load does not
+use. It took 4,192 s of wall time and passed:
+
+```
+361692385000 module 0: 1048576 table words in 360.786 ms, 2.906 Mword/s (186.0 Mb/s of payload), 0 dropped
+361692385000 module 0: 1769 fetches during the 1768 lines of the load, 1,024-event scan loads in 0.361 s
+361697775000 module 0 load: 1771 fetches, 241721 stream words during a fetch, 5289 during a refresh, 14168 refreshes inside fetches, longest refresh gap 7.80 us
+load_full: 7578879 passed, 0 failed, exit 0, 4192 s
+```
+
+The load is unchanged from df3c8cb in every figure. The lines of the load run with the aperture
+bit clear, so block 3 is read and counted at each of their loads, and nothing of the aperture is
+checked by this run.
