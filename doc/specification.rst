@@ -1501,7 +1501,7 @@ Interface Timing Budgets
 ========================
 
 Each budget below gives the window and what consumes it. Figures marked (A) are assumed until a
-datasheet or routed report replaces them. The routed figures come from seed 1 of commit 3c3536e
+datasheet or routed report replaces them. The routed figures come from seed 1 of commit 1bfceed
 (make io-timing), which met every clock, and are given in `Routed I/O delays`_.
 
 ADC capture
@@ -1938,7 +1938,7 @@ Routed I/O delays
 
 The routed delays below run from the fabric side of the pad to the first register for inputs and
 from the last register to the pad for outputs, as nextpnr reports them for seed 1 of commit
-3c3536e (make io-timing), except the SDRAM rows, which are explained below the table. Pad buffer
+1bfceed (make io-timing), except the SDRAM rows, which are explained below the table. Pad buffer
 delays and the clock insertion delay at the register are not part of these figures, because
 nextpnr does not report them per I/O path. Each margin is the budget's margin with the routed figure in place of
 the item named, and stays assumed where that item is marked (A).
@@ -1954,10 +1954,10 @@ SDRAM DQ enable           output     0.05          as above                     
 SD_CLK                    output     0.10          wire only, ODDRX1F not timed          open
 SDRAM read data           input      0.05          capture in I/O registers, small       setup 0.55,
                                                    design                                hold 1.65
-Host quad-SPI data        output     2.90 to 3.13  none, added to the pad figures (A)    3.37 (A)
-Host quad-SPI inputs      input      2.17 to 7.18  CS_N lead of 10 ns                    2.82
-TRIG                      input      3.17 to 3.24  pad to fabric flop, 3.0 (A)           1.26
-AFE control SPI           output     4.59 to 5.91  no budget item, at 20 MHz SCLK        none
+Host quad-SPI data        output     2.59 to 3.08  none, added to the pad figures (A)    3.42 (A)
+Host quad-SPI inputs      input      1.63 to 5.96  CS_N lead of 10 ns                    4.04
+TRIG                      input      2.83 to 3.06  pad to fabric flop, 3.0 (A)           1.44
+AFE control SPI           output     5.67 to 6.18  no budget item, at 20 MHz SCLK        none
 Link, 4 outputs           output     no figure     ODDRX2F and DELAYF paths not timed    1.22 (A)
 ========================= ========== ============= ===================================== ===========
 
@@ -1972,7 +1972,7 @@ wire as the commands, so against SD_CLK the wire cancels. With the registers in 
 1 of commit 559c540 gave 1.21 to 2.46 ns for commands, 2.61 to 4.40 ns for the DQ enable and 0.84
 to 1.41 ns for read data, and setup margins of -0.06, -2.00 and -0.81 ns. DQM is not part of the
 budget and leaves its LUT over 3.09 to 3.23 ns of routing in the small design. In the whole
-design (seed 1 of commit 3c3536e) every SDRAM pin register is in its I/O cell as well, and
+design (seed 1 of commit 1bfceed) every SDRAM pin register is in its I/O cell as well, and
 nextpnr reports those paths as untimed, so the small design's wire figures stand for it.
 
 Open Items

@@ -22,8 +22,9 @@ make test
 
 It lints every unit and the whole design with Verilator, runs the model's tests and the flow
 script tests, the unit testbenches and probes, the DELAYF model test and the capture measurement,
-the top-level testbench (31 runs against the model's frames, with drifting clocks, every reset
-alone, phase moves, stalls and errors, and the link wire judged frame by frame in every run),
+the top-level testbench (37 runs against the model's frames, with drifting clocks, every reset
+alone, phase moves, stalls and errors, five runs with the dynamic aperture on, and the link wire
+judged frame by frame in every run),
 synthesizes the whole design with synth_ecp5, packs it against constr/bf_top.lpf with nextpnr,
 and runs the planted-fault check (flow/mutants.py, table in flow/mutants.tsv). It needs yosys
 with read_slang, nextpnr-ecp5 with the Trellis database, Verilator 5, Icarus Verilog and Python 3
@@ -53,15 +54,17 @@ Runs outside CI:
 
 ## Status
 
-Release 1.0 is commit 87fcb6d. `make results` ran on a clean checkout of it with an empty build
-folder and an empty HOME (runs/release-1.0), and the figures below come from that run unless the
-table names another. Its test stage stopped at a missing pytest on the freshly replaced machine;
-with pytest installed, the test and ooc stages ran again in the same checkout and passed, and the
-figure report then passed every stage. Two release runs are not stages of make results and ran
-on their own: the capture sweep, on a clean checkout of commit 51cf8d8, whose ADC receiver RTL and
-capture testbench are those of the release commit, and the whole-table load, on a clean checkout
-of commit df3c8cb. The design changed after df3c8cb, so the load figures are not those of the
-release commit (known issue 16).
+Release 2 is commit 1bfceed and release 1.0 is commit 87fcb6d. `make results` ran on a clean
+checkout of each with an empty build folder and an empty HOME (runs/release-2 and
+runs/release-1.0), and the figures of each table come from that release's run unless the row
+names another. On release 2 every stage passed in one run of 2,368 s. On release 1.0 the test
+stage stopped at a missing pytest on the freshly replaced machine; with pytest installed, the
+test and ooc stages ran again in the same checkout and passed, and the figure report then passed
+every stage. Two release runs are not stages of make results and ran on their own: the capture
+sweep, on a clean checkout of commit 51cf8d8, whose ADC receiver RTL and capture testbench are
+those of both release commits, and the whole-table load, on a clean checkout of commit df3c8cb
+for release 1.0 and of commit a6ef061, whose RTL is that of release 2, for release 2 (known
+issue 16).
 
 ### Release 1.0
 
@@ -95,21 +98,35 @@ from the review of the changes of this release.
 
 ### Release 2
 
-Release 2 adds the dynamic receive aperture (specification, Dynamic Receive Aperture). Its
-specification, model, scan-table block 3, generator group, sequencer and interpolator changes
-are in the RTL, and VERSION reads 0x00020000; release 2 is not made. The figures below come from
-the runs named in each row, on the working line that followed release 1.0.
+Release 2 adds the dynamic receive aperture (specification, Dynamic Receive Aperture) on the pins
+and clocks of release 1.0, and VERSION reads 0x00020000. Its figures come from the clean-checkout
+make results of 1bfceed (runs/release-2) unless the row names another run.
 
 | Requirement | Status | Figure and run |
 |---|---|---|
-| Every stored turn-on sample against the exact law over the 1,024-event table | met | 0 misses of 262,144 element-beam samples, turn-on 163 to 439, enabled share against depth printed (make aperture-check; runs/aperture-table) |
-| Generator group and partial-sum tree grow by under a tenth, other units by at most 5% | met | group 1,353 LUT sites (+9.0%) and 432 flip-flops (+3.6%), tree unchanged, interpolator +2.5% in flip-flops, against the clean release run of 87fcb6d (make resources; doc/unit_resources.inc) |
-| Group and tree at or above 107 MHz out of context | met on the RTL before the release 1.0 merge | gen_group 153.6, gen_sequencer 154.5, dp_unit 175.96, partial_sum_tree 166.42 MHz (make ooc on the release 2 RTL before it was merged with release 1.0); not run again on the merged line |
-| Every release 1.0 scenario passes with the bit clear, early and minimum-spacing cases at T_INIT 96 | met in simulation | all 32 top-level runs of make test pass with the bit clear, early, phase_move, phase_move_back and arm_phase_move on the release 2 trigger rules, and every initial message asserted to land on its own beam in every run (make test on the working tree of commit 8736f20, whose RTL, tests and cases are those of this commit) |
-| Top-level scenarios with the aperture on, bit for bit against the model | met in simulation | aperture_lines, aperture_phase_move, aperture_dp_reset, aperture_block3 and aperture_enable_switch pass bit for bit in 42 to 45 s each, and all 37 runs pass (make -j8 test-top, 12 min 51 s with both builds) |
-| Planted fault in the new logic in flow/mutants.tsv | met | M005, and-to-or on the turn-on compare of gen_group (drawn with --match over the aperture lines of the group and sequencer), killed by make test-gen in 31 s (make mutants on the tree of this row's commit) |
-| Routed closure on the same pins and clocks, I/O timing, bitstream | met on a working tree, not on a release commit | all four seeds meet every clock, hold and crossing bound, lowest clk_dp 80.15 MHz on seed 3, left ADC word clock 127.08 to 139.82 MHz; LPF unchanged from 87fcb6d; bitstream 1,488,620 bytes; io-timing of seed 1 (make seeds, bitstream and io-timing on the tree of bbe795e, whose RTL is that of ca064ff; runs/release-2-seeds) |
-| Full-length runs and make results from a clean checkout | open | not run |
+| Every stored turn-on sample against the exact law over the 1,024-event table | met | 0 misses of 262,144 element-beam samples, turn-on 163 to 439, enabled share against depth printed (make aperture-check) |
+| Delay accuracy, 99.9% of samples beyond the minimum focal depth within 1/8 sample | met | 0 misses of 468,713,472, worst 0.0155 sample (make accuracy) |
+| RTL matches the model bit for bit with the aperture on | met in simulation | aperture_lines, aperture_phase_move, aperture_dp_reset, aperture_block3 and aperture_enable_switch pass bit for bit: turn-on mid-line, on a SEG_START, at 0, at the line length and at 2,048 and above, a tree pair half on, a phase move with its hold cycles, a dp reset mid-line, block 3 double-bit errors with the bit clear and set, the bit switched between events and back-to-back lines at length + 96 (make test) |
+| Every release 1.0 scenario passes with the bit clear, early and minimum-spacing cases at T_INIT 96 | met in simulation | all 32 release 1.0 runs pass, every initial message asserted to land on its own beam in all 37 runs (make test) |
+| Back-to-back 2,048-sample lines at 4.9 kHz never starve | met | long 83,835 and long_aperture 83,837 checks passed, with the aperture off and on (make test-top-long); worst margin 140.69 us in the model (make event-timing) |
+| 1,024-event scan loads in under a second | met in simulation | 1,048,576 table words in 0.361 s, 0 dropped, longest refresh gap 7.80 us, 7,578,879 checks passed (make test-top-load on a clean checkout of a6ef061, 4,192 s; runs/table-load) |
+| Generator group and partial-sum tree grow by under a tenth, other units by at most 5% | met | group 1,353 LUT sites (+9.0%) and 432 flip-flops (+3.6%), tree 1,399 (+1.7%) and 1,908 (+0.8%), interpolator +2.5% in flip-flops, every other unit within 1.7% (make resources; doc/unit_resources.inc) |
+| Units a third faster than their clocks out of context, group and tree at or above 107 MHz | met | gen_group 153.6, gen_sequencer 154.5, dp_unit 175.96, partial_sum_tree 166.42, adc_dp 191.6 MHz against 107; adc_rx 172.1 and 170.7 against 160; link_core 228.57, 227.22 and 215.33 against 200; mem_top 177.49 against 133; host_top 183.59 against 67 (make ooc) |
+| Same pins and clocks | met | `git diff 87fcb6d 1bfceed -- constr/` is empty |
+| Every clock met in the routed whole design, hold too, on the committed seed and one of three others, all four reported | met | seeds 1, 2 and 3 meet every check; seed 1: left ADC word clock 129.37, right 145.88 (120.02), clk_dp 93.58 (80), clk_link 175.04 (150), clk_mem 131.04 (100), host_sck 163.77 MHz (50); no hold violation on any seed; seed 4 misses clk_link at 147.99 MHz (known issue 20) |
+| Every clock crossing within its bound | met | all four seeds; host_cs_n pin to sck 5.29 to 5.97 ns against 8.00, sck to dp 9.22 to 10.87 against 20.00 |
+| Placer holds every constrained cell in its region | met | 0 cells outside their regions on all four seeds |
+| Interface timing budgets with assumed figures marked | met except assumed items | routed I/O delays of seed 1 in the specification's budget table (host quad-SPI input 1.63 to 5.96 ns, output 2.59 to 3.08 ns, TRIG 2.83 to 3.06 ns, AFE SPI 5.67 to 6.18 ns; make io-timing); no figure for the ADC, link and SD_CLK paths (known issue 7) |
+| Line coverage of the RTL, 90% | met | 97.0% of 2,381 RTL lines over all 39 scenarios, every one passed (make coverage) |
+| Netlist smoke test | met | short scenario on the synthesized netlist, 712 frames bit for bit, 19,551 checks passed (make netlist-smoke) |
+| Four-state run shows no unknown control output after reset | met | 19,616 checks passed, control outputs judged from 12.5 ns after RESET_N at 623,804 changes, 0 unknown, 0 assertion errors (make test-top-icarus) |
+| Trained sampling point within 0.05 ns of the eye centre | not met at +/-0.20 ns jitter | 0.058 ns (5 of 7,200 data lane trainings over), as release 1.0 (known issue 2) |
+| Planted fault in the new logic | met | M005, and-to-or on the turn-on compare of gen_group, killed by test-gen (make test) |
+| Bitstream packs | met | ecppack of seed 1, 1,491,409 bytes (make bitstream; the bitstream is not committed) |
+
+The review table of doc/design_review.rst names the test or run of every row; rows 54 to 57 come
+from the review of the aperture and rows 58 to 60 from the review of the late release 1.0
+changes, which found the drop guard wrap fixed in this release.
 
 ## Known issues
 
@@ -201,9 +218,13 @@ the runs named in each row, on the working line that followed release 1.0.
     with it; the older cases keep the default, whose outcomes hold because a fetch takes about
     945 samples in the RTL against the 1,400 of the model's bound. Turning serial_fetch on for
     every case makes the underrun case depend on SDRAM timing, so it stays off there.
-19. Release 2 is not made. Its routed seeds, I/O delays and bitstream come from a
-    working tree (runs/release-2-seeds); no full-length run or clean-checkout make results was
-    made on it.
+19. test-top-long, the four-state run and the netlist smoke test run the short or long scenario;
+    only long_aperture of them has the aperture on. The whole-table load runs with the bit
+    clear.
+20. Seed 4 of release 2 misses clk_link at 147.99 MHz against 150.01: the decode of the frame
+    boundary and frame choice in the link serializer is one LUT shared by the three gearbox
+    lanes, and the placer put it seven tiles from them (3.97 ns of routing). Seeds 1 to 3 meet
+    it at 172.59 to 187.02 MHz, so the seeds rule holds (runs/release-2).
 
 ## Layout
 
