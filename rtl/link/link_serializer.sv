@@ -190,8 +190,6 @@ module link_serializer
   // move has removed.
   logic        blank;
   logic [89:0] frame_ring;
-  logic        send_ring;
-  logic        send_idle;
   logic        stale_seen;
   logic [15:0] stale_count;
 
@@ -222,20 +220,10 @@ module link_serializer
 
   always_ff @(posedge clk_link) begin
     if (rst_link) begin
-      send_ring   <= 1'b0;
-      send_idle   <= 1'b0;
       stale_seen  <= 1'b0;
       stale_count <= '0;
     end else begin
-      stale_seen <= 1'b0;
-      if (blank || stop || halted) begin
-        send_ring <= 1'b0;
-        send_idle <= 1'b0;
-      end else if (read_valid_4) begin
-        send_ring  <= ring_ok && read_match;
-        send_idle  <= !(ring_ok && read_match);
-        stale_seen <= ring_ok && !read_match;
-      end
+      stale_seen <= read_valid_4 && ring_ok && !read_match && !(blank || stop || halted);
       if (stale_seen) stale_count <= stale_count + 1'b1;
     end
   end
@@ -258,9 +246,46 @@ module link_serializer
   // Each lane keeps its unsent bits left-aligned. A frame of 30 bits ends
   // either on a word boundary (half 13) or two bits into a word (half 14).
   for (genvar lane = 0; lane < 3; lane++) begin : gearbox
+    logic        send_ring;
+    logic        send_idle;
+    logic        at_half_13;
+    logic        at_half_14;
     logic [29:0] lane_next;
     logic [31:0] shift;
     logic [3:0]  lane_word;
+
+    // frame choice and boundary flags
+    // Every lane registers its own frame choice and half 13 and 14 decodes,
+    // the decodes taken from the value half_now loads next. The copies are
+    // kept, because merged into one they were placed away from the lanes and
+    // set the critical path of clk_link.
+    (* keep *)
+    always_ff @(posedge clk_link) begin
+      if (rst_link) begin
+        send_ring <= 1'b0;
+        send_idle <= 1'b0;
+      end else if (blank || stop || halted) begin
+        send_ring <= 1'b0;
+        send_idle <= 1'b0;
+      end else if (read_valid_4) begin
+        send_ring  <= ring_ok && read_match;
+        send_idle  <= !(ring_ok && read_match);
+      end
+    end
+
+    (* keep *)
+    always_ff @(posedge clk_link) begin
+      if (rst_link) begin
+        at_half_13 <= 1'b0;
+        at_half_14 <= 1'b0;
+      end else if (load) begin
+        at_half_13 <= compare_half_next == 4'd13;
+        at_half_14 <= compare_half_next == 4'd14;
+      end else begin
+        at_half_13 <= half_next == 4'd13;
+        at_half_14 <= half_next == 4'd14;
+      end
+    end
 
     assign lane_next  = grid_break ? 30'd0
                       : send_ring ? frame_ring[89-30*lane -: 30]
@@ -271,10 +296,10 @@ module link_serializer
       if (rst_link) begin
         shift     <= '0;
         lane_word <= '0;
-      end else if (half_now == 4'd14) begin
+      end else if (at_half_14) begin
         lane_word <= {lane_next[28], lane_next[29], shift[30], shift[31]};
         shift     <= {lane_next[27:0], 4'd0};
-      end else if (half_now == 4'd13) begin
+      end else if (at_half_13) begin
         lane_word <= {shift[28], shift[29], shift[30], shift[31]};
         shift     <= {lane_next, 2'd0};
       end else begin
