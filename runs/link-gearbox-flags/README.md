@@ -1,0 +1,70 @@
+# Per-Lane Boundary Flags in the Link Gearbox
+
+## 1. Cause
+
+Seed 4 of the routed design missed clk_link at 147.99 MHz against 150.01 MHz. Every lane of the
+gearbox decoded half_now == 13 and == 14 and combined the result with send_ring, send_idle and
+grid_break. Synthesis shared one decode LUT between the three lanes and placed it away from them,
+so the path crossed the link region twice:
+
+```
+clk-to-q  0.40  0.40 Source link.core.serializer.half_now_TRELLIS_FF_Q_3.Q
+routing   1.91  2.31 Net link.core.serializer.half_now[0] (59,8) -> (60,16)
+routing   3.97  6.46 Net link.core.serializer.send_ring_LUT4_C_Z[3] (60,16) -> (66,11)
+setup     0.00  6.76 gearbox[0].lane_word_TRELLIS_FF_Q_2.DI
+0.75 ns logic, 6.00 ns routing
+```
+
+## 2. Fix
+
+Every lane now registers its own at_half_13 and at_half_14 flags, decoded one cycle ahead from the
+value that half_now loads next (compare_half_next after a load, half_next otherwise). The frame
+choice (send_ring, send_idle) is registered per lane as well. Both processes are kept, so
+synthesis cannot merge the copies. Lane 1 has no send_idle because its 30 bits of the idle frame
+are zero. The change adds 9 flip-flops.
+
+The cycle behaviour is unchanged. Yosys (equiv_make, equiv_simple -seq 5, equiv_induct -seq 5)
+proved all 637 matched outputs and registers of the old and new link_serializer equal.
+
+## 3. Result
+
+All figures come from commit e767818. The whole design was synthesized again (`make synth`, 6
+min) and seeds 4 and 1 were placed and routed side by side with `--placer static --router
+router2`, in 27 and 24 minutes.
+
+The clocks of the two seeds are listed below in MHz.
+
+| Clock | Target | Seed 4 before | Seed 4 after | Seed 1 after |
+|---|---|---|---|---|
+| clk_link | 150.01 | 147.99 (miss) | 166.11 | 160.59 |
+| clk_dp | 80.00 | | 84.76 | 84.70 |
+| clk_mem | 100.00 | | 107.79 | 123.11 |
+| adc.left.clk_adc | 120.02 | | 135.76 | 134.10 |
+| adc.right.clk_adc | 120.02 | | 142.43 | 151.17 |
+| host_sck | 50.00 | | 161.60 | 158.88 |
+| refclk_link | 20.00 | | 310.46 | 300.66 |
+
+Both summaries ended with `PASS: every clock, hold, crossing and section checked`, with no hold
+violation. The clk_link critical path of both seeds now lies in link_grid, from the Gray count
+synchronizer through count_changed into grid_break (seed 4: 6.02 ns, 1.48 ns logic, 4.55 ns
+routing). The gearbox is off it.
+
+The link core out of context (`make ooc-link`, 200 MHz) is compared below in MHz.
+
+| Seed | Before | After |
+|---|---|---|
+| 1 | 228.57 | 229.83 |
+| 2 | 227.22 | 218.25 |
+| 3 | 215.33 | 209.64 |
+
+On seeds 2 and 3 the critical path is the same link_grid path as in the routed design, and both
+pass at 200 MHz.
+
+`make lint-link`, `test-link`, `margin-link` and `plant-link` passed (margin-link: late1 pass,
+late2 and blank fail at all eight offsets, as listed). The top-level runs short, link_reset,
+dp_reset, link_lock, phase_move and phase_move_back each ended with 0 failed.
+
+## 4. Not checked
+
+Seeds 2 and 3 of the whole design were not run. The previous seed 1 figure on the unchanged
+design was not rerun, so seed 1 has no before column.
