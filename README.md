@@ -54,7 +54,8 @@ Runs outside CI:
 
 ## Status
 
-Release 2 is commit 1bfceed and release 1.0 is commit 87fcb6d. `make results` ran on a clean
+Release 2 is commit 1bfceed and release 1.0 is commit 87fcb6d. The checkout holds one RTL change
+after release 2, the per-lane gearbox flags of the link serializer (known issue 20). `make results` ran on a clean
 checkout of each with an empty build folder and an empty HOME (runs/release-2 and
 runs/release-1.0), and the figures of each table come from that release's run unless the row
 names another. On release 2 every stage passed in one run of 2,368 s. On release 1.0 the test
@@ -224,7 +225,11 @@ changes, which found the drop guard wrap fixed in this release.
 20. Seed 4 of release 2 misses clk_link at 147.99 MHz against 150.01: the decode of the frame
     boundary and frame choice in the link serializer is one LUT shared by the three gearbox
     lanes, and the placer put it seven tiles from them (3.97 ns of routing). Seeds 1 to 3 meet
-    it at 172.59 to 187.02 MHz, so the seeds rule holds (runs/release-2).
+    it at 172.59 to 187.02 MHz, so the seeds rule holds (runs/release-2). After release 2 each
+    lane got its own registered boundary flags and frame choice, proved equal at every output
+    and register by yosys, and seed 4 then met clk_link at 166.11 MHz
+    (runs/link-gearbox-flags). That change is not part of a release, and make results has not
+    run on it.
 
 ## Layout
 

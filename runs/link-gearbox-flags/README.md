@@ -32,17 +32,21 @@ All figures come from commit e767818. The whole design was synthesized again (`m
 min) and seeds 4 and 1 were placed and routed side by side with `--placer static --router
 router2`, in 27 and 24 minutes.
 
-The clocks of the two seeds are listed below in MHz.
+The clocks of the two seeds are listed below in MHz, beside the same seeds of the release 2 run
+of 1bfceed (runs/release-2), which is the design before the change.
 
-| Clock | Target | Seed 4 before | Seed 4 after | Seed 1 after |
-|---|---|---|---|---|
-| clk_link | 150.01 | 147.99 (miss) | 166.11 | 160.59 |
-| clk_dp | 80.00 | | 84.76 | 84.70 |
-| clk_mem | 100.00 | | 107.79 | 123.11 |
-| adc.left.clk_adc | 120.02 | | 135.76 | 134.10 |
-| adc.right.clk_adc | 120.02 | | 142.43 | 151.17 |
-| host_sck | 50.00 | | 161.60 | 158.88 |
-| refclk_link | 20.00 | | 310.46 | 300.66 |
+| Clock | Target | Seed 4 before | Seed 4 after | Seed 1 before | Seed 1 after |
+|---|---|---|---|---|---|
+| clk_link | 150.01 | 147.99 (miss) | 166.11 | 175.04 | 160.59 |
+| clk_dp | 80.00 | 88.03 | 84.76 | 93.58 | 84.70 |
+| clk_mem | 100.00 | 124.66 | 107.79 | 131.04 | 123.11 |
+| adc.left.clk_adc | 120.02 | 135.21 | 135.76 | 129.37 | 134.10 |
+| adc.right.clk_adc | 120.02 | 139.92 | 142.43 | 145.88 | 151.17 |
+| host_sck | 50.00 | 155.98 | 161.60 | 163.77 | 158.88 |
+| refclk_link | 20.00 | 256.81 | 310.46 | 293.00 | 300.66 |
+
+Every other clock moved with the new placement, both ways, and stays above its constraint; the
+lowest, clk_dp on seed 1, keeps 5.9%. placement-seed4.png is the placement of seed 4.
 
 Both summaries ended with `PASS: every clock, hold, crossing and section checked`, with no hold
 violation. The clk_link critical path of both seeds now lies in link_grid, from the Gray count
@@ -66,5 +70,5 @@ dp_reset, link_lock, phase_move and phase_move_back each ended with 0 failed.
 
 ## 4. Not checked
 
-Seeds 2 and 3 of the whole design were not run. The previous seed 1 figure on the unchanged
-design was not rerun, so seed 1 has no before column.
+Seeds 2 and 3 of the whole design are in section 5 where they finished. The equivalence proof
+ran from a script outside the repository and is not a make target.
