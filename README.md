@@ -227,7 +227,8 @@ changes, which found the drop guard wrap fixed in this release.
     lanes, and the placer put it seven tiles from them (3.97 ns of routing). Seeds 1 to 3 meet
     it at 172.59 to 187.02 MHz, so the seeds rule holds (runs/release-2). After release 2 each
     lane got its own registered boundary flags and frame choice, proved equal at every output
-    and register by yosys, and seed 4 then met clk_link at 166.11 MHz
+    and register by yosys, and all four seeds then met every check, seed 4 with clk_link at
+    166.11 MHz and seed 3 with the thinnest margin, clk_dp at 81.89 MHz
     (runs/link-gearbox-flags). That change is not part of a release, and make results has not
     run on it.
 

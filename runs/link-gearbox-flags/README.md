@@ -70,5 +70,25 @@ dp_reset, link_lock, phase_move and phase_move_back each ended with 0 failed.
 
 ## 4. Not checked
 
-Seeds 2 and 3 of the whole design are in section 5 where they finished. The equivalence proof
-ran from a script outside the repository and is not a make target.
+The equivalence proof ran from a script outside the repository and is not a make target. make
+results and the seed table of make seeds were not run on this change; the four seeds were
+routed one by one from the same synthesis.
+
+## 5. Seeds 2 and 3
+
+Seeds 2 and 3 were routed afterwards from the same synthesis, side by side, in 24 and 25
+minutes. Both summaries ended with `PASS: every clock, hold, crossing and section checked`, so
+all four seeds now meet every check. Clocks in MHz, beside the release 2 run:
+
+| Clock | Target | Seed 2 before | Seed 2 after | Seed 3 before | Seed 3 after |
+|---|---|---|---|---|---|
+| clk_link | 150.01 | 172.59 | 183.25 | 187.02 | 169.55 |
+| clk_dp | 80.00 | 93.90 | 97.24 | 94.07 | 81.89 |
+| clk_mem | 100.00 | 125.42 | 122.32 | 123.24 | 105.16 |
+| adc.left.clk_adc | 120.02 | 138.95 | 140.90 | 123.12 | 137.87 |
+| adc.right.clk_adc | 120.02 | 153.52 | 144.40 | 144.45 | 141.78 |
+| host_sck | 50.00 | 134.83 | 154.85 | 161.39 | 166.83 |
+| refclk_link | 20.00 | 280.11 | 373.27 | 291.12 | 351.62 |
+
+Seed 3 keeps 2.4% on clk_dp and 5.2% on clk_mem, the thinnest margins of the four.
+
