@@ -2048,9 +2048,10 @@ a PLL_SYS lock loss, whose length the testbench sets.
      - table_lost is set, table_loaded and table_valid are 0, pll_sys_lost is set, the stream
        words are written, and the SDRAM model sees one power-up sequence and no refresh error.
        Every line until the table is loaded again is invalid and leaves UNDERRUNS,
-       ECC_UNCORRECTABLE and LAST_BAD_EVENT at 0. After the table is loaded again (by the SDRAM
-       backdoor) and enable is written with table_loaded, the lines are valid and start at event
-       0 in their own link slots, and the records in SDRAM are those of the case.
+       ECC_UNCORRECTABLE and LAST_BAD_EVENT at 0. The table is loaded again (by the SDRAM
+       backdoor) once the lines already triggered have ended, and enable is written with
+       table_loaded. The lines then start at event 0 in their own link slots, those triggered
+       after STATUS armed reads 1 are valid, and the records in SDRAM are those of the case.
    * - PLL_SYS lock loss inside the refresh limit
      - lock_loss_short
      - As lock_loss_long, with a loss of 20 us and the PLL outputs eight times slower

@@ -165,22 +165,21 @@ TOP_RUN_latency_clamp := single +case=$(TOP_CASES)/latency_clamp +scenario=laten
 # is well beyond the 61.8 us after the last refresh that keeps the table, and beyond the 102.4 us
 # after it at which the SDRAM model takes rows as decayed. 20 us stays well inside the limit
 # even when the last refresh came a whole refresh gap (7.80 us) before the loss.
+# The table is loaded again after the last line before it has ended, and that line end starts
+# a fetch which the new fetches of events 0 and 1 must wait for. The two triggers after the
+# load therefore come before the table is armed again, and only a fifth tail trigger gives a
+# line that must be valid.
 TOP_RUN_lock_loss_long  := single +case=$(TOP_CASES)/short +scenario=lock_loss +loss_us=150 +loss_clock=0 \
-                           +stream_records=0 +tail_triggers=3 +tail_gap=3000
+                           +stream_records=0 +tail_triggers=5 +tail_gap=3000
 TOP_RUN_lock_loss_short := single +case=$(TOP_CASES)/short +scenario=lock_loss +loss_us=20 +loss_clock=8
 
 TOP_CI_RUNS += latency_max latency_min latency_clamp lock_loss_long lock_loss_short
 
-# Known misses, each with the pattern that every one of its failures must match.
-# They are listed with their cause among the known issues of the README.
-# The last 40 frames of the line triggered before the table is loaded again do not arrive,
-# although the testbench waits for the end of that line before it clears enable. The cause
-# has not been found (README, known issues).
-TOP_MISS_lock_loss_long := frame of trigger 6 sample 1[6-9][0-9] missing$$
-
-# Each run passes only with exit code 0 and a closing line with 0 failed. A known
-# miss passes only with a closing line and every FAIL line matching its pattern, and
-# fails once it passes, so that it is taken off the list.
+# Each run passes only with exit code 0 and a closing line with 0 failed. A known miss
+# is set as TOP_MISS_name to the pattern that every one of its failures must match, and
+# is listed with its cause among the known issues of the README. It passes only with a
+# closing line and every FAIL line matching its pattern, and fails once it passes, so
+# that it is taken off the list.
 top-run-%:
 	@mkdir -p $(TOP_LOGS)
 	@set -- $(TOP_RUN_$*); test -n "$$1" || { echo "$*: no such run"; exit 1; }; \

@@ -1374,12 +1374,21 @@ module tb_top #(
 `endif
 
     // ---------------------------------------------------------------- scenario actions
+    int first_after_reset = 0;
+
+    // After a restart of dp or of the scan the lines from first_after_reset on take event numbers
+    // from 0 again, and their lengths with them. A table load timed by the case numbering would
+    // stop a line that is still running.
+    function automatic int line_event(input int j);
+      return first_after_reset > 0 && j >= first_after_reset ? (j - first_after_reset) % event_count : event_of(j);
+    endfunction
+
     function automatic longint line_end(input int j);
-      return base + trigger_edge[j] + latency + event_entry[event_of(j)][22:12] + 1;
+      return base + trigger_edge[j] + latency + event_entry[line_event(j)][22:12] + 1;
     endfunction
 
     function automatic longint line_middle(input int j);
-      return base + trigger_edge[j] + latency + (event_entry[event_of(j)][22:12] + 1) / 2;
+      return base + trigger_edge[j] + latency + (event_entry[line_event(j)][22:12] + 1) / 2;
     endfunction
 
     // A window opens one frame early, because a reset can cut the frame already on the wire,
@@ -1392,8 +1401,6 @@ module tb_top #(
     // A dp reset restarts the event number at 0, so the lines after it are
     // expected with their new event, length and kind. Their beam data are not in
     // the case, and a line formed while the lanes retrain may be flagged invalid.
-    int first_after_reset = 0;
-
     task automatic expect_after_dp_reset();
       int          keep;
       int          event_index;
@@ -2461,6 +2468,7 @@ module tb_top #(
       logic [31:0] data;
       real         loss_ns;
       int          first_line;
+      int          late;
       loss_ns = 1000.0 * loss_us;
       loss_keeps = loss_ns <= TABLE_KEPT_NS - REFRESH_GAP_NS - RELEASE_NS;
       check(loss_keeps || loss_ns > TABLE_KEPT_NS,
@@ -2521,6 +2529,13 @@ module tb_top #(
         if (running < 0) break;
         wait_edge(line_end(running) + 8);
       end
+
+      // no expected frame still to come from a line triggered before the load
+      late = 0;
+      for (int i = 0; i < expect_frames; i++)
+        if (edge_time(base + trigger_edge[expect_trigger[i]]) <= $realtime && edge_time(base + expect_slot(i)) > $realtime)
+          late = late + 1;
+      check(late == 0, $sformatf("module %0d table load starts with %0d frames of a running line to come", mi, late));
       for (int j = first_after_reset; j < triggers; j++)
         if (edge_time(base + trigger_edge[j]) > $realtime) table_rule[j] = 0;
       load_table_again("the table is loaded again");
