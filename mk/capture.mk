@@ -12,9 +12,12 @@ UNIT_TESTS   += test-delayf test-capture
 
 # ---------------------------------------------------------------- lint
 # The testbenches only, against the waivers of the other receiver benches.
+# tb_delayf also waives MULTIDRIVEN, because its reset cases drive LOADN and
+# MOVE from processes of their own.
 lint-capture:
 	verilator --lint-only -Wall --timing --timescale 1ns/1ps --top-module tb_delayf \
-	  -Wno-ZERODLY -Wno-PROCASSINIT -Wno-UNUSEDPARAM -Wno-SYNCASYNCNET $(CAPTURE_TB)/tb_delayf.sv $(DELAYF_MODEL)
+	  -Wno-ZERODLY -Wno-PROCASSINIT -Wno-UNUSEDPARAM -Wno-SYNCASYNCNET -Wno-MULTIDRIVEN \
+	  $(CAPTURE_TB)/tb_delayf.sv $(DELAYF_MODEL)
 	verilator --lint-only -Wall --timing --timescale 1ns/1ps --top-module tb_capture \
 	  -Wno-BLKSEQ -Wno-INITIALDLY -Wno-ZERODLY -Wno-PROCASSINIT -Wno-UNUSEDSIGNAL -Wno-SYNCASYNCNET \
 	  $(ADC_VLT) $(CAPTURE_SOURCES)
@@ -23,8 +26,11 @@ lint-capture:
 # The model must pass in both simulators. A copy with the delayed
 # non-blocking assignment that the model replaced must fail in Verilator, and
 # a MOVE raised on the release of LOADN or while it is low must stop the run
-# in both.
+# in both. A reset that lowers LOADN in the time step in which MOVE falls
+# passes in the model run, and must stop the run in both on a copy whose MOVE
+# check does not wait a delta step for LOADN.
 DELAYF_ORDERS := same_edge move_low
+DELAYF_RESETS := block processes
 DELAYF_VLT := verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
               -Wno-ZERODLY --top-module tb_delayf
 
@@ -39,6 +45,15 @@ test-delayf:
 	  || { tail -5 $(CAPTURE_BUILD)/delayf/plant.log; exit 1; }
 	iverilog -g2012 -s tb_delayf -o $(CAPTURE_BUILD)/delayf/tb_delayf.vvp $(CAPTURE_TB)/tb_delayf.sv \
 	  $(DELAYF_MODEL) > $(CAPTURE_BUILD)/delayf/icarus.log 2>&1 || { tail -5 $(CAPTURE_BUILD)/delayf/icarus.log; exit 1; }
+	@mkdir -p $(CAPTURE_BUILD)/delayf/delta
+	sed '/always @(negedge MOVE) begin/{n;/^ *#0;$$/d}' $(DELAYF_MODEL) > $(CAPTURE_BUILD)/delayf/delta/DELAYF.v
+	! cmp -s $(DELAYF_MODEL) $(CAPTURE_BUILD)/delayf/delta/DELAYF.v
+	$(DELAYF_VLT) -Mdir $(CAPTURE_BUILD)/delayf/delta $(CAPTURE_TB)/tb_delayf.sv \
+	  $(CAPTURE_BUILD)/delayf/delta/DELAYF.v > $(CAPTURE_BUILD)/delayf/delta.log 2>&1 \
+	  || { tail -5 $(CAPTURE_BUILD)/delayf/delta.log; exit 1; }
+	iverilog -g2012 -s tb_delayf -o $(CAPTURE_BUILD)/delayf/tb_delayf_delta.vvp $(CAPTURE_TB)/tb_delayf.sv \
+	  $(CAPTURE_BUILD)/delayf/delta/DELAYF.v > $(CAPTURE_BUILD)/delayf/icarus_delta.log 2>&1 \
+	  || { tail -5 $(CAPTURE_BUILD)/delayf/icarus_delta.log; exit 1; }
 	@set -e; dir=$(CAPTURE_BUILD)/delayf; \
 	  timeout 60 $$dir/model/Vtb_delayf > $$dir/verilator_run.log 2>&1 && grep -q '^PASS delayf' $$dir/verilator_run.log \
 	    || { tail -5 $$dir/verilator_run.log; echo "test-delayf: FAIL in Verilator"; exit 1; }; \
@@ -60,6 +75,19 @@ test-delayf:
 	      grep -q 'DELAYF tb_delayf.dut: MOVE raised at' $$log && ! grep -q 'FAILED delayf' $$log \
 	        || { tail -5 $$log; echo "test-delayf: $$order order not stopped by the model in $$sim"; exit 1; }; \
 	      echo "$$order order stopped in $$sim: $$(grep -m1 -o 'DELAYF tb_delayf.dut: MOVE raised at.*' $$log)"; \
+	    done; \
+	  done; \
+	  for source in $(DELAYF_RESETS); do \
+	    for sim in verilator icarus; do \
+	      log=$$dir/delta_$${source}_$$sim.log; \
+	      if test $$sim = verilator; then run="$$dir/delta/Vtb_delayf +reset=$$source"; \
+	      else run="vvp -n $$dir/tb_delayf_delta.vvp +reset=$$source"; fi; \
+	      if timeout 60 $$run > $$log 2>&1; then \
+	        echo "test-delayf: reset from the $$source passed without the delta wait in $$sim"; exit 1; fi; \
+	      grep -q 'DELAYF tb_delayf.dut: MOVE raised at .* ended while LOADN is not high' $$log \
+	        && ! grep -q 'FAILED delayf' $$log \
+	        || { tail -5 $$log; echo "test-delayf: reset from the $$source not stopped by the copy in $$sim"; exit 1; }; \
+	      echo "reset from the $$source without the delta wait stopped in $$sim: $$(grep -m1 -o 'MOVE raised at.*' $$log)"; \
 	    done; \
 	  done
 

@@ -9,9 +9,10 @@ module tb_delayf;
   timeunit 1ns;
   timeprecision 1ps;
 
-  localparam real TAP_NS  = 0.025;
-  localparam real BIT_NS  = 50.0 / 24.0;
-  localparam real WORD_NS = 4.0 * BIT_NS;
+  localparam real TAP_NS    = 0.025;
+  localparam real BIT_NS    = 50.0 / 24.0;
+  localparam real WORD_NS   = 4.0 * BIT_NS;
+  localparam int  DEL_VALUE = 0;
 
   // half a picosecond either way covers the rounding to the time precision
   localparam real SLACK_NS = 0.0005;
@@ -24,7 +25,7 @@ module tb_delayf;
   logic z;
   logic cflag;
 
-  DELAYF #(.DEL_MODE("USER_DEFINED"), .DEL_VALUE(0)) dut (
+  DELAYF #(.DEL_MODE("USER_DEFINED"), .DEL_VALUE(DEL_VALUE)) dut (
     .A         (a),
     .LOADN     (loadn),
     .MOVE      (move),
@@ -113,16 +114,21 @@ module tb_delayf;
     end
   endtask
 
-  task automatic run_tap(input int taps);
-    set_tap(taps);
-    #10;
+  // a fresh stream through the present tap, judged against taps
+  task automatic check_delay(input int taps, input int bits);
     in_time.delete();
     in_level.delete();
     out_time.delete();
     out_level.delete();
-    drive_stream(400);
+    drive_stream(bits);
     #10;
     compare_edges(taps);
+  endtask
+
+  task automatic run_tap(input int taps);
+    set_tap(taps);
+    #10;
+    check_delay(taps, 400);
   endtask
 
   // ---------------------------------------------------------------- test
@@ -144,43 +150,79 @@ module tb_delayf;
     $fatal(1, "FAILED delayf: the model took MOVE in the %s order", order);
   endtask
 
+  // ---------------------------------------------------------------- reset in the MOVE step
+  // A reset that lowers LOADN in the time step in which MOVE falls, from the
+  // block that drives MOVE or from a process of its own, must reload
+  // DEL_VALUE and let the run go on. The LOADN process is declared first,
+  // because with that order both simulators run the model's MOVE check
+  // before its LOADN process, which is the order the delta wait must cover.
+  localparam int RESET_TAP = 41;
+
+  event reset_block;
+  event reset_processes;
+
+  always @(reset_block) begin
+    move  <= 1'b0;
+    loadn <= 1'b0;
+  end
+
+  always @(reset_processes) loadn <= 1'b0;
+  always @(reset_processes) move  <= 1'b0;
+
+  task automatic reset_in_move_step(input string source);
+    set_tap(RESET_TAP);
+    #1 move = 1'b1;
+    #1;
+    if (source == "block")          -> reset_block;
+    else if (source == "processes") -> reset_processes;
+    else                            fail($sformatf("unknown reset source %s", source));
+    #1;
+    checks++;
+    if (loadn !== 1'b0 || move !== 1'b0) fail($sformatf("reset from the %s not applied", source));
+    #1 loadn = 1'b1;
+    #10;
+    check_delay(DEL_VALUE, 40);
+  endtask
+
+  task automatic finish_run();
+    $display("%0d edges checked, %0d errors", checks, errors);
+    if (errors != 0) $fatal(1, "FAILED delayf");
+    $display("PASS delayf");
+    $finish;
+  endtask
+
   string order;
+  string reset_source;
 
   initial begin
     #5;
     if ($value$plusargs("order=%s", order)) bad_order(order);
+
+    // +reset=block or +reset=processes runs that case alone
+    if ($value$plusargs("reset=%s", reset_source)) begin
+      reset_in_move_step(reset_source);
+      finish_run();
+    end
+
     foreach (tap_list[i]) run_tap(tap_list[i]);
+    reset_in_move_step("block");
+    reset_in_move_step("processes");
 
     // MOVE saturates at the top of the range, where CFLAG is set
     set_tap(140);
     checks++;
     if (cflag !== 1'b1) fail("CFLAG low at the top of the range");
-    in_time.delete();
-    in_level.delete();
-    out_time.delete();
-    out_level.delete();
-    drive_stream(40);
-    #10;
-    compare_edges(127);
+    check_delay(127, 40);
 
     // DIRECTION high removes taps, down to 0, where CFLAG is set again
     direction = 1'b1;
     repeat (27) pulse_move();
-    in_time.delete();
-    in_level.delete();
-    out_time.delete();
-    out_level.delete();
-    drive_stream(40);
-    #10;
-    compare_edges(100);
+    check_delay(100, 40);
     repeat (110) pulse_move();
     checks++;
     if (cflag !== 1'b1) fail("CFLAG low at tap 0 with DIRECTION high");
 
-    $display("%0d edges checked, %0d errors", checks, errors);
-    if (errors != 0) $fatal(1, "FAILED delayf");
-    $display("PASS delayf");
-    $finish;
+    finish_run();
   end
 
 endmodule
