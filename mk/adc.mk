@@ -76,7 +76,8 @@ test-adc-handover:
 
 # ---------------------------------------------------------------- unit tests
 # Three builds: the full one, a fast one for the phase sweep (coarser tap
-# scan, shorter waits), and one side's receiver alone on scripted tap maps.
+# scan, shorter waits), and one side's receiver alone on scripted tap maps,
+# which is built once more on a planted copy of the receiver.
 # Every run must end with PASS, the planted faults with FAILED. Runs go two
 # at a time. A known miss passes only while every failure matches its
 # pattern, and fails once it passes, so that it is taken off the list.
@@ -84,6 +85,7 @@ ADC_SIM_FLAGS := --binary --timing --assert --timescale 1ns/1ps -Wall -Wno-fatal
 ADC_FULL := $(ADC_BUILD)/full/Vtb_adc
 ADC_FAST := $(ADC_BUILD)/fast/Vtb_adc
 ADC_EYE  := $(ADC_BUILD)/eye/Vtb_adc
+ADC_EYE7 := $(ADC_BUILD)/eye7/Vtb_adc
 
 # Measured length of the longest eye set, word alignment and verification of
 # one round (test align), which the realignment budget holds at 564 word
@@ -91,9 +93,9 @@ ADC_EYE  := $(ADC_BUILD)/eye/Vtb_adc
 ADC_ALIGN_WORDS := 553
 
 ADC_RUNS   := full:wake full:late full:nocmd full:dead full:worst eye:eyes eye:rescan eye:align:$(ADC_ALIGN_WORDS) \
-              fast:sweep:0:4 fast:sweep:4:4 fast:sweep:8:4 fast:sweep:12:4
+              eye:crossing fast:sweep:0:4 fast:sweep:4:4 fast:sweep:8:4 fast:sweep:12:4
 ADC_PLANTS := full:wake:skew full:nocmd:pipe full:worst:lag full:worst:bound full:worst:whole \
-              eye:eyes:drift eye:align:$(ADC_ALIGN_WORDS):figure
+              eye:eyes:drift eye:align:$(ADC_ALIGN_WORDS):figure eye7:crossing:wrap
 
 # Known misses, each with the pattern that every one of its failures must match
 # (ADC_MISS_<run> with the colons as dashes). None at present.
@@ -118,7 +120,18 @@ $(ADC_EYE): $(ADC_EYESRC) $(ADC_COMMON) $(RTL_PKG) $(ADC_VLT)
 	  $(ADC_COMMON) $(ADC_EYESRC) > $(ADC_BUILD)/eye/verilator.log 2>&1 \
 	  || (grep -A3 "%Error" $(ADC_BUILD)/eye/verilator.log; false)
 
-test-adc: $(ADC_FULL) $(ADC_FAST) $(ADC_EYE)
+# The planted copy adds up the crossing tap in seven bits, so that a centre
+# past the last tap of the grid wraps to its first tap.
+$(ADC_EYE7): $(ADC_EYESRC) $(ADC_COMMON) $(RTL_PKG) $(ADC_VLT)
+	mkdir -p $(ADC_BUILD)/eye7
+	sed "/tap_on = (({1'b0, centre}/c\    tap_on = {1'b0, 7'(((centre + 7'(TAP_STEP - 1 - first)) & ~7'(TAP_STEP - 1)) | 7'(first))};" \
+	  rtl/adc/adc_rx.sv > $(ADC_BUILD)/eye7/adc_rx.sv
+	! cmp -s rtl/adc/adc_rx.sv $(ADC_BUILD)/eye7/adc_rx.sv
+	verilator $(ADC_SIM_FLAGS) --top-module tb_adc_eye -Mdir $(ADC_BUILD)/eye7 $(ADC_VLT) $(RTL_PKG) \
+	  $(ADC_COMMON) rtl/adc/adc_lane.sv $(ADC_BUILD)/eye7/adc_rx.sv $(ADC_TB)/tb_adc_eye.sv \
+	  > $(ADC_BUILD)/eye7/verilator.log 2>&1 || (grep -A3 "%Error" $(ADC_BUILD)/eye7/verilator.log; false)
+
+test-adc: $(ADC_FULL) $(ADC_FAST) $(ADC_EYE) $(ADC_EYE7)
 	rm -rf $(ADC_BUILD)/runs
 	mkdir -p $(ADC_BUILD)/runs
 	printf '%s\n' $(ADC_RUNS) | xargs -P 2 -I{} $(SHELL) $(ADC_TB)/run_case.sh $(ADC_BUILD) {}

@@ -92,6 +92,7 @@ module tb_adc_eye;
   function automatic bit bad_tap(input int lane, input int pass, input int at);
     bit odd;
     int shift;
+    if (crossing_lane(lane)) return crossing_bad(lane, pass, at);
     odd   = pass % 2 == 1;
     shift = 12 * pass;
     if (lane == 3 && plant == "drift")
@@ -104,6 +105,31 @@ module tb_adc_eye;
       3:       return odd ? between(at, 36, 40) || between(at, 84, 90) || between(at, 120, 124)
                           : between(at, 44, 46) || between(at, 86, 90) || between(at, 120, 124);
       default: return 1'b0;
+    endcase
+  endfunction
+
+  // ---------------------------------------------------------------- crossing at the end of the range
+  // Lanes 2 and 3 of the crossing test. The first pass finds one eye centred
+  // on tap 62. The shifted second pass keeps the run cut at tap 126 and
+  // centres it half a bit past the gap around tap 84, on tap 126. On the
+  // unshifted third pass that centre lies past the last tap, which must then
+  // be its crossing tap. The run from tap 0 is as long as the run to tap 124
+  // (lane 2) or one step longer (lane 3), so only the run margin keeps the
+  // run to tap 124. A centre of 126 before a shifted pass is a tap of that
+  // grid, and no rule of the eye choice gives 125 or 127, so this is the only
+  // centre that lies past the last tap of the next grid.
+  localparam int CROSSING_PASS   = 2;
+  localparam int CROSSING_CENTRE = 126;
+
+  function automatic bit crossing_lane(input int lane);
+    return test_name == "crossing" && lane >= 2;
+  endfunction
+
+  function automatic bit crossing_bad(input int lane, input int pass, input int at);
+    case (pass)
+      0:       return at <= 14 || at >= 110;
+      1:       return between(at, 30, 66) || between(at, 81, 87);
+      default: return between(at, lane == 2 ? 37 : 41, 47) || between(at, 81, 87);
     endcase
   endfunction
 
@@ -244,16 +270,31 @@ module tb_adc_eye;
     end
   end
 
+  // Each lane's setting after each pass of the first round, and the taps at
+  // which it was observed in the crossing pass.
+  int pass_centre   [LANES][4] = '{default: '{default: -1}};
+  int crossing_taps [LANES][$];
+
+  always @(posedge clk) begin
+    if (dut.observe_sample && retries == 0 && int'(dut.pass) == CROSSING_PASS)
+      for (int i = 0; i < LANES; i++)
+        if (dut.scan_set[i]) crossing_taps[i].push_back(tap[i]);
+    if (dut.state.name() == "DECIDE" && retries == 0)
+      for (int i = 0; i < LANES; i++) pass_centre[i][int'(dut.pass)] = int'(dut.centre[i]);
+  end
+
   // Lane 0 is disturbed through the verification of the first round.
   always @(posedge clk) held_bad[0] <= test_name == "rescan" && retries == 0 && dut.state.name() == "VERIFY";
 
   // Runs of good taps among the observed ones, and the run that the rule of
   // the eye choice keeps: the longest, the run holding the previous centre
-  // counted RUN_MARGIN steps longer, the first in tap order on a tie.
+  // counted RUN_MARGIN steps longer, the first in tap order on a tie. The
+  // last tap holds a previous centre past it, and a negative one gives no
+  // run the margin.
   localparam int RUN_MARGIN = 2;
 
-  task automatic expected_run(input int lane, input int previous, output int first, output int last,
-                              output int steps, output bit holds);
+  task automatic expected_run(input int taps [$], input bit good_at [$], input int previous,
+                              output int first, output int last, output int steps, output bit holds);
     int best;
     int start_at;
     int length;
@@ -265,26 +306,29 @@ module tb_adc_eye;
     steps    = 0;
     holds    = 1'b0;
     crossing = -1;
-    foreach (rescan_taps[k])
-      if (crossing < 0 && rescan_taps[k] >= previous) crossing = rescan_taps[k];
+    if (previous >= 0) begin
+      foreach (taps[k])
+        if (crossing < 0 && taps[k] >= previous) crossing = taps[k];
+      if (crossing < 0) crossing = taps[$];
+    end
     length = 0;
     start_at = 0;
     holding = 0;
-    for (int k = 0; k <= rescan_taps.size(); k++) begin
+    for (int k = 0; k <= taps.size(); k++) begin
       bit good;
-      good = k < rescan_taps.size() && !edge_bad(lane, rescan_taps[k]);
+      good = k < taps.size() && good_at[k];
       if (good) begin
         if (length == 0) begin
-          start_at = rescan_taps[k];
+          start_at = taps[k];
           holding  = 0;
         end
         length++;
-        if (rescan_taps[k] == crossing) holding = 1;
+        if (taps[k] == crossing) holding = 1;
       end else if (length > 0) begin
         if (length + (holding ? RUN_MARGIN : 0) > best) begin
           best  = length + (holding ? RUN_MARGIN : 0);
           first = start_at;
-          last  = rescan_taps[k - 1];
+          last  = taps[k - 1];
           steps = length;
           holds = holding;
         end
@@ -293,18 +337,69 @@ module tb_adc_eye;
     end
   endtask
 
+  // The crossing pass is judged at its DECIDE. The run kept by the rule must
+  // differ from the longest one, or the margin decides nothing.
+  bit crossing_checked = 1'b0;
+
+  task automatic check_crossing_pass();
+    for (int i = 0; i < LANES; i++) begin
+      int first;
+      int last;
+      int steps;
+      bit holds;
+      int longest_first;
+      int longest_last;
+      int longest_steps;
+      bit unused_holds;
+      bit good [$];
+      if (!crossing_lane(i)) continue;
+      crossing_checked = 1'b1;
+      if (pass_centre[i][CROSSING_PASS - 1] != CROSSING_CENTRE || crossing_taps[i].size() == 0) begin
+        fail($sformatf("lane %0d: sequence not reached, centre %0d after pass %0d and %0d taps in pass %0d",
+                       i, pass_centre[i][CROSSING_PASS - 1], CROSSING_PASS, crossing_taps[i].size(),
+                       CROSSING_PASS + 1));
+        continue;
+      end
+      foreach (crossing_taps[i][k]) good.push_back(!bad_tap(i, CROSSING_PASS, crossing_taps[i][k]));
+      expected_run(crossing_taps[i], good, CROSSING_CENTRE, first, last, steps, holds);
+      expected_run(crossing_taps[i], good, -1, longest_first, longest_last, longest_steps, unused_holds);
+      $display("lane %0d: pass %0d on taps %0d to %0d keeps taps %0d to %0d (%0d steps%s) over taps %0d to %0d (%0d steps), centre %0d",
+               i, CROSSING_PASS + 1, crossing_taps[i][0], crossing_taps[i][$], first, last, steps,
+               holds ? " and the run margin" : "", longest_first, longest_last, longest_steps, dut.centre[i]);
+      if (!holds || last != crossing_taps[i][$] || first == longest_first)
+        fail($sformatf("lane %0d: the tap map does not leave the choice to the run margin of tap %0d",
+                       i, crossing_taps[i][$]));
+      if (!dut.settled[i] || int'(dut.centre[i]) != CROSSING_CENTRE)
+        fail($sformatf("lane %0d: pass %0d set the centre to %0d%s, expected %0d settled, the centre of taps %0d to %0d with the run margin",
+                       i, CROSSING_PASS + 1, dut.centre[i], dut.settled[i] ? " settled" : " not settled",
+                       CROSSING_CENTRE, first, last));
+    end
+  endtask
+
+  always @(posedge clk)
+    if (test_name == "crossing" && retries == 0 && dut.state.name() == "DECIDE" && int'(dut.pass) == CROSSING_PASS)
+      check_crossing_pass();
+
   // ---------------------------------------------------------------- test
-  // eyes    scripted tap maps, every lane settles within the budget
-  // rescan  lane 0 settles on the second pass, lane 1 needs a third, and lane
-  //         0 then fails verification and is scanned again
-  // align   the longest eye set, alignment and verification of one round
+  // eyes      scripted tap maps, every lane settles within the budget
+  // rescan    lane 0 settles on the second pass, lane 1 needs a third, and
+  //           lane 0 then fails verification and is scanned again
+  // align     the longest eye set, alignment and verification of one round
+  // crossing  lanes 2 and 3 keep the run that holds a centre past the last
+  //           tap of the grid
   int expected_align = 0;
+
+  // the tap map of the pass in which a scripted lane settles
+  function automatic bit settled_bad(input int lane, input int at);
+    if (crossing_lane(lane)) return bad_tap(lane, CROSSING_PASS, at);
+    return bad_tap(lane, 0, at) || bad_tap(lane, 1, at);
+  endfunction
 
   task automatic check_set_points(input bit with_edges);
     for (int i = 0; i < LANES; i++) begin
       $display("lane %0d set to tap %0d", i, tap[i]);
       for (int at = tap[i] - EDGE_MARGIN; at <= tap[i] + EDGE_MARGIN; at++)
-        if (at >= 0 && at < 128 && (with_edges ? edge_bad(i, at) : bad_tap(i, 0, at) || bad_tap(i, 1, at))) begin
+        if (at >= 0 && at < 128 && (with_edges ? edge_bad(i, at) : settled_bad(i, at))) begin
           fail($sformatf("lane %0d set to tap %0d, %0d taps from bad tap %0d", i, tap[i],
                          at > tap[i] ? at - tap[i] : tap[i] - at, at));
           break;
@@ -321,7 +416,7 @@ module tb_adc_eye;
     $display("test %s", test_name);
 
     case (test_name)
-      "eyes": ;
+      "eyes", "crossing": ;
       "rescan": begin
         edges_on = 1'b1;
         edge_tap = '{64, 14, 20, 70};
@@ -374,6 +469,7 @@ module tb_adc_eye;
         int last;
         int steps;
         bit holds;
+        bit rescan_good [$];
         if (settled_pass[0] != 1 || settled_pass[1] != 2 || round_passes[0] != 3 || retries != 1
             || round_passes[1] != 1 || round_tap.size() != 2)
           fail($sformatf("sequence not reached: lanes 0 and 1 settled in passes %0d and %0d, rounds of %0d and %0d passes, %0d failed verifications",
@@ -381,7 +477,8 @@ module tb_adc_eye;
         else begin
           $display("lane 0: settled in pass 2 at tap %0d with word delay %0d, rescanned on taps %0d, %0d, ... %0d",
                    round_tap[0], round_delay[0], rescan_taps[0], rescan_taps[1], rescan_taps[$]);
-          expected_run(0, round_tap[0], first, last, steps, holds);
+          foreach (rescan_taps[k]) rescan_good.push_back(!edge_bad(0, rescan_taps[k]));
+          expected_run(rescan_taps, rescan_good, round_tap[0], first, last, steps, holds);
           $display("lane 0: the eye choice keeps taps %0d to %0d (%0d steps%s), set to tap %0d with word delay %0d",
                    first, last, steps, holds ? " and the run margin" : "", tap[0], int'(dut.delay[0]));
           if (tap[0] < first || tap[0] > last)
@@ -391,6 +488,14 @@ module tb_adc_eye;
             fail($sformatf("lane 0: no run of the rescan holds the previous centre %0d", round_tap[0]));
         end
         check_set_points(1'b1);
+      end
+
+      "crossing": begin
+        check_set_points(1'b0);
+        if (!crossing_checked) fail($sformatf("pass %0d not reached", CROSSING_PASS + 1));
+        for (int i = 0; i < LANES; i++)
+          if (crossing_lane(i) && tap[i] != CROSSING_CENTRE)
+            fail($sformatf("lane %0d trained to tap %0d, expected %0d", i, tap[i], CROSSING_CENTRE));
       end
 
       "align": begin
