@@ -35,15 +35,17 @@ synth: $(SYNTH_DIR)/bf_top.json
 # The broadcast copies of the generator bus, the per-unit tag pipelines of
 # the datapath, the per-side divider controls of the ADC, and every register
 # named *_copy (the unit copies of the dp reset, the per-side copies of the
-# slot phase, sample index and test pattern choice) are equal registers by
-# design. They are kept, because merged into one they would drive both halves
-# of the die from a single flip-flop. The originals of the phase, index and
-# lane counter copies are kept as well: a kept register absorbs an equal
-# register that is not kept, and would then drive that register's loads too.
+# slot phase, sample index and test pattern choice, the per-quadrant copies
+# of the sample index) are equal registers by design. They are kept, because
+# merged into one they would drive both halves of the die from a single
+# flip-flop. The originals of the phase, index and lane counter copies are
+# kept as well: a kept register absorbs an equal register that is not kept,
+# and would then drive that register's loads too.
 KEEP_COPIES  := c:\$$driver\$$*local_bus* c:\$$driver\$$gen.sequencer.bus* c:\$$driver\$$datapath.*tag* \
                 c:\$$driver\$$adc.dp.wake.divider_reset* c:\$$driver\$$adc.dp.wake.eclk_stop* \
                 c:\$$driver\$$adc.dp.wake.fabric_reset* c:\$$driver\$$*_copy* \
                 c:\$$driver\$$gen.sequencer.slot_timer.phase* c:\$$driver\$$adc.dp.index_next* \
+                c:\$$driver\$$adc.dp.sample_index* \
                 c:\$$driver\$$adc.*.receiver.write_address* c:\$$driver\$$adc.*.receiver.frame_count*
 
 SYNTH_SCRIPT := read_slang -v $(ECP5_BB) $(RTL_ALL) --top bf_top; \

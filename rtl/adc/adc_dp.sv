@@ -35,6 +35,7 @@ module adc_dp #(
 
   output logic                   sample_valid,
   output logic [15:0]            sample_index,
+  output logic [3:0][10:0]       sample_index_copy,
   output logic                   sample_stale,
   output logic [bf_pkg::ELEMENTS-1:0][bf_pkg::SAMPLE_BITS-1:0] sample_data,
   output bf_pkg::adc_stat_t      adc_stat,
@@ -168,6 +169,13 @@ module adc_dp #(
       if (take) sample_index <= index_next;
     end
   end
+
+  // One copy of the index for each dp quadrant, so that no single register drives the
+  // front ends of the whole die. flow.mk keeps the copies apart.
+  always_ff @(posedge clk_dp)
+    for (int q = 0; q < 4; q++)
+      if (rst_dp)    sample_index_copy[q] <= '0;
+      else if (take) sample_index_copy[q] <= index_next[10:0];
 
   logic [LANES_LEFT-1:0][1:0][SAMPLE_BITS-1:0]  samples_left;
   logic [LANES_RIGHT-1:0][1:0][SAMPLE_BITS-1:0] samples_right;

@@ -660,6 +660,10 @@ module adc_rx #(
   // Lane commands. The sequence decides each change of the per-lane sets, delays and
   // verdicts a cycle ahead into one flop, and the lanes apply it in the next cycle. This
   // keeps the state decode off the enables of the lanes, which lie along the whole edge.
+  // The scan start passes one more flop, because its decode is the deepest of them and the
+  // placer puts its last flop beside the lanes. The lanes are set a cycle later, still in
+  // ACTIVITY, before the first scan load uses them.
+  logic                   begin_request;
   logic                   begin_scan;
   logic                   narrow_scan;
   logic                   end_scan;
@@ -690,7 +694,7 @@ module adc_rx #(
 `endif
 
   always_ff @(posedge clk) begin
-    begin_scan      <= 1'b0;
+    begin_request   <= 1'b0;
     narrow_scan     <= 1'b0;
     end_scan        <= 1'b0;
     retry_scan      <= 1'b0;
@@ -738,7 +742,7 @@ module adc_rx #(
               state         <= ACTIVITY;
               count         <= '0;
               frames_waited <= '0;
-              begin_scan    <= 1'b1;
+              begin_request <= 1'b1;
               pass          <= '0;
               rescan        <= 1'b0;
               aligned       <= 1'b0;
@@ -977,10 +981,17 @@ module adc_rx #(
   // the word in which training is withdrawn, which is harmless because the
   // next scan sets every lane again.
   always_ff @(posedge clk) begin
+    begin_scan   <= begin_request;
     step_check   <= !rst && state == SET_STEP && !count[0];
     verify_latch <= !rst && state == VERIFY && latch;
     fclk_miss    <= lane_frame[FCLK] != FCLK_PATTERN;
   end
+
+`ifndef SYNTHESIS
+  always_ff @(posedge clk)
+    if (!rst && begin_scan)
+      assert (!load_pulse && !move_pulse) else $error("scan start reaches the lanes after the first scan load");
+`endif
 
   always_ff @(posedge clk) begin
     if (rst) begin

@@ -30,6 +30,7 @@ module adc_top #(
 
   output logic               sample_valid,
   output logic [15:0]        sample_index,
+  output logic [3:0][10:0]   sample_index_copy,
   output logic               sample_stale,
   output logic [bf_pkg::ELEMENTS-1:0][bf_pkg::SAMPLE_BITS-1:0] sample_data,
   output bf_pkg::adc_stat_t  adc_stat,
@@ -129,6 +130,7 @@ module adc_top #(
     .train           (train),
     .sample_valid    (sample_valid),
     .sample_index    (sample_index),
+    .sample_index_copy (sample_index_copy),
     .sample_stale    (sample_stale),
     .sample_data     (sample_data),
     .adc_stat        (adc_stat),

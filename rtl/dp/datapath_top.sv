@@ -13,6 +13,7 @@ module datapath_top
   input  logic                                 sample_valid,
   input  logic [15:0]                          sample_index,
   /* verilator lint_on UNUSEDSIGNAL */
+  input  logic [3:0][10:0]                     sample_index_copy,
   input  logic                                 sample_stale,
   input  logic [15:0]                          index_offset,
   input  logic [ELEMENTS-1:0][SAMPLE_BITS-1:0] sample_data,
@@ -84,7 +85,7 @@ module datapath_top
         .clk          (clk_dp),
         .rst          (rst_dp_quadrant[q]),
         .sample_valid (sample_valid),
-        .sample_index (sample_index[10:0]),
+        .sample_index (sample_index_copy[q]),
         .sample_data  (unit_sample),
         .gain         (unit_gain),
         .tap_addr     (unit_addr),

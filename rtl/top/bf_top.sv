@@ -92,6 +92,7 @@ module bf_top (
 
   logic                                  sample_valid;
   logic [15:0]                           sample_index;
+  logic [3:0][10:0]                      sample_index_copy;
   logic                                  sample_stale;
   logic [ELEMENTS-1:0][SAMPLE_BITS-1:0]  sample_data;
 
@@ -152,6 +153,7 @@ module bf_top (
     .slot         (slot),
     .sample_valid (sample_valid),
     .sample_index (sample_index),
+    .sample_index_copy (sample_index_copy),
     .sample_stale (sample_stale),
     .sample_data  (sample_data),
     .adc_stat     (adc_stat),
@@ -221,6 +223,7 @@ module bf_top (
     .cfg          (cfg),
     .sample_valid (sample_valid),
     .sample_index (sample_index),
+    .sample_index_copy (sample_index_copy),
     .sample_stale (sample_stale),
     .index_offset (index_offset),
     .sample_data  (sample_data),

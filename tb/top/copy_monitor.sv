@@ -1,5 +1,5 @@
 // ============================================================================
-// copy_monitor.sv : dp reset, slot phase and ADC side copies
+// copy_monitor.sv : dp reset, slot phase, index and ADC side copies
 // ============================================================================
 `timescale 1ns / 1ps
 
@@ -17,6 +17,8 @@ module copy_monitor #(
   input  logic [3:0][1:0]  phase_copy,
   input  logic [15:0]      index_next,
   input  logic [1:0][11:0] index_copy,
+  input  logic [15:0]      sample_index,
+  input  logic [3:0][10:0] sample_copy,
   input  logic [1:0]       adc_test,
   input  logic [1:0][1:0]  test_copy
 );
@@ -84,6 +86,11 @@ module copy_monitor #(
       index_mismatches = index_mismatches + 1;
       show($sformatf("index copies %h %h (right left), index_next %h", index_copy[1], index_copy[0],
                      index_next[11:0]));
+    end
+
+    if (sample_copy !== {4{sample_index[10:0]}}) begin
+      index_mismatches = index_mismatches + 1;
+      show($sformatf("quadrant index copies %h, sample_index %h", sample_copy, sample_index[10:0]));
     end
 
     // The test pattern choice lags CONTROL by one cycle, so the first edge has nothing to compare.

@@ -35,6 +35,7 @@ module tb_datapath;
     .cfg          (cfg),
     .sample_valid (sample_valid),
     .sample_index (sample_index),
+    .sample_index_copy ({4{sample_index[10:0]}}),
     .sample_stale (1'b0),
     .index_offset (16'd0),
     .sample_data  (sample_data),
