@@ -17,7 +17,7 @@ module copy_monitor #(
   input  logic [3:0][1:0]  phase_copy,
   input  logic [15:0]      index_next,
   input  logic [1:0][11:0] index_copy,
-  input  logic [15:0]      sample_index,
+  input  logic [10:0]      sample_index,
   input  logic [3:0][10:0] sample_copy,
   input  logic [1:0]       adc_test,
   input  logic [1:0][1:0]  test_copy
@@ -88,9 +88,9 @@ module copy_monitor #(
                      index_next[11:0]));
     end
 
-    if (sample_copy !== {4{sample_index[10:0]}}) begin
+    if (sample_copy !== {4{sample_index}}) begin
       index_mismatches = index_mismatches + 1;
-      show($sformatf("quadrant index copies %h, sample_index %h", sample_copy, sample_index[10:0]));
+      show($sformatf("quadrant index copies %h, sample_index %h", sample_copy, sample_index));
     end
 
     // The test pattern choice lags CONTROL by one cycle, so the first edge has nothing to compare.

@@ -1368,7 +1368,7 @@ module tb_top #(
                      dut.adc.dp.capture_right.phase_copy, dut.adc.dp.capture_left.phase_copy}),
       .index_next  (dut.adc.dp.index_next),
       .index_copy  ({dut.adc.dp.out_right.index_copy, dut.adc.dp.out_left.index_copy}),
-      .sample_index (dut.adc.dp.sample_index),
+      .sample_index (dut.adc.dp.sample_index[10:0]),
       .sample_copy  (dut.adc.dp.sample_index_copy),
       .adc_test    (dut.cfg.adc_test),
       .test_copy   ({dut.adc.dp.out_right.test_copy, dut.adc.dp.out_left.test_copy})

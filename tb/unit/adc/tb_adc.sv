@@ -78,6 +78,7 @@ module tb_adc #(
 
   logic        sample_valid;
   logic [15:0] sample_index;
+  logic [3:0][10:0] sample_index_copy;
   logic        sample_stale;
   logic [63:0][11:0] sample_data;
   adc_stat_t   adc_stat;
@@ -107,6 +108,7 @@ module tb_adc #(
     .slot         (slot),
     .sample_valid (sample_valid),
     .sample_index (sample_index),
+    .sample_index_copy (sample_index_copy),
     .sample_stale (sample_stale),
     .sample_data  (sample_data),
     .adc_stat     (adc_stat),
@@ -137,6 +139,10 @@ module tb_adc #(
   // sample_valid must be high on phase 1 only, once per slot
   always @(posedge clk_dp) if (!rst_dp && sample_valid && phase != 2'd1)
     fail($sformatf("sample_valid on phase %0d", phase));
+
+  // every quadrant copy of the index equals the index
+  always @(posedge clk_dp) if (sample_index_copy != {4{sample_index[10:0]}})
+    fail($sformatf("quadrant index copies %h, sample_index %h", sample_index_copy, sample_index[10:0]));
 
   // capture alarms, counted as the host's sticky bits would take them
   int   alarms_left  = 0;

@@ -84,6 +84,7 @@ module tb_adc_handover;
     .sample_valid    (sample_valid),
     .sample_stale    (sample_stale),
     .sample_index    (sample_index),
+    .sample_index_copy (),
     .sample_data     (sample_data),
     .adc_stat        (adc_stat),
     .afe_sclk        (),
