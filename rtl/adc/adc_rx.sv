@@ -259,9 +259,15 @@ module adc_rx #(
   assign engine_crossing = crossings[engine_lane];
   assign crossing_tap    = shifted ? engine_crossing.shifted : engine_crossing.unshifted;
 
+  // The engine reads its own copy of the scan set, because the set lies with the lanes along
+  // the edge. The copy lags by a cycle, and the set never changes while the engine runs a scan.
+  logic [LANES:0] scan_set_copy;
+
+  always_ff @(posedge clk) scan_set_copy <= scan_set;
+
   always_ff @(posedge clk) begin
     if (rst) read_valid <= 1'b0;
-    else     read_valid <= engine_busy && scan_set[engine_lane];
+    else     read_valid <= engine_busy && scan_set_copy[engine_lane];
     read_lane      <= engine_lane;
     read_record    <= engine_record;
     read_eye       <= engine_eye;
@@ -660,9 +666,10 @@ module adc_rx #(
   // Lane commands. The sequence decides each change of the per-lane sets, delays and
   // verdicts a cycle ahead into one flop, and the lanes apply it in the next cycle. This
   // keeps the state decode off the enables of the lanes, which lie along the whole edge.
-  // The scan start passes one more flop, because its decode is the deepest of them and the
-  // placer puts its last flop beside the lanes. The lanes are set a cycle later, still in
-  // ACTIVITY, before the first scan load uses them.
+  // The scan start is decoded on its own from the state and passes one more flop, because
+  // merged into the sequence its decode was the deepest of them and the placer puts its flop
+  // beside the lanes. The lanes are set two cycles after the decode, still in ACTIVITY, before
+  // the first scan load uses them.
   logic                   begin_request;
   logic                   begin_scan;
   logic                   narrow_scan;
@@ -688,13 +695,16 @@ module adc_rx #(
 
 `ifndef SYNTHESIS
   always_ff @(posedge clk)
+    if (!rst && engine_busy && state != IDLE && state != ACTIVITY)
+      assert (scan_set_copy == scan_set) else $error("the engine's scan set copy is stale");
+
+  always_ff @(posedge clk)
     if (!rst && state == DECIDE)
       assert (!(pick_valid || sum_valid || next_valid || result_valid || write_select != '0))
         else $error("a lane's eye result is still in the pipeline at DECIDE");
 `endif
 
   always_ff @(posedge clk) begin
-    begin_request   <= 1'b0;
     narrow_scan     <= 1'b0;
     end_scan        <= 1'b0;
     retry_scan      <= 1'b0;
@@ -742,7 +752,6 @@ module adc_rx #(
               state         <= ACTIVITY;
               count         <= '0;
               frames_waited <= '0;
-              begin_request <= 1'b1;
               pass          <= '0;
               rescan        <= 1'b0;
               aligned       <= 1'b0;
@@ -981,6 +990,7 @@ module adc_rx #(
   // the word in which training is withdrawn, which is harmless because the
   // next scan sets every lane again.
   always_ff @(posedge clk) begin
+    begin_request <= !rst && train_sync && state == IDLE;
     begin_scan   <= begin_request;
     step_check   <= !rst && state == SET_STEP && !count[0];
     verify_latch <= !rst && state == VERIFY && latch;
