@@ -146,8 +146,8 @@ CASES = {
         "seed": 26,
         "shift": 1,
         "trig_skew": [(1, -1)],
-        # the move back and the lines judged after it
-        "move_back": 2,
+        # the move and the lines judged after it
+        "move": 2,
         "index_claim": [1, 3],
     },
     "arm_phase_move": {
@@ -340,6 +340,79 @@ CASES = {
 }
 
 
+# TRIG two and three dp cycles off. triggers.txt holds the REFCLK edge on which the slot timer
+# counts each trigger, so a TRIG 25 or 37.5 ns before its edge is given as 25 or 12.5 ns late on
+# the edge before.
+MOVE_LINE_SUMMARY = (
+    "Trigger 2 comes while line 1 is at sample 22 on the link and is rejected. Line 1 runs on, and its frames "
+    "from link slot t + 24 of the move on must be the frames below in their own link slots or, from the first "
+    "frame whose taps leave the generators after a strobe that the element front end drops or that the ADC "
+    "side marks stale at a move after its trigger, invalid with beam data 0. Trigger 3 starts a line after the move, which "
+    "must be exact. The frames are those of triggers on the REFCLK edges of triggers.txt, and those counted "
+    "below differ from the frames of samples read one REFCLK index off in either direction, so a sample index "
+    "one off fails line 3, and line 1 as far as it stays valid.")
+
+CASES["phase_move_early2_line"] = dict(
+    CASES["phase_move_back_line"],
+    summary="Trigger 1 reaches the module two dp cycles (25 ns) before its REFCLK edge, halfway between two "
+            "edges. The slot timer counts it on the edge before, 25 ns late, as a move back by two cycles, and "
+            "triggers.txt gives that edge. It starts a 400-sample line. Trigger 2, on its REFCLK edge, moves the "
+            "slot phase forward by two cycles. " + MOVE_LINE_SUMMARY + " The arrival tick moves from 0 to 2, "
+            "on DECISION_EDGE 2, and back.",
+    trig_skew=[(1, 2)],
+)
+
+CASES["phase_move_early3_line"] = dict(
+    CASES["phase_move_back_line"],
+    summary="Trigger 1 reaches the module three dp cycles (37.5 ns) before its REFCLK edge, which is 12.5 ns "
+            "after the edge before. The slot timer counts it there as a move back by one cycle, and "
+            "triggers.txt gives that edge. It starts a 400-sample line. Trigger 2, on its REFCLK edge, moves "
+            "the slot phase forward by one cycle. " + MOVE_LINE_SUMMARY + " The arrival tick moves from 0 to 3 "
+            "and back, both quiet at DECISION_EDGE 2.",
+    trig_skew=[(1, 1)],
+)
+
+CASES["phase_move_back2_line"] = dict(
+    CASES["phase_move_back_line"],
+    summary="Trigger 1 on its REFCLK edge starts a 400-sample line. Trigger 2 reaches the module 25 ns late on "
+            "its edge, which the slot timer counts as a move back by two cycles, and trigger 3 comes on the "
+            "same moved phase. " + MOVE_LINE_SUMMARY + " The arrival tick moves from 0 to 2, on DECISION_EDGE 2.",
+    trig_skew=[(2, 2), (3, 2)],
+)
+
+CASES["phase_move_back3_line"] = dict(
+    CASES["phase_move_back_line"],
+    summary="Trigger 1 reaches the module one dp cycle (12.5 ns) early, a move forward by one cycle, and starts a "
+            "400-sample line. Trigger 2 reaches the module 25 ns late on its edge, three cycles after the phase "
+            "of trigger 1, which the slot timer counts as a move back by three cycles, and trigger 3 comes on "
+            "the same moved phase. " + MOVE_LINE_SUMMARY + " The arrival tick moves from 0 to 1, next to "
+            "DECISION_EDGE 2, and on to 2.",
+    trig_skew=[(1, -1), (2, 2), (3, 2)],
+)
+
+CASES["phase_move_forward3_line"] = dict(
+    CASES["phase_move_back_line"],
+    summary="Trigger 1 reaches the module 25 ns late on its edge, a move back by two cycles, and starts a "
+            "400-sample line. Trigger 2 reaches the module one dp cycle (12.5 ns) early on its edge, three "
+            "cycles before the phase of trigger 1, which the slot timer counts as a move forward by three "
+            "cycles, and trigger 3 comes on the same moved phase. " + MOVE_LINE_SUMMARY + " The arrival tick "
+            "moves from 0 to 2, on DECISION_EDGE 2, and on to 1.",
+    trig_skew=[(1, 2), (2, -1), (3, -1)],
+)
+
+# DECISION_EDGE 3 puts the arrival of tick 0 on tick e + 1, so a grid two cycles late puts it on
+# tick e - 1, next to the close that takes it.
+for _name in ["phase_move_early2_line", "phase_move_back2_line", "phase_move_back3_line"]:
+    CASES[_name + "_edge3"] = dict(
+        CASES[_name],
+        summary=CASES[_name]["summary"].rsplit(" The arrival tick", 1)[0]
+        + " DECISION_EDGE is 3, so the arrival on tick 0 is on tick e + 1 on the phase of trigger 0 and on "
+          "tick e - 1 on a phase two cycles later, next to the decision edge.",
+        decision_edge=3,
+    )
+del _name
+
+
 CASES["long_aperture"] = dict(
     CASES["long"],
     summary="The lines of the long case with the dynamic receive aperture on. The turn-on samples are those of "
@@ -470,7 +543,7 @@ def build_case(name, spec, out_dir, command):
         samples[~read] = 0
     gain = case_gains(rng)
     config = module.Config(latency=latency, shift=spec["shift"], seg_start=seg_start[1:-1],
-                           gain=list(gain), event_count=len(events))
+                           gain=list(gain), event_count=len(events), decision_edge=spec.get("decision_edge", 2))
     enable = triggers[0] - spec["enable_lead"] if "enable_lead" in spec else None
     received = samples.copy()
     for edge, element, bit in spec.get("sample_errors", []):
@@ -535,17 +608,19 @@ def build_case(name, spec, out_dir, command):
 
 
 def index_claim(name, spec, config, event_table, memory, received, triggers, enable, outcomes):
-    """Frames after the move back that change when index i holds the sample of edge i - 1."""
-    shifted = np.zeros_like(received)
-    shifted[1:] = received[:-1]
-    moved = module.simulate(config, event_table, memory, shifted, triggers, enable)
-    after = triggers[spec["move_back"]] + MOVE_LOST_SLOTS
+    """Frames after the move that change when index i holds the sample of edge i - 1, or of i + 1."""
+    ahead = np.zeros_like(received)
+    ahead[1:] = received[:-1]
+    behind = np.zeros_like(received)
+    behind[:-1] = received[1:]
+    moved = [module.simulate(config, event_table, memory, shifted, triggers, enable) for shifted in (ahead, behind)]
+    after = triggers[spec["move"]] + MOVE_LOST_SLOTS
     differ = {}
     for j in spec["index_claim"]:
-        pairs = [(a, b) for m, (a, b) in enumerate(zip(outcomes[j].frames, moved[j].frames))
-                 if triggers[j] + m + config.latency > after]
-        differ[j] = (sum(a != b for a, b in pairs), len(pairs))
-        if differ[j][0] == 0:
+        kept = [m for m in range(len(outcomes[j].frames)) if triggers[j] + m + config.latency > after]
+        counts = [sum(outcomes[j].frames[m] != other[j].frames[m] for m in kept) for other in moved]
+        differ[j] = (len(kept), *counts)
+        if min(counts) == 0:
             raise SystemExit(f"{name}: no frame of trigger {j} after the move depends on the sample index")
     return differ
 
@@ -903,17 +978,22 @@ def write_case_readme(name, spec, out_dir, command, config, events, triggers, ou
                       f"{'' if len(late_armed) > 1 else 's'} before that, and the event is armed by the line "
                       f"start instead, LATENCY - {module.GEN_LEAD} slots after the trigger and at least "
                       f"{config.arm_slots} slots after the previous line has left the generators.")
+    if spec.get("decision_edge", 2) != 2:
+        lines += ["", f"DECISION_EDGE is {config.decision_edge} (config key decision_edge)."]
     if spec.get("trig_skew"):
         lines += ["", "TRIG of the triggers below leaves its REFCLK edge shifted by whole dp cycles (config key "
-                  "trig_skew: trigger, cycles, negative for early). triggers.txt gives the REFCLK edge.", "",
+                  "trig_skew: trigger, cycles, negative for early). triggers.txt gives the REFCLK edge on which "
+                  "the slot timer counts the trigger.", "",
                   "| trigger | dp cycles |", "|---|---|"]
         lines += [f"| {trigger} | {cycles} |" for trigger, cycles in spec["trig_skew"]]
     if spec.get("index_differ"):
-        lines += ["", f"The move back is trigger {spec['move_back']}. Of the frames after link slot t + "
+        lines += ["", f"The move judged is that of trigger {spec['move']}. Of the frames after link slot t + "
                   f"{MOVE_LOST_SLOTS} of the move, those below differ from the model's frames for samples with "
-                  "index i holding the sample of REFCLK edge i - 1.", "",
-                  "| trigger | frames after the move | differing |", "|---|---|---|"]
-        lines += [f"| {j} | {total} | {count} |" for j, (count, total) in spec["index_differ"].items()]
+                  "index i holding the sample of REFCLK edge i - 1 (index ahead) or i + 1 (index behind).", "",
+                  "| trigger | frames after the move | differing, index ahead | differing, index behind |",
+                  "|---|---|---|---|"]
+        lines += [f"| {j} | {total} | {ahead} | {behind} |"
+                  for j, (total, ahead, behind) in spec["index_differ"].items()]
     if actions is not None:
         lines += aperture_readme(spec, config, triggers, outcomes, actions, turn_on)
     if spec.get("sample_errors"):

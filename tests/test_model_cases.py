@@ -21,6 +21,18 @@ CASES = os.path.join(ROOT, "tests", "cases")
 NAMES = ["short", "ecc", "underrun", "enable", "full", "long", "early", "phase_move", "phase_move_back",
          "phase_move_back_line", "arm_phase_move", "saturation_hold"]
 NAMES += ["latency_max", "latency_min", "latency_clamp"]
+MOVE_LINE_SKEWS = {
+    "phase_move_back_line": ({1: -1}, 2),
+    "phase_move_early2_line": ({1: 2}, 2),
+    "phase_move_early3_line": ({1: 1}, 2),
+    "phase_move_back2_line": ({2: 2, 3: 2}, 2),
+    "phase_move_back3_line": ({1: -1, 2: 2, 3: 2}, 2),
+    "phase_move_forward3_line": ({1: 2, 2: -1, 3: -1}, 2),
+    "phase_move_early2_line_edge3": ({1: 2}, 3),
+    "phase_move_back2_line_edge3": ({2: 2, 3: 2}, 3),
+    "phase_move_back3_line_edge3": ({1: -1, 2: 2, 3: 2}, 3),
+}
+NAMES += [name for name in MOVE_LINE_SKEWS if name not in NAMES]
 FILES = ["config.txt", "events.hex", "table.hex", "sdram.hex", "samples.hex", "triggers.txt", "frames.hex",
          "README.md"]
 
@@ -265,13 +277,16 @@ def test_phase_move_case_sequencing(name):
     assert len(frames) == 128 + 256 + 200 + 96
 
 
-def test_phase_move_back_line_case_sequencing():
-    # the move back is rejected inside line 1 on the link, and line 3 starts after it
-    config, events, memory, samples, triggers, frames = load("phase_move_back_line")
+@pytest.mark.parametrize("name", list(MOVE_LINE_SKEWS))
+def test_move_line_case_sequencing(name):
+    # the move of trigger 2 is rejected inside line 1 on the link, and line 3 starts after it
+    config, events, memory, samples, triggers, frames = load(name)
     latency = config["latency"][0]
     length = ((events[1] >> 12) & 0x7FF) + 1
-    assert trigger_skews("phase_move_back_line") == {1: -1}
-    assert config["decision_edge"] == [2]
+    skews, decision_edge = MOVE_LINE_SKEWS[name]
+    assert trigger_skews(name) == skews
+    assert skews.get(2, 0) != skews.get(1, 0)
+    assert config["decision_edge"] == [decision_edge]
     assert triggers[1] + latency < triggers[2] < triggers[1] + latency + length - 23 - 256
     assert not any(j == 2 for j, _ in frames)
     assert triggers[3] > triggers[1] + length + T_INIT

@@ -6,7 +6,7 @@ Trigger 1 reaches the module one dp cycle (12.5 ns) early and starts a 400-sampl
 
 The case runs 4 triggers over 4 events (EVENT_COUNT 4). The delay coefficients come from the delay law of the default probe (corner tile) fitted over the line length with SEG_START 32, 64, 96, 128, 160, 192, 224, 256, 288, 320, 352, and every second difference carries a seeded offset of up to 1,500 LSB so that both signs occur. Samples cover REFCLK edges 0 to 3409.
 
-LATENCY is 128 and SHIFT is 1. The lines of this case need LATENCY in 87..2008 (the largest floor(d) + 1 - m plus a pipeline margin of 32 samples, and the delay-line depth less that margin).
+LATENCY is 128 and SHIFT is 1. The lines of this case need LATENCY in 86..2067 (the delay-line window of the RTL for every decision edge, set by the largest and the smallest floor(d) - m of the lines).
 
 The triggers and their expected outcome are listed below.
 
@@ -19,17 +19,17 @@ The triggers and their expected outcome are listed below.
 
 Events 0 and 1 must be fetched before the first trigger, so ENABLE must rise at least 150 us (3,000 REFCLK periods) before it. A valid trigger comes at least 1484 samples after the latest release of the buffer it needs, and an underrun trigger less than 921 samples after the earliest one, so the outcome does not depend on SDRAM timing.
 
-TRIG of the triggers below leaves its REFCLK edge shifted by whole dp cycles (config key trig_skew: trigger, cycles, negative for early). triggers.txt gives the REFCLK edge.
+TRIG of the triggers below leaves its REFCLK edge shifted by whole dp cycles (config key trig_skew: trigger, cycles, negative for early). triggers.txt gives the REFCLK edge on which the slot timer counts the trigger.
 
 | trigger | dp cycles |
 |---|---|
 | 1 | -1 |
 
-The move back is trigger 2. Of the frames after link slot t + 23 of the move, those below differ from the model's frames for samples with index i holding the sample of REFCLK edge i - 1.
+The move judged is that of trigger 2. Of the frames after link slot t + 23 of the move, those below differ from the model's frames for samples with index i holding the sample of REFCLK edge i - 1 (index ahead) or i + 1 (index behind).
 
-| trigger | frames after the move | differing |
-|---|---|---|
-| 1 | 354 | 354 |
-| 3 | 200 | 200 |
+| trigger | frames after the move | differing, index ahead | differing, index behind |
+|---|---|---|---|
+| 1 | 354 | 354 | 354 |
+| 3 | 200 | 200 | 200 |
 
 In frames.hex the trigger index and m are decimal and the frame is 23 hex digits. Every other number in the hex files is hexadecimal.
