@@ -15,6 +15,7 @@
 `define DUT_HOST_IO_OE(u)    (unit[u].dut.host_io_oe)
 `define DUT_SD_DQ_OE(u)      (!unit[u].dut.sd_dq_released[0])
 `define DUT_DROPPED(u)       (1'b0)
+`define DUT_STALE(u)         (1'b0)
 `define DUT_WRITE_ARRIVE(u)  (unit[u].dut.\host.regs.write_level  != unit[u].dut.\host.regs.write_seen  && !unit[u].dut.rst_cfg)
 `define DUT_READ_ARRIVE(u)   (unit[u].dut.\host.regs.read_level  != unit[u].dut.\host.regs.read_seen  && !unit[u].dut.rst_cfg)
 `define DUT_STREAM_ARRIVE(u) (unit[u].dut.\host.regs.stream_level  != unit[u].dut.\host.regs.stream_seen  && !unit[u].dut.rst_cfg)
@@ -24,6 +25,7 @@
 `define DUT_HOST_IO_OE(u)    (unit[u].dut.host.host_io_oe)
 `define DUT_SD_DQ_OE(u)      (unit[u].dut.sd_dq_oe)
 `define DUT_DROPPED(u)       (unit[u].dut.datapath.unit_dropped[0])
+`define DUT_STALE(u)         (unit[u].dut.sample_stale)
 `define DUT_WRITE_ARRIVE(u)  (unit[u].dut.host.regs.write_arrive)
 `define DUT_READ_ARRIVE(u)   (unit[u].dut.host.regs.read_arrive)
 `define DUT_STREAM_ARRIVE(u) (unit[u].dut.host.regs.stream_arrive)
@@ -301,9 +303,10 @@ module tb_top #(
         fields = $fscanf(file, "%d", fclk_error_edge);
       end else if (key == "trig_skew") begin
         fields = $fscanf(file, "%d %d", skewed, value) == 2;
-        // only an early TRIG keeps every slot on its REFCLK edge, see send_triggers
-        check(skewed > 0 && skewed < MAX_TRIGS && value == -1,
-              $sformatf("config.txt: trig_skew %0d %0d, the testbench sends -1 after trigger 0 only", skewed, value));
+        // the slot timer counts the grid of trigger 0 as its own REFCLK edge, see send_triggers
+        check(skewed > 0 && skewed < MAX_TRIGS && value >= -1 && value <= 2,
+              $sformatf("config.txt: trig_skew %0d %0d, the testbench sends -1 to 2 after trigger 0 only", skewed,
+                        value));
         if (fields && skewed > 0 && skewed < MAX_TRIGS) trigger_skew[skewed] = value;
       end else if (key == "enable_lead") begin
         fields = $fscanf(file, "%d", value);
@@ -534,17 +537,26 @@ module tb_top #(
   // launched a system clock-to-out after the REFCLK edge
   real  trig_delay_ns = 3.0;
 
-  // A TRIG one dp cycle early is taken one dp edge early, so the slot opens 12.5 ns
-  // early and the slot phase moves. The slot keeps its REFCLK edge and the lines
-  // keep their samples, and the frames start 12.5 ns earlier in their link slots.
-  int trig_skew_now = 0;
-  int phase_moves;
+  // A TRIG skewed by k dp cycles (-1 to 2) is taken k dp edges off, so the slot opens
+  // 12.5 k ns off and the slot phase moves. The slot timer keeps its grid from one cycle
+  // before to two cycles after that of trigger 0, so it counts every trigger on the
+  // REFCLK edge of the case, and a TRIG at k = 2, halfway between two edges, on the
+  // earlier one. The lines keep their samples, and the frames leave 12.5 k ns later in
+  // their link slots.
+  int     trig_skew_now = 0;
+  int     phase_moves;
+  real    trigger_sent_at [MAX_TRIGS];
+  real    last_trig_at = -1.0;
+  longint last_trig_edge = 0;
 
   task automatic send_triggers();
     for (int j = 0; j < triggers; j++) begin
       wait_edge(base + trigger_edge[j] - 1);
       #(REF_PERIOD + trig_delay_ns + DP_PERIOD * trigger_skew[j]);
       trig_skew_now = trigger_skew[j];
+      trigger_sent_at[j] = $realtime;
+      last_trig_at = $realtime;
+      last_trig_edge = base + trigger_edge[j];
       trig = 1'b1;
       #(REF_PERIOD);
       trig = 1'b0;
@@ -1049,23 +1061,36 @@ module tb_top #(
     end
 
     // ---------------------------------------------------------------- line running across a move
-    // A strobe that the element front end drops at a phase move makes every frame of a line
-    // triggered before the drop invalid with beam data 0 once its taps leave the generators
-    // after it. Such a line is held to the model's frames up to its first invalid frame and
-    // to invalid frames from there on, and only after the front end has reported the drop.
+    // A strobe that the element front end drops at a phase move, or that the ADC side marks
+    // stale, makes every frame of a line triggered before that move invalid with beam data 0
+    // once its taps leave the generators after it. Such a line is held to the model's frames
+    // up to its first invalid frame and to invalid frames from there on, and only after the
+    // drop. A drop at the move of a line's own trigger or of an earlier one excuses nothing.
     real dropped_at = -1.0;
+    real drop_trig_at = -1.0;
     int  drop_line [MAX_TRIGS];
     int  drop_invalid = 0;
+    int  front_end_drops = 0;
+    int  stale_marks = 0;
 
     always @(posedge `DUT_DROPPED(mi)) begin
-      if (dropped_at < 0.0) note($sformatf("module %0d: element front end dropped a strobe", mi));
-      dropped_at = $realtime;
+      front_end_drops = front_end_drops + 1;
+      note($sformatf("module %0d: element front end dropped a strobe", mi));
+      dropped_at   = $realtime;
+      drop_trig_at = last_trig_at;
+    end
+
+    always @(posedge `DUT_STALE(mi)) begin
+      stale_marks = stale_marks + 1;
+      note($sformatf("module %0d: ADC side marked the strobe of a trigger slot stale", mi));
+      dropped_at   = $realtime;
+      drop_trig_at = last_trig_at;
     end
 
     function automatic logic [89:0] move_drop_expect(input int index, input logic [89:0] frame);
       int j;
       j = expect_trigger[index];
-      if (drop_line[j] == 0 && dropped_at >= 0.0 && edge_time(base + trigger_edge[j]) < dropped_at &&
+      if (drop_line[j] == 0 && dropped_at >= 0.0 && trigger_sent_at[j] < drop_trig_at &&
           frame[73] && !expect_frame[index][73])
         drop_line[j] = 1;
       if (drop_line[j] == 0) return expect_frame[index];
@@ -1089,8 +1114,9 @@ module tb_top #(
 
     always @(posedge trig) begin
       if (trig_skew_now != move_skew) begin
+        // the case edge, because current_edge() rounds a TRIG two cycles late up to the next one
         move_trig_at = $realtime;
-        move_edge    = current_edge();
+        move_edge    = last_trig_edge;
         move_open    = 1'b1;
 `ifndef BF_NETLIST
         // the trigger slot is the first phase 0 that follows a cut slot
@@ -1132,8 +1158,8 @@ module tb_top #(
       check(!move_open, $sformatf("module %0d no frame on the new grid after the phase move at %0.1f ns", mi,
                                   move_trig_at));
       if (dropped_at >= 0.0)
-        note($sformatf("module %0d: %0d frames invalid after the strobe dropped at %0.1f ns", mi, drop_invalid,
-                       dropped_at));
+        note($sformatf("module %0d: %0d frames invalid after %0d front-end drops and %0d stale marks, the last at %0.1f ns",
+                       mi, drop_invalid, front_end_drops, stale_marks, dropped_at));
     end
 
     // ---------------------------------------------------------------- frame checker
