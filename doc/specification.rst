@@ -653,11 +653,26 @@ index lower, so its taps that read those take the sample of the next REFCLK edge
 these are the taps that leave within LATENCY - 28 - (floor(d) - m) slots after the move. Where the
 handover renumbers the samples, the strobe of the trigger slot is marked stale (`Sample handover
 at a phase move`_), and drop_guard marks every later tap of such a line invalid. A move back that
-the slot timer counts while the handover keeps the numbering would leave those taps unmarked.
-Whether any move of two or three dp cycles does so was not run, because the top-level testbench
-moves TRIG by one dp cycle only. A line triggered at or after the move reads every sample of its
-own REFCLK edge. The drop guard compares the dropped index, or the number of the cut slot for a
-stale strobe, less index_offset with the trigger slot of each line.
+the slot timer counts while the handover keeps the numbering leaves those taps unmarked, and it
+puts the samples written after the move one index off as well. A line triggered at or after a move must read every sample of its
+own REFCLK edge, and a line triggered before it must be exact or carry the invalid flag. This
+holds for moves of one to three dp cycles in either direction and for either quiet arrival tick
+of the grid of the first trigger, and the alarm raised on a moved grid does not excuse a valid
+frame with another edge's sample. The drop guard compares the dropped index, or the number of the
+cut slot for a stale strobe, less index_offset with the trigger slot of each line.
+
+The slot timer and the handover take the direction of a move from different facts. The slot timer
+counts a move back when the grid ends at most two cycles after that of the first trigger, and the
+handover renumbers when d on the new phase is larger than the cut. With the arrival on tick e + 2
+of the first grid the two agree for every move. With the arrival on tick e + 1 they disagree on
+the grid two cycles after the first, where the arrival lies on tick e - 1 (d = 1). The move onto
+that grid is counted as back while the numbering is kept, and the move off it is counted as
+forward while the samples are renumbered. Between the two every sample carries an index one lower
+than the slot timer counts, so every line triggered on that grid reads the sample of the next
+REFCLK edge with its frames valid. At DECISION_EDGE 3 the lines running across either move are
+marked stale, because the cut slot of the move onto that grid closes no window and its take is
+cleared. The top-level runs at DECISION_EDGE 3 show the slip and are listed misses (see
+`Top-Level Tests`_).
 
 An armed event and a running line survive a phase move, and so does an initial load in flight.
 If the move makes the front end drop a strobe, or the ADC side marks the strobe of the trigger
@@ -1950,8 +1965,8 @@ only while every failure it reports is that cause.
 The link receiver model also judges the wire itself in every run, apart from its frame lock. The
 wire is idle (all lanes low) or carries frames, and every frame that starts must be whole, with
 its sync and CRC, and must start on the slot grid. The grid is 20 ns after the REFCLK edges,
-within two link bit periods, and moves 12.5 ns earlier for each dp cycle that the last trigger
-came early. For 40 slots after a trigger, and from a dp reset until 40 slots after its release,
+within two link bit periods, and moves by 12.5 ns for each dp cycle that the last trigger came
+off its edge, earlier for an early trigger and later for a late one. For 40 slots after a trigger, and from a dp reset until 40 slots after its release,
 a frame may also start on the grid that the link sent before. Outside these reloads every frame
 keeps the grid of the frame before it. Only a link reset or a stopped LINK_CLK may end a frame
 early. Wherever UNDERRUNS is checked, SATURATIONS must equal the number of valid frames of the
@@ -2142,10 +2157,31 @@ The runs below drift or offset the clocks and load the ports beyond normal traff
        search is short and the frames of line 1 formed before the move reach the checker. A line
        follows the move.
      - Every frame of the running line is in its own link slot. It is bit exact from link slot
-       t + 24 of the move, or, once the element front end has reported a dropped strobe, invalid
-       with beam data 0 from its first frame whose taps leave the generators after the drop. The
-       line after the move is bit exact, and every one of its frames differs from those of
-       samples one REFCLK index off.
+       t + 24 of the move, or, once the element front end has dropped a strobe or the ADC side has
+       marked one stale at a move after the line's trigger, invalid with beam data 0 from its first
+       frame whose taps leave the generators after the drop. The line after the move is bit
+       exact, and every one of its frames differs from those of samples one REFCLK index off in
+       either direction.
+   * - phase_move_early2_line, phase_move_early3_line
+     - As phase_move_back_line, but TRIG 1 comes 25 ns or 37.5 ns before its REFCLK edge, which
+       the slot timer counts as a move back by two cycles or one cycle on the edge before. The
+       TRIG of the rejected trigger, on its REFCLK edge, moves the phase forward by two cycles or
+       one cycle while the line runs.
+     - As phase_move_back_line, with every frame in the link slot of the edge on which the slot
+       timer counts its trigger
+   * - phase_move_back2_line, phase_move_back3_line, phase_move_forward3_line
+     - As phase_move_back_line, but the rejected trigger moves the phase back by two cycles (25 ns
+       late after a line on its edge), back by three cycles (25 ns late after a line 12.5 ns
+       early) or forward by three cycles (12.5 ns early after a line 25 ns late), and the line
+       after the move comes on the moved phase
+     - As phase_move_back_line
+   * - phase_move_early2_line_edge3, phase_move_back2_line_edge3, phase_move_back3_line_edge3
+     - The phase_move_early2_line, phase_move_back2_line and phase_move_back3_line cases at
+       DECISION_EDGE 3, which puts the arrival on tick e + 1 of the first grid and on tick e - 1
+       of the grid two cycles after it
+     - As phase_move_back_line. Listed misses, because the line triggered on the grid two cycles
+       late reads the sample of the next REFCLK edge with valid frames (`Phase moves and hold
+       cycles`_)
    * - phase_move_slot12
      - The phase_move case, started late enough that the move lands on slot 12 of an epoch of the
        link grid, the longest grid search
