@@ -16,7 +16,7 @@ Echo data are given only on the edges that the lines read, listed below. Every o
 | 3 | 12572 | 12618 |
 | 4 | 16655 | 16728 |
 
-LATENCY is 128 and SHIFT is 2. The lines of this case need LATENCY in 87..2007 (the largest floor(d) + 1 - m plus a pipeline margin of 32 samples, and the delay-line depth less that margin).
+LATENCY is 128 and SHIFT is 2. The lines of this case need LATENCY in 86..2066 (the delay-line window of the RTL for every decision edge, set by the largest and the smallest floor(d) - m of the lines).
 
 The triggers and their expected outcome are listed below.
 
