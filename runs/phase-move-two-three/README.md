@@ -61,6 +61,7 @@ lines of phase_move_back_line and +move_epoch_slot=4.
 | phase_move_back3_line_edge3 | 1: -1, 2: +2, 3: +2 | 3 | 17,663 passed, 200 failed (known miss, line 3) |
 | phase_move_back_line | 1: -1 | 2 | 17,857 passed, 0 failed, as before the change |
 | phase_move, phase_move_back, phase_move_slot12 | | 2 | 18,288, 18,264 and 18,277 passed, 0 failed |
+| saturation_hold, arm_phase_move, aperture_phase_move | | 2 | 15,436, 18,880 and 18,498 passed, 0 failed |
 
 The first runs of phase_move_early2_line and phase_move_back2_line failed one check each, "first frame on the
 new grid in link slot t + 12 ... expected t + 13", because the testbench took the REFCLK edge of
