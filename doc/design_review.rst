@@ -692,7 +692,9 @@ below came from a run or from reading the RTL, as its cover states.
        first tap, one bit away, gets the margin.
      - low
      - The tap is added up in 8 bits and held at the last tap of the grid.
-     - open: shown only by a directed probe outside the repository (a centre of 126 moved to 16)
+     - test-adc eye:crossing (a pass 2 centre of 126 before an unshifted pass 3 keeps taps 88 to
+       124 with the margin, trained tap 126), caught on eye7:crossing:wrap, a copy with the sum
+       cut to 7 bits that sets the centre to 0
    * - 65
      - The set path and the first step of every shifted scan pass release LOADN on the word clock
        edge that raises MOVE. No ECP5 document read here gives a time between the two, so the
@@ -807,12 +809,18 @@ below came from a run or from reading the RTL, as its cover states.
      - low
      - The model waits one delta step for LOADN before it judges the end of MOVE, so only a MOVE
        that ends with LOADN already low is an error.
-     - first_access, test-delayf (same edge and MOVE while LOADN is low still stop the run); no
-       case drives the same-step reset alone
+     - first_access, test-delayf: a reset that lowers LOADN in the step in which MOVE falls,
+       from one block and from two processes, reloads DEL_VALUE, and a model copy without the
+       delta wait stops all four runs (same edge and MOVE while LOADN is low still stop the run)
    * - 77
      - In lock_loss_long the last 40 frames of the line triggered before the table is loaded
-       again do not arrive, although the testbench waits for the end of that line before it
-       clears enable. Every outcome of the lost table passes.
-     - medium
-     - None yet. The cause has not been found.
-     - open: lock_loss_long, a listed known miss
+       again do not arrive. The testbench timed the end of that line by the case's event
+       numbering, while the dp reset of the lock loss had restarted the event numbers, so it
+       took trigger 6 as a 128-sample line, not 200, and cleared enable at sample 159. The RTL
+       stopped the line as specified for a falling enable.
+     - low
+     - The testbench takes each line's event in the numbering after the last restart, checks
+       that no expected frame of a running line is still to come when the load starts (63 on
+       the old timing), and sends five tail triggers, because the fetch that the end of line 6
+       starts makes triggers 7 and 8 underrun.
+     - lock_loss_long (21,053 checks, 648 invalid and 128 valid frames), runs/lock-loss-reload
