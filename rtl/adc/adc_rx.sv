@@ -682,6 +682,7 @@ module adc_rx #(
   logic                   check_lanes;
   logic                   verify_latch;
   logic                   fclk_miss;
+  logic                   report_take;
 
   // verdicts registered for the sequence
   logic                   all_active;
@@ -735,7 +736,6 @@ module adc_rx #(
       last_candidate <= 1'b0;
       latch_phase    <= '0;
       aligned        <= 1'b0;
-      failed         <= '1;
     end else begin
       load_pulse     <= 1'b0;
       move_pulse     <= 1'b0;
@@ -953,7 +953,6 @@ module adc_rx #(
 
           // report, then retry what failed until the dp side stops training
           REPORT: begin
-            failed  <= bad[LANES-1:0] | {LANES{bad[FCLK]}};
             aligned <= bad_none;
             if (bad_none) begin
               state <= DONE;
@@ -992,12 +991,23 @@ module adc_rx #(
   always_ff @(posedge clk) begin
     begin_request <= !rst && train_sync && state == IDLE;
     begin_scan   <= begin_request;
+    report_take  <= !rst && train_sync && state == CHECK && count == COUNT_BITS'(1);
     step_check   <= !rst && state == SET_STEP && !count[0];
     verify_latch <= !rst && state == VERIFY && latch;
     fclk_miss    <= lane_frame[FCLK] != FCLK_PATTERN;
   end
 
+  // The lane verdicts are taken on a flop of their own, set in the cycle that enters REPORT,
+  // because the decode of REPORT in the sequence ran six LUTs deep into their enable.
+  always_ff @(posedge clk)
+    if (rst)                             failed <= '1;
+    else if (report_take && train_sync) failed <= bad[LANES-1:0] | {LANES{bad[FCLK]}};
+
 `ifndef SYNTHESIS
+  always_ff @(posedge clk)
+    if (!rst)
+      assert (report_take == (state == REPORT)) else $error("report_take is not the REPORT state");
+
   always_ff @(posedge clk)
     if (!rst && begin_scan)
       assert (!load_pulse && !move_pulse) else $error("scan start reaches the lanes after the first scan load");
