@@ -21,14 +21,16 @@ import sys
 # did not end (over 20 minutes in its first iteration). The centre is a
 # column between the upper quadrants, over the lower split, because the
 # lower quadrants need every multiplier of row Y 58 (20 of them each).
-# The link, mem and host logic is placed freely next to its pins.
+# The link, mem and host logic is placed freely next to its pins. The left region is two
+# columns wider than the right, because its 19 lanes and the training engine filled the
+# engine's rows to over 90% of their LUTs, and routes inside one tile took 2.7 ns.
 REGIONS = {
-    "left":   (2, 2, 11, 93),
+    "left":   (2, 2, 13, 93),
     "right":  (115, 2, 124, 93),
     "centre": (54, 22, 72, 57),
-    "q0":     (12, 2, 53, 57),
+    "q0":     (14, 2, 53, 57),
     "q1":     (73, 2, 114, 57),
-    "q2":     (12, 58, 62, 93),
+    "q2":     (14, 58, 62, 93),
     "q3":     (63, 58, 114, 93),
 }
 
