@@ -132,7 +132,7 @@ TOP_RUN_phase_move_slot12 := single +case=$(TOP_CASES)/phase_move +scenario=phas
 TOP_RUN_saturation_hold   := single +case=$(TOP_CASES)/saturation_hold +scenario=saturation_hold
 
 # TRIG two and three dp cycles off, with a line running across the move. The _edge3 cases put
-# the arrival on tick e + 1, so a grid two cycles late has it on tick e - 1.
+# the arrival on tick e + 1, so a TRIG halfway between two edges is counted on the later one.
 TOP_RUN_phase_move_early2_line := single +case=$(TOP_CASES)/phase_move_early2_line \
                                   +scenario=phase_move_back_line +move_epoch_slot=4
 TOP_RUN_phase_move_early3_line := single +case=$(TOP_CASES)/phase_move_early3_line \
@@ -201,15 +201,6 @@ TOP_CI_RUNS += latency_max latency_min latency_clamp lock_loss_long lock_loss_sh
 # although the testbench waits for the end of that line before it clears enable. The cause
 # has not been found (README, known issues).
 TOP_MISS_lock_loss_long := frame of trigger 6 sample 1[6-9][0-9] missing$$
-# With DECISION_EDGE 3 the arrival lies on tick e + 1 of the grid of trigger 0, and on tick
-# e - 1 of a grid two cycles after it. A move onto that grid is counted as back by the slot
-# timer (index_offset steps) while the handover keeps the numbering (d = 1, not above the cut),
-# so every line triggered on that grid reads the sample of the next REFCLK edge with its frames
-# valid. The line running across the move is marked stale, and the move off the grid renumbers
-# and ends the slip (README, known issues).
-TOP_MISS_phase_move_early2_line_edge3 := trigger 1 sample ([0-9]|[1-3][0-9]): frame [0-9a-f]+, expected [0-9a-f]+$$
-TOP_MISS_phase_move_back2_line_edge3  := trigger 3 sample [0-9]+: frame [0-9a-f]+, expected [0-9a-f]+$$
-TOP_MISS_phase_move_back3_line_edge3  := trigger 3 sample [0-9]+: frame [0-9a-f]+, expected [0-9a-f]+$$
 
 # Each run passes only with exit code 0 and a closing line with 0 failed. A known
 # miss passes only with a closing line and every FAIL line matching its pattern, and

@@ -341,16 +341,22 @@ CASES = {
 
 
 # TRIG two and three dp cycles off. triggers.txt holds the REFCLK edge on which the slot timer
-# counts each trigger, so a TRIG 25 or 37.5 ns before its edge is given as 25 or 12.5 ns late on
-# the edge before.
-MOVE_LINE_SUMMARY = (
-    "Trigger 2 comes while line 1 is at sample 22 on the link and is rejected. Line 1 runs on, and its frames "
-    "from link slot t + 24 of the move on must be the frames below in their own link slots or, from the first "
-    "frame whose taps leave the generators after a strobe that the element front end drops or that the ADC "
-    "side marks stale at a move after its trigger, invalid with beam data 0. Trigger 3 starts a line after the move, which "
-    "must be exact. The frames are those of triggers on the REFCLK edges of triggers.txt, and those counted "
-    "below differ from the frames of samples read one REFCLK index off in either direction, so a sample index "
-    "one off fails line 3, and line 1 as far as it stays valid.")
+# counts each trigger, so a TRIG 37.5 ns before its edge is given as 12.5 ns late on the edge
+# before. A TRIG halfway between two edges is counted on the earlier one when the frames arrive
+# on tick e + 2 of the phase of trigger 0, and on the later one when they arrive on tick e + 1.
+def move_line_summary(sample):
+    return (
+        f"Trigger 2 comes while line 1 is at sample {sample} on the link and is rejected. Line 1 runs on, and "
+        "its frames from link slot t + 24 of the move on must be the frames below in their own link slots or, "
+        "from the first frame whose taps leave the generators after a strobe that the element front end drops "
+        "or that the ADC side marks stale at a move after its trigger, invalid with beam data 0. Trigger 3 "
+        "starts a line after the move, which must be exact. The frames are those of triggers on the REFCLK "
+        "edges of triggers.txt, and those counted below differ from the frames of samples read one REFCLK "
+        "index off in either direction, so a sample index one off fails line 3, and line 1 as far as it stays "
+        "valid.")
+
+
+MOVE_LINE_SUMMARY = move_line_summary(22)
 
 CASES["phase_move_early2_line"] = dict(
     CASES["phase_move_back_line"],
@@ -400,17 +406,46 @@ CASES["phase_move_forward3_line"] = dict(
     trig_skew=[(1, 2), (2, -1), (3, -1)],
 )
 
-# DECISION_EDGE 3 puts the arrival of tick 0 on tick e + 1, so a grid two cycles late puts it on
-# tick e - 1, next to the close that takes it.
-for _name in ["phase_move_early2_line", "phase_move_back2_line", "phase_move_back3_line"]:
-    CASES[_name + "_edge3"] = dict(
-        CASES[_name],
-        summary=CASES[_name]["summary"].rsplit(" The arrival tick", 1)[0]
-        + " DECISION_EDGE is 3, so the arrival on tick 0 is on tick e + 1 on the phase of trigger 0 and on "
-          "tick e - 1 on a phase two cycles later, next to the decision edge.",
-        decision_edge=3,
-    )
-del _name
+# DECISION_EDGE 3 puts the arrival of tick 0 on tick e + 1, so a TRIG halfway between two edges
+# is counted on the later one. The TRIG of each case is sent at the same time as at DECISION_EDGE 2,
+# given two cycles early on the edge after.
+def counted_later(spec):
+    late = {j for j, cycles in spec["trig_skew"] if cycles == 2}
+    spacing = list(spec["spacing"])
+    for j in late:
+        spacing[j - 1] += 1
+        if j < len(spacing):
+            spacing[j] -= 1
+    return dict(spec, spacing=spacing, decision_edge=3,
+                trig_skew=[(j, -2 if j in late else cycles) for j, cycles in spec["trig_skew"]])
+
+
+EDGE3_ARRIVAL = (" DECISION_EDGE is 3, so the frames arrive on tick e + 1 of the phase of trigger 0 and the ADC "
+                 "side keeps its numbering at a move onto the phase two cycles off, where they arrive on tick "
+                 "e - 1, next to the decision edge.")
+
+CASES["phase_move_early2_line_edge3"] = dict(
+    counted_later(CASES["phase_move_early2_line"]),
+    summary="Trigger 1 reaches the module two dp cycles (25 ns) before its REFCLK edge, halfway between two "
+            "edges. The slot timer counts it on that edge, as a move forward by two cycles, and it starts a "
+            "400-sample line. Trigger 2, on its REFCLK edge, moves the slot phase back by two cycles. "
+            + move_line_summary(21) + EDGE3_ARRIVAL,
+)
+
+CASES["phase_move_back2_line_edge3"] = dict(
+    counted_later(CASES["phase_move_back2_line"]),
+    summary="Trigger 1 on its REFCLK edge starts a 400-sample line. Trigger 2 reaches the module 25 ns before "
+            "its REFCLK edge, halfway between two edges, which the slot timer counts as a move forward by two "
+            "cycles, and trigger 3 comes on the same moved phase. " + move_line_summary(23) + EDGE3_ARRIVAL,
+)
+
+CASES["phase_move_back3_line_edge3"] = dict(
+    counted_later(CASES["phase_move_back3_line"]),
+    summary="Trigger 1 reaches the module one dp cycle (12.5 ns) early, a move forward by one cycle, and starts a "
+            "400-sample line. Trigger 2 reaches the module 25 ns before its REFCLK edge, halfway between two "
+            "edges and one cycle before the phase of trigger 1, which the slot timer counts as a move forward "
+            "by one cycle, and trigger 3 comes on the same moved phase. " + move_line_summary(23) + EDGE3_ARRIVAL,
+)
 
 
 CASES["long_aperture"] = dict(

@@ -28,9 +28,9 @@ MOVE_LINE_SKEWS = {
     "phase_move_back2_line": ({2: 2, 3: 2}, 2),
     "phase_move_back3_line": ({1: -1, 2: 2, 3: 2}, 2),
     "phase_move_forward3_line": ({1: 2, 2: -1, 3: -1}, 2),
-    "phase_move_early2_line_edge3": ({1: 2}, 3),
-    "phase_move_back2_line_edge3": ({2: 2, 3: 2}, 3),
-    "phase_move_back3_line_edge3": ({1: -1, 2: 2, 3: 2}, 3),
+    "phase_move_early2_line_edge3": ({1: -2}, 3),
+    "phase_move_back2_line_edge3": ({2: -2, 3: -2}, 3),
+    "phase_move_back3_line_edge3": ({1: -1, 2: -2, 3: -2}, 3),
 }
 NAMES += [name for name in MOVE_LINE_SKEWS if name not in NAMES]
 FILES = ["config.txt", "events.hex", "table.hex", "sdram.hex", "samples.hex", "triggers.txt", "frames.hex",

@@ -19,6 +19,9 @@ lint_off -rule UNUSEDSIGNAL -file "*/adc_rx.sv" -match "*fclk_span*"
 // The scan counts its own taps, so the delay limit flag is left open.
 lint_off -rule PINCONNECTEMPTY -file "*/adc_side.sv" -match "*CFLAG*"
 
+// The slot timer follows the handover of the left side only.
+lint_off -rule PINCONNECTEMPTY -file "*/adc_dp.sv" -match "*move_renumber*"
+
 // The primitive models mimic silicon behaviour, not synthesizable style.
 lint_off -rule SYNCASYNCNET -file "*/adc_side.sv"
 lint_off -file "*sim/ecp5/DELAYF.v"

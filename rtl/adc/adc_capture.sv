@@ -22,7 +22,8 @@ module adc_capture #(
   // take of the trigger slot after a phase move
   output logic                   repeat_take,
   output logic                   clear_take,
-  output logic                   stale
+  output logic                   stale,
+  output logic [3:1]             move_renumber
 );
 
   // ---------------------------------------------------------------- slot phase
@@ -61,15 +62,21 @@ module adc_capture #(
   // take needs the next frame, and a cut slot without a close cannot give it, so the sample is
   // cleared and the window closes at the take.
   logic       move;
-  logic [1:0] close_distance;
   logic       renumber;
   logic       cut_closed;
   logic       skip_close;
 
-  assign move           = phase_next == 2'd0 && phase != 2'd3;
-  assign close_distance = decision_edge + phase - arrival_phase;
-  assign renumber       = close_distance > phase;
-  assign cut_closed     = decision_edge <= phase;
+  // cut_phase is the phase of the trigger cycle, one less than the cut
+  function automatic logic renumbers(input logic [1:0] edge_phase, input logic [1:0] arrival,
+                                     input logic [1:0] cut_phase);
+    logic [1:0] close_distance;
+    close_distance = edge_phase + cut_phase - arrival;
+    return close_distance > cut_phase;
+  endfunction
+
+  assign move       = phase_next == 2'd0 && phase != 2'd3;
+  assign renumber   = renumbers(decision_edge, arrival_phase, phase);
+  assign cut_closed = decision_edge <= phase;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -85,6 +92,19 @@ module adc_capture #(
       stale         <= move && (renumber || !cut_closed) && side_aligned;
     end
   end
+
+  // ---------------------------------------------------------------- verdict for the slot timer
+  // The slot timer takes a move onto a grid two cycles off as back exactly when this side
+  // renumbers it. The verdict of every cut is registered from the arrival tick that the next
+  // cycle holds, so it equals that of the handover in the trigger cycle. A DECISION_EDGE write
+  // reaches it one cycle late.
+  logic [1:0] arrival_next;
+
+  assign arrival_next = rst ? 2'd0 : arrive ? phase : arrival_phase;
+
+  always_ff @(posedge clk)
+    for (int cut = 1; cut <= 3; cut++)
+      move_renumber[cut] <= renumbers(decision_edge, arrival_next, 2'(cut - 1));
 
   // ---------------------------------------------------------------- capture
   // The frame words carry no reset: they are used only with retimed_valid,

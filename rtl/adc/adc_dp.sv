@@ -38,6 +38,7 @@ module adc_dp #(
   output logic                   sample_stale,
   output logic [bf_pkg::ELEMENTS-1:0][bf_pkg::SAMPLE_BITS-1:0] sample_data,
   output bf_pkg::adc_stat_t      adc_stat,
+  output logic [3:1]             move_renumber,
 
   output logic                   afe_sclk,
   output logic                   afe_sdata,
@@ -111,7 +112,8 @@ module adc_dp #(
     .alarm         (adc_stat.alarm_left),
     .repeat_take   (repeat_left),
     .clear_take    (clear_left),
-    .stale         (stale_left)
+    .stale         (stale_left),
+    .move_renumber (move_renumber)
   );
 
   adc_capture #(.LANES(LANES_RIGHT)) capture_right (
@@ -128,7 +130,8 @@ module adc_dp #(
     .alarm         (adc_stat.alarm_right),
     .repeat_take   (repeat_right),
     .clear_take    (clear_right),
-    .stale         (stale_right)
+    .stale         (stale_right),
+    .move_renumber ()
   );
 
   // ---------------------------------------------------------------- sample output

@@ -33,6 +33,7 @@ module adc_top #(
   output logic               sample_stale,
   output logic [bf_pkg::ELEMENTS-1:0][bf_pkg::SAMPLE_BITS-1:0] sample_data,
   output bf_pkg::adc_stat_t  adc_stat,
+  output logic [3:1]         move_renumber,
 
   output logic               afe_sclk,
   output logic               afe_sdata,
@@ -132,6 +133,7 @@ module adc_top #(
     .sample_stale    (sample_stale),
     .sample_data     (sample_data),
     .adc_stat        (adc_stat),
+    .move_renumber   (move_renumber),
     .afe_sclk        (afe_sclk),
     .afe_sdata       (afe_sdata),
     .afe_cs_n        (afe_cs_n)

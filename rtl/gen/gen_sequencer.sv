@@ -9,6 +9,7 @@ module gen_sequencer
   input  logic              rst_dp,
   input  logic              rst_mem_sync,
   input  logic              trig_in,
+  input  logic [3:1]        move_renumber,
   // only enable, aperture_enable, latency, event_count and seg_start are used
   /* verilator lint_off UNUSEDSIGNAL */
   input  cfg_t              cfg,
@@ -54,17 +55,18 @@ module gen_sequencer
   logic       phase_error;
 
   gen_slot_timer slot_timer (
-    .clk          (clk_dp),
-    .rst          (rst_dp),
-    .trig_in      (trig_in),
-    .phase        (phase),
-    .phase_next   (phase_next),
-    .slot         (slot),
-    .line_slot    (line_slot),
-    .index_offset (index_offset),
-    .trigger      (trigger),
-    .skew         (skew),
-    .phase_error  (phase_error)
+    .clk           (clk_dp),
+    .rst           (rst_dp),
+    .trig_in       (trig_in),
+    .move_renumber (move_renumber),
+    .phase         (phase),
+    .phase_next    (phase_next),
+    .slot          (slot),
+    .line_slot     (line_slot),
+    .index_offset  (index_offset),
+    .trigger       (trigger),
+    .skew          (skew),
+    .phase_error   (phase_error)
   );
 
   // beam whose broadcast decision is taken in this cycle

@@ -5,6 +5,7 @@ module gen_slot_timer (
   input  logic        clk,
   input  logic        rst,
   input  logic        trig_in,
+  input  logic [3:1]  move_renumber,
   output logic [1:0]  phase,
   output logic [1:0]  phase_next,
   output logic [15:0] slot,
@@ -44,10 +45,11 @@ module gen_slot_timer (
   // slot steps at every trigger and numbers the samples. line_slot counts REFCLK
   // edges for the lines and the link, and holds at a move back, because the
   // trigger slot of such a move opens on the REFCLK edge of the cut slot.
-  logic       locked;
-  logic [1:0] grid;
-  logic [1:0] move;
-  logic       back;
+  logic              locked;
+  logic signed [2:0] grid;
+  logic signed [3:0] landing;
+  logic [1:0]        move;
+  logic              back;
 
   always_comb begin
     if (rst || rise) phase_next = 2'd0;
@@ -56,11 +58,14 @@ module gen_slot_timer (
 
   // ---------------------------------------------------------------- move direction
   // grid is the offset of the slot grid from that of the first trigger, in dp cycles
-  // from -1 to 2 (3 stands for -1). A move of s cycles is taken as the shorter of
-  // s back and 4 - s forward, so TRIG is on its nearest REFCLK edge. At two cycles
-  // either way the move counts as back.
-  assign move = phase + 2'd1;
-  assign back = grid == 2'd3 || 3'(grid) + 3'(move) <= 3'd2;
+  // from -2 to 2, late positive. A move of s cycles is taken as the shorter of s back
+  // and 4 - s forward, so TRIG is on its nearest REFCLK edge. A move onto the grid two
+  // cycles off follows the left ADC side, back exactly when its handover renumbers,
+  // because the samples written there are numbered by their arrival tick. The grid keeps
+  // the sign of that choice for the move off it.
+  assign move    = phase + 2'd1;
+  assign landing = grid + $signed({2'b00, move});
+  assign back    = landing < 4'sd2 || landing == 4'sd2 && move_renumber[move];
 
   always_ff @(posedge clk) begin
     phase <= phase_next;
@@ -71,7 +76,7 @@ module gen_slot_timer (
       trigger      <= 1'b0;
       skew         <= 2'd0;
       locked       <= 1'b0;
-      grid         <= 2'd0;
+      grid         <= '0;
       phase_error  <= 1'b0;
     end else begin
       trigger     <= rise;
@@ -81,13 +86,15 @@ module gen_slot_timer (
         slot   <= slot + 16'd1;
         locked <= 1'b1;
         if (!locked) begin
-          grid      <= 2'd0;
+          grid      <= '0;
           line_slot <= line_slot + 16'd1;
-        end else if (phase != 2'd3 && back) begin
-          grid         <= grid + move;
+        end else if (phase == 2'd3) begin
+          line_slot <= line_slot + 16'd1;
+        end else if (back) begin
+          grid         <= landing[2:0];
           index_offset <= index_offset + 16'd1;
         end else begin
-          grid      <= grid + move;
+          grid      <= 3'(landing - 4'sd4);
           line_slot <= line_slot + 16'd1;
         end
       end else if (phase == 2'd3) begin

@@ -89,6 +89,7 @@ module bf_top (
   logic [15:0] slot;
   logic [15:0] line_slot;
   logic [15:0] index_offset;
+  logic [3:1]  move_renumber;
 
   logic                                  sample_valid;
   logic [15:0]                           sample_index;
@@ -135,29 +136,30 @@ module bf_top (
     .SECOND_BANK_LEFT  ('0),
     .SECOND_BANK_RIGHT ('0)
   ) adc (
-    .adc_lane     (adc_d),
-    .bclk_l       (bclk_l),
-    .fclk_l       (fclk_l),
-    .bclk_r       (bclk_r),
-    .fclk_r       (fclk_r),
-    .clk_dp       (clk_dp),
-    .rst_dp       (rst_dp_unit[RST_DP_ADC]),
-    .rst_dp_left  (rst_dp_unit[RST_DP_LEFT]),
-    .rst_dp_right (rst_dp_unit[RST_DP_RIGHT]),
-    .rst_cfg      (rst_cfg),
-    .cfg          (cfg),
-    .command      (command),
-    .phase        (phase),
-    .phase_next   (phase_next),
-    .slot         (slot),
-    .sample_valid (sample_valid),
-    .sample_index (sample_index),
-    .sample_stale (sample_stale),
-    .sample_data  (sample_data),
-    .adc_stat     (adc_stat),
-    .afe_sclk     (afe_sclk),
-    .afe_sdata    (afe_sdata),
-    .afe_cs_n     (afe_cs_n)
+    .adc_lane      (adc_d),
+    .bclk_l        (bclk_l),
+    .fclk_l        (fclk_l),
+    .bclk_r        (bclk_r),
+    .fclk_r        (fclk_r),
+    .clk_dp        (clk_dp),
+    .rst_dp        (rst_dp_unit[RST_DP_ADC]),
+    .rst_dp_left   (rst_dp_unit[RST_DP_LEFT]),
+    .rst_dp_right  (rst_dp_unit[RST_DP_RIGHT]),
+    .rst_cfg       (rst_cfg),
+    .cfg           (cfg),
+    .command       (command),
+    .phase         (phase),
+    .phase_next    (phase_next),
+    .slot          (slot),
+    .sample_valid  (sample_valid),
+    .sample_index  (sample_index),
+    .sample_stale  (sample_stale),
+    .sample_data   (sample_data),
+    .adc_stat      (adc_stat),
+    .move_renumber (move_renumber),
+    .afe_sclk      (afe_sclk),
+    .afe_sdata     (afe_sdata),
+    .afe_cs_n      (afe_cs_n)
   );
 
   // ---------------------------------------------------------------- events, coefficients, generators
@@ -166,6 +168,7 @@ module bf_top (
     .rst_dp            (rst_dp_unit[RST_DP_GEN]),
     .rst_mem_sync      (rst_mem_in_dp),
     .trig_in           (trig),
+    .move_renumber     (move_renumber),
     .cfg               (cfg),
     .table_trusted     (table_trusted),
     .evt_we            (evt_we),

@@ -304,8 +304,8 @@ module tb_top #(
       end else if (key == "trig_skew") begin
         fields = $fscanf(file, "%d %d", skewed, value) == 2;
         // the slot timer counts the grid of trigger 0 as its own REFCLK edge, see send_triggers
-        check(skewed > 0 && skewed < MAX_TRIGS && value >= -1 && value <= 2,
-              $sformatf("config.txt: trig_skew %0d %0d, the testbench sends -1 to 2 after trigger 0 only", skewed,
+        check(skewed > 0 && skewed < MAX_TRIGS && value >= -2 && value <= 2,
+              $sformatf("config.txt: trig_skew %0d %0d, the testbench sends -2 to 2 after trigger 0 only", skewed,
                         value));
         if (fields && skewed > 0 && skewed < MAX_TRIGS) trigger_skew[skewed] = value;
       end else if (key == "enable_lead") begin
@@ -537,12 +537,12 @@ module tb_top #(
   // launched a system clock-to-out after the REFCLK edge
   real  trig_delay_ns = 3.0;
 
-  // A TRIG skewed by k dp cycles (-1 to 2) is taken k dp edges off, so the slot opens
-  // 12.5 k ns off and the slot phase moves. The slot timer keeps its grid from one cycle
-  // before to two cycles after that of trigger 0, so it counts every trigger on the
-  // REFCLK edge of the case, and a TRIG at k = 2, halfway between two edges, on the
-  // earlier one. The lines keep their samples, and the frames leave 12.5 k ns later in
-  // their link slots.
+  // A TRIG skewed by k dp cycles (-2 to 2) is taken k dp edges off, so the slot opens
+  // 12.5 k ns off and the slot phase moves. The slot timer keeps its grid within two cycles
+  // of that of trigger 0, so it counts every trigger on the REFCLK edge of the case. A TRIG
+  // halfway between two edges is given as k = 2 on the earlier one or k = -2 on the later
+  // one, whichever the slot timer takes for the arrival tick of the case. The lines keep
+  // their samples, and the frames leave 12.5 k ns later in their link slots.
   int     trig_skew_now = 0;
   int     phase_moves;
   real    trigger_sent_at [MAX_TRIGS];
@@ -1070,6 +1070,7 @@ module tb_top #(
     real drop_trig_at = -1.0;
     int  drop_line [MAX_TRIGS];
     int  drop_invalid = 0;
+    int  drop_saturated = 0;
     int  front_end_drops = 0;
     int  stale_marks = 0;
 
@@ -1095,6 +1096,9 @@ module tb_top #(
         drop_line[j] = 1;
       if (drop_line[j] == 0) return expect_frame[index];
       drop_invalid = drop_invalid + 1;
+      // SATURATIONS counts valid frames only
+      if (expect_frame[index][72] && !expect_frame[index][73] && j >= first_counted)
+        drop_saturated = drop_saturated + 1;
       return invalid_version(expect_frame[index]);
     endfunction
 
@@ -3116,7 +3120,7 @@ module tb_top #(
         expect_register(REG_UNDERRUNS, 32'hFFFF, expected_underruns, "UNDERRUNS");
         // masked frames have no known beam data, so their clipping is not known either
         if (masked == 0 || dp_reset_edge >= 0)
-          expect_register(REG_SATURATIONS, 32'hFFFF, expected_saturations, "SATURATIONS");
+          expect_register(REG_SATURATIONS, 32'hFFFF, expected_saturations - drop_saturated, "SATURATIONS");
       end
       expect_register(REG_LINK_STATUS, 32'h1, 1, "LINK_STATUS grid valid");
 

@@ -41,15 +41,16 @@ module tb_probe_status;
   logic        phase_error_q;
 
   gen_slot_timer timer (
-    .clk         (clk_dp),
-    .rst         (rst_dp),
-    .trig_in     (trig),
-    .phase       (phase),
-    .phase_next  (),
-    .slot        (slot),
-    .trigger     (trigger),
-    .skew        (skew),
-    .phase_error (phase_error)
+    .clk           (clk_dp),
+    .rst           (rst_dp),
+    .trig_in       (trig),
+    .move_renumber ('1),
+    .phase         (phase),
+    .phase_next    (),
+    .slot          (slot),
+    .trigger       (trigger),
+    .skew          (skew),
+    .phase_error   (phase_error)
   );
 
   // registered as gen_sequencer does

@@ -81,6 +81,7 @@ module tb_adc #(
   logic        sample_stale;
   logic [63:0][11:0] sample_data;
   adc_stat_t   adc_stat;
+  logic [3:1]  move_renumber;
 
   // The fast build halves the observation time of a tap and shortens the
   // clock settle and lane activity waits, to keep the many wakes of the phase
@@ -90,29 +91,30 @@ module tb_adc #(
     .SETTLE_CYCLES  (FAST ? 40 : 160),
     .ACTIVE_FRAMES  (FAST ? 20 : 100)
   ) dut (
-    .adc_lane     (afe_lane),
-    .bclk_l       (afe_bclk[0]),
-    .fclk_l       (afe_fclk[0]),
-    .bclk_r       (afe_bclk[3]),
-    .fclk_r       (afe_fclk[3]),
-    .clk_dp       (clk_dp),
-    .rst_dp       (rst_dp),
-    .rst_dp_left  (rst_dp),
-    .rst_dp_right (rst_dp),
-    .rst_cfg      (rst_cfg),
-    .cfg          (cfg),
-    .command      (command),
-    .phase        (phase),
-    .phase_next   (phase_next),
-    .slot         (slot),
-    .sample_valid (sample_valid),
-    .sample_index (sample_index),
-    .sample_stale (sample_stale),
-    .sample_data  (sample_data),
-    .adc_stat     (adc_stat),
-    .afe_sclk     (afe_sclk),
-    .afe_sdata    (afe_sdata),
-    .afe_cs_n     (afe_cs_n)
+    .adc_lane      (afe_lane),
+    .bclk_l        (afe_bclk[0]),
+    .fclk_l        (afe_fclk[0]),
+    .bclk_r        (afe_bclk[3]),
+    .fclk_r        (afe_fclk[3]),
+    .clk_dp        (clk_dp),
+    .rst_dp        (rst_dp),
+    .rst_dp_left   (rst_dp),
+    .rst_dp_right  (rst_dp),
+    .rst_cfg       (rst_cfg),
+    .cfg           (cfg),
+    .command       (command),
+    .phase         (phase),
+    .phase_next    (phase_next),
+    .slot          (slot),
+    .sample_valid  (sample_valid),
+    .sample_index  (sample_index),
+    .sample_stale  (sample_stale),
+    .sample_data   (sample_data),
+    .adc_stat      (adc_stat),
+    .move_renumber (move_renumber),
+    .afe_sclk      (afe_sclk),
+    .afe_sdata     (afe_sdata),
+    .afe_cs_n      (afe_cs_n)
   );
 
   // ---------------------------------------------------------------- checking

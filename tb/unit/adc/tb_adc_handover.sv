@@ -29,20 +29,24 @@ module tb_adc_handover;
   logic [1:0]  phase;
   logic [1:0]  phase_next;
   logic [15:0] slot;
+  logic [15:0] index_offset;
+  logic [3:1]  move_renumber;
   logic        trigger;
   logic [1:0]  skew;
   logic        phase_error;
 
   gen_slot_timer timer (
-    .clk         (clk),
-    .rst         (rst),
-    .trig_in     (trig),
-    .phase       (phase),
-    .phase_next  (phase_next),
-    .slot        (slot),
-    .trigger     (trigger),
-    .skew        (skew),
-    .phase_error (phase_error)
+    .clk           (clk),
+    .rst           (rst),
+    .trig_in       (trig),
+    .move_renumber (move_renumber),
+    .phase         (phase),
+    .phase_next    (phase_next),
+    .slot          (slot),
+    .index_offset  (index_offset),
+    .trigger       (trigger),
+    .skew          (skew),
+    .phase_error   (phase_error)
   );
 
   cfg_t                                cfg;
@@ -86,6 +90,7 @@ module tb_adc_handover;
     .sample_index    (sample_index),
     .sample_data     (sample_data),
     .adc_stat        (adc_stat),
+    .move_renumber   (move_renumber),
     .afe_sclk        (),
     .afe_sdata       (),
     .afe_cs_n        ()
@@ -156,6 +161,8 @@ module tb_adc_handover;
   string       case_name [2];
 
   int          calibrate_offset [2];
+  int          calibrate_index_offset;
+  int          right_off = 0;
   int          calibrate_slot;
   int          calibrate_edge;
   int          grid_skew = 0;
@@ -303,6 +310,15 @@ module tb_adc_handover;
       case_name[side] = $sformatf("%s, %s move by %0d (cut of %0d, %s)", tick_text(side), direction, shift, cut,
                                   close_text);
     wait_strobes(TAKES);
+    // The slot timer takes the direction of the left side, so that side's index must keep
+    // its offset from the slot count. The right side may be one off on a grid where its
+    // arrival tick is an alarm tick and the left one's is not the same.
+    if (wrap12(offset_now[0] - int'(index_offset)) != wrap12(calibrate_offset[0] - calibrate_index_offset))
+      fail(0, $sformatf("index offset %0d of the slot timer against the left side", index_offset));
+    if (wrap12(offset_now[1] - int'(index_offset)) != wrap12(calibrate_offset[1] - calibrate_index_offset)) begin
+      right_off++;
+      $display("%s: one index off the slot timer, alarm %0d", case_name[1], alarm_in_move[1]);
+    end
     for (int side = 0; side < 2; side++) begin
       if (state[side] == OPEN) fail(side, "index never settled");
       if (zeros_seen[side] > 0 && !alarm_in_move[side] && !stale_in_move[side])
@@ -326,6 +342,7 @@ module tb_adc_handover;
     @(posedge clk iff trigger);
     calibrate_slot = slot;
     calibrate_edge = edge_number;
+    calibrate_index_offset = int'(index_offset);
     wait_strobes(16);
     grid_skew = 0;
     for (int side = 0; side < 2; side++) begin
@@ -400,6 +417,7 @@ module tb_adc_handover;
       run(decision_edge, (decision_edge + 1) % 4, (decision_edge + 2) % 4);
       run(decision_edge, (decision_edge + 2) % 4, (decision_edge + 1) % 4);
     end
+    $display("%0d moves left the right side one index off the slot timer", right_off);
     $display("tb_adc_handover: %0d moves judged, %0d failed", moves_judged, moves_failed + errors);
     $finish;
   end

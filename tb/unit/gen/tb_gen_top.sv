@@ -51,6 +51,8 @@ module tb_gen_top;
 
   cfg_t        cfg;
   logic        trig_in = 1'b0;
+  // renumber verdict of the left ADC side for each cut, as its handover would give it
+  logic [3:1]  move_renumber = '1;
   logic        evt_we = 1'b0;
   logic [9:0]  evt_addr = '0;
   logic [35:0] evt_wdata = '0;
@@ -261,8 +263,9 @@ module tb_gen_top;
   logic [23:0] ref_s [ELEMENTS][4];
   int          lines_checked;
   // Phase moves as the slot timer must take them. The grid offset from the first trigger
-  // after reset stays within -1 to 2 dp cycles, and every move back steps the sample
+  // after reset stays within -2 to 2 dp cycles, and every move back steps the sample
   // numbering one slot ahead of the line slots, so every later tap address carries one more.
+  // A move onto the grid two cycles off is back exactly when move_renumber holds for its cut.
   logic        timer_locked = 1'b0;
   int          grid_offset  = 0;
   logic [15:0] moves_back   = '0;
@@ -459,7 +462,8 @@ module tb_gen_top;
 
   task automatic model_move(input int skew);
     logic back;
-    back = timer_locked && skew != 0 && grid_offset + skew <= 2;
+    back = timer_locked && skew != 0
+           && (grid_offset + skew < 2 || grid_offset + skew == 2 && move_renumber[skew]);
     if (timer_locked && skew != 0) grid_offset = back ? grid_offset + skew : grid_offset + skew - 4;
     timer_locked = 1'b1;
     // the taps decided before the hold cycles still leave with the old count
@@ -898,6 +902,31 @@ module tb_gen_top;
     if (aperture_lines != 3) fail($sformatf("%0d lines with the aperture, expected 3", aperture_lines));
     $display("%0d element samples enabled, %0d outside the aperture", enables_on, enables_off);
 
+    // ---------------------------------------------------------------- halfway grid
+    // A line is triggered on the grid two cycles off and one after the move off it, once for
+    // each verdict of the cut that lands there. The verdicts of the other cuts are the
+    // opposite, so a verdict read for the wrong cut fails too.
+    $display("-- moves onto the grid two cycles off, LATENCY %0d", LATENCY);
+    for (int verdict = 0; verdict < 2; verdict++) begin
+      int start;
+      int cut;
+      start = verdict == 0 ? 0 : -1;
+      cut   = 2 - start;
+      wait_slots(700);
+      fire(VALID, ((start - grid_offset) % 4 + 4) % 4);
+      move_renumber = verdict == 0 ? 3'b111 : 3'b000;
+      move_renumber[cut] = verdict[0];
+      wait_slots(700);
+      fire(VALID, cut);
+      if (grid_offset != (verdict == 0 ? -2 : 2))
+        fail($sformatf("grid offset %0d after the move onto the halfway grid", grid_offset));
+      move_renumber = '1;
+      wait_slots(700);
+      fire(VALID, 3);
+      wait_line_end();
+    end
+    check_counts("halfway grid");
+
     // ---------------------------------------------------------------- enable
     $display("-- triggers ignored while disabled, events restart at enable");
     cfg.enable = 1'b0;
@@ -916,7 +945,7 @@ module tb_gen_top;
     wait_slots(50);
     $display("%0d lines, %0d samples checked against the reference",
              lines_checked, samples_checked);
-    if (lines_checked != 43) fail($sformatf("%0d lines checked, expected 43", lines_checked));
+    if (lines_checked != 49) fail($sformatf("%0d lines checked, expected 49", lines_checked));
     if (dump_file != 0) $fclose(dump_file);
     if (errors != 0) $fatal(1, "FAIL tb_gen_top with %0d errors", errors);
     $display("PASS tb_gen_top");

@@ -29,6 +29,7 @@ module tb_gen_xcheck;
   logic        rst_dp_sync;
   cfg_t        cfg;
   logic        trig_in;
+  logic [3:1]  move_renumber = '0;
   logic        evt_we;
   logic [9:0]  evt_addr;
   logic [35:0] evt_wdata;
