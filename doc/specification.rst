@@ -129,9 +129,15 @@ phase.
 
 A trigger seen on free-running phase s - 1 (s from 1 to 3) cuts the slot in progress to s dp
 cycles. The slot timer takes it as a move back by s cycles when that leaves the slot grid at most
-two cycles after the grid of the first trigger after the dp reset, and as a move forward by
-4 - s cycles otherwise. TRIG is thus counted on its nearest REFCLK edge, and a move that puts the
-grid two cycles off counts as back. The slot counter steps at every trigger. A second count, the
+one cycle after the grid of the first trigger after the dp reset, and as a move forward by
+4 - s cycles when that leaves it at most one cycle before, so TRIG is counted on its nearest
+REFCLK edge. A move that puts the grid two cycles off lies halfway between two edges. It is taken
+as back exactly when the left ADC side renumbers its samples at that move (see `Sample handover at
+a phase move`_), and the grid then counts as two cycles late, otherwise as two cycles early. The
+move off that grid follows from the side taken, so the slot timer and the handover of the left
+side agree on the direction of every move. With the frames of the left side on tick e + 2 of the
+grid of the first trigger, a TRIG halfway is counted on the earlier edge, and with them on tick
+e + 1 on the later one. The slot counter steps at every trigger. A second count, the
 line slot count (line_slot), steps with it except at a move back, where it holds, because the
 trigger slot of a move back opens on the REFCLK edge of the cut slot. The line slot count thus
 numbers REFCLK edges across every move, and the slot counter runs ahead of it by the number of
@@ -458,6 +464,16 @@ DECISION_EDGE 1 to 3, so the mark covers every line triggered before the move, i
 triggered so shortly before it that it reads no older word, and no line triggered at or after
 it. A line triggered before a kept move stays exact.
 
+The left side gives the slot timer its verdict for every cut (move_renumber, bit s), registered
+from the arrival tick of the next cycle, so that in the trigger cycle it equals the decision of
+the handover. It follows the last arrival tick whether the lanes of the side are aligned or not,
+because the handover takes that tick in both cases, and a reset of the side's dp logic sets the
+tick to 0. A DECISION_EDGE write reaches the verdict one dp cycle later than the handover. The
+right side hands over from its own tick. When the two sides arrive on different quiet ticks of
+the grid of the first trigger, their ticks on the grid two cycles off are e - 1 and e, and the
+right side keeps its own numbering there, one index off the slot count and with its alarm raised,
+until the move off that grid brings it back.
+
 Wake and training
 -----------------
 
@@ -651,28 +667,26 @@ one ahead of the REFCLK count (`Sample indexing`_). A line triggered before such
 finds every sample written after it at its own REFCLK edge, and each sample written before it one
 index lower, so its taps that read those take the sample of the next REFCLK edge. With AFE_PIPE 8
 these are the taps that leave within LATENCY - 28 - (floor(d) - m) slots after the move. Where the
-handover renumbers the samples, the strobe of the trigger slot is marked stale (`Sample handover
-at a phase move`_), and drop_guard marks every later tap of such a line invalid. A move back that
-the slot timer counts while the handover keeps the numbering leaves those taps unmarked, and it
-puts the samples written after the move one index off as well. A line triggered at or after a move must read every sample of its
-own REFCLK edge, and a line triggered before it must be exact or carry the invalid flag. This
-holds for moves of one to three dp cycles in either direction and for either quiet arrival tick
-of the grid of the first trigger, and the alarm raised on a moved grid does not excuse a valid
-frame with another edge's sample. The drop guard compares the dropped index, or the number of the
-cut slot for a stale strobe, less index_offset with the trigger slot of each line.
+handover renumbers the samples, the strobe of the trigger slot is marked stale (`Sample handover at
+a phase move`_), and drop_guard marks every later tap of such a line invalid. The slot timer counts
+a move back exactly where the handover of the left side renumbers, so no such tap is left unmarked
+on that side. A line triggered at or after a move must read every sample of its own REFCLK edge,
+and a line triggered before it must be exact or carry the invalid flag. This holds for moves of one
+to three dp cycles in either direction and for either quiet arrival tick of the grid of the first
+trigger, shared by both sides, and the alarm raised on a moved grid does not excuse a valid frame
+with another edge's sample. The drop guard compares the dropped index, or the number of the cut
+slot for a stale strobe, less index_offset with the trigger slot of each line.
 
-The slot timer and the handover take the direction of a move from different facts. The slot timer
-counts a move back when the grid ends at most two cycles after that of the first trigger, and the
-handover renumbers when d on the new phase is larger than the cut. With the arrival on tick e + 2
-of the first grid the two agree for every move. With the arrival on tick e + 1 they disagree on
-the grid two cycles after the first, where the arrival lies on tick e - 1 (d = 1). The move onto
-that grid is counted as back while the numbering is kept, and the move off it is counted as
-forward while the samples are renumbered. Between the two every sample carries an index one lower
-than the slot timer counts, so every line triggered on that grid reads the sample of the next
-REFCLK edge with its frames valid. At DECISION_EDGE 3 the lines running across either move are
-marked stale, because the cut slot of the move onto that grid closes no window and its take is
-cleared. The top-level runs at DECISION_EDGE 3 show the slip and are listed misses (see
-`Top-Level Tests`_).
+The slot timer counts a move by the nearest REFCLK edge of TRIG, and the handover renumbers when
+d on the new phase is larger than the cut. With the arrival on a quiet tick of the first grid the
+two give the same direction for every move that neither lands on nor leaves the grid two cycles
+off. On that grid the arrival lies on tick e - 1 or e, and the nearest edge is not defined, so the
+slot timer takes the direction of the left side's handover and keeps it for the move off (see
+`Sample slot and trigger`_). Every sample written there then carries the index that the line slot
+count expects, and a line triggered there reads the samples of its own REFCLK edges. The
+exception is the right side when its tick differs from that of the left side, as given in `Sample
+handover at a phase move`_. A line triggered on that grid then reads the right side's samples of
+the neighbouring REFCLK edge with its frames valid, while both capture alarms are raised.
 
 An armed event and a running line survive a phase move, and so does an initial load in flight.
 If the move makes the front end drop a strobe, or the ADC side marks the strobe of the trigger
@@ -2176,12 +2190,11 @@ The runs below drift or offset the clocks and load the ports beyond normal traff
        after the move comes on the moved phase
      - As phase_move_back_line
    * - phase_move_early2_line_edge3, phase_move_back2_line_edge3, phase_move_back3_line_edge3
-     - The phase_move_early2_line, phase_move_back2_line and phase_move_back3_line cases at
-       DECISION_EDGE 3, which puts the arrival on tick e + 1 of the first grid and on tick e - 1
-       of the grid two cycles after it
-     - As phase_move_back_line. Listed misses, because the line triggered on the grid two cycles
-       late reads the sample of the next REFCLK edge with valid frames (`Phase moves and hold
-       cycles`_)
+     - The TRIG of the phase_move_early2_line, phase_move_back2_line and phase_move_back3_line
+       cases at DECISION_EDGE 3, which puts the arrival on tick e + 1 of the first grid and on
+       tick e - 1 of the grid two cycles off. The slot timer counts a TRIG halfway between two
+       edges on the later one, as a move forward, and the case gives it there, 25 ns early.
+     - As phase_move_early2_line
    * - phase_move_slot12
      - The phase_move case, started late enough that the move lands on slot 12 of an epoch of the
        link grid, the longest grid search
