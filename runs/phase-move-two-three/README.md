@@ -81,3 +81,58 @@ The arrival was on tick 0 of the first grid in every run, so DECISION_EDGE 2 cov
 tick e + 2 only and DECISION_EDGE 3 one on tick e + 1 only. Modules whose two sides arrive on
 different ticks, the two-module build, the netlist and four-state runs, and make test as a whole
 were not run on this change.
+
+## 4. Fix
+
+The slot timer now takes a move onto the grid two cycles off as back exactly when the handover of
+the left ADC side renumbers. adc_capture registers, for each cut s, whether a move of that cut
+would renumber (move_renumber), from the arrival tick that the next cycle holds and with the same
+function as the handover, and the slot timer picks the bit of its cut. The grid offset runs from
+-2 to 2, so the move off the halfway grid is back from -2 and forward from +2, as the handover
+gives it. With the arrival on tick e + 2 of the first grid the halfway grid is +2 as before. With
+tick e + 1 it is -2, so a TRIG 25 ns after one edge is counted 25 ns before the next. The handover
+cannot follow the slot timer instead, because the window that takes each frame on the new phase,
+and with it the index, is set by the arrival tick. The handover only decides the take of the
+trigger slot.
+
+The _edge3 cases send the same TRIG as before. scangen gives each halfway trigger on the later
+edge with trig_skew -2, and the top-level testbench accepts -2. With the regenerated samples,
+line 1 holds one saturated frame after the move, which the stale mark makes invalid, so the
+testbench now leaves the frames that it accepts as invalid after a drop out of SATURATIONS.
+
+The old rule was built with the new cases as a check. Line 3 then passes, because a line that
+reads the sample of the next edge and leaves 25 ns late in its link slot is, at the link, the line
+of the later edge 25 ns early. The running line fails, with valid frames one link slot off:
+
+```
+735021000 FAIL module 0 trigger 1 sample 33: frame 2a004c8dec647c789ca5a29, expected 2a004db5ad88ad5e3d1c442
+753371000 FAIL module 0 unexpected frame in slot 1228 after case edge 0: 2b006000000000000000012
+```
+
+The unit testbenches check the rule directly. tb_gen_top moves onto the halfway grid once with
+each verdict, the other cuts' verdicts opposite, and off it again. On the old rule it failed with
+"ERROR 5 moves back counted by the slot timer, expected 4", and the taps of the line triggered on
+that grid one sample off. tb_adc_handover now checks after every move that the left side keeps its offset from
+index_offset. On the old rule 4 of its 96 moves failed ("index offset 2 of the slot timer against
+the left side"). Its two sides arrive on different ticks in every run, and 8 moves, each onto the
+halfway grid, leave the right side one index off with its alarm set, as specified.
+
+| Run | Before, listed miss | Old rule on the new case | Fix |
+|---|---|---|---|
+| phase_move_early2_line_edge3 | 17,829 passed, 29 failed | 17,848 passed, 7 failed | 17,856 passed, 0 failed, 51 s |
+| phase_move_back2_line_edge3 | 17,677 passed, 200 failed | 17,873 passed, 2 failed | 17,874 passed, 0 failed, 53 s |
+| phase_move_back3_line_edge3 | 17,663 passed, 200 failed | 17,854 passed, 9 failed | 17,862 passed, 0 failed, 50 s |
+| tb_gen_top | | halfway grid fails | 49 lines, 62,167 samples, PASS |
+| tb_adc_handover | 96 moves, 0 failed | 96 moves, 4 failed | 96 moves, 0 failed, planted offset 88 failed |
+
+The other runs on the fix: phase_move_early2_line 17,858, phase_move_early3_line 17,857,
+phase_move_back2_line 17,877, phase_move_back3_line 17,863, phase_move_forward3_line 17,861,
+phase_move_back_line 17,857, phase_move 18,288, phase_move_back 18,264, phase_move_slot12 18,277,
+arm_phase_move 18,880, saturation_hold 15,436, aperture_phase_move 18,498, short 19,617, dp_reset
+19,367 and two_modules 40,475 passed, each with 0 failed. make test-gen, test-gen-x,
+test-adc-handover, test-adc, test-probe-status, model-test-python (143 passed), lint and test-doc
+pass.
+
+Not run on the fix: the routed design, where the verdict crosses from the left capture to the
+slot timer in one dp cycle, the netlist and four-state top-level runs, a top-level case whose two
+sides arrive on different ticks, and make test as a whole.
