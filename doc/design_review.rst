@@ -641,8 +641,9 @@ Review of Release 2.1
 Release 2.1 ran the cases that release 2 had only read from the RTL: phase moves on every cut
 position of the ADC-to-dp handover and across a running line, the rescan on the other scan grid,
 the DELAYF set path, the whole LATENCY range, a PLL_SYS lock loss against refresh and the longest
-grid search, and it put the aperture into the four-state, netlist and load runs. Each finding
-below came from a run or from reading the RTL, as its cover states.
+grid search, and it put the aperture into the four-state, netlist and load runs. Moves of two
+and three dp cycles at top level and the routed seeds of the first candidate gave rows 78 to 80.
+Each finding below came from a run or from reading the RTL, as its cover states.
 
 .. list-table::
    :header-rows: 1
@@ -824,3 +825,44 @@ below came from a run or from reading the RTL, as its cover states.
        the old timing), and sends five tail triggers, because the fetch that the end of line 6
        starts makes triggers 7 and 8 underrun.
      - lock_loss_long (21,053 checks, 648 invalid and 128 valid frames), runs/lock-loss-reload
+   * - 78
+     - A TRIG halfway between two REFCLK edges puts the slot grid two dp cycles off, where the
+       slot timer counted every move as back while the handover renumbers only when d on the new
+       phase exceeds the cut. With the arrival on tick e + 1 of the first grid (DECISION_EDGE 3
+       with the frames on tick 0) they disagreed on the move onto that grid and off it, and every
+       line triggered there read the sample of the next REFCLK edge with its frames valid.
+     - high
+     - adc_capture of the left side registers for each cut whether a move would renumber
+       (move_renumber), and the slot timer counts a move onto the halfway grid as back exactly
+       when that bit is set. The grid offset runs from -2 to 2, so the move off the halfway grid
+       keeps the same side.
+     - phase_move_early2_line_edge3, phase_move_back2_line_edge3, phase_move_back3_line_edge3
+       (29, 200 and 200 failed before the fix), five more two- and three-cycle moves at
+       DECISION_EDGE 2, tb_gen_top (the old rule counts 5 moves back, expected 4),
+       test-adc-handover (4 of 96 moves failed on the old rule), runs/phase-move-two-three
+   * - 79
+     - When the two sides arrive on different ticks, only the left side's verdict sets the
+       direction of a move onto the halfway grid, so the right side can keep a numbering one
+       index off the slot count there, with its alarm raised, until the move off that grid.
+     - low
+     - None. Both ticks next to the decision edge raise the alarm, and the specification allows
+       one index off only while the side's alarm is raised (specification, Sample indexing and
+       Sample handover at a phase move).
+     - test-adc-handover (8 moves onto the halfway grid leave the right side one index off, each
+       with its alarm set); no top-level case has sides on different ticks
+   * - 80
+     - Release 2.1 candidate 1f779a2 missed the left ADC word clock on seed 1 (117.77 MHz) and
+       clk_dp on seed 4 (70.70 MHz). On seed 1 the begin_scan flop sat by the lanes, 35 rows from
+       its eight-LUT decode, and on seed 4 one sample index net from adc_dp to a quadrant 1 front
+       end detoured over 13.45 ns. Runs with each fix then missed the left ADC word clock on
+       other training-engine paths: the scan_set read of the eye engine (7.09 ns of routing),
+       the REPORT decode into the enable of failed and the CHECK decode into the enable of pass,
+       six LUTs deep with routes of up to 2.7 ns inside one tile.
+     - medium
+     - Each dp quadrant takes its own kept copy of the sample index. The scan start is a one-LUT
+       decode with a flop of its own, the eye engine reads its own copy of the scan set, and the
+       lane verdicts take a REPORT flop of their own, each asserted equal to its source. The
+       left region is two columns wider, because the engine's rows of the left strip held over
+       90% of their LUTs.
+     - make seeds on each step (runs/pnr-seeds-2.1), the copy monitor of every top-level run
+       (a planted quadrant copy one high fails short with 528 failures), tb_adc

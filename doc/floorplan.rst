@@ -70,17 +70,19 @@ The regions are rectangles that do not overlap. nextpnr spreads the cells of a r
 bounding box of the region's bels, so a region with a hole cut out for another region sends cells
 into the hole, and regions that overlap fill each other's area. The quadrants therefore split at
 Y = 58 instead of 48, and the centre is a column between the upper quadrants that reaches down to
-the lower split. The lower quadrants keep the only lower multiplier row (Y 58).
+the lower split. The lower quadrants keep the only lower multiplier row (Y 58). The left region
+is two columns wider than the right, because it holds 19 lanes against 15, and the rows of its
+training engine were over 90% full of LUTs when it was ten columns wide.
 
 ========= ============== =========== ===== ====== ==========================================================
 Region    X, Y           LUT sites   EBR   MULT18 Cells
 ========= ============== =========== ===== ====== ==========================================================
-q0        12-53, 2-57    17,472      38    38     generator groups, datapath units and tree stage of quadrant 0
+q0        14-53, 2-57    16,640      36    36     generator groups, datapath units and tree stage of quadrant 0
 q1        73-114, 2-57   17,472      38    38     the same for quadrant 1
-q2        12-62, 58-93   13,464      46    23     the same for quadrant 2
+q2        14-62, 58-93   12,936      44    22     the same for quadrant 2
 q3        63-114, 58-93  13,728      44    22     the same for quadrant 3
 centre    54-72, 22-57   5,016       14    7      coefficient sequencer and tile adder
-left      2-11, 2-93     6,800       16    12     left ADC receiver, its capture and sample logic in dp
+left      2-13, 2-93     8,160       20    15     left ADC receiver, its capture and sample logic in dp
 right     115-124, 2-93  6,800       12    9      right ADC receiver, its capture and sample logic in dp
 ========= ============== =========== ===== ====== ==========================================================
 
@@ -118,8 +120,9 @@ then counts the cells outside their regions and the LUT sites used in each regio
 any cell outside.
 
 The committed seed of the netlist of commit d4a4a02 used the LUT sites of each region as listed
-below. The left and right regions are sparse because the side's lanes must sit along the whole
-edge next to their pins.
+below, with the left region and the left quadrants of that time (X 2 to 11 and from X 12). The
+left and right regions are sparse overall because the side's lanes must sit along the whole edge
+next to their pins.
 
 ========= ================ ===========
 Region    LUT sites used   Fill
