@@ -864,5 +864,9 @@ Each finding below came from a run or from reading the RTL, as its cover states.
        lane verdicts take a REPORT flop of their own, each asserted equal to its source. The
        left region is two columns wider, because the engine's rows of the left strip held over
        90% of their LUTs.
-     - make seeds on each step (runs/pnr-seeds-2.1), the copy monitor of every top-level run
-       (a planted quadrant copy one high fails short with 528 failures), tb_adc
+     - make seeds on each step (runs/pnr-seeds-2.1) and on release 2.1 (seeds 1, 2 and 4 meet
+       every check, seed 3 misses clk_dp at 73.02 MHz, runs/release-2.1), the copy monitor of
+       every top-level run (a planted quadrant copy one high fails short with 528 failures),
+       tb_adc (every quadrant's index copy against adc_dp at each dp edge), and the scan set
+       copy and REPORT flop assertions of adc_rx in the ADC testbenches and the four-state
+       top-level runs

@@ -1821,11 +1821,12 @@ clock-to-data offsets spread evenly over one bit, and eight rounds step the offs
 bit in 29 ps steps. A lane's error is its tap delay against the nearest delay that puts the
 centre of its bit on a bit clock edge. The IDDRX2F model returns a random bit when D changes
 within 0.15 ns of the edge, the 0.30 ns window above, and the data edges carry uniform jitter.
-make capture-sweep trains each jitter with 50 seeds (outside CI, about 6 minutes), with the
-results on a clean checkout of the release 2.1 commit 1f779a2 listed below. make test-capture (CI) runs seed 1 with no
-jitter and with 0.06 ns, seed 43 with 0.20 ns, seed 1 with 0.20 ns as a known miss, and a lane that
-is 0.1 ns later than the checker is told, which must fail. Every run also checks at each observed tap that the DELAYF of every scanned lane holds
-the receiver's tap on the grid of its pass.
+make capture-sweep trains each jitter with 50 seeds (outside CI, about 6 minutes), with the results
+on a clean checkout of the release 2.1 commit a1b640c listed below. make test-capture (CI) runs
+seed 1 with no jitter and with 0.06 ns, seed 43 with 0.20 ns, seed 1 with 0.20 ns as a known miss,
+and a lane that is 0.1 ns later than the checker is told, which must fail. Every run also checks at
+each observed tap that the DELAYF of every scanned lane holds the receiver's tap on the grid of its
+pass.
 
 =============== ============ =========== =========== ============ =================
 Data jitter     Data lanes   Worst (ns)  Mean (ns)   Over 0.05 ns Frame clock lane,
@@ -1842,7 +1843,7 @@ none            7,200        0.031       0.009       0            0.082 (1 of 40
 Each end of a run is known to one scan step of four taps, so the centre of one pass can lie up to
 two taps (0.05 ns) from the eye centre before jitter is counted. The two grids of `Eye choice`_
 place the ends of the second pass half a step from those of the first, and their mean is within one
-tap. At +/-0.20 ns, jitter moves the ends that each pass sees, the two grids cancel less, and seven
+tap. At +/-0.20 ns, jitter moves the ends that each pass sees, the two grids cancel less, and eight
 of the 7,200 data lane trainings ended more than 0.05 ns, up to 0.058 ns, from their centres, so
 the allowance is missed by 8 ps. The frame clock lane changes twice a frame, against fourteen times
 on a data lane, so jitter hides more of the ends of its gaps and its point scatters further.

@@ -2,8 +2,8 @@
 
 ## 1. Runs
 
-The first release 2.1 candidate 1f779a2 missed the seeds rule (runs/release-2.1). Four `make seeds`
-runs followed, each with the static placer, router2 and flow/regions.py, four seeds side by side.
+The first release 2.1 candidate 1f779a2 missed the seeds rule (runs/release-2.1-candidate).
+Four `make seeds` runs followed, each with the static placer, router2 and flow/regions.py, four seeds side by side.
 The left ADC word clock (constraint 120.02 MHz) and clk_dp (80.00 MHz) are the clocks that moved.
 
 | Run | Commit | Change | Left ADC word clock, seeds 1 to 4 | clk_dp, seeds 1 to 4 |
