@@ -20,18 +20,18 @@ The test command, which .ci/run calls, is
 make test
 ```
 
-It lints every unit and the whole design with Verilator, runs the model's tests and the flow
-script tests, the unit testbenches and probes, the DELAYF model test and the capture measurement,
-the ADC handover over every phase-move cut position, the top-level testbench (44 runs against
-the model's frames, with drifting clocks, every reset alone, phase moves, stalls and errors,
-LATENCY at both ends of its window and above it, PLL_SYS lock losses against refresh, five runs
-with the dynamic aperture on, and the link wire judged frame by frame in every run),
-synthesizes the whole design with synth_ecp5, packs it against constr/bf_top.lpf with nextpnr,
-and runs the planted-fault check (flow/mutants.py, table in flow/mutants.tsv). It needs yosys
-with read_slang, nextpnr-ecp5 with the Trellis database, Verilator 5, Icarus Verilog and Python 3
-with numpy, pytest and docutils (.ci/run installs the Python packages). Make `build/` a link to a
-folder outside the checkout if the build should survive it; each stage is redone when the
-content of its inputs changes.
+It lints every unit and the whole design with Verilator, runs the model's tests and the flow script
+tests, the unit testbenches and probes, the DELAYF model test and the capture measurement, the ADC
+handover over every phase-move cut position, the top-level testbench (52 runs against the model's
+frames, with drifting clocks, every reset alone, phase moves of one to three dp cycles, stalls and
+errors, LATENCY at both ends of its window and above it, PLL_SYS lock losses against refresh, five
+runs with the dynamic aperture on, and the link wire judged frame by frame in every run),
+synthesizes the whole design with synth_ecp5, packs it against constr/bf_top.lpf with nextpnr, and
+runs the planted-fault check (flow/mutants.py, table in flow/mutants.tsv). It needs yosys with
+read_slang, nextpnr-ecp5 with the Trellis database, Verilator 5, Icarus Verilog and Python 3 with
+numpy, pytest and docutils (.ci/run installs the Python packages). Make `build/` a link to a folder
+outside the checkout if the build should survive it; each stage is redone when the content of its
+inputs changes.
 
 Runs outside CI:
 
@@ -50,26 +50,26 @@ Runs outside CI:
 | `make coverage` | line coverage of rtl/ over every top-level scenario |
 | `make netlist-smoke` | the short scenario and aperture_lines on the synthesized netlist with ECP5 cell models |
 | `make capture-sweep` | the trained sampling point against the eye centre, 50 seeds at each of three jitters |
-| `make test-top-load` | the whole 1,024-record table load at 50 MHz during fetches at 4.9 kHz, the AFEs in standby between the case lines, once with the aperture bit clear and once set (about 90 min each, side by side under make -j2) |
+| `make test-top-load` | the whole 1,024-record table load at 50 MHz during fetches at 4.9 kHz, the AFEs in standby between the case lines, once with the aperture bit clear and once set (55 min each on the release 2.1 run, side by side under make -j2) |
 | `make results` | make test and every run above except capture-sweep and the table load, each with its log in build/results, and the figure report build/results/summary.md |
 
 ## Status
 
-Release 2.1 is commit 1f779a2, release 2 is commit 1bfceed and release 1.0 is commit 87fcb6d.
+Release 2.1 is commit a1b640c, release 2 is commit 1bfceed and release 1.0 is commit 87fcb6d.
 `make results` ran on a clean checkout of each with an empty build folder and an empty HOME
 (runs/release-2.1, runs/release-2 and runs/release-1.0), and the figures of each table come from
-that release's run unless the row names another. On release 2.1 (3,558 s) every stage passed
-except seeds, where the committed seed 1 and seed 4 each miss one clock (known issue 21),
-resources, where the clocks and resets grew beyond their allowance (known issue 22), and
-coverage, whose report refuses the known miss lock_loss_long (known issue 19); the bitstream and
-io-timing stages, which wait for the seeds, were run by hand on seed 1. The checkout after 1f779a2 holds
-only documents and run records. On release 2 every stage passed in one run of 2,368 s. On
-release 1.0 the test stage stopped at a missing pytest on the freshly replaced machine; with
-pytest installed, the test and ooc stages ran again in the same checkout and passed, and the
-figure report then passed every stage. Two release runs are not stages of make results and ran
-on their own clean checkouts: the capture sweep (of 1f779a2 for release 2.1, and of 51cf8d8,
-whose ADC receiver is that of 87fcb6d and 1bfceed, for the earlier releases) and the whole-table
-load (of 1f779a2, a6ef061 and df3c8cb, see each table; known issue 16).
+that release's run unless the row names another. On release 2.1 (1,333 s on a freshly replaced
+machine) every stage passed except resources, where the clocks and resets grew beyond their
+allowance (known issue 20). The first release 2.1 candidate, 1f779a2, also missed the seeds rule
+and coverage (runs/release-2.1-candidate), and a1b640c holds the fixes of runs/lock-loss-reload,
+runs/phase-move-two-three and runs/pnr-seeds-2.1. The checkout after a1b640c holds only documents
+and run records. On release 2 every stage passed in one run of 2,368 s. On release 1.0 the test
+stage stopped at a missing pytest on the freshly replaced machine; with pytest installed, the
+test and ooc stages ran again in the same checkout and passed, and the figure report then passed
+every stage. Two release runs are not stages of make results and ran on their own clean
+checkouts: the capture sweep (of a1b640c for release 2.1, and of 51cf8d8, whose ADC receiver is
+that of 87fcb6d and 1bfceed, for the earlier releases) and the whole-table load (of a1b640c,
+a6ef061 and df3c8cb, see each table; known issue 16).
 
 ### Release 1.0
 
@@ -137,38 +137,40 @@ changes, which found the drop guard wrap fixed in this release.
 
 Release 2.1 runs the cases that release 2 listed as read from the RTL and never run, and fixes
 what they found: the ADC-to-dp handover at every phase-move cut position, a running line's link
-slots across a move back, the rescan on the other scan grid, the release of LOADN before MOVE,
-the LATENCY window and its clamp, and PLL_SYS lock losses against refresh. It carries the per-lane
-gearbox flags of the link serializer, and VERSION reads 0x00020100. Its figures come from the
-clean-checkout make results of 1f779a2 (runs/release-2.1) unless the row names another run.
+slots across moves of one to three dp cycles, the rescan on the other scan grid, the release of
+LOADN before MOVE, the LATENCY window and its clamp, and PLL_SYS lock losses against refresh. It
+carries the per-lane gearbox flags of the link serializer, and VERSION reads 0x00020100. Its
+figures come from the clean-checkout make results of a1b640c (runs/release-2.1) unless the row
+names another run.
 
 | Requirement | Status | Figure and run |
 |---|---|---|
-| Latency identical across modules after a phase move | met in simulation for one-cycle moves at top level and every cut position at the handover | test-adc-handover: 96 side moves over every decision edge, cut length and quiet arrival tick, 0 failed (12 failed before the fix, a planted offset fails 88); phase_move_back_line: every frame of a line running across a move back in link slot t + m + LATENCY and bit exact; two- and three-cycle moves not run at top level (known issue 9) |
+| Latency identical across modules after a phase move | met in simulation | test-adc-handover: 96 side moves over every decision edge, cut length and quiet arrival tick, 0 failed (a planted offset fails 88); phase_move_back_line and eight moves of two and three dp cycles back, early and forward at DECISION_EDGE 2 and 3: every frame of a line running across the move in link slot t + m + LATENCY and bit exact (make test; runs/phase-move-two-three); both sides on tick 0 at top level (known issue 9) |
 | Longest grid search at top level | met in simulation | phase_move_slot12: first frame 1,066.2 ns after the TRIG edge against 1,073.3 ns, link slot t + 21, and a window of 20 slots fails (runs/phase-move-handover) |
-| Rescan on the other grid keeps the run margin | met in simulation | eye rescan in test-adc: lane 0 set to tap 20 inside taps 2 to 54 (tap 102 before the fix) |
-| DELAYF LOADN released a word clock before the first MOVE | met in simulation | the DELAYF model stops any run whose MOVE rises less than 8.0 ns after LOADN is released, and every ADC, capture and top-level run passes it; no device document gives the figure (known issue 3) |
-| Realignment within 200 us after AFE standby | met in simulation | worst sequence 196.0 us derived (95.93 us after the second return, 564 word clocks per eye set, alignment and verification, 553 measured as the longest round over 576 lead pairs); worst case in the ADC testbench 195.838 us, WAKE_TIME 196 us, bounds of 195.5 and 195.9 us and 10 us of extra AFE lag fail (make test) |
+| Rescan on the other grid keeps the run margin | met in simulation | eye rescan in test-adc: lane 0 set to tap 20 inside taps 2 to 54 (tap 102 before the fix); the 8-bit crossing tap wrap planted in eye7:crossing fails (make test) |
+| DELAYF LOADN released a word clock before the first MOVE | met in simulation | the DELAYF model stops any run whose MOVE rises less than 8.0 ns after LOADN is released, and every ADC, capture and top-level run passes it; test-delayf raises MOVE in the time step that releases LOADN and sees the model stop; no device document gives the figure (known issue 3) |
+| Realignment within 200 us after AFE standby | met in simulation | worst sequence 196.0 us derived (564 word clocks per eye set, alignment and verification, 553 measured as the longest round); worst case in the ADC testbench 195.838 us, WAKE_TIME 196 us, bounds of 195.5 and 195.9 us and 10 us of extra AFE lag fail (make test) |
 | LATENCY at both ends of its window, and above it | met in simulation | latency_max at 2,035 and latency_min at 86 bit for bit on the corner tile table, a LATENCY of 2,036 stops on the delay-line assertion; latency_clamp: writes of 4,095 and 2,075 read back 2,074 and two lines run bit for bit at 2,074 (make test); a LATENCY above the table's own window is accepted (known issue 17) |
-| PLL_SYS lock loss against SDRAM refresh | met in simulation except one listed miss | lock_loss_short (20 us, clk_mem eight times slower) keeps the table and passes; lock_loss_long (150 us, clk_mem stopped) loses the table, restarts the SDRAM once with no refresh error and gives invalid lines, but 40 frames of the line before the reload do not arrive (known issue 19); limit 53.55 us kept, 53.70 us lost (runs/sys-lock-timer) |
-| RTL matches the model bit for bit | met in simulation except one listed miss | 43 of 44 top-level runs pass with every frame compared, lock_loss_long a listed known miss (make test) |
+| PLL_SYS lock loss against SDRAM refresh | met in simulation | lock_loss_short (20 us, clk_mem eight times slower) keeps the table and passes; lock_loss_long (150 us, clk_mem stopped) loses the table, restarts the SDRAM once with no refresh error, gives invalid lines and delivers every frame of the line before the reload (make test; runs/lock-loss-reload); limit 53.55 us kept, 53.70 us lost (runs/sys-lock-timer) |
+| RTL matches the model bit for bit | met in simulation | all 52 top-level runs pass with every frame compared (make test) |
 | Back-to-back 2,048-sample lines at 4.9 kHz never starve | met | long 83,836 and long_aperture 83,838 checks passed (make test-top-long); worst margin 140.69 us in the model (make event-timing) |
-| Delay accuracy, 99.9% of samples beyond the minimum focal depth within 1/8 sample | met | 0 misses of 468,713,472 (make accuracy) |
+| Delay accuracy, 99.9% of samples beyond the minimum focal depth within 1/8 sample | met | 0 misses of 468,713,472, worst 0.0155 sample (make accuracy) |
 | Every stored turn-on sample against the exact law | met | 0 misses of 262,144, turn-on 163 to 439 (make aperture-check) |
-| 1,024-event scan loads in under a second, aperture bit clear and set | not run to its end on 1f779a2 | make test-top-load on a clean checkout of 1f779a2 had not ended when this table was written; on the RTL of 2465d28 with the bit set 1,048,576 words in 0.361 s, 0 dropped, longest refresh gap 7.80 us, 7,578,881 checks passed in 5,522 s (runs/aperture-release-runs), and on a6ef061 with the bit clear as in the release 2 table |
-| Units a third faster than their clocks out of context | met | gen_group 153.6, gen_sequencer 139.3, dp_unit 175.96, partial_sum_tree 166.42, adc_dp 189.9 MHz against 107; adc_rx 184.0 and 177.3 against 160; link_core 229.83, 218.25 and 209.64 against 200; mem_top 171.20 against 133; host_top 209.16 against 67 (make ooc) |
-| Generator group and partial-sum tree grow by under a tenth, other units by at most 5% | not met for the clocks and resets | group 1,353 LUT sites (+9.0%) and 432 flip-flops (+3.6%), tree 1,462 (+6.2%) and 1,916 (+1.2%); the REFCLK_SYS lock-loss timer takes the clocks and resets from 63 to 91 LUT sites (+44.4%) and from 63 to 82 flip-flops against at most 5%, so make resources fails (make resources; doc/unit_resources.inc) |
-| Same pins and clocks | met | `git diff 87fcb6d 1f779a2 -- constr/` is empty |
-| Every clock met in the routed whole design, hold too, on the committed seed and one of three others, all four reported | not met | seeds 2 and 3 meet every check; seed 1 misses the left ADC word clock at 117.77 MHz (120.02) and seed 4 clk_dp at 70.70 MHz (80); seed 1: right ADC word clock 147.84, clk_dp 83.98, clk_link 166.89, clk_mem 116.12, host_sck 141.60 MHz; no hold violation on any seed (runs/release-2.1; known issue 21) |
-| Every clock crossing within its bound | met | all four seeds; host_cs_n pin to sck 5.22 to 6.36 ns against 8.00, sck to dp 7.94 to 9.15 against 20.00, the new refclk_sys to mem 3.35 to 3.70 against 10.00 |
-| Interface timing budgets with assumed figures marked | met except assumed items | routed I/O delays of seed 1, which misses timing (host quad-SPI input 1.65 to 5.48 ns, output 2.94 to 3.81 ns, TRIG 2.07 to 3.12 ns, AFE SPI 3.52 to 6.16 ns; flow/io_timing.py by hand, because the io-timing stage waits for a passing seeds stage); the specification's budget table still holds seed 1 of release 2; no figure for the ADC, link and SD_CLK paths (known issue 7) |
-| Line coverage of the RTL, 90% | met over the passing scenarios | 97.0% of 2,451 RTL lines over 47 scenarios; the coverage stage fails because lock_loss_long, a listed known miss, is not counted (make coverage) |
+| 1,024-event scan loads in under a second, aperture bit clear and set | met in simulation | 1,048,576 table words in 0.361 s (2.906 Mword/s) with the bit clear and set, 0 dropped, 1,769 fetches during 1,768 lines, longest refresh gap 7.80 us, load_full 7,578,880 and load_aperture_full 7,578,882 checks passed, the link wire whole and on the grid (make test-top-load on a clean checkout of a1b640c, 3,333 and 3,312 s side by side; runs/release-2.1) |
+| Units a third faster than their clocks out of context | met | gen_group 153.6, gen_sequencer 139.0, dp_unit 175.96, partial_sum_tree 166.42, adc_dp 188.2 MHz against 107; adc_rx 178.8 and 180.3 against 160; link_core 229.83, 218.25 and 209.64 against 200; mem_top 171.20 against 133; host_top 209.16 against 67 (make ooc) |
+| Generator group and partial-sum tree grow by under a tenth, other units by at most 5% | not met for the clocks and resets | group 1,353 LUT sites (+9.0%) and 432 flip-flops (+3.6%), tree 1,462 (+6.2%) and 1,916 (+1.2%); the REFCLK_SYS lock-loss timer takes the clocks and resets from 63 to 91 LUT sites (+44.4%) and from 63 to 82 flip-flops against at most 5%, so make resources fails (make resources; doc/unit_resources.inc; known issue 20) |
+| Same pins and clocks | met | `git diff 87fcb6d a1b640c -- constr/` is empty |
+| Every clock met in the routed whole design, hold too, on the committed seed and one of three others, all four reported | met | seeds 1, 2 and 4 meet every check; seed 1: left ADC word clock 149.48, right 139.78 (120.02), clk_dp 93.31 (80), clk_link 171.23 (150), clk_mem 114.80 (100), host_sck 130.48 MHz (50); seed 3 misses clk_dp at 73.02 MHz; no hold violation on any seed (make seeds; known issue 19) |
+| Every clock crossing within its bound | met | all four seeds; host_cs_n pin to sck 5.32 to 6.85 ns against 8.00, sck to dp 8.63 to 10.16 against 20.00, refclk_sys to mem 2.93 to 3.69 against 10.00 |
+| Placer holds every constrained cell in its region | met | 0 cells outside their regions on all four seeds |
+| Interface timing budgets with assumed figures marked | met except assumed items | routed I/O delays of seed 1 (host quad-SPI input 1.74 to 7.39 ns, output 2.90 to 3.34 ns, TRIG 2.68 to 3.14 ns, AFE SPI 3.52 to 5.72 ns; make io-timing); the specification's budget table still holds seed 1 of release 2; no figure for the ADC, link and SD_CLK paths (known issue 7) |
+| Line coverage of the RTL, 90% | met | 97.0% of 2,471 RTL lines over all 56 scenarios, every one passed (make coverage) |
 | Netlist smoke test | met | short and aperture_lines on the synthesized netlist, 712 and 832 frames bit for bit, 19,553 and 12,097 checks passed (make netlist-smoke) |
 | Four-state run shows no unknown control output after reset | met | short 19,618 and aperture_lines 12,162 checks passed, control outputs judged from 12.5 ns after RESET_N at 623,985 and 373,808 changes, 0 unknown, 0 assertion errors (make test-top-icarus) |
-| Trained sampling point within 0.05 ns of the eye centre | not met at +/-0.20 ns jitter | data lanes 0.031, 0.043 and 0.058 ns at no jitter, +/-0.06 and +/-0.20 ns (8 of 7,200 over at +/-0.20 ns); frame clock lane 0.082, 0.061 and 0.101 ns (1, 2 and 38 of 400 over) (make capture-sweep on a clean checkout of 1f779a2; known issue 2) |
-| Bitstream packs | met, from a seed that misses timing | ecppack --compress of seed 1, 1,475,087 bytes, by hand with the command of make bitstream (the bitstream is not committed) |
+| Trained sampling point within 0.05 ns of the eye centre | not met at +/-0.20 ns jitter | data lanes 0.031, 0.043 and 0.058 ns at no jitter, +/-0.06 and +/-0.20 ns (8 of 7,200 over at +/-0.20 ns); frame clock lane 0.082, 0.061 and 0.101 ns (1, 2 and 38 of 400 over) (make capture-sweep on a clean checkout of a1b640c; known issue 2) |
+| Bitstream packs | met | ecppack --compress of seed 1, 1,475,023 bytes (make bitstream; the bitstream is not committed) |
 
-The review table of doc/design_review.rst names the test or run of every row; rows 61 to 77 come
+The review table of doc/design_review.rst names the test or run of every row; rows 61 to 80 come
 from this release, and row 60 is closed by the eye rescan test.
 
 ## Known issues
@@ -226,16 +228,16 @@ from this release, and row 60 is closed by the eye rescan test.
    change and hides three frames each time.
 9. The frames of a line still running at a TRIG phase move whose link slots fall inside the grid
    search are not sent and are not counted (stated in the Interface Specification). Every other
-   frame keeps its link slot t + m + LATENCY after a move in either direction
-   (phase_move_back_line). A line triggered before a move carries the invalid flag with beam
-   data 0 on every later frame when the element front end drops a strobe, or when the handover
-   renumbers the samples or clears the sample of the trigger slot (specification, Sample handover
-   at a phase move). Lines triggered at or after a move are exact. The handover runs over all 48
-   positions of decision edge, cut length and arrival tick in test-adc-handover, but the
-   top-level testbench moves TRIG by one dp cycle only. For moves back by two or three dp cycles
-   the slot timer's count and the handover's numbering were derived separately and not run
-   together, so a running line that reads samples written before such a move could take the
-   sample of the next REFCLK edge without a mark (specification, Phase moves and hold cycles).
+   frame keeps its link slot t + m + LATENCY after a move of one, two or three dp cycles in either
+   direction, and lines triggered at or after a move are exact (phase_move_back_line and the
+   eight two- and three-cycle runs at DECISION_EDGE 2 and 3). A line triggered before a move
+   carries the invalid flag with beam data 0 on every later frame when the element front end
+   drops a strobe, or when the handover renumbers the samples or clears the sample of the
+   trigger slot (specification, Sample handover at a phase move). A TRIG halfway between two
+   REFCLK edges is counted on the edge that the left side's handover gives. A right side that
+   arrives on another tick keeps a numbering one index off the slot count on that grid, with its
+   alarm raised (review row 79). Every top-level run delivers the frames of both sides on tick 0
+   of the first grid, so only test-adc-handover has the two sides on different ticks.
 10. A trigger that comes while both coefficient buffer halves are held by the two events before
     it gets no half, and its line underruns although its spacing is legal. This happens when
     LATENCY exceeds 2P - n + 17 samples (P the trigger spacing, n the line length), for example
@@ -276,30 +278,22 @@ from this release, and row 60 is closed by the eye rescan test.
     with it; the older cases keep the default, whose outcomes hold because a fetch takes about
     945 samples in the RTL against the 1,400 of the model's bound. Turning serial_fetch on for
     every case makes the underrun case depend on SDRAM timing, so it stays off there.
-19. lock_loss_long is a listed known miss: the last 40 frames of the line triggered before the
-    table is loaded again (samples 160 to 199 of trigger 6) do not arrive, although the testbench
-    waits for the end of that line before it clears enable. Every outcome of the lost table
-    passes (table_lost set, one SDRAM power-up sequence, invalid lines, the fault counters at 0,
-    valid lines after the reload). The cause has not been found (review row 77). make coverage
-    refuses a scenario that did not pass, so the coverage stage of make results fails with it.
-20. Two checks rest on runs outside the repository: the crossing tap of the eye choice is added
-    up in 8 bits since release 2.1 (review row 64), shown only by a directed probe, and the
-    DELAYF model's acceptance of a reset that lowers LOADN in the time step in which MOVE falls
-    (review row 76) has no case of its own.
-
-21. Release 2.1 misses the seeds rule. Seed 1, the committed seed, misses the left ADC word clock
-    at 117.77 MHz against 120.02: the begin_scan flop of the left training engine was placed 35
-    rows from the seven-level state decode that resets it (2.68 ns of routing). Seed 4 misses
-    clk_dp at 70.70 MHz against 80.00 on one sample index net from adc_dp to a front end of
-    quadrant 1, detoured over 13.45 ns. Seeds 2 and 3 meet every check, and the routed run of
-    commit 3c52824, which holds every release 2.1 change but the line slot count and the VERSION
-    value, met every check on all four seeds. Named and not run: the begin_scan reset condition
-    registered one word clock earlier or placed beside the engine, and a registered sample index
-    copy per quadrant (runs/release-2.1).
-22. make resources fails on release 2.1: the REFCLK_SYS lock-loss timer takes the clocks and
+19. Seed 3 of release 2.1 misses clk_dp at 73.02 MHz against 80.00, on the coefficient broadcast
+    inside quadrant 1: a generator group's local bus register 22 columns from the distributed RAM
+    of another group's element (7.61 ns of routing). Seeds 1, 2 and 4 meet every check, so the
+    seeds rule holds (runs/release-2.1). The first release 2.1 candidate, 1f779a2, missed it with
+    seed 1 (left ADC word clock 117.77 MHz) and seed 4 (clk_dp 70.70 MHz). Three further runs, each
+    fixing the path of the last, missed the left ADC word clock on other paths of the left training
+    engine, whose rows were over 90% full of LUTs, until the left region was widened by two columns
+    (runs/pnr-seeds-2.1).
+20. make resources fails on release 2.1: the REFCLK_SYS lock-loss timer takes the clocks and
     resets from 63 to 91 LUT sites (+44.4%) and from 63 to 82 flip-flops (+30.2%) against the
     5% that the aperture upgrade allows every unit but the generator group and the partial-sum
-    tree. The allowance is kept, and the growth is listed.
+    tree. The timer counts up to 1,073 REFCLK_SYS periods in 11 bits, and that count alone is
+    more than the 3 flip-flops that 5% of 63 allows. No timer that judges a loss against the
+    refresh limit on a clock outside PLL_SYS fits the allowance, so no smaller form was tried.
+    The allowance is kept, and the growth is listed.
+
 ## Layout
 
 | Path | Content |
