@@ -131,13 +131,41 @@ $(ADC_EYE7): $(ADC_EYESRC) $(ADC_COMMON) $(RTL_PKG) $(ADC_VLT)
 	  $(ADC_COMMON) rtl/adc/adc_lane.sv $(ADC_BUILD)/eye7/adc_rx.sv $(ADC_TB)/tb_adc_eye.sv \
 	  > $(ADC_BUILD)/eye7/verilator.log 2>&1 || (grep -A3 "%Error" $(ADC_BUILD)/eye7/verilator.log; false)
 
-test-adc: $(ADC_FULL) $(ADC_FAST) $(ADC_EYE) $(ADC_EYE7)
+# Two more planted copies of the receiver, each judged by an assertion of the
+# engine's own flops rather than by a check of the testbench: one drops lane 0
+# from the engine's scan set copy, the other takes the REPORT flop a cycle early.
+ADC_FLOP_PLANTS      := copy report
+ADC_PLANT_SED_copy   := s/scan_set_copy <= scan_set;/scan_set_copy <= scan_set \& ~(LANES+1)'(1);/
+ADC_PLANT_SED_report := /report_take  <=/s/COUNT_BITS'(1)/COUNT_BITS'(2)/
+ADC_PLANT_MSG_copy   := the engine's scan set copy is stale
+ADC_PLANT_MSG_report := report_take is not the REPORT state
+
+$(ADC_BUILD)/plant-%/Vtb_adc: $(ADC_EYESRC) $(ADC_COMMON) $(RTL_PKG) $(ADC_VLT)
+	mkdir -p $(ADC_BUILD)/plant-$*
+	sed "$(ADC_PLANT_SED_$*)" rtl/adc/adc_rx.sv > $(ADC_BUILD)/plant-$*/adc_rx.sv
+	! cmp -s rtl/adc/adc_rx.sv $(ADC_BUILD)/plant-$*/adc_rx.sv
+	verilator $(ADC_SIM_FLAGS) --top-module tb_adc_eye -Mdir $(ADC_BUILD)/plant-$* $(ADC_VLT) $(RTL_PKG) \
+	  $(ADC_COMMON) rtl/adc/adc_lane.sv $(ADC_BUILD)/plant-$*/adc_rx.sv $(ADC_TB)/tb_adc_eye.sv \
+	  > $(ADC_BUILD)/plant-$*/verilator.log 2>&1 || (grep -A3 "%Error" $(ADC_BUILD)/plant-$*/verilator.log; false)
+
+define adc_flop_plant
+	@log=$(ADC_BUILD)/plant-$(1)/run.log; \
+	  if timeout 900 $(ADC_BUILD)/plant-$(1)/Vtb_adc +test=eyes > $$log 2>&1; then \
+	    echo "planted $(1) not caught, the run passed"; exit 1; fi; \
+	  grep -q "Assertion failed.*$(ADC_PLANT_MSG_$(1))" $$log \
+	    || { echo "planted $(1) not caught by its assertion"; tail -3 $$log; exit 1; }; \
+	  echo "caught plant-$(1): $$(grep -m1 'Assertion failed' $$log)"
+
+endef
+
+test-adc: $(ADC_FULL) $(ADC_FAST) $(ADC_EYE) $(ADC_EYE7) $(ADC_FLOP_PLANTS:%=$(ADC_BUILD)/plant-%/Vtb_adc)
 	rm -rf $(ADC_BUILD)/runs
 	mkdir -p $(ADC_BUILD)/runs
 	printf '%s\n' $(ADC_RUNS) | xargs -P 2 -I{} $(SHELL) $(ADC_TB)/run_case.sh $(ADC_BUILD) {}
 	printf '%s\n' $(ADC_PLANTS) | xargs -P 2 -I{} $(SHELL) $(ADC_TB)/run_case.sh $(ADC_BUILD) {}
 	$(foreach run,$(ADC_MISSES),$(SHELL) $(ADC_TB)/run_case.sh $(ADC_BUILD) $(run) '$(ADC_MISS_$(subst :,-,$(run)))' &&) true
 	cat $(ADC_BUILD)/runs/*.summary
+	$(foreach plant,$(ADC_FLOP_PLANTS),$(call adc_flop_plant,$(plant)))
 
 # ---------------------------------------------------------------- out-of-context timing (not in CI)
 # The capture primitives need their pads, so each side's adc clock logic and
