@@ -868,5 +868,6 @@ Each finding below came from a run or from reading the RTL, as its cover states.
        every check, seed 3 misses clk_dp at 73.02 MHz, runs/release-2.1), the copy monitor of
        every top-level run (a planted quadrant copy one high fails short with 528 failures),
        tb_adc (every quadrant's index copy against adc_dp at each dp edge), and the scan set
-       copy and REPORT flop assertions of adc_rx in the ADC testbenches and the four-state
-       top-level runs
+       copy and REPORT flop assertions of adc_rx in every ADC testbench and top-level run
+       (test-adc plants a scan set copy without lane 0 and a REPORT flop one cycle early, and
+       each stops on its assertion)
