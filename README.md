@@ -62,14 +62,14 @@ that release's run unless the row names another. On release 2.1 (1,333 s on a fr
 machine) every stage passed except resources, where the clocks and resets grew beyond their
 allowance (known issue 20). The first release 2.1 candidate, 1f779a2, also missed the seeds rule
 and coverage (runs/release-2.1-candidate), and a1b640c holds the fixes of runs/lock-loss-reload,
-runs/phase-move-two-three and runs/pnr-seeds-2.1. The checkout after a1b640c holds only documents
-and run records. On release 2 every stage passed in one run of 2,368 s. On release 1.0 the test
-stage stopped at a missing pytest on the freshly replaced machine; with pytest installed, the
-test and ooc stages ran again in the same checkout and passed, and the figure report then passed
-every stage. Two release runs are not stages of make results and ran on their own clean
-checkouts: the capture sweep (of a1b640c for release 2.1, and of 51cf8d8, whose ADC receiver is
-that of 87fcb6d and 1bfceed, for the earlier releases) and the whole-table load (of a1b640c,
-a6ef061 and df3c8cb, see each table; known issue 16).
+runs/phase-move-two-three and runs/pnr-seeds-2.1. The checkout after a1b640c holds documents, run
+records and two more planted faults of test-adc, and no RTL change. On release 2 every stage passed
+in one run of 2,368 s. On release 1.0 the test stage stopped at a missing pytest on the freshly
+replaced machine; with pytest installed, the test and ooc stages ran again in the same checkout and
+passed, and the figure report then passed every stage. Two release runs are not stages of make
+results and ran on their own clean checkouts: the capture sweep (of a1b640c for release 2.1, and of
+51cf8d8, whose ADC receiver is that of 87fcb6d and 1bfceed, for the earlier releases) and the
+whole-table load (of a1b640c, a6ef061 and df3c8cb, see each table; known issue 16).
 
 ### Release 1.0
 
