@@ -641,9 +641,10 @@ Review of Release 2.1
 Release 2.1 ran the cases that release 2 had only read from the RTL: phase moves on every cut
 position of the ADC-to-dp handover and across a running line, the rescan on the other scan grid,
 the DELAYF set path, the whole LATENCY range, a PLL_SYS lock loss against refresh and the longest
-grid search, and it put the aperture into the four-state, netlist and load runs. Moves of two
-and three dp cycles at top level and the routed seeds of the first candidate gave rows 78 to 80.
-Each finding below came from a run or from reading the RTL, as its cover states.
+grid search, and it put the aperture into the four-state, netlist and load runs. Moves of two and
+three dp cycles at top level and the routed seeds of the first candidate gave rows 78 to 80, and
+the capture sweep of the release gave row 81. Each finding below came from a run or from reading
+the RTL, as its cover states.
 
 .. list-table::
    :header-rows: 1
@@ -871,3 +872,14 @@ Each finding below came from a run or from reading the RTL, as its cover states.
        copy and REPORT flop assertions of adc_rx in every ADC testbench and top-level run
        (test-adc plants a scan set copy without lane 0 and a REPORT flop one cycle early, and
        each stops on its assertion)
+   * - 81
+     - At +/-0.20 ns of data jitter the release 2.1 receiver trains 8 of 7,200 data lanes up to
+       0.058 ns and 38 of 400 frame clock lanes up to 0.101 ns from the eye centre, against the
+       0.05 ns allowance of the ADC capture budget. Each tap is observed for 24 word clocks, and
+       jitter moves the two run ends of a pass by different amounts.
+     - low
+     - None. Observing each tap for 48 word clocks keeps every data lane within 0.048 ns, but
+       the worst realignment then takes 227.8 us against the 200 us limit, which rules. The eye
+       margin stays positive, and the miss is a known issue.
+     - capture-sweep on a clean checkout of a1b640c (fails at 0.058 ns), capture-sweep and the
+       worst case of tb_adc on a 48-cycle copy (runs/capture-observe)

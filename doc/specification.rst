@@ -1845,11 +1845,14 @@ two taps (0.05 ns) from the eye centre before jitter is counted. The two grids o
 place the ends of the second pass half a step from those of the first, and their mean is within one
 tap. At +/-0.20 ns, jitter moves the ends that each pass sees, the two grids cancel less, and eight
 of the 7,200 data lane trainings ended more than 0.05 ns, up to 0.058 ns, from their centres, so
-the allowance is missed by 8 ps. The frame clock lane changes twice a frame, against fourteen times
-on a data lane, so jitter hides more of the ends of its gaps and its point scatters further.
-Without jitter, its worst point came from a pass whose run ended on the last tap, and whose centre
-was therefore taken from a gap of one bad tap. That lane is read only during training, where eight
-frames of it are verified, so its point does not enter the margin above.
+the allowance is missed by 8 ps. Observing each tap for 48 word clocks instead of 24 keeps every
+data lane within 0.048 ns, but it adds 6.4 us to each of the five passes of the worst realignment
+sequence, which then takes 227.8 us against the 200 us limit. The frame clock lane changes twice a
+frame, against fourteen times on a data lane, so jitter hides more of the ends of its gaps and its
+point scatters further. Without jitter, its worst point came from a pass whose run ended on the
+last tap, and whose centre was therefore taken from a gap of one bad tap. That lane is read only
+during training, where eight frames of it are verified, so its point does not enter the margin
+above.
 
 The receiver of release 1.0 and 2 (clean checkout of commit 51cf8d8) gave the same figures without
 jitter. With jitter it gave 0.053 ns and 0.078 ns on the frame clock lane (2 and 32 of 400 over

@@ -170,7 +170,7 @@ names another run.
 | Trained sampling point within 0.05 ns of the eye centre | not met at +/-0.20 ns jitter | data lanes 0.031, 0.043 and 0.058 ns at no jitter, +/-0.06 and +/-0.20 ns (8 of 7,200 over at +/-0.20 ns); frame clock lane 0.082, 0.061 and 0.101 ns (1, 2 and 38 of 400 over) (make capture-sweep on a clean checkout of a1b640c; known issue 2) |
 | Bitstream packs | met | ecppack --compress of seed 1, 1,475,023 bytes (make bitstream; the bitstream is not committed) |
 
-The review table of doc/design_review.rst names the test or run of every row; rows 61 to 80 come
+The review table of doc/design_review.rst names the test or run of every row; rows 61 to 81 come
 from this release, and row 60 is closed by the eye rescan test.
 
 ## Known issues
@@ -186,16 +186,18 @@ from this release, and row 60 is closed by the eye rescan test.
    runs/adc-handover-fix).
 2. The trained sampling point misses the 0.05 ns allowance of the ADC capture budget at the
    budget's +/-0.20 ns of data jitter. make capture-sweep on a clean checkout of the release 2.1
-   commit gave up to 0.058 ns on a data lane (8 of 7,200 trainings over 0.05 ns) and up to
-   0.101 ns on the frame clock lane (38 of 400), while without jitter and at +/-0.06 ns every
-   data lane is within 0.031 and 0.043 ns (runs/release-2.1). Release 2 gave 0.058 ns (5 over)
-   and 0.078 ns (32 over); the receiver with only the crossing-tap change repeated those
-   figures, so the difference comes from the extra word clock after LOADN, which moves each scan
-   against the random jitter. Jitter moves the ends of a run that a pass of 24 observed
-   word clocks sees, and the frame clock lane has only two edges per frame. The remaining eye
-   margin stays positive (specification, ADC capture). The capture-sweep target fails as it
-   should, and seed 1 at +/-0.20 ns in make test is the listed known miss (runs/capture-centre,
-   runs/adc-rescan-grid).
+   commit gave up to 0.058 ns on a data lane (8 of 7,200 trainings over 0.05 ns) and up to 0.101 ns
+   on the frame clock lane (38 of 400), while without jitter and at +/-0.06 ns every data lane is
+   within 0.031 and 0.043 ns (runs/release-2.1). Release 2 gave 0.058 ns (5 over) and 0.078 ns (32
+   over); the receiver with only the crossing-tap change repeated those figures, so the difference
+   comes from the extra word clock after LOADN, which moves each scan against the random jitter.
+   Jitter moves the ends of a run that a pass of 24 observed word clocks sees, and the frame clock
+   lane has only two edges per frame. A copy that observes each tap for 48 word clocks kept every
+   data lane within 0.048 ns, with the frame clock lane still up to 0.088 ns, but took the worst
+   realignment to 227.8 us against 200 us, so the receiver keeps 24 (runs/capture-observe). The
+   remaining eye margin stays positive (specification, ADC capture). The capture-sweep target fails
+   as it should, and seed 1 at +/-0.20 ns in make test is the listed known miss
+   (runs/capture-centre, runs/adc-rescan-grid).
 3. The cut-run centre uses 42 taps as half a bit, which rests on the assumed 25 ps DELAYF tap;
    no tap calibration is made, and the DELAYF tap size could not be read from the vendor's
    documentation here. No document read here gives a time from the release of LOADN to the
