@@ -13,8 +13,5 @@ lint_off -rule PINMISSING -file "rtl/top/clock_reset.sv"
 // the dp reset also sets the dp to mem reset synchronizer asynchronously
 lint_off -rule SYNCASYNCNET -file "rtl/common/reset_sync_fanout.sv"
 
-// CS_N clears the sck shift logic asynchronously and is sampled in dp
-lint_off -rule SYNCASYNCNET -file "rtl/top/bf_top.sv" -match "*host_cs_n*"
-
 // the link grid phase also reaches the host through link_stat
 lint_off -rule PINCONNECTEMPTY -file "rtl/top/bf_top.sv" -match "*grid_*"

@@ -2,10 +2,6 @@
 // host_lint.vlt : Verilator waivers for the host port
 // ============================================================================
 `verilator_config
-// CS_N clears the shift logic asynchronously and also gates the held requests
-lint_off -rule SYNCASYNCNET -file "*rtl/host/host_top.sv" -match "*host_cs_n*"
-// the access gate clears the shift logic asynchronously and also gates the held requests
-lint_off -rule SYNCASYNCNET -file "*rtl/host/host_spi.sv" -match "*spi.clear*"
 // rst_cfg clears the sck-domain toggles asynchronously and dp logic synchronously
 lint_off -rule SYNCASYNCNET -file "*rtl/host/host_top.sv" -match "*rst_cfg*"
 // registers are 32 bits wide, the widest field has 24
