@@ -35,7 +35,7 @@ link_d[2:0]      out   LVDS      link_clk    link lanes, 600 Mb/s               
 link_clk         out   LVDS      -           300 MHz forwarded clock, edge-aligned   see note
 sd_clk           out   LVCMOS33  -           100 MHz SDRAM clock                     running
 sd_cke           out   LVCMOS33  sd_clk      clock enable, high after power-up       high
-sd_cs_n          out   LVCMOS33  sd_clk      SDRAM command, with ras, cas and we     high (NOP)
+sd_cs_n          out   LVCMOS33  sd_clk      SDRAM command, with ras, cas and we     low (NOP)
 sd_ras_n         out   LVCMOS33  sd_clk      SDRAM command                           high
 sd_cas_n         out   LVCMOS33  sd_clk      SDRAM command                           high
 sd_we_n          out   LVCMOS33  sd_clk      SDRAM command                           high
@@ -46,7 +46,7 @@ sd_dq[15:0]      inout LVCMOS33  sd_clk      SDRAM data                         
 host_sck         in    LVCMOS33  -           quad-SPI clock, 50 MHz, only while      -
                                              CS_N is low
 host_cs_n        in    LVCMOS33  async       quad-SPI select, active low, pull-up    -
-host_io[3:0]     inout LVCMOS33  host_sck    quad-SPI data                           released
+host_io[3:0]     inout LVCMOS33  host_sck    quad-SPI data, pulled up on the board   released
 afe_sclk         out   LVCMOS33  dp          AFE control clock, 20 MHz, idle low     low
 afe_sdata        out   LVCMOS33  afe_sclk    AFE control data                        low
 afe_cs_n[3:0]    out   LVCMOS33  afe_sclk    AFE selects, all four low together      high
@@ -159,8 +159,9 @@ held, so a write or stream word is dropped and sets bit 3 of the status byte, an
 returns 0. If the unlocked PLL gives no clk_dp, rst_cfg is not released either, and every access
 is ignored whole with host_io not driven. The host cannot see the lock directly, because
 pll_sys_lost does not report the first lock after RESET_N. After RESET_N it therefore reads the
-status byte until bit 0 reads 1 and bits 7:4 read 0, which tells a driven byte from an undriven
-bus, and makes its first register access after that.
+status byte until bit 0 reads 1 and bits 7:4 read 0, and makes its first register access after
+that. An undriven host_io reads 0xFF through the board pull-ups, so an ignored access never passes
+this test.
 
 Port status byte
 ----------------
@@ -332,7 +333,9 @@ Address       Name              Bits  Access Reset      Cleared Function
                                                                 0.2 us above it before rounding.
 0x0038        WAKES             15:0  R      0          RESET_N trainings started, wrapping
 0x0039        FAILED_LANES      31:0  R      0          dp      bit x set when module lane x failed the
-                                                                last training, cleared when one succeeds
+                                                                last training, cleared when one succeeds.
+                                                                A lane that has not passed verification
+                                                                when the training ends counts as failed.
 0x003A        CAPTURE_PHASE     3:0   R      0          dp      arrival tick of each side
 0x003B        LINK_STATUS       31:0  R      0          link    slot grid of the serializer and stale slots
 0x0040-0x007F GAIN[e]           11:0  RW     1024       RESET_N gain of element e at address 0x0040 + e,
@@ -348,7 +351,8 @@ behind EVENT_DATA is not cleared by any reset.
 
 UNDERRUNS steps once at the start of every line whose event is not armed at that moment, whether
 its fetch was late, its event was never given a buffer half or its arm had not ended. It never
-steps at the trigger.
+steps at the trigger. ECC_CORRECTED and ECC_UNCORRECTABLE count every word decoded, including those
+of a load that an underrun abandons.
 SATURATIONS steps once for every line frame that the framer forms with its saturation bit set.
 Such a frame has a valid beam 3 without the invalid flag and at least one clipped beam among the
 valid beams from beam 0 to beam 3. The hold cycles of a TRIG phase move between two beams of a
@@ -470,6 +474,7 @@ Test patterns
 
 CONTROL adc_test replaces the sample of every element e with the pattern below, at the point
 where the sample index n is assigned, so the delay lines, tree and link carry it unchanged.
+The gain trim applies to the pattern as to ADC data.
 CONTROL link_test replaces every frame with a test frame (kind 00, event 0, a 16-bit counter in
 every beam field and a valid CRC).
 

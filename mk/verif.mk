@@ -18,9 +18,8 @@ COVERAGE_RUNS    = $(sort $(patsubst TOP_RUN_%,%,$(filter TOP_RUN_%,$(.VARIABLES
 COVERAGE_KINDS   = $(sort $(foreach run,$(COVERAGE_RUNS),$(firstword $(TOP_RUN_$(run)))))
 
 # These files carry no line or branch point. Package functions are not
-# instrumented, the wrappers hold only instances and continuous assignments,
-# and pulse_sync is not instantiated in bf_top.
-COVERAGE_NO_POINTS := rtl/pkg/bf_pkg.sv rtl/dp/dp_pkg.sv rtl/gen/gen_pkg.sv rtl/common/pulse_sync.sv \
+# instrumented, and the wrappers hold only instances and continuous assignments.
+COVERAGE_NO_POINTS := rtl/pkg/bf_pkg.sv rtl/dp/dp_pkg.sv rtl/gen/gen_pkg.sv \
                       rtl/adc/adc_side.sv rtl/adc/adc_top.sv rtl/gen/gen_top.sv rtl/host/host_top.sv \
                       rtl/link/link_top.sv rtl/mem/sdram_clock_out.sv
 

@@ -243,7 +243,7 @@ from this release, and row 60 is closed by the eye rescan test.
 10. A trigger that comes while both coefficient buffer halves are held by the two events before
     it gets no half, and its line underruns although its spacing is legal. This happens when
     LATENCY exceeds 2P - n + 17 samples (P the trigger spacing, n the line length), for example
-    every third 400-sample line at the minimum spacing with LATENCY 600; lines of 1,826 samples
+    every third 400-sample line at the minimum spacing with LATENCY 620; lines of 1,826 samples
     or more are not affected at the largest LATENCY of the corner tile table. The limit is
     specified and expected by tb_gen_top.
 11. The minimum segment length measured in the RTL is 19 samples against the specified 32, and
