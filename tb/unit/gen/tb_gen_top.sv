@@ -853,47 +853,6 @@ module tb_gen_top;
     wait_line_end();
     check_counts("two buffer halves");
 
-    // ---------------------------------------------------------------- buffer release edge
-    // At EDGE_LATENCY trigger k+2 comes in the first dp cycle of the slot after line k has
-    // left the generators and must get its half. One slot more and it comes in the slot of
-    // that line end, so triggers 2 and 5 find both halves held.
-    for (int j = 0; j < EVENT_COUNT; j++)
-      if (event_length[j] != LINE_LENGTH) write_event(j, LINE_LENGTH);
-    for (int above = 0; above < 2; above++) begin
-      $display("-- six triggers at the minimum spacing, LATENCY %0d", EDGE_LATENCY + above);
-      cfg.latency = 12'(EDGE_LATENCY + above);
-      wait_line_end();
-      wait_slots(600);
-      fire(record_outcome());
-      for (int k = 1; k < 6; k++) begin
-        wait_spacing(SPACING);
-        fire(above == 1 && k % 3 == 2 ? UNDERRUN : record_outcome());
-      end
-      wait_line_end();
-      check_counts($sformatf("buffer release edge, LATENCY %0d", EDGE_LATENCY + above));
-    end
-
-    // Trigger k+2 off its REFCLK edge at EDGE_LATENCY. Late by one or two dp cycles it is a
-    // move back in the slot after the line end and gets the half. One cycle early it is a
-    // forward move whose hold cycles end line k one slot later, so its line underruns.
-    for (int skew = 3; skew >= 1; skew--) begin
-      $display("-- trigger k+2 with skew %0d at LATENCY %0d", skew, EDGE_LATENCY);
-      wait_line_end();
-      wait_slots(600);
-      fire(record_outcome(), ((-grid_offset) % 4 + 4) % 4);
-      first_slot = expected[$].trigger_slot;
-      wait_spacing(SPACING);
-      fire(record_outcome());
-      wait_spacing(skew == 3 ? SPACING - 1 : SPACING);
-      fire(skew == 3 ? UNDERRUN : record_outcome(), skew);
-      if (expected[$].trigger_slot - first_slot != 16'(2 * SPACING))
-        fail($sformatf("trigger k+2 with skew %0d in line slot %0d after trigger k, expected %0d",
-                       skew, expected[$].trigger_slot - first_slot, 2 * SPACING));
-      wait_line_end();
-      check_counts($sformatf("trigger k+2 with skew %0d", skew));
-    end
-    cfg.latency = 12'(LONG_LATENCY);
-
     // ---------------------------------------------------------------- dynamic aperture
     // The bit is taken at the arm. The event armed before it is set runs with every element
     // on, and the line after it at the minimum spacing is armed with the bit set.
@@ -986,6 +945,47 @@ module tb_gen_top;
     fire(VALID);
     wait_line_end();
     check_counts("enable");
+
+    // ---------------------------------------------------------------- buffer release edge
+    // At EDGE_LATENCY trigger k+2 comes in the first dp cycle of the slot after line k has
+    // left the generators and must get its half. One slot more and it comes in the slot of
+    // that line end, so triggers 2 and 5 find both halves held.
+    // the aperture runs left two events on the turn-on error record
+    for (int j = 0; j < EVENT_COUNT; j++) write_event(j, LINE_LENGTH);
+    for (int above = 0; above < 2; above++) begin
+      $display("-- six triggers at the minimum spacing, LATENCY %0d", EDGE_LATENCY + above);
+      cfg.latency = 12'(EDGE_LATENCY + above);
+      wait_line_end();
+      wait_slots(600);
+      fire(record_outcome());
+      for (int k = 1; k < 6; k++) begin
+        wait_spacing(SPACING);
+        fire(above == 1 && k % 3 == 2 ? UNDERRUN : record_outcome());
+      end
+      wait_line_end();
+      check_counts($sformatf("buffer release edge, LATENCY %0d", EDGE_LATENCY + above));
+    end
+
+    // Trigger k+2 off its REFCLK edge at EDGE_LATENCY. Late by one or two dp cycles it is a
+    // move back in the slot after the line end and gets the half. One cycle early it is a
+    // forward move whose hold cycles end line k one slot later, so its line underruns.
+    for (int skew = 3; skew >= 1; skew--) begin
+      $display("-- trigger k+2 with skew %0d at LATENCY %0d", skew, EDGE_LATENCY);
+      cfg.latency = 12'(EDGE_LATENCY);
+      wait_line_end();
+      wait_slots(600);
+      fire(record_outcome(), ((-grid_offset) % 4 + 4) % 4);
+      first_slot = expected[$].trigger_slot;
+      wait_spacing(SPACING);
+      fire(record_outcome());
+      wait_spacing(skew == 3 ? SPACING - 1 : SPACING);
+      fire(skew == 3 ? UNDERRUN : record_outcome(), skew);
+      if (expected[$].trigger_slot - first_slot != 16'(2 * SPACING))
+        fail($sformatf("trigger k+2 with skew %0d in line slot %0d after trigger k, expected %0d",
+                       skew, expected[$].trigger_slot - first_slot, 2 * SPACING));
+      wait_line_end();
+      check_counts($sformatf("trigger k+2 with skew %0d", skew));
+    end
 
     wait_slots(50);
     $display("%0d lines, %0d samples checked against the reference",
