@@ -483,6 +483,20 @@ module gen_sequencer
       n_armed = 1'b0;
     end
 
+    // ---------------------------------------------------------------- fetch assignment
+    // Placed ahead of the trigger, which takes the half queued here. A half freed in the
+    // cycle before a trigger, as at a line end, then goes to that trigger's event.
+    free_half = half_state[0] == HALF_FREE ? 1'b0 : 1'b1;
+    if (enabled && next_record_event == fetch_event && half_state[free_half] == HALF_FREE) begin
+      n_half_state[free_half]    = HALF_PENDING;
+      n_half_record[free_half]   = next_record;
+      n_half_consumed[free_half] = 1'b0;
+      if (n_queued == 2'd0) n_head = free_half;
+      n_queued      = n_queued + 2'd1;
+      n_newest      = free_half;
+      n_fetch_event = next_event(fetch_event, cfg.event_count);
+    end
+
     // ---------------------------------------------------------------- trigger
     if (trigger && enabled) begin
       n_event_number = next_event(event_number, cfg.event_count);
@@ -565,19 +579,6 @@ module gen_sequencer
       n_arming   = 1'b1;
       n_arm_half = target_half;
       n_arm_bad  = 1'b0;
-    end
-
-    // ---------------------------------------------------------------- fetch assignment
-    free_half = half_state[0] == HALF_FREE ? 1'b0 : 1'b1;
-    if (enabled && !trigger && next_record_event == fetch_event
-        && half_state[free_half] == HALF_FREE) begin
-      n_half_state[free_half]    = HALF_PENDING;
-      n_half_record[free_half]   = next_record;
-      n_half_consumed[free_half] = 1'b0;
-      if (n_queued == 2'd0) n_head = free_half;
-      n_queued      = n_queued + 2'd1;
-      n_newest      = free_half;
-      n_fetch_event = next_event(fetch_event, cfg.event_count);
     end
 
     // ---------------------------------------------------------------- fetch request
