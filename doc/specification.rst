@@ -978,12 +978,15 @@ its line.
 * At the rising edge of enable the fetches of events 0 and 1 are requested. dp requests fetches
   in event order, and the fetch of event k+1 starts when the buffer of event k-1 is released at
   the end of line k-1 in the generators.
-* An event is given a buffer half when a half is free and every earlier event has one. A
-  trigger whose event has no half when it comes, because both halves are still held by the two
-  events before it, uses up its event without a fetch, and its line underruns. Line k of n
-  samples holds its half until it ends in the generators, LATENCY + n - 18 slots after its
-  trigger (RTL), so the line of trigger k+2 underruns unless that trigger comes at least one slot
-  later. The largest LATENCY that this allows is given in `Derived Limits`_.
+* An event is given a buffer half when a half is free and every earlier event has one. A trigger
+  whose event has no half when it comes, because both halves are still held by the two events
+  before it, uses up its event without a fetch, and its line underruns. Line k of n samples holds
+  its half until it ends in the generators, in the last dp cycle of line slot t + LATENCY + n - 18
+  for trigger slot t (RTL). The half is given to the next event in the first dp cycle of the next
+  slot, also when the trigger of that event is taken in that cycle, so the line of trigger k+2
+  underruns unless that trigger comes at least one slot later. A forward phase move while line k
+  runs, that of trigger k+2 included, ends line k one slot later. The largest LATENCY that this
+  allows is given in `Derived Limits`_.
 * When the generators are idle and the buffer of the next event is ready, the sequencer loads
   the initial state and the turn-on samples (at most 83.3 slots), and the event is armed.
 * Trigger j is rejected if it comes less than the length of the previous accepted line plus
@@ -1572,6 +1575,8 @@ every line armed            samples          its buffer, LATENCY + n - 18 slots 
                                              k (RTL), for two spacings P and length n. This
                                              is n + 209 at the minimum spacing, and lines of
                                              1,826 samples or more allow the maximum latency.
+                                             Lines of 400 samples are all armed at n + 209
+                                             and every third underruns at n + 210 (sim).
 Shortest line without       1,172 samples    fetch window n + 108.7 samples at the minimum
 underrun at the minimum                      spacing against a 64 us fetch (1,280 samples)
 spacing
