@@ -947,11 +947,12 @@ module tb_gen_top;
     check_counts("enable");
 
     // ---------------------------------------------------------------- buffer release edge
+    // every event on its own record again, after the turn-on errors of the aperture runs
+    for (int j = 0; j < EVENT_COUNT; j++) write_event(j, LINE_LENGTH);
+
     // At EDGE_LATENCY trigger k+2 comes in the first dp cycle of the slot after line k has
     // left the generators and must get its half. One slot more and it comes in the slot of
     // that line end, so triggers 2 and 5 find both halves held.
-    // the aperture runs left two events on the turn-on error record
-    for (int j = 0; j < EVENT_COUNT; j++) write_event(j, LINE_LENGTH);
     for (int above = 0; above < 2; above++) begin
       $display("-- six triggers at the minimum spacing, LATENCY %0d", EDGE_LATENCY + above);
       cfg.latency = 12'(EDGE_LATENCY + above);
@@ -974,6 +975,7 @@ module tb_gen_top;
       cfg.latency = 12'(EDGE_LATENCY);
       wait_line_end();
       wait_slots(600);
+      // trigger k back on the grid of the first trigger after reset
       fire(record_outcome(), ((-grid_offset) % 4 + 4) % 4);
       first_slot = expected[$].trigger_slot;
       wait_spacing(SPACING);
