@@ -283,7 +283,7 @@ Address       Name              Bits  Access Reset      Cleared Function
                                                         by
 ============= ================= ===== ====== ========== ======= =============================================
 0x0000        ID                31:0  R      0x4D574246 -       module identifier
-0x0001        VERSION           31:0  R      0x00020100 -       version number, major in 23:16 and
+0x0001        VERSION           31:0  R      0x00020200 -       version number, major in 23:16 and
                                                                 minor in 15:8 (2.1)
 0x0002        CONTROL           6:0   RW     0          RESET_N enable, AFE commands valid, table loaded,
                                                                 test modes and aperture enable

@@ -48,7 +48,7 @@ module host_regs (
   import bf_pkg::*;
 
   localparam logic [31:0] ID_VALUE          = 32'h4D574246;
-  localparam logic [31:0] VERSION_VALUE     = 32'h00020100;
+  localparam logic [31:0] VERSION_VALUE     = 32'h00020200;
   localparam int          STATUS_TABLE_LOST = 11;
 
   // A LATENCY above 2,074 would let a tap of the zero delay law (d = m) read a delay-line word

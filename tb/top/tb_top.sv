@@ -879,7 +879,7 @@ module tb_top #(
       for (int e = 0; e < 64; e++) write(REG_GAIN + e, gain[e]);
 
       expect_register(REG_ID, '1, 32'h4D574246, "ID");
-      expect_register(REG_VERSION, '1, 32'h00020100, "VERSION");
+      expect_register(REG_VERSION, '1, 32'h00020200, "VERSION");
       expect_register(REG_LATENCY, 32'hFFF, latency, "LATENCY");
       expect_register(REG_SHIFT, 32'h7, shift_value, "SHIFT");
       expect_register(REG_DECISION_EDGE, 32'h3, decision_edge, "DECISION_EDGE");

@@ -341,7 +341,7 @@ module tb_host_top;
 
     // ------------------------------------------------------------ identity and defaults
     expect_register(16'h0000, 32'h4D574246, "ID");
-    expect_register(16'h0001, 32'h00020100, "VERSION");
+    expect_register(16'h0001, 32'h00020200, "VERSION");
     expect_register(16'h0008, 32'd8, "AFE_PIPE default");
     expect_register(16'h0009, 32'd1024, "EVENT_COUNT default");
     expect_register(16'h000A, 32'd1000, "WAKE_TIMEOUT default");
