@@ -1870,7 +1870,8 @@ half a period after the commands change. Each DQ pad has its own release registe
 the tristate input of the pad directly. Read data are captured in the input register of the pad
 on the 4th clk_mem edge after the READ leaves its register (READ_LATENCY 4, RTL), which covers
 CAS latency 3 and the round trip of clock and data. nextpnr places each of these registers in the
-I/O cell of its pad (syn_useioff). CS_N is low in every command and leaves as a constant, CKE is
+I/O cell of its pad (syn_useioff), and the pad check of every routed seed fails when one of them
+is not there (`Pad limits`_). CS_N is low in every command and leaves as a constant, CKE is
 tied high, and DQM comes from a LUT that changes once, at the end of the initialization, so none
 of the three has a register. The slacks are listed below.
 
@@ -1969,6 +1970,42 @@ Data window at the connector              1.22
 
 The receiver centres its sampling clock in this window. The zero-tap DELAYF is in every lane and
 in the clock, so it adds no skew between them.
+
+Pad limits
+----------
+
+The routed pad figures of the whole design are judged against the limits below on every routed
+seed and by make io-timing. A limit is the budget item that the routed figure replaces plus the
+margin of its budget, so a figure at the limit leaves no margin. A dash sets no limit, either
+because a longer path only adds to the hold slack or because the pins have no budget. A timed pin
+of an interface and direction without a row fails the check.
+
+=========================== ========== =========== =========== =============================================
+Interface                   Direction  Slowest ns  Fastest ns  Derivation
+=========================== ========== =========== =========== =============================================
+SDRAM                       output     2.40        -           setup slack of the commands at the SDRAM
+SDRAM                       enable     2.40        -           as the output, through the release register
+SDRAM                       input      0.60        -           setup slack of the read data at the capture
+                                                               register
+SDRAM DQM                   output     -           -           not part of the budget, changes once after
+                                                               the initialization
+Host quad-SPI               output     6.50        -           setup slack of the read data at the host
+Host quad-SPI               enable     6.50        -           as the output, because a pad drives its
+                                                               first bit only once the enable has arrived
+Host quad-SPI               input      10.00       -           CS_N lead of 10 ns, and half an SCK period
+                                                               for the data
+TRIG                        input      4.50        0.80        pad to fabric flop items 3.0 and 1.0 (A)
+                                                               plus the margins 1.5 and 0.2
+AFE control SPI             output     -           -           no budget item at 20 MHz SCLK
+Reference clocks and reset  input      -           -           no budget, RESET_N is bounded in `Clock
+                                                               Crossings`_
+Status outputs              output     -           -           no budget
+=========================== ========== =========== =========== =============================================
+
+With the SDRAM pin registers in their I/O cells, nextpnr reports no SDRAM figure, and the check
+requires instead that every command, address and DQ pin of the routed design has its output
+register, and every DQ pin its release and capture registers, in the I/O cell, with no path
+from or to the fabric. A register left in the fabric fails the check whatever its delay.
 
 Top-Level Tests
 ===============
@@ -2366,8 +2403,8 @@ wire as the commands, so against SD_CLK the wire cancels. With the registers in 
 1 of commit 559c540 gave 1.21 to 2.46 ns for commands, 2.61 to 4.40 ns for the DQ enable and 0.84
 to 1.41 ns for read data, and setup margins of -0.06, -2.00 and -0.81 ns. DQM is not part of the
 budget and leaves its LUT over 3.09 to 3.23 ns of routing in the small design. In the whole
-design (seed 1 of commit 1bfceed) every SDRAM pin register is in its I/O cell as well, and
-nextpnr reports those paths as untimed, so the small design's wire figures stand for it.
+design the pad check of every routed seed requires each SDRAM pin register to be in its I/O cell,
+where nextpnr reports its path as untimed, so the small design's wire figures stand for it.
 
 Open Items
 ==========

@@ -8,18 +8,27 @@ import re
 import sys
 from pathlib import Path
 
+SPEC = Path(__file__).resolve().parent.parent / "doc" / "specification.rst"
 ASYNC = "<async>"
 
 INTERFACES = [
     ("ADC capture", r"adc_d\[\d+\]|[bf]clk_[lr]"),
+    ("SDRAM DQM", r"sd_dqm(\[\d+\])?"),
     ("SDRAM", r"sd_[a-z_]+(\[\d+\])?"),
     ("Host quad-SPI", r"host_sck|host_cs_n|host_io(\[\d+\])?"),
     ("TRIG", r"trig"),
     ("AFE control SPI", r"afe_sclk|afe_sdata|afe_cs_n(\[\d+\])?"),
     ("Link", r"link_d(\[\d+\])?|link_clk"),
-    ("Reference clocks and reset, no budget", r"refclk_sys|refclk_link|reset_n"),
-    ("Status outputs, no budget", r"status_[a-z_]+"),
+    ("Reference clocks and reset", r"refclk_sys|refclk_link|reset_n"),
+    ("Status outputs", r"status_[a-z_]+"),
 ]
+
+# SDRAM pin registers that the SDRAM budget places in the I/O cells
+IO_CELL_REGISTERS = [
+    ("SDRAM commands and address", r"sd_(ras_n|cas_n|we_n)|sd_ba(\[\d+\])?|sd_a(\[\d+\])?", [("output", "OREG")]),
+    ("SDRAM DQ", r"sd_dq(\[\d+\])?", [("output", "OREG"), ("enable", "TSREG"), ("input", "IREG")]),
+]
+LIMITS_TITLE = "Pad limits"
 
 REGISTER_INPUTS = {
     "TRELLIS_FF": {"DI", "M", "CE", "LSR"},
@@ -120,11 +129,11 @@ class Netlist:
         stop(f"pad cell {name!r} reaches no top-level port and is not named <port>$tr_io")
 
 
-# Sinks of an input pad, walked forward through LUTs and carry cells to the first register,
-# I/O logic or clock buffer.
-def forward(netlist, pad):
+# Sinks of an input pad or another cell output, walked forward through LUTs and carry cells to
+# the first register, I/O logic or clock buffer.
+def forward(netlist, pad, port="O"):
     reached = {"register": set(), "io_logic": set(), "clock": set(), "pad": set(), "unknown": set()}
-    pending = list(netlist.bits(pad, "O"))
+    pending = list(netlist.bits(pad, port))
     seen = set()
     while pending:
         bit = pending.pop()
@@ -210,8 +219,9 @@ def input_paths(netlist, timing, pad, port, pins, failures):
     if reached["unknown"]:
         failures.append(f"{port}: input reaches cells of unknown kind {sorted(reached['unknown'])}")
     for cell, _ in sorted(reached["io_logic"]):
-        pins.append({"port": port, "kind": "input", "untimed": f"into {netlist.type_of(cell)} "
-                     f"({netlist.io_logic_mode(cell, 'input')})"})
+        mode = netlist.io_logic_mode(cell, "input")
+        pins.append({"port": port, "kind": "input", "untimed": f"into {netlist.type_of(cell)} ({mode})",
+                     "io_modes": mode.split()})
     if not any(reached.values()):
         pins.append({"port": port, "kind": "input", "untimed": "drives nothing"})
     if reached["clock"]:
@@ -241,7 +251,8 @@ def output_paths(netlist, timing, pad, port, pins, failures):
         if netlist.bits(pad, io_port):
             driver = netlist.driver.get(netlist.bits(pad, io_port)[0], (None, None))[0]
             mode = netlist.io_logic_mode(driver, kind) if driver else "?"
-            pins.append({"port": port, "kind": kind, "untimed": f"from {netlist.type_of(driver)} ({mode})"})
+            pins.append({"port": port, "kind": kind, "untimed": f"from {netlist.type_of(driver)} ({mode})",
+                         "io_modes": mode.split()})
             continue
         if not connections.get(data_port):
             continue
@@ -309,13 +320,125 @@ def summarize(pins, show_pins):
                           f"{', '.join(pin['clocks'])}")
 
 
+# ---------------------------------------------------------------- pad limits of the specification
+def read_pad_limits(spec):
+    try:
+        lines = Path(spec).read_text().splitlines()
+    except OSError as error:
+        stop(f"specification: {error}")
+    title = next((i for i in range(len(lines) - 1)
+                  if lines[i].strip() == LIMITS_TITLE and re.fullmatch(r"[-=~^]{4,}", lines[i + 1].strip())), None)
+    if title is None:
+        stop(f"no {LIMITS_TITLE} section in {spec}")
+    borders = []
+    for index in range(title + 2, len(lines)):
+        if re.fullmatch(r"=+( +=+)+", lines[index]):
+            borders.append(index)
+            if len(borders) == 3:
+                break
+        elif re.fullmatch(r"[-=~^]{4,}", lines[index].strip()) and not borders:
+            break
+    if len(borders) < 3:
+        stop(f"no pad limit table in the {LIMITS_TITLE} section of {spec}")
+    columns = [match.start() for match in re.finditer(r"=+", lines[borders[0]])]
+
+    def cells_of(line):
+        return [line[start:(columns[k + 1] if k + 1 < len(columns) else len(line))].strip()
+                for k, start in enumerate(columns)]
+
+    header = cells_of(lines[borders[0] + 1])
+    if header[:4] != ["Interface", "Direction", "Slowest ns", "Fastest ns"]:
+        stop(f"pad limit table header not understood: {header}")
+    limits = {}
+    for line in lines[borders[1] + 1:borders[2]]:
+        cells = cells_of(line)
+        if not line.strip() or not cells[0]:
+            continue
+        figures = []
+        for text in cells[2:4]:
+            if text == "-":
+                figures.append(None)
+            elif re.fullmatch(r"-?\d+\.\d+", text):
+                figures.append(float(text))
+            else:
+                stop(f"pad limit not understood: {text!r} ({cells[0]} {cells[1]})")
+        if cells[1] not in ("input", "output", "enable"):
+            stop(f"pad limit direction not understood: {cells[1]!r} ({cells[0]})")
+        if (cells[0], cells[1]) in limits:
+            stop(f"two pad limits for {cells[0]} {cells[1]}")
+        limits[(cells[0], cells[1])] = tuple(figures)
+    if not limits:
+        stop(f"empty pad limit table in {spec}")
+    return limits
+
+
+# Each timed pin against the limits of its interface and direction. A group of timed pins
+# without a row fails, and a row of two dashes judges nothing.
+def check_limits(pins, limits, failures):
+    print("\npad limits                             kind     pins  slowest ns     limit  fastest ns     limit  verdict")
+    groups = {}
+    for pin in pins:
+        if "untimed" not in pin:
+            groups.setdefault((pin["interface"], pin["kind"]), []).append(pin)
+    for (interface, kind), members in sorted(groups.items()):
+        slowest = max(pin["slowest"] for pin in members)
+        fastest = min(pin["fastest"] for pin in members)
+        if (interface, kind) not in limits:
+            failures.append(f"{interface} {kind}: no row in the pad limit table of the specification")
+            print(f"{interface:<38} {kind:<8} {len(members):>4} {slowest:>11.2f} {'-':>9} {fastest:>11.2f} {'-':>9}  FAIL")
+            continue
+        upper, lower = limits[(interface, kind)]
+        misses = []
+        for pin in sorted(members, key=lambda pin: natural(pin["port"])):
+            if upper is not None and pin["slowest"] > upper:
+                misses.append(f"{pin['port']} {kind}: {pin['slowest']:.2f} ns over the limit of {upper:.2f} ns")
+            if lower is not None and pin["fastest"] < lower:
+                misses.append(f"{pin['port']} {kind}: {pin['fastest']:.2f} ns under the limit of {lower:.2f} ns")
+        failures.extend(f"{interface} {miss}" for miss in misses)
+        verdict = "not judged" if upper is None and lower is None else "FAIL" if misses else "PASS"
+        upper_text = "-" if upper is None else f"{upper:.2f}"
+        lower_text = "-" if lower is None else f"{lower:.2f}"
+        print(f"{interface:<38} {kind:<8} {len(members):>4} {slowest:>11.2f} {upper_text:>9} {fastest:>11.2f} "
+              f"{lower_text:>9}  {verdict}")
+
+
+# ---------------------------------------------------------------- SDRAM pin registers
+def check_io_cells(netlist, pins, failures):
+    print("\nSDRAM pin registers                    kind     pins  in the I/O cell")
+    for name, cell in sorted(netlist.cells.items()):
+        if cell["type"] == "TRELLIS_FF" and "syn_useioff" in cell.get("attributes", {}):
+            failures.append(f"{name}: register marked for its I/O cell (syn_useioff) is placed in the fabric")
+    ports = sorted(set(netlist.ports.values()), key=natural)
+    for group, pattern, registers in IO_CELL_REGISTERS:
+        members = [port for port in ports if re.fullmatch(pattern, port)]
+        if not members:
+            failures.append(f"{group}: no top-level port matches {pattern}, so its I/O cell registers are not checked")
+        for kind, label in registers:
+            placed = 0
+            for port in members:
+                entries = [pin for pin in pins if pin["port"] == port and pin["kind"] == kind]
+                timed = [pin for pin in entries if "untimed" not in pin]
+                if timed:
+                    side = "from" if kind == "input" else "to"
+                    failures.append(f"{port} {kind}: register in the fabric, {timed[0]['fastest']:.2f} to "
+                                    f"{timed[0]['slowest']:.2f} ns of routing {side} the pad")
+                elif not any(label in pin.get("io_modes", []) for pin in entries):
+                    found = ", ".join(pin["untimed"] for pin in entries) or "no path"
+                    failures.append(f"{port} {kind}: no {label} in the I/O cell ({found})")
+                else:
+                    placed += 1
+            print(f"{group:<38} {kind:<8} {len(members):>4}  {placed} ({label})")
+
+
 def main():
     parser = argparse.ArgumentParser(description="Routed pad-to-register and register-to-pad delays per interface.")
     parser.add_argument("routed", help="routed netlist written by nextpnr --write")
     parser.add_argument("report", help="report written by nextpnr --report --detailed-timing-report")
     parser.add_argument("--pins", action="store_true", help="list every pin as well")
+    parser.add_argument("--spec", type=Path, default=SPEC, help="specification holding the pad limit table")
     args = parser.parse_args()
 
+    limits = read_pad_limits(args.spec)
     netlist = Netlist(load(args.routed, "routed netlist"))
     timing = arrivals(load(args.report, "report"))
     pads = sorted(name for name in netlist.cells if netlist.type_of(name) == "TRELLIS_IO")
@@ -341,11 +464,14 @@ def main():
     print("\nInputs run from the fabric side of the pad to the first register, outputs from the last")
     print("register to the pad, both from nextpnr's routed arrival times. Pad buffer delays are not")
     print("part of nextpnr's model.")
+    check_limits(pins, limits, failures)
+    check_io_cells(netlist, pins, failures)
     if failures:
         print()
         for message in failures:
             print(f"FAIL: {message}")
         sys.exit(1)
+    print("\nPASS: every pad figure within its limit and every SDRAM pin register in its I/O cell")
 
 
 if __name__ == "__main__":

@@ -50,6 +50,7 @@ STAGES = {
     "io-timing": [
         r"^interface +kind +pins",
         r"^\S.* \d+ +\d+\.\d+ +\d+\.\d+  ",
+        r"^PASS: every pad figure within its limit",
     ],
     "resources": [
         r"^Units, hierarchy kept +[\d,]+",

@@ -41,6 +41,7 @@ $(RESOURCE_DIR)/stat.json: $(RTL_ALL) mk/resources.mk
 	mv $@.tmp $@
 
 # ---------------------------------------------------------------- routed I/O delays of one seed
+# make pnr runs the same check on every seed
 io-timing:
 	set -o pipefail; $(PYTHON) flow/io_timing.py --pins $(PNR_DIR)/seed$(SEED)/routed.json \
-	  $(PNR_DIR)/seed$(SEED)/report.json | tee $(PNR_DIR)/seed$(SEED)/io_timing.txt
+	  $(PNR_DIR)/seed$(SEED)/report.json 2>&1 | tee $(PNR_DIR)/seed$(SEED)/io_timing.txt

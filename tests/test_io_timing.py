@@ -41,14 +41,29 @@ def routed(tmp_path_factory):
     return folder
 
 
-def io_timing(routed_json, report_json):
-    return subprocess.run([sys.executable, str(SCRIPT), "--pins", str(routed_json), str(report_json)],
+def io_timing(routed_json, report_json, *extra):
+    return subprocess.run([sys.executable, str(SCRIPT), "--pins", str(routed_json), str(report_json), *extra],
                           capture_output=True, text=True)
+
+
+def failures(result):
+    return [line[6:] for line in result.stdout.splitlines() if line.startswith("FAIL: ")]
+
+
+# The case keeps its SDRAM-like registers in the fabric, so it fails on exactly these.
+CASE_FAILURES = [
+    "SDRAM sd_dq input: 1.25 ns over the limit of 0.60 ns",
+    "sd_a output: register in the fabric",
+    "sd_dq output: register in the fabric",
+    "sd_dq enable: register in the fabric",
+    "sd_dq input: register in the fabric",
+]
 
 
 def row(output, interface, kind):
     pattern = rf"^{re.escape(interface)}\s+{kind}\s+(\d+)\s+(\S+)\s+(\S+)\s+(.*)$"
-    return [match.groups() for match in re.finditer(pattern, output, re.M)]
+    table = output.split("\nInputs run from")[0]
+    return [match.groups() for match in re.finditer(pattern, table, re.M)]
 
 
 def doctored(routed, tmp_path, change_report=None, change_routed=None):
@@ -66,8 +81,17 @@ def doctored(routed, tmp_path, change_report=None, change_routed=None):
 # ---------------------------------------------------------------- figures of the routed case
 def test_routed_case(routed):
     result = io_timing(routed / "routed.json", routed / "report.json")
-    assert result.returncode == 0, result.stdout + result.stderr
+    assert result.returncode != 0, result.stdout + result.stderr
     output = result.stdout
+    found = failures(result)
+    assert len(found) == len(CASE_FAILURES), found
+    for message, expected in zip(found, CASE_FAILURES):
+        assert message.startswith(expected.split(":")[0] + ":"), found
+        if "over the limit" in expected:
+            assert re.fullmatch(r"SDRAM sd_dq input: \d\.\d\d ns over the limit of 0\.60 ns", message), message
+        else:
+            assert expected in message, message
+    assert re.search(r"^TRIG +input +1 +\d\.\d\d +4\.50 +\d\.\d\d +0\.80  PASS$", output, re.M), output
 
     assert row(output, "ADC capture", "input") == [
         ("1", "-", "-", "not timed by nextpnr, into IOLOGIC (DELAYF IDDRXN IDDRX2): adc_d[8]")]
@@ -140,7 +164,7 @@ def renamed_pad(module, name):
 
 def test_instantiated_pad(routed, tmp_path):
     result = doctored(routed, tmp_path, change_routed=lambda module: renamed_pad(module, "trig_buffer.pad"))
-    assert result.returncode == 0, result.stdout + result.stderr
+    assert failures(result) == failures(io_timing(routed / "routed.json", routed / "report.json"))
     assert row(result.stdout, "TRIG", "input") == row(io_timing(routed / "routed.json", routed / "report.json").stdout,
                                                      "TRIG", "input")
 
@@ -152,3 +176,77 @@ def test_pad_without_port(routed, tmp_path):
     result = doctored(routed, tmp_path, change_routed=detach)
     assert result.returncode != 0
     assert "pad cell 'trig_buffer.pad' reaches no top-level port" in result.stdout + result.stderr
+
+
+# ---------------------------------------------------------------- pad limits
+def trig_delay(delay):
+    def change(report):
+        for net in report["detailed_net_timings"]:
+            for point in net["endpoints"]:
+                if point["cell"] == "trig_sample_TRELLIS_FF_Q":
+                    point["delay"] = [delay, delay]
+    return change
+
+
+def test_trig_over_limit(routed, tmp_path):
+    result = doctored(routed, tmp_path, change_report=trig_delay(4.61))
+    assert "TRIG trig input: 4.61 ns over the limit of 4.50 ns" in failures(result)
+    assert re.search(r"^TRIG +input +1 +4\.61 +4\.50 +4\.61 +0\.80  FAIL$", result.stdout, re.M), result.stdout
+
+
+def test_trig_under_limit(routed, tmp_path):
+    result = doctored(routed, tmp_path, change_report=trig_delay(0.79))
+    assert "TRIG trig input: 0.79 ns under the limit of 0.80 ns" in failures(result)
+
+
+def test_trig_at_limit(routed, tmp_path):
+    result = doctored(routed, tmp_path, change_report=trig_delay(4.5))
+    assert not [message for message in failures(result) if message.startswith("TRIG")], failures(result)
+
+
+def spec_with(tmp_path, old, new):
+    text = (ROOT / "doc" / "specification.rst").read_text()
+    assert old in text
+    (tmp_path / "spec.rst").write_text(text.replace(old, new))
+    return ["--spec", str(tmp_path / "spec.rst")]
+
+
+TRIG_ROW = "TRIG                        input      4.50        0.80        pad to fabric flop items 3.0 and 1.0 (A)\n"
+
+
+def test_group_without_limit_row(routed, tmp_path):
+    result = io_timing(routed / "routed.json", routed / "report.json", *spec_with(tmp_path, TRIG_ROW, ""))
+    assert "TRIG input: no row in the pad limit table of the specification" in failures(result)
+
+
+def test_unparsed_limit(routed, tmp_path):
+    extra = spec_with(tmp_path, TRIG_ROW, TRIG_ROW.replace("4.50", "4.5O"))
+    result = io_timing(routed / "routed.json", routed / "report.json", *extra)
+    assert result.returncode != 0
+    assert "pad limit not understood: '4.5O'" in result.stderr
+
+
+def test_missing_limit_table(routed, tmp_path):
+    result = io_timing(routed / "routed.json", routed / "report.json",
+                       *spec_with(tmp_path, "Pad limits\n----------\n", "Pad figures\n-----------\n"))
+    assert result.returncode != 0
+    assert "no Pad limits section" in result.stderr
+
+
+def test_marked_register_in_fabric(routed, tmp_path):
+    def mark(module):
+        module["cells"]["trig_sample_TRELLIS_FF_Q"]["attributes"]["syn_useioff"] = "00000000000000000000000000000001"
+    result = doctored(routed, tmp_path, change_routed=mark)
+    assert ("trig_sample_TRELLIS_FF_Q: register marked for its I/O cell (syn_useioff) is placed in the fabric"
+            in failures(result))
+
+
+def test_no_sdram_pins(routed, tmp_path):
+    def rename(module):
+        for name in ("sd_a", "sd_dq"):
+            module["ports"]["x" + name] = module["ports"].pop(name)
+    result = doctored(routed, tmp_path, change_routed=rename)
+    assert result.returncode != 0
+    assert any(message.startswith("SDRAM commands and address: no top-level port matches")
+               for message in failures(result)), failures(result)
+    assert any(message.startswith("SDRAM DQ: no top-level port matches") for message in failures(result))

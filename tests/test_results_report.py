@@ -29,7 +29,8 @@ LOGS = {
     "seeds": "| clk_dp | 80.00 | 85.81 |\nPASS: seeds [1, 2, 4] meet every check\n",
     "bitstream": "ecppack --compress build/pnr/seed1/bf_top.config build/pnr/seed1/bf_top.bit\n",
     "io-timing": "interface                              kind     pins  fastest ns  slowest ns  clocks\n"
-                 "Host quad-SPI                          input       5        1.20        2.40  host_sck\n",
+                 "Host quad-SPI                          input       5        1.20        2.40  host_sck\n"
+                 "PASS: every pad figure within its limit and every SDRAM pin register in its I/O cell\n",
     "resources": "Units, hierarchy kept        45,538 26,100\nWhole design, flattened      45,462 25,860\n",
     "test-top-icarus": "icarus short: 19569 passed, 0 failed, exit 0, 0 assertion errors, 700 s\n"
                        "icarus short control: module 0: control outputs checked from 12.5 ns after RESET_N at "

@@ -65,11 +65,19 @@ def routed(tmp_path_factory):
     return folder
 
 
+def run_io_timing(folder):
+    return subprocess.run([sys.executable, str(SCRIPT), "--pins", str(folder / "routed.json"),
+                           str(folder / "report.json")], capture_output=True, text=True)
+
+
 def io_timing(folder):
-    result = subprocess.run([sys.executable, str(SCRIPT), "--pins", str(folder / "routed.json"),
-                             str(folder / "report.json")], capture_output=True, text=True)
+    result = run_io_timing(folder)
     assert result.returncode == 0, result.stdout + result.stderr
     return result.stdout
+
+
+def failures(result):
+    return [line[6:] for line in result.stdout.splitlines() if line.startswith("FAIL: ")]
 
 
 # Every pin line of io_timing.py that differs from EXPECTED
@@ -140,10 +148,44 @@ def test_register_in_fabric_fails(routed, tmp_path):
             break
     (tmp_path / "routed.json").write_text(json.dumps(design))
     shutil.copy(routed / "report.json", tmp_path / "report.json")
-    misses = misplaced(io_timing(tmp_path))
+    result = run_io_timing(tmp_path)
+    misses = misplaced(result.stdout)
     assert len(misses) == 2, misses
     assert misses[0].startswith("sd_a[3] output: not timed, from SIOLOGIC (IREG_OREG)")
     assert " enable: not timed, from SIOLOGIC (IREG_OREG)" in misses[1]
+    found = failures(result)
+    assert len(found) == 2, found
+    assert found[0] == "sd_a[3] output: no OREG in the I/O cell (from SIOLOGIC (IREG_OREG))"
+    assert re.fullmatch(r"sd_dq\[\d+\] enable: no TSREG in the I/O cell \(from SIOLOGIC \(IREG_OREG\)\)", found[1])
+
+
+# A capture register without its syn_useioff mark is placed in the fabric, and the routed
+# design must then fail on the register and on the read data limit.
+def test_capture_register_left_in_fabric(routed, tmp_path):
+    design = json.loads((routed / "sdram_route.json").read_text())
+    cells = module_of(routed / "sdram_route.json")["cells"]
+    captures = sorted(name for name, cell in cells.items()
+                      if cell["type"] == "TRELLIS_FF" and name.startswith("mem.ctrl.capture_TRELLIS_FF_Q")
+                      and "syn_useioff" in cell.get("attributes", {}))
+    assert len(captures) == len(DQ_PINS), captures
+    module = design["modules"].get("sdram_route") or next(iter(design["modules"].values()))
+    del module["cells"][captures[0]]["attributes"]["syn_useioff"]
+    (tmp_path / "planted.json").write_text(json.dumps(design))
+
+    result = subprocess.run(["nextpnr-ecp5", "--85k", "--package", "CABGA554", "--speed", "8", "--seed", "1",
+                             "--json", str(tmp_path / "planted.json"), "--lpf", str(routed / "sdram_route.lpf"),
+                             "--report", str(tmp_path / "report.json"), "--detailed-timing-report",
+                             "--write", str(tmp_path / "routed.json"), "--log", str(tmp_path / "nextpnr.log")],
+                            capture_output=True, text=True)
+    assert result.returncode == 0, (tmp_path / "nextpnr.log").read_text()[-3000:]
+    result = run_io_timing(tmp_path)
+    assert result.returncode != 0, result.stdout
+    found = failures(result)
+    assert len(found) == 2, found
+    assert re.fullmatch(r"SDRAM (sd_dq\[\d+\]) input: \d+\.\d\d ns over the limit of 0\.60 ns", found[0]), found
+    pin = found[0].split()[1]
+    assert re.fullmatch(re.escape(pin) + r" input: register in the fabric, [\d.]+ to [\d.]+ ns of routing from the pad",
+                        found[1]), found
 
 
 # The DQ pads keep the pull-down that the pads without a pull mode in the LPF get by default.
