@@ -1491,17 +1491,37 @@ PLL locks      dp            lock loss                           asynchronous se
                                                                  2-flop synchronizer
 PLL locks      dp, mem,      lock and RESET_N into the domain    reset_sync                         none
                link          resets
-PLL locks      refclk_sys    PLL_SYS lock into the lock-loss     asynchronous set of the hold,      none
-                             timer                               2-flop synchronizer
+PLL locks      refclk_sys    PLL_SYS lock into the lock-loss     2-flop synchronizer                50 ns
+                             timer
+PLL locks      refclk_sys    lock drop into the hold, RESET_N    asynchronous set of the hold,      none
+                             into the loss count                 asynchronous clear of the count
 PLL locks      refclk_link   PLL_LINK lock into the start        asynchronous clear, the first      none
-                             sequence                            step keeps the cleared values
-trig pin       dp            TRIG                                two fabric flops, TRIG budget      none
+                             sequence, RESET_N into the stall    step keeps the cleared values
+                             count
+PLL locks      refclk_link   RESET_N into the rst_link           synchronous reset of the 2-flop    50 ns
+                             synchronizer                        synchronizer
+trig pin       dp            TRIG                                two fabric flops, TRIG budget      pad
+host_io pins   sck           opcode, address, write data and     sampled on SCK rising, launched    8 ns
+                             stream words                        by the host on SCK falling
 ============== ============= =================================== ================================== ========
 
 The From and To columns hold the domains of `Clocks`_ or an unclocked source (trig pin,
-host_cs_n pin, PLL locks). RESET_N enters the same reset_sync cells as the PLL locks and is listed
-with them. The release flow reads this table, so its five columns and the domain names are kept
-as they are. A pair of domains with several rows is checked against the smallest of their bounds.
+host_cs_n pin, host_io pins, PLL locks). RESET_N enters the same reset_sync cells as the PLL locks
+and is listed with them. The release flow reads this table, so its five columns and the domain
+names are kept as they are. A pair of domains with several rows is checked against the smallest
+of their numeric bounds.
+
+nextpnr gives every unclocked start point one <async> domain, so the release flow traces each
+end point of an unclocked path back through the routed netlist to its pins and PLL lock outputs
+and charges the path to each of them. A bound of none is accepted from an unclocked source only
+at an asynchronous set or clear (a flip-flop LSR in asynchronous mode, as in every reset_sync).
+Any other end point of such a pair, a synchronous reset included, fails unless a row of the pair
+gives a numeric bound. A bound of pad marks a pin whose paths are judged against the limits of
+its interface in `Pad limits`_. An unclocked source without a row, such as an SDRAM DQ pin whose
+capture register is placed in the fabric, fails the check. nextpnr 0.11.1 has no timing arc from
+the LOCK output of a PLL, so no path from a lock gets a routed figure, and the check fails on
+each lock output without a net timing of its own. The PLL locks rows are therefore checked only
+on the paths from RESET_N.
 
 The bounds follow from the synchronizers as listed below. Several rows carry a bound tighter
 than their rule, and none is looser.
@@ -1519,8 +1539,11 @@ held data read long after a change     half the time from the change to the read
 control sequence                       one period of the clock that steps the sequence
 access gate                            the CS_N lead of 10 ns less 2 ns (A) for the difference between
                                        the CS_N and SCK input paths
-reset_sync or clear from a pin or a    none, because the release passes through flops of the
-lock                                   destination clock
+host data pin sampled on SCK           half an SCK period (10 ns) less 2 ns (A) for the difference
+                                       between the data and SCK input paths
+asynchronous set or clear from a pin   none, because the release passes through flops of the
+or a lock, reset_sync included         destination clock
+pin of an interface budget             pad, the limits of its interface in `Pad limits`_
 dual-clock EBR                         none, because the handshake keeps the two ports apart in time
 ====================================== ==================================================================
 
@@ -2418,6 +2441,9 @@ The items below are not yet settled.
   imposes. The aperture cases are generated with the fetches in series (serial_fetch). The
   older cases keep the default, and their outcomes hold because a fetch in the RTL takes about
   945 samples against the 1,400 of the bound.
+* nextpnr reports no delay for the paths from the PLL lock outputs, so the summary of every
+  routed seed fails on them, and the PLL locks crossings are bounded only on the paths from
+  RESET_N.
 * nextpnr reports no delay for the ADC capture, link and SD_CLK paths, and none for the clock
   insertion at the I/O registers, and there is no hardware evidence that one CLKDIVF per side
   clocks both banks (the routed runs accept it).

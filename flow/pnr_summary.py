@@ -10,7 +10,7 @@ import sys
 import zlib
 from pathlib import Path
 
-from io_timing import Netlist, sources
+from io_timing import Netlist, forward, sources
 from regions import REGIONS
 
 SPEC = Path(__file__).resolve().parent.parent / "doc" / "specification.rst"
@@ -30,9 +30,10 @@ UNIT_COLOURS = {
 
 ASYNC = "<async>"
 
-# Domain names of the crossing table and the routed clock nets that carry them. nextpnr puts
-# every unclocked start point (pins, PLL lock outputs) into one <async> domain, so the pin and
-# lock rows of the table all match it.
+# Domain names of the crossing table and the routed clock nets or start points that carry them.
+# nextpnr puts every unclocked start point (pins, PLL lock outputs) into one <async> domain, so
+# each unclocked end point is traced back through the netlist to its pins ("pin <port>") and
+# other cell outputs ("<type>.<port>"), and the crossing is charged to each of them.
 CLOCK_NETS = {
     "adc_l": ["adc.left.clk_adc"],
     "adc_r": ["adc.right.clk_adc"],
@@ -45,11 +46,15 @@ CLOCK_NETS = {
     "sck": ["host_sck$TRELLIS_IO_IN"],
     "refclk_sys": ["refclk_sys$TRELLIS_IO_IN"],
     "refclk_link": ["refclk_link$TRELLIS_IO_IN"],
-    "host_cs_n pin": ["host_cs_n$TRELLIS_IO_IN", ASYNC],
+    "host_cs_n pin": ["host_cs_n$TRELLIS_IO_IN", "pin host_cs_n"],
     "host_cs_n": ["host_cs_n$TRELLIS_IO_IN"],
-    "trig pin": [ASYNC],
-    "PLL locks": [ASYNC],
+    "host_io pins": ["pin host_io"],
+    "trig pin": ["pin trig"],
+    "PLL locks": ["EHXPLLL.LOCK", "pin reset_n"],
 }
+
+# The only end point of an unclocked start that a bound of none accepts
+ASYNC_SET_CLEAR = ("TRELLIS_FF", "LSR", "SRMODE", "ASYNC")
 
 # An unclocked end point on one of these ports stops or resets the clock on the output named
 # here, so the crossing is charged to that clock.
@@ -137,10 +142,12 @@ def read_crossing_table(spec):
         match = re.fullmatch(r"(\d+(?:\.\d+)?) ns", bound_text)
         if match:
             bound = float(match.group(1))
-        elif bound_text in ("none", "open"):
+        elif bound_text in ("none", "open", "pad"):
             bound = bound_text
         else:
             stop(f"crossing table bound not understood: {bound_text!r} ({cells[0]} to {cells[1]})")
+        if bound == "pad" and not all(net.startswith("pin ") for name in froms for net in CLOCK_NETS[name]):
+            stop(f"crossing table bound pad is given for a source that is not a pin ({cells[0]} to {cells[1]})")
         table.append({"from": froms, "to": tos, "signals": cells[2], "bound": bound,
                       "launch": {domain_of(net) for name in froms for net in CLOCK_NETS[name]},
                       "capture": {domain_of(net) for name in tos for net in CLOCK_NETS[name]}})
@@ -292,6 +299,38 @@ def capture_key(event, cell, port, module):
     return f"<async {cell_type}.{port}>"
 
 
+def end_kind(module, cell, port):
+    cell_type, pin, parameter, value = ASYNC_SET_CLEAR
+    found = module["cells"].get(cell, {})
+    if found.get("type") == cell_type and port == pin and found.get("parameters", {}).get(parameter, "").strip() == value:
+        return "set/clear"
+    return "data"
+
+
+def pin_key(port):
+    return "pin " + re.sub(r"\[\d+\]$", "", port)
+
+
+def start_key(netlist, cell, port):
+    if netlist.type_of(cell) == "TRELLIS_IO":
+        return pin_key(netlist.pad_port(cell))
+    return f"{netlist.type_of(cell)}.{port}"
+
+
+# Launch keys of one end point, each marked True when unclocked: clock nets, and the pins and
+# other cell outputs behind an unclocked start
+def launch_keys(netlist, cell, port):
+    keys = {}
+    for kind, name in sources(netlist, cell, port):
+        if kind == "clock":
+            keys[name.removeprefix("$glbnet$")] = False
+        elif kind == "pad":
+            keys[pin_key(name)] = True
+        else:
+            keys[name] = True
+    return keys
+
+
 def collect_crossings(section, report, module, checks):
     logged = {}
     headers = set()
@@ -308,11 +347,20 @@ def collect_crossings(section, report, module, checks):
     if headers != set(logged):
         checks.fail(f"cross-domain section incomplete: {len(headers)} path reports, {len(logged)} Max delay lines")
 
+    netlist = Netlist({"modules": {"top": module}})
     crossings = {}
     pads = {}
 
-    def entry(launch, capture):
-        return crossings.setdefault((launch, capture), {"reported": None, "arrival": None, "path": ""})
+    def entry(launch, capture, unclocked):
+        item = crossings.setdefault((launch, capture), {"reported": None, "arrival": None, "path": "",
+                                                        "unclocked": False, "points": {}})
+        item["unclocked"] |= unclocked
+        return item
+
+    def point(item, cell, port, arrival):
+        kind = end_kind(module, cell, port)
+        old = item["points"].get((cell, port), (kind, 0.0))
+        item["points"][(cell, port)] = (kind, max(arrival, old[1]))
 
     reported = set()
     for path in report.get("critical_paths", []):
@@ -322,56 +370,71 @@ def collect_crossings(section, report, module, checks):
             continue
         if launch == capture and launch != ASYNC:
             continue
-        launch = domain_of(launch)
         reported.add((path["from"], path["to"]))
         delay = sum(step["delay"] for step in path["path"])
         if (path["from"], path["to"]) in logged and abs(logged[(path["from"], path["to"])] - delay) > 0.006:
             checks.fail(f"delay of {path['from']} -> {path['to']} differs between the log and report.json")
         start, end = path["path"][0]["from"], path["path"][-1]["to"]
+        unclocked = launch == ASYNC
+        if unclocked:
+            if start["cell"] not in netlist.cells:
+                checks.fail(f"start point {start['cell']} of an unclocked path is not in routed.json")
+                continue
+            launch = start_key(netlist, start["cell"], start["port"])
+        launch = domain_of(launch)
         capture = capture_key(path["to"], end["cell"], end["port"], module)
         where = f"{start['cell']}.{start['port']} -> {end['cell']}.{end['port']}"
         if capture == "pad":
             pads[(launch, end["cell"])] = max(delay, pads.get((launch, end["cell"]), 0.0))
             continue
-        item = entry(launch, capture)
+        item = entry(launch, capture, unclocked)
         item["reported"] = max(delay, item["reported"] or 0.0)
         item["path"] = where
+        if unclocked:
+            point(item, end["cell"], end["port"], delay)
     if reported != set(logged):
         checks.fail("cross-domain pairs differ between the log and report.json")
 
     # report.json labels every end point of a net with the launch clock of its first entry. An end
     # point with several entries is reached from several launch clocks, so its largest arrival is
     # charged to every clock whose registers or pins feed it, found by walking the netlist back.
+    # An unclocked entry is walked back as well, to name its pins and lock outputs.
     entries = {}
     for net in report.get("detailed_net_timings", []):
         for endpoint in net["endpoints"]:
             entries.setdefault((endpoint["cell"], endpoint["port"]), []).append((net["event"], endpoint))
-    netlist = None
     shared = 0
     for (cell, port), found in entries.items():
         capture = capture_key(found[0][1]["event"], cell, port, module)
         if capture is None:
             checks.fail(f"net timing clock not understood: {found[0][1]['event']}")
             continue
-        if len(found) == 1:
-            launches = {clock_key(found[0][0])}
+        events = {event for event, _ in found}
+        if len(found) == 1 and ASYNC not in events:
+            launches = {clock_key(found[0][0]): False}
         else:
-            shared += 1
-            netlist = netlist or Netlist({"modules": {"top": module}})
-            launches = {ASYNC if kind != "clock" else name.removeprefix("$glbnet$")
-                        for kind, name in sources(netlist, cell, port)}
+            shared += len(found) > 1
+            if cell not in netlist.cells:
+                checks.fail(f"end point {cell}.{port} of the net timings is not in routed.json")
+                continue
+            launches = launch_keys(netlist, cell, port)
+            if ASYNC in events and not any(launches.values()):
+                checks.fail(f"unclocked end point {cell}.{port} reaches no pin or lock output in routed.json")
         if None in launches:
             checks.fail(f"net timing clock not understood: {found[0][0]}")
             continue
         arrival = max(float(endpoint["delay"][1]) for _, endpoint in found)
-        for launch in {domain_of(key) for key in launches}:
+        for key, unclocked in launches.items():
+            launch = domain_of(key)
             if launch == capture and launch != ASYNC:
                 continue
             if capture == "pad":
                 pads[(launch, cell)] = max(arrival, pads.get((launch, cell), 0.0))
                 continue
-            item = entry(launch, capture)
+            item = entry(launch, capture, unclocked)
             item["arrival"] = max(arrival, item["arrival"] or 0.0)
+            if unclocked:
+                point(item, cell, port, arrival)
     print(f"\n{shared} of {len(entries)} timed end points are fed from several launch clocks and are "
           "charged to each of them")
     return crossings, pads
@@ -385,6 +448,8 @@ def check_crossings(crossings, pads, table, checks):
         figures = [value for value in (item["reported"], item["arrival"]) if value is not None]
         worst = max(figures)
         name = f"{launch} -> {capture}"
+        data = sorted((arrival, cell, port) for (cell, port), (kind, arrival) in item["points"].items()
+                      if kind == "data")
         if not rows:
             bound_text, verdict = "-", "FAIL"
             checks.fail(f"crossing {name} ({item['path'] or 'from the net timings'}) has no row in the crossing table")
@@ -397,6 +462,16 @@ def check_crossings(crossings, pads, table, checks):
             verdict = "PASS" if worst <= bound else "FAIL"
             if verdict == "FAIL":
                 checks.fail(f"crossing {name} takes {worst:.2f} ns against its bound of {bound:.2f} ns")
+        elif any(row["bound"] == "pad" for row in rows):
+            bound_text, verdict = "pad", "PASS"
+        elif item["unclocked"] and data:
+            bound_text, verdict = "none", "FAIL"
+            arrival, cell, port = data[-1]
+            checks.fail(f"crossing {name} has no numeric bound, but {len(data)} of its end points are neither "
+                        f"an asynchronous set nor clear, the latest {cell}.{port} at {arrival:.2f} ns")
+        elif item["unclocked"] and not item["points"]:
+            bound_text, verdict = "none", "FAIL"
+            checks.fail(f"crossing {name} has no numeric bound and no end point that could be classified")
         else:
             bound_text, verdict = "none", "PASS"
         reported = f"{item['reported']:.2f}" if item["reported"] is not None else "-"
@@ -404,12 +479,24 @@ def check_crossings(crossings, pads, table, checks):
         print(f"{name:<34} {reported:>11} {arrival:>12} {bound_text:>11}   {verdict}")
 
     for row in table:
-        if not isinstance(row["bound"], float):
+        if not isinstance(row["bound"], float) and row["bound"] != "pad":
             continue
         for launch in sorted(row["launch"]):
             for capture in sorted(row["capture"]):
                 if (launch, capture) not in crossings:
                     checks.fail(f"bounded crossing {launch} -> {capture} ({row['signals']}) is not in the routed report")
+
+    print(f"\n{'unclocked end points':<34}{'set/clear':>11} {'latest ns':>10}{'data':>11} {'latest ns':>10}")
+    for (launch, capture), item in sorted(crossings.items()):
+        if not item["unclocked"]:
+            continue
+        groups = {}
+        for kind, arrival in item["points"].values():
+            groups.setdefault(kind, []).append(arrival)
+        columns = "".join(f"{len(groups.get(kind, [])):>11} "
+                          + (f"{max(groups[kind]):>10.2f}" if kind in groups else f"{'-':>10}")
+                          for kind in ("set/clear", "data"))
+        print(f"{launch + ' -> ' + capture:<34}{columns}")
 
     print("\noutput pad paths                      fastest ns  slowest ns   (judged by io_timing.py)")
     groups = {}
@@ -418,6 +505,32 @@ def check_crossings(crossings, pads, table, checks):
         groups.setdefault((launch, port), []).append(delay)
     for (launch, port), delays in sorted(groups.items()):
         print(f"{launch + ' -> ' + port:<34} {min(delays):>11.2f} {max(delays):>11.2f}")
+
+
+# nextpnr 0.11.1 has no timing arc from the LOCK output of a PLL, so none of its paths gets a
+# figure. A lock net without its own net timing therefore fails, because the crossings from it
+# are not judged. An input also reached from RESET_N carries that pin's figure, not the lock's.
+def check_untimed_starts(report, module, checks):
+    netlist = Netlist({"modules": {"top": module}})
+    nets = report.get("detailed_net_timings", [])
+    print("\nunclocked start points     inputs reached   net timing")
+    for name, cell in sorted(netlist.cells.items()):
+        if cell["type"] != "EHXPLLL" or not netlist.bits(name, "LOCK"):
+            continue
+        reached = forward(netlist, name, "LOCK")
+        inputs = sorted(reached["register"] | reached["io_logic"] | reached["clock"] | reached["unknown"])
+        timed = [net for net in nets if net.get("driver") == name and net.get("port") == "LOCK"]
+        print(f"{name + '.LOCK':<26} {len(inputs):>14}   {'yes' if timed else 'none'}")
+        if not timed and inputs:
+            cell_name, port = inputs[0]
+            checks.fail(f"{name}.LOCK has no net timing in report.json, so its paths to {len(inputs)} inputs "
+                        f"(first {cell_name}.{port}) are not judged")
+        elif timed:
+            points = {(point["cell"], point["port"]) for net in timed for point in net["endpoints"]}
+            missing = [point for point in inputs if point not in points]
+            if missing:
+                checks.fail(f"{name}.LOCK reaches {len(missing)} inputs without a routed figure "
+                            f"(first {missing[0][0]}.{missing[0][1]})")
 
 
 # ---------------------------------------------------------------- utilisation
@@ -538,6 +651,7 @@ def main():
         check_errors(lines, checks)
         crossings, pads = collect_crossings(section, report, module, checks)
         check_crossings(crossings, pads, table, checks)
+        check_untimed_starts(report, module, checks)
         check_utilisation(lines, report, checks)
         if args.picture:
             placement_picture(module, args.picture, checks)

@@ -350,6 +350,124 @@ def test_shared_end_point(tmp_path):
     failed(result, "crossing sck -> mem (from the net timings) has no row")
 
 
+# ---------------------------------------------------------------- unclocked start points
+UNCLOCKED_SPEC = SPEC.replace("mem            dp        coefficient words   dual-clock EBR   none\n",
+                              "mem            dp        coefficient words   dual-clock EBR   none\n"
+                              "PLL locks      mem       lock, RESET_N       reset_sync       none\n")
+
+
+def unclocked_run(folder, end_port="LSR", srmode="ASYNC", source="pin", spec=UNCLOCKED_SPEC, arrival=3.71,
+                  lock_timed=True):
+    """reset_n, or the lock of a PLL, into one mem flop through a LUT"""
+    log = log_with("Info: Critical path report for cross-domain path 'posedge $glbnet$clk_mem' -> 'posedge $glbnet$clk_dp':",
+                   "Info: Critical path report for cross-domain path '<async>' -> 'posedge $glbnet$clk_mem':\n"
+                   "Info:       type curr  total name\n"
+                   f"Info:     source  0.00  0.00 Source {source}.O\n\n"
+                   "Info: Critical path report for cross-domain path 'posedge $glbnet$clk_mem' -> 'posedge $glbnet$clk_dp':")
+    log = log.replace("Info: Max delay posedge $glbnet$clk_dp  ->",
+                      f"Info: Max delay <async>                -> posedge $glbnet$clk_mem: {arrival:.2f} ns\n"
+                      "Info: Max delay posedge $glbnet$clk_dp  ->")
+    start = {"pin": ("reset_n$tr_io", "O"), "lock": ("clocks.pll_sys", "LOCK"), "sd_dq": ("sd_dq[3]$tr_io", "O")}[source]
+    report = copy.deepcopy(REPORT)
+    report["critical_paths"].append(
+        {"from": "<async>", "to": f"posedge {MEM}",
+         "path": [segment("source", 0.0, *start),
+                  segment("routing", arrival, *start, "clocks.mem_reset.chain_TRELLIS_FF_Q", end_port),
+                  segment("setup", 0.0, "clocks.mem_reset.chain_TRELLIS_FF_Q", end_port)]})
+    driver = ("clocks.pll_sys", "LOCK") if source == "lock" else start
+    report["detailed_net_timings"].append(
+        {"net": "rst_in", "driver": driver[0], "port": driver[1], "event": "<async>", "sources": [],
+         "endpoints": [{"cell": "clocks.mem_reset.chain_TRELLIS_FF_Q", "port": end_port, "event": f"posedge {MEM}",
+                        "delay": [arrival - 0.3, arrival]}]})
+    routed = copy.deepcopy(ROUTED)
+    module = routed["modules"]["top"]
+    module["ports"] = {"reset_n": {"direction": "input", "bits": [30]}, "sd_dq": {"direction": "inout", "bits": [33, 34, 35, 36]}}
+    module["netnames"].update({MEM: {"bits": [15]}})
+    parameters = {"SRMODE": srmode} if srmode else {}
+    module["cells"].update({
+        "reset_n$tr_io": {"type": "TRELLIS_IO", "port_directions": {"B": "inout", "O": "output"},
+                          "connections": {"B": [30], "O": [38] if source == "sd_dq" else [31]},
+                          "parameters": {"DIR": "INPUT"}},
+        "sd_dq[3]$tr_io": {"type": "TRELLIS_IO", "port_directions": {"B": "inout", "O": "output"},
+                           "connections": {"B": [36], "O": [31] if source == "sd_dq" else [37]},
+                           "parameters": {"DIR": "BIDIR"}},
+        "clocks.pll_sys": {"type": "EHXPLLL", "port_directions": {"CLKI": "input", "LOCK": "output"},
+                           "connections": {"CLKI": [40], "LOCK": [32]}},
+        "clocks.rst_in_LUT4_Z": {"type": "TRELLIS_COMB", "parameters": {"MODE": "LOGIC"},
+                                 "port_directions": {"A": "input", "F": "output"},
+                                 "connections": {"A": [32] if source == "lock" else [31], "F": [14]}},
+        "clocks.mem_reset.chain_TRELLIS_FF_Q": {
+            "type": "TRELLIS_FF", "parameters": parameters,
+            "port_directions": {"CLK": "input", "LSR": "input", "M": "input", "Q": "output"},
+            "connections": {"CLK": [15], end_port: [14], "Q": [16]}},
+    })
+    if not lock_timed:
+        report["detailed_net_timings"].pop()
+        report["critical_paths"].pop()
+        log = log.replace("Info: Critical path report for cross-domain path '<async>' -> 'posedge $glbnet$clk_mem':\n"
+                          "Info:       type curr  total name\n"
+                          f"Info:     source  0.00  0.00 Source {source}.O\n\n", "")
+        log = log.replace(f"Info: Max delay <async>                -> posedge $glbnet$clk_mem: {arrival:.2f} ns\n", "")
+    run = write_run(folder, log=log, spec=spec)
+    (run / "report.json").write_text(json.dumps(report))
+    (run / "routed.json").write_text(json.dumps(routed))
+    return run
+
+
+def test_unclocked_clear_passes_on_none(tmp_path):
+    result = summary(unclocked_run(tmp_path))
+    assert result.returncode == 0, result.stdout + result.stderr
+    assert "PLL locks -> mem                          3.71         3.71        none   PASS" in result.stdout
+    assert "PLL locks -> mem                            1       3.71          0          -" in result.stdout
+
+
+def test_unclocked_lock_named(tmp_path):
+    result = summary(unclocked_run(tmp_path, source="lock"))
+    assert result.returncode == 0, result.stdout + result.stderr
+    assert "PLL locks -> mem                          3.71         3.71        none   PASS" in result.stdout
+
+
+def test_untimed_lock_fails(tmp_path):
+    failed(summary(unclocked_run(tmp_path, source="lock", lock_timed=False)),
+           "clocks.pll_sys.LOCK has no net timing in report.json, so its paths to 1 inputs "
+           "(first clocks.mem_reset.chain_TRELLIS_FF_Q.LSR) are not judged")
+
+
+def test_unclocked_data_end_point_fails_on_none(tmp_path):
+    result = summary(unclocked_run(tmp_path, end_port="M", srmode=None))
+    failed(result, "crossing PLL locks -> mem has no numeric bound, but 1 of its end points are neither an "
+                   "asynchronous set nor clear, the latest clocks.mem_reset.chain_TRELLIS_FF_Q.M at 3.71 ns")
+
+
+def test_unclocked_synchronous_reset_fails_on_none(tmp_path):
+    failed(summary(unclocked_run(tmp_path, srmode="LSR_OVER_CE")), "neither an asynchronous set nor clear")
+
+
+def test_unclocked_data_end_point_with_numeric_row(tmp_path):
+    spec = UNCLOCKED_SPEC.replace("lock, RESET_N       reset_sync       none", "lock, RESET_N       2-flop sync      3.50 ns")
+    failed(summary(unclocked_run(tmp_path, end_port="M", srmode=None, spec=spec)),
+           "crossing PLL locks -> mem takes 3.71 ns against its bound of 3.50 ns")
+    result = summary(unclocked_run(tmp_path / "wider", end_port="M", srmode=None, arrival=3.2, spec=spec))
+    assert result.returncode == 0, result.stdout + result.stderr
+
+
+def test_unlisted_pin_fails(tmp_path):
+    failed(summary(unclocked_run(tmp_path, source="sd_dq")), "crossing pin sd_dq -> mem")
+
+
+def test_unclocked_end_point_not_in_netlist(tmp_path):
+    run = unclocked_run(tmp_path)
+    routed = json.loads((run / "routed.json").read_text())
+    del routed["modules"]["top"]["cells"]["clocks.mem_reset.chain_TRELLIS_FF_Q"]
+    (run / "routed.json").write_text(json.dumps(routed))
+    failed(summary(run), "end point clocks.mem_reset.chain_TRELLIS_FF_Q.LSR of the net timings is not in routed.json")
+
+
+def test_pad_bound_only_for_pins(tmp_path):
+    spec = UNCLOCKED_SPEC.replace("lock, RESET_N       reset_sync       none", "lock, RESET_N       reset_sync       pad")
+    failed(summary(unclocked_run(tmp_path, spec=spec)), "bound pad is given for a source that is not a pin")
+
+
 def test_missing_histogram(tmp_path):
     log = log_with("Info: Slack histogram:\n", "")
     failed(summary(write_run(tmp_path, log=log)), "final timing section incomplete")
@@ -388,7 +506,9 @@ def test_specification_table_parses():
     assert len(table) >= 10
     assert any(row["from"] == ["dp"] and row["to"] == ["link"] and row["bound"] == 6.0 for row in table)
     assert any(row["launch"] == {"refclk_sys"} and row["capture"] == {"mem"} and row["bound"] == 10.0 for row in table)
-    assert all(isinstance(row["bound"], float) or row["bound"] in ("none", "open") for row in table)
+    assert all(isinstance(row["bound"], float) or row["bound"] in ("none", "open", "pad") for row in table)
+    assert any(row["launch"] == {"trig pin"} and row["capture"] == {"dp"} and row["bound"] == "pad" for row in table)
+    assert any(row["launch"] == {"host_io pins"} and row["capture"] == {"sck"} and row["bound"] == 8.0 for row in table)
 
 
 @pytest.mark.parametrize("event, key", [("posedge $glbnet$clk_dp", "clk_dp"), ("<async>", "<async>"),
