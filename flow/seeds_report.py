@@ -2,11 +2,12 @@
 # ============================================================================
 # seeds_report.py : table of the routed seeds and release verdict
 # ============================================================================
-"""Reads summary.txt, regions.txt, regions_code and seconds of every seed
-folder written by make pnr and prints one table per figure. The release rule
-is that every clock, hold and crossing meets and the region check passes on
-the committed seed and on at least one of the others; any seed without a
-complete summary or region check counts as failed."""
+"""Reads summary.txt, regions.txt, regions_code, io_timing.txt, io_timing_code
+and seconds of every seed folder written by make pnr and prints one table per
+figure. The release rule is that every clock, hold and crossing meets and the
+region and pad checks pass on the committed seed and on at least one of the
+others; any seed without a complete summary, region or pad check counts as
+failed."""
 
 import argparse
 import re
@@ -80,6 +81,14 @@ def read_seed(folder):
         seed["failures"].append(f"region check failed, {seed['outside'] or 0} cells outside their regions")
     elif seed["outside"] != 0:
         seed["failures"].append("region check result not understood")
+    io_code = folder / "io_timing_code"
+    if not io_code.exists() or not io_code.read_text().strip():
+        seed["failures"].append("no pad check result")
+    elif io_code.read_text().strip() != "0":
+        io_text = folder / "io_timing.txt"
+        lines = io_text.read_text().splitlines() if io_text.exists() else []
+        misses = [line[6:] for line in lines if line.startswith("FAIL: ")]
+        seed["failures"].append(f"pad check failed: {'; '.join(misses) or 'no FAIL line'}")
     seconds = folder / "seconds"
     if seconds.exists():
         seed["seconds"] = int(seconds.read_text().strip())
@@ -118,6 +127,9 @@ def main():
         "-" if s["outside"] is None else str(s["outside"]) for s in seeds.values()) + " |")
     print("| region check | " + " | ".join(
         "fail" if any(message.startswith(("region check", "no region check")) for message in s["failures"])
+        else "pass" for s in seeds.values()) + " |")
+    print("| pad check | " + " | ".join(
+        "fail" if any(message.startswith(("pad check", "no pad check")) for message in s["failures"])
         else "pass" for s in seeds.values()) + " |")
 
     print("\nClock crossings, routed delay in ns (nextpnr path / largest arrival) against the bound:\n")

@@ -75,8 +75,8 @@ pack: $(SYNTH_DIR)/bf_top.json $(LPF)
 
 # ---------------------------------------------------------------- place and route
 # The routed result is kept while the netlist, constraints, regions and
-# options stay the same. The region check and the summary always both run,
-# and the seed fails if nextpnr, the region check or the summary failed.
+# options stay the same. The region check, the summary and the pad check
+# always all run, and the seed fails if nextpnr or any of them failed.
 # regions.py runs twice: before placement it sets the regions, and before
 # routing it moves back the cells that the placer's closing refinement pushed
 # out of them.
@@ -104,8 +104,10 @@ pnr: $(SYNTH_DIR)/bf_top.json $(LPF)
 	  echo $$? > $(SEED_DIR)/regions_code
 	set -o pipefail; $(PYTHON) flow/pnr_summary.py $(SEED_DIR) $(SEED_DIR)/placement.png \
 	  | tee $(SEED_DIR)/summary.txt; echo $$? > $(SEED_DIR)/summary_code
+	set -o pipefail; $(PYTHON) flow/io_timing.py --pins $(SEED_DIR)/routed.json $(SEED_DIR)/report.json \
+	  2>&1 | tee $(SEED_DIR)/io_timing.txt; echo $$? > $(SEED_DIR)/io_timing_code
 	test "$$(cat $(SEED_DIR)/exit_code)" = 0 && test "$$(cat $(SEED_DIR)/regions_code)" = 0 \
-	  && test "$$(cat $(SEED_DIR)/summary_code)" = 0
+	  && test "$$(cat $(SEED_DIR)/summary_code)" = 0 && test "$$(cat $(SEED_DIR)/io_timing_code)" = 0
 
 # Every seed runs to its end and is reported. The committed seed and one of
 # the others must meet every check.

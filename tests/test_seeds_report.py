@@ -38,13 +38,26 @@ region left: 3 cells outside, first adc.left.fabric_reset_TRELLIS_FF_Q
 """
 
 
-def run(tmp_path, summaries, regions=None):
+IO_FAIL = """pad limits                             kind     pins  slowest ns     limit  fastest ns     limit  verdict
+TRIG                                   input       1        4.61      4.50        2.10      0.80  FAIL
+
+FAIL: TRIG trig input: 4.61 ns over the limit of 4.50 ns
+"""
+
+
+def run(tmp_path, summaries, regions=None, pads=None):
     regions = regions or {}
+    pads = pads or {}
     for seed, text in summaries.items():
         folder = tmp_path / f"seed{seed}"
         folder.mkdir()
         if text is not None:
             (folder / "summary.txt").write_text(text)
+        pad_text, pad_code = pads.get(seed, ("PASS: every pad figure within its limit\n", "0"))
+        if pad_text is not None:
+            (folder / "io_timing.txt").write_text(pad_text)
+        if pad_code is not None:
+            (folder / "io_timing_code").write_text(pad_code + "\n")
         region_text, region_code = regions.get(seed, (REGIONS_PASS, "0"))
         if region_text is not None:
             (folder / "regions.txt").write_text(region_text)
@@ -104,3 +117,23 @@ def test_region_check_that_stopped_fails(tmp_path):
     result = run(tmp_path, {1: GOOD, 2: GOOD}, {1: ("", "1")})
     assert result.returncode != 0
     assert "seed 1: region check failed, 0 cells outside their regions" in result.stdout
+
+
+def test_pad_check_counted(tmp_path):
+    result = run(tmp_path, {1: GOOD, 2: GOOD, 3: GOOD}, pads={2: (IO_FAIL, "1")})
+    assert result.returncode == 0, result.stdout + result.stderr
+    assert "| pad check | pass | fail | pass |" in result.stdout
+    assert "seed 2: pad check failed: TRIG trig input: 4.61 ns over the limit of 4.50 ns" in result.stdout
+    assert "PASS: seeds [1, 3] meet every check" in result.stdout
+
+
+def test_committed_seed_pad_miss_fails(tmp_path):
+    result = run(tmp_path, {1: GOOD, 2: GOOD}, pads={1: (IO_FAIL, "1")})
+    assert result.returncode != 0
+    assert "committed seed 1" in result.stderr
+
+
+def test_pad_check_without_exit_code_fails(tmp_path):
+    result = run(tmp_path, {1: GOOD, 2: GOOD}, pads={1: (IO_FAIL.split("FAIL:")[0], None)})
+    assert result.returncode != 0
+    assert "seed 1: no pad check result" in result.stdout
