@@ -26,6 +26,7 @@ OPERATORS = {
     "lpf-io-type":     (r"\.lpf$", r"IO_TYPE=LVDS", lambda m: "IO_TYPE=LVCMOS25"),
     "lpf-frequency":   (r"\.lpf$", r"(\d+(?:\.\d+)?) MHZ", lambda m: f"{float(m.group(1)) / 2:g} MHZ"),
     "flow-speed":      (r"\.mk$", r"--speed 8", lambda m: "--speed 6"),
+    "drop-useioff":    (r"\.sv$", r"\(\* syn_useioff \*\) ", lambda m: ""),
 }
 
 
