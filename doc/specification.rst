@@ -1494,17 +1494,37 @@ PLL locks      dp            lock loss                           asynchronous se
                                                                  2-flop synchronizer
 PLL locks      dp, mem,      lock and RESET_N into the domain    reset_sync                         none
                link          resets
-PLL locks      refclk_sys    PLL_SYS lock into the lock-loss     asynchronous set of the hold,      none
-                             timer                               2-flop synchronizer
+PLL locks      refclk_sys    PLL_SYS lock into the lock-loss     2-flop synchronizer                50 ns
+                             timer
+PLL locks      refclk_sys    lock drop into the hold, RESET_N    asynchronous set of the hold,      none
+                             into the loss count                 asynchronous clear of the count
 PLL locks      refclk_link   PLL_LINK lock into the start        asynchronous clear, the first      none
-                             sequence                            step keeps the cleared values
-trig pin       dp            TRIG                                two fabric flops, TRIG budget      none
+                             sequence, RESET_N into the stall    step keeps the cleared values
+                             count
+PLL locks      refclk_link   RESET_N into the rst_link           synchronous reset of the 2-flop    50 ns
+                             synchronizer                        synchronizer
+trig pin       dp            TRIG                                two fabric flops, TRIG budget      pad
+host_io pins   sck           opcode, address, write data and     sampled on SCK rising, launched    8 ns
+                             stream words                        by the host on SCK falling
 ============== ============= =================================== ================================== ========
 
 The From and To columns hold the domains of `Clocks`_ or an unclocked source (trig pin,
-host_cs_n pin, PLL locks). RESET_N enters the same reset_sync cells as the PLL locks and is listed
-with them. The release flow reads this table, so its five columns and the domain names are kept
-as they are. A pair of domains with several rows is checked against the smallest of their bounds.
+host_cs_n pin, host_io pins, PLL locks). RESET_N enters the same reset_sync cells as the PLL locks
+and is listed with them. The release flow reads this table, so its five columns and the domain
+names are kept as they are. A pair of domains with several rows is checked against the smallest
+of their numeric bounds.
+
+nextpnr gives every unclocked start point one <async> domain, so the release flow traces each
+end point of an unclocked path back through the routed netlist to its pins and PLL lock outputs
+and charges the path to each of them. A bound of none is accepted from an unclocked source only
+at an asynchronous set or clear (a flip-flop LSR in asynchronous mode, as in every reset_sync).
+Any other end point of such a pair, a synchronous reset included, fails unless a row of the pair
+gives a numeric bound. A bound of pad marks a pin whose paths are judged against the limits of
+its interface in `Pad limits`_. An unclocked source without a row, such as an SDRAM DQ pin whose
+capture register is placed in the fabric, fails the check. nextpnr 0.11.1 has no timing arc from
+the LOCK output of a PLL, so no path from a lock gets a routed figure, and the check fails on
+each lock output without a net timing of its own. The PLL locks rows are therefore checked only
+on the paths from RESET_N.
 
 The bounds follow from the synchronizers as listed below. Several rows carry a bound tighter
 than their rule, and none is looser.
@@ -1522,8 +1542,11 @@ held data read long after a change     half the time from the change to the read
 control sequence                       one period of the clock that steps the sequence
 access gate                            the CS_N lead of 10 ns less 2 ns (A) for the difference between
                                        the CS_N and SCK input paths
-reset_sync or clear from a pin or a    none, because the release passes through flops of the
-lock                                   destination clock
+host data pin sampled on SCK           half an SCK period (10 ns) less 2 ns (A) for the difference
+                                       between the data and SCK input paths
+asynchronous set or clear from a pin   none, because the release passes through flops of the
+or a lock, reset_sync included         destination clock
+pin of an interface budget             pad, the limits of its interface in `Pad limits`_
 dual-clock EBR                         none, because the handshake keeps the two ports apart in time
 ====================================== ==================================================================
 
@@ -1875,7 +1898,8 @@ half a period after the commands change. Each DQ pad has its own release registe
 the tristate input of the pad directly. Read data are captured in the input register of the pad
 on the 4th clk_mem edge after the READ leaves its register (READ_LATENCY 4, RTL), which covers
 CAS latency 3 and the round trip of clock and data. nextpnr places each of these registers in the
-I/O cell of its pad (syn_useioff). CS_N is low in every command and leaves as a constant, CKE is
+I/O cell of its pad (syn_useioff), and the pad check of every routed seed fails when one of them
+is not there (`Pad limits`_). CS_N is low in every command and leaves as a constant, CKE is
 tied high, and DQM comes from a LUT that changes once, at the end of the initialization, so none
 of the three has a register. The slacks are listed below.
 
@@ -1974,6 +1998,42 @@ Data window at the connector              1.22
 
 The receiver centres its sampling clock in this window. The zero-tap DELAYF is in every lane and
 in the clock, so it adds no skew between them.
+
+Pad limits
+----------
+
+The routed pad figures of the whole design are judged against the limits below on every routed
+seed and by make io-timing. A limit is the budget item that the routed figure replaces plus the
+margin of its budget, so a figure at the limit leaves no margin. A dash sets no limit, either
+because a longer path only adds to the hold slack or because the pins have no budget. A timed pin
+of an interface and direction without a row fails the check.
+
+=========================== ========== =========== =========== =============================================
+Interface                   Direction  Slowest ns  Fastest ns  Derivation
+=========================== ========== =========== =========== =============================================
+SDRAM                       output     2.40        -           setup slack of the commands at the SDRAM
+SDRAM                       enable     2.40        -           as the output, through the release register
+SDRAM                       input      0.60        -           setup slack of the read data at the capture
+                                                               register
+SDRAM DQM                   output     -           -           not part of the budget, changes once after
+                                                               the initialization
+Host quad-SPI               output     6.50        -           setup slack of the read data at the host
+Host quad-SPI               enable     6.50        -           as the output, because a pad drives its
+                                                               first bit only once the enable has arrived
+Host quad-SPI               input      10.00       -           CS_N lead of 10 ns, and half an SCK period
+                                                               for the data
+TRIG                        input      4.50        0.80        pad to fabric flop items 3.0 and 1.0 (A)
+                                                               plus the margins 1.5 and 0.2
+AFE control SPI             output     -           -           no budget item at 20 MHz SCLK
+Reference clocks and reset  input      -           -           no budget, RESET_N is bounded in `Clock
+                                                               Crossings`_
+Status outputs              output     -           -           no budget
+=========================== ========== =========== =========== =============================================
+
+With the SDRAM pin registers in their I/O cells, nextpnr reports no SDRAM figure, and the check
+requires instead that every command, address and DQ pin of the routed design has its output
+register, and every DQ pin its release and capture registers, in the I/O cell, with no path
+from or to the fabric. A register left in the fabric fails the check whatever its delay.
 
 Top-Level Tests
 ===============
@@ -2371,8 +2431,8 @@ wire as the commands, so against SD_CLK the wire cancels. With the registers in 
 1 of commit 559c540 gave 1.21 to 2.46 ns for commands, 2.61 to 4.40 ns for the DQ enable and 0.84
 to 1.41 ns for read data, and setup margins of -0.06, -2.00 and -0.81 ns. DQM is not part of the
 budget and leaves its LUT over 3.09 to 3.23 ns of routing in the small design. In the whole
-design (seed 1 of commit 1bfceed) every SDRAM pin register is in its I/O cell as well, and
-nextpnr reports those paths as untimed, so the small design's wire figures stand for it.
+design the pad check of every routed seed requires each SDRAM pin register to be in its I/O cell,
+where nextpnr reports its path as untimed, so the small design's wire figures stand for it.
 
 Open Items
 ==========
@@ -2386,6 +2446,9 @@ The items below are not yet settled.
   imposes. The aperture cases are generated with the fetches in series (serial_fetch). The
   older cases keep the default, and their outcomes hold because a fetch in the RTL takes about
   945 samples against the 1,400 of the bound.
+* nextpnr reports no delay for the paths from the PLL lock outputs, so the summary of every
+  routed seed fails on them, and the PLL locks crossings are bounded only on the paths from
+  RESET_N.
 * nextpnr reports no delay for the ADC capture, link and SD_CLK paths, and none for the clock
   insertion at the I/O registers, and there is no hardware evidence that one CLKDIVF per side
   clocks both banks (the routed runs accept it).
