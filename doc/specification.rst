@@ -1440,7 +1440,7 @@ Clock Crossings
 Every crossing is listed below with its method and the bound on its routed delay. The bound
 limits the skew between the bits of a held or Gray word and the time a held word is given to
 settle. The release flow checks each bound in the cross-domain paths of the nextpnr report of
-the whole design. That run is not yet recorded, so every routed figure is open.
+every routed seed of the whole design.
 
 ============== ============= =================================== ================================== ========
 From           To            Signals                             Method                             Bound
@@ -1522,9 +1522,10 @@ Any other end point of such a pair, a synchronous reset included, fails unless a
 gives a numeric bound. A bound of pad marks a pin whose paths are judged against the limits of
 its interface in `Pad limits`_. An unclocked source without a row, such as an SDRAM DQ pin whose
 capture register is placed in the fabric, fails the check. nextpnr 0.11.1 has no timing arc from
-the LOCK output of a PLL, so no path from a lock gets a routed figure, and the check fails on
-each lock output without a net timing of its own. The PLL locks rows are therefore checked only
-on the paths from RESET_N.
+the LOCK output of a PLL, so a script run by nextpnr after routing writes the route delay of each
+lock net to every one of its inputs. A lock may reach a data input only on its own net, and that
+route delay is held to the numeric bound of the row. Behind logic it may reach only an
+asynchronous set or clear.
 
 The bounds follow from the synchronizers as listed below. Several rows carry a bound tighter
 than their rule, and none is looser.
@@ -2446,9 +2447,6 @@ The items below are not yet settled.
   imposes. The aperture cases are generated with the fetches in series (serial_fetch). The
   older cases keep the default, and their outcomes hold because a fetch in the RTL takes about
   945 samples against the 1,400 of the bound.
-* nextpnr reports no delay for the paths from the PLL lock outputs, so the summary of every
-  routed seed fails on them, and the PLL locks crossings are bounded only on the paths from
-  RESET_N.
 * nextpnr reports no delay for the ADC capture, link and SD_CLK paths, and none for the clock
   insertion at the I/O registers, and there is no hardware evidence that one CLKDIVF per side
   clocks both banks (the routed runs accept it).

@@ -507,30 +507,57 @@ def check_crossings(crossings, pads, table, checks):
         print(f"{launch + ' -> ' + port:<34} {min(delays):>11.2f} {max(delays):>11.2f}")
 
 
-# nextpnr 0.11.1 has no timing arc from the LOCK output of a PLL, so none of its paths gets a
-# figure. A lock net without its own net timing therefore fails, because the crossings from it
-# are not judged. An input also reached from RESET_N carries that pin's figure, not the lock's.
-def check_untimed_starts(report, module, checks):
+# nextpnr 0.11.1 has no timing arc from the LOCK output of a PLL, so lock_timing.py, run by
+# nextpnr after routing, gives the routed delay of each lock net to every one of its inputs. An
+# end point behind logic is accepted only as an asynchronous set or clear, and a data end point
+# must sit on the lock net itself, where its route delay is held to the numeric bound of its row.
+def check_lock_paths(run, module, table, checks):
+    path = run / "lock_timing.json"
+    try:
+        timing = json.loads(path.read_text())
+    except (OSError, ValueError):
+        checks.fail(f"no readable {path.name}, so no path from a PLL lock is judged")
+        return
     netlist = Netlist({"modules": {"top": module}})
-    nets = report.get("detailed_net_timings", [])
-    print("\nunclocked start points     inputs reached   net timing")
+    print("\nlock end point                                     kind        route ns    bound ns   verdict")
     for name, cell in sorted(netlist.cells.items()):
         if cell["type"] != "EHXPLLL" or not netlist.bits(name, "LOCK"):
             continue
+        if name not in timing:
+            checks.fail(f"{path.name} has no delays of {name}.LOCK")
+            continue
+        routed = {(user[0], user[2]): float(user[3]) for user in timing[name]["users"]}
+        sinks = {sink for bit in netlist.bits(name, "LOCK") for sink in netlist.sinks.get(bit, [])}
+        if set(routed) != sinks:
+            checks.fail(f"{path.name} gives {len(routed)} inputs of {name}.LOCK, routed.json {len(sinks)}")
+            continue
         reached = forward(netlist, name, "LOCK")
-        inputs = sorted(reached["register"] | reached["io_logic"] | reached["clock"] | reached["unknown"])
-        timed = [net for net in nets if net.get("driver") == name and net.get("port") == "LOCK"]
-        print(f"{name + '.LOCK':<26} {len(inputs):>14}   {'yes' if timed else 'none'}")
-        if not timed and inputs:
-            cell_name, port = inputs[0]
-            checks.fail(f"{name}.LOCK has no net timing in report.json, so its paths to {len(inputs)} inputs "
-                        f"(first {cell_name}.{port}) are not judged")
-        elif timed:
-            points = {(point["cell"], point["port"]) for net in timed for point in net["endpoints"]}
-            missing = [point for point in inputs if point not in points]
-            if missing:
-                checks.fail(f"{name}.LOCK reaches {len(missing)} inputs without a routed figure "
-                            f"(first {missing[0][0]}.{missing[0][1]})")
+        for kind in ("io_logic", "clock", "pad", "unknown"):
+            for cell_name, port in sorted(reached[kind]):
+                checks.fail(f"{name}.LOCK reaches {cell_name}.{port}, which the check cannot judge")
+        clears = 0
+        for cell_name, port in sorted(reached["register"]):
+            if end_kind(module, cell_name, port) == "set/clear":
+                clears += 1
+                continue
+            where = f"{cell_name}.{port}"
+            if (cell_name, port) not in routed:
+                checks.fail(f"{name}.LOCK reaches the data input {where} through logic, which has no routed figure")
+                continue
+            clocks = [netlist.net_name(bit) for bit in netlist.bits(cell_name, "CLK")]
+            capture = domain_of(clocks[0].removeprefix("$glbnet$")) if clocks and clocks[0] else None
+            numeric = [row["bound"] for row in table if "PLL locks" in row["launch"] and capture in row["capture"]
+                       and isinstance(row["bound"], float)]
+            delay = routed[(cell_name, port)]
+            if not numeric:
+                checks.fail(f"{name}.LOCK reaches the data input {where} in {capture}, and no PLL locks row "
+                            "gives that domain a numeric bound")
+                continue
+            verdict = "PASS" if delay <= min(numeric) else "FAIL"
+            if verdict == "FAIL":
+                checks.fail(f"{name}.LOCK to {where} takes {delay:.2f} ns against its bound of {min(numeric):.2f} ns")
+            print(f"{where[:50]:<50} {'data':<10} {delay:>9.2f} {min(numeric):>11.2f}   {verdict}")
+        print(f"{name + '.LOCK':<50} {'set/clear':<10} {'-':>9} {'none':>11}   PASS ({clears} inputs)")
 
 
 # ---------------------------------------------------------------- utilisation
@@ -651,7 +678,7 @@ def main():
         check_errors(lines, checks)
         crossings, pads = collect_crossings(section, report, module, checks)
         check_crossings(crossings, pads, table, checks)
-        check_untimed_starts(report, module, checks)
+        check_lock_paths(args.run, module, table, checks)
         check_utilisation(lines, report, checks)
         if args.picture:
             placement_picture(module, args.picture, checks)

@@ -79,20 +79,22 @@ pack: $(SYNTH_DIR)/bf_top.json $(LPF)
 # always all run, and the seed fails if nextpnr or any of them failed.
 # regions.py runs twice: before placement it sets the regions, and before
 # routing it moves back the cells that the placer's closing refinement pushed
-# out of them.
+# out of them. lock_timing.py writes the routed delays of the PLL lock nets,
+# which nextpnr does not time.
 SEED_DIR     = $(PNR_DIR)/seed$(SEED)
 PNR_OPTIONS  = $(DEVICE_FLAGS) --lpf $(LPF) --seed $(SEED) --placer static --router $(ROUTER) \
-               --pre-place flow/regions.py --pre-route flow/regions.py
+               --pre-place flow/regions.py --pre-route flow/regions.py --post-route flow/lock_timing.py
 
 pnr: $(SYNTH_DIR)/bf_top.json $(LPF)
 	mkdir -p $(SEED_DIR)
-	{ sha256sum $(SYNTH_DIR)/bf_top.json $(LPF) flow/regions.py; echo "$(PNR_OPTIONS)"; } > $(SEED_DIR)/inputs.new
+	{ sha256sum $(SYNTH_DIR)/bf_top.json $(LPF) flow/regions.py flow/lock_timing.py; echo "$(PNR_OPTIONS)"; } \
+	  > $(SEED_DIR)/inputs.new
 	if cmp -s $(SEED_DIR)/inputs.new $(SEED_DIR)/inputs.sha && test "$$(cat $(SEED_DIR)/exit_code 2>/dev/null)" = 0; then \
 	  echo "seed $(SEED): routed result is current"; \
 	else \
-	  rm -f $(SEED_DIR)/inputs.sha $(SEED_DIR)/exit_code; \
+	  rm -f $(SEED_DIR)/inputs.sha $(SEED_DIR)/exit_code $(SEED_DIR)/lock_timing.json; \
 	  start=$$(date +%s); \
-	  nextpnr-ecp5 $(PNR_OPTIONS) --json $(SYNTH_DIR)/bf_top.json \
+	  LOCK_TIMING=$(SEED_DIR)/lock_timing.json nextpnr-ecp5 $(PNR_OPTIONS) --json $(SYNTH_DIR)/bf_top.json \
 	    --report $(SEED_DIR)/report.json --detailed-timing-report \
 	    --write $(SEED_DIR)/routed.json --textcfg $(SEED_DIR)/bf_top.config \
 	    --log $(SEED_DIR)/nextpnr.log > $(SEED_DIR)/stdout.txt 2>&1; \

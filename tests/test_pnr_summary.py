@@ -149,6 +149,7 @@ ROUTED = {"modules": {"top": {"netnames": {}, "cells": {
 
 def write_run(folder, log=None, report=None, exit_code="0", spec=SPEC):
     folder.mkdir(parents=True, exist_ok=True)
+    (folder / "lock_timing.json").write_text("{}")
     (folder / "nextpnr.log").write_text(log if log is not None else UTILISATION + "\n" + TIMING + FINISH)
     (folder / "report.json").write_text(json.dumps(report if report is not None else REPORT))
     (folder / "routed.json").write_text(json.dumps(ROUTED))
@@ -411,6 +412,8 @@ def unclocked_run(folder, end_port="LSR", srmode="ASYNC", source="pin", spec=UNC
     run = write_run(folder, log=log, spec=spec)
     (run / "report.json").write_text(json.dumps(report))
     (run / "routed.json").write_text(json.dumps(routed))
+    users = [["clocks.rst_in_LUT4_Z", "TRELLIS_COMB", "A", 1.2]] if source == "lock" else []
+    (run / "lock_timing.json").write_text(json.dumps({"clocks.pll_sys": {"net": "locked", "users": users}}))
     return run
 
 
@@ -427,10 +430,52 @@ def test_unclocked_lock_named(tmp_path):
     assert "PLL locks -> mem                          3.71         3.71        none   PASS" in result.stdout
 
 
-def test_untimed_lock_fails(tmp_path):
-    failed(summary(unclocked_run(tmp_path, source="lock", lock_timed=False)),
-           "clocks.pll_sys.LOCK has no net timing in report.json, so its paths to 1 inputs "
-           "(first clocks.mem_reset.chain_TRELLIS_FF_Q.LSR) are not judged")
+def test_lock_timing_missing(tmp_path):
+    run = unclocked_run(tmp_path, source="lock")
+    (run / "lock_timing.json").unlink()
+    failed(summary(run), "no readable lock_timing.json, so no path from a PLL lock is judged")
+
+
+def test_lock_timing_incomplete(tmp_path):
+    run = unclocked_run(tmp_path, source="lock")
+    (run / "lock_timing.json").write_text(json.dumps({"clocks.pll_sys": {"net": "locked", "users": []}}))
+    failed(summary(run), "lock_timing.json gives 0 inputs of clocks.pll_sys.LOCK, routed.json 1")
+
+
+def test_lock_clear_behind_logic_passes(tmp_path):
+    result = summary(unclocked_run(tmp_path, source="lock"))
+    assert result.returncode == 0, result.stdout + result.stderr
+    assert "clocks.pll_sys.LOCK                                set/clear          -        none   PASS (1 inputs)" in result.stdout
+
+
+def test_lock_data_input_behind_logic_fails(tmp_path):
+    spec = UNCLOCKED_SPEC.replace("lock, RESET_N       reset_sync       none", "lock, RESET_N       2-flop sync      3.50 ns")
+    failed(summary(unclocked_run(tmp_path, source="lock", end_port="M", srmode=None, arrival=3.2, spec=spec)),
+           "clocks.pll_sys.LOCK reaches the data input clocks.mem_reset.chain_TRELLIS_FF_Q.M through logic")
+
+
+def lock_on_flop(folder, delay, spec):
+    """the lock net straight into the data input of a mem flop"""
+    run = unclocked_run(folder, source="lock", end_port="M", srmode=None, arrival=3.2, spec=spec)
+    routed = json.loads((run / "routed.json").read_text())
+    cells = routed["modules"]["top"]["cells"]
+    cells["clocks.rst_in_LUT4_Z"]["connections"]["A"] = [31]
+    cells["clocks.mem_reset.chain_TRELLIS_FF_Q"]["connections"]["M"] = [32]
+    (run / "routed.json").write_text(json.dumps(routed))
+    users = [["clocks.mem_reset.chain_TRELLIS_FF_Q", "TRELLIS_FF", "M", delay]]
+    (run / "lock_timing.json").write_text(json.dumps({"clocks.pll_sys": {"net": "locked", "users": users}}))
+    return run
+
+
+def test_lock_data_input_on_lock_net(tmp_path):
+    spec = UNCLOCKED_SPEC.replace("lock, RESET_N       reset_sync       none", "lock, RESET_N       2-flop sync      3.50 ns")
+    failed(summary(lock_on_flop(tmp_path / "slow", 4.0, spec)),
+           "clocks.pll_sys.LOCK to clocks.mem_reset.chain_TRELLIS_FF_Q.M takes 4.00 ns against its bound of 3.50 ns")
+    result = summary(lock_on_flop(tmp_path / "fast", 3.0, spec))
+    assert result.returncode == 0, result.stdout + result.stderr
+    assert "clocks.mem_reset.chain_TRELLIS_FF_Q.M              data            3.00        3.50   PASS" in result.stdout
+    failed(summary(lock_on_flop(tmp_path / "unbounded", 3.0, UNCLOCKED_SPEC)),
+           "no PLL locks row gives that domain a numeric bound")
 
 
 def test_unclocked_data_end_point_fails_on_none(tmp_path):
