@@ -469,6 +469,135 @@ CASES["load_aperture"] = dict(
 )
 
 
+# ---------------------------------------------------------------- taps before the trigger slot
+# Each element-beam of these tables holds floor(d) - m near a constant drawn from -20 to 40, so
+# the first taps of a line read delay-line words up to 20 samples before its trigger slot.
+# reach.txt gives, for every frame, the lowest index that its taps read relative to the
+# trigger slot.
+REACH_EXCESS = (-20, 40)
+
+REACH_RULE = (" Every frame of these lines must be the frame below or, if one of its taps reads an index at or "
+              "below the strobe of the trigger slot of the last move, invalid with beam data 0.")
+
+CASES["reach_move"] = {
+    "summary": "Trigger 0 on its REFCLK edge sets the slot grid. Trigger 1 reaches the module 12.5 ns after its "
+               "REFCLK edge, a move back by one cycle that renumbers the samples, trigger 2 on its edge moves "
+               "forward by one cycle and keeps the numbering, and trigger 3 moves back again. The arrival tick "
+               "moves between 0 and 3, both quiet at DECISION_EDGE 2." + REACH_RULE,
+    "records": [82, 83],
+    "lengths": [160, 160],
+    "spacing": [1100, 1100, 1100],
+    "seed": 30,
+    "shift": 1,
+    "excess": REACH_EXCESS,
+    "trig_skew": [(1, 1), (3, 1)],
+}
+
+CASES["reach_cleared"] = {
+    "summary": "DECISION_EDGE 3. Trigger 0 on its REFCLK edge sets the slot grid. Trigger 1 reaches the module "
+               "37.5 ns after the REFCLK edge before its own, which the slot timer counts as a move forward by one "
+               "cycle, so the take of the trigger slot is cleared. Trigger 2 on its edge moves back by one cycle "
+               "and renumbers the samples. The arrival tick moves from 0 to 1 and back, both quiet." + REACH_RULE,
+    "records": [84, 85],
+    "lengths": [160, 160],
+    "spacing": [1100, 1100],
+    "seed": 31,
+    "shift": 1,
+    "decision_edge": 3,
+    "excess": REACH_EXCESS,
+    "trig_skew": [(1, -1)],
+}
+
+CASES["reach_dp_reset"] = {
+    "summary": "A dp reset comes while line 0 is at sample 128 in the generators. The lanes train again, and "
+               "trigger 1, the first after the reset, comes on its REFCLK edge with ENABLE set and sets the slot "
+               "phase, which ran free since the release. Trigger 2 follows at the minimum spacing." + REACH_RULE,
+    "records": [86, 87],
+    "lengths": [256, 256],
+    "spacing": [3400, 352],
+    "seed": 32,
+    "shift": 1,
+    "excess": REACH_EXCESS,
+    "dp_reset": (0, 128),
+}
+
+CASES["reach_dp_reset_edge3"] = dict(
+    CASES["reach_dp_reset"],
+    summary=CASES["reach_dp_reset"]["summary"].replace("A dp reset", "DECISION_EDGE 3. A dp reset", 1),
+    seed=33,
+    decision_edge=3,
+)
+
+
+def reach_events(spec):
+    """Fitted coefficients of delays m + c + a wobble, c spread over the excess range of the case."""
+    rng = np.random.default_rng(100 + spec["seed"])
+    length = max(spec["lengths"])
+    fitter = Fitter(CASE_SEG_START, np.ones(length), length)
+    low, high = spec["excess"]
+    m = np.arange(length)
+    coefficients = []
+    for _ in spec["records"]:
+        constant = rng.permutation(np.linspace(low, high, 64 * 4)).reshape(64, 4) + rng.uniform(0, 1, (64, 4))
+        exact = m + constant[:, :, None] + 0.5 * np.sin(2 * np.pi * m / 96 + rng.uniform(0, 6.3, (64, 4, 1)))
+        d0, s0, second = scan.fit_event(fitter, exact)
+        second = np.clip(second + rng.integers(-300, 301, size=second.shape), -32767, 32767)
+        coefficients.append((-1, d0, s0, second))
+    return coefficients
+
+
+def reach_moves(spec, triggers, latency):
+    """Trigger that last set the slot phase, for every trigger."""
+    skew = dict(spec.get("trig_skew", []))
+    setting = {0}
+    if "dp_reset" in spec:
+        setting.add(reset_cut(spec, triggers, latency)[1])
+    setting |= {j for j in range(1, len(triggers)) if skew.get(j, 0) != skew.get(j - 1, 0)}
+    return [max(k for k in setting if k <= j) for j in range(len(triggers))]
+
+
+def reach_claim(name, spec, config, event_table, memory, received, triggers, outcomes):
+    """Lowest index of every frame, and the frames that differ with the words before the move off.
+
+    The strobe of a trigger slot carries index t - INDEX_OFFSET - AFE_PIPE, one more for a decision
+    edge other than 0. A frame that reads no index at or below it reads only words written after
+    the move, so neither a renumbering nor a cleared take may change it.
+    """
+    def trim(samples):
+        return gain_trim(np.asarray(samples, dtype=np.int64), np.asarray(config.gain, dtype=np.int64)[None, :])
+
+    moves = reach_moves(spec, triggers, config.latency)
+    strobe = -(module.INDEX_OFFSET + config.afe_pipe) + int(config.decision_edge != 0)
+    rows, table = [], []
+    for o in outcomes:
+        if o.state != "valid":
+            continue
+        words = module.read_record(memory, spec["records"][o.event])[0]
+        d0, s0, second, _ = record.unpack(words)
+        m = np.arange(o.length)
+        lowest = unwrap_tap(tap(delays(d0, s0, second, case_seg_start(spec), o.length))[0], m).min(axis=(0, 1))
+        rows += [(o.trigger, k, int(v)) for k, v in enumerate(lowest)]
+        base = triggers[moves[o.trigger]] + strobe
+        zone = triggers[o.trigger] + lowest <= base
+        ahead = received.copy()
+        ahead[:base] = received[1:base + 1]
+        cleared = received.copy()
+        cleared[base] = 0
+        exact = line_values(config, received, trim(received), o.slot, o.length, words, False)
+        differ = []
+        for shifted in (ahead, cleared):
+            values = line_values(config, shifted, trim(shifted), o.slot, o.length, words, False)
+            changed = np.any(values != exact, axis=0)
+            if np.any(changed & ~zone):
+                raise SystemExit(f"{name}: trigger {o.trigger} changes outside the frames that read words before "
+                                 "the move")
+            differ.append(int(np.sum(changed)))
+        if moves[o.trigger] == o.trigger and differ[0] == 0:
+            raise SystemExit(f"{name}: no frame of trigger {o.trigger} depends on the words before its move")
+        table.append((o.trigger, moves[o.trigger], int(np.sum(zone)), o.length, *differ))
+    return rows, table
+
+
 def case_seg_start(spec):
     return scan.SEG_START if "table_events" in spec else CASE_SEG_START
 
@@ -479,6 +608,8 @@ def case_events(spec, probe, sector):
     Cases with table events take them unchanged from the full scan table. The others fit
     the law over the line length and add a seeded offset to every second difference.
     """
+    if "excess" in spec:
+        return reach_events(spec)
     if "table_events" in spec:
         fitter = scan.default_fitter(probe)
         return [(event,) + scan.fit_event(fitter, scan.event_delays(probe, sector, event))
@@ -586,8 +717,14 @@ def build_case(name, spec, out_dir, command):
     if "aperture" in spec:
         outcomes, actions = aperture_outcomes(name, spec, config, event_table, memory, received, triggers,
                                               trigger_events, turn_on)
+    elif "dp_reset" in spec:
+        outcomes, actions = reset_outcomes(name, spec, config, event_table, memory, received, triggers)
     else:
         outcomes = module.simulate(config, event_table, memory, received, triggers, enable)
+    if "excess" in spec:
+        reach_rows, reach_table = reach_claim(name, spec, config, event_table, memory, received, triggers,
+                                              outcomes)
+        spec = dict(spec, reach_table=reach_table)
     if "index_claim" in spec:
         spec = dict(spec, index_differ=index_claim(name, spec, config, event_table, memory, received, triggers,
                                                    enable, outcomes))
@@ -616,6 +753,8 @@ def build_case(name, spec, out_dir, command):
             f.write(f"aperture {int(spec['aperture'])}\n")
             f.write(f"underruns {sum(o.state == 'underrun' for o in outcomes)}\n")
             f.writelines(" ".join(str(v) for v in action) + "\n" for action in actions)
+        elif "dp_reset" in spec:
+            f.writelines(" ".join(str(v) for v in action) + "\n" for action in actions)
     with open(os.path.join(out_dir, "events.hex"), "w") as f:
         f.writelines(f"{entry:09x}\n" for entry in event_table)
     with open(os.path.join(out_dir, "table.hex"), "w") as f:
@@ -635,6 +774,9 @@ def build_case(name, spec, out_dir, command):
         for outcome in outcomes:
             for m, value in enumerate(outcome.frames):
                 f.write(f"{outcome.trigger} {m} {frame.to_hex(value)}\n")
+    if "excess" in spec:
+        with open(os.path.join(out_dir, "reach.txt"), "w") as f:
+            f.writelines(f"{j} {m} {lowest_index}\n" for j, m, lowest_index in reach_rows)
 
     spans = read_spans if spec.get("read_rows_only") else None
     write_case_readme(name, spec, out_dir, command, config, events, triggers, outcomes, lowest, highest, edges,
@@ -658,6 +800,40 @@ def index_claim(name, spec, config, event_table, memory, received, triggers, ena
         if min(counts) == 0:
             raise SystemExit(f"{name}: no frame of trigger {j} after the move depends on the sample index")
     return differ
+
+
+def reset_outcomes(name, spec, config, event_table, memory, samples, triggers):
+    """Lines before and after the dp reset of the case, as two scans, and the reset action."""
+    edge, first = reset_cut(spec, triggers, config.latency)
+    if first >= len(triggers) or triggers[first] < edge + RESET_QUIET:
+        raise SystemExit(f"{name}: no trigger {RESET_QUIET} samples after the dp reset")
+    outcomes = []
+    for part in (range(0, first), range(first, len(triggers))):
+        for o in module.simulate(config, event_table, memory, samples, [triggers[j] for j in part],
+                                 serial_fetch=True):
+            o.trigger += part[0]
+            outcomes.append(o)
+    return outcomes, [("dp_reset", edge)]
+
+
+def reach_readme(spec, config, triggers):
+    strobe = module.INDEX_OFFSET + config.afe_pipe - int(config.decision_edge != 0)
+    lines = ["", "The table gives every element-beam a floor(d) - m close to a constant drawn from "
+             f"{spec['excess'][0]} to {spec['excess'][1]} samples. reach.txt lists for every frame the lowest "
+             "delay-line index that its taps read (x0), relative to the trigger slot t. The strobe of the trigger "
+             f"slot of a move carries index t - {strobe}, and every later strobe a higher one, so a frame whose "
+             f"lowest index lies above t_move - {strobe} reads only words written after the move. The frames "
+             "below that read lower indices may be invalid, and the counts show how many of them change when "
+             "the words before the move hold the sample of the next REFCLK edge (renumbered) or when the word "
+             "of the trigger slot's strobe holds 0 (cleared). No other frame changes in either case.", "",
+             "| trigger | phase set by trigger | frames reading words before the move | line length | "
+             "changed, renumbered | changed, cleared |", "|---|---|---|---|---|---|"]
+    lines += [f"| {j} | {k} | {zone} | {length} | {ahead} | {cleared} |"
+              for j, k, zone, length, ahead, cleared in spec["reach_table"]]
+    if "dp_reset" in spec:
+        edge = reset_cut(spec, triggers, config.latency)[0]
+        lines += ["", f"The testbench resets dp at case edge {edge} (config key dp_reset)."]
+    return lines
 
 
 # ---------------------------------------------------------------- aperture cases
@@ -1031,6 +1207,8 @@ def write_case_readme(name, spec, out_dir, command, config, events, triggers, ou
                   for j, (total, ahead, behind) in spec["index_differ"].items()]
     if actions is not None:
         lines += aperture_readme(spec, config, triggers, outcomes, actions, turn_on)
+    if spec.get("reach_table"):
+        lines += reach_readme(spec, config, triggers)
     if spec.get("sample_errors"):
         lines += ["", "samples.hex holds the samples as sent, and frames.hex the model's frames for the samples as "
                   "received, of which " + f"{spec['differing']} differ from those of the clean samples.", "",

@@ -332,3 +332,35 @@ def test_latency_clamp_case_allows_the_clamp():
     delay, m = tap_delays("latency_max", 0)
     assert (delay - m).min() == -40
     assert module.latency_window(delay, m, 2)[1] < clamp
+
+
+# ---------------------------------------------------------------- taps before the trigger slot
+REACH_NAMES = ["reach_move", "reach_cleared", "reach_dp_reset", "reach_dp_reset_edge3"]
+
+
+@pytest.mark.parametrize("name", REACH_NAMES)
+def test_reach_case_lowest_index(name):
+    # lowest x0 of every frame and the frames themselves, from generators stepped one sample at a time
+    config, events, memory, samples, triggers, frames = load(name)
+    rows = [tuple(int(v) for v in line.split()) for line in open(os.path.join(CASES, name, "reach.txt"))]
+    assert [(j, m) for j, m, _ in rows] == sorted(frames)
+    lowest = {(j, m): value for j, m, value in rows}
+    seg_start = [0] + config["seg_start"] + [LINE_DEPTH]
+    for j, slot in enumerate(triggers):
+        event = frame.fields(frames[(j, 0)])["event"]
+        index, length = record.event_fields(events[event])
+        d0, s0, second, _ = record.unpack(module.read_record(memory, index)[0])
+        reach = np.full(length, LINE_DEPTH)
+        excess = []
+        for e in range(64):
+            for b in range(4):
+                generator = Generator(d0[e, b], s0[e, b], second[e, b], seg_start)
+                for m in range(length):
+                    integer = generator.step() >> 23
+                    unwrapped = m + (integer - m + LINE_DEPTH // 2) % LINE_DEPTH - LINE_DEPTH // 2
+                    reach[m] = min(reach[m], unwrapped)
+                    excess.append(unwrapped - m)
+        assert [lowest[(j, m)] for m in range(length)] == reach.tolist(), f"trigger {j}"
+        assert reach[0] <= -20 and -24 <= min(excess) and max(excess) <= 44, f"trigger {j}"
+        expected = scalar_line(config, memory, samples, slot, index, length, event)
+        assert [frames[(j, m)] for m in range(length)] == expected, f"trigger {j}"

@@ -93,6 +93,10 @@ triggers and their expected outcome. They are listed below.
 | latency_max | events 0 and 1023 of the full table, the deepest and the newest taps of the corner tile, at LATENCY 1,976 | 2 |
 | latency_min | events 1023 and 528 of the full table, the newest taps of the corner tile, at LATENCY 87 | 2 |
 | latency_clamp | events 466 and 747 of the full table, two 2,048-sample lines with floor(d) - m of at least 0, at LATENCY 2,074 | 2 |
+| reach_move | floor(d) - m from -20 to 40, TRIG 12.5 ns late (renumbered), back on its edge (kept) and late again | 1 |
+| reach_cleared | the same table at DECISION_EDGE 3, TRIG 37.5 ns late (cleared take) and back on its edge (renumbered) | 1 |
+| reach_dp_reset | the same table, a dp reset in line 0 and the first trigger after it on its REFCLK edge | 1 |
+| reach_dp_reset_edge3 | as reach_dp_reset at DECISION_EDGE 3 | 1 |
 
 Each case uses LATENCY 128, except arm_phase_move with 600, latency_max with 1,976, latency_min with 87 and latency_clamp with 2,074. The enable case adds the key enable_lead to
 config.txt, the number of samples by which ENABLE leads the first trigger. The phase-move cases add a
@@ -103,6 +107,7 @@ buffer they need, and an underrun line starts less than 921 samples after the ea
 outcome does not depend on SDRAM timing. A line queued behind a long LATENCY may instead find its event
 armed at its line start, LATENCY - 16 slots after the trigger, at least 68 slots after the previous line
 has left the generators. Bit errors are only in sdram.hex, which must then be loaded through the
-SDRAM backdoor. The long case carries echo data only on the edges that its lines read, and every
+SDRAM backdoor. The reach cases add reach.txt, which gives for every frame the lowest delay-line
+index that its taps read, relative to the trigger slot. The long case carries echo data only on the edges that its lines read, and every
 other row of samples.hex is zero and written as a single 0. Frames of an invalid line carry beam data 0
 and a clear saturation bit.
