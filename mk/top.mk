@@ -199,6 +199,29 @@ TOP_RUN_lock_loss_short := single +case=$(TOP_CASES)/short +scenario=lock_loss +
 
 TOP_CI_RUNS += latency_max latency_min latency_clamp lock_loss_long lock_loss_short
 
+# ---------------------------------------------------------------- taps before the trigger slot
+# Lines whose first taps read up to 21 samples before their trigger slot, triggered at phase
+# moves of one dp cycle that renumber, keep or clear the take of the trigger slot, and first
+# after a dp reset. Every frame must be exact, or invalid only where a tap reads a word
+# written before the move.
+TOP_RUN_reach_move     := single +case=$(TOP_CASES)/reach_move +scenario=move_reach
+TOP_RUN_reach_cleared  := single +case=$(TOP_CASES)/reach_cleared +scenario=move_reach
+
+# The COMMAND write is placed so that the first trigger after the dp reset cuts the slot to
+# one cycle, which renumbers the samples, and at DECISION_EDGE 3 to three cycles, which clears
+# the take of the trigger slot. Each run fails if its trigger meets another cut.
+TOP_RUN_reach_dp_reset       := single +case=$(TOP_CASES)/reach_dp_reset +scenario=move_reach \
+                                +dp_reset_delay_ns=12.5 +reset_cut=1
+TOP_RUN_reach_dp_reset_edge3 := single +case=$(TOP_CASES)/reach_dp_reset_edge3 +scenario=move_reach \
+                                +reset_cut=3
+
+# A dp reset with the AFEs in standby, the frame toggles of both sides stopped at 1 and at 0
+TOP_RUN_standby_capture      := single +case=$(TOP_CASES)/short +scenario=standby_capture +standby_toggle=1
+TOP_RUN_standby_capture_low  := single +case=$(TOP_CASES)/short +scenario=standby_capture +standby_toggle=0
+
+TOP_CI_RUNS += reach_move reach_cleared reach_dp_reset reach_dp_reset_edge3 standby_capture \
+               standby_capture_low
+
 # Each run passes only with exit code 0 and a closing line with 0 failed. A known miss
 # is set as TOP_MISS_name to the pattern that every one of its failures must match, and
 # is listed with its cause among the known issues of the README. It passes only with a

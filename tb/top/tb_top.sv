@@ -455,6 +455,41 @@ module tb_top #(
     end
   endtask
 
+  // ------------------------------------------------------------------ taps before the trigger slot
+  // reach.txt gives the lowest delay-line index (x0) that the taps of each frame read,
+  // relative to the trigger slot, in the order of frames.hex.
+  int reach_lowest [MAX_FRAMES];
+  int reach_setter [MAX_TRIGS];
+
+  task automatic read_reach();
+    int file;
+    int rows;
+    int j;
+    int m;
+    int lowest;
+    file = $fopen(path_of("reach.txt"), "r");
+    check(file != 0, {"open ", path_of("reach.txt")});
+    if (file == 0) begin case_ok = 1'b0; return; end
+    rows = 0;
+    while (!$feof(file) && rows < expect_frames) begin
+      if ($fscanf(file, "%d %d %d\n", j, m, lowest) != 3) break;
+      check(j == expect_trigger[rows] && m == expect_sample[rows],
+            $sformatf("reach.txt line %0d names trigger %0d sample %0d, frames.hex trigger %0d sample %0d", rows + 1,
+                      j, m, expect_trigger[rows], expect_sample[rows]));
+      reach_lowest[rows] = lowest;
+      rows = rows + 1;
+    end
+    check($feof(file) && rows == expect_frames,
+          $sformatf("reach.txt holds %0d rows for %0d frames or is unparsed", rows, expect_frames));
+    $fclose(file);
+    if (rows != expect_frames) case_ok = 1'b0;
+
+    // trigger 0, the first after a dp reset of the case and every TRIG off the grid before set the phase
+    for (int k = 0; k < triggers; k++)
+      reach_setter[k] = k == 0 || (dp_reset_edge >= 0 && k == first_counted) ||
+                        trigger_skew[k] != trigger_skew[k - 1] ? k : reach_setter[k - 1];
+  endtask
+
   // ------------------------------------------------------------------ time base
   // REFCLK rising edge n is at REF_FIRST + n * REF_PERIOD; case edge index i is edge base + i.
   logic   refclk = 1'b0;
@@ -1166,6 +1201,184 @@ module tb_top #(
                        mi, drop_invalid, front_end_drops, stale_marks, dropped_at));
     end
 
+    // ---------------------------------------------------------------- taps before the trigger slot
+    // The strobe of a trigger slot that sets the phase carries index t - 4 - AFE_PIPE, one more
+    // for a decision edge other than 0, and every later strobe is written under the new phase.
+    // A frame of a line triggered at or after that slot must equal the model's frame, or be
+    // invalid with beam data 0 only if one of its taps reads that index or a lower one. That
+    // strobe itself is exact after a renumbering and 0 after a cleared take, so a frame whose
+    // lowest index is exactly the strobe's may be invalid although it could be exact.
+    int reach_zone = 0;
+    int reach_flagged = 0;
+    int reach_frames = 0;
+    int reach_errors = 0;
+
+    task automatic reach_judge(input int index, input logic [89:0] frame, output logic [89:0] expected);
+      int     j;
+      longint lowest;
+      longint strobe;
+      bit     allowed;
+      j        = expect_trigger[index];
+      lowest   = trigger_edge[j] + reach_lowest[index];
+      strobe   = trigger_edge[reach_setter[j]] - 4 - afe_pipe + (decision_edge != 0);
+      allowed  = lowest <= strobe;
+      expected = frame;
+      reach_frames = reach_frames + 1;
+      reach_zone = reach_zone + allowed;
+      if (frame == expect_frame[index]) return;
+      if (allowed && frame == invalid_version(expect_frame[index])) begin
+        reach_flagged = reach_flagged + 1;
+        if (expect_frame[index][72] && !expect_frame[index][73] && j >= first_counted)
+          drop_saturated = drop_saturated + 1;
+        return;
+      end
+      reach_errors = reach_errors + 1;
+      check_frame(1'b0, $sformatf("module %0d trigger %0d sample %0d: %s frame %h, expected %h, lowest index t%0d, strobe of the move of trigger %0d at t%0d",
+                                  mi, j, expect_sample[index], frame[73] ? "invalid" : "valid", frame,
+                                  expect_frame[index], reach_lowest[index], reach_setter[j], strobe - trigger_edge[j]));
+    endtask
+
+    // slot cut by each trigger that sets the phase, and the ADC side's stale marks. +reset_cut=s
+    // holds the run to a first trigger after the dp reset that cuts the slot to s cycles (0 on
+    // its grid), so that the run meets the handover it is meant for.
+    int reach_triggers = 0;
+    int reset_cut;
+
+    initial if (!$value$plusargs("reset_cut=%d", reset_cut)) reset_cut = -1;
+
+`ifndef BF_NETLIST
+    always @(posedge trig) begin
+      logic [1:0] phase_last;
+      int         cut;
+      if (scenario == "move_reach") begin
+        reach_triggers = reach_triggers + 1;
+        phase_last = dut.phase;
+        cut = 0;
+        for (int c = 0; c < 8 && cut == 0; c++) begin
+          @(posedge dut.clk_dp);
+          if (dut.phase == 2'd0 && phase_last != 2'd3) cut = int'(phase_last) + 1;
+          phase_last = dut.phase;
+        end
+        #(20 * DP_PERIOD);
+        note($sformatf("module %0d: trigger at %0.1f ns %s, %0d stale marks so far", mi, last_trig_at,
+                       cut == 0 ? "found the slot phase on its grid" : $sformatf("cut the slot to %0d dp cycles", cut),
+                       stale_marks));
+        if (dp_reset_edge >= 0 && reset_cut >= 0 && reach_triggers == first_counted + 1)
+          check(cut == reset_cut, $sformatf("module %0d first trigger after the dp reset cut the slot to %0d cycles, the run needs %0d",
+                                            mi, cut, reset_cut));
+      end
+    end
+`endif
+
+    // The free-running phase before trigger 0 and before the first trigger after the dp reset
+    // can leave the arrival next to the decision edge, which raises the alarm once the trigger
+    // sets the phase. Each side's tick is read 200 slots before these triggers.
+    logic [1:0] reach_alarm = '0;
+
+    initial begin : reach_ticks
+      logic [31:0] ticks;
+      wait (base >= 0);
+      if (scenario == "move_reach") begin
+        for (int k = 0; k < triggers; k++) begin
+          if (k != 0 && !(dp_reset_edge >= 0 && k == first_counted)) continue;
+          wait_edge(base + trigger_edge[k] - 200);
+          read(REG_CAPTURE_PHASE, ticks);
+          reach_alarm[0] |= !quiet_tick(ticks[1:0]);
+          reach_alarm[1] |= !quiet_tick(ticks[3:2]);
+          note($sformatf("module %0d: arrival on ticks %0d and %0d of the free-running phase before trigger %0d",
+                         mi, ticks[1:0], ticks[3:2], k));
+        end
+      end
+    end
+
+    task automatic reach_closing();
+      note($sformatf("module %0d: %0d frames judged, %0d read words at or before the strobe of their move, %0d of these invalid, %0d frames in error",
+                     mi, reach_frames, reach_zone, reach_flagged, reach_errors));
+      check(reach_zone > 0, $sformatf("module %0d no frame read a word before its move", mi));
+    endtask
+
+    // ---------------------------------------------------------------- dp reset in standby
+    // The AFE clocks stop with the frame toggle of each side at standby_toggle (1 unless
+    // given), then dp is reset. No frame arrives after the release, so CAPTURE_PHASE must read
+    // 0 once status bit 0 reads 1. After the wake and a TRIG on its REFCLK edge it must read
+    // the arrival ticks that it read on the same grid before the standby.
+    int  standby_toggle;
+    real standby_lead_ns;
+
+    initial begin
+      if (!$value$plusargs("standby_toggle=%d", standby_toggle)) standby_toggle = 1;
+      if (!$value$plusargs("standby_lead_ns=%f", standby_lead_ns)) standby_lead_ns = 1.0;
+    end
+
+    task automatic standby_capture();
+      logic [31:0] on_grid;
+      logic [31:0] data;
+      logic [1:0]  stopped;
+      read(REG_CAPTURE_PHASE, on_grid);
+      note($sformatf("module %0d: CAPTURE_PHASE %h on the grid of the case triggers", mi, on_grid[3:0]));
+      add_window($realtime, 1.0e18);
+
+`ifndef BF_NETLIST
+      // Standby stops the bit clock within a bit, while a frame already in the receiver is still
+      // latched, so the toggle level follows from the toggle edge that the standby follows.
+      wait (unit[mi].dut.adc.toggle_left == 1'(!standby_toggle));
+      @(unit[mi].dut.adc.toggle_left);
+      while (unit[mi].dut.adc.toggle_right != unit[mi].dut.adc.toggle_left) @(unit[mi].dut.adc.toggle_left);
+      #(standby_lead_ns);
+`endif
+      afe_standby[mi] = 1'b1;
+      #3000;
+`ifndef BF_NETLIST
+      stopped = {unit[mi].dut.adc.toggle_right, unit[mi].dut.adc.toggle_left};
+      note($sformatf("module %0d: AFE clocks stopped with the frame toggles at left %b right %b", mi, stopped[0],
+                     stopped[1]));
+      check(stopped == {2{1'(standby_toggle)}},
+            $sformatf("module %0d frame toggles stopped at %b, wanted %0d on both sides", mi, stopped, standby_toggle));
+`endif
+
+      write(REG_COMMAND, 32'(1) << COMMAND_RESET_DP);
+      wait_port_ready(100000.0);
+      read(REG_CAPTURE_PHASE, data);
+      note($sformatf("module %0d: CAPTURE_PHASE %h after the dp reset in standby", mi, data[3:0]));
+      check(data[3:0] == 4'h0, $sformatf("module %0d CAPTURE_PHASE %h after a dp reset in standby, no frame has arrived since",
+                                        mi, data[3:0]));
+      #2000;
+      read(REG_CAPTURE_PHASE, data);
+      check(data[3:0] == 4'h0, $sformatf("module %0d CAPTURE_PHASE %h 2 us after the dp reset in standby", mi,
+                                        data[3:0]));
+
+      // Wake, then TRIG with ENABLE clear, on its REFCLK edge and then one dp cycle late, which
+      // moves each side's arrival one tick earlier.
+      afe_standby[mi] = 1'b0;
+      wait_aligned("after the dp reset in standby");
+      write(REG_CONTROL, scan_control() & ~32'h1);
+      standby_trig(0);
+      read(REG_CAPTURE_PHASE, data);
+      note($sformatf("module %0d: CAPTURE_PHASE %h after the wake and a TRIG on its REFCLK edge", mi, data[3:0]));
+      check(data[3:0] == on_grid[3:0],
+            $sformatf("module %0d CAPTURE_PHASE %h after the wake, %h on the same grid before the standby", mi,
+                      data[3:0], on_grid[3:0]));
+      standby_trig(1);
+      read(REG_CAPTURE_PHASE, data);
+      note($sformatf("module %0d: CAPTURE_PHASE %h after a TRIG 12.5 ns late", mi, data[3:0]));
+      check(data[1:0] == on_grid[1:0] - 2'd1 && data[3:2] == on_grid[3:2] - 2'd1,
+            $sformatf("module %0d CAPTURE_PHASE %h after a TRIG 12.5 ns late, %h on the grid before", mi, data[3:0],
+                      on_grid[3:0]));
+    endtask
+
+    // No line runs, so the first frame on the new grid is not judged.
+    task automatic standby_trig(input int skew);
+      wait_edge(current_edge() + 2);
+      #(trig_delay_ns + DP_PERIOD * skew);
+      trig_skew_now = skew;
+      move_skew = skew;
+      last_trig_at = $realtime;
+      trig = 1'b1;
+      #(REF_PERIOD);
+      trig = 1'b0;
+      #5000;
+    endtask
+
     // ---------------------------------------------------------------- frame checker
     function automatic bit in_window(input real at);
       for (int w = 0; w < windows; w++)
@@ -1231,11 +1444,14 @@ module tb_top #(
     task automatic compare(input int index, input logic [89:0] frame);
       logic [89:0] mask;
       logic [89:0] expected;
+      logic [89:0] judged;
       check_table_rule(index, frame);
       mask = '1;
+      if (scenario == "move_reach") reach_judge(index, frame, judged);
       expected = scenario == "first_fetch"  ? first_fetch_expect(index, frame) :
                  scenario == "train_window" ? train_window_expect(index, frame) :
                  scenario == "phase_move_back_line" ? move_drop_expect(index, frame) :
+                 scenario == "move_reach"   ? judged :
                  scenario == "adc_reset"    ? adc_reset_expect(index, frame) : expect_frame[index];
       if (frame_time_now >= masked_after && frame_time_now < masked_until) begin
         mask = {16'hFFFF, 74'h0};
@@ -1584,6 +1800,11 @@ module tb_top #(
     // ---------------------------------------------------------------- timed actions of the case
     int ecc_before [2] = '{0, 0};
 
+    // +dp_reset_delay_ns moves the release of a timed dp reset, and with it the free-running phase
+    real dp_reset_delay_ns;
+
+    initial if (!$value$plusargs("dp_reset_delay_ns=%f", dp_reset_delay_ns)) dp_reset_delay_ns = 0.0;
+
     task automatic ecc_check_at(input int a);
       logic [31:0] corrected;
       logic [31:0] uncorrectable;
@@ -1620,6 +1841,7 @@ module tb_top #(
       masked_after = $realtime;
       masked_until = first_counted < triggers ? edge_time(base + trigger_edge[first_counted]) : 1.0e18;
       first_after_reset = first_counted;
+      #(dp_reset_delay_ns);
       write(REG_COMMAND, 32'(1) << COMMAND_RESET_DP);
       note($sformatf("module %0d: dp reset in line %0d", mi, first_counted - 1));
       if (first_counted < triggers) fork phase_window(first_counted); join_none
@@ -2995,6 +3217,8 @@ module tb_top #(
       if (scenario == "drift" || scenario == "drift_alarm") drift_closing();
       if (scenario == "link_reset") link_reset_closing();
       if (scenario == "dp_reset") dp_reset_closing();
+      if (scenario == "move_reach") reach_closing();
+      if (scenario == "standby_capture") standby_capture();
       if (scenario == "fifo_full") begin
         fifo_full_run();
         check_sdram_traffic("fifo_full");
@@ -3092,7 +3316,7 @@ module tb_top #(
         // Every trigger leaves the arrival on the tick of its own skew, and the alarm is sticky,
         // so it must be set if any of these ticks was next to the decision edge.
         read(REG_CAPTURE_PHASE, ticks);
-        alarm_ticks = '0;
+        alarm_ticks = reach_alarm;
         for (int j = 0; j < triggers; j++) begin
           alarm_ticks[0] |= !quiet_tick(2'(ticks[1:0] + trigger_skew[triggers - 1] - trigger_skew[j]));
           alarm_ticks[1] |= !quiet_tick(2'(ticks[3:2] + trigger_skew[triggers - 1] - trigger_skew[j]));
@@ -3104,7 +3328,8 @@ module tb_top #(
               $sformatf("module %0d right capture alarm %b with the arrival on tick %0d after phase moves", mi,
                         data[10], ticks[3:2]));
       end else if (scenario != "drift_alarm") begin
-        check(data[10:9] == 2'b00, $sformatf("module %0d capture alarm set (left %b, right %b)", mi, data[9], data[10]));
+        check(data[10:9] == {reach_alarm[1], reach_alarm[0]},
+              $sformatf("module %0d capture alarm left %b, right %b, expected %b", mi, data[9], data[10], reach_alarm));
       end
       check(data[0] == (scenario == "sys_lock" || scenario == "table_lost_during_load" || scenario == "lock_loss"),
             $sformatf("module %0d pll_sys_lost %b", mi, data[0]));
@@ -3318,6 +3543,7 @@ module tb_top #(
     read_triggers();
     if (case_ok) read_frames();
     if (case_ok) check_case();
+    if (case_ok && scenario == "move_reach") read_reach();
     // lines that resume after a full restart need triggers beyond the case
     for (int k = 0; k < tail_triggers && triggers < MAX_TRIGS; k++) begin
       trigger_edge[triggers] = trigger_edge[triggers - 1] + (k == 0 ? tail_gap : 1500);
