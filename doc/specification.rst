@@ -2300,6 +2300,47 @@ modes. Each case's README names the trigger, element and beam of every condition
      - The lines run without, with, without and with the aperture, each armed, valid and bit
        exact
 
+Phase-setting trigger runs
+--------------------------
+
+The runs below hold lines whose first taps read delay-line words written before their trigger
+slot. The tables of their cases give every element-beam a floor(d) - m near a constant from -20 to
+40, so the first ten frames of each line read up to 21 samples before the trigger slot, and the
+case gives the lowest index that each frame reads. Every line is judged against the trigger that
+last set the slot phase, which is trigger 0, the first trigger after a dp reset or a TRIG off the
+grid of the trigger before. The strobe of that trigger's slot carries index t - 4 - AFE_PIPE, one
+more for DECISION_EDGE 1 to 3 (`Sample indexing`_), and every later strobe is written on the new
+phase. A frame must be bit exact, or invalid with beam data 0 where one of its taps reads that
+index or a lower one. The strobe's own index is allowed although a renumbered take leaves it exact.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 40 42
+
+   * - Run
+     - Condition
+     - Checked outcome
+   * - reach_move
+     - DECISION_EDGE 2. TRIG 1 12.5 ns after its REFCLK edge (move back, renumbered), TRIG 2 on its
+       edge (move forward, kept) and TRIG 3 12.5 ns late again, each a line after the one before
+     - Every frame as above. The arrival stays on the quiet ticks 0 and 3.
+   * - reach_cleared
+     - DECISION_EDGE 3. TRIG 1 37.5 ns after the REFCLK edge before its own (move forward, cleared
+       take), TRIG 2 on its edge (move back, renumbered)
+     - As reach_move, with the arrival on ticks 0 and 1
+   * - reach_dp_reset, reach_dp_reset_edge3
+     - A dp reset at sample 128 of line 0 in the generators, then the first trigger on its REFCLK
+       edge with ENABLE set, 3,160 samples later. The COMMAND write is placed so that this trigger
+       cuts the slot to one cycle at DECISION_EDGE 2 (renumbered) and to three at DECISION_EDGE 3
+       (cleared).
+     - As reach_move. The run fails if the trigger meets another cut.
+   * - standby_capture, standby_capture_low
+     - After the case lines the AFE clocks stop with the frame toggles of both sides at 1 (at 0 in
+       the second run), and COMMAND resets dp 3 us later
+     - CAPTURE_PHASE reads 0 once status bit 0 reads 1, and 2 us later. After the wake, with ENABLE
+       clear, a TRIG on its REFCLK edge gives the ticks read before the standby, and a TRIG
+       12.5 ns late one tick less on each side.
+
 Four-state run
 --------------
 

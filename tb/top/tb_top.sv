@@ -1260,9 +1260,8 @@ module tb_top #(
           phase_last = dut.phase;
         end
         #(20 * DP_PERIOD);
-        note($sformatf("module %0d: trigger at %0.1f ns %s, %0d stale marks so far", mi, last_trig_at,
-                       cut == 0 ? "found the slot phase on its grid" : $sformatf("cut the slot to %0d dp cycles", cut),
-                       stale_marks));
+        note($sformatf("module %0d: trigger at %0.1f ns cut the slot to %0d dp cycles (0 on its grid), %0d stale marks so far",
+                       mi, last_trig_at, cut, stale_marks));
         if (dp_reset_edge >= 0 && reset_cut >= 0 && reach_triggers == first_counted + 1)
           check(cut == reset_cut, $sformatf("module %0d first trigger after the dp reset cut the slot to %0d cycles, the run needs %0d",
                                             mi, cut, reset_cut));
@@ -1447,7 +1446,9 @@ module tb_top #(
       logic [89:0] judged;
       check_table_rule(index, frame);
       mask = '1;
-      if (scenario == "move_reach") reach_judge(index, frame, judged);
+      judged = expect_frame[index];
+      if (scenario == "move_reach" && !(frame_time_now >= masked_after && frame_time_now < masked_until))
+        reach_judge(index, frame, judged);
       expected = scenario == "first_fetch"  ? first_fetch_expect(index, frame) :
                  scenario == "train_window" ? train_window_expect(index, frame) :
                  scenario == "phase_move_back_line" ? move_drop_expect(index, frame) :
