@@ -199,6 +199,15 @@ TOP_RUN_lock_loss_short := single +case=$(TOP_CASES)/short +scenario=lock_loss +
 
 TOP_CI_RUNS += latency_max latency_min latency_clamp lock_loss_long lock_loss_short
 
+# ---------------------------------------------------------------- buffer release at the largest LATENCY
+# Lines at the minimum spacing with LATENCY 2P - n + 17, where trigger k+2 comes one slot after
+# line k releases its buffer half, and the same 1,200-sample case one below the limit.
+TOP_RUN_spacing_limit       := single +case=$(TOP_CASES)/spacing_limit +scenario=events
+TOP_RUN_spacing_limit_below := single +case=$(TOP_CASES)/spacing_limit +scenario=events +latency=1408
+TOP_RUN_spacing_limit_1500  := single +case=$(TOP_CASES)/spacing_limit_1500 +scenario=events
+
+TOP_CI_RUNS += spacing_limit spacing_limit_below spacing_limit_1500
+
 # Each run passes only with exit code 0 and a closing line with 0 failed. A known miss
 # is set as TOP_MISS_name to the pattern that every one of its failures must match, and
 # is listed with its cause among the known issues of the README. It passes only with a

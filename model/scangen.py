@@ -469,6 +469,46 @@ CASES["load_aperture"] = dict(
 )
 
 
+# ---------------------------------------------------------------- buffer release at the largest LATENCY
+# Lines at the minimum spacing P = n + 96 with LATENCY 2P - n + 17, so that line k releases its
+# buffer half one slot before trigger k+2 comes. At n = 1,200 the model's slow fetch bound leaves
+# the arm of trigger k+2 undecided. No host write runs beside these lines, so that case takes the
+# bound of a fetch alone (952 samples in the SDRAM timing model) with margin.
+FETCH_ALONE = 1100
+
+
+def spacing_limit(length, seed, records, summary, fetch_slow=None):
+    spacing = length + T_INIT
+    spec = {
+        "summary": summary,
+        "records": records,
+        "lengths": [length] * len(records),
+        "spacing": [spacing] * 5,
+        "seed": seed,
+        "shift": 2,
+        "latency": 2 * spacing - length + 17,
+    }
+    if fetch_slow is not None:
+        spec["fetch_slow"] = fetch_slow
+    return spec
+
+
+LIMIT_SUMMARY = (
+    "Six triggers on their REFCLK edges at the minimum spacing P = {p:,} samples (length + 96) start lines of "
+    "{n:,} samples, with LATENCY {l:,} = 2P - n + 17, the largest LATENCY with every line armed. Line k holds "
+    "its buffer half until LATENCY + n - 18 slots after its trigger, one slot before trigger k+2, which must "
+    "get that half. Every line must start armed, every frame is valid and UNDERRUNS stays 0. ENABLE rises "
+    "long before the first trigger, so events 0 and 1 are fetched well before it, and no host write runs "
+    "beside the lines.")
+
+CASES["spacing_limit"] = spacing_limit(
+    1200, 29, [80, 81, 82], LIMIT_SUMMARY.format(p=1296, n=1200, l=1409)
+    + " At LATENCY 1,408 trigger k+2 comes two slots after the release, so the same frames hold there.",
+    fetch_slow=FETCH_ALONE)
+
+CASES["spacing_limit_1500"] = spacing_limit(1500, 30, [83, 84, 85], LIMIT_SUMMARY.format(p=1596, n=1500, l=1709))
+
+
 def case_seg_start(spec):
     return scan.SEG_START if "table_events" in spec else CASE_SEG_START
 
@@ -587,7 +627,8 @@ def build_case(name, spec, out_dir, command):
         outcomes, actions = aperture_outcomes(name, spec, config, event_table, memory, received, triggers,
                                               trigger_events, turn_on)
     else:
-        outcomes = module.simulate(config, event_table, memory, received, triggers, enable)
+        outcomes = module.simulate(config, event_table, memory, received, triggers, enable,
+                                   fetch_slow=spec.get("fetch_slow", module.FETCH_SLOW))
     if "index_claim" in spec:
         spec = dict(spec, index_differ=index_claim(name, spec, config, event_table, memory, received, triggers,
                                                    enable, outcomes))
@@ -1003,7 +1044,7 @@ def write_case_readme(name, spec, out_dir, command, config, events, triggers, ou
          "Events 0 and 1 must be fetched before the first trigger, so ENABLE must rise at least 150 us "
          "(3,000 REFCLK periods) before it. ")
         + "A valid trigger comes at least "
-        + f"{module.FETCH_SLOW + config.arm_samples} samples after the latest release of the buffer it "
+        + f"{spec.get('fetch_slow', module.FETCH_SLOW) + config.arm_samples} samples after the latest release of the buffer it "
         + f"needs, and an underrun trigger less than {module.FETCH_FAST} samples after the earliest one, "
         + "so the outcome does not depend on SDRAM timing.",
     ]

@@ -33,6 +33,7 @@ MOVE_LINE_SKEWS = {
     "phase_move_back3_line_edge3": ({1: -1, 2: -2, 3: -2}, 3),
 }
 NAMES += [name for name in MOVE_LINE_SKEWS if name not in NAMES]
+NAMES += ["spacing_limit", "spacing_limit_1500"]
 FILES = ["config.txt", "events.hex", "table.hex", "sdram.hex", "samples.hex", "triggers.txt", "frames.hex",
          "README.md"]
 

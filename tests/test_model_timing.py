@@ -42,3 +42,12 @@ def test_short_lines_at_high_rate_starve():
 def test_long_latency_arms_late():
     result = timing.simulate(timing.Scan(events=8, pattern="short", latency=2000))
     assert result.arm_late
+
+
+def test_fetch_alone_bound():
+    # the spacing_limit case bounds its fetches by a fetch with no host write beside it
+    sys.path.insert(0, os.path.join(ROOT, "model"))
+    import scangen
+    alone = timing.simulate(timing.Scan(events=24, host=False))
+    assert max(alone.fetch_cycles) / timing.CYCLES_PER_SAMPLE + 2 * 8 / 5 < scangen.FETCH_ALONE
+    assert scangen.CASES["spacing_limit"]["fetch_slow"] == scangen.FETCH_ALONE

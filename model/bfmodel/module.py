@@ -150,14 +150,16 @@ def run_line(config, samples, trimmed, slot, length, words, uncorrectable, apert
     return beams, saturated, invalid_from
 
 
-def simulate(config, event_table, memory, samples, triggers, enable=None, serial_fetch=False):
+def simulate(config, event_table, memory, samples, triggers, enable=None, serial_fetch=False,
+             fetch_slow=FETCH_SLOW):
     """Outcome of every trigger, in trigger order.
 
     event_table holds 36-bit entries, memory maps SDRAM word addresses to 16-bit data,
     samples is (edges, 64) of 12-bit values, triggers are REFCLK edge indices. enable is
     the edge at which ENABLE rises, or None when events 0 and 1 are loaded long before.
     With serial_fetch, the late bound of a fetch also waits for the fetch before it, as
-    the SDRAM serves one fetch at a time.
+    the SDRAM serves one fetch at a time. fetch_slow replaces the slow bound of a fetch for a
+    scan that runs no host writes beside its lines.
     """
     samples = np.asarray(samples, dtype=np.int64)
     trimmed = gain_trim(samples, np.asarray(config.gain, dtype=np.int64)[None, :])
@@ -176,12 +178,12 @@ def simulate(config, event_table, memory, samples, triggers, enable=None, serial
             ready[j] = (-np.inf, -np.inf)
         elif j < 2:
             # events 0 and 1 are fetched one after the other from ENABLE
-            ready[j] = (enable + (j + 1) * FETCH_FAST, enable + (j + 1) * FETCH_SLOW)
+            ready[j] = (enable + (j + 1) * FETCH_FAST, enable + (j + 1) * fetch_slow)
         else:
             early, late = release[j - 2]
             if serial_fetch:
                 late = max(late, ready[j - 1][1])
-            ready[j] = (early + FETCH_FAST, late + FETCH_SLOW)
+            ready[j] = (early + FETCH_FAST, late + fetch_slow)
 
         outcome = Outcome(trigger=j, slot=slot, event=event, state="valid", length=length,
                           aperture=config.aperture_of(j))

@@ -93,14 +93,17 @@ triggers and their expected outcome. They are listed below.
 | latency_max | events 0 and 1023 of the full table, the deepest and the newest taps of the corner tile, at LATENCY 1,976 | 2 |
 | latency_min | events 1023 and 528 of the full table, the newest taps of the corner tile, at LATENCY 87 | 2 |
 | latency_clamp | events 466 and 747 of the full table, two 2,048-sample lines with floor(d) - m of at least 0, at LATENCY 2,074 | 2 |
+| spacing_limit | six 1,200-sample lines at the minimum spacing of 1,296 samples, LATENCY 1,409 = 2P - n + 17, all valid | 2 |
+| spacing_limit_1500 | six 1,500-sample lines at the minimum spacing of 1,596 samples, LATENCY 1,709 = 2P - n + 17, all valid | 2 |
 
-Each case uses LATENCY 128, except arm_phase_move with 600, latency_max with 1,976, latency_min with 87 and latency_clamp with 2,074. The enable case adds the key enable_lead to
+Each case uses LATENCY 128, except arm_phase_move with 600, latency_max with 1,976, latency_min with 87, latency_clamp with 2,074, spacing_limit with 1,409 and spacing_limit_1500 with 1,709. The enable case adds the key enable_lead to
 config.txt, the number of samples by which ENABLE leads the first trigger. The phase-move cases add a
 trig_skew line per trigger whose TRIG leaves its REFCLK edge whole dp cycles late (negative for early). Their
 frames are those of triggers on their REFCLK edges. In the other cases ENABLE must rise at least 150 us before the
 first trigger. Valid triggers come at least 1,464 samples after the latest release of the
 buffer they need, and an underrun line starts less than 921 samples after the earliest, so the expected
-outcome does not depend on SDRAM timing. A line queued behind a long LATENCY may instead find its event
+outcome does not depend on SDRAM timing. The slow bound is 1,400 samples, or 1,100 in spacing_limit, whose
+lines run with no host write beside them (a fetch alone takes 952 samples in the SDRAM timing model). A line queued behind a long LATENCY may instead find its event
 armed at its line start, LATENCY - 16 slots after the trigger, at least 68 slots after the previous line
 has left the generators. Bit errors are only in sdram.hex, which must then be loaded through the
 SDRAM backdoor. The long case carries echo data only on the edges that its lines read, and every
