@@ -208,6 +208,14 @@ TOP_RUN_spacing_limit_1500  := single +case=$(TOP_CASES)/spacing_limit_1500 +sce
 
 TOP_CI_RUNS += spacing_limit spacing_limit_below spacing_limit_1500
 
+# ---------------------------------------------------------------- wake after a training time-out
+# Three variants each of a time-out while one bit clock stays stopped and of a training time-out
+# with a stuck lane, each followed by a wake with no host access, before the short scan.
+TOP_RUN_wake_clock_timeout := single +case=$(TOP_CASES)/short +scenario=wake_clock_timeout +timeout_us=6000
+TOP_RUN_wake_train_timeout := single +case=$(TOP_CASES)/short +scenario=wake_train_timeout +timeout_us=6000
+
+TOP_CI_RUNS += wake_clock_timeout wake_train_timeout
+
 # Each run passes only with exit code 0 and a closing line with 0 failed. A known miss
 # is set as TOP_MISS_name to the pattern that every one of its failures must match, and
 # is listed with its cause among the known issues of the README. It passes only with a

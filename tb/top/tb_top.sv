@@ -644,6 +644,14 @@ module tb_top #(
     bit   [3:0]        pattern_seen = '0;
     int                clock_drift [4] = '{0, 0, 0, 0};
 
+    // single AFEs held in standby, and lanes stuck at 0 on the pins
+    bit   [3:0]        afe_hold = '0;
+    logic [31:0]       lane_stuck = '0;
+    wire  [31:0]       afe_lane;
+    logic [23:0]       spi_log [4][64];
+
+    assign adc_d = afe_lane & ~lane_stuck;
+
     for (genvar k = 0; k < 4; k++) begin : afe
       logic [15:0][11:0] analog;
       logic [7:0][15:0]  skew;
@@ -655,7 +663,7 @@ module tb_top #(
       end
       afe_model #(.INDEX(k)) model (
         .refclk       (refclk),
-        .standby      (afe_standby[mi]),
+        .standby      (afe_standby[mi] || afe_hold[k]),
         .analog       (analog),
         .pipe_samples (afe_pipe),
         .lane_skew_ps (skew),
@@ -664,7 +672,7 @@ module tb_top #(
         .sclk         (afe_sclk),
         .sdata        (afe_sdata),
         .cs_n         (afe_cs_n[k]),
-        .lane         (adc_d[8 * k +: 8]),
+        .lane         (afe_lane[8 * k +: 8]),
         .bclk         (afe_bclk[k]),
         .fclk         (afe_fclk[k]),
         .pattern_on   (afe_pattern[k]),
@@ -681,6 +689,9 @@ module tb_top #(
           if (word == PATTERN_ON) pattern_seen[k] = 1'b1;
         end
       end
+
+      // the model still holds the word it has just taken
+      always @(afe_words[k]) if (afe_words[k] > 0) spi_log[k][(afe_words[k] - 1) % 64] = model.shift;
     end
     assign bclk_l = afe_bclk[0];
     assign fclk_l = afe_fclk[0];
@@ -1033,6 +1044,7 @@ module tb_top #(
       load_tables();
       wait_aligned("after power-up");
       check_afe_commands();
+      if (scenario == "wake_clock_timeout" || scenario == "wake_train_timeout") wake_after_timeouts();
       module_aligned_at[mi] = $realtime;
 
       // second module sleeps and wakes once more on its own
@@ -2985,6 +2997,287 @@ module tb_top #(
         unit[mi].afe[3].model.flip_bit(base + fclk_error_edge, 8, 12);
         note($sformatf("module %0d: frame clock bit 12 of AFE3 inverted at case edge %0d", mi, fclk_error_edge));
       end
+    endtask
+
+    // ---------------------------------------------------------------- wake after a training time-out
+    // wake_clock_timeout: one side's bit clock returns and the other stays stopped past
+    // WAKE_TIMEOUT, then returns. wake_train_timeout: a training with one lane stuck at 0 times
+    // out with the clocks running, the lane is repaired and the AFEs sleep and wake with side
+    // skew and AFE1 and AFE2 lag. In both the module must align with no host access within
+    // 200 us of the first return at the pins that follows the time-out.
+    localparam int  WAKE_VARIANTS       = 3;
+    localparam real WAKE_BOUND_NS       = 200000.0;
+    localparam real WAKE_WAIT_NS        = 260000.0;
+    localparam real STANDBY_NS          = 20000.0;
+    localparam int  STATUS_ALIGN_FAILED = 8;
+
+    // WAKE_TIMEOUT in us, first side (0 left, 1 right), us between the two releases (after the
+    // time-out for wake_clock_timeout), AFE1 and AFE2 lag in us behind the later side, stuck lane
+    function automatic int wake_setting(input bit clocks, input int variant, input int field);
+      int row [6];
+      if (clocks)
+        case (variant)
+          0:       row = '{ 50, 0, 10,  0,  0, -1};
+          1:       row = '{100, 1, 40, 25, 10, -1};
+          default: row = '{ 70, 0,  5, 10, 25, -1};
+        endcase
+      else
+        case (variant)
+          0:       row = '{140, 0, 40, 25, 20,  5};
+          1:       row = '{100, 1, 30, 15, 25, 20};
+          default: row = '{ 60, 0,  5,  0,  5, 12};
+        endcase
+      return row[field];
+    endfunction
+
+    // pin events: a bit clock return is its first edge after more than a frame without one
+    real bclk_return [2] = '{-1.0, -1.0};
+    real bclk_last [2]   = '{-1.0, -1.0};
+    real aligned_rise    = -1.0;
+    real irq_rise        = -1.0;
+    int  host_selects    = 0;
+
+    always @(posedge bclk_l) begin
+      if ($realtime - bclk_last[0] > 100.0) bclk_return[0] = $realtime;
+      bclk_last[0] = $realtime;
+    end
+
+    always @(posedge bclk_r) begin
+      if ($realtime - bclk_last[1] > 100.0) bclk_return[1] = $realtime;
+      bclk_last[1] = $realtime;
+    end
+
+    always @(posedge status_aligned) aligned_rise = $realtime;
+    always @(posedge status_irq) irq_rise = $realtime;
+    always @(negedge host_cs_n) host_selects = host_selects + 1;
+
+    // AFE0 carries BCLK_L and AFE3 BCLK_R
+    function automatic int clock_afe(input int side);
+      return side == 0 ? 0 : 3;
+    endfunction
+
+    function automatic string side_name(input int side);
+      if (side == 0) return "left";
+      return "right";
+    endfunction
+
+    task automatic release_side(input int side);
+      afe_hold[clock_afe(side)] = 1'b0;
+    endtask
+
+    task automatic release_lagging(input real later_ns, input int lag1_us, input int lag2_us);
+      fork
+        begin
+          #(later_ns + lag1_us * 1000.0 - $realtime);
+          afe_hold[1] = 1'b0;
+        end
+        begin
+          #(later_ns + lag2_us * 1000.0 - $realtime);
+          afe_hold[2] = 1'b0;
+        end
+      join_none
+    endtask
+
+    // all four AFEs stop, then stay held while standby is lifted
+    task automatic sleep_held();
+      aligned_rise = -1.0;
+      afe_standby[mi] = 1'b1;
+      #(STANDBY_NS);
+      afe_hold = 4'b1111;
+      afe_standby[mi] = 1'b0;
+    endtask
+
+    // Alignment at the pins within the bound, with no host access from the standby on, then
+    // WAKES, WAKE_TIME, FAILED_LANES and the AFE words of the wake.
+    int wake_words [4];
+
+    task automatic judge_wake(input string name, input real counted_from, input int selects, input int wakes_before);
+      logic [31:0] data;
+      real         wake_ns;
+      real         start;
+      int          rounded;
+      int          above;
+      int          words;
+      logic [23:0] word;
+      logic [23:0] expected;
+      while (status_aligned !== 1'b1 && $realtime - counted_from < WAKE_WAIT_NS) #100;
+      wake_ns = status_aligned === 1'b1 ? aligned_rise - counted_from : -1.0;
+      check(host_selects == selects,
+            $sformatf("module %0d %s: %0d host accesses during the wake", mi, name, host_selects - selects));
+      check(wake_ns >= 0.0 && wake_ns <= WAKE_BOUND_NS,
+            wake_ns < 0.0 ? $sformatf("module %0d %s: not aligned %0.1f us after the bit clock return at %0.3f us", mi,
+                                      name, ($realtime - counted_from) / 1000.0, counted_from / 1000.0)
+                          : $sformatf("module %0d %s: aligned %0.3f us after the bit clock return, bound 200 us", mi,
+                                      name, wake_ns / 1000.0));
+      read(REG_STATUS, data);
+      note($sformatf("module %0d %s: STATUS %h, %0.3f us after the return", mi, name, data, ($realtime - counted_from) / 1000.0));
+      check(data[STATUS_ALIGNED], $sformatf("module %0d %s: STATUS %h, aligned clear", mi, name, data));
+      read(REG_WAKES, data);
+      check(data[15:0] == 16'(wakes_before + 1),
+            $sformatf("module %0d %s: WAKES %0d, expected %0d", mi, name, data[15:0], wakes_before + 1));
+      read(REG_WAKE_TIME, data);
+      if (wake_ns >= 0.0) begin
+        rounded = int'($ceil(wake_ns / 1000.0));
+        above   = int'($ceil(wake_ns / 1000.0 + 0.2));
+        note($sformatf("module %0d %s: aligned %0.3f us after the return at the pins, WAKE_TIME %0d us", mi, name,
+                       wake_ns / 1000.0, data[15:0]));
+        check(data[15:0] >= rounded && data[15:0] <= above,
+              $sformatf("module %0d %s: WAKE_TIME %0d us for %0.3f us at the pins, expected %0d to %0d", mi, name,
+                        data[15:0], wake_ns / 1000.0, rounded, above));
+      end else begin
+        check(1'b0, $sformatf("module %0d %s: WAKE_TIME %0d us not judged, no alignment", mi, name, data[15:0]));
+      end
+      expect_register(REG_FAILED_LANES, '1, 0, $sformatf("%s: FAILED_LANES", name));
+
+      // command words, pattern on and pattern off, in that order
+      #2000;
+      for (int k = 0; k < 4; k++) begin
+        words = afe_words[k] - wake_words[k];
+        check(words == AFE_COMMAND_COUNT + 2,
+              $sformatf("module %0d %s: AFE%0d got %0d SPI words after the return, expected %0d", mi, name, k,
+                        words, AFE_COMMAND_COUNT + 2));
+        for (int i = 0; i < words && i < AFE_COMMAND_COUNT + 2; i++) begin
+          word = spi_log[k][(wake_words[k] + i) % 64];
+          expected = i < AFE_COMMAND_COUNT ? afe_command(i) : i == AFE_COMMAND_COUNT ? PATTERN_ON : PATTERN_OFF;
+          check(word == expected, $sformatf("module %0d %s: AFE%0d SPI word %0d after the return %h, expected %h", mi,
+                                            name, k, i, word, expected));
+        end
+        check(!afe_pattern[k], $sformatf("module %0d %s: AFE%0d left on the training pattern", mi, name, k));
+      end
+
+      // a wake that never came is made up by a retrain, so that the next variant starts aligned
+      if (status_aligned !== 1'b1) begin
+        write(REG_COMMAND, 32'(1) << COMMAND_RETRAIN);
+        start = $realtime;
+        while (status_aligned !== 1'b1 && $realtime - start < WAKE_WAIT_NS) #100;
+        check(status_aligned === 1'b1, $sformatf("module %0d %s: no alignment after a retrain either", mi, name));
+        note($sformatf("module %0d %s: a retrain aligned %0.1f us after its command", mi, name,
+                       ($realtime - start) / 1000.0));
+      end
+    endtask
+
+    task automatic wake_clock_timeout(input int variant);
+      string       name;
+      int          timeout;
+      int          side;
+      int          selects;
+      logic [31:0] wakes;
+      real         first;
+      real         second;
+      real         start;
+      timeout = wake_setting(1'b1, variant, 0);
+      side    = wake_setting(1'b1, variant, 1);
+      name    = $sformatf("clock time-out %0d (WAKE_TIMEOUT %0d us, %s first)", variant, timeout,
+                          side_name(side));
+      write(REG_WAKE_TIMEOUT, timeout);
+      write(REG_STATUS, 32'h7FF);
+      read(REG_WAKES, wakes);
+      #1000;
+      check(status_irq === 1'b0, $sformatf("module %0d %s: STATUS_IRQ high before the standby", mi, name));
+
+      // one side back, the other stopped past WAKE_TIMEOUT
+      selects = host_selects;
+      sleep_held();
+      irq_rise = -1.0;
+      bclk_return[side] = -1.0;
+      release_side(side);
+      start = $realtime;
+      while (bclk_return[side] < 0.0 && $realtime - start < 10000.0) #10;
+      first = bclk_return[side];
+      check(first >= 0.0, $sformatf("module %0d %s: no bit clock return", mi, name));
+      #(first + timeout * 1000.0 + wake_setting(1'b1, variant, 2) * 1000.0 - $realtime);
+      check(irq_rise >= first + timeout * 1000.0 - 200.0 && status_aligned !== 1'b1,
+            $sformatf("module %0d %s: STATUS_IRQ rose %0.3f us after the return, align_failed due after %0d us", mi,
+                      name, irq_rise < 0.0 ? -1.0 : (irq_rise - first) / 1000.0, timeout));
+
+      // the other side returns, then AFE1 and AFE2
+      for (int k = 0; k < 4; k++) wake_words[k] = afe_words[k];
+      bclk_return[1 - side] = -1.0;
+      release_side(1 - side);
+      release_lagging($realtime, wake_setting(1'b1, variant, 3), wake_setting(1'b1, variant, 4));
+      start = $realtime;
+      while (bclk_return[1 - side] < 0.0 && $realtime - start < 10000.0) #10;
+      second = bclk_return[1 - side];
+      check(second >= 0.0, $sformatf("module %0d %s: no return of the other bit clock", mi, name));
+      note($sformatf("module %0d %s: bit clock returns at %0.3f and %0.3f us", mi, name, first / 1000.0,
+                     second / 1000.0));
+      judge_wake(name, second, selects, wakes[15:0]);
+      expect_register(REG_STATUS, 32'(1) << STATUS_ALIGN_FAILED, 32'(1) << STATUS_ALIGN_FAILED,
+                      $sformatf("%s: STATUS align_failed", name));
+      afe_hold = '0;
+    endtask
+
+    task automatic wake_train_timeout(input int variant);
+      string       name;
+      int          timeout;
+      int          side;
+      int          lane_index;
+      int          selects;
+      logic [31:0] wakes;
+      logic [31:0] data;
+      logic [31:0] side_lanes;
+      real         start;
+      real         first;
+      real         later;
+      timeout    = wake_setting(1'b0, variant, 0);
+      side       = wake_setting(1'b0, variant, 1);
+      lane_index = wake_setting(1'b0, variant, 5);
+      name       = $sformatf("training time-out %0d (WAKE_TIMEOUT %0d us, lane %0d, %s first)", variant, timeout,
+                             lane_index, side_name(side));
+
+      // a retrain with the clocks running and one lane stuck
+      write(REG_WAKE_TIMEOUT, timeout);
+      write(REG_STATUS, 32'h7FF);
+      read(REG_WAKES, wakes);
+      lane_stuck[lane_index] = 1'b1;
+      irq_rise = -1.0;
+      write(REG_COMMAND, 32'(1) << COMMAND_RETRAIN);
+      start = $realtime;
+      while (irq_rise < 0.0 && $realtime - start < timeout * 1000.0 + 30000.0) #100;
+      check(irq_rise >= start + timeout * 1000.0 - 500.0 && irq_rise <= start + timeout * 1000.0 + 5000.0,
+            $sformatf("module %0d %s: STATUS_IRQ rose %0.3f us after the retrain, align_failed due after %0d us", mi,
+                      name, irq_rise < 0.0 ? -1.0 : (irq_rise - start) / 1000.0, timeout));
+      #2000;
+      read(REG_STATUS, data);
+      check(data[STATUS_ALIGN_FAILED] && !data[STATUS_ALIGNED],
+            $sformatf("module %0d %s: STATUS %h after the time-out", mi, name, data));
+      // The other side aligned. The stuck lane's side reports that lane alone once its own training has
+      // ended, and every lane while it still trains.
+      read(REG_FAILED_LANES, data);
+      side_lanes = lane_index < 18 ? 32'h0003FFFF : 32'hFFFC0000;
+      check(data[lane_index] && (data & ~side_lanes) == 0 &&
+            ((data & side_lanes) == 32'(1) << lane_index || (data & side_lanes) == side_lanes),
+            $sformatf("module %0d %s: FAILED_LANES %h", mi, name, data));
+      expect_register(REG_WAKES, 32'hFFFF, wakes + 1, $sformatf("%s: WAKES after the retrain", name));
+      wakes = wakes + 1;
+
+      // standby, the lane repaired, and a wake with side skew and AFE lag
+      selects = host_selects;
+      sleep_held();
+      lane_stuck = '0;
+      for (int k = 0; k < 4; k++) wake_words[k] = afe_words[k];
+      bclk_return = '{-1.0, -1.0};
+      release_side(side);
+      #(wake_setting(1'b0, variant, 2) * 1000.0);
+      release_side(1 - side);
+      later = $realtime;
+      release_lagging(later, wake_setting(1'b0, variant, 3), wake_setting(1'b0, variant, 4));
+      while ((bclk_return[0] < 0.0 || bclk_return[1] < 0.0) && $realtime - later < 10000.0) #10;
+      check(bclk_return[0] >= 0.0 && bclk_return[1] >= 0.0,
+            $sformatf("module %0d %s: bit clock returns at %0.3f and %0.3f us", mi, name, bclk_return[0] / 1000.0,
+                      bclk_return[1] / 1000.0));
+      first = bclk_return[side];
+      note($sformatf("module %0d %s: bit clock returns at %0.3f and %0.3f us", mi, name, first / 1000.0,
+                     bclk_return[1 - side] / 1000.0));
+      judge_wake(name, first, selects, wakes[15:0]);
+      afe_hold = '0;
+    endtask
+
+    task automatic wake_after_timeouts();
+      for (int v = 0; v < WAKE_VARIANTS; v++)
+        if (scenario == "wake_clock_timeout") wake_clock_timeout(v);
+        else wake_train_timeout(v);
+      write(REG_WAKE_TIMEOUT, 1000);
     endtask
 
     // ---------------------------------------------------------------- scenario closing
