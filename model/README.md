@@ -97,14 +97,17 @@ triggers and their expected outcome. They are listed below.
 | reach_cleared | the same table at DECISION_EDGE 3, TRIG 37.5 ns late (cleared take) and back on its edge (renumbered) | 1 |
 | reach_dp_reset | the same table, a dp reset in line 0 and the first trigger after it on its REFCLK edge | 1 |
 | reach_dp_reset_edge3 | as reach_dp_reset at DECISION_EDGE 3 | 1 |
+| spacing_limit | six 1,200-sample lines at the minimum spacing of 1,296 samples, LATENCY 1,409 = 2P - n + 17, all valid | 2 |
+| spacing_limit_1500 | six 1,500-sample lines at the minimum spacing of 1,596 samples, LATENCY 1,709 = 2P - n + 17, all valid | 2 |
 
-Each case uses LATENCY 128, except arm_phase_move with 600, latency_max with 1,976, latency_min with 87 and latency_clamp with 2,074. The enable case adds the key enable_lead to
+Each case uses LATENCY 128, except arm_phase_move with 600, latency_max with 1,976, latency_min with 87, latency_clamp with 2,074, spacing_limit with 1,409 and spacing_limit_1500 with 1,709. The enable case adds the key enable_lead to
 config.txt, the number of samples by which ENABLE leads the first trigger. The phase-move cases add a
 trig_skew line per trigger whose TRIG leaves its REFCLK edge whole dp cycles late (negative for early). Their
 frames are those of triggers on their REFCLK edges. In the other cases ENABLE must rise at least 150 us before the
 first trigger. Valid triggers come at least 1,464 samples after the latest release of the
 buffer they need, and an underrun line starts less than 921 samples after the earliest, so the expected
-outcome does not depend on SDRAM timing. A line queued behind a long LATENCY may instead find its event
+outcome does not depend on SDRAM timing. The slow bound is 1,400 samples, or 1,100 in spacing_limit, whose
+lines run with no host write beside them (a fetch alone takes 952 samples in the SDRAM timing model). A line queued behind a long LATENCY may instead find its event
 armed at its line start, LATENCY - 16 slots after the trigger, at least 68 slots after the previous line
 has left the generators. Bit errors are only in sdram.hex, which must then be loaded through the
 SDRAM backdoor. The reach cases add reach.txt, which gives for every frame the lowest delay-line
