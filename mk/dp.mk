@@ -14,9 +14,9 @@ DP_RTL   := rtl/dp/dp_pkg.sv \
             rtl/dp/datapath_top.sv
 
 LINT_TARGETS += lint-dp
-UNIT_TESTS   += test-dp test-dp-model test-dp-moves test-dp-guard test-probe-dp
+UNIT_TESTS   += test-dp test-dp-model test-dp-moves test-dp-guard test-dp-stale test-probe-dp
 
-.PHONY: lint-dp test-dp test-dp-model test-dp-moves test-dp-guard synth-dp ooc-dp
+.PHONY: lint-dp test-dp test-dp-model test-dp-moves test-dp-guard test-dp-stale synth-dp ooc-dp
 
 # ---------------------------------------------------------------- lint
 lint-dp:
@@ -78,6 +78,20 @@ test-dp-guard:
 	grep -q '^tb_drop_guard: 14 passed, 0 failed$$' $(DP_GUARD)/run.log
 	$(DP_GUARD)/obj/tb_drop_guard +plant_expect > $(DP_GUARD)/plant.log
 	grep -q '^tb_drop_guard: 13 passed, 1 failed$$' $(DP_GUARD)/plant.log
+
+# Frames of taps that read words of an older numbering, against a model of the delay lines,
+# and one planted wrong expectation that must fail.
+DP_STALE := $(DP_BUILD)/stale
+
+test-dp-stale:
+	@mkdir -p $(DP_STALE)
+	verilator --binary --timing --assert --timescale 1ns/1ps -Wall --top-module tb_stale_read \
+	  -Mdir $(DP_STALE)/obj -o tb_stale_read --build-jobs 4 $(DP_VLT) $(RTL_PKG) $(DP_RTL) \
+	  $(DP_TB)/tb_stale_read.sv > $(DP_STALE)/build.log 2>&1 || { grep %Error $(DP_STALE)/build.log; exit 1; }
+	set -o pipefail; $(DP_STALE)/obj/tb_stale_read | tee $(DP_STALE)/run.log
+	grep -q '^tb_stale_read: 35482 passed, 0 failed$$' $(DP_STALE)/run.log
+	$(DP_STALE)/obj/tb_stale_read +plant_expect > $(DP_STALE)/plant.log
+	grep -q '^tb_stale_read: 35481 passed, 1 failed$$' $(DP_STALE)/plant.log
 
 # ---------------------------------------------------------------- synthesis and OOC timing
 DP_OOC  := $(DP_BUILD)/ooc

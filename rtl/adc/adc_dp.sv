@@ -37,6 +37,8 @@ module adc_dp #(
   output logic [15:0]            sample_index,
   output logic [3:0][10:0]       sample_index_copy,
   output logic                   sample_stale,
+  output logic                   sample_renumbered,
+  output logic                   sample_cleared,
   output logic [bf_pkg::ELEMENTS-1:0][bf_pkg::SAMPLE_BITS-1:0] sample_data,
   output bf_pkg::adc_stat_t      adc_stat,
   output logic [3:1]             move_renumber,
@@ -153,7 +155,8 @@ module adc_dp #(
   // so each side adds it to the slot number on its own side.
   //
   // sample_stale comes with the strobe of a trigger slot whose phase move left the words before
-  // it unfit for the lines triggered earlier (see adc_capture).
+  // it unfit for the lines triggered earlier (see adc_capture). sample_renumbered and
+  // sample_cleared tell which handover of either side did so.
   logic [15:0] offset_copy;
 
   always_ff @(posedge clk_dp) begin
@@ -163,12 +166,16 @@ module adc_dp #(
 
   always_ff @(posedge clk_dp) begin
     if (rst_dp) begin
-      sample_valid <= 1'b0;
-      sample_stale <= 1'b0;
-      sample_index <= '0;
+      sample_valid      <= 1'b0;
+      sample_stale      <= 1'b0;
+      sample_renumbered <= 1'b0;
+      sample_cleared    <= 1'b0;
+      sample_index      <= '0;
     end else begin
-      sample_valid <= take;
-      sample_stale <= take && (stale_left || stale_right);
+      sample_valid      <= take;
+      sample_stale      <= take && (stale_left || stale_right);
+      sample_renumbered <= take && (stale_left && !clear_left || stale_right && !clear_right);
+      sample_cleared    <= take && (stale_left && clear_left || stale_right && clear_right);
       if (take) sample_index <= index_next;
     end
   end

@@ -15,6 +15,10 @@ module datapath_top
   /* verilator lint_on UNUSEDSIGNAL */
   input  logic [3:0][10:0]                     sample_index_copy,
   input  logic                                 sample_stale,
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  logic                                 sample_renumbered,
+  input  logic                                 sample_cleared,
+  /* verilator lint_on UNUSEDSIGNAL */
   input  logic [15:0]                          index_offset,
   input  logic [ELEMENTS-1:0][SAMPLE_BITS-1:0] sample_data,
   input  logic [ELEMENTS-1:0][D_INT-1:0]       tap_addr,

@@ -95,6 +95,8 @@ module bf_top (
   logic [15:0]                           sample_index;
   logic [3:0][10:0]                      sample_index_copy;
   logic                                  sample_stale;
+  logic                                  sample_renumbered;
+  logic                                  sample_cleared;
   logic [ELEMENTS-1:0][SAMPLE_BITS-1:0]  sample_data;
 
   logic [ELEMENTS-1:0][10:0]             tap_addr;
@@ -156,6 +158,8 @@ module bf_top (
     .sample_index  (sample_index),
     .sample_index_copy (sample_index_copy),
     .sample_stale  (sample_stale),
+    .sample_renumbered (sample_renumbered),
+    .sample_cleared (sample_cleared),
     .sample_data   (sample_data),
     .adc_stat      (adc_stat),
     .move_renumber (move_renumber),
@@ -228,6 +232,8 @@ module bf_top (
     .sample_index (sample_index),
     .sample_index_copy (sample_index_copy),
     .sample_stale (sample_stale),
+    .sample_renumbered (sample_renumbered),
+    .sample_cleared (sample_cleared),
     .index_offset (index_offset),
     .sample_data  (sample_data),
     .tap_addr     (tap_addr),

@@ -47,6 +47,8 @@ module tb_probe_datapath;
     .sample_index (sample_index),
     .sample_index_copy ({4{sample_index[10:0]}}),
     .sample_stale (1'b0),
+    .sample_renumbered (1'b0),
+    .sample_cleared (1'b0),
     .index_offset (16'd0),
     .sample_data  (sample_data),
     .tap_addr     (tap_addr),

@@ -80,6 +80,8 @@ module tb_adc #(
   logic [15:0] sample_index;
   logic [3:0][10:0] sample_index_copy;
   logic        sample_stale;
+  logic        sample_renumbered;
+  logic        sample_cleared;
   logic [63:0][11:0] sample_data;
   adc_stat_t   adc_stat;
   logic [3:1]  move_renumber;
@@ -111,6 +113,8 @@ module tb_adc #(
     .sample_index  (sample_index),
     .sample_index_copy (sample_index_copy),
     .sample_stale  (sample_stale),
+    .sample_renumbered (sample_renumbered),
+    .sample_cleared (sample_cleared),
     .sample_data   (sample_data),
     .adc_stat      (adc_stat),
     .move_renumber (move_renumber),
