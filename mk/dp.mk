@@ -10,6 +10,7 @@ DP_RTL   := rtl/dp/dp_pkg.sv \
             rtl/dp/interpolator.sv \
             rtl/dp/dp_unit.sv \
             rtl/dp/drop_guard.sv \
+            rtl/dp/read_guard.sv \
             rtl/dp/partial_sum_tree.sv \
             rtl/dp/datapath_top.sv
 
@@ -89,9 +90,9 @@ test-dp-stale:
 	  -Mdir $(DP_STALE)/obj -o tb_stale_read --build-jobs 4 $(DP_VLT) $(RTL_PKG) $(DP_RTL) \
 	  $(DP_TB)/tb_stale_read.sv > $(DP_STALE)/build.log 2>&1 || { grep %Error $(DP_STALE)/build.log; exit 1; }
 	set -o pipefail; $(DP_STALE)/obj/tb_stale_read | tee $(DP_STALE)/run.log
-	grep -q '^tb_stale_read: 35482 passed, 0 failed$$' $(DP_STALE)/run.log
+	grep -q '^tb_stale_read: 35474 passed, 0 failed$$' $(DP_STALE)/run.log
 	$(DP_STALE)/obj/tb_stale_read +plant_expect > $(DP_STALE)/plant.log
-	grep -q '^tb_stale_read: 35481 passed, 1 failed$$' $(DP_STALE)/plant.log
+	grep -q '^tb_stale_read: 35473 passed, 1 failed$$' $(DP_STALE)/plant.log
 
 # ---------------------------------------------------------------- synthesis and OOC timing
 DP_OOC  := $(DP_BUILD)/ooc
@@ -116,7 +117,14 @@ ooc-dp: synth-dp
 	  tee -q -o $(DP_OOC)/partial_sum_tree_stat.json stat -json"
 	$(DP_PNR) --json $(DP_OOC)/partial_sum_tree.json --report $(DP_OOC)/partial_sum_tree_report.json \
 	  -l $(DP_OOC)/partial_sum_tree_pnr.log > /dev/null 2>&1
+	yosys -q -l $(DP_OOC)/read_guard_synth.log -p "read_slang $(RTL_PKG) $(DP_RTL) --top read_guard; \
+	  synth_ecp5 -nowidelut -top read_guard -json $(DP_OOC)/read_guard.json; \
+	  tee -q -o $(DP_OOC)/read_guard_stat.json stat -json"
+	$(DP_PNR) --json $(DP_OOC)/read_guard.json --report $(DP_OOC)/read_guard_report.json \
+	  -l $(DP_OOC)/read_guard_pnr.log > /dev/null 2>&1
 	$(PYTHON) $(DP_TB)/dp_check.py cells $(DP_OOC)/dp_unit_stat.json DP16KD=8 MULT18X18D=5
 	$(PYTHON) $(DP_TB)/dp_check.py cells $(DP_OOC)/partial_sum_tree_stat.json DP16KD=0 MULT18X18D=0
+	$(PYTHON) $(DP_TB)/dp_check.py cells $(DP_OOC)/read_guard_stat.json DP16KD=0 MULT18X18D=0
 	$(PYTHON) $(DP_TB)/dp_check.py fmax $(DP_OOC)/dp_unit_report.json $(DP_FREQ)
 	$(PYTHON) $(DP_TB)/dp_check.py fmax $(DP_OOC)/partial_sum_tree_report.json $(DP_FREQ)
+	$(PYTHON) $(DP_TB)/dp_check.py fmax $(DP_OOC)/read_guard_report.json $(DP_FREQ)

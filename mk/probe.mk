@@ -81,7 +81,8 @@ test-probe-dp:
 	@mkdir -p $(PROBE_BUILD)/dp
 	$(PROBE_SIM) -Mdir $(PROBE_BUILD)/dp --top-module tb_probe_datapath -o tb_probe_datapath \
 	  $(RTL_PKG) rtl/dp/dp_pkg.sv rtl/dp/delay_bank.sv rtl/dp/element_frontend.sv rtl/dp/interpolator.sv \
-	  rtl/dp/dp_unit.sv rtl/dp/drop_guard.sv rtl/dp/partial_sum_tree.sv rtl/dp/datapath_top.sv \
+	  rtl/dp/dp_unit.sv rtl/dp/drop_guard.sv rtl/dp/read_guard.sv rtl/dp/partial_sum_tree.sv \
+	  rtl/dp/datapath_top.sv \
 	  tb/probe/dp/tb_probe_datapath.sv \
 	  > $(PROBE_BUILD)/dp/build.log 2>&1 || { tail -20 $(PROBE_BUILD)/dp/build.log; exit 1; }
 	set -o pipefail; $(PROBE_BUILD)/dp/tb_probe_datapath +verilator+error+limit+100 | tee $(PROBE_BUILD)/dp/run.log

@@ -15,10 +15,8 @@ module datapath_top
   /* verilator lint_on UNUSEDSIGNAL */
   input  logic [3:0][10:0]                     sample_index_copy,
   input  logic                                 sample_stale,
-  /* verilator lint_off UNUSEDSIGNAL */
   input  logic                                 sample_renumbered,
   input  logic                                 sample_cleared,
-  /* verilator lint_on UNUSEDSIGNAL */
   input  logic [15:0]                          index_offset,
   input  logic [ELEMENTS-1:0][SAMPLE_BITS-1:0] sample_data,
   input  logic [ELEMENTS-1:0][D_INT-1:0]       tap_addr,
@@ -59,6 +57,23 @@ module datapath_top
     .latency      (cfg.latency),
     .tap_tag      (tap_tag),
     .guarded_tag  (guarded_tag)
+  );
+
+  // ---------------------------------------------------------------- reads of older words
+  // A line triggered after a mark can still read words written before it, wherever
+  // floor(d) - m reaches back past its trigger slot, so these taps are marked one by one.
+  logic stale_read;
+
+  read_guard reads (
+    .clk          (clk_dp),
+    .rst          (rst_dp),
+    .sample_valid (sample_valid),
+    .sample_index (sample_index),
+    .dropped      (unit_dropped[0]),
+    .renumbered   (sample_renumbered),
+    .cleared      (sample_cleared),
+    .tap_addr     (tap_addr),
+    .stale_read   (stale_read)
   );
 
   // ---------------------------------------------------------------- units
@@ -105,12 +120,32 @@ module datapath_top
 
   // ---------------------------------------------------------------- tree
   // The tag of unit 0 is used, the copies in the other units are removed in synthesis.
+  tag_t lead_tag;
+  tag_t tree_tag;
+
+  assign lead_tag = unit_tag[0];
+
+  // The framer takes the invalid flag of a frame from beam 3, so a beam that read an older
+  // word passes its mark on to the later beams of its frame, gathered by beam index as below.
+  logic frame_stale;
+
+  always_ff @(posedge clk_dp) begin
+    if (rst_dp)              frame_stale <= 1'b0;
+    else if (lead_tag.valid) frame_stale <= (lead_tag.beam == 2'd0) ? stale_read
+                                                                  : (frame_stale || stale_read);
+  end
+
+  always_comb begin
+    tree_tag         = lead_tag;
+    tree_tag.invalid = lead_tag.invalid || stale_read || (lead_tag.beam != 2'd0 && frame_stale);
+  end
+
   partial_sum_tree tree (
     .clk        (clk_dp),
     .rst        (rst_dp),
     .shift      (cfg.shift),
     .unit_value (unit_value),
-    .value_tag  (unit_tag[0]),
+    .value_tag  (tree_tag),
     .beam_sum   (beam_sum),
     .beam_sat   (beam_sat),
     .beam_tag   (beam_tag)

@@ -19,6 +19,8 @@ ELEMENTS = 64
 LINE_DEPTH = 2048
 # drop_guard ends 32,768 dp cycles (8,192 slots) after the last drop
 GUARD_AGE_LIMIT = (1 << 15) - 1
+# read_guard takes the index strobed by cycle T - 6 for the tap of cycle T
+READ_INDEX_LAG = 6
 
 
 # ---------------------------------------------------------------- pipeline figures under test
@@ -74,7 +76,8 @@ COVERAGE = (["trim clipped high", "trim clipped low", "read across wrap",
                "older word after lost write", "read avoided on write edge"]
             + [f"strobe waited {w} cycles" for w in range(1, WAIT_EDGES + 1)]
             + ["strobe dropped", "older word after dropped strobe", "tap invalid after dropped strobe",
-               "first tap of a later line"]
+               "first tap of a later line", "later line invalid on a dropped word",
+               "two drops within a line depth", "beam invalid from an earlier beam"]
             + ["minimum age after a wait", "shift held from beam 0",
                "frame with several clipped beams"]
             + ["element outside the aperture", "unit partly outside the aperture"]
@@ -144,6 +147,14 @@ class Bench:
         self.guard_stale = False
         self.guard_index = 0
         self.guard_age = 0
+        # read_guard registers, each as held during the current cycle
+        self.strobed_index = 0
+        self.strobed_history = []
+        self.mark_active = False
+        self.mark_range = False
+        self.mark_index = 0
+        self.read_window = []
+        self.read_flags = {}
         self.kept_totals = {}
         # share of elements outside the aperture, drawn from a stream of its own so that the
         # other stimulus does not change with it
@@ -330,6 +341,7 @@ class Bench:
                 expect = 1 << 17
                 self.taps.append(self.cycle)
 
+        self.read_guard(fields, dropped_index, reset, tag)
         fields["tap_tag"] = tag
 
         # drop_guard with LATENCY 0: every tap after a dropped strobe is invalid up to the first
@@ -369,12 +381,66 @@ class Bench:
         self.expect.append(expect)
         self.cycle += 1
 
+    def read_guard(self, fields, dropped_index, reset, tag):
+        """read_guard: the mark of the last dropped strobe and the span of suspect words behind
+        it, and the flag of the tap of this cycle from the registers of the cycle before."""
+        cycle = self.cycle
+        self.strobed_history.append(self.strobed_index)
+        delayed = self.strobed_history[cycle - (READ_INDEX_LAG - 2)] if cycle >= READ_INDEX_LAG - 2 else 0
+        age = (delayed - self.mark_index) % 65536
+        live = self.mark_active and (age >= 32768 or age < 2048)
+        self.read_window.append((live, self.mark_range, age % 2048, self.mark_index % 2048))
+
+        if tag & TAG_VALID and cycle >= 1:
+            active, ranged, window_age, mark = self.read_window[cycle - 1]
+            span = 2047 - window_age if ranged else 1
+            addresses = [(fields["tap_addr"] >> (11 * e)) & 2047 for e in range(ELEMENTS)]
+            flag = (active and cycle - 1 not in self.reset_edges and not reset
+                    and any((mark - address) % 2048 <= span for address in addresses))
+            if flag:
+                self.read_flags[cycle] = True
+                if not tag & TAG_INVALID and not self.guard_stale:
+                    self.coverage["later line invalid on a dropped word"] += 1
+
+        if reset:
+            self.mark_active = False
+        elif dropped_index is not None:
+            if live:
+                self.coverage["two drops within a line depth"] += 1
+            self.mark_active = True
+            self.mark_range = live
+            self.mark_index = dropped_index
+        else:
+            self.mark_active = live
+        if fields["sample_valid"]:
+            self.strobed_index = fields["sample_index"]
+
     def finish(self):
         """Scales the taps, drops those that meet a reset in the pipeline and
         counts saturated frames."""
         beam_zero = []
         for cycle, tag in enumerate(self.tags):
             beam_zero.append(cycle if (tag >> TAG_BEAM) & 3 == 0 else beam_zero[-1] if beam_zero else None)
+
+        # A tap that read an older word makes the later beams of its frame invalid, gathered by
+        # beam index where the interpolator hands the tag to the tree, as in the framer.
+        frame_flags = set()
+        frame_stale = False
+        for cycle in range(len(self.tags) + INTERP_EDGES):
+            if cycle in self.reset_edges:
+                frame_stale = False
+                continue
+            tap = cycle - INTERP_EDGES
+            if (tap < 0 or tap >= len(self.tags) or not self.tags[tap] & TAG_VALID
+                    or self.reset_between(tap, cycle - 1)):
+                continue
+            beam = (self.tags[tap] >> TAG_BEAM) & 3
+            if beam != 0 and frame_stale:
+                frame_flags.add(tap)
+                if tap not in self.read_flags and not self.tags[tap] & TAG_INVALID:
+                    self.coverage["beam invalid from an earlier beam"] += 1
+            own = tap in self.read_flags
+            frame_stale = own if beam == 0 else frame_stale or own
 
         outputs = {}
         self.kept_expect = list(self.expect)
@@ -388,8 +454,10 @@ class Bench:
             beam, clipped = scale(self.totals[cycle], shift)
             # shifts 6 and 7 cannot clip, because |total| <= 2^21
             self.coverage[f"shift {shift} {'clipped' if clipped else 'in range'}"] += 1
-            # bit 18 is the invalid flag after the drop guard
-            invalid = int(bool(self.tags[cycle] & TAG_INVALID)) << 18
+            # bit 18 is the invalid flag after the drop guard and the read guard
+            flagged = (bool(self.tags[cycle] & TAG_INVALID) or cycle in self.read_flags
+                       or cycle in frame_flags)
+            invalid = int(flagged) << 18
             self.expect[cycle] = invalid | (1 << 17) | (int(clipped) << 16) | (beam & 0xFFFF)
             kept_beam, kept_clipped = scale(self.kept_totals.get(cycle, self.totals[cycle]), shift)
             self.kept_expect[cycle] = invalid | (1 << 17) | (int(kept_clipped) << 16) | (kept_beam & 0xFFFF)
@@ -406,7 +474,7 @@ class Bench:
             if cycle in self.first_after_reset:
                 self.coverage["tap in first cycle after reset"] += 1
             tag = self.tags[cycle]
-            outputs[cycle + TAP_LATENCY] = ((tag >> TAG_BEAM) & 3, clipped, bool(tag & TAG_INVALID))
+            outputs[cycle + TAP_LATENCY] = ((tag >> TAG_BEAM) & 3, clipped, flagged)
 
         # One count per frame formed with the saturation bit. As in the framer, a frame
         # gathers the valid beams from beam 0 to beam 3 and takes the invalid flag of beam 3.

@@ -150,6 +150,8 @@ module tb_stale_read;
   int flagged;
   int plant_line;
   bit planted;
+  bit frame_must;
+  bit frame_may;
 
   function automatic int newest_by(input int at);
     for (int c = at; c > at - 64; c--) if (index_at.exists(c)) return index_at[c];
@@ -164,6 +166,8 @@ module tb_stale_read;
     line_fresh   = 1'b1;
   endtask
 
+  // The framer takes the invalid flag of beam 3, so a beam that must be invalid makes the
+  // later beams of its frame invalid too. A line starts on beam 0, as the generators start it.
   task automatic drive_tap();
     int oldest;
     int youngest;
@@ -171,6 +175,7 @@ module tb_stale_read;
     int pick;
     int address [ELEMENTS];
     expect_t entry;
+    if (line_fresh && (cycle & 3) != 0) return;
     // the legal window of x0 for a tap in this cycle
     youngest = newest_by(cycle - 10) - 1;
     oldest   = newest_by(cycle - 2) - 2047;
@@ -207,6 +212,10 @@ module tb_stale_read;
       entry.may  = 1'b0;
       planted    = 1'b1;
     end
+    frame_must = entry.beam == 0 ? entry.must : frame_must || entry.must;
+    frame_may  = entry.beam == 0 ? entry.may  : frame_may  || entry.may;
+    entry.must = frame_must;
+    entry.may  = frame_may;
     tap_tag              = '0;
     tap_tag.valid        = 1'b1;
     tap_tag.beam         = 2'(cycle & 3);
@@ -261,7 +270,9 @@ module tb_stale_read;
       void'(pending_index.pop_front());
       void'(pending_id.pop_front());
     end
+    // the index is read only with its strobe
     tap_tag           = '0;
+    sample_index      = 16'(draw(65536));
     sample_valid      = 1'b0;
     sample_stale      = 1'b0;
     sample_renumbered = 1'b0;
