@@ -59,6 +59,8 @@ module tb_adc_handover;
   logic [ELEMENTS-1:0][SAMPLE_BITS-1:0] sample_data;
   adc_stat_t                           adc_stat;
   logic                                sample_stale;
+  logic                                sample_renumbered;
+  logic                                sample_cleared;
 
   adc_dp #(.SETTLE_CYCLES(SETTLE)) dut (
     .clk_dp          (clk),
@@ -87,6 +89,8 @@ module tb_adc_handover;
     .train           (),
     .sample_valid    (sample_valid),
     .sample_stale    (sample_stale),
+    .sample_renumbered (sample_renumbered),
+    .sample_cleared  (sample_cleared),
     .sample_index    (sample_index),
     .sample_index_copy (),
     .sample_data     (sample_data),
@@ -155,6 +159,7 @@ module tb_adc_handover;
   int          zeros_seen [2];
   bit          alarm_in_move [2];
   bit          stale_in_move [2];
+  bit          cleared_in_move [2];
   int          failures [2];
   string       first_failure [2];
   logic        alarm_taken [2];
@@ -214,6 +219,9 @@ module tb_adc_handover;
     strobes_since[side]++;
     if (alarm && strobes_since[side] <= OPEN_TAKES + 1) alarm_in_move[side] = 1'b1;
     if (sample_stale && strobes_since[side] <= OPEN_TAKES) stale_in_move[side] = 1'b1;
+    if (sample_cleared && strobes_since[side] <= OPEN_TAKES) cleared_in_move[side] = 1'b1;
+    if (sample_stale != (sample_renumbered || sample_cleared))
+      fail(side, "stale mark without its kind, or a kind without the mark");
     if (value == 0) begin
       if (state[side] == CALIBRATE) return;
       zeros_seen[side]++;
@@ -299,6 +307,7 @@ module tb_adc_handover;
       zeros_seen[side] = 0;
       alarm_in_move[side] = 1'b0;
       stale_in_move[side] = 1'b0;
+      cleared_in_move[side] = 1'b0;
       failures[side] = 0;
     end
     // The slot in progress is cut to the free-running phase at the edge plus one.
@@ -322,8 +331,8 @@ module tb_adc_handover;
     end
     for (int side = 0; side < 2; side++) begin
       if (state[side] == OPEN) fail(side, "index never settled");
-      if (zeros_seen[side] > 0 && !alarm_in_move[side] && !stale_in_move[side])
-        fail(side, "zero sample without the capture alarm or a stale mark");
+      if (zeros_seen[side] > 0 && !alarm_in_move[side] && !cleared_in_move[side])
+        fail(side, "zero sample without the capture alarm or a cleared mark");
       moves_judged++;
       if (failures[side] > 0) moves_failed++;
       if (failures[side] == 0) $display("%-86s pass", case_name[side]);
