@@ -722,8 +722,14 @@ module that decides it. Where the order is free, the table says so.
        front end drop a sample, or renumbers the samples or clears the sample of the trigger
        slot (Beamformer Module Specification, Sample handover at a phase move), every frame of
        a line triggered before the move whose taps leave the generators after it carries the
-       invalid flag with beam data 0. Lines triggered at or after the move are exact.
-     - gen_slot_timer, gen_sequencer, link_serializer, adc_capture, drop_guard
+       invalid flag with beam data 0. A frame of a line triggered at or after the move carries
+       it too when one of its beams reads a delay-line word that the move left without the
+       sample of its index. Only taps with floor(d) at most e - 4 - AFE_PIPE, in the first
+       samples of the line, can read such a word (e = 1 for DECISION_EDGE 1 to 3). The suspect
+       words are listed in the Beamformer Module Specification, Element Front End and Delay
+       Lines. Every other frame of such a line is exact. The first trigger after a dp reset
+       counts as a move here.
+     - gen_slot_timer, gen_sequencer, link_serializer, adc_capture, drop_guard, read_guard
    * - CONTROL aperture_enable written around the start of an initial load
      - The load takes the value that the register holds in its first dp cycle. A write that
        takes effect in that cycle or later applies from the next event, so the order is free

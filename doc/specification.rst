@@ -450,19 +450,31 @@ DECISION_EDGE s = 1                   s = 2                   s = 3
 3             renumbered, renumbered  renumbered, cleared     cleared, cleared
 ============= ======================= ======================= =======================
 
-A line triggered at or after the move reads only indices from its trigger slot on, which are
-written after the handover, so its frames are exact in every case. A line triggered before the
-move also reads older words. After a renumbered move, the words written before it hold at index n
-the sample that now has index n + 1. With the arrival on a quiet tick before and after the move,
-the slot counter then also runs one slot further ahead of REFCLK than before, so the later frames
-of such a line leave one REFCLK period earlier than its trigger implies, even when it reads no
-older word. After a cleared take, the word of the trigger slot's index holds 0. In both cases a side
-whose lanes are aligned marks the strobe of the trigger slot stale (sample_stale), and drop_guard
-treats it as a dropped strobe (see `Element Front End and Delay Lines`_). The dropped index it
-takes is the number of the cut slot, the index of the strobe plus 3 + AFE_PIPE, less one for
-DECISION_EDGE 1 to 3, so the mark covers every line triggered before the move, including one
-triggered so shortly before it that it reads no older word, and no line triggered at or after
-it. A line triggered before a kept move stays exact.
+After a renumbered move, the words written before the strobe of the trigger slot hold at index n
+the sample that now has index n + 1. After a cleared take, the word of that strobe's index holds
+0. The strobe of trigger slot t has index n = t - 4 - AFE_PIPE + e, with e = 1 for DECISION_EDGE
+1 to 3 and 0 for DECISION_EDGE 0, and a tap of a line triggered in slot t reads x0 = t + floor(d)
+and x1 = x0 + 1. A line triggered at or after the move therefore reads an older word after a
+renumbered move wherever floor(d) <= e - 5 - AFE_PIPE, and the cleared word wherever floor(d) is
+e - 5 - AFE_PIPE or e - 4 - AFE_PIPE. This happens only in the first samples of a line whose
+floor(d) - m goes below zero, at floor(d) of -11 or less for AFE_PIPE 8 and DECISION_EDGE 1 to 3.
+A line triggered before the move reads older words too. With the arrival on a quiet tick before and
+after the move, the slot counter then also runs one slot further ahead of REFCLK than before, so
+the later frames of such a line leave one REFCLK period earlier than its trigger implies, even
+when it reads no older word.
+
+In both cases a side whose lanes are aligned marks the strobe of the trigger slot stale
+(sample_stale) and gives the kind of the mark (sample_renumbered or sample_cleared). Two guards
+take the mark (see `Element Front End and Delay Lines`_):
+
+* drop_guard treats it as a dropped strobe of the cut slot's number, which is the index of the
+  strobe plus 3 + AFE_PIPE - e. Every frame of a line triggered before the move is invalid from
+  the mark on, including a line triggered so shortly before it that it reads no older word.
+* read_guard marks a frame of any line invalid when one of its taps reads a word written before
+  the mark that does not hold the sample of its index. Every other frame of a line triggered at
+  or after the move is exact.
+
+A line triggered before a kept move stays exact.
 
 The left side gives the slot timer its verdict for every cut (move_renumber, bit s), registered
 from the arrival tick of the next cycle, so that in the trigger cycle it equals the decision of
@@ -537,18 +549,41 @@ after the first. Its multiplier never idles, so the wait lasts until a dp reset,
 phase move adds to it. A strobe that comes while a sample already waits and the multiplier is busy
 is dropped, which keeps the wait within one slot (WAIT_EDGES, 4 dp cycles). Only the strobe taken
 in the first cycle of a trigger slot can be dropped, so the first trigger after a dp reset never
-loses a sample. The dropped sample has an index before the trigger slot, which the line of that
-trigger never reads, and its words keep the samples 2,048 indices older. A line triggered
-before the drop can still read them, so every front end reports the drop and drop_guard marks
-every tap that leaves the generators after it invalid, up to the first tap of a line whose
-trigger slot lies after the dropped index, and for at most 32,768 dp cycles (8,192 slots) after
-the last drop. A line triggered at or before the drop has left the generators by then, because
-it ends within LATENCY + 2,048 slots (at most 6,143), and the limit keeps the 16-bit compare of
-trigger slot and dropped index from wrapping when the next trigger comes 32,768 slots or more
-after the drop. The frames of those taps carry the invalid flag with beam data 0. A line
-triggered at or after the move loses no frame. The ADC side marks the strobe of a trigger slot
-stale after a phase move that renumbers the samples or clears that strobe's sample (see `Sample
-handover at a phase move`_), and drop_guard takes the mark as a drop of the cut slot's number.
+loses a sample. The words of the dropped index keep the samples 2,048 indices older, and every
+front end reports the drop. The ADC side marks the strobe of a trigger slot stale after a phase
+move that renumbers the samples or clears that strobe's sample (see `Sample handover at a phase
+move`_). Two guards act on these marks, and the frames that they mark carry the invalid flag with
+beam data 0.
+
+drop_guard covers the lines triggered before a mark. It takes a stale mark as a drop of the cut
+slot's number and marks every tap that leaves the generators after a drop invalid, up to the
+first tap of a line whose trigger slot lies after the dropped index, and for at most 32,768 dp
+cycles (8,192 slots) after the last drop. A line triggered at or before the drop has left the
+generators by then, because it ends within LATENCY + 2,048 slots (at most 6,143), and the limit
+keeps the 16-bit compare of trigger slot and dropped index from wrapping when the next trigger
+comes 32,768 slots or more after the drop.
+
+read_guard covers every line tap by tap, because a line triggered after a mark still reads the
+words before it wherever floor(d) - m is far enough below zero. It keeps the index b of the last
+suspect word and the kind of the mark, as listed below.
+
+======================== ================================ ========================================
+Mark                     b                                Suspect words
+======================== ================================ ========================================
+Renumbering (range)      index of the stale strobe less 1 every word up to b that has not been
+                                                          written again since the mark
+Cleared take (single)    index of the stale strobe        the word of b
+Dropped strobe (single)  dropped index                    the word of b
+======================== ================================ ========================================
+
+A strobe marked renumbered on one side and cleared on the other, or dropped as well as marked
+renumbered, gives a range up to the index of the strobe. A mark that comes while another is still
+live gives a range up to the later index, so a tap that reads a good word between the two marks
+is also invalid. One mark serves both sides, so a renumbering of one side also marks the words of
+the other side, which the other side may have kept. A tap is marked when x0 or x1 is a suspect
+word, and a frame is invalid when any of its four beams has a marked tap, because the framer takes
+the flag of beam 3. The mark ends when the written index has passed b by 2,048 samples. The
+compare is derived in `Latency window`_.
 The last write of a sample ends at most 11 dp edges after its sample_valid, and a read of a
 delay-line word lags its write by at least MIN_AGE = 10 dp cycles, which is 3 samples when
 rounded up. The tap read takes TAP_LATENCY = 17 dp cycles from the tap
@@ -670,12 +705,14 @@ these are the taps that leave within LATENCY - 28 - (floor(d) - m) slots after t
 handover renumbers the samples, the strobe of the trigger slot is marked stale (`Sample handover at
 a phase move`_), and drop_guard marks every later tap of such a line invalid. The slot timer counts
 a move back exactly where the handover of the left side renumbers, so no such tap is left unmarked
-on that side. A line triggered at or after a move must read every sample of its own REFCLK edge,
-and a line triggered before it must be exact or carry the invalid flag. This holds for moves of one
-to three dp cycles in either direction and for either quiet arrival tick of the grid of the first
-trigger, shared by both sides, and the alarm raised on a moved grid does not excuse a valid frame
-with another edge's sample. The drop guard compares the dropped index, or the number of the cut
-slot for a stale strobe, less index_offset with the trigger slot of each line.
+on that side. Every frame must be exact or carry the invalid flag. A move makes a frame of a line
+triggered at or after it invalid only when one of its taps reads a word written before the move
+that read_guard counts as suspect (`Element Front End and Delay Lines`_), and every other frame
+of such a line reads the samples of its own REFCLK edge. This holds for moves of one to three dp
+cycles in either direction and for either quiet arrival tick of the grid of the first trigger,
+shared by both sides, and the alarm raised on a moved grid does not excuse a valid frame with
+another edge's sample. The drop guard compares the dropped index, or the number of the cut slot
+for a stale strobe, less index_offset with the trigger slot of each line.
 
 The slot timer counts a move by the nearest REFCLK edge of TRIG, and the handover renumbers when
 d on the new phase is larger than the cut. With the arrival on a quiet tick of the first grid the
@@ -690,8 +727,9 @@ the neighbouring REFCLK edge with its frames valid, while both capture alarms ar
 
 An armed event and a running line survive a phase move, and so does an initial load in flight.
 If the move makes the front end drop a strobe, or the ADC side marks the strobe of the trigger
-slot stale, the frames of the running line from there to its end are invalid (see `Element
-Front End and Delay Lines`_ and `Sample handover at a phase move`_).
+slot stale, the frames of the running line from there to its end are invalid, and so is every
+frame of a later line that reads a suspect word (see `Element Front End and Delay Lines`_ and
+`Sample handover at a phase move`_).
 Its messages are written in the hold cycles as in any other cycle, each into the word of its own
 beam, and the event is armed in the same dp cycle as without the move. Segment words are written
 into the shadow registers in the hold cycles as well.
@@ -1381,8 +1419,10 @@ A reset of one domain alone, from its COMMAND bit or its PLL, has the effect lis
      - Slot timer, event sequencer, generators, datapath, framer and their counters restart. The
        event number restarts at 0, and fetches of events 0 and 1 are requested again if enable
        is set. Both ends of the dp-mem handshake are reinitialized. The first TRIG after the
-       release sets the slot phase. The wake controller is in dp, so the lanes are trained again
-       after the release. The table FIFO is flushed and the stream access in progress ends.
+       release sets the slot phase, and the ADC sides take it as a phase move, so a frame of its
+       line that reads a word written before it is invalid. The wake controller is in dp, so the
+       lanes are trained again after the release. The table FIFO is flushed and the stream
+       access in progress ends.
      - Host port busy: reads return 0, writes and stream words are dropped and the dropped flag
        is set. TRIG is ignored and uses up no event number. The link finishes the frame on the
        wire and holds LINK_D low until it has found the new grid, at most 16 slots and 48.3 ns
@@ -1662,6 +1702,16 @@ REFCLK (`Phase moves and hold cycles`_), which adds one to A, so that line needs
 below the maximum for each such move. The clamp also keeps LATENCY + 64 below 4,096 slots,
 where the aligned-slot count of bf_top stops. Without it, a LATENCY of 4,033 or more would keep
 every frame invalid.
+
+read_guard compares 11-bit tap addresses, so it must know which pass of the delay line x0 belongs
+to. Inside the window the tap of cycle T reads x1 only once its sample_valid has come by cycle
+T - 10 (4A + b - 5 >= 10), and x0 only while the sample_valid of x0 + 2,048 has not come before
+cycle T - 1 (4A + b - 1 <= 8,193). The index w of the last sample_valid by cycle T - 6 therefore
+satisfies x1 <= w < x0 + 2,048, and x0 is a suspect word of a range mark at b exactly when
+(b - x0) mod 2,048 <= 2,047 - (w - b). A single mark uses the bound 1, which takes x0 = b and
+x1 = b. Any cycle from T - 10 to T - 2 gives the same result, and T - 6 leaves a slot of margin on
+each side. A tap outside the window reads other samples anyway, and the compare does not cover
+it.
 
 Realignment budget
 ------------------
