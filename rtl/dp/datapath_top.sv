@@ -10,9 +10,9 @@ module datapath_top
   // Only the gain, shift, latency, decision edge and AFE pipe fields of cfg are used.
   /* verilator lint_off UNUSEDSIGNAL */
   input  cfg_t                                 cfg,
+  /* verilator lint_on UNUSEDSIGNAL */
   input  logic                                 sample_valid,
   input  logic [15:0]                          sample_index,
-  /* verilator lint_on UNUSEDSIGNAL */
   input  logic [3:0][10:0]                     sample_index_copy,
   input  logic                                 sample_stale,
   input  logic                                 sample_renumbered,
@@ -126,7 +126,8 @@ module datapath_top
   assign lead_tag = unit_tag[0];
 
   // The framer takes the invalid flag of a frame from beam 3, so a beam that read an older
-  // word passes its mark on to the later beams of its frame, gathered by beam index as below.
+  // word passes its mark on to the later beams of its frame, gathered by beam index as in the
+  // framer.
   logic frame_stale;
 
   always_ff @(posedge clk_dp) begin

@@ -75,34 +75,45 @@ module read_guard
     window_mark   <= mark_index[10:0];
   end
 
-  logic        read_active;
-  logic [10:0] read_span;
-  logic [10:0] read_mark;
   logic [ELEMENTS-1:0][D_INT-1:0] read_addr;
 
-  always_ff @(posedge clk) begin
-    read_active <= !rst && window_active;
-    read_mark   <= window_mark;
-    read_span   <= window_range ? ~window_age : 11'd1;
-    read_addr   <= tap_addr;
-  end
+  always_ff @(posedge clk)
+    read_addr <= tap_addr;
 
   // ---------------------------------------------------------------- compare
-  logic [ELEMENTS-1:0] suspect;
-
+  // Each quadrant takes its own copy of the mark and span, so that no register drives compares
+  // on both halves of the die (flow.mk keeps every register named *_copy through synthesis).
   // The compare is written as the borrow of a subtraction, which yosys maps to a second carry
   // chain. Written as <= it puts a LUT on every bit of the distance. Only the borrow is used.
-  for (genvar e = 0; e < ELEMENTS; e++) begin : element
-    logic [10:0] distance;
-    /* verilator lint_off UNUSEDSIGNAL */
-    logic [11:0] margin;
-    /* verilator lint_on UNUSEDSIGNAL */
+  logic [ELEMENTS-1:0] suspect;
 
-    assign distance = read_mark - read_addr[e];
-    assign margin   = {1'b0, read_span} - {1'b0, distance};
+  for (genvar q = 0; q < 4; q++) begin : quadrant
+    logic        read_active_copy;
+    logic [10:0] read_span_copy;
+    logic [10:0] read_mark_copy;
 
-    always_ff @(posedge clk)
-      suspect[e] <= read_active && !margin[11];
+    always_ff @(posedge clk) begin
+      read_active_copy <= !rst && window_active;
+      read_mark_copy   <= window_mark;
+      read_span_copy   <= window_range ? ~window_age : 11'd1;
+    end
+
+    for (genvar u = 4 * q; u < 4 * q + 4; u++) begin : unit
+      for (genvar c = 0; c < 4; c++) begin : element
+        localparam int E = dp_pkg::unit_element(u, c);
+
+        logic [10:0] distance;
+        /* verilator lint_off UNUSEDSIGNAL */
+        logic [11:0] margin;
+        /* verilator lint_on UNUSEDSIGNAL */
+
+        assign distance = read_mark_copy - read_addr[E];
+        assign margin   = {1'b0, read_span_copy} - {1'b0, distance};
+
+        always_ff @(posedge clk)
+          suspect[E] <= read_active_copy && !margin[11];
+      end
+    end
   end
 
   // ---------------------------------------------------------------- gather
