@@ -452,11 +452,11 @@ DECISION_EDGE s = 1                   s = 2                   s = 3
 
 After a renumbered move, the words written before the strobe of the trigger slot hold at index n
 the sample that now has index n + 1. After a cleared take, the word of that strobe's index holds
-0. The strobe of trigger slot t has index n = t - 4 - AFE_PIPE + e, with e = 1 for DECISION_EDGE
+0. The strobe of trigger slot t has index n = t - 4 - AFE_PIPE + k, with k = 1 for DECISION_EDGE
 1 to 3 and 0 for DECISION_EDGE 0, and a tap of a line triggered in slot t reads x0 = t + floor(d)
 and x1 = x0 + 1. A line triggered at or after the move therefore reads an older word after a
-renumbered move wherever floor(d) <= e - 5 - AFE_PIPE, and the cleared word wherever floor(d) is
-e - 5 - AFE_PIPE or e - 4 - AFE_PIPE. This happens only in the first samples of a line whose
+renumbered move wherever floor(d) <= k - 5 - AFE_PIPE, and the cleared word wherever floor(d) is
+k - 5 - AFE_PIPE or k - 4 - AFE_PIPE. This happens only in the first samples of a line whose
 floor(d) - m goes below zero, at floor(d) of -11 or less for AFE_PIPE 8 and DECISION_EDGE 1 to 3.
 A line triggered before the move reads older words too. With the arrival on a quiet tick before and
 after the move, the slot counter then also runs one slot further ahead of REFCLK than before, so
@@ -468,7 +468,7 @@ In both cases a side whose lanes are aligned marks the strobe of the trigger slo
 take the mark (see `Element Front End and Delay Lines`_):
 
 * drop_guard treats it as a dropped strobe of the cut slot's number, which is the index of the
-  strobe plus 3 + AFE_PIPE - e. Every frame of a line triggered before the move is invalid from
+  strobe plus 3 + AFE_PIPE - k. Every frame of a line triggered before the move is invalid from
   the mark on, including a line triggered so shortly before it that it reads no older word.
 * read_guard marks a frame of any line invalid when one of its taps reads a word written before
   the mark that does not hold the sample of its index. Every other frame of a line triggered at
@@ -584,6 +584,7 @@ the other side, which the other side may have kept. A tap is marked when x0 or x
 word, and a frame is invalid when any of its four beams has a marked tap, because the framer takes
 the flag of beam 3. The mark ends when the written index has passed b by 2,048 samples. The
 compare is derived in `Latency window`_.
+
 The last write of a sample ends at most 11 dp edges after its sample_valid, and a read of a
 delay-line word lags its write by at least MIN_AGE = 10 dp cycles, which is 3 samples when
 rounded up. The tap read takes TAP_LATENCY = 17 dp cycles from the tap
