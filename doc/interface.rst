@@ -723,8 +723,8 @@ module that decides it. Where the order is free, the table says so.
        slot (Beamformer Module Specification, Sample handover at a phase move), every frame of
        a line triggered before the move whose taps leave the generators after it carries the
        invalid flag with beam data 0. A frame of a line triggered at or after the move carries
-       it too when one of its beams reads a delay-line word that the move left without the
-       sample of its index. Only a tap whose delay floor(d) from the trigger slot is at most
+       it too when one of its beams reads, for an element inside the aperture, a delay-line
+       word that the move left without the sample of its index. Only a tap whose delay floor(d) from the trigger slot is at most
        k - 4 - AFE_PIPE samples can read such a word (k = 1 for DECISION_EDGE 1 to 3, 0 for
        DECISION_EDGE 0), which happens in the first samples of a line whose delay law runs
        below the zero law. The suspect words are listed in the Beamformer Module

@@ -581,8 +581,9 @@ renumbered, gives a range up to the index of the strobe. A mark that comes while
 live gives a range up to the later index, so a tap that reads a good word between the two marks
 is also invalid. One mark serves both sides, so a renumbering of one side also marks the words of
 the other side, which the other side may have kept. A tap is marked when x0 or x1 is a suspect
-word, and a frame is invalid when any of its four beams has a marked tap, because the framer takes
-the flag of beam 3. The mark ends when the written index has passed b by 2,048 samples. The
+word and its element is inside the aperture, because an element outside it adds 0 whatever its
+words hold. A frame is invalid when any of its four beams has a marked tap, because the framer
+takes the flag of beam 3. The mark ends when the written index has passed b by 2,048 samples. The
 compare is derived in `Latency window`_.
 
 The last write of a sample ends at most 11 dp edges after its sample_valid, and a read of a

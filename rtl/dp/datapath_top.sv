@@ -73,6 +73,7 @@ module datapath_top
     .renumbered   (sample_renumbered),
     .cleared      (sample_cleared),
     .tap_addr     (tap_addr),
+    .tap_off      (tap_off),
     .stale_read   (stale_read)
   );
 

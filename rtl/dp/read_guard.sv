@@ -12,6 +12,7 @@ module read_guard
   input  logic                           renumbered,
   input  logic                           cleared,
   input  logic [ELEMENTS-1:0][D_INT-1:0] tap_addr,
+  input  logic [ELEMENTS-1:0]            tap_off,
   output logic                           stale_read
 );
 
@@ -75,10 +76,14 @@ module read_guard
     window_mark   <= mark_index[10:0];
   end
 
+  // An element outside the aperture adds 0 whatever its words hold, so its tap is not judged.
   logic [ELEMENTS-1:0][D_INT-1:0] read_addr;
+  logic [ELEMENTS-1:0]            read_off;
 
-  always_ff @(posedge clk)
+  always_ff @(posedge clk) begin
     read_addr <= tap_addr;
+    read_off  <= tap_off;
+  end
 
   // ---------------------------------------------------------------- compare
   // Each quadrant takes its own copy of the mark and span, so that no register drives compares
@@ -111,7 +116,7 @@ module read_guard
         assign margin   = {1'b0, read_span_copy} - {1'b0, distance};
 
         always_ff @(posedge clk)
-          suspect[E] <= read_active_copy && !margin[11];
+          suspect[E] <= read_active_copy && !margin[11] && !read_off[E];
       end
     end
   end

@@ -395,8 +395,10 @@ class Bench:
             active, ranged, window_age, mark = self.read_window[cycle - 1]
             span = 2047 - window_age if ranged else 1
             addresses = [(fields["tap_addr"] >> (11 * e)) & 2047 for e in range(ELEMENTS)]
+            offs = [(fields["tap_off"] >> e) & 1 for e in range(ELEMENTS)]
             flag = (active and cycle - 1 not in self.reset_edges and not reset
-                    and any((mark - address) % 2048 <= span for address in addresses))
+                    and any((mark - address) % 2048 <= span and not off
+                            for address, off in zip(addresses, offs)))
             if flag:
                 self.read_flags[cycle] = True
                 if not tag & TAG_INVALID and not self.guard_stale:

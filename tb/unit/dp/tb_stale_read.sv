@@ -23,6 +23,7 @@ module tb_stale_read;
   logic                                 sample_cleared = 1'b0;
   logic [ELEMENTS-1:0][SAMPLE_BITS-1:0] sample_data = '0;
   logic [ELEMENTS-1:0][D_INT-1:0]       tap_addr = '0;
+  logic [ELEMENTS-1:0]                  tap_off = '0;
   tag_t                                 tap_tag = '0;
   logic [TRIM_BITS-1:0]                 beam_sum;
   /* verilator lint_off UNUSEDSIGNAL */
@@ -46,7 +47,7 @@ module tb_stale_read;
     .sample_data       (sample_data),
     .tap_addr          (tap_addr),
     .tap_frac          ('0),
-    .tap_off           ('0),
+    .tap_off           (tap_off),
     .tap_tag           (tap_tag),
     .beam_sum          (beam_sum),
     .beam_sat          (beam_sat),
@@ -174,6 +175,7 @@ module tb_stale_read;
     int probe;
     int pick;
     int address [ELEMENTS];
+    bit sparse;
     expect_t entry;
     if (line_fresh && (cycle & 3) != 0) return;
     // the legal window of x0 for a tap in this cycle
@@ -198,8 +200,13 @@ module tb_stale_read;
     entry.must = 1'b0;
     entry.may  = 1'b0;
     entry.sum  = 0;
+    // a quarter of the taps leave a quarter of the elements outside the aperture, whose words
+    // then do not count
+    sparse = draw(4) == 0;
     for (int e = 0; e < ELEMENTS; e++) begin
       tap_addr[e] = 11'(address[e]);
+      tap_off[e]  = sparse && draw(4) == 0;
+      if (tap_off[e]) continue;
       entry.sum  += 16 * sample_value(address[e] - shift, e);
       if (word_bad(address[e]) || word_bad(address[e] + 1)) entry.must = 1'b1;
       if (address[e] + 1 >= range_low && address[e] <= range_high) entry.may = 1'b1;
