@@ -62,7 +62,7 @@ module read_guard
   // A tap is suspect when (mark_index - address) mod 2,048 is at most the span: 1 for a single
   // mark, which covers x1 too, and for a range 2,047 less the age, which reaches every word up to
   // the mark not yet written again. For a few cycles after a mark the written index still lags
-  // it and the span is too short, but only lines triggered before the mark tap then, and
+  // it and the span is too short, but only lines triggered before the mark have taps then, and
   // drop_guard marks those.
   logic        window_active;
   logic        window_range;
