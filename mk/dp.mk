@@ -10,13 +10,14 @@ DP_RTL   := rtl/dp/dp_pkg.sv \
             rtl/dp/interpolator.sv \
             rtl/dp/dp_unit.sv \
             rtl/dp/drop_guard.sv \
+            rtl/dp/read_guard.sv \
             rtl/dp/partial_sum_tree.sv \
             rtl/dp/datapath_top.sv
 
 LINT_TARGETS += lint-dp
-UNIT_TESTS   += test-dp test-dp-model test-dp-moves test-dp-guard test-probe-dp
+UNIT_TESTS   += test-dp test-dp-model test-dp-moves test-dp-guard test-dp-stale test-probe-dp
 
-.PHONY: lint-dp test-dp test-dp-model test-dp-moves test-dp-guard synth-dp ooc-dp
+.PHONY: lint-dp test-dp test-dp-model test-dp-moves test-dp-guard test-dp-stale synth-dp ooc-dp
 
 # ---------------------------------------------------------------- lint
 lint-dp:
@@ -79,6 +80,20 @@ test-dp-guard:
 	$(DP_GUARD)/obj/tb_drop_guard +plant_expect > $(DP_GUARD)/plant.log
 	grep -q '^tb_drop_guard: 13 passed, 1 failed$$' $(DP_GUARD)/plant.log
 
+# Frames of taps that read words of an older numbering, against a model of the delay lines,
+# and one planted wrong expectation that must fail.
+DP_STALE := $(DP_BUILD)/stale
+
+test-dp-stale:
+	@mkdir -p $(DP_STALE)
+	verilator --binary --timing --assert --timescale 1ns/1ps -Wall --top-module tb_stale_read \
+	  -Mdir $(DP_STALE)/obj -o tb_stale_read --build-jobs 4 $(DP_VLT) $(RTL_PKG) $(DP_RTL) \
+	  $(DP_TB)/tb_stale_read.sv > $(DP_STALE)/build.log 2>&1 || { grep %Error $(DP_STALE)/build.log; exit 1; }
+	set -o pipefail; $(DP_STALE)/obj/tb_stale_read | tee $(DP_STALE)/run.log
+	grep -q '^tb_stale_read: 35474 passed, 0 failed$$' $(DP_STALE)/run.log
+	$(DP_STALE)/obj/tb_stale_read +plant_expect > $(DP_STALE)/plant.log
+	grep -q '^tb_stale_read: 35473 passed, 1 failed$$' $(DP_STALE)/plant.log
+
 # ---------------------------------------------------------------- synthesis and OOC timing
 DP_OOC  := $(DP_BUILD)/ooc
 DP_FREQ := 107
@@ -102,7 +117,14 @@ ooc-dp: synth-dp
 	  tee -q -o $(DP_OOC)/partial_sum_tree_stat.json stat -json"
 	$(DP_PNR) --json $(DP_OOC)/partial_sum_tree.json --report $(DP_OOC)/partial_sum_tree_report.json \
 	  -l $(DP_OOC)/partial_sum_tree_pnr.log > /dev/null 2>&1
+	yosys -q -l $(DP_OOC)/read_guard_synth.log -p "read_slang $(RTL_PKG) $(DP_RTL) --top read_guard; \
+	  synth_ecp5 -nowidelut -top read_guard -json $(DP_OOC)/read_guard.json; \
+	  tee -q -o $(DP_OOC)/read_guard_stat.json stat -json"
+	$(DP_PNR) --json $(DP_OOC)/read_guard.json --report $(DP_OOC)/read_guard_report.json \
+	  -l $(DP_OOC)/read_guard_pnr.log > /dev/null 2>&1
 	$(PYTHON) $(DP_TB)/dp_check.py cells $(DP_OOC)/dp_unit_stat.json DP16KD=8 MULT18X18D=5
 	$(PYTHON) $(DP_TB)/dp_check.py cells $(DP_OOC)/partial_sum_tree_stat.json DP16KD=0 MULT18X18D=0
+	$(PYTHON) $(DP_TB)/dp_check.py cells $(DP_OOC)/read_guard_stat.json DP16KD=0 MULT18X18D=0
 	$(PYTHON) $(DP_TB)/dp_check.py fmax $(DP_OOC)/dp_unit_report.json $(DP_FREQ)
 	$(PYTHON) $(DP_TB)/dp_check.py fmax $(DP_OOC)/partial_sum_tree_report.json $(DP_FREQ)
+	$(PYTHON) $(DP_TB)/dp_check.py fmax $(DP_OOC)/read_guard_report.json $(DP_FREQ)
