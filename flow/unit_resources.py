@@ -31,7 +31,11 @@ UNITS = [
     ("Link framer, ring and serializer", 1600, r"bf_top\.link", r"bf_top\.link"),
     ("Host port, registers, table FIFO, trigger", 1800, r"bf_top\.host", r"bf_top\.host|bf_top"),
     ("Clocks and resets", None, r"bf_top\.clocks", r"bf_top\.clocks"),
+    ("Stale read guard", None, r"bf_top\.datapath\.reads", r"bf_top\.datapath\.reads"),
 ]
+
+# Units added after the reference release, listed with their figures and not compared with it
+NEW_UNITS = {"Stale read guard"}
 
 # A unit whose LUT sites differ from the estimate by more than this share needs a cause below.
 LARGE = 0.20
@@ -215,6 +219,8 @@ def read_reference(path):
     except (OSError, ValueError, KeyError) as error:
         stop(f"reference figures: {error}")
     for unit, *_ in UNITS:
+        if unit in NEW_UNITS:
+            continue
         if unit not in units or not {"sites", "ff"} <= set(units[unit]):
             stop(f"reference figures hold no sites and ff for {unit!r}")
     return label, units
@@ -226,6 +232,10 @@ def growth(rows, label, reference):
     body = []
     misses = []
     for unit, *_ in UNITS:
+        if unit in NEW_UNITS:
+            body.append([unit, "-", number(present[unit]["sites"]), "new", "-", number(present[unit]["ff"]), "new",
+                         "new unit"])
+            continue
         limit = GROWTH.get(unit, GROWTH_OTHER)
         cells = [unit]
         for key in ("sites", "ff"):

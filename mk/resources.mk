@@ -4,7 +4,7 @@
 RESOURCE_DIR := $(BUILD)/resources
 UNIT_MODULES := adc_top adc_side adc_dp gen_top gen_group gen_sequencer datapath_top dp_unit \
                 element_frontend interpolator partial_sum_tree link_top mem_top host_top \
-                clock_reset stream_register
+                clock_reset stream_register read_guard
 
 .PHONY: resources io-timing test-flow-scripts test-sdram-route
 

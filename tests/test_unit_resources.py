@@ -58,6 +58,7 @@ def hierarchy():
         "\\adc_dp$bf_top.adc.dp": cells(1446, 81, flops=2677),
         "\\datapath_top$bf_top.datapath": cells(27, 8, flops=34),
         "\\partial_sum_tree$bf_top.datapath.tree": cells(96, 600, flops=1859),
+        "\\read_guard$bf_top.datapath.reads": cells(105, 784, flops=1000),
         "\\gen_top$bf_top.gen": cells(),
         "\\gen_sequencer$bf_top.gen.sequencer": cells(1260, 140, 56, 1501, 10),
         "\\mem_top$bf_top.mem": cells(730, 71, flops=904, ODDRX1F=1),
@@ -215,3 +216,14 @@ def test_reference_without_unit(tmp_path):
     folder = write_case(tmp_path)
     (folder / "reference.json").write_text(json.dumps({"release": "1.0", "units": {}}))
     failed(compare(folder, folder / "reference.json"), "reference figures hold no sites and ff")
+
+
+def test_new_unit_listed_without_reference(tmp_path):
+    reference = save_reference(write_case(tmp_path / "before"))
+    figures = json.loads(reference.read_text())
+    del figures["units"]["Stale read guard"]
+    reference.write_text(json.dumps(figures))
+    result = compare(write_case(tmp_path / "after"), reference)
+    assert result.returncode == 0, result.stdout + result.stderr
+    text = (tmp_path / "after" / "table.inc").read_text()
+    assert "Stale read guard" in text and "new unit" in text
