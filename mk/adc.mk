@@ -92,7 +92,7 @@ ADC_EYE7 := $(ADC_BUILD)/eye7/Vtb_adc
 # clocks. It moves with the RTL.
 ADC_ALIGN_WORDS := 553
 
-ADC_RUNS   := full:wake full:late full:nocmd full:dead full:worst eye:eyes eye:rescan eye:align:$(ADC_ALIGN_WORDS) \
+ADC_RUNS   := full:wake full:late full:nocmd full:dead full:stopped full:timeout full:standby full:worst eye:eyes eye:rescan eye:align:$(ADC_ALIGN_WORDS) \
               eye:crossing fast:sweep:0:4 fast:sweep:4:4 fast:sweep:8:4 fast:sweep:12:4
 ADC_PLANTS := full:wake:skew full:nocmd:pipe full:worst:lag full:worst:bound full:worst:whole \
               eye:eyes:drift eye:align:$(ADC_ALIGN_WORDS):figure eye7:crossing:wrap

@@ -166,6 +166,93 @@ module tb_adc #(
     alarms_right = 0;
   endtask
 
+  // ---------------------------------------------------------------- frame arrivals
+  // Every change of a side's frame toggle after a dp reset must give one
+  // arrival in dp within 2.5 dp cycles (half a picosecond added for the
+  // rounding of the times), and no arrival may come without one.
+  // A change during the reset may be taken or not. CAPTURE_PHASE must hold
+  // the phase of the last arrival, 0 after the reset, and the left side's
+  // move verdict must follow it. Sampled mid-cycle, away from the edges. The
+  // tests drive rst_dp on the clock edge, so in the first reset cycle the
+  // reset may already have cleared both.
+  localparam realtime ARRIVAL_NS = 31.2505;
+
+  logic reset_before = 1'b1;
+
+  realtime toggle_changes [2][$];
+  realtime released_at [2] = '{default: 0.0};
+  logic [1:0] arrival_expected [2] = '{default: 2'd0};
+  logic [1:0] edge_before = 2'd0;
+  int   arrivals_seen [2] = '{default: 0};
+
+  // a wrong value is reported once, when it appears
+  bit   phase_wrong [2]   = '{default: 1'b0};
+  bit   verdict_wrong [4] = '{default: 1'b0};
+
+  always @(dut.toggle_left)  toggle_changes[0].push_back($realtime);
+  always @(dut.toggle_right) toggle_changes[1].push_back($realtime);
+
+  // a cut of s cycles renumbers when the last arrival lies further ahead of
+  // the next close than the cut is long
+  function automatic logic cut_renumbers(input logic [1:0] decision, input logic [1:0] arrival, input int cut);
+    logic [1:0] distance;
+    distance = decision + 2'(cut - 1) - arrival;
+    return distance > 2'(cut - 1);
+  endfunction
+
+  task automatic check_arrival(input int side, input logic in_reset, input logic arrive,
+                               input logic [1:0] reported);
+    string name;
+    name = side == 0 ? "left" : "right";
+    if (reported != arrival_expected[side] && !(in_reset && !reset_before && reported == 2'd0)) begin
+      if (!phase_wrong[side])
+        fail($sformatf("%s CAPTURE_PHASE %0d, the last arrival was on tick %0d", name, reported,
+                       arrival_expected[side]));
+      phase_wrong[side] = 1'b1;
+    end else begin
+      phase_wrong[side] = 1'b0;
+    end
+    if (in_reset) begin
+      released_at[side] = $realtime;
+      arrival_expected[side] = 2'd0;
+      while (toggle_changes[side].size() > 0 && $realtime - toggle_changes[side][0] > ARRIVAL_NS)
+        void'(toggle_changes[side].pop_front());
+      return;
+    end
+    while (toggle_changes[side].size() > 0 && $realtime - toggle_changes[side][0] > ARRIVAL_NS) begin
+      if (toggle_changes[side][0] > released_at[side])
+        fail($sformatf("%s frame toggled at %0.3f ns not seen within %0.2f ns", name,
+                       toggle_changes[side][0], ARRIVAL_NS));
+      void'(toggle_changes[side].pop_front());
+    end
+    if (arrive) begin
+      if (toggle_changes[side].size() == 0) begin
+        fail($sformatf("%s arrival on tick %0d without a frame", name, phase));
+      end else begin
+        void'(toggle_changes[side].pop_front());
+        arrival_expected[side] = phase;
+      end
+      arrivals_seen[side]++;
+    end
+  endtask
+
+  always @(negedge clk_dp) begin
+    for (int cut = 1; cut <= 3; cut++)
+      if (move_renumber[cut] !== cut_renumbers(edge_before, arrival_expected[0], cut)
+          && !(rst_dp && !reset_before && move_renumber[cut] === cut_renumbers(edge_before, 2'd0, cut))) begin
+        if (!verdict_wrong[cut])
+          fail($sformatf("move verdict %0d for a cut of %0d, the last left arrival was on tick %0d",
+                         move_renumber[cut], cut, arrival_expected[0]));
+        verdict_wrong[cut] = 1'b1;
+      end else begin
+        verdict_wrong[cut] = 1'b0;
+      end
+    edge_before = cfg.decision_edge;
+    check_arrival(0, rst_dp, dut.dp.capture_left.arrive, adc_stat.phase_left);
+    check_arrival(1, rst_dp, dut.dp.capture_right.arrive, adc_stat.phase_right);
+    reset_before = rst_dp;
+  end
+
   // Offset of the delivered index from the sampling edge, from the index
   // bits that the stub puts in every value. 99 when the data is not
   // consistent across the 64 elements.
@@ -293,12 +380,20 @@ module tb_adc #(
     return 1;
   endfunction
 
-  // pattern off only after both sides are aligned, or on the time-out
+  // Pattern off only after both sides are aligned, or after a time-out since
+  // the previous pattern word. A clock return during the word restarts the
+  // timer, so the time-out is remembered here.
+  bit timeout_seen = 0;
+
+  always @(posedge clk_dp) if (dut.dp.wake.timed_out) timeout_seen = 1;
+
   always @(posedge afe_cs_n[0]) begin
     #1;
-    if (afe[0].stub.words.size() > 0 && afe[0].stub.words[$] == cfg.afe_pattern_off
-        && !(dut.dp.side_aligned_left && dut.dp.side_aligned_right) && !dut.dp.wake.timed_out)
-      fail("pattern off sent before both sides were aligned");
+    if (afe[0].stub.words.size() > 0 && afe[0].stub.words[$] == cfg.afe_pattern_off) begin
+      if (!(dut.dp.side_aligned_left && dut.dp.side_aligned_right) && !timeout_seen)
+        fail("pattern off sent before both sides were aligned");
+      timeout_seen = 0;
+    end
   end
 
   // state trace with +verbose
@@ -395,7 +490,8 @@ module tb_adc #(
   end
 
   // ---------------------------------------------------------------- one wake
-  real sleep_us = 20.0;
+  real     sleep_us     = 20.0;
+  realtime wake_started = 0.0;
 
   // Sleep, then wake AFE0 at time 0, AFE3 after side_skew_us and AFE2 after
   // late_us, with AFE1 at 0 or with AFE2. Returns the wake time seen here.
@@ -406,6 +502,7 @@ module tb_adc #(
     #(sleep_us * 1000.0);
     clear_passes();
     first_return = $realtime;
+    wake_started = first_return;
     fork
       begin set_awake(0, 1'b1); if (!afe1_late) set_awake(1, 1'b1); end
       begin #(side_skew_us * 1000.0); set_awake(3, 1'b1); end
@@ -415,6 +512,61 @@ module tb_adc #(
     wait (!adc_stat.aligned);
     wait_result(limit_us, done);
     wake_us = wake_time_from(first_return);
+  endtask
+
+  // ---------------------------------------------------------------- wakes after a time-out
+  // align_failed rises, as the host's sticky bit takes them
+  int   failures = 0;
+  logic failed_before = 1'b0;
+
+  always @(posedge clk_dp) begin
+    if (adc_stat.align_failed && !failed_before) failures++;
+    failed_before <= adc_stat.align_failed;
+  end
+
+  task automatic wake_side(input bit right, input logic on);
+    if (right) begin set_awake(3, on); set_awake(2, on); end
+    else       begin set_awake(0, on); set_awake(1, on); end
+  endtask
+
+  // wait for a condition with a limit in microseconds
+  task automatic wait_failures(input int count, input real limit_us, output bit done);
+    real deadline;
+    deadline = $realtime + limit_us * 1000.0;
+    while ($realtime < deadline && failures < count) @(posedge clk_dp);
+    done = failures >= count;
+  endtask
+
+  task automatic wait_words(input int count, input real limit_us, output bit done);
+    real deadline;
+    deadline = $realtime + limit_us * 1000.0;
+    while ($realtime < deadline && afe[0].stub.words.size() < count) @(posedge clk_dp);
+    done = afe[0].stub.words.size() >= count;
+  endtask
+
+  task automatic wait_aligned(input real limit_us, output bit done);
+    real deadline;
+    deadline = $realtime + limit_us * 1000.0;
+    while ($realtime < deadline && !adc_stat.aligned) @(posedge clk_dp);
+    done = adc_stat.aligned;
+  endtask
+
+  // The time-out of a wake sends the pattern off and nothing else, sets
+  // align_failed with the lanes given, and leaves aligned low.
+  task automatic expect_time_out(input string what, input int failures_before, input int words_before,
+                                 input logic [31:0] lanes, input real limit_us);
+    bit got;
+    wait_failures(failures_before + 1, limit_us, got);
+    if (!got) begin
+      fail($sformatf("%s: no time-out reported", what));
+      return;
+    end
+    if ((adc_stat.failed_lanes & lanes) != lanes)
+      fail($sformatf("%s: failed lanes %08h, expected %08h set", what, adc_stat.failed_lanes, lanes));
+    if (adc_stat.aligned) fail($sformatf("%s: aligned after the time-out", what));
+    wait_words(words_before + 1, 5.0, got);
+    if (!got || afe[0].stub.words[$] != cfg.afe_pattern_off)
+      fail($sformatf("%s: pattern not switched off at the time-out", what));
   endtask
 
   // ---------------------------------------------------------------- tests
@@ -594,6 +746,162 @@ module tb_adc #(
         wait_result(400.0, done);
         wake_us = wake_time_from(start);
         expect_aligned("retrain after the lane returned", 250.0, 0.0);
+      end
+
+      // One side's clocks return and the other's stay stopped past WAKE_TIMEOUT.
+      // The other side's return then starts a wake, timed and judged from it.
+      // The first wake returns during the pattern off word, the second side
+      // first, and the fourth after an adc reset command that restarts it.
+      "stopped": begin
+        power_up();
+        for (int i = 0; i < 4; i++) begin
+          real     timeout_us;
+          real     gap_us;
+          bit      right_first;
+          int      wakes_before;
+          int      failures_before;
+          logic [31:0] stopped_lanes;
+          realtime second_return;
+          timeout_us  = (i == 0) ? 40.0 : (i == 1) ? 60.0 : 100.0;
+          gap_us      = (i == 0) ? timeout_us + 0.5 : (i == 1) ? timeout_us + 30.0
+                      : (i == 2) ? timeout_us + 80.0 : timeout_us + 20.0;
+          right_first = i == 1;
+          stopped_lanes = right_first ? 32'h0003FFFF : 32'hFFFC0000;
+          cfg.wake_timeout_us = 16'(int'(timeout_us));
+          set_skews(i + 5);
+          all_asleep();
+          #(20000.0);
+          clear_passes();
+          wakes_before    = int'(adc_stat.wakes);
+          failures_before = failures;
+          mark = afe[0].stub.words.size();
+          second_return = $realtime + gap_us * 1000.0;
+          fork
+            wake_side(right_first, 1'b1);
+            begin #(gap_us * 1000.0); wake_side(!right_first, 1'b1); end
+          join_none
+          expect_time_out($sformatf("stopped %0d", i), failures_before, mark, stopped_lanes, timeout_us + 5.0);
+          mark = afe[0].stub.words.size();
+          wake_started = second_return;
+          if (i == 3) begin
+            // restart from the failed state with the second side still stopped,
+            // timed from the command
+            @(posedge clk_dp) command[COMMAND_RESET_ADC] <= 1'b1;
+            wake_started = $realtime;
+            @(posedge clk_dp) command[COMMAND_RESET_ADC] <= 1'b0;
+            repeat (4) @(posedge clk_dp);
+            if (adc_stat.align_failed) fail("stopped 3: adc reset not taken in the failed state");
+          end
+          wait ($realtime >= second_return);
+          wait_aligned(400.0, done);
+          wake_us = wake_time_from(wake_started);
+          expect_aligned($sformatf("stopped %0d, second side %0.1f us after the first, WAKE_TIMEOUT %0.0f us",
+                                   i, gap_us, timeout_us), REALIGN_LIMIT_US, 0.0);
+          if (int'(adc_stat.wakes) != wakes_before + 1)
+            fail($sformatf("stopped %0d: WAKES stepped by %0d, expected 1", i, int'(adc_stat.wakes) - wakes_before));
+        end
+
+        // the side that came back stops again before the other returns, and
+        // the next wake is judged from its first return
+        begin
+          int wakes_before;
+          int failures_before;
+          cfg.wake_timeout_us = 16'd60;
+          all_asleep();
+          #(20000.0);
+          wakes_before    = int'(adc_stat.wakes);
+          failures_before = failures;
+          mark = afe[0].stub.words.size();
+          wake_side(1'b0, 1'b1);
+          expect_time_out("stopped again", failures_before, mark, 32'hFFFC0000, 65.0);
+          cfg.wake_timeout_us = 16'd150;
+          mark = afe[0].stub.words.size();
+          wake(30.0, 55.0, 0.0, done, wake_us, 1'b1);
+          wait_aligned(400.0, done);
+          wake_us = wake_time_from(wake_started);
+          expect_aligned("stopped again, then side skew 30 us and AFE1 and AFE2 25 us late", REALIGN_LIMIT_US, 30.0);
+          if (int'(adc_stat.wakes) != wakes_before + 1)
+            fail($sformatf("stopped again: WAKES stepped by %0d, expected 1", int'(adc_stat.wakes) - wakes_before));
+        end
+        cfg.wake_timeout_us = 16'd1000;
+      end
+
+      // A stuck lane makes a training time out with the clocks running. The
+      // AFEs then go to standby, the lane is repaired, and the wake with side
+      // skew and AFE1 and AFE2 late behind the later clock aligns without the
+      // host, judged from the first return at the pins. The second time-out
+      // is restarted by an adc reset command before the standby.
+      "timeout": begin
+        power_up();
+        for (int i = 0; i < 3; i++) begin
+          real timeout_us;
+          real skew_us;
+          real lag_us;
+          int  wakes_before;
+          int  failures_before;
+          timeout_us = (i == 0) ? 140.0 : (i == 1) ? 100.0 : 60.0;
+          skew_us    = (i == 0) ? 40.0  : (i == 1) ? 20.0  : 5.0;
+          lag_us     = (i == 0) ? 25.0  : (i == 1) ? 10.0  : 0.0;
+          cfg.wake_timeout_us = 16'(int'(timeout_us));
+          afe[1].stub.dead[5] = 1'b1;
+          wakes_before    = int'(adc_stat.wakes);
+          failures_before = failures;
+          mark = afe[0].stub.words.size();
+          @(posedge clk_dp) command[COMMAND_RETRAIN] <= 1'b1;
+          @(posedge clk_dp) command[COMMAND_RETRAIN] <= 1'b0;
+          expect_time_out($sformatf("timeout %0d", i), failures_before, mark + int'(cfg.afe_cmd_count) + 1,
+                          32'h1 << 13, timeout_us + 5.0);
+          if (i == 1) begin
+            mark = afe[0].stub.words.size();
+            @(posedge clk_dp) command[COMMAND_RESET_ADC] <= 1'b1;
+            @(posedge clk_dp) command[COMMAND_RESET_ADC] <= 1'b0;
+            expect_time_out("timeout 1 after an adc reset", failures_before + 1,
+                            mark + int'(cfg.afe_cmd_count) + 1, 32'h1 << 13, timeout_us + 5.0);
+            wakes_before++;
+          end
+          afe[1].stub.dead[5] = 1'b0;
+          mark = afe[0].stub.words.size();
+          // align_failed stays high until the first return, so wait for aligned alone
+          wake(skew_us, skew_us + lag_us, 0.0, done, wake_us, 1'b1);
+          wait_aligned(400.0, done);
+          wake_us = wake_time_from(wake_started);
+          expect_aligned($sformatf("timeout %0d, side skew %0.0f us, AFE1 and AFE2 %0.0f us late, WAKE_TIMEOUT %0.0f us",
+                                   i, skew_us, lag_us, timeout_us), REALIGN_LIMIT_US, skew_us);
+          if (int'(adc_stat.wakes) != wakes_before + 2)
+            fail($sformatf("timeout %0d: WAKES stepped by %0d, expected 2", i, int'(adc_stat.wakes) - wakes_before));
+        end
+        cfg.wake_timeout_us = 16'd1000;
+      end
+
+      // dp reset taken in standby, with both frame toggles stopped at 1 and
+      // then at 0: no arrival may be reported until the AFEs wake (checked on
+      // every cycle above), and CAPTURE_PHASE reads 0 until then.
+      "standby": begin
+        power_up();
+        for (int level = 1; level >= 0; level--) begin
+          @(negedge clk_dp iff dut.toggle_left == 1'(level) && dut.toggle_right == 1'(level));
+          all_asleep();
+          #(3000.0);
+          if (dut.toggle_left != 1'(level) || dut.toggle_right != 1'(level))
+            fail($sformatf("standby %0d: frame toggles stopped at %0d and %0d", level,
+                           dut.toggle_left, dut.toggle_right));
+          arrivals_seen = '{default: 0};
+          @(posedge clk_dp) rst_dp <= 1'b1;
+          repeat (19) @(posedge clk_dp);
+          rst_dp <= 1'b0;
+          #(10000.0);
+          if (adc_stat.phase_left != 2'd0 || adc_stat.phase_right != 2'd0)
+            fail($sformatf("standby %0d: CAPTURE_PHASE %h after a dp reset without a frame", level,
+                           {adc_stat.phase_right, adc_stat.phase_left}));
+          if (arrivals_seen[0] != 0 || arrivals_seen[1] != 0)
+            fail($sformatf("standby %0d: %0d and %0d arrivals without a frame", level,
+                           arrivals_seen[0], arrivals_seen[1]));
+          $display("standby %0d: CAPTURE_PHASE %h after a dp reset, arrivals L%0d R%0d", level,
+                   {adc_stat.phase_right, adc_stat.phase_left}, arrivals_seen[0], arrivals_seen[1]);
+          mark = afe[0].stub.words.size();
+          wake(0.0, 0.0, 400.0, done, wake_us);
+          expect_aligned($sformatf("standby %0d, wake after the dp reset", level), REALIGN_LIMIT_US, 0.0);
+        end
       end
 
       // Realignment worst case: the largest side skew, AFE1 and AFE2 at the
