@@ -468,7 +468,10 @@ The left side gives the slot timer its verdict for every cut (move_renumber, bit
 from the arrival tick of the next cycle, so that in the trigger cycle it equals the decision of
 the handover. It follows the last arrival tick whether the lanes of the side are aligned or not,
 because the handover takes that tick in both cases, and a reset of the side's dp logic sets the
-tick to 0. A DECISION_EDGE write reaches the verdict one dp cycle later than the handover. The
+tick to 0. The toggle of a side is reset only with its word clock, so it can stand at either
+level through a dp reset. The toggle synchronizer therefore runs through the reset and the last
+level seen follows it, so that the release is never taken as an arrival, and a toggle that
+changes after the release is seen with the usual delay. A DECISION_EDGE write reaches the verdict one dp cycle later than the handover. The
 right side hands over from its own tick. When the two sides arrive on different quiet ticks of
 the grid of the first trigger, their ticks on the grid two cycles off are e - 1 and e, and the
 right side keeps its own numbering there, one index off the slot count and with its alarm raised,

@@ -40,16 +40,16 @@ module adc_capture #(
   // ---------------------------------------------------------------- arrival
   // The frames change once per slot and are taken two to three dp cycles
   // after their toggle, so their routed delay must stay below 10 ns.
+  // The toggle is reset only with the side's word clock, so it can stop at
+  // either level. The synchronizer runs through a dp reset and toggle_seen
+  // follows it, so leaving the reset is never taken as an arrival.
   logic toggle_sync;
   logic toggle_seen;
   logic arrive;
 
-  sync_bit toggle_synchronizer (.clk(clk), .rst(rst), .d(frame_toggle), .q(toggle_sync));
+  sync_bit toggle_synchronizer (.clk(clk), .rst(1'b0), .d(frame_toggle), .q(toggle_sync));
 
-  always_ff @(posedge clk) begin
-    if (rst) toggle_seen <= 1'b0;
-    else     toggle_seen <= toggle_sync;
-  end
+  always_ff @(posedge clk) toggle_seen <= toggle_sync;
 
   assign arrive = toggle_sync ^ toggle_seen;
 
