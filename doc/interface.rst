@@ -324,15 +324,18 @@ Address       Name              Bits  Access Reset      Cleared Function
 0x0036        SATURATIONS       15:0  R      0          dp      valid line frames with at least one clipped
                                                                 beam, once per frame
 0x0037        WAKE_TIME         15:0  R      0          RESET_N us from the first bit clock return at
-                                                                the pins, or from the start of a training
-                                                                while both clocks run, to aligned in the
-                                                                last successful training, rounded up and
-                                                                saturating at 0xFFFF. It never reads below
-                                                                the time at the pins and counts at most
-                                                                0.2 us above it before rounding.
+                                                                the pins, or from a retrain or adc reset
+                                                                command taken while a bit clock runs, to
+                                                                aligned in the last successful training,
+                                                                rounded up and saturating at 0xFFFF. It
+                                                                never reads below the time at the pins
+                                                                and counts at most 0.2 us above it
+                                                                before rounding.
 0x0038        WAKES             15:0  R      0          RESET_N trainings started, wrapping
 0x0039        FAILED_LANES      31:0  R      0          dp      bit x set when module lane x failed the
-                                                                last training, cleared when one succeeds
+                                                                last training, or its side's bit clock
+                                                                was missing at a time-out, cleared when
+                                                                one succeeds
 0x003A        CAPTURE_PHASE     3:0   R      0          dp      arrival tick of each side
 0x003B        LINK_STATUS       31:0  R      0          link    slot grid of the serializer and stale slots
 0x0040-0x007F GAIN[e]           11:0  RW     1024       RESET_N gain of element e at address 0x0040 + e,
@@ -759,6 +762,9 @@ module that decides it. Where the order is free, the table says so.
      - The command is taken only once a training has ended, with the lanes aligned or failed.
        During a wake or a training, and before afe_cmd_valid has first been set, it is ignored
        and not kept, and the training in progress runs to its end.
+     - adc_wake
+   * - Bit clock return and a retrain or adc reset command in one dp cycle after a time-out
+     - One wake starts, timed from the clock return.
      - adc_wake
    * - Host access and a PLL lock loss
      - A PLL_SYS loss resets dp and mem, and the access is answered as for those resets.

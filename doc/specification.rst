@@ -495,9 +495,7 @@ dp, and one wake controller in dp trains all 32 lanes together. The sequence aft
 6. Send AFE_PATTERN_OFF once both sides report aligned, or after WAKE_TIMEOUT.
 7. Report aligned, the time taken (WAKE_TIME) and the failed lanes (FAILED_LANES).
 
-The same sequence runs after power-up, but only once the host has set afe_cmd_valid. A training
-that times out sends the pattern off, sets align_failed with the failed lanes, and starts again
-at the next clock return or on the retrain command. During training sample_valid keeps its
+The same sequence runs after power-up, but only once the host has set afe_cmd_valid. During training sample_valid keeps its
 strobe and the samples are written as zero. The wake controller is in dp, so a dp reset alone
 forces a full retraining (41.3 us in the ADC unit testbench with three command words).
 
@@ -505,6 +503,15 @@ Each side clears its aligned flag on its own word clock, which the wake controll
 2 and the AFE stops in standby. The wake controller therefore ignores the flag of a side from the
 cycle it stops that side, or sees its bit clock go, until training starts at step 5. A wake, a
 retrain and an adc reset raise no capture alarm.
+
+A wake times out when WAKE_TIMEOUT has passed since its first bit clock return, whether it is
+still waiting for the other clock or training. It then sends the pattern off, sets align_failed
+and reports the failed lanes in FAILED_LANES, with every lane of a side whose bit clock was
+missing at the time-out. The next bit clock return starts a new wake, which is timed from that
+return even while the pattern off word is still being sent, and a retrain or adc reset command
+starts one at once. A clock that returns before the time-out belongs to the wake that timed out,
+so it starts no new wake. The new wake runs the sequence above under the same realignment
+budget.
 
 WAKE_TIME is counted from the first bit clock return to aligned and rounded up to whole
 microseconds. Its timer starts when dp sees the clock and is read one cycle before aligned
@@ -1769,6 +1776,10 @@ After afe_cmd_valid (test nocmd)                 39.6 us    40 us     2, 2
 After a dp reset                                 41.3 us    42 us     2, 2
 After an adc reset command                       39.6 us    40 us     2, 2
 Retrain after a dead lane returned               39.6 us    40 us     2, 2
+Second side back after a time-out (test stopped) 41.7 us    42 us     2, 2
+Stopped again, then skew 30 us, lag 25 us        88.5 us    89 us     2, 2
+Training time-out, then skew 40 us, lag 25 us    98.1 us    99 us     2, 2
+After a dp reset in standby (test standby)       41.2 us    42 us     2, 2
 Worst case (test worst)                          195.8 us   196 us    5, 2
 ================================================ ========== ========= ============
 
@@ -1783,6 +1794,19 @@ The wake ends at 195.84 us, and with both rounds at the 553 of the longest round
 10 us later than allowed (planted fault lag) the same wake takes 205.8 us and fails, and bounds
 of 195.5 us and 195.9 us (planted faults bound and whole) fail on the time at the pins and on
 WAKE_TIME.
+
+In test stopped one side's clocks return and the other's stay stopped past WAKE_TIMEOUT (40 to
+100 us), and the wake started by the second side's return is measured from that return. The row
+gives the longest of three such wakes. A fourth is restarted by an adc reset command before the
+second side returns and takes 60.5 us from the command (WAKE_TIME 61). In the last, the side
+that came back stops again before the other returns, and both then wake 30 us apart with AFE1
+and AFE2 25 us behind the later clock. In test timeout a stuck lane makes a training time out
+(WAKE_TIMEOUT 60 to 140 us), and the AFEs then go to standby, the lane is repaired and they wake
+without the host. The row gives the longest of its three wakes. In test standby a dp reset is taken 3 us into standby, with both frame toggles
+stopped at 1 and then at 0, and CAPTURE_PHASE must read 0 until the wake. In every test each
+change of a frame toggle outside a dp reset must give one arrival in dp within 2.5 dp cycles, and
+no arrival may come without one.
+
 The wake with AFE2 90 us late is outside the budget. Each side failed verification once, because
 the lanes of AFE2 woke after the scan, and rescanned them in one pass.
 

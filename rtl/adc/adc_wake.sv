@@ -117,7 +117,8 @@ module adc_wake #(
     end
   end
 
-  assign timed_out = timing && elapsed_us >= cfg.wake_timeout_us;
+  // The count holds the previous wake until the preload lands.
+  assign timed_out = timing && !timer_start && elapsed_us >= cfg.wake_timeout_us;
 
   // ---------------------------------------------------------------- AFE SPI
   logic        spi_start;
@@ -146,41 +147,50 @@ module adc_wake #(
   logic        restart;
   logic        clock_lost;
   logic        reported;
-  logic        lost_seen;
+  logic [1:0]  present_before;
+  logic        clock_return;
+  logic        failing;
+  logic        returned;
+  logic [1:0]  missing;
   logic        stop_next;
   logic        divider_next;
   logic        fabric_next;
 
-  assign restart    = command[COMMAND_RETRAIN] || command[COMMAND_RESET_ADC];
-  assign clock_lost = !(clock_left && clock_right);
+  assign restart      = command[COMMAND_RETRAIN] || command[COMMAND_RESET_ADC];
+  assign clock_lost   = !(clock_left && clock_right);
+  assign clock_return = |({clock_right, clock_left} & ~present_before);
 
   // Icarus cannot index a member of a struct port with a variable
   assign afe_cmd = cfg.afe_cmd;
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      state         <= OFF;
-      after_spi     <= OFF;
-      count         <= '0;
-      word_index    <= '0;
-      timing        <= 1'b0;
-      timer_start   <= 1'b0;
-      spi_start     <= 1'b0;
-      spi_word      <= '0;
-      stop_next     <= 1'b0;
-      divider_next  <= 1'b0;
-      fabric_next   <= 1'b1;
-      train         <= 1'b0;
-      aligned       <= 1'b0;
-      training      <= 1'b0;
-      align_failed  <= 1'b0;
-      failed_lanes  <= '0;
-      reported      <= 1'b0;
-      lost_seen     <= 1'b0;
-      side_running  <= '0;
+      state          <= OFF;
+      after_spi      <= OFF;
+      count          <= '0;
+      word_index     <= '0;
+      timing         <= 1'b0;
+      timer_start    <= 1'b0;
+      spi_start      <= 1'b0;
+      spi_word       <= '0;
+      stop_next      <= 1'b0;
+      divider_next   <= 1'b0;
+      fabric_next    <= 1'b1;
+      train          <= 1'b0;
+      aligned        <= 1'b0;
+      training       <= 1'b0;
+      align_failed   <= 1'b0;
+      failed_lanes   <= '0;
+      reported       <= 1'b0;
+      present_before <= '0;
+      failing        <= 1'b0;
+      returned       <= 1'b0;
+      missing        <= '0;
+      side_running   <= '0;
     end else begin
-      timer_start <= 1'b0;
-      spi_start   <= 1'b0;
+      timer_start    <= 1'b0;
+      spi_start      <= 1'b0;
+      present_before <= {clock_right, clock_left};
 
       case (state)
         OFF: begin
@@ -190,6 +200,8 @@ module adc_wake #(
         // the budget counts from the first clock back
         WAIT_CLOCKS: begin
           align_failed <= 1'b0;
+          failing      <= 1'b0;
+          returned     <= 1'b0;
           if (!timing && (clock_left || clock_right)) begin
             timing      <= 1'b1;
             timer_start <= 1'b1;
@@ -203,7 +215,8 @@ module adc_wake #(
             aligned      <= 1'b0;
             side_running <= '0;
           end else if (timed_out) begin
-            state <= PATTERN_OFF;
+            state   <= PATTERN_OFF;
+            failing <= 1'b1;
           end
         end
 
@@ -253,7 +266,8 @@ module adc_wake #(
             word_index <= '0;
             state      <= COMMANDS;
           end else if (timed_out) begin
-            state <= PATTERN_OFF;
+            state   <= PATTERN_OFF;
+            failing <= 1'b1;
           end
         end
 
@@ -279,7 +293,10 @@ module adc_wake #(
           train        <= 1'b1;
           side_running <= '1;
           if (side_aligned_left && side_aligned_right) state <= PATTERN_OFF;
-          else if (timed_out)                          state <= PATTERN_OFF;
+          else if (timed_out) begin
+            state   <= PATTERN_OFF;
+            failing <= 1'b1;
+          end
         end
 
         // pattern off after success or time-out alike
@@ -288,10 +305,15 @@ module adc_wake #(
             spi_start <= 1'b1;
             spi_word  <= cfg.afe_pattern_off;
             state     <= SPI_WAIT;
-            if (side_aligned_left && side_aligned_right && !timed_out) after_spi <= DRAIN;
-            else                                                       after_spi <= FAILED;
+            missing   <= {!clock_right, !clock_left};
             count     <= '0;
             train     <= 1'b0;
+            if (side_aligned_left && side_aligned_right && !timed_out && !failing) begin
+              after_spi <= DRAIN;
+            end else begin
+              after_spi <= FAILED;
+              failing   <= 1'b1;
+            end
           end
         end
 
@@ -314,20 +336,22 @@ module adc_wake #(
           end
         end
 
-        // wait for the next wake or a restart command
+        // Wait for the next clock return or a restart command. A side whose
+        // clock was gone at the time-out has every lane failed.
         FAILED: begin
-          timing       <= 1'b0;
           training     <= 1'b0;
           aligned      <= 1'b0;
           align_failed <= 1'b1;
           if (!reported) begin
             reported     <= 1'b1;
-            lost_seen    <= clock_lost;
-            failed_lanes <= {clock_right ? failed_right_sync : 14'h3FFF,
-                             clock_left  ? failed_left_sync  : 18'h3FFFF};
-          end else begin
-            if (clock_lost) lost_seen <= 1'b1;
-            if ((lost_seen && !clock_lost) || restart) state <= WAIT_CLOCKS;
+            failed_lanes <= {clock_right && !missing[1] ? failed_right_sync : 14'h3FFF,
+                             clock_left  && !missing[0] ? failed_left_sync  : 18'h3FFFF};
+          end
+          if (!returned) timing <= 1'b0;
+          if (returned || restart) begin
+            state    <= WAIT_CLOCKS;
+            failing  <= 1'b0;
+            returned <= 1'b0;
           end
         end
 
@@ -335,6 +359,15 @@ module adc_wake #(
       endcase
 
       if (state != FAILED) reported <= 1'b0;
+
+      // A clock that returns after a time-out starts the timer of the next
+      // wake at once, so that it counts from the first return even while the
+      // pattern off word is still being sent.
+      if (clock_return && (failing || state == WAIT_CLOCKS && timed_out)) begin
+        timing      <= 1'b1;
+        timer_start <= 1'b1;
+        returned    <= 1'b1;
+      end
 
       if (!clock_left)  side_running[0] <= 1'b0;
       if (!clock_right) side_running[1] <= 1'b0;
@@ -346,6 +379,7 @@ module adc_wake #(
         timing   <= 1'b0;
         train    <= 1'b0;
         training <= 1'b0;
+        failing  <= 1'b0;
       end
     end
   end
