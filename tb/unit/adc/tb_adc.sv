@@ -551,7 +551,7 @@ module tb_adc #(
     done = adc_stat.aligned;
   endtask
 
-  // The time-out of a wake sends the pattern off and nothing else, sets
+  // The time-out of a wake sends the pattern off as the next word, sets
   // align_failed with the lanes given, and leaves aligned low.
   task automatic expect_time_out(input string what, input int failures_before, input int words_before,
                                  input logic [31:0] lanes, input real limit_us);
@@ -565,7 +565,7 @@ module tb_adc #(
       fail($sformatf("%s: failed lanes %08h, expected %08h set", what, adc_stat.failed_lanes, lanes));
     if (adc_stat.aligned) fail($sformatf("%s: aligned after the time-out", what));
     wait_words(words_before + 1, 5.0, got);
-    if (!got || afe[0].stub.words[$] != cfg.afe_pattern_off)
+    if (!got || afe[0].stub.words[words_before] != cfg.afe_pattern_off)
       fail($sformatf("%s: pattern not switched off at the time-out", what));
   endtask
 
