@@ -511,7 +511,8 @@ missing at the time-out. The next bit clock return starts a new wake, which is t
 return even while the pattern off word is still being sent, and a retrain or adc reset command
 starts one at once. A clock that returns before the time-out belongs to the wake that timed out,
 so it starts no new wake. The new wake runs the sequence above under the same realignment
-budget.
+budget. A WAKE_TIMEOUT below the 196 us of the worst case in `Realignment budget`_ can end a wake
+that the budget allows.
 
 WAKE_TIME is counted from the first bit clock return to aligned and rounded up to whole
 microseconds. Its timer starts when dp sees the clock and is read one cycle before aligned
