@@ -495,17 +495,18 @@ dp, and one wake controller in dp trains all 32 lanes together. The sequence aft
 6. Send AFE_PATTERN_OFF once both sides report aligned, or after WAKE_TIMEOUT.
 7. Report aligned, the time taken (WAKE_TIME) and the failed lanes (FAILED_LANES).
 
-The same sequence runs after power-up, but only once the host has set afe_cmd_valid. During training sample_valid keeps its
-strobe and the samples are written as zero. The wake controller is in dp, so a dp reset alone
-forces a full retraining (41.3 us in the ADC unit testbench with three command words).
+The same sequence runs after power-up, but only once the host has set afe_cmd_valid. During
+training sample_valid keeps its strobe and the samples are written as zero. The wake controller
+is in dp, so a dp reset alone forces a full retraining (41.3 us in the ADC unit testbench with
+three command words).
 
 Each side clears its aligned flag on its own word clock, which the wake controller stops at step
 2 and the AFE stops in standby. The wake controller therefore ignores the flag of a side from the
 cycle it stops that side, or sees its bit clock go, until training starts at step 5. A wake, a
 retrain and an adc reset raise no capture alarm.
 
-A wake times out when WAKE_TIMEOUT has passed since its first bit clock return, whether it is
-still waiting for the other clock or training. It then sends the pattern off, sets align_failed
+A wake times out when WAKE_TIMEOUT has passed since its first bit clock return (or its retrain
+or adc reset command), whether it is still waiting for the other clock or training. It then sends the pattern off, sets align_failed
 and reports the failed lanes in FAILED_LANES, with every lane of a side whose bit clock was
 missing at the time-out. The next bit clock return starts a new wake, which is timed from that
 return even while the pattern off word is still being sent, and a retrain or adc reset command
