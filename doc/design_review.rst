@@ -883,3 +883,72 @@ the RTL, as its cover states.
        margin stays positive, and the miss is a known issue.
      - capture-sweep on a clean checkout of a1b640c (fails at 0.058 ns), capture-sweep and the
        worst case of tb_adc on a 48-cycle copy (runs/capture-observe)
+   * - 82
+     - A line triggered at or after a phase move, or first after a dp reset, reads words written
+       before its trigger slot wherever floor(d) - m < 0. After a renumbering handover they hold
+       the sample of the next REFCLK edge, after a cleared take the word of the trigger slot
+       holds 0, and after a front-end drop the dropped word is 2,048 samples old. With
+       floor(d) - m from -21 to 41 the first ten frames of such lines left valid with other
+       edges' samples (reach_move 28, reach_cleared 30, reach_dp_reset 10 and
+       reach_dp_reset_edge3 22 failures on release 2.1).
+     - high
+     - read_guard marks the index range that a renumbering leaves wrong, or the single word of a
+       cleared take or a drop, and compares every tap address with it, so a frame any of whose
+       taps reads such a word carries the invalid flag with beam data 0, and every other frame
+       stays valid and exact (specification, Element Front End and Delay Lines).
+     - test-dp-stale (13,282 of 35,474 frames fail without the guard), reach_move,
+       reach_cleared, reach_dp_reset and reach_dp_reset_edge3 in test-top, planted fault M008
+   * - 83
+     - After a training that timed out, the next clock return started no wake. timed_out
+       compared the elapsed time of the old wake in the cycle that started the timer, so
+       WAIT_CLOCKS fell to FAILED at once, and FAILED waited for a clock loss. With only that
+       masked, the wake was timed from the later clock (WAKE_TIME 56 for 92.3 us at the pins).
+     - high
+     - timed_out is held low while the timer starts, and FAILED starts the timer and the wake on
+       the first bit clock return of either side after the time-out, or on retrain or adc reset
+       (specification, Wake and training).
+     - test-adc (stopped, timeout), wake_clock_timeout and wake_train_timeout in test-top (three
+       variants each, judged at the pins against 200 us with no host access), planted fault M009
+   * - 84
+     - At LATENCY 2P - n + 17 every third line at the minimum spacing underran (spacing_limit:
+       triggers 2 and 5, UNDERRUNS 2), because the fetch assignment skipped a trigger cycle and
+       the half freed in the cycle before went to the next event.
+     - medium
+     - The fetch assignment comes ahead of the trigger, so a trigger in the first dp cycle of
+       the slot after line k ends takes the half that line k frees (specification, Event and line
+       rules).
+     - test-gen (400-sample lines at LATENCY 609 armed, 610 underrun), spacing_limit,
+       spacing_limit_below and spacing_limit_1500 in test-top, planted fault M006
+   * - 85
+     - A dp reset taken in standby made CAPTURE_PHASE report 0xA where 0 is due, because the
+       toggle synchronizer left reset at 0 while the stopped side's frame toggle held 1, and dp
+       took the difference as an arrival.
+     - medium
+     - The toggle synchronizer has no reset, and the seen flop follows it in every cycle, so
+       leaving a reset is never an arrival at either toggle level.
+     - test-adc (standby), standby_capture and standby_capture_low in test-top
+   * - 86
+     - The crossing check passed any unclocked pin into mem, link, refclk_sys and refclk_link,
+       because nextpnr gives every pin and lock the one start point <async>, and io_timing.py
+       judged no pad figure. An SDRAM capture register that left its I/O cell would have passed
+       every seed.
+     - medium
+     - A bound of none is accepted only at an asynchronous set or clear. Every routed seed judges
+       its pad figures against the pad limits and requires the SDRAM pin registers in their I/O
+       cells. A post-route script times the PLL lock nets, which nextpnr does not time.
+     - test-flow-scripts (planted report lines and netlists), test-sdram-route, planted fault
+       M007, make seeds
+   * - 87
+     - Three lint waivers on CS_N gave reasons that stopped being true when CS_N left the held
+       requests, and would have hidden the return of the gate that made seed 3 of release 1.0
+       miss the host_cs_n crossing.
+     - low
+     - The waivers are deleted, and lint-top-rtl and lint-memhost report nothing without them.
+     - make lint
+   * - 88
+     - RESET_N drives the synchronous reset of the stable stage of the rst_link synchronizer in
+       refclk_link, so both of its flops can go metastable when RESET_N changes.
+     - low
+     - None in this release. The flops settle at the next REFCLK edge, and the crossing is bounded
+       at 50 ns, one REFCLK period, in the routed runs.
+     - make seeds (RESET_N to refclk_link row)

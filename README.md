@@ -231,9 +231,18 @@ from this release, and row 60 is closed by the eye rescan test.
 9. The frames of a line still running at a TRIG phase move whose link slots fall inside the grid
    search are not sent and are not counted (stated in the Interface Specification). Every other
    frame keeps its link slot t + m + LATENCY after a move of one, two or three dp cycles in either
-   direction, and lines triggered at or after a move are exact (phase_move_back_line and the
-   eight two- and three-cycle runs at DECISION_EDGE 2 and 3). A line triggered before a move
-   carries the invalid flag with beam data 0 on every later frame when the element front end
+   direction (phase_move_back_line and the eight two- and three-cycle runs at DECISION_EDGE 2
+   and 3). A line triggered at or after a move, or first after a dp reset, is exact except for
+   the frames with a tap that reads a word the move left wrong, which carry the invalid flag with
+   beam data 0 (review row 82). The guard keeps one mark for both sides, so a renumbering on one
+   side also flags the older words of the other, and a second mark within 2,048 samples widens
+   the first to a range, so good words between the two are flagged as well. A write of AFE_PIPE
+   or DECISION_EDGE while lines run renumbers the samples without a mark. The top-level runs
+   whose lines read words before their trigger slot (reach_move, reach_cleared, reach_dp_reset
+   and reach_dp_reset_edge3) move by one dp cycle only, and their dp reset does not retrain the
+   lanes. A module whose phase stays on the grid of the move flags nothing, so the invalid frames
+   can differ between the tiles of one system. A line triggered before a move carries the
+   invalid flag with beam data 0 on every later frame when the element front end
    drops a strobe, or when the handover renumbers the samples or clears the sample of the
    trigger slot (specification, Sample handover at a phase move). A TRIG halfway between two
    REFCLK edges is counted on the edge that the left side's handover gives. A right side that
@@ -243,9 +252,12 @@ from this release, and row 60 is closed by the eye rescan test.
 10. A trigger that comes while both coefficient buffer halves are held by the two events before
     it gets no half, and its line underruns although its spacing is legal. This happens when
     LATENCY exceeds 2P - n + 17 samples (P the trigger spacing, n the line length), for example
-    every third 400-sample line at the minimum spacing with LATENCY 620; lines of 1,826 samples
-    or more are not affected at the largest LATENCY of the corner tile table. The limit is
-    specified and expected by tb_gen_top.
+    every third 1,200-sample line at the minimum spacing with LATENCY 1,410 or more; lines of
+    1,826 samples or more are not affected at the largest LATENCY of the corner tile table. Lines
+    shorter than 1,172 samples at the minimum spacing underrun on the fetch time at any LATENCY.
+    A TRIG one dp cycle early at the limit moves the phase forward, which ends line k a slot later,
+    so its line underruns. The limit is specified, and spacing_limit and spacing_limit_1500 run it
+    at top level.
 11. The minimum segment length measured in the RTL is 19 samples against the specified 32, and
     the minimum trigger spacing is the previous line plus 68 slots against the specified 80;
     both leave margin, and the specification keeps its figures.
@@ -295,6 +307,16 @@ from this release, and row 60 is closed by the eye rescan test.
     more than the 3 flip-flops that 5% of 63 allows. No timer that judges a loss against the
     refresh limit on a clock outside PLL_SYS fits the allowance, so no smaller form was tried.
     The allowance is kept, and the growth is listed.
+21. WAKE_TIMEOUT counts from the first bit clock return, so a WAKE_TIMEOUT shorter than the wake
+    itself (up to 196 us in the worst sequence the budget allows) ends a wake that would have
+    aligned in time. A clock that returns before a time-out belongs to the wake that timed out
+    and starts no new one. The slowest wakes of wake_clock_timeout and wake_train_timeout end 9
+    to 13 us before their WAKE_TIMEOUT.
+22. The pad limits are the budget items with their margins. The host enable is judged against the
+    data limit, the host inputs against the 10 ns CS_N lead with no host clock-to-out, and no
+    figure holds the pad buffers or the clock insertion (known issue 7). The PLL lock nets are
+    judged on their route delay alone, without the setup of the flop. RESET_N drives the
+    synchronous reset of the rst_link synchronizer in refclk_link (review row 88).
 
 ## Layout
 
