@@ -284,7 +284,7 @@ Address       Name              Bits  Access Reset      Cleared Function
 ============= ================= ===== ====== ========== ======= =============================================
 0x0000        ID                31:0  R      0x4D574246 -       module identifier
 0x0001        VERSION           31:0  R      0x00020200 -       version number, major in 23:16 and
-                                                                minor in 15:8 (2.1)
+                                                                minor in 15:8 (2.2)
 0x0002        CONTROL           6:0   RW     0          RESET_N enable, AFE commands valid, table loaded,
                                                                 test modes and aperture enable
 0x0003        STATUS            22:0  W1C, R 0          RESET_N sticky flags in [10:0] (W1C) and live state
@@ -732,10 +732,10 @@ module that decides it. Where the order is free, the table says so.
        a line triggered before the move whose taps leave the generators after it carries the
        invalid flag with beam data 0. A frame of a line triggered at or after the move carries
        it too when one of its beams reads, for an element inside the aperture, a delay-line
-       word that the move left without the sample of its index. Only a tap whose delay floor(d) from the trigger slot is at most
-       k - 4 - AFE_PIPE samples can read such a word (k = 1 for DECISION_EDGE 1 to 3, 0 for
-       DECISION_EDGE 0), which happens in the first samples of a line whose delay law runs
-       below the zero law. The suspect words are listed in the Beamformer Module
+       word that the move left without the sample of its index. Only a tap whose delay floor(d)
+       from the trigger slot is at most k - 4 - AFE_PIPE samples can read such a word (k = 1
+       for DECISION_EDGE 1 to 3, 0 for DECISION_EDGE 0), which happens in the first samples of
+       a line whose delay law runs below the zero law. The suspect words are listed in the Beamformer Module
        Specification, Element Front End and Delay Lines. Every other frame of such a line is
        exact. The first trigger after a dp reset counts as a move here.
      - gen_slot_timer, gen_sequencer, link_serializer, adc_capture, drop_guard, read_guard

@@ -477,17 +477,17 @@ take the mark (see `Element Front End and Delay Lines`_):
 A line triggered before a kept move stays exact.
 
 The left side gives the slot timer its verdict for every cut (move_renumber, bit s), registered
-from the arrival tick of the next cycle, so that in the trigger cycle it equals the decision of
-the handover. It follows the last arrival tick whether the lanes of the side are aligned or not,
+from the arrival tick of the next cycle, so that in the trigger cycle it equals the decision of the
+handover. It follows the last arrival tick whether the lanes of the side are aligned or not,
 because the handover takes that tick in both cases, and a reset of the side's dp logic sets the
-tick to 0. The toggle of a side is reset only with its word clock, so it can stand at either
-level through a dp reset. The toggle synchronizer therefore runs through the reset and the last
-level seen follows it, so that the release is never taken as an arrival, and a toggle that
-changes after the release is seen with the usual delay. A DECISION_EDGE write reaches the verdict one dp cycle later than the handover. The
-right side hands over from its own tick. When the two sides arrive on different quiet ticks of
-the grid of the first trigger, their ticks on the grid two cycles off are e - 1 and e, and the
-right side keeps its own numbering there, one index off the slot count and with its alarm raised,
-until the move off that grid brings it back.
+tick to 0. The toggle of a side is reset only with its word clock, so it can stand at either level
+through a dp reset. The toggle synchronizer therefore runs through the reset and the last level
+seen follows it, so that the release is never taken as an arrival, and a toggle that changes after
+the release is seen with the usual delay. A DECISION_EDGE write reaches the verdict one dp cycle
+later than the handover. The right side hands over from its own tick. When the two sides arrive on
+different quiet ticks of the grid of the first trigger, their ticks on the grid two cycles off are
+e - 1 and e, and the right side keeps its own numbering there, one index off the slot count and
+with its alarm raised, until the move off that grid brings it back.
 
 Wake and training
 -----------------
@@ -517,15 +517,15 @@ Each side clears its aligned flag on its own word clock, which the wake controll
 cycle it stops that side, or sees its bit clock go, until training starts at step 5. A wake, a
 retrain and an adc reset raise no capture alarm.
 
-A wake times out when WAKE_TIMEOUT has passed since its first bit clock return (or its retrain
-or adc reset command), whether it is still waiting for the other clock or training. It then sends the pattern off, sets align_failed
-and reports the failed lanes in FAILED_LANES, with every lane of a side whose bit clock was
-missing at the time-out. The next bit clock return starts a new wake, which is timed from that
-return even while the pattern off word is still being sent, and a retrain or adc reset command
-starts one at once. A clock that returns before the time-out belongs to the wake that timed out,
-so it starts no new wake. The new wake runs the sequence above under the same realignment
-budget. A WAKE_TIMEOUT below the 196 us of the worst case in `Realignment budget`_ can end a wake
-that the budget allows.
+A wake times out when WAKE_TIMEOUT has passed since its first bit clock return (or its retrain or
+adc reset command), whether it is still waiting for the other clock or training. It then sends the
+pattern off, sets align_failed and reports the failed lanes in FAILED_LANES, with every lane of a
+side whose bit clock was missing at the time-out. The next bit clock return starts a new wake,
+which is timed from that return even while the pattern off word is still being sent, and a retrain
+or adc reset command starts one at once. A clock that returns before the time-out belongs to the
+wake that timed out, so it starts no new wake. The new wake runs the sequence above under the same
+realignment budget. A WAKE_TIMEOUT below the 196 us of the worst case in `Realignment budget`_ can
+end a wake that the budget allows.
 
 WAKE_TIME is counted from the first bit clock return to aligned and rounded up to whole
 microseconds. Its timer starts when dp sees the clock and is read one cycle before aligned
@@ -1878,17 +1878,17 @@ The wake ends at 195.84 us, and with both rounds at the 553 of the longest round
 of 195.5 us and 195.9 us (planted faults bound and whole) fail on the time at the pins and on
 WAKE_TIME.
 
-In test stopped one side's clocks return and the other's stay stopped past WAKE_TIMEOUT (40 to
-100 us), and the wake started by the second side's return is measured from that return. The row
-gives the longest of three such wakes. A fourth is restarted by an adc reset command before the
-second side returns and takes 60.5 us from the command (WAKE_TIME 61). In the last, the side
-that came back stops again before the other returns, and both then wake 30 us apart with AFE1
-and AFE2 25 us behind the later clock. In test timeout a stuck lane makes a training time out
-(WAKE_TIMEOUT 60 to 140 us), and the AFEs then go to standby, the lane is repaired and they wake
-without the host. The row gives the longest of its three wakes. In test standby a dp reset is taken 3 us into standby, with both frame toggles
-stopped at 1 and then at 0, and CAPTURE_PHASE must read 0 until the wake. In every test each
-change of a frame toggle outside a dp reset must give one arrival in dp within 2.5 dp cycles, and
-no arrival may come without one.
+In test stopped one side's clocks return and the other's stay stopped past WAKE_TIMEOUT (40 to 100
+us), and the wake started by the second side's return is measured from that return. The row gives
+the longest of three such wakes. A fourth is restarted by an adc reset command before the second
+side returns and takes 60.5 us from the command (WAKE_TIME 61). In the last, the side that came
+back stops again before the other returns, and both then wake 30 us apart with AFE1 and AFE2 25 us
+behind the later clock. In test timeout a stuck lane makes a training time out (WAKE_TIMEOUT 60 to
+140 us), and the AFEs then go to standby, the lane is repaired and they wake without the host. The
+row gives the longest of its three wakes. In test standby a dp reset is taken 3 us into standby,
+with both frame toggles stopped at 1 and then at 0, and CAPTURE_PHASE must read 0 until the wake.
+In every test each change of a frame toggle outside a dp reset must give one arrival in dp within
+2.5 dp cycles, and no arrival may come without one.
 
 The wake with AFE2 90 us late is outside the budget. Each side failed verification once, because
 the lanes of AFE2 woke after the scan, and rescanned them in one pass.
