@@ -22,10 +22,12 @@ make test
 
 It lints every unit and the whole design with Verilator, runs the model's tests and the flow script
 tests, the unit testbenches and probes, the DELAYF model test and the capture measurement, the ADC
-handover over every phase-move cut position, the top-level testbench (52 runs against the model's
-frames, with drifting clocks, every reset alone, phase moves of one to three dp cycles, stalls and
-errors, LATENCY at both ends of its window and above it, PLL_SYS lock losses against refresh, five
-runs with the dynamic aperture on, and the link wire judged frame by frame in every run),
+handover over every phase-move cut position, the top-level testbench (63 runs against the model's
+frames, with drifting clocks, every reset alone, phase moves of one to three dp cycles, lines that
+read words written before their move, stalls and errors, LATENCY at both ends of its window and
+above it, the buffer release at the largest LATENCY, PLL_SYS lock losses against refresh, wakes
+after a time-out, five runs with the dynamic aperture on, and the link wire judged frame by frame
+in every run),
 synthesizes the whole design with synth_ecp5, packs it against constr/bf_top.lpf with nextpnr, and
 runs the planted-fault check (flow/mutants.py, table in flow/mutants.tsv). It needs yosys with
 read_slang, nextpnr-ecp5 with the Trellis database, Verilator 5, Icarus Verilog and Python 3 with
@@ -37,10 +39,10 @@ Runs outside CI:
 
 | Command | What it makes |
 |---|---|
-| `make pnr SEED=n` | place and route of the whole design on one seed (static placer with the regions of flow/regions.py before placement and again before routing, router2), with region check, summary and placement picture in build/pnr/seedn |
+| `make pnr SEED=n` | place and route of the whole design on one seed (static placer with the regions of flow/regions.py before placement and again before routing, router2, and the PLL lock net delays of flow/lock_timing.py after routing), with region check, summary, pad check and placement picture in build/pnr/seedn |
 | `make seeds` | synthesis, seeds 1 to 4 side by side, and the seed table build/pnr/seeds.md, which fails unless seed 1 and one other meet every timing check and the region check |
 | `make bitstream` | ecppack of the routed configuration of the committed seed |
-| `make io-timing` | routed pad-to-register and register-to-pad delays per interface of the committed seed |
+| `make io-timing` | routed pad-to-register and register-to-pad delays per interface of the committed seed, judged against the pad limits of the specification, and the SDRAM pin registers checked in their I/O cells |
 | `make ooc` | out-of-context timing of every unit against its budget clock |
 | `make resources` | per-unit synthesis figures beside the estimates (doc/unit_resources.inc) |
 | `make accuracy` | delay accuracy over the full 1,024-event table |
@@ -55,10 +57,13 @@ Runs outside CI:
 
 ## Status
 
-Release 2.1 is commit a1b640c, release 2 is commit 1bfceed and release 1.0 is commit 87fcb6d.
-`make results` ran on a clean checkout of each with an empty build folder and an empty HOME
-(runs/release-2.1, runs/release-2 and runs/release-1.0), and the figures of each table come from
-that release's run unless the row names another. On release 2.1 (1,333 s on a freshly replaced
+Release 2.2 is commit 80bb129, release 2.1 is commit a1b640c, release 2 is commit 1bfceed and
+release 1.0 is commit 87fcb6d. `make results` ran on a clean checkout of each with an empty build
+folder and an empty HOME (runs/release-2.2, runs/release-2.1, runs/release-2 and runs/release-1.0),
+and the figures of each table come from that release's run unless the row names another. On
+release 2.2 (1,819 s) every stage passed except resources, where the clocks and resets still
+exceed their allowance (known issue 20). The checkout after 80bb129 holds documents and run
+records, and no RTL or flow change. On release 2.1 (1,333 s on a freshly replaced
 machine) every stage passed except resources, where the clocks and resets grew beyond their
 allowance (known issue 20). The first release 2.1 candidate, 1f779a2, also missed the seeds rule
 and coverage (runs/release-2.1-candidate), and a1b640c holds the fixes of runs/lock-loss-reload,
@@ -67,9 +72,10 @@ records and two more planted faults of test-adc, and no RTL change. On release 2
 in one run of 2,368 s. On release 1.0 the test stage stopped at a missing pytest on the freshly
 replaced machine; with pytest installed, the test and ooc stages ran again in the same checkout and
 passed, and the figure report then passed every stage. Two release runs are not stages of make
-results and ran on their own clean checkouts: the capture sweep (of a1b640c for release 2.1, and of
-51cf8d8, whose ADC receiver is that of 87fcb6d and 1bfceed, for the earlier releases) and the
-whole-table load (of a1b640c, a6ef061 and df3c8cb, see each table; known issue 16).
+results and ran on their own clean checkouts: the capture sweep (of a1b640c for releases 2.1 and
+2.2, and of 51cf8d8, whose ADC receiver is that of 87fcb6d and 1bfceed, for the earlier releases)
+and the whole-table load (of 80bb129, a1b640c, a6ef061 and df3c8cb, see each table; known issue
+16).
 
 ### Release 1.0
 
@@ -172,6 +178,41 @@ names another run.
 
 The review table of doc/design_review.rst names the test or run of every row; rows 61 to 81 come
 from this release, and row 60 is closed by the eye rescan test.
+
+### Release 2.2
+
+Release 2.2 mends what driving bf_top at its ports found: valid frames with other REFCLK edges'
+samples in lines triggered at a phase move or first after a dp reset, no wake after a time-out,
+the buffer release at the largest LATENCY, CAPTURE_PHASE after a dp reset in standby, and two
+flow checks that passed too much. VERSION reads 0x00020200. Its figures come from the
+clean-checkout make results of 80bb129 (runs/release-2.2) unless the row names another run.
+
+| Requirement | Status | Figure and run |
+|---|---|---|
+| Lines at or after a phase move, and the first after a dp reset, exact or invalid | met in simulation | reach_move, reach_cleared, reach_dp_reset and reach_dp_reset_edge3 pass: every frame exact, or invalid with beam data 0 only where a tap reads a word from before the move (28, 30, 10 and 22 failures on the release 2.1 RTL); test-dp-stale 35,474 frames, 0 failed, 13,282 wrong without the guard (make test; review row 82; known issue 9) |
+| Realignment within 200 us after a wake, also after a time-out | met in simulation | wake_clock_timeout and wake_train_timeout, three variants each, align with no host access within 200 us of the first return at the pins, WAKES steps and WAKE_TIME is never below the time at the pins (36 and 39 failures on the release 2.1 RTL); worst sequence in the ADC testbench 195.838 us, WAKE_TIME 196 (make test; review row 83; known issue 21) |
+| Every line armed up to LATENCY 2P - n + 17 | met in simulation | spacing_limit (1,200-sample lines, LATENCY 1,409) and spacing_limit_1500 (LATENCY 1,709) with every frame valid and UNDERRUNS 0 (2,401 and 3,001 failures on the release 2.1 RTL); test-gen at 609 and 610 (make test; review row 84) |
+| CAPTURE_PHASE cleared by dp | met in simulation | standby_capture reads 0 after a dp reset in standby with the frame toggles at 1 (0xA on the release 2.1 RTL), and the arrival ticks again after the wake (make test; review row 85) |
+| RTL matches the model bit for bit | met in simulation | all 63 top-level runs pass with every frame compared (make test) |
+| Every clock met in the routed whole design, hold too, on the committed seed and one of three others, all four reported | met | seeds 1 to 4 meet every check; seed 1: left ADC word clock 143.47, right 146.35 (120.02), clk_dp 90.69 (80), clk_link 166.11 (150), clk_mem 114.44 (100), host_sck 138.89 MHz (50); lowest clk_dp 84.60 MHz on seed 2; no hold violation on any seed (make seeds) |
+| Every clock crossing listed, synchronized and bounded | met | all four seeds; a bound of none accepted only at an asynchronous set or clear; host_cs_n pin to sck 5.05 to 5.27 ns and host_io pins to sck 5.11 to 6.60 ns against 8.00, sck to dp 8.43 to 12.20 against 20.00, PLL locks to dp 5.35 to 6.30 against 12.00, lock nets judged on their post-route delays (review row 86) |
+| Interface timing budgets with assumed figures marked | met except assumed items | every pad figure of every seed within its pad limit and every SDRAM pin register in its I/O cell (pad check); seed 1 host input 1.65 to 5.26 ns, output 2.90 to 3.28 ns, enable 2.92 to 3.41 ns, TRIG 2.27 to 3.30 ns, AFE SPI 4.52 to 5.62 ns (make io-timing); no figure for the ADC, link and SD_CLK paths (known issues 7 and 22) |
+| Placer holds every constrained cell in its region | met | 0 cells outside their regions on all four seeds |
+| Units a third faster than their clocks out of context | met | gen_group 153.6, gen_sequencer 145.5, dp_unit 175.96, partial_sum_tree 166.42, read_guard 185.60, adc_dp 188.6 MHz against 107; adc_rx 178.8 and 180.3 against 160; link_core 229.83, 218.25 and 209.64 against 200; mem_top 171.20 against 133; host_top 192.90 against 67 (make ooc) |
+| Generator group and partial-sum tree grow by under a tenth, other units by at most 5% | not met for the clocks and resets | group 1,353 LUT sites (+9.0%), tree 1,464 (+6.4%), every other unit of release 1.0 within 3.5%; clocks and resets 91 LUT sites (+44.4%) and 82 flip-flops (+30.2%), as in release 2.1; the stale read guard is a new unit of 1,673 LUT sites and 1,000 flip-flops (make resources; doc/unit_resources.inc; known issue 20) |
+| Routed design fits the device | met | 53,365 of 83,640 TRELLIS_COMB, 42,789 flip-flops, 1,555 RAM write slices, 143 of 208 EBR, 80 of 156 multipliers (make seeds) |
+| Same pins and clocks | met | `git diff 87fcb6d 80bb129 -- constr/` is empty |
+| Delay accuracy, 99.9% of samples beyond the minimum focal depth within 1/8 sample | met | 0 misses of 468,713,472, worst 0.0155 sample (make accuracy) |
+| Back-to-back 2,048-sample lines at 4.9 kHz never starve | met | long 83,836 and long_aperture 83,838 checks passed (make test-top-long); worst margin 140.69 us in the model (make event-timing) |
+| 1,024-event scan loads in under a second, aperture bit clear and set | met in simulation | 1,048,576 table words in 0.361 s (2.906 Mword/s) with the bit clear and set, 0 dropped, 1,769 fetches during 1,768 lines, longest refresh gap 7.80 us, load_full 7,578,880 and load_aperture_full 7,578,882 checks passed (make test-top-load on a clean checkout of 80bb129, 3,717 and 3,805 s side by side with make results; runs/release-2.2) |
+| Line coverage of the RTL, 90% | met | 98.1% of 2,538 RTL lines over all 67 scenarios, every one passed (make coverage) |
+| Netlist smoke test | met | short and aperture_lines on the synthesized netlist, 712 and 832 frames bit for bit, 19,553 and 12,097 checks passed (make netlist-smoke) |
+| Four-state run shows no unknown control output after reset | met | short 19,618 and aperture_lines 12,162 checks passed, control outputs judged from 12.5 ns after RESET_N at 623,985 and 373,808 changes, 0 unknown, 0 assertion errors (make test-top-icarus) |
+| Trained sampling point within 0.05 ns of the eye centre | not met at +/-0.20 ns jitter | the receiver's training is that of release 2.1, whose capture sweep stands (known issue 2); not run again |
+| Bitstream packs | met | ecppack --compress of seed 1, 1,508,750 bytes (make bitstream; the bitstream is not committed) |
+
+The review table of doc/design_review.rst names the test or run of every row; rows 82 to 88 come
+from this release.
 
 ## Known issues
 
@@ -292,7 +333,8 @@ from this release, and row 60 is closed by the eye rescan test.
     with it; the older cases keep the default, whose outcomes hold because a fetch takes about
     945 samples in the RTL against the 1,400 of the model's bound. Turning serial_fetch on for
     every case makes the underrun case depend on SDRAM timing, so it stays off there.
-19. Seed 3 of release 2.1 misses clk_dp at 73.02 MHz against 80.00, on the coefficient broadcast
+19. All four seeds of release 2.2 meet every check, with clk_dp at 84.60 MHz on seed 2 the lowest.
+    Seed 3 of release 2.1 missed clk_dp at 73.02 MHz against 80.00, on the coefficient broadcast
     inside quadrant 1: a generator group's local bus register 22 columns from the distributed RAM
     of another group's element (7.61 ns of routing). Seeds 1, 2 and 4 meet every check, so the
     seeds rule holds (runs/release-2.1). The first release 2.1 candidate, 1f779a2, missed it with
@@ -300,7 +342,7 @@ from this release, and row 60 is closed by the eye rescan test.
     fixing the path of the last, missed the left ADC word clock on other paths of the left training
     engine, whose rows were over 90% full of LUTs, until the left region was widened by two columns
     (runs/pnr-seeds-2.1).
-20. make resources fails on release 2.1: the REFCLK_SYS lock-loss timer takes the clocks and
+20. make resources fails on releases 2.1 and 2.2: the REFCLK_SYS lock-loss timer takes the clocks and
     resets from 63 to 91 LUT sites (+44.4%) and from 63 to 82 flip-flops (+30.2%) against the
     5% that the aperture upgrade allows every unit but the generator group and the partial-sum
     tree. The timer counts up to 1,073 REFCLK_SYS periods in 11 bits, and that count alone is
@@ -310,8 +352,8 @@ from this release, and row 60 is closed by the eye rescan test.
 21. WAKE_TIMEOUT counts from the first bit clock return, so a WAKE_TIMEOUT shorter than the wake
     itself (up to 196 us in the worst sequence the budget allows) ends a wake that would have
     aligned in time. A clock that returns before a time-out belongs to the wake that timed out
-    and starts no new one. The slowest wakes of wake_clock_timeout and wake_train_timeout end 9
-    to 13 us before their WAKE_TIMEOUT.
+    and starts no new one. The closest wakes of wake_clock_timeout and wake_train_timeout align
+    8.9 and 12.0 us before their WAKE_TIMEOUT (runs/release-2.2).
 22. The pad limits are the budget items with their margins. The host enable is judged against the
     data limit, the host inputs against the 10 ns CS_N lead with no host clock-to-out, and no
     figure holds the pad buffers or the clock insertion (known issue 7). The PLL lock nets are
