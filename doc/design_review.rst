@@ -894,8 +894,11 @@ the RTL, as its cover states.
      - high
      - read_guard marks the index range that a renumbering leaves wrong, or the single word of a
        cleared take or a drop, and compares every tap address with it, so a frame any of whose
-       taps reads such a word carries the invalid flag with beam data 0, and every other frame
-       stays valid and exact (specification, Element Front End and Delay Lines).
+       taps reads such a word carries the invalid flag with beam data 0. The marks also cover
+       the kept words of the other side and the good words between two marks less than 2,048
+       samples apart, so some frames that read only good words are flagged too, which is a
+       known issue. Every frame that reads no suspect word stays valid and exact
+       (specification, Element Front End and Delay Lines).
      - test-dp-stale (13,282 of 35,474 frames fail without the guard), reach_move,
        reach_cleared, reach_dp_reset and reach_dp_reset_edge3 in test-top, planted fault M008
    * - 83

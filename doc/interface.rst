@@ -731,13 +731,15 @@ module that decides it. Where the order is free, the table says so.
        slot (Beamformer Module Specification, Sample handover at a phase move), every frame of
        a line triggered before the move whose taps leave the generators after it carries the
        invalid flag with beam data 0. A frame of a line triggered at or after the move carries
-       it too when one of its beams reads, for an element inside the aperture, a delay-line
-       word that the move left without the sample of its index. Only a tap whose delay floor(d)
-       from the trigger slot is at most k - 4 - AFE_PIPE samples can read such a word (k = 1
-       for DECISION_EDGE 1 to 3, 0 for DECISION_EDGE 0), which happens in the first samples of
-       a line whose delay law runs below the zero law. The suspect words are listed in the Beamformer Module
-       Specification, Element Front End and Delay Lines. Every other frame of such a line is
-       exact. The first trigger after a dp reset counts as a move here.
+       it too when one of its beams reads, for an element inside the aperture, a word that the
+       Beamformer Module Specification (Element Front End and Delay Lines) lists as suspect.
+       The suspect words include every word that the move left without the sample of its
+       index, and can include good words of the other side and words between two moves less
+       than 2,048 samples apart. Only a tap whose delay floor(d) from the trigger slot is at
+       most k - 4 - AFE_PIPE samples can read a suspect word (k = 1 for DECISION_EDGE 1 to 3,
+       0 for DECISION_EDGE 0), which happens in the first samples of a line whose delay law
+       runs below the zero law. Every other frame of such a line is exact. The first trigger
+       after a dp reset counts as a move here.
      - gen_slot_timer, gen_sequencer, link_serializer, adc_capture, drop_guard, read_guard
    * - CONTROL aperture_enable written around the start of an initial load
      - The load takes the value that the register holds in its first dp cycle. A write that

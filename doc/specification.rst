@@ -470,9 +470,9 @@ take the mark (see `Element Front End and Delay Lines`_):
 * drop_guard treats it as a dropped strobe of the cut slot's number, which is the index of the
   strobe plus 3 + AFE_PIPE - k. Every frame of a line triggered before the move is invalid from
   the mark on, including a line triggered so shortly before it that it reads no older word.
-* read_guard marks a frame of any line invalid when one of its taps reads a word written before
-  the mark that does not hold the sample of its index. Every other frame of a line triggered at
-  or after the move is exact.
+* read_guard marks a frame of any line invalid when one of its taps reads a word that it counts
+  as suspect. The suspect words include every word written before the mark that does not hold the
+  sample of its index. Every other frame of a line triggered at or after the move is exact.
 
 A line triggered before a kept move stays exact.
 
@@ -1653,8 +1653,10 @@ every line armed            samples          its buffer, LATENCY + n - 18 slots 
                                              k (RTL), for two spacings P and length n. This
                                              is n + 209 at the minimum spacing, and lines of
                                              1,826 samples or more allow the maximum latency.
-                                             Lines of 400 samples are all armed at n + 209
-                                             and every third underruns at n + 210 (sim).
+                                             In the generator testbench, where a fetch takes
+                                             no time, lines of 400 samples are all armed at
+                                             n + 209 and every third underruns at n + 210
+                                             (sim).
 Shortest line without       1,172 samples    fetch window n + 108.7 samples at the minimum
 underrun at the minimum                      spacing against a 64 us fetch (1,280 samples)
 spacing
