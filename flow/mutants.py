@@ -27,6 +27,7 @@ OPERATORS = {
     "lpf-frequency":   (r"\.lpf$", r"(\d+(?:\.\d+)?) MHZ", lambda m: f"{float(m.group(1)) / 2:g} MHZ"),
     "flow-speed":      (r"\.mk$", r"--speed 8", lambda m: "--speed 6"),
     "drop-useioff":    (r"\.sv$", r"\(\* syn_useioff \*\) ", lambda m: ""),
+    "drop-clear":      (r"\.sv$", r"\b\w+ <= 1'b0;", lambda m: ";"),
 }
 
 

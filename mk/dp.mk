@@ -64,7 +64,7 @@ test-dp-moves:
 	  $(RTL_PKG) rtl/dp/dp_pkg.sv rtl/gen/gen_slot_timer.sv rtl/dp/delay_bank.sv rtl/dp/element_frontend.sv \
 	  rtl/dp/drop_guard.sv $(DP_TB)/tb_frontend_moves.sv > $(DP_MOVES)/build.log 2>&1 || { grep %Error $(DP_MOVES)/build.log; exit 1; }
 	set -o pipefail; $(DP_MOVES)/obj/tb_frontend_moves | tee $(DP_MOVES)/run.log
-	grep -q '^tb_frontend_moves: 12 runs, 0 failed$$' $(DP_MOVES)/run.log
+	grep -q '^tb_frontend_moves: 15 runs, 0 failed$$' $(DP_MOVES)/run.log
 
 # The guard over gaps of up to 65,535 slots after a drop, and one planted wrong
 # expectation that must fail.

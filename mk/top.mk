@@ -28,7 +28,7 @@ LINT_TARGETS += lint-top
 UNIT_TESTS   += test-top-models
 TOP_TESTS    += test-top
 
-.PHONY: lint-top test-top-models test-top test-top-long test-top-load test-top-icarus top-build \
+.PHONY: lint-top test-top-models test-top test-top-reach-wait test-top-long test-top-load test-top-icarus top-build \
         top-build-dual top-build-long top-build-load
 
 # ---------------------------------------------------------------- lint
@@ -208,18 +208,27 @@ TOP_RUN_reach_move     := single +case=$(TOP_CASES)/reach_move +scenario=move_re
 TOP_RUN_reach_cleared  := single +case=$(TOP_CASES)/reach_cleared +scenario=move_reach
 
 # The COMMAND write is placed so that the first trigger after the dp reset cuts the slot to
-# one cycle, which renumbers the samples, and at DECISION_EDGE 3 to three cycles, which clears
+# one cycle, and at DECISION_EDGE 3 to three cycles. Both sides arrive on tick 2 at DECISION_EDGE 2
+# and on tick 3 at DECISION_EDGE 3 of the free-running phase before it, and both handovers clear
 # the take of the trigger slot. Each run fails if its trigger meets another cut.
 TOP_RUN_reach_dp_reset       := single +case=$(TOP_CASES)/reach_dp_reset +scenario=move_reach \
                                 +dp_reset_delay_ns=12.5 +reset_cut=1
 TOP_RUN_reach_dp_reset_edge3 := single +case=$(TOP_CASES)/reach_dp_reset_edge3 +scenario=move_reach \
                                 +reset_cut=3
 
+# The dp reset begins while the element front end holds a sample back after the cut of trigger 0,
+# and the first trigger after it cuts the slot to three cycles. A front end that kept that wait
+# through the reset would drop the strobe of the move back that follows, which renumbers, and a
+# frame that reads only that strobe's word and later ones would be invalid. The run fails if the
+# reset or the first trigger meets another state.
+TOP_RUN_reach_dp_reset_wait  := single +case=$(TOP_CASES)/reach_dp_reset_wait +scenario=move_reach \
+                                +reset_cut=3 +reset_wait=1
+
 # A dp reset with the AFEs in standby, the frame toggles of both sides stopped at 1 and at 0
 TOP_RUN_standby_capture      := single +case=$(TOP_CASES)/short +scenario=standby_capture +standby_toggle=1
 TOP_RUN_standby_capture_low  := single +case=$(TOP_CASES)/short +scenario=standby_capture +standby_toggle=0
 
-TOP_CI_RUNS += reach_move reach_cleared reach_dp_reset reach_dp_reset_edge3 standby_capture \
+TOP_CI_RUNS += reach_move reach_cleared reach_dp_reset reach_dp_reset_edge3 reach_dp_reset_wait standby_capture \
                standby_capture_low
 
 # ---------------------------------------------------------------- buffer release at the largest LATENCY
@@ -263,6 +272,10 @@ top-run-%:
 
 test-top: top-build top-build-dual
 	$(MAKE) --no-print-directory -k $(addprefix top-run-,$(TOP_CI_RUNS))
+
+# the dp reset with a sample held back in the front end alone, the check of a planted fault
+test-top-reach-wait: top-build
+	$(MAKE) --no-print-directory top-run-reach_dp_reset_wait
 
 # full-length lines at the 4.9 kHz pulse rate, outside CI
 TOP_RUN_long := long +case=$(TOP_CASES)/long +scenario=long +timeout_us=100000

@@ -476,8 +476,10 @@ CASES["load_aperture"] = dict(
 # trigger slot.
 REACH_EXCESS = (-20, 40)
 
-REACH_RULE = (" Every frame of these lines must be the frame below or, if one of its taps reads an index at or "
-              "below the strobe of the trigger slot of the last move, invalid with beam data 0.")
+REACH_RULE = (" Every frame of these lines must be the frame below or invalid with beam data 0, and it may be "
+              "invalid only if its lowest index lies at or below the strobe of the trigger slot of a move since the "
+              "last dp reset: below that strobe when the move renumbers the samples, and at it when the move clears "
+              "the take or the element front end must drop a strobe there.")
 
 CASES["reach_move"] = {
     "summary": "Trigger 0 on its REFCLK edge sets the slot grid. Trigger 1 reaches the module 12.5 ns after its "
@@ -526,6 +528,21 @@ CASES["reach_dp_reset_edge3"] = dict(
     summary=CASES["reach_dp_reset"]["summary"].replace("A dp reset", "DECISION_EDGE 3. A dp reset", 1),
     seed=33,
     decision_edge=3,
+)
+
+
+CASES["reach_dp_reset_wait"] = dict(
+    CASES["reach_dp_reset"],
+    summary="A dp reset comes while line 0 is at sample 128 in the generators, in a dp cycle in which the element "
+            "front end holds a sample back after the slot that trigger 0 cut. The lanes train again, and "
+            "trigger 1, the first after the reset, comes on its REFCLK edge and cuts the slot that ran free "
+            "since the release to three cycles, which keeps the numbering. Trigger 2 reaches the module 12.5 ns "
+            "after its REFCLK edge, a move back by one cycle that renumbers the samples and that the front end "
+            "takes without a drop, because the wait began at the reset." + REACH_RULE,
+    records=[88, 89],
+    spacing=[3400, 1100],
+    seed=34,
+    trig_skew=[(2, 1)],
 )
 
 

@@ -336,7 +336,8 @@ def test_latency_clamp_case_allows_the_clamp():
 
 
 # ---------------------------------------------------------------- taps before the trigger slot
-REACH_NAMES = ["reach_move", "reach_cleared", "reach_dp_reset", "reach_dp_reset_edge3"]
+REACH_NAMES = ["reach_move", "reach_cleared", "reach_dp_reset", "reach_dp_reset_edge3",
+               "reach_dp_reset_wait"]
 
 
 @pytest.mark.parametrize("name", REACH_NAMES)

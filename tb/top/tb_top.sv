@@ -16,6 +16,8 @@
 `define DUT_SD_DQ_OE(u)      (!unit[u].dut.sd_dq_released[0])
 `define DUT_DROPPED(u)       (1'b0)
 `define DUT_STALE(u)         (1'b0)
+`define DUT_RENUMBERED(u)    (1'b0)
+`define DUT_CLEARED(u)       (1'b0)
 `define DUT_WRITE_ARRIVE(u)  (unit[u].dut.\host.regs.write_level  != unit[u].dut.\host.regs.write_seen  && !unit[u].dut.rst_cfg)
 `define DUT_READ_ARRIVE(u)   (unit[u].dut.\host.regs.read_level  != unit[u].dut.\host.regs.read_seen  && !unit[u].dut.rst_cfg)
 `define DUT_STREAM_ARRIVE(u) (unit[u].dut.\host.regs.stream_level  != unit[u].dut.\host.regs.stream_seen  && !unit[u].dut.rst_cfg)
@@ -26,6 +28,8 @@
 `define DUT_SD_DQ_OE(u)      (unit[u].dut.sd_dq_oe)
 `define DUT_DROPPED(u)       (unit[u].dut.datapath.unit_dropped[0])
 `define DUT_STALE(u)         (unit[u].dut.sample_stale)
+`define DUT_RENUMBERED(u)    (unit[u].dut.sample_renumbered)
+`define DUT_CLEARED(u)       (unit[u].dut.sample_cleared)
 `define DUT_WRITE_ARRIVE(u)  (unit[u].dut.host.regs.write_arrive)
 `define DUT_READ_ARRIVE(u)   (unit[u].dut.host.regs.read_arrive)
 `define DUT_STREAM_ARRIVE(u) (unit[u].dut.host.regs.stream_arrive)
@@ -1121,6 +1125,18 @@ module tb_top #(
     int  front_end_drops = 0;
     int  stale_marks = 0;
 
+    // Triggers seen in the move_reach scenario, the kind of the ADC side's mark at each, and the
+    // drops that the element front end must make there. The wait of the front end follows
+    // Beamformer Module Specification, Element Front End and Delay Lines: it is 0 after a dp
+    // reset, a slot cut to s cycles adds 4 - s dp cycles to it, and a strobe that would take it
+    // past one slot (WAIT_EDGES, 4 dp cycles) is dropped, which takes one slot off it.
+    int  reach_triggers = 0;
+    bit  reach_renumbered [MAX_TRIGS];
+    bit  reach_cleared [MAX_TRIGS];
+    bit  reach_drop_due [MAX_TRIGS];
+    int  reach_wait = 0;
+    int  reach_drops_due = 0;
+
     always @(posedge `DUT_DROPPED(mi)) begin
       front_end_drops = front_end_drops + 1;
       note($sformatf("module %0d: element front end dropped a strobe", mi));
@@ -1133,6 +1149,14 @@ module tb_top #(
       note($sformatf("module %0d: ADC side marked the strobe of a trigger slot stale", mi));
       dropped_at   = $realtime;
       drop_trig_at = last_trig_at;
+      // the kind comes from the same register stage as the mark
+      #1;
+      if (reach_triggers > 0) begin
+        reach_renumbered[reach_triggers - 1] |= `DUT_RENUMBERED(mi);
+        reach_cleared[reach_triggers - 1]    |= `DUT_CLEARED(mi);
+      end
+      note($sformatf("module %0d: the mark %s%s", mi, `DUT_RENUMBERED(mi) ? "renumbers" : "",
+                     `DUT_CLEARED(mi) ? (`DUT_RENUMBERED(mi) ? " and clears" : "clears") : ""));
     end
 
     function automatic logic [89:0] move_drop_expect(input int index, input logic [89:0] frame);
@@ -1217,9 +1241,14 @@ module tb_top #(
     // The strobe of a trigger slot that sets the phase carries index t - 4 - AFE_PIPE, one more
     // for a decision edge other than 0, and every later strobe is written under the new phase.
     // A frame of a line triggered at or after that slot must equal the model's frame, or be
-    // invalid with beam data 0 only if one of its taps reads that index or a lower one. That
-    // strobe itself is exact after a renumbering and 0 after a cleared take, so a frame whose
-    // lowest index is exactly the strobe's may be invalid although it could be exact.
+    // invalid with beam data 0 only if its lowest index lies at or below the suspect bound of a
+    // move since the last dp reset, up to its own trigger. After the read guard table of the
+    // Beamformer Module Specification (Element Front End and Delay Lines), the bound of a move
+    // is the strobe less 1 when the ADC side marks it renumbered only, and the strobe itself
+    // when it marks it cleared on either side or when the front end must drop a strobe there
+    // (see reach_wait). A move with neither has no bound. A single-word mark is taken here as a
+    // range, so a frame that reads below a cleared or dropped word without reading it may be
+    // invalid too.
     int reach_zone = 0;
     int reach_flagged = 0;
     int reach_frames = 0;
@@ -1229,14 +1258,20 @@ module tb_top #(
       int     j;
       longint lowest;
       longint strobe;
+      longint bound;
       bit     allowed;
       j        = expect_trigger[index];
       lowest   = trigger_edge[j] + reach_lowest[index];
       strobe   = trigger_edge[reach_setter[j]] - 4 - afe_pipe + (decision_edge != 0);
-      allowed  = lowest <= strobe;
+      allowed  = 1'b0;
+      for (int k = dp_reset_edge >= 0 && j >= first_counted ? first_counted : 0; k <= j; k++) begin
+        bound = trigger_edge[k] - 4 - afe_pipe + (decision_edge != 0);
+        if (reach_cleared[k] || reach_drop_due[k]) allowed |= lowest <= bound;
+        else if (reach_renumbered[k])              allowed |= lowest <= bound - 1;
+      end
       expected = frame;
       reach_frames = reach_frames + 1;
-      reach_zone = reach_zone + allowed;
+      reach_zone = reach_zone + int'(lowest <= strobe);
       if (frame == expect_frame[index]) return;
       if (allowed && frame == invalid_version(expect_frame[index])) begin
         reach_flagged = reach_flagged + 1;
@@ -1252,18 +1287,33 @@ module tb_top #(
 
     // slot cut by each trigger that sets the phase, and the ADC side's stale marks. +reset_cut=s
     // holds the run to a first trigger after the dp reset that cuts the slot to s cycles (0 on
-    // its grid), so that the run meets the handover it is meant for.
-    int reach_triggers = 0;
+    // its grid), and +reset_wait=w to a dp reset that begins while the element front end holds
+    // (1) or holds no (0) sample back, so that the run meets the handover it is meant for.
     int reset_cut;
+    int reset_wait;
+    int reset_waiting = -1;
 
-    initial if (!$value$plusargs("reset_cut=%d", reset_cut)) reset_cut = -1;
+    initial begin
+      if (!$value$plusargs("reset_cut=%d", reset_cut)) reset_cut = -1;
+      if (!$value$plusargs("reset_wait=%d", reset_wait)) reset_wait = -1;
+    end
+
+    // every dp reset sets the wait of the front end to 0
+    always @(posedge `DUT_DP_RESET_IN(mi)) reach_wait = 0;
 
 `ifndef BF_NETLIST
+    // the state of one front end in the first cycle of each of its resets, the last of which is
+    // the dp reset of the case
+    always @(posedge dut.datapath.quadrant[0].unit[0].datapath_unit.frontend.rst)
+      reset_waiting = int'(dut.datapath.quadrant[0].unit[0].datapath_unit.frontend.waiting);
+
     always @(posedge trig) begin
       logic [1:0] phase_last;
       int         cut;
+      int         j;
       if (scenario == "move_reach") begin
         reach_triggers = reach_triggers + 1;
+        j = reach_triggers - 1;
         phase_last = dut.phase;
         cut = 0;
         for (int c = 0; c < 8 && cut == 0; c++) begin
@@ -1271,9 +1321,17 @@ module tb_top #(
           if (dut.phase == 2'd0 && phase_last != 2'd3) cut = int'(phase_last) + 1;
           phase_last = dut.phase;
         end
+        if (cut != 0) begin
+          reach_wait = reach_wait + 4 - cut;
+          if (reach_wait > 4) begin
+            reach_wait = reach_wait - 4;
+            reach_drop_due[j] = 1'b1;
+            reach_drops_due = reach_drops_due + 1;
+          end
+        end
         #(20 * DP_PERIOD);
-        note($sformatf("module %0d: trigger at %0.1f ns cut the slot to %0d dp cycles (0 on its grid), %0d stale marks so far",
-                       mi, last_trig_at, cut, stale_marks));
+        note($sformatf("module %0d: trigger at %0.1f ns cut the slot to %0d dp cycles (0 on its grid), %0d stale marks so far, front-end wait %0d dp cycles%s",
+                       mi, last_trig_at, cut, stale_marks, reach_wait, reach_drop_due[j] ? " after a drop" : ""));
         if (dp_reset_edge >= 0 && reset_cut >= 0 && reach_triggers == first_counted + 1)
           check(cut == reset_cut, $sformatf("module %0d first trigger after the dp reset cut the slot to %0d cycles, the run needs %0d",
                                             mi, cut, reset_cut));
@@ -1306,6 +1364,13 @@ module tb_top #(
       note($sformatf("module %0d: %0d frames judged, %0d read words at or before the strobe of their move, %0d of these invalid, %0d frames in error",
                      mi, reach_frames, reach_zone, reach_flagged, reach_errors));
       check(reach_zone > 0, $sformatf("module %0d no frame read a word before its move", mi));
+      check(front_end_drops == reach_drops_due,
+            $sformatf("module %0d element front end dropped %0d strobes, the cuts call for %0d", mi, front_end_drops,
+                      reach_drops_due));
+      if (dp_reset_edge >= 0 && reset_wait >= 0)
+        check(reset_waiting == reset_wait,
+              $sformatf("module %0d dp reset began with %0d samples held back in the front end, the run needs %0d", mi,
+                        reset_waiting, reset_wait));
     endtask
 
     // ---------------------------------------------------------------- dp reset in standby

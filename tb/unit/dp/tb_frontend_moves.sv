@@ -117,6 +117,13 @@ module tb_frontend_moves;
         strobes <= strobes + 1;
         if (frontend.waiting && !frontend.free) begin
           drops <= drops + 1;
+          // The first trigger after a reset never loses a sample (Beamformer Module Specification,
+          // Element Front End and Delay Lines).
+          if (trigger_slots.size() <= 1) begin
+            errors++;
+            $display("FAIL %s: strobe of index %0d dropped at the first trigger after the reset", run_name,
+                     sample_index);
+          end
           // Only the strobe taken on the first cycle of a trigger slot may be dropped, and its
           // index must lie before the trigger slot, where no tap of the new line reads.
           if (!trigger_last || $signed(sample_index - trigger_slot) >= 0) begin
@@ -204,6 +211,14 @@ module tb_frontend_moves;
     trig <= 1'b0;
   endtask
 
+  // the lines run out, then the strobes stop, so that every accepted sample has been written
+  task automatic drain();
+    repeat (4 * (LATENCY + 40)) @(posedge clk);
+    quiet <= 1'b1;
+    repeat (4 * WAIT_EDGES + 16) @(posedge clk);
+    quiet <= 1'b0;
+  endtask
+
   task automatic run(input string name, input int first_phase, input int second_phase);
     run_name = name;
     rst <= 1'b1;
@@ -217,12 +232,7 @@ module tb_frontend_moves;
     fire(2);
     repeat (80) @(posedge clk);
     fire(second_phase);
-    repeat (4 * (LATENCY + 40)) @(posedge clk);
-
-    // strobes stop, so that every accepted sample has been written
-    quiet <= 1'b1;
-    repeat (4 * WAIT_EDGES + 16) @(posedge clk);
-    quiet <= 1'b0;
+    drain();
 
     if (writes != 4 * (strobes - drops)) begin
       errors++;
@@ -230,6 +240,35 @@ module tb_frontend_moves;
     end
     $display("%s, first trigger on phase %0d: longest wait %0d cycles, %0d of %0d strobes dropped, %0d taps of line 1 invalid",
              name, first_phase, longest_wait, drops, strobes, line_invalid[0]);
+  endtask
+
+  // A reset that comes while a sample waits: the move before it leaves a wait of three cycles in
+  // every slot, and the reset begins in a cycle in which a sample is held back. No sample of
+  // before the reset may be written after it, and the first trigger after it, which cuts the
+  // slot to 1 to 3 cycles, may drop no strobe. Line 1 starts at that trigger.
+  task automatic reset_run(input string name, input int rise_phase);
+    run_name = name;
+    rst <= 1'b1;
+    repeat (4) @(posedge clk);
+    rst <= 1'b0;
+    repeat (37) @(posedge clk);
+
+    fire(0);
+    repeat (80) @(posedge clk);
+    do @(posedge clk); while (!frontend.waiting);
+    rst <= 1'b1;
+    repeat (4) @(posedge clk);
+    rst <= 1'b0;
+    repeat (37) @(posedge clk);
+    fire(rise_phase);
+    drain();
+
+    if (drops != 0 || writes != 4 * strobes) begin
+      errors++;
+      $display("FAIL %s: %0d element writes for %0d strobes and %0d drops since the reset", name, writes, strobes,
+               drops);
+    end
+    $display("%s: longest wait %0d cycles, %0d of %0d strobes dropped", name, longest_wait, drops, strobes);
   endtask
 
   // ---------------------------------------------------------------- runs
@@ -241,8 +280,11 @@ module tb_frontend_moves;
       run("back 2 (forward 2)", first, 1);
       run("back 3 (forward 1)", first, 2);
     end
+    reset_run("reset while a sample waits, then back 1 (forward 3)", 0);
+    reset_run("reset while a sample waits, then back 2 (forward 2)", 1);
+    reset_run("reset while a sample waits, then back 3 (forward 1)", 2);
     if (errors != 0) $fatal(1, "tb_frontend_moves: %0d failed", errors);
-    $display("tb_frontend_moves: 12 runs, 0 failed");
+    $display("tb_frontend_moves: 15 runs, 0 failed");
     $finish;
   end
 
