@@ -472,7 +472,12 @@ them.
        the wait within one slot. Only the strobe of the first cycle of a trigger slot can be
        dropped, and its index lies before the trigger slot.
      - tb_top scenario phase_move_back (failed before the fix), test-dp-moves (a forward move
-       followed by moves of skew 1 to 3 from every first-trigger wait), test-dp (dropped strobes)
+       followed by moves of skew 1 to 3 from every first-trigger wait, and a reset while a sample
+       waits followed by a first trigger that cuts the slot to one, two and three cycles, with no
+       drop and no sample of before the reset written after it), test-dp (dropped strobes),
+       reach_dp_reset_wait in test-top (a dp reset while a sample waits, judged at the link
+       frames, with the front-end drops counted against the wait that the cuts call for),
+       planted faults M010 and M011 (the wait kept through a reset)
    * - 51
      - A mem reset ending 62.4 us after the last refresh kept the contents, but the 8 catch-up
        refreshes take 60 more cycles, so the 8 intervals across it were 0.6 us longer than 8
@@ -900,7 +905,9 @@ the RTL, as its cover states.
        known issue. Every frame that reads no suspect word stays valid and exact
        (specification, Element Front End and Delay Lines).
      - test-dp-stale (13,282 of 35,474 frames fail without the guard), reach_move,
-       reach_cleared, reach_dp_reset and reach_dp_reset_edge3 in test-top, planted fault M008
+       reach_cleared, reach_dp_reset, reach_dp_reset_edge3 and reach_dp_reset_wait in test-top,
+       each frame allowed to be invalid only at or below the bound of a move's mark or drop,
+       planted fault M008
    * - 83
      - After a training that timed out, the next clock return started no wake. timed_out
        compared the elapsed time of the old wake in the cycle that started the timer, so

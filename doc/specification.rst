@@ -2455,12 +2455,20 @@ Phase-setting trigger runs
 The runs below hold lines whose first taps read delay-line words written before their trigger
 slot. The tables of their cases give every element-beam a floor(d) - m near a constant from -20 to
 40, so the first ten frames of each line read up to 21 samples before the trigger slot, and the
-case gives the lowest index that each frame reads. Every line is judged against the trigger that
-last set the slot phase, which is trigger 0, the first trigger after a dp reset or a TRIG off the
-grid of the trigger before. The strobe of that trigger's slot carries index t - 4 - AFE_PIPE, one
-more for DECISION_EDGE 1 to 3 (`Sample indexing`_), and every later strobe is written on the new
-phase. A frame must be bit exact, or invalid with beam data 0 where one of its taps reads that
-index or a lower one. The strobe's own index is allowed although a renumbered take leaves it exact.
+case gives the lowest index that each frame reads. Every line is judged against the triggers that
+set the slot phase since the last dp reset, up to its own: trigger 0, the first trigger after a
+dp reset and every TRIG off the grid of the trigger before. The strobe of such a trigger's slot
+carries index t - 4 - AFE_PIPE, one more for DECISION_EDGE 1 to 3 (`Sample indexing`_), and every
+later strobe is written on the new phase. A frame must be bit exact, or invalid with beam data 0
+where its lowest index lies at or below the bound of one of these moves. The bound is the
+strobe's index less 1 when the ADC side marks the move renumbered only, and the strobe's index
+when it marks the take cleared on either side or when the element front end must drop a strobe
+there. A move with neither has no bound. The testbench takes the drops from the wait of `Element
+Front End and Delay Lines`_, which it keeps from the cut that it measures at every trigger: 0
+after a dp reset, 4 - s dp cycles more for a slot cut to s cycles, and one slot less at a drop,
+which comes where the wait would exceed one slot. The front end's own drops must match that count.
+A cleared or dropped word is taken as a range, so a frame that reads below it without reading it
+may be invalid as well.
 
 .. list-table::
    :header-rows: 1
@@ -2480,9 +2488,19 @@ index or a lower one. The strobe's own index is allowed although a renumbered ta
    * - reach_dp_reset, reach_dp_reset_edge3
      - A dp reset at sample 128 of line 0 in the generators, then the first trigger on its REFCLK
        edge with ENABLE set, 3,160 samples later. The COMMAND write is placed so that this trigger
-       cuts the slot to one cycle at DECISION_EDGE 2 (renumbered) and to three at DECISION_EDGE 3
-       (cleared).
+       cuts the slot to one cycle at DECISION_EDGE 2 and to three at DECISION_EDGE 3. Both sides
+       arrive on tick 2 at DECISION_EDGE 2 and on tick 3 at DECISION_EDGE 3 of the free-running
+       phase before it, and the ADC side marks the take cleared in both runs.
      - As reach_move. The run fails if the trigger meets another cut.
+   * - reach_dp_reset_wait
+     - As reach_dp_reset at DECISION_EDGE 2, with the COMMAND write placed so that the dp reset
+       begins in a cycle in which the element front end holds a sample back after the cut of
+       trigger 0. The first trigger after the reset cuts the slot to three cycles (kept), and
+       TRIG 2 comes 12.5 ns after its REFCLK edge (move back, renumbered).
+     - As reach_move, with no front-end drop. The run fails if the reset begins with no sample
+       held back or the first trigger meets another cut. A front end that keeps its wait
+       through the reset drops the strobe of trigger 2's slot, and the frame whose lowest index
+       is that strobe's leaves invalid (planted fault M011).
    * - standby_capture, standby_capture_low
      - After the case lines the AFE clocks stop with the frame toggles of both sides at 1 (at 0 in
        the second run), and COMMAND resets dp 3 us later

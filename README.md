@@ -22,7 +22,7 @@ make test
 
 It lints every unit and the whole design with Verilator, runs the model's tests and the flow script
 tests, the unit testbenches and probes, the DELAYF model test and the capture measurement, the ADC
-handover over every phase-move cut position, the top-level testbench (63 runs against the model's
+handover over every phase-move cut position, the top-level testbench (64 runs against the model's
 frames, with drifting clocks, every reset alone, phase moves of one to three dp cycles, lines that
 read words written before their move, stalls and errors, LATENCY at both ends of its window and
 above it, the buffer release at the largest LATENCY, PLL_SYS lock losses against refresh, wakes
@@ -62,8 +62,14 @@ release 1.0 is commit 87fcb6d. `make results` ran on a clean checkout of each wi
 folder and an empty HOME (runs/release-2.2, runs/release-2.1, runs/release-2 and runs/release-1.0),
 and the figures of each table come from that release's run unless the row names another. On
 release 2.2 (1,819 s) every stage passed except resources, where the clocks and resets still
-exceed their allowance (known issue 20). The checkout after 80bb129 holds documents and run
-records, and no RTL or flow change. On release 2.1 (1,333 s on a freshly replaced
+exceed their allowance (known issue 20). The checkout after 80bb129 holds documents, run
+records and testbench changes, and no RTL change: the top-level run reach_dp_reset_wait resets dp
+while the element front end holds a sample back, the runs whose lines read words before their
+move allow an invalid frame only at or below the bound of a move's mark or of a drop that the
+front end's wait calls for, and count its drops against that wait, test-dp-moves resets while a
+sample waits, and planted faults M010 and M011 (the wait kept through a reset) are caught by
+test-dp-moves and by reach_dp_reset_wait in make test. These runs are not part of the release
+2.2 figures below. On release 2.1 (1,333 s on a freshly replaced
 machine) every stage passed except resources, where the clocks and resets grew beyond their
 allowance (known issue 20). The first release 2.1 candidate, 1f779a2, also missed the seeds rule
 and coverage (runs/release-2.1-candidate), and a1b640c holds the fixes of runs/lock-loss-reload,
@@ -279,9 +285,13 @@ from this release.
    side also flags the older words of the other, and a second mark within 2,048 samples widens
    the first to a range, so good words between the two are flagged as well. A write of AFE_PIPE
    or DECISION_EDGE while lines run renumbers the samples without a mark. The top-level runs
-   whose lines read words before their trigger slot (reach_move, reach_cleared, reach_dp_reset
-   and reach_dp_reset_edge3) move by one dp cycle only, and their dp reset does not retrain the
-   lanes. A module whose phase stays on the grid of the move flags nothing, so the invalid frames
+   whose lines read words before their trigger slot (reach_move, reach_cleared, reach_dp_reset,
+   reach_dp_reset_edge3 and reach_dp_reset_wait) move by one dp cycle only, and their dp reset
+   does not retrain the lanes. They take a cleared or dropped word as a range, so they accept an
+   invalid frame that reads only words below it. Only these runs and test-dp-moves hold the
+   element front end's drops to the wait that the cuts call for: in the other runs with a line
+   across a move, the testbench takes the front end's own drop as the reason for the invalid
+   frames that follow it. A module whose phase stays on the grid of the move flags nothing, so the invalid frames
    can differ between the tiles of one system. A line triggered before a move carries the
    invalid flag with beam data 0 on every later frame when the element front end
    drops a strobe, or when the handover renumbers the samples or clears the sample of the
