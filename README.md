@@ -288,10 +288,11 @@ from this release.
    whose lines read words before their trigger slot (reach_move, reach_cleared, reach_dp_reset,
    reach_dp_reset_edge3 and reach_dp_reset_wait) move by one dp cycle only, and their dp reset
    does not retrain the lanes. They take a cleared or dropped word as a range, so they accept an
-   invalid frame that reads only words below it. Only these runs and test-dp-moves hold the
-   element front end's drops to the wait that the cuts call for: in the other runs with a line
-   across a move, the testbench takes the front end's own drop as the reason for the invalid
-   frames that follow it. A module whose phase stays on the grid of the move flags nothing, so the invalid frames
+   invalid frame that reads only words below it. Only these runs count the element front end's
+   drops against the wait that the cuts call for; test-dp-moves checks that a drop comes only in
+   the first cycle of a trigger slot and never at the first trigger after a reset, and that no
+   sample waits longer than one slot. In the other top-level runs with a line across a move, the
+   testbench takes the front end's own drop as the reason for the invalid frames that follow it. A module whose phase stays on the grid of the move flags nothing, so the invalid frames
    can differ between the tiles of one system. A line triggered before a move carries the
    invalid flag with beam data 0 on every later frame when the element front end
    drops a strobe, or when the handover renumbers the samples or clears the sample of the
